@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported each fault with its failing case. A second review
+of the plan added the cases R2-1 to R2-5. The table gives each case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named by their plusargs (see the verification section
+of the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A forged frame far ahead of the committed T takes a pending entry;
+       a genuine frame just above T then looks too old and is dropped,
+       although the forged frame fails its tag. One forged frame every few
+       cycles blocks an association.
+     - high
+     - The header merge gives only an early class. The commit re-checks
+       the sequence number against the committed state in frame order, and
+       a frame that fails its tag writes nothing.
+     - bench ``test=window``: forged frame ahead at distances 0, 1, 127,
+       128, 129 and 2^31
+   * - 2
+     - Frame A commits, its entry leaves, and a replay of A reads the SRAM
+       before A's write lands and looks the table up after the entry left:
+       it sees neither and passes.
+     - high
+     - An entry retires only after its write has landed and after every
+       header check that read the SRAM before that write has taken its
+       snapshot. The exact cycle is in the partition section.
+     - Murphi pipeline model; bench ``test=replay``: replay at -3 to +3
+       cycles around a commit
+   * - 3
+     - A rekeyed association's clear is undone by an old-key frame that
+       commits afterwards from the cleared state, so every new-key frame
+       is too old. A clear between a commit's read and write is undone the
+       same way.
+     - high
+     - A clear makes the association's in-flight frames stale; a stale
+       commit writes and forwards nothing. A clear never lands inside a
+       commit's read-modify-write, and follows the last power word.
+     - bench ``test=install``: install in each cycle of an in-flight
+       frame; clear with the table full of that association
+   * - 4
+     - ``tx`` has no backpressure, so frames reach the fabric buffer before
+       their verdicts. A core reset alone cancels those verdicts and the
+       buffer pairs later verdicts with old frames. A window write that
+       lands after its verdict can be lost by a reset in between.
+     - high
+     - ``verdict_flush`` is registered and high in reset; the buffer drops
+       every frame without a verdict. ``tx_valid`` is low in reset. The
+       window and count write lands no later than the verdict.
+     - bench ``test=reset_core``: core reset in each cycle of a frame and
+       of a commit
+   * - 5
+     - With a checkerboard bump map a strap under a bump column would join
+       VDD and VSS; with half-height straps the top dropped about 2.7% at
+       the virus power, over the whole 2.5%.
+     - high
+     - The bump map alternates along each row and the rows match, so each
+       column is one rail with a continuous M9 strap. The limit is split
+       2.1% top and 0.4% partition at the virus power.
+     - run: top IR analysis at trial placement, partitions as current
+       sources
+   * - 6
+     - At 140 x 100 um a partition starts at 56%, and its rows beside
+       the macro halos at 71%; a 13 um channel cannot hold two lanes. Met
+       by delay buffers alone, fakeram hold would cost about 3,800 buffers
+       a partition.
+     - high
+     - Utilization counts placeable rows; the partition is about
+       154 x 106 um with one lane a channel; the strip is about
+       732 x 122 um; macro clock pins on an earlier tap.
+     - run: trial synthesis area and trial placement (utilization check,
+       congestion map, hold buffer count)
+   * - 7
+     - A frame of 6 ciphertext beats has groups of 4, 4 and 1, so two
+       groups stand ahead of the length block, and a skid that lets a full
+       group queue adds more.
+     - medium
+     - The ingress refuses the ICV beat, and any beat of the next frame,
+       while the collector holds a full group that has not started.
+     - bench figure ``verdict_cycles`` with that frame under backpressure;
+       goal of at most 28
+   * - 8
+     - An AHB read of a count while the core is in reset waits forever; a
+       port pattern that fills one bank every cycle starves AHB reads.
+     - medium
+     - A synchronized core-reset status gives an immediate ERROR; an AHB
+       read goes ahead of the next read-modify-write; after a fabric reset
+       the fabric side waits for the acknowledge to fall.
+     - bench ``test=reset_ahb`` and ``test=stats``: AHB access in each
+       cycle around a core reset and in the first cycle after each reset;
+       the bank pattern 0, 3, 2, 1 with reads
+   * - 9
+     - A 64-bit count read as two words tears when a carry out of bit 31
+       lands between the reads.
+     - medium
+     - Reading word 0 snapshots the whole entry; the other words come from
+       the snapshot.
+     - bench ``test=stats``: read across a carry out of bit 31
+   * - 10
+     - A lane over its planned size would push the sizing rule to 3 lanes,
+       leaving a power macro unused and halving the rate of minimum frames.
+     - medium
+     - LANES stays 4; the first synthesis measures the count and the
+       planned size is corrected instead.
+     - run: first synthesis, instance count against 25,000
+   * - 11
+     - Traffic alone keeps the statistics banks busy only a quarter of the
+       cycles, so a power analysis from the virus activity understates the
+       top.
+     - medium
+     - The requirements' macro power is added to every macro; the
+       specification states the bank rate that the virus reaches.
+     - run: power and IR sign-off
+   * - 12
+     - A skew budget of partition pins plus partition inside leaves out
+       the top's registers and the gap between an abstract's clock latency
+       and the routed partition's.
+     - medium
+     - Budgets at SS and FF between partition pins, inside a partition and
+       top to partitions, balanced on the routed partition's views.
+     - run: flat skew script through the hierarchy
+   * - R2-1
+     - A frame whose header check precedes a clear but whose first group
+       uses the new powers passes with a good tag; its commit is stale and
+       writes nothing, so a copy of it passes again later.
+     - high
+     - Every stale commit gets a failing verdict with code 0, whatever its
+       tag, and writes and counts nothing. Stated in the interface
+       document, the reference model and the Murphi models.
+     - bench ``test=install``
+   * - R2-2
+     - After a core reset the cipher block offers the mask of a frame that
+       the partition forgot, so every later frame is paired with the wrong
+       mask.
+     - high
+     - ``verdict_flush`` goes to the parser and the cipher block too; both
+       discard every frame begun before it fell, with its mask, and resume
+       at the next frame.
+     - bench ``test=reset_core``, with source models that keep their
+       queues across the reset
+   * - R2-3
+     - An asynchronous reset assertion reaches synchronous-reset logic at
+       the top, so some install-engine flops take the reset value and
+       others the next state, and a wrong power write or clear reaches the
+       SRAM.
+     - high
+     - ``reset_sync`` passes its output through two plain flops, so both
+       edges are synchronous; the minimum reset length includes them.
+     - timing: the retimed reset is an ordinary synchronous path; bench
+       ``test=reset_both`` at minimum length
+   * - R2-4
+     - Nothing initializes the statistics memories, so the first count of
+       an association is random, and a reinstalled index continues the old
+       peer's totals.
+     - medium
+     - Each install zeroes the association's statistics entry through the
+       same event queue, after the port's queued events and before the
+       install reports completion.
+     - bench ``test=stats``: counts after install from random memory
+       contents (gate-level runs start memories random)
+   * - R2-5
+     - An early macro clock of 50 ps on top of 35 + 25 + 30 ps breaks the
+       100 ps skew limit.
+     - medium
+     - The budget counts from the earliest macro pin: 30 + 25 + 20 + 20
+       = 95 ps at SS and FF; macro hold beyond the 30 ps offset is met by
+       delay cells.
+     - run: flat skew script through the hierarchy

@@ -1,0 +1,199 @@
+Grebe-AUTH specification
+========================
+
+Grebe-AUTH checks the GCM tag and the anti-replay window of FC-SP-2 ESP
+frames for four ports of a 64GFC director ASIC. The ASIC holds twelve
+copies. Each copy is a top level, ``grebe_auth``, with four identical
+hardened partitions, ``auth_port`` (``u_port0`` to ``u_port3``), one per
+port, and the shared top logic: an AHB-Lite register slave, the install
+engine that derives hash subkey powers, and four statistics banks behind a
+4x4 arbiter. The kit is ASAP7. The core clock runs at 1.125 GHz (888 ps)
+at the slow corner (SS, 0.63 V, 100 C).
+
+What you see at the ports and registers, and the outcome wherever requests
+meet on one resource, is in the interface document (``doc/interface.rst``).
+This document gives the design behind it: the pipeline, the memories, the
+floorplan, the clocks, the power grid and scan, with the main sizes and
+margins derived.
+
+Data flow
+---------
+
+A frame enters a partition on ``rx`` from the port parser, 128 bits a
+cycle. The partition forwards every beat unchanged to the fabric ingress
+buffer on ``tx`` two cycles later, and sends one verdict per frame, in
+frame order, on ``verdict``. The buffer commits or discards the stored
+frame by that verdict.
+
+Inside the partition each frame passes five units:
+
+#. Header extract and association fetch (``hdr_fetch``) takes beats 0 and
+   1, reads the association's replay bitmap and its sequence and count
+   word, and takes a snapshot of the pending-update table's entries of that
+   association in the same cycle.
+#. GHASH (``ghash_collect`` and four ``ghash_lane``) hashes the AAD, the
+   ciphertext and the length block with the association's hash subkey
+   powers.
+#. Tag finalize and compare (``tag_check``) xors the hash with the frame's
+   tag mask from the cipher block and compares it with the ICV.
+#. The anti-replay window (``replay_window``) commits each frame in frame
+   order: it re-checks the sequence number against the committed state,
+   writes the window and the counts back on a good tag, and sends the
+   verdict.
+#. The pending-update table (``pending_table``) holds the unverified
+   updates of frames between their header check and the landing of their
+   commit write, so that a frame sees the updates of earlier frames of its
+   association.
+
+The top installs subkey powers and clears associations over each
+partition's ``inst`` port, reads counts back over ``rsp``, and counts good
+frames and bytes from each partition's ``stat`` events in four statistics
+banks. Software reaches all of it over AHB-Lite in the fabric clock domain.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - GHASH lanes
+     - 4
+     - one 256x128 power macro per lane, and one pass per minimum-size
+       frame (four blocks)
+   * - hash rate per port
+     - 64 bits a cycle, 72 Gb/s
+     - 4 lanes x 128 bits / 8 cycles at 1.125 GHz, against 51.2 Gb/s of
+       payload
+   * - minimum-size frame rate
+     - one frame every 8 cycles
+     - a minimum frame has four GHASH blocks (AAD 2, ciphertext 1,
+       length 1), one pass
+   * - verdict latency
+     - at most 28 cycles
+     - derived in the partition section
+   * - pending-update table
+     - 8 entries
+     - frames between header check and commit, see the partition section
+   * - partition memories
+     - four 256x128 (powers), one 256x128 (bitmaps), one 256x64 (T and
+       counts)
+     - 7,725 um2 of macros
+   * - top memories
+     - four 256x128 statistics banks
+     - 1,024 associations x 128 bits
+   * - statistics events
+     - 0.5 a cycle over four ports
+     - one event per minimum frame, one frame every 8 cycles a port
+
+LANES is a parameter of the RTL. Only 4 keeps both the four power macros
+of the memory list and one pass per minimum-size frame: 3 lanes take two
+passes (36 Gb/s), and 5 or 6 lanes need 5 or 6 power macros.
+
+.. include:: plan/ghash.rst
+
+.. include:: plan/partition.rst
+
+.. include:: plan/top.rst
+
+Clocks and resets
+-----------------
+
+``core_clk`` (888 ps) clocks the partitions and the top's install engine,
+statistics and band stages. ``fabric_clk`` (2.0 ns) clocks the AHB-Lite
+slave and the fabric half of the crossing. The two are asynchronous and
+meet only in ``cdc_handshake``, whose request, acknowledge and core-reset
+status pass through two-flop synchronizers behind the ``sync_2ff``
+wrapper. Command and read data cross as held data: they are stable while
+the request is high.
+
+Each reset is asserted asynchronously at the top and released through
+``reset_sync``: two synchronizer flops with asynchronous clear, then two
+plain flops, so that both edges of the reset reach synchronous-reset logic
+on a clock edge. Without the two plain flops a reset that falls just before
+an edge could leave the install engine half reset and issue a power write
+or a clear for a wrong association, which the SRAM would keep. The core
+reset is then pipelined through the band stages to each partition, where
+it is a synchronous reset. In scan shift ``test_mode`` holds both
+synchronized resets inactive.
+
+The minimum reset lengths (16 core cycles, 8 fabric cycles) are given in
+the interface document. The core figure covers 2 synchronizer and 2
+retiming stages, the reset pipeline to the partitions (at most 4 stages),
+and the fabric side's view of the core reset through its own synchronizer
+(3 fabric cycles, under 7 core cycles). The fabric figure covers its own 4
+stages and the core side's view of the fabric request through 2
+synchronizer stages.
+
+Skew budget
+~~~~~~~~~~~
+
+The requirements allow 100 ps of skew in the core domain through the
+hierarchy. Every fakeram input needs about 50 ps of hold, so the
+SRAMs' clock pins are hung on an earlier tap than the registers that feed
+them. Because the skew is counted from the earliest macro pin to the
+latest register, the budget is, at both the SS and the FF corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget
+   * - macro clock pins ahead of the partition's registers
+     - 30 ps
+   * - registers inside a partition
+     - 25 ps
+   * - between the four partitions' clock pins
+     - 20 ps
+   * - top registers against the partitions' registers
+     - 20 ps
+   * - total
+     - 95 ps
+
+Macro hold that the 30 ps offset does not cover is met by delay cells. The
+trees are balanced against the routed partition's own timing views, not
+an earlier abstract, and a script of the project measures the skew flat
+through the hierarchy.
+
+.. include:: plan/constraints.rst
+
+.. include:: plan/floorplan_port.rst
+
+.. include:: plan/floorplan_top.rst
+
+Power and IR drop
+-----------------
+
+The power virus streams minimum-size frames of random payload on all four
+ports, rotating across associations, while the install engine and the
+statistics banks work every cycle. The requirements take 2.5 mW for each
+256x128 macro and 1.6 mW for each 256x64 macro at that rate. The first
+estimate is 30 mW per partition (14.1 mW of it macros) and 30 mW at the
+top, about 150 mW in all, or 0.21 A per rail at 0.7 V.
+
+The limit is 3% per rail at 1.2 times the virus power, which is 2.5% at
+the virus power itself, the figure that sign-off measures. The drops of
+the two levels add, so the limit is shared: 2.1% at the top (bumps to the
+partitions' pins) and 0.4% inside a partition (pins to cells).
+
+Statistics traffic alone cannot keep the banks busy: four ports give 0.5
+events a cycle, and each event takes one two-cycle read-modify-write, so
+each of the four banks is busy a quarter of the cycles. The power analysis
+therefore adds the requirements' macro power to every macro instead of
+relying on the bank rate that the virus reaches.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop but the reset synchronizers' first two stages is a mux-D
+scan flop. Chains hold flops of one clock domain, at most 600 each, and
+are stitched by location after the first global placement. No chain ends
+on a synchronizer's first stage. The partition has 12 chains; the top has
+60 scan ports, 48 of them the partitions' chains, 10 for its core-clock
+registers and 2 for its fabric-clock registers. Clock gates are the kit's
+integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en``
+on its test enable.
+
+.. include:: plan/verification.rst
