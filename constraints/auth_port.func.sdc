@@ -1,0 +1,68 @@
+# Port partition, functional mode
+
+# Set the budgets in ps and fF
+set core_period 888
+set core_setup_uncertainty 27
+set hold_uncertainty 8
+set ingress_input 435
+set ingress_output 525
+set egress_output 525
+set band_input 200
+set band_output 200
+set test_input 640
+set test_output 730
+set port_load 5
+set port_driver BUFx4_ASAP7_75t_L
+
+# Create the core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays get 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+
+# Functional mode holds test_mode low, which releases the clock gates' test inputs
+set_case_analysis 0 [get_ports test_mode]
+
+# Drive and load the ports as the top's buffers do
+set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+set_load $port_load [all_outputs]
+
+# Count port delays from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# Ingress frames and tag masks, south edge
+set ingress_in [get_ports {rx_valid rx_data* rx_sop rx_eop rx_bytes* rx_assoc* mask_valid mask_data*}]
+set_input_delay {*}$core_outside -max $ingress_input $ingress_in
+set_input_delay {*}$core_outside -min 0 $ingress_in
+set_output_delay {*}$core_outside -max $ingress_output [get_ports {rx_ready mask_ready}]
+set_output_delay {*}$core_outside -min 0 [get_ports {rx_ready mask_ready}]
+
+# Egress frames and verdicts, north edge
+set egress_out [get_ports {tx_* verdict_*}]
+set_output_delay {*}$core_outside -max $egress_output $egress_out
+set_output_delay {*}$core_outside -min 0 $egress_out
+
+# Install, response and statistics ports to the top's band registers, north edge
+set band_in [get_ports {inst_* stat_credit core_rst_n}]
+set band_out [get_ports {rsp_* stat_valid stat_zero stat_assoc* stat_bytes*}]
+set_input_delay {*}$core_outside -max $band_input $band_in
+set_input_delay {*}$core_outside -min 0 $band_in
+set_output_delay {*}$core_outside -max $band_output $band_out
+set_output_delay {*}$core_outside -min 0 $band_out
+
+# Test ports from the top's west edge
+set test_in [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core_outside -max $test_input $test_in
+set_input_delay {*}$core_outside -min 0 $test_in
+set_output_delay {*}$core_outside -max $test_output [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
