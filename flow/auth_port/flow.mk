@@ -1,1 +1,148 @@
-# placeholder
+# auth_port physical flow
+
+AUTH_PORT_FLOW    := $(CURDIR)/flow/auth_port
+AUTH_PORT_CHECK   := $(CURDIR)/flow/check
+AUTH_PORT_COMMON  := $(CURDIR)/flow/common
+AUTH_PORT_BUILD   ?= $(abspath $(BUILD))/auth_port
+AUTH_PORT_NETLIST ?= $(BUILD)/synth/auth_port/synth.v
+AUTH_PORT_SDC     ?= $(CURDIR)/constraints/auth_port.func.sdc
+
+# Six threads, pinned to six cores, so that reruns repeat exactly
+AUTH_PORT_THREADS ?= 6
+AUTH_PORT_CPUS    ?= 9-14
+
+# The platform's own list is replaced on the command line because its
+# config.mk overwrites a design's. SDF* stays usable so that repair can size
+# the scan flops.
+AUTH_PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Run one stock flow target in a build folder ($(1) folder, $(2) targets)
+define auth_port_orfs
+	taskset -c $(AUTH_PORT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(AUTH_PORT_FLOW)/config.mk \
+	  WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
+	  REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects \
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(AUTH_PORT_THREADS) \
+	  SYNTH_NETLIST_FILES=$(abspath $(AUTH_PORT_NETLIST)) SDC_FILE=$(abspath $(AUTH_PORT_SDC)) \
+	  DONT_USE_CELLS='$(AUTH_PORT_DONT_USE)' $(AUTH_PORT_EXTRA) \
+	  -o $(1)/results/1_2_yosys.v -o $(1)/results/1_2_yosys.sdc $(2)
+endef
+
+# Print the settings of some sections of config.mk ($(1) section names)
+auth_port_sections = awk '/^\# (Common|Floorplan|Macros|Taps|Power grid|Placement)$$/ \
+  { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(AUTH_PORT_FLOW)/config.mk
+
+# Refresh a content stamp only when its inputs changed ($(1) stamp, $(2) command)
+define auth_port_stamp
+	@mkdir -p $(dir $(1))
+	@{ $(2); } | md5sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; \
+	  else mv $(1).new $(1); echo "auth_port: inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Stage inputs beyond the previous stage's database
+AUTH_PORT_INPUTS_1_synth               = $(call auth_port_sections,Common)
+AUTH_PORT_INPUTS_2_1_floorplan         = $(call auth_port_sections,Common|Floorplan); \
+  cat $(AUTH_PORT_FLOW)/floorplan.tcl $(AUTH_PORT_COMMON)/scan_swap.tcl
+AUTH_PORT_INPUTS_2_2_floorplan_macro   = $(call auth_port_sections,Common|Macros); \
+  cat $(AUTH_PORT_FLOW)/macro_place.tcl
+AUTH_PORT_INPUTS_2_3_floorplan_tapcell = $(call auth_port_sections,Common|Taps)
+AUTH_PORT_INPUTS_2_4_floorplan_pdn     = $(call auth_port_sections,Common|Power grid); \
+  cat $(AUTH_PORT_FLOW)/pdn.tcl
+AUTH_PORT_INPUTS_3_1_place_gp_skip_io  = $(call auth_port_sections,Common|Placement); \
+  cat $(AUTH_PORT_COMMON)/scan_stitch.tcl
+AUTH_PORT_INPUTS_3_2_place_iop         = $(call auth_port_sections,Common|Placement); \
+  cat $(AUTH_PORT_FLOW)/pin_place.tcl
+AUTH_PORT_INPUTS_3_3_place_gp          = $(call auth_port_sections,Common|Placement)
+AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placement)
+AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement)
+
+# Extra stock targets that a stage's output needs
+AUTH_PORT_AFTER_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
+AUTH_PORT_AFTER_3_5_place_dp      = do-3_place do-3_place.sdc
+
+# Define one stage in one build folder ($(1) folder, $(2) stage, $(3) previous database)
+define auth_port_stage
+$(1)/stamps/$(2).md5: $(3) auth-port-force
+	$$(call auth_port_stamp,$$@,md5sum $(3); $$(AUTH_PORT_INPUTS_$(2)))
+
+$(1)/results/$(2).odb: $(1)/stamps/$(2).md5
+	@echo "auth_port: running $(2) in $(1)"
+	$$(call auth_port_orfs,$(1),do-$(2) $$(AUTH_PORT_AFTER_$(2)))
+	ODB_FILE=$$@ DEF_FILE=$(1)/results/$(2).def \
+	  $$(call auth_port_orfs,$(1),run RUN_SCRIPT=$(AUTH_PORT_COMMON)/write_def.tcl RUN_LOG_NAME_STEM=$(2)_def)
+endef
+
+# Define the stages of one build folder ($(1) folder)
+define auth_port_flow
+$(1)/results/1_2_yosys.v: $(AUTH_PORT_NETLIST) $(AUTH_PORT_SDC) auth-port-force
+	@mkdir -p $(1)/results
+	@cmp -s $(AUTH_PORT_NETLIST) $(1)/results/1_2_yosys.v || cp $(AUTH_PORT_NETLIST) $(1)/results/1_2_yosys.v
+	@cmp -s $(AUTH_PORT_SDC) $(1)/results/1_2_yosys.sdc || cp $(AUTH_PORT_SDC) $(1)/results/1_2_yosys.sdc
+
+$(1)/stamps/1_synth.md5: $(1)/results/1_2_yosys.v auth-port-force
+	$$(call auth_port_stamp,$$@,cat $(1)/results/1_2_yosys.v $(1)/results/1_2_yosys.sdc; $$(AUTH_PORT_INPUTS_1_synth))
+
+$(1)/results/1_synth.odb: $(1)/stamps/1_synth.md5
+	@echo "auth_port: running 1_synth in $(1)"
+	$$(call auth_port_orfs,$(1),do-1_synth)
+
+$(call auth_port_stage,$(1),2_1_floorplan,$(1)/results/1_synth.odb)
+$(call auth_port_stage,$(1),2_2_floorplan_macro,$(1)/results/2_1_floorplan.odb)
+$(call auth_port_stage,$(1),2_3_floorplan_tapcell,$(1)/results/2_2_floorplan_macro.odb)
+$(call auth_port_stage,$(1),2_4_floorplan_pdn,$(1)/results/2_3_floorplan_tapcell.odb)
+$(call auth_port_stage,$(1),3_1_place_gp_skip_io,$(1)/results/2_4_floorplan_pdn.odb)
+$(call auth_port_stage,$(1),3_2_place_iop,$(1)/results/3_1_place_gp_skip_io.odb)
+$(call auth_port_stage,$(1),3_3_place_gp,$(1)/results/3_2_place_iop.odb)
+$(call auth_port_stage,$(1),3_4_place_resized,$(1)/results/3_3_place_gp.odb)
+$(call auth_port_stage,$(1),3_5_place_dp,$(1)/results/3_4_place_resized.odb)
+endef
+
+$(eval $(call auth_port_flow,$(AUTH_PORT_BUILD)))
+$(eval $(call auth_port_flow,$(AUTH_PORT_BUILD)/ci))
+
+# Placement
+place-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
+	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/report_timing.tcl RUN_LOG_NAME_STEM=3_timing)
+
+floorplan-auth_port: $(AUTH_PORT_BUILD)/results/2_4_floorplan_pdn.odb
+
+# Checks of the placed design
+auth_port_check = ODB_FILE=$(2) CHECK_EXPECT=$(3) $(call auth_port_orfs,$(1),run \
+	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_$(notdir $(basename $(2))))
+
+check-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
+	$(call auth_port_check,$(AUTH_PORT_BUILD),$<,pass)
+
+# CI flow through global placement
+ci-auth_port: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
+	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD)/ci,run \
+	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/flow_check.tcl RUN_LOG_NAME_STEM=check_flow)
+	$(call auth_port_check,$(AUTH_PORT_BUILD)/ci,$<,pass)
+
+# Show that the check fails on a broken layout
+check-auth_port-bad: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
+	ODB_FILE=$< BAD_ODB_FILE=$(AUTH_PORT_BUILD)/ci/results/bad.odb \
+	  $(call auth_port_orfs,$(AUTH_PORT_BUILD)/ci,run \
+	  RUN_SCRIPT=$(CURDIR)/tests/cases/auth_port_bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan)
+	$(call auth_port_check,$(AUTH_PORT_BUILD)/ci,$(AUTH_PORT_BUILD)/ci/results/bad.odb,fail)
+
+# Abstract for the top, one corner a session
+abstract-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
+	grep -v '^set_driving_cell' $(AUTH_PORT_BUILD)/results/3_place.sdc > $(AUTH_PORT_BUILD)/results/3_abstract.sdc
+	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=slow \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow)
+	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=fast \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast)
+
+# Layout picture
+picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
+	DEF_FILE=$(AUTH_PORT_BUILD)/results/3_5_place_dp.def IMAGE_FILE=$(CURDIR)/doc/img/auth_port_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture)
+
+auth-port-force:
+
+.PHONY: place-auth_port floorplan-auth_port check-auth_port ci-auth_port check-auth_port-bad \
+	abstract-auth_port picture-auth_port auth-port-force

@@ -1,0 +1,67 @@
+# auth_port flow settings
+
+# Common
+export DESIGN_NAME     = auth_port
+export DESIGN_NICKNAME = auth_port
+export PLATFORM        = asap7
+
+PORT_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR   := $(abspath $(PORT_FLOW_DIR)/../..)
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/auth_port/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/auth_port.func.sdc
+
+# The flops and clock buffers come from the first Vt named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The fakeram views are typical only, so both corners load the same file.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Floorplan
+# Sizes are derived in the floorplan section of the plan: three facing macro
+# pairs with 17.5 um channels, 386 rows, and about 20 um of rows under the
+# macros.
+export DIE_AREA  = 0 0 154.98 106.65
+export CORE_AREA = 1.08 1.35 153.9 105.57
+
+export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
+export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PORT_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 1.5 2.0
+
+# Taps
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 2.0
+
+# Power grid
+export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL          = $(PORT_FLOW_DIR)/pin_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export SCAN_CHAINS          = 12
+export SCAN_CHAIN_MAX_FLOPS = 600
+export SCAN_SYNC_PATTERN    = *stage1*
+export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62

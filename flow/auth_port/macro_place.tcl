@@ -1,0 +1,81 @@
+# auth_port macro placement
+
+# Find the six memories by instance name
+set block [ord::get_db_block]
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  if { [regexp {u_power\W*(\d+)} $name -> lane] } {
+    dict set macros power$lane $inst
+  } elseif { [string match *u_window* $name] } {
+    dict set macros window $inst
+  } elseif { [string match *u_seqcnt* $name] } {
+    dict set macros seqcnt $inst
+  } else {
+    utl::error FLW 901 "Macro $name belongs to no planned column."
+  }
+}
+foreach key {power0 power1 power2 power3 window seqcnt} {
+  if { ![dict exists $macros $key] } {
+    utl::error FLW 902 "No macro found for $key."
+  }
+}
+
+# Columns from west to east
+# Each pair faces its pins into the channel between its two macros: the west
+# macro of a pair is mirrored (MY) so that its left-edge pins face east.
+set columns {
+  power0 MY
+  window R0
+  power1 MY
+  power2 R0
+  seqcnt MY
+  power3 R0
+}
+
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr { [$core xMin] / double($dbu) }]
+set core_right [expr { [$core xMax] / double($dbu) }]
+set core_top [expr { [$core yMax] / double($dbu) }]
+
+# Split the free width evenly over the three channels
+set macro_width 0.0
+foreach {key orient} $columns {
+  set master [[dict get $macros $key] getMaster]
+  set macro_width [expr { $macro_width + [$master getWidth] / double($dbu) }]
+}
+set channel [expr { ($core_right - $core_left - $macro_width) / 3.0 }]
+puts "Macro channel width [format %.3f $channel] um"
+
+# Place each column against the north core edge
+# x is kept on the 0.054 um site grid, rounded away from the neighbour so
+# that abutting backs never overlap. y is rounded down onto the M4 track grid
+# so that the left-edge pins sit on tracks and the top stays inside the core.
+set site 0.054
+set track 0.048
+set x $core_left
+set index 0
+foreach {key orient} $columns {
+  set inst [dict get $macros $key]
+  set master [$inst getMaster]
+  set width [expr { [$master getWidth] / double($dbu) }]
+  set height [expr { [$master getHeight] / double($dbu) }]
+  if { $index == 5 } {
+    set x [expr { floor(($core_right - $width) / $site + 1e-6) * $site }]
+  } else {
+    set x [expr { ceil($x / $site - 1e-6) * $site }]
+  }
+  set y [expr { floor(($core_top - $height) / $track + 1e-6) * $track }]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts "Placed $key ([$inst getName]) at [format {%.3f %.3f} $x $y] $orient"
+  set x [expr { $x + $width }]
+  if { $index % 2 == 0 } {
+    set x [expr { $x + $channel }]
+  }
+  incr index
+}

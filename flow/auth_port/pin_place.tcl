@@ -1,0 +1,43 @@
+# auth_port pin sides
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sort the ports by side
+# Ingress comes from the port parser and the cipher block to the south. Egress,
+# the install bus and the statistics channel go to the top's bus band to the
+# north, and so do the clock and the pipelined reset. Test ports enter from
+# the west, where the top keeps its test and reset logic.
+set sides [dict create north {} south {} west {}]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if { [regexp {^(rx|mask)_} $name] } {
+    dict lappend sides south $name
+  } elseif { [regexp {^(tx|verdict|inst|rsp|stat)_} $name] || $name in {core_clk core_rst_n} } {
+    dict lappend sides north $name
+  } elseif { [regexp {^scan_} $name] || $name eq "test_mode" } {
+    dict lappend sides west $name
+  } elseif { [$port getSigType] ni {POWER GROUND} } {
+    utl::error FLW 930 "Port $name has no side."
+  }
+}
+
+# Keep the west ports below the macros
+# The fakeram columns obstruct M4 from their halo to the north edge, so the
+# west pins stay within the rows under the macros.
+set macro_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set macro_bottom [expr { min($macro_bottom, [[$inst getBBox] yMin]) }]
+  }
+}
+set west_top [expr { $macro_bottom / double($dbu) - 2.0 }]
+set west_bottom [expr { [[$block getCoreArea] yMin] / double($dbu) }]
+
+# Constrain the sides
+set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:*
+set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+set_io_pin_constraint -pin_names [dict get $sides west] \
+  -region left:[format %.3f $west_bottom]-[format %.3f $west_top]
+puts "Pin sides: [llength [dict get $sides north]] north,\
+  [llength [dict get $sides south]] south, [llength [dict get $sides west]] west"

@@ -1,0 +1,5 @@
+# Database to DEF
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)
+puts "Wrote $::env(DEF_FILE)"
