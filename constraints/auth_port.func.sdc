@@ -9,8 +9,8 @@ set ingress_output 525
 set egress_output 525
 set band_input 200
 set band_output 200
-set test_input 640
-set test_output 730
+set test_input 645
+set test_output 735
 set port_load 5
 set port_driver BUFx4_ASAP7_75t_L
 

@@ -1,0 +1,248 @@
+Constraints
+-----------
+
+Each level has one SDC file for each mode in ``constraints/``:
+``grebe_auth.func.sdc``, ``grebe_auth.shift.sdc``, ``auth_port.func.sdc``
+and ``auth_port.shift.sdc``. Times are in ps and capacitances in fF, the
+units of the ASAP7 libraries. Each file sets its budgets at its head and
+then gives the clocks, the margins, the mode's constants, the drive and
+load of the ports, the port delays by interface, and last the exceptions.
+Synthesis and the layout flow read the functional file of their level, and
+sign-off reads both files of each level.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - held by case analysis
+   * - ``func``
+     - ``core_clk``
+     - 888 ps
+     - 27 ps
+     - 8 ps
+     - ``test_mode`` = 0
+   * - ``func``
+     - ``fabric_clk`` (top)
+     - 2,000 ps
+     - 60 ps
+     - 8 ps
+     -
+   * - ``shift``
+     - ``core_clk``
+     - 10 ns
+     - 27 ps
+     - 8 ps
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``shift``
+     - ``fabric_clk`` (top)
+     - 10 ns
+     - 60 ps
+     - 8 ps
+     -
+
+``scan_en`` is left free in the functional files. The layout flow reads
+only those, so it times each path from a scan flop to the next flop's scan
+input at the core period and repairs its hold, which the shift mode needs.
+``test_mode`` is held at 0 in functional mode and at 1 in shift mode, so
+no path from it is timed in either. In shift mode it holds the synchronized
+resets inactive.
+
+Every cell and net is derated by 5%, early and late. The fakeram macros
+have a typical view only, so their cell delays are derated by 10% instead.
+The derates stand beside the uncertainty and are read by synthesis too.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+5 fF, at both levels. At the partition these stand for the top's port
+buffers and its short wires.
+
+Port delays count from the mean clock arrival at the level's own
+registers. Each file sources the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) after the clocks, the case analysis and the
+loads, and takes ``at_mean_arrival`` of each clock. Before the clock tree
+this gives the clock alone. After the tree you must source the file again
+with ``clock_tree_built`` set to 1, so that the delays get their reference
+pin.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+These are the specification's limits. Every input has a minimum delay of 0
+and every output a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` input
+     - ``func`` output
+     - ``shift``
+   * - ``rx{p}_*``, ``mask{p}_*`` (south)
+     - ``core_clk``
+     - 355 ps
+     - 444 ps (``rx{p}_ready``, ``mask{p}_ready``)
+     - 3.0 ns
+   * - ``tx{p}_*``, ``verdict{p}_*`` (north)
+     - ``core_clk``
+     -
+     - 444 ps
+     - 3.0 ns
+   * - ``ahb_*`` (west)
+     - ``fabric_clk``
+     - 1,000 ps
+     - 1,000 ps
+     - 3.0 ns
+   * - ``scan_en``, ``test_mode``
+     - both
+     - 355 ps
+     -
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out`` 0 to 57
+     - ``core_clk``
+     - 355 ps
+     - 444 ps
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out`` 58 and 59
+     - ``fabric_clk``
+     - 355 ps
+     - 444 ps
+     - 3.0 ns
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own domain
+     - bound of 888 ps from the pin, see the exceptions
+     -
+     - the same
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has only ``core_clk``, and its port budgets are derived from
+the top's floorplan. The four partitions stand in a row along the top's
+south edge with 4.3 um channels, flush with the east edge, and the bus band
+above them is about 15 um tall. The ``rx`` and ``mask`` pins face the top's
+south pins across the core margin, the ``tx`` and ``verdict`` pins reach
+the top's north pins across the band, and the ``inst``, ``rsp`` and
+``stat`` pins face the band stage registers. The test ports enter each
+partition at its west edge. The farthest is ``u_port3``'s, about 580 um
+from the top's west pins.
+
+The parts were timed at the SS corner on the LVT libraries with the
+platform's wire RC (static timer on small test netlists, no derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - delay
+   * - ``BUFx4_ASAP7_75t_L`` port buffer into 5 fF
+     - 38 ps
+   * - ``DFFHQNx1_ASAP7_75t_L`` clock to output
+     - 47 ps
+   * - repeated wire, ``BUFx12f_ASAP7_75t_L`` every 150 um of M7
+     - 40 ps per 100 um (61 ps with ``BUFx4``)
+   * - skew between the top's registers and a partition's registers
+     - 20 ps, from the skew budget
+
+A budget is the top's own budget plus the top's share of the path. The
+partition must meet every budget in all four places, so each share is that
+of the farthest partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - ``func``
+     - top's share
+   * - ``rx_*``, ``mask_valid``, ``mask_data``
+     - in
+     - 435 ps
+     - 355 + 80: buffer 38, wire under 10, skew 20, reserve 12
+   * - ``rx_ready``, ``mask_ready``
+     - out
+     - 525 ps
+     - 444 + 80, as above
+   * - ``tx_*``, ``verdict_*``
+     - out
+     - 525 ps
+     - 444 + 80: buffer 38, 15 um across the band 10, skew 20, reserve 12
+   * - ``inst_*``, ``stat_credit``, ``core_rst_n``
+     - in
+     - 200 ps
+     - band register 47, 150 um of wire 60, skew 20, and 73 of reserve for
+       the crowded band
+   * - ``rsp_*``, ``stat_valid``, ``stat_zero``, ``stat_assoc``,
+       ``stat_bytes``
+     - out
+     - 200 ps
+     - 150 um of wire 60, band register setup 25, skew 20, and 95 of
+       reserve
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 645 ps
+     - 355 + 290: buffer 38, 580 um of wire 232, skew 20
+   * - ``scan_out``
+     - out
+     - 735 ps
+     - 444 + 290, as above
+
+In shift mode every partition port has 3.3 ns, the top's 3.0 ns plus the
+same 290 ps for the longest route. The 200 ps budgets of the band ports
+assume that the top's last stage of each bus, the reset pipeline included,
+is a register within 150 um of the partition's pins. The test ports leave
+the partition only 216 ps for ``scan_en`` (888 - 645 - 27) to reach every
+scan flop and clock gate, which needs a tree of strong buffers.
+
+Exceptions
+~~~~~~~~~~
+
+Only the top has exceptions, and each has its reason written above it in
+the SDC file. There is no multicycle path and no false path between
+registers of one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_max_delay 888 -ignore_clock_latency`` between ``core_clk`` and
+       ``fabric_clk``, both ways, and ``set_false_path -hold`` between them
+     - both
+     - The clocks are asynchronous. Every crossing passes a two-flop
+       synchronizer or is data held stable by the request and acknowledge
+       handshake, so a path needs a bound on its skew, not a clock check.
+       One core period is below the two destination cycles that a
+       synchronized request takes.
+   * - ``set_max_delay 888 -ignore_clock_latency`` from ``core_rst_n`` and
+       ``fabric_rst_n``, with an input delay of 0, and
+       ``set_false_path -hold`` from them
+     - both
+     - The resets are asserted asynchronously and released through
+       ``reset_sync``, so they need no recovery or removal check at the
+       port. The bound counts from the pin, and it holds the route to the
+       synchronizer to one core period.
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - both
+     - They are the mode's constants, as in the table of modes.
+
+The specification's limit on any ``set_max_delay`` is 888 ps. Because a
+bound from a port counts the port's input delay, the resets have an input
+delay of 0: with the shift mode's 3.0 ns the bound could not be met.
+
+What was run
+~~~~~~~~~~~~
+
+Every file was read by synthesis without a warning on its commands. The
+static timer read each file on the synthesized netlists and ``check_setup``
+reported nothing. The top's files were read first on a stand-in netlist
+with the top's ports, before the top's RTL was complete. ``signoff run
+--early`` has not been run on these files yet, and no figure here rests on
+a placed or routed layout.
