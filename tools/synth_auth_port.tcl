@@ -30,4 +30,11 @@ report_checks -path_count 20 -group_path_count 20 > $out_dir/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
 report_memories > $out_dir/memories.txt
 report_self_check > $out_dir/self_check.txt
+
+# Count the SLVT share of the instances
+set instances [llength [get_cells *]]
+set slvt [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *]]
+set channel [open $out_dir/vt.txt w]
+puts $channel [format "instances %d\nslvt %d\nslvt_share %.3f" $instances $slvt [expr {double($slvt) / $instances}]]
+close $channel
 report_results

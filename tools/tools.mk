@@ -37,6 +37,7 @@ $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@$(SYNTH_EXE) tools/synth_$(1).tcl $(SYNTH_DIR)/$(1) $(SYNTH_THREADS) $$($(1)_SOURCES) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
 	    || { grep -E 'ERROR|Warning' $(SYNTH_DIR)/$(1)/synth.log | head -40; echo "synthesis of $(1) failed"; rm -f $$@; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/$(1)/results.txt
+	@cat $(SYNTH_DIR)/$(1)/vt.txt
 	@test -s $$@
 
 synth-$(1): $(SYNTH_DIR)/$(1)/synth.v
