@@ -237,12 +237,32 @@ The specification's limit on any ``set_max_delay`` is 888 ps. Because a
 bound from a port counts the port's input delay, the resets have an input
 delay of 0: with the shift mode's 3.0 ns the bound could not be met.
 
+Timing views
+~~~~~~~~~~~~
+
+The partition's timing views must not count the clock port's driving cell
+into every arc. Set the global variable ``sdc_without_drivers`` to 1 before
+you read a partition SDC for the views, and the file leaves out its
+``set_driving_cell``.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's limits hold no port budgets, so its sign-off configuration
+must give the budgets of the table above as ``[[timing.port]]`` entries, with
+the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF for every port.
+Without them sign-off's ``sdc`` check fails on every port.
+
 What was run
 ~~~~~~~~~~~~
 
 Every file was read by synthesis without a warning on its commands. The
-static timer read each file on the synthesized netlists and ``check_setup``
-reported nothing. The top's files were read first on a stand-in netlist
-with the top's ports, before the top's RTL was complete. ``signoff run
---early`` has not been run on these files yet, and no figure here rests on
-a placed or routed layout.
+static timer read each file on the synthesized netlists, the top's with
+the partition's netlist in place, and ``check_setup`` reported nothing.
+``signoff run --early`` passed ``lock``, ``constrained``, ``exceptions`` and
+``sdc`` in both modes on each level's synthesized netlist, run with scratch
+configurations that held the partition's budgets as above. Those netlists
+came from RTL that was still being written, so the check must be repeated
+on the final RTL. At the top, the partition had no Liberty yet, so paths
+into and out of it were not judged. No figure here rests on a placed or
+routed layout.
