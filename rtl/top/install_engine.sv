@@ -1,0 +1,261 @@
+// Subkey power install and count reads
+
+module install_engine #(
+    parameter int DIGIT = 8
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic             start,
+    input  logic [1:0]       start_port,
+    input  logic [7:0]       start_index,
+    input  logic [127:0]     start_key,
+    output logic             start_taken,
+    output logic             busy,
+
+    input  logic             count_start,
+    input  logic [1:0]       count_port,
+    input  logic [7:0]       count_index,
+    output logic             count_done,
+    output logic [63:0]      count_data,
+
+    input  logic             zero_applied,
+
+    output logic             inst_valid,
+    output logic [1:0]       inst_port,
+    output logic [1:0]       inst_op,
+    output logic [7:0]       inst_assoc,
+    output logic [1:0]       inst_index,
+    output logic [127:0]     inst_data,
+    input  logic [3:0]       rsp_valid,
+    input  logic [3:0][63:0] rsp_data
+);
+
+    localparam int STEPS = 128 / DIGIT;
+    localparam int COUNT = $clog2(STEPS);
+    localparam logic [COUNT-1:0] LAST_STEP = COUNT'(STEPS - 1);
+
+    localparam logic [1:0] OP_WRITE = 2'd0;
+    localparam logic [1:0] OP_CLEAR = 2'd1;
+    localparam logic [1:0] OP_COUNT = 2'd2;
+
+    // Reduction polynomial in GCM bit order
+    localparam logic [127:0] POLY = {8'hE1, 120'd0};
+
+    typedef enum logic [2:0] {
+        IDLE,
+        WRITE,
+        WAIT,
+        CLEAR,
+        CLEAR_WAIT
+    } state_t;
+
+    function automatic logic [127:0] times_x(input logic [127:0] value);
+        times_x = (value >> 1) ^ (value[0] ? POLY : 128'd0);
+    endfunction
+
+    state_t                     state;
+    logic [1:0]                 target_port;
+    logic [7:0]                 target_index;
+    logic [1:0]                 power_number;
+    logic                       reply_seen;
+    logic                       zero_seen;
+    logic [127:0]               hash_key;
+    logic [127:0]               mul_v;
+    logic [127:0]               mul_x;
+    logic [127:0]               mul_z;
+    logic [COUNT-1:0]           mul_count;
+    logic                       mul_running;
+    logic [3:0]                 outstanding;
+    logic [3:0]                 count_owner;
+    logic                       count_pending;
+    logic [1:0]                 count_port_held;
+    logic [7:0]                 count_index_held;
+
+    // One digit of the multiply: Z ^= sum of X bits times V x^j, then V x^DIGIT
+    logic [127:0] v_shifted [DIGIT+1];
+    logic [127:0] product;
+
+    always_comb begin
+        v_shifted[0] = mul_v;
+        for (int j = 1; j <= DIGIT; j++) begin
+            v_shifted[j] = times_x(v_shifted[j-1]);
+        end
+        product = mul_z;
+        for (int j = 0; j < DIGIT; j++) begin
+            if (mul_x[127-j]) begin
+                product = product ^ v_shifted[j];
+            end
+        end
+    end
+
+    // Pick one command a cycle for the install bus
+    logic count_request;
+    logic engine_request;
+    logic issue_count;
+    logic issue_engine;
+    logic engine_reply;
+
+    assign count_request = count_pending && !outstanding[count_port_held];
+    assign engine_request = (state == WRITE || state == CLEAR) && !outstanding[target_port];
+    assign issue_count = count_request;
+    assign issue_engine = engine_request && !count_request;
+    assign engine_reply = rsp_valid[target_port] && !count_owner[target_port];
+
+    assign count_done = |(rsp_valid & count_owner);
+    assign count_data = rsp_data[count_port_held];
+
+    // Install sequence
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            start_taken <= 1'b0;
+            reply_seen <= 1'b0;
+            zero_seen <= 1'b0;
+            mul_running <= 1'b0;
+        end else begin
+            start_taken <= start && state == IDLE;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state <= WRITE;
+                        busy <= 1'b1;
+                    end
+                end
+                WRITE: begin
+                    reply_seen <= 1'b0;
+                    if (issue_engine) begin
+                        state <= WAIT;
+                        mul_running <= power_number != 2'd3;
+                    end
+                end
+                WAIT: begin
+                    if (engine_reply) begin
+                        reply_seen <= 1'b1;
+                    end
+                    if ((reply_seen || engine_reply) && !mul_running) begin
+                        state <= power_number == 2'd3 ? CLEAR : WRITE;
+                    end
+                end
+                CLEAR: begin
+                    reply_seen <= 1'b0;
+                    zero_seen <= 1'b0;
+                    if (issue_engine) begin
+                        state <= CLEAR_WAIT;
+                    end
+                end
+                CLEAR_WAIT: begin
+                    if (engine_reply) begin
+                        reply_seen <= 1'b1;
+                    end
+                    if (zero_applied) begin
+                        zero_seen <= 1'b1;
+                    end
+                    if ((reply_seen || engine_reply) && (zero_seen || zero_applied)) begin
+                        state <= IDLE;
+                        busy <= 1'b0;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+            if (mul_running && mul_count == 0) begin
+                mul_running <= 1'b0;
+            end
+        end
+    end
+
+    // Install target and power number
+    always_ff @(posedge clk) begin
+        if (start && state == IDLE) begin
+            target_port <= start_port;
+            target_index <= start_index;
+            hash_key <= start_key;
+            power_number <= 2'd0;
+        end else if (state == WAIT && (reply_seen || engine_reply) && !mul_running) begin
+            power_number <= power_number + 2'd1;
+        end
+    end
+
+    // Multiplier datapath; Z holds the power to write between products
+    always_ff @(posedge clk) begin
+        if (start && state == IDLE) begin
+            mul_z <= start_key;
+        end else if (state == WRITE && issue_engine && power_number != 2'd3) begin
+            mul_x <= mul_z;
+            mul_v <= hash_key;
+            mul_z <= 128'd0;
+            mul_count <= LAST_STEP;
+        end else if (mul_running) begin
+            mul_x <= mul_x << DIGIT;
+            mul_v <= v_shifted[DIGIT];
+            mul_z <= product;
+            mul_count <= mul_count - 1;
+        end
+    end
+
+    // Outstanding command per port
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            outstanding <= 4'd0;
+            count_owner <= 4'd0;
+            count_pending <= 1'b0;
+        end else begin
+            for (int p = 0; p < 4; p++) begin
+                if (rsp_valid[p]) begin
+                    outstanding[p] <= 1'b0;
+                    count_owner[p] <= 1'b0;
+                end
+            end
+            if (issue_count) begin
+                outstanding[count_port_held] <= 1'b1;
+                count_owner[count_port_held] <= 1'b1;
+                count_pending <= 1'b0;
+            end else if (issue_engine) begin
+                outstanding[target_port] <= 1'b1;
+            end
+            if (count_start) begin
+                count_pending <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (count_start) begin
+            count_port_held <= count_port;
+            count_index_held <= count_index;
+        end
+    end
+
+    // Install bus register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            inst_valid <= 1'b0;
+        end else begin
+            inst_valid <= issue_count || issue_engine;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_count) begin
+            inst_port <= count_port_held;
+            inst_op <= OP_COUNT;
+            inst_assoc <= count_index_held;
+            inst_index <= 2'd0;
+        end else if (issue_engine) begin
+            inst_port <= target_port;
+            inst_op <= state == CLEAR ? OP_CLEAR : OP_WRITE;
+            inst_assoc <= target_index;
+            inst_index <= power_number;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_engine && state == WRITE) begin
+            inst_data <= mul_z;
+        end
+    end
+
+endmodule
