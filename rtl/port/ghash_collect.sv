@@ -85,23 +85,25 @@ module ghash_collect #(
     assign completes = blk_last || count == LAST_SLOT;
 
     // Start the group at once when its last block meets free lanes
-    assign load_bypass = accept && !group_done && completes && lanes_free && power_ok;
+    assign load_bypass = accept && completes && lanes_free && power_ok;
     assign load = load_buffered || load_bypass;
-    assign load_last = load_bypass ? blk_last : group_last;
-    assign group_size = load_bypass ? count + 1'b1 : count;
+
+    // Select the group from registers alone, because a load while no group waits can only be a bypass
+    assign load_last = group_done ? group_last : blk_last;
+    assign group_size = group_done ? count : count + 1'b1;
 
     // Right-align the group and pick its carry lane
     for (genvar lane = 0; lane < LANES; lane++) begin : g_align
         if (lane == LANES - 1) begin : g_end
-            assign lane_block[lane] = load_bypass ? blk_data : slot[lane];
+            assign lane_block[lane] = group_done ? slot[lane] : blk_data;
         end else begin : g_inner
-            assign lane_block[lane] = load_bypass ? slot[lane+1] : slot[lane];
+            assign lane_block[lane] = group_done ? slot[lane] : slot[lane+1];
         end
 
         assign next_active[lane] = lane >= LANES - int'(group_size);
         assign next_carry[lane] = carry_pending && lane == LANES - int'(group_size);
-        assign carry_now[lane] = load && running && next_carry[lane];
-        assign carry_later[lane] = load && !running && next_carry[lane];
+        assign carry_now[lane] = running && lanes_free && next_carry[lane];
+        assign carry_later[lane] = !running && next_carry[lane];
         assign carry_inject[lane] = step_first && carry_lane[lane];
     end
 
@@ -237,6 +239,7 @@ module ghash_collect #(
             .scan_en          (scan_en),
             .power_load       (power_capture),
             .power_data       (reflect(pwr_rd_data[128*lane+:128])),
+            .operand_take     (lanes_free),
             .operand_load     (load && next_active[lane]),
             .operand_data     (reflect(lane_block[lane])),
             .carry_top        (carry_top_sum & {16{carry_now[lane]}}),

@@ -5,6 +5,7 @@ module ghash_lane (
     input  logic         scan_en,
     input  logic         power_load,
     input  logic [127:0] power_data,
+    input  logic         operand_take,
     input  logic         operand_load,
     input  logic [127:0] operand_data,
     input  logic [15:0]  carry_top,
@@ -57,8 +58,10 @@ module ghash_lane (
         power <= power_data;
     end
 
-    // Load or shift the operand, highest digit first
-    assign operand_base = operand_load ? operand_data : {operand[111:0], 16'b0};
+    // Load or shift the operand, highest digit first. The load data is selected
+    // whenever a load can happen and the gate decides, which keeps the input
+    // handshake off the select.
+    assign operand_base = operand_take ? operand_data : {operand[111:0], 16'b0};
 
     // Add the carry last so that the loop from the other lanes sees one XOR here
     assign operand_next = operand_base ^ carry_rest ^ {carry_top, 112'b0};

@@ -26,7 +26,9 @@ module tag_check (
     logic         result_full;
     logic [127:0] result_head;
     logic         result_here;
-    logic [127:0] result;
+    logic [127:0] expected;
+    logic         match_now;
+    logic         match_queued;
     logic         judge;
     logic         mask_push;
     logic         icv_push;
@@ -39,7 +41,6 @@ module tag_check (
 
     // Take a new result straight from the lanes when none is waiting
     assign result_here = !result_empty || res_valid;
-    assign result = result_empty ? res_hash : result_head;
     assign judge = result_here && !mask_empty && !icv_empty;
     assign result_push = res_valid && !(result_empty && judge);
 
@@ -89,7 +90,12 @@ module tag_check (
         .head      (result_head)
     );
 
-    // Compare in frame order
+    // Compare both candidates and select late, to keep the queue state off the wide compare
+    assign expected = mask_head ^ icv_head;
+    assign match_now = res_hash == expected;
+    assign match_queued = result_head == expected;
+
+    // Judge in frame order
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tag_valid <= 1'b0;
@@ -97,7 +103,7 @@ module tag_check (
         end else begin
             tag_valid <= judge;
             if (judge) begin
-                tag_ok <= (result ^ mask_head) == icv_head;
+                tag_ok <= result_empty ? match_now : match_queued;
             end
         end
     end
