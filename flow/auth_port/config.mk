@@ -32,10 +32,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Floorplan
 # Sizes are derived in the floorplan section of the plan: three facing macro
-# pairs with 17.5 um channels, 386 rows, and about 20 um of rows under the
+# pairs with 17.5 um channels, 384 rows, and 19.44 um of rows under the
 # macros.
-export DIE_AREA  = 0 0 154.98 106.65
-export CORE_AREA = 1.08 1.35 153.9 105.57
+export DIE_AREA  = 0 0 154.98 106.92
+export CORE_AREA = 1.08 2.16 153.9 105.84
 
 export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
 export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
@@ -65,3 +65,9 @@ export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
+
+# Checks
+export FLOORPLAN_UTIL_MAX         = 0.60
+export FLOORPLAN_CHANNEL_ROWS_MIN = 14
+export FLOORPLAN_TOP_LAYER        = M6
+export SCAN_ENABLE_MAX_FANOUT     = 40

@@ -29,7 +29,7 @@ define auth_port_orfs
 endef
 
 # Print the settings of some sections of config.mk ($(1) section names)
-auth_port_sections = awk '/^\# (Common|Floorplan|Macros|Taps|Power grid|Placement)$$/ \
+auth_port_sections = awk '/^\# (Common|Floorplan|Macros|Taps|Power grid|Placement|Checks)$$/ \
   { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(AUTH_PORT_FLOW)/config.mk
 
 # Refresh a content stamp only when its inputs changed ($(1) stamp, $(2) command)
@@ -109,24 +109,34 @@ place-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 floorplan-auth_port: $(AUTH_PORT_BUILD)/results/2_4_floorplan_pdn.odb
 
 # Checks of the placed design
-auth_port_check = ODB_FILE=$(2) CHECK_EXPECT=$(3) $(call auth_port_orfs,$(1),run \
+auth_port_check = ODB_FILE=$(2) CHECK_EXPECT='$(3)' $(call auth_port_orfs,$(1),run \
 	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_$(notdir $(basename $(2))))
 
 check-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 	$(call auth_port_check,$(AUTH_PORT_BUILD),$<,pass)
 
 # CI flow through global placement
+auth_port_flow_check = ODB_FILE=$(2) SDC_SOURCE=$(3) CHECK_EXPECT='$(4)' $(call auth_port_orfs,$(1),run \
+	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/flow_check.tcl RUN_LOG_NAME_STEM=check_flow_$(notdir $(basename $(3))))
+
 ci-auth_port: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
-	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD)/ci,run \
-	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/flow_check.tcl RUN_LOG_NAME_STEM=check_flow)
+	$(call auth_port_flow_check,$(AUTH_PORT_BUILD)/ci,$<,$(AUTH_PORT_BUILD)/ci/results/1_2_yosys.sdc,pass)
 	$(call auth_port_check,$(AUTH_PORT_BUILD)/ci,$<,pass)
 
-# Show that the check fails on a broken layout
+# Show that both checks fail on broken inputs
+# The broken constraints name a port that does not exist and drop the output
+# delays of the egress, which leaves its endpoints unconstrained.
 check-auth_port-bad: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
+	sed -e '/^set_output_delay.*\(tx_\|egress\)/s/^/# /' $(AUTH_PORT_BUILD)/ci/results/1_2_yosys.sdc \
+	  > $(AUTH_PORT_BUILD)/ci/results/bad.sdc
+	echo 'set_false_path -to [get_ports tx_missing]' >> $(AUTH_PORT_BUILD)/ci/results/bad.sdc
+	$(call auth_port_flow_check,$(AUTH_PORT_BUILD)/ci,$<,$(AUTH_PORT_BUILD)/ci/results/bad.sdc,\
+	  constraints endpoints)
 	ODB_FILE=$< BAD_ODB_FILE=$(AUTH_PORT_BUILD)/ci/results/bad.odb \
 	  $(call auth_port_orfs,$(AUTH_PORT_BUILD)/ci,run \
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/auth_port_bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan)
-	$(call auth_port_check,$(AUTH_PORT_BUILD)/ci,$(AUTH_PORT_BUILD)/ci/results/bad.odb,fail)
+	$(call auth_port_check,$(AUTH_PORT_BUILD)/ci,$(AUTH_PORT_BUILD)/ci/results/bad.odb,\
+	  halos macro_orientation pin_sides routing_layers scan_chains)
 
 # Abstract for the top, one corner a session
 abstract-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb

@@ -53,10 +53,12 @@ puts "Macro channel width [format %.3f $channel] um"
 
 # Place each column against the north core edge
 # x is kept on the 0.054 um site grid, rounded away from the neighbour so
-# that abutting backs never overlap. y is rounded down onto the M4 track grid
-# so that the left-edge pins sit on tracks and the top stays inside the core.
+# that abutting backs never overlap. y is rounded down onto the 2.16 um grid
+# shared by the rows (0.27 um) and the M4 tracks (0.048 um), so the left-edge
+# pins sit on tracks and the bottom edge on a row boundary.
 set site 0.054
-set track 0.048
+set grid 2.16
+set core_bottom [expr { [$core yMin] / double($dbu) }]
 set x $core_left
 set index 0
 foreach {key orient} $columns {
@@ -69,7 +71,7 @@ foreach {key orient} $columns {
   } else {
     set x [expr { ceil($x / $site - 1e-6) * $site }]
   }
-  set y [expr { floor(($core_top - $height) / $track + 1e-6) * $track }]
+  set y [expr { $core_bottom + floor(($core_top - $height - $core_bottom) / $grid + 1e-6) * $grid }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   puts "Placed $key ([$inst getName]) at [format {%.3f %.3f} $x $y] $orient"
@@ -78,4 +80,17 @@ foreach {key orient} $columns {
     set x [expr { $x + $channel }]
   }
   incr index
+}
+
+# Keep cells out of the halos
+# Rows are cut around each macro later, but global placement does not read
+# rows, so hard blockages hold the halos from the first placement on.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+foreach key [dict keys $macros] {
+  set box [[dict get $macros $key] getBBox]
+  set x0 [expr { max([$core xMin], [$box xMin] - round($halo_x * $dbu)) }]
+  set y0 [expr { max([$core yMin], [$box yMin] - round($halo_y * $dbu)) }]
+  set x1 [expr { min([$core xMax], [$box xMax] + round($halo_x * $dbu)) }]
+  set y1 [expr { min([$core yMax], [$box yMax] + round($halo_y * $dbu)) }]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }

@@ -152,3 +152,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   $chain_buffer setDoNotTouch 1
 }
 puts "Scan stitch: scan_en drives $chain_count chain buffers"
+
+# Connect the new buffers to the supplies
+global_connect
