@@ -331,16 +331,20 @@ own power read.
        masks, installs
      - every hash and tag
      - pass
+   * - ``+test=random +seed=4``, LANES = 3, 5 and 6
+     - as above
+     - every hash and tag
+     - pass
 
-All five runs pass, and the same three tests also pass in the team's
-four-state simulator. A run fails on any mismatch, on a latency or
+All eight runs pass. The throughput, latency and first random test with
+four lanes also pass in the team's four-state simulator. A run fails on any mismatch, on a latency or
 throughput over the bounds above, or on a missing result (watchdog). Each
 of six hand-made faults in a copy of the RTL (a missing reduction tap, the
 wrong carry lane, the wrong compare operand, an early power read, the
 bypass left out and the start cycle open to new blocks) failed at least
 one run. Not verified here: the partition's ingress, which must keep the
-ICV order stated above, any LANES other than 4 (3, 5 and 6 elaborate but
-are not simulated), and scan.
+ICV order stated above, the throughput and latency of LANES other than 4,
+and scan.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -369,13 +373,15 @@ guessed port delays (150 ps on control inputs, 330 ps on
      - 2,638
      - 138 ps, the carry loop
    * - ``tag_check``
-     - 3,050
-     - 1,689
-     - 678
-     - 60 ps, queue select to ``tag_ok``
+     - 3,067
+     - 1,695
+     - 693
+     - 165 ps, queue pointer to ``tag_ok``
 
 The carry loop arrives at 707 ps against 845 ps required. The largest
 single stage is the fanout of an operand digit bit to 128 partial
 products. These are estimates before placement, with wire loads from the
-area. Note that the GHASH and tag logic alone take about 3,300 um2 of
+area. Static timing of the same ``ghash_collect`` netlist in OpenSTA, with
+the same libraries, derates and clock but no wire load, gives the carry
+loop 209 ps of slack (arrival 636 ps). Note that the GHASH and tag logic alone take about 3,300 um2 of
 cells, close to the 3,500 um2 planned for the whole partition.

@@ -22,12 +22,19 @@ module ghash_queue #(
 
     logic [WIDTH-1:0]      entry [DEPTH];
     logic [INDEX_BITS-1:0] write_index;
-    logic [INDEX_BITS-1:0] read_index;
+    logic [DEPTH-1:0]      read_select;
     logic [COUNT_BITS-1:0] count;
 
     assign empty = count == '0;
     assign full = count == FULL_COUNT;
-    assign head = entry[read_index];
+
+    // Read through a one-hot pointer, so each select bit drives one entry only
+    always_comb begin
+        head = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+            head = head | (entry[index] & {WIDTH{read_select[index]}});
+        end
+    end
 
     // Write each entry on its own gated clock
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -52,14 +59,14 @@ module ghash_queue #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_index <= '0;
-            read_index <= '0;
+            read_select <= DEPTH'(1);
             count <= '0;
         end else begin
             if (push) begin
                 write_index <= write_index == LAST_INDEX ? '0 : write_index + 1'b1;
             end
             if (pop) begin
-                read_index <= read_index == LAST_INDEX ? '0 : read_index + 1'b1;
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
             count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
         end

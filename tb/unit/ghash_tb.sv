@@ -2,9 +2,10 @@
 
 `timescale 1ns/1ps
 
-module ghash_tb;
+module ghash_tb #(
+    parameter int LANES = 4
+);
 
-    localparam int LANES = 4;
     localparam int MAX_FRAMES = 400;
     localparam int MAX_BLOCKS = MAX_FRAMES * 44;
     localparam logic [127:0] REDUCTION = {8'he1, 120'b0};
@@ -414,7 +415,7 @@ module ghash_tb;
             void'($value$plusargs("stall=%d", stall_percent));
             installs = 1'b1;
         end
-        $display("ghash_tb: test %s, seed %0d, stalls %0d%%, installs %0d", test_name, seed, stall_percent, installs);
+        $display("ghash_tb: test %s, seed %0d, stalls %0d%%, installs %0d, %0d lanes", test_name, seed, stall_percent, installs, LANES);
 
         if (gf_multiply(gf_multiply(CASE2_C, CASE2_H) ^ CASE2_LEN, CASE2_H) != CASE2_GHASH) begin
             $display("ghash_tb: ERROR reference multiply fails test case 2");
@@ -448,12 +449,12 @@ module ghash_tb;
             $display("ghash_tb: ERROR %0d results and %0d tags for %0d frames", next_result, next_tag, frame_count);
             errors++;
         end
-        if (test_name == "throughput" && result_interval_max != 8) begin
+        if (LANES >= 4 && test_name == "throughput" && result_interval_max != 8) begin
             $display("ghash_tb: ERROR minimum frames every %0d to %0d cycles, expected 8", result_interval_min, result_interval_max);
             errors++;
         end
 
-        if (test_name == "latency" && (max_len_to_result > 16 || max_cipher_to_tag > 22)) begin
+        if (LANES == 4 && test_name == "latency" && (max_len_to_result > 16 || max_cipher_to_tag > 22)) begin
             $display("ghash_tb: ERROR latency over the budget of 16 cycles from the length block and 22 from the last ciphertext block");
             errors++;
         end
