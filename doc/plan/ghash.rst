@@ -200,7 +200,12 @@ latest:
 
 So ``tag_valid`` comes at t0+23 at the latest, 22 cycles after the last
 ciphertext block reaches the collector, provided the tag mask and the ICV
-are already queued. From its acceptance, a length block waits at most 16
+are already queued. Other frame shapes finish earlier. If the last
+ciphertext block does not complete a group, the length block joins its
+group and one pass less stands ahead of it. If the collector refuses the
+last ciphertext block at t0+1, a complete group was already waiting at t0,
+so the passes ahead of it started a cycle earlier than above, and the last
+ciphertext block and the length block still share the third pass. From its acceptance, a length block waits at most 16
 cycles for its result (7 cycles until the running pass's step 7, then a
 full pass and one cycle). These two bounds are the numbers that
 verification checks.
