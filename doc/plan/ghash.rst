@@ -205,7 +205,11 @@ ciphertext block does not complete a group, the length block joins its
 group and one pass less stands ahead of it. If the collector refuses the
 last ciphertext block at t0+1, a complete group was already waiting at t0,
 so the passes ahead of it started a cycle earlier than above, and the last
-ciphertext block and the length block still share the third pass. From its acceptance, a length block waits at most 16
+ciphertext block and the length block still share the third pass. This
+holds when the ingress keeps at most one block of the frame outside the
+collector, as a single register stage does that refuses ``rx`` while the
+collector refuses its block. A deeper ingress buffer could queue a whole
+group behind a waiting one and add a pass. From its acceptance, a length block waits at most 16
 cycles for its result (7 cycles until the running pass's step 7, then a
 full pass and one cycle). These two bounds are the numbers that
 verification checks.
