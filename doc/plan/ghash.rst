@@ -248,7 +248,8 @@ only wait for its own ICV if that ICV beat is still refused, and then no
 later frame can reach the collector, so at most one result waits ahead of
 the ICVs. The interface relies on the ingress to keep that order: the ICV
 of a frame must be offered before the length block of the next frame.
-The RTL flags an overflow of the result queue as an error in simulation.
+An assertion in the RTL fails on an overflow of the result queue. It was
+seen to fail in a copy of the unit testbench that sends no ICVs.
 
 Ports
 ~~~~~

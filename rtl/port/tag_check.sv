@@ -108,11 +108,8 @@ module tag_check (
         end
     end
 
-    // Flag a result that finds the queue full
-    always_ff @(posedge clk) begin
-        if (rst_n && result_push && result_full && !judge) begin
-            $error("tag_check: result queue overflow");
-        end
-    end
+    // Check that a result never finds the queue full
+    assert property (@(posedge clk) disable iff (!rst_n) !(result_push && result_full && !judge))
+        else $error("tag_check: result queue overflow");
 
 endmodule
