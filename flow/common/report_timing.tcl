@@ -5,11 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ODB_FILE)] 3_place.sdc
 estimate_parasitics -placement
 
-# Apply on-chip variation
-# The clock is still ideal here, so 5% on every delay stands in for the OCV
-# that sign-off applies to the built tree.
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# The constraints carry the 5% on-chip variation and the uncertainty.
 
 # Report setup and hold paths at each corner
 foreach corner $::env(CORNERS) {
