@@ -1,0 +1,361 @@
+Top level
+---------
+
+The top, ``grebe_auth``, connects the four partitions' ingress and egress
+ports straight to its own pins and adds the shared logic: the AHB-Lite
+register slave, the crossing between the fabric and core clocks, the
+install engine, the statistics queues with their arbiter and four banks,
+and the pipeline registers that carry the buses along the strip. Every
+unit is in ``rtl/top``, one module per file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``ahb_slave``
+     - fabric
+     - register slave, key and install registers, COUNTS and STATS
+       snapshots
+   * - ``cdc_handshake``
+     - both
+     - request and acknowledge crossing of commands and read data, core
+       reset and install busy status
+   * - ``install_engine``
+     - core
+     - derives H^2 to H^4, writes H^1 to H^4 and the clear over ``inst``,
+       and issues count reads
+   * - ``stats_arbiter``
+     - core
+     - four event queues of depth 8, credits, a round-robin arbiter per
+       bank, and the pending AHB read
+   * - ``stats_bank`` (``u_stats_bank[0..3].u_bank``)
+     - core
+     - read-modify-write of one 256x128 macro behind ``sram_256x128``
+   * - ``band_stage``
+     - core
+     - pipeline registers of the install bus, the statistics channels, the
+       count responses, the credits and the partitions' resets
+
+A command from software takes this path: the slave decodes an access that
+needs the core domain, the crossing carries it over, the install engine or
+the statistics arbiter carries it out, and the result comes back the same
+way. Everything else the slave answers at once from its own registers.
+
+Register behaviour
+~~~~~~~~~~~~~~~~~~
+
+The register map and the access rules are in the interface document. The
+slave answers every local access with no wait state. ``ahb_readyout``,
+``ahb_resp`` and ``ahb_rdata`` come from flip-flops, so read data is
+chosen in the address phase. A write lands at the end of its data phase.
+To avoid returning stale data, a read of a key register in the data phase
+of a write to it returns the data being written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - after a fabric reset
+     - notes
+   * - ``ID``
+     - 0x4752_4542
+     - constant
+   * - ``STATUS``
+     - 0
+     - bit 0 is the synchronized core reset, bit 1 is set from the
+       ``INSTALL`` write until the engine's busy flag is seen clear, bit
+       2 is set when bit 0 rises while bit 1 is set, and cleared by the
+       next install that is taken
+   * - ``KEY0`` to ``KEY3``
+     - unchanged
+     - no reset, because the core side may still be taking them as
+       command data when a fabric reset starts; unknown after power-up
+       until written
+   * - ``INSTALL``
+     - 0
+     - updated when the install request is handed to the crossing, so a
+       write refused at once leaves it unchanged
+   * - COUNTS and STATS snapshots
+     - 0
+     - the slave keeps only the words that a later read can return: word
+       1 of COUNTS, words 1 to 3 of STATS
+
+An access gets ERROR at once, in its two-cycle form, for a size other
+than a word, an address that is not word aligned, an unlisted address, a
+write to a read-only address, a core-side access while ``STATUS`` bit 0 is
+set, and an ``INSTALL`` write while bit 1 is set. Because bit 1 is set by
+the write itself, a second ``INSTALL`` write can never reach the engine
+while it is busy, even before the engine's busy flag has crossed.
+
+A core-side access holds ``ahb_readyout`` low until the crossing returns.
+It raises the request one fabric cycle after its address phase, or later
+if the crossing is still finishing the previous access. The crossing adds
+4 to 5 fabric cycles and 2 to 3 core cycles to the core-side work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - core-side work (core cycles)
+   * - ``INSTALL`` write
+     - 2 (the engine takes the command)
+   * - STATS word 0
+     - 4, or 5 when the bank is in the first cycle of an update
+   * - COUNTS word 0 of port p
+     - 2 x (p + 1) + 3 plus the partition's answer time, more while an
+       install command to that port is outstanding
+
+Crossing protocol
+~~~~~~~~~~~~~~~~~
+
+``cdc_handshake`` uses a four-phase request and acknowledge. The request
+and the acknowledge each cross through a ``sync_2ff`` synchronizer. The
+command words (kind, port, index and the key) are the slave's registers,
+which do not change while the request is high, and the response words are
+a core-side register written in the cycle that raises the acknowledge and
+kept until the next response. Both are held data, read only when the
+synchronized request or acknowledge says so. Every path between the
+clocks is bounded to one core period in the constraints, so the data is
+settled two fabric edges before it is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - fabric side
+     - core side
+   * - 1
+     - raises the request when it is low and the synchronized acknowledge
+       is low
+     -
+   * - 2
+     -
+     - takes the command when the synchronized request is high, the side
+       is armed and idle, and an install finds the engine free
+   * - 3
+     -
+     - writes the response and raises the acknowledge when the command
+       ends, if the request has stayed high
+   * - 4
+     - takes the response, ends the AHB access and drops the request
+     -
+   * - 5
+     -
+     - drops the acknowledge when the request is seen low, and arms
+   * - 6
+     - sees the acknowledge low and is idle again
+     -
+
+The core side arms only after it has seen the request low. After a core
+reset it therefore never takes a request that was raised before the reset.
+Note that a waiting access is then ended only by the core reset status
+bit, so the fabric side must see that bit, which the minimum core reset
+length ensures.
+A command whose request falls while it runs (the fabric side was reset)
+completes, but raises no acknowledge, so its result can't be taken for a
+later request. After a fabric reset the fabric side starts no request
+until it sees the acknowledge low, as step 1 requires anyway.
+
+The core reset reaches the fabric side as a status bit: a core flip-flop
+that copies the inverted synchronized reset, through a ``sync_2ff``. A
+core-side access that meets the bit, waiting or not, ends with ERROR and
+drops the request. The engine's busy flag crosses the same way and is
+held one extra fabric cycle, because the two synchronizers can resolve one
+cycle apart when a core reset clears both together.
+
+Install sequence
+~~~~~~~~~~~~~~~~
+
+The engine takes {port, index, H} from the crossing and answers the
+handover in the next cycle. Its busy flag rises one cycle before the
+acknowledge, so the fabric side sees it no later than the acknowledge.
+The engine then runs these steps for power number n from 0 to 3:
+
+#. Issue a write power command (op 0, ``inst_index`` n) with H^(n+1)
+   once the port has no command outstanding.
+#. For n below 3, start H^(n+2) = H^(n+1)·H in the digit-serial
+   multiplier at the same time. It takes 8 bits of the multiplier a cycle
+   (16 cycles a product), in GCM's bit order and with the polynomial of
+   "The Galois/Counter Mode of Operation (GCM)", section 2.5.
+#. Wait for the command's ``rsp_valid`` and for the product.
+
+Then it issues the clear (op 1) and waits for both the clear's
+``rsp_valid`` and the bank's write of the zeroed entry, in either order,
+before it drops busy. Count reads share the install bus: the engine holds
+one command per port, a count read goes first when both want the bus in
+one cycle, and the response goes to whichever issued the command.
+
+The install is ordered against traffic as follows:
+
+* The four power words reach the macros before the clear, because each
+  command waits for the previous response. A frame whose beat 1 is taken
+  after the clear lands therefore uses only new powers. A frame in flight
+  across the install may use a mix and gets the stale verdict.
+* The partition sends the zeroing order after the clear, through the same
+  event queue as its statistics events. Every event queued ahead of it
+  updates the old entry first, and every later event counts into the
+  zeroed entry.
+* The install is complete, and ``STATUS`` bit 1 can clear, only after the
+  zero has been written to the bank.
+
+Statistics
+~~~~~~~~~~
+
+Each port's events enter a queue of 8 entries of {zero, index, bytes}.
+Each entry that leaves the queue returns one credit to the partition, so
+the 8 credits that the partition holds after reset can never overflow the
+queue. Entry {port, index} lives in bank (index[1:0] + port) mod 4 at
+address {port, index[7:2]}.
+
+For every bank, an arbiter picks one queue head that targets it, round
+robin from the port after the last grant, unless an AHB read for that bank
+is pending, which goes first. A bank takes a new operation in every cycle
+but the one right after it has taken an update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - cycle after issue
+     - next cycle
+   * - update (event)
+     - read the entry
+     - write {frames + 1, octets + bytes}
+   * - zero
+     - write 0
+     -
+   * - AHB read
+     - read the entry
+     - data to the crossing
+
+Because the update's write follows its read in the next cycle, the sum is
+formed from the macro's read data in one cycle (about 240 ps of read time
+and a 64-bit add). No later read can pass a write, so no forwarding is
+needed. An AHB read waits at most for the write cycle of one update.
+
+The worst traffic, four ports on indexes that map to one bank (ports 0 to
+3 on indexes 0, 3, 2 and 1), gives that bank 0.5 updates a cycle, which
+keeps it busy every cycle. The power virus rotates the ports' associations
+in step, so each bank sees one update every 8 cycles: the macro is enabled
+in 2 cycles of 8, a rate of 0.25. The power analysis adds the requirements'
+macro power for every bank on top of that.
+
+Bus band
+~~~~~~~~
+
+``band_stage`` is a pipeline of a given number of registers. The install
+bus and the partitions' reset run east as one chain with one stage per
+hop, and partition p taps it after stage p + 1. Each port's statistics
+channel and count response run west, and its credits east, through p + 1
+stages of their own. The valid bits and credits are cleared by reset, the
+data bits are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - install bus and reset stages
+     - statistics, response and credit stages
+     - distance from the west region
+   * - 0
+     - 1
+     - 1
+     - about 80 um
+   * - 1
+     - 2
+     - 2
+     - about 240 um
+   * - 2
+     - 3
+     - 3
+     - about 410 um
+   * - 3
+     - 4
+     - 4
+     - about 580 um
+
+The engine's bus register adds one more cycle, so a command reaches port
+p in p + 2 cycles after the engine decides to send it, and its response
+reaches the engine p + 1 cycles after ``rsp_valid``. The partition's
+``core_rst_n`` is the top's synchronized reset after p + 1 stages, ORed
+with ``test_mode`` as ``reset_sync`` does.
+
+Resets at the top
+~~~~~~~~~~~~~~~~~
+
+``reset_sync`` asserts its output at the second clock edge after the raw
+reset falls and releases it after the fourth edge after the raw reset
+rises. A raw reset of N cycles therefore resets the domain for about N + 2
+cycles.
+
+A core reset alone clears every core register of the top. The SRAMs keep
+their contents. Queued statistics events and an update between its read
+and its write are lost, and the queues and the partitions' credits restart
+together, because each partition is in reset for the same number of
+cycles as the top. An install or read in progress is abandoned, and the
+fabric side ends the waiting access with ERROR. Partition p leaves reset p
++ 1 cycles after the top.
+
+A fabric reset alone clears the slave, apart from the key registers, and
+the fabric half of the crossing. A command already taken by the core side
+completes there, and its result is dropped. The slave leaves reset 4
+fabric cycles after ``fabric_rst_n`` rises. A transfer in those cycles
+ends OKAY and is not taken.
+
+The minimum lengths of the interface document hold for this design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - needed
+     - given by the minimum length
+   * - core, 16 cycles
+     - the top's logic: 1 cycle. The partitions: the same pulse, up to 4
+       cycles later. The status bit must be seen by the fabric side's
+       synchronizer (3 fabric edges at most), which then aborts the access
+       and drops the request, seen low at the core side at most 14 core
+       cycles after the top's reset starts
+     - 18 core cycles of reset at the top and in each partition, and the
+       status bit high for 18 core cycles (16 ns, 8 fabric cycles)
+   * - fabric, 8 cycles
+     - the slave: 1 cycle. The core side sees the request low and drops
+       any acknowledge, and the fabric side sees it low: under 6 fabric
+       cycles
+     - 10 fabric cycles of reset
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Two unit testbenches check the top's units on their own, in
+``tb/unit``. They are run with Verilator (``--binary --timing``) and print
+``BENCH PASS`` when every check holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - design
+     - checks
+   * - ``top_install_tb``
+     - ``install_engine``
+     - H^1 to H^4 against a bit-serial GF(2^128) multiply, itself checked
+       against test case 2 of the GCM specification; write order, the
+       clear after the last power, one command per port, the wait for the
+       zero write, count reads beside installs; +seed=N
+   * - ``top_ahb_tb``
+     - ``ahb_slave``, ``cdc_handshake``, ``reset_sync``, with a core-side
+       model
+     - +test=registers (map, errors, key forwarding, snapshots, installs,
+       200 back-to-back word-0 reads), +test=core_reset (core reset of 16
+       cycles at 80 offsets of a read, then accesses straight after it,
+       and an install cut by a core reset), +test=fabric_reset (fabric
+       reset of 8 cycles at 40 offsets, with a slow core side so that the
+       abandoned command ends after the reset), +test=resets (both resets
+       alone and together at random points)
+
+The statistics arbiter and banks, the band stages and the whole top are
+not covered by these testbenches. They are left to the top-level
+testbench.
