@@ -329,7 +329,7 @@ The minimum lengths of the interface document hold for this design:
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-Two unit testbenches check the top's units on their own, in
+Three unit testbenches check the top's units on their own, in
 ``tb/unit``. They are run with Verilator (``--binary --timing``) and print
 ``BENCH PASS`` when every check holds.
 
@@ -355,7 +355,25 @@ Two unit testbenches check the top's units on their own, in
        reset of 8 cycles at 40 offsets, with a slow core side so that the
        abandoned command ends after the reset), +test=resets (both resets
        alone and together at random points)
+   * - ``top_stats_tb``
+     - ``stats_arbiter`` and four ``stats_bank``, with a macro model that
+       writes plainly
+     - +test=random (events and zeroings from four ports against a
+       reference in queue order, AHB reads that must return one whole
+       value of the entry, then every entry), +test=same_bank (four ports
+       on one bank: the bank busy every cycle, AHB reads within 5 cycles),
+       +test=virus (the power-virus pattern: every bank enabled in a
+       quarter of the cycles)
 
-The statistics arbiter and banks, the band stages and the whole top are
-not covered by these testbenches. They are left to the top-level
-testbench.
+Each testbench was seen to fail on a changed copy of its design (a wrong
+reduction constant, a missing wait for the zero write, no wait for the
+acknowledge low, an acknowledge for an abandoned command, no key
+forwarding, no block after an update, no read priority, a lost byte bit).
+One change survives: arming the core side in reset changes nothing while
+resets keep their minimum length, because the request is always seen low
+before the core side leaves reset.
+
+The band stages and the whole top are not covered by these testbenches.
+They are left to the top-level testbench. Note that the kit's macro model
+ORs a write into the stored word, so a top-level simulation with it can't
+zero a statistics entry.
