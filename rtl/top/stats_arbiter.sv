@@ -51,6 +51,11 @@ module stats_arbiter #(
         logic [POINTER-1:0]   write_pointer;
         logic [POINTER-1:0]   read_pointer;
         logic [POINTER:0]     fill;
+        logic [POINTER-1:0]   next_pointer;
+        logic [POINTER:0]     next_fill;
+        logic [1:0]           next_low_index;
+        logic                 head_valid_held;
+        logic [1:0]           head_bank_held;
 
         always_ff @(posedge clk) begin
             if (event_valid[p]) begin
@@ -69,23 +74,34 @@ module stats_arbiter #(
                 if (event_valid[p]) begin
                     write_pointer <= write_pointer + 1'b1;
                 end
-                if (dequeue[p]) begin
-                    read_pointer <= read_pointer + 1'b1;
-                end
-                if (event_valid[p] && !dequeue[p]) begin
-                    fill <= fill + 1'b1;
-                end else if (dequeue[p] && !event_valid[p]) begin
-                    fill <= fill - 1'b1;
-                end
+                read_pointer <= next_pointer;
+                fill <= next_fill;
+            end
+        end
+
+        // Keep the head's valid flag and bank in registers, so the arbiter does not wait for the queue read
+        assign next_pointer = read_pointer + POINTER'(dequeue[p]);
+        assign next_fill = fill + (POINTER+1)'(event_valid[p]) - (POINTER+1)'(dequeue[p]);
+        assign next_low_index = fill == (POINTER+1)'(dequeue[p]) ? event_assoc[p][1:0] : entry_assoc[next_pointer][1:0];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                head_valid_held <= 1'b0;
+            end else begin
+                head_valid_held <= next_fill != '0;
             end
         end
 
         // Bank of the head entry: (index[1:0] + port) mod 4
-        assign head_valid[p] = fill != '0;
+        always_ff @(posedge clk) begin
+            head_bank_held <= next_low_index + 2'(p);
+        end
+
+        assign head_valid[p] = head_valid_held;
+        assign head_bank[p] = head_bank_held;
         assign head_zero[p] = entry_zero[read_pointer];
         assign head_assoc[p] = entry_assoc[read_pointer];
         assign head_bytes[p] = entry_bytes[read_pointer];
-        assign head_bank[p] = entry_assoc[read_pointer][1:0] + 2'(p);
 
         // Return a credit for every entry that leaves
         assign dequeue[p] = grant[0][p] || grant[1][p] || grant[2][p] || grant[3][p];

@@ -239,7 +239,17 @@ module top_ahb_tb;
         end
         resp = ahb_resp;
         rdata = ahb_rdata;
+        if (!write && !resp && $isunknown(rdata)) begin
+            fail($sformatf("read of %h returned unknown bits", addr));
+        end
     endtask
+
+    // Four-state check: the bus handshake outputs are never unknown once the slave is out of reset
+    always @(negedge fabric_clk) begin
+        if (fabric_reset_n === 1'b1 && $isunknown({ahb_readyout, ahb_resp})) begin
+            fail("ahb_readyout or ahb_resp unknown");
+        end
+    end
 
     task automatic read_expect(input logic [15:0] addr, input logic expect_resp, input logic [31:0] expect_data);
         logic        resp;
