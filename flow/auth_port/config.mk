@@ -62,6 +62,9 @@ export SCAN_CHAIN_MAX_FLOPS = 600
 export SCAN_SYNC_PATTERN    = *stage1*
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
 
+export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT       = 100
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62

@@ -55,7 +55,8 @@ AUTH_PORT_INPUTS_3_2_place_iop         = $(call auth_port_sections,Common|Placem
   cat $(AUTH_PORT_FLOW)/pin_place.tcl
 AUTH_PORT_INPUTS_3_3_place_gp          = $(call auth_port_sections,Common|Placement)
 AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placement)
-AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement)
+AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement); \
+  cat $(AUTH_PORT_FLOW)/place_repair.tcl
 
 # Extra stock targets that a stage's output needs
 AUTH_PORT_AFTER_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
