@@ -62,6 +62,7 @@ export SCAN_CHAIN_MAX_FLOPS = 600
 export SCAN_SYNC_PATTERN    = *stage1*
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
 
+export PRE_RESIZE_TCL        = $(COMMON_DIR)/scan_enable_release.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT       = 100
 
