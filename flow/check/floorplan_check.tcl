@@ -258,6 +258,25 @@ foreach net [$block getNets] {
 }
 puts "Check routing layers: signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
+# Tell a buffer or inverter by its pins
+# Repair uses clock inverters (CKINVDC) and delay cells as buffers too, so
+# any cell with one signal input and one output counts.
+proc is_repeater { master } {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    if { [$mterm getIoType] eq "INPUT" } {
+      incr inputs
+    } elseif { [$mterm getIoType] eq "OUTPUT" } {
+      incr outputs
+    }
+  }
+  return [expr { $inputs == 1 && $outputs == 1 && [$master findMTerm CLK] eq "NULL" }]
+}
+
 # Trace the scan chains
 # Port buffers may stand between a scan port and its flop, so the trace walks
 # through buffers and inverters to the next SI pin or scan port.
@@ -279,7 +298,7 @@ proc scan_sinks { net } {
       set inst [$iterm getInst]
       if { [[$iterm getMTerm] getName] eq "SI" } {
         lappend sinks [list flop $inst]
-      } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      } elseif { [is_repeater [$inst getMaster]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
             lappend pending [$output getNet]
@@ -373,7 +392,7 @@ while { [llength $pending] > 0 } {
     }
     incr loads
     set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [is_repeater [$inst getMaster]] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
           lappend pending [$output getNet]

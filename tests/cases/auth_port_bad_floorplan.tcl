@@ -39,7 +39,7 @@ puts "Fault: tx_valid on the south edge, inst_valid on M7"
 
 # Join the first two scan chains into one
 # Port buffers may sit between scan_in and the first flop, so the walk
-# steps through buffers.
+# steps through buffers and inverters until it meets an SI pin.
 proc next_stage { net } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -49,8 +49,14 @@ proc next_stage { net } {
     if { [[$iterm getMTerm] getName] eq "SI" } {
       return $inst
     }
-    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
-      return [next_stage [[$inst findITerm Y] getNet]]
+    set inputs [lsearch -all [lmap term [$inst getITerms] { $term isInputSignal }] 1]
+    set outputs [lsearch -all -inline -not -exact [lmap term [$inst getITerms] \
+      { expr { [$term isOutputSignal] ? $term : "" } }] ""]
+    if { [llength $inputs] == 1 && [llength $outputs] == 1 } {
+      set found [next_stage [[lindex $outputs 0] getNet]]
+      if { $found ne "" } {
+        return $found
+      }
     }
   }
   return ""
