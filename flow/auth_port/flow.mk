@@ -110,6 +110,11 @@ place-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 
 floorplan-auth_port: $(AUTH_PORT_BUILD)/results/2_4_floorplan_pdn.odb
 
+# Global route estimate of the placed design
+route-estimate-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
+	ODB_FILE=$(AUTH_PORT_BUILD)/results/3_place.odb $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate)
+
 # Checks of the placed design
 auth_port_check = ODB_FILE=$(2) CHECK_EXPECT='$(3)' $(call auth_port_orfs,$(1),run \
 	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_$(notdir $(basename $(2))))
@@ -156,5 +161,5 @@ picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 
 auth-port-force:
 
-.PHONY: place-auth_port floorplan-auth_port check-auth_port ci-auth_port check-auth_port-bad \
+.PHONY: place-auth_port floorplan-auth_port route-estimate-auth_port check-auth_port ci-auth_port check-auth_port-bad \
 	abstract-auth_port picture-auth_port auth-port-force
