@@ -102,7 +102,7 @@ Macro columns
      - ``u_seqcnt``
      - MY
      - channel 3
-     - (103.032, 63.6)
+     - (103.032, 62.64)
    * - 6
      - ``u_power[3]``
      - R0
@@ -115,8 +115,11 @@ channel must serve two power macros. The centre channel takes lanes 1 and
 collector and the lane sum sit. Channels 1 and 3 each take one lane next
 to the replay-window or sequence-count port, both of which carry little
 logic. Under ``u_seqcnt`` a further 42 x 16.7 um of rows widens channel 3.
-The placer is not fenced. The trial placement's density map decides
-whether the centre channel needs a soft blockage or a wider pitch.
+The placer is not fenced. In the placement trial with the GHASH units
+(run record ``auth_port-place-trial``) the lanes spread from x = 17 to
+139 um, and the carry loop between lanes paid about 150 ps of wire before
+setup repair. The partition's own netlist decides whether the lanes need
+a region of their own.
 
 The fakeram read data leave from the lower 37 um of the pin edge, next to
 the rows under the macros, and the address and write data enter higher up.
