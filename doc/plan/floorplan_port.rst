@@ -116,7 +116,7 @@ collector and the lane sum sit. Channels 1 and 3 each take one lane next
 to the replay-window or sequence-count port, both of which carry little
 logic. Under ``u_seqcnt`` a further 42 x 16.7 um of rows widens channel 3.
 The placer is not fenced. In the placement trial with the GHASH units
-(run record ``auth_port-place-trial``) the lanes spread from x = 17 to
+(run record "auth_port placement trial") the lanes spread from x = 17 to
 139 um, and the carry loop between lanes paid about 150 ps of wire before
 setup repair. The partition's own netlist decides whether the lanes need
 a region of their own.
