@@ -11,6 +11,7 @@ set band_input 200
 set band_output 200
 set test_input 645
 set test_output 735
+set scan_enable_bound 595
 set port_load 5
 set port_driver BUFx4_ASAP7_75t_L
 
@@ -65,8 +66,14 @@ set_output_delay {*}$core_outside -max $band_output $band_out
 set_output_delay {*}$core_outside -min 0 $band_out
 
 # Test ports from the top's west edge
-set test_in [get_ports {scan_en test_mode scan_in*}]
+set test_in [get_ports {test_mode scan_in*}]
 set_input_delay {*}$core_outside -max $test_input $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
 set_output_delay {*}$core_outside -max $test_output [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# scan_en is 0 through functional mode and 1 through shift, and changes only between
+# shift and capture under the slow test clock, so it gets a bound from its pin to every
+# scan flop and clock gate in place of a port budget. Its hold check stays.
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_ports scan_en]

@@ -80,7 +80,7 @@ set fabric_scan_in {scan_in[58] scan_in[59]}
 set fabric_scan_out {scan_out[58] scan_out[59]}
 
 # Test ports, west edge
-set core_test_in [get_ports [concat scan_en test_mode $core_scan_in]]
+set core_test_in [get_ports [concat test_mode $core_scan_in]]
 set_input_delay {*}$core_outside -max $other_input $core_test_in
 set_input_delay {*}$core_outside -min 0 $core_test_in
 set_output_delay {*}$core_outside -max $other_output [get_ports $core_scan_out]
@@ -90,9 +90,17 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_in]
 set_output_delay {*}$fabric_outside -max $other_output [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_out]
 
-# Add the fabric clock to scan_en and test_mode, which reach registers of both domains
-set_input_delay {*}$fabric_outside -max $other_input -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
+# Add the fabric clock to test_mode, which reaches registers of both domains
+set_input_delay {*}$fabric_outside -max $other_input -add_delay [get_ports test_mode]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports test_mode]
+
+# scan_en is 0 through functional mode and 1 through shift, and changes only between
+# shift and capture under the slow test clock, so it gets one core period from its pin
+# to every scan flop and clock gate of both domains in place of a port budget. Its
+# hold check stays.
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_input_delay -clock fabric_clk 0 -add_delay [get_ports scan_en]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
 
 # Both resets are asserted asynchronously and released through a reset synchronizer,
 # so each gets one core period from its pin as a bound in place of a port budget and a

@@ -50,6 +50,10 @@ Clocks and modes
 ``scan_en`` is left free in the functional files. The layout flow reads
 only those, so it times each path from a scan flop to the next flop's scan
 input at the core period and repairs its hold, which the shift mode needs.
+``scan_en`` itself is 0 through functional mode and 1 through shift, and
+changes only between shift and capture under the slow test clock. It
+therefore gets a bound from its pin to every scan flop and clock gate
+instead of a port budget (see the exceptions), and keeps its hold check.
 ``test_mode`` is held at 0 in functional mode and at 1 in shift mode, so
 no path from it is timed in either. In shift mode it holds the synchronized
 resets inactive.
@@ -99,9 +103,14 @@ and every output a minimum of 0.
      - 1,000 ps
      - 1,000 ps
      - 3.0 ns
-   * - ``scan_en``, ``test_mode``
+   * - ``test_mode``
      - both
      - 355 ps
+     -
+     - 3.0 ns
+   * - ``scan_en``
+     - both
+     - bound of 888 ps from the pin, see the exceptions
      -
      - 3.0 ns
    * - ``scan_in``, ``scan_out`` 0 to 57
@@ -184,10 +193,14 @@ of the farthest partition.
      - 200 ps
      - 150 um of wire 60, band register setup 25, skew 20, and 95 of
        reserve
-   * - ``scan_en``, ``test_mode``, ``scan_in``
+   * - ``test_mode``, ``scan_in``
      - in
      - 645 ps
      - 355 + 290: buffer 38, 580 um of wire 232, skew 20
+   * - ``scan_en``
+     - in
+     - bound of 595 ps from the pin
+     - 290 of the top's 888, as above
    * - ``scan_out``
      - out
      - 735 ps
@@ -196,16 +209,21 @@ of the farthest partition.
 In shift mode every partition port has 3.3 ns, the top's 3.0 ns plus the
 same 290 ps for the longest route. The 200 ps budgets of the band ports
 assume that the top's last stage of each bus, the reset pipeline included,
-is a register within 150 um of the partition's pins. The test ports leave
-the partition only 216 ps for ``scan_en`` (888 - 645 - 27) to reach every
-scan flop and clock gate, which needs a tree of strong buffers.
+is a register within 150 um of the partition's pins. Inside the partition
+``scan_en`` has 595 ps from its pin to every scan flop and clock gate, of
+which the scan flop's setup takes about 85 ps.
+
+As a port budget, ``scan_en`` would have had 645 ps like the other test
+ports, which leaves 131 ps for a tree to about 4,000 scan flops after the
+setup time. The run record "auth_port placement trial", section "Scan
+enable in functional mode", shows a miss of 51 ps on those paths after
+repair, so the bound replaced the budget.
 
 Exceptions
 ~~~~~~~~~~
 
-Only the top has exceptions, and each has its reason written above it in
-the SDC file. There is no multicycle path and no false path between
-registers of one clock.
+Each exception has its reason written above it in the SDC file. There is
+no multicycle path and no false path between registers of one clock.
 
 .. list-table::
    :header-rows: 1
@@ -229,13 +247,21 @@ registers of one clock.
        ``reset_sync``, so they need no recovery or removal check at the
        port. The bound counts from the pin, and it holds the route to the
        synchronizer to one core period.
+   * - ``set_max_delay -ignore_clock_latency`` from ``scan_en``, 888 ps at
+       the top and 595 ps at the partition, with an input delay of 0
+     - ``func``
+     - ``scan_en`` is a mode pin that the functional clock never samples in
+       a change, so it needs a bound on its tree rather than a port
+       budget. The hold check stays. The split gives the top 290 ps for
+       its route to the farthest partition.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - both
      - They are the mode's constants, as in the table of modes.
 
 The specification's limit on any ``set_max_delay`` is 888 ps. Because a
-bound from a port counts the port's input delay, the resets have an input
-delay of 0: with the shift mode's 3.0 ns the bound could not be met.
+bound from a port counts the port's input delay, the resets and
+``scan_en`` have an input delay of 0: with the shift mode's 3.0 ns the
+bound on the resets could not be met.
 
 Timing views
 ~~~~~~~~~~~~
