@@ -64,9 +64,11 @@ AUTH_PORT_AFTER_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 AUTH_PORT_AFTER_3_5_place_dp      = do-3_place do-3_place.sdc
 
 # Define one stage in one build folder ($(1) folder, $(2) stage, $(3) previous database)
+# The constraints travel beside the databases, so every stage also hashes the
+# constraints read in at synthesis.
 define auth_port_stage
 $(1)/stamps/$(2).md5: $(3) auth-port-force
-	$$(call auth_port_stamp,$$@,md5sum $(3); $$(AUTH_PORT_INPUTS_$(2)))
+	$$(call auth_port_stamp,$$@,md5sum $(3) $(1)/results/1_synth.sdc; $$(AUTH_PORT_INPUTS_$(2)))
 
 $(1)/results/$(2).odb: $(1)/stamps/$(2).md5
 	@echo "auth_port: running $(2) in $(1)"
