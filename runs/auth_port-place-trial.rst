@@ -101,15 +101,27 @@ Results
      - -50.98
      - -105,466
      - -27.90
+   * - 6
+     - functional, ``scan_en`` bounded from its pin
+     - yes, scan enable tree freed
+     - +45.82
+     - 0
+     - -27.07
 
 In run 5 every path of the worst group still starts at ``scan_en``. The
+constraints then bounded ``scan_en`` from its pin with a maximum delay
+instead of the test ports' input delay, and run 6 met setup with 45.8 ps
+to spare. Run 6 also showed that the stage stamps had hashed only the
+databases. A change of the constraints alone left the floorplan and
+placement on the old file until every stamp took in the synthesized
+constraints as well. The
 placed utilization of run 5 was 54.7% (3,869.5 um2 of cells over 7,069.6
 um2 of rows), and 56.6% after global placement in the CI flow, where the
 port buffers are not yet sized. Hold is missed only at the fakeram inputs
 (50 ps library hold against an ideal clock), which the macro clock plan of
 the floorplan section covers at the clock tree step.
 
-The floorplan and flow checks passed on run 5, with 12 chains of 331 to
+The floorplan and flow checks passed on runs 5 and 6, with 12 chains of 331 to
 335 flops on ``core_clk`` and at most 32 loads on a ``scan_en`` net. The
 first check of this netlist lost chain 10 after 181 flops, where repair had
 put a ``CKINVDCx20`` on the shift path. The check now follows any cell with
@@ -119,10 +131,6 @@ exactly its planted faults.
 Open
 ----
 
-* ``scan_en`` in the functional constraints: with the test ports' input
-  delay it sets the placed WNS (-51 ps in run 5, over the -44 ps target of
-  this stage). A case value of 0 in functional mode would take those paths
-  off, at the price of no hold repair of the shift paths in the flow.
 * The lane spread costs about 150 ps of the carry loop before repair. The
   partition's own netlist has to show whether repair still closes it.
 * Nothing here was routed, and congestion was not read.
