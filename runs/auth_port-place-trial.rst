@@ -133,4 +133,5 @@ Open
 
 * The lane spread costs about 150 ps of the carry loop before repair. The
   partition's own netlist has to show whether repair still closes it.
-* Nothing here was routed, and congestion was not read.
+* Nothing here had a clock tree or detailed routing, and the global route
+  estimate was read on run 5 only.
