@@ -1,1 +1,93 @@
-# placeholder
+# grebe_auth physical flow
+
+TOP_DIR      := $(CURDIR)/flow/grebe_auth
+TOP_CONFIG   := $(TOP_DIR)/config.mk
+TOP_WORK     := $(abspath $(BUILD))/grebe_auth
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/grebe_auth/base
+TOP_STAMPS   := $(TOP_WORK)/stamps
+TOP_THREADS  ?= 4
+TOP_CPUS     ?= 5-8
+
+# Inputs from synthesis and the partition flow
+TOP_NETLIST  ?= $(CURDIR)/build/synth/grebe_auth/synth.v
+TOP_SDC      ?= $(CURDIR)/constraints/grebe_auth.func.sdc
+PORT_LEF     ?= $(CURDIR)/build/auth_port/results/auth_port.lef
+PORT_LIB     ?= $(CURDIR)/build/auth_port/results/auth_port_slow.lib
+PORT_LIB_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.lib
+
+# The platform's own list is replaced on the command line because its
+# config.mk overwrites a design's. SDF* stays usable for the scan flops.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Four threads, pinned to four cores, so that reruns repeat exactly
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_STAGE = $(TOP_DIR)/stage.sh $(TOP_STAMPS)
+
+# Run one stage of the stock flow, then write its DEF for the open tools
+# $(1) stage, $(2) previous stage, $(3) input files, $(4) extra flow targets
+define top_step
+	$(TOP_STAGE) $(1) "$(2)" "$(3)" "$(TOP_ORFS) do-$(1) $(4) && \
+	  STAGE_ODB=$(TOP_RESULTS)/$(1).odb STAGE_DEF=$(TOP_RESULTS)/$(1).def \
+	  taskset -c $(TOP_CPUS) $(PNR_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/write_def.tcl"
+endef
+
+# Load the synthesized netlist
+# The netlist is copied in as the flow's own synthesis result, so the stock
+# synthesis never runs.
+.PHONY: load-grebe_auth
+load-grebe_auth: synth-grebe_auth
+	@test -f $(TOP_NETLIST) || { echo "missing netlist $(TOP_NETLIST)"; exit 1; }
+	@test -f $(PORT_LEF) || { echo "missing partition abstract $(PORT_LEF): run make abstract-auth_port"; exit 1; }
+	@test -f $(PORT_LIB) || { echo "missing partition timing view $(PORT_LIB)"; exit 1; }
+	@test -f $(PORT_LIB_FAST) || { echo "missing partition timing view $(PORT_LIB_FAST)"; exit 1; }
+	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS)" $(TOP_STAGE) 1_synth "" \
+	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(TOP_CONFIG)" \
+	  "mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
+	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth"
+
+# Floorplan, macros, taps and grid
+.PHONY: floorplan-grebe_auth
+floorplan-grebe_auth: load-grebe_auth
+	@$(call top_step,2_1_floorplan,1_synth,$(TOP_DIR)/floorplan.tcl $(CURDIR)/flow/common/scan_swap.tcl,do-2_floorplan.sdc)
+	@$(call top_step,2_2_floorplan_macro,2_1_floorplan,)
+	@$(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro,)
+	@$(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(TOP_DIR)/pdn.tcl $(TOP_DIR)/bumps.tcl,do-2_floorplan)
+
+# Placement
+.PHONY: place-grebe_auth
+place-grebe_auth: floorplan-grebe_auth
+	@$(call top_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,)
+	@$(call top_step,3_2_place_iop,3_1_place_gp_skip_io,$(TOP_DIR)/pins.tcl)
+	@$(call top_step,3_3_place_gp,3_2_place_iop,)
+	@$(call top_step,3_4_place_resized,3_3_place_gp,)
+	@$(call top_step,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc)
+	@$(TOP_STAGE) 3_timing 3_5_place_dp "$(CURDIR)/flow/common/report_timing.tcl" \
+	  "ODB_FILE=$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing"
+	@grep -A1 "^report_worst_slack\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/grebe_auth/base/3_timing.log | head -8
+
+# Static IR drop at trial placement
+# IR_STAGE picks the database; the floorplan's serves for a grid-only check.
+IR_STAGE ?= 3_5_place_dp
+TOP_IR = $(TOP_WORK)/ir
+IMAGE_DIR ?= $(CURDIR)/doc/img
+.PHONY: ir-grebe_auth
+ir-grebe_auth:
+	@test -f $(TOP_RESULTS)/$(IR_STAGE).def || { echo "missing $(IR_STAGE).def: run make place-grebe_auth"; exit 1; }
+	@mkdir -p $(TOP_IR)
+	cd $(TOP_IR) && STAGE_DEF=$(TOP_RESULTS)/$(IR_STAGE).def PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) \
+	  IR_DIR=$(TOP_IR) IMAGE_DIR=$(IMAGE_DIR) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -no_init -gui -threads $(TOP_THREADS) -exit $(TOP_DIR)/ir.tcl | tee $(TOP_IR)/ir.log
+
+# Layout pictures
+.PHONY: images-grebe_auth
+images-grebe_auth:
+	@test -f $(TOP_RESULTS)/3_5_place_dp.def || { echo "missing placed DEF: run make place-grebe_auth"; exit 1; }
+	cd $(TOP_WORK) && STAGE_DEF=$(TOP_RESULTS)/3_5_place_dp.def PORT_LEF=$(PORT_LEF) \
+	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=grebe_auth QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl

@@ -1,0 +1,75 @@
+# grebe_auth flow settings
+
+# Design
+export DESIGN_NAME     = grebe_auth
+export DESIGN_NICKNAME = grebe_auth
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/grebe_auth/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/grebe_auth.func.sdc
+
+# Partition views
+# The partition is a hardened block, so the top reads its abstract and the
+# slow-corner timing view written by the partition flow.
+PORT_LEF      ?= $(PROJECT_DIR)/build/auth_port/results/auth_port.lef
+PORT_LIB      ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.lib
+PORT_LIB_FAST ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.lib
+
+# Libraries
+# The flops and clock buffers come from the first Vt named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_LIB)
+
+# The fakeram view is typical only, so both corners load the same file.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_LIB_FAST)
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Floorplan
+# The strip is 6 times as wide as it is tall and stays below the third bump
+# row at y = 125 um. Its height is the partition's 106.92 um, a 16 um bus
+# band and two rows of margin, rounded up to whole rows.
+export DIE_AREA  = 0 0 744 124
+export CORE_AREA = 0.54 0.54 743.472 123.39
+
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export COMMON_DIR         = $(PROJECT_DIR)/flow/common
+export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# Macros
+# The floorplan script has fixed every block, so the macro placer finds
+# nothing left to move.
+# The row halo is half a partition channel, so the channels keep no rows and
+# no cell can land where a tap would not reach it.
+export MACRO_PLACE_HALO  = 1.0 1.0
+export MACRO_ROWS_HALO_X = 2.2
+export MACRO_ROWS_HALO_Y = 1.0
+
+
+
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# The rx, mask, tx and verdict ports wire straight to the partitions' pins,
+# and no row lies under a partition, so port buffers would sit far away.
+export DONT_BUFFER_PORTS = 1
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.55
