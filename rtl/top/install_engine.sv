@@ -61,11 +61,11 @@ module install_engine #(
     logic                       reply_seen;
     logic                       zero_seen;
     logic [127:0]               hash_key;
-    logic [127:0]               mul_v;
-    logic [127:0]               mul_x;
-    logic [127:0]               mul_z;
-    logic [COUNT-1:0]           mul_count;
-    logic                       mul_running;
+    logic [127:0]               multiplier_v;
+    logic [127:0]               multiplier_x;
+    logic [127:0]               multiplier_z;
+    logic [COUNT-1:0]           multiplier_count;
+    logic                       multiplier_running;
     logic [3:0]                 outstanding;
     logic [3:0]                 count_owner;
     logic                       count_pending;
@@ -77,13 +77,13 @@ module install_engine #(
     logic [127:0] product;
 
     always_comb begin
-        v_shifted[0] = mul_v;
+        v_shifted[0] = multiplier_v;
         for (int j = 1; j <= DIGIT; j++) begin
             v_shifted[j] = times_x(v_shifted[j-1]);
         end
-        product = mul_z;
+        product = multiplier_z;
         for (int j = 0; j < DIGIT; j++) begin
-            if (mul_x[127-j]) begin
+            if (multiplier_x[127-j]) begin
                 product = product ^ v_shifted[j];
             end
         end
@@ -113,7 +113,7 @@ module install_engine #(
             start_taken <= 1'b0;
             reply_seen <= 1'b0;
             zero_seen <= 1'b0;
-            mul_running <= 1'b0;
+            multiplier_running <= 1'b0;
         end else begin
             start_taken <= start && state == IDLE;
             case (state)
@@ -127,14 +127,14 @@ module install_engine #(
                     reply_seen <= 1'b0;
                     if (issue_engine) begin
                         state <= WAIT;
-                        mul_running <= power_number != 2'd3;
+                        multiplier_running <= power_number != 2'd3;
                     end
                 end
                 WAIT: begin
                     if (engine_reply) begin
                         reply_seen <= 1'b1;
                     end
-                    if ((reply_seen || engine_reply) && !mul_running) begin
+                    if ((reply_seen || engine_reply) && !multiplier_running) begin
                         state <= power_number == 2'd3 ? CLEAR : WRITE;
                     end
                 end
@@ -161,8 +161,8 @@ module install_engine #(
                     state <= IDLE;
                 end
             endcase
-            if (mul_running && mul_count == 0) begin
-                mul_running <= 1'b0;
+            if (multiplier_running && multiplier_count == 0) begin
+                multiplier_running <= 1'b0;
             end
         end
     end
@@ -174,7 +174,7 @@ module install_engine #(
             target_index <= start_index;
             hash_key <= start_key;
             power_number <= 2'd0;
-        end else if (state == WAIT && (reply_seen || engine_reply) && !mul_running) begin
+        end else if (state == WAIT && (reply_seen || engine_reply) && !multiplier_running) begin
             power_number <= power_number + 2'd1;
         end
     end
@@ -182,17 +182,17 @@ module install_engine #(
     // Multiplier datapath; Z holds the power to write between products
     always_ff @(posedge clk) begin
         if (start && state == IDLE) begin
-            mul_z <= start_key;
+            multiplier_z <= start_key;
         end else if (state == WRITE && issue_engine && power_number != 2'd3) begin
-            mul_x <= mul_z;
-            mul_v <= hash_key;
-            mul_z <= 128'd0;
-            mul_count <= LAST_STEP;
-        end else if (mul_running) begin
-            mul_x <= mul_x << DIGIT;
-            mul_v <= v_shifted[DIGIT];
-            mul_z <= product;
-            mul_count <= mul_count - 1;
+            multiplier_x <= multiplier_z;
+            multiplier_v <= hash_key;
+            multiplier_z <= 128'd0;
+            multiplier_count <= LAST_STEP;
+        end else if (multiplier_running) begin
+            multiplier_x <= multiplier_x << DIGIT;
+            multiplier_v <= v_shifted[DIGIT];
+            multiplier_z <= product;
+            multiplier_count <= multiplier_count - 1;
         end
     end
 
@@ -254,7 +254,7 @@ module install_engine #(
 
     always_ff @(posedge clk) begin
         if (issue_engine && state == WRITE) begin
-            inst_data <= mul_z;
+            inst_data <= multiplier_z;
         end
     end
 

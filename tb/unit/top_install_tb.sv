@@ -224,7 +224,7 @@ module top_install_tb;
         end
         if (busy) begin
             fail($sformatf("install never ended: state %0d, outstanding %b, count owner %b, power %0d, multiplier %b",
-                           u_dut.state, u_dut.outstanding, u_dut.count_owner, u_dut.power_number, u_dut.mul_running));
+                           u_dut.state, u_dut.outstanding, u_dut.count_owner, u_dut.power_number, u_dut.multiplier_running));
         end
         if (!clear_seen || expected_number != 4) begin
             fail("install ended before its clear");
