@@ -294,7 +294,9 @@ A core reset alone clears every core register of the top. The SRAMs keep
 their contents. Queued statistics events and an update between its read
 and its write are lost, and the queues and the partitions' credits restart
 together, because each partition is in reset for the same number of
-cycles as the top. An install or read in progress is abandoned, and the
+cycles as the top. Partition p enters reset p + 1 cycles after the top, so
+the events that it sends in those cycles are lost as well, even for
+frames whose verdict has already left. An install or read in progress is abandoned, and the
 fabric side ends the waiting access with ERROR. Partition p leaves reset p
 + 1 cycles after the top.
 
