@@ -20,7 +20,7 @@ PORT_LIB_FAST ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.lib
 
 # Libraries
 # The flops and clock buffers come from the first Vt named.
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_LEF)
@@ -58,6 +58,11 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 
 
+# Band registers
+# Each hop of the band pipelines is fixed over the partition that it feeds
+# before global placement, so that the hops span one partition pitch.
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/band.tcl
+
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -72,4 +77,4 @@ export IO_PLACER_V = M5
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.70

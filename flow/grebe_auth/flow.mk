@@ -55,7 +55,7 @@ load-grebe_auth: synth-grebe_auth
 floorplan-grebe_auth: load-grebe_auth
 	@$(call top_step,2_1_floorplan,1_synth,$(TOP_DIR)/floorplan.tcl $(CURDIR)/flow/common/scan_swap.tcl,do-2_floorplan.sdc)
 	@$(call top_step,2_2_floorplan_macro,2_1_floorplan,)
-	@$(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro,)
+	@$(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro,$(TOP_DIR)/band.tcl)
 	@$(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(TOP_DIR)/pdn.tcl $(TOP_DIR)/bumps.tcl,do-2_floorplan)
 
 # Placement

@@ -1,0 +1,85 @@
+# grebe_auth band stage placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the centre of each partition, the band above them and the banks
+set port_centre {}
+set band_bottom 0
+set bank_left [$core xMax]
+set bank_right [$core xMin]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if { $master eq "auth_port" && [regexp {u_port(\d)$} [$inst getName] -> port] } {
+    dict set port_centre $port [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set band_bottom [expr { max($band_bottom, [$box yMax]) }]
+  } elseif { $master eq "fakeram_256x128" } {
+    set bank_left [expr { min($bank_left, [$box xMin]) }]
+    set bank_right [expr { max($bank_right, [$box xMax]) }]
+  }
+}
+set west_end [expr { ($bank_left + $bank_right) / 2 }]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_bottom [expr { $band_bottom + round(1.5 * $dbu) }]
+
+# Give every band register its place along the band
+# Each hop of the install bus ends over the partition that it feeds. The
+# p + 1 stages between partition p and the banks split that distance evenly,
+# with the last westward stage at the banks and the last credit stage over
+# the partition.
+set hops {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { ![regexp {^g_(east|west)\[(\d)\]\.u_(\w+)_band\.stage\[(\d+)\]} $name -> side port band stage] } {
+    continue
+  }
+  set centre [dict get $port_centre $port]
+  set step [expr { ($centre - $west_end) / ($port + 1) }]
+  if { $side eq "east" } {
+    set target $centre
+  } elseif { $band eq "credit" } {
+    set target [expr { $west_end + ($stage + 1) * $step }]
+  } else {
+    set target [expr { $centre - ($stage + 1) * $step }]
+  }
+  dict lappend hops $target [list $name $inst]
+}
+
+# Lay each hop's registers out in rows around its place
+# The rows start just above the partitions and stay 40 um wide, then the
+# legalizer moves them clear of the taps, and they are fixed there.
+set cluster_width [expr { round(40.0 * $dbu) }]
+set placed 0
+foreach target [lsort -integer [dict keys $hops]] {
+  set members [lsort -dictionary -index 0 [dict get $hops $target]]
+  set left [expr { max([$core xMin], $target - $cluster_width / 2) }]
+  set x $left
+  set y $band_bottom
+  foreach member $members {
+    set inst [lindex $member 1]
+    set width [[$inst getMaster] getWidth]
+    if { $x + $width > $left + $cluster_width } {
+      set x $left
+      set y [expr { $y + $row_height }]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr { $x + $width }]
+    incr placed
+  }
+  puts "Band hop at x = [format %.1f [expr { $target / double($dbu) }]] um: [llength $members] registers"
+}
+if { $placed == 0 } {
+  utl::error FLW 941 "No band stage register found"
+}
+
+# Legalize and fix the band registers
+detailed_placement
+foreach target [dict keys $hops] {
+  foreach member [dict get $hops $target] {
+    [lindex $member 1] setPlacementStatus FIRM
+  }
+}
+check_placement
