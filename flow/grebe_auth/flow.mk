@@ -66,10 +66,9 @@ place-grebe_auth: floorplan-grebe_auth
 	@$(call top_step,3_3_place_gp,3_2_place_iop,)
 	@$(call top_step,3_4_place_resized,3_3_place_gp,)
 	@$(call top_step,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc)
-	@$(TOP_STAGE) 3_timing 3_5_place_dp "$(CURDIR)/flow/common/report_timing.tcl" \
-	  "ODB_FILE=$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_ORFS) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing"
-	@grep -A1 "^report_worst_slack\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/grebe_auth/base/3_timing.log | head -8
+	@$(TOP_STAGE) 3_timing 3_5_place_dp "$(TOP_DIR)/timing.tcl" \
+	  "$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=3_timing"
+	@grep "^Flow\|^Functional\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/grebe_auth/base/3_timing.log
 
 # Static IR drop at trial placement
 # IR_STAGE picks the database; the floorplan's serves for a grid-only check.

@@ -1,0 +1,46 @@
+# grebe_auth placed timing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_5_place_dp.odb 3_place.sdc
+estimate_parasitics -placement
+
+# Report the flow's own constraints
+# They leave scan_en free, so its paths to every scan flop count here.
+puts "Flow constraints, scan_en free"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Hold scan_en low as the functional mode does
+set_case_analysis 0 [get_ports scan_en]
+foreach corner $::env(CORNERS) {
+  puts "Functional mode, corner $corner"
+  foreach delay {max min} {
+    set slacks [lmap path [find_timing_paths -corner $corner -path_delay $delay] {
+      get_property $path slack
+    }]
+    puts "worst slack $delay [format %.1f [tcl::mathfunc::min {*}$slacks]]"
+  }
+}
+report_tns -digits 1
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew}
+
+# Group the failing setup endpoints by their start and end registers
+set worst [dict create]
+set count [dict create]
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 5000 \
+  -endpoint_path_count 1 -slack_max 0] {
+  set key "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+  regsub -all {\[\d+\]} $key {[*]} key
+  regsub -all {\$_\w+} $key {} key
+  set slack [get_property $path slack]
+  dict incr count $key
+  if { ![dict exists $worst $key] || $slack < [dict get $worst $key] } {
+    dict set worst $key $slack
+  }
+}
+puts "Failing setup endpoints at the slow corner, by start and end"
+set rows [lmap key [dict keys $worst] { list [dict get $worst $key] [dict get $count $key] $key }]
+foreach row [lsort -real -index 0 $rows] {
+  puts [format "%8.1f ps %5d  %s" {*}$row]
+}
