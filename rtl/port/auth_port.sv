@@ -53,6 +53,9 @@ module auth_port #(
     // Scan chains are stitched after placement
     assign scan_out = '0;
 
+    localparam int ENTRIES = 8;
+    localparam int INDEX_BITS = $clog2(ENTRIES);
+
     // Power store
     logic [LANES-1:0]       power_ce;
     logic [LANES-1:0]       power_we;
@@ -103,13 +106,54 @@ module auth_port #(
         .rdata (seqcnt_rdata)
     );
 
-    // GHASH block stream
+    // Ingress
+    logic         running;
+    logic         admit_ok;
+    logic         frame_open;
+    logic [7:0]   frame_assoc;
+    logic         frame_seq_valid;
+    logic [31:0]  frame_seq;
+    logic         frame_close;
+    logic [15:0]  frame_bytes;
     logic         blk_valid;
     logic         blk_ready;
     logic [127:0] blk_data;
     logic         blk_first;
     logic         blk_last;
     logic [7:0]   blk_assoc;
+    logic         icv_valid;
+    logic         icv_ready;
+    logic [127:0] icv_data;
+
+    hdr_fetch u_fetch (
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .rx_valid        (rx_valid),
+        .rx_ready        (rx_ready),
+        .rx_data         (rx_data),
+        .rx_eop          (rx_eop),
+        .rx_bytes        (rx_bytes),
+        .rx_assoc        (rx_assoc),
+        .admit_ok        (admit_ok),
+        .running         (running),
+        .frame_open      (frame_open),
+        .frame_assoc     (frame_assoc),
+        .frame_seq_valid (frame_seq_valid),
+        .frame_seq       (frame_seq),
+        .frame_close     (frame_close),
+        .frame_bytes     (frame_bytes),
+        .blk_valid       (blk_valid),
+        .blk_ready       (blk_ready),
+        .blk_data        (blk_data),
+        .blk_first       (blk_first),
+        .blk_last        (blk_last),
+        .blk_assoc       (blk_assoc),
+        .icv_valid       (icv_valid),
+        .icv_ready       (icv_ready),
+        .icv_data        (icv_data)
+    );
+
+    // GHASH
     logic         pwr_rd_en;
     logic [7:0]   pwr_rd_assoc;
     logic         res_valid;
@@ -134,18 +178,21 @@ module auth_port #(
         .res_hash     (res_hash)
     );
 
-    // Tag compare
-    logic         icv_valid;
-    logic         icv_ready;
-    logic [127:0] icv_data;
+    // Tag compare, closed to masks while the partition is in reset
+    logic         tag_mask_valid;
+    logic         tag_mask_ready;
     logic         tag_valid;
     logic         tag_ok;
+
+    assign tag_mask_valid = mask_valid && running;
+    assign mask_ready = tag_mask_ready && running;
 
     tag_check u_tag (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
-        .mask_valid (mask_valid),
-        .mask_ready (mask_ready),
+        .scan_en    (scan_en),
+        .mask_valid (tag_mask_valid),
+        .mask_ready (tag_mask_ready),
         .mask_data  (mask_data),
         .icv_valid  (icv_valid),
         .icv_ready  (icv_ready),
@@ -156,53 +203,166 @@ module auth_port #(
         .tag_ok     (tag_ok)
     );
 
-    // Power reads from the collector
-    for (genvar k = 0; k < LANES; k++) begin : g_power_port
-        assign power_ce[k] = pwr_rd_en;
-        assign power_we[k] = 1'b0;
-        assign power_addr[8*k+7:8*k] = pwr_rd_assoc;
-    end
-    assign power_wdata = '0;
+    // Pending-update table
+    logic [$clog2(ENTRIES+1)-1:0] occupancy;
+    logic                  table_full;
+    logic                  read_request;
+    logic [INDEX_BITS-1:0] read_index;
+    logic [7:0]            read_assoc;
+    logic                  read_grant;
+    logic [INDEX_BITS-1:0] class_index;
+    logic [31:0]           class_seq;
+    logic                  class_valid;
+    logic                  class_decisive;
+    logic                  head_ready;
+    logic [7:0]            head_assoc;
+    logic [31:0]           head_seq;
+    logic [15:0]           head_bytes;
+    logic                  head_stale;
+    logic                  head_decisive;
+    logic                  head_tag_ok;
+    logic                  commit_grant;
+    logic                  clear_grant;
+    logic [7:0]            clear_assoc;
 
-    // Replay store idle until the commit pipeline is in
-    assign window_ce = 1'b0;
-    assign window_we = 1'b0;
-    assign window_addr = '0;
-    assign window_wdata = '0;
-    assign seqcnt_ce = 1'b0;
-    assign seqcnt_we = 1'b0;
-    assign seqcnt_addr = '0;
-    assign seqcnt_wdata = '0;
+    pending_table #(
+        .ENTRIES (ENTRIES)
+    ) u_table (
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .frame_open      (frame_open),
+        .frame_assoc     (frame_assoc),
+        .frame_seq_valid (frame_seq_valid),
+        .frame_seq       (frame_seq),
+        .frame_close     (frame_close),
+        .frame_bytes     (frame_bytes),
+        .occupancy       (occupancy),
+        .full            (table_full),
+        .read_request    (read_request),
+        .read_index      (read_index),
+        .read_assoc      (read_assoc),
+        .read_grant      (read_grant),
+        .class_index     (class_index),
+        .class_seq       (class_seq),
+        .class_valid     (class_valid),
+        .class_decisive  (class_decisive),
+        .tag_valid       (tag_valid),
+        .tag_ok          (tag_ok),
+        .head_ready      (head_ready),
+        .head_assoc      (head_assoc),
+        .head_seq        (head_seq),
+        .head_bytes      (head_bytes),
+        .head_stale      (head_stale),
+        .head_decisive   (head_decisive),
+        .head_tag_ok     (head_tag_ok),
+        .commit_grant    (commit_grant),
+        .clear_grant     (clear_grant),
+        .clear_assoc     (clear_assoc)
+    );
 
-    // Ingress held off
-    assign rx_ready = 1'b0;
-    assign blk_valid = 1'b0;
-    assign blk_data = '0;
-    assign blk_first = 1'b0;
-    assign blk_last = 1'b0;
-    assign blk_assoc = '0;
-    assign icv_valid = 1'b0;
-    assign icv_data = '0;
+    // Install commands
+    logic         clear_request;
+    logic         count_request;
+    logic [7:0]   command_assoc;
+    logic         clear_done;
+    logic         count_done;
+    logic [63:0]  count_word;
 
-    // Egress and responses
-    assign tx_valid = 1'b0;
-    assign tx_data = '0;
-    assign tx_sop = 1'b0;
-    assign tx_eop = 1'b0;
-    assign tx_bytes = '0;
-    assign verdict_valid = 1'b0;
-    assign verdict_pass = 1'b0;
-    assign verdict_code = '0;
-    assign verdict_assoc = '0;
-    assign rsp_valid = 1'b0;
-    assign rsp_data = '0;
-    assign stat_valid = 1'b0;
-    assign stat_zero = 1'b0;
-    assign stat_assoc = '0;
-    assign stat_bytes = '0;
+    install_target #(
+        .LANES (LANES)
+    ) u_install (
+        .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .inst_valid    (inst_valid),
+        .inst_op       (inst_op),
+        .inst_assoc    (inst_assoc),
+        .inst_index    (inst_index),
+        .inst_data     (inst_data),
+        .pwr_rd_en     (pwr_rd_en),
+        .pwr_rd_assoc  (pwr_rd_assoc),
+        .power_ce      (power_ce),
+        .power_we      (power_we),
+        .power_addr    (power_addr),
+        .power_wdata   (power_wdata),
+        .clear_request (clear_request),
+        .count_request (count_request),
+        .command_assoc (command_assoc),
+        .clear_done    (clear_done),
+        .count_done    (count_done),
+        .count_word    (count_word),
+        .rsp_valid     (rsp_valid),
+        .rsp_data      (rsp_data)
+    );
 
-    always_ff @(posedge core_clk) begin
-        verdict_flush <= ~core_rst_n;
-    end
+    // Replay window, commit and verdict
+    replay_window #(
+        .ENTRIES (ENTRIES)
+    ) u_replay (
+        .clk            (core_clk),
+        .rst_n          (core_rst_n),
+        .window_ce      (window_ce),
+        .window_we      (window_we),
+        .window_addr    (window_addr),
+        .window_wdata   (window_wdata),
+        .window_rdata   (window_rdata),
+        .seqcnt_ce      (seqcnt_ce),
+        .seqcnt_we      (seqcnt_we),
+        .seqcnt_addr    (seqcnt_addr),
+        .seqcnt_wdata   (seqcnt_wdata),
+        .seqcnt_rdata   (seqcnt_rdata),
+        .occupancy      (occupancy),
+        .table_full     (table_full),
+        .read_request   (read_request),
+        .read_index     (read_index),
+        .read_assoc     (read_assoc),
+        .read_grant     (read_grant),
+        .class_index    (class_index),
+        .class_seq      (class_seq),
+        .class_valid    (class_valid),
+        .class_decisive (class_decisive),
+        .head_ready     (head_ready),
+        .head_assoc     (head_assoc),
+        .head_seq       (head_seq),
+        .head_bytes     (head_bytes),
+        .head_stale     (head_stale),
+        .head_decisive  (head_decisive),
+        .head_tag_ok    (head_tag_ok),
+        .commit_grant   (commit_grant),
+        .clear_grant    (clear_grant),
+        .clear_assoc    (clear_assoc),
+        .clear_request  (clear_request),
+        .count_request  (count_request),
+        .command_assoc  (command_assoc),
+        .clear_done     (clear_done),
+        .count_done     (count_done),
+        .count_word     (count_word),
+        .admit_ok       (admit_ok),
+        .verdict_valid  (verdict_valid),
+        .verdict_pass   (verdict_pass),
+        .verdict_code   (verdict_code),
+        .verdict_assoc  (verdict_assoc),
+        .stat_valid     (stat_valid),
+        .stat_zero      (stat_zero),
+        .stat_assoc     (stat_assoc),
+        .stat_bytes     (stat_bytes),
+        .stat_credit    (stat_credit)
+    );
+
+    // Egress
+    port_egress u_egress (
+        .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .rx_take       (rx_valid && rx_ready),
+        .rx_data       (rx_data),
+        .rx_sop        (rx_sop),
+        .rx_eop        (rx_eop),
+        .rx_bytes      (rx_bytes),
+        .tx_valid      (tx_valid),
+        .tx_data       (tx_data),
+        .tx_sop        (tx_sop),
+        .tx_eop        (tx_eop),
+        .tx_bytes      (tx_bytes),
+        .verdict_flush (verdict_flush)
+    );
 
 endmodule
