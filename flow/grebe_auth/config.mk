@@ -75,6 +75,8 @@ export DONT_BUFFER_PORTS = 1
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.70

@@ -65,7 +65,7 @@ place-grebe_auth: floorplan-grebe_auth
 	@$(call top_step,3_2_place_iop,3_1_place_gp_skip_io,$(TOP_DIR)/pins.tcl)
 	@$(call top_step,3_3_place_gp,3_2_place_iop,)
 	@$(call top_step,3_4_place_resized,3_3_place_gp,)
-	@$(call top_step,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc)
+	@$(call top_step,3_5_place_dp,3_4_place_resized,$(TOP_DIR)/place_repair.tcl,do-3_place do-3_place.sdc)
 	@$(TOP_STAGE) 3_timing 3_5_place_dp "$(TOP_DIR)/timing.tcl" \
 	  "$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=3_timing"
 	@grep "^Flow\|^Functional\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/grebe_auth/base/3_timing.log
