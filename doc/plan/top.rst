@@ -331,7 +331,7 @@ The minimum lengths of the interface document hold for this design:
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-Three unit testbenches check the top's units on their own, in
+Four unit testbenches check the top's units, in
 ``tb/unit``. They are run with Verilator (``--binary --timing``) and print
 ``BENCH PASS`` when every check holds.
 
@@ -367,15 +367,28 @@ Three unit testbenches check the top's units on their own, in
        +test=virus (the power-virus pattern: every bank enabled in a
        quarter of the cycles)
 
+   * - ``top_grebe_tb``
+     - ``grebe_auth`` with a stand-in for each partition that keeps
+       the install, response and statistics rules of the interface
+     - +test=traffic (partition resets released 1 to 4 cycles after the
+       top, 16 installs from the registers with H^1 to H^4 checked at the
+       partition, count reads, then 64 statistics entries against the
+       events in the order sent), +test=core_reset (10 core resets
+       during installs and traffic, then installs, counts and statistics
+       correct)
+
 Each testbench was seen to fail on a changed copy of its design (a wrong
 reduction constant, a missing wait for the zero write, no wait for the
 acknowledge low, an acknowledge for an abandoned command, no key
-forwarding, no block after an update, no read priority, a lost byte bit).
+forwarding, no block after an update, no read priority, a lost byte bit,
+a wrong port decode on the install bus, credits sent to the wrong port,
+two stages a hop).
 One change survives: arming the core side in reset changes nothing while
 resets keep their minimum length, because the request is always seen low
 before the core side leaves reset.
 
-The band stages and the whole top are not covered by these testbenches.
-They are left to the top-level testbench. Note that the kit's macro model
-ORs a write into the stored word, so a top-level simulation with it can't
-zero a statistics entry.
+The ingress and egress paths, which pass the top without logic, and the
+partitions themselves are not covered by these testbenches. They are left
+to the top-level testbench. Note that the kit's macro model ORs a write
+into the stored word, so a top-level simulation with it can't zero a
+statistics entry.
