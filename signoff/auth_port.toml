@@ -1,0 +1,27 @@
+include = "signoff/auth_port.limits.toml"
+design = "designs/auth_port.json"
+
+[files]
+synth = "build/synth/auth_port/synth.v"
+def = "build/auth_port/results/6_final.def"
+gds = "build/auth_port/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/auth_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/auth_port.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after placement"

@@ -1,0 +1,27 @@
+include = "signoff/grebe_auth.limits.toml"
+design = "designs/grebe_auth.json"
+
+[files]
+synth = "build/synth/grebe_auth/synth.v"
+def = "build/grebe_auth/results/6_final.def"
+gds = "build/grebe_auth/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grebe_auth.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grebe_auth.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after placement"
