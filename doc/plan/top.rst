@@ -332,8 +332,21 @@ Unit testbenches
 ~~~~~~~~~~~~~~~~
 
 Four unit testbenches check the top's units, in
-``tb/unit``. They are run with Verilator (``--binary --timing``) and print
-``BENCH PASS`` when every check holds.
+``tb/unit``. They are run with Verilator and print ``BENCH PASS`` when
+every check holds. From the repository's root, for example:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module top_grebe_tb \
+       --Mdir build/top_rtl/grebe rtl/common/sync_2ff.sv \
+       rtl/common/reset_sync.sv rtl/common/sram_256x128.sv rtl/top/*.sv \
+       tb/unit/top_grebe_tb.sv
+   build/top_rtl/grebe/Vtop_grebe_tb +test=traffic +seed=1
+
+``top_install_tb`` needs ``install_engine.sv``, ``top_ahb_tb`` needs
+``sync_2ff.sv``, ``reset_sync.sv``, ``cdc_handshake.sv`` and
+``ahb_slave.sv``, and ``top_stats_tb`` needs ``sram_256x128.sv``,
+``stats_bank.sv`` and ``stats_arbiter.sv``.
 
 .. list-table::
    :header-rows: 1
