@@ -28,14 +28,14 @@ save_image -area [list 0 0 $die_width $die_height] -width 1200 {*}$no_supply \
 puts "Wrote ${prefix}_place.png"
 
 # Draw the west end with its cells
-save_image -area [list 0 0 250 $die_height] -width 1000 {*}$no_supply \
+save_image -area [list 0 0 250 $die_height] -width 640 {*}$no_supply \
   -display_option [list $density false] ${prefix}_west.png
 puts "Wrote ${prefix}_west.png"
 
-# Draw the upper grid around the first bumps
-foreach layer {M1 M2 M3 M4 M5 M6} {
+# Draw the M8 mesh and the M9 columns of the first bumps
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   lappend upper_only -display_option [list Layers/$layer false]
 }
-save_image -area [list 0 0 250 $die_height] -width 1000 {*}$upper_only \
+save_image -area [list 0 0 150 $die_height] -width 480 {*}$upper_only \
   -display_option {Nets/Power true} -display_option {Nets/Ground true} ${prefix}_grid.png
 puts "Wrote ${prefix}_grid.png"

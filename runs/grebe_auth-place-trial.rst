@@ -1,0 +1,142 @@
+grebe_auth placement trial
+==========================
+
+These runs placed the top on the synthesized top netlist and the
+partition's trial abstract (``build/auth_port/trial/run/results``, written
+from the partition's trial netlist before its full RTL existed). The
+abstract is 154.98 x 106.92 um. Its timing views are placed-partition
+views without a clock tree, so every figure below is an estimate. Runs 1
+to 10 used the top netlist of 18:56 (15,022 cells), runs 11 and 12 the one
+of 19:20, after the install engine's multiplier registers were renamed.
+
+Each run was ``make place-grebe_auth`` on 4 threads pinned to cores 5 to
+8, with ``PORT_LEF``, ``PORT_LIB`` and ``PORT_LIB_FAST`` pointing at the
+trial views. A run from the floorplan to the timing report took 20 to 40 s.
+Timing is at the slow corner with the constraints' 5% derate, 27 ps
+uncertainty and ideal clocks, in functional mode with ``scan_en`` held
+low.
+
+Taps in the partition channels
+------------------------------
+
+Run 1 stopped in detailed placement::
+
+   [WARNING DPL-9532] 3088 of them are fixed and lie under a placement
+   blockage, first PHY_EDGE_ROW_1_1_Right_399.
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The floorplan had laid hard blockages over the 4.3 um channels between the
+partitions, and the tap step had already filled the short rows there with
+end caps. The blockages are gone. A row halo of 2.2 um on each side of a
+block now cuts every row in a channel, so the channels hold no cell at all.
+
+Port buffers in the band
+------------------------
+
+In run 3 the ingress ports missed by up to 79 ps on a 1 um wire::
+
+   355.00  355.00 ^ input external delay
+   153.80  530.08 ^ input1032/Y (BUFx2_ASAP7_75t_R)
+    73.04  603.12 ^ u_port2/rx_sop (auth_port)
+   -79.23   slack (VIOLATED)
+
+No row lies under a partition, so the flow's port buffer stood in the band
+107 um away, and the wire went up and back down. The ingress and egress
+ports connect straight to the partitions, so the flow now inserts no port
+buffers (``DONT_BUFFER_PORTS``), and these paths met from run 5 on.
+
+Fences
+------
+
+Run 4 fenced the install engine and the arbiter to the west end of the
+band, and the AHB slave and the crossing to the west region. The members
+ended outside their regions (AHB slave cells from x = 227 to 541 um), the
+bank logic was pushed out of the west region, and the bank
+read-modify-write paths missed by 1,385 ps. The fences were taken out
+again, and the band registers were placed instead.
+
+Band registers
+--------------
+
+With only the flow's placement, the band pipeline registers went wherever
+their wires pulled them. In run 7 a westward register stood mid-band and
+its path into the crossing missed by 417 ps. From run 8 on, ``band.tcl``
+fixes the registers of each hop before global placement: first over the
+partitions, and from run 9 at even steps between each partition and the
+banks. The band-to-crossing path then came within 18 ps.
+
+The install engine's multiplier then became the worst logic path, with its
+698 cells spread along the band from x = 85 to 316 um and high-fanout nets
+buffered in RVT. A placement density of 0.70 (run 10) kept the engine
+within x = 81 to 270 um. Run 11 took the RVT cells out of the flow's
+libraries, as the netlist uses LVT and SLVT only, and run 12 repairs setup
+after detailed placement (``place_repair.tcl``). Every functional path
+outside the scan ports then met.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - worst path outside the scan ports (ps)
+   * - 3
+     - first placed run
+     - -633.2
+     - -269.5, install engine to crossing
+   * - 4
+     - fences
+     - -1,385.3
+     - -1,385.3, bank read-modify-write
+   * - 5
+     - no port buffers, no fences
+     - -650.7
+     - -242.8, install engine to crossing
+   * - 7
+     - partition corners on the track grid
+     - -947.8
+     - -417.2, band to crossing
+   * - 8
+     - band registers over the partitions
+     - -1,213.3
+     - -182.8, band to crossing
+   * - 9
+     - band registers at even steps to the banks
+     - -725.6
+     - -253.0, install multiplier
+   * - 10
+     - placement density 0.70
+     - -810.7
+     - -117.2, install multiplier
+   * - 11
+     - LVT and SLVT only, new netlist
+     - -745.3
+     - -62.8, install multiplier
+   * - 12
+     - setup repair after placement
+     - -439.1
+     - met
+
+Run 12 placed 18,564 cells (2,698.5 um2) in 15,793 um2 of rows, a
+utilization of 17.1%. Its hold WNS with ideal clocks is -9.2 ps at the fast
+corner, left to the clock tree step. Its IR drop is in the top floorplan
+section of the specification.
+
+What failed or was not checked
+------------------------------
+
+* The scan ports of partitions 1 to 3 miss by up to 439 ps in run 12
+  (``u_port3/scan_out`` to ``scan_out``, and ``scan_in`` to ``u_port3``).
+  The functional budget of 444 ps after the clock leaves about 184 ps for
+  a wire of 620 um from the partition's west edge to the top's west edge,
+  which no buffering meets. These paths need a decision on the pin plan,
+  the top's RTL or the constraints. The top's flow does not decide it.
+* The scan chains of the top's own registers are swapped but not stitched,
+  because the shared stitch script numbers chains from 0 and mixes clock
+  domains, where the top needs chains 48 to 59 by domain.
+* Sign-off, routing, the clock tree and the early check were not run.
+* Every figure rests on the partition's trial abstract, whose views are
+  estimates.
