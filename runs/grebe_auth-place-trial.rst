@@ -135,7 +135,7 @@ What failed or was not checked
   which no buffering meets. These paths need a decision on the pin plan,
   the top's RTL or the constraints. The top's flow does not decide it.
 * The scan chains of the top's own registers are swapped but not stitched,
-  because the shared stitch script numbers chains from 0 and mixes clock
+  because the common stitch script numbers chains from 0 and mixes clock
   domains, where the top needs chains 48 to 59 by domain.
 * Sign-off, routing, the clock tree and the early check were not run.
 * Every figure rests on the partition's trial abstract, whose views are

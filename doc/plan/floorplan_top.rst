@@ -1,7 +1,7 @@
 Top floorplan
 -------------
 
-The top is a strip that holds the four partitions in a row and the shared
+The top is a strip that holds the four partitions in a row and the common
 logic around them. Frames enter each partition from the port parser at the
 south edge and leave for the fabric buffer at the north edge, straight
 through the strip. The install bus runs eastward from the install engine to
@@ -218,7 +218,7 @@ IR budget
 The requirements allow 3% of static drop per rail at 1.2 times the
 power-virus power. Sign-off measures at the virus power itself, where the
 same limit is 3% / 1.2 = 2.5%. The drops of the two levels add, so the
-2.5% is shared: 2.1% for the top, from the bumps to the partitions' pins,
+2.5% is split: 2.1% for the top, from the bumps to the partitions' pins,
 and 0.4% for a partition, from its pins to its cells. At 0.7 V the top's
 share is 14.7 mV per rail.
 
