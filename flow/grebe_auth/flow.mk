@@ -3,7 +3,8 @@
 TOP_DIR      := $(CURDIR)/flow/grebe_auth
 TOP_CONFIG   := $(TOP_DIR)/config.mk
 TOP_WORK     := $(abspath $(BUILD))/grebe_auth
-TOP_RESULTS  := $(TOP_WORK)/results/asap7/grebe_auth/base
+TOP_RESULTS  := $(TOP_WORK)/results
+TOP_LOGS     := $(TOP_WORK)/logs
 TOP_STAMPS   := $(TOP_WORK)/stamps
 TOP_THREADS  ?= 4
 TOP_CPUS     ?= 5-8
@@ -21,7 +22,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # Four threads, pinned to four cores, so that reruns repeat exactly
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) \
+  LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -31,7 +33,7 @@ TOP_STAGE = $(TOP_DIR)/stage.sh $(TOP_STAMPS)
 # Run one stage of the stock flow, then write its DEF for the open tools
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) extra flow targets
 define top_step
-	$(TOP_STAGE) $(1) "$(2)" "$(3)" "$(TOP_ORFS) do-$(1) $(4) && \
+	STAGE_OUTPUT=$(TOP_RESULTS)/$(1).def $(TOP_STAGE) $(1) "$(2)" "$(3)" "$(TOP_ORFS) do-$(1) $(4) && \
 	  STAGE_ODB=$(TOP_RESULTS)/$(1).odb STAGE_DEF=$(TOP_RESULTS)/$(1).def \
 	  taskset -c $(TOP_CPUS) $(PNR_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/write_def.tcl"
 endef
@@ -45,7 +47,8 @@ load-grebe_auth: synth-grebe_auth
 	@test -f $(PORT_LEF) || { echo "missing partition abstract $(PORT_LEF): run make abstract-auth_port"; exit 1; }
 	@test -f $(PORT_LIB) || { echo "missing partition timing view $(PORT_LIB)"; exit 1; }
 	@test -f $(PORT_LIB_FAST) || { echo "missing partition timing view $(PORT_LIB_FAST)"; exit 1; }
-	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS)" $(TOP_STAGE) 1_synth "" \
+	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS)" STAGE_OUTPUT=$(TOP_RESULTS)/1_synth.odb \
+	  $(TOP_STAGE) 1_synth "" \
 	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(TOP_CONFIG)" \
 	  "mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth"
@@ -66,9 +69,9 @@ place-grebe_auth: floorplan-grebe_auth
 	@$(call top_step,3_3_place_gp,3_2_place_iop,)
 	@$(call top_step,3_4_place_resized,3_3_place_gp,)
 	@$(call top_step,3_5_place_dp,3_4_place_resized,$(TOP_DIR)/place_repair.tcl,do-3_place do-3_place.sdc)
-	@$(TOP_STAGE) 3_timing 3_5_place_dp "$(TOP_DIR)/timing.tcl" \
+	@STAGE_OUTPUT=$(TOP_LOGS)/3_timing.log $(TOP_STAGE) 3_timing 3_5_place_dp "$(TOP_DIR)/timing.tcl" \
 	  "$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=3_timing"
-	@grep "^Flow\|^Functional\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/grebe_auth/base/3_timing.log
+	@grep "^Flow\|^Functional\|^worst slack\|^tns" $(TOP_LOGS)/3_timing.log
 
 # Static IR drop at trial placement
 # IR_STAGE picks the database; the floorplan's serves for a grid-only check.

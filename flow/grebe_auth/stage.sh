@@ -21,8 +21,9 @@ hash=$( {
   echo "$STAGE_SETTINGS"
 } | sha256sum | cut -c1-64 )
 
-# Keep the stage when nothing changed
-if [ -f "$stamp_dir/$name.sha" ] && [ "$(cat "$stamp_dir/$name.sha")" = "$hash" ]; then
+# Keep the stage when nothing changed and its output is there
+if [ -f "$stamp_dir/$name.sha" ] && [ "$(cat "$stamp_dir/$name.sha")" = "$hash" ] \
+    && { [ -z "$STAGE_OUTPUT" ] || [ -f "$STAGE_OUTPUT" ]; }; then
   echo "== $name: inputs unchanged, kept"
   exit 0
 fi
