@@ -284,7 +284,23 @@ valid table entry, for a frame in the commit stages (from the grant to the
 verdict cycle), and for a granted clear whose zeroing order has not left.
 Beat 0 and a clear's grant both need more credits than that, so every pass
 event and zeroing order leaves in its fixed cycle with a credit in hand, and
-a full event queue holds ingress and installs, never verdicts.
+a full event queue holds ingress and installs, never verdicts. The RTL keeps
+only the difference, the spare credits, in one register: beat 0 and a
+clear's grant each take one, ``stat_credit`` and a verdict without an event
+give one back, and an event spends the credit promised to it. This keeps
+the sum off the path to ``rx_ready``.
+
+Timing
+~~~~~~
+
+Read data is registered as it arrives. In the same cycle the low 7 bits of
+T - s and s - T are taken from the memory output into registers, so the
+128-bit shifter and bit select of the compute cycle start from registers
+and only the compare flags come from the full 32-bit subtractions. The
+trial synthesis of ``auth_port`` in ``build/ctrl`` (ideal clocks, wires by
+fan-out) met 888 ps with 3 ps to spare after this change, against 7 ps short
+before it. The tightest paths are now the commit grant from the table's
+head entry to the memory pins and the credit register.
 
 Egress and resets
 ~~~~~~~~~~~~~~~~~

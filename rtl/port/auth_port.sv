@@ -204,7 +204,6 @@ module auth_port #(
     );
 
     // Pending-update table
-    logic [$clog2(ENTRIES+1)-1:0] occupancy;
     logic                  table_full;
     logic                  read_request;
     logic [INDEX_BITS-1:0] read_index;
@@ -236,7 +235,6 @@ module auth_port #(
         .frame_seq       (frame_seq),
         .frame_close     (frame_close),
         .frame_bytes     (frame_bytes),
-        .occupancy       (occupancy),
         .full            (table_full),
         .read_request    (read_request),
         .read_index      (read_index),
@@ -310,7 +308,7 @@ module auth_port #(
         .seqcnt_addr    (seqcnt_addr),
         .seqcnt_wdata   (seqcnt_wdata),
         .seqcnt_rdata   (seqcnt_rdata),
-        .occupancy      (occupancy),
+        .frame_open     (frame_open),
         .table_full     (table_full),
         .read_request   (read_request),
         .read_index     (read_index),

@@ -13,7 +13,6 @@ module pending_table #(
     input  logic        frame_close,
     input  logic [15:0] frame_bytes,
 
-    output logic [$clog2(ENTRIES+1)-1:0] occupancy,
     output logic        full,
 
     output logic        read_request,
@@ -43,6 +42,7 @@ module pending_table #(
 );
 
     localparam int INDEX_BITS = $clog2(ENTRIES);
+    localparam int COUNT_BITS = $clog2(ENTRIES + 1);
     localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(ENTRIES - 1);
 
     // Entry fields
@@ -56,6 +56,8 @@ module pending_table #(
     logic [7:0]         assoc [ENTRIES];
     logic [31:0]        seq [ENTRIES];
     logic [15:0]        bytes [ENTRIES];
+
+    logic [COUNT_BITS-1:0] occupancy;
 
     // Ring pointers, all in frame order
     logic [INDEX_BITS-1:0] tail;
@@ -80,7 +82,7 @@ module pending_table #(
         end
     end
 
-    assign full = occupancy == ($clog2(ENTRIES+1))'(ENTRIES);
+    assign full = occupancy == COUNT_BITS'(ENTRIES);
 
     // Pointers
     always_ff @(posedge clk) begin

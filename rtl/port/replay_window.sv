@@ -19,7 +19,7 @@ module replay_window #(
     input  logic [63:0]  seqcnt_rdata,
 
     // Pending table
-    input  logic [$clog2(ENTRIES+1)-1:0] occupancy,
+    input  logic         frame_open,
     input  logic         table_full,
     input  logic         read_request,
     input  logic [$clog2(ENTRIES)-1:0] read_index,
@@ -64,7 +64,6 @@ module replay_window #(
 );
 
     localparam int INDEX_BITS = $clog2(ENTRIES);
-    localparam int HELD_BITS = $clog2(ENTRIES + 6);
 
     localparam logic [1:0] CODE_STALE = 2'd0;
     localparam logic [1:0] CODE_TAG = 2'd1;
@@ -94,7 +93,6 @@ module replay_window #(
     slot_kind_t            compute_kind;
     logic [INDEX_BITS-1:0] slot_index;
     logic [INDEX_BITS-1:0] data_index;
-    logic                  commit_write;
 
     // Frame in the commit stages
     logic [7:0]            commit_assoc;
@@ -110,8 +108,11 @@ module replay_window #(
     logic [15:0]           fails;
     logic [15:0]           drops;
     logic [31:0]           number;
+    logic [31:0]           number_next;
+    logic [6:0]            ahead_low;
+    logic [6:0]            behind_low;
     logic [32:0]           ahead;
-    logic [31:0]           behind;
+    logic [24:0]           behind_high;
     logic                  newer;
     logic                  too_old;
     logic                  bit_seen;
@@ -129,20 +130,13 @@ module replay_window #(
     logic [127:0]          outcome_seen;
     logic [63:0]           outcome_word;
 
-    // Credits
-    logic [3:0]            credits;
-    logic [HELD_BITS-1:0]  held;
-    logic                  zero_pending;
-    logic [3:0]            commits_in_flight;
+    // Credits not yet promised to a frame or a zeroing order
+    logic [3:0]            spare;
 
     // Commit stages in flight, from the memory slot to the verdict
     assign commit_busy = slot_kind == SLOT_COMMIT || data_kind == SLOT_COMMIT || compute_kind == SLOT_COMMIT;
     assign write_next = compute_kind == SLOT_COMMIT;
-    assign commits_in_flight = 4'(commit_busy) + 4'(commit_write);
-
-    // Credits held for frames and a zeroing order that may still send an event
-    assign held = HELD_BITS'(occupancy) + HELD_BITS'(commits_in_flight) + HELD_BITS'(zero_pending);
-    assign spare_credit = HELD_BITS'(credits) > held;
+    assign spare_credit = spare != 4'd0;
 
     // Beat 0 waits behind a clear that has not started, so the clear can take a credit
     assign admit_ok = !table_full && spare_credit && !(clear_request && !command_granted);
@@ -176,13 +170,11 @@ module replay_window #(
             slot_kind <= SLOT_IDLE;
             data_kind <= SLOT_IDLE;
             compute_kind <= SLOT_IDLE;
-            commit_write <= 1'b0;
             command_granted <= 1'b0;
         end else begin
             slot_kind <= grant_kind;
             data_kind <= slot_kind;
             compute_kind <= data_kind;
-            commit_write <= write_next;
             if (clear_grant || count_grant) begin
                 command_granted <= 1'b1;
             end else if (clear_done || count_done) begin
@@ -281,13 +273,19 @@ module replay_window #(
     end
 
     // Register the read data before any logic, it arrives late in the cycle
+    assign number_next = (data_kind == SLOT_COMMIT) ? commit_seq : class_seq;
+
     always_ff @(posedge clk) begin
         if (data_kind == SLOT_HEADER || data_kind == SLOT_COMMIT) begin
             seen <= window_rdata;
             top <= seqcnt_rdata[63:32];
             fails <= seqcnt_rdata[31:16];
             drops <= seqcnt_rdata[15:0];
-            number <= (data_kind == SLOT_COMMIT) ? commit_seq : class_seq;
+            number <= number_next;
+
+            // Take the 7-bit shift and bit index here, so the 128-bit shifter starts from registers
+            ahead_low <= number_next[6:0] - seqcnt_rdata[38:32];
+            behind_low <= seqcnt_rdata[38:32] - number_next[6:0];
         end
     end
 
@@ -295,15 +293,15 @@ module replay_window #(
 
     // Place the sequence number against the window
     assign ahead = {1'b0, number} - {1'b0, top};
-    assign behind = top - number;
+    assign behind_high = 25'((top - number) >> 7);
     assign newer = !ahead[32] && ahead[31:0] != 32'd0;
-    assign too_old = !newer && behind[31:7] != 25'd0;
-    assign bit_seen = seen[behind[6:0]];
+    assign too_old = !newer && behind_high != 25'd0;
+    assign bit_seen = seen[behind_low];
     assign is_new = newer || (!too_old && !bit_seen);
 
     // Window after a pass
-    assign seen_shifted = (ahead[31:7] != 25'd0) ? 128'd1 : ((seen << ahead[6:0]) | 128'd1);
-    assign seen_marked = seen | (128'd1 << behind[6:0]);
+    assign seen_shifted = (ahead[31:7] != 25'd0) ? 128'd1 : ((seen << ahead_low) | 128'd1);
+    assign seen_marked = seen | (128'd1 << behind_low);
 
     // Saturating counts
     assign fails_next = (fails == 16'hffff) ? fails : fails + 16'd1;
@@ -384,18 +382,14 @@ module replay_window #(
         end
     end
 
-    // Credits and the zeroing order's reservation
+    // Beat 0 and a clear's grant each promise a credit; a verdict without an
+    // event gives its promise back, and an event spends the credit it was promised
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits <= 4'd8;
-            zero_pending <= 1'b0;
+            spare <= 4'd8;
         end else begin
-            credits <= credits - 4'(stat_valid) + 4'(stat_credit);
-            if (clear_grant) begin
-                zero_pending <= 1'b1;
-            end else if (stat_valid && stat_zero) begin
-                zero_pending <= 1'b0;
-            end
+            spare <= spare + 4'(stat_credit) + 4'(verdict_valid && !verdict_pass)
+                   - 4'(frame_open) - 4'(clear_grant);
         end
     end
 
