@@ -297,10 +297,29 @@ Read data is registered as it arrives. In the same cycle the low 7 bits of
 T - s and s - T are taken from the memory output into registers, so the
 128-bit shifter and bit select of the compute cycle start from registers
 and only the compare flags come from the full 32-bit subtractions. The
-trial synthesis of ``auth_port`` in ``build/ctrl`` (ideal clocks, wires by
-fan-out) met 888 ps with 3 ps to spare after this change, against 7 ps short
-before it. The tightest paths are now the commit grant from the table's
-head entry to the memory pins and the credit register.
+table also keeps its head pointer one-hot beside the binary one, so the
+commit grant reads the head entry's flags without a decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial synthesis of ``auth_port`` (ideal clocks, wires by fan-out)
+     - worst slack
+     - worst path
+   * - first RTL
+     - -7.5 ps
+     - read T to the bitmap write data through the shifter
+   * - shift amount registered with the read data, spare-credit register
+     - +3.1 ps
+     - head entry to the credit register and the memory enables
+   * - one-hot head pointer
+     - +49.1 ps
+     - bitmap write data; the tightest control path in the layout
+       estimate is ``rx_bytes`` to the byte count (+17 ps)
+
+The last run gave 29,362 instances and 5,532 registers for the whole
+partition, GHASH units included. These are synthesis estimates before any
+layout.
 
 Egress and resets
 ~~~~~~~~~~~~~~~~~

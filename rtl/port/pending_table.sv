@@ -65,6 +65,7 @@ module pending_table #(
     logic [INDEX_BITS-1:0] read_next;
     logic [INDEX_BITS-1:0] tag_next;
     logic [INDEX_BITS-1:0] head;
+    logic [ENTRIES-1:0]    head_select;
     logic                  tag_at_head;
 
     function automatic logic [INDEX_BITS-1:0] step(input logic [INDEX_BITS-1:0] index);
@@ -106,6 +107,15 @@ module pending_table #(
             if (commit_grant) begin
                 head <= step(head);
             end
+        end
+    end
+
+    // Keep the head also one-hot, so the commit grant sees its flags without a decoder
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_select <= ENTRIES'(1);
+        end else if (commit_grant) begin
+            head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
         end
     end
 
@@ -177,12 +187,12 @@ module pending_table #(
 
     // Head of the commit order, with the tag result taken in the cycle it arrives
     assign tag_at_head = tag_valid && tag_next == head;
-    assign head_ready = valid[head] && classed[head] && (tag_seen[head] || tag_at_head);
+    assign head_ready = |(head_select & valid & classed & (tag_seen | {ENTRIES{tag_at_head}}));
     assign head_assoc = assoc[head];
     assign head_seq = seq[head];
     assign head_bytes = bytes[head];
-    assign head_stale = stale[head];
-    assign head_decisive = decisive[head];
-    assign head_tag_ok = tag_seen[head] ? tag_good[head] : tag_ok;
+    assign head_stale = |(head_select & stale);
+    assign head_decisive = |(head_select & decisive);
+    assign head_tag_ok = |(head_select & tag_seen) ? |(head_select & tag_good) : tag_ok;
 
 endmodule
