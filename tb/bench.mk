@@ -38,7 +38,7 @@ $(BENCH_DIR)/fakeram_%.v: $(FAKERAM_DIR)/fakeram_%.v
 # Build the bench
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_DIR)/fakeram_256x128.v $(BENCH_DIR)/fakeram_256x64.v
 	@test -n "$(BENCH_RTL)" || { echo "no RTL found under rtl/"; exit 1; }
-	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
 	    $(BENCH_DIR)/fakeram_256x128.v $(BENCH_DIR)/fakeram_256x64.v $(BENCH_CELLS) \
 	    $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
@@ -46,7 +46,7 @@ $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_CELLS) $(BENCH_RTL) $(BEN
 
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-# Run every entry and keep a log of each
+# Run every entry and keep a log of each; the simulator's own closing report lines start with "- "
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	@rm -f $(BENCH_DIR)/summary.txt
 	@status=0; start=$$(date +%s.%N); \
@@ -57,7 +57,7 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	    t0=$$(date +%s.%N); \
 	    $(BENCH_DIR)/obj/V$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    t1=$$(date +%s.%N); \
-	    last=$$(tail -n 1 $$log); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' '); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then result=PASS; else result=FAIL; status=1; fi; \
 	    printf '%-58s %s %6.1f s  %s\n' "$$name" $$result $$(echo "$$t1 - $$t0" | bc) "$$figures" | tee -a $(BENCH_DIR)/summary.txt; \
