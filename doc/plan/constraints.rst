@@ -283,12 +283,11 @@ What was run
 ~~~~~~~~~~~~
 
 Every file was read by synthesis without a warning on its commands. The
-static timer read each file on the synthesized netlists, the top's with
-the partition's netlist in place, and ``check_setup`` reported nothing.
+static timer read each file on the synthesized netlists of the RTL at the
+commit that added the partition's control logic, the top's with the
+partition's netlist in place, and ``check_setup`` reported nothing.
 ``signoff run --early`` passed ``lock``, ``constrained``, ``exceptions`` and
-``sdc`` in both modes on each level's synthesized netlist, run with scratch
-configurations that held the partition's budgets as above. Those netlists
-came from RTL that was still being written, so the check must be repeated
-on the final RTL. At the top, the partition had no Liberty yet, so paths
-into and out of it were not judged. No figure here rests on a placed or
-routed layout.
+``sdc`` in both modes on each level's synthesized netlist of that RTL, run
+with scratch configurations that held the partition's budgets as above. At
+the top, the partition had no Liberty yet, so paths into and out of it
+were not judged. No figure here rests on a placed or routed layout.
