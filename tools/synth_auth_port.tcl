@@ -15,6 +15,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # Build against the functional constraints
 read_sdc -read_dir /opt/signoff constraints/auth_port.func.sdc
+
+# Take the clocks as ideal at the registers, because the port budgets count from
+# the mean clock arrival there and not from the clock pin
+set_clock_latency 0 [all_clocks]
+
+# Lengthen paths by 5% beyond the constraints' derate to leave room for placement
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $out_dir/stages
 
 # Write the netlist, the libraries for the equivalence check and the reports
