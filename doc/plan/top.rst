@@ -288,7 +288,11 @@ Resets at the top
 ``reset_sync`` asserts its output at the second clock edge after the raw
 reset falls and releases it after the fourth edge after the raw reset
 rises. A raw reset of N cycles therefore resets the domain for about N + 2
-cycles.
+cycles. Note that the registers take their reset values only at the third
+edge after the raw reset falls, and partition p's registers at the
+(p + 4)th core edge. Until then an access or frame in progress goes on,
+so ``ahb_readyout`` can still be low in the first three fabric cycles of
+a fabric reset.
 
 A core reset alone clears every core register of the top. The SRAMs keep
 their contents. Queued statistics events and an update between its read
