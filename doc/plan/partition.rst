@@ -261,7 +261,8 @@ Install commands
   In a cycle with ``pwr_rd_en`` high the macros serve the read.
 * Clear. The clear waits until it is granted (table above). A frame of the
   association is stale exactly when its beat 1 was taken in a cycle before
-  the grant cycle g. The clear writes in slot g+1, and a frame whose beat 1
+  the grant cycle g. You can find g at the ports: the clear's zeroing
+  order (``stat_valid`` with ``stat_zero``) comes in cycle g+2. The clear writes in slot g+1, and a frame whose beat 1
   is taken in cycle g or later reads the cleared window (its header read
   is granted in g+1 at the earliest). ``stat_valid`` with ``stat_zero`` = 1
   and ``rsp_valid`` come together in cycle g+2. No pass event can fall in
