@@ -22,4 +22,28 @@ include tb/bench.mk
 include flow/auth_port/flow.mk
 include flow/grebe_auth/flow.mk
 
-.PHONY: help
+# Continuous integration: function checks, the partition through global
+# placement with its floorplan and scan check, equivalence of that netlist,
+# and the early constraint check of each level
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_FUNCTION := lock,design,bench
+
+test: test-function test-flow test-early
+	@echo "test: all CI checks passed"
+
+test-function:
+	$(SIGNOFF) run signoff/grebe_auth.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-grebe_auth -j $(THREADS)
+	$(SIGNOFF) run signoff/auth_port.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-auth_port -j $(THREADS)
+
+test-flow:
+	$(MAKE) synth-auth_port
+	$(MAKE) ci-auth_port
+	$(MAKE) equiv-auth_port-placed
+
+test-early:
+	$(MAKE) synth-grebe_auth
+	$(SIGNOFF) run signoff/auth_port.toml --early $(BUILD)/auth_port/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/ci-auth_port-early
+	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v --out $(SIGNOFF_OUT)/ci-grebe_auth-early
+
+.PHONY: help test test-function test-flow test-early

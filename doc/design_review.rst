@@ -178,3 +178,19 @@ of the specification).
        = 95 ps at SS and FF; macro hold beyond the 30 ps offset is met by
        delay cells.
      - run: flat skew script through the hierarchy
+   * - D-1
+     - The plan merges each header read with a snapshot of the pending
+       table's unverified entries. Once every commit re-checks the frame
+       against committed state in frame order (finding 1), that merged view
+       can only predict, and no output depends on it.
+     - low
+     - The snapshot merge is not built. A frame's replay check is made at
+       its commit, which is granted no earlier than four cycles after the
+       previous commit, after that commit's write has landed, so a
+       minimum-size frame that follows the previous frame of its
+       association at once is judged against that frame's update. The
+       header read gives a closed early class (already replayed or too
+       old), whose commit touches only the sequence and count macro. The
+       Murphi pipeline model checks the order.
+     - Murphi pipeline model; bench ``test=frames`` (back-to-back minimum
+       frames of one association) and ``test=replay``

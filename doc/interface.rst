@@ -352,12 +352,14 @@ its ``rsp_valid`` before the next.
   for it. A frame therefore uses, for each power, the word that was written
   last before its first group started.
 * Clear (1). Sets the association's window to T = 0, B = 1, zeroes its
-  counts, and makes every frame of that association in flight stale: each
-  frame whose beat 1 was taken before the clear lands gets the stale
-  verdict. It waits until no commit of any frame is between its read and
-  its write. After it the partition sends one ``stat_valid`` with
-  ``stat_zero`` = 1 for the association, and ``rsp_valid`` follows in the
-  same cycle or later.
+  counts, and makes every frame of that association in flight stale. The
+  clear waits until no commit of any frame is between its read and its
+  write, and is then granted in a cycle g. Every frame of the association
+  whose beat 1 was taken before cycle g gets the stale verdict; a frame
+  whose beat 1 is taken in g or later is judged against the cleared
+  window. In cycle g+2 the partition sends one ``stat_valid`` with
+  ``stat_zero`` = 1 for the association, together with ``rsp_valid``, so
+  you can find g at the ports.
 * Read counts (2). Reads the count word. The word read includes every
   commit that wrote before the command arrived, and may or may not include
   commits that land while it waits; the order between such a read and a
