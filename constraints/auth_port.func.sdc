@@ -34,11 +34,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drive and load the ports as the top's buffers do
-# The timing views are written with sdc_without_drivers set to 1, because a view
-# would count the clock port's driving cell into every arc
-if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
-    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 set_load $port_load [all_outputs]
 
 # Count port delays from the mean clock arrival at the registers

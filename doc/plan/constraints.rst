@@ -267,9 +267,9 @@ Timing views
 ~~~~~~~~~~~~
 
 The partition's timing views must not count the clock port's driving cell
-into every arc. Set the global variable ``sdc_without_drivers`` to 1 before
-you read a partition SDC for the views, and the file leaves out its
-``set_driving_cell``.
+into every arc, so you write them from a copy of the SDC without its
+``set_driving_cell`` line. The line stands alone at the start of a line in
+every file for this reason.
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
