@@ -230,6 +230,10 @@ but the one right after it has taken an update.
      - read the entry
      - data to the crossing
 
+The banks have no reset, and a bank can write in the first cycles after
+power-up, before the reset reaches it. An entry therefore holds no defined
+value until the install of its association zeroes it.
+
 Because the update's write follows its read in the next cycle, the sum is
 formed from the macro's read data in one cycle (about 240 ps of read time
 and a 64-bit add). No later read can pass a write, so no forwarding is
@@ -393,6 +397,10 @@ every check holds. From the repository's root, for example:
        events in the order sent), +test=core_reset (10 core resets
        during installs and traffic, then installs, counts and statistics
        correct)
+
+All of them also pass from a random start state (Verilator's
+``--x-initial unique`` with ``+verilator+rand+reset+2``), and in the
+simulator's four-state mode.
 
 Each testbench was seen to fail on a changed copy of its design (a wrong
 reduction constant, a missing wait for the zero write, no wait for the

@@ -14,12 +14,12 @@ module fakeram_256x128 (
 
     logic [127:0] mem [256];
 
-    // Start with every entry zero, as if cleared by earlier installs
-    initial begin
+    // Zero every entry, as installs would; the testbench calls this once reset has acted
+    task automatic clear();
         for (int i = 0; i < 256; i++) begin
             mem[i] = '0;
         end
-    end
+    endtask
 
     always @(posedge clk) begin
         if (ce_in) begin
@@ -319,7 +319,12 @@ module top_stats_tb;
         longest_read = 0;
         $display("top_stats_tb: test %s, seed %0d", test, seed);
 
+        // A bank may write before its reset acts, so zero the macros afterwards
         repeat (4) @(negedge clk);
+        u_stats_bank[0].u_bank.u_sram.u_macro.clear();
+        u_stats_bank[1].u_bank.u_sram.u_macro.clear();
+        u_stats_bank[2].u_bank.u_sram.u_macro.clear();
+        u_stats_bank[3].u_bank.u_sram.u_macro.clear();
         rst_n = 1'b1;
 
         case (test)
