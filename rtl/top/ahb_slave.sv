@@ -193,7 +193,7 @@ module ahb_slave (
         end
     end
 
-    // Latch the access; an install takes its port and index from the data phase
+    // Latch the access, taking an install's port and index from its data phase
     always_ff @(posedge clk) begin
         if (transfer && core_access) begin
             access_kind <= hit_install ? KIND_INSTALL : (hit_counts ? KIND_COUNTS : KIND_STATS);

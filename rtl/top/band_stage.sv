@@ -21,7 +21,7 @@ module band_stage #(
             assign feed[k] = stage[k-1];
         end
 
-        // Control bits are cleared in reset, data bits are not
+        // Clear the stages in reset only when they carry valid bits or credits
         if (RESET) begin : g_reset
             always_ff @(posedge clk) begin
                 if (!rst_n) begin

@@ -179,7 +179,7 @@ module install_engine #(
         end
     end
 
-    // Multiplier datapath; Z holds the power to write between products
+    // Multiplier datapath, with Z holding the power to write between products
     always_ff @(posedge clk) begin
         if (start && state == IDLE) begin
             multiplier_z <= start_key;
