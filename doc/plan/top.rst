@@ -286,6 +286,37 @@ reaches the engine p + 1 cycles after ``rsp_valid``. The partition's
 ``core_rst_n`` is the top's synchronized reset after p + 1 stages, ORed
 with ``test_mode`` as ``reset_sync`` does.
 
+Size
+~~~~
+
+A trial synthesis of the top alone, with the partitions as black boxes,
+at the SS corner and the functional constraints (RTL of commit b14d315),
+gave these figures. They rest on the macros' typical-only model, so the
+timing is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - instances (the plan's estimate is 14,000)
+     - 14,330
+   * - flip-flops, core clock
+     - 3,421
+   * - flip-flops, fabric clock
+     - 332
+   * - latches
+     - 0
+   * - slack at 888 ps, by the synthesis estimate of the layout
+     - 9 ps
+   * - latest path
+     - a statistics bank's read data through the update's adder to its
+       own write data
+
+Of the core flip-flops, about 1,500 are band stages, 870 the statistics
+queues and arbiter, 700 the install engine (its multiplier registers
+take 512) and 130 the crossing's held response.
+
 Resets at the top
 ~~~~~~~~~~~~~~~~~
 
