@@ -19,11 +19,53 @@ grebe_auth_SOURCES = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
 auth_port_BOXES =
 grebe_auth_BOXES = --blackbox auth_port
 
+# Check against the RVT cells too, which the layout flow may use in repair
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_EXTRA_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Netlist after global placement in the partition's CI flow
+auth_port_PLACED_ODB ?= $(abspath $(BUILD))/auth_port/ci/results/3_3_place_gp.odb
+
+# Quote each word and join them by commas, for a list in a job file
+comma := ,
+quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
+
 # Replace a stamp only when the hash of its inputs changes, so that dates never count
 define write_stamp
 	@mkdir -p $(@D)
 	@{ $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Prove a netlist equal to the level's RTL ($(1) level, $(2) folder, $(3) netlist)
+define equiv_rules
+
+$(2)/inputs.sha256: $(3) synth-always
+	$$(call write_stamp,$(SYNTH_EXE) --version; $(EQUIV_EXE) --version; sha256sum $$($(1)_SOURCES) $(3) $(SYNTH_DIR)/$(1)/libraries.txt tools/equiv_$(1).yaml tools/drop_outputs.tcl; find $(SYNTH_DIR)/$(1)/stages -type f | sort | xargs sha256sum)
+
+$(2)/pass: $(2)/inputs.sha256
+	@echo "equivalence of $(1): reference, netlist copy and job in $(2)"
+	@rm -rf $(2)/in $(2)/job.yaml $(2)/report.json $$@
+	@mkdir -p $(2)/in
+	@$(SYNTH_EXE) ref --top $(1) $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/$(1)/libraries.txt) $(EQUIV_EXTRA_LIBS)) $($(1)_BOXES) \
+	    --remove-port scan_out --findings $(2)/in/ref.found --threads $(SYNTH_THREADS) \
+	    -o $(2)/in/ref.v $$($(1)_SOURCES) > $(2)/ref.log 2>&1 \
+	    || { tail -20 $(2)/ref.log; echo "reference of $(1) failed"; exit 1; }
+	@$(TCLSH) tools/drop_outputs.tcl $(3) $(2)/in/net.v $(1) scan_out
+	@cp -r $(SYNTH_DIR)/$(1)/stages $(2)/in/stages
+	@sed -e "s|@LIBERTY@|$$(call quoted_list,$$(shell cat $(SYNTH_DIR)/$(1)/libraries.txt) $(EQUIV_EXTRA_LIBS))|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/equiv_$(1).yaml > $(2)/job.yaml
+	@echo "findings of the reference:"; cut -f1 -d' ' $(2)/in/ref.found | sort | uniq -c
+	@cd $$$$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	    tail -5 eqcheck.out; \
+	    if [ $$$$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$$$status"; exit 1; fi
+	@echo "equivalence of $(1) proved" > $$@
+	@cat $$@
+
 endef
 
 define level_rules
@@ -42,27 +84,7 @@ $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 
 synth-$(1): $(SYNTH_DIR)/$(1)/synth.v
 
-$(SYNTH_DIR)/$(1)/equiv/inputs.sha256: $(SYNTH_DIR)/$(1)/synth.v synth-always
-	$$(call write_stamp,$(SYNTH_EXE) --version; $(EQUIV_EXE) --version; sha256sum $$($(1)_SOURCES) $$< $(SYNTH_DIR)/$(1)/libraries.txt tools/equiv_$(1).yaml tools/drop_outputs.tcl; find $(SYNTH_DIR)/$(1)/stages -type f | sort | xargs sha256sum)
-
-$(SYNTH_DIR)/$(1)/equiv/pass: $(SYNTH_DIR)/$(1)/equiv/inputs.sha256
-	@echo "equivalence of $(1): reference, netlist copy and job in $(SYNTH_DIR)/$(1)/equiv"
-	@rm -rf $(SYNTH_DIR)/$(1)/equiv/in $(SYNTH_DIR)/$(1)/equiv/job.yaml $(SYNTH_DIR)/$(1)/equiv/report.json $$@
-	@mkdir -p $(SYNTH_DIR)/$(1)/equiv/in
-	@$(SYNTH_EXE) ref --top $(1) $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/$(1)/libraries.txt)) $($(1)_BOXES) \
-	    --remove-port scan_out --findings $(SYNTH_DIR)/$(1)/equiv/in/ref.found --threads $(SYNTH_THREADS) \
-	    -o $(SYNTH_DIR)/$(1)/equiv/in/ref.v $$($(1)_SOURCES) > $(SYNTH_DIR)/$(1)/equiv/ref.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR)/$(1)/equiv/ref.log; echo "reference of $(1) failed"; exit 1; }
-	@$(TCLSH) tools/drop_outputs.tcl $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/equiv/in/net.v $(1) scan_out
-	@cp -r $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/equiv/in/stages
-	@sed -e "s|@LIBERTY@|$$$$(sed "s/.*/'&'/" $(SYNTH_DIR)/$(1)/libraries.txt | paste -sd, -)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
-	    tools/equiv_$(1).yaml > $(SYNTH_DIR)/$(1)/equiv/job.yaml
-	@echo "findings of the reference:"; cut -f1 -d' ' $(SYNTH_DIR)/$(1)/equiv/in/ref.found | sort | uniq -c
-	@cd $$$$(realpath $(SYNTH_DIR)/$(1)/equiv) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
-	    tail -5 eqcheck.out; \
-	    if [ $$$$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$$$status"; exit 1; fi
-	@echo "equivalence of $(1) proved" > $$@
-	@cat $$@
+$$(eval $$(call equiv_rules,$(1),$(SYNTH_DIR)/$(1)/equiv,$(SYNTH_DIR)/$(1)/synth.v))
 
 equiv-$(1): $(SYNTH_DIR)/$(1)/equiv/pass
 
@@ -70,7 +92,20 @@ endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
 
+# Write the placed partition's netlist, again only when the database changes
+$(SYNTH_DIR)/auth_port/placed/inputs.sha256: synth-always
+	$(call write_stamp,$(PNR_EXE) -version; sha256sum $(auth_port_PLACED_ODB) tools/write_netlist.tcl)
+
+$(SYNTH_DIR)/auth_port/placed/net.v: $(SYNTH_DIR)/auth_port/placed/inputs.sha256
+	@echo "netlist of $(auth_port_PLACED_ODB)"
+	@ODB_FILE=$(auth_port_PLACED_ODB) NETLIST_FILE=$@ $(PNR_EXE) -exit tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; echo "netlist of the placed partition failed"; rm -f $@; exit 1; }
+
+$(eval $(call equiv_rules,auth_port,$(SYNTH_DIR)/auth_port/equiv_placed,$(SYNTH_DIR)/auth_port/placed/net.v))
+
+equiv-auth_port-placed: $(SYNTH_DIR)/auth_port/equiv_placed/pass
+
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
-.PHONY: synth-always synth equiv $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
+.PHONY: synth-always synth equiv equiv-auth_port-placed $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
