@@ -34,10 +34,12 @@ auth_port_PLACED_ODB ?= $(abspath $(BUILD))/auth_port/ci/results/3_3_place_gp.od
 comma := ,
 quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
 
-# Replace a stamp only when the hash of its inputs changes, so that dates never count
+# Replace a stamp only when the hash of its inputs changes, so that dates never count,
+# and fail on any input that can't be read
 define write_stamp
 	@mkdir -p $(@D)
-	@{ $(1); } | sha256sum > $@.new
+	@{ $(1); } > $@.list 2> $@.errors; if [ -s $@.errors ]; then cat $@.errors; echo "$@: an input could not be read"; exit 1; fi
+	@sha256sum < $@.list > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
