@@ -30,7 +30,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
-# Functional mode holds test_mode low, which releases the clock gates' test inputs
+# Functional mode holds test_mode low, as at the top, although the partition reads it nowhere yet
 set_case_analysis 0 [get_ports test_mode]
 
 # Drive and load the ports as the top's buffers do

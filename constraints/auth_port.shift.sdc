@@ -24,10 +24,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
-# Shift mode holds scan_en high, so every chain register loads its scan input
+# Shift mode holds scan_en high, so every chain register loads its scan input and every
+# clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
-# Shift mode holds test_mode high, which opens the clock gates' test inputs
+# Shift mode holds test_mode high, as at the top, although the partition reads it nowhere yet
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load the ports as the top's buffers do
