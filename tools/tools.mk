@@ -6,6 +6,10 @@ SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 TCLSH ?= tclsh
 
+# The installed flow, whose platform gives the libraries
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Synthesis and equivalence of both levels
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_THREADS ?= $(THREADS)
