@@ -279,6 +279,20 @@ must give the budgets of the table above as ``[[timing.port]]`` entries, with
 the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF for every port.
 Without them sign-off's ``sdc`` check fails on every port.
 
+Open
+~~~~
+
+The top's ``scan_in`` and ``scan_out`` of the chains of ``u_port1`` to
+``u_port3`` keep the specification's functional budgets of 355 and 444 ps.
+For ``u_port3`` the estimate above leaves about 3 ps once the partition
+uses its whole share: the top's route must be repeated on M7 with strong
+buffers, and each chain must end next to the partition's west edge. The
+run record "grebe_auth placement trial" shows these paths 439 ps short on
+a trial abstract. Two ways out need a decision of the specification: a
+pipeline register for each chain at the top's west edge, in the top's RTL,
+or a bound from the pin as for ``scan_en``, which would take these ports
+out of the specification's functional budget.
+
 What was run
 ~~~~~~~~~~~~
 
