@@ -706,8 +706,11 @@ module grebe_auth_tb;
     longint core_low_cycles = 0;
     longint flush_high_cycles [PORTS];
     longint stat_events = 0;
+    longint verdict_kinds [5];
 
     initial begin
+        for (int k = 0; k < 5; k++)
+            verdict_kinds[k] = 0;
         for (int p = 0; p < PORTS; p++) begin
             flush_prev[p] = 1'b0;
             assembling[p] = 1'b0;
@@ -895,6 +898,7 @@ module grebe_auth_tb;
         last_verdict[p] = cycle;
         verdict_count[p]++;
 
+        verdict_kinds[verdict_pass[p] ? 4 : verdict_code[p]]++;
         if (decided && verdict_pass[p]) begin
             stat_event(p, a, f.octets);
             stat_events++;
@@ -2514,11 +2518,11 @@ module grebe_auth_tb;
                     k = rand_below(100);
                     if (k < 65)
                         push_next(p, a, rand_below(12) != 0);
-                    else if (k < 75)
+                    else if (k < 75 && next_seq[p][a] > 32'd4)
                         push_frame(p, a, next_seq[p][a] - 32'd1 - 32'(rand_below(4)), 1'b1);
-                    else if (k < 83)
+                    else if (k < 83 && next_seq[p][a] > 32'd140)
                         push_frame(p, a, next_seq[p][a] - 32'd1 - 32'(rand_below(140)), 1'b1);
-                    else if (k < 88)
+                    else if (k < 88 && next_seq[p][a] > 32'd200)
                         push_frame(p, a, next_seq[p][a] - 32'd100 - 32'(rand_below(100)), 1'b1);
                     else if (k < 93) begin
                         next_seq[p][a] = next_seq[p][a] + 32'(rand_below(300));
@@ -2691,6 +2695,8 @@ module grebe_auth_tb;
         for (int p = 0; p < PORTS; p++)
             note($sformatf("port %0d: %0d frames taken, %0d verdicts", p, beat0_count[p], verdict_count[p]));
         note($sformatf("%0d installs, %0d statistics events, longest AHB wait %0d cycles", installs_done, stat_events, ahb_worst_wait));
+        note($sformatf("verdicts: %0d pass, %0d tag mismatch, %0d replayed, %0d too old, %0d stale; %0d frames timed for latency",
+                       verdict_kinds[4], verdict_kinds[1], verdict_kinds[2], verdict_kinds[3], verdict_kinds[0], latency_frames));
         if (latency_frames == 0)
             miss("no frame qualified for the verdict latency figure");
         else

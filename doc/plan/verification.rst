@@ -1,0 +1,249 @@
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the
+interface document and this specification, not from the RTL. The model
+checks itself against published known answers, and the testbench carries
+its own GHASH and window model, so that every verdict, count and
+statistics word that the design gives is compared with an independent
+expectation. You run them with:
+
+.. code-block:: sh
+
+   make model-check
+   make bench
+
+``make bench`` builds the testbench with the RTL in ``build/bench``, runs
+every entry of the run list from the project's root with
+``+period_ns=0.888`` added last, keeps one log a run and prints a summary
+with the figures and the run times. A run passes when its last line is
+``BENCH PASS``. Every miss prints a ``MISS`` line with the core cycle, the
+port, the association and the expected and observed values, and the run
+then ends with ``BENCH FAIL``. Add ``+verbose`` to a run to see each AHB
+transfer.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/grebe_model.py`` holds a bit-serial GF(2^128) multiply in GCM bit
+order, GHASH, the four-lane unfolding with a right-aligned last group, the
+frame's GHASH input (two AAD beats, zero-padded ciphertext and the length
+block ``{256, 8 x octets}``) and one association's window and saturating
+counts. ``model/check_model.py`` checks it against:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - source
+     - what is compared
+   * - GCM test cases 1 to 4
+     - "The Galois/Counter Mode of Operation (GCM)", Appendix B, typed into
+       ``tests/cases/gcm_kat.json``
+     - GHASH and tag, plain and unfolded
+   * - 1 to 13 random blocks
+     - fixed seed
+     - unfolded GHASH against the plain recurrence
+   * - window cases
+     - worked by hand from the interface document, in
+       ``tests/cases/window_cases.json``
+     - every verdict and the final count word
+
+The runner was seen to fail on a copy of both case files with one digit of
+a GHASH and of a count word changed (8 misses, exit status 1).
+
+Testbench
+~~~~~~~~~
+
+``tb/grebe_auth_tb.sv`` instantiates ``grebe_auth`` as ``dut`` and reaches
+only its ports. It uses no DPI, writes no file and overrides no
+parameter. ``core_clk`` takes its period from ``+period_ns`` and
+``fabric_clk`` runs at 2.0 ns. Both resets are held from time 0 for their
+minimum lengths, and no output is judged until the core reset has acted.
+Every association that a run uses is installed over AHB before its first
+frame, so nothing rests on the contents of a memory at power-up.
+
+Each port has a frame driver and a mask driver. A frame can wait idle
+cycles before beat 0, stall between beats, hold its ICV back, and send its
+mask early (at most one frame ahead) or only after its ICV. Bytes past the
+valid ones of the last ciphertext beat, ``rx_assoc`` off beat 0 and
+``rx_bytes`` off ciphertext beats carry random values, which the design
+must ignore. When ``verdict_flush`` rises, the drivers drop the frame of
+which a beat was taken and restart the masks with the next frame, as the
+parser and the cipher block do.
+
+The checks, in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - egress
+     - each beat taken on ``rx`` is on ``tx`` at the second rising edge
+       after the one that took it, with equal fields, and ``tx_valid`` is
+       low otherwise
+   * - verdicts
+     - one per frame, in frame order, ``verdict_assoc`` equal to the
+       frame's, and ``verdict_pass`` and ``verdict_code`` as the model
+       gives; directed cases also check a hand-worked outcome
+   * - GHASH
+     - the bench hashes each frame as taken, bit-serially, and the tag is
+       good when GHASH xor mask equals the ICV; the bench's GHASH is
+       checked against GCM test cases 2 to 4 in the ``frames`` run
+   * - counts
+     - a ``COUNTS`` read of a quiet association equals the model; a read
+       during traffic equals the model's count word after some verdict
+       between the read's start and its end
+   * - statistics
+     - a ``STATS`` read during traffic equals the model's entry after some
+       number of that entry's events in verdict order, never fewer than
+       the last read; at rest it equals the model exactly
+   * - verdict latency
+     - at most 28 cycles from the last ciphertext beat's acceptance, for a
+       frame whose mask was taken earlier and whose ICV was offered in the
+       next cycle
+   * - resets
+     - ``verdict_flush`` is high within 16 cycles of ``core_rst_n``
+       falling; while it is high ``rx_ready``, ``mask_ready``, ``tx_valid``
+       and ``verdict_valid`` are low; no control output is unknown once
+       judged
+   * - AHB-Lite
+     - ERROR in its two-cycle form only, OKAY with no wait when idle,
+       ``ahb_readyout`` high and ``ahb_resp`` OKAY from the fourth
+       ``fabric_clk`` edge of a fabric reset, no transfer held longer than
+       4,000 cycles
+
+Where the specification leaves an outcome open, the model keeps every
+state that the specification allows and drops those that an observed
+verdict or a quiet count read rules out. Two events open such a choice:
+
+* An install. A frame of the association whose verdict comes before the
+  end of the install may be stale (if its beat 1 came before the clear),
+  judged against the old state with the old, new or mixed powers (a
+  mismatch), or judged after the clear with the new powers (only if its
+  beat 1 came after the ``INSTALL`` write). Once a frame is judged after
+  the clear, no later one can be stale.
+* A core reset. Each frame that the reset forgets may or may not have
+  committed, in frame order. After every reset the bench sends one good
+  replay of each forgotten sequence number, whose verdict tells which.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=workload``
+     - 500 minimum-size frames a port of random payload with good tags,
+       rotating over eight associations, while the AHB side installs other
+       associations and reads statistics and counts without a pause;
+       prints ``FIGURE port_gbps``
+     - power-virus activity, throughput, racing reads
+   * - ``+test=frames``
+     - GCM test cases 2 to 4 as frames (their subkeys, ciphertexts and
+       masks, test case 4 with 12 valid bytes and junk in the rest), every
+       length of 1 to 9 ciphertext beats with every byte count,
+       back-to-back minimum frames of one association and their replays,
+       six-ciphertext-beat frames at full rate on four ports, tag failures,
+       late masks, late ICVs and stalls
+     - known answers, review finding 7
+   * - ``+test=window``
+     - hand-worked window cases on four ports: sequence 0 after a clear,
+       127, 128 and 129 behind, far ahead, the top of the sequence space,
+       a forged frame 0, 1, 127, 128, 129 and 2^31 ahead of a genuine one,
+       and the first frames after a clear; frames back to back on ports 0
+       and 2, 24 cycles apart on ports 1 and 3
+     - review finding 1, window edges
+   * - ``+test=replay``
+     - frame pairs with 0 to 47 idle cycles between them: a replay, a
+       forged frame before its genuine one, an older number inside the
+       window, a forged copy before a genuine replay
+     - review finding 2 (replay at -3 to +3 cycles around a commit)
+   * - ``+test=install``
+     - an install of an association with 30 of its frames in flight, then
+       a train of three frames (old key, new key, six beats) started in
+       each cycle from the start of an install to 60 cycles past its end,
+       with traffic on the other ports
+     - review finding 3
+   * - ``+test=core_reset +seed=3`` with a random start
+     - a core reset of minimum length started in each cycle 0 to 44 after
+       beat 0 of a frame (through its commit and the next frame's), an
+       install abandoned by a core reset, and six resets of random length
+       in random traffic, two of them with a fabric reset
+     - review finding 4, reset from a random start state
+   * - ``+test=ahb``
+     - registers, sizes and error responses, ``INSTALL`` while busy,
+       snapshot reads through another entry's address, a core reset in
+       each cycle around a core-side read, reads inside a long core reset,
+       a read in the first cycle after each reset ends, a fabric reset in
+       each cycle of a core-side read, both resets together at their
+       minimum length in traffic
+     - review finding 8, resets and crossings
+   * - ``+test=stats``
+     - ports 0 to 3 on indices 0, 3, 2 and 1 (all in bank 0) with
+       statistics reads throughout, the snapshot of ``STATS`` and
+       ``COUNTS`` word 0 held across later updates
+     - review findings 8 and 9
+   * - ``+test=random +seed=1``
+     - random lengths, stalls, mask timing, replays, old and far-ahead
+       numbers and forgeries, with a rekey and racing reads each round
+     - mixed traffic
+   * - ``+test=random +seed=2 +resets=1``
+     - as above, with a core, fabric or combined reset in every other
+       round
+     - resets in mid-traffic
+
+Figures
+~~~~~~~
+
+Every run prints ``FIGURE verdict_cycles N``: the worst latency of the run
+over the frames that qualify (see the checks), and the run fails if none
+qualifies. The workload also prints ``FIGURE port_gbps N``: 128 bits times
+the GHASH blocks (AAD, ciphertext and length blocks) of the frames whose
+verdict came after the port's first, over the time between the first and
+the last verdict, averaged over the four ports, in bits a nanosecond at the
+run's period. The run fails below 51.2.
+
+Decisions
+~~~~~~~~~
+
+The bench rests on these readings of points that the specification does
+not settle:
+
+* Sequence numbers do not wrap. Above T = 0xFFFF_FFFF - 127 a small number
+  is too old, as plain unsigned arithmetic gives.
+* A frame counts as begun when one of its beats has been taken. The driver
+  may offer beat 0 of the next frame while ``verdict_flush`` is high.
+* The fabric reset reaches the slave through its synchronizer and two
+  retiming flops, so ``ahb_readyout`` and ``ahb_resp`` are judged from the
+  fourth edge of the reset, and a transfer may be taken in the first of
+  them. After a fabric reset ends, the bench waits 6 ``fabric_clk`` cycles
+  before it relies on a transfer; a transfer in the first cycle may go
+  untaken and is judged only if the slave holds it.
+* Statistics events queued at a core reset may be lost. The bench stops
+  checking the entries of the last 16 events of each port, and of the
+  associations whose frames a reset forgot, until they are installed
+  again.
+* An install's zeroing order has reached its statistics entry once
+  ``STATUS`` bit 1 reads clear.
+* A statistics read in bank 0 traffic must end within 100 ``fabric_clk``
+  cycles.
+
+Not checked
+~~~~~~~~~~~
+
+* A statistics read across a carry out of bit 31. Octets reach 2^32 only
+  after about 65,600 frames of 4,095 ciphertext beats, far beyond the run
+  budget. The ``stats`` run shows instead that words 1 to 3 come from the
+  snapshot taken by word 0 even after later updates, which is the property
+  that keeps a 64-bit count from tearing.
+* Saturation of the failure and replay-drop counts at 0xFFFF, which needs
+  65,535 frames of one association. The model's window cases cover it.
+* Frames of more than 9 ciphertext beats, and framing outside the
+  specification.
+* Scan shift, and gate-level runs, which the sign-off command makes from
+  this run list.
