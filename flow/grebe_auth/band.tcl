@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 set west_end [expr { ($bank_left + $bank_right) / 2 }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_bottom [expr { $band_bottom + round(1.5 * $dbu) }]
+set band_bottom [expr { $band_bottom + round(6.0 * $dbu) }]
 
 # Give every band register its place along the band
 # Each hop of the install bus ends over the partition that it feeds. The
@@ -48,9 +48,10 @@ foreach inst [$block getInsts] {
 }
 
 # Lay each hop's registers out in rows around its place
-# The rows start just above the partitions and stay 40 um wide, then the
-# legalizer moves them clear of the taps, and they are fixed there.
-set cluster_width [expr { round(40.0 * $dbu) }]
+# The rows start 6 um above the partitions, which leaves the band's lower
+# rows to the wires of the partitions' north pins, and stay 60 um wide. The
+# legalizer then moves them clear of the taps, and they are fixed there.
+set cluster_width [expr { round(60.0 * $dbu) }]
 set placed 0
 foreach target [lsort -integer [dict keys $hops]] {
   set members [lsort -dictionary -index 0 [dict get $hops $target]]

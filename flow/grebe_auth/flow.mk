@@ -10,6 +10,9 @@ TOP_THREADS  ?= 4
 TOP_CPUS     ?= 5-8
 
 # Inputs from synthesis and the partition flow
+# TOP_SYNTH names the target that brings the netlist up to date; set it
+# empty to place a netlist that you give in TOP_NETLIST.
+TOP_SYNTH    ?= synth-grebe_auth
 TOP_NETLIST  ?= $(CURDIR)/build/synth/grebe_auth/synth.v
 TOP_SDC      ?= $(CURDIR)/constraints/grebe_auth.func.sdc
 PORT_LEF     ?= $(CURDIR)/build/auth_port/results/auth_port.lef
@@ -42,7 +45,7 @@ endef
 # The netlist is copied in as the flow's own synthesis result, so the stock
 # synthesis never runs.
 .PHONY: load-grebe_auth
-load-grebe_auth: synth-grebe_auth
+load-grebe_auth: $(TOP_SYNTH)
 	@test -f $(TOP_NETLIST) || { echo "missing netlist $(TOP_NETLIST)"; exit 1; }
 	@test -f $(PORT_LEF) || { echo "missing partition abstract $(PORT_LEF): run make abstract-auth_port"; exit 1; }
 	@test -f $(PORT_LIB) || { echo "missing partition timing view $(PORT_LIB)"; exit 1; }
@@ -93,3 +96,9 @@ images-grebe_auth:
 	cd $(TOP_WORK) && STAGE_DEF=$(TOP_RESULTS)/3_5_place_dp.def PORT_LEF=$(PORT_LEF) \
 	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=grebe_auth QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl
+
+# Global route estimate of the placed top
+.PHONY: route-estimate-grebe_auth
+route-estimate-grebe_auth: place-grebe_auth
+	ODB_FILE=$(TOP_RESULTS)/3_place.odb $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
