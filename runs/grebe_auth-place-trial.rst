@@ -125,6 +125,29 @@ utilization of 17.1%. Its hold WNS with ideal clocks is -9.2 ps at the fast
 corner, left to the clock tree step. Its IR drop is in the top floorplan
 section of the specification.
 
+Band wiring
+-----------
+
+A global route of run 13 (``make route-estimate-grebe_auth``) overflowed
+23,169 tracks, all on the horizontal layers and nearly all over partition 0
+(x = 100 to 250 um)::
+
+   M4              527602        231491           43.88%             5 /  0 / 7720
+   M6              410153        159873           38.98%             4 /  0 / 7435
+   [INFO GRT-9011] Tightest area (204.1, 106.0) (206.3, 108.3) um: 138% of
+   what detailed routing can fill; 2.5% of the die is above 100%.
+
+The band registers of three hops stood in the lowest band rows there,
+right above the partition's 380 north pins. Starting their rows 6 um
+higher and laying them 60 um wide (run 14) cut the overflow to 15,529
+tracks and the tightest area to 124%. The rest comes from the number of
+wires. Counted by the placed pins, 499 nets cross the band between
+partitions 0 and 1 and 753 cross it over partition 0, where the statistics
+channels of all four ports, the install bus and the scan wires of
+partitions 1 to 3 run side by side. The band's 15.9 um holds about 250 M4
+and 190 M6 tracks after the router's 25% reserve, and the plan counted
+about 300 wires.
+
 What failed or was not checked
 ------------------------------
 
@@ -137,6 +160,14 @@ What failed or was not checked
 * The scan chains of the top's own registers are swapped but not stitched,
   because the common stitch script numbers chains from 0 and mixes clock
   domains, where the top needs chains 48 to 59 by domain.
-* Sign-off, routing, the clock tree and the early check were not run.
+* The global route still overflows by 15,529 tracks over partition 0
+  (run 14), because more wires cross the band there than it has
+  horizontal tracks. Detailed routing was not tried.
+* The early check of sign-off ran on run 13's DEF only with a
+  configuration in the build folder that adds the partition's LEF and slow
+  view. Taps, constrained endpoints and exceptions passed. The constraints
+  check failed because the partition then counts as a block with a
+  typical view only, derated 5%.
+* Sign-off, detailed routing and the clock tree were not run.
 * Every figure rests on the partition's trial abstract, whose views are
   estimates.
