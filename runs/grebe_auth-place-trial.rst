@@ -7,7 +7,8 @@ from the partition's trial netlist before its full RTL existed). The
 abstract is 154.98 x 106.92 um. Its timing views are placed-partition
 views without a clock tree, so every figure below is an estimate. Runs 1
 to 10 used the top netlist of 18:56 (15,022 cells), runs 11 and 12 the one
-of 19:20, after the install engine's multiplier registers were renamed.
+of 19:20, after the install engine's multiplier registers were renamed,
+and runs 13 and 14 the one of 19:31.
 
 Each run was ``make place-grebe_auth`` on 4 threads pinned to cores 5 to
 8, with ``PORT_LEF``, ``PORT_LIB`` and ``PORT_LIB_FAST`` pointing at the
@@ -118,6 +119,14 @@ Results
    * - 12
      - setup repair after placement
      - -439.1
+     - met
+   * - 13
+     - netlist of 19:31, results in ``build/grebe_auth/results``
+     - -438.6
+     - met
+   * - 14
+     - band register rows 6 um higher and 60 um wide
+     - -435.2
      - met
 
 Run 12 placed 18,564 cells (2,698.5 um2) in 15,793 um2 of rows, a
