@@ -65,6 +65,7 @@ export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/band.tcl
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl

@@ -17,11 +17,8 @@ read_liberty $::env(PORT_LIB)
 read_def $::env(STAGE_DEF)
 
 # Set the wire resistances
-# The platform gives M8 and M9 none, which stops the analysis, so they get
-# the value that sign-off uses.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Write the sources from the bump map
 source [file join [file dirname [info script]] sources.tcl]
