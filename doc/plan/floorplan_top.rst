@@ -84,7 +84,9 @@ the current abstract.
 
 The last westward stage of every port stands at the centre of the banks
 (x = 53 um), next to the arbiter. The registers of one hop are laid out in
-rows 40 um wide just above the partitions, legalized and then fixed.
+rows 60 um wide from 6 um above the partitions, legalized and then fixed.
+The lowest band rows stay free for the wires of the partitions' north
+pins.
 
 West region
 ~~~~~~~~~~~
