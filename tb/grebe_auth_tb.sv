@@ -2214,7 +2214,7 @@ module grebe_auth_tb;
         write_expect(ADDR_STATUS, 32'h1, AHB_ERROR);
         write_expect(counts_addr(0, 1), 32'h1, AHB_ERROR);
         write_expect(stats_addr(1, 2), 32'h1, AHB_ERROR);
-        bad_addresses = '{16'h0008, 16'h000c, 16'h0024, 16'h0100, 16'h1000, 16'h1ffc, 16'h8000, 16'hfffc};
+        bad_addresses = '{16'h0002, 16'h0008, 16'h000c, 16'h0024, 16'h1000, 16'h1ffc, 16'h8000, 16'hfffc};
         foreach (bad_addresses[i]) begin
             ahb_read(bad_addresses[i], word, status);
             if (status != AHB_ERROR)
@@ -2741,6 +2741,7 @@ module grebe_auth_tb;
         rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
         void'(rand32());
         $display("bench: test %s seed %0d", test_name, seed);
+        template_defaults();
         power_up();
         note("out of reset");
         run_test();
