@@ -3,6 +3,7 @@
 module ahb_slave (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         ahb_sel,
     input  logic [15:0]  ahb_addr,
@@ -220,10 +221,23 @@ module ahb_slave (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (key_write) begin
-            key[key_select] <= ahb_wdata;
+    for (genvar k = 0; k < 4; k++) begin : g_key
+        logic        key_clk;
+
+        clock_gate u_key_gate (
+            .clk         (clk),
+            .enable      (key_write && key_select == 2'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (key_clk)
+        );
+
+        logic [31:0] key_held;
+
+        always_ff @(posedge key_clk) begin
+            key_held <= ahb_wdata;
         end
+
+        assign key[k] = key_held;
     end
 
     // Install register and status flags
@@ -264,18 +278,41 @@ module ahb_slave (
     end
 
     // Snapshots of the last word-0 read of each region, less the word already returned
-    always_ff @(posedge clk) begin
+    logic counts_load;
+    logic stats_load;
+    logic counts_clk;
+    logic stats_clk;
+
+    assign counts_load = state == CORE && started && xfer_done && !core_in_reset && access_kind == KIND_COUNTS;
+    assign stats_load = state == CORE && started && xfer_done && !core_in_reset && access_kind == KIND_STATS;
+
+    // The gates open in reset too, so that the synchronous reset reaches the snapshots
+    clock_gate u_counts_gate (
+        .clk         (clk),
+        .enable      (counts_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (counts_clk)
+    );
+
+    clock_gate u_stats_gate (
+        .clk         (clk),
+        .enable      (stats_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stats_clk)
+    );
+
+    always_ff @(posedge counts_clk) begin
         if (!rst_n) begin
             counts_snapshot <= 32'd0;
-        end else if (state == CORE && started && xfer_done && !core_in_reset && access_kind == KIND_COUNTS) begin
+        end else begin
             counts_snapshot <= xfer_response[31:0];
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stats_clk) begin
         if (!rst_n) begin
             stats_snapshot <= 96'd0;
-        end else if (state == CORE && started && xfer_done && !core_in_reset && access_kind == KIND_STATS) begin
+        end else begin
             stats_snapshot <= {xfer_response[127:96], xfer_response[63:0]};
         end
     end

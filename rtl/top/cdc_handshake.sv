@@ -18,6 +18,7 @@ module cdc_handshake #(
 
     input  logic                      core_clk,
     input  logic                      core_rst_n,
+    input  logic                      scan_en,
     input  logic                      core_ready,
     output logic                      core_command_valid,
     output logic [COMMAND_WIDTH-1:0]  core_command,
@@ -124,10 +125,17 @@ module cdc_handshake #(
     end
 
     // Hold the response through a core reset, so a fabric capture never tears
-    always_ff @(posedge core_clk) begin
-        if (core_response_valid && active) begin
-            response_hold <= core_response;
-        end
+    logic response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (core_clk),
+        .enable      (core_response_valid && active),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+        response_hold <= core_response;
     end
 
 endmodule

@@ -153,6 +153,7 @@ module grebe_auth (
     ahb_slave u_ahb_slave (
         .clk             (fabric_clk),
         .rst_n           (fabric_reset_n),
+        .scan_en         (scan_en),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),
         .ahb_trans       (ahb_trans),
@@ -201,6 +202,7 @@ module grebe_auth (
         .fabric_status        (fabric_install_busy),
         .core_clk             (core_clk),
         .core_rst_n           (core_reset_n),
+        .scan_en              (scan_en),
         .core_ready           (command_ready),
         .core_command_valid   (command_valid),
         .core_command         (command),
@@ -251,6 +253,7 @@ module grebe_auth (
     install_engine u_install_engine (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .start        (install_start),
         .start_port   (command_port),
         .start_index  (command_index),
@@ -291,6 +294,7 @@ module grebe_auth (
     stats_arbiter u_stats_arbiter (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
         .event_valid      (west_stat_valid),
         .event_zero       (west_stat_zero),
         .event_assoc      (west_stat_assoc),
@@ -328,8 +332,7 @@ module grebe_auth (
     end
 
     // Install bus and partition resets, eastward with a tap at each port
-    logic [4:0]         east_valid;
-    logic [4:0][141:0]  east_data;
+    logic [4:0][142:0]  east;
     logic [4:0]         east_reset_n;
     logic [3:0]         port_reset_n;
     logic [3:0]         port_inst_valid;
@@ -338,53 +341,42 @@ module grebe_auth (
     logic [3:0][1:0]    port_inst_index;
     logic [3:0][127:0]  port_inst_data;
 
-    assign east_valid[0] = inst_valid;
-    assign east_data[0] = {inst_port, inst_op, inst_assoc, inst_index, inst_data};
+    assign east[0] = {inst_port, inst_op, inst_assoc, inst_index, inst_data, inst_valid};
     assign east_reset_n[0] = core_reset_n;
 
     for (genvar p = 0; p < 4; p++) begin : g_east
         band_stage #(
-            .WIDTH  (1),
-            .STAGES (HOP_STAGES),
-            .RESET  (1'b1)
-        ) u_valid_band (
-            .clk      (core_clk),
-            .rst_n    (core_reset_n),
-            .data_in  (east_valid[p]),
-            .data_out (east_valid[p+1])
+            .WIDTH      (143),
+            .STAGES     (HOP_STAGES),
+            .VALID_BITS (1)
+        ) u_inst_band (
+            .clk         (core_clk),
+            .rst_n       (core_reset_n),
+            .scan_en     (scan_en),
+            .data_in     (east[p]),
+            .data_out    (east[p+1])
         );
 
         band_stage #(
-            .WIDTH  (142),
-            .STAGES (HOP_STAGES),
-            .RESET  (1'b0)
-        ) u_data_band (
-            .clk      (core_clk),
-            .rst_n    (core_reset_n),
-            .data_in  (east_data[p]),
-            .data_out (east_data[p+1])
-        );
-
-        // The reset pipeline itself has no reset
-        band_stage #(
-            .WIDTH  (1),
-            .STAGES (HOP_STAGES),
-            .RESET  (1'b0)
+            .WIDTH      (1),
+            .STAGES     (HOP_STAGES),
+            .VALID_BITS (0)
         ) u_reset_band (
-            .clk      (core_clk),
-            .rst_n    (core_reset_n),
-            .data_in  (east_reset_n[p]),
-            .data_out (east_reset_n[p+1])
+            .clk         (core_clk),
+            .rst_n       (core_reset_n),
+            .scan_en     (scan_en),
+            .data_in     (east_reset_n[p]),
+            .data_out    (east_reset_n[p+1])
         );
 
         // Hold the partition out of reset in test mode, as the synchronizer does
         assign port_reset_n[p] = east_reset_n[p+1] | test_mode;
 
-        assign port_inst_valid[p] = east_valid[p+1] && east_data[p+1][141:140] == 2'(p);
-        assign port_inst_op[p] = east_data[p+1][139:138];
-        assign port_inst_assoc[p] = east_data[p+1][137:130];
-        assign port_inst_index[p] = east_data[p+1][129:128];
-        assign port_inst_data[p] = east_data[p+1][127:0];
+        assign port_inst_valid[p] = east[p+1][0] && east[p+1][142:141] == 2'(p);
+        assign port_inst_op[p] = east[p+1][140:139];
+        assign port_inst_assoc[p] = east[p+1][138:131];
+        assign port_inst_index[p] = east[p+1][130:129];
+        assign port_inst_data[p] = east[p+1][128:1];
     end
 
     // Statistics channels, count responses and credits of each port
@@ -398,36 +390,27 @@ module grebe_auth (
 
     for (genvar p = 0; p < 4; p++) begin : g_west
         band_stage #(
-            .WIDTH  (2),
-            .STAGES ((p + 1) * HOP_STAGES),
-            .RESET  (1'b1)
-        ) u_valid_band (
-            .clk      (core_clk),
-            .rst_n    (core_reset_n),
-            .data_in  ({port_stat_valid[p], port_rsp_valid[p]}),
-            .data_out ({west_stat_valid[p], west_rsp_valid[p]})
+            .WIDTH      (91),
+            .STAGES     ((p + 1) * HOP_STAGES),
+            .VALID_BITS (2)
+        ) u_event_band (
+            .clk         (core_clk),
+            .rst_n       (core_reset_n),
+            .scan_en     (scan_en),
+            .data_in     ({port_stat_zero[p], port_stat_assoc[p], port_stat_bytes[p], port_rsp_data[p], port_stat_valid[p], port_rsp_valid[p]}),
+            .data_out    ({west_stat_zero[p], west_stat_assoc[p], west_stat_bytes[p], west_rsp_data[p], west_stat_valid[p], west_rsp_valid[p]})
         );
 
         band_stage #(
-            .WIDTH  (89),
-            .STAGES ((p + 1) * HOP_STAGES),
-            .RESET  (1'b0)
-        ) u_data_band (
-            .clk      (core_clk),
-            .rst_n    (core_reset_n),
-            .data_in  ({port_stat_zero[p], port_stat_assoc[p], port_stat_bytes[p], port_rsp_data[p]}),
-            .data_out ({west_stat_zero[p], west_stat_assoc[p], west_stat_bytes[p], west_rsp_data[p]})
-        );
-
-        band_stage #(
-            .WIDTH  (1),
-            .STAGES ((p + 1) * HOP_STAGES),
-            .RESET  (1'b1)
+            .WIDTH      (1),
+            .STAGES     ((p + 1) * HOP_STAGES),
+            .VALID_BITS (1)
         ) u_credit_band (
-            .clk      (core_clk),
-            .rst_n    (core_reset_n),
-            .data_in  (credit[p]),
-            .data_out (port_stat_credit[p])
+            .clk         (core_clk),
+            .rst_n       (core_reset_n),
+            .scan_en     (scan_en),
+            .data_in     (credit[p]),
+            .data_out    (port_stat_credit[p])
         );
     end
 

@@ -5,6 +5,7 @@ module install_engine #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             start,
     input  logic [1:0]       start_port,
@@ -168,30 +169,71 @@ module install_engine #(
     end
 
     // Install target and power number
+    logic start_load;
+    logic key_clk;
+
+    assign start_load = start && state == IDLE;
+
     always_ff @(posedge clk) begin
-        if (start && state == IDLE) begin
+        if (start_load) begin
             target_port <= start_port;
             target_index <= start_index;
-            hash_key <= start_key;
             power_number <= 2'd0;
         end else if (state == WAIT && (reply_seen || engine_reply) && !multiplier_running) begin
             power_number <= power_number + 2'd1;
         end
     end
 
+    clock_gate u_key_gate (
+        .clk         (clk),
+        .enable      (start_load),
+        .test_enable (scan_en),
+        .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+        hash_key <= start_key;
+    end
+
     // Multiplier datapath, with Z holding the power to write between products
-    always_ff @(posedge clk) begin
-        if (start && state == IDLE) begin
+    logic multiply_start;
+    logic product_clk;
+    logic operand_clk;
+
+    assign multiply_start = state == WRITE && issue_engine && power_number != 2'd3;
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (start_load || multiply_start || multiplier_running),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (multiply_start || multiplier_running),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        if (start_load) begin
             multiplier_z <= start_key;
-        end else if (state == WRITE && issue_engine && power_number != 2'd3) begin
+        end else if (multiply_start) begin
+            multiplier_z <= 128'd0;
+        end else begin
+            multiplier_z <= product;
+        end
+    end
+
+    always_ff @(posedge operand_clk) begin
+        if (multiply_start) begin
             multiplier_x <= multiplier_z;
             multiplier_v <= hash_key;
-            multiplier_z <= 128'd0;
             multiplier_count <= LAST_STEP;
-        end else if (multiplier_running) begin
+        end else begin
             multiplier_x <= multiplier_x << DIGIT;
             multiplier_v <= v_shifted[DIGIT];
-            multiplier_z <= product;
             multiplier_count <= multiplier_count - 1;
         end
     end
@@ -252,10 +294,17 @@ module install_engine #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue_engine && state == WRITE) begin
-            inst_data <= multiplier_z;
-        end
+    logic data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (issue_engine && state == WRITE),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        inst_data <= multiplier_z;
     end
 
 endmodule

@@ -5,6 +5,7 @@ module stats_arbiter #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
 
     input  logic [3:0]        event_valid,
     input  logic [3:0]        event_zero,
@@ -57,12 +58,30 @@ module stats_arbiter #(
         logic                 head_valid_held;
         logic [1:0]           head_bank_held;
 
-        always_ff @(posedge clk) begin
-            if (event_valid[p]) begin
-                entry_zero[write_pointer] <= event_zero[p];
-                entry_assoc[write_pointer] <= event_assoc[p];
-                entry_bytes[write_pointer] <= event_bytes[p];
+        // Clock each entry only when it is written
+        for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+            logic        entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (event_valid[p] && write_pointer == POINTER'(e)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            logic        zero_held;
+            logic [7:0]  assoc_held;
+            logic [15:0] bytes_held;
+
+            always_ff @(posedge entry_clk) begin
+                zero_held <= event_zero[p];
+                assoc_held <= event_assoc[p];
+                bytes_held <= event_bytes[p];
             end
+
+            assign entry_zero[e] = zero_held;
+            assign entry_assoc[e] = assoc_held;
+            assign entry_bytes[e] = bytes_held;
         end
 
         always_ff @(posedge clk) begin

@@ -73,6 +73,7 @@ module top_ahb_tb;
     ahb_slave u_ahb_slave (
         .clk             (fabric_clk),
         .rst_n           (fabric_reset_n),
+        .scan_en         (1'b0),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),
         .ahb_trans       (ahb_trans),
@@ -120,6 +121,7 @@ module top_ahb_tb;
         .fabric_status        (fabric_install_busy),
         .core_clk             (core_clk),
         .core_rst_n           (core_reset_n),
+        .scan_en              (1'b0),
         .core_ready           (command_ready),
         .core_command_valid   (command_valid),
         .core_command         (command),
@@ -203,6 +205,9 @@ module top_ahb_tb;
         end
     end
 
+    // Accesses that overlap a fabric reset may end OKAY with no transfer taken
+    logic lenient = 1'b0;
+
     // One AHB-Lite transfer; inputs change and outputs are read at the falling edge
     task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] wdata, input logic [2:0] size,
                           output logic resp, output logic [31:0] rdata);
@@ -226,7 +231,8 @@ module top_ahb_tb;
         while (!ahb_readyout && cycles < 4000) begin
             if (ahb_resp) begin
                 @(negedge fabric_clk);
-                if (!ahb_readyout || !ahb_resp) begin
+                // A fabric reset may cut the response short
+                if ((!ahb_readyout || !ahb_resp) && !lenient) begin
                     fail("ERROR response not in its two-cycle form");
                 end
                 break;
@@ -336,9 +342,6 @@ module top_ahb_tb;
     function automatic logic [15:0] stats_address(input logic [1:0] port, input logic [7:0] index, input logic [1:0] word);
         return 16'h4000 + 16'(16 * (256 * port + index)) + 16'(4 * word);
     endfunction
-
-    // Accesses that overlap a fabric reset may end OKAY with no transfer taken
-    logic lenient = 1'b0;
 
     // Read one whole COUNTS entry and check that its words come from one snapshot
     task automatic check_counts(input logic [1:0] port, input logic [7:0] index, output logic resp);

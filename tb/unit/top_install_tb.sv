@@ -70,6 +70,7 @@ module top_install_tb;
     install_engine u_dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .start        (start),
         .start_port   (start_port),
         .start_index  (start_index),

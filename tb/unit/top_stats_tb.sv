@@ -78,6 +78,7 @@ module top_stats_tb;
     stats_arbiter u_stats_arbiter (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (1'b0),
         .event_valid      (event_valid),
         .event_zero       (event_zero),
         .event_assoc      (event_assoc),
