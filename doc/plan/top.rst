@@ -286,11 +286,45 @@ reaches the engine p + 1 cycles after ``rsp_valid``. The partition's
 ``core_rst_n`` is the top's synchronized reset after p + 1 stages, ORed
 with ``test_mode`` as ``reset_sync`` does.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most of the top's registers hold data that changes rarely, so they sit
+behind the kit's clock gate (``clock_gate``), with ``scan_en`` on its test
+enable. Each gate opens only in the cycles that load its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - open when
+   * - band data stages (install bus, statistics channels and count
+       responses)
+     - one a stage
+     - a valid bit enters the stage
+   * - statistics queue entries
+     - one an entry
+     - an event is written into the entry
+   * - install engine key, multiplier and bus data
+     - 4
+     - an install starts, the multiplier runs, a power word is sent
+   * - crossing response
+     - 1
+     - a core-side command ends
+   * - key registers and snapshots (fabric clock)
+     - 6
+     - a key write ends, a word-0 read returns, and in reset
+
+The snapshots' gates also open in reset, so that their synchronous reset
+takes effect. Valid bits, credits and all control state stay on the free
+clock.
+
 Size
 ~~~~
 
 A trial synthesis of the top alone, with the partitions as black boxes,
-at the SS corner and the functional constraints (RTL of commit b14d315),
+at the SS corner and the functional constraints (RTL of commit 836615c),
 gave these figures. They rest on the macros' typical-only model, so the
 timing is an estimate.
 
@@ -300,22 +334,26 @@ timing is an estimate.
    * - figure
      - value
    * - instances (the plan's estimate is 14,000)
-     - 14,330
+     - 12,228
    * - flip-flops, core clock
      - 3,421
    * - flip-flops, fabric clock
      - 332
+   * - clock gates
+     - 57
    * - latches
      - 0
    * - slack at 888 ps, by the synthesis estimate of the layout
-     - 9 ps
+     - 2 ps
    * - latest path
      - a statistics bank's read data through the update's adder to its
        own write data
 
 Of the core flip-flops, about 1,500 are band stages, 870 the statistics
 queues and arbiter, 700 the install engine (its multiplier registers
-take 512) and 130 the crossing's held response.
+take 512) and 130 the crossing's held response. Before the clock gates
+the same RTL took 14,330 instances: the gates replace the load
+multiplexers of about 2,900 registers.
 
 Resets at the top
 ~~~~~~~~~~~~~~~~~
@@ -377,15 +415,17 @@ every check holds. From the repository's root, for example:
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module top_grebe_tb \
-       --Mdir build/top_rtl/grebe rtl/common/sync_2ff.sv \
-       rtl/common/reset_sync.sv rtl/common/sram_256x128.sv rtl/top/*.sv \
-       tb/unit/top_grebe_tb.sv
+       --Mdir build/top_rtl/grebe rtl/common/clock_gate.sv tb/icg_cell.sv \
+       rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
+       rtl/common/sram_256x128.sv rtl/top/*.sv tb/unit/top_grebe_tb.sv
    build/top_rtl/grebe/Vtop_grebe_tb +test=traffic +seed=1
 
-``top_install_tb`` needs ``install_engine.sv``, ``top_ahb_tb`` needs
-``sync_2ff.sv``, ``reset_sync.sv``, ``cdc_handshake.sv`` and
-``ahb_slave.sv``, and ``top_stats_tb`` needs ``sram_256x128.sv``,
-``stats_bank.sv`` and ``stats_arbiter.sv``.
+Every testbench also needs ``rtl/common/clock_gate.sv`` and the clock
+gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
+``install_engine.sv``, ``top_ahb_tb`` needs ``sync_2ff.sv``,
+``reset_sync.sv``, ``cdc_handshake.sv`` and ``ahb_slave.sv``, and
+``top_stats_tb`` needs ``sram_256x128.sv``, ``stats_bank.sv`` and
+``stats_arbiter.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +478,9 @@ reduction constant, a missing wait for the zero write, no wait for the
 acknowledge low, an acknowledge for an abandoned command, no key
 forwarding, no block after an update, no read priority, a lost byte bit,
 a wrong port decode on the install bus, credits sent to the wrong port,
-two stages a hop).
+two stages a hop, no extra cycle of install busy, a queue head's bank
+taken without the bypass of a new event, a band data stage gated by one
+of its two valid bits). All of these were run again on the gated RTL.
 One change survives: arming the core side in reset changes nothing while
 resets keep their minimum length, because the request is always seen low
 before the core side leaves reset.
