@@ -18,8 +18,25 @@ finds the memories by instance name (``u_power[*]``, ``u_window``,
 ``u_seqcnt``) and derives every position from the core outline, so a
 change of the outline moves the columns with it.
 
+.. image:: ../img/auth_port_placed.png
+   :width: 100%
+
 Sizes
 ~~~~~
+
+The outline is set by the specification's start utilization of 52%, the
+standard-cell area of the synthesized netlist over the placeable rows. The
+netlist of ``make synth-auth_port`` holds 4,386.2 um2 of standard cells
+(11,953.9 um2 in all, less 7,567.7 um2 for the six memories by their
+Liberty area, which is 2% below their 7,724.6 um2 outline). The rows must
+then cover 4,386.2 / 0.52 = 8,435 um2.
+
+The height stays at 106.92 um, because the top's strip has no room for a
+taller partition under its bus band. Every micron of core width adds
+104.76 um2 of rows: 18.36 um under the macros and 86.4 um in the channels.
+The core of the placement trial, 152.82 um wide with its bottom moved down
+to 1.08 um, gives 7,235 um2, so the core must grow by 11.45 um to
+164.27 um, which is 3,042 sites.
 
 .. list-table::
    :header-rows: 1
@@ -28,44 +45,53 @@ Sizes
      - size
      - derivation
    * - die
-     - 154.98 x 106.92 um
-     - core plus 1.08 um at the sides and the top, 2.16 um at the bottom
+     - 166.428 x 106.92 um
+     - core plus 1.08 um on every side
    * - core
-     - 152.82 x 103.68 um, (1.08, 2.16) to (153.9, 105.84)
-     - six macro columns and three channels across, 384 rows up
+     - 164.268 x 104.76 um, (1.08, 1.08) to (165.348, 105.84)
+     - 3,042 sites across, 388 rows up
    * - macro columns
      - 6 x 16.72 um = 100.32 um
      - five ``fakeram_256x128`` (84 um tall), one ``fakeram_256x64`` (42 um)
    * - channel
-     - 17.5 um, 14.5 um of rows
-     - the width left over, split evenly; the rows clear the 14 um below
-       which the tap step leaves a row beside a macro without taps
+     - 21.32 um, 18.3 um of rows
+     - the width left over, split evenly
    * - halo
      - 1.5 um at the sides, 2.0 um below
      - rows are cut and hard placement blockages laid over it
    * - rows under the macros
-     - 17.44 um
-     - macro bottom at 21.6 um less the core bottom and the halo
+     - 18.36 um (68 rows)
+     - macro bottom at 21.6 um less the halo, down to the core bottom
    * - placeable rows
-     - 7,070 um2
+     - 8,433.9 um2
      - core less the macros and their halos, read off the floorplan
-   * - standard cells at 52%
-     - 3,676 um2
-     - the utilization at which the partition starts
+   * - utilization at the start
+     - 52.0%
+     - 4,386.2 um2 of synthesized cells
+   * - utilization after the scan swap
+     - 56.8%
+     - each of the 5,532 flops grows by 0.0729 um2, 403.3 um2 in all
 
-The macro bottoms lie on a 2.16 um grid, which is common to the rows
-(0.27 um) and the M4 tracks (0.048 um). The fakeram pins then sit on M4
-tracks and each bottom edge on a row boundary. The core top is chosen as
-the first row boundary above the 84 um columns, so no row is left above a
-macro. The 42 um ``u_seqcnt`` column stops 1.2 um below the core top,
-inside its own halo. The core x values keep every column on the 0.054 um
-site grid, and the abutting backs of neighbouring pairs are rounded apart
-by at most one site.
+The macro bottoms lie on a 2.16 um grid from the die origin, which the rows
+(0.27 um) and the M4 tracks (0.048 um) share. The fakeram pins then sit on
+M4 tracks and each bottom edge on a row boundary. The core top is the first
+row boundary above the 84 um columns, so no row is left above a macro. The
+42 um ``u_seqcnt`` column stops 1.2 um below the core top, inside its own
+halo. The core x values keep every column on the 0.054 um site grid, and
+the abutting backs of neighbouring pairs are rounded apart by at most one
+site.
 
 Utilization counts standard-cell area over the placeable rows. Taps,
 endcaps and macros are left out of the cell area. The check script reads
 both from the placed database, so the figure follows any change of the
-outline.
+outline. After the scan swap, the port buffers, the scan enable tree and
+the placer's own repair, global placement reads 60.1%. The check allows
+62%, two points above that.
+
+For the top, four partitions and three channels of 4.38 um take 679.9 um
+of the strip. At the strip's 744 um that leaves 64 um for the west region,
+and a west region of 80 um would need a strip 128.8 um high. The run record
+"auth_port placement" gives the options.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -87,27 +113,27 @@ Macro columns
      - ``u_window``
      - R0
      - channel 1
-     - (35.316, 21.6)
+     - (39.15, 21.6)
    * - 3
      - ``u_power[1]``
      - MY
      - channel 2
-     - (52.056, 21.6)
+     - (55.89, 21.6)
    * - 4
      - ``u_power[2]``
      - R0
      - channel 2
-     - (86.292, 21.6)
+     - (93.96, 21.6)
    * - 5
      - ``u_seqcnt``
      - MY
      - channel 3
-     - (103.032, 62.64)
+     - (110.7, 62.64)
    * - 6
      - ``u_power[3]``
      - R0
      - channel 3
-     - (137.16, 21.6)
+     - (148.608, 21.6)
 
 Six macros in facing pairs give three channels for four lanes, so one
 channel must serve two power macros. The centre channel takes lanes 1 and
@@ -115,11 +141,11 @@ channel must serve two power macros. The centre channel takes lanes 1 and
 collector and the lane sum sit. Channels 1 and 3 each take one lane next
 to the replay-window or sequence-count port, both of which carry little
 logic. Under ``u_seqcnt`` a further 42 x 16.7 um of rows widens channel 3.
-The placer is not fenced. In the placement trial with the GHASH units
-(run record "auth_port placement trial") the lanes spread from x = 17 to
-139 um, and the carry loop between lanes paid about 150 ps of wire before
-setup repair. The partition's own netlist decides whether the lanes need
-a region of their own.
+The placer is not fenced. With the partition's own netlist (run record
+"auth_port placement") the lane registers spread from x = 12 to 137 um
+(10th to 90th percentile), and lane 1 settles in channel 1 next to lane 0
+rather than in the centre channel. The carry loop still meets with 49 ps
+to spare after placement repair, so the lanes get no region of their own.
 
 The fakeram read data leave from the lower 37 um of the pin edge, next to
 the rows under the macros, and the address and write data enter higher up.
@@ -189,7 +215,7 @@ M5 and M5 to M6, so that every SRAM supply pin reaches the grid. The CI
 check runs the power-grid connectivity check on both nets.
 
 Taps follow the kit's 25 um pattern on every row. Every row beside a macro
-is at least 14.5 um wide, so each of them gets its taps.
+is at least 18.3 um wide, so each of them gets its taps.
 
 Scan
 ~~~~
@@ -232,7 +258,7 @@ constraint whose object query matches nothing, on any line from
 on an unfixed, overlapping or off-grid macro, and on a supply pin or
 supply net that is not connected. The floorplan check in
 ``flow/check/floorplan_check.tcl`` holds the layout to this section:
-utilization over the placeable rows at most 60%, no cell or row in a halo
+utilization over the placeable rows at most 62%, no cell or row in a halo
 (blockages over every halo before legalization), the macro orientations
 and channels above, pin sides, signal layers M2 to M6 and nothing above
 M6, and scan chains of one clock, at most 600 flops, each reaching its

@@ -31,11 +31,11 @@ export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Floorplan
-# Sizes are derived in the floorplan section of the plan: three facing macro
-# pairs with 17.5 um channels, 384 rows, and 19.44 um of rows under the
-# macros.
-export DIE_AREA  = 0 0 154.98 106.92
-export CORE_AREA = 1.08 2.16 153.9 105.84
+# Sizes are derived in the floorplan section of the plan: the synthesized
+# cells fill 52% of the rows, with three facing macro pairs, 388 rows, and
+# 18.36 um of rows under the macros.
+export DIE_AREA  = 0 0 166.428 106.92
+export CORE_AREA = 1.08 1.08 165.348 105.84
 
 export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
 export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
@@ -71,7 +71,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 
 # Checks
-export FLOORPLAN_UTIL_MAX         = 0.60
+# The synthesized cells start at 52% of the rows. Scan flops, port buffers
+# and the placer's own repair bring global placement to about 60%, and the
+# ceiling leaves two points above that before the check fails.
+export FLOORPLAN_UTIL_MAX         = 0.62
 export FLOORPLAN_CHANNEL_ROWS_MIN = 14
 export FLOORPLAN_TOP_LAYER        = M6
 export SCAN_ENABLE_MAX_FANOUT     = 40

@@ -54,11 +54,11 @@ puts "Macro channel width [format %.3f $channel] um"
 # Place each column against the north core edge
 # x is kept on the 0.054 um site grid, rounded away from the neighbour so
 # that abutting backs never overlap. y is rounded down onto the 2.16 um grid
-# shared by the rows (0.27 um) and the M4 tracks (0.048 um), so the left-edge
-# pins sit on tracks and the bottom edge on a row boundary.
+# from the die origin, which the rows (0.27 um) and the M4 tracks (0.048 um)
+# share, so the left-edge pins sit on tracks and the bottom edge on a row
+# boundary.
 set site 0.054
 set grid 2.16
-set core_bottom [expr { [$core yMin] / double($dbu) }]
 set x $core_left
 set index 0
 foreach {key orient} $columns {
@@ -71,7 +71,7 @@ foreach {key orient} $columns {
   } else {
     set x [expr { ceil($x / $site - 1e-6) * $site }]
   }
-  set y [expr { $core_bottom + floor(($core_top - $height - $core_bottom) / $grid + 1e-6) * $grid }]
+  set y [expr { floor(($core_top - $height) / $grid + 1e-6) * $grid }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   puts "Placed $key ([$inst getName]) at [format {%.3f %.3f} $x $y] $orient"

@@ -7,17 +7,10 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Hide the supply straps
-# The layout files keep them. Only this session drops them, so that the cells
-# and macros stay visible under M5 and M6.
-foreach net [[ord::get_db_block] getNets] {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-}
-
-# Draw the picture
-# Display controls need the GUI, which has no offscreen writer here, so the
-# picture shows the default layers.
-save_image -width 640 $::env(IMAGE_FILE)
+# Draw the picture without the supply nets
+# The supply straps and the M6 supply pins would hide the cells. At 640
+# pixels across the partition the viewer left the standard cells out, so the
+# picture is 720 pixels wide.
+save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_FILE)
 puts "Wrote $::env(IMAGE_FILE)"
