@@ -702,6 +702,8 @@ module grebe_auth_tb;
     longint blocks_after_first [PORTS];
     int     worst_latency = -1;
     int     worst_port = 0;
+    int     worst_ncipher = 0;
+    longint worst_cycle = 0;
     int     latency_frames = 0;
     longint core_low_cycles = 0;
     longint flush_high_cycles [PORTS];
@@ -884,6 +886,8 @@ module grebe_auth_tb;
             if (latency > worst_latency) begin
                 worst_latency = latency;
                 worst_port = p;
+                worst_ncipher = f.ncipher;
+                worst_cycle = cycle;
             end
             if (latency > VERDICT_LIMIT)
                 miss($sformatf("port %0d assoc %0d seq %0d: verdict %0d cycles after the last ciphertext beat, limit %0d",
@@ -1545,7 +1549,7 @@ module grebe_auth_tb;
         install(p, a, rand128());
     endtask
 
-    task automatic check_counts(int p, int a, bit racy, longint unused_lo);
+    task automatic check_counts(int p, int a, bit racy);
         logic [31:0] unused;
         int          status;
         agent(CMD_COUNTS, p, a, '0, '0, '0, 3'd2, 1'b0, racy, 1'b0, unused, status);
@@ -1607,13 +1611,13 @@ module grebe_auth_tb;
 
     // Hand-worked count word of a quiet association
     task automatic expect_counts(int p, int a, logic [63:0] want);
-        check_counts(p, a, 1'b0, 0);
+        check_counts(p, a, 1'b0);
         if (ncand[p][a] == 1 && count_word(cands[p][a][0]) != want)
             miss($sformatf("COUNTS port %0d assoc %0d: the case expects %h, the model holds %h", p, a, want, count_word(cands[p][a][0])));
     endtask
 
     task automatic final_checks(int p, int a);
-        check_counts(p, a, 1'b0, 0);
+        check_counts(p, a, 1'b0);
         check_stats(p, a, 1'b1);
     endtask
 
@@ -1668,7 +1672,7 @@ module grebe_auth_tb;
                     if (traffic_done)
                         break;
                     check_stats(p, a, 1'b0);
-                    check_counts((p + 1) % PORTS, a, 1'b1, 0);
+                    check_counts((p + 1) % PORTS, a, 1'b1);
                     rounds++;
                 end
             end
@@ -1792,7 +1796,7 @@ module grebe_auth_tb;
         fork
             drain(20000);
             for (int i = 0; i < 6; i++) begin
-                check_counts(i % PORTS, 3, 1'b1, 0);
+                check_counts(i % PORTS, 3, 1'b1);
             end
         join
 
@@ -1979,7 +1983,7 @@ module grebe_auth_tb;
             end
         join
         drain(20000);
-        check_counts(2, 7, 1'b0, 0);
+        check_counts(2, 7, 1'b0);
         template_defaults();
         expect_verdict(1'b1, 0);
         push_frame(2, 7, 32'h0100_0000, 1'b1);
@@ -2010,7 +2014,7 @@ module grebe_auth_tb;
                     seq = seq + 32'd3;
                     while (requests.size() > 0 || !port_idle(0))
                         core_wait(1);
-                    check_counts(0, 5, 1'b0, 0);
+                    check_counts(0, 5, 1'b0);
                 end
                 background_done = 1'b1;
             end
@@ -2073,8 +2077,8 @@ module grebe_auth_tb;
             end
             drain(4000);
             for (int p = 0; p < PORTS; p++) begin
-                check_counts(p, 40 + p, 1'b0, 0);
-                check_counts(p, 50 + p, 1'b0, 0);
+                check_counts(p, 40 + p, 1'b0);
+                check_counts(p, 50 + p, 1'b0);
                 seq[p] = seq[p] + 32'd3;
             end
         end
@@ -2138,7 +2142,7 @@ module grebe_auth_tb;
             probe_forgotten();
             drain(8000);
             for (int p = 0; p < PORTS; p++) begin
-                check_counts(p, 40 + p, 1'b0, 0);
+                check_counts(p, 40 + p, 1'b0);
             end
         end
         fabric_sync();
@@ -2169,7 +2173,7 @@ module grebe_auth_tb;
         wait_flush_low();
         fabric_sync();
         wait_core_status(1'b0);
-        check_counts(p, a, 1'b0, 0);
+        check_counts(p, a, 1'b0);
     endtask
 
     // Registers, errors and accesses around resets
@@ -2256,7 +2260,7 @@ module grebe_auth_tb;
         drain(4000);
         for (int p = 0; p < PORTS; p++) begin
             for (int i = 1; i <= 2; i++)
-                check_counts(p, i, 1'b0, 0);
+                check_counts(p, i, 1'b0);
         end
 
         // Words 1 to 3 come from the last snapshot, whatever the entry
@@ -2327,8 +2331,8 @@ module grebe_auth_tb;
                 end
             join
             fabric_settle();
-            check_counts((j + 1) % PORTS, b, 1'b0, 0);
-            check_counts(j % PORTS, a, 1'b0, 0);
+            check_counts((j + 1) % PORTS, b, 1'b0);
+            check_counts(j % PORTS, a, 1'b0);
         end
 
         // A core-side read in the first fabric cycle after the fabric reset ends
@@ -2343,7 +2347,7 @@ module grebe_auth_tb;
                     miss($sformatf("read in the first cycle after a fabric reset returned %h, expected %h", value, count_word(cands[j][b][0]) >> 32));
             end
             fabric_settle();
-            check_counts(j, a, 1'b0, 0);
+            check_counts(j, a, 1'b0);
             read_expect_okay(ADDR_ID, word);
             if (word != ID_VALUE)
                 miss($sformatf("ID read %h after a fabric reset", word));
@@ -2371,7 +2375,7 @@ module grebe_auth_tb;
             wait_core_status(1'b0);
             for (int p = 0; p < PORTS; p++) begin
                 for (int i = 1; i <= 2; i++)
-                    check_counts(p, i, 1'b0, 0);
+                    check_counts(p, i, 1'b0);
             end
         end
 
@@ -2472,7 +2476,7 @@ module grebe_auth_tb;
         read_expect_okay(counts_addr(1, 3) + 16'd4, word);
         if (word != counts_before[31:0])
             miss($sformatf("COUNTS word 1 read %h after updates, expected the snapshot %h", word, counts_before[31:0]));
-        check_counts(1, 3, 1'b0, 0);
+        check_counts(1, 3, 1'b0);
 
         // The other associations of each port, then every entry at rest
         template_defaults();
@@ -2561,7 +2565,7 @@ module grebe_auth_tb;
                         p = rand_below(PORTS);
                         a = assocs[p][rand_below(6)];
                         if (rand_below(2) == 0 && !inst_mode[p][a] && ncand[p][a] == 1 && count_first[p][a] <= count_index[p][a])
-                            check_counts(p, a, 1'b1, 0);
+                            check_counts(p, a, 1'b1);
                         else if (stat_known[p * 256 + a])
                             check_stats(p, a, 1'b0);
                         else
@@ -2573,7 +2577,7 @@ module grebe_auth_tb;
             wait_core_status(1'b0);
             for (p = 0; p < PORTS; p++) begin
                 for (int i = 0; i < 6; i++)
-                    check_counts(p, assocs[p][i], 1'b0, 0);
+                    check_counts(p, assocs[p][i], 1'b0);
             end
             for (p = 0; p < PORTS; p++) begin
                 for (int i = 0; i < 6; i++)
@@ -2697,10 +2701,13 @@ module grebe_auth_tb;
         note($sformatf("%0d installs, %0d statistics events, longest AHB wait %0d cycles", installs_done, stat_events, ahb_worst_wait));
         note($sformatf("verdicts: %0d pass, %0d tag mismatch, %0d replayed, %0d too old, %0d stale; %0d frames timed for latency",
                        verdict_kinds[4], verdict_kinds[1], verdict_kinds[2], verdict_kinds[3], verdict_kinds[0], latency_frames));
-        if (latency_frames == 0)
+        if (latency_frames == 0) begin
             miss("no frame qualified for the verdict latency figure");
-        else
+        end else begin
+            note($sformatf("worst verdict latency %0d cycles on port %0d, a frame of %0d ciphertext beats, verdict in cycle %0d",
+                           worst_latency, worst_port, worst_ncipher, worst_cycle));
             $display("FIGURE verdict_cycles %0d", worst_latency);
+        end
         if (test_name == "workload") begin
             gbps = 0.0;
             measured = 0;
