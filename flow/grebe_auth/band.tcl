@@ -24,7 +24,7 @@ set west_end [expr { ($bank_left + $bank_right) / 2 }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_bottom [expr { $band_bottom + round(6.0 * $dbu) }]
 
-# Give every band register its place along the band
+# Give every band register and its clock gate a place along the band
 # Each hop of the install bus ends over the partition that it feeds. The
 # p + 1 stages between partition p and the banks split that distance evenly,
 # with the last westward stage at the banks and the last credit stage over
@@ -32,8 +32,11 @@ set band_bottom [expr { $band_bottom + round(6.0 * $dbu) }]
 set hops {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if { ![regexp {^g_(east|west)\[(\d)\]\.u_(\w+)_band\.stage\[(\d+)\]} $name -> side port band stage] } {
+  if { ![regexp {^g_(east|west)\[(\d)\]\.u_([a-z]+)_band\.(.*)$} $name -> side port band rest] } {
     continue
+  }
+  if { ![regexp {stage\[(\d+)\]} $rest -> stage] } {
+    set stage 0
   }
   set centre [dict get $port_centre $port]
   set step [expr { ($centre - $west_end) / ($port + 1) }]

@@ -23,13 +23,16 @@ PORT_LIB_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.lib
 # config.mk overwrites a design's. SDF* stays usable for the scan flops.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# Four threads, pinned to four cores, so that reruns repeat exactly
+# Four threads, pinned to four cores, so that reruns repeat exactly.
+# TOP_EXTRA passes further settings to the stock flow, such as another
+# outline for a trial in its own TOP_WORK folder.
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) \
   LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) DONT_USE_CELLS='$(TOP_DONT_USE)'
+  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  $(TOP_EXTRA)
 
 TOP_STAGE = $(TOP_DIR)/stage.sh $(TOP_STAMPS)
 
@@ -50,7 +53,7 @@ load-grebe_auth: $(TOP_SYNTH)
 	@test -f $(PORT_LEF) || { echo "missing partition abstract $(PORT_LEF): run make abstract-auth_port"; exit 1; }
 	@test -f $(PORT_LIB) || { echo "missing partition timing view $(PORT_LIB)"; exit 1; }
 	@test -f $(PORT_LIB_FAST) || { echo "missing partition timing view $(PORT_LIB_FAST)"; exit 1; }
-	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS)" STAGE_OUTPUT=$(TOP_RESULTS)/1_synth.odb \
+	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS) $(TOP_EXTRA)" STAGE_OUTPUT=$(TOP_RESULTS)/1_synth.odb \
 	  $(TOP_STAGE) 1_synth "" \
 	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(TOP_CONFIG)" \
 	  "mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
