@@ -47,7 +47,15 @@ The height is the partition's 106.92 um, a band of about 16 um and the
 margins, which gives 124 um. It must stay below 125 um, so that the strip
 covers only the bump rows at y = 25 and 75 um. The floorplan script stops
 with an error when the band falls under 15 um, which happens when the
-partition grows by more than about 1 um in height.
+partition grows by more than about 1 um in height, and when the west
+region leaves the bank pair channels under 6 um.
+
+The width holds four partitions of at most about 154 um. The partition
+sized for its full netlist at the specified 52% is 166.43 um wide, and the
+strip would then need about 789 um, or 131.5 um of height at 6:1. Until
+the plan settles this, the flow stops at the floorplan with the full
+partition, and the figures in this section come from the partition's
+trial abstract (154.98 x 106.92 um).
 
 The partitions stand in a row along the south edge, ``u_port0`` in the
 west to ``u_port3`` at the east margin, all R0, with their south edge at

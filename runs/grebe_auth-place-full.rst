@@ -1,0 +1,92 @@
+grebe_auth placement with the full partition
+============================================
+
+These runs used the partition's abstract of 19:51, written from its full
+netlist, and the top netlist of 19:56, with the top's clock gates (12,252
+cells). Timing is at the slow corner with the constraints' 5% derate, 27 ps
+uncertainty and ideal clocks, in functional mode with ``scan_en`` held
+low. The partition's views are placed-partition views without a clock
+tree, so every figure is an estimate.
+
+The outline no longer fits
+--------------------------
+
+The partition grew from 154.98 to 166.43 um in width, to start its cells at
+the specified 52%. Run 1, ``make place-grebe_auth`` on the committed
+outline of 744 x 124 um, stopped in the floorplan::
+
+   Partition 166.428 x 106.920 um, bank 16.720 x 84.000 um
+   [ERROR FLW-0903] Bank pair channel is -4.54 um, under 6 um
+
+Four partitions and their channels now take 683 um, which leaves 55 um for
+the west region, where the four banks alone are 67 um wide. The strip
+needs about 789 um, and at 6:1 that is 131.5 um of height, over the
+125 um that keeps it to two bump rows. A height of 124.9 um gives 749 um,
+still 40 um short. No floorplan meets the 6:1 outline, the two bump rows
+and the partition's 52% together, so the committed outline stays at
+744 x 124 um and the flow stops there until the plan is changed.
+
+Trial on a wider outline
+------------------------
+
+To give that decision figures, run 2 placed the same inputs on a
+792 x 124 um outline (a ratio of 6.39), in ``build/grebe_auth/wide``::
+
+   make place-grebe_auth TOP_WORK=$PWD/build/grebe_auth/wide \
+     TOP_EXTRA="DIE_AREA='0 0 792 124' CORE_AREA='0.54 0.54 791.424 123.39'"
+
+The bank pair channels are then 19.5 um and the band 15.9 um. Run 2 placed
+17,358 cells (2,614 um2) in 16,714 um2 of rows, 15.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2
+   * - WNS, functional, slow corner
+     - -344.2 ps (``scan_in`` to ``u_port2``)
+   * - worst path outside the scan ports
+     - -29.2 ps (install multiplier)
+   * - TNS, fast corner with the flow's constraints
+     - -10,438 ps
+   * - hold WNS, fast corner, ideal clocks
+     - -8.2 ps
+   * - IR drop at 150 mW, VDD
+     - 9.9 mV, 1.42% (pins of ``u_port1``)
+   * - IR drop at 150 mW, VSS
+     - 11.1 mV, 1.58% (band corner over the banks)
+   * - global route overflow
+     - 52,261 tracks, 3.7% of the die over 100%
+
+The scan ports of partitions 1 to 3 still miss, as in the placement trial.
+The install multiplier's -29.2 ps is within the stage's -44 ps.
+
+The band
+--------
+
+The global route overflowed on the horizontal layers over partition 0 and
+the west end of partition 1 (x = 150 to 300 um), and most of it in the
+band rows above 110 um::
+
+   [INFO GRT-9011] Tightest area (232.6, 106.0) (234.8, 108.3) um: 144% of
+   what detailed routing can fill; 3.7% of the die is above 100%.
+
+The full partition has 384 north pins spread over its edge, and its
+``inst_*``, ``rsp_*`` and ``stat_*`` pins now run horizontally in the band
+to their hops, beside the install bus, the four statistics channels and
+the scan wires. Where the band meets the west region, about 620 wires must
+cross 15.9 um of band, which holds about 250 M4 and 190 M6 tracks after
+the router's reserve. The overflow is a count of wires, not a placement
+fault, so it needs fewer wires in the band (a shared statistics channel, or
+a narrower install bus over more cycles) or more band height.
+
+What failed or was not checked
+------------------------------
+
+* The committed outline fails with the full partition (run 1).
+* Run 2 breaks the 6:1 outline and is a trial only.
+* The scan ports of partitions 1 to 3 miss by up to 344 ps in run 2.
+* The global route overflows by 52,261 tracks in run 2. Detailed routing
+  was not tried.
+* The top's own scan chains are swapped, not stitched.
+* The clock tree, routing and sign-off were not run.
