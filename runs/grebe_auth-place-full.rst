@@ -18,7 +18,7 @@ outline of 744 x 124 um, stopped in the floorplan::
    Partition 166.428 x 106.920 um, bank 16.720 x 84.000 um
    [ERROR FLW-0903] Bank pair channel is -4.54 um, under 6 um
 
-Four partitions and their channels now take 683 um, which leaves 55 um for
+Four partitions and their channels now take 683 um, which leaves 59 um for
 the west region, where the four banks alone are 67 um wide. The strip
 needs about 789 um, and at 6:1 that is 131.5 um of height, over the
 125 um that keeps it to two bump rows. A height of 124.9 um gives 749 um,
