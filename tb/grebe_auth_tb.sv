@@ -515,6 +515,12 @@ module grebe_auth_tb;
         stat_known[p * 256 + a] = !stat_ambiguous[p * 256 + a];
     endfunction
 
+    function automatic void install_not_taken(int p, int a, logic [127:0] old_key);
+        key_cur[p][a] = old_key;
+        key_prev[p][a] = old_key;
+        inst_mode[p][a] = 1'b0;
+    endfunction
+
     function automatic void install_abandoned(int p, int a);
         installed[p][a] = 1'b0;
         inst_mode[p][a] = 1'b0;
@@ -2333,6 +2339,54 @@ module grebe_auth_tb;
             fabric_settle();
             check_counts((j + 1) % PORTS, b, 1'b0);
             check_counts(j % PORTS, a, 1'b0);
+        end
+
+        // Fabric reset in each cycle of an INSTALL write: the install runs to its end or never starts
+        for (int p = 0; p < PORTS; p++)
+            install_used(p, 12);
+        for (int j = 0; j <= 24; j++) begin
+            logic [127:0] old_key;
+            logic [127:0] new_key;
+            logic [31:0]  highest;
+            logic [31:0]  second;
+            int           p;
+            p = j % PORTS;
+            template_defaults();
+            push_next(p, 12, 1'b1);
+            drain(2000);
+            old_key = key_cur[p][12];
+            new_key = rand128();
+            for (int i = 0; i < 4; i++)
+                write_expect(ADDR_KEY + 16'(4 * i), new_key[127 - 32 * i -: 32], AHB_OKAY);
+            fork
+                begin
+                    install_begins(p, 12, new_key);
+                    ahb_write_word(ADDR_INSTALL, {22'd0, 2'(p), 8'd12}, status);
+                end
+                begin
+                    core_wait(j);
+                    fabric_reset(FABRIC_RESET_CYCLES);
+                end
+            join
+            fabric_settle();
+            core_wait(300);
+            read_expect_okay(counts_addr(p, 12), highest);
+            read_expect_okay(counts_addr(p, 12) + 16'd4, second);
+            if (highest == 32'd0 && second == 32'd0) begin
+                note($sformatf("fabric reset %0d cycles into INSTALL: the install ran", j));
+                install_ends(p, 12);
+            end else if ({highest, second} == count_word(cands[p][12][0]) && ncand[p][12] == 1) begin
+                note($sformatf("fabric reset %0d cycles into INSTALL: no install", j));
+                install_not_taken(p, 12, old_key);
+            end else begin
+                miss($sformatf("COUNTS port %0d assoc 12 after a fabric reset during INSTALL: %h %h, neither cleared nor %h", p,
+                               highest, second, count_word(cands[p][12][0])));
+                install_not_taken(p, 12, old_key);
+            end
+            expect_verdict(1'b1, 0);
+            push_next(p, 12, 1'b1);
+            drain(2000);
+            wait_install_idle();
         end
 
         // A core-side read in the first fabric cycle after the fabric reset ends

@@ -180,7 +180,9 @@ Runs
        snapshot reads through another entry's address, a core reset in
        each cycle around a core-side read, reads inside a long core reset,
        a read in the first cycle after each reset ends, a fabric reset in
-       each cycle of a core-side read, both resets together at their
+       each cycle of a core-side read and of an ``INSTALL`` write (the
+       install either runs to its end or never starts, and a frame with the
+       key that took effect then passes), both resets together at their
        minimum length in traffic
      - review finding 8, resets and crossings
    * - ``+test=stats``
