@@ -88,9 +88,10 @@ IMAGE_DIR ?= $(CURDIR)/doc/img
 ir-grebe_auth:
 	@test -f $(TOP_RESULTS)/$(IR_STAGE).def || { echo "missing $(IR_STAGE).def: run make place-grebe_auth"; exit 1; }
 	@mkdir -p $(TOP_IR)
-	cd $(TOP_IR) && STAGE_DEF=$(TOP_RESULTS)/$(IR_STAGE).def PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) \
+	set -o pipefail; cd $(TOP_IR) && STAGE_DEF=$(TOP_RESULTS)/$(IR_STAGE).def PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) \
 	  IR_DIR=$(TOP_IR) IMAGE_DIR=$(IMAGE_DIR) QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -gui -threads $(TOP_THREADS) -exit $(TOP_DIR)/ir.tcl | tee $(TOP_IR)/ir.log
+	@test $$(grep -c "^Percentage drop" $(TOP_IR)/ir.log) -eq 2 || { echo "IR analysis gave no drop for both rails"; exit 1; }
 
 # Layout pictures
 .PHONY: images-grebe_auth
