@@ -274,10 +274,13 @@ every file for this reason.
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's limits hold no port budgets, so its sign-off configuration
-must give the budgets of the table above as ``[[timing.port]]`` entries, with
-the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF for every port.
-Without them sign-off's ``sdc`` check fails on every port.
+The partition's limits hold no port budgets. ``constraints/auth_port.ports.toml``
+gives the budgets of the table above as ``[[timing.port]]`` entries, with
+the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF for every port, and the
+partition's sign-off configuration must include it beside the limits.
+Without it sign-off's ``sdc`` check fails on every port. The top's
+configuration needs an entry for the hardened ``auth_port``, or the early
+check stops before it reads the SDC.
 
 Open
 ~~~~
