@@ -44,22 +44,23 @@ The bank pair channels are then 19.5 um and the band 15.9 um. Run 2 placed
    * - figure
      - run 2
    * - WNS, functional, slow corner
-     - -344.2 ps (``scan_in`` to ``u_port2``)
+     - -303.4 ps (``scan_in`` to ``u_port3``)
    * - worst path outside the scan ports
-     - -29.2 ps (install multiplier)
-   * - TNS, fast corner with the flow's constraints
-     - -10,438 ps
+     - met
+   * - TNS, functional
+     - -9,624 ps, all on the scan ports
    * - hold WNS, fast corner, ideal clocks
      - -8.2 ps
    * - IR drop at 150 mW, VDD
-     - 9.9 mV, 1.42% (pins of ``u_port1``)
+     - 10.0 mV, 1.43% (pins of ``u_port1``)
    * - IR drop at 150 mW, VSS
-     - 11.1 mV, 1.58% (band corner over the banks)
+     - 10.8 mV, 1.54% (band corner over the banks)
    * - global route overflow
      - 52,261 tracks, 3.7% of the die over 100%
 
 The scan ports of partitions 1 to 3 still miss, as in the placement trial.
-The install multiplier's -29.2 ps is within the stage's -44 ps.
+Every other path meets. An earlier pass of the same run, on the netlist
+before its last rebuild, missed by 29.2 ps in the install multiplier.
 
 The band
 --------
@@ -85,7 +86,7 @@ What failed or was not checked
 
 * The committed outline fails with the full partition (run 1).
 * Run 2 breaks the 6:1 outline and is a trial only.
-* The scan ports of partitions 1 to 3 miss by up to 344 ps in run 2.
+* The scan ports of partitions 1 to 3 miss by up to 303 ps in run 2.
 * The global route overflows by 52,261 tracks in run 2. Detailed routing
   was not tried.
 * The top's own scan chains are swapped, not stitched.

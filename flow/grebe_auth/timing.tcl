@@ -5,8 +5,8 @@ load_design 3_5_place_dp.odb 3_place.sdc
 estimate_parasitics -placement
 
 # Report the flow's own constraints
-# They leave scan_en free, so its paths to every scan flop count here.
-puts "Flow constraints, scan_en free"
+# They let scan_en switch, so its paths to the scan flops count here.
+puts "Flow constraints, scan_en switching"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
