@@ -187,9 +187,6 @@ module ahb_slave (
                         end
                     end
                 end
-                default: begin
-                    state <= IDLE;
-                end
             endcase
         end
     end

@@ -117,7 +117,7 @@ module install_engine #(
             multiplier_running <= 1'b0;
         end else begin
             start_taken <= start && state == IDLE;
-            case (state)
+            unique case (state)
                 IDLE: begin
                     if (start) begin
                         state <= WRITE;
@@ -157,9 +157,6 @@ module install_engine #(
                         state <= IDLE;
                         busy <= 1'b0;
                     end
-                end
-                default: begin
-                    state <= IDLE;
                 end
             endcase
             if (multiplier_running && multiplier_count == 0) begin
