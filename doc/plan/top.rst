@@ -324,7 +324,7 @@ Size
 ~~~~
 
 A trial synthesis of the top alone, with the partitions as black boxes,
-at the SS corner and the functional constraints (RTL of commit 836615c),
+at the SS corner and the functional constraints (RTL of commit 1f9b0da),
 gave these figures. They rest on the macros' typical-only model, so the
 timing is an estimate.
 
@@ -334,7 +334,7 @@ timing is an estimate.
    * - figure
      - value
    * - instances (the plan's estimate is 14,000)
-     - 12,228
+     - 12,252
    * - flip-flops, core clock
      - 3,421
    * - flip-flops, fabric clock
@@ -344,7 +344,7 @@ timing is an estimate.
    * - latches
      - 0
    * - slack at 888 ps, by the synthesis estimate of the layout
-     - 2 ps
+     - 7 ps
    * - latest path
      - a statistics bank's read data through the update's adder to its
        own write data
