@@ -351,9 +351,9 @@ timing is an estimate.
 
 Of the core flip-flops, about 1,500 are band stages, 870 the statistics
 queues and arbiter, 700 the install engine (its multiplier registers
-take 512) and 130 the crossing's held response. Before the clock gates
-the same RTL took 14,330 instances: the gates replace the load
-multiplexers of about 2,900 registers.
+take 512) and 130 the crossing's held response. The clock gates drive
+3,286 of the 3,753 flip-flops. Before them the same RTL took 14,330
+instances, because each of those registers needed a load multiplexer.
 
 Resets at the top
 ~~~~~~~~~~~~~~~~~
