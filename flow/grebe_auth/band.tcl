@@ -4,8 +4,33 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Find the centre of each partition, the band above them and the banks
-set port_centre {}
+# Find the partitions' pin groups, the band above them and the banks
+# Each hop starts or ends at the mean x of the partition pins that it
+# serves: the install pins, the statistics and response pins, and the
+# credit pin.
+proc pin_centre { inst prefixes } {
+  set sum 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach prefix $prefixes {
+      if { [string match $prefix $name] } {
+        set box [$iterm getBBox]
+        incr sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        incr count
+        break
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 942 "No pin of [$inst getName] matches $prefixes"
+  }
+  return [expr { $sum / $count }]
+}
+
+set install_x {}
+set event_x {}
+set credit_x {}
 set band_bottom 0
 set bank_left [$core xMax]
 set bank_right [$core xMin]
@@ -13,7 +38,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   if { $master eq "auth_port" && [regexp {u_port(\d)$} [$inst getName] -> port] } {
-    dict set port_centre $port [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    dict set install_x $port [pin_centre $inst {inst_*}]
+    dict set event_x $port [pin_centre $inst {rsp_* stat_valid stat_zero stat_assoc* stat_bytes*}]
+    dict set credit_x $port [pin_centre $inst {stat_credit}]
     set band_bottom [expr { max($band_bottom, [$box yMax]) }]
   } elseif { $master eq "fakeram_256x128" } {
     set bank_left [expr { min($bank_left, [$box xMin]) }]
@@ -25,10 +52,10 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_bottom [expr { $band_bottom + round(6.0 * $dbu) }]
 
 # Give every band register and its clock gate a place along the band
-# Each hop of the install bus ends over the partition that it feeds. The
-# p + 1 stages between partition p and the banks split that distance evenly,
-# with the last westward stage at the banks and the last credit stage over
-# the partition.
+# An install hop stands over its partition's install pins. The p + 1
+# stages of a channel between partition p and the banks split that distance
+# evenly, with the last westward stage at the banks and the last credit
+# stage over the credit pin.
 set hops {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -38,14 +65,14 @@ foreach inst [$block getInsts] {
   if { ![regexp {stage\[(\d+)\]} $rest -> stage] } {
     set stage 0
   }
-  set centre [dict get $port_centre $port]
-  set step [expr { ($centre - $west_end) / ($port + 1) }]
   if { $side eq "east" } {
-    set target $centre
+    set target [dict get $install_x $port]
   } elseif { $band eq "credit" } {
+    set step [expr { ([dict get $credit_x $port] - $west_end) / ($port + 1) }]
     set target [expr { $west_end + ($stage + 1) * $step }]
   } else {
-    set target [expr { $centre - ($stage + 1) * $step }]
+    set step [expr { ([dict get $event_x $port] - $west_end) / ($port + 1) }]
+    set target [expr { [dict get $event_x $port] - ($stage + 1) * $step }]
   }
   dict lappend hops $target [list $name $inst]
 }
