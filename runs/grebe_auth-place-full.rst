@@ -35,28 +35,42 @@ To give that decision figures, run 2 placed the same inputs on a
    make place-grebe_auth TOP_WORK=$PWD/build/grebe_auth/wide \
      TOP_EXTRA="DIE_AREA='0 0 792 124' CORE_AREA='0.54 0.54 791.424 123.39'"
 
-The bank pair channels are then 19.5 um and the band 15.9 um. Run 2 placed
-17,358 cells (2,614 um2) in 16,714 um2 of rows, 15.6%.
+The bank pair channels are then 19.5 um and the band 15.9 um, with
+16,714 um2 of rows.
+
+Run 3 then stood each band hop over the partition pins that it serves,
+read from the abstract, instead of over the partition's centre.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 2
+     - run 3
+   * - placed cells, area, utilization
+     - 17,358, 2,614 um2, 15.6%
+     - 16,266, 2,499 um2, 15.0%
    * - WNS, functional, slow corner
      - -303.4 ps (``scan_in`` to ``u_port3``)
+     - -244.0 ps (``scan_in`` to ``u_port3``)
    * - worst path outside the scan ports
+     - met
      - met
    * - TNS, functional
      - -9,624 ps, all on the scan ports
+     - -7,472 ps, all on the scan ports
    * - hold WNS, fast corner, ideal clocks
      - -8.2 ps
+     - -12.7 ps
    * - IR drop at 150 mW, VDD
-     - 10.0 mV, 1.43% (pins of ``u_port1``)
+     - 10.0 mV, 1.43%
+     - 9.8 mV, 1.40% (band over ``u_port0``)
    * - IR drop at 150 mW, VSS
-     - 10.8 mV, 1.54% (band corner over the banks)
+     - 10.8 mV, 1.54%
+     - 10.8 mV, 1.55% (band corner over the banks)
    * - global route overflow
      - 52,261 tracks, 3.7% of the die over 100%
+     - 22,627 tracks, 1.4% of the die over 100%
 
 The scan ports of partitions 1 to 3 still miss, as in the placement trial.
 Every other path meets. An earlier pass of the same run, on the netlist
@@ -65,19 +79,20 @@ before its last rebuild, missed by 29.2 ps in the install multiplier.
 The band
 --------
 
-The global route overflowed on the horizontal layers over partition 0 and
-the west end of partition 1 (x = 150 to 300 um), and most of it in the
-band rows above 110 um::
+In run 2 the global route overflowed on the horizontal layers over
+partition 0 and the west end of partition 1 (x = 150 to 300 um), and most
+of it in the band rows above 110 um::
 
    [INFO GRT-9011] Tightest area (232.6, 106.0) (234.8, 108.3) um: 144% of
    what detailed routing can fill; 3.7% of the die is above 100%.
 
 The full partition has 384 north pins spread over its edge, and its
-``inst_*``, ``rsp_*`` and ``stat_*`` pins now run horizontally in the band
-to their hops, beside the install bus, the four statistics channels and
-the scan wires. Where the band meets the west region, about 620 wires must
-cross 15.9 um of band, which holds about 250 M4 and 190 M6 tracks after
-the router's reserve. The overflow is a count of wires, not a placement
+``inst_*``, ``rsp_*`` and ``stat_*`` pins ran horizontally in the band to
+hops over the partition's centre, beside the install bus, the four
+statistics channels and the scan wires. With the hops over those pins
+(run 3) the overflow fell to 22,627 tracks. Where the band meets the west
+region, about 620 wires must cross 15.9 um of band, which holds about 250
+M4 and 190 M6 tracks after the router's reserve. The overflow is a count of wires, not a placement
 fault, so it needs fewer wires in the band (a shared statistics channel, or
 a narrower install bus over more cycles) or more band height.
 
@@ -86,8 +101,8 @@ What failed or was not checked
 
 * The committed outline fails with the full partition (run 1).
 * Run 2 breaks the 6:1 outline and is a trial only.
-* The scan ports of partitions 1 to 3 miss by up to 303 ps in run 2.
-* The global route overflows by 52,261 tracks in run 2. Detailed routing
+* The scan ports of partitions 1 to 3 miss by up to 244 ps in run 3.
+* The global route overflows by 22,627 tracks in run 3. Detailed routing
   was not tried.
 * The top's own scan chains are swapped, not stitched.
 * The clock tree, routing and sign-off were not run.

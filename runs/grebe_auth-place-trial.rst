@@ -8,7 +8,8 @@ abstract is 154.98 x 106.92 um. Its timing views are placed-partition
 views without a clock tree, so every figure below is an estimate. Runs 1
 to 10 used the top netlist of 18:56 (15,022 cells), runs 11 and 12 the one
 of 19:20, after the install engine's multiplier registers were renamed,
-and runs 13 and 14 the one of 19:31.
+runs 13 and 14 the one of 19:31, and runs 15 and 16 the one of 19:56, whose
+band registers sit behind clock gates.
 
 Each run was ``make place-grebe_auth`` on 4 threads pinned to cores 5 to
 8, with ``PORT_LEF``, ``PORT_LIB`` and ``PORT_LIB_FAST`` pointing at the
@@ -128,6 +129,14 @@ Results
      - band register rows 6 um higher and 60 um wide
      - -435.2
      - met
+   * - 15
+     - netlist of 19:56, with the top's clock gates
+     - -419.3
+     - met
+   * - 16
+     - each hop over the partition pins that it serves
+     - -441.1
+     - met
 
 Run 12 placed 18,564 cells (2,698.5 um2) in 15,793 um2 of rows, a
 utilization of 17.1%. Its hold WNS with ideal clocks is -9.2 ps at the fast
@@ -149,7 +158,9 @@ A global route of run 13 (``make route-estimate-grebe_auth``) overflowed
 The band registers of three hops stood in the lowest band rows there,
 right above the partition's 380 north pins. Starting their rows 6 um
 higher and laying them 60 um wide (run 14) cut the overflow to 15,529
-tracks and the tightest area to 124%. The rest comes from the number of
+tracks and the tightest area to 124%. With the netlist of 19:56 it was
+17,144 tracks (run 15), and 15,025 once each hop stood over the partition
+pins that it serves (run 16). The rest comes from the number of
 wires. Counted by the placed pins, 499 nets cross the band between
 partitions 0 and 1 and 753 cross it over partition 0, where the statistics
 channels of all four ports, the install bus and the scan wires of
@@ -169,8 +180,8 @@ What failed or was not checked
 * The scan chains of the top's own registers are swapped but not stitched,
   because the common stitch script numbers chains from 0 and mixes clock
   domains, where the top needs chains 48 to 59 by domain.
-* The global route still overflows by 15,529 tracks over partition 0
-  (run 14), because more wires cross the band there than it has
+* The global route still overflows by 15,025 tracks over partition 0
+  (run 16), because more wires cross the band there than it has
   horizontal tracks. Detailed routing was not tried.
 * The early check of sign-off ran on run 13's DEF only with a
   configuration in the build folder that adds the partition's LEF and slow

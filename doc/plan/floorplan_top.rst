@@ -70,9 +70,11 @@ Bus band
 
 The band holds the install engine and the statistics arbiter at its west
 end, and the band pipeline registers along its length. Each register of a
-band pipeline is fixed before global placement (``band.tcl``), so that
-every hop spans about one partition pitch. The x positions below are for
-the current abstract.
+band pipeline, with its clock gate, is fixed before global placement
+(``band.tcl``), so that every hop spans about one partition pitch. A hop
+that meets a partition stands over the partition pins that it serves,
+which the script reads from the abstract. The x positions below are for
+the partition's trial abstract.
 
 .. list-table::
    :header-rows: 1
@@ -81,14 +83,16 @@ the current abstract.
      - stage k of port p stands at
      - positions (um)
    * - install bus, ``g_east[p]``
-     - the centre of partition p
-     - 187, 347, 506, 665
+     - the mean x of partition p's ``inst_*`` pins
+     - 180, 340, 499, 658
    * - statistics and responses, ``g_west[p]``
-     - k + 1 of p + 1 equal steps from partition p to the banks
-     - 53 to 512
+     - k + 1 of p + 1 equal steps from the mean x of partition p's
+       ``rsp_*`` and ``stat_*`` pins to the banks
+     - 53 to 533
    * - credits, ``g_west[p].u_credit_band``
-     - k + 1 of p + 1 equal steps from the banks to partition p
-     - 200 to 665
+     - k + 1 of p + 1 equal steps from the banks to partition p's
+       ``stat_credit`` pin
+     - 142 to 620
 
 The last westward stage of every port stands at the centre of the banks
 (x = 53 um), next to the arbiter. The registers of one hop are laid out in
