@@ -545,6 +545,7 @@ module grebe_auth_tb;
         int           stall_pct;
         int           icv_gap;
         bit           mask_late;
+        int           mask_lag;
         int           mask_gap;
         int           expect_code;
         bit           expect_pass;
@@ -564,6 +565,7 @@ module grebe_auth_tb;
         tmpl.stall_pct = 0;
         tmpl.icv_gap = 0;
         tmpl.mask_late = 1'b0;
+        tmpl.mask_lag = 0;
         tmpl.mask_gap = 0;
         tmpl.expect_code = -1;
         tmpl.expect_pass = 1'b0;
@@ -623,6 +625,7 @@ module grebe_auth_tb;
         s.stall_pct = r.stall_pct;
         s.icv_gap = r.icv_gap;
         s.mask_late = r.mask_late;
+        s.mask_lag = r.mask_lag;
         s.mask_gap = r.mask_gap;
         s.expect_code = r.expect_code;
         s.expect_pass = r.expect_pass;
@@ -676,6 +679,7 @@ module grebe_auth_tb;
     int  drv_wait  [PORTS];
     int  msk_frame [PORTS];
     int  msk_wait  [PORTS];
+    int  drv_idle  [PORTS];
     bit  presoak = 1'b0;
 
     initial begin
@@ -685,6 +689,7 @@ module grebe_auth_tb;
             drv_wait[p] = -1;
             msk_frame[p] = 0;
             msk_wait[p] = -1;
+            drv_idle[p] = 0;
         end
     end
 
@@ -925,6 +930,7 @@ module grebe_auth_tb;
 
         accepted = rx_valid[p] && rx_ready[p];
         mask_taken = mask_valid[p] && mask_ready[p];
+        drv_idle[p] = accepted ? 0 : drv_idle[p] + 1;
         if (accepted) begin
             s = stim[p][drv_frame[p]];
             nbeats = s.ncipher + 3;
@@ -1000,7 +1006,11 @@ module grebe_auth_tb;
             eligible = 1'b0;
             if (msk_frame[p] < stim[p].size()) begin
                 s = stim[p][msk_frame[p]];
-                eligible = s.mask_late ? (drv_frame[p] > msk_frame[p]) : (msk_frame[p] <= drv_frame[p] + 1);
+                eligible = s.mask_late ? (drv_frame[p] > msk_frame[p] + s.mask_lag) : (msk_frame[p] <= drv_frame[p] + 1);
+
+                // Release a lagging mask once the ingress has stopped, because the partition may wait for it
+                if (s.mask_late && (drv_idle[p] >= 16 || drv_frame[p] >= stim[p].size()))
+                    eligible = eligible || (drv_frame[p] > msk_frame[p]) || (drv_frame[p] == msk_frame[p] && drv_beat[p] > 0);
             end
             if (eligible) begin
                 if (msk_wait[p] < 0)
@@ -1776,6 +1786,22 @@ module grebe_auth_tb;
         end
         drain(20000);
 
+        // The same lengths with stalls, held ICVs and masks three frames late
+        template_defaults();
+        for (int n = 1; n <= 9; n++) begin
+            for (int b = 0; b < 16; b += 3) begin
+                p = (n + b) % PORTS;
+                tmpl.ncipher = n;
+                tmpl.last_bytes = 4'(b);
+                tmpl.stall_pct = 40;
+                tmpl.icv_gap = b % 3;
+                tmpl.mask_late = 1'b1;
+                tmpl.mask_lag = 3;
+                push_next(p, 1 + n % 4, (b % 5) != 4);
+            end
+        end
+        drain(20000);
+
         // Back-to-back minimum frames of one association, then replays of them
         template_defaults();
         expect_verdict(1'b1, 0);
@@ -2531,6 +2557,30 @@ module grebe_auth_tb;
         if (word != counts_before[31:0])
             miss($sformatf("COUNTS word 1 read %h after updates, expected the snapshot %h", word, counts_before[31:0]));
         check_counts(1, 3, 1'b0);
+
+        // An install zeroes a statistics entry that holds counts, in every bank
+        for (int p = 0; p < PORTS; p++)
+            for (int bank = 0; bank < 4; bank++)
+                install_used(p, 8 + (bank - p + 4) % 4);
+        template_defaults();
+        for (int n = 0; n < 3; n++)
+            for (int p = 0; p < PORTS; p++)
+                for (int bank = 0; bank < 4; bank++)
+                    push_next(p, 8 + (bank - p + 4) % 4, 1'b1);
+        drain(4000);
+        core_wait(100);
+        for (int p = 0; p < PORTS; p++)
+            for (int bank = 0; bank < 4; bank++) begin
+                check_stats(p, 8 + (bank - p + 4) % 4, 1'b1);
+                install_new(p, 8 + (bank - p + 4) % 4);
+                check_stats(p, 8 + (bank - p + 4) % 4, 1'b1);
+                check_counts(p, 8 + (bank - p + 4) % 4, 1'b0);
+            end
+        template_defaults();
+        for (int p = 0; p < PORTS; p++)
+            for (int bank = 0; bank < 4; bank++)
+                push_next(p, 8 + (bank - p + 4) % 4, 1'b1);
+        drain(4000);
 
         // The other associations of each port, then every entry at rest
         template_defaults();

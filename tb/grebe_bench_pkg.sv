@@ -26,6 +26,7 @@ package grebe_bench_pkg;
         int           stall_pct;
         int           icv_gap;
         bit           mask_late;
+        int           mask_lag;
         int           mask_gap;
         int           expect_code;
         bit           expect_pass;

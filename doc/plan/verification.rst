@@ -147,9 +147,10 @@ Runs
      - GCM test cases 2 to 4 as frames (their subkeys, ciphertexts and
        masks, test case 4 with 12 valid bytes and junk in the rest), every
        length of 1 to 9 ciphertext beats with every byte count,
-       back-to-back minimum frames of one association and their replays,
-       six-ciphertext-beat frames at full rate on four ports, tag failures,
-       late masks, late ICVs and stalls
+       the same lengths again with stalls, held ICVs and masks three frames
+       late, back-to-back minimum frames of one association and their
+       replays, six-ciphertext-beat frames at full rate on four ports, tag
+       failures, late masks, late ICVs and stalls
      - known answers, review finding 7
    * - ``+test=window``
      - hand-worked window cases on four ports: sequence 0 after a clear,
@@ -188,7 +189,8 @@ Runs
    * - ``+test=stats``
      - ports 0 to 3 on indices 0, 3, 2 and 1 (all in bank 0) with
        statistics reads throughout, the snapshot of ``STATS`` and
-       ``COUNTS`` word 0 held across later updates
+       ``COUNTS`` word 0 held across later updates, and an install that
+       zeroes an entry holding counts, in every bank
      - review findings 8 and 9
    * - ``+test=random +seed=1``
      - random lengths, stalls, mask timing, replays, old and far-ahead
