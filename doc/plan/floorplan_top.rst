@@ -259,8 +259,8 @@ proportion to their area, and the Liberty power of every cell is switched
 off, so only the plan's figures count. M8 and M9 have no resistance in the
 platform, so they get the 0.01 value that sign-off uses.
 
-The figures below come from run 12 of the placement trial, on the
-partition's trial abstract and the top netlist of 19:20 (18,564 placed
+The figures below come from run 16 of the placement trial, on the
+partition's trial abstract and the top netlist of 19:56 (15,532 placed
 cells), and they are estimates.
 
 .. list-table::
@@ -272,21 +272,23 @@ cells), and they are estimates.
      - average drop
      - worst place
    * - VDD
-     - 9.9 mV
-     - 1.41%
-     - 3.4 mV
-     - pins of ``u_port0``, midway between the VDD columns at 125 and
-       225 um
+     - 10.9 mV
+     - 1.56%
+     - 3.5 mV
+     - the band's top edge over ``u_port0`` (x = 177 um), midway between
+       the VDD columns at 125 and 225 um
    * - VSS
-     - 10.5 mV
-     - 1.50%
-     - 3.6 mV
-     - the band's west corner near (33, 123) um, 42 um from the nearest
+     - 10.2 mV
+     - 1.46%
+     - 3.5 mV
+     - the band's west corner near (41, 123) um, 34 um from the nearest
        VSS column and 48 um above its bump
 
-VDD keeps 0.69% and VSS 0.60% of the top's 2.1% in hand. The drop is highest
-midway between two columns of one rail, and it rises toward the top edge,
-which lies 48 um from the upper bump row.
+VDD keeps 0.54% and VSS 0.64% of the top's 2.1% in hand. The drop is
+highest midway between two columns of one rail, and it rises toward the
+top edge, which lies 48 um from the upper bump row. With the full
+partition, on the wider trial outline of the run record "grebe_auth
+placement with the full partition", the drops were 1.40% and 1.55%.
 
 .. image:: ../img/grebe_auth_ir_vdd.png
    :width: 100%
