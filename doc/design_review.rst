@@ -194,3 +194,18 @@ of the specification).
        Murphi pipeline model checks the order.
      - Murphi pipeline model; bench ``test=frames`` (back-to-back minimum
        frames of one association) and ``test=replay``
+   * - D-2
+     - The first synthesis gives the partition 4,386 um2 of cells, 25% over
+       the plan's 3,500, so at 52% it needs a 166 x 107 um outline. Four of
+       them, three channels and the 67 um of statistics banks need about
+       789 um, and the 6:1 strip under 125 um allows 749. The band also
+       carries about 620 wires where it meets the west region, against
+       about 440 horizontal tracks in 15.9 um, and the global route of the
+       top overflowed there by 144%.
+     - high
+     - The install bus carries a power word as four 32-bit beats and the
+       count response returns the count word as four 16-bit beats, which
+       takes about 290 wires out of the band. The partition is made taller
+       and narrower (at most 111 um high), the band thinner, and the
+       channels 4.3 um, so the strip stays 744 x 124 um.
+     - runs: partition placement at 52% and the top's global route
