@@ -140,8 +140,8 @@ Results
 
 Run 12 placed 18,564 cells (2,698.5 um2) in 15,793 um2 of rows, a
 utilization of 17.1%. Its hold WNS with ideal clocks is -9.2 ps at the fast
-corner, left to the clock tree step. Its IR drop is in the top floorplan
-section of the specification.
+corner, left to the clock tree step. The IR drop of run 16 (15,532 cells,
+2,434 um2, 15.4%) is in the top floorplan section of the specification.
 
 Band wiring
 -----------
