@@ -96,6 +96,25 @@ M4 and 190 M6 tracks after the router's reserve. The overflow is a count of wire
 fault, so it needs fewer wires in the band (a shared statistics channel, or
 a narrower install bus over more cycles) or more band height.
 
+Checks seen failing
+-------------------
+
+The floorplan's own checks each stopped a run on a bad input:
+
+* FLW-0903, the bank pair channel, on the full partition (run 1). It now
+  asks for 14 um of rows inside the row halos, which the trial abstract's
+  18.5 um channel keeps (14.1 um) and the full partition misses::
+
+     [ERROR FLW-0903] Bank pair channel is -4.54 um with -8.94 um of rows, under 14 um
+
+* FLW-0902, the band height, with the core top lowered to 120.42 um in a
+  scratch folder::
+
+     [ERROR FLW-0902] Bus band is 12.92 um, under 15.0 um: the partition is too tall for the strip
+
+* FLW-0941, the band registers, on the clock-gated netlist before the band
+  script knew the gated names (``g_stage[k].data_held``).
+
 What failed or was not checked
 ------------------------------
 

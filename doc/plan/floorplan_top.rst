@@ -48,9 +48,9 @@ margins, which gives 124 um. It must stay below 125 um, so that the strip
 covers only the bump rows at y = 25 and 75 um. The floorplan script stops
 with an error when the band falls under 15 um, which happens when the
 partition grows by more than about 1 um in height, and when the west
-region leaves the bank pair channels under 6 um.
+region leaves a bank pair channel less than 14 um of rows.
 
-The width holds four partitions of at most about 154 um. The partition
+The width holds four partitions of at most 155 um. The partition
 sized for its full netlist at the specified 52% is 166.43 um wide, and the
 strip would then need about 789 um, or 131.5 um of height at 6:1. Until
 the plan settles this, the flow stops at the floorplan with the full

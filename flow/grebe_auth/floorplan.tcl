@@ -73,17 +73,23 @@ set west_right [expr { [lindex $port_boxes 0 0] - $port_channel }]
 puts "Bus band [format %.2f $band_height] um, west region\
   [format %.2f [expr { $west_right - $core_left }]] um wide"
 
+# Size the bank pair channels
+# A pair channel must keep 14 um of rows inside the row halos, because a
+# shorter row beside a macro gets no tap.
+set bank_total [expr { 4 * $bank_width }]
+set pair_channel [expr { ($west_right - $core_left - $bank_total - 1.08) / 2.0 }]
+set pair_rows [expr { $pair_channel - 2 * $::env(MACRO_ROWS_HALO_X) }]
+if { $pair_rows < 14.0 } {
+  utl::error FLW 903 "Bank pair channel is [format %.2f $pair_channel] um with\
+    [format %.2f $pair_rows] um of rows, under 14 um"
+}
+
 # Place the statistics banks in the west region
 # The banks of each pair face their pin edges across a logic channel. The
 # first bank of a pair is mirrored, so that its pins, which sit on the
-# macro's left edge, face east.
-set bank_total [expr { 4 * $bank_width }]
-set pair_channel [expr { ($west_right - $core_left - $bank_total - 1.08) / 2.0 }]
-if { $pair_channel < 6.0 } {
-  utl::error FLW 903 "Bank pair channel is [format %.2f $pair_channel] um, under 6 um"
-}
-# Their bottoms sit on a 2.16 um grid, common to the rows and the M4 tracks,
-# so the fakeram pins land on tracks and the macro edge on a row boundary.
+# macro's left edge, face east. The bottoms sit on a 2.16 um grid, common to
+# the rows and the M4 tracks, so the fakeram pins land on tracks and the
+# macro edge on a row boundary.
 set bank_grid 2.16
 set bank_bottom [expr { $port_bottom + $port_height - $bank_height }]
 set bank_y [expr { round(floor($bank_bottom / $bank_grid) * $bank_grid * $dbu) }]
