@@ -2843,7 +2843,7 @@ module grebe_auth_tb;
     endtask
 
     // Main sequence
-    longint watchdog_ns = 400000;
+    longint watchdog_ns = 150000;
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
