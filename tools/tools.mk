@@ -34,37 +34,33 @@ EQUIV_EXTRA_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 # Netlist after global placement in the partition's CI flow
 auth_port_PLACED_ODB ?= $(abspath $(BUILD))/auth_port/ci/results/3_3_place_gp.odb
 
-# Quote each word and join them by commas, for a list in a job file
-comma := ,
-quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
-
 # Replace a stamp only when the hash of its inputs changes, so that dates never count,
 # and fail on any input that can't be read
 define write_stamp
 	@mkdir -p $(@D)
-	@{ $(1); } > $@.list 2> $@.errors; if [ -s $@.errors ]; then cat $@.errors; echo "$@: an input could not be read"; exit 1; fi
+	@( $(1) ) > $@.list 2> $@.errors; if [ -s $@.errors ]; then cat $@.errors; echo "$@: an input could not be read"; exit 1; fi
 	@sha256sum < $@.list > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# Prove a netlist equal to the level's RTL ($(1) level, $(2) folder, $(3) netlist)
+# Prove a netlist equal to the RTL that synthesis read ($(1) level, $(2) folder, $(3) netlist)
 define equiv_rules
 
 $(2)/inputs.sha256: $(3) synth-always
-	$$(call write_stamp,$(SYNTH_EXE) --version; $(EQUIV_EXE) --version; sha256sum $$($(1)_SOURCES) $(3) $(SYNTH_DIR)/$(1)/libraries.txt tools/equiv_$(1).yaml tools/drop_outputs.tcl; find $(SYNTH_DIR)/$(1)/stages -type f | sort | xargs sha256sum)
+	$$(call write_stamp,$(SYNTH_EXE) --version; $(EQUIV_EXE) --version; sha256sum $(3) tools/equiv_$(1).yaml tools/drop_outputs.tcl; cd $(SYNTH_DIR)/$(1) && find rtl stages libraries.txt sources.txt -type f | sort | xargs sha256sum)
 
 $(2)/pass: $(2)/inputs.sha256
 	@echo "equivalence of $(1): reference, netlist copy and job in $(2)"
-	@rm -rf $(2)/in $(2)/job.yaml $(2)/report.json $$@
-	@mkdir -p $(2)/in
-	@$(SYNTH_EXE) ref --top $(1) $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/$(1)/libraries.txt) $(EQUIV_EXTRA_LIBS)) $($(1)_BOXES) \
+	@exec 9> $(SYNTH_DIR)/$(1)/.lock; flock 9; \
+	    rm -rf $(2)/in $(2)/job.yaml $(2)/report.json $$@ && mkdir -p $(2)/in && \
+	    cp -r $(SYNTH_DIR)/$(1)/rtl $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/sources.txt $(SYNTH_DIR)/$(1)/libraries.txt $(2)/in/ && \
+	    $(TCLSH) tools/drop_outputs.tcl $(3) $(2)/in/net.v $(1) scan_out
+	@$(SYNTH_EXE) ref --top $(1) $$$$(sed 's/^/--lib /' $(2)/in/libraries.txt) $(addprefix --lib ,$(EQUIV_EXTRA_LIBS)) $($(1)_BOXES) \
 	    --remove-port scan_out --findings $(2)/in/ref.found --threads $(SYNTH_THREADS) \
-	    -o $(2)/in/ref.v $$($(1)_SOURCES) > $(2)/ref.log 2>&1 \
+	    -o $(2)/in/ref.v $$$$(sed 's|^|$(2)/in/rtl/|' $(2)/in/sources.txt) > $(2)/ref.log 2>&1 \
 	    || { tail -20 $(2)/ref.log; echo "reference of $(1) failed"; exit 1; }
-	@$(TCLSH) tools/drop_outputs.tcl $(3) $(2)/in/net.v $(1) scan_out
-	@cp -r $(SYNTH_DIR)/$(1)/stages $(2)/in/stages
-	@sed -e "s|@LIBERTY@|$$(call quoted_list,$$(shell cat $(SYNTH_DIR)/$(1)/libraries.txt) $(EQUIV_EXTRA_LIBS))|" \
-	    -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/equiv_$(1).yaml > $(2)/job.yaml
+	@libraries=$$$$(for library in $$$$(cat $(2)/in/libraries.txt) $(EQUIV_EXTRA_LIBS); do printf "'%s', " $$$$library; done); \
+	    sed -e "s|@LIBERTY@|$$$${libraries%, }|" -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/equiv_$(1).yaml > $(2)/job.yaml
 	@echo "findings of the reference:"; cut -f1 -d' ' $(2)/in/ref.found | sort | uniq -c
 	@cd $$$$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	    tail -5 eqcheck.out; \
@@ -74,6 +70,8 @@ $(2)/pass: $(2)/inputs.sha256
 
 endef
 
+# Synthesize from a copy of the sources, which the equivalence check then reads, so
+# that edits made meanwhile in the work tree reach neither; a lock keeps two runs apart
 define level_rules
 
 $(SYNTH_DIR)/$(1)/inputs.sha256: synth-always
@@ -81,8 +79,11 @@ $(SYNTH_DIR)/$(1)/inputs.sha256: synth-always
 
 $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@echo "synthesis of $(1) with $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/$(1)/synth.log"
-	@rm -rf $(SYNTH_DIR)/$(1)/stages $$@
-	@$(SYNTH_EXE) tools/synth_$(1).tcl $(SYNTH_DIR)/$(1) $(SYNTH_THREADS) $$($(1)_SOURCES) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
+	@exec 9> $(SYNTH_DIR)/$(1)/.lock; flock 9; \
+	    rm -rf $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/rtl $$@ && mkdir -p $(SYNTH_DIR)/$(1)/rtl && \
+	    cp --parents $$($(1)_SOURCES) $(SYNTH_DIR)/$(1)/rtl/ && printf '%s\n' $$($(1)_SOURCES) > $(SYNTH_DIR)/$(1)/sources.txt && \
+	    $(SYNTH_EXE) tools/synth_$(1).tcl $(SYNTH_DIR)/$(1) $(SYNTH_THREADS) $$(addprefix $(SYNTH_DIR)/$(1)/rtl/,$$($(1)_SOURCES)) \
+	    > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
 	    || { grep -E 'ERROR|Warning' $(SYNTH_DIR)/$(1)/synth.log | head -40; echo "synthesis of $(1) failed"; rm -f $$@; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/$(1)/results.txt
 	@cat $(SYNTH_DIR)/$(1)/vt.txt
