@@ -96,6 +96,42 @@ M4 and 190 M6 tracks after the router's reserve. The overflow is a count of wire
 fault, so it needs fewer wires in the band (a shared statistics channel, or
 a narrower install bus over more cycles) or more band height.
 
+A 6:1 outline over three bump rows
+----------------------------------
+
+Run 4 kept the 6:1 ratio and let the height grow instead, to
+790 x 131.7 um, in ``build/grebe_auth/six``::
+
+   make place-grebe_auth TOP_WORK=$PWD/build/grebe_auth/six \
+     TOP_EXTRA="DIE_AREA='0 0 790 131.7' CORE_AREA='0.54 0.54 789.426 131.22'"
+
+The band is then 23.7 um high and the pair channels 18.4 um. The strip
+covers the third bump row at y = 125 um, so the grid has 48 bumps, against
+the two rows that the specification's strip allows. A trial at
+792 x 130 um (band 22.4 um) had already shown the band's overflow falling
+to 108 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+   * - placed cells, area, utilization
+     - 13,012, 2,035 um2, 9.0%
+   * - WNS, functional, slow corner
+     - -223.1 ps (``scan_in`` to ``u_port3``), scan ports only
+   * - hold WNS, fast corner, ideal clocks
+     - -11.3 ps
+   * - IR drop at 150 mW, VDD
+     - 8.8 mV, 1.25%
+   * - IR drop at 150 mW, VSS
+     - 12.8 mV, 1.83%, at the band's west corner (20, 128.5) um
+   * - global route overflow
+     - 2 tracks, no part of the die over 100%
+
+The band routes at this height. The VSS drop rises, because the band's
+west corner now lies 55 um from the nearest VSS column, under the arbiter.
+
 Checks seen failing
 -------------------
 
