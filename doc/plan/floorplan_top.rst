@@ -100,6 +100,15 @@ rows 60 um wide from 6 um above the partitions, legalized and then fixed.
 The lowest band rows stay free for the wires of the partitions' north
 pins.
 
+Where the band meets the west region, about 620 wires cross it: the
+install bus, the four statistics channels, the credits and the scan wires
+of partitions 1 to 3. A band of 15.9 um holds about 440 horizontal tracks
+on M4 and M6 after the router's reserve, so the global route overflows
+over partition 0, by 15,025 tracks on the trial abstract and by 22,627
+with the full partition. A band of 23.7 um routed with 2 overflowing
+tracks. The run record "grebe_auth placement with the full partition"
+gives these runs.
+
 West region
 ~~~~~~~~~~~
 
