@@ -38,10 +38,10 @@ module auth_port #(
     input  logic [1:0]   inst_op,
     input  logic [7:0]   inst_assoc,
     input  logic [1:0]   inst_index,
-    input  logic [127:0] inst_data,
+    input  logic [31:0]  inst_data,
 
     output logic         rsp_valid,
-    output logic [63:0]  rsp_data,
+    output logic [15:0]  rsp_data,
 
     output logic         stat_valid,
     output logic         stat_zero,

@@ -10,7 +10,7 @@ module install_target #(
     input  logic [1:0]            inst_op,
     input  logic [7:0]            inst_assoc,
     input  logic [1:0]            inst_index,
-    input  logic [127:0]          inst_data,
+    input  logic [31:0]           inst_data,
 
     // Power macros, shared with the collector's power read
     input  logic                  pwr_rd_en,
@@ -29,19 +29,29 @@ module install_target #(
     input  logic [63:0]           count_word,
 
     output logic                  rsp_valid,
-    output logic [63:0]           rsp_data
+    output logic [15:0]           rsp_data
 );
 
     localparam logic [1:0] OP_POWER = 2'd0;
     localparam logic [1:0] OP_CLEAR = 2'd1;
 
     logic       write_pending;
+    logic [1:0] command_beat;
     logic [1:0] write_index;
     logic       write_now;
     logic       write_done;
     logic [LANES-1:0] write_lane;
 
-    // Latch one command
+    // Count the beats of a command, which the top separates by idle cycles
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            command_beat <= 2'd0;
+        end else begin
+            command_beat <= inst_valid ? command_beat + 2'd1 : 2'd0;
+        end
+    end
+
+    // Latch one command, a power write only with its fourth beat
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pending <= 1'b0;
@@ -49,7 +59,7 @@ module install_target #(
             count_request <= 1'b0;
         end else begin
             if (inst_valid) begin
-                write_pending <= inst_op == OP_POWER;
+                write_pending <= inst_op == OP_POWER && command_beat == 2'd3;
                 clear_request <= inst_op == OP_CLEAR;
                 count_request <= inst_op[1];
             end else begin
@@ -70,7 +80,7 @@ module install_target #(
         if (inst_valid) begin
             command_assoc <= inst_assoc;
             write_index <= inst_index;
-            power_wdata <= inst_data;
+            power_wdata <= {power_wdata[95:0], inst_data};
         end
     end
 
@@ -94,7 +104,38 @@ module install_target #(
         end
     end
 
-    assign rsp_valid = write_done || clear_done || count_done;
-    assign rsp_data = count_word;
+    // Send the count word as four beats, high half first
+    logic [1:0]  count_beats_left;
+    logic [47:0] count_rest;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count_beats_left <= 2'd0;
+        end else if (count_done) begin
+            count_beats_left <= 2'd3;
+        end else if (count_beats_left != 2'd0) begin
+            count_beats_left <= count_beats_left - 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (count_done) begin
+            count_rest <= count_word[47:0];
+        end else if (count_beats_left != 2'd0) begin
+            count_rest <= count_rest << 16;
+        end
+    end
+
+    assign rsp_valid = write_done || clear_done || count_done || count_beats_left != 2'd0;
+
+    always_comb begin
+        if (count_done) begin
+            rsp_data = count_word[63:48];
+        end else if (count_beats_left != 2'd0) begin
+            rsp_data = count_rest[47:32];
+        end else begin
+            rsp_data = 16'd0;
+        end
+    end
 
 endmodule

@@ -245,9 +245,9 @@ module grebe_auth (
     logic [1:0]   inst_op;
     logic [7:0]   inst_assoc;
     logic [1:0]   inst_index;
-    logic [127:0] inst_data;
+    logic [31:0]  inst_data;
     logic [3:0]       west_rsp_valid;
-    logic [3:0][63:0] west_rsp_data;
+    logic [3:0][15:0] west_rsp_data;
     logic             zero_applied;
 
     install_engine u_install_engine (
@@ -332,21 +332,21 @@ module grebe_auth (
     end
 
     // Install bus and partition resets, eastward with a tap at each port
-    logic [4:0][142:0]  east;
+    logic [4:0][46:0]   east;
     logic [4:0]         east_reset_n;
     logic [3:0]         port_reset_n;
     logic [3:0]         port_inst_valid;
     logic [3:0][1:0]    port_inst_op;
     logic [3:0][7:0]    port_inst_assoc;
     logic [3:0][1:0]    port_inst_index;
-    logic [3:0][127:0]  port_inst_data;
+    logic [3:0][31:0]   port_inst_data;
 
     assign east[0] = {inst_port, inst_op, inst_assoc, inst_index, inst_data, inst_valid};
     assign east_reset_n[0] = core_reset_n;
 
     for (genvar p = 0; p < 4; p++) begin : g_east
         band_stage #(
-            .WIDTH      (143),
+            .WIDTH      (47),
             .STAGES     (HOP_STAGES),
             .VALID_BITS (1)
         ) u_inst_band (
@@ -372,16 +372,16 @@ module grebe_auth (
         // Hold the partition out of reset in test mode, as the synchronizer does
         assign port_reset_n[p] = east_reset_n[p+1] | test_mode;
 
-        assign port_inst_valid[p] = east[p+1][0] && east[p+1][142:141] == 2'(p);
-        assign port_inst_op[p] = east[p+1][140:139];
-        assign port_inst_assoc[p] = east[p+1][138:131];
-        assign port_inst_index[p] = east[p+1][130:129];
-        assign port_inst_data[p] = east[p+1][128:1];
+        assign port_inst_valid[p] = east[p+1][0] && east[p+1][46:45] == 2'(p);
+        assign port_inst_op[p] = east[p+1][44:43];
+        assign port_inst_assoc[p] = east[p+1][42:35];
+        assign port_inst_index[p] = east[p+1][34:33];
+        assign port_inst_data[p] = east[p+1][32:1];
     end
 
     // Statistics channels, count responses and credits of each port
     logic [3:0]        port_rsp_valid;
-    logic [3:0][63:0]  port_rsp_data;
+    logic [3:0][15:0]  port_rsp_data;
     logic [3:0]        port_stat_valid;
     logic [3:0]        port_stat_zero;
     logic [3:0][7:0]   port_stat_assoc;
@@ -390,7 +390,7 @@ module grebe_auth (
 
     for (genvar p = 0; p < 4; p++) begin : g_west
         band_stage #(
-            .WIDTH      (91),
+            .WIDTH      (43),
             .STAGES     ((p + 1) * HOP_STAGES),
             .VALID_BITS (2)
         ) u_event_band (

@@ -27,9 +27,9 @@ module install_engine #(
     output logic [1:0]       inst_op,
     output logic [7:0]       inst_assoc,
     output logic [1:0]       inst_index,
-    output logic [127:0]     inst_data,
+    output logic [31:0]      inst_data,
     input  logic [3:0]       rsp_valid,
-    input  logic [3:0][63:0] rsp_data
+    input  logic [3:0][15:0] rsp_data
 );
 
     localparam int STEPS = 128 / DIGIT;
@@ -90,21 +90,54 @@ module install_engine #(
         end
     end
 
-    // Pick one command a cycle for the install bus
-    logic count_request;
-    logic engine_request;
-    logic issue_count;
-    logic issue_engine;
-    logic engine_reply;
+    // Pick one command a cycle for the install bus, once the last power word is out
+    logic [1:0] write_beats_left;
+    logic       bus_free;
+    logic       count_request;
+    logic       engine_request;
+    logic       issue_count;
+    logic       issue_engine;
+    logic       engine_reply;
 
+    assign bus_free = write_beats_left == 2'd0;
     assign count_request = count_pending && !outstanding[count_port_held];
     assign engine_request = (state == WRITE || state == CLEAR) && !outstanding[target_port];
-    assign issue_count = count_request;
-    assign issue_engine = engine_request && !count_request;
+    assign issue_count = count_request && bus_free;
+    assign issue_engine = engine_request && !count_request && bus_free;
     assign engine_reply = rsp_valid[target_port] && !count_owner[target_port];
 
-    assign count_done = |(rsp_valid & count_owner);
-    assign count_data = rsp_data[count_port_held];
+    // Collect the four beats of a count response
+    logic        count_beat_valid;
+    logic [1:0]  count_beat;
+    logic [47:0] count_head;
+    logic        count_clk;
+    logic [3:0]  response_end;
+
+    assign count_beat_valid = |(rsp_valid & count_owner);
+    assign count_done = count_beat_valid && count_beat == 2'd3;
+    assign count_data = {count_head, rsp_data[count_port_held]};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count_beat <= 2'd0;
+        end else if (count_beat_valid) begin
+            count_beat <= count_beat + 2'd1;
+        end
+    end
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_beat_valid),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        count_head <= {count_head[31:0], rsp_data[count_port_held]};
+    end
+
+    // End a command with its only response beat, or a count read with its last
+    assign response_end = rsp_valid & (~count_owner | {4{count_beat == 2'd3}});
 
     // Install sequence
     always_ff @(posedge clk) begin
@@ -243,7 +276,7 @@ module install_engine #(
             count_pending <= 1'b0;
         end else begin
             for (int p = 0; p < 4; p++) begin
-                if (rsp_valid[p]) begin
+                if (response_end[p]) begin
                     outstanding[p] <= 1'b0;
                     count_owner[p] <= 1'b0;
                 end
@@ -268,12 +301,22 @@ module install_engine #(
         end
     end
 
-    // Install bus register
+    // Install bus register, held for the four beats of a power word
+    logic write_issue;
+
+    assign write_issue = issue_engine && state == WRITE;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             inst_valid <= 1'b0;
+            write_beats_left <= 2'd0;
         end else begin
-            inst_valid <= issue_count || issue_engine;
+            inst_valid <= issue_count || issue_engine || !bus_free;
+            if (write_issue) begin
+                write_beats_left <= 2'd3;
+            end else if (!bus_free) begin
+                write_beats_left <= write_beats_left - 2'd1;
+            end
         end
     end
 
@@ -291,17 +334,25 @@ module install_engine #(
         end
     end
 
-    logic data_clk;
+    // Shift the power word out 32 bits a beat, high bits first
+    logic         data_clk;
+    logic [127:0] write_word;
 
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (issue_engine && state == WRITE),
+        .enable      (write_issue || !bus_free),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-        inst_data <= multiplier_z;
+        if (write_issue) begin
+            write_word <= multiplier_z;
+        end else begin
+            write_word <= write_word << 32;
+        end
     end
+
+    assign inst_data = write_word[127:96];
 
 endmodule

@@ -33,9 +33,9 @@ module port_ctrl_tb;
     logic [1:0]   inst_op = '0;
     logic [7:0]   inst_assoc = '0;
     logic [1:0]   inst_index = '0;
-    logic [127:0] inst_data = '0;
+    logic [31:0]  inst_data = '0;
     logic         rsp_valid;
-    logic [63:0]  rsp_data;
+    logic [15:0]  rsp_data;
     logic         stat_valid;
     logic         stat_zero;
     logic [7:0]   stat_assoc;
@@ -189,18 +189,28 @@ module port_ctrl_tb;
         frame_count++;
     endtask
 
-    // Install command and its response
+    // Install command and its response, a power word as four beats of 32 bits
+    int           response_lengths [$];
+    logic [63:0]  response_word;
+
     task automatic command(input logic [1:0] op, input logic [7:0] assoc, input logic [1:0] index,
                            input logic [127:0] data);
         int wait_cycles;
-        @(negedge clk);
-        inst_valid = 1'b1;
-        inst_op = op;
-        inst_assoc = assoc;
-        inst_index = index;
-        inst_data = data;
+        int beats;
+        response_lengths.push_back(op[1] ? 4 : 1);
+        beats = (op == 2'd0) ? 4 : 1;
+        for (int b = 0; b < beats; b++) begin
+            @(negedge clk);
+            inst_valid = 1'b1;
+            inst_op = op;
+            inst_assoc = assoc;
+            inst_index = index;
+            // Drive noise with a clear or count read, whose data is ignored
+            inst_data = (op == 2'd0) ? data[127 - 32 * b -: 32] : $urandom;
+        end
         @(negedge clk);
         inst_valid = 1'b0;
+        inst_data = $urandom;
         wait_cycles = 0;
         while (!rsp_valid) begin
             @(negedge clk);
@@ -211,7 +221,47 @@ module port_ctrl_tb;
                 break;
             end
         end
+
+        // Collect the four beats of a count word
+        response_word = {48'd0, rsp_data};
+        if (rsp_valid && op[1]) begin
+            for (int b = 1; b < 4; b++) begin
+                @(negedge clk);
+                if (!rsp_valid) begin
+                    $error("count response on %0d cut after %0d beats", assoc, b);
+                    errors++;
+                end
+                response_word = {response_word[47:0], rsp_data};
+            end
+        end else if (rsp_valid && rsp_data !== 16'd0) begin
+            $error("response to command %0d on %0d carries %h", op, assoc, rsp_data);
+            errors++;
+        end
     endtask
+
+    // Check the length of each response and rsp_data between responses
+    int response_run = 0;
+
+    always @(negedge clk) begin
+        if (rst_n && rsp_valid) begin
+            response_run++;
+        end else begin
+            if (response_run != 0) begin
+                if (response_lengths.size() == 0) begin
+                    $error("response of %0d cycles without a command", response_run);
+                    errors++;
+                end else if (response_run != response_lengths.pop_front()) begin
+                    $error("response lasted %0d cycles", response_run);
+                    errors++;
+                end
+            end
+            response_run = 0;
+            if (rst_n && rsp_data !== 16'd0) begin
+                $error("rsp_data %h without rsp_valid", rsp_data);
+                errors++;
+            end
+        end
+    end
 
     // Install H to H^4 and clear the association
     task automatic install(input logic [7:0] assoc, input bit new_key);
@@ -473,15 +523,15 @@ module port_ctrl_tb;
         join
         matched = 1'b0;
         foreach (seen_words[i]) begin
-            if (rsp_data === seen_words[i]) begin
+            if (response_word === seen_words[i]) begin
                 matched = 1'b1;
             end
         end
         if (!matched) begin
-            $error("count word of %0d is %h, expected %h", assoc, rsp_data, seen_words[0]);
+            $error("count word of %0d is %h, expected %h", assoc, response_word, seen_words[0]);
             errors++;
         end else begin
-            $display("count word of association %0d: %h", assoc, rsp_data);
+            $display("count word of association %0d: %h", assoc, response_word);
         end
     endtask
 

@@ -63,9 +63,9 @@ module top_install_tb;
     logic [1:0]       inst_op;
     logic [7:0]       inst_assoc;
     logic [1:0]       inst_index;
-    logic [127:0]     inst_data;
+    logic [31:0]      inst_data;
     logic [3:0]       rsp_valid = '0;
-    logic [3:0][63:0] rsp_data = '0;
+    logic [3:0][15:0] rsp_data = '0;
 
     install_engine u_dut (
         .clk          (clk),
@@ -99,62 +99,119 @@ module top_install_tb;
     endtask
 
     // Partition models: one command at a time, answered after a random delay
-    int          busy_cycles [4];
-    logic [1:0]  pending_op [4];
-    logic [7:0]  pending_assoc [4];
-    logic        port_pending [4];
+    int           busy_cycles [4];
+    logic [1:0]   pending_op [4];
+    logic [7:0]   pending_assoc [4];
+    logic [1:0]   pending_index [4];
+    logic         port_pending [4];
+    int           write_beats [4];
+    logic [127:0] write_word [4];
+    int           response_beats_left [4];
+    logic [63:0]  response_word [4];
+    logic [3:0]   response_last = '0;
     logic [127:0] expected_power [4];
-    int          expected_number;
-    logic [1:0]  expected_port;
-    logic [7:0]  expected_assoc;
-    logic        clear_seen;
-    int          zero_delay;
-    int          zero_lead;
-    int          writes_checked;
-    int          counts_checked;
+    int           expected_number;
+    logic [1:0]   expected_port;
+    logic [7:0]   expected_assoc;
+    logic         clear_seen;
+    int           zero_delay;
+    int           zero_lead;
+    int           writes_checked;
+    int           counts_checked;
+
+    // Check one whole power word against the expected power
+    task automatic check_power(input int port);
+        if (port != expected_port || pending_assoc[port] != expected_assoc) begin
+            fail("power write to the wrong association");
+        end else if (clear_seen || pending_index[port] != 2'(expected_number)) begin
+            fail($sformatf("power write %0d out of order, expected %0d", pending_index[port], expected_number));
+        end else if (write_word[port] != expected_power[pending_index[port]]) begin
+            fail($sformatf("H^%0d is %h, expected %h", pending_index[port] + 1, write_word[port], expected_power[pending_index[port]]));
+        end else begin
+            writes_checked++;
+        end
+        expected_number++;
+    endtask
 
     always @(posedge clk) begin
         rsp_valid <= '0;
+        rsp_data <= '0;
+        response_last <= '0;
         zero_applied <= rst_n && zero_delay == 1;
         if (zero_delay > 0) begin
             zero_delay--;
         end
-        if (rst_n && inst_valid) begin
-            if (port_pending[inst_port]) begin
-                fail($sformatf("second command to port %0d while one is outstanding", inst_port));
-            end
-            port_pending[inst_port] = 1'b1;
-            pending_op[inst_port] = inst_op;
-            pending_assoc[inst_port] = inst_assoc;
-            busy_cycles[inst_port] = 1 + $urandom_range(0, 24);
-            if (inst_op == 2'd0) begin
-                if (inst_port != expected_port || inst_assoc != expected_assoc) begin
-                    fail("power write to the wrong association");
-                end else if (clear_seen || inst_index != 2'(expected_number)) begin
-                    fail($sformatf("power write %0d out of order, expected %0d", inst_index, expected_number));
-                end else if (inst_data != expected_power[inst_index]) begin
-                    fail($sformatf("H^%0d is %h, expected %h", inst_index + 1, inst_data, expected_power[inst_index]));
-                end else begin
-                    writes_checked++;
-                end
-                expected_number++;
-            end else if (inst_op == 2'd1) begin
-                if (inst_port != expected_port || inst_assoc != expected_assoc || expected_number != 4) begin
-                    fail("clear before the last power word or to the wrong association");
-                end
-                clear_seen = 1'b1;
+
+        // Require the four beats of a power word in consecutive cycles
+        for (int p = 0; p < 4; p++) begin
+            if (rst_n && write_beats[p] > 0 && !(inst_valid && inst_port == 2'(p))) begin
+                fail($sformatf("power word to port %0d cut after %0d beats", p, write_beats[p]));
+                write_beats[p] = 0;
+                port_pending[p] = 1'b0;
             end
         end
+
+        // Take a beat of a power word, or a new command
+        if (rst_n && inst_valid) begin
+            if (write_beats[inst_port] > 0) begin
+                if (inst_op != 2'd0 || inst_assoc != pending_assoc[inst_port] || inst_index != pending_index[inst_port]) begin
+                    fail($sformatf("command fields changed within the power word to port %0d", inst_port));
+                end
+                write_word[inst_port] = {write_word[inst_port][95:0], inst_data};
+                write_beats[inst_port]++;
+                if (write_beats[inst_port] == 4) begin
+                    write_beats[inst_port] = 0;
+                    check_power(inst_port);
+                    busy_cycles[inst_port] = 1 + $urandom_range(0, 24);
+                end
+            end else begin
+                if (port_pending[inst_port]) begin
+                    fail($sformatf("second command to port %0d while one is outstanding", inst_port));
+                end
+                port_pending[inst_port] = 1'b1;
+                pending_op[inst_port] = inst_op;
+                pending_assoc[inst_port] = inst_assoc;
+                pending_index[inst_port] = inst_index;
+                if (inst_op == 2'd0) begin
+                    write_word[inst_port] = {96'd0, inst_data};
+                    write_beats[inst_port] = 1;
+                    busy_cycles[inst_port] = 0;
+                end else begin
+                    busy_cycles[inst_port] = 1 + $urandom_range(0, 24);
+                    if (inst_op == 2'd1) begin
+                        if (inst_port != expected_port || inst_assoc != expected_assoc || expected_number != 4) begin
+                            fail("clear before the last power word or to the wrong association");
+                        end
+                        clear_seen = 1'b1;
+                    end
+                end
+            end
+        end
+
+        // Answer with one beat, or the count word as four beats
         for (int p = 0; p < 4; p++) begin
-            if (rst_n && port_pending[p]) begin
+            if (rst_n && port_pending[p] && response_beats_left[p] > 0) begin
+                rsp_valid[p] <= 1'b1;
+                rsp_data[p] <= response_word[p][63:48];
+                response_word[p] = response_word[p] << 16;
+                response_beats_left[p]--;
+                if (response_beats_left[p] == 0) begin
+                    response_last[p] <= 1'b1;
+                    port_pending[p] = 1'b0;
+                end
+            end else if (rst_n && port_pending[p] && busy_cycles[p] > 0) begin
                 busy_cycles[p]--;
                 if (busy_cycles[p] == 0) begin
-                    port_pending[p] = 1'b0;
                     rsp_valid[p] <= 1'b1;
-                    if (pending_op[p] == 2'd2) begin
-                        rsp_data[p] <= count_word(p, pending_assoc[p]);
+                    if (pending_op[p][1]) begin
+                        response_word[p] = count_word(p, pending_assoc[p]);
+                        rsp_data[p] <= response_word[p][63:48];
+                        response_word[p] = response_word[p] << 16;
+                        response_beats_left[p] = 3;
                     end else begin
-                        rsp_data[p] <= 64'd0;
+                        rsp_data[p] <= 16'd0;
+                        response_last[p] <= 1'b1;
+                        port_pending[p] = 1'b0;
                     end
                     // The zeroing lands in the bank before or after the clear's response
                     if (pending_op[p] == 2'd1) begin
@@ -184,6 +241,8 @@ module top_install_tb;
         if (rst_n && count_done) begin
             if (!count_waiting) begin
                 fail("count response without a request");
+            end else if (!(|(rsp_valid & response_last))) begin
+                fail("count word taken before its last beat");
             end else if (count_data != count_word(count_requested_port, count_requested_assoc)) begin
                 fail($sformatf("count word %h, expected %h", count_data, count_word(count_requested_port, count_requested_assoc)));
             end else begin
@@ -242,6 +301,8 @@ module top_install_tb;
         for (int p = 0; p < 4; p++) begin
             port_pending[p] = 1'b0;
             busy_cycles[p] = 0;
+            write_beats[p] = 0;
+            response_beats_left[p] = 0;
         end
         zero_delay = 0;
         writes_checked = 0;
