@@ -1802,6 +1802,18 @@ module grebe_auth_tb;
         end
         drain(20000);
 
+        // Masks ten frames late, so that frames wait for them until the partition holds its ingress
+        template_defaults();
+        for (int i = 0; i < 24; i++) begin
+            for (p = 0; p < PORTS; p++) begin
+                tmpl.ncipher = (p == 3 && i % 2 == 0) ? 2 : 1;
+                tmpl.mask_late = 1'b1;
+                tmpl.mask_lag = 10;
+                push_next(p, 1 + i % 4, (i % 7) != 3);
+            end
+        end
+        drain(20000);
+
         // Back-to-back minimum frames of one association, then replays of them
         template_defaults();
         expect_verdict(1'b1, 0);

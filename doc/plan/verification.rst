@@ -90,7 +90,9 @@ The checks, in every run:
    * - GHASH
      - the bench hashes each frame as taken, bit-serially, and the tag is
        good when GHASH xor mask equals the ICV; the bench's GHASH is
-       checked against GCM test cases 2 to 4 in the ``frames`` run
+       checked against GCM test cases 2 to 4 in the ``frames`` run, because
+       no test case has the 32-byte AAD of a frame, so no frame's GHASH
+       input can equal a test case's
    * - counts
      - a ``COUNTS`` read of a quiet association equals the model; a read
        during traffic equals the model's count word after some verdict
@@ -148,7 +150,8 @@ Runs
        masks, test case 4 with 12 valid bytes and junk in the rest), every
        length of 1 to 9 ciphertext beats with every byte count,
        the same lengths again with stalls, held ICVs and masks three frames
-       late, back-to-back minimum frames of one association and their
+       late, masks ten frames late so that the partition must hold its
+       ingress, back-to-back minimum frames of one association and their
        replays, six-ciphertext-beat frames at full rate on four ports, tag
        failures, late masks, late ICVs and stalls
      - known answers, review finding 7
@@ -211,6 +214,94 @@ the GHASH blocks (AAD, ciphertext and length blocks) of the frames whose
 verdict came after the port's first, over the time between the first and
 the last verdict, averaged over the four ports, in bits a nanosecond at the
 run's period. The run fails below 51.2.
+
+Results
+~~~~~~~
+
+``make bench`` on the RTL of commit 746fb53, on two cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - ``verdict_cycles``
+     - other figure
+     - time (s)
+   * - ``workload``
+     - pass
+     - 20
+     - ``port_gbps`` 72.07
+     - 0.3
+   * - ``frames``
+     - pass
+     - 27
+     -
+     - 0.2
+   * - ``window``
+     - pass
+     - 20
+     -
+     - 0.2
+   * - ``replay``
+     - pass
+     - 20
+     -
+     - 0.2
+   * - ``install``
+     - pass
+     - 27
+     - 62 stale verdicts
+     - 1.1
+   * - ``core_reset``
+     - pass
+     - 27
+     -
+     - 0.6
+   * - ``ahb``
+     - pass
+     - 20
+     -
+     - 0.6
+   * - ``stats``
+     - pass
+     - 27
+     - worst bank 0 read 7 fabric cycles
+     - 0.3
+   * - ``random`` seed 1
+     - pass
+     - 27
+     -
+     - 0.5
+   * - ``random`` seed 2 with resets
+     - pass
+     - 27
+     -
+     - 0.7
+
+The ten runs take 5.0 s together. The worst latency, 27 cycles, is met by
+frames of 2 and of 6 ciphertext beats, whose length block forms a group of
+its own. Every run also passes from an all-ones and from a random start
+(``+verilator+rand+reset+1`` and ``+2``).
+
+Each check was seen to fail on a bad design. Hand mutants of a copy of the
+RTL were caught as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs that fail
+   * - too old from 256 behind instead of 128
+     - ``window``, ``core_reset``, both ``random``
+   * - a new highest number not marked as seen
+     - all but ``workload``, ``install``, ``ahb`` and ``random`` seed 1
+   * - tag compare inverted
+     - all ten
+   * - one octet too many in each statistics update
+     - all but ``core_reset`` and ``ahb``
+   * - the tag result queues' counts offset by 4
+     - all ten
 
 Decisions
 ~~~~~~~~~
