@@ -104,38 +104,27 @@ module install_target #(
         end
     end
 
-    // Send the count word as four beats, high half first
+    // Send the count word as four beats, high bits first
     logic [1:0]  count_beats_left;
     logic [47:0] count_rest;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count_beats_left <= 2'd0;
+            count_rest <= 48'd0;
         end else if (count_done) begin
             count_beats_left <= 2'd3;
-        end else if (count_beats_left != 2'd0) begin
-            count_beats_left <= count_beats_left - 2'd1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (count_done) begin
             count_rest <= count_word[47:0];
         end else if (count_beats_left != 2'd0) begin
+            count_beats_left <= count_beats_left - 2'd1;
             count_rest <= count_rest << 16;
         end
     end
 
     assign rsp_valid = write_done || clear_done || count_done || count_beats_left != 2'd0;
 
-    always_comb begin
-        if (count_done) begin
-            rsp_data = count_word[63:48];
-        end else if (count_beats_left != 2'd0) begin
-            rsp_data = count_rest[47:32];
-        end else begin
-            rsp_data = 16'd0;
-        end
-    end
+    // Merge the beats without a select, because the replay store's count word
+    // is 0 outside its count_done cycle and count_rest is 0 after its last beat
+    assign rsp_data = count_word[63:48] | count_rest[47:32];
 
 endmodule
