@@ -133,14 +133,15 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition has only ``core_clk``, and its port budgets are derived from
-the top's floorplan. The four partitions stand in a row along the top's
-south edge with 4.3 um channels, flush with the east edge, and the bus band
-above them is about 15 um tall. The ``rx`` and ``mask`` pins face the top's
+the top's floorplan, a die of 744 x 124 um with partitions of 166.4 x
+106.9 um. The four partitions stand in a row along the top's south edge
+with 4.3 um channels, flush with the east edge, and the bus band above them
+is about 17 um tall. The ``rx`` and ``mask`` pins face the top's
 south pins across the core margin, the ``tx`` and ``verdict`` pins reach
 the top's north pins across the band, and the ``inst``, ``rsp`` and
 ``stat`` pins face the band stage registers. The test ports enter each
-partition at its west edge. The farthest is ``u_port3``'s, about 580 um
-from the top's west pins.
+partition at its west edge. The farthest is ``u_port3``'s, 577 um from
+the top's west pins, taken as 580 um.
 
 The parts were timed at the SS corner on the LVT libraries with the
 platform's wire RC (static timer on small test netlists, no derate):
@@ -181,7 +182,7 @@ of the farthest partition.
    * - ``tx_*``, ``verdict_*``
      - out
      - 525 ps
-     - 444 + 80: buffer 38, 15 um across the band 10, skew 20, reserve 12
+     - 444 + 80: buffer 38, 17 um across the band 10, skew 20, reserve 12
    * - ``inst_*``, ``stat_credit``, ``core_rst_n``
      - in
      - 200 ps
