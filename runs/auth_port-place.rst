@@ -2,8 +2,8 @@ auth_port placement
 ===================
 
 These runs placed the partition from its own netlist, the output of
-``make synth-auth_port`` on the full RTL: 29,397 cells with the six
-memories, 5,532 flops, and 4,386.2 um2 of standard cells. The constraints
+``make synth-auth_port`` on the full RTL: 29,362 cells with the six
+memories, 5,532 registers, and 4,386.2 um2 of standard cells. The constraints
 were ``constraints/auth_port.func.sdc``. Every run used 6 threads pinned to
 cores 9 to 14. Timing is at the slow corner with the constraints' 5% derate
 and 27 ps setup uncertainty, and clocks are ideal. The memories have a

@@ -54,8 +54,9 @@ to 1.08 um, gives 7,235 um2, so the core must grow by 11.45 um to
      - 6 x 16.72 um = 100.32 um
      - five ``fakeram_256x128`` (84 um tall), one ``fakeram_256x64`` (42 um)
    * - channel
-     - 21.32 um, 18.3 um of rows
-     - the width left over, split evenly
+     - 21.24 um, 18.2 um of rows
+     - the width left over, less two 0.108 um gaps between backs, split
+       evenly
    * - halo
      - 1.5 um at the sides, 2.0 um below
      - rows are cut and hard placement blockages laid over it
@@ -63,13 +64,13 @@ to 1.08 um, gives 7,235 um2, so the core must grow by 11.45 um to
      - 18.36 um (68 rows)
      - macro bottom at 21.6 um less the halo, down to the core bottom
    * - placeable rows
-     - 8,433.9 um2
+     - 8,419.7 um2
      - core less the macros and their halos, read off the floorplan
    * - utilization at the start
-     - 52.0%
+     - 52.1%
      - 4,386.2 um2 of synthesized cells
    * - utilization after the scan swap
-     - 56.8%
+     - 56.9%
      - each of the 5,532 flops grows by 0.0729 um2, 403.3 um2 in all
 
 The macro bottoms lie on a 2.16 um grid from the die origin, which the rows
@@ -110,15 +111,15 @@ Macro columns
      - channel 1
      - (1.08, 21.6)
    * - 2
-     - ``u_window``
+     - ``u_power[1]``
      - R0
      - channel 1
-     - (39.15, 21.6)
+     - (39.096, 21.6)
    * - 3
-     - ``u_power[1]``
+     - ``u_window``
      - MY
      - channel 2
-     - (55.89, 21.6)
+     - (55.944, 21.6)
    * - 4
      - ``u_power[2]``
      - R0
@@ -128,7 +129,7 @@ Macro columns
      - ``u_seqcnt``
      - MY
      - channel 3
-     - (110.7, 62.64)
+     - (110.808, 62.64)
    * - 6
      - ``u_power[3]``
      - R0
@@ -136,16 +137,20 @@ Macro columns
      - (148.608, 21.6)
 
 Six macros in facing pairs give three channels for four lanes, so one
-channel must serve two power macros. The centre channel takes lanes 1 and
-2, and it opens at its foot into the rows under the macros, where the
-collector and the lane sum sit. Channels 1 and 3 each take one lane next
-to the replay-window or sequence-count port, both of which carry little
-logic. Under ``u_seqcnt`` a further 42 x 16.7 um of rows widens channel 3.
-The placer is not fenced. With the partition's own netlist (run record
-"auth_port placement") the lane registers spread from x = 12 to 137 um
-(10th to 90th percentile), and lane 1 settles in channel 1 next to lane 0
-rather than in the centre channel. The carry loop still meets with 49 ps
-to spare after placement repair, so the lanes get no region of their own.
+channel must serve two power macros. Lanes 0 and 1 settle together in the
+west channel, so ``u_power[0]`` and ``u_power[1]`` face it. The centre
+channel takes lane 2 and the replay window, and it opens at its foot into
+the rows under the macros, where the collector and the lane sum sit.
+Channel 3 takes lane 3 next to the sequence-count port, which carries
+little logic. Under ``u_seqcnt`` a further 42 x 16.7 um of rows widens
+channel 3. The placer is not fenced. The run record "auth_port clock tree
+and routing" shows why ``u_power[1]`` faces west: facing the centre
+channel, its read data ran back across the macro to lane 1 and overflowed
+the global route at its edge.
+
+The backs of neighbouring pairs stand 0.108 um apart. The fakeram M4
+supply bars reach the macro edge, and abutting backs broke the 0.072 um
+spacing of wide M4 metal (660 markers in the router's check).
 
 The fakeram read data leave from the lower 37 um of the pin edge, next to
 the rows under the macros, and the address and write data enter higher up.
@@ -215,7 +220,7 @@ M5 and M5 to M6, so that every SRAM supply pin reaches the grid. The CI
 check runs the power-grid connectivity check on both nets.
 
 Taps follow the kit's 25 um pattern on every row. Every row beside a macro
-is at least 18.3 um wide, so each of them gets its taps.
+is at least 18.2 um wide, so each of them gets its taps.
 
 Scan
 ~~~~
@@ -237,16 +242,26 @@ buffer before it starts.
 Macro clock pins and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every fakeram input needs about 50 ps of hold. The skew budget (see the
-clock section) hangs the macro clock pins on a tap about 30 ps ahead of
-the registers that drive them. The clock tree step will take the six
-``clk`` pins off the core clock net before the tree is built, so that the
-tree builder does not put them on a macro tree of their own, and hang them
-after it on a tap about 30 ps ahead of the register sinks. The rest of the
-hold margin, about 20 ps, is then met by delay cells on the macro inputs,
-which the channels next to the pin edges have room for. That step is not
-written yet. Its run record must report the hold buffer count against
-this plan.
+Every fakeram input needs 50 ps of hold (typical view). The skew budget of
+the clock section lets the macro clock pins run up to 30 ps ahead of the
+partition's registers, which turns that much of the hold into skew. The
+tree builder of the router balances the memories with the registers, so
+after the tree is built ``flow/auth_port/cts_repair.tcl`` moves each
+memory up its own branch. The memory gets a buffer of its own, fed from
+the parent of its leaf or a level further up and placed beside the branch,
+beside the pin or half way. Every level, size and place is timed, and the
+try that lands 20 to 30 ps ahead of the earliest register at the slow
+corner with the most lead at the fast corner is kept. A try that slows the
+branch it hangs on by more than 3 ps is refused, so the registers keep
+their share of the budget. After legalization the level and size are
+chosen again among all buffer sizes, and the buffer is then fixed.
+
+The clock pin of a fakeram sits at the top of its pin edge, about 84 um
+above the rows where the tree's early levels run. The two memories at the
+north-west corner (``u_power[0]`` and ``u_power[1]``) could not be brought
+20 ps ahead. Their remaining hold, and the rest of the 50 ps at every
+memory, is met by delay cells, which the channels next to the pin edges
+have room for.
 
 Checks
 ~~~~~~

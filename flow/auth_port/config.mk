@@ -70,6 +70,20 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 
+# Clock tree
+# The constraints are read again once the tree exists, so that the port
+# budgets count from the registers' mean clock arrival. The memory clock
+# pins must reach the tree 20 to 30 ps ahead of the earliest register at the
+# slow corner, which the skew budget allows.
+export POST_CTS_TCL           = $(PORT_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_CONSTRAINTS       = $(SDC_FILE)
+export MEMORY_CLOCK_LEAD      = 20 30
+export MEMORY_CLOCK_BUFFERS   = BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export HOLD_SLACK_MARGIN      = 10
+
 # Checks
 # The synthesized cells start at 52% of the rows. Scan flops, port buffers
 # and the placer's own repair bring global placement to about 60%, and the

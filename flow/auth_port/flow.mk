@@ -29,7 +29,7 @@ define auth_port_orfs
 endef
 
 # Print the settings of some sections of config.mk ($(1) section names)
-auth_port_sections = awk '/^\# (Common|Floorplan|Macros|Taps|Power grid|Placement|Checks)$$/ \
+auth_port_sections = awk '/^\# (Common|Floorplan|Macros|Taps|Power grid|Placement|Clock tree|Routing|Checks)$$/ \
   { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(AUTH_PORT_FLOW)/config.mk
 
 # Refresh a content stamp only when its inputs changed ($(1) stamp, $(2) command)
@@ -58,10 +58,20 @@ AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placem
   cat $(AUTH_PORT_COMMON)/scan_enable_release.tcl
 AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement); \
   cat $(AUTH_PORT_FLOW)/place_repair.tcl
+AUTH_PORT_INPUTS_4_1_cts               = $(call auth_port_sections,Common|Clock tree); \
+  cat $(AUTH_PORT_FLOW)/cts_repair.tcl
+AUTH_PORT_INPUTS_5_1_grt               = $(call auth_port_sections,Common|Clock tree|Routing)
+AUTH_PORT_INPUTS_5_2_route             = $(call auth_port_sections,Common|Routing)
+AUTH_PORT_INPUTS_5_3_fillcell          = $(call auth_port_sections,Common|Routing)
+AUTH_PORT_INPUTS_6_1_fill              = $(call auth_port_sections,Common|Routing)
+AUTH_PORT_INPUTS_6_report              = $(call auth_port_sections,Common|Routing)
 
 # Extra stock targets that a stage's output needs
 AUTH_PORT_AFTER_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 AUTH_PORT_AFTER_3_5_place_dp      = do-3_place do-3_place.sdc
+AUTH_PORT_AFTER_4_1_cts           = do-4_cts
+AUTH_PORT_AFTER_5_3_fillcell      = do-5_route do-5_route.sdc
+AUTH_PORT_AFTER_6_1_fill          = do-6_1_fill.sdc do-6_final.sdc
 
 # Define one stage in one build folder ($(1) folder, $(2) stage, $(3) previous database)
 # The constraints travel beside the databases, so every stage also hashes the
@@ -100,6 +110,19 @@ $(call auth_port_stage,$(1),3_2_place_iop,$(1)/results/3_1_place_gp_skip_io.odb)
 $(call auth_port_stage,$(1),3_3_place_gp,$(1)/results/3_2_place_iop.odb)
 $(call auth_port_stage,$(1),3_4_place_resized,$(1)/results/3_3_place_gp.odb)
 $(call auth_port_stage,$(1),3_5_place_dp,$(1)/results/3_4_place_resized.odb)
+$(call auth_port_stage,$(1),4_1_cts,$(1)/results/3_5_place_dp.odb)
+$(call auth_port_stage,$(1),5_1_grt,$(1)/results/4_1_cts.odb)
+$(call auth_port_stage,$(1),5_2_route,$(1)/results/5_1_grt.odb)
+$(call auth_port_stage,$(1),5_3_fillcell,$(1)/results/5_2_route.odb)
+$(call auth_port_stage,$(1),6_1_fill,$(1)/results/5_3_fillcell.odb)
+
+# The final report writes the DEF itself, and the GDS follows it
+$(1)/stamps/6_report.md5: $(1)/results/6_1_fill.odb auth-port-force
+	$$(call auth_port_stamp,$$@,md5sum $(1)/results/6_1_fill.odb $(1)/results/1_synth.sdc; $$(AUTH_PORT_INPUTS_6_report))
+
+$(1)/results/6_final.odb: $(1)/stamps/6_report.md5
+	@echo "auth_port: running 6_report and the GDS merge in $(1)"
+	$$(call auth_port_orfs,$(1),do-6_report do-gds)
 endef
 
 $(eval $(call auth_port_flow,$(AUTH_PORT_BUILD)))
@@ -107,10 +130,27 @@ $(eval $(call auth_port_flow,$(AUTH_PORT_BUILD)/ci))
 
 # Placement
 place-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
-	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	ODB_FILE=$< REPORT_SDC=3_place.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/report_timing.tcl RUN_LOG_NAME_STEM=3_timing)
 
 floorplan-auth_port: $(AUTH_PORT_BUILD)/results/2_4_floorplan_pdn.odb
+
+# Clock tree, routing and the final layout, each stage kept as a database
+# The clock tree's report uses estimated wires, the global route's the
+# routed guides.
+cts-auth_port: $(AUTH_PORT_BUILD)/results/4_1_cts.odb
+	ODB_FILE=$< REPORT_SDC=4_cts.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/report_timing.tcl RUN_LOG_NAME_STEM=4_timing)
+
+groute-auth_port: $(AUTH_PORT_BUILD)/results/5_1_grt.odb
+	ODB_FILE=$< REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/report_timing.tcl RUN_LOG_NAME_STEM=5_timing)
+
+route-auth_port: $(AUTH_PORT_BUILD)/results/5_3_fillcell.odb
+
+final-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
+	ODB_FILE=$< REPORT_SDC=6_final.sdc REPORT_PARASITICS=extracted $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/report_timing.tcl RUN_LOG_NAME_STEM=6_timing)
 
 # Global route estimate of the placed design
 route-estimate-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
@@ -163,5 +203,6 @@ picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 
 auth-port-force:
 
-.PHONY: place-auth_port floorplan-auth_port route-estimate-auth_port check-auth_port ci-auth_port check-auth_port-bad \
+.PHONY: place-auth_port floorplan-auth_port cts-auth_port groute-auth_port route-auth_port final-auth_port \
+	route-estimate-auth_port check-auth_port ci-auth_port check-auth_port-bad \
 	abstract-auth_port picture-auth_port auth-port-force

@@ -27,10 +27,12 @@ foreach key {power0 power1 power2 power3 window seqcnt} {
 # Columns from west to east
 # Each pair faces its pins into the channel between its two macros: the west
 # macro of a pair is mirrored (MY) so that its left-edge pins face east.
+# Lanes 0 and 1 settle together in the west channel, so u_power[1] faces
+# it and u_window faces the centre channel next to lane 2.
 set columns {
   power0 MY
-  window R0
-  power1 MY
+  power1 R0
+  window MY
   power2 R0
   seqcnt MY
   power3 R0
@@ -43,12 +45,15 @@ set core_right [expr { [$core xMax] / double($dbu) }]
 set core_top [expr { [$core yMax] / double($dbu) }]
 
 # Split the free width evenly over the three channels
+# Neighbouring pairs stand back to back 0.108 um apart, because one macro's
+# M4 supply bars reach its edge and the wide-metal spacing on M4 is 0.072 um.
+set back_gap 0.108
 set macro_width 0.0
 foreach {key orient} $columns {
   set master [[dict get $macros $key] getMaster]
   set macro_width [expr { $macro_width + [$master getWidth] / double($dbu) }]
 }
-set channel [expr { ($core_right - $core_left - $macro_width) / 3.0 }]
+set channel [expr { ($core_right - $core_left - $macro_width - 2 * $back_gap) / 3.0 }]
 puts "Macro channel width [format %.3f $channel] um"
 
 # Place each column against the north core edge
@@ -78,6 +83,8 @@ foreach {key orient} $columns {
   set x [expr { $x + $width }]
   if { $index % 2 == 0 } {
     set x [expr { $x + $channel }]
+  } else {
+    set x [expr { $x + $back_gap }]
   }
   incr index
 }

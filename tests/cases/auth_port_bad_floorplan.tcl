@@ -11,11 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [regexp {u_power\W*1} [$inst getName]] } {
     set box [$inst getBBox]
+    set orient [expr { [$inst getOrient] eq "MY" ? "R0" : "MY" }]
     $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -orientation R0 \
+    place_macro -macro_name [$inst getName] -orientation $orient \
       -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
     $inst setPlacementStatus FIRM
-    puts "Fault: [$inst getName] turned to R0"
+    puts "Fault: [$inst getName] turned to $orient"
     set turned $inst
   }
 }

@@ -1,0 +1,56 @@
+auth_port runs
+==============
+
+Each row is one run of the partition flow that decided something. Timing is
+the worst over the slow and fast corners with the constraints' 5% derate.
+Area is the standard-cell area over the placeable rows. Every figure that
+involves the memories is an estimate, since their views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run record
+     - netlist
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - global route overflow (tracks)
+     - router markers
+     - area (um2, utilization)
+   * - "auth_port floorplan dry runs"
+     - trial, 23,045 cells
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 50.8% of 7,069.6 um2
+   * - "auth_port placement trial", run 6
+     - trial, 22,721 cells
+     - placement
+     - +45.82
+     - 0
+     - -27.07 (ideal clock)
+     - not read
+     - not run
+     - 3,869.5 (54.7%), run 5
+   * - "auth_port placement", first outline of the full netlist
+     - 29,362 cells
+     - placement
+     - +24.21
+     - 0
+     - -2.50 (ideal clock)
+     - 45 (estimate)
+     - not run
+     - 4,942.5 (58.6%)
+   * - "auth_port clock tree and routing", final
+     - 29,362 cells, RTL at 746fb53
+     - GDS
+     - +2.94
+     - 0
+     - +0.05
+     - 1
+     - 0
+     - 5,281.1 (62.7%)
