@@ -220,7 +220,7 @@ Install, response and statistics, north edge:
    * - ``inst_valid``
      - in
      - 1
-     - one command, a single-cycle pulse
+     - one command: four cycles for a write power, else one
    * - ``inst_op``
      - in
      - 2
@@ -236,16 +236,16 @@ Install, response and statistics, north edge:
      - power number n of a write power: the word is H^(n+1)
    * - ``inst_data``
      - in
-     - 128
-     - power word of a write power
+     - 32
+     - one beat of the power word of a write power
    * - ``rsp_valid``
      - out
      - 1
-     - single-cycle pulse that ends every command
+     - ends every command: four cycles for a read counts, else one
    * - ``rsp_data``
      - out
-     - 64
-     - the count word of a read counts, else 0
+     - 16
+     - one beat of the count word of a read counts, else 0
    * - ``stat_valid``
      - out
      - 1
@@ -344,9 +344,40 @@ Install commands
 ~~~~~~~~~~~~~~~~
 
 The top sends at most one command at a time to a partition and waits for
-its ``rsp_valid`` before the next.
+the end of its response before the next. A command and its response are
+carried in beats, one a cycle:
 
-* Write power (0). Writes ``inst_data`` as H^(n+1) of the association.
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - ``inst_valid``
+     - ``inst_data`` in beats 0 to 3
+     - ``rsp_valid``
+     - ``rsp_data`` in beats 0 to 3
+   * - write power (0)
+     - 4 cycles
+     - word bits ``[127:96]``, ``[95:64]``, ``[63:32]``, ``[31:0]``
+     - 1 cycle
+     - 0
+   * - clear (1)
+     - 1 cycle
+     - ignored
+     - 1 cycle
+     - 0
+   * - read counts (2)
+     - 1 cycle
+     - ignored
+     - 4 cycles
+     - word bits ``[63:48]``, ``[47:32]``, ``[31:16]``, ``[15:0]``
+
+The beats of one command or response come in consecutive cycles, and
+``inst_op``, ``inst_assoc`` and ``inst_index`` stay the same over the four
+beats of a write power. The response of a write power starts only after
+its fourth beat. ``rsp_data`` is 0 in every cycle without ``rsp_valid``.
+
+* Write power (0). Writes the word of the four beats as H^(n+1) of the
+  association.
   A frame reads all four powers of its association in the cycle in which
   its first GHASH group starts; a power write that meets such a read waits
   for it. A frame therefore uses, for each power, the word that was written

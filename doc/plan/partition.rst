@@ -141,7 +141,7 @@ logic, and the compare and window logic works on it in cycle x+3.
    * - count read
      - a count read waits
      - read ``u_seqcnt``
-     - ``rsp_valid`` with the word in x+3
+     - ``rsp_valid`` with the word's first beat in x+3, last in x+6
 
 A minimum-size frame every 8 cycles uses three slots (header read, commit
 read, commit write), so the slots have room for clears and count reads at
@@ -253,12 +253,19 @@ including 6-ciphertext-beat frames.
 Install commands
 ~~~~~~~~~~~~~~~~
 
-``install_target`` latches each command from ``inst_valid``.
+``install_target`` latches each command from ``inst_valid``. It counts the
+beats of the command in a 2-bit register that returns to 0 in every cycle
+without ``inst_valid``, which relies on the top leaving at least one idle
+cycle between two commands to the partition.
 
-* Write power. Power number n goes to macro k = 3 - n, since macro k holds
-  H^(4-k). The write goes out in the first cycle in which ``pwr_rd_en``
-  from the collector is low, and ``rsp_valid`` follows in the next cycle.
-  In a cycle with ``pwr_rd_en`` high the macros serve the read.
+* Write power. Each beat is shifted into the 128-bit power write register
+  from the right, so after the fourth beat it holds the whole word, and
+  only the fourth beat makes the write pending. A burst of fewer than four
+  beats, which only a core reset at the top can cut short, writes nothing.
+  Power number n goes to macro k = 3 - n, since macro k holds H^(4-k). The
+  write goes out in the first cycle in which ``pwr_rd_en`` from the
+  collector is low, and ``rsp_valid`` follows in the next cycle. In a cycle
+  with ``pwr_rd_en`` high the macros serve the read.
 * Clear. The clear waits until it is granted (table above). A frame of the
   association is stale exactly when its beat 1 was taken in a cycle before
   the grant cycle g. You can find g at the ports: the clear's zeroing
@@ -268,9 +275,16 @@ Install commands
   and ``rsp_valid`` come together in cycle g+2. No pass event can fall in
   g+2, because a commit granted in g-2 or later would have kept the clear
   waiting.
-* Read counts. Granted in cycle x, the word read in slot x+1 appears on
-  ``rsp_data`` with ``rsp_valid`` in x+3. ``rsp_data`` is 0 in every other
-  cycle.
+* Read counts. Granted in cycle x, the word read in slot x+1 leaves as
+  four beats with ``rsp_valid`` in x+3 to x+6. Bits ``[63:48]`` come
+  straight from the replay store's registered count word in x+3, and a
+  48-bit register takes the low bits in that cycle and shifts them out
+  16 bits a cycle behind it, with a 2-bit count of the beats left.
+  ``rsp_data`` is 0 in every other cycle. It is the OR of the count word's
+  high bits and the shift register's top 16 bits, with no select, because
+  the count word is 0 outside its one cycle and zeros shift in behind the
+  last beat. This keeps the wide fanout of ``count_done`` off the path to
+  the pins.
 
 While a clear waits for its grant, beat 0 is refused. The clear takes a
 credit for its zeroing order at its grant, and a beat 0 taken in the same
@@ -440,11 +454,15 @@ a GHASH reference of its own. It installs four associations, then checks
 new and replayed frames, back-to-back frames of one association, forged
 frames 0, 1, 127, 128, 129 and 2^31 ahead of genuine ones, the window
 edge, a clear at each cycle offset from 0 to 39 around a pair of frames,
-a random stream with input stalls, count reads and a re-install. It checks
-every verdict, ``tx`` against ``rx``, the statistics events and credits,
-the count words and the verdict latency. It looks inside the partition
-only to find each clear's grant cycle. Build and run it from the project
-root with the kit's memory models corrected as the top bench does::
+a random stream with input stalls, count reads and a re-install. It sends
+each power word as four beats and noise on ``inst_data`` with clears and
+count reads. It checks every verdict, ``tx`` against ``rx``, the
+statistics events and credits, the count words assembled from their four
+beats, the length of every response (four cycles for a count read, one
+otherwise, with ``rsp_data`` 0 on a single beat and between responses) and
+the verdict latency. It looks inside the partition only to find each
+clear's grant cycle. Build and run it from the project root with the kit's
+memory models corrected as the top bench does::
 
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module port_ctrl_tb --Mdir build/ctrl/unit/obj -o Vtb \
@@ -452,7 +470,13 @@ root with the kit's memory models corrected as the top bench does::
         tb/icg_cell.sv rtl/common/*.sv rtl/port/*.sv tb/unit/port_ctrl_tb.sv
     build/ctrl/unit/obj/Vtb
 
-Its last run gave 261 verdicts (145 pass, 31 stale, 20 tag, 29 replayed,
-36 too old) and ``BENCH PASS``. Four deliberate faults each made it fail:
-stale flags never set, the early class ignored, a clear granted inside a
-commit, and a tag mismatch ignored.
+Its last run, on the RTL with the narrow install bus, gave 261 verdicts
+(143 pass, 30 stale, 17 tag, 34 replayed, 37 too old), a worst verdict
+latency of 27 cycles and ``BENCH PASS``. On the RTL before the narrow bus,
+four deliberate faults each made it fail: stale flags never set, the early
+class ignored, a clear granted inside a commit, and a tag mismatch
+ignored. They were not run again. On the narrow bus, five faults in
+``install_target`` made it fail: a power write made pending by the
+first beat, the beats shifted in from the left, a count response of three
+beats, the count word taken 16 bits off, and ones shifted in behind the
+count beats.

@@ -174,18 +174,31 @@ acknowledge, so the fabric side sees it no later than the acknowledge.
 The engine then runs these steps for power number n from 0 to 3:
 
 #. Issue a write power command (op 0, ``inst_index`` n) with H^(n+1)
-   once the port has no command outstanding.
+   once the port has no command outstanding. The word leaves as four
+   32-bit beats, high bits first, in consecutive cycles.
 #. For n below 3, start H^(n+2) = H^(n+1)·H in the digit-serial
    multiplier at the same time. It takes 8 bits of the multiplier a cycle
    (16 cycles a product), in GCM's bit order and with the polynomial of
    "The Galois/Counter Mode of Operation (GCM)", section 2.5.
 #. Wait for the command's ``rsp_valid`` and for the product.
 
+The bus data register holds the power word as a 128-bit shift register. It
+is loaded from the multiplier's Z register when the command is issued,
+because the multiply that starts in the same cycle clears Z, and it shifts
+32 bits to the left after each beat. A 2-bit count of the beats left holds
+``inst_valid`` high and keeps the bus from every other command, of any
+port, until the fourth beat is out.
+
 Then it issues the clear (op 1) and waits for both the clear's
 ``rsp_valid`` and the bank's write of the zeroed entry, in either order,
 before it drops busy. Count reads share the install bus: the engine holds
 one command per port, a count read goes first when both want the bus in
-one cycle, and the response goes to whichever issued the command.
+one cycle, and the response goes to whichever issued the command. A count
+response arrives as four 16-bit beats. The engine shifts the first three
+into a 48-bit register and hands the word, with the fourth beat as its
+low bits, to the crossing in the cycle of the fourth beat. A port's
+command ends with the last beat of its response, so the next command to
+that port waits for it.
 
 The install is ordered against traffic as follows:
 
@@ -254,7 +267,28 @@ bus and the partitions' reset run east as one chain with one stage per
 hop, and partition p taps it after stage p + 1. Each port's statistics
 channel and count response run west, and its credits east, through p + 1
 stages of their own. The valid bits and credits are cleared by reset, the
-data bits are not.
+data bits are not. A stage passes every cycle of a valid bit, so the beats
+of a power word or count word stay in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - fields
+     - bits a stage
+   * - install bus
+     - port 2, op 2, association 8, power number 2, data 32, valid 1
+     - 47
+   * - reset
+     - reset 1
+     - 1
+   * - statistics and response, each port
+     - zero 1, association 8, bytes 16, response data 16, statistics
+       valid 1, response valid 1
+     - 43
+   * - credit, each port
+     - credit 1
+     - 1
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +340,10 @@ enable. Each gate opens only in the cycles that load its registers:
    * - statistics queue entries
      - one an entry
      - an event is written into the entry
-   * - install engine key, multiplier and bus data
-     - 4
-     - an install starts, the multiplier runs, a power word is sent
+   * - install engine key, multiplier, bus data and count beats
+     - 5
+     - an install starts, the multiplier runs, a power word is sent, a
+       count beat arrives
    * - crossing response
      - 1
      - a core-side command ends
@@ -324,36 +359,54 @@ Size
 ~~~~
 
 A trial synthesis of the top alone, with the partitions as black boxes,
-at the SS corner and the functional constraints (RTL of commit 1f9b0da),
-gave these figures. They rest on the macros' typical-only model, so the
-timing is an estimate.
+at the SS corner and the functional constraints, gave these figures for
+the RTL with the narrow install bus (commit c29e698) and for the RTL just
+before it (commit 58bf786), both with ``make synth-grebe_auth`` at 2
+threads. They rest on the macros' typical-only model, so the timing is an
+estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - narrow bus
+     - wide bus
    * - instances (the plan's estimate is 14,000)
+     - 10,411
      - 12,252
    * - flip-flops, core clock
+     - 2,609
      - 3,421
    * - flip-flops, fabric clock
      - 332
+     - 332
    * - clock gates
+     - 58
      - 57
    * - latches
      - 0
+     - 0
    * - slack at 888 ps, by the synthesis estimate of the layout
-     - 7 ps
-   * - latest path
+     - 2.8 ps
+     - 7.0 ps
+   * - slack at 888 ps, ideal clocks
+     - 32.5 ps
+     - 28.7 ps
+   * - latest path in the estimate
      - a statistics bank's read data through the update's adder to its
        own write data
+     - the same
 
-Of the core flip-flops, about 1,500 are band stages, 870 the statistics
-queues and arbiter, 700 the install engine (its multiplier registers
-take 512) and 130 the crossing's held response. The clock gates drive
-3,286 of the 3,753 flip-flops. Before them the same RTL took 14,330
+Of the core flip-flops with the narrow bus, 632 are band stages (1,496
+with the wide bus), 873 the statistics queues and arbiter, 750 the install
+engine (its multiplier registers take 512, the count beats 50) and 130 the
+crossing's held response. The clock gates drive 2,470 of the 2,941
+flip-flops. Before the gates were added the wide-bus RTL took 14,330
 instances, because each of those registers needed a load multiplexer.
+
+The second worst path of the estimate with the narrow bus, at 3.4 ps,
+runs from the engine's held count port through the bus arbitration into
+the multiplier's start and its 128-bit load selects.
 
 Resets at the top
 ~~~~~~~~~~~~~~~~~
@@ -436,9 +489,12 @@ gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
    * - ``top_install_tb``
      - ``install_engine``
      - H^1 to H^4 against a bit-serial GF(2^128) multiply, itself checked
-       against test case 2 of the GCM specification; write order, the
-       clear after the last power, one command per port, the wait for the
-       zero write, count reads beside installs; +seed=N
+       against test case 2 of the GCM specification, each assembled from
+       four consecutive beats with steady fields; write order, the clear
+       after the last power, one command per port until the last beat of
+       its response, the wait for the zero write, count reads beside
+       installs with four response beats and the word taken with the
+       last; +seed=N
    * - ``top_ahb_tb``
      - ``ahb_slave``, ``cdc_handshake``, ``reset_sync``, with a core-side
        model
@@ -469,9 +525,19 @@ gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
        during installs and traffic, then installs, counts and statistics
        correct)
 
-All of them also pass from a random start state (Verilator's
-``--x-initial unique`` with ``+verilator+rand+reset+2``), and in the
-simulator's four-state mode.
+On the wide-bus RTL all of them also passed from a random start state
+(Verilator's ``--x-initial unique`` with ``+verilator+rand+reset+2``), and
+in the simulator's four-state mode. On the narrow bus ``top_install_tb``
+passes with seeds 1 to 5 from a random start state and with seed 1 in
+four-state mode. ``top_ahb_tb`` and ``top_stats_tb`` were not run again,
+because their designs did not change.
+
+``top_grebe_tb`` fails on the narrow bus, in both runs. Its partition
+stand-in still takes a 128-bit power word in one cycle and answers a count
+read with one 64-bit beat, so it reports every later beat of a power word
+as a second command while one is outstanding, and the testbench ends on
+its watchdog. The stand-in has to move to the beats of the interface
+before this testbench checks the top again.
 
 Each testbench was seen to fail on a changed copy of its design (a wrong
 reduction constant, a missing wait for the zero write, no wait for the
@@ -480,7 +546,13 @@ forwarding, no block after an update, no read priority, a lost byte bit,
 a wrong port decode on the install bus, credits sent to the wrong port,
 two stages a hop, no extra cycle of install busy, a queue head's bank
 taken without the bypass of a new event, a band data stage gated by one
-of its two valid bits). All of these were run again on the gated RTL.
+of its two valid bits). All of these were run again on the gated RTL, and
+none of them on the narrow bus. With the narrow bus ``top_install_tb``
+failed on a power word shifted 16 bits a beat, three beats of a power
+word, the bus left open to other commands during a power word, a count
+word taken at its third beat, the count beats collected in reverse, and a
+port's command ended at the first beat of a count response (caught only
+by the count reads that then never finish).
 One change survives: arming the core side in reset changes nothing while
 resets keep their minimum length, because the request is always seen low
 before the core side leaves reset.
