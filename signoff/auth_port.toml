@@ -1,4 +1,4 @@
-include = "signoff/auth_port.limits.toml"
+include = ["signoff/auth_port.limits.toml", "constraints/auth_port.ports.toml"]
 design = "designs/auth_port.json"
 
 [files]

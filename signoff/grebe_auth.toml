@@ -10,6 +10,12 @@ gds = "build/grebe_auth/results/6_final.gds"
 name = "fakeram_256x128"
 
 [[macro]]
+name = "auth_port"
+lef = "build/auth_port/results/auth_port.lef"
+gds = "build/auth_port/results/6_final.gds"
+lib = { slow = "build/auth_port/results/auth_port_slow.lib", fast = "build/auth_port/results/auth_port_fast.lib" }
+
+[[macro]]
 name = "fakeram_256x64"
 
 [[mode]]
