@@ -40,9 +40,21 @@ module grebe_auth_tb;
         forever #(period_ns / 2.0) core_clk = ~core_clk;
     end
 
+    real fabric_offset_ns = 0.37;
+
+    // A stretch lengthens one low phase of fabric_clk, which moves its edges against core_clk's
+    real fabric_stretch_ns = 0.0;
+
     initial begin
-        #0.37;
-        forever #1.0 fabric_clk = ~fabric_clk;
+        void'($value$plusargs("fabric_offset_ns=%f", fabric_offset_ns));
+        #(fabric_offset_ns);
+        forever begin
+            #1.0 fabric_clk = ~fabric_clk;
+            if (!fabric_clk && fabric_stretch_ns > 0.0) begin
+                #(fabric_stretch_ns);
+                fabric_stretch_ns = 0.0;
+            end
+        end
     end
 
     // Ports of the four partitions
@@ -1596,6 +1608,13 @@ module grebe_auth_tb;
         fabric_rst_n <= 1'b1;
     endtask
 
+    // Assert the fabric reset at once, between clock edges, as an asynchronous reset may be
+    task automatic fabric_reset_now(int cycles);
+        fabric_rst_n = 1'b0;
+        repeat (cycles) @(posedge fabric_clk);
+        fabric_rst_n <= 1'b1;
+    endtask
+
     // The slave leaves reset through its synchronizer and retiming flops, and ignores transfers until then
     task automatic fabric_settle();
         repeat (FABRIC_RESET_SETTLE) @(posedge fabric_clk);
@@ -2382,7 +2401,7 @@ module grebe_auth_tb;
         // Fabric reset in each cycle of an INSTALL write: the install runs to its end or never starts
         for (int p = 0; p < PORTS; p++)
             install_used(p, 12);
-        for (int j = 0; j <= 24; j++) begin
+        for (int j = 0; j <= 48; j++) begin
             logic [127:0] old_key;
             logic [127:0] new_key;
             logic [31:0]  highest;
@@ -2402,8 +2421,14 @@ module grebe_auth_tb;
                     ahb_write_word(ADDR_INSTALL, {22'd0, 2'(p), 8'd12}, status);
                 end
                 begin
-                    core_wait(j);
-                    fabric_reset(FABRIC_RESET_CYCLES);
+                    // Odd steps assert the reset between clock edges, even steps on a fabric_clk edge
+                    core_wait(j / 2);
+                    if (j % 2 == 1) begin
+                        #(period_ns / 2.0);
+                        fabric_reset_now(FABRIC_RESET_CYCLES);
+                    end else begin
+                        fabric_reset(FABRIC_RESET_CYCLES);
+                    end
                 end
             join
             fabric_settle();
@@ -2425,21 +2450,31 @@ module grebe_auth_tb;
             push_next(p, 12, 1'b1);
             drain(2000);
             wait_install_idle();
+
+            // Nothing else may have changed
+            for (int q = 0; q < PORTS; q++)
+                check_counts(q, 12, 1'b0);
         end
 
-        // A core-side read in the first fabric cycle after the fabric reset ends
-        for (int j = 0; j < 4; j++) begin
+        // A fabric reset in each cycle after a core-side read, then a read in the first cycle after it ends,
+        // at sixteen phases of fabric_clk against core_clk
+        for (int j = 0; j < 96; j++) begin
+            fabric_stretch_ns = period_ns * real'(j / 6) / 16.0;
+            check_counts((j + 1) % PORTS, a, 1'b0);
+            core_wait(j % 6);
             fabric_reset(FABRIC_RESET_CYCLES);
             begin
                 logic [31:0] value;
-                ahb_read_now(counts_addr(j, b), value, status);
+                ahb_read_now(counts_addr(j % PORTS, b), value, status);
                 if (status != AHB_OKAY)
                     miss($sformatf("read in the first cycle after a fabric reset ended with status %0d", status));
-                else if (ahb_waited && value != count_word(cands[j][b][0]) >> 32)
-                    miss($sformatf("read in the first cycle after a fabric reset returned %h, expected %h", value, count_word(cands[j][b][0]) >> 32));
+                else if (ahb_waited && value != count_word(cands[j % PORTS][b][0]) >> 32)
+                    miss($sformatf("read in the first cycle after a fabric reset returned %h, expected %h", value,
+                                   count_word(cands[j % PORTS][b][0]) >> 32));
             end
             fabric_settle();
-            check_counts(j, a, 1'b0);
+            check_counts(j % PORTS, a, 1'b0);
+            check_counts(j % PORTS, b, 1'b0);
             read_expect_okay(ADDR_ID, word);
             if (word != ID_VALUE)
                 miss($sformatf("ID read %h after a fabric reset", word));
