@@ -184,11 +184,19 @@ Runs
        snapshot reads through another entry's address, a core reset in
        each cycle around a core-side read, reads inside a long core reset,
        a read in the first cycle after each reset ends, a fabric reset in
-       each cycle of a core-side read and of an ``INSTALL`` write (the
-       install either runs to its end or never starts, and a frame with the
-       key that took effect then passes), both resets together at their
-       minimum length in traffic
+       each cycle of a core-side read and of an ``INSTALL`` write, on and
+       between clock edges (the install either runs to its end or never
+       starts, and a frame with the key that took effect then passes), a
+       fabric reset in each of the cycles after a core-side read at sixteen
+       phases of ``fabric_clk`` against ``core_clk``, followed by a read in
+       the first cycle after it, and both resets together at their minimum
+       length in traffic
      - review finding 8, resets and crossings
+   * - ``+test=ahb +fabric_offset_ns=0.9``
+     - the same with the first ``fabric_clk`` edge 0.9 ns after time 0
+       instead of 0.37 ns, which moves every crossing to other phases
+       of ``core_clk``
+     - resets and crossings
    * - ``+test=stats``
      - ports 0 to 3 on indices 0, 3, 2 and 1 (all in bank 0) with
        statistics reads throughout, the snapshot of ``STATS`` and
@@ -218,7 +226,7 @@ run's period. The run fails below 51.2.
 Results
 ~~~~~~~
 
-``make bench`` on the RTL of commit 746fb53, on two cores:
+``make bench`` on the RTL and testbench of commit 3013892, on two cores:
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +240,7 @@ Results
      - pass
      - 20
      - ``port_gbps`` 72.07
-     - 0.3
+     - 0.4
    * - ``frames``
      - pass
      - 27
@@ -242,7 +250,7 @@ Results
      - pass
      - 20
      -
-     - 0.2
+     - 0.3
    * - ``replay``
      - pass
      - 20
@@ -252,7 +260,7 @@ Results
      - pass
      - 27
      - 62 stale verdicts
-     - 1.1
+     - 1.5
    * - ``core_reset``
      - pass
      - 27
@@ -262,27 +270,48 @@ Results
      - pass
      - 20
      -
-     - 0.6
+     - 1.9
+   * - ``ahb`` at the second phase
+     - fail
+     - 20
+     -
+     - 1.6
    * - ``stats``
      - pass
      - 27
      - worst bank 0 read 7 fabric cycles
-     - 0.3
+     - 0.4
    * - ``random`` seed 1
      - pass
      - 27
      -
-     - 0.5
+     - 0.4
    * - ``random`` seed 2 with resets
      - pass
      - 27
      -
-     - 0.7
+     - 0.5
 
-The ten runs take 5.0 s together. The worst latency, 27 cycles, is met by
-frames of 2 and of 6 ciphertext beats, whose length block forms a group of
-its own. Every run also passes from an all-ones and from a random start
-(``+verilator+rand+reset+1`` and ``+2``).
+The eleven runs take 8.2 s together. The worst latency, 27 cycles, is met
+by frames of 2 and of 6 ciphertext beats, whose length block forms a group
+of its own. The passing runs also pass from an all-ones and from a random
+start (``+verilator+rand+reset+1`` and ``+2``).
+
+The ``ahb`` run at the second phase fails. A fabric reset starts two
+``fabric_clk`` cycles after a ``COUNTS`` read of port 0 has ended, and a
+``COUNTS`` read of port 3 index 2 in the first cycle after the reset is not
+taken, as allowed. Yet that association is cleared afterwards: its count
+word reads 0 where 0x0000_0001_0001_0000 is expected (first miss at core
+cycle 40518), and in an earlier form of the run its next frames failed
+their tags, so a whole install ran for an address that no ``INSTALL``
+write named. The same sequence passes at the default phase and at 7 of 11
+phases tried.
+
+In the four-state simulator every run but the failing one ends with
+``BENCH PASS``, but the RTL's assertion on the tag result queue in
+``tag_check`` fires in the first core cycles of every run, while the
+partitions' reset is still unknown, so those runs end in error. With a
+random two-state start they pass without it.
 
 Each check was seen to fail on a bad design. Hand mutants of a copy of the
 RTL were caught as follows:
@@ -302,6 +331,34 @@ RTL were caught as follows:
      - all but ``core_reset`` and ``ahb``
    * - the tag result queues' counts offset by 4
      - all ten
+
+The sign-off command's mutant check, run on commit 16f1704, caught 26 of
+30 drawn mutants (3 others proved equivalent) and 16 of 20 in control
+logic, and passed. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run fails
+   * - statistics bank 2, the zeroing compare true for updates
+     - the update's first cycle writes zero and its second cycle the sum
+       read before, so no port can see it
+   * - install engine, the state code in the zeroing wait
+     - not found; the zeroing still lands before the next read
+   * - port 0 collector, bit 0 of the group count stuck at 1
+     - not found with any length of 1 to 9 beats, stalls or late masks
+   * - pending table of port 3, no entry marked good
+     - the commit re-checks every number, so verdicts do not change
+   * - a statistics queue entry's clock gate always on
+     - power only
+   * - round-robin order of bank 3
+     - fairness between ports is not specified
+   * - pending table of port 0, every entry marked good
+     - as above, verdicts do not change
+   * - port 2 refuses every beat, not only beat 0, when a frame can't be
+       admitted
+     - the partition may hold ``rx_ready`` low in any cycle
 
 Decisions
 ~~~~~~~~~
@@ -327,6 +384,10 @@ not settle:
   ``STATUS`` bit 1 reads clear.
 * A statistics read in bank 0 traffic must end within 100 ``fabric_clk``
   cycles.
+* ``fabric_clk`` starts 0.37 ns after ``core_clk`` unless
+  ``+fabric_offset_ns`` gives another start. The clocks are asynchronous,
+  so the bench may also stretch one low phase of ``fabric_clk`` to move its
+  edges.
 
 Not checked
 ~~~~~~~~~~~
