@@ -226,11 +226,50 @@ The worst setup path at the clock tree and global route steps is a scan
 output against the test ports' 735 ps budget (``u_replay.behind_low[1]`` to
 ``scan_out[9]`` at first), so the functional paths met throughout.
 
+Sign-off groups
+---------------
+
+The sign-off command was run group by group on this layout, one run at a
+time, with a configuration in the build folder. It differs from
+``signoff/auth_port.toml`` in two lines: it includes the port budgets of
+``constraints/auth_port.ports.toml``, and its ``synth`` file is the netlist
+that the layout was built from. The GDS and DEF were the same in every run
+(checked by their MD5 sums).
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - result
+     - time
+   * - ``slack``, ``electrical``, ``clocks``
+     - pass: setup slack +16.5 ps, hold slack +2.2 ps
+     - 4 min 50 s
+   * - ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``,
+       ``corners``, ``parasitics``, ``equiv``, ``structure``
+     - pass, ``antenna`` not applicable, ``structure`` failed
+     - 3 min 12 s
+   * - ``drc``, ``lvs``
+     - pass
+     - 4 min 52 s
+
+``structure`` failed on one item that belongs to the RTL and not to the
+layout::
+
+   fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+
+``drc`` ran the deck on 38 of the die's 187 windows, and set aside 24,948
+markers in 11 rules that stock blocks break too. ``lvs`` has no deck for
+ASAP7 and traced the metal to the cells' pins. The early check
+(``--early build/auth_port/ci/results/3_3_place_gp.def``) failed ``sdc`` on
+every port with ``signoff/auth_port.toml`` as committed, and passed every
+group that it runs with the port budgets included.
+
 Not run
 -------
 
-The full sign-off (``drc``, ``lvs``, ``routing``, ``grid``, ``ir`` and the
-function groups) was not run on this layout. The global route still
+The function groups, ``power``, ``ir`` and the project groups were not
+run on this layout by the time of this record. The global route still
 exceeds its adjusted capacity by 1 track on 1 gcell edge, where real tracks
 are free, and detailed routing was started with it. The flat skew through
 the hierarchy is the top's to measure.

@@ -263,6 +263,50 @@ north-west corner (``u_power[0]`` and ``u_power[1]``) could not be brought
 memory, is met by delay cells, which the channels next to the pin edges
 have room for.
 
+Flow targets
+~~~~~~~~~~~~
+
+Each target runs the stages it needs in ``build/auth_port/`` and keeps a
+database and a DEF of every stage in ``results/``. A stage runs again only
+when its input database, the constraints or its settings in
+``flow/auth_port/config.mk`` change. ``AUTH_PORT_NETLIST`` names another
+netlist than the one of ``make synth-auth_port``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - last stage
+     - report
+   * - ``floorplan-auth_port``
+     - power grid (``2_4_floorplan_pdn``)
+     -
+   * - ``place-auth_port``
+     - placement with setup repair (``3_5_place_dp``)
+     - ``logs/3_timing.log``
+   * - ``cts-auth_port``
+     - clock tree with the memory clocks and repair (``4_1_cts``)
+     - ``logs/4_timing.log``
+   * - ``groute-auth_port``
+     - global route with repair (``5_1_grt``)
+     - ``logs/5_timing.log``
+   * - ``route-auth_port``
+     - detailed route and fill cells (``5_3_fillcell``)
+     - ``reports/5_route_drc.rpt``
+   * - ``final-auth_port``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
+     - ``logs/6_timing.log``, extracted, both corners
+   * - ``abstract-auth_port``
+     - ``auth_port.lef``, ``auth_port_slow.lib``, ``auth_port_fast.lib``
+       from the routed layout
+     -
+   * - ``picture-auth_port``
+     - ``doc/img/auth_port_placed.png``
+     -
+
+The sign-off configuration reads ``build/auth_port/results/6_final.def``
+and ``6_final.gds``.
+
 Checks
 ~~~~~~
 

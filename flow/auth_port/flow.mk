@@ -188,11 +188,13 @@ check-auth_port-bad: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
 	  halos macro_orientation pin_sides routing_layers scan_chains)
 
 # Abstract for the top, one corner a session
-abstract-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
-	grep -v '^set_driving_cell' $(AUTH_PORT_BUILD)/results/3_place.sdc > $(AUTH_PORT_BUILD)/results/3_abstract.sdc
-	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=slow \
+# The views come from the routed layout with its extracted parasitics, since
+# the top balances its tree against the partition's real clock latency.
+abstract-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
+	grep -v '^set_driving_cell' $(AUTH_PORT_BUILD)/results/6_final.sdc > $(AUTH_PORT_BUILD)/results/6_abstract.sdc
+	ODB_FILE=$< ABSTRACT_SDC=6_abstract.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=slow \
 	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow)
-	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=fast \
+	ODB_FILE=$< ABSTRACT_SDC=6_abstract.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=fast \
 	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast)
 
 # Layout picture
