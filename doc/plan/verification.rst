@@ -305,7 +305,12 @@ word reads 0 where 0x0000_0001_0001_0000 is expected (first miss at core
 cycle 40518), and in an earlier form of the run its next frames failed
 their tags, so a whole install ran for an address that no ``INSTALL``
 write named. The same sequence passes at the default phase and at 7 of 11
-phases tried.
+phases tried. The four phases that fail (first edge at 0.0, 0.7, 0.9 and
+1.9 ns) are those at which edges of the two clocks can fall at the same
+instant, which the default 0.37 ns never gives, and the four-state
+simulator passes the run at 0.9 ns, so the outcome depends on the order of
+same-time edges. A real synchronizer may resolve such a pair either way,
+so the crossing should give the same result for both.
 
 In the four-state simulator every run but the failing one ends with
 ``BENCH PASS``, but the RTL's assertion on the tag result queue in
@@ -342,20 +347,21 @@ logic, and passed. Its survivors:
    * - mutant
      - why no run fails
    * - statistics bank 2, the zeroing compare true for updates
-     - the update's first cycle writes zero and its second cycle the sum
-       read before, so no port can see it
+     - likely invisible: the update's first cycle then writes zero and its
+       second cycle the sum read before, with no access in between
    * - install engine, the state code in the zeroing wait
-     - not found; the zeroing still lands before the next read
+     - no run shows it; not analysed further
    * - port 0 collector, bit 0 of the group count stuck at 1
-     - not found with any length of 1 to 9 beats, stalls or late masks
+     - no run shows it, with any length of 1 to 9 beats, stalls or late
+       masks; not analysed further
    * - pending table of port 3, no entry marked good
-     - the commit re-checks every number, so verdicts do not change
+     - likely invisible: the commit re-checks every number
    * - a statistics queue entry's clock gate always on
      - power only
    * - round-robin order of bank 3
      - fairness between ports is not specified
    * - pending table of port 0, every entry marked good
-     - as above, verdicts do not change
+     - likely invisible, as above
    * - port 2 refuses every beat, not only beat 0, when a frame can't be
        admitted
      - the partition may hold ``rx_ready`` low in any cycle
