@@ -305,12 +305,11 @@ word reads 0 where 0x0000_0001_0001_0000 is expected (first miss at core
 cycle 40518), and in an earlier form of the run its next frames failed
 their tags, so a whole install ran for an address that no ``INSTALL``
 write named. The same sequence passes at the default phase and at 7 of 11
-phases tried. Each of the four phases that fail (first edge at 0.0, 0.7,
-0.9 and 1.9 ns) lets edges of the two clocks fall at the same instant,
-which the default 0.37 ns never does, and the four-state
-simulator passes the run at 0.9 ns, so the outcome depends on the order of
-same-time edges. A real synchronizer may resolve such a pair either way,
-so the crossing should give the same result for both.
+phases tried (the first ``fabric_clk`` edge at 0.0, 0.7, 0.9 and 1.9 ns
+fail), and the four-state simulator, whose order of same-time events
+differs, passes the run at 0.9 ns. The outcome therefore depends on where
+the edges of the two clocks fall against each other, which a real
+crossing must not let matter.
 
 In the four-state simulator every run but the failing one ends with
 ``BENCH PASS``, but the RTL's assertion on the tag result queue in
