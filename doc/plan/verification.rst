@@ -306,16 +306,15 @@ cycle 40518), and in an earlier form of the run its next frames failed
 their tags, so a whole install ran for an address that no ``INSTALL``
 write named. The same sequence passes at the default phase and at 7 of 11
 phases tried (the first ``fabric_clk`` edge at 0.0, 0.7, 0.9 and 1.9 ns
-fail), and the four-state simulator, whose order of same-time events
-differs, passes the run at 0.9 ns. The outcome therefore depends on where
+fail), and the four-state simulator passes the run at 0.9 ns. The outcome therefore depends on where
 the edges of the two clocks fall against each other, which a real
 crossing must not let matter.
 
-In the four-state simulator every run but the failing one ends with
-``BENCH PASS``, but the RTL's assertion on the tag result queue in
-``tag_check`` fires in the first core cycles of every run, while the
-partitions' reset is still unknown, so those runs end in error. With a
-random two-state start they pass without it.
+In the four-state simulator all eleven runs end with ``BENCH PASS``, but
+the RTL's assertion on the tag result queue in ``tag_check`` fires in the
+first core cycles of every run, while the partitions' reset is still
+unknown, so every run ends in error. The ``core_reset`` run from three
+random two-state starts, and the ``ahb`` run from two, pass without it.
 
 Each check was seen to fail on a bad design. Hand mutants of a copy of the
 RTL were caught as follows:
