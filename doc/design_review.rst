@@ -209,3 +209,15 @@ of the specification).
        and narrower (at most 111 um high), the band thinner, and the
        channels 4.3 um, so the strip stays 744 x 124 um.
      - runs: partition placement at 52% and the top's global route
+   * - D-3
+     - With the test ports on the west edge, the 96 scan wires of the
+       partitions' chains run the length of the band beside the install and
+       statistics buses, and the chains of ``u_port3`` end 620 um from their
+       pins, so their functional port budgets miss by up to 440 ps. A band
+       thin enough for a partition at 52% can't hold those wires.
+     - medium
+     - The scan ports of partition p's chains stand on the south edge under
+       partition p, beside its ingress pins, and the partition has its
+       ``scan_in`` and ``scan_out`` on its south edge. The top's own chains,
+       ``scan_en`` and ``test_mode`` stay on the west edge.
+     - run: top placement (scan port slack, band global route)

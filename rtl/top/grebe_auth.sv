@@ -137,21 +137,6 @@ module grebe_auth (
     // Top chains are stitched after placement
     assign scan_out[59:48] = 12'd0;
 
-    // Retime the partitions' chains at the west edge
-    // The chains of u_port1 to u_port3 run 200 to 620 um from the scan pins,
-    // too far for the port budgets, so each takes one plain register stage
-    // on the way in and on the way out. The stages stay off the top's chains.
-    logic [47:0] port_scan_in;
-    logic [47:0] port_scan_out;
-    logic [47:0] scan_out_stage;
-
-    always_ff @(posedge core_clk) begin
-        port_scan_in <= scan_in[47:0];
-        scan_out_stage <= port_scan_out;
-    end
-
-    assign scan_out[47:0] = scan_out_stage;
-
     // AHB-Lite slave
     logic         xfer_start;
     logic         xfer_abort;
@@ -435,8 +420,8 @@ module grebe_auth (
         .core_rst_n    (port_reset_n[0]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (port_scan_in[11:0]),
-        .scan_out      (port_scan_out[11:0]),
+        .scan_in       (scan_in[11:0]),
+        .scan_out      (scan_out[11:0]),
         .rx_valid      (rx0_valid),
         .rx_ready      (rx0_ready),
         .rx_data       (rx0_data),
@@ -477,8 +462,8 @@ module grebe_auth (
         .core_rst_n    (port_reset_n[1]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (port_scan_in[23:12]),
-        .scan_out      (port_scan_out[23:12]),
+        .scan_in       (scan_in[23:12]),
+        .scan_out      (scan_out[23:12]),
         .rx_valid      (rx1_valid),
         .rx_ready      (rx1_ready),
         .rx_data       (rx1_data),
@@ -519,8 +504,8 @@ module grebe_auth (
         .core_rst_n    (port_reset_n[2]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (port_scan_in[35:24]),
-        .scan_out      (port_scan_out[35:24]),
+        .scan_in       (scan_in[35:24]),
+        .scan_out      (scan_out[35:24]),
         .rx_valid      (rx2_valid),
         .rx_ready      (rx2_ready),
         .rx_data       (rx2_data),
@@ -561,8 +546,8 @@ module grebe_auth (
         .core_rst_n    (port_reset_n[3]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (port_scan_in[47:36]),
-        .scan_out      (port_scan_out[47:36]),
+        .scan_in       (scan_in[47:36]),
+        .scan_out      (scan_out[47:36]),
         .rx_valid      (rx3_valid),
         .rx_ready      (rx3_ready),
         .rx_data       (rx3_data),
