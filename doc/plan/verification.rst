@@ -316,6 +316,13 @@ first core cycles of every run, while the partitions' reset is still
 unknown, so every run ends in error. The ``core_reset`` run from three
 random two-state starts, and the ``ahb`` run from two, pass without it.
 
+The sign-off command's coverage check, run on commit 7ad8da1 with the
+ten runs of the design description (the second ``ahb`` phase not yet
+among them), reached 100% of the RTL's lines (884) and 99.0% of its
+branches (402 of 406). The four branches missed are the saturation of the
+failure and replay-drop counts, which the bench does not reach (see
+below), and two ``else`` arms of the install engine's command issue.
+
 Each check was seen to fail on a bad design. Hand mutants of a copy of the
 RTL were caught as follows:
 
