@@ -10,7 +10,6 @@ set egress_output 525
 set band_input 200
 set band_output 200
 set test_input 645
-set test_output 735
 set scan_enable_bound 595
 set port_load 5
 set port_driver BUFx4_ASAP7_75t_L
@@ -61,12 +60,16 @@ set_input_delay {*}$core_outside -min 0 $band_in
 set_output_delay {*}$core_outside -max $band_output $band_out
 set_output_delay {*}$core_outside -min 0 $band_out
 
-# Test ports from the top's west edge
-set test_in [get_ports {test_mode scan_in*}]
-set_input_delay {*}$core_outside -max $test_input $test_in
-set_input_delay {*}$core_outside -min 0 $test_in
-set_output_delay {*}$core_outside -max $test_output [get_ports scan_out*]
+# Scan chains, south edge, under the top's scan pins of this partition
+set scan_in [get_ports scan_in*]
+set_input_delay {*}$core_outside -max $ingress_input $scan_in
+set_input_delay {*}$core_outside -min 0 $scan_in
+set_output_delay {*}$core_outside -max $ingress_output [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Test mode from the top's west edge
+set_input_delay {*}$core_outside -max $test_input [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 
 # scan_en is 0 through functional mode and 1 through shift, and changes only between
 # shift and capture under the slow test clock, so it gets a bound from its pin to every

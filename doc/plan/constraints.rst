@@ -139,9 +139,11 @@ with 4.3 um channels, flush with the east edge, and the bus band above them
 is about 17 um tall. The ``rx`` and ``mask`` pins face the top's
 south pins across the core margin, the ``tx`` and ``verdict`` pins reach
 the top's north pins across the band, and the ``inst``, ``rsp`` and
-``stat`` pins face the band stage registers. The test ports enter each
-partition at its west edge. The farthest is ``u_port3``'s, 577 um from
-the top's west pins, taken as 580 um.
+``stat`` pins face the band stage registers. The scan chains enter and
+leave each partition on its south edge, right over the top's scan pins of
+that partition, so they take the ingress budgets. ``test_mode`` and
+``scan_en`` enter each partition at its west edge. The farthest is
+``u_port3``'s, 577 um from the top's west pins, taken as 580 um.
 
 The parts were timed at the SS corner on the LVT libraries with the
 platform's wire RC (static timer on small test netlists, no derate):
@@ -194,7 +196,11 @@ of the farthest partition.
      - 200 ps
      - 150 um of wire 60, band register setup 25, skew 20, and 95 of
        reserve
-   * - ``test_mode``, ``scan_in``
+   * - ``scan_in``
+     - in
+     - 435 ps
+     - as the ingress, from the top's south pins
+   * - ``test_mode``
      - in
      - 645 ps
      - 355 + 290: buffer 38, 580 um of wire 232, skew 20
@@ -204,8 +210,8 @@ of the farthest partition.
      - 290 of the top's 888, as above
    * - ``scan_out``
      - out
-     - 735 ps
-     - 444 + 290, as above
+     - 525 ps
+     - as the ingress, to the top's south pins
 
 In shift mode every partition port has 3.3 ns, the top's 3.0 ns plus the
 same 290 ps for the longest route. The 200 ps budgets of the band ports
@@ -287,15 +293,13 @@ Open
 ~~~~
 
 The top's ``scan_in`` and ``scan_out`` of the chains of ``u_port1`` to
-``u_port3`` keep the specification's functional budgets of 355 and 444 ps.
-For ``u_port3`` the estimate above leaves about 3 ps once the partition
-uses its whole share: the top's route must be repeated on M7 with strong
-buffers, and each chain must end next to the partition's west edge. The
-run record "grebe_auth placement trial" shows these paths 439 ps short on
-a trial abstract. Two ways out need a decision of the specification: a
-pipeline register for each chain at the top's west edge, in the top's RTL,
-or a bound from the pin as for ``scan_en``, which would take these ports
-out of the specification's functional budget.
+``u_port3`` first stood on the west edge and missed their functional
+budgets by up to 439 ps in the placement trial. Their pins now stand on the
+south edge under each partition (design review, row D-3), and the
+partition's derived budgets above follow from that. The figures of this
+section still rest on the 166.4 x 106.9 um partition; the reshaped
+partition of about 158.5 x 112 um moves the band ports' wires by a few
+micrometres only.
 
 What was run
 ~~~~~~~~~~~~
