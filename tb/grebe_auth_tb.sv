@@ -1716,7 +1716,7 @@ module grebe_auth_tb;
         check_all_used();
     endtask
 
-    // GHASH of the bench against the known answers of the GCM paper
+    // Bench GHASH against "The Galois/Counter Mode of Operation (GCM)", Appendix B
     function automatic void check_kat(string name, logic [127:0] h, logic [127:0] blocks[$], int aad_bits, int text_bits,
                                       logic [127:0] want);
         logic [127:0] y;
@@ -1743,7 +1743,7 @@ module grebe_auth_tb;
         logic [127:0] junk;
         int           p;
 
-        // Known answers, test cases 2 to 4
+        // Test cases 2 to 4
         blocks.delete();
         blocks.push_back(128'h0388dace60b6a392f328c2b971b2fe78);
         check_kat("test case 2", KAT_H12, blocks, 0, 128, 128'hf38cbb1ad69223dcc3457ae5b6b0f885);
@@ -2593,7 +2593,7 @@ module grebe_auth_tb;
             miss($sformatf("STATS word 2 through another entry read %h, expected the snapshot's %h", words[0], octets_before[31:0]));
         check_stats(0, 0, 1'b1);
 
-        // Words 1 of COUNTS come from the snapshot of word 0
+        // Word 1 of COUNTS comes from the snapshot of word 0
         read_expect_okay(counts_addr(1, 3), word);
         counts_before = count_word(cands[1][3][0]);
         template_defaults();
