@@ -44,6 +44,7 @@ module ahb_slave (
 
     state_t       state;
     logic         started;
+    logic [1:0]   install_hold;
     logic [1:0]   access_kind;
     logic [1:0]   access_port;
     logic [7:0]   access_index;
@@ -133,8 +134,11 @@ module ahb_slave (
         end
     end
 
-    // Hand a core-side access to the crossing
-    assign xfer_start = state == CORE && !started && !core_in_reset;
+    // Hand a core-side access to the crossing. An install's request waits two cycles after its
+    // write data is sampled: a fabric reset that the master saw before the data phase reaches this
+    // slave through the synchronizer within those cycles, so the data of an abandoned write never
+    // starts an install.
+    assign xfer_start = state == CORE && !started && !core_in_reset && install_hold == 2'd0;
     assign xfer_abort = state == CORE && core_in_reset;
     assign xfer_kind = access_kind;
     assign xfer_port = access_port;
@@ -146,6 +150,7 @@ module ahb_slave (
         if (!rst_n) begin
             state <= IDLE;
             started <= 1'b0;
+            install_hold <= 2'd0;
             ahb_readyout <= 1'b1;
             ahb_resp <= 1'b0;
             ahb_rdata <= 32'd0;
@@ -162,6 +167,7 @@ module ahb_slave (
                     end else if (transfer && core_access) begin
                         state <= CORE;
                         started <= 1'b0;
+                        install_hold <= hit_install ? 2'd2 : 2'd0;
                         ahb_readyout <= 1'b0;
                     end else if (transfer && !ahb_write) begin
                         ahb_rdata <= read_value;
@@ -172,6 +178,9 @@ module ahb_slave (
                     ahb_readyout <= 1'b1;
                 end
                 CORE: begin
+                    if (install_hold != 2'd0) begin
+                        install_hold <= install_hold - 2'd1;
+                    end
                     if (core_in_reset) begin
                         state <= ERROR_FIRST;
                         ahb_resp <= 1'b1;
@@ -191,13 +200,13 @@ module ahb_slave (
         end
     end
 
-    // Latch the access, taking an install's port and index from its data phase
+    // Latch the access, taking an install's port and index at the end of its first data cycle
     always_ff @(posedge clk) begin
         if (transfer && core_access) begin
             access_kind <= hit_install ? KIND_INSTALL : (hit_counts ? KIND_COUNTS : KIND_STATS);
             access_port <= hit_counts ? ahb_addr[12:11] : ahb_addr[13:12];
             access_index <= hit_counts ? ahb_addr[10:3] : ahb_addr[11:4];
-        end else if (xfer_start && xfer_idle && access_kind == KIND_INSTALL) begin
+        end else if (state == CORE && install_hold == 2'd2) begin
             access_port <= ahb_wdata[9:8];
             access_index <= ahb_wdata[7:0];
         end
@@ -242,7 +251,7 @@ module ahb_slave (
         if (!rst_n) begin
             install_value <= 10'd0;
         end else if (xfer_start && xfer_idle && access_kind == KIND_INSTALL) begin
-            install_value <= ahb_wdata[9:0];
+            install_value <= {access_port, access_index};
         end
     end
 

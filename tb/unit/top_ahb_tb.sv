@@ -154,6 +154,7 @@ module top_ahb_tb;
     int           model_commands;
     logic [127:0] last_install_key;
     logic [9:0]   last_install_target;
+    logic [9:0]   install_targets [$];
     int           max_read_delay = 40;
 
     logic [1:0] model_kind;
@@ -188,6 +189,7 @@ module top_ahb_tb;
                     model_busy_cycles = $urandom_range(20, 300);
                     last_install_key = command[127:0];
                     last_install_target = command[137:128];
+                    install_targets.push_back(command[137:128]);
                 end
             end else if (model_pending) begin
                 if (model_delay == 0) begin
@@ -592,6 +594,77 @@ module top_ahb_tb;
         $display("top_ahb_tb: fabric reset at 40 offsets of a core-side access, each followed by good reads");
     endtask
 
+    // Fabric reset falling at 40 points from the address phase of an INSTALL write into its data phase.
+    // The master here drives stale write data from the clock edge at which it sees the reset, as a
+    // master in reset may, so an install may take only the value written before the reset.
+    task automatic test_install_reset();
+        logic [9:0] target;
+        logic [9:0] stale;
+        logic       seen;
+        int         installed;
+        int         dropped;
+        installed = 0;
+        dropped = 0;
+        for (int step = 0; step < 160; step++) begin
+            target = 10'($urandom);
+            stale = ~target;
+            install_targets.delete();
+            @(negedge fabric_clk);
+            ahb_sel = 1'b1;
+            ahb_trans = 2'd2;
+            ahb_addr = 16'h0020;
+            ahb_write = 1'b1;
+            ahb_size = 3'd2;
+            ahb_wdata = {22'd0, stale};
+            seen = 1'b0;
+            fork
+                begin
+                    #(0.05 + 0.1 * real'(step % 40));
+                    fabric_rst_n = 1'b0;
+                    repeat (8) @(negedge fabric_clk);
+                    fabric_rst_n = 1'b1;
+                end
+                begin
+                    // Address phase, then the data phase until it ends or the master sees the reset
+                    @(posedge fabric_clk);
+                    seen = !fabric_rst_n;
+                    @(negedge fabric_clk);
+                    ahb_sel = 1'b0;
+                    ahb_trans = 2'd0;
+                    ahb_addr = 16'hdead;
+                    ahb_wdata = seen ? {22'd0, stale} : {22'd0, target};
+                    while (!seen) begin
+                        @(posedge fabric_clk);
+                        seen = !fabric_rst_n;
+                        if (ahb_readyout) begin
+                            break;
+                        end
+                    end
+                    @(negedge fabric_clk);
+                    ahb_wdata = {22'd0, stale};
+                end
+            join
+            repeat (8) @(negedge fabric_clk);
+            wait_quiet();
+            if (install_targets.size() > 1) begin
+                fail($sformatf("step %0d: %0d installs from one INSTALL write", step, install_targets.size()));
+            end
+            foreach (install_targets[i]) begin
+                if (install_targets[i] != target) begin
+                    fail($sformatf("step %0d: install of %h started from write data of an abandoned transfer, %h was written",
+                                   step, install_targets[i], target));
+                end
+            end
+            if (install_targets.size() == 0) dropped++; else installed++;
+        end
+        $display("top_ahb_tb: fabric reset at 40 points of an INSTALL write: %0d installs ran, %0d never started", installed, dropped);
+
+        // An ordinary install still hands over its own target
+        write_expect(16'h0020, 32'h1c5, 1'b0);
+        if (last_install_target != 10'h1c5) fail("install after the reset sweep handed over the wrong target");
+        wait_quiet();
+    endtask
+
     // Both resets, alone and together, at random points of random traffic
     task automatic test_random_resets();
         logic        resp;
@@ -660,6 +733,7 @@ module top_ahb_tb;
             "core_reset": test_core_reset();
             "fabric_reset": test_fabric_reset();
             "resets": test_random_resets();
+            "install_reset": test_install_reset();
             default: fail($sformatf("unknown test %s", test));
         endcase
 
