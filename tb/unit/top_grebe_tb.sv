@@ -68,9 +68,9 @@ module auth_port #(
     input  logic [1:0]   inst_op,
     input  logic [7:0]   inst_assoc,
     input  logic [1:0]   inst_index,
-    input  logic [127:0] inst_data,
+    input  logic [31:0]  inst_data,
     output logic         rsp_valid,
-    output logic [63:0]  rsp_data,
+    output logic [15:0]  rsp_data,
     output logic         stat_valid,
     output logic         stat_zero,
     output logic [7:0]   stat_assoc,
@@ -103,7 +103,14 @@ module auth_port #(
     logic         command_pending;
     logic [1:0]   command_op;
     logic [7:0]   command_assoc;
+    logic [1:0]   command_index;
     int           command_wait;
+    int           beats_in;
+    logic [127:0] beat_word;
+    int           beats_out;
+    logic [63:0]  response_word;
+    logic         broken;
+    int           broken_wait;
     logic         zero_pending;
     logic         zero_ordered;
     logic [7:0]   zero_assoc;
@@ -128,6 +135,7 @@ module auth_port #(
     always @(posedge core_clk) begin
         cycle <= cycle + 1;
         rsp_valid <= 1'b0;
+        rsp_data <= 16'd0;
         stat_valid <= 1'b0;
         if (core_rst_n !== 1'b1) begin
             // Judge only after a real reset, not the random first cycles of the reset pipeline
@@ -136,6 +144,9 @@ module auth_port #(
             verdict_flush <= 1'b1;
             credits = 8;
             command_pending = 1'b0;
+            beats_in = 0;
+            beats_out = 0;
+            broken = 1'b0;
             zero_pending = 1'b0;
             reset_release_cycle = -1;
             // The install bus is cleared one edge after the reset reaches the first tap
@@ -154,14 +165,45 @@ module auth_port #(
                 end
             end
 
+            // A core reset clears the bus at once and reaches port p p cycles later, so it may break off a power word
+            if (broken) begin
+                if (broken_wait == 0) begin
+                    fail($sformatf("power word of association %0d broken off with no reset after it", command_assoc));
+                    broken = 1'b0;
+                end else begin
+                    broken_wait--;
+                end
+            end
+
+            // Collect the beats of a power word, which come in consecutive cycles with steady fields
+            if (beats_in > 0) begin
+                if (!inst_valid) begin
+                    beats_in = 0;
+                    broken = 1'b1;
+                    broken_wait = port_number;
+                end else begin
+                    if (inst_op != 2'd0 || inst_assoc != command_assoc || inst_index != command_index) begin
+                        fail($sformatf("power word of association %0d changed its fields at beat %0d", command_assoc, beats_in));
+                    end
+                    beat_word = {beat_word[95:0], inst_data};
+                    beats_in++;
+                    if (beats_in == 4) begin
+                        beats_in = 0;
+                        power[command_assoc][command_index] = beat_word;
+                        written[command_assoc]++;
+                        command_pending = 1'b1;
+                        command_wait = $urandom_range(0, 6);
+                    end
+                end
+
             // Take one command, and check that only one is ever outstanding
-            if (inst_valid) begin
-                if (command_pending || zero_pending) begin
+            end else if (inst_valid) begin
+                if (command_pending || zero_pending || beats_out > 0) begin
                     fail("command while another is outstanding");
                 end
-                command_pending = 1'b1;
                 command_op = inst_op;
                 command_assoc = inst_assoc;
+                command_index = inst_index;
                 command_wait = $urandom_range(0, 6);
                 zero_ordered = 1'b0;
                 last_command_cycle = cycle;
@@ -169,19 +211,28 @@ module auth_port #(
                     if (cleared[inst_assoc] || written[inst_assoc] != int'(inst_index)) begin
                         fail($sformatf("power %0d of association %0d out of order", inst_index, inst_assoc));
                     end
-                    power[inst_assoc][inst_index] = inst_data;
-                    written[inst_assoc]++;
-                end else if (inst_op == 2'd1) begin
-                    if (written[inst_assoc] != 4) begin
-                        fail($sformatf("clear of association %0d after %0d power words", inst_assoc, written[inst_assoc]));
+                    beat_word = {96'd0, inst_data};
+                    beats_in = 1;
+                end else begin
+                    command_pending = 1'b1;
+                    if (inst_op == 2'd1) begin
+                        if (written[inst_assoc] != 4) begin
+                            fail($sformatf("clear of association %0d after %0d power words", inst_assoc, written[inst_assoc]));
+                        end
+                        cleared[inst_assoc] = 1'b1;
+                        clears[inst_assoc]++;
                     end
-                    cleared[inst_assoc] = 1'b1;
-                    clears[inst_assoc]++;
                 end
             end
 
-            // Answer the command; a clear first sends its zeroing order, which waits for a credit
-            if (command_pending) begin
+            // Answer the command; a clear first sends its zeroing order, which waits for a credit,
+            // and a count read answers in four beats
+            if (beats_out > 0) begin
+                rsp_valid <= 1'b1;
+                rsp_data <= response_word[63:48];
+                response_word = response_word << 16;
+                beats_out--;
+            end else if (command_pending) begin
                 if (command_wait > 0) begin
                     command_wait--;
                 end else if (command_op == 2'd1 && !zero_ordered) begin
@@ -191,7 +242,12 @@ module auth_port #(
                 end else if (!zero_pending) begin
                     command_pending = 1'b0;
                     rsp_valid <= 1'b1;
-                    rsp_data <= command_op[1] ? (cleared[command_assoc] ? 64'd0 : count_word(command_assoc)) : 64'd0;
+                    if (command_op[1]) begin
+                        response_word = cleared[command_assoc] ? 64'd0 : count_word(command_assoc);
+                        rsp_data <= response_word[63:48];
+                        response_word = response_word << 16;
+                        beats_out = 3;
+                    end
                 end
             end
 
