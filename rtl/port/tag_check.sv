@@ -108,8 +108,9 @@ module tag_check (
         end
     end
 
-    // Check that a result never finds the queue full
-    assert property (@(posedge clk) disable iff (!rst_n) !(result_push && result_full && !judge))
+    // Check that a result never finds the queue full. The check is off until the reset is known
+    // high, because the reset pipeline is unknown for the first cycles of a four-state run.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_push && result_full && !judge))
         else $error("tag_check: result queue overflow");
 
 endmodule
