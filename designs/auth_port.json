@@ -55,6 +55,7 @@
       "+test=install",
       "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ahb",
+      "+test=ahb +fabric_offset_ns=0.9",
       "+test=stats",
       "+test=random +seed=1",
       "+test=random +seed=2 +resets=1"
