@@ -149,8 +149,10 @@ module auth_port #(
             broken = 1'b0;
             zero_pending = 1'b0;
             reset_release_cycle = -1;
-            // The install bus is cleared one edge after the reset reaches the first tap
-            if (inst_valid && reset_cycles > 2) begin
+            // The install bus is cleared one edge after the reset reaches the first tap. From a random
+            // start state the bus and reset pipelines hold random bits until the raw reset has passed
+            // the top's synchronizer, so the first 8 cycles are not judged.
+            if (inst_valid && reset_cycles > 2 && cycle > 8) begin
                 fail("command while in reset");
             end
         end else if (seen_reset) begin
@@ -447,6 +449,7 @@ module top_grebe_tb;
 
     // Install through the registers and check what the partition received
     int installs_checked = 0;
+    int reads_during_install = 0;
 
     task automatic install(input int port, input logic [7:0] assoc, input bit check = 1'b1);
         logic [127:0] key;
@@ -472,6 +475,11 @@ module top_grebe_tb;
             return;
         end
         write_okay(16'h0020, {22'd0, 2'(port), assoc});
+
+        // Count reads of other associations share the install bus with the power words
+        for (int i = 0; i < reads_during_install; i++) begin
+            check_counts($urandom_range(0, 3), 8'($urandom_range(16, 255)), 1'b0);
+        end
         wait_quiet();
         for (int k = 0; k < 4; k++) begin
             case (port)
@@ -616,11 +624,12 @@ module top_grebe_tb;
                 check_reset_pipeline();
                 $display("top_grebe_tb: partition resets released 1 to 4 cycles after the top");
                 set_traffic(30, 16);
+                reads_during_install = 6;
                 for (int i = 0; i < 16; i++) begin
                     install($urandom_range(0, 3), 8'($urandom_range(0, 15)));
                     check_counts($urandom_range(0, 3), 8'($urandom_range(16, 255)), 1'b0);
                 end
-                $display("top_grebe_tb: %0d installs under statistics traffic", installs_checked);
+                $display("top_grebe_tb: %0d installs under statistics traffic, with count reads beside them", installs_checked);
                 drain();
                 for (int p = 0; p < 4; p++) begin
                     for (int a = 0; a < 16; a++) begin
