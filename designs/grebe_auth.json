@@ -76,7 +76,8 @@
   "model": "model/grebe_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "auth_port"
   ],
   "platform": "asap7",
   "flow": {
