@@ -72,7 +72,9 @@ of a write to it returns the data being written.
      - unchanged
      - no reset, because the core side may still be taking them as
        command data when a fabric reset starts; unknown after power-up
-       until written
+       until written. A key write taken in the first two cycles of a
+       fabric reset still writes the stale ``ahb_wdata`` (found by
+       reading the RTL, not simulated)
    * - ``INSTALL``
      - 0
      - updated when the install request is handed to the crossing, so a
@@ -90,9 +92,12 @@ the write itself, a second ``INSTALL`` write can never reach the engine
 while it is busy, even before the engine's busy flag has crossed.
 
 A core-side access holds ``ahb_readyout`` low until the crossing returns.
-It raises the request one fabric cycle after its address phase, or later
-if the crossing is still finishing the previous access. The crossing adds
-4 to 5 fabric cycles and 2 to 3 core cycles to the core-side work:
+A read raises the request one fabric cycle after its address phase. An
+``INSTALL`` write takes its port and index from ``ahb_wdata`` at the end of
+its first data cycle and raises the request two cycles after that, so
+three cycles after its address phase. Either waits longer if the crossing
+is still finishing the previous access. The crossing then adds 4 to 5
+fabric cycles and 2 to 3 core cycles to the core-side work:
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +365,9 @@ Size
 
 A trial synthesis of the top alone, with the partitions as black boxes,
 at the SS corner and the functional constraints, gave these figures for
-the RTL with the narrow install bus (commit c29e698) and for the RTL just
-before it (commit 58bf786), both with ``make synth-grebe_auth`` at 2
+the RTL with the ``INSTALL`` hold in the slave (commit 7f4c14e), for the
+RTL with the narrow install bus (commit c29e698) and for the RTL just
+before it (commit 58bf786), all with ``make synth-grebe_auth`` at 2
 threads. They rest on the macros' typical-only model, so the timing is an
 estimate.
 
@@ -369,33 +375,47 @@ estimate.
    :header-rows: 1
 
    * - figure
+     - ``INSTALL`` hold
      - narrow bus
      - wide bus
    * - instances (the plan's estimate is 14,000)
+     - 10,392
      - 10,411
      - 12,252
    * - flip-flops, core clock
      - 2,609
+     - 2,609
      - 3,421
    * - flip-flops, fabric clock
+     - 334
      - 332
      - 332
    * - clock gates
+     - 58
      - 58
      - 57
    * - latches
      - 0
      - 0
+     - 0
    * - slack at 888 ps, by the synthesis estimate of the layout
+     - 0.8 ps
      - 2.8 ps
      - 7.0 ps
    * - slack at 888 ps, ideal clocks
+     - 21.6 ps
      - 32.5 ps
      - 28.7 ps
    * - latest path in the estimate
      - a statistics bank's read data through the update's adder to its
        own write data
      - the same
+     - the same
+
+The hold adds two fabric-clock flip-flops to the slave and changes no
+core-clock logic. The lower slack of that run is on the same bank path,
+which synthesis built differently, and not in logic that the change
+touched.
 
 Of the core flip-flops with the narrow bus, 632 are band stages (1,496
 with the wide bus), 873 the statistics queues and arbiter, 750 the install
@@ -435,6 +455,18 @@ the fabric half of the crossing. A command already taken by the core side
 completes there, and its result is dropped. The slave leaves reset 4
 fabric cycles after ``fabric_rst_n`` rises. A transfer in those cycles
 ends OKAY and is not taken.
+
+The slave's reset acts two or three fabric edges after ``fabric_rst_n``
+falls, because the synchronizer's retiming stages delay the assertion too.
+A master that is reset at once abandons its transfer, and its
+``ahb_wdata`` is then no longer valid. The ``INSTALL`` write therefore
+holds its request for two cycles after it samples the data. A reset that
+fell before the edge that sampled the data reaches the slave at the latest
+at the edge that would raise the request, and the reset wins. Without the
+hold, a reset that fell just before an ``INSTALL`` write's address phase
+let the slave install the stale bus data as {port, index}. Reads need no
+hold, since their command comes from the address phase and a read changes
+nothing.
 
 The minimum lengths of the interface document hold for this design:
 
@@ -504,7 +536,11 @@ gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
        and an install cut by a core reset), +test=fabric_reset (fabric
        reset of 8 cycles at 40 offsets, with a slow core side so that the
        abandoned command ends after the reset), +test=resets (both resets
-       alone and together at random points)
+       alone and together at random points), +test=install_reset (a
+       fabric reset falling at 40 points, 0.1 ns apart, from the address
+       phase of an ``INSTALL`` write into its data phase, with a master
+       that drives stale write data once it sees the reset: an install may
+       only take the value written before the reset)
    * - ``top_stats_tb``
      - ``stats_arbiter`` and four ``stats_bank``, with a macro model that
        writes plainly
@@ -520,24 +556,27 @@ gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
        the install, response and statistics rules of the interface
      - +test=traffic (partition resets released 1 to 4 cycles after the
        top, 16 installs from the registers with H^1 to H^4 checked at the
-       partition, count reads, then 64 statistics entries against the
-       events in the order sent), +test=core_reset (10 core resets
-       during installs and traffic, then installs, counts and statistics
-       correct)
+       partition, 6 count reads beside each install, then 64 statistics
+       entries against the events in the order sent), +test=core_reset
+       (10 core resets during installs and traffic, then installs, counts
+       and statistics correct). The stand-in takes a power word as four
+       consecutive beats with steady fields, accepts a word broken off
+       only when its own reset follows within p cycles, answers a count
+       read with four beats, and fails on a command to a port whose
+       response has not ended
 
-On the wide-bus RTL all of them also passed from a random start state
-(Verilator's ``--x-initial unique`` with ``+verilator+rand+reset+2``), and
-in the simulator's four-state mode. On the narrow bus ``top_install_tb``
-passes with seeds 1 to 5 from a random start state and with seed 1 in
-four-state mode. ``top_ahb_tb`` and ``top_stats_tb`` were not run again,
-because their designs did not change.
-
-``top_grebe_tb`` fails on the narrow bus, in both runs. Its partition
-stand-in still takes a 128-bit power word in one cycle and answers a count
-read with one 64-bit beat, so it reports every later beat of a power word
-as a second command while one is outstanding, and the testbench ends on
-its watchdog. The stand-in has to move to the beats of the interface
-before this testbench checks the top again.
+On the current RTL (the narrow bus with the ``INSTALL`` hold) every test of
+the four testbenches passes with seeds 1 to 3, both in two states and from
+a random start state (Verilator's ``--x-initial unique`` with
+``+verilator+rand+reset+2``), and with seed 1 in the simulator's
+four-state mode. ``top_grebe_tb`` also passes with seeds 4 to 10 in both
+two-state runs. Its stand-in judges no ``inst_valid`` in the first 8
+cycles, because from a random start state the bus and reset pipelines
+hold random bits until the raw reset has passed the top's synchronizer.
+In its four-state runs the simulator warns three times, before the first
+step of the testbench has ended, that the engine's ``unique case`` matches
+no item. The same run with violations treated as errors reports none, and
+the warnings were not looked into further.
 
 Each testbench was seen to fail on a changed copy of its design (a wrong
 reduction constant, a missing wait for the zero write, no wait for the
@@ -553,6 +592,14 @@ word, the bus left open to other commands during a power word, a count
 word taken at its third beat, the count beats collected in reverse, and a
 port's command ended at the first beat of a count response (caught only
 by the count reads that then never finish).
+``top_ahb_tb`` +test=install_reset fails on the slave without the
+``INSTALL`` hold (40 of 160 steps install the stale data). ``top_grebe_tb``
+fails on three beats of a power word, a power number changed inside a
+word, a count read let onto the bus inside a power word (caught only
+since the traffic test reads counts beside installs), a count read issued
+while the port's previous command is outstanding, a port's command ended
+at the first beat of a count response (only by the watchdog), and valid
+bits kept through reset in both the engine and the band.
 One change survives: arming the core side in reset changes nothing while
 resets keep their minimum length, because the request is always seen low
 before the core side leaves reset.
