@@ -37,11 +37,13 @@ puts "Partition [format {%.3f x %.3f} $port_width $port_height] um,\
   bank [format {%.3f x %.3f} $bank_width $bank_height] um"
 
 # Set the strip budget
-# Partition channels carry only the test and reset wires of the partition's
-# west edge, so they stay narrow and leave the width to the west region.
+# Partition channels carry no bus, so they stay narrow and leave the width
+# to the west region. The band must hold about 230 wires where it meets the
+# west region (install bus, four statistics channels and credits), and
+# 10 um of M4 and M6 give about 270 tracks after the router's reserve.
 set port_channel 4.32
 set east_margin 0.54
-set band_min 15.0
+set band_min 10.0
 set track_grid 0.192
 set port_bottom [expr { ceil($core_bottom / $track_grid) * $track_grid }]
 set band_height [expr { $core_top - $port_bottom - $port_height }]
@@ -74,14 +76,17 @@ puts "Bus band [format %.2f $band_height] um, west region\
   [format %.2f [expr { $west_right - $core_left }]] um wide"
 
 # Size the bank pair channels
-# A pair channel must keep 14 um of rows inside the row halos, because a
-# shorter row beside a macro gets no tap.
+# A pair channel holds the read-modify-write logic and the hold buffers of
+# its two banks, about 360 um2 at the clock tree stage, which needs 6 um of
+# rows inside the row halos at the placement density. Rows that short still
+# get a tap at each end, because the end caps are tap cells.
+set pair_rows_min 6.0
 set bank_total [expr { 4 * $bank_width }]
 set pair_channel [expr { ($west_right - $core_left - $bank_total - 1.08) / 2.0 }]
 set pair_rows [expr { $pair_channel - 2 * $::env(MACRO_ROWS_HALO_X) }]
-if { $pair_rows < 14.0 } {
+if { $pair_rows < $pair_rows_min } {
   utl::error FLW 903 "Bank pair channel is [format %.2f $pair_channel] um with\
-    [format %.2f $pair_rows] um of rows, under 14 um"
+    [format %.2f $pair_rows] um of rows, under $pair_rows_min um"
 }
 
 # Place the statistics banks in the west region

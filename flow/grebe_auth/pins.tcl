@@ -22,6 +22,21 @@ proc ports_matching { block patterns } {
   return $names
 }
 
+# List the scan ports of one partition's chains
+# Chains 12p to 12p+11 are partition p's own, and their ports stand beside
+# its ingress pins, since the partition has its scan pins on its south edge.
+proc partition_scan_ports { block port } {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]
+         && $chain < 48 && $chain / 12 == $port } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # Put each port's ingress under its partition and its egress over it
 # The span is the partition's own, so the wires to its pins run straight
 # across the rows below it and through the bus band above it.
@@ -35,8 +50,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set left [format %.3f [expr { [$box xMin] / double($dbu) + 1.0 }]]
   set right [format %.3f [expr { [$box xMax] / double($dbu) - 1.0 }]]
-  set south [ports_matching $block [list rx${port}_* mask${port}_*]]
+  set south [concat [ports_matching $block [list rx${port}_* mask${port}_*]] \
+    [partition_scan_ports $block $port]]
   set north [ports_matching $block [list tx${port}_* verdict${port}_*]]
+  if { [llength [partition_scan_ports $block $port]] != 24 } {
+    utl::error FLW 933 "Partition $port has [llength [partition_scan_ports $block $port]]\
+      scan ports at the top, not 24"
+  }
   puts "Partition $port: [llength $south] pins south, [llength $north] north, x $left to $right"
   set_io_pin_constraint -pin_names $south -region bottom:$left-$right
   set_io_pin_constraint -pin_names $north -region top:$left-$right
@@ -47,13 +67,22 @@ set centre [expr { [$die xCenter] / double($dbu) }]
 set_io_pin_constraint -pin_names core_clk \
   -region top:[format %.3f [expr { $centre - 2.0 }]]-[format %.3f [expr { $centre + 2.0 }]]
 
-# Put the bus, the fabric clock, the resets and the test ports on the west edge
-set west [ports_matching $block {ahb_* fabric_clk core_rst_n fabric_rst_n scan_* test_mode}]
+# Put the bus, the fabric clock, the resets and the top's test ports on the west edge
+set partition_scan {}
+foreach port {0 1 2 3} {
+  set partition_scan [concat $partition_scan [partition_scan_ports $block $port]]
+}
+set west {}
+foreach name [ports_matching $block {ahb_* fabric_clk core_rst_n fabric_rst_n scan_* test_mode}] {
+  if { [lsearch -exact $partition_scan $name] < 0 } {
+    lappend west $name
+  }
+}
 puts "West edge: [llength $west] pins"
 set_io_pin_constraint -pin_names $west -region left:*
 
 # Check that every port has a side
-set placed [concat $west core_clk]
+set placed [concat $west core_clk $partition_scan]
 foreach port {0 1 2 3} {
   set placed [concat $placed [ports_matching $block [list rx${port}_* mask${port}_* tx${port}_* verdict${port}_*]]]
 }
