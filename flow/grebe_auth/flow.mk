@@ -7,7 +7,7 @@ TOP_RESULTS  := $(TOP_WORK)/results
 TOP_LOGS     := $(TOP_WORK)/logs
 TOP_STAMPS   := $(TOP_WORK)/stamps
 TOP_THREADS  ?= 4
-TOP_CPUS     ?= 5-8
+TOP_CPUS     ?= 4-7
 
 # Inputs from synthesis and the partition flow
 # TOP_SYNTH names the target that brings the netlist up to date; set it
@@ -18,6 +18,7 @@ TOP_SDC      ?= $(CURDIR)/constraints/grebe_auth.func.sdc
 PORT_LEF     ?= $(CURDIR)/build/auth_port/results/auth_port.lef
 PORT_LIB     ?= $(CURDIR)/build/auth_port/results/auth_port_slow.lib
 PORT_LIB_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.lib
+PORT_GDS     ?= $(CURDIR)/build/auth_port/results/6_final.gds
 
 # The platform's own list is replaced on the command line because its
 # config.mk overwrites a design's. SDF* stays usable for the scan flops.
@@ -31,7 +32,8 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) PORT_GDS=$(PORT_GDS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(TOP_EXTRA)
 
 TOP_STAGE = $(TOP_DIR)/stage.sh $(TOP_STAMPS)
@@ -106,3 +108,31 @@ images-grebe_auth:
 route-estimate-grebe_auth: place-grebe_auth
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
+
+# Clock tree, routing and the final layout, each stage kept as a database
+# The clock tree's timing uses estimated wires, the global route's the
+# routed guides, and the final one the extracted parasitics.
+top_timing = TIMING_STAGE="$(1)" $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=$(2) \
+  > /dev/null && grep "^Timing of\|^Flow\|^Functional\|^worst slack\|^tns\|^Clock skew" $(TOP_LOGS)/$(2).log
+
+.PHONY: cts-grebe_auth
+cts-grebe_auth: place-grebe_auth
+	@$(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl,do-4_cts)
+	@grep "^Bank clocks\|^Clock skew" $(TOP_LOGS)/4_1_cts.log
+	@$(call top_timing,4_cts 4_cts placement,4_timing)
+
+.PHONY: route-grebe_auth
+route-grebe_auth: cts-grebe_auth
+	@$(call top_step,5_1_grt,4_1_cts,)
+	@$(call top_timing,5_1_grt 5_1_grt global_routing,5_timing)
+	@$(call top_step,5_2_route,5_1_grt,)
+	@$(call top_step,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc)
+
+# The final report writes the DEF and the parasitics, and the GDS merge
+# follows it.
+.PHONY: final-grebe_auth
+final-grebe_auth: route-grebe_auth
+	@$(call top_step,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc)
+	@STAGE_OUTPUT=$(TOP_RESULTS)/6_final.gds $(TOP_STAGE) 6_final 6_1_fill "$(TOP_DIR)/layer_rc.tcl $(PORT_GDS)" \
+	  "$(TOP_ORFS) do-6_report do-gds"
+	@$(call top_timing,6_final 6_final extracted,6_timing)

@@ -1,8 +1,28 @@
-# grebe_auth placed timing
+# grebe_auth stage timing
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_5_place_dp.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr { [info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_5_place_dp 3_place placement" }]
+lassign $stage odb sdc parasitics
+load_design $odb.odb $sdc.sdc
+
+# Take the parasitics of the stage
+# A built tree propagates its clocks, and the final layout reads the
+# extracted parasitics into each corner.
+if { $sdc ne "3_place" } {
+  set_propagated_clock [all_clocks]
+}
+if { $parasitics eq "extracted" } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif { $parasitics eq "global_routing" } {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts "Timing of $odb with $parasitics parasitics"
 
 # Report the flow's own constraints
 # They let scan_en switch, so its paths to the scan flops count here.
@@ -24,6 +44,7 @@ foreach corner $::env(CORNERS) {
 }
 report_tns -digits 1
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew}
+report_checks -corner fast -path_delay min -group_path_count 3
 
 # Group the failing setup endpoints by their start and end registers
 set worst [dict create]

@@ -1,0 +1,175 @@
+# grebe_auth timing after the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set master_db [ord::get_db]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the register clock arrivals of the core clock
+# Clock gates and blocks are no sinks of the register tree. The slow late
+# and the fast early arrival of each register are kept.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock core_clk] {
+    set inst [$pin instance]
+    if { [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock] } {
+      continue
+    }
+    if { 1 in [lmap out [get_pins -of_objects $inst -filter "direction == output"] { sta::is_clock $out }] } {
+      continue
+    }
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+# Return the earliest and latest arrival of one corner (0 slow, 1 fast)
+proc arrival_range { arrivals corner } {
+  set sorted [lsort -real [lmap item $arrivals { lindex $item $corner }]]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+set arrivals [register_arrivals]
+lassign [arrival_range $arrivals 0] earliest latest
+set fast_earliest [lindex [arrival_range $arrivals 1] 0]
+puts [format "Bank clocks: %d registers clocked from %.1f to %.1f ps at the slow corner" \
+  [llength $arrivals] $earliest $latest]
+
+# Collect the nets of the core clock tree
+# Each is driven by a buffer or an inverter of the tree. One of them feeds
+# the buffer of each bank.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF|INV|CKINV)} $master] } {
+    continue
+  }
+  set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+  if { $output eq "" || ![sta::is_clock $output] } {
+    continue
+  }
+  set net [[$inst findITerm [get_property $output lib_pin_name]] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lassign [[$inst findITerm [get_property $output lib_pin_name]] getAvgXY] found x y
+  lappend tree_nets [list $net $x $y [regexp {^(INV|CKINV)} $master]]
+}
+puts "Bank clocks: [llength $tree_nets] nets in the clock tree"
+
+# Hang each bank on the register tree, ahead of the registers
+# A bank may lead the earliest register by up to 30 ps of the skew budget,
+# which meets part of its 50 ps of input hold. Every tree net within
+# 100 um, and every buffer size, is tried and timed. A try that slows the
+# net's other sinks by more than 3 ps is refused.
+lassign $::env(BANK_CLOCK_LEAD) lead_min lead_max
+set centre [expr { ($lead_min + $lead_max) / 2.0 }]
+set reach [expr { 100.0 * $dbu }]
+set index 0
+set failed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeram_256x128" } {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set bank_net [$pin getNet]
+  set name "[$inst getName]/clk"
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set outside [expr { $pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - 2 * $dbu : $pin_x + 2 * $dbu }]
+  set buffer [odb::dbInst_create $block [$master_db findMaster [lindex $::env(BANK_CLOCK_BUFFERS) 0]] \
+    "bank_clock_buf_$index"]
+  $buffer setLocation [expr { int($outside) }] [expr { int($pin_y) }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $bank_net
+  set input [$buffer findITerm A]
+  set best ""
+  foreach candidate $tree_nets {
+    lassign $candidate net x y inverted
+    if { $inverted || abs($x - $pin_x) + abs($y - $pin_y) > $reach } {
+      continue
+    }
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    if { $sink eq "" } {
+      continue
+    }
+    set sink_arrival [get_property [get_pins $sink] arrival_max_rise]
+    $input connect $net
+    foreach size $::env(BANK_CLOCK_BUFFERS) {
+      $buffer swapMaster [$master_db findMaster $size]
+      estimate_parasitics -placement
+      set lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
+      set fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
+      set slowed [expr { [get_property [get_pins $sink] arrival_max_rise] - $sink_arrival }]
+      if { $slowed > 3.0 } {
+        set score [expr { 2000 + $slowed }]
+      } elseif { $lead >= $lead_min && $lead <= $lead_max } {
+        set score [expr { abs($lead - $centre) - 0.5 * $fast_lead }]
+      } else {
+        set score [expr { 1000 + abs($lead - $centre) }]
+      }
+      if { $best eq "" || $score < [lindex $best 0] } {
+        set best [list $score $net $size $lead $fast_lead]
+      }
+    }
+    $input disconnect
+  }
+  if { $best eq "" } {
+    utl::error FLW 952 "No tree net within reach of $name"
+  }
+  lassign $best score net size lead fast_lead
+  $input connect $net
+  $buffer swapMaster [$master_db findMaster $size]
+  $buffer setDoNotTouch 1
+  puts [format "Bank clocks: %s from %s on %s, %.1f ps ahead at the slow corner, %.1f at the fast" \
+    $name $size [$net getName] $lead $fast_lead]
+  if { $score >= 1000 } {
+    incr failed
+  }
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+if { $failed > 0 } {
+  utl::warn FLW 953 "$failed bank clock pins miss the lead of $lead_min to $lead_max ps"
+}
+
+# Read the constraints again on the built tree
+# The port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the skew of the levels
+# The partitions' own latency is in their timing views, so their pins
+# should lead the top's registers by about that much.
+set arrivals [register_arrivals]
+puts [format "Clock skew: top registers from %.1f to %.1f ps at the slow corner" {*}[arrival_range $arrivals 0]]
+puts [format "Clock skew: top registers from %.1f to %.1f ps at the fast corner" {*}[arrival_range $arrivals 1]]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master in {auth_port fakeram_256x128} } {
+    set pin_name "[$inst getName]/[expr { $master eq "auth_port" ? "core_clk" : "clk" }]"
+    puts [format "Clock skew: %s at %.1f ps (slow), %.1f ps (fast)" $pin_name \
+      [get_property [get_pins $pin_name] arrival_max_rise] [get_property [get_pins $pin_name] arrival_min_rise]]
+  }
+}
+
+# Repair setup, then hold
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
