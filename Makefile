@@ -28,12 +28,13 @@ include flow/grebe_auth/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench
+CI_FUNCTION_TOP := lock,design,bench,mutants
 
 test: test-function test-flow test-early
 	@echo "test: all CI checks passed"
 
 test-function:
-	$(SIGNOFF) run signoff/grebe_auth.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-grebe_auth -j $(THREADS)
+	$(SIGNOFF) run signoff/grebe_auth.toml --only $(CI_FUNCTION_TOP) --out $(SIGNOFF_OUT)/ci-grebe_auth -j $(THREADS)
 	$(SIGNOFF) run signoff/auth_port.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-auth_port -j $(THREADS)
 
 test-flow:
@@ -43,7 +44,8 @@ test-flow:
 
 test-early:
 	$(MAKE) synth-grebe_auth
+	$(MAKE) abstract-auth_port-ci
 	$(SIGNOFF) run signoff/auth_port.toml --early $(BUILD)/auth_port/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/ci-auth_port-early
-	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v --out $(SIGNOFF_OUT)/ci-grebe_auth-early
+	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v -D port_views=$(BUILD)/auth_port/ci/results --out $(SIGNOFF_OUT)/ci-grebe_auth-early
 
 .PHONY: help test test-function test-flow test-early

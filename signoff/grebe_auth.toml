@@ -1,6 +1,9 @@
 include = "signoff/grebe_auth.limits.toml"
 design = "designs/grebe_auth.json"
 
+[vars]
+port_views = "build/auth_port/results"
+
 [files]
 synth = "build/synth/grebe_auth/synth.v"
 def = "build/grebe_auth/results/6_final.def"
@@ -11,9 +14,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "auth_port"
-lef = "build/auth_port/results/auth_port.lef"
+lef = "$port_views/auth_port.lef"
 gds = "build/auth_port/results/6_final.gds"
-lib = { slow = "build/auth_port/results/auth_port_slow.lib", fast = "build/auth_port/results/auth_port_fast.lib" }
+lib = { slow = "$port_views/auth_port_slow.lib", typical = "$port_views/auth_port_typical.lib", fast = "$port_views/auth_port_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
