@@ -7,7 +7,7 @@ BUILD ?= build
 THREADS ?= 4
 
 help:
-	@echo "targets: model bench synth place signoff views test"
+	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff test"
 
 # Tool invocations, synthesis and equivalence
 include tools/tools.mk
@@ -48,4 +48,13 @@ test-early:
 	$(SIGNOFF) run signoff/auth_port.toml --early $(BUILD)/auth_port/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/ci-auth_port-early
 	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v -D port_views=$(BUILD)/auth_port/ci/results --out $(SIGNOFF_OUT)/ci-grebe_auth-early
 
-.PHONY: help test test-function test-flow test-early
+# Sign-off of every level from the committed files: the partition to GDS
+# and its views, then the top on those views, then the command on each
+signoff:
+	$(MAKE) final-auth_port
+	$(MAKE) abstract-auth_port
+	$(MAKE) final-grebe_auth
+	$(SIGNOFF) run signoff/auth_port.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/grebe_auth.toml -j $(THREADS)
+
+.PHONY: help test test-function test-flow test-early signoff

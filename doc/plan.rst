@@ -88,6 +88,17 @@ Main sizes
      - 0.5 a cycle over four ports
      - one event per minimum frame, one frame every 8 cycles a port
 
+The first synthesis of the full RTL at LANES = 4 corrected the planned
+sizes. The partition has about 29,900 instances against the 25,000 planned
+(each GHASH lane about 4,500, under the 4,800 planned; the control units,
+the tag queues and the install target take the rest), and about 4,400 um2 of
+standard cells against 3,500. The top's own logic has about 10,400
+instances against 14,000, most of its bus registers being behind clock
+gates. The partition is therefore sized from its netlist at the specified
+52% start utilization (see the partition floorplan section), and the strip
+was re-planned for it (design review, rows D-2 and D-3). The constraints
+section gives the synthesis runs behind these figures.
+
 LANES is a parameter of the RTL. Only 4 keeps both the four power macros
 of the memory list and one pass per minimum-size frame: 3 lanes take two
 passes (36 Gb/s), and 5 or 6 lanes need 5 or 6 power macros.
