@@ -25,6 +25,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
@@ -32,10 +33,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Floorplan
 # Sizes are derived in the floorplan section of the plan: the synthesized
-# cells fill 52% of the rows, with three facing macro pairs, 388 rows, and
-# 18.36 um of rows under the macros.
-export DIE_AREA  = 0 0 166.428 106.92
-export CORE_AREA = 1.08 1.08 165.348 105.84
+# cells fill 52% of the rows, with three facing macro pairs, 406 rows, and
+# 23.22 um of rows under the macros. The height is the tallest that the
+# top's strip takes with the macros flush against the core top.
+export DIE_AREA  = 0 0 158.868 110.7
+export CORE_AREA = 0.54 0.54 158.328 110.16
 
 export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
 export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
@@ -58,6 +60,8 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export SCAN_CHAINS          = 12
+export SCAN_CLOCK_CHAINS    = core_clk 12
+export SCAN_PORT_SIDE       = south
 export SCAN_CHAIN_MAX_FLOPS = 600
 export SCAN_SYNC_PATTERN    = *stage1*
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
@@ -72,17 +76,22 @@ export PLACE_DENSITY          = 0.62
 
 # Clock tree
 # The constraints are read again once the tree exists, so that the port
-# budgets count from the registers' mean clock arrival. The memory clock
-# pins must reach the tree 20 to 30 ps ahead of the earliest register at the
-# slow corner, which the skew budget allows.
+# budgets count from the registers' mean clock arrival. The skew budget lets
+# the memory clock pins run up to 30 ps ahead of the earliest register. The
+# search aims at 15 to 25 ps on a global route, because the extracted layout
+# read the lead up to 8 ps larger.
 export POST_CTS_TCL           = $(PORT_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_CONSTRAINTS       = $(SDC_FILE)
-export MEMORY_CLOCK_LEAD      = 20 30
+export MEMORY_CLOCK_LEAD      = 15 25
+export MEMORY_CLOCK_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MEMORY_CLOCK_BUFFERS   = BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(PORT_FLOW_DIR)/route_repair.tcl
 
 # Checks
 # The synthesized cells start at 52% of the rows. Scan flops, port buffers
@@ -92,3 +101,9 @@ export FLOORPLAN_UTIL_MAX         = 0.62
 export FLOORPLAN_CHANNEL_ROWS_MIN = 14
 export FLOORPLAN_TOP_LAYER        = M6
 export SCAN_ENABLE_MAX_FANOUT     = 40
+
+# The partition's shares of the skew budget: registers among themselves,
+# memories ahead of the earliest register, and both together.
+export CLOCK_REGISTER_SKEW_MAX  = 25
+export CLOCK_MEMORY_LEAD_MAX    = 30
+export CLOCK_PARTITION_SKEW_MAX = 55

@@ -2,30 +2,20 @@
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
-# Read the register clock arrivals
-# Memories and clock gates are no sinks of the register tree.
-proc register_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    set inst [$pin instance]
-    if { [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock] } {
-      continue
-    }
-    if { 1 in [lmap out [get_pins -of_objects $inst -filter "direction == output"] { sta::is_clock $out }] } {
-      continue
-    }
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-  }
-  return $arrivals
-}
-
-# Return the earliest and latest arrival of one corner (0 slow, 1 fast)
-proc arrival_range { arrivals corner } {
-  set sorted [lsort -real [lmap item $arrivals { lindex $item $corner }]]
-  return [list [lindex $sorted 0] [lindex $sorted end]]
-}
+# Time the memory clocks on routed wires
+# The placement estimate misread the memory leads by up to 30 ps against
+# the extracted layout, while a global route read them within 5 ps. Every
+# try below is therefore routed before it is timed. This route only serves
+# the search, and the global route step routes the design afresh.
+lassign $::env(MEMORY_CLOCK_LAYERS) signal_layers clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::memory_clock_estimate route_and_estimate
 set arrivals [register_arrivals]
 lassign [arrival_range $arrivals 0] earliest latest
 puts [format "Memory clocks: %d registers clocked from %.1f to %.1f ps at the slow corner" \
@@ -49,39 +39,15 @@ proc is_blocked { blocked x y } {
   return 0
 }
 
-# Return the driving iterm of a net, or nothing at a port
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Time one try and keep it if it beats the best so far
-# Of the tries that meet the lead at the slow corner, those near its middle
-# and with more lead at the fast corner, where hold binds, win. A try that
-# slows the branch it hangs on by more than 3 ps is refused, so that the
-# registers behind it keep their place in the skew budget.
-proc try_memory { name tap size place } {
-  upvar 1 best best earliest earliest fast_earliest fast_earliest lead_min lead_min lead_max lead_max
-  lassign $tap net branch_x branch_y child child_arrival
-  estimate_parasitics -placement
-  set lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
-  set fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
-  set centre [expr { ($lead_min + $lead_max) / 2.0 }]
-  set slowed [expr { [get_property [get_pins $child] arrival_max_rise] - $child_arrival }]
-  if { $slowed > 3.0 } {
-    set score [expr { 2000 + $slowed }]
-  } elseif { $lead >= $lead_min && $lead <= $lead_max } {
-    set score [expr { abs($lead - $centre) - 0.5 * $fast_lead }]
-  } else {
-    set score [expr { 1000 + abs($lead - $centre) }]
-  }
-  if { $best eq "" || $score < [lindex $best 0] } {
-    set best [list $score $tap $size $place $lead $fast_lead]
-  }
+# Put a memory back on its leaf and remove its buffer
+# Where no try keeps within the skew budget, the memory stays balanced with
+# the registers, and delay cells meet its hold.
+proc keep_on_leaf { pin buffer leaf } {
+  set net [[$buffer findITerm Y] getNet]
+  $pin disconnect
+  $pin connect $leaf
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 
 # Move each memory up its own branch of the tree
@@ -95,6 +61,7 @@ set fast_earliest [lindex [arrival_range $arrivals 1] 0]
 set master_db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set memories {}
+set memory_names {}
 set index 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -103,6 +70,7 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm clk]
   set leaf [$pin getNet]
   set name "[$inst getName]/clk"
+  lappend memory_names $name
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$inst getBBox]
   set outside [expr { $pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - 3 * $dbu : $pin_x + 3 * $dbu }]
@@ -112,10 +80,8 @@ foreach inst [$block getInsts] {
   set net $leaf
   set child [net_driver $net]
   while { $child ne "" && [string match BUFx* [[[$child getInst] getMaster] getName]] } {
-    set child_input "[[$child getInst] getName]/A"
     set net [[[$child getInst] findITerm A] getNet]
-    lassign [$child getAvgXY] found child_x child_y
-    lappend levels [list $net $child_x $child_y $child_input [get_property [get_pins $child_input] arrival_max_rise]]
+    lappend levels [tap_level $net [[$child getInst] findITerm A]]
     set child [net_driver $net]
   }
 
@@ -150,13 +116,18 @@ foreach inst [$block getInsts] {
     utl::error FLW 962 "No level of its branch can serve $name."
   }
   lassign $best score level size place lead fast_lead
+  if { $score >= 2000 } {
+    keep_on_leaf $pin $buffer $leaf
+    puts "Memory clocks: $name stays on its leaf, since every try breaks the skew budget"
+    continue
+  }
   set net [lindex $level 0]
   $input connect $net
   $buffer setLocation {*}[lmap value $place { expr { int($value) } }]
   $buffer swapMaster [$master_db findMaster $size]
   puts [format "Memory clocks: %s from %s on %s, %.1f ps ahead at the slow corner, %.1f at the fast" \
     $name $size [$net getName] $lead $fast_lead]
-  lappend memories [list $buffer $name $levels]
+  lappend memories [list $buffer $name $levels $pin $leaf]
   incr index
 }
 
@@ -165,15 +136,18 @@ foreach inst [$block getInsts] {
 # lead, so this search has the finer steps of every buffer size.
 global_connect
 detailed_placement
+set kept {}
 foreach memory $memories {
-  lassign $memory buffer name levels
+  lassign $memory buffer name levels pin leaf
   set input [$buffer findITerm A]
   $input disconnect
 
-  # Take each level's arrival afresh, since the other memories hang on too
-  estimate_parasitics -placement
+  # Take each level's arrivals afresh, since the other memories hang on too
+  route_and_estimate
   set levels [lmap level $levels {
-    lreplace $level 4 4 [get_property [get_pins [lindex $level 3]] arrival_max_rise]
+    lreplace $level 3 3 [lmap item [lindex $level 3] {
+      list [lindex $item 0] [get_property [get_pins [lindex $item 0]] arrival_max_rise]
+    }]
   }]
   set best ""
   foreach level $levels {
@@ -185,17 +159,39 @@ foreach memory $memories {
     $input disconnect
   }
   lassign $best score level size
+  if { $score >= 2000 } {
+    keep_on_leaf $pin $buffer $leaf
+    puts "Memory clocks: $name goes back to its leaf, since every try breaks the skew budget"
+    continue
+  }
   $input connect [lindex $level 0]
   $buffer swapMaster [$master_db findMaster $size]
   $buffer setDoNotTouch 1
+  lappend kept $memory
 }
+set memories $kept
 detailed_placement
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Send back a memory that legalization left over the lead
+set returned 0
+foreach memory $memories {
+  lassign $memory buffer name levels pin leaf
+  if { $earliest - [get_property [get_pins $name] arrival_max_rise] > $lead_max } {
+    $buffer setDoNotTouch 0
+    keep_on_leaf $pin $buffer $leaf
+    puts "Memory clocks: $name goes back to its leaf, since legalization left it over the lead"
+    incr returned
+  }
+}
+if { $returned > 0 } {
+  estimate_parasitics -global_routing
+}
 
 # Check the lead at both corners after legalization
 set failed 0
-foreach memory $memories {
-  set name [lindex $memory 1]
+foreach name $memory_names {
   set slow_lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
   set fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
   puts [format "Memory clocks: %s leads by %.1f ps (slow) and %.1f ps (fast)" $name $slow_lead $fast_lead]
@@ -206,6 +202,8 @@ foreach memory $memories {
 if { $failed > 0 } {
   utl::warn FLW 961 "$failed memory clock pins miss the lead of $lead_min to $lead_max ps."
 }
+puts [format "Memory clocks: registers from %.1f to %.1f ps at the slow corner with the memories hung" \
+  {*}[arrival_range [register_arrivals] 0]]
 
 # Read the constraints again on the built tree
 # The port budgets then count from the registers' mean clock arrival.

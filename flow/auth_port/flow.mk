@@ -59,9 +59,10 @@ AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placem
 AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement); \
   cat $(AUTH_PORT_FLOW)/place_repair.tcl
 AUTH_PORT_INPUTS_4_1_cts               = $(call auth_port_sections,Common|Clock tree); \
-  cat $(AUTH_PORT_FLOW)/cts_repair.tcl
+  cat $(AUTH_PORT_FLOW)/cts_repair.tcl $(AUTH_PORT_FLOW)/clock_arrivals.tcl
 AUTH_PORT_INPUTS_5_1_grt               = $(call auth_port_sections,Common|Clock tree|Routing)
-AUTH_PORT_INPUTS_5_2_route             = $(call auth_port_sections,Common|Routing)
+AUTH_PORT_INPUTS_5_2_route             = $(call auth_port_sections,Common|Routing); \
+  cat $(AUTH_PORT_FLOW)/route_repair.tcl
 AUTH_PORT_INPUTS_5_3_fillcell          = $(call auth_port_sections,Common|Routing)
 AUTH_PORT_INPUTS_6_1_fill              = $(call auth_port_sections,Common|Routing)
 AUTH_PORT_INPUTS_6_report              = $(call auth_port_sections,Common|Routing)
@@ -164,6 +165,11 @@ auth_port_check = ODB_FILE=$(2) CHECK_EXPECT='$(3)' $(call auth_port_orfs,$(1),r
 check-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 	$(call auth_port_check,$(AUTH_PORT_BUILD),$<,pass)
 
+# Skew of the routed partition against its shares of the budget
+clock-check-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
+	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/clock_check.tcl RUN_LOG_NAME_STEM=check_clock)
+
 # CI flow through global placement
 auth_port_flow_check = ODB_FILE=$(2) SDC_SOURCE=$(3) CHECK_EXPECT='$(4)' $(call auth_port_orfs,$(1),run \
 	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/flow_check.tcl RUN_LOG_NAME_STEM=check_flow_$(notdir $(basename $(3))))
@@ -189,13 +195,26 @@ check-auth_port-bad: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
 
 # Abstract for the top, one corner a session
 # The views come from the routed layout with its extracted parasitics, since
-# the top balances its tree against the partition's real clock latency.
+# the top balances its tree against the partition's real clock latency. The
+# top's sign-off also reads a typical view.
+AUTH_PORT_CORNERS_ABSTRACT := slow fast typical
+
+# Write the LEF and the three timing views ($(1) folder, $(2) database, $(3) constraints, $(4) parasitics)
+define auth_port_abstract
+	grep -v '^set_driving_cell' $(1)/results/$(3) > $(1)/results/abstract.sdc
+	$(foreach corner,$(AUTH_PORT_CORNERS_ABSTRACT),ODB_FILE=$(2) ABSTRACT_SDC=abstract.sdc ABSTRACT_SPEF=$(4) \
+	  $(call auth_port_orfs,$(1),run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner)) && ) true
+	cd $(1)/results && ls -l auth_port.lef $(foreach corner,$(AUTH_PORT_CORNERS_ABSTRACT),auth_port_$(corner).lib)
+endef
+
 abstract-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
-	grep -v '^set_driving_cell' $(AUTH_PORT_BUILD)/results/6_final.sdc > $(AUTH_PORT_BUILD)/results/6_abstract.sdc
-	ODB_FILE=$< ABSTRACT_SDC=6_abstract.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=slow \
-	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow)
-	ODB_FILE=$< ABSTRACT_SDC=6_abstract.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run CORNERS=fast \
-	  RUN_SCRIPT=$(AUTH_PORT_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast)
+	$(call auth_port_abstract,$(AUTH_PORT_BUILD),$<,6_final.sdc,$(AUTH_PORT_BUILD)/results/6_final.spef)
+
+# Views from the CI's global placement, with ideal clocks and estimated
+# wires, for the top's early check in CI
+abstract-auth_port-ci: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
+	$(call auth_port_abstract,$(AUTH_PORT_BUILD)/ci,$<,2_floorplan.sdc,)
 
 # Layout picture
 picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
@@ -206,5 +225,5 @@ picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 auth-port-force:
 
 .PHONY: place-auth_port floorplan-auth_port cts-auth_port groute-auth_port route-auth_port final-auth_port \
-	route-estimate-auth_port check-auth_port ci-auth_port check-auth_port-bad \
-	abstract-auth_port picture-auth_port auth-port-force
+	route-estimate-auth_port check-auth_port clock-check-auth_port ci-auth_port check-auth_port-bad \
+	abstract-auth_port abstract-auth_port-ci picture-auth_port auth-port-force

@@ -39,9 +39,15 @@ set lane_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 2 }]
 
 # Double the M5 straps over each channel
 # The extra straps sit half a pitch off the base ones, which halves the pitch
-# over the XOR arrays and the clock buffers of the lanes.
+# over the XOR arrays and the clock buffers of the lanes. A short macro
+# (u_seqcnt) leaves rows under it that open into its channel, and the clock
+# tree's root stands there, so the doubled straps start at that macro's
+# west edge.
 for { set index 0 } { $index + 1 < [llength $macro_boxes] } { incr index 2 } {
   set channel_left [lindex $macro_boxes $index 1]
+  if { [lindex $macro_boxes $index 2] > $lane_bottom + 0.01 } {
+    set channel_left [lindex $macro_boxes $index 0]
+  }
   set channel_right [lindex $macro_boxes [expr { $index + 1 }] 0]
   set first [expr { ceil(($channel_left - $core_left - 1.08 - $strap_pitch / 2) / $strap_pitch) }]
   set offset [expr { 1.08 + $strap_pitch / 2 + $first * $strap_pitch }]

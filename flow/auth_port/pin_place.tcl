@@ -4,18 +4,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort the ports by side
-# Ingress comes from the port parser and the cipher block to the south. Egress,
-# the install bus and the statistics channel go to the top's bus band to the
-# north, and so do the clock and the pipelined reset. Test ports enter from
-# the west, where the top keeps its test and reset logic.
+# Ingress comes from the port parser and the cipher block to the south, and
+# the scan chains end there too, right over the top's scan pins of this
+# partition. Egress, the install bus and the statistics channel go to the
+# top's bus band to the north, and so do the clock and the pipelined reset.
+# scan_en and test_mode enter from the west, where the top keeps its test
+# and reset logic.
 set sides [dict create north {} south {} west {}]
 foreach port [$block getBTerms] {
   set name [$port getName]
-  if { [regexp {^(rx|mask)_} $name] } {
+  if { [regexp {^(rx|mask)_} $name] || [regexp {^scan_(in|out)\[} $name] } {
     dict lappend sides south $name
   } elseif { [regexp {^(tx|verdict|inst|rsp|stat)_} $name] || $name in {core_clk core_rst_n} } {
     dict lappend sides north $name
-  } elseif { [regexp {^scan_} $name] || $name eq "test_mode" } {
+  } elseif { $name in {scan_en test_mode} } {
     dict lappend sides west $name
   } elseif { [$port getSigType] ni {POWER GROUND} } {
     utl::error FLW 930 "Port $name has no side."

@@ -196,11 +196,11 @@ foreach port [$block getBTerms] {
   if { [$port getSigType] in {POWER GROUND} } {
     continue
   }
-  if { [regexp {^(rx|mask)_} $name] } {
+  if { [regexp {^(rx|mask)_} $name] || [regexp {^scan_(in|out)\[} $name] } {
     set want south
   } elseif { [regexp {^(tx|verdict|inst|rsp|stat)_} $name] || $name in {core_clk core_rst_n} } {
     set want north
-  } elseif { [regexp {^scan_} $name] || $name eq "test_mode" } {
+  } elseif { $name in {scan_en test_mode} } {
     set want west
   } else {
     fail pin_sides "$name has no side in the plan"

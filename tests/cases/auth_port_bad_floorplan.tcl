@@ -32,11 +32,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Put an egress pin on the south edge and an install pin on M7
+# Put an egress pin on the south edge, a scan pin on the west edge and an
+# install pin on M7
 place_pin -pin_name tx_valid -layer M5 -location {40.0 0.0} -pin_size {0.024 0.6}
+place_pin -pin_name {scan_out[3]} -layer M4 -location {0.0 6.0} -pin_size {0.6 0.024}
 set die_top [expr { [[$block getDieArea] yMax] / double($dbu) }]
 place_pin -pin_name inst_valid -layer M7 -location [list 60.0 $die_top] -pin_size {0.032 0.6}
-puts "Fault: tx_valid on the south edge, inst_valid on M7"
+puts "Fault: tx_valid on the south edge, scan_out\[3\] on the west edge, inst_valid on M7"
 
 # Join the first two scan chains into one
 # Port buffers may sit between scan_in and the first flop, so the walk
