@@ -28,7 +28,7 @@ include flow/grebe_auth/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench
-CI_FUNCTION_TOP := lock,design,bench,mutants
+CI_FUNCTION_TOP := lock,design,bench,coverage,mutants
 
 test: test-function test-flow test-early
 	@echo "test: all CI checks passed"
