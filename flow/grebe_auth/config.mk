@@ -85,7 +85,8 @@ export PLACE_DENSITY          = 0.70
 # Clock tree
 # The banks leave the tree while it is built and then hang on it 15 to
 # 30 ps ahead of the registers at the slow corner, within the macro tap of
-# the skew budget. The constraints are read again on the built tree, so
+# the skew budget. Each partition's pin is delayed until its ports' setup
+# and hold slacks are balanced. The constraints are read again on the built tree, so
 # that the port budgets count from the registers' mean clock arrival.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_detach.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
@@ -93,6 +94,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS        = $(SDC_FILE)
 export BANK_CLOCK_LEAD        = 15 30
 export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export PORT_CLOCK_BUFFERS     = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
 # Final layout

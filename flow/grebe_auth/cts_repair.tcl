@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master_db [ord::get_db]
+
+# Read the constraints again on the built tree
+# The port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -30,11 +35,136 @@ proc arrival_range { arrivals corner } {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
+# Wire a chain of buffers from a tree net to a pin's net
+proc connect_chain { block chain tree_net port_net prefix } {
+  foreach buffer $chain {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+  }
+  set previous $tree_net
+  set index 0
+  foreach buffer $chain {
+    [$buffer findITerm A] connect $previous
+    if { $index == [llength $chain] - 1 } {
+      set next $port_net
+    } else {
+      set next [$block findNet "${prefix}_$index"]
+      if { $next eq "NULL" } {
+        set next [odb::dbNet_create $block "${prefix}_$index"]
+      }
+    }
+    [$buffer findITerm Y] connect $next
+    set previous $next
+    incr index
+  }
+}
+
 set arrivals [register_arrivals]
 lassign [arrival_range $arrivals 0] earliest latest
 set fast_earliest [lindex [arrival_range $arrivals 1] 0]
 puts [format "Bank clocks: %d registers clocked from %.1f to %.1f ps at the slow corner" \
   [llength $arrivals] $earliest $latest]
+
+# Return the worst setup and hold slack of a list of pins
+proc worst_slacks { pins } {
+  set setup 1e9
+  set hold 1e9
+  foreach pin $pins {
+    set setup [expr { min($setup, [get_property $pin slack_max]) }]
+    set hold [expr { min($hold, [get_property $pin slack_min]) }]
+  }
+  return [list $setup $hold]
+}
+
+# Delay each partition's clock until its ports are balanced
+# The tree builder balances a partition's pin by the latest sink in its
+# view, which leaves the partition's registers ahead of the top's. The
+# partition's port budgets count from the mean of its own registers, which
+# the view does not give, so the delay is found by timing instead: a chain
+# of buffers at the pin is sized for the best of the worst setup and the
+# worst hold slack at the partition's inputs and the top's outputs that it
+# drives. Both corners count, with scan_en low as in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "auth_port" } {
+    continue
+  }
+  set name "[$inst getName]/core_clk"
+  set pin [$inst findITerm core_clk]
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$iterm isClocked] } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lappend ends [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } else {
+      foreach port [$net getBTerms] {
+        lappend ends [get_ports [$port getName]]
+      }
+    }
+  }
+  lassign [worst_slacks $ends] setup hold
+  set best [list [expr { min($setup, $hold) }] 0 "" [get_property [get_pins $name] arrival_max_rise] $setup $hold]
+
+  # Try chains of one to six buffers of each size
+  set tree_net [$pin getNet]
+  set port_net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $pin disconnect
+  $pin connect $port_net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set chain {}
+  for { set length 1 } { $length <= 6 } { incr length } {
+    set buffer [odb::dbInst_create $block [$master_db findMaster [lindex $::env(PORT_CLOCK_BUFFERS) 0]] \
+      "[$inst getName]_clock_buf_$length"]
+    $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) + $dbu }]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    connect_chain $block $chain $tree_net $port_net "[$inst getName]_clock"
+    foreach size $::env(PORT_CLOCK_BUFFERS) {
+      foreach buffer $chain {
+        $buffer swapMaster [$master_db findMaster $size]
+      }
+      estimate_parasitics -placement
+      lassign [worst_slacks $ends] setup hold
+      if { min($setup, $hold) > [lindex $best 0] } {
+        set best [list [expr { min($setup, $hold) }] $length $size \
+          [get_property [get_pins $name] arrival_max_rise] $setup $hold]
+      }
+    }
+  }
+
+  # Keep the best chain, or none
+  lassign $best score length size reached setup hold
+  foreach buffer [lrange $chain $length end] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+  }
+  set chain [lrange $chain 0 [expr { $length - 1 }]]
+  if { $length == 0 } {
+    $pin disconnect
+    $pin connect $tree_net
+  } else {
+    connect_chain $block $chain $tree_net $port_net "[$inst getName]_clock"
+    foreach buffer $chain {
+      $buffer swapMaster [$master_db findMaster $size]
+      $buffer setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if { [string match "[$inst getName]_clock*" [$net getName]] && [llength [$net getITerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "Partition clocks: %s behind %d buffers %s at %.1f ps (slow), ports %.1f ps setup, %.1f ps hold" \
+    $name $length $size $reached $setup $hold]
+}
+unset_case_analysis [get_ports scan_en]
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Collect the nets of the core clock tree
 # Each is driven by a buffer or an inverter of the tree. One of them feeds
@@ -142,13 +272,6 @@ if { $failed > 0 } {
   utl::warn FLW 953 "$failed bank clock pins miss the lead of $lead_min to $lead_max ps"
 }
 
-# Read the constraints again on the built tree
-# The port budgets then count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # Report the skew of the levels
 # The partitions' own latency is in their timing views, so their pins
 # should lead the top's registers by about that much.
@@ -164,9 +287,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair setup, then hold
+# Repair setup, then hold in each state of scan_en
+# scan_en has its input delay at the ideal clock edge, so on the built tree
+# every scan flop's SE pin misses hold by about the tree's latency, and a
+# repair with scan_en free would spend its buffers there. scan_en only
+# switches between shift and capture, so hold is repaired once with it low
+# (functional paths) and once with it high (the chains).
 repair_timing_helper -setup
-repair_timing_helper -hold
+foreach level {0 1} {
+  set_case_analysis $level [get_ports scan_en]
+  puts "Hold repair with scan_en at $level"
+  repair_timing_helper -hold
+}
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement
 estimate_parasitics -placement
