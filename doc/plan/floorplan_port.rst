@@ -25,18 +25,26 @@ Sizes
 ~~~~~
 
 The outline is set by the specification's start utilization of 52%, the
-standard-cell area of the synthesized netlist over the placeable rows. The
-netlist of ``make synth-auth_port`` holds 4,386.2 um2 of standard cells
-(11,953.9 um2 in all, less 7,567.7 um2 for the six memories by their
-Liberty area, which is 2% below their 7,724.6 um2 outline). The rows must
-then cover 4,386.2 / 0.52 = 8,435 um2.
+standard-cell area of the synthesized netlist over the placeable rows, and
+by the top's strip. The partitions stand in a row under the top's bus
+band, which leaves a partition at most 112.3 um of height. Their width
+comes out of the 744 um strip after the west region and the three 4.32 um
+channels, about 158.5 um each.
 
-The height stays at 106.92 um, because the top's strip has no room for a
-taller partition under its bus band. Every micron of core width adds
-104.76 um2 of rows: 18.36 um under the macros and 86.4 um in the channels.
-The core of the placement trial, 152.82 um wide with its bottom moved down
-to 1.08 um, gives 7,235 um2, so the core must grow by 11.45 um to
-164.27 um, which is 3,042 sites.
+The netlist of ``make synth-auth_port`` on the RTL of commit 7e17df1 holds
+4,422.4 um2 of standard cells (11,990.1 um2 in all, less 7,567.7 um2 for
+the six memories by their Liberty area). The rows must then cover
+4,422.4 / 0.52 = 8,504.6 um2.
+
+The height is set first. A macro bottom must lie on the 2.16 um grid, and
+the core top is the first row boundary above the 84 um columns, so the
+die can be 108.54, 110.7 or 112.86 um high. The highest that fits is
+110.7 um, with the macro bottoms at 25.92 um. The core keeps 0.54 um (two
+rows) to the die edge on every side, which leaves a wider core in the same
+die than the earlier 1.08 um. The macros and their halos take 8,789.0 um2
+of any such core, because the columns keep their size and only
+the channels change. The core must then be (8,504.6 + 8,789.0) / 109.62 =
+157.76 um wide, rounded up to 2,922 sites.
 
 .. list-table::
    :header-rows: 1
@@ -45,39 +53,43 @@ to 1.08 um, gives 7,235 um2, so the core must grow by 11.45 um to
      - size
      - derivation
    * - die
-     - 166.428 x 106.92 um
-     - core plus 1.08 um on every side
+     - 158.868 x 110.7 um
+     - core plus 0.54 um on every side
    * - core
-     - 164.268 x 104.76 um, (1.08, 1.08) to (165.348, 105.84)
-     - 3,042 sites across, 388 rows up
+     - 157.788 x 109.62 um, (0.54, 0.54) to (158.328, 110.16)
+     - 2,922 sites across, 406 rows up
    * - macro columns
      - 6 x 16.72 um = 100.32 um
      - five ``fakeram_256x128`` (84 um tall), one ``fakeram_256x64`` (42 um)
    * - channel
-     - 21.24 um, 18.2 um of rows
+     - 19.084 um, 16.08 um of rows
      - the width left over, less two 0.108 um gaps between backs, split
        evenly
    * - halo
      - 1.5 um at the sides, 2.0 um below
      - rows are cut and hard placement blockages laid over it
    * - rows under the macros
-     - 18.36 um (68 rows)
-     - macro bottom at 21.6 um less the halo, down to the core bottom
+     - 23.22 um (86 rows)
+     - macro bottom at 25.92 um less the halo, down to the core bottom
    * - placeable rows
-     - 8,419.7 um2
+     - 8,507.7 um2
      - core less the macros and their halos, read off the floorplan
    * - utilization at the start
-     - 52.1%
-     - 4,386.2 um2 of synthesized cells
-   * - utilization after the scan swap
-     - 56.9%
-     - each of the 5,532 flops grows by 0.0729 um2, 403.3 um2 in all
+     - 51.98%
+     - 4,422.4 um2 of synthesized cells
+   * - utilization after global placement
+     - 58.0%
+     - after the scan swap, port buffers and the scan enable tree
+
+In the top's strip this outline leaves a bus band of 123.39 - 0.576 -
+110.7 = 12.1 um over the partitions, and a west region of 89.6 um when
+partition 3 keeps the 0.54 um east margin.
 
 The macro bottoms lie on a 2.16 um grid from the die origin, which the rows
 (0.27 um) and the M4 tracks (0.048 um) share. The fakeram pins then sit on
 M4 tracks and each bottom edge on a row boundary. The core top is the first
 row boundary above the 84 um columns, so no row is left above a macro. The
-42 um ``u_seqcnt`` column stops 1.2 um below the core top, inside its own
+42 um ``u_seqcnt`` column stops 0.24 um below the core top, inside its own
 halo. The core x values keep every column on the 0.054 um site grid, and
 the abutting backs of neighbouring pairs are rounded apart by at most one
 site.
@@ -86,13 +98,8 @@ Utilization counts standard-cell area over the placeable rows. Taps,
 endcaps and macros are left out of the cell area. The check script reads
 both from the placed database, so the figure follows any change of the
 outline. After the scan swap, the port buffers, the scan enable tree and
-the placer's own repair, global placement reads 60.1%. The check allows
-62%, two points above that.
-
-For the top, four partitions and three channels of 4.38 um take 679.9 um
-of the strip. At the strip's 744 um that leaves 64 um for the west region,
-and a west region of 80 um would need a strip 128.8 um high. The run record
-"auth_port placement" gives the options.
+the placer's own repair, global placement reads 59.7% and detailed
+placement 58.0%. The check allows 62%.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -109,32 +116,32 @@ Macro columns
      - ``u_power[0]``
      - MY
      - channel 1
-     - (1.08, 21.6)
+     - (0.54, 25.92)
    * - 2
      - ``u_power[1]``
      - R0
      - channel 1
-     - (39.096, 21.6)
+     - (36.396, 25.92)
    * - 3
      - ``u_window``
      - MY
      - channel 2
-     - (55.944, 21.6)
+     - (53.244, 25.92)
    * - 4
      - ``u_power[2]``
      - R0
      - channel 2
-     - (93.96, 21.6)
+     - (89.1, 25.92)
    * - 5
      - ``u_seqcnt``
      - MY
      - channel 3
-     - (110.808, 62.64)
+     - (105.948, 66.96)
    * - 6
      - ``u_power[3]``
      - R0
      - channel 3
-     - (148.608, 21.6)
+     - (141.588, 25.92)
 
 Six macros in facing pairs give three channels for four lanes, so one
 channel must serve two power macros. Lanes 0 and 1 settle together in the
@@ -142,7 +149,7 @@ west channel, so ``u_power[0]`` and ``u_power[1]`` face it. The centre
 channel takes lane 2 and the replay window, and it opens at its foot into
 the rows under the macros, where the collector and the lane sum sit.
 Channel 3 takes lane 3 next to the sequence-count port, which carries
-little logic. Under ``u_seqcnt`` a further 42 x 16.7 um of rows widens
+little logic. Under ``u_seqcnt`` a further 41 x 16.7 um of rows widens
 channel 3. The placer is not fenced. The run record "auth_port clock tree
 and routing" shows why ``u_power[1]`` faces west: facing the centre
 channel, its read data ran back across the macro to lane 1 and overflowed
@@ -167,20 +174,23 @@ Pins
      - ports
      - layer
    * - south
-     - ``rx_*``, ``mask_*``
+     - ``rx_*``, ``mask_*``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - M5
    * - north
      - ``tx_*``, ``verdict_*``, ``inst_*``, ``rsp_*``, ``stat_*``,
        ``core_clk``, ``core_rst_n``
      - M5
    * - west
-     - ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en``, ``test_mode``
+     - ``scan_en``, ``test_mode``
      - M4, below the macros
 
-``core_rst_n`` is on the north edge. The top pipelines the synchronized
+The scan ports stand on the south edge, so that the top's scan pins of
+this partition can sit right under it and its chains never run along the
+band. ``core_rst_n`` is on the north edge. The top pipelines the synchronized
 reset along its bus band, which runs over every partition's north edge,
-while a west pin would need a route down the 12 um channel between
-partitions. The west pins stay within the rows under the macros, because
+while a west pin would need a route down the 4.32 um channel between
+partitions. The north edge has 239 pins since the install bus is 32 bits
+and the count response 16 bits wide. The west pins stay within the rows under the macros, because
 the fakeram columns block M4 from their halo to the north edge. The pin
 script names a side for each port by its prefix and stops on any port it
 cannot place.
@@ -215,12 +225,15 @@ Power grid
 
 The grid ends on M6, where the top lands its M7 straps. The lane channels
 get twice the strap density because the XOR arrays and the clock buffers
-draw the most current there. The memory grid joins the fakeram M4 bars to
+draw the most current there. The doubled M5 straps of channel 3 start at
+the west edge of ``u_seqcnt``, so that they also cover the rows under that
+short macro, where the clock tree's root buffer stands. Without them the
+VDD drop reached 0.42% at that buffer, over the partition's 0.4%. The memory grid joins the fakeram M4 bars to
 M5 and M5 to M6, so that every SRAM supply pin reaches the grid. The CI
 check runs the power-grid connectivity check on both nets.
 
 Taps follow the kit's 25 um pattern on every row. Every row beside a macro
-is at least 18.2 um wide, so each of them gets its taps.
+is at least 16.08 um wide, so each of them gets its taps.
 
 Scan
 ~~~~
@@ -228,9 +241,10 @@ Scan
 After the floorplan, each ``DFFHQNx*`` flop is replaced by the ``SDFHx*``
 of the same drive and Vt. ASAP7's scan flop has only QN, so each chain
 inverts at every stage. After the first global placement the flops are cut
-into 12 horizontal bands of equal count. Each band forms one chain, which
-runs east along its lower half and back west along its upper half, so
-``scan_in`` and ``scan_out`` both end near the west pins. No chain may end
+into 12 vertical bands of equal count. Each band forms one chain, which
+runs north along its west half and back south along its east half, so
+``scan_in`` and ``scan_out`` both end near the south edge, where the pin
+placer then puts them. No chain may end
 on a synchronizer's first stage (``*stage1*``), and the stitch script
 swaps such a flop away from the chain end.
 
@@ -249,19 +263,24 @@ tree builder of the router balances the memories with the registers, so
 after the tree is built ``flow/auth_port/cts_repair.tcl`` moves each
 memory up its own branch. The memory gets a buffer of its own, fed from
 the parent of its leaf or a level further up and placed beside the branch,
-beside the pin or half way. Every level, size and place is timed, and the
-try that lands 20 to 30 ps ahead of the earliest register at the slow
-corner with the most lead at the fast corner is kept. A try that slows the
-branch it hangs on by more than 3 ps is refused, so the registers keep
+beside the pin or half way. Every level, size and place is routed globally
+and timed, and the try that lands 20 to 30 ps ahead of the earliest
+register at the slow corner, with the most lead at the fast corner, is
+kept. A try that slows a sink of the net it hangs on by more than 3 ps, or
+the latest register by more than 3 ps, is refused, so the registers keep
 their share of the budget. After legalization the level and size are
-chosen again among all buffer sizes, and the buffer is then fixed.
+chosen again among eight buffer sizes, and the buffer is then fixed. A
+memory for which every try is refused goes back to its leaf and stays
+balanced with the registers.
 
-The clock pin of a fakeram sits at the top of its pin edge, about 84 um
-above the rows where the tree's early levels run. The two memories at the
-north-west corner (``u_power[0]`` and ``u_power[1]``) could not be brought
-20 ps ahead. Their remaining hold, and the rest of the 50 ps at every
-memory, is met by delay cells, which the channels next to the pin edges
-have room for.
+The tries are timed on a global route because the placement estimate
+misread the memory leads by up to 30 ps against the extracted layout,
+where a global route came within 5 ps. The clock pin of a fakeram sits at
+the top of its pin edge, about 84 um above the rows where the tree's early
+levels run, so not every memory finds a tap that leads by 20 ps. Those
+memories stay inside the register spread, and delay cells meet their hold
+and the rest of the 50 ps at every memory. The run record "auth_port clock
+tree and routing" gives the leads reached.
 
 Flow targets
 ~~~~~~~~~~~~
@@ -297,9 +316,17 @@ netlist than the one of ``make synth-auth_port``.
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
      - ``logs/6_timing.log``, extracted, both corners
    * - ``abstract-auth_port``
-     - ``auth_port.lef``, ``auth_port_slow.lib``, ``auth_port_fast.lib``
-       from the routed layout
+     - ``auth_port.lef`` and ``auth_port_slow.lib``, ``_fast.lib`` and
+       ``_typical.lib`` from the routed layout, one corner a session
      -
+   * - ``abstract-auth_port-ci``
+     - the same four views in ``ci/results/`` from the CI's global
+       placement, with ideal clocks and estimated wires
+     -
+   * - ``clock-check-auth_port``
+     - clock arrivals of the routed layout against the partition's shares
+       of the skew budget
+     - ``logs/check_clock.log``
    * - ``picture-auth_port``
      - ``doc/img/auth_port_placed.png``
      -

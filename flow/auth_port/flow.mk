@@ -222,8 +222,13 @@ picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture)
 
+picture-auth_port-final: $(AUTH_PORT_BUILD)/results/6_final.odb
+	DEF_FILE=$(AUTH_PORT_BUILD)/results/6_final.def IMAGE_FILE=$(CURDIR)/doc/img/auth_port_final.png \
+	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture_final)
+
 auth-port-force:
 
 .PHONY: place-auth_port floorplan-auth_port cts-auth_port groute-auth_port route-auth_port final-auth_port \
 	route-estimate-auth_port check-auth_port clock-check-auth_port ci-auth_port check-auth_port-bad \
-	abstract-auth_port abstract-auth_port-ci picture-auth_port auth-port-force
+	abstract-auth_port abstract-auth_port-ci picture-auth_port picture-auth_port-final auth-port-force
