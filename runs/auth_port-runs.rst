@@ -45,7 +45,7 @@ involves the memories is an estimate, since their views are typical only.
      - 45 (estimate)
      - not run
      - 4,942.5 (58.6%)
-   * - "auth_port clock tree and routing", final
+   * - "auth_port clock tree and routing", first GDS
      - 29,362 cells, RTL at 746fb53
      - GDS
      - +2.94
@@ -54,3 +54,30 @@ involves the memories is an estimate, since their views are typical only.
      - 1
      - 0
      - 5,281.1 (62.7%)
+   * - "auth_port clock tree and routing", final on 166.428 x 106.92 um
+     - 29,683 cells, RTL at 45e4ecc
+     - GDS, sign-off groups (port-final8)
+     - +38.85 (sign-off +41.6)
+     - 0
+     - +3.85 (sign-off +3.3)
+     - 6
+     - 0
+     - 5,262.1 (62.5%)
+   * - "auth_port clock tree and routing", reshaped 158.868 x 110.7 um
+     - 29,683 cells, RTL at 45e4ecc
+     - GDS, sign-off groups (port-final9)
+     - +25.06 (sign-off +25.8)
+     - 0
+     - +8.52 (sign-off +7.3)
+     - 10
+     - 0
+     - 5,314.9 (62.5%)
+   * - "auth_port reshaped for the strip", 158.868 x 110.7 um
+     - 29,683 cells, RTL at 7e17df1
+     - GDS
+     - +25.06
+     - 0
+     - +8.52
+     - 10 (25 after repair)
+     - 0
+     - 5,314.9 (62.5%)
