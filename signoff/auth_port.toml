@@ -29,4 +29,4 @@ reason = "scan flops are swapped and stitched into chains after placement"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition's resets come synchronized and held inactive in test from the top, and its clock gates take scan_en, so test_mode reaches no logic here; the port stays for a test point in a later revision"
+reason = "the partition's resets come synchronized and held inactive in test from the top, and its clock gates take scan_en, so test_mode reaches no logic here; the port keeps the partition's test interface the same as the top's"
