@@ -16,9 +16,15 @@ AUTH_PORT_CPUS    ?= 9-14
 # the scan flops.
 AUTH_PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# Clock tree options of the tool in use, from tools/tools.mk
+# They travel in the environment, because a spaced value on make's command
+# line breaks the stock flow's own sub-make at the GDS merge.
+AUTH_PORT_CTS_ARGS ?=
+auth_port_cts_env = $(if $(strip $(AUTH_PORT_CTS_ARGS)),CTS_ARGS='$(strip $(AUTH_PORT_CTS_ARGS))')
+
 # Run one stock flow target in a build folder ($(1) folder, $(2) targets)
 define auth_port_orfs
-	taskset -c $(AUTH_PORT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(auth_port_cts_env) taskset -c $(AUTH_PORT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(AUTH_PORT_FLOW)/config.mk \
 	  WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
 	  REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects \
@@ -59,7 +65,7 @@ AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placem
 AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement); \
   cat $(AUTH_PORT_FLOW)/place_repair.tcl
 AUTH_PORT_INPUTS_4_1_cts               = $(call auth_port_sections,Common|Clock tree); \
-  cat $(AUTH_PORT_FLOW)/cts_repair.tcl $(AUTH_PORT_FLOW)/clock_arrivals.tcl
+  cat $(AUTH_PORT_FLOW)/cts_repair.tcl $(AUTH_PORT_FLOW)/clock_arrivals.tcl; echo '$(AUTH_PORT_CTS_ARGS)'
 AUTH_PORT_INPUTS_5_1_grt               = $(call auth_port_sections,Common|Clock tree|Routing)
 AUTH_PORT_INPUTS_5_2_route             = $(call auth_port_sections,Common|Routing); \
   cat $(AUTH_PORT_FLOW)/route_repair.tcl
