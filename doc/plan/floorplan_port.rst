@@ -244,9 +244,18 @@ inverts at every stage. After the first global placement the flops are cut
 into 12 vertical bands of equal count. Each band forms one chain, which
 runs north along its west half and back south along its east half, so
 ``scan_in`` and ``scan_out`` both end near the south edge, where the pin
-placer then puts them. No chain may end
-on a synchronizer's first stage (``*stage1*``), and the stitch script
-swaps such a flop away from the chain end.
+placer then puts them. No chain may end on a synchronizer's first stage
+(``*stage1*``), and the stitch script swaps such a flop away from the chain
+end.
+
+The top stitches its own chains with the same script. There you set
+``SCAN_CHAIN_FIRST`` to 48, ``SCAN_CLOCK_CHAINS`` to ``core_clk 10
+fabric_clk 2`` and ``SCAN_PORT_SIDE`` to ``west``. Each clock's flops are
+then cut into horizontal bands that run east along the strip and back, so
+chains 48 to 57 hold core_clk flops and chains 58 and 59 fabric_clk flops.
+The script takes only flops of its own level, and ``scan_in[47:0]`` and
+``scan_out[47:0]`` stay on the partitions' pins. A flop whose clock no
+chain takes stops the script.
 
 ``scan_en`` feeds one buffer for each chain, and each of these drives one
 buffer for every run of 32 consecutive stages. The tree's buffers are
@@ -353,7 +362,8 @@ M6, and scan chains of one clock, at most 600 flops, each reaching its
 
 ``make check-auth_port-bad`` shows both scripts failing. It plants a
 missing port and unconstrained egress outputs in a copy of the SDC, and a
-turned macro, a dropped halo blockage, a pin on the wrong edge, a pin on
-M7 and two joined chains in a copy of the database
+turned macro, a dropped halo blockage, an egress pin and a scan pin on
+the wrong edges, a pin on M7 and two joined chains in a copy of the
+database
 (``tests/cases/auth_port_bad_floorplan.tcl``). The target passes only when
 each script trips exactly the planted faults.
