@@ -72,12 +72,12 @@ involves the memories is an estimate, since their views are typical only.
      - 10
      - 0
      - 5,314.9 (62.5%)
-   * - "auth_port reshaped for the strip", 158.868 x 110.7 um
+   * - "auth_port reshaped for the strip", skew bound of 18 ps (r5)
      - 29,683 cells, RTL at 7e17df1
-     - GDS
-     - +25.06
+     - GDS, clock check passed
+     - +27.86
      - 0
-     - +8.52
-     - 10 (25 after repair)
+     - +8.30
+     - 17
      - 0
-     - 5,314.9 (62.5%)
+     - 5,301.9 (62.3%)
