@@ -79,9 +79,11 @@ foreach inst [$block getInsts] {
 
 # Lay each hop's registers out in rows around its place
 # The rows start 6 um above the partitions, which leaves the band's lower
-# rows to the wires of the partitions' north pins, and stay 60 um wide. The
-# legalizer then moves them clear of the taps, and they are fixed there.
+# rows to the wires of the partitions' north pins, and stay 60 um wide. Four
+# free sites after each register leave M2 room for its pins. The legalizer
+# then moves them clear of the taps, and they are fixed there.
 set cluster_width [expr { round(60.0 * $dbu) }]
+set register_gap [expr { 4 * [[[lindex [$block getRows] 0] getSite] getWidth] }]
 set placed 0
 foreach target [lsort -integer [dict keys $hops]] {
   set members [lsort -dictionary -index 0 [dict get $hops $target]]
@@ -97,7 +99,7 @@ foreach target [lsort -integer [dict keys $hops]] {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set x [expr { $x + $width }]
+    set x [expr { $x + $width + $register_gap }]
     incr placed
   }
   puts "Band hop at x = [format %.1f [expr { $target / double($dbu) }]] um: [llength $members] registers"
@@ -114,3 +116,19 @@ foreach target [dict keys $hops] {
   }
 }
 check_placement
+
+# Keep the band over the partitions for wires
+# Logic that spreads into the band over a partition takes the horizontal
+# tracks that the buses need, since the partitions close M2 to M6 below.
+# Once the hop registers are fixed, a partial blockage holds the band there
+# to 30% of cells in global placement and leaves the logic to the rows over
+# the west region. It is taken out again after global placement, so that
+# the legalizer never sees fixed cells under it.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "auth_port" } {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+    $blockage setMaxDensity $::env(BAND_DENSITY)
+  }
+}
+puts "Band over the partitions held to $::env(BAND_DENSITY)% of cells"

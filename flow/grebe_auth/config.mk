@@ -61,7 +61,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 # Band registers
 # Each hop of the band pipelines is fixed over the partition that it feeds
 # before global placement, so that the hops span one partition pitch.
-export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/band.tcl
+# The band over the partitions is held to 30% of cells in global placement.
+export POST_TAPCELL_TCL      = $(TOP_FLOW_DIR)/band.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/band_release.tcl
+export BAND_DENSITY          = 30
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -76,11 +79,23 @@ export DONT_BUFFER_PORTS = 1
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+# The top's own chains are 48 to 57 on the core clock and 58 and 59 on the
+# fabric clock, with their ports on the west edge. Chains 0 to 47 belong to
+# the partitions and pass straight through.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_FIRST     = 48
+export SCAN_CLOCK_CHAINS    = core_clk 10 fabric_clk 2
+export SCAN_PORT_SIDE       = west
+export SCAN_CHAIN_MAX_FLOPS = 600
+export SCAN_SYNC_PATTERN    = *stage1*
+export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
+export PRE_RESIZE_TCL       = $(COMMON_DIR)/scan_enable_release.tcl
+
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.70
+export PLACE_DENSITY          = 0.65
 
 # Clock tree
 # The banks leave the tree while it is built and then hang on it 15 to

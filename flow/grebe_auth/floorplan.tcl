@@ -95,11 +95,12 @@ if { $pair_rows < $pair_rows_min } {
 # macro's left edge, face east. The bottoms sit on a 2.16 um grid, common to
 # the rows and the M4 tracks, so the fakeram pins land on tracks and the
 # macro edge on a row boundary.
-# The banks stand on the south edge. The rows above them then meet the band
-# at full height and take the arbiter, the install engine and the crossing,
-# which would otherwise crowd the band over partition 0.
+# The banks' tops are level with the partitions' tops, so the rows under
+# the banks, close to the lower bump row, take the arbiter, the install
+# engine and the crossing.
 set bank_grid 2.16
-set bank_y [expr { round(ceil($core_bottom / $bank_grid) * $bank_grid * $dbu) }]
+set bank_bottom [expr { $port_bottom + $port_height - $bank_height }]
+set bank_y [expr { round(floor($bank_bottom / $bank_grid) * $bank_grid * $dbu) }]
 set site [expr { round(0.054 * $dbu) }]
 set x $core_left
 foreach index {0 1 2 3} orient {MY R0 MY R0} {
