@@ -85,6 +85,11 @@ the new pin table calls wrong::
 Clock tree options
 ------------------
 
+The placement was judged before routing. ``make
+route-estimate-auth_port`` routed it globally with 8 tracks of overflow on
+8 gcell edges and setup at +38.74 ps on the routed wires, against 45
+tracks on the previous outline before its macro swap.
+
 The stage figures of the kept layout stand in the record "auth_port clock
 tree and routing", section "Reshaped outline": setup +25.06 ps and hold
 +8.52 ps on the final layout, 3,705 hold cells, 10 tracks of global route
