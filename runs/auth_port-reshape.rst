@@ -87,8 +87,8 @@ Clock tree options
 
 The placement was judged before routing. ``make
 route-estimate-auth_port`` routed it globally with 8 tracks of overflow on
-8 gcell edges and setup at +38.74 ps on the routed wires, against 45
-tracks on the previous outline before its macro swap.
+8 gcell edges and setup at +38.74 ps on the routed wires, against 27
+tracks on the previous outline with the same macro order.
 
 The stage figures of the kept layout stand in the record "auth_port clock
 tree and routing", section "Reshaped outline": setup +25.06 ps and hold
