@@ -112,6 +112,10 @@ export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7
 export PORT_CLOCK_BUFFERS     = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
+
 # Final layout
 # The partitions' cells come from their own final GDS.
 PORT_GDS ?= $(PROJECT_DIR)/build/auth_port/results/6_final.gds

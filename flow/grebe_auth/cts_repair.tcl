@@ -287,6 +287,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the port wires of the partitions unbuffered
+# The rx, mask, tx, verdict and scan ports stand right under or over their
+# partition pins, where no row lies, so a repair buffer on one of these
+# wires would stand tens of microns away.
+set direct 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  if { [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq "auth_port" } {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "Port wires: $direct nets from top ports straight to partition pins kept as they are"
+
 # Repair setup, then hold in each state of scan_en
 # scan_en has its input delay at the ideal clock edge, so on the built tree
 # every scan flop's SE pin misses hold by about the tree's latency, and a

@@ -45,6 +45,7 @@ foreach corner $::env(CORNERS) {
 report_tns -digits 1
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew}
 report_checks -corner fast -path_delay min -group_path_count 3
+report_checks -corner slow -path_delay min -group_path_count 3
 
 # Group the failing setup endpoints by their start and end registers
 set worst [dict create]
