@@ -1,10 +1,14 @@
-auth_port runs
-==============
+Runs
+====
 
-Each row is one run of the partition flow that decided something. Timing is
-the worst over the slow and fast corners with the constraints' 5% derate.
-Area is the standard-cell area over the placeable rows. Every figure that
-involves the memories is an estimate, since their views are typical only.
+One row for each run that decided something, at both levels. Each run
+record in this folder gives the failing paths or report lines, the
+diagnosis, the fix and the figures before and after. Timing is the worst
+over the slow and fast corners with the constraints' 5% derate, in
+picoseconds. Area is the standard-cell area over the placeable rows. Every
+figure that involves the memories is an estimate, since their views are
+typical only. The column "netlist" names the RTL or the netlist behind the
+run.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +85,30 @@ involves the memories is an estimate, since their views are typical only.
      - 17
      - 0
      - 5,301.9 (62.3%)
+   * - "grebe_auth placement with the full partition", run 2 (792 x 124 um trial)
+     - top 17,358 cells, partition 166.4 um
+     - placement
+     - -344.2 (scan ports), -29.2 otherwise
+     - not read
+     - -8.2 (ideal clock)
+     - 52,261 (estimate)
+     - not run
+     - 2,614 (15.6%)
+   * - "grebe_auth placement with the reshaped partition", run 5
+     - top netlist of 21:59, partition 158.9 um
+     - placement
+     - +49.3
+     - 0
+     - -4.9 (ideal clock)
+     - 0 (estimate)
+     - not run
+     - not read
+   * - "grebe_auth placement with the reshaped partition", run 8
+     - as run 5
+     - GDS, sign-off slack, electrical, clocks
+     - +61.2 (sign-off +30.6)
+     - 0
+     - -13.2 flow; sign-off -257.1 (scan_en)
+     - 9
+     - 0
+     - not read
