@@ -98,12 +98,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.65
 
 # Clock tree
-# The banks leave the tree while it is built and then hang on it 15 to
-# 30 ps ahead of the registers at the slow corner, within the macro tap of
-# the skew budget. Each partition's pin is delayed until its ports' setup
-# and hold slacks are balanced. The constraints are read again on the built tree, so
-# that the port budgets count from the registers' mean clock arrival.
+# Sink clusters of at most 30 um keep the top's registers within 25 ps at
+# the slow corner, where the stock clusters spread them over 30 ps. The
+# banks leave the tree while it is built and then hang on it 15 to 30 ps
+# ahead of the registers at the slow corner, within the macro tap of the
+# skew budget. Each partition's pin is delayed until its ports' setup and
+# hold slacks are balanced. The constraints are read again on the built
+# tree, so that the port budgets count from the registers' mean clock
+# arrival.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_detach.tcl
+export CTS_CLUSTER_DIAMETER   = 30
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS        = $(SDC_FILE)
