@@ -31,50 +31,45 @@ Strip
      - (0.54, 0.54) to (743.472, 123.39)
      - two rows of margin at the bottom, whole rows up to the top
    * - partition
-     - 154.98 x 106.92
+     - 158.868 x 110.7
      - read from the partition's abstract
    * - bus band
-     - 15.89 high
-     - core top less the partitions' top edge at 107.496
+     - 12.11 high
+     - core top less the partitions' top edge at 111.276
    * - partition channels
-     - 4.38
+     - 4.33
      - 4.32 plus the snap of each corner to a 0.192 um grid
    * - west region
-     - 104.96 wide
+     - 89.60 wide
      - what the partitions and their channels leave
 
-The height is the partition's 106.92 um, a band of about 16 um and the
+The height is the partition's 110.7 um, a band of about 12 um and the
 margins, which gives 124 um. It must stay below 125 um, so that the strip
-covers only the bump rows at y = 25 and 75 um. The floorplan script stops
-with an error when the band falls under 15 um, which happens when the
-partition grows by more than about 1 um in height, and when the west
-region leaves a bank pair channel less than 14 um of rows.
-
-The width holds four partitions of at most 155 um. The partition
-sized for its full netlist at the specified 52% is 166.43 um wide, and the
-strip would then need about 789 um, or 131.5 um of height at 6:1. Until
-the plan settles this, the flow stops at the floorplan with the full
-partition, and the figures in this section come from the partition's
-trial abstract (154.98 x 106.92 um).
+covers only the bump rows at y = 25 and 75 um. The band must hold about
+230 wires where it meets the west region (the install bus with its reset,
+four statistics channels and four credits), and 10 um of M4 and M6 give
+about 270 tracks after the router's reserve. The floorplan script stops
+with an error when the band falls under 10 um, and when a bank pair
+channel keeps less than 6 um of rows.
 
 The partitions stand in a row along the south edge, ``u_port0`` in the
 west to ``u_port3`` at the east margin, all R0, with their south edge at
-y = 0.576 um. Each corner sits on a 0.192 um grid, common to the M4 to M7
+y = 0.576 um and their west edges at x = 94.464, 257.664, 420.864 and
+584.064 um. Each corner sits on a 0.192 um grid, common to the M4 to M7
 tracks, so the partition's pins land on the top's tracks. A channel
-carries only the scan, test and reset wires of the partition's west edge.
+carries only the partition's ``scan_en``, ``test_mode`` and supply wires.
 Its rows are cut by a row halo of 2.2 um on each side, so no cell can land
-in it, since a row that short gets no tap.
+in it.
 
 Bus band
 ~~~~~~~~
 
-The band holds the install engine and the statistics arbiter at its west
-end, and the band pipeline registers along its length. Each register of a
-band pipeline, with its clock gate, is fixed before global placement
+The band holds the band pipeline registers along its length. Each register
+of a band pipeline, with its clock gate, is fixed before global placement
 (``band.tcl``), so that every hop spans about one partition pitch. A hop
 that meets a partition stands over the partition pins that it serves,
-which the script reads from the abstract. The x positions below are for
-the partition's trial abstract.
+which the script reads from the abstract. The x positions below are those
+of the current abstract.
 
 .. list-table::
    :header-rows: 1
@@ -84,41 +79,46 @@ the partition's trial abstract.
      - positions (um)
    * - install bus, ``g_east[p]``
      - the mean x of partition p's ``inst_*`` pins
-     - 180, 340, 499, 658
+     - 152, 315, 478, 642
    * - statistics and responses, ``g_west[p]``
      - k + 1 of p + 1 equal steps from the mean x of partition p's
        ``rsp_*`` and ``stat_*`` pins to the banks
-     - 53 to 533
+     - 45, 213 to 217, 380 to 383, 548
    * - credits, ``g_west[p].u_credit_band``
      - k + 1 of p + 1 equal steps from the banks to partition p's
        ``stat_credit`` pin
-     - 142 to 620
+     - 212 to 711
 
 The last westward stage of every port stands at the centre of the banks
-(x = 53 um), next to the arbiter. The registers of one hop are laid out in
-rows 60 um wide from 6 um above the partitions, legalized and then fixed.
-The lowest band rows stay free for the wires of the partitions' north
-pins.
+(x = 45 um). The registers of one hop are laid out in rows 60 um wide from
+6 um above the partitions, with four free sites after each register, then
+legalized and fixed. The lowest band rows stay free for the wires of the
+partitions' north pins.
 
-Where the band meets the west region, about 620 wires cross it: the
-install bus, the four statistics channels, the credits and the scan wires
-of partitions 1 to 3. A band of 15.9 um holds about 440 horizontal tracks
-on M4 and M6 after the router's reserve, so the global route overflows
-over partition 0, by 15,025 tracks on the trial abstract and by 22,627
-with the full partition. A band of 23.7 um routed with 2 overflowing
-tracks. The run record "grebe_auth placement with the full partition"
-gives these runs.
+The partitions close M2 to M6 below the band, so every horizontal wire of
+the top passes through it. Logic that spreads into the band over a
+partition takes the tracks that the buses need. The band over each
+partition is therefore held to 30% of cells in global placement by a
+partial blockage, which ``band_release.tcl`` takes out again once global
+placement is done, so the legalizer never sees fixed cells under it. The
+install engine and the arbiter then stay over the west region. With the
+band at 12.1 um, the global route estimate of the placed top has no
+overflowing track. The run record "grebe_auth placement with the reshaped
+partition" gives the runs behind these choices.
 
 West region
 ~~~~~~~~~~~
 
 The four statistics banks stand as 84 um columns at the top of the west
-region, in two facing pairs. The first bank of each pair is mirrored, so
-that both pin edges face the logic channel of the pair, where the bank's
-read-modify-write logic and its hold buffers go. The bottoms sit on a
-2.16 um grid, common to the rows and the M4 tracks, so the fakeram pins
-land on tracks. The rows under the banks hold the AHB-Lite slave, the
-crossing and the reset synchronizers.
+region, level with the partitions, in two facing pairs. The first bank of
+each pair is mirrored, so that both pin edges face the logic channel of
+the pair, where the bank's read-modify-write logic and its hold buffers
+go. The bottoms sit on a 2.16 um grid, common to the rows and the M4
+tracks, so the fakeram pins land on tracks. The rows under the banks, next
+to the lower bump row, hold the AHB-Lite slave, the crossing, the reset
+synchronizers and much of the arbiter and the install engine. Banks
+standing on the south edge instead put that logic at the top corner, far
+from the VSS bumps, and the VSS drop rose to 2.42%.
 
 .. list-table::
    :header-rows: 1
@@ -130,22 +130,25 @@ crossing and the reset synchronizers.
    * - ``u_stats_bank[0]``
      - MY
      - east
-     - (0.540, 21.6)
+     - (0.540, 25.92)
    * - ``u_stats_bank[1]``
      - R0
      - west
-     - (35.748, 21.6)
+     - (28.080, 25.92)
    * - ``u_stats_bank[2]``
      - MY
      - east
-     - (53.514, 21.6)
+     - (45.846, 25.92)
    * - ``u_stats_bank[3]``
      - R0
      - west
-     - (88.722, 21.6)
+     - (73.386, 25.92)
 
-Each pair channel is 18.5 um wide, which leaves 14.1 um of rows inside the
-row halos, enough for the tap step to place taps in them.
+Each pair channel is 10.82 um wide, which leaves 6.42 um of rows inside
+the row halos. A pair's logic and hold buffers took about 360 um2 at the
+clock tree stage, which fits there at the placement density of 0.65. Rows
+that short still get a tap at each end, because the platform's end cap is
+the tap cell.
 
 Pins
 ~~~~
@@ -157,7 +160,8 @@ Pins
      - edge
      - span
      - layer
-   * - ``rx{p}_*``, ``mask{p}_*`` (274 per port)
+   * - ``rx{p}_*``, ``mask{p}_*``, and ``scan_in``, ``scan_out`` of
+       chains 12p to 12p + 11 (298 per port)
      - south
      - under partition p, 1 um in from its sides
      - M5
@@ -170,15 +174,23 @@ Pins
      - 2 um either side of the centre (x = 372 um)
      - M5
    * - ``ahb_*``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (223)
+       ``scan_en``, ``test_mode``, and ``scan_in``, ``scan_out`` of the
+       top's chains 48 to 59 (127)
      - west
      - whole edge
      - M4, M6
 
 The placer sets the pins within their spans after a first global
-placement (``pins.tcl``). The ingress and egress ports wire straight to the
-partitions' pins and get no port buffer, because no row lies under a
-partition and a buffer would stand in the band.
+placement (``pins.tcl``), and each lands right under or over the partition
+pin that it serves. These ports wire straight to the partitions' pins and
+get no port buffer or repair buffer, because no row lies under a partition
+and a buffer would stand tens of microns away in the band. The floorplan
+stops when a partition has not exactly 24 scan ports at the top.
+
+The top's own flops are stitched after the first global placement
+(``flow/common/scan_stitch.tcl``): 2,607 core-clock flops in chains 48 to
+57 of at most 261, and 332 fabric-clock flops in chains 58 and 59 of
+166, each chain a loop from the west edge.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -268,9 +280,10 @@ proportion to their area, and the Liberty power of every cell is switched
 off, so only the plan's figures count. M8 and M9 have no resistance in the
 platform, so they get the 0.01 value that sign-off uses.
 
-The figures below come from run 16 of the placement trial, on the
-partition's trial abstract and the top netlist of 19:56 (15,532 placed
-cells), and they are estimates.
+The figures below come from run 5 of the run record "grebe_auth
+placement with the reshaped partition", on the partition's routed views of
+22:37 and the top netlist of 21:59 (11,761 placed top cells, 1,935 um2).
+They rest on the plan's power figures and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -281,23 +294,21 @@ cells), and they are estimates.
      - average drop
      - worst place
    * - VDD
-     - 10.9 mV
-     - 1.56%
-     - 3.5 mV
-     - the band's top edge over ``u_port0`` (x = 177 um), midway between
-       the VDD columns at 125 and 225 um
+     - 10.7 mV
+     - 1.53%
+     - 3.6 mV
+     - the band entrance at the north-east corner of the west region
+       (91, 112) um, midway between the VDD columns at 25 and 125 um
    * - VSS
-     - 10.2 mV
-     - 1.46%
-     - 3.5 mV
-     - the band's west corner near (41, 123) um, 34 um from the nearest
-       VSS column and 48 um above its bump
+     - 10.7 mV
+     - 1.52%
+     - 3.8 mV
+     - the band over the banks near (46, 123) um, 29 um from the VSS
+       column at 75 um and 48 um above its bump
 
-VDD keeps 0.54% and VSS 0.64% of the top's 2.1% in hand. The drop is
+VDD keeps 0.57% and VSS 0.58% of the top's 2.1% in hand. The drop is
 highest midway between two columns of one rail, and it rises toward the
-top edge, which lies 48 um from the upper bump row. With the full
-partition, on the wider trial outline of the run record "grebe_auth
-placement with the full partition", the drops were 1.40% and 1.55%.
+top edge, which lies 48 um from the upper bump row.
 
 .. image:: ../img/grebe_auth_ir_vdd.png
    :width: 100%
@@ -313,6 +324,48 @@ detailed placement and a setup repair, and then reports placed timing.
 It needs the partition's abstract and timing views from
 ``make abstract-auth_port``. Each stage writes its database and a DEF,
 and reruns only when the content of its inputs or of an earlier stage has
-changed. ``make ir-grebe_auth`` runs the IR analysis and draws both maps,
-and ``make images-grebe_auth`` draws the layout pictures into
-``doc/img/``.
+changed. ``make route-estimate-grebe_auth`` routes the placed top globally
+and reports the overflow. ``make ir-grebe_auth`` runs the IR analysis,
+draws both maps and writes the sign-off sources, and
+``make images-grebe_auth`` draws the layout pictures into ``doc/img/``.
+
+The later stages follow with ``make cts-grebe_auth``,
+``make route-grebe_auth`` and ``make final-grebe_auth``, which ends in the
+merged GDS with the partition's own GDS (``PORT_GDS``). Every stage is
+timed with its own parasitics and reported in functional mode with
+``scan_en`` held low, beside the flow's constraints. You can point
+``PORT_LEF``, ``PORT_LIB``, ``PORT_LIB_FAST`` and ``PORT_GDS`` at a copy
+of the partition's views, so that a run is not disturbed while the
+partition is rebuilt.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built on ``core_clk`` and ``fabric_clk`` by the flow, with the
+partitions among the sinks and their clock latency taken from their timing
+views. Sink clusters of at most 30 um keep the top's registers within
+25 ps at the slow corner. The banks are taken off the tree while it is built
+(``cts_detach.tcl``), because the tree builder would put them on a macro
+tree with the partitions, far ahead of the registers. After the tree,
+``cts_repair.tcl`` does three things:
+
+* Each bank hangs on a buffer of its own, fed from the tree net within
+  100 um that brings its clock 15 to 30 ps ahead of the earliest register
+  at the slow corner. That lead is the macro tap of the skew budget and
+  meets part of the bank's 50 ps of input hold.
+* Each partition pin gets a chain of zero to six buffers, sized for the
+  best of the worst setup and hold slack at its ports. The partition's port
+  budgets count from the mean clock arrival of its own registers, which its
+  view does not give, so timing decides.
+* Hold is repaired once with ``scan_en`` low and once with it high. The
+  constraints give ``scan_en`` its input delay at the ideal clock edge, so
+  on the built tree every SE pin misses hold by about the tree's latency,
+  and a repair with ``scan_en`` free would spend thousands of buffers
+  there.
+
+The stock repair after global routing is replaced by ``grt_repair.tcl``,
+which repairs in the same way on the global routes.
+
+In run 9 of the run record, the top's registers are clocked from 430 to
+454 ps and the partition pins from 174 to 189 ps at the slow corner, and
+the banks 23 to 26 ps ahead of the earliest register.
