@@ -310,6 +310,36 @@ each port it overflowed by 8,327 tracks and missed by 95.3 ps, because
 where the ingress pins stand closer than a buffer is wide the buffers
 spread sideways into rows only 0.54 um high. Neither was kept.
 
+Checks seen failing
+-------------------
+
+Each check of the top's scripts that these runs added or changed stopped a
+run on a bad input:
+
+* FLW-0902, the band height, with the core top lowered to 120.42 um::
+
+     [ERROR FLW-0902] Bus band is 9.14 um, under 10.0 um: the partition is too tall for the strip
+
+* FLW-0903, the pair channel, on the partition of 166.428 um::
+
+     [ERROR FLW-0903] Bank pair channel is -4.54 um with -8.94 um of rows, under 6.0 um
+
+* FLW-0933, a partition's scan ports, with ``scan_out[47]`` taken out of
+  the placed design before ``pins.tcl``::
+
+     [ERROR FLW-0933] Partition 3 has 23 scan ports at the top, not 24
+
+* FLW-0943, the band blockages, with global placement run at another
+  ``BAND_DENSITY`` than the tap stage::
+
+     [ERROR FLW-0943] Expected 4 band blockages after global placement, found 0
+
+* FLW-0951, the banks, with one bank taken out before ``cts_detach.tcl``::
+
+     [ERROR FLW-0951] Expected 4 statistics banks, found 3
+
+FLW-0952 (no tree net near a bank) was not seen failing.
+
 What failed or was not checked
 ------------------------------
 
@@ -324,6 +354,7 @@ What failed or was not checked
   partition's slow view (172 to 242 ps behind its pin, memories included),
   the spread is about 108 ps at the slow corner, over the 100 ps limit.
   That is an estimate, since no flat skew script exists.
+* FLW-0952 was not seen failing on a bad input.
 * Only the slack, electrical and clocks groups of sign-off were run. DRC,
   LVS, IR, power and the other groups were not run on this layout.
 * The IR figures come from the placed layout with the plan's power, and
