@@ -255,7 +255,11 @@ Run 9 builds the tree with sink clusters of at most 30 um
      - -13.2 ps slow, -2.7 ps fast
      - -8.7 ps slow, -0.2 ps fast
 
-Run 9 is the layout of record, in ``build/grebe_auth/results``.
+Run 9 is the layout of record, in ``build/grebe_auth/results``. It holds
+19,043 top cells (2,549 um2) besides taps, fill and decaps, against 11,761
+at placement, and ``make ir-grebe_auth IR_STAGE=6_final`` on it gave drops
+of 1.45% (VDD) and 1.43% (VSS) with the plan's power, from the same
+sources.
 
 Sign-off
 --------
