@@ -112,3 +112,12 @@ run.
      - 9
      - 0
      - not read
+   * - "grebe_auth placement with the reshaped partition", run 9
+     - as run 5, tree clusters of 30 um
+     - GDS, sign-off slack, electrical, clocks
+     - +70.9 (sign-off +42.4)
+     - 0
+     - -8.7 flow; sign-off -255.4 (scan_en)
+     - 9
+     - 0
+     - 2,549 um2 of top cells
