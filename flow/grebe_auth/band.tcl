@@ -34,6 +34,7 @@ set credit_x {}
 set band_bottom 0
 set bank_left [$core xMax]
 set bank_right [$core xMin]
+set bank_top [$core yMin]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
   } elseif { $master eq "fakeram_256x128" } {
     set bank_left [expr { min($bank_left, [$box xMin]) }]
     set bank_right [expr { max($bank_right, [$box xMax]) }]
+    set bank_top [expr { max($bank_top, [$box yMax]) }]
   }
 }
 set west_end [expr { ($bank_left + $bank_right) / 2 }]
@@ -79,17 +81,28 @@ foreach inst [$block getInsts] {
 
 # Lay each hop's registers out in rows around its place
 # The rows start 6 um above the partitions, which leaves the band's lower
-# rows to the wires of the partitions' north pins, and stay 60 um wide. Four
-# free sites after each register leave M2 room for its pins. The legalizer
-# then moves them clear of the taps, and they are fixed there.
+# rows to the wires of the partitions' north pins, and stay 60 um wide. Over
+# the west region they start 2 um above the banks instead, where the band is
+# taller. Four free sites after each register leave M2 room for its pins,
+# and hops with one place stack their rows. The legalizer then moves them
+# clear of the taps, and they are fixed there.
 set cluster_width [expr { round(60.0 * $dbu) }]
 set register_gap [expr { 4 * [[[lindex [$block getRows] 0] getSite] getWidth] }]
+set west_bottom [expr { $bank_top + round(2.0 * $dbu) }]
+set next_row [dict create]
 set placed 0
 foreach target [lsort -integer [dict keys $hops]] {
   set members [lsort -dictionary -index 0 [dict get $hops $target]]
   set left [expr { max([$core xMin], $target - $cluster_width / 2) }]
+  set key [expr { $left / $dbu }]
   set x $left
-  set y $band_bottom
+  if { [dict exists $next_row $key] } {
+    set y [dict get $next_row $key]
+  } elseif { $target < $bank_right } {
+    set y $west_bottom
+  } else {
+    set y $band_bottom
+  }
   foreach member $members {
     set inst [lindex $member 1]
     set width [[$inst getMaster] getWidth]
@@ -102,6 +115,7 @@ foreach target [lsort -integer [dict keys $hops]] {
     set x [expr { $x + $width + $register_gap }]
     incr placed
   }
+  dict set next_row $key [expr { $y + $row_height }]
   puts "Band hop at x = [format %.1f [expr { $target / double($dbu) }]] um: [llength $members] registers"
 }
 if { $placed == 0 } {

@@ -37,10 +37,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Floorplan
 # The strip is 6 times as wide as it is tall and stays below the third bump
-# row at y = 125 um. Its height is the partition's 106.92 um, a 16 um bus
-# band and two rows of margin, rounded up to whole rows.
+# row at y = 125 um. Its height holds the partition's 110.7 um, four rows of
+# port buffers under it, a bus band of about 10 um and two rows of margin at
+# the bottom, with whole rows up to 0.34 um under the top edge.
 export DIE_AREA  = 0 0 744 124
-export CORE_AREA = 0.54 0.54 743.472 123.39
+export CORE_AREA = 0.54 0.54 743.472 123.66
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export COMMON_DIR         = $(PROJECT_DIR)/flow/common
@@ -73,9 +74,12 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 
-# The rx, mask, tx and verdict ports wire straight to the partitions' pins,
-# and no row lies under a partition, so port buffers would sit far away.
-export DONT_BUFFER_PORTS = 1
+# The stock port buffers would stand wherever the placer puts them, so each
+# port gets its buffer on the free site nearest to its pin from the top's
+# own script instead.
+export DONT_BUFFER_PORTS    = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
+export PORT_BUFFER          = BUFx4_ASAP7_75t_L
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 

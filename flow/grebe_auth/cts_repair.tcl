@@ -83,7 +83,7 @@ proc worst_slacks { pins } {
 # the view does not give, so the delay is found by timing instead: a chain
 # of buffers at the pin is sized for the best of the worst setup and the
 # worst hold slack at the partition's inputs and the top's outputs that it
-# drives. Both corners count, with scan_en low as in the functional mode.
+# drives, through their port buffers. Both corners count, with scan_en low as in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "auth_port" } {
@@ -100,8 +100,16 @@ foreach inst [$block getInsts] {
     if { [$iterm isInputSignal] } {
       lappend ends [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     } else {
-      foreach port [$net getBTerms] {
-        lappend ends [get_ports [$port getName]]
+      set nets [list $net]
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [string match port_buf_* [[$load getInst] getName]] } {
+          lappend nets [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+      foreach output_net $nets {
+        foreach port [$output_net getBTerms] {
+          lappend ends [get_ports [$port getName]]
+        }
       }
     }
   }
@@ -287,22 +295,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep the port wires of the partitions unbuffered
-# The rx, mask, tx, verdict and scan ports stand right under or over their
-# partition pins, where no row lies, so a repair buffer on one of these
-# wires would stand tens of microns away.
-set direct 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
-    continue
+# Keep the egress wires out of hold repair
+# A partition's outputs meet their port budget with little room either way,
+# and a hold buffer fitted on the fast corner costs about 2.5 times its
+# delay at the slow one, so the wires from partition outputs to their port
+# buffers stay as the clock balance above leaves them.
+set egress 0
+foreach net [$block getNets] {
+  set driver ""
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "auth_port" } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] && [string match port_buf_* [[$iterm getInst] getName]] } {
+      set buffered 1
+    }
   }
-  if { [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq "auth_port" } {
+  if { $driver ne "" && $buffered } {
     $net setDoNotTouch 1
-    incr direct
+    incr egress
   }
 }
-puts "Port wires: $direct nets from top ports straight to partition pins kept as they are"
+puts "Egress wires: $egress kept out of repair"
 
 # Repair setup, then hold in each state of scan_en
 # scan_en has its input delay at the ideal clock edge, so on the built tree

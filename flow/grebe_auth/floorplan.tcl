@@ -45,7 +45,13 @@ set port_channel 4.32
 set east_margin 0.54
 set band_min 10.0
 set track_grid 0.192
-set port_bottom [expr { ceil($core_bottom / $track_grid) * $track_grid }]
+# Leave four rows under the partitions for the buffers of their south
+# ports, which need that many where the ingress pins stand closer than a
+# buffer is wide.
+set buffer_rows 4
+set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
+set port_bottom [expr { $core_bottom + $buffer_rows * $row_height + $::env(MACRO_ROWS_HALO_Y) }]
+set port_bottom [expr { ceil($port_bottom / $track_grid) * $track_grid }]
 set band_height [expr { $core_top - $port_bottom - $port_height }]
 if { $band_height < $band_min } {
   utl::error FLW 902 "Bus band is [format %.2f $band_height] um, under $band_min um:\
@@ -95,11 +101,12 @@ if { $pair_rows < $pair_rows_min } {
 # macro's left edge, face east. The bottoms sit on a 2.16 um grid, common to
 # the rows and the M4 tracks, so the fakeram pins land on tracks and the
 # macro edge on a row boundary.
-# The banks' tops are level with the partitions' tops, so the rows under
-# the banks, close to the lower bump row, take the arbiter, the install
-# engine and the crossing.
+# The banks' tops stand two grid steps under the partitions' tops, so the
+# rows under the banks, close to the lower bump row, take the arbiter, the
+# install engine and the crossing, and the band over the west region is
+# 4.32 um taller where all its wires arrive.
 set bank_grid 2.16
-set bank_bottom [expr { $port_bottom + $port_height - $bank_height }]
+set bank_bottom [expr { $port_bottom + $port_height - $bank_height - 2 * $bank_grid }]
 set bank_y [expr { round(floor($bank_bottom / $bank_grid) * $bank_grid * $dbu) }]
 set site [expr { round(0.054 * $dbu) }]
 set x $core_left
