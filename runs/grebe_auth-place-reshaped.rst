@@ -165,16 +165,18 @@ register (run 5) cleared it::
 
    Total          3487071        430013           12.33%             0 /  0 /  0
 
-Run 5 is the placement of record. Its functional timing at the slow
+Run 5 was the placement of record until the port buffers of run 10. Its
+functional timing at the slow
 corner, with ideal clocks, is +49.3 ps for setup (scan ports included) and
 -4.9 ps for hold. With the flow's constraints, where ``scan_en`` switches,
 the worst path is ``scan_en`` to ``u_port3/scan_en`` at +11.2 ps. Before
 the chains were stitched, the whole of ``scan_en`` was one net and that
 path missed by 51.1 ps.
 
-The sign-off sources from run 5 are in
-``build/grebe_auth/ir/power_sources.toml``: 320 points on M9 for VDD and
-280 for VSS, 20 a bump.
+The sign-off sources are in ``build/grebe_auth/ir/power_sources.toml``:
+320 points on M9 for VDD and 280 for VSS, 20 a bump. They depend on the
+die and the bump map only, so every run on this outline gives the same
+file.
 
 Clock tree, routing and GDS
 ---------------------------
@@ -255,7 +257,7 @@ Run 9 builds the tree with sink clusters of at most 30 um
      - -13.2 ps slow, -2.7 ps fast
      - -8.7 ps slow, -0.2 ps fast
 
-Run 9 is the layout of record, in ``build/grebe_auth/results``. It holds
+Run 9 was the layout of record until the port buffers of run 10. It held
 19,043 top cells (2,549 um2) besides taps, fill and decaps, against 11,761
 at placement, and ``make ir-grebe_auth IR_STAGE=6_final`` on it gave drops
 of 1.45% (VDD) and 1.43% (VSS) with the plan's power, from the same
@@ -266,8 +268,9 @@ Sign-off
 
 ``signoff run signoff/grebe_auth.toml --only slack,electrical,clocks
 --out build/signoff/top-timing -D port_views=build/grebe_auth/views_2237``
-ran on runs 8 and 9 (run 8's report is kept in
-``build/signoff/top-timing-run8``). On run 9::
+ran on runs 8, 9 and 12. The reports of runs 8 and 9 are kept in
+``build/signoff/top-timing-run8`` and ``top-timing-run9``, that of run 12
+in ``build/signoff/top-timing``. On run 9::
 
    OPEN  electrical   12 of 13 items passed
          fail port_buffers: 1836 ports meet logic with no buffer or pad between
@@ -305,14 +308,120 @@ whose input delay the constraints put at the ideal clock edge, so on the
 built tree every SE pin misses by about the tree's latency. The shift-mode
 hold misses lie on ingress wires, which stand unbuffered.
 
-The port buffer check fails because the flow inserts no port buffers
-(``DONT_BUFFER_PORTS``). Two trials put rows under the partitions for
-buffers, at the cost of 1.5 um of band (10.58 um). With the stock port
-buffers the global route overflowed by 9,441 tracks in those rows and
-setup missed by 163.3 ps. With a buffer fixed on the free site nearest to
-each port it overflowed by 8,327 tracks and missed by 95.3 ps, because
-where the ingress pins stand closer than a buffer is wide the buffers
-spread sideways into rows only 0.54 um high. Neither was kept.
+The port buffer check fails because the flow inserted no port buffers
+(``DONT_BUFFER_PORTS``). The next section takes that up.
+
+Port buffers
+------------
+
+Sign-off asks for a buffer between each port and the logic behind it, and
+no row lay under the partitions. Two trials put two rows there, at the
+cost of 1.5 um of band. With the stock port buffers the global route
+overflowed by 9,441 tracks in those rows and setup missed by 163.3 ps.
+With each buffer fixed on the free site nearest to its port
+(``port_buffers.tcl``) it overflowed by 8,327 tracks and missed by
+95.3 ps, because where the ingress pins stand closer than a buffer is wide
+the buffers spread sideways into rows only 0.54 um high. Three rows still
+overflowed by 5,526 tracks.
+
+Run 10 takes four rows (1.08 um), raises the core top from 123.39 to
+123.66 um, stands the banks 4.32 um under the partitions' tops, so that
+the band over the west region, where every band wire ends, is taller, and
+starts the west hops' register rows 2 um above the banks. The band over
+the partitions is then 10.27 um, and the placement's global route estimate
+has no overflowing track, with every one of the 1,901 switching ports
+buffered beside its pin. Without the lower banks and the west rows it
+overflowed by 21 and 7 tracks.
+
+Hold repair could now reach the port wires, and on the egress it went too
+far: run 10 ended at -31.9 ps of setup, on ``tx`` ports of partitions 0 to
+2 behind eight hold buffers each::
+
+   398.22  576.12 v u_port2/tx_data[13] (auth_port)
+    33.25  609.37 v hold1579/Y (BUFx2_ASAP7_75t_L)
+   ...
+    36.30  813.60 v port_buf_tx2_data_13_/Y (BUFx4_ASAP7_75t_L)
+   -31.85   slack (VIOLATED)
+
+The partition clock search had not seen those outputs, since the ports now
+sit behind buffers. Run 11 follows the outputs through their buffers
+(-21.5 ps), and run 12 also keeps the 648 wires from partition outputs to
+their port buffers out of hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 12
+   * - bus band
+     - 12.11 um
+     - 10.27 um
+   * - global route estimate at placement
+     - 0
+     - 0
+   * - global route after the tree, before repair
+     - 16 tracks
+     - 4 tracks
+   * - router violations
+     - 0
+     - 0
+   * - setup WNS, functional, slow, extracted (flow report)
+     - +70.9 ps
+     - +44.9 ps
+   * - hold WNS, functional, extracted (flow report)
+     - -8.7 ps slow, -0.2 ps fast
+     - +3.6 ps slow, +8.9 ps fast
+   * - partition pins, slow corner
+     - 173.9 to 189.0 ps
+     - 213.7 to 227.0 ps
+   * - top registers, slow corner
+     - 429.8 to 454.3 ps
+     - 441.7 to 465.6 ps
+   * - IR drop at placement, VDD and VSS
+     - 1.53%, 1.52% (run 5)
+     - 1.47%, 1.42%
+
+Run 12 is the layout of record, in ``build/grebe_auth/results``. Taking
+each partition's sinks at its pin plus the 172 to 242 ps of its slow
+view, the clock spread through the hierarchy is about 83 ps at the slow
+corner (386 to 469 ps), against about 108 ps in run 9. That rests on the
+views, since no flat skew script exists yet.
+
+Sign-off of run 12::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row grebe_auth:electrical: remove the row
+   OPEN  slack        39 of 42 items passed
+         fail hold/func/SS: -0.27445 ns, scan_en to u_stats_arbiter...bytes_held[11]/SE;
+              103 of 10683 endpoints miss
+   PASS  clocks       16 of 16 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 12
+   * - setup slack, functional, SS
+     - +42.4 ps
+     - +27.5 ps (``scan_en`` to an arbiter register)
+   * - hold slack, functional, SS
+     - -255.4 ps (``scan_en``)
+     - -274.5 ps (``scan_en``)
+   * - hold slack, shift, SS
+     - -3.5 ps
+     - +5.2 ps
+   * - port buffer check
+     - 1,836 ports fail
+     - passes
+   * - clock skew, clock slew (sign-off's figures)
+     - 37.6 ps, 28.9 ps
+     - 36.6 ps, 24.2 ps
+
+Every electrical check passes; the group fails only on its pending row.
+Setup meets in every mode and corner. Every functional hold miss starts at
+``scan_en``; the worst paths of the fabric clock meet by 28.5 ps.
 
 Checks seen failing
 -------------------
@@ -347,18 +456,19 @@ FLW-0952 (no tree net near a bank) was not seen failing.
 What failed or was not checked
 ------------------------------
 
-* Sign-off's port buffer check fails on 1,836 ports (run 9).
 * Functional hold fails at every corner on ``scan_en`` to the SE pins, by
-  255 ps at SS; shift hold fails by 3.5 ps on two ingress wires.
-* The global route after the clock tree overflows by 9 tracks, in the band
-  over the banks, where the placement estimate had none; the router still
-  ended with no violations.
-* The top's registers spread over 24.5 ps and the partition pins over
-  15.1 ps at the slow corner. Through the hierarchy, taken from the
-  partition's slow view (172 to 242 ps behind its pin, memories included),
-  the spread is about 108 ps at the slow corner, over the 100 ps limit.
-  That is an estimate, since no flat skew script exists.
-* FLW-0952 was not seen failing on a bad input.
+  274 ps at SS, because the constraints put its input delay at the ideal
+  clock edge. Nothing else misses in the slack group of run 12.
+* The pending rows of the top's clocks and electrical groups now fail
+  sign-off by passing; they are not part of the top's files.
+* The global route after the clock tree overflows by 4 tracks in the band
+  over the banks, where the placement estimate has none; the router ends
+  with no violations.
+* The top's registers spread over 23.9 ps at the slow corner, over the
+  top's 20 ps share of the skew budget. The spread through the hierarchy
+  (about 83 ps) is an estimate from the partition's views.
+* FLW-0952 and FLW-0945 (no free site for a port buffer) were not seen
+  failing on a bad input.
 * Only the slack, electrical and clocks groups of sign-off were run. DRC,
   LVS, IR, power and the other groups were not run on this layout.
 * The IR figures come from the placed layout with the plan's power, and

@@ -28,14 +28,18 @@ Strip
      - 744 x 124
      - height as below, width 6 times the height
    * - core
-     - (0.54, 0.54) to (743.472, 123.39)
-     - two rows of margin at the bottom, whole rows up to the top
+     - (0.54, 0.54) to (743.472, 123.66)
+     - two rows of margin at the bottom, whole rows up to 0.34 um under
+       the top edge
    * - partition
      - 158.868 x 110.7
      - read from the partition's abstract
+   * - port buffer rows
+     - 1.08 high
+     - four rows under the partitions, then a 1 um halo
    * - bus band
-     - 12.11 high
-     - core top less the partitions' top edge at 111.276
+     - 10.27 high
+     - core top less the partitions' top edge at 113.388
    * - partition channels
      - 4.33
      - 4.32 plus the snap of each corner to a 0.192 um grid
@@ -43,8 +47,8 @@ Strip
      - 89.60 wide
      - what the partitions and their channels leave
 
-The height is the partition's 110.7 um, a band of about 12 um and the
-margins, which gives 124 um. It must stay below 125 um, so that the strip
+The height is the partition's 110.7 um, the rows of port buffers under it,
+a band of about 10 um and the margins, which gives 124 um. It must stay below 125 um, so that the strip
 covers only the bump rows at y = 25 and 75 um. The band must hold about
 230 wires where it meets the west region (the install bus with its reset,
 four statistics channels and four credits), and 10 um of M4 and M6 give
@@ -54,7 +58,7 @@ channel keeps less than 6 um of rows.
 
 The partitions stand in a row along the south edge, ``u_port0`` in the
 west to ``u_port3`` at the east margin, all R0, with their south edge at
-y = 0.576 um and their west edges at x = 94.464, 257.664, 420.864 and
+y = 2.688 um and their west edges at x = 94.464, 257.664, 420.864 and
 584.064 um. Each corner sits on a 0.192 um grid, common to the M4 to M7
 tracks, so the partition's pins land on the top's tracks. A channel
 carries only the partition's ``scan_en``, ``test_mode`` and supply wires.
@@ -91,9 +95,10 @@ of the current abstract.
 
 The last westward stage of every port stands at the centre of the banks
 (x = 45 um). The registers of one hop are laid out in rows 60 um wide from
-6 um above the partitions, with four free sites after each register, then
-legalized and fixed. The lowest band rows stay free for the wires of the
-partitions' north pins.
+6 um above the partitions, or from 2 um above the banks over the west
+region, with four free sites after each register. Hops with one place
+stack their rows. The registers are then legalized and fixed. The lowest
+band rows stay free for the wires of the partitions' north pins.
 
 The partitions close M2 to M6 below the band, so every horizontal wire of
 the top passes through it. Logic that spreads into the band over a
@@ -102,7 +107,7 @@ partition is therefore held to 30% of cells in global placement by a
 partial blockage, which ``band_release.tcl`` takes out again once global
 placement is done, so the legalizer never sees fixed cells under it. The
 install engine and the arbiter then stay over the west region. With the
-band at 12.1 um, the global route estimate of the placed top has no
+band at 10.27 um, the global route estimate of the placed top has no
 overflowing track. The run record "grebe_auth placement with the reshaped
 partition" gives the runs behind these choices.
 
@@ -110,7 +115,8 @@ West region
 ~~~~~~~~~~~
 
 The four statistics banks stand as 84 um columns at the top of the west
-region, level with the partitions, in two facing pairs. The first bank of
+region, their tops 4.32 um under the partitions' tops, in two facing
+pairs. The first bank of
 each pair is mirrored, so that both pin edges face the logic channel of
 the pair, where the bank's read-modify-write logic and its hold buffers
 go. The bottoms sit on a 2.16 um grid, common to the rows and the M4
@@ -118,7 +124,8 @@ tracks, so the fakeram pins land on tracks. The rows under the banks, next
 to the lower bump row, hold the AHB-Lite slave, the crossing, the reset
 synchronizers and much of the arbiter and the install engine. Banks
 standing on the south edge instead put that logic at the top corner, far
-from the VSS bumps, and the VSS drop rose to 2.42%.
+from the VSS bumps, and the VSS drop rose to 2.42%. The band over the west
+region is the taller by the 4.32 um, since every band wire ends there.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +137,19 @@ from the VSS bumps, and the VSS drop rose to 2.42%.
    * - ``u_stats_bank[0]``
      - MY
      - east
-     - (0.540, 25.92)
+     - (0.540, 23.76)
    * - ``u_stats_bank[1]``
      - R0
      - west
-     - (28.080, 25.92)
+     - (28.080, 23.76)
    * - ``u_stats_bank[2]``
      - MY
      - east
-     - (45.846, 25.92)
+     - (45.846, 23.76)
    * - ``u_stats_bank[3]``
      - R0
      - west
-     - (73.386, 25.92)
+     - (73.386, 23.76)
 
 Each pair channel is 10.82 um wide, which leaves 6.42 um of rows inside
 the row halos. A pair's logic and hold buffers took about 360 um2 at the
@@ -182,10 +189,13 @@ Pins
 
 The placer sets the pins within their spans after a first global
 placement (``pins.tcl``), and each lands right under or over the partition
-pin that it serves. These ports wire straight to the partitions' pins and
-get no port buffer or repair buffer, because no row lies under a partition
-and a buffer would stand tens of microns away in the band. The floorplan
-stops when a partition has not exactly 24 scan ports at the top.
+pin that it serves. Every switching port except the clocks then gets a
+buffer on the free site nearest to its pin (``port_buffers.tcl``), which
+is fixed and kept from repair: the south ports in the four rows under the
+partitions, the north ports in the band's top rows and the west ports in
+the west region. Two rows were too few, because where the ingress pins
+stand closer than a buffer is wide the buffers spread sideways. The
+floorplan stops when a partition has not exactly 24 scan ports at the top.
 
 The top's own flops are stitched after the first global placement
 (``flow/common/scan_stitch.tcl``): 2,607 core-clock flops in chains 48 to
@@ -280,10 +290,11 @@ proportion to their area, and the Liberty power of every cell is switched
 off, so only the plan's figures count. M8 and M9 have no resistance in the
 platform, so they get the 0.01 value that sign-off uses.
 
-The figures below come from run 5 of the run record "grebe_auth
+The figures below come from run 12 of the run record "grebe_auth
 placement with the reshaped partition", on the partition's routed views of
-22:37 and the top netlist of 21:59 (11,761 placed top cells, 1,935 um2).
-They rest on the plan's power figures and are estimates.
+22:37 and the top netlist of 21:59 (13,589 placed top cells with the port
+buffers, 2,126 um2). They rest on the plan's power figures and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -294,21 +305,21 @@ They rest on the plan's power figures and are estimates.
      - average drop
      - worst place
    * - VDD
-     - 10.7 mV
-     - 1.53%
-     - 3.6 mV
-     - the band entrance at the north-east corner of the west region
-       (91, 112) um, midway between the VDD columns at 25 and 125 um
+     - 10.3 mV
+     - 1.47%
+     - 3.5 mV
+     - the band over the banks near (71, 107) um, midway between the VDD
+       columns at 25 and 125 um
    * - VSS
-     - 10.7 mV
-     - 1.52%
-     - 3.8 mV
-     - the band over the banks near (46, 123) um, 29 um from the VSS
-       column at 75 um and 48 um above its bump
+     - 10.0 mV
+     - 1.42%
+     - 3.7 mV
+     - the band over the banks near (26, 107) um, 50 um from the VSS column
+       at 75 um
 
-VDD keeps 0.57% and VSS 0.58% of the top's 2.1% in hand. The drop is
-highest midway between two columns of one rail, and it rises toward the
-top edge, which lies 48 um from the upper bump row.
+VDD keeps 0.63% and VSS 0.68% of the top's 2.1% in hand. The drop is
+highest midway between two columns of one rail, over the west region,
+where the top's logic gathers.
 
 .. image:: ../img/grebe_auth_ir_vdd.png
    :width: 100%
@@ -347,16 +358,21 @@ views. Sink clusters of at most 30 um keep the top's registers within
 25 ps at the slow corner. The banks are taken off the tree while it is built
 (``cts_detach.tcl``), because the tree builder would put them on a macro
 tree with the partitions, far ahead of the registers. After the tree,
-``cts_repair.tcl`` does three things:
+``cts_repair.tcl`` does four things:
 
 * Each bank hangs on a buffer of its own, fed from the tree net within
   100 um that brings its clock 15 to 30 ps ahead of the earliest register
   at the slow corner. That lead is the macro tap of the skew budget and
   meets part of the bank's 50 ps of input hold.
 * Each partition pin gets a chain of zero to six buffers, sized for the
-  best of the worst setup and hold slack at its ports. The partition's port
+  best of the worst setup and hold slack at its ports, the outputs taken at
+  the top's ports behind their buffers. The partition's port
   budgets count from the mean clock arrival of its own registers, which its
   view does not give, so timing decides.
+* The wires from the partitions' outputs to their port buffers are kept
+  out of hold repair. Their budget leaves little room either way, and a
+  hold buffer fitted at the fast corner costs about 2.5 times its delay at
+  the slow one.
 * Hold is repaired once with ``scan_en`` low and once with it high. The
   constraints give ``scan_en`` its input delay at the ideal clock edge, so
   on the built tree every SE pin misses hold by about the tree's latency,
@@ -366,6 +382,6 @@ tree with the partitions, far ahead of the registers. After the tree,
 The stock repair after global routing is replaced by ``grt_repair.tcl``,
 which repairs in the same way on the global routes.
 
-In run 9 of the run record, the top's registers are clocked from 430 to
-454 ps and the partition pins from 174 to 189 ps at the slow corner, and
-the banks 23 to 26 ps ahead of the earliest register.
+In run 12 of the run record, the top's registers are clocked from 442 to
+466 ps and the partition pins from 214 to 227 ps at the slow corner, and
+the banks 19 to 24 ps ahead of the earliest register.
