@@ -451,6 +451,12 @@ run on a bad input:
 
      [ERROR FLW-0951] Expected 4 statistics banks, found 3
 
+* FLW-0944 and FLW-0945, the port buffers, with a cell name that the
+  libraries lack and with every row taken out before ``port_buffers.tcl``::
+
+     [ERROR FLW-0944] No cell BUFx99_ASAP7_75t_L for the port buffers
+     [ERROR FLW-0945] No free site for the buffer of port ahb_addr[0]
+
 FLW-0952 (no tree net near a bank) was not seen failing.
 
 What failed or was not checked
@@ -467,8 +473,7 @@ What failed or was not checked
 * The top's registers spread over 23.9 ps at the slow corner, over the
   top's 20 ps share of the skew budget. The spread through the hierarchy
   (about 83 ps) is an estimate from the partition's views.
-* FLW-0952 and FLW-0945 (no free site for a port buffer) were not seen
-  failing on a bad input.
+* FLW-0952 (no tree net near a bank) was not seen failing on a bad input.
 * Only the slack, electrical and clocks groups of sign-off were run. DRC,
   LVS, IR, power and the other groups were not run on this layout.
 * The IR figures come from the placed layout with the plan's power, and

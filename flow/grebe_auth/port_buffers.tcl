@@ -6,6 +6,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+if { $master eq "NULL" } {
+  utl::error FLW 944 "No cell $::env(PORT_BUFFER) for the port buffers"
+}
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
