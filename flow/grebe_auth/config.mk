@@ -56,9 +56,6 @@ export MACRO_PLACE_HALO  = 1.0 1.0
 export MACRO_ROWS_HALO_X = 2.2
 export MACRO_ROWS_HALO_Y = 1.0
 
-
-
-
 # Band registers
 # Each hop of the band pipelines is fixed over the partition that it feeds
 # before global placement, so that the hops span one partition pitch.
@@ -73,6 +70,8 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
 
 # The stock port buffers would stand wherever the placer puts them, so each
 # port gets its buffer on the free site nearest to its pin from the top's
@@ -80,8 +79,6 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER          = BUFx4_ASAP7_75t_L
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5
 
 # The top's own chains are 48 to 57 on the core clock and 58 and 59 on the
 # fabric clock, with their ports on the west edge. Chains 0 to 47 belong to
