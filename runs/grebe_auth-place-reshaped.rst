@@ -382,7 +382,11 @@ their port buffers out of hold repair.
      - 1.53%, 1.52% (run 5)
      - 1.47%, 1.42%
 
-Run 12 is the layout of record, in ``build/grebe_auth/results``. Taking
+Run 12 is the layout of record, in ``build/grebe_auth/results``. It holds
+20,118 top cells (2,676 um2) besides taps, fill and decaps, 2,480 of them
+hold buffers and 1,901 port buffers. At placement its functional timing
+with ideal clocks is +48.0 ps for setup at the slow corner and -7.9 ps for
+hold at the fast one. Taking
 each partition's sinks at its pin plus the 172 to 242 ps of its slow
 view, the clock spread through the hierarchy is about 83 ps at the slow
 corner (386 to 469 ps), against about 108 ps in run 9. That rests on the
@@ -419,9 +423,17 @@ Sign-off of run 12::
      - 37.6 ps, 28.9 ps
      - 36.6 ps, 24.2 ps
 
-Every electrical check passes; the group fails only on its pending row.
-Setup meets in every mode and corner. Every functional hold miss starts at
+Every electrical check passes; the group fails only on its pending row. Setup meets in every mode and corner. Every functional hold miss starts at
 ``scan_en``; the worst paths of the fabric clock meet by 28.5 ps.
+
+The layout groups ran on run 12 as well (``--only
+placement,macros,grid,routing,antenna --out build/signoff/top-layout``).
+Every check of theirs passed, and each group failed only on its own
+pending row::
+
+   FAIL  placement    4 of 5 items passed
+         fail pending/*: nothing fails under the pending row grebe_auth:placement: remove the row
+   figures: die_area_um2=92256 core_area_um2=91470 cell_area_um2=2675.6 wire_length_um=2.5122e+05
 
 Checks seen failing
 -------------------
@@ -465,8 +477,9 @@ What failed or was not checked
 * Functional hold fails at every corner on ``scan_en`` to the SE pins, by
   274 ps at SS, because the constraints put its input delay at the ideal
   clock edge. Nothing else misses in the slack group of run 12.
-* The pending rows of the top's clocks and electrical groups now fail
-  sign-off by passing; they are not part of the top's files.
+* The pending rows of the top's clocks, electrical, placement, macros,
+  grid, routing and antenna groups now fail sign-off by passing; they are
+  not part of the top's files.
 * The global route after the clock tree overflows by 4 tracks in the band
   over the banks, where the placement estimate has none; the router ends
   with no violations.
@@ -474,8 +487,9 @@ What failed or was not checked
   top's 20 ps share of the skew budget. The spread through the hierarchy
   (about 83 ps) is an estimate from the partition's views.
 * FLW-0952 (no tree net near a bank) was not seen failing on a bad input.
-* Only the slack, electrical and clocks groups of sign-off were run. DRC,
-  LVS, IR, power and the other groups were not run on this layout.
+* Of sign-off, only the slack, electrical, clocks, placement, macros,
+  grid, routing and antenna groups were run. DRC, LVS, IR, power and the
+  other groups were not run on this layout.
 * The IR figures come from the placed layout with the plan's power, and
   are estimates. The figures of the memories and the partition rest on
   typical-only memory views and on the partition's abstract.
