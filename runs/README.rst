@@ -121,3 +121,12 @@ run.
      - 9
      - 0
      - 2,549 um2 of top cells
+   * - "grebe_auth placement with the reshaped partition", run 12
+     - as run 5, port buffers on every switching port
+     - GDS, sign-off slack, electrical, clocks, layout groups
+     - +44.9 (sign-off +27.5)
+     - 0
+     - +3.6 flow; sign-off -274.5 (scan_en only)
+     - 5
+     - 0
+     - 2,676 um2 of top cells

@@ -14,17 +14,17 @@ columns along the north edge, the GHASH lanes in the channels between
 them, ingress and egress logic below.*
 
 **This design is not signed off.** The partition is routed to GDS and
-passes the sign-off groups that were run on it. The top has a first
-routed layout on its 744 x 124 um strip, which meets setup and misses hold
-and the port buffer check. The table gives the specification's targets
+passes the sign-off groups that were run on it. The top is routed on its
+744 x 124 um strip and meets setup, but misses functional hold on
+``scan_en``. The table gives the specification's targets
 against what has been measured, with the run that gave each figure. The
-run records are in `runs/`. The figures come from commit 4826dc3 and the
+run records are in `runs/`. The figures come from commit 05bb785 and the
 commits named in the records.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty | setup +25.8 ps, hold +7.3 ps | sign-off `slack` on the routed partition (runs/auth_port-reshape.rst) |
-| core clock, top | as above, fabric 2.0 ns | setup +42.4 ps; hold -255.4 ps (scan_en to SE pins) and -3.5 ps in shift | sign-off `slack` on the routed top, run 9 (runs/grebe_auth-place-reshaped.rst) |
+| core clock, top | as above, fabric 2.0 ns | setup +27.5 ps; hold -274.5 ps on scan_en to SE pins, every other hold path met | sign-off `slack` on the routed top, run 12 (runs/grebe_auth-place-reshaped.rst) |
 | hash rate per port | at least 51.2 Gb/s | 72.07 Gb/s | bench `test=workload` |
 | verdict latency | at most 28 cycles | 27 cycles, worst of 11 runs | bench, every run |
 | partition instances | about 25,000 planned | 29,683 synthesized, 37,172 placed | synthesis; sign-off `placement` |
@@ -33,10 +33,10 @@ commits named in the records.
 | strip | 6:1, under the third bump row | 744 x 124 um | top floorplan |
 | channels between partitions | at most 12 um | 4.32 um | top floorplan |
 | SLVT share | at most 35% of instances | 2.3% partition, 3.5% top netlist | final partition database; top synthesis |
-| skew, core domain | at most 100 ps through the hierarchy | partition 25.4 ps (sign-off `clocks`); about 106 ps through the hierarchy from the partition views, no flat script yet | runs/auth_port-reshape.rst, runs/grebe_auth-place-reshaped.rst |
+| skew, core domain | at most 100 ps through the hierarchy | partition 25.4 ps (sign-off `clocks`); about 83 ps through the hierarchy from the partition views, no flat script yet | runs/auth_port-reshape.rst, runs/grebe_auth-place-reshaped.rst |
 | static IR drop, partition | 0.4% (share of 2.5% at the virus power) | 0.149% | sign-off `ir` on the routed partition |
-| static IR drop, top | 2.1% | 1.45% VDD, 1.43% VSS at 150 mW, estimate on the routed top | top IR analysis, run 9 (runs/grebe_auth-place-reshaped.rst) |
-| DRC, LVS | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router violations, decks not run | sign-off `drc`, `lvs` on the partition; top run 9 |
+| static IR drop, top | 2.1% | 1.47% VDD, 1.42% VSS at 150 mW, estimate | top IR analysis, run 12 (runs/grebe_auth-place-reshaped.rst) |
+| DRC, LVS | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router violations, decks not run | sign-off `drc`, `lvs` on the partition; top run 12 |
 
 What is open is listed in `signoff/pending`, with its figure.
 
