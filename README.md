@@ -16,7 +16,7 @@ them, ingress and egress logic below.*
 **This design is not signed off.** The partition is routed to GDS and
 passes the sign-off groups that were run on it. The top is routed on its
 744 x 124 um strip and meets setup, but misses functional hold on
-``scan_en``. The table gives the specification's targets
+`scan_en`. The table gives the specification's targets
 against what has been measured, with the run that gave each figure. The
 run records are in `runs/`. The figures come from commit 05bb785 and the
 commits named in the records.
