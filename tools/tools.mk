@@ -116,3 +116,8 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
 .PHONY: synth-always synth equiv equiv-auth_port-placed $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
+
+# Clock tree options for the partition
+# The skew bound keeps the registers' spread inside the partition's share of the
+# core skew budget at SS.
+AUTH_PORT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 18
