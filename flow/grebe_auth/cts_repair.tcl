@@ -318,12 +318,13 @@ foreach net [$block getNets] {
 }
 puts "Egress wires: $egress kept out of repair"
 
-# Repair setup, then hold in each state of scan_en
+# Repair setup, then hold in each state of scan_en, then on scan_en
 # scan_en has its input delay at the ideal clock edge, so on the built tree
-# every scan flop's SE pin misses hold by about the tree's latency, and a
-# repair with scan_en free would spend its buffers there. scan_en only
-# switches between shift and capture, so hold is repaired once with it low
-# (functional paths) and once with it high (the chains).
+# every scan flop's SE pin misses hold by about the tree's latency. A repair
+# with scan_en free from the start spent its buffers there before the
+# functional paths. scan_en only switches between shift and capture, so hold
+# is repaired once with it low (functional paths), once with it high (the
+# chains), and last with it free, which leaves only its own tree to repair.
 repair_timing_helper -setup
 foreach level {0 1} {
   set_case_analysis $level [get_ports scan_en]
@@ -331,6 +332,8 @@ foreach level {0 1} {
   repair_timing_helper -hold
 }
 unset_case_analysis [get_ports scan_en]
+puts "Hold repair of scan_en"
+repair_timing_helper -hold
 detailed_placement
 check_placement
 estimate_parasitics -placement
