@@ -7,7 +7,7 @@ BUILD ?= build
 THREADS ?= 4
 
 help:
-	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff test"
+	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff handoff test"
 
 # Tool invocations, synthesis and equivalence
 include tools/tools.mk
@@ -57,4 +57,24 @@ signoff:
 	$(SIGNOFF) run signoff/auth_port.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/grebe_auth.toml -j $(THREADS)
 
-.PHONY: help test test-function test-flow test-early signoff
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and
+# constraints, with a checksum list
+HANDOFF := $(BUILD)/handoff
+HANDOFF_PORT := $(BUILD)/auth_port/results
+HANDOFF_TOP := $(BUILD)/grebe_auth/results
+
+handoff: abstract-auth_port abstract-grebe_auth
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/auth_port $(HANDOFF)/grebe_auth
+	cd $(HANDOFF_PORT) && cp 6_final.gds 6_final.v 6_final.spef auth_port.lef \
+	  auth_port_slow.lib auth_port_fast.lib auth_port_typical.lib $(CURDIR)/$(HANDOFF)/auth_port/
+	cp constraints/auth_port.func.sdc constraints/auth_port.shift.sdc $(HANDOFF)/auth_port/
+	cd $(HANDOFF_TOP) && cp 6_final.gds 6_final.v 6_final.spef grebe_auth.lef \
+	  grebe_auth_slow.lib grebe_auth_fast.lib $(CURDIR)/$(HANDOFF)/grebe_auth/
+	cp constraints/grebe_auth.func.sdc constraints/grebe_auth.shift.sdc $(HANDOFF)/grebe_auth/
+	cd $(HANDOFF) && for level in auth_port grebe_auth; do \
+	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
+	  mv $$level/6_final.spef $$level/$$level.spef; done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
+
+.PHONY: help test test-function test-flow test-early signoff handoff

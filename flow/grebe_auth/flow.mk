@@ -136,3 +136,16 @@ final-grebe_auth: route-grebe_auth
 	@STAGE_OUTPUT=$(TOP_RESULTS)/6_final.gds $(TOP_STAGE) 6_final 6_1_fill "$(TOP_DIR)/layer_rc.tcl $(PORT_GDS)" \
 	  "$(TOP_ORFS) do-6_report do-gds"
 	@$(call top_timing,6_final 6_final extracted,6_timing)
+
+# Views of the top for chip integration, one corner a session
+# The typical corner has no partition view at the top, so the top's views
+# are the slow and fast ones.
+TOP_CORNERS_ABSTRACT := slow fast
+
+.PHONY: abstract-grebe_auth
+abstract-grebe_auth: final-grebe_auth
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/abstract.sdc
+	$(foreach corner,$(TOP_CORNERS_ABSTRACT),ODB_FILE=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=abstract.sdc \
+	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS) run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) && ) true
+	cd $(TOP_RESULTS) && ls -l grebe_auth.lef $(foreach corner,$(TOP_CORNERS_ABSTRACT),grebe_auth_$(corner).lib)
