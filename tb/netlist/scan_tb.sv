@@ -1,0 +1,139 @@
+// Scan shift testbench for a netlist
+
+`timescale 1ns/1ps
+
+module scan_tb;
+
+`include "harness.svh"
+`include "chains.svh"
+
+    localparam real SHIFT_PERIOD_NS = 10.0;
+    localparam int RESET_CYCLES = 16;
+    localparam int MARGIN = 64;
+
+    int longest;
+    int shift_count;
+    int faults;
+    logic [CHAIN_COUNT-1:0] applied [$];
+    int checked [CHAIN_COUNT];
+    int mismatches [CHAIN_COUNT];
+    bit unknown_seen [OUTPUT_COUNT];
+
+    // Shift clocks
+    initial begin
+        core_clk = 1'b0;
+        forever #(SHIFT_PERIOD_NS / 2) core_clk = ~core_clk;
+    end
+
+`ifdef NETSIM_FABRIC
+    // Run the fabric clock in phase with the core clock, since no chain crosses
+    initial begin
+        fabric_clk = 1'b0;
+        forever #(SHIFT_PERIOD_NS / 2) fabric_clk = ~fabric_clk;
+    end
+`endif
+
+    // Compare one chain's output after a shift
+    function automatic void check_chain(int chain);
+        int position;
+        logic expected;
+        logic observed;
+        position = shift_count - CHAIN_LENGTH[chain];
+        if (position < 0)
+            return;
+        expected = applied[position][chain] ^ CHAIN_INVERTS[chain];
+        observed = scan_out[chain];
+        checked[chain]++;
+        if (observed !== expected) begin
+            mismatches[chain]++;
+            if (mismatches[chain] <= 3)
+                $display("scan: MISS chain %0d shift %0d scan_out %b expected %b (bit applied at shift %0d)",
+                         chain, shift_count, observed, expected, position + 1);
+        end
+        if (position == 0)
+            $display("scan: chain %0d flushed after %0d shifts", chain, shift_count);
+    endfunction
+
+    initial begin
+        int seed;
+        logic [CHAIN_COUNT-1:0] pattern;
+
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        void'($urandom(seed));
+        longest = 0;
+        foreach (CHAIN_LENGTH[chain])
+            if (CHAIN_LENGTH[chain] > longest)
+                longest = CHAIN_LENGTH[chain];
+        $display("scan: %0d chains, longest %0d flops, %0d shifts", CHAIN_COUNT, longest, longest + MARGIN);
+
+        // Hold the shift mode
+        idle_inputs();
+        scan_en = 1'b1;
+        test_mode = 1'b1;
+        scan_in = '0;
+
+        // Reset the synchronizers, which are not on the chains
+        core_rst_n = 1'b0;
+`ifdef NETSIM_FABRIC
+        fabric_rst_n = 1'b0;
+`endif
+        repeat (RESET_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+`ifdef NETSIM_FABRIC
+        fabric_rst_n = 1'b1;
+`endif
+
+        // Shift a random pattern through every chain at once
+        shift_count = 0;
+        foreach (pattern[chain])
+            pattern[chain] = 1'($urandom());
+        applied.push_back(pattern);
+        scan_in = pattern;
+        while (shift_count < longest + MARGIN) begin
+            @(negedge core_clk);
+            shift_count++;
+            for (int chain = 0; chain < CHAIN_COUNT; chain++)
+                check_chain(chain);
+
+            // Check every output once all chains are flushed
+            if (shift_count >= longest) begin
+                for (int index = 0; index < OUTPUT_COUNT; index++)
+                    if ($isunknown(output_value(index)) && !unknown_seen[index]) begin
+                        unknown_seen[index] = 1'b1;
+                        $display("scan: MISS output %s is unknown at shift %0d (%h)", OUTPUT_NAME[index], shift_count,
+                                 output_value(index));
+                    end
+            end
+            if (shift_count % 100 == 0)
+                $display("scan: %0d shifts", shift_count);
+
+            foreach (pattern[chain])
+                pattern[chain] = 1'($urandom());
+            applied.push_back(pattern);
+            scan_in = pattern;
+        end
+
+        // Report each chain
+        faults = 0;
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            $display("scan: chain %2d  %4d flops  %s  clock %s  %0d bits checked  %0d mismatches  %s", chain,
+                     CHAIN_LENGTH[chain], CHAIN_INVERTS[chain] ? "inverting" : "in phase ", CHAIN_CLOCK[chain],
+                     checked[chain], mismatches[chain],
+                     (mismatches[chain] == 0 && checked[chain] >= MARGIN) ? "PASS" : "FAIL");
+            if (mismatches[chain] != 0 || checked[chain] < MARGIN)
+                faults++;
+        end
+        foreach (unknown_seen[index])
+            if (unknown_seen[index])
+                faults++;
+        if (faults != 0) begin
+            $display("SCAN FAIL: %0d faults", faults);
+            $error("scan shift failed");
+        end else begin
+            $display("SCAN PASS: %0d chains", CHAIN_COUNT);
+        end
+        $finish;
+    end
+
+endmodule

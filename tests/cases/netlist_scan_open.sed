@@ -1,0 +1,2 @@
+# Leave the first scan input of the netlist open
+0,/\.SI([^)]*)/s/\.SI([^)]*)/.SI()/
