@@ -121,3 +121,6 @@ equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 # The skew bound keeps the registers' spread inside the partition's share of the
 # core skew budget at SS.
 AUTH_PORT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 18
+
+# Netlist simulations
+include tools/netlist_sim.mk
