@@ -120,3 +120,43 @@ netsim-bad-reset-grebe_auth: $(NETSIM_MODEL_FILES) $(auth_port_NETSIM_NETLIST) $
 	$(call netsim_files,$(NETSIM_BAD)/reset_tied,$(auth_port_NETSIM_NETLIST) $(NETSIM_BAD)/reset_tied/grebe_auth.v,tb/netlist/reset_tb.sv)
 
 .PHONY: netsim-bad-scan netsim-bad-reset-auth_port netsim-bad-reset-grebe_auth
+
+# Chain list faults: scan_out[0] and scan_out[1] swapped, two flops on one scan
+# input, a fabric flop on the core clock, and the partition under a limit of 400
+$(NETSIM_BAD)/chains_swapped/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/netlist_scan_swapped.sed
+	@mkdir -p $(@D)
+	@sed -f tests/cases/netlist_scan_swapped.sed $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 2 || { echo "the swap did not apply to exactly two lines"; exit 1; }
+	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
+
+$(NETSIM_BAD)/chains_fork/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/netlist_scan_fork.awk
+	@mkdir -p $(@D)
+	@awk -f tests/cases/netlist_scan_fork.awk $< $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 1 || { echo "the fork did not apply to exactly one line"; exit 1; }
+	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
+
+$(NETSIM_BAD)/chains_clock/grebe_auth.v: $(grebe_auth_NETSIM_NETLIST) tests/cases/netlist_clock_mixed.awk
+	@mkdir -p $(@D)
+	@awk -f tests/cases/netlist_clock_mixed.awk $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 1 || { echo "the clock fault did not apply to exactly one line"; exit 1; }
+	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
+
+NETSIM_CHAIN_CASES := \
+    "auth_port $(NETSIM_BAD)/chains_swapped/auth_port.v $(NETSIM_CHAIN_LIMIT) swapped" \
+    "auth_port $(NETSIM_BAD)/chains_fork/auth_port.v $(NETSIM_CHAIN_LIMIT) fork" \
+    "grebe_auth $(NETSIM_BAD)/chains_clock/grebe_auth.v $(NETSIM_CHAIN_LIMIT) clock" \
+    "auth_port $(auth_port_NETSIM_NETLIST) 400 limit"
+
+scan-chains-bad: $(NETSIM_MODEL_FILES) netsim-scan-auth_port $(NETSIM_BAD)/chains_swapped/auth_port.v \
+    $(NETSIM_BAD)/chains_fork/auth_port.v $(NETSIM_BAD)/chains_clock/grebe_auth.v
+	@status=0; for case in $(NETSIM_CHAIN_CASES); do \
+	    set -- $$case; folder=$(NETSIM_BAD)/chains_$$4/list; mkdir -p $$folder; \
+	    echo "chain list of case $$4: $$1 in $$2 with a limit of $$3"; \
+	    $(TCLSH) tb/netlist/scan_chains.tcl $$1 $$2 $$folder $$3 $(NETSIM_MODEL_FILES) \
+	        $(auth_port_NETSIM_NETLIST) -block auth_port $(NETSIM_DIR)/auth_port/scan/chains.txt > $$folder/chains.log 2>&1; \
+	    result=$$?; grep -E 'FAIL|PASS' $$folder/chains.log; \
+	    echo "case $$4: chain list exit status $$result"; \
+	    [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: scan-chains-bad
