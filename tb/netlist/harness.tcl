@@ -57,10 +57,17 @@ set connections [lmap port $ports { format "    .%s(%s)" $port $port }]
 lappend lines [join $connections ",\n"] ");"
 
 # Idle the other inputs
-lappend lines "" "task automatic idle_inputs();"
+# Handshake inputs go low. Data inputs go low, or unknown where the testbench
+# asks for it, to show that nothing reads them while their valid is low.
+lappend lines "" "task automatic idle_inputs(bit unknown_data);"
 foreach port $ports {
-  if { $direction($level,$port) eq "input" && $port ni $own_inputs } {
+  if { $direction($level,$port) ne "input" || $port in $own_inputs } {
+    continue
+  }
+  if { [regexp {_valid$|_credit$|^ahb_(sel|trans|ready)$} $port] } {
     lappend lines "    $port = '0;"
+  } else {
+    lappend lines "    $port = unknown_data ? 'x : '0;"
   }
 }
 lappend lines "endtask"

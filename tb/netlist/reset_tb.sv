@@ -131,7 +131,7 @@ module reset_tb;
         core_released_at = -1;
         fabric_released_at = -1;
         classify();
-        idle_inputs();
+        idle_inputs(1'b1);
         scan_en = 1'b0;
         test_mode = 1'b0;
         scan_in = '0;

@@ -68,7 +68,7 @@ module scan_tb;
         $display("scan: %0d chains, longest %0d flops, %0d shifts", CHAIN_COUNT, longest, longest + MARGIN);
 
         // Hold the shift mode
-        idle_inputs();
+        idle_inputs(1'b0);
         scan_en = 1'b1;
         test_mode = 1'b1;
         scan_in = '0;
