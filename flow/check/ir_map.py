@@ -12,7 +12,8 @@ import numpy as np
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
-# Glyphs of 5 x 7 pixels, one hex value a row, top row first
+# Glyphs 5 pixels wide, one hex value a row, top row first
+# Seven rows stand on the baseline, and an eighth is a descender.
 GLYPHS = {
     " ": "00 00 00 00 00 00 00", ".": "00 00 00 00 00 0C 0C", ",": "00 00 00 00 0C 04 08",
     "%": "18 19 02 04 08 13 03", "(": "02 04 08 08 08 04 02", ")": "08 04 02 02 02 04 08",
@@ -33,13 +34,13 @@ GLYPHS = {
     "Y": "11 11 11 0A 04 04 04", "Z": "1F 01 02 04 08 10 1F",
     "a": "00 00 0E 01 0F 11 0F", "b": "10 10 16 19 11 11 1E", "c": "00 00 0E 10 10 11 0E",
     "d": "01 01 0D 13 11 11 0F", "e": "00 00 0E 11 1F 10 0E", "f": "06 09 08 1C 08 08 08",
-    "g": "00 0F 11 11 0F 01 0E", "h": "10 10 16 19 11 11 11", "i": "04 00 0C 04 04 04 0E",
-    "j": "02 00 06 02 02 12 0C", "k": "10 10 12 14 18 14 12", "l": "0C 04 04 04 04 04 0E",
+    "g": "00 00 0F 11 11 0F 01 0E", "h": "10 10 16 19 11 11 11", "i": "04 00 0C 04 04 04 0E",
+    "j": "02 00 06 02 02 02 12 0C", "k": "10 10 12 14 18 14 12", "l": "0C 04 04 04 04 04 0E",
     "m": "00 00 1A 15 15 11 11", "n": "00 00 16 19 11 11 11", "o": "00 00 0E 11 11 11 0E",
-    "p": "00 1E 11 11 1E 10 10", "q": "00 0F 11 11 0F 01 01", "r": "00 00 16 19 10 10 10",
+    "p": "00 00 1E 11 11 1E 10 10", "q": "00 00 0F 11 11 0F 01 01", "r": "00 00 16 19 10 10 10",
     "s": "00 00 0E 10 0E 01 1E", "t": "08 08 1C 08 08 09 06", "u": "00 00 11 11 11 13 0D",
     "v": "00 00 11 11 11 0A 04", "w": "00 00 11 11 15 15 0A", "x": "00 00 11 0A 04 0A 11",
-    "y": "00 00 11 11 0F 01 0E", "z": "00 00 1F 02 04 08 1F",
+    "y": "00 00 11 11 11 0F 01 0E", "z": "00 00 1F 02 04 08 1F",
 }
 
 # Colour ramp from no drop (dark blue) to the worst drop (dark red)
@@ -163,8 +164,8 @@ def main():
           f"{options.supply} V) at ({x[worst]:.2f}, {y[worst]:.2f}) um, mean {1000.0 * drops.mean():.3f} mV")
 
     # Bin the nodes, keeping the worst drop of each bin
-    # About 30,000 bins over the die leave a few cell pins in each, so bins
-    # under macros and in empty channels stay grey instead of speckling rows.
+    # About 30,000 bins over the die hold a few cell pins each, so the rows
+    # show no gaps. A macro is a single node, so its area stays grey.
     bin_um = math.sqrt(die_width * die_height / 30000.0)
     columns = max(1, math.ceil(die_width / bin_um))
     rows = max(1, math.ceil(die_height / bin_um))
@@ -186,13 +187,13 @@ def main():
 
     # Lay out title, map and legend
     margin = 12
-    line = 7 * SCALE + 8
+    line = 8 * SCALE + 6
     title = f"{options.level} {options.net} static IR drop"
     summary = (f"worst {worst_mv:.2f} mV = {worst_pct:.2f}% of {options.supply:.2f} V "
                f"at ({x[worst]:.1f}, {y[worst]:.1f}) um")
     bar_width = 300
     legend_height = 14 + 6 + line
-    width = max(map_width, text_width(summary), bar_width + text_width(" no cell pins") + 40) + 2 * margin
+    width = max(map_width, text_width(summary), bar_width + text_width(" no nodes") + 40) + 2 * margin
     height = margin + 2 * line + map_height + 2 + 10 + legend_height + margin
     image = np.full((height, width, 3), 255, dtype=np.uint8)
     draw_text(image, margin, margin, title)
@@ -218,7 +219,7 @@ def main():
     image[bar_top:bar_top + 14, margin:margin + bar_width] = ramp[None, :, :]
     swatch = margin + bar_width + 20
     image[bar_top:bar_top + 14, swatch:swatch + 14] = EMPTY
-    draw_text(image, swatch + 18, bar_top, "no cell pins")
+    draw_text(image, swatch + 18, bar_top, "no nodes")
     draw_text(image, margin, bar_top + 20, "0 mV")
     end_label = f"{worst_mv:.2f} mV"
     draw_text(image, margin + bar_width - text_width(end_label), bar_top + 20, end_label)

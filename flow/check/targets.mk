@@ -150,6 +150,7 @@ ir_map = $(ir_map_tool) --level $(IR_LEVEL) --die $(ir_die)
 ir-maps:
 	@test -n "$(ir_die)" || { echo "no die from origin in flow/$(IR_LEVEL)/config.mk"; exit 1; }
 	@echo "IR maps of $(IR_LEVEL) from $(IR_DIR)/ir"
+	@mkdir -p $(dir $(IR_VDD_PNG)) $(dir $(IR_VSS_PNG))
 	@$(ir_map) --rail power --net VDD $(IR_DIR)/ir/VDD.voltage.csv $(IR_VDD_PNG)
 	@$(ir_map) --rail ground --net VSS $(IR_DIR)/ir/VSS.voltage.csv $(IR_VSS_PNG)
 
