@@ -133,7 +133,12 @@ targets-input-bad: $(TARGETS_BAD)/auth_port_cut.def
 	  echo "targets of auth_port stopped with exit $$status"; \
 	done
 
-targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad ir-maps-bad
+# A placed layout without wires must fail the layer check, which has
+# nothing to judge there.
+targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
+	$(call targets_run,auth_port,$(TARGETS_BAD)/unrouted.txt,wire_layers,$(call targets_port,$<,$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef))
+
+targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad
 
 # IR drop maps from a sign-off output folder
 # The die comes from the level's floorplan settings.
@@ -179,4 +184,4 @@ ir-maps-bad:
 
 .PHONY: ir-maps ir-maps-bad
 .PHONY: targets targets-auth_port targets-grebe_auth targets-bad targets-auth_port-bad targets-grebe_auth-bad \
-  targets-input-bad
+  targets-input-bad targets-auth_port-unrouted

@@ -192,6 +192,9 @@ proc report_vt { prefix counts check } {
     }
     set share [percent [dict get $counts $scope $limited] [dict get $counts $scope all]]
     figure ${prefix}${scope}_cells_${limited}_pct [format %.2f $share]
+    if { [dict get $counts $scope all] == 0 } {
+      fail $check "no $scope cells to count"
+    }
     if { $share > $::env(TARGETS_VT_MAX_PCT) } {
       fail $check [format "%s is %.2f%% of the %s cells, over %s%%" $limited $share $scope $::env(TARGETS_VT_MAX_PCT)]
     }
@@ -403,6 +406,9 @@ foreach key [lsort -dictionary [dict keys $shapes]] {
   lassign $key kind name
   figure signal_${kind}s_$name [dict get $shapes $key]
 }
+if { [llength [lsearch -all [dict keys $shapes] "wire *"]] == 0 } {
+  fail wire_layers "the layout has no routed signal wire"
+}
 figure signal_top_layer [expr { $highest > 0 ? [dict get $tech_levels $highest] : "none" }]
 
 # Check that the supply nets have special wiring only
@@ -453,6 +459,9 @@ foreach port [$block getBTerms] {
   }
 }
 figure signal_pin_top_layer [expr { $pin_highest > 0 ? [dict get $tech_levels $pin_highest] : "none" }]
+if { $pin_highest == 0 } {
+  fail pin_layers "the layout has no placed signal pin"
+}
 
 # Check the pins of the partition's abstract
 if { $::env(TARGETS_PORT_LEF) ne "" } {
@@ -489,6 +498,9 @@ if { $::env(TARGETS_PORT_LEF) ne "" } {
     }
   }
   figure lef_signal_pin_top_layer [expr { $lef_signal > 0 ? [dict get $tech_levels $lef_signal] : "none" }]
+  if { $lef_signal == 0 } {
+    fail lef_layers "the abstract has no signal pin shape"
+  }
   figure lef_supply_pin_top_layer [expr { $lef_supply > 0 ? [dict get $tech_levels $lef_supply] : "none" }]
 }
 
