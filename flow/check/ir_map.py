@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7, help="supply in V")
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), required=True,
                         help="die size in um")
+    parser.add_argument("--limit-pct", type=float, help="limit of the level in % of the supply, for the caption")
     parser.add_argument("--width", type=int, default=1000, help="largest map width in pixels")
     parser.add_argument("--height", type=int, default=480, help="largest map height in pixels")
     parser.add_argument("voltages", help="NET.voltage.csv of the IR analysis")
@@ -189,8 +190,10 @@ def main():
     margin = 12
     line = 8 * SCALE + 6
     title = f"{options.level} {options.net} static IR drop"
-    summary = (f"worst {worst_mv:.2f} mV = {worst_pct:.2f}% of {options.supply:.2f} V "
+    summary = (f"worst {worst_mv:.3f} mV = {worst_pct:.3f}% of {options.supply:.2f} V "
                f"at ({x[worst]:.1f}, {y[worst]:.1f}) um")
+    if options.limit_pct is not None:
+        summary += f", limit {options.limit_pct:.2f}%"
     bar_width = 300
     legend_height = 14 + 6 + line
     width = max(map_width, text_width(summary), bar_width + text_width(" no nodes") + 40) + 2 * margin
@@ -221,7 +224,7 @@ def main():
     image[bar_top:bar_top + 14, swatch:swatch + 14] = EMPTY
     draw_text(image, swatch + 18, bar_top, "no nodes")
     draw_text(image, margin, bar_top + 20, "0 mV")
-    end_label = f"{worst_mv:.2f} mV"
+    end_label = f"{worst_mv:.3f} mV"
     draw_text(image, margin + bar_width - text_width(end_label), bar_top + 20, end_label)
 
     write_png(options.picture, image)

@@ -141,7 +141,8 @@ targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
 targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad
 
 # IR drop maps from a sign-off output folder
-# The die comes from the level's floorplan settings.
+# The die comes from the level's floorplan settings and the caption's limit
+# from its locked limits.
 IR_LEVEL   ?= auth_port
 IR_DIR     ?= $(abspath $(BUILD))/signoff/$(IR_LEVEL)
 IR_SUPPLY  ?= 0.7
@@ -150,7 +151,8 @@ IR_VSS_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)_ir_vss.png
 ir_die = $(shell awk '$$1 == "export" && $$2 == "DIE_AREA" && $$4 == 0 && $$5 == 0 { print $$6, $$7 }' \
   $(CURDIR)/flow/$(IR_LEVEL)/config.mk)
 ir_map_tool = taskset -c $(TARGETS_CPUS) $(TARGETS_PYTHON) $(CURDIR)/flow/check/ir_map.py --supply $(IR_SUPPLY)
-ir_map = $(ir_map_tool) --level $(IR_LEVEL) --die $(ir_die)
+ir_limit = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(IR_LEVEL).limits.toml)
+ir_map = $(ir_map_tool) --level $(IR_LEVEL) --die $(ir_die) $(if $(ir_limit),--limit-pct $(ir_limit))
 
 ir-maps:
 	@test -n "$(ir_die)" || { echo "no die from origin in flow/$(IR_LEVEL)/config.mk"; exit 1; }
