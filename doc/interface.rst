@@ -57,6 +57,13 @@ Clocks and resets
 In functional mode ``scan_en`` and ``test_mode`` are 0. The scan chains
 are stitched after placement, so ``scan_out`` is 0 in the RTL.
 
+``scan_en`` must change only while ``core_clk`` and ``fabric_clk`` are
+both stopped, with at least one period of each clock before the change and
+after it without an edge, as a chip's clock controller does between the
+last shift pulse and the capture pulses. The design then needs no hold
+check on ``scan_en``, and the constraints time none. Its settling time is
+still bounded to one core period from the pin.
+
 Minimum reset lengths. ``core_rst_n`` must stay low for at least 16 cycles
 of ``core_clk``, and ``fabric_rst_n`` for at least 8 cycles of
 ``fabric_clk``. Both clocks run during a reset. The lengths cover the two

@@ -53,7 +53,13 @@ input at the core period and repairs its hold, which the shift mode needs.
 ``scan_en`` itself is 0 through functional mode and 1 through shift, and
 changes only between shift and capture under the slow test clock. It
 therefore gets a bound from its pin to every scan flop and clock gate
-instead of a port budget (see the exceptions), and keeps its hold check.
+instead of a port budget (see the exceptions). At the top it has no hold
+check, because the interface lets it change only while both clocks are
+stopped. Timed from the ideal clock edge, that check asked for about 275 ps
+of delay ahead of every scan flop of the top, and the repair then broke the
+one-period bound on those paths (runs 12 to 14, run record "grebe_auth
+sign-off runs"). The partition keeps the check, which its layout meets, so
+that its views carry no exception.
 ``test_mode`` is held at 0 in functional mode and at 1 in shift mode, so
 no path from it is timed in either. In shift mode it holds the synchronized
 resets inactive.
@@ -259,8 +265,13 @@ no multicycle path and no false path between registers of one clock.
      - ``func``
      - ``scan_en`` is a mode pin that the functional clock never samples in
        a change, so it needs a bound on its tree rather than a port
-       budget. The hold check stays. The split gives the top 290 ps for
-       its route to the farthest partition.
+       budget. The split gives the top 290 ps for its route to the
+       farthest partition.
+   * - ``set_false_path -hold`` from ``scan_en``
+     - ``func``, top only
+     - ``scan_en`` changes only while both clocks are stopped (interface,
+       test ports), so no clock edge races it. The scan shift simulation
+       asserts this of its own stimulus.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - both
      - They are the mode's constants, as in the table of modes.

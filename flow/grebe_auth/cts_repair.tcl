@@ -318,21 +318,10 @@ foreach net [$block getNets] {
 }
 puts "Egress wires: $egress kept out of repair"
 
-# Repair setup, then hold in each state of scan_en, then on scan_en
-# scan_en has its input delay at the ideal clock edge, so on the built tree
-# every scan flop's SE pin misses hold by about the tree's latency. A repair
-# with scan_en free from the start spent its buffers there before the
-# functional paths. scan_en only switches between shift and capture, so hold
-# is repaired once with it low (functional paths), once with it high (the
-# chains), and last with it free, which leaves only its own tree to repair.
+# Repair setup, then hold
+# The constraints time no hold from scan_en, so the hold repair works on the
+# functional paths and the chains alike.
 repair_timing_helper -setup
-foreach level {0 1} {
-  set_case_analysis $level [get_ports scan_en]
-  puts "Hold repair with scan_en at $level"
-  repair_timing_helper -hold
-}
-unset_case_analysis [get_ports scan_en]
-puts "Hold repair of scan_en"
 repair_timing_helper -hold
 detailed_placement
 check_placement

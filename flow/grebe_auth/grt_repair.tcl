@@ -1,20 +1,9 @@
 # grebe_auth repair on global routes
 
-# Repair slew and capacitance, then setup
-# The stock repair after global routing is skipped, because it would repair
-# hold with scan_en free first and spend its buffers on the SE pins.
+# Repair slew and capacitance, then setup and hold
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup
-
-# Repair hold in each state of scan_en, then on scan_en
-foreach level {0 1} {
-  set_case_analysis $level [get_ports scan_en]
-  puts "Hold repair with scan_en at $level"
-  repair_timing_helper -hold
-}
-unset_case_analysis [get_ports scan_en]
-puts "Hold repair of scan_en"
 repair_timing_helper -hold
 
 # Route the changed nets again
