@@ -1,4 +1,4 @@
-include = "signoff/grebe_auth.limits.toml"
+include = ["signoff/grebe_auth.limits.toml", "signoff/grebe_auth.sources.toml"]
 design = "designs/grebe_auth.json"
 
 [vars]

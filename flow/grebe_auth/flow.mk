@@ -149,3 +149,11 @@ abstract-grebe_auth: final-grebe_auth
 	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS) run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) && ) true
 	cd $(TOP_RESULTS) && ls -l grebe_auth.lef $(foreach corner,$(TOP_CORNERS_ABSTRACT),grebe_auth_$(corner).lib)
+
+# Sign-off's supply sources, generated from the bump map and the grid
+.PHONY: sources-grebe_auth
+sources-grebe_auth: floorplan-grebe_auth
+	@mkdir -p $(TOP_WORK)/sources
+	cd $(TOP_WORK)/sources && STAGE_DEF=$(TOP_RESULTS)/2_4_floorplan_pdn.def PORT_LEF=$(PORT_LEF) IR_DIR=$(TOP_WORK)/sources \
+	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/write_sources.tcl
+	cp $(TOP_WORK)/sources/power_sources.toml signoff/grebe_auth.sources.toml
