@@ -17,6 +17,12 @@ FLAT_PORT_VIEW_fast ?= $(FLAT_PORT_RESULTS)/auth_port_fast.lib
 FLAT_INSTANCES    ?= u_port0 u_port1 u_port2 u_port3
 FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 
+# Sign-off reports of each level, compared where they are found
+FLAT_TOP_REPORT  ?= $(abspath $(BUILD))/signoff/grebe_auth/report.json
+FLAT_PORT_REPORT ?= $(abspath $(BUILD))/signoff/auth_port/report.json
+FLAT_TOP_LAYOUT  ?= $(abspath $(BUILD))/grebe_auth/results/6_final.def
+FLAT_PORT_LAYOUT ?= $(FLAT_PORT_RESULTS)/6_final.def
+
 # Drivers without parasitics on a loaded net
 FLAT_UNANNOTATED_MAX ?= 0
 
@@ -71,6 +77,8 @@ define flat_session
 	  PORT_LEF=$(FLAT_PORT_LEF) PORT_LIB=$(FLAT_PORT_VIEW_$(4)) PORT_INSTANCES="$(FLAT_INSTANCES)" PORT_SPEF_PATHS="$(FLAT_SPEF_PATHS)" PORT_CLOCK=core_clk \
 	  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) FLAT_SKEW_BUDGET="$(FLAT_SKEW_BUDGET)" \
 	  FLAT_COMPARE_TOP=$(dir $(5))top_$(3)_$(4).dict FLAT_COMPARE_PORT=$(dir $(5))port_$(3)_$(4).dict \
+	  FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) FLAT_PORT_REPORT=$(FLAT_PORT_REPORT) \
+	  FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) \
 	  $(6) $(FLAT_RUN) $(1) > $(5).log 2>&1; \
 	code=$$?; \
 	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]' $(5).log | head -5 | grep .; then \
@@ -81,13 +89,20 @@ define flat_session
 	  grep -q . $(5).line 2>/dev/null || echo "$(2) $(3) $(4): FAIL, no figures ($(5).log)" > $(5).line; fi;
 endef
 
+# Name the scripts' commit and a hash of each layout input of a run
+flat_inputs = { echo "scripts at $$(git -C $(CURDIR) rev-parse --short HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- flow/check constraints \
+  || echo ', with uncommitted edits under flow/check or constraints')"; \
+  for file in $(FLAT_TOP_ODB) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_PORT_VIEW_slow) $(FLAT_PORT_VIEW_fast); do \
+  echo "input $$(sha256sum < $$file | cut -c1-16) $$file"; done; } > $(1);
+
 # Time each mode and corner in its own session: the top alone on the
 # partition's views, the partition alone, then the flat design
 .PHONY: flat-timing
 flat-timing: flat-views
 	@mkdir -p $(FLAT_DIR)/timing
-	@rm -f $(FLAT_DIR)/timing/*.line $(FLAT_DIR)/timing/*.dict
+	@rm -f $(FLAT_DIR)/timing/*.line $(FLAT_DIR)/timing/*.dict $(FLAT_DIR)/timing/*.compare
 	@status=0; \
+	$(call flat_inputs,$(FLAT_DIR)/timing/inputs.txt) \
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach level,top port flat, \
 	  $(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,$(level),$(mode),$(corner),$(FLAT_DIR)/timing/$(level)_$(mode)_$(corner))))) \
 	$(flat_summary); \
@@ -99,13 +114,16 @@ flat-skew: flat-views
 	@mkdir -p $(FLAT_DIR)/skew
 	@rm -f $(FLAT_DIR)/skew/*.line
 	@status=0; \
+	$(call flat_inputs,$(FLAT_DIR)/skew/inputs.txt) \
 	$(foreach corner,slow fast,$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,$(corner),$(FLAT_DIR)/skew/$(corner))) \
 	$(flat_summary); \
 	exit $$status
 
 # Gather the lines of the last runs
-flat_summary = cat $(FLAT_DIR)/timing/flat_*.line $(FLAT_DIR)/timing/top_*.line $(FLAT_DIR)/timing/port_*.line \
-  $(FLAT_DIR)/skew/*.line > $(FLAT_DIR)/summary.txt 2> /dev/null; \
+flat_summary = { echo "Flat timing"; cat $(FLAT_DIR)/timing/inputs.txt $(FLAT_DIR)/timing/flat_*.line \
+  $(FLAT_DIR)/timing/top_*.line $(FLAT_DIR)/timing/port_*.line; echo; \
+  echo "Flat against each level alone and its sign-off report"; cat $(FLAT_DIR)/timing/*.compare; echo; \
+  echo "Flat skew"; cat $(FLAT_DIR)/skew/inputs.txt $(FLAT_DIR)/skew/*.line; } > $(FLAT_DIR)/summary.txt 2> /dev/null; \
   echo "flat: summary in $(FLAT_DIR)/summary.txt"; cat $(FLAT_DIR)/summary.txt
 
 .PHONY: flat-summary
@@ -113,9 +131,10 @@ flat-summary:
 	@$(flat_summary)
 
 # Show that each script fails on a bad input
-# The checks must fail on a partition SPEF read twice into u_port2 and never
-# into u_port3, on a partition netlist with one leaf clock buffer taken
-# out, and on a top database that is missing.
+# The fast corner meets timing in functional mode, so the timing case runs
+# there. Each case must fail with its own message: a partition SPEF read
+# twice into u_port2 and never into u_port3, a partition netlist with one
+# leaf clock buffer taken out, and a top database that is missing.
 FLAT_BAD_CLOCK_BUFFER ?= clkbuf_leaf_9_core_clk
 .PHONY: flat-bad
 flat-bad: flat-views
@@ -124,12 +143,14 @@ flat-bad: flat-views
 	@awk -v name="$(FLAT_BAD_CLOCK_BUFFER)" '$$2 == name { skip = 1 } !skip { print } skip && /\);/ { skip = 0 }' \
 	  $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port.v
 	@status=0; wrong=0; \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,port,func,slow,$(FLAT_DIR)/bad/port_func_slow) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,top,func,slow,$(FLAT_DIR)/bad/top_func_slow) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,slow,$(FLAT_DIR)/bad/spef_path,PORT_SPEF_PATHS="u_port0 u_port1 u_port2 u_port2") \
-	[ $$code -ne 0 ] || { echo "flat: timing passed with a partition SPEF read into the wrong copy"; wrong=1; }; \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,port,func,fast,$(FLAT_DIR)/bad/port_func_fast) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,top,func,fast,$(FLAT_DIR)/bad/top_func_fast) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/spef_path,PORT_SPEF_PATHS="u_port0 u_port1 u_port2 u_port2") \
+	{ [ $$code -ne 0 ] && grep -q "^FAIL parasitics" $(FLAT_DIR)/bad/spef_path.log; } \
+	  || { echo "flat: timing missed a partition SPEF read into the wrong copy"; wrong=1; }; \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,slow,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port.v) \
-	[ $$code -ne 0 ] || { echo "flat: skew passed without $(FLAT_BAD_CLOCK_BUFFER)"; wrong=1; }; \
+	{ [ $$code -ne 0 ] && grep -q "^FAIL clock" $(FLAT_DIR)/bad/clock_buffer.log; } \
+	  || { echo "flat: skew missed the registers behind $(FLAT_BAD_CLOCK_BUFFER)"; wrong=1; }; \
 	echo "flat: views of a missing top database"; \
 	TOP_ODB=$(FLAT_DIR)/bad/missing.odb TOP_NETLIST=$(FLAT_DIR)/bad/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/bad/grebe_auth.spef \
 	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/bad/views.log 2>&1 \

@@ -132,7 +132,27 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
 
-# Compare with each level timed alone
+# Read a level's sign-off figure and whether it judged the same layout
+# The report is optional, so a missing one is only named.
+proc signoff_figure { file layout key } {
+  if { ![file readable $file] } {
+    return ""
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if { ![regexp "\"$key\": (-?\[0-9.eE+-\]+)" $text -> value] } {
+    return ""
+  }
+  if { ![file readable $layout] } {
+    return [list [expr { $value * 1000.0 }] "layout not found"]
+  }
+  set hash [lindex [exec sha256sum $layout] 0]
+  set same [regexp "\"\[^\"\]*[file tail $layout]\": \"$hash\"" $text]
+  return [list [expr { $value * 1000.0 }] [expr { $same ? "same layout" : "another layout" }]]
+}
+
+# Compare with each level timed alone and with its sign-off report
 # The top alone reads the partition's timing view, and the partition alone
 # its own constraints, both on the same parasitics and cells as here.
 if { $level eq "flat" } {
@@ -145,23 +165,36 @@ if { $level eq "flat" } {
     set alone($name) [read $channel]
     close $channel
   }
+  set pvt [expr { $corner eq "fast" ? "FF" : "SS" }]
+  set rows {}
   if { [info exists alone(top)] && [info exists alone(port)] } {
     foreach check {setup hold} {
-      set own [dict get $alone(top) ${check}_parts]
-      set flat [dict get $figures ${check}_parts]
+      set key ${check}_slack_${mode}_${pvt}_ns
+      set signoff(top) [signoff_figure $::env(FLAT_TOP_REPORT) $::env(FLAT_TOP_LAYOUT) $key]
+      set signoff(port) [signoff_figure $::env(FLAT_PORT_REPORT) $::env(FLAT_PORT_LAYOUT) $key]
       foreach part [concat top $instances] {
-        set reference [expr { $part eq "top" ? [dict get $own top] : [dict get $alone(port) ${check}_wns] }]
-        set whose [expr { $part eq "top" ? "the top alone" : "the partition alone" }]
-        if { ![dict exists $flat $part] } {
+        set whose [expr { $part eq "top" ? "top" : "port" }]
+        set reference [expr { $part eq "top" ? [dict get $alone(top) ${check}_parts top] : [dict get $alone(port) ${check}_wns] }]
+        if { ![dict exists $figures ${check}_parts $part] } {
           lappend failures "compare: no $check endpoint in $part"
           continue
         }
-        set value [dict get $flat $part]
-        puts [format "Compare %s at endpoints of %s: flat %.1f ps, %s %.1f ps, difference %+.1f ps" \
-          $check $part $value $whose $reference [expr { $value - $reference }]]
-        dict set figures ${check}_compare $part [expr { $value - $reference }]
+        set value [dict get $figures ${check}_parts $part]
+        set row [format "%-5s %-5s %-5s at %-7s flat %8.1f ps, %s alone %8.1f ps (%+6.1f)" $mode $corner $check $part \
+          $value $whose $reference [expr { $value - $reference }]]
+        if { $signoff($whose) eq "" } {
+          append row ", no sign-off figure"
+        } else {
+          lassign $signoff($whose) figure same
+          append row [format ", %s sign-off %8.1f ps (%+6.1f, %s)" $whose $figure [expr { $value - $figure }] $same]
+        }
+        lappend rows $row
+        puts "Compare $row"
       }
     }
+    set channel [open $::env(FLAT_OUT).compare w]
+    puts $channel [join $rows \n]
+    close $channel
 
     # Check that the flat design adds no unconstrained endpoint
     set added [lmap name $unconstrained {
