@@ -71,8 +71,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $test_input [get_ports test_mode]
 set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 
-# scan_en is 0 through functional mode and 1 through shift, and changes only between
-# shift and capture under the slow test clock, so it gets a bound from its pin to every
-# scan flop and clock gate in place of a port budget. Its hold check stays.
+# scan_en is 0 through functional mode and 1 through shift. It changes only while the
+# chip's clock controller holds the clocks stopped, between the last shift pulse and the
+# capture pulses, so it gets a bound from its pin to every scan flop and clock gate in
+# place of a port budget, and no hold check, as at the top.
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -58,8 +58,9 @@ check, because the interface lets it change only while both clocks are
 stopped. Timed from the ideal clock edge, that check asked for about 275 ps
 of delay ahead of every scan flop of the top, and the repair then broke the
 one-period bound on those paths (runs 12 to 14, run record "grebe_auth
-sign-off runs"). The partition keeps the check, which its layout meets, so
-that its views carry no exception.
+sign-off runs"). The partition has no such check either. Its layout had met
+it, but with enough delay in its own tree that the flat path from the top's
+pin to the partitions' scan flops missed the top's 888 ps bound.
 ``test_mode`` is held at 0 in functional mode and at 1 in shift mode, so
 no path from it is timed in either. In shift mode it holds the synchronized
 resets inactive.
@@ -268,7 +269,7 @@ no multicycle path and no false path between registers of one clock.
        budget. The split gives the top 290 ps for its route to the
        farthest partition.
    * - ``set_false_path -hold`` from ``scan_en``
-     - ``func``, top only
+     - ``func``
      - ``scan_en`` changes only while both clocks are stopped (interface,
        test ports), so no clock edge races it. The scan shift simulation
        asserts this of its own stimulus.
