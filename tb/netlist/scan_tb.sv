@@ -55,12 +55,8 @@ module scan_tb;
     endfunction
 
     initial begin
-        int seed;
         logic [CHAIN_COUNT-1:0] pattern;
 
-        if (!$value$plusargs("seed=%d", seed))
-            seed = 1;
-        void'($urandom(seed));
         longest = 0;
         foreach (CHAIN_LENGTH[chain])
             if (CHAIN_LENGTH[chain] > longest)
@@ -90,6 +86,7 @@ module scan_tb;
             pattern[chain] = 1'($urandom());
         applied.push_back(pattern);
         scan_in = pattern;
+        $display("scan: first bits %h", pattern);
         while (shift_count < longest + MARGIN) begin
             @(negedge core_clk);
             shift_count++;
