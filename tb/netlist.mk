@@ -84,8 +84,9 @@ $(foreach level,$(NETSIM_LEVELS),$(eval $(call netsim_level_rules,$(level))))
 
 # Bad inputs, each a copy of a netlist with one fault
 # The scan copy has one scan input of the partition left open. The reset copies
-# hold the partition's verdict_valid register at its power-up value, and tie
-# off the asynchronous clear of the top's core reset synchronizer.
+# hold the partition's verdict_valid register at its power-up value, set the
+# register behind rsp_data[0], hold the partition's reset input asserted, and
+# tie off the asynchronous clear of the top's reset synchronizers.
 NETSIM_BAD := $(NETSIM_DIR)/bad
 
 $(NETSIM_BAD)/scan_open/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/netlist_scan_open.sed
@@ -103,7 +104,19 @@ $(NETSIM_BAD)/reset_held/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/ne
 $(NETSIM_BAD)/reset_tied/grebe_auth.v: $(grebe_auth_NETSIM_NETLIST) tests/cases/netlist_reset_tied.sed
 	@mkdir -p $(@D)
 	@sed -f tests/cases/netlist_reset_tied.sed $< > $@.new
-	@test $$(diff $< $@.new | grep -c '^>') -eq 2 || { echo "the reset fault did not apply to exactly two lines"; exit 1; }
+	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "the reset fault did not apply to exactly four lines"; exit 1; }
+	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
+
+$(NETSIM_BAD)/response_stuck/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/netlist_response_stuck.sed
+	@mkdir -p $(@D)
+	@sed -f tests/cases/netlist_response_stuck.sed $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 1 || { echo "the response fault did not apply to exactly one line"; exit 1; }
+	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
+
+$(NETSIM_BAD)/reset_stuck/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/netlist_reset_stuck.sed
+	@mkdir -p $(@D)
+	@sed -f tests/cases/netlist_reset_stuck.sed $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 1 || { echo "the reset input fault did not apply to exactly one line"; exit 1; }
 	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
 
 netsim-bad-scan: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/scan_open/auth_port.v netsim-scan-auth_port
@@ -115,11 +128,20 @@ netsim-bad-reset-auth_port: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/reset_held/auth_
 	$(call netsim_harness,auth_port,$(NETSIM_BAD)/reset_held/auth_port.v,$(NETSIM_BAD)/reset_held)
 	$(call netsim_files,$(NETSIM_BAD)/reset_held,$(NETSIM_BAD)/reset_held/auth_port.v,tb/netlist/reset_tb.sv)
 
+netsim-bad-response-auth_port: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/response_stuck/auth_port.v
+	$(call netsim_harness,auth_port,$(NETSIM_BAD)/response_stuck/auth_port.v,$(NETSIM_BAD)/response_stuck)
+	$(call netsim_files,$(NETSIM_BAD)/response_stuck,$(NETSIM_BAD)/response_stuck/auth_port.v,tb/netlist/reset_tb.sv)
+
+netsim-bad-stuck-auth_port: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/reset_stuck/auth_port.v
+	$(call netsim_harness,auth_port,$(NETSIM_BAD)/reset_stuck/auth_port.v,$(NETSIM_BAD)/reset_stuck)
+	$(call netsim_files,$(NETSIM_BAD)/reset_stuck,$(NETSIM_BAD)/reset_stuck/auth_port.v,tb/netlist/reset_tb.sv)
+
 netsim-bad-reset-grebe_auth: $(NETSIM_MODEL_FILES) $(auth_port_NETSIM_NETLIST) $(NETSIM_BAD)/reset_tied/grebe_auth.v
 	$(call netsim_harness,grebe_auth,$(NETSIM_BAD)/reset_tied/grebe_auth.v,$(NETSIM_BAD)/reset_tied)
 	$(call netsim_files,$(NETSIM_BAD)/reset_tied,$(auth_port_NETSIM_NETLIST) $(NETSIM_BAD)/reset_tied/grebe_auth.v,tb/netlist/reset_tb.sv)
 
-.PHONY: netsim-bad-scan netsim-bad-reset-auth_port netsim-bad-reset-grebe_auth
+.PHONY: netsim-bad-scan netsim-bad-reset-auth_port netsim-bad-response-auth_port netsim-bad-stuck-auth_port \
+    netsim-bad-reset-grebe_auth
 
 # Chain list faults: scan_out[0] and scan_out[1] swapped, two flops on one scan
 # input, a fabric flop on the core clock, and the partition under a limit of 400
