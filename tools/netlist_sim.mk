@@ -54,8 +54,14 @@ scan-sim-bad-auth_port: netsim-bad-scan
 xsim-bad-auth_port: netsim-bad-reset-auth_port
 	$(call netsim_run,$(NETSIM_BAD)/reset_held,reset_tb,XSIM PASS)
 
+xsim-bad-response-auth_port: netsim-bad-response-auth_port
+	$(call netsim_run,$(NETSIM_BAD)/response_stuck,reset_tb,XSIM PASS)
+
+xsim-bad-stuck-auth_port: netsim-bad-stuck-auth_port
+	$(call netsim_run,$(NETSIM_BAD)/reset_stuck,reset_tb,XSIM PASS)
+
 xsim-bad-grebe_auth: netsim-bad-reset-grebe_auth
 	$(call netsim_run,$(NETSIM_BAD)/reset_tied,reset_tb,XSIM PASS)
 
 .PHONY: netsim scan-sim-auth_port scan-sim-grebe_auth xsim-auth_port xsim-grebe_auth \
-    scan-sim-bad-auth_port xsim-bad-auth_port xsim-bad-grebe_auth
+    scan-sim-bad-auth_port xsim-bad-auth_port xsim-bad-response-auth_port xsim-bad-stuck-auth_port xsim-bad-grebe_auth
