@@ -105,7 +105,7 @@ foreach instance [expr { $level eq "flat" ? $::env(PORT_SPEF_PATHS) : {} }] {
 }
 
 # Count the drivers without parasitics
-# A driver whose net has no load, such as an unused adder output, needs
+# A driver with no net or no load, such as an unused adder output, needs
 # none, so only loaded nets count against the limit.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
@@ -122,7 +122,6 @@ foreach line [split $annotation \n] {
   }
   set net [get_nets -quiet -of_objects [get_pins $name]]
   if { [llength $net] == 0 } {
-    lappend loaded $name
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]

@@ -135,6 +135,9 @@ foreach row $rows {
 puts [format "Flat skew %s: the partitions' earliest registers lie within %.1f ps of each other" $corner $offset]
 puts [format "Flat skew %s: top registers %.1f ps before and %.1f ps after the partitions' registers" $corner $top_before $top_after]
 puts [format "Flat skew %s: all registers %.1f ps, all core clock pins %.1f ps (limit %s ps)" $corner $register_spread $total $limit]
+set sorted [lsort -real -index 3 $core]
+puts [format "Flat skew %s: earliest %s at %.1f ps, latest %s at %.1f ps" $corner \
+  [lindex $sorted 0 0] [lindex $sorted 0 3] [lindex $sorted end 0] [lindex $sorted end 3]]
 if { $total > $limit } {
   lappend failures [format "skew: %.1f ps from the earliest to the latest core clock pin at %s, over %s ps" $total $corner $limit]
 }

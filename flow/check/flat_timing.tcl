@@ -22,7 +22,7 @@ proc pin_part { name } {
 # Name where a path starts, ports by their bus
 proc start_part { pin } {
   set name [get_full_name $pin]
-  if { [llength [get_ports -quiet $name]] > 0 } {
+  if { [string first / $name] < 0 && [llength [get_ports -quiet $name]] > 0 } {
     return "port [regsub {\[\d+\]$} $name {}]"
   }
   return [pin_part $name]
@@ -120,6 +120,10 @@ if { $level eq "flat" } {
     }
     dict set figures ${check}_boundary [tcl::mathfunc::min {*}$slacks]
     puts [format "Flat timing: %s worst across the boundary %.1f ps" $check [dict get $figures ${check}_boundary]]
+    foreach path $paths {
+      puts [format "Flat timing: %s across the boundary, worst of its path group %.1f ps, %s to %s" $check \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
     puts "Worst $check paths across the boundary"
     report_checks -path_delay $delay -through $boundary -group_path_count 10 -format end
     report_checks -path_delay $delay -through $boundary -fields {slew cap fanout}
