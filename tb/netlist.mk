@@ -49,6 +49,7 @@ $(NETSIM_MODELS)/fakeram_%.v: $(NETSIM_FAKERAM_DIR)/fakeram_%.v
 # Write a simulation's file list ($(1) folder, $(2) netlists, $(3) testbench)
 define netsim_files
 	@printf '%s\n' $(abspath $(NETSIM_MODEL_FILES) $(2)) -I $(abspath $(1)) $(abspath $(3)) > $(1)/files.f
+	@touch $(1)/scan_options.svh
 endef
 
 # List the scan chains of a netlist ($(1) level, $(2) netlist, $(3) folder, $(4) blocks)
@@ -123,6 +124,13 @@ netsim-bad-scan: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/scan_open/auth_port.v netsi
 	@mkdir -p $(NETSIM_BAD)/scan_open/sim
 	@cp $(NETSIM_DIR)/auth_port/scan/chains.svh $(NETSIM_DIR)/auth_port/scan/harness.svh $(NETSIM_BAD)/scan_open/sim/
 	$(call netsim_files,$(NETSIM_BAD)/scan_open/sim,$(NETSIM_BAD)/scan_open/auth_port.v,tb/netlist/scan_tb.sv)
+
+# The race copy switches scan_en with the clocks running
+netsim-bad-scan-race: netsim-scan-auth_port
+	@mkdir -p $(NETSIM_BAD)/scan_race
+	@cp $(NETSIM_DIR)/auth_port/scan/chains.svh $(NETSIM_DIR)/auth_port/scan/harness.svh $(NETSIM_BAD)/scan_race/
+	$(call netsim_files,$(NETSIM_BAD)/scan_race,$(auth_port_NETSIM_NETLIST),tb/netlist/scan_tb.sv)
+	@echo '`define NETSIM_SCAN_EN_RACE' > $(NETSIM_BAD)/scan_race/scan_options.svh
 
 netsim-bad-reset-auth_port: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/reset_held/auth_port.v
 	$(call netsim_harness,auth_port,$(NETSIM_BAD)/reset_held/auth_port.v,$(NETSIM_BAD)/reset_held)

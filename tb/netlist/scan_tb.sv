@@ -6,6 +6,7 @@ module scan_tb;
 
 `include "harness.svh"
 `include "chains.svh"
+`include "scan_options.svh"
 
     localparam real SHIFT_PERIOD_NS = 10.0;
     localparam int RESET_CYCLES = 16;
@@ -18,20 +19,76 @@ module scan_tb;
     int checked [CHAIN_COUNT];
     int mismatches [CHAIN_COUNT];
     bit unknown_seen [OUTPUT_COUNT];
+    bit clocks_running = 1'b1;
+    realtime last_edge = -1000.0;
+    realtime last_change = -1000.0;
+    int protocol_faults;
 
-    // Shift clocks
+    // Shift clocks, which stop low
     initial begin
         core_clk = 1'b0;
-        forever #(SHIFT_PERIOD_NS / 2) core_clk = ~core_clk;
+        forever begin
+            #(SHIFT_PERIOD_NS / 2);
+            if (clocks_running || core_clk)
+                core_clk = ~core_clk;
+        end
     end
 
 `ifdef NETSIM_FABRIC
     // Run the fabric clock in phase with the core clock, since no chain crosses
     initial begin
         fabric_clk = 1'b0;
-        forever #(SHIFT_PERIOD_NS / 2) fabric_clk = ~fabric_clk;
+        forever begin
+            #(SHIFT_PERIOD_NS / 2);
+            if (clocks_running || fabric_clk)
+                fabric_clk = ~fabric_clk;
+        end
     end
 `endif
+
+    // Check that scan_en changes only while the clocks are stopped
+    // The constraints time no hold from scan_en, so no clock edge may come
+    // within one shift period of a change, on either side.
+    function automatic void clock_edge(string name);
+        if ($realtime - last_change < SHIFT_PERIOD_NS) begin
+            protocol_faults++;
+            $display("scan: MISS %s rises %0.2f ns after scan_en changed", name, $realtime - last_change);
+        end
+        last_edge = $realtime;
+    endfunction
+
+    always @(posedge core_clk)
+        clock_edge("core_clk");
+
+`ifdef NETSIM_FABRIC
+    always @(posedge fabric_clk)
+        clock_edge("fabric_clk");
+`endif
+
+    always @(scan_en) begin
+        if ($realtime > 0) begin
+            if ($realtime - last_edge < SHIFT_PERIOD_NS) begin
+                protocol_faults++;
+                $display("scan: MISS scan_en changes %0.2f ns after a clock edge", $realtime - last_edge);
+            end
+            last_change = $realtime;
+        end
+    end
+
+    // Switch scan_en with the clocks stopped, as the chip's clock controller does
+    task automatic switch_scan_enable(logic value);
+`ifndef NETSIM_SCAN_EN_RACE
+        @(negedge core_clk);
+        clocks_running = 1'b0;
+        #(2 * SHIFT_PERIOD_NS);
+`endif
+        scan_en = value;
+        $display("scan: scan_en set to %b", value);
+`ifndef NETSIM_SCAN_EN_RACE
+        #(2 * SHIFT_PERIOD_NS);
+        clocks_running = 1'b1;
+`endif
+    endtask
 
     // Compare one chain's output after a shift
     function automatic void check_chain(int chain);
@@ -111,6 +168,13 @@ module scan_tb;
             scan_in = pattern;
         end
 
+        // Capture once and return to shift
+        // The captured state is not judged; the step shows the scan_en protocol.
+        switch_scan_enable(1'b0);
+        @(negedge core_clk);
+        switch_scan_enable(1'b1);
+        repeat (4) @(negedge core_clk);
+
         // Report each chain
         faults = 0;
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
@@ -124,6 +188,8 @@ module scan_tb;
         foreach (unknown_seen[index])
             if (unknown_seen[index])
                 faults++;
+        $display("scan: %0d scan_en protocol faults", protocol_faults);
+        faults += protocol_faults;
         if (faults != 0) begin
             $display("SCAN FAIL: %0d faults", faults);
             $error("scan shift failed");
