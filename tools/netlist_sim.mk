@@ -51,6 +51,9 @@ scan-sim-bad-auth_port: netsim-bad-scan
 	$(call netsim_run,$(NETSIM_BAD)/scan_open/sim,scan_tb,SCAN PASS)
 	@test $$(cat $(NETSIM_BAD)/scan_open/chains.status) -eq 0 || { echo "chain list of the bad copy failed"; exit 1; }
 
+scan-sim-bad-race-auth_port: netsim-bad-scan-race
+	$(call netsim_run,$(NETSIM_BAD)/scan_race,scan_tb,SCAN PASS)
+
 xsim-bad-auth_port: netsim-bad-reset-auth_port
 	$(call netsim_run,$(NETSIM_BAD)/reset_held,reset_tb,XSIM PASS)
 
@@ -64,4 +67,4 @@ xsim-bad-grebe_auth: netsim-bad-reset-grebe_auth
 	$(call netsim_run,$(NETSIM_BAD)/reset_tied,reset_tb,XSIM PASS)
 
 .PHONY: netsim scan-sim-auth_port scan-sim-grebe_auth xsim-auth_port xsim-grebe_auth \
-    scan-sim-bad-auth_port xsim-bad-auth_port xsim-bad-response-auth_port xsim-bad-stuck-auth_port xsim-bad-grebe_auth
+    scan-sim-bad-auth_port scan-sim-bad-race-auth_port xsim-bad-auth_port xsim-bad-response-auth_port xsim-bad-stuck-auth_port xsim-bad-grebe_auth
