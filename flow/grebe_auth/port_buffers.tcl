@@ -105,18 +105,27 @@ foreach port [$block getBTerms] {
   }
   lassign $spot distance index left bottom
 
-  # Give the port a net of its own to the buffer
+  # Move the logic behind the port to a net of its own
+  # The port keeps its net, whose name is the port's. A netlist writer that
+  # names nets after ports would otherwise join the port to the inner net
+  # and short the buffer.
   set name [string map {[ _ ] _} [$port getName]]
   set buffer [odb::dbInst_create $block $master "port_buf_$name"]
-  set outer [odb::dbNet_create $block "port_net_$name"]
-  $port disconnect
-  $port connect $outer
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $inst setDoNotTouch $kept
+  }
   if { [$port getIoType] eq "INPUT" } {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   $buffer setOrient [[lindex $rows $index 0] getOrient]
   $buffer setLocation $left $bottom
