@@ -34,3 +34,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst*", "ahb_prot*", "ahb_mastlock", "ahb_trans[0]"]
+reason = "the register slave ignores burst type, protection and lock, as the interface specifies, and takes a transfer on ahb_trans[1] alone, since BUSY is answered as IDLE; these AHB-Lite inputs reach no logic"
