@@ -371,6 +371,208 @@ logic, and passed. Its survivors:
        admitted
      - the partition may hold ``rx_ready`` low in any cycle
 
+Netlist simulations
+~~~~~~~~~~~~~~~~~~~
+
+Two short simulations run on the routed netlist of each level, outside the
+sign-off command. One shifts a pattern through every scan chain. The other
+takes the design through reset in four-state logic. You run them with:
+
+.. code-block:: sh
+
+   make scan-sim-auth_port scan-sim-grebe_auth
+   make xsim-auth_port xsim-grebe_auth
+
+The partition's netlist is the one that its layout flow writes last. The
+top's netlist is written from its final database into ``build/netsim``,
+and the partition's netlist fills each of its four instances, about 167,000
+instances in all. The simulator reads the kit's RVT cell models, copied
+under the LVT and SLVT names, and the memory models with the write
+corrected as for the testbench. In those copies every register output is
+delayed by 10 ps, so that no register can take a value that another
+register changed on the same edge through the zero-delay clock tree.
+Nothing is initialized, so registers and memories start unknown.
+
+Scan shift
+^^^^^^^^^^
+
+``tb/netlist/scan_chains.tcl`` traces each chain in the netlist from
+``scan_in[i]`` to ``scan_out[i]``. It follows the SI pin and QN output of
+each scan flop, and passes through buffers, inverters and assigns. At the
+top it steps over a partition's chain from the partition's ``scan_in`` pin
+to its ``scan_out`` pin. The script writes each chain's length, inversion
+parity and clock. It fails when a chain is broken, forks, ends on another
+port or holds more than 600 flops, when a chain holds flops of more than
+one clock, and when a scan flop is on no chain. Every ASAP7 scan flop
+passes its scan input to QN inverted, so a chain of an odd number of flops
+inverts.
+
+The testbench holds ``scan_en`` and ``test_mode`` high, resets the
+synchronizers for 16 cycles, and runs both clocks at 10 ns. It then shifts
+a random pattern, drawn from ``NETSIM_SEED``, into all chains at once for
+the length of the longest chain plus 64 cycles. In every cycle it compares
+each ``scan_out[i]`` with the pattern delayed by that chain's length and
+inverted by its parity. Once every chain is flushed, no output may be
+unknown. Last, it stops the clocks, drops ``scan_en``, runs two capture
+cycles, stops the clocks again and raises ``scan_en``. A monitor fails the
+run on any clock edge within one shift period of a ``scan_en`` change, the
+rule of the interface that lets the constraints time no hold from
+``scan_en``. The captured state is not judged.
+
+.. list-table:: Chains of the partition
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - parity
+     - clock
+   * - 0 to 10
+     - 466
+     - in phase
+     - ``core_clk``
+   * - 11
+     - 458
+     - in phase
+     - ``core_clk``
+
+The partition has 5,584 scan flops, all on chains.
+
+.. list-table:: Chains of the top
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - parity
+     - clock
+   * - 12p to 12p+11
+     - as the partition's chains 0 to 11
+     - in phase
+     - ``core_clk``
+   * - 48 to 56
+     - 261
+     - inverting
+     - ``core_clk``
+   * - 57
+     - 258
+     - in phase
+     - ``core_clk``
+   * - 58, 59
+     - 166
+     - in phase
+     - ``fabric_clk``
+
+The top's chains hold 25,275 flops in all. Only the first two stages of
+each reset synchronizer have no scan.
+
+Four-state reset
+^^^^^^^^^^^^^^^^
+
+The run starts from unknown values, with ``scan_en`` and ``test_mode``
+low. Every valid, ``stat_credit``, ``ahb_sel`` and ``ahb_trans`` are low,
+``ahb_ready`` is high, and every data input is unknown. ``core_clk`` runs
+at 888 ps, and ``fabric_clk`` at 2.0 ns starting from 0.37 ns. Both resets
+are asserted at time 0 for their minimum lengths of 16 core and 8 fabric
+cycles. The outputs are judged at each falling edge until 64 cycles of
+each clock have passed after its reset is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - check
+   * - at the end of the minimum core reset
+     - every ``verdict_flush`` is high
+   * - while a ``verdict_flush`` is high
+     - its port's ``rx_ready``, ``mask_ready``, ``tx_valid`` and
+       ``verdict_valid`` are low
+   * - from the fourth ``fabric_clk`` edge of the fabric reset to its
+       release
+     - ``ahb_readyout`` is high and ``ahb_resp`` is OKAY
+   * - from the first cycle in which ``verdict_flush`` is high (partition)
+     - ``rsp_data`` is 0 whenever ``rsp_valid`` is low
+   * - after each reset is released
+     - no control output is unknown
+   * - within 64 core cycles of the release
+     - every ``verdict_flush`` is low
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - judged as
+     - reason
+   * - ``rx_ready``, ``mask_ready``, ``tx_valid``, ``verdict_valid``,
+       ``verdict_flush`` (each port), ``rsp_valid``, ``stat_valid``,
+       ``ahb_readyout``, ``ahb_resp``
+     - control
+     - handshakes and status
+   * - ``rsp_data``
+     - control
+     - the interface makes it 0 without ``rsp_valid``
+   * - ``tx_data``, ``tx_sop``, ``tx_eop``, ``tx_bytes``
+     - data, not judged
+     - fields of a beat under ``tx_valid``, copied from ``rx``
+   * - ``verdict_pass``, ``verdict_code``, ``verdict_assoc``
+     - data, not judged
+     - valid only with ``verdict_valid``
+   * - ``stat_zero``, ``stat_assoc``, ``stat_bytes``
+     - data, not judged
+     - valid only with ``stat_valid``
+   * - ``ahb_rdata``
+     - data, not judged
+     - read only in the data phase of a read
+   * - ``scan_out``
+     - data, not judged
+     - the last flop of a chain has no reset
+
+The design has no interrupt output. An output that fits neither class
+fails the run.
+
+Each check was seen failing on a bad copy of a netlist or of the stimulus,
+made by a script in ``tests/cases`` or a make target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - what failed
+   * - ``scan-sim-bad-auth_port``
+     - first SI pin left open
+     - chain 3 broken after 246 flops, 220 flops on no chain, 65
+       mismatches on chain 3
+   * - ``scan-chains-bad``
+     - scan outputs swapped, a fork, a fabric flop on ``core_clk``, a
+       limit of 400
+     - misrouted, forked, mixed clocks, over the limit
+   * - ``scan-sim-bad-race-auth_port``
+     - ``scan_en`` switched with the clocks running
+     - 4 protocol faults
+   * - ``xsim-bad-auth_port``
+     - ``verdict_valid`` register held at its power-up value
+     - ``verdict_valid`` not low under flush, ``rx_ready`` unknown after
+       reset
+   * - ``xsim-bad-response-auth_port``
+     - register behind ``rsp_data[0]`` set on every clock
+     - ``rsp_data`` not 0 without ``rsp_valid``
+   * - ``xsim-bad-stuck-auth_port``
+     - partition reset input held asserted
+     - flush still high 64 cycles after the reset
+   * - ``xsim-bad-grebe_auth``
+     - clears of both reset synchronizers tied off
+     - AHB outputs unknown in the fabric reset, flush low at the end of
+       the core reset, control outputs unknown
+
+The netlist simulations leave out capture cycles and test patterns. The
+shift runs without delays, so its timing rests on sign-off's shift-mode
+timing. The memories are not held off in shift mode, and at the top the
+statistics banks are written at unknown addresses during the first shifts,
+so their contents after a shift are undefined and their power during
+shift is not measured. The reset run covers both resets together at their
+minimum length with idle inputs and one phase of ``fabric_clk``. A reset of
+one domain alone, a reset in mid-traffic and AHB accesses around a reset
+are left to the testbench on the RTL.
+
 Decisions
 ~~~~~~~~~
 
@@ -412,5 +614,4 @@ Not checked
   65,535 frames of one association. The model's window cases cover it.
 * Frames of more than 9 ciphertext beats, and framing outside the
   specification.
-* Scan shift, and gate-level runs, which the sign-off command makes from
-  this run list.
+* Gate-level runs of this run list, which the sign-off command makes.
