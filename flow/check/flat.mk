@@ -8,6 +8,7 @@ FLAT_RUN      = taskset -c $(FLAT_CPUS) $(PNR_EXE) -no_init -threads $(FLAT_THRE
 
 # Routed layouts of both levels
 FLAT_TOP_ODB      ?= $(abspath $(BUILD))/grebe_auth/results/6_final.odb
+FLAT_TOP_LAYOUT   ?= $(abspath $(BUILD))/grebe_auth/results/6_final.def
 FLAT_PORT_RESULTS ?= $(abspath $(BUILD))/auth_port/results
 FLAT_PORT_NETLIST ?= $(FLAT_PORT_RESULTS)/6_final.v
 FLAT_PORT_SPEF    ?= $(FLAT_PORT_RESULTS)/6_final.spef
@@ -20,7 +21,6 @@ FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 # Sign-off reports of each level, compared where they are found
 FLAT_TOP_REPORT  ?= $(abspath $(BUILD))/signoff/grebe_auth/report.json
 FLAT_PORT_REPORT ?= $(abspath $(BUILD))/signoff/auth_port/report.json
-FLAT_TOP_LAYOUT  ?= $(abspath $(BUILD))/grebe_auth/results/6_final.def
 FLAT_PORT_LAYOUT ?= $(FLAT_PORT_RESULTS)/6_final.def
 
 # Drivers without parasitics on a loaded net
@@ -49,17 +49,23 @@ FLAT_LIBS_slow = $(call flat_libs,SS)
 FLAT_LIBS_fast = $(call flat_libs,FF)
 
 # Write the top's netlist and extract its parasitics
-$(FLAT_DIR)/grebe_auth.v $(FLAT_DIR)/grebe_auth.spef &: $(FLAT_TOP_ODB) $(FLAT_SCRIPTS)/flat_views.tcl
+# The hash of the DEF written beside the database is kept, so that a
+# sign-off report, which reads the DEF, can be matched to these views.
+FLAT_TOP_VIEWS = $(FLAT_DIR)/grebe_auth.v $(FLAT_DIR)/grebe_auth.spef $(FLAT_DIR)/grebe_auth.def.sha256
+$(FLAT_TOP_VIEWS) &: $(FLAT_TOP_ODB) $(FLAT_SCRIPTS)/flat_views.tcl
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat: netlist and parasitics of the top from $(FLAT_TOP_ODB)"
+	@rm -f $(FLAT_TOP_VIEWS)
+	@sha256sum < $(FLAT_TOP_LAYOUT) | cut -c1-64 > $(FLAT_DIR)/grebe_auth.def.new
 	@TOP_ODB=$(FLAT_TOP_ODB) TOP_NETLIST=$(FLAT_DIR)/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/grebe_auth.spef \
 	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules \
 	  $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/views.log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/views.log; echo "flat: views of the top failed"; rm -f $(FLAT_DIR)/grebe_auth.v $(FLAT_DIR)/grebe_auth.spef; exit 1; }
+	  || { tail -20 $(FLAT_DIR)/views.log; echo "flat: views of the top failed"; rm -f $(FLAT_TOP_VIEWS); exit 1; }
+	@mv $(FLAT_DIR)/grebe_auth.def.new $(FLAT_DIR)/grebe_auth.def.sha256
 	@grep "^Flat views" $(FLAT_DIR)/views.log
 
 .PHONY: flat-views
-flat-views: $(FLAT_DIR)/grebe_auth.v $(FLAT_DIR)/grebe_auth.spef
+flat-views: $(FLAT_TOP_VIEWS)
 
 # Run one session ($(1) script, $(2) level, $(3) mode, $(4) corner, $(5) output,
 # $(6) settings that replace the inputs)
@@ -78,7 +84,8 @@ define flat_session
 	  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) FLAT_SKEW_BUDGET="$(FLAT_SKEW_BUDGET)" \
 	  FLAT_COMPARE_TOP=$(dir $(5))top_$(3)_$(4).dict FLAT_COMPARE_PORT=$(dir $(5))port_$(3)_$(4).dict \
 	  FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) FLAT_PORT_REPORT=$(FLAT_PORT_REPORT) \
-	  FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) \
+	  FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_TOP_LAYOUT_HASH=$(FLAT_DIR)/grebe_auth.def.sha256 \
+	  FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) \
 	  $(6) $(FLAT_RUN) $(1) > $(5).log 2>&1; \
 	code=$$?; \
 	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]' $(5).log | head -5 | grep .; then \
@@ -92,7 +99,8 @@ endef
 # Name the scripts' commit and a hash of each layout input of a run
 flat_inputs = { echo "scripts at $$(git -C $(CURDIR) rev-parse --short HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- flow/check constraints \
   || echo ', with uncommitted edits under flow/check or constraints')"; \
-  for file in $(FLAT_TOP_ODB) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_PORT_VIEW_slow) $(FLAT_PORT_VIEW_fast); do \
+  echo "input $$(cut -c1-16 $(FLAT_DIR)/grebe_auth.def.sha256) $(FLAT_TOP_LAYOUT), beside the database of the top's views"; \
+  for file in $(FLAT_PORT_LAYOUT) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_PORT_VIEW_slow) $(FLAT_PORT_VIEW_fast); do \
   echo "input $$(sha256sum < $$file | cut -c1-16) $$file"; done; } > $(1);
 
 # Time each mode and corner in its own session: the top alone on the
@@ -153,7 +161,8 @@ flat-bad: flat-views
 	  || { echo "flat: skew missed the registers behind $(FLAT_BAD_CLOCK_BUFFER)"; wrong=1; }; \
 	echo "flat: views of a missing top database"; \
 	TOP_ODB=$(FLAT_DIR)/bad/missing.odb TOP_NETLIST=$(FLAT_DIR)/bad/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/bad/grebe_auth.spef \
-	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/bad/views.log 2>&1 \
+	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules \
+	  $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/bad/views.log 2>&1 \
 	  && { echo "flat: views passed without a database"; wrong=1; }; \
 	tail -2 $(FLAT_DIR)/bad/views.log; \
 	if [ $$wrong -ne 0 ]; then echo "flat: a bad input passed"; exit 1; fi; \

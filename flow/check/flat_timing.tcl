@@ -138,7 +138,7 @@ report_checks -path_delay min -fields {slew cap fanout}
 
 # Read a level's sign-off figure and whether it judged the same layout
 # The report is optional, so a missing one is only named.
-proc signoff_figure { file layout key } {
+proc signoff_figure { file layout hash key } {
   if { ![file readable $file] } {
     return ""
   }
@@ -148,10 +148,12 @@ proc signoff_figure { file layout key } {
   if { ![regexp "\"$key\": (-?\[0-9.eE+-\]+)" $text -> value] } {
     return ""
   }
-  if { ![file readable $layout] } {
-    return [list [expr { $value * 1000.0 }] "layout not found"]
+  if { $hash eq "" } {
+    if { ![file readable $layout] } {
+      return [list [expr { $value * 1000.0 }] "layout not found"]
+    }
+    set hash [lindex [exec sha256sum $layout] 0]
   }
-  set hash [lindex [exec sha256sum $layout] 0]
   set same [regexp "\"\[^\"\]*[file tail $layout]\": \"$hash\"" $text]
   return [list [expr { $value * 1000.0 }] [expr { $same ? "same layout" : "another layout" }]]
 }
@@ -170,12 +172,15 @@ if { $level eq "flat" } {
     close $channel
   }
   set pvt [expr { $corner eq "fast" ? "FF" : "SS" }]
+  set channel [open $::env(FLAT_TOP_LAYOUT_HASH)]
+  set top_hash [string trim [read $channel]]
+  close $channel
   set rows {}
   if { [info exists alone(top)] && [info exists alone(port)] } {
     foreach check {setup hold} {
       set key ${check}_slack_${mode}_${pvt}_ns
-      set signoff(top) [signoff_figure $::env(FLAT_TOP_REPORT) $::env(FLAT_TOP_LAYOUT) $key]
-      set signoff(port) [signoff_figure $::env(FLAT_PORT_REPORT) $::env(FLAT_PORT_LAYOUT) $key]
+      set signoff(top) [signoff_figure $::env(FLAT_TOP_REPORT) $::env(FLAT_TOP_LAYOUT) $top_hash $key]
+      set signoff(port) [signoff_figure $::env(FLAT_PORT_REPORT) $::env(FLAT_PORT_LAYOUT) "" $key]
       foreach part [concat top $instances] {
         set whose [expr { $part eq "top" ? "top" : "port" }]
         set reference [expr { $part eq "top" ? [dict get $alone(top) ${check}_parts top] : [dict get $alone(port) ${check}_wns] }]

@@ -1,5 +1,8 @@
 # Top netlist and parasitics for flat timing
 
+# Read the routed top from its database
+# Read from the DEF instead, the same wires extracted with about 28 ohm a
+# via against 17.2 here, and up to 1.3 kohm more on the top's clock nets.
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 
