@@ -108,9 +108,18 @@ module tag_check (
         end
     end
 
-    // Check that a result never finds the queue full. The check is off until the reset is known
-    // high, because the reset pipeline is unknown for the first cycles of a four-state run.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_push && result_full && !judge))
+`ifndef SYNTHESIS
+    // Check that a result never finds the queue full. The check waits for a first reset and is
+    // off until the reset is known high, because a run may start from a random or unknown state.
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b0)
+            reset_seen <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(result_push && result_full && !judge))
         else $error("tag_check: result queue overflow");
+`endif
 
 endmodule
