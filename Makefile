@@ -22,6 +22,11 @@ include tb/bench.mk
 include flow/auth_port/flow.mk
 include flow/grebe_auth/flow.mk
 
+# Own checks of the layouts: flat timing and skew through the hierarchy,
+# and the targets that the sign-off command does not measure
+include flow/check/flat.mk
+include flow/check/targets.mk
+
 # Continuous integration: function checks, the partition through global
 # placement with its floorplan and scan check, equivalence of that netlist,
 # and the early constraint check of each level
