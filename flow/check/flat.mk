@@ -27,7 +27,7 @@ FLAT_PORT_LAYOUT ?= $(FLAT_PORT_RESULTS)/6_final.def
 FLAT_UNANNOTATED_MAX ?= 0
 
 # Core skew limit of the requirements, and the specification's shares of
-# it: memory lead, registers inside a partition, partition pins, top
+# it: memories ahead, registers inside a partition, partition pins, top
 FLAT_SKEW_MAX    ?= 100
 FLAT_SKEW_BUDGET ?= 30 25 20 20
 

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 set instances $::env(PORT_INSTANCES)
 set limit $::env(FLAT_SKEW_MAX)
-lassign $::env(FLAT_SKEW_BUDGET) budget_lead budget_inside budget_pins budget_top
+lassign $::env(FLAT_SKEW_BUDGET) budget_ahead budget_inside budget_pins budget_top
 
 # Take the late arrival at the slow corner and the early one at the fast
 # corner, as the partition's own clock check does
@@ -78,7 +78,7 @@ foreach part $parts {
   set memories($part) [window $core $part memory]
   lassign $registers($part) first last
   lassign $memories($part) memory_first memory_last
-  puts [format "Flat skew %s: %s registers %.1f to %.1f ps (spread %.1f), memories %.1f to %.1f ps, lead %.1f ps, lag %.1f ps" \
+  puts [format "Flat skew %s: %s registers %.1f to %.1f ps (spread %.1f), memories %.1f to %.1f ps, ahead %.1f ps, behind %.1f ps" \
     $corner $part $first $last [expr { $last - $first }] $memory_first $memory_last [expr { $first - $memory_first }] \
     [expr { $memory_last - $last }]]
 }
@@ -111,8 +111,8 @@ set port_registers [window $core u_port* register]
 set all_memories [window $core * memory]
 set total [expr { [lindex $everything 1] - [lindex $everything 0] }]
 set register_spread [expr { [lindex $all_registers 1] - [lindex $all_registers 0] }]
-set lead [expr { max(0.0, [lindex $all_registers 0] - [lindex $all_memories 0]) }]
-set lag [expr { max(0.0, [lindex $all_memories 1] - [lindex $all_registers 1]) }]
+set ahead [expr { max(0.0, [lindex $all_registers 0] - [lindex $all_memories 0]) }]
+set behind [expr { max(0.0, [lindex $all_memories 1] - [lindex $all_registers 1]) }]
 set pins [expr { [llength $pin_times] ? [tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times] : 0 }]
 set port_firsts [lmap instance $instances { lindex $registers($instance) 0 }]
 set offset [expr { [tcl::mathfunc::max {*}$port_firsts] - [tcl::mathfunc::min {*}$port_firsts] }]
@@ -125,11 +125,11 @@ set top_before [expr { max(0.0, $port_first - $top_first) }]
 set top_after [expr { max(0.0, $top_last - $port_last) }]
 set top_share [expr { $top_before + $top_after }]
 set rows [list \
-  [list "memory lead ahead of the earliest register" $lead $budget_lead] \
+  [list "memories ahead of the earliest register" $ahead $budget_ahead] \
   [list "registers inside a partition, worst copy" $inside $budget_inside] \
   [list "between the partitions' clock pins" $pins $budget_pins] \
   [list "top registers outside the partitions' window" $top_share $budget_top] \
-  [list "memories after the latest register" $lag 0]]
+  [list "memories behind the latest register" $behind 0]]
 foreach row $rows {
   lassign $row name value budget
   set note [expr { $value > $budget ? "over its share" : "within its share" }]
@@ -137,8 +137,8 @@ foreach row $rows {
 }
 puts [format "Flat skew %s: the partitions' earliest registers lie within %.1f ps of each other" $corner $offset]
 puts [format "Flat skew %s: top registers %.1f ps before and %.1f ps after the partitions' registers" $corner $top_before $top_after]
-puts [format "Flat skew %s: all core clock pins %.1f ps (limit %s ps) = memory lead %.1f + all registers %.1f + memory lag %.1f" \
-  $corner $total $limit $lead $register_spread $lag]
+puts [format "Flat skew %s: all core clock pins %.1f ps (limit %s ps) = memories ahead %.1f + all registers %.1f + memories behind %.1f" \
+  $corner $total $limit $ahead $register_spread $behind]
 set sorted [lsort -real -index 3 $core]
 puts [format "Flat skew %s: earliest %s at %.1f ps, latest %s at %.1f ps" $corner \
   [lindex $sorted 0 0] [lindex $sorted 0 3] [lindex $sorted end 0] [lindex $sorted end 3]]
@@ -153,8 +153,8 @@ set fabric_spread [expr { [lindex $fabric_window 1] - [lindex $fabric_window 0] 
 puts [format "Flat skew %s: fabric_clk %d clock pins, spread %.1f ps" $corner [llength $fabric] $fabric_spread]
 
 # Write the summary line
-set line [format "skew %-17s core %6.1f ps (limit %s), registers %5.1f, memory lead %5.1f, memory lag %5.1f, partition registers %5.1f, partition pins %5.1f (registers %5.1f), top outside %5.1f, fabric %5.1f" \
-  $corner $total $limit $register_spread $lead $lag $inside $pins $offset $top_share $fabric_spread]
+set line [format "skew %-17s core %6.1f ps (limit %s), registers %5.1f, memories ahead %5.1f, behind %5.1f, partition registers %5.1f, partition pins %5.1f (registers %5.1f), top outside %5.1f, fabric %5.1f" \
+  $corner $total $limit $register_spread $ahead $behind $inside $pins $offset $top_share $fabric_spread]
 append line [expr { [llength $failures] > 0 ? ", FAIL" : ", pass" }]
 set channel [open $::env(FLAT_OUT).line w]
 puts $channel $line
