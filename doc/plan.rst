@@ -207,4 +207,36 @@ registers and 2 for its fabric-clock registers. Clock gates are the kit's
 integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en``
 on its test enable.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 9c36e47. Later RTL changes go through an ECO
+with its own sign-off configuration, as a patch in ``eco/`` that the
+Makefile applies to a copy. The outline that the partitions' 52% start
+utilization gives is the goal for ``die_area_um2`` of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - ``auth_port``
+     - 158.868 x 110.7
+     - 17,587
+     - 157.788 x 109.62
+     - 17,297
+   * - ``grebe_auth``
+     - 744 x 124
+     - 92,256
+     - 742.932 x 123.12
+     - 91,470
+
+The partition's synthesized cells take 4,422.4 um2 of its 8,507.7 um2 of
+placeable rows (51.98%). The strip holds the four partitions in a row
+with 4.33 um channels and the bus band above them, under the third bump
+row.
+
 .. include:: plan/verification.rst
