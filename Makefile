@@ -54,13 +54,24 @@ test-early:
 	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v -D port_views=$(BUILD)/auth_port/ci/results --out $(SIGNOFF_OUT)/ci-grebe_auth-early
 
 # Sign-off of every level from the committed files: the partition to GDS
-# and its views, then the top on those views, then the command on each
+# and its views, then the top on those views, then the command on each,
+# then the project's own checks and the IR maps
 signoff:
 	$(MAKE) final-auth_port
 	$(MAKE) abstract-auth_port
 	$(MAKE) final-grebe_auth
 	$(SIGNOFF) run signoff/auth_port.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/grebe_auth.toml -j $(THREADS)
+	$(MAKE) signoff-checks
+
+# Own checks of what the command does not measure
+signoff-checks:
+	$(MAKE) clock-check-auth_port
+	$(MAKE) netsim
+	$(MAKE) flat-timing flat-skew
+	$(MAKE) targets
+	$(MAKE) ir-maps IR_LEVEL=auth_port
+	$(MAKE) ir-maps IR_LEVEL=grebe_auth
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and
 # constraints, with a checksum list
@@ -82,4 +93,4 @@ handoff: abstract-auth_port abstract-grebe_auth
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-.PHONY: help test test-function test-flow test-early signoff handoff
+.PHONY: help test test-function test-flow test-early signoff signoff-checks handoff
