@@ -139,26 +139,50 @@ flat-summary:
 	@$(flat_summary)
 
 # Show that each script fails on a bad input
-# The fast corner meets timing in functional mode, so the timing case runs
-# there. Each case must fail with its own message: a partition SPEF read
-# twice into u_port2 and never into u_port3, a partition netlist with one
-# leaf clock buffer taken out, and a top database that is missing.
+# The fast corner meets timing in functional mode, so the timing cases run
+# there. Each case must fail with its own message. The partition's inputs
+# are its SPEF read twice into u_port2 and never into u_port3, a SPEF that
+# is missing, a netlist whose module has another name, a netlist with one
+# leaf clock buffer taken out, and one with ten buffers put in front of
+# that leaf. The top's is a database that is missing.
 FLAT_BAD_CLOCK_BUFFER ?= clkbuf_leaf_9_core_clk
+FLAT_BAD_DELAY_CELLS  ?= 10
+
+# Check that a bad case failed with its message ($(1) pattern, $(2) log, $(3) case)
+define flat_expect
+	{ [ $$code -ne 0 ] && grep -q "$(1)" $(2); } || { echo "flat: $(3) passed unseen"; wrong=1; };
+endef
+
 .PHONY: flat-bad
 flat-bad: flat-views
 	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad
 	@grep -q " $(FLAT_BAD_CLOCK_BUFFER) (" $(FLAT_PORT_NETLIST) || { echo "flat: no $(FLAT_BAD_CLOCK_BUFFER) in $(FLAT_PORT_NETLIST)"; exit 1; }
 	@awk -v name="$(FLAT_BAD_CLOCK_BUFFER)" '$$2 == name { skip = 1 } !skip { print } skip && /\);/ { skip = 0 }' \
-	  $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port.v
+	  $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port_unclocked.v
+	@awk -v name="$(FLAT_BAD_CLOCK_BUFFER)" -v count=$(FLAT_BAD_DELAY_CELLS) ' \
+	  $$2 == name { inside = 1 } \
+	  inside && match($$0, /\.A\([^)]*\)/) { source = substr($$0, RSTART + 3, RLENGTH - 4); sub(/\.A\([^)]*\)/, ".A(flat_bad_delay_" count ")") } \
+	  inside && /\);/ { inside = 0 } \
+	  /^endmodule/ { previous = source; for (i = 1; i <= count; i++) { \
+	    printf " wire flat_bad_delay_%d;\n BUFx2_ASAP7_75t_R flat_bad_delay_buffer_%d (.A(%s),\n    .Y(flat_bad_delay_%d));\n", i, i, previous, i; \
+	    previous = "flat_bad_delay_" i } } \
+	  { print }' $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port_delayed.v
+	@sed 's/^module auth_port\b/module auth_port_renamed/' $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port_renamed.v
 	@status=0; wrong=0; \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,port,func,fast,$(FLAT_DIR)/bad/port_func_fast) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,top,func,fast,$(FLAT_DIR)/bad/top_func_fast) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/spef_path,PORT_SPEF_PATHS="u_port0 u_port1 u_port2 u_port2") \
-	{ [ $$code -ne 0 ] && grep -q "^FAIL parasitics" $(FLAT_DIR)/bad/spef_path.log; } \
-	  || { echo "flat: timing missed a partition SPEF read into the wrong copy"; wrong=1; }; \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,slow,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port.v) \
-	{ [ $$code -ne 0 ] && grep -q "^FAIL clock" $(FLAT_DIR)/bad/clock_buffer.log; } \
-	  || { echo "flat: skew missed the registers behind $(FLAT_BAD_CLOCK_BUFFER)"; wrong=1; }; \
+	$(call flat_expect,^FAIL parasitics,$(FLAT_DIR)/bad/spef_path.log,timing of a SPEF read into the wrong copy) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/spef_missing,PORT_SPEF=$(FLAT_DIR)/bad/missing.spef) \
+	$(call flat_expect,^FAIL input,$(FLAT_DIR)/bad/spef_missing.log,timing without the partition SPEF) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/renamed,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_renamed.v) \
+	$(call flat_expect,^\[ERROR,$(FLAT_DIR)/bad/renamed.log,timing with the partition module unlinked) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/unclocked,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
+	$(call flat_expect,^FAIL constraints,$(FLAT_DIR)/bad/unclocked.log,timing with registers left unclocked) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,slow,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
+	$(call flat_expect,^FAIL clock,$(FLAT_DIR)/bad/clock_buffer.log,skew without $(FLAT_BAD_CLOCK_BUFFER)) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,slow,$(FLAT_DIR)/bad/clock_delay,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_delayed.v) \
+	$(call flat_expect,^FAIL skew,$(FLAT_DIR)/bad/clock_delay.log,skew with buffers in front of $(FLAT_BAD_CLOCK_BUFFER)) \
 	echo "flat: views of a missing top database"; \
 	TOP_ODB=$(FLAT_DIR)/bad/missing.odb TOP_NETLIST=$(FLAT_DIR)/bad/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/bad/grebe_auth.spef \
 	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules \
