@@ -7,6 +7,7 @@ set core_setup_uncertainty 27
 set fabric_setup_uncertainty 60
 set hold_uncertainty 8
 set crossing_bound 888
+set partition_latency 272
 set ingress_input 355
 set egress_output 444
 set ahb_input 1000
@@ -104,6 +105,13 @@ set_input_delay -clock core_clk 0 [get_ports scan_en]
 set_input_delay -clock fabric_clk 0 -add_delay [get_ports scan_en]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Bound scan_en's route to the partitions so that route and partition tree together
+# stay inside that bound. A partition's view gives its tree as a setup time against
+# its clock pin, which is shorter by the partition's clock latency (272 ps at SS in
+# its routed layout), so the route's bound is one core period less that latency.
+set_max_delay [expr { $crossing_bound - $partition_latency }] -ignore_clock_latency \
+    -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 
 # Both resets are asserted asynchronously and released through a reset synchronizer,
 # so each gets one core period from its pin as a bound in place of a port budget and a

@@ -71,7 +71,10 @@ flat-views: $(FLAT_TOP_VIEWS)
 # $(6) settings that replace the inputs)
 # A session fails on its own checks, on any error, and on any warning about
 # the netlists, parasitics or constraints read, such as a net or pin that
-# one file names and the other lacks.
+# one file names and the other lacks. The one warning let through is the
+# flat design's on the top's bound to the partitions' scan_en pins, which
+# end no path there, because the whole path to the partitions' flops is
+# timed instead.
 define flat_session
 	echo "flat: $(notdir $(1)) $(2) $(3) $(4)"; \
 	start=$$(date +%s); \
@@ -88,7 +91,8 @@ define flat_session
 	  FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) \
 	  $(6) $(FLAT_RUN) $(1) > $(5).log 2>&1; \
 	code=$$?; \
-	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]' $(5).log | head -5 | grep .; then \
+	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]' $(5).log \
+	  | $(if $(filter flat,$(2)),grep -v "STA-3440.*no path can end at 'u_port[0-3]/scan_en'",cat) | head -5 | grep .; then \
 	  echo "FAIL warnings on the netlists, parasitics or constraints in $(5).log"; code=1; fi; \
 	grep -E '^(Flat|Compare|FAIL)' $(5).log | grep -v '^Flat load'; \
 	echo "flat: $(2) $(3) $(4) took $$(( $$(date +%s) - start )) s, exit $$code"; \
