@@ -122,5 +122,10 @@ equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 # core skew budget at SS.
 AUTH_PORT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 18
 
+# Clock tree options for the top
+# The options replace the flow's cluster diameter, which is repeated here, and
+# bound the skew of the top's registers.
+TOP_CTS_ARGS ?= -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -max_skew 18
+
 # Netlist simulations
 include tools/netlist_sim.mk
