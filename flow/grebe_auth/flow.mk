@@ -27,7 +27,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Four threads, pinned to four cores, so that reruns repeat exactly.
 # TOP_EXTRA passes further settings to the stock flow, such as another
 # outline for a trial in its own TOP_WORK folder.
-TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Clock tree options of the tool in use, from tools/tools.mk
+# They travel in the environment, as in the partition's flow.
+TOP_CTS_ARGS ?=
+top_cts_env = $(if $(strip $(TOP_CTS_ARGS)),CTS_ARGS='$(strip $(TOP_CTS_ARGS))')
+
+TOP_ORFS = $(top_cts_env) taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) \
   LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
@@ -117,7 +122,7 @@ top_timing = TIMING_STAGE="$(1)" $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tc
 
 .PHONY: cts-grebe_auth
 cts-grebe_auth: place-grebe_auth
-	@$(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl,do-4_cts)
+	@STAGE_SETTINGS='$(TOP_CTS_ARGS)' $(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl,do-4_cts)
 	@grep "^Bank clocks\|^Clock skew" $(TOP_LOGS)/4_1_cts.log
 	@$(call top_timing,4_cts 4_cts placement,4_timing)
 
