@@ -268,6 +268,16 @@ no multicycle path and no false path between registers of one clock.
        a change, so it needs a bound on its tree rather than a port
        budget. The split gives the top 290 ps for its route to the
        farthest partition.
+   * - ``set_max_delay -ignore_clock_latency`` from ``scan_en`` to the
+       partitions' ``scan_en`` pins, 616 ps (888 less 272)
+     - ``func``, top
+     - A partition's view gives its ``scan_en`` tree as a setup time
+       against its clock pin, shorter than the tree by the partition's
+       clock latency (272 ps at SS in its routed layout). The top's 888 ps
+       bound alone let the route and the tree add up to 929 ps in flat
+       timing. With this bound the view's setup time and the route share
+       616 ps, so route and tree stay within 888 ps. Flat timing checks
+       the sum (run record "grebe_auth sign-off runs").
    * - ``set_false_path -hold`` from ``scan_en``
      - ``func``
      - ``scan_en`` changes only while both clocks are stopped (interface,
