@@ -85,6 +85,24 @@ run.
      - 17
      - 0
      - 5,301.9 (62.3%)
+   * - "auth_port sign-off runs", run 6, skew bound of 18 ps
+     - 29,677 cells, RTL at 7e17df1
+     - GDS, whole sign-off (two stale pending rows failed)
+     - +27.9 (sign-off +29.4)
+     - 0
+     - +8.3 (sign-off +6.1)
+     - not read
+     - 0
+     - 5,301.9 (62.3%)
+   * - "auth_port sign-off runs", run 8, no hold check on scan_en
+     - 29,677 cells, RTL at 9c36e47 (frozen)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +44.2 (sign-off +51.7)
+     - 0
+     - +8.8 (sign-off +9.0)
+     - 13
+     - 0
+     - 5,326.7 (62.6%)
    * - "grebe_auth placement with the full partition", run 2 (792 x 124 um trial)
      - top 17,358 cells, partition 166.4 um
      - placement
@@ -130,3 +148,48 @@ run.
      - 5
      - 0
      - 2,676 um2 of top cells
+   * - "grebe_auth sign-off runs", run 13, last hold repair on scan_en
+     - top 10,384 cells, partition run 6
+     - GDS, sign-off slack
+     - -15.6 (sign-off -15.0, scan_en bound)
+     - -176.0
+     - +4.3 (sign-off +8.0)
+     - not read
+     - not read
+     - not read
+   * - "grebe_auth sign-off runs", run 15, no hold check on scan_en
+     - as run 13
+     - GDS
+     - +32.8
+     - 0
+     - +7.9
+     - not read
+     - not read
+     - not read
+   * - "grebe_auth sign-off runs", run 17, port nets kept
+     - top 10,384 cells, partition run 8
+     - GDS, whole sign-off (gatesim, crossings, levels failed)
+     - +19.5 (sign-off +22.5; flat -41.0)
+     - 0
+     - +7.3 (sign-off +6.4)
+     - not read
+     - 0
+     - 2,599.9 um2 of top cells
+   * - "grebe_auth sign-off runs", run 19, scan_en route bound
+     - as run 17
+     - GDS, sign-off slack, flat timing
+     - +14.7 (sign-off +20.1, flat +18.1)
+     - 0
+     - -1.1 (sign-off +5.0)
+     - not read
+     - not read
+     - not read
+   * - "grebe_auth sign-off runs", run 20, skew bound on the top's tree
+     - as run 17, RTL at 9c36e47 (frozen)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +26.8 (sign-off +39.2, flat +20.6)
+     - 0
+     - +4.1 (sign-off +8.8)
+     - 6
+     - 0
+     - 2,678.3 um2 of top cells

@@ -1,0 +1,137 @@
+auth_port sign-off runs
+=======================
+
+These runs took the reshaped partition through its first whole sign-off
+run. The netlist is the synthesis of the RTL at 7e17df1 (29,677 cells,
+5,584 registers). Each layout run used 6 threads on cores 9 to 14, and
+each sign-off run ``-j 6`` on the same cores. The memories have a typical
+view only, so the figures that involve them are estimates.
+
+Run 6: skew bound on the tree
+-----------------------------
+
+The previous layout missed the partition's own share of the core skew
+budget (``make clock-check-auth_port``: registers spread 27.0 ps at SS
+against 25 ps). The tree builder spends skew on timing unless a bound is
+given, so ``AUTH_PORT_CTS_ARGS`` in ``tools/tools.mk`` now passes a skew
+bound of 18 ps. The flow ran again from the clock tree::
+
+   Clock check slow: registers from 286.7 to 300.5 ps, spread 13.9 ps
+   Clock check fast: registers from 134.0 to 146.5 ps, spread 12.5 ps
+   Clock check passed
+
+The whole sign-off run on this layout passed 27 groups. It failed only
+``gatesim`` and ``record``, on their stale pending rows::
+
+   FAIL  gatesim      22 of 23 items passed, 586 s
+         fail pending/*: nothing fails under the pending row auth_port:gatesim: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.029432 hold_slack_ns=0.006132 ...
+
+Run 8: no hold check on scan_en
+-------------------------------
+
+The top's run 12 missed hold by 274.5 ps from ``scan_en`` to the SE pins,
+because the input delay of ``scan_en`` stands at the ideal clock edge. A
+hold check counted from the mean clock arrival would be right, but the
+timer keeps one reference for both delays of a port and clock, and with
+the reference pin the one-period bound then also counted the clock
+latency (-394.6 ps in a trial on run 12). The interface now lets
+``scan_en`` change only while both clocks are stopped, so the constraints
+of both levels time no hold from it (constraints section of the
+specification, exceptions). The partition's layout had met the old check,
+but the first flat timing of the hierarchy (``make flat-timing`` on run 6
+and the top of that hour) missed the top's 888 ps bound on ``scan_en`` to
+the partitions' scan flops by 227.8 ps, so the partition changed as well. The flow ran again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 6
+     - run 8
+   * - flow setup, hold at the final report (ps)
+     - +27.9, +8.3
+     - +44.2, +8.8
+   * - hold buffers, clock tree and global route stages
+     - 2,350 and 1,229
+     - 2,545 and 1,148
+   * - registers' clock spread, SS and FF (ps)
+     - 13.9, 12.5
+     - 12.7, 12.3
+   * - earliest memory to latest register, SS and FF (ps)
+     - 33.4, 25.6
+     - 36.2, 23.1
+   * - sign-off setup, hold (ps)
+     - +29.4, +6.1
+     - +51.7, +9.0
+   * - placed cells, cell area (um2)
+     - not read
+     - 37,069, 5,326.7
+   * - wire length (um), router violations
+     - 257,790, 0
+     - 255,957, 0
+
+Sign-off of run 8, after the stale pending rows were dropped
+(``build/signoff/auth_port``, recorded in ``runs/signoff.csv``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD over its 45 pin shapes on M6; VSS over its 45 pin shapes on M6
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 39 of the die's 192 windows; --seed draws others
+         note: 24464 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  mutants      2 of 2 items passed
+   figures: bench_verdict_cycles=20 bench_port_gbps=72.07 synth_cells=29677 die_area_um2=17587
+     core_area_um2=17297 cell_area_um2=5326.7 wire_length_um=2.5596e+05 power_mw=42.166
+     period_ns=0.888 setup_slack_ns=0.051731 hold_slack_ns=0.009003
+   SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 8, sign-off)
+     - value
+   * - setup slack, functional, SS, TT, FF (ps)
+     - +51.7, +154.4, +192.0
+   * - hold slack, functional, SS, TT, FF (ps)
+     - +29.7, +18.6, +9.0
+   * - clock latency, skew, slew at SS (ps)
+     - 272.1, 12.5, 27.1
+   * - power in the workload, of which memories (mW)
+     - 42.2, 33.1
+   * - static IR drop (worst rail)
+     - 0.178% (1.25 mV), limit 0.4%
+   * - line and branch coverage, mutants caught
+     - 100%, 99.1%, 90%
+
+The tag check's assertion then changed to wait for a first reset (RTL
+freeze commit 9c36e47, run record "grebe_auth sign-off runs"). The netlist
+stayed the same byte for byte, and the whole run on run 8 with the frozen
+RTL gave the same figures and SIGNOFF PASS again. That is the run of
+record in ``runs/signoff.csv``, and the top's ``levels`` check reads it.
+
+Trial that was dropped
+----------------------
+
+Run 7 put the hold check of ``scan_en`` at the mean clock arrival with the
+bound at the ideal edge, by two input delays. The partition's flow reads
+the constraints as written at synthesis, with ideal clocks, so its layout
+was the same as run 6's. The top's trial on run 12 showed that the timer
+keeps only the last reference for both delays, so setup on the bound
+failed by 394.6 ps. That led to run 8.
+
+What was not checked
+--------------------
+
+* The DRC deck ran on 39 of 192 windows, as sign-off chooses; other
+  windows were not checked.
+* The memories' delays and power are estimates from typical views and the
+  specification's 2.5 and 1.6 mW.
+* Mutant survivors of the partition are listed in the verification section
+  of the specification; they did not change here.

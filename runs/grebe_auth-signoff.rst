@@ -1,0 +1,167 @@
+grebe_auth sign-off runs
+========================
+
+These runs took the top from run 12, which missed functional hold on
+``scan_en``, to its first whole sign-off run. Each layout run used 4
+threads on cores 4 to 7 and took 1 to 2 minutes from the netlist to the
+GDS. Runs 13 to 15 read the partition's views of its run 6, and runs 16
+onwards those of its run 8 (run record "auth_port sign-off runs"). The
+memories have a typical view only, so the figures that involve them are
+estimates.
+
+Hold on scan_en (runs 13 to 15)
+-------------------------------
+
+In run 12 the input delay of ``scan_en`` stood at the ideal clock edge, so
+every SE pin whose clock arrives later than ``scan_en`` missed hold by up
+to 274.5 ps. Run 13 added a last hold repair with ``scan_en`` free. It
+inserted 524 hold buffers on the enable's tree, and those broke the
+one-period bound on the same paths::
+
+   fail setup/func/SS -0.015044 ns (at least 0), scan_en to u_install_engine.write_word[96]$_DFF_P_/SE;
+        34 of 10815 endpoints miss, by 0.1723 ns in all
+
+The window is narrow because the hold check at FF wants the late SE pins
+at about 283 ps while the bound at SS allows about 848 ps, and buffer
+delays scale by about 0.4 between the corners against 0.54 for the clock
+tree. Run 14 kept 30 ps of setup margin in that repair and still missed
+by 9.1 ps in the flow. Putting the hold check at the mean clock arrival
+failed as a constraint (run 7 of the partition's record). The fix was in
+the interface: ``scan_en`` changes only while both clocks are stopped, so
+both levels time no hold from it, and the scan shift simulation fails on
+a clock edge within one shift period of a change. Run 15 met setup by
+32.8 ps and hold by 7.9 ps in the flow.
+
+Port nets (runs 16 and 17)
+--------------------------
+
+Run 16 passed sign-off's slack group (+55.4 ps setup, +9.1 ps hold), but
+its first whole run failed structure and equivalence::
+
+   fail loop: 682 combinational loops not listed under [[allow]] what = "loop"
+   fail drivers: 1889 nets with drivers that can fight ...: ahb_addr[0], ahb_addr[10], ...
+   fail outputs: 634 of 634 outputs differ from the synthesised netlist
+
+``port_buffers.tcl`` moved each port to a new net and left the logic on
+the net that bears the port's name. The netlist that sign-off writes from
+the DEF then joined that net to the port and shorted each buffer
+(``assign n_so1286 = n_so1286; // port_buf_scan_out_0_``). The script now
+keeps the port on its own net and moves the logic behind it to the
+buffer's new net. Run 17 passed both groups. Its whole run passed 26
+groups and failed three:
+
+* ``gatesim``: every run of seed 2 stopped at time 0 on the tag check's
+  result queue assertion. From a random start state the partition's reset
+  pipeline can start released, and the assertion was armed before any
+  reset. It now waits for a first reset (RTL freeze commit 9c36e47; the
+  netlists are unchanged).
+* ``crossings``: 832 crossings had no ``[[crossing]]`` entry. They are now
+  listed: the handshake's request and acknowledge and the busy and core
+  reset status bits into their synchronizers, both resets into their reset
+  synchronizers, and the held command and response words, qualified by the
+  synchronized handshake.
+* ``levels``: the partition's RTL had changed since its run. The partition
+  passed a whole run again on the frozen RTL.
+
+scan_en through the hierarchy (runs 18 to 20)
+---------------------------------------------
+
+The first flat timing (``make flat-timing`` on run 17) missed the top's
+888 ps bound on ``scan_en`` by 41.0 ps on 329 scan flops of ``u_port2``:
+the route reached the partition's pin at about 476 ps, and the partition's
+tree adds about 450 ps. The top alone passed, because a partition's view
+gives its tree as a setup time against its clock pin (206 ps at SS), which
+is shorter by the partition's clock latency. Run 18 bounded the route to
+the partitions' pins by 290 ps, the top's share in the constraints section,
+but the view's setup time counts inside that bound (-297.6 ps). Run 19
+bounds the route by one core period less the partition's 272 ps latency
+(616 ps with the view's setup time inside), and flat timing passes. Run 20
+gave the top's tree the same skew bound of 18 ps as the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 19
+     - run 20
+   * - sign-off setup, hold (ps)
+     - +22.5, +6.4
+     - +20.1, +5.0
+     - +39.2, +8.8
+   * - flat setup at SS, hold at FF (ps)
+     - -41.0, +7.3
+     - +18.1, +6.9
+     - +20.6, +5.6
+   * - flat core skew at SS, FF (ps, limit 100)
+     - 79.3, 32.8
+     - 91.0, 42.5
+     - 83.6, 31.1
+   * - top registers outside the partitions' window at SS (ps, share 20)
+     - 8.1
+     - 40.2
+     - 37.7
+   * - partition clock pins at SS (ps, share 20)
+     - 29.5
+     - 10.4
+     - 23.8
+
+Whole sign-off of run 20
+------------------------
+
+The partition passed its whole run on the frozen RTL first, and the top's
+run then read it (``build/signoff/grebe_auth``, recorded in
+``runs/signoff.csv``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 320 points of power.sources; VSS at the 280 points of power.sources
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 195 of the die's 975 windows; --seed draws others
+         note: 332286 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   figures: bench_verdict_cycles=20 bench_port_gbps=72.07 synth_cells=10384 die_area_um2=92256
+     core_area_um2=91470 cell_area_um2=2678.3 wire_length_um=2.526e+05 power_mw=194.6
+     period_ns=0.888 setup_slack_ns=0.03919 hold_slack_ns=0.008821
+   SIGNOFF PASS grebe_auth: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 20, sign-off)
+     - value
+   * - setup slack, functional, SS, TT, FF (ps)
+     - +39.2, +161.5, +231.6
+   * - hold slack, functional, SS, TT, FF (ps)
+     - +11.8, +12.4, +8.8
+   * - clock latency, skew, slew at SS (ps)
+     - 498.8, 38.1, 26.2
+   * - placed top cells, cell area (um2)
+     - 20,140, 2,678.3
+   * - power in the workload, of which partitions and memories (mW)
+     - 194.6, 191.4
+   * - static IR drop, worst rail (VDD)
+     - 1.983% (13.88 mV), limit 2.1%
+   * - line and branch coverage, mutants caught (control)
+     - 100%, 99.0%, 86.7% (75%)
+
+The own checks ran on the same layouts (partition run 8, top run 20):
+``make clock-check-auth_port``, ``make netsim`` (scan shift through all 60
+chains and four-state reset, both levels), ``make flat-timing flat-skew``
+and ``make targets`` all passed, with the figures of the verification
+section and the README.
+
+What failed or was not checked
+------------------------------
+
+* The top's registers spread 37.7 ps outside the partitions' window at SS
+  against their 20 ps share, and the partitions' clock pins 23.8 ps
+  against 20. The total skew of 83.6 ps is within the 100 ps limit.
+* IR drop leaves 0.12 points to the top's 2.1% share. The partitions are
+  fed as macros with their own runs' power, each drawing at one node.
+* The DRC deck ran on 195 of 975 windows.
+* Mutant survivors of this run: stats_bank.sv:78, install_engine.sv:175,
+  ghash_collect.sv:93, pending_table.sv:182 (two), stats_arbiter.sv:67 and
+  :205, install_target.sv:48 and hdr_fetch.sv:99.
