@@ -130,7 +130,8 @@ of the specification).
      - medium
      - Budgets at SS and FF between partition pins, inside a partition and
        top to partitions, balanced on the routed partition's views.
-     - run: flat skew script through the hierarchy
+     - run: ``make flat-skew`` through the hierarchy, 83.6 ps at SS and
+       31.1 ps at FF on top run 20 (run record "grebe_auth sign-off runs")
    * - R2-1
      - A frame whose header check precedes a clear but whose first group
        uses the new powers passes with a good tag; its commit is stale and
@@ -177,7 +178,10 @@ of the specification).
      - The budget counts from the earliest macro pin: 30 + 25 + 20 + 20
        = 95 ps at SS and FF; macro hold beyond the 30 ps offset is met by
        delay cells.
-     - run: flat skew script through the hierarchy
+     - run: ``make flat-skew``; the memories lead the earliest register
+       by 6.3 ps at SS, within 30, and the total is 83.6 ps, while the
+       top's registers (37.7 ps) and the partition pins (23.8 ps) exceed
+       their 20 ps shares (top run 20)
    * - D-1
      - The plan merges each header read with a snapshot of the pending
        table's unverified entries. Once every commit re-checks the frame
