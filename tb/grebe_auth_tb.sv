@@ -11,6 +11,10 @@ module grebe_auth_tb;
     localparam int CANDIDATES = 64;
     localparam int HISTORY = 64;
     localparam int VERDICT_LIMIT = 28;
+
+    // A minimum frame on idle lanes: its length block starts the only group at t0+2, tag_valid follows at t0+12
+    // and the commit granted then gives the verdict at t0+16
+    localparam int IDLE_MINIMUM_LATENCY = 16;
     localparam int CORE_RESET_CYCLES = 16;
     localparam int FABRIC_RESET_CYCLES = 8;
     localparam int FABRIC_RESET_SETTLE = 6;
@@ -494,6 +498,17 @@ module grebe_auth_tb;
     // Install bookkeeping at the INSTALL write and at the end of the install
     bit stat_ambiguous [1024];
 
+    // Frames that a statistics entry has shown, which only an install may lower
+    logic [63:0] stat_floor      [1024];
+    bit          stat_installing [1024];
+
+    initial begin
+        for (int g = 0; g < 1024; g++) begin
+            stat_floor[g] = '0;
+            stat_installing[g] = 1'b0;
+        end
+    end
+
     function automatic void install_begins(int p, int a, logic [127:0] key);
         key_prev[p][a] = installed[p][a] ? key_cur[p][a] : key;
         key_cur[p][a] = key;
@@ -501,6 +516,7 @@ module grebe_auth_tb;
         inst_ts[p][a] = cycle;
         inst_te[p][a] = 0;
         stat_ambiguous[p * 256 + a] = 1'b0;
+        stat_installing[p * 256 + a] = 1'b1;
         if (!installed[p][a]) begin
             ncand[p][a] = 1;
             cands[p][a][0] = cleared_window();
@@ -525,18 +541,24 @@ module grebe_auth_tb;
         next_seq[p][a] = 32'd1;
         stat_zero(p * 256 + a);
         stat_known[p * 256 + a] = !stat_ambiguous[p * 256 + a];
+        stat_installing[p * 256 + a] = 1'b0;
+        stat_floor[p * 256 + a] = '0;
     endfunction
 
     function automatic void install_not_taken(int p, int a, logic [127:0] old_key);
         key_cur[p][a] = old_key;
         key_prev[p][a] = old_key;
         inst_mode[p][a] = 1'b0;
+        stat_installing[p * 256 + a] = 1'b0;
+        stat_floor[p * 256 + a] = '0;
     endfunction
 
     function automatic void install_abandoned(int p, int a);
         installed[p][a] = 1'b0;
         inst_mode[p][a] = 1'b0;
         stat_known[p * 256 + a] = 1'b0;
+        stat_installing[p * 256 + a] = 1'b0;
+        stat_floor[p * 256 + a] = '0;
     endfunction
 
     // Frames to offer, per port
@@ -561,6 +583,7 @@ module grebe_auth_tb;
         int           mask_gap;
         int           expect_code;
         bit           expect_pass;
+        int           expect_latency;
     } request_t;
 
     request_t     requests[$];
@@ -581,6 +604,7 @@ module grebe_auth_tb;
         tmpl.mask_gap = 0;
         tmpl.expect_code = -1;
         tmpl.expect_pass = 1'b0;
+        tmpl.expect_latency = -1;
         tmpl_use_key = 1'b0;
     endfunction
 
@@ -641,6 +665,7 @@ module grebe_auth_tb;
         s.mask_gap = r.mask_gap;
         s.expect_code = r.expect_code;
         s.expect_pass = r.expect_pass;
+        s.expect_latency = r.expect_latency;
         stim[p].push_back(s);
     endfunction
 
@@ -915,6 +940,15 @@ module grebe_auth_tb;
             if (latency > VERDICT_LIMIT)
                 miss($sformatf("port %0d assoc %0d seq %0d: verdict %0d cycles after the last ciphertext beat, limit %0d",
                                p, a, f.seq, latency, VERDICT_LIMIT));
+        end
+
+        // Exact latency of a frame on idle lanes, where the test gives the pass schedule's figure
+        if (f.stim_index < stim[p].size() && stim[p][f.stim_index].expect_latency >= 0) begin
+            if (!(f.t_mask < f.t_lastc && f.icv_prompt))
+                miss($sformatf("port %0d assoc %0d seq %0d: bench error, a timed frame without its mask or a prompt ICV", p, a, f.seq));
+            else if (int'(cycle - f.t_lastc) != stim[p][f.stim_index].expect_latency)
+                miss($sformatf("port %0d assoc %0d seq %0d: verdict %0d cycles after the last ciphertext beat on idle lanes, the pass schedule gives %0d",
+                               p, a, f.seq, int'(cycle - f.t_lastc), stim[p][f.stim_index].expect_latency));
         end
 
         // Throughput after the first verdict
@@ -1369,10 +1403,19 @@ module grebe_auth_tb;
                 return;
             end
         end
-        if (!stat_known[g])
-            return;
         frames = {words[1], words[0]};
         octets = {words[3], words[2]};
+
+        // Check the floor even where a reset left the entry unknown, because memories keep their contents
+        if (!stat_installing[g]) begin
+            if (frames < stat_floor[g])
+                miss($sformatf("STATS port %0d assoc %0d: read %0d frames, fewer than the %0d read before without an install", p, a,
+                               frames, stat_floor[g]));
+            else
+                stat_floor[g] = frames;
+        end
+        if (!stat_known[g])
+            return;
         if (final_read) begin
             if (frames != stat_frames[g][stat_index[g] % HISTORY] || octets != stat_octets[g][stat_index[g] % HISTORY])
                 miss($sformatf("STATS port %0d assoc %0d: read %0d frames %0d octets, expected %0d and %0d", p, a, frames, octets,
@@ -1876,6 +1919,43 @@ module grebe_auth_tb;
             push_next(p, 1 + rand_below(4), (i % 4) != 2);
         end
         drain(40000);
+
+        // Hold the ICV back 12 cycles, so that a last group of one or three blocks starts on idle lanes
+        template_defaults();
+        expect_verdict(1'b1, 0);
+        for (int i = 0; i < 8; i++) begin
+            for (p = 0; p < PORTS; p++) begin
+                tmpl.ncipher = 2 * (1 + i % 4);
+                tmpl.last_bytes = 4'(rand_below(16));
+                tmpl.icv_gap = 12;
+                push_next(p, 1 + i % 4, 1'b1);
+            end
+        end
+        drain(20000);
+
+        // Send forged frames with masks ten frames late, so that tag results wait for the commit in every table entry
+        template_defaults();
+        expect_verdict(1'b0, 1);
+        for (int i = 0; i < 24; i++) begin
+            for (p = 0; p < PORTS; p++) begin
+                tmpl.mask_late = 1'b1;
+                tmpl.mask_lag = 10;
+                push_next(p, 1 + i % 4, 1'b0);
+            end
+        end
+        drain(20000);
+
+        // Time minimum frames on idle lanes against the pass schedule
+        template_defaults();
+        expect_verdict(1'b1, 0);
+        for (int i = 0; i < 4; i++) begin
+            for (p = 0; p < PORTS; p++) begin
+                tmpl.gap = 40;
+                tmpl.expect_latency = IDLE_MINIMUM_LATENCY;
+                push_next(p, 1 + i, 1'b1);
+            end
+        end
+        drain(4000);
         check_all_used();
     endtask
 
@@ -2006,6 +2086,27 @@ module grebe_auth_tb;
         check_all_used();
     endtask
 
+    // Read the counts of a quiet association of the same port a given time after an INSTALL write
+    task automatic install_with_count_read(int p, int a, int quiet, int delay);
+        logic [127:0] key;
+        int           status;
+        wait_install_idle();
+        key = rand128();
+        for (int i = 0; i < 4; i++)
+            write_expect(ADDR_KEY + 16'(4 * i), key[127 - 32 * i -: 32], AHB_OKAY);
+        install_begins(p, a, key);
+        ahb_write_word(ADDR_INSTALL, {22'd0, 2'(p), 8'(a)}, status);
+        if (status != AHB_OKAY) begin
+            miss($sformatf("INSTALL of port %0d assoc %0d ended with status %0d", p, a, status));
+            install_abandoned(p, a);
+            return;
+        end
+        repeat (delay) @(posedge fabric_clk);
+        check_counts(p, quiet, 1'b0);
+        wait_install_idle();
+        install_ends(p, a);
+    endtask
+
     // Installs in every cycle of frames in flight
     task automatic test_install();
         logic [127:0] old_key;
@@ -2094,6 +2195,14 @@ module grebe_auth_tb;
         join
         drain(4000);
 
+        // Read counts while an install of the same port writes its powers, at every delay
+        note("count reads during installs of the same port");
+        for (int p = 0; p < PORTS; p++) begin
+            for (int delay = 0; delay < 48; delay++)
+                install_with_count_read(p, 6, (p == 0) ? 5 : p, delay);
+            used[p][6] = 1'b1;
+        end
+
         // A fresh frame with the last key passes
         template_defaults();
         expect_verdict(1'b1, 0);
@@ -2143,6 +2252,12 @@ module grebe_auth_tb;
                 check_counts(p, 40 + p, 1'b0);
                 check_counts(p, 50 + p, 1'b0);
                 seq[p] = seq[p] + 32'd3;
+            end
+
+            // Read the statistics entries, which a reset may leave short of events but never lower
+            for (int p = 0; p < PORTS; p++) begin
+                check_stats(p, 40 + p, 1'b0);
+                check_stats(p, 50 + p, 1'b0);
             end
         end
         presoak = 1'b0;
@@ -2628,6 +2743,33 @@ module grebe_auth_tb;
             for (int bank = 0; bank < 4; bank++)
                 push_next(p, 8 + (bank - p + 4) % 4, 1'b1);
         drain(4000);
+
+        // Send bank 0 traffic in bursts with a byte count of its own in each frame, so that a lost or repeated event shows
+        template_defaults();
+        for (int n = 0; n < 48; n++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                tmpl.random_lengths = 2;
+                tmpl.mask_late = (n % 12) < 8;
+                tmpl.mask_lag = 6;
+                push_next(p, indices[p], 1'b1);
+            end
+        end
+        traffic_done = 1'b0;
+        reads = 0;
+        fork
+            begin
+                drain(20000);
+                traffic_done = 1'b1;
+            end
+            while (!traffic_done) begin
+                check_stats(reads % PORTS, indices[reads % PORTS], 1'b0);
+                reads++;
+            end
+        join
+        core_wait(200);
+        for (int p = 0; p < PORTS; p++) begin
+            check_stats(p, indices[p], 1'b1);
+        end
 
         // The other associations of each port, then every entry at rest
         template_defaults();

@@ -30,6 +30,7 @@ package grebe_bench_pkg;
         int           mask_gap;
         int           expect_code;
         bit           expect_pass;
+        int           expect_latency;
     } stim_t;
 
     // Frame as the partition took it
