@@ -2744,13 +2744,14 @@ module grebe_auth_tb;
                 push_next(p, 8 + (bank - p + 4) % 4, 1'b1);
         drain(4000);
 
-        // Send bank 0 traffic in bursts with a byte count of its own in each frame, so that a lost or repeated event shows
+        // Send bank 0 traffic in step on all ports with late masks, so that verdicts come in bursts and the event queues fill,
+        // and give each frame of a port its own byte count, so that a lost or repeated event changes the sums
         template_defaults();
-        for (int n = 0; n < 48; n++) begin
+        for (int n = 0; n < 64; n++) begin
             for (int p = 0; p < PORTS; p++) begin
-                tmpl.random_lengths = 2;
-                tmpl.mask_late = (n % 12) < 8;
-                tmpl.mask_lag = 6;
+                tmpl.last_bytes = 4'(n + 5 * p);
+                tmpl.mask_late = 1'b1;
+                tmpl.mask_lag = 10;
                 push_next(p, indices[p], 1'b1);
             end
         end
