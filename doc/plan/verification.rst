@@ -153,8 +153,13 @@ Runs
        late, masks ten frames late so that the partition must hold its
        ingress, back-to-back minimum frames of one association and their
        replays, six-ciphertext-beat frames at full rate on four ports, tag
-       failures, late masks, late ICVs and stalls
-     - known answers, review finding 7
+       failures, late masks, late ICVs and stalls, frames of 2, 4, 6 and 8
+       ciphertext beats with the ICV held 12 cycles (a last group of one
+       or three blocks starts on idle lanes), forged frames with masks ten
+       frames late (tag results wait for the commit in every table entry),
+       and minimum frames on idle lanes, each of which must have its
+       verdict exactly 16 cycles after its last ciphertext beat
+     - known answers, review finding 7, pass schedule
    * - ``+test=window``
      - hand-worked window cases on four ports: sequence 0 after a clear,
        127, 128 and 129 behind, far ahead, the top of the sequence space,
@@ -171,14 +176,20 @@ Runs
      - an install of an association with 30 of its frames in flight, then
        a train of three frames (old key, new key, six beats) started in
        each cycle from the start of an install to 60 cycles past its end,
-       with traffic on the other ports
-     - review finding 3
+       with traffic on the other ports, and on each port 48 installs with
+       a ``COUNTS`` read of a quiet association of the same port issued
+       0 to 47 ``fabric_clk`` cycles after the ``INSTALL`` write
+     - review finding 3, install and count commands of one port
    * - ``+test=core_reset +seed=3`` with a random start
      - a core reset of minimum length started in each cycle 0 to 44 after
-       beat 0 of a frame (through its commit and the next frame's), an
-       install abandoned by a core reset, and six resets of random length
-       in random traffic, two of them with a fabric reset
-     - review finding 4, reset from a random start state
+       beat 0 of a frame (through its commit and the next frame's), with
+       the ``STATS`` entries of its eight associations read after each
+       step, an install abandoned by a core reset, and six resets of
+       random length in random traffic, two of them with a fabric reset.
+       Every ``STATS`` read of every run must show at least the frames of
+       the last read of that entry, unless an install came between
+     - review finding 4, reset from a random start state, memories kept
+       through a reset
    * - ``+test=ahb``
      - registers, sizes and error responses, ``INSTALL`` while busy,
        snapshot reads through another entry's address, a core reset in
@@ -200,9 +211,12 @@ Runs
    * - ``+test=stats``
      - ports 0 to 3 on indices 0, 3, 2 and 1 (all in bank 0) with
        statistics reads throughout, the snapshot of ``STATS`` and
-       ``COUNTS`` word 0 held across later updates, and an install that
-       zeroes an entry holding counts, in every bank
-     - review findings 8 and 9
+       ``COUNTS`` word 0 held across later updates, an install that
+       zeroes an entry holding counts, in every bank, and 64 frames a port
+       in step on all four ports in bank 0 with masks ten frames late and
+       a byte count of its own in each frame, so that bursts of verdicts
+       fill the event queues
+     - review findings 8 and 9, event queues
    * - ``+test=random +seed=1``
      - random lengths, stalls, mask timing, replays, old and far-ahead
        numbers and forgeries, with a rekey and racing reads each round
@@ -342,34 +356,113 @@ RTL were caught as follows:
    * - the tag result queues' counts offset by 4
      - all ten
 
-The sign-off command's mutant check, run on commit 16f1704, caught 26 of
-30 drawn mutants (3 others proved equivalent) and 16 of 20 in control
-logic, and passed. Its survivors:
+The sign-off command's mutant check draws its mutants from the RTL of both
+levels, and the partition's are simulated in ``u_port0`` of this bench.
+Each survivor of its run on commit 16f1704 (top) and of the partition's
+last run before this one was reproduced as a hand mutant of a copy of the RTL,
+switched on in the same instance, and was either given stimulus and a
+check that catch it or shown to change nothing that the specification
+defines. Run with ``--only lock,design,bench,coverage,mutants`` on commit
+5e7eb00, the check caught 29 of 30 drawn mutants at the top (3 others
+proved equivalent) and 17 of 20 in control logic. Run with ``--only
+lock,design,bench,mutants`` on the same commit, it caught 28 of 30 at the
+partition (one other set aside by its rule for memory pins) and 18 of 20
+in control logic. The check passed at both levels.
+
+These survivors are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run and check that fail
+   * - statistics bank 2, the zeroing compare true for updates, so an
+       update's first cycle writes zeros
+     - ``core_reset``: a reset in that cycle cancels the second cycle's
+       write, and a later ``STATS`` read shows 0 frames where 20 were read
+       before (hand mutant)
+   * - port 0 collector, bit 0 of the group count stuck at 1 in a bypass
+     - ``frames``: a held ICV lets a last group of one or three blocks
+       start on idle lanes in two lanes or four, and genuine frames fail
+       their tags
+   * - pending table of port 3, entry 5 never takes its tag result
+     - ``frames``: from an all-ones start, forged frames whose results
+       wait for the commit pass
+   * - port 1 statistics queue, entry 5 written on every event
+     - ``stats``: with the queue holding entry 5, the next event overwrites
+       it, and the sums of a byte count of its own in each frame differ
+   * - port 3 install target, bit 0 of the command beat count inverted
+     - ``install``: a write power ends twice, and a ``COUNTS`` read of the
+       same port issued behind it takes the second end as a count beat
+   * - partition, the collector without the bypass
+     - ``frames``: minimum frames on idle lanes have their verdicts 17
+       cycles after the last ciphertext beat instead of 16
+
+These survivors remain, with the reason:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run fails
-   * - statistics bank 2, the zeroing compare true for updates
-     - likely invisible: the update's first cycle then writes zero and its
-       second cycle the sum read before, with no access in between
-   * - install engine, the state code in the zeroing wait
-     - no run shows it; not analysed further
-   * - port 0 collector, bit 0 of the group count stuck at 1
-     - no run shows it, with any length of 1 to 9 beats, stalls or late
-       masks; not analysed further
-   * - pending table of port 3, no entry marked good
-     - likely invisible: the commit re-checks every number
-   * - a statistics queue entry's clock gate always on
-     - power only
-   * - round-robin order of bank 3
-     - fairness between ports is not specified
-   * - pending table of port 0, every entry marked good
-     - likely invisible, as above
-   * - port 2 refuses every beat, not only beat 0, when a frame can't be
+   * - install engine, the state code of the zeroing wait's clear, so
+       ``zero_seen`` clears in the power wait instead of in the clear
+     - equivalent: ``zero_seen`` is read only in the zeroing wait, and
+       every install reaches it through the wait of its fourth power and
+       the clear, neither of which sets it, so it is 0 there either way.
+       The hand mutant passes all eleven runs
+   * - round-robin order of bank 3, which restarts at port 0 or 2 after
+       granting it
+     - changes only which port a bank serves first. Every entry belongs to
+       one port, each port's events still update in verdict order, and a
+       port sends at most one event in 4 cycles against one update in 2,
+       so no port waits for long. The interface leaves this order open.
+       The hand mutant passes all eleven runs
+   * - pending table of port 0, ``tag_valid`` stuck at 1, so the entry that
+       waits for the next tag result takes the last result every cycle
+     - equivalent: that entry's tag result is read only once its own
+       ``tag_valid`` has written it. The next tag pointer can't reach an
+       entry whose result is held, because that would need eight results
+       ahead of an unclassed head entry, and a header read is granted a
+       few cycles after beat 1. The hand mutant passes all eleven runs
+   * - port 2 refuses every beat, not only beat 0, while beat 0 can't be
        admitted
-     - the partition may hold ``rx_ready`` low in any cycle
+     - not caught. It deviates from the rule for ``rx_ready`` in the
+       partition section, which gates only beat 0 on the table, the
+       credits and a waiting clear, but those states can't be seen at the
+       top's ports. The interface lets ``rx_ready`` fall in any cycle, and
+       the verdict latency only suffers when a qualifying frame's ICV beat
+       is refused for 9 cycles or more, which needs a clear that waits
+       behind a burst of commits or spent credits just as that beat is
+       offered. A sweep of installs on port 2 against such bursts is the
+       test still to write
+   * - partition, ``!too_old`` stuck at 1 in the early class, so a too-old
+       frame may get an open class
+     - equivalent: a frame too old at its header read is too old at its
+       commit, because T only grows between them and a clear makes it
+       stale, and too old takes precedence over the class. The only change
+       is a bitmap read at the commit whose data no output uses
+   * - partition, bit 0 of the spare credit count inverted every cycle
+     - not caught. The count is off by one in alternate cycles and can wrap
+       from 1 to 15, so the partition may take beat 0 without a credit.
+       That shows only when port 0's event queue at the top overflows, and
+       the table's 8 entries and the bank's round robin keep that queue far
+       from full (at most 4 events in the ``stats`` bursts, seen with a
+       probe in a copy of the RTL). The hand mutant passes all eleven runs
+   * - partition, the collector's ``power_capture`` stuck at 1, so a
+       frame's first group needs no powers to start
+     - equivalent: the power read is issued in the cycle after the first
+       block is taken on idle lanes, or in step 6 of a running pass, and
+       the first group is complete only three blocks later or starts no
+       earlier than step 7, so the powers are always captured by the
+       start. The hand mutant passes all eleven runs
+   * - partition, beat 0 also held from a clear's grant until its
+       response
+     - changes only when beat 0 is taken, by two cycles around a clear.
+       The interface lets ``rx_ready`` fall in any cycle, and the grant
+       cycle that would show the deviation from the partition section's
+       rule is not visible at the top's ports. The hand mutant passes all
+       eleven runs
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
