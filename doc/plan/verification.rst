@@ -240,7 +240,7 @@ run's period. The run fails below 51.2.
 Results
 ~~~~~~~
 
-``make bench`` on the RTL and testbench of commit 3013892, on two cores:
+``make bench`` on the RTL and testbench of commit 1767484, on four cores:
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ Results
      - pass
      - 27
      -
-     - 0.2
+     - 0.3
    * - ``window``
      - pass
      - 20
@@ -273,23 +273,23 @@ Results
    * - ``install``
      - pass
      - 27
-     - 62 stale verdicts
-     - 1.5
+     - 63 stale verdicts
+     - 2.3
    * - ``core_reset``
      - pass
      - 27
      -
-     - 0.6
+     - 1.0
    * - ``ahb``
      - pass
      - 20
      -
-     - 1.9
+     - 1.4
    * - ``ahb`` at the second phase
-     - fail
+     - pass
      - 20
      -
-     - 1.6
+     - 1.5
    * - ``stats``
      - pass
      - 27
@@ -299,14 +299,14 @@ Results
      - pass
      - 27
      -
-     - 0.4
+     - 0.5
    * - ``random`` seed 2 with resets
      - pass
      - 27
      -
-     - 0.5
+     - 0.8
 
-The eleven runs take 8.2 s together. The worst latency, 27 cycles, is met
+The eleven runs take 9.5 s together. The worst latency, 27 cycles, is met
 by frames of 2 and of 6 ciphertext beats, whose length block forms a group
 of its own. The passing runs also pass from an all-ones and from a random
 start (``+verilator+rand+reset+1`` and ``+2``).
@@ -690,6 +690,13 @@ not settle:
   ``STATUS`` bit 1 reads clear.
 * A statistics read in bank 0 traffic must end within 100 ``fabric_clk``
   cycles.
+* A statistics entry's frame count never falls across a core reset unless
+  an install of its association came between, because the banks keep
+  their contents through a core reset.
+* A minimum frame that finds the lanes idle gets its verdict exactly 16
+  cycles after its last ciphertext beat, as the pass schedule of the
+  partition section gives. The interface states only the 28-cycle limit,
+  so a retimed pipeline needs this figure derived again.
 * ``fabric_clk`` starts 0.37 ns after ``core_clk`` unless
   ``+fabric_offset_ns`` gives another start. The clocks are asynchronous,
   so the bench may also stretch one low phase of ``fabric_clk`` to move its
