@@ -165,3 +165,17 @@ What failed or was not checked
 * Mutant survivors of this run: stats_bank.sv:78, install_engine.sv:175,
   ghash_collect.sv:93, pending_table.sv:182 (two), stats_arbiter.sv:67 and
   :205, install_target.sv:48 and hdr_fetch.sv:99.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` ran on a clean clone of commit eeb0ea4 with 4 threads.
+It rebuilt both levels from the RTL to the GDS with the same DEFs, byte
+for byte, as runs 8 and 20, ran the command on each (``SIGNOFF PASS
+auth_port: 28 passed``, ``SIGNOFF PASS grebe_auth: 29 passed``; the lock
+had nothing to compare in the clone) and passed every own check, in 52 min
+40 s. The bench then gained checks for six surviving mutants (commits
+cb72a8e and 5e7eb00), and both levels passed a whole run again on commit
+1767484 with the same layouts: mutants caught 96.7% at the top (85% in
+control logic) and 93.3% in the partition (90%), branch coverage 99.5% and
+99.1%.

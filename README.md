@@ -13,55 +13,83 @@ with 28 SRAMs.
 columns along the north edge, the GHASH lanes in the channels between
 them, ingress and egress logic below.*
 
-**This design is not signed off.** The partition is routed to GDS and
-passes the sign-off groups that were run on it. The top is routed on its
-744 x 124 um strip and meets setup, but misses functional hold on
-`scan_en`. The table gives the specification's targets
-against what has been measured, with the run that gave each figure. The
-run records are in `runs/`. The figures come from commit 05bb785 and the
-commits named in the records.
+## Status
+
+Both levels have passed a whole run of the `signoff` command with
+SIGNOFF PASS: the partition on its run 8 and the top on its run 20, with
+the RTL frozen at commit 9c36e47. The project's own checks (flat timing
+and skew through the hierarchy, the scan shift and four-state netlist
+simulations, the layout targets and the partition's clock check) passed on
+the same layouts. `make signoff` on a clean clone of commit eeb0ea4 rebuilt both levels to
+GDS (the same DEFs, byte for byte), gave SIGNOFF PASS at both levels and
+passed every own check, in 53 minutes. After the bench gained checks for
+surviving mutants, both levels passed a whole run again on commit
+1767484, with the same layouts.
+
+The table gives the specification's targets against the measured figures
+and the run that gave each. The run records are in `runs/`, and
+`signoff/pending` is empty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty | setup +25.8 ps, hold +7.3 ps | sign-off `slack` on the routed partition (runs/auth_port-reshape.rst) |
-| core clock, top | as above, fabric 2.0 ns | setup +27.5 ps; hold -274.5 ps on scan_en to SE pins, every other hold path met | sign-off `slack` on the routed top, run 12 (runs/grebe_auth-place-reshaped.rst) |
+| core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +51.7 ps, hold +9.0 ps | sign-off, partition run 8 |
+| core clock, top | as above, fabric 2.0 ns | setup +39.2 ps, hold +8.8 ps | sign-off, top run 20 |
+| core clock, flat through the hierarchy | as above | setup +20.6 ps at SS, hold +5.6 ps at FF | `make flat-timing`, top run 20 |
+| skew, core domain | at most 100 ps through the hierarchy | 83.6 ps at SS, 31.1 ps at FF | `make flat-skew`, top run 20 |
 | hash rate per port | at least 51.2 Gb/s | 72.07 Gb/s | bench `test=workload` |
 | verdict latency | at most 28 cycles | 27 cycles, worst of 11 runs | bench, every run |
-| partition instances | about 25,000 planned | 29,683 synthesized, 37,172 placed | synthesis; sign-off `placement` |
-| top instances | about 14,000 planned | 10,392 synthesized | synthesis |
-| partition start utilization | 52% of placeable rows | 51.98% | runs/auth_port-reshape.rst |
-| strip | 6:1, under the third bump row | 744 x 124 um | top floorplan |
-| channels between partitions | at most 12 um | 4.32 um | top floorplan |
-| SLVT share | at most 35% of instances | 2.3% partition, 3.5% top netlist | final partition database; top synthesis |
-| skew, core domain | at most 100 ps through the hierarchy | partition 25.4 ps (sign-off `clocks`); about 83 ps through the hierarchy from the partition views, no flat script yet | runs/auth_port-reshape.rst, runs/grebe_auth-place-reshaped.rst |
-| static IR drop, partition | 0.4% (share of 2.5% at the virus power) | 0.149% | sign-off `ir` on the routed partition |
-| static IR drop, top | 2.1% | 1.47% VDD, 1.42% VSS at 150 mW, estimate | top IR analysis, run 12 (runs/grebe_auth-place-reshaped.rst) |
-| DRC, LVS | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router violations, decks not run | sign-off `drc`, `lvs` on the partition; top run 12 |
+| partition instances | about 25,000 planned | 29,677 synthesized, 37,069 placed | sign-off `size`, `placement` |
+| top instances | about 14,000 planned | 10,384 synthesized, 20,140 placed | sign-off `size`, `placement` |
+| partition start utilization | 52% of placeable rows | 51.98% | `make targets` |
+| strip | 6:1, partitions in a row | 744 x 124 um (6.00:1) | `make targets` |
+| channels between partitions | at most 12 um | 4.33 um | `make targets` |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power only | M6, M7; M8 and M9 power only | `make targets`, sign-off `routing` |
+| SLVT share | at most 35% of instances | 2.64% over the hierarchy (2.06% partition, 6.88% top logic cells) | `make targets` |
+| static IR drop, partition | 0.4% (share of 2.5% at the virus power) | 0.178% (VSS), 0.152% (VDD) | sign-off `ir`, partition run 8 |
+| static IR drop, top | 2.1% | 1.983% (VDD), 1.742% (VSS) | sign-off `ir`, top run 20 |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, DRC and LVS pass at both levels | sign-off `drc`, `lvs` |
+| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches | sign-off `coverage` on commit 1767484, in CI |
 
-What is open is listed in `signoff/pending`, with its figure.
+Power and IR figures rest on the specification's memory power and on
+typical-only memory views, so they are estimates, as are all timing
+figures of paths through the memories. The sign-off DRC deck ran on a
+fifth of each die's windows, as the command chooses.
+
+Open items, none of them a miss of a limit:
+
+- The top's registers spread 37.7 ps outside the partitions' clock window
+  at SS against their 20 ps share of the skew budget, and the partitions'
+  clock pins 23.8 ps against 20 ps. The total is within the limit.
+- The top's IR drop leaves 0.12 points of its 2.1% share.
+- Four mutants survive at the top and two in the partition (96.7% and
+  93.3% caught); the verification section gives each with its reason.
+- A KEY write taken in the first two fabric cycles of a fabric reset still
+  stores the stale bus data (found by reading the RTL, written in the
+  specification).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
-| `tb/` | the self-checking top-level testbench, and unit benches under `tb/unit/` |
+| `tb/` | the self-checking top-level testbench, unit benches under `tb/unit/`, and the netlist simulations under `tb/netlist/` |
 | `model/` | Python reference model of GHASH, the tag check and the replay window |
 | `murphi/` | Murphi models of the replay protocol (`make model`, outside CI) |
 | `constraints/` | SDC of each level, by mode, and the partition's derived port budgets |
-| `flow/` | floorplan, power grid, scan, clock tree, routing scripts of each level, and the floorplan check |
+| `flow/` | floorplan, power grid, scan, clock tree and routing scripts of each level, and the own checks under `flow/check/` |
 | `signoff/` | sign-off configuration of each level and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | inputs the project wrote for its tests, bad inputs included |
 | `tools/` | the tool-specific make include, synthesis scripts, versions and log excerpts |
 
 ## Tools
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts
-with the ASAP7 platform, Verilator, Yosys, rumur (for `make model`) and the
-synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, which also says which tool runs each step. Only
-SIGNOFF PASS from `signoff` counts as signed off.
+with the ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout, tcl, rumur
+(for `make model`) and the synthesis, layout, simulation and equivalence
+tools named in `tools/README.rst`, which also says which tool runs each
+step. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Use
 
@@ -71,9 +99,10 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | the eleven testbench runs in Verilator |
 | `make model` | the Murphi models of the replay protocol |
 | `make synth`, `make equiv` | synthesis of both levels and their equivalence with the RTL |
-| `make place-auth_port`, `make final-auth_port` | the partition to placement, or to GDS |
-| `make place-grebe_auth` | the top to placement on the partition's views |
-| `make signoff` | both levels from a clean checkout, then the sign-off command on each |
+| `make final-auth_port`, `make final-grebe_auth` | each level to GDS, the top on the partition's views |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
+| `make signoff-checks` | the own checks alone: clock check, netlist simulations, flat timing and skew, layout targets, IR maps |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in `build/handoff` |
 
 ## Test
 
