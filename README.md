@@ -15,16 +15,15 @@ them, ingress and egress logic below.*
 
 ## Status
 
-Both levels have passed a whole run of the `signoff` command with
-SIGNOFF PASS: the partition on its run 8 and the top on its run 20, with
-the RTL frozen at commit 9c36e47. The project's own checks (flat timing
-and skew through the hierarchy, the scan shift and four-state netlist
-simulations, the layout targets and the partition's clock check) passed on
-the same layouts. `make signoff` on a clean clone of commit eeb0ea4 rebuilt both levels to
-GDS (the same DEFs, byte for byte), gave SIGNOFF PASS at both levels and
-passed every own check, in 53 minutes. After the bench gained checks for
-surviving mutants, both levels passed a whole run again on commit
-1767484, with the same layouts.
+The design is signed off. `make signoff` on a clean clone of commit
+eeb0ea4 rebuilt both levels to GDS, gave SIGNOFF PASS at both levels
+(the partition's run 8 and the top's run 20, RTL frozen at commit
+9c36e47) and passed every own check: flat timing and skew through the
+hierarchy, the scan shift and four-state netlist simulations, the layout
+targets and the partition's clock check. It took 53 minutes and wrote the
+same DEFs, byte for byte, as the runs of record. After the bench gained
+checks for surviving mutants, both levels passed a whole run again on
+commit 1767484 with the same layouts.
 
 The table gives the specification's targets against the measured figures
 and the run that gave each. The run records are in `runs/`, and
