@@ -179,3 +179,10 @@ cb72a8e and 5e7eb00), and both levels passed a whole run again on commit
 1767484 with the same layouts: mutants caught 96.7% at the top (85% in
 control logic) and 93.3% in the partition (90%), branch coverage 99.5% and
 99.1%.
+
+Pictures of run 20 (``make images-grebe_auth-final``):
+``doc/img/grebe_auth_final_place.png`` (the strip with its cell density),
+``doc/img/grebe_auth_final_west.png`` (the west end with the register
+slave, install engine and banks) and ``doc/img/grebe_auth_final_grid.png``
+(the M8 mesh and M9 columns under the first bumps). The IR maps of both
+rails are ``doc/img/grebe_auth_ir_vdd.png`` and ``_vss.png``.

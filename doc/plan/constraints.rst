@@ -292,6 +292,11 @@ bound from a port counts the port's input delay, the resets and
 ``scan_en`` have an input delay of 0: with the shift mode's 3.0 ns the
 bound on the resets could not be met.
 
+The constraints set no slew limit on clock paths, so the libraries' limits
+apply and sign-off's clocks group judges clock-pin slew (60 ps at the
+typical corner for ASAP7). The routed layouts read 27.1 ps in the
+partition and 26.2 ps at the top.
+
 Timing views
 ~~~~~~~~~~~~
 

@@ -108,6 +108,14 @@ images-grebe_auth:
 	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=grebe_auth QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl
 
+# Pictures of the final layout
+.PHONY: images-grebe_auth-final
+images-grebe_auth-final:
+	@test -f $(TOP_RESULTS)/6_final.def || { echo "missing final DEF: run make final-grebe_auth"; exit 1; }
+	cd $(TOP_WORK) && STAGE_DEF=$(TOP_RESULTS)/6_final.def PORT_LEF=$(PORT_LEF) \
+	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=grebe_auth_final QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl
+
 # Global route estimate of the placed top
 .PHONY: route-estimate-grebe_auth
 route-estimate-grebe_auth: place-grebe_auth
