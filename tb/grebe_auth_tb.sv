@@ -2195,6 +2195,34 @@ module grebe_auth_tb;
         join
         drain(4000);
 
+        // Sweep port 2 frame groups across a clear of the same port. The first frames of a group get their masks only after
+        // the last of them ends, so their commits hold the memory slot and the clear waits behind them. The group's last
+        // frame has its mask on time and its ICV offered at once, so its verdict must still keep the latency limit.
+        note("port 2 frame groups with late masks across clears of the same port");
+        install_used(2, 9);
+        for (int late = 5; late <= 6; late++) begin
+            for (int k = int'(install_cycles) - 64; k <= int'(install_cycles); k += step) begin
+                fork
+                    install_new(2, 9);
+                    begin
+                        core_wait(k);
+                        template_defaults();
+                        tmpl.mask_late = 1'b1;
+                        for (int i = 0; i < late; i++) begin
+                            tmpl.mask_lag = late - 1 - i;
+                            push_next(2, 2, 1'b1);
+                        end
+                        template_defaults();
+                        tmpl.ncipher = 3;
+                        push_next(2, 2, 1'b1);
+                    end
+                join
+                while (requests.size() > 0 || !port_idle(2))
+                    core_wait(1);
+            end
+        end
+        check_counts(2, 2, 1'b0);
+
         // Read counts while an install of the same port writes its powers, at every delay
         note("count reads during installs of the same port");
         for (int p = 0; p < PORTS; p++) begin
