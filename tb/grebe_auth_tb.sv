@@ -2800,6 +2800,36 @@ module grebe_auth_tb;
             check_stats(p, indices[p], 1'b1);
         end
 
+        // Saturate bank 0 with minimum frames on all ports while STATS reads take some of its slots. The events then come
+        // faster than the bank retires them, so the event queues fill and beat 0 must wait for credits. Each frame has a
+        // byte count of its own and alternates between two entries of the port, so that an event lost or written twice
+        // in a full queue changes the sums.
+        note("minimum frames on all ports into bank 0 until the statistics credits run out");
+        template_defaults();
+        for (int n = 0; n < 320; n++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                tmpl.last_bytes = 4'(n + 3 * p);
+                push_next(p, indices[p] + 4 * (n % 2), 1'b1);
+            end
+        end
+        traffic_done = 1'b0;
+        reads = 0;
+        fork
+            begin
+                drain(20000);
+                traffic_done = 1'b1;
+            end
+            while (!traffic_done) begin
+                check_stats(reads % PORTS, indices[reads % PORTS] + 4 * ((reads / PORTS) % 2), 1'b0);
+                reads++;
+            end
+        join
+        core_wait(200);
+        for (int p = 0; p < PORTS; p++) begin
+            check_stats(p, indices[p], 1'b1);
+            check_stats(p, 4 + indices[p], 1'b1);
+        end
+
         // The other associations of each port, then every entry at rest
         template_defaults();
         for (int n = 0; n < 20; n++) begin
