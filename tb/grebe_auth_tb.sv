@@ -2806,7 +2806,7 @@ module grebe_auth_tb;
         // in a full queue changes the sums.
         note("minimum frames on all ports into bank 0 until the statistics credits run out");
         template_defaults();
-        for (int n = 0; n < 320; n++) begin
+        for (int n = 0; n < 480; n++) begin
             for (int p = 0; p < PORTS; p++) begin
                 tmpl.last_bytes = 4'(n + 3 * p);
                 push_next(p, indices[p] + 4 * (n % 2), 1'b1);
