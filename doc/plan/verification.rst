@@ -367,7 +367,11 @@ defines. Run with ``--only lock,design,bench,coverage,mutants`` on commit
 proved equivalent) and 17 of 20 in control logic. Run with ``--only
 lock,design,bench,mutants`` on the same commit, it caught 28 of 30 at the
 partition (one other set aside by its rule for memory pins) and 18 of 20
-in control logic. The check passed at both levels.
+in control logic. The check passed at both levels. After the last two
+survivors got their tests, the same runs on commit 5d24e6e caught 29 of 30
+at the top (3 others proved equivalent) and 18 of 20 in control logic, and
+29 of 30 at the partition (one set aside by the same rule) and 18 of 20 in
+control logic. Their six survivors are the six in the last table below.
 
 These survivors are now caught:
 
@@ -397,6 +401,23 @@ These survivors are now caught:
    * - partition, the collector without the bypass
      - ``frames``: minimum frames on idle lanes have their verdicts 17
        cycles after the last ciphertext beat instead of 16
+   * - port 2 refuses every beat, not only beat 0, while beat 0 can't be
+       admitted
+     - ``install``: groups of port 2 frames are swept across a clear of
+       port 2. The first five or six frames of a group get their masks
+       after the group's last frame ends, so their commits hold the memory
+       slot and the clear waits. The last frame's mask is on time and its
+       ICV is offered at once, but the mutant refuses that beat while the
+       clear waits, and 8 verdicts come 29 cycles after the last
+       ciphertext beat, one over the limit (hand mutant in ``u_port2``)
+   * - partition, bit 0 of the spare credit count inverted every cycle
+     - ``stats``: minimum frames on all four ports into bank 0, with
+       ``STATS`` reads running, spend every credit. Port 0 then takes
+       beat 0 without a credit and its event queue at the top overflows,
+       so its entries are updated out of verdict order and 9 ``STATS``
+       reads during the traffic return sums that no prefix of the events
+       gives (hand mutant in ``u_port0``). A probe in a copy of the RTL saw
+       the queue reach 12 entries with the mutant and at most 6 without it
 
 These survivors remain, with the reason:
 
@@ -425,30 +446,12 @@ These survivors remain, with the reason:
        entry whose result is held, because that would need eight results
        ahead of an unclassed head entry, and a header read is granted a
        few cycles after beat 1. The hand mutant passes all eleven runs
-   * - port 2 refuses every beat, not only beat 0, while beat 0 can't be
-       admitted
-     - not caught. It deviates from the rule for ``rx_ready`` in the
-       partition section, which gates only beat 0 on the table, the
-       credits and a waiting clear, but those states can't be seen at the
-       top's ports. The interface lets ``rx_ready`` fall in any cycle, and
-       the verdict latency only suffers when a qualifying frame's ICV beat
-       is refused for 9 cycles or more, which needs a clear that waits
-       behind a burst of commits or spent credits just as that beat is
-       offered. A sweep of installs on port 2 against such bursts is the
-       test still to write
    * - partition, ``!too_old`` stuck at 1 in the early class, so a too-old
        frame may get an open class
      - equivalent: a frame too old at its header read is too old at its
        commit, because T only grows between them and a clear makes it
        stale, and too old takes precedence over the class. The only change
        is a bitmap read at the commit whose data no output uses
-   * - partition, bit 0 of the spare credit count inverted every cycle
-     - not caught. The count is off by one in alternate cycles and can wrap
-       from 1 to 15, so the partition may take beat 0 without a credit.
-       That shows only when port 0's event queue at the top overflows, and
-       the table's 8 entries and the bank's round robin keep that queue far
-       from full (at most 4 events in the ``stats`` bursts, seen with a
-       probe in a copy of the RTL). The hand mutant passes all eleven runs
    * - partition, the collector's ``power_capture`` stuck at 1, so a
        frame's first group needs no powers to start
      - equivalent: the power read is issued in the cycle after the first
