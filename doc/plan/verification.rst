@@ -178,8 +178,12 @@ Runs
        each cycle from the start of an install to 60 cycles past its end,
        with traffic on the other ports, and on each port 48 installs with
        a ``COUNTS`` read of a quiet association of the same port issued
-       0 to 47 ``fabric_clk`` cycles after the ``INSTALL`` write
-     - review finding 3, install and count commands of one port
+       0 to 47 ``fabric_clk`` cycles after the ``INSTALL`` write, and
+       groups of port 2 frames swept across a clear of port 2, in which
+       late masks hold the memory slot so that the clear waits while the
+       last frame's ICV is offered at once
+     - review finding 3, install and count commands of one port, the
+       verdict limit while a clear waits
    * - ``+test=core_reset +seed=3`` with a random start
      - a core reset of minimum length started in each cycle 0 to 44 after
        beat 0 of a frame (through its commit and the next frame's), with
@@ -215,8 +219,10 @@ Runs
        zeroes an entry holding counts, in every bank, and 64 frames a port
        in step on all four ports in bank 0 with masks ten frames late and
        a byte count of its own in each frame, so that bursts of verdicts
-       fill the event queues
-     - review findings 8 and 9, event queues
+       fill the event queues, then 480 minimum frames a port into bank 0,
+       each alternating between two entries of its port, with ``STATS``
+       reads during the traffic, so that the credits run out
+     - review findings 8 and 9, event queues and credits
    * - ``+test=random +seed=1``
      - random lengths, stalls, mask timing, replays, old and far-ahead
        numbers and forgeries, with a rekey and racing reads each round

@@ -60,8 +60,9 @@ Open items, none of them a miss of a limit:
   at SS against their 20 ps share of the skew budget, and the partitions'
   clock pins 23.8 ps against 20 ps. The total is within the limit.
 - The top's IR drop leaves 0.12 points of its 2.1% share.
-- Four mutants survive at the top and two in the partition (96.7% and
-  93.3% caught); the verification section gives each with its reason.
+- Three mutants survive at each level, each equivalent by argument from
+  the RTL or changing only an order that the specification leaves open;
+  the verification section gives each with its reason.
 - A KEY write taken in the first two fabric cycles of a fabric reset still
   stores the stale bus data (found by reading the RTL, written in the
   specification).
