@@ -186,3 +186,12 @@ Pictures of run 20 (``make images-grebe_auth-final``):
 slave, install engine and banks) and ``doc/img/grebe_auth_final_grid.png``
 (the M8 mesh and M9 columns under the first bumps). The IR maps of both
 rails are ``doc/img/grebe_auth_ir_vdd.png`` and ``_vss.png``.
+
+The bench then caught the last two mutants that a test could reach
+(commits 558ecd3, 9c2ea8d and 5d24e6e), and both levels passed a whole
+run again on commit 6caa6c0 with the same layouts and the same figures
+in ``runs/signoff.csv``: mutants caught 96.7% at each level (90% in
+control logic), branch coverage 99.5% at the top and 99.1% in the
+partition. CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+that commit in 10 min 14 s.
+

@@ -22,8 +22,9 @@ eeb0ea4 rebuilt both levels to GDS, gave SIGNOFF PASS at both levels
 hierarchy, the scan shift and four-state netlist simulations, the layout
 targets and the partition's clock check. It took 53 minutes and wrote the
 same DEFs, byte for byte, as the runs of record. After the bench gained
-checks for surviving mutants, both levels passed a whole run again on
-commit 1767484 with the same layouts.
+checks for eight surviving mutants, both levels passed a whole run again
+on commit 6caa6c0 with the same layouts (96.7% of mutants caught at each
+level).
 
 The table gives the specification's targets against the measured figures
 and the run that gave each. The run records are in `runs/`, and
@@ -47,7 +48,7 @@ and the run that gave each. The run records are in `runs/`, and
 | static IR drop, partition | 0.4% (share of 2.5% at the virus power) | 0.178% (VSS), 0.152% (VDD) | sign-off `ir`, partition run 8 |
 | static IR drop, top | 2.1% | 1.983% (VDD), 1.742% (VSS) | sign-off `ir`, top run 20 |
 | DRC, LVS | no error beyond a stock block's | 0 router violations, DRC and LVS pass at both levels | sign-off `drc`, `lvs` |
-| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches | sign-off `coverage` on commit 1767484, in CI |
+| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches | sign-off `coverage` on commit 6caa6c0, in CI |
 
 Power and IR figures rest on the specification's memory power and on
 typical-only memory views, so they are estimates, as are all timing
