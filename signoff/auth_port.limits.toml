@@ -33,3 +33,7 @@ min = 51.2
 [[goal]]
 figure = "bench_max_verdict_cycles"  # last beat of a frame to its verdict, worst over all runs
 max = 28
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: 158.868 x 110.7 um, from 52% start utilization
+max = 17587

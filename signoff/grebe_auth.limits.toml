@@ -86,3 +86,7 @@ min = 51.2
 [[goal]]
 figure = "bench_max_verdict_cycles"  # last beat of a frame to its verdict, worst over all runs
 max = 28
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: 744 x 124 um strip, 6:1, two bump rows
+max = 92256
