@@ -28,22 +28,30 @@ frame by that verdict.
 Inside the partition each frame passes five units:
 
 #. Header extract and association fetch (``hdr_fetch``) takes beats 0 and
-   1, reads the association's replay bitmap and its sequence and count
-   word, and takes a snapshot of the pending-update table's entries of that
-   association in the same cycle.
+   1 and asks ``replay_window`` to read the association's replay bitmap and
+   its sequence and count word. That read gives the frame an early class
+   against the committed state: closed when the sequence number is already
+   too old or already seen, open otherwise.
 #. GHASH (``ghash_collect`` and four ``ghash_lane``) hashes the AAD, the
    ciphertext and the length block with the association's hash subkey
    powers.
 #. Tag finalize and compare (``tag_check``) xors the hash with the frame's
    tag mask from the cipher block and compares it with the ICV.
 #. The anti-replay window (``replay_window``) commits each frame in frame
-   order: it re-checks the sequence number against the committed state,
-   writes the window and the counts back on a good tag, and sends the
-   verdict.
-#. The pending-update table (``pending_table``) holds the unverified
-   updates of frames between their header check and the landing of their
-   commit write, so that a frame sees the updates of earlier frames of its
-   association.
+   order: it makes the replay check against the committed state that the
+   commit itself reads, writes the window and the counts back on a good
+   tag, and sends the verdict.
+#. The pending-update table (``pending_table``) holds the frames between
+   beat 0 and their commit, in frame order, with each frame's association,
+   sequence number, early class, stale flag and tag result.
+
+No header read looks into the table, and no unverified update is merged
+into a header read. A frame sees the update of the previous frame of its
+association because commits run one at a time in frame order, and a
+commit is granted no earlier than four cycles after the previous one,
+when that commit's write has landed. The partition section ("The early
+class") gives the reason, and the README lists this as a departure from
+the requirements' merge.
 
 The top installs subkey powers and clears associations over each
 partition's ``inst`` port, reads counts back over ``rsp``, and counts good

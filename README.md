@@ -68,6 +68,24 @@ Open items, none of them a miss of a limit:
   stores the stale bus data (found by reading the RTL, written in the
   specification).
 
+## Departures from the requirements
+
+- The requirements ask that a back-to-back minimum frame's replay check
+  merge its predecessor's unverified update with the SRAM read. The design
+  meets the same outcome by ordering instead of a merge. Every frame's
+  replay check is made at its commit, against the committed state that the
+  commit reads, and commits run one at a time in frame order, each granted
+  no earlier than four cycles after the previous one, when that write has
+  landed. The header read only gives an early class. A merge was left out
+  because the commit must re-check every frame against committed state
+  anyway (so that a forged frame far ahead can't make a genuine one "too
+  old"), and a merged view would then only predict, with no output
+  depending on it. The Murphi pipeline model (`make model`) checks the
+  order cycle by cycle, and the bench runs `test=frames` (back-to-back
+  minimum frames of one association and their replays) and `test=replay`
+  show it. The specification's partition section ("The early class")
+  gives the timing.
+
 ## Layout of the repository
 
 | folder | contents |
