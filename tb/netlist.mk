@@ -21,6 +21,8 @@ auth_port_NETSIM_SOURCES = $(auth_port_NETSIM_NETLIST)
 grebe_auth_NETSIM_SOURCES = $(auth_port_NETSIM_NETLIST) $(grebe_auth_NETSIM_NETLIST)
 auth_port_NETSIM_BLOCKS =
 grebe_auth_NETSIM_BLOCKS = $(auth_port_NETSIM_NETLIST) -block auth_port $(NETSIM_DIR)/auth_port/scan/chains.txt
+auth_port_NETSIM_MACRO_BLOCKS =
+grebe_auth_NETSIM_MACRO_BLOCKS = -block auth_port $(auth_port_NETSIM_NETLIST)
 
 NETSIM_CELLS := $(addprefix $(NETSIM_MODELS)/cells_,R.v L.v SL.v)
 NETSIM_FAKERAMS := $(addprefix $(NETSIM_MODELS)/fakeram_,256x128.v 256x64.v)
@@ -66,11 +68,19 @@ define netsim_harness
 	@$(TCLSH) tb/netlist/harness.tcl $(1) $(2) $(3)/harness.svh
 endef
 
+# List the memory macros of a netlist and its blocks ($(1) level, $(2) netlist, $(3) folder, $(4) blocks)
+define netsim_macros
+	@mkdir -p $(3) && rm -f $(3)/macros.svh
+	@$(TCLSH) tb/netlist/scan_macros.tcl $(1) $(2) $(3)/macros.svh $(NETSIM_MODEL_FILES) $(4) 2>&1 \
+	    | tee $(3)/macros.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $(3)/macros.svh; exit 1; }
+endef
+
 define netsim_level_rules
 
 netsim-scan-$(1): $(NETSIM_MODEL_FILES) $($(1)_NETSIM_SOURCES) $(if $(filter grebe_auth,$(1)),netsim-scan-auth_port)
 	$$(call netsim_trace,$(1),$($(1)_NETSIM_NETLIST),$(NETSIM_DIR)/$(1)/scan,$($(1)_NETSIM_BLOCKS))
 	$$(call netsim_harness,$(1),$($(1)_NETSIM_NETLIST),$(NETSIM_DIR)/$(1)/scan)
+	$$(call netsim_macros,$(1),$($(1)_NETSIM_NETLIST),$(NETSIM_DIR)/$(1)/scan,$($(1)_NETSIM_MACRO_BLOCKS))
 	$$(call netsim_files,$(NETSIM_DIR)/$(1)/scan,$($(1)_NETSIM_SOURCES),tb/netlist/scan_tb.sv)
 
 netsim-reset-$(1): $(NETSIM_MODEL_FILES) $($(1)_NETSIM_SOURCES)
@@ -122,13 +132,13 @@ $(NETSIM_BAD)/reset_stuck/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/n
 
 netsim-bad-scan: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/scan_open/auth_port.v netsim-scan-auth_port
 	@mkdir -p $(NETSIM_BAD)/scan_open/sim
-	@cp $(NETSIM_DIR)/auth_port/scan/chains.svh $(NETSIM_DIR)/auth_port/scan/harness.svh $(NETSIM_BAD)/scan_open/sim/
+	@cp $(addprefix $(NETSIM_DIR)/auth_port/scan/,chains.svh harness.svh macros.svh) $(NETSIM_BAD)/scan_open/sim/
 	$(call netsim_files,$(NETSIM_BAD)/scan_open/sim,$(NETSIM_BAD)/scan_open/auth_port.v,tb/netlist/scan_tb.sv)
 
 # The race copy switches scan_en with the clocks running
 netsim-bad-scan-race: netsim-scan-auth_port
 	@mkdir -p $(NETSIM_BAD)/scan_race
-	@cp $(NETSIM_DIR)/auth_port/scan/chains.svh $(NETSIM_DIR)/auth_port/scan/harness.svh $(NETSIM_BAD)/scan_race/
+	@cp $(addprefix $(NETSIM_DIR)/auth_port/scan/,chains.svh harness.svh macros.svh) $(NETSIM_BAD)/scan_race/
 	$(call netsim_files,$(NETSIM_BAD)/scan_race,$(auth_port_NETSIM_NETLIST),tb/netlist/scan_tb.sv)
 	@echo '`define NETSIM_SCAN_EN_RACE' > $(NETSIM_BAD)/scan_race/scan_options.svh
 

@@ -6,6 +6,7 @@ module scan_tb;
 
 `include "harness.svh"
 `include "chains.svh"
+`include "macros.svh"
 `include "scan_options.svh"
 
     localparam real SHIFT_PERIOD_NS = 10.0;
@@ -72,6 +73,42 @@ module scan_tb;
                 $display("scan: MISS scan_en changes %0.2f ns after a clock edge", $realtime - last_edge);
             end
             last_change = $realtime;
+        end
+    end
+
+    // Check every memory's enables at each core_clk edge in shift mode
+    // An unknown enable fails as well, since it does not hold the macro off.
+    longint core_cycle = 0;
+    int enable_checks = 0;
+    int macro_misses [MACRO_COUNT];
+    int macro_reads [MACRO_COUNT];
+    int macro_writes [MACRO_COUNT];
+    int macro_unknown [MACRO_COUNT];
+    longint macro_first [MACRO_COUNT];
+
+    always @(posedge core_clk) begin
+        core_cycle++;
+        if (scan_en === 1'b1) begin
+            enable_checks++;
+            for (int index = 0; index < MACRO_COUNT; index++) begin
+                if (macro_ce[index] === 1'b0 && macro_we[index] === 1'b0)
+                    continue;
+                if (macro_misses[index] == 0)
+                    macro_first[index] = core_cycle;
+                macro_misses[index]++;
+                if ($isunknown({macro_ce[index], macro_we[index]}))
+                    macro_unknown[index]++;
+                else if (macro_we[index])
+                    macro_writes[index]++;
+                else
+                    macro_reads[index]++;
+
+                // Name the first cycles, and the first with a known enable high
+                if (macro_misses[index] <= 2 || (!$isunknown({macro_ce[index], macro_we[index]})
+                        && macro_reads[index] + macro_writes[index] == 1))
+                    $display("scan: MISS macro %s ce_in %b we_in %b with scan_en high in core_clk cycle %0d (shift %0d)",
+                             MACRO_NAME[index], macro_ce[index], macro_we[index], core_cycle, shift_count);
+            end
         end
     end
 
@@ -188,6 +225,22 @@ module scan_tb;
         foreach (unknown_seen[index])
             if (unknown_seen[index])
                 faults++;
+
+        // Report each memory
+        for (int index = 0; index < MACRO_COUNT; index++) begin
+            if (macro_misses[index] == 0)
+                $display("scan: macro %s held off in %0d shift-mode cycles  PASS", MACRO_NAME[index], enable_checks);
+            else
+                $display("scan: macro %s not held off in %0d of %0d shift-mode cycles (%0d with we_in high, %0d with ce_in high alone, %0d unknown), first in cycle %0d  FAIL",
+                         MACRO_NAME[index], macro_misses[index], enable_checks, macro_writes[index], macro_reads[index],
+                         macro_unknown[index], macro_first[index]);
+            if (macro_misses[index] != 0)
+                faults++;
+        end
+        if (enable_checks < longest) begin
+            $display("scan: MISS memory enables checked in only %0d shift-mode cycles", enable_checks);
+            faults++;
+        end
         $display("scan: %0d scan_en protocol faults", protocol_faults);
         faults += protocol_faults;
         if (faults != 0) begin
