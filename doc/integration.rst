@@ -1,0 +1,806 @@
+Grebe-AUTH integration notes
+============================
+
+``grebe_auth`` is a hardened block of 744 x 124 um that authenticates and
+replay-checks the FC-SP-2 ESP frames of four ports. It stands as a strip
+between the MAC and cipher row and the fabric ingress buffer. Frames enter
+each port from the port parser on the south edge and leave for the fabric
+buffer on the north edge, while the AHB-Lite register slave, the clocks'
+crossing and the statistics banks sit at the west end. The four port
+partitions, ``auth_port`` (``u_port0`` to ``u_port3``), are hardened blocks
+of their own inside it. The director ASIC holds twelve copies of
+``grebe_auth`` for its 48 ports.
+
+This guide gives you what you need to place, power, clock, test and time
+a copy from its hand-off views, without reading the RTL. What the ports do
+is in the interface document, and how the design works is in the
+specification.
+
+Every figure below names the run that gave it. The runs of record are the
+top's run 20 and the partition's run 8, which passed sign-off (run records
+"grebe_auth sign-off runs" and "auth_port sign-off runs"). The figures will
+be refreshed from the release runs. The memories have an abstract view
+with typical timing only, so every figure that involves them is an
+estimate (see Memories).
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels into ``build/handoff``.
+It first builds each level to GDS where the build is missing or out of
+date, then writes each level's LEF and its timing views from the final
+database with the extracted parasitics. The views are copied into one
+folder per level under the level's name, and a checksum list,
+``build/handoff/SHA256SUMS``, is written over every file. Check the list
+with ``sha256sum -c SHA256SUMS`` in that folder after you copy it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``grebe_auth``
+     - ``auth_port``
+   * - layout, GDS
+     - ``grebe_auth.gds``, with the partitions' layout merged in
+     - ``auth_port.gds``
+   * - abstract, LEF
+     - ``grebe_auth.lef``
+     - ``auth_port.lef``
+   * - timing, Liberty
+     - ``grebe_auth_slow.lib``, ``grebe_auth_typical.lib``,
+       ``grebe_auth_fast.lib``
+     - ``auth_port_slow.lib``, ``auth_port_typical.lib``,
+       ``auth_port_fast.lib``
+   * - routed netlist, Verilog
+     - ``grebe_auth.v``, with ``auth_port`` instantiated four times
+     - ``auth_port.v``
+   * - parasitics, SPEF
+     - ``grebe_auth.spef``, the top's own nets
+     - ``auth_port.spef``
+   * - constraints, SDC
+     - ``grebe_auth.func.sdc``, ``grebe_auth.shift.sdc``
+     - ``auth_port.func.sdc``, ``auth_port.shift.sdc``
+
+The Liberty views model each level from its clock and data pins, with the
+clock tree inside as a minimum and maximum clock tree path. The top's views
+already contain the partitions. Each view is written for one corner of the
+ASAP7 libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - voltage
+     - temperature
+     - use
+   * - ``_slow``
+     - SS
+     - 0.63 V
+     - 100 C
+     - setup, the specification's timing corner
+   * - ``_typical``
+     - TT
+     - 0.70 V
+     - 25 C
+     - power and IR drop
+   * - ``_fast``
+     - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+ASAP7 has one set of wire RC, so each level has one SPEF for every corner.
+To time a copy flat, read ``grebe_auth.v`` and ``auth_port.v``, the top's
+SPEF, and the partition's SPEF once for each of ``u_port0`` to ``u_port3``
+(``read_spef -path``).
+
+The hand-off SDC of each mode is written by the static timer from the
+project's constraints after the clock tree is built, with the reference
+of every port delay resolved to a register clock pin. It therefore reads in
+any SDC timer without the sign-off command's own procedures. Use it when
+you time a copy on its netlist and SPEF. When you time the chip on the
+Liberty views instead, the same budgets are already inside the arcs.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``grebe_auth``
+     - ``auth_port``
+   * - die (um)
+     - 744 x 124
+     - 158.868 x 110.7
+   * - core (um)
+     - (0.54, 0.54) to (743.472, 123.66)
+     - (0.54, 0.54) to (158.328, 110.16)
+   * - signal layers
+     - M1 to M7
+     - M1 to M6
+   * - supply layers
+     - M1, M2 and M5 to M9, with M8 and M9 carrying power only
+     - M1, M2, M5 and M6
+   * - LEF obstruction
+     - M1 to M9 and the Vt layers, over the whole die
+     - M1 to M6 and the Vt layers, over the whole die
+
+You place each copy unrotated and unmirrored (R0), which is the only
+orientation that was analysed. Its lower-left corner must lie 25 um to the
+left of and below a VDD bump of the chip's bump grid (see Power), so that
+the block's M9 columns sit under bumps of their own rail. Two copies side
+by side therefore stand a multiple of 100 um apart, for example 800 um,
+and two copies one above the other a multiple of 50 um apart, for example
+150 um.
+
+Because the LEF obstructs every metal layer over the whole die, no chip
+wire may cross a copy. Keep chip cells at least 1 um from the outline, the
+halo that the top keeps around its own partitions, and keep routing
+blockages off the pin spans below so that the router can reach every pin
+from outside. The halo was not analysed at chip level.
+
+Pins
+~~~~
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. The table
+gives the pins of one copy, read from the LEF of top run 20 (1,912 signal
+pins). Positions are along the edge, from the lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position (um)
+     - layer
+     - pins
+   * - ``rx0_*``, ``mask0_*``, ``scan_in`` and ``scan_out`` 0 to 11
+     - south
+     - x = 107.7 to 248.7
+     - M5
+     - 298
+   * - ``rx1_*``, ``mask1_*``, ``scan_in`` and ``scan_out`` 12 to 23
+     - south
+     - x = 270.9 to 411.9
+     - M5
+     - 298
+   * - ``rx2_*``, ``mask2_*``, ``scan_in`` and ``scan_out`` 24 to 35
+     - south
+     - x = 434.1 to 575.1
+     - M5
+     - 298
+   * - ``rx3_*``, ``mask3_*``, ``scan_in`` and ``scan_out`` 36 to 47
+     - south
+     - x = 597.3 to 738.3
+     - M5
+     - 298
+   * - ``tx0_*``, ``verdict0_*``
+     - north
+     - x = 115.2 to 252.3
+     - M5
+     - 148
+   * - ``tx1_*``, ``verdict1_*``
+     - north
+     - x = 278.4 to 415.5
+     - M5
+     - 148
+   * - ``tx2_*``, ``verdict2_*``
+     - north
+     - x = 441.6 to 578.7
+     - M5
+     - 148
+   * - ``tx3_*``, ``verdict3_*``
+     - north
+     - x = 604.8 to 741.9
+     - M5
+     - 148
+   * - ``core_clk``
+     - north
+     - x = 370.092
+     - M5
+     - 1
+   * - ``ahb_*``
+     - west
+     - y = 0.8 to 123.2, most of them below 23
+     - M4, M6
+     - 98
+   * - ``fabric_clk``
+     - west
+     - y = 21.516
+     - M4
+     - 1
+   * - ``test_mode``, ``scan_en``
+     - west
+     - y = 58.860 and 95.052
+     - M4
+     - 2
+   * - ``fabric_rst_n``, ``core_rst_n``
+     - west
+     - y = 116.844 and 122.316
+     - M4
+     - 2
+   * - ``scan_in`` and ``scan_out`` 48 to 59
+     - west
+     - y = 5.5 to 122.5
+     - M4, M6
+     - 24
+
+The south and north spans of port p lie over partition p, whose west edges
+stand at x = 94.464, 257.664, 420.864 and 584.064 um. Each switching pin
+has a buffer of its own next to it inside the block, so every input loads
+you with at most 1.02 fF at SS, apart from ``scan_in`` (up to 2.82 fF),
+``test_mode`` (2.87 fF), ``scan_en`` (1.80 fF), ``core_clk`` (10.0 fF) and
+``fabric_clk`` (14.5 fF). ``ahb_burst``, ``ahb_prot``, ``ahb_mastlock``
+and ``ahb_trans[0]`` reach no logic.
+
+Power
+-----
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The block's only supply is the chip's bumps on M9, at a 50 um pitch from
+(25, 25) um in the block's coordinates. Each bump row alternates VDD and
+VSS, starting with VDD, and the rows match, so every bump column carries
+one rail. A copy covers 15 columns and the two rows at y = 25 and 75 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump columns (x, um)
+     - bumps
+   * - VDD
+     - 25, 125, 225, 325, 425, 525, 625, 725
+     - 16
+   * - VSS
+     - 75, 175, 275, 375, 475, 575, 675
+     - 14
+
+The chip's next bump row lies at y = 125 um, 1 um above the block. If the
+chip's pattern continues there, the 16 um pad of such a bump overlaps the
+top 7 um of a column of its own rail. Sign-off counted no current from
+that row.
+
+Under each bump column the block has 7 M9 straps of 1.6 um at a 2.8 um
+pitch, from x - 9.2 to x + 9.2 um around the column, running the full
+height of the die. An M8 mesh of 1.6 um straps runs the full width, VSS
+centred at y = 0.94 + 5.2k um and VDD at y = 3.54 + 5.2k um (k = 0 to 23).
+M7 straps at a 5.4 um pitch land on the partitions' M6 supply straps. The
+specification's top floorplan section, Power grid and bumps, gives the
+lower layers.
+
+Sign-off took each bump as a 16 um pad on its straps and fed the rail at
+20 points a bump, on the 5 straps under the pad at 4 um steps (320 points
+for VDD and 280 for VSS), as ideal sources. The LEF gives the supply pins
+only where the straps meet the die edge, as 0.04 um slivers of each M9
+strap on the south and north edges and of each M8 strap on the west and
+east edges. The straps themselves are in the GDS. If your own M8 or M9
+grid abuts a copy, it must meet these slivers with the same rail, and no
+wire of the other rail may touch them.
+
+Power at the power-virus workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power virus streams minimum-size frames of random payload on all four
+ports, rotating across associations, while the install engine and the
+statistics banks work every cycle. Sign-off took the activity from the
+bench's ``test=workload`` run (9,447 ns at 888 ps) and computed the power
+at TT. The memories count with the requirements' assumed 2.5 mW for each
+256x128 macro and 1.6 mW for each 256x64 macro besides their typical view.
+The figures are therefore estimates. The activity comes from a run without
+cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - memories (and partitions)
+     - own standard cells
+     - run
+   * - ``grebe_auth``
+     - 194.6 mW
+     - 191.4 mW, each partition counted at its own 42.2 mW
+     - 3.2 mW
+     - sign-off of top run 20
+   * - ``auth_port``
+     - 42.2 mW
+     - 33.1 mW
+     - 9.0 mW
+     - sign-off of partition run 8
+
+At 0.7 V, 194.6 mW is 278 mA per rail for one copy, or an average of
+17.4 mA for each VDD bump and 19.9 mA for each VSS bump. Twelve copies
+draw about 2.3 W. These currents are derived from the estimate above.
+
+IR drop
+~~~~~~~
+
+The requirements allow 3% of static drop per rail at 1.2 times the
+power-virus power, which is 2.5% at the virus power itself. The drops of
+the two levels add, so the 2.5% is shared out as 2.1% for the top, from
+the bumps to the partitions' pins, and 0.4% for a partition, from its pins
+to its cells. Sign-off measured both at the virus power with ideal bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+     - run
+   * - ``grebe_auth``, bumps to partition pins
+     - 1.983% (13.9 mV), in ``u_port0`` near (173.9, 64.2) um
+     - 1.742% (12.2 mV), in ``u_port1`` near (337.1, 63.8) um
+     - 2.1%
+     - sign-off of top run 20
+   * - ``auth_port``, pins to cells
+     - 0.152% (1.06 mV)
+     - 0.178% (1.25 mV)
+     - 0.4%
+     - sign-off of partition run 8
+
+The top fed each partition as one macro drawing its own run's power. Both
+figures rest on the memories' assumed power and are estimates.
+
+Drop left for the chip's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   Open. The drop that the chip's grid may add ahead of the bumps, for
+   each rail, is not stated yet. It is the 2.5% at the virus power less
+   the drops of the two levels above, and it will be given here for VDD
+   and VSS with the runs it comes from.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional mode
+     - scan shift
+   * - ``core_clk``
+     - north edge, centre
+     - 888 ps (1.125 GHz), setup uncertainty 27 ps, hold 8 ps
+     - 10 ns
+   * - ``fabric_clk``
+     - west edge
+     - 2.0 ns (500 MHz), asynchronous to ``core_clk``, setup uncertainty
+       60 ps, hold 8 ps
+     - 10 ns
+
+``core_clk`` clocks the partitions and the top's install engine,
+statistics and bus band. ``fabric_clk`` clocks the AHB-Lite slave and the
+fabric half of the crossing. The two meet only in the crossing's
+synchronizers. Both trees are built inside the block from its pins. The
+constraints assume a ``BUFx4_ASAP7_75t_L`` driving each clock pin, and the
+clock-pin slew inside is 26.2 ps at the top and 27.1 ps in a partition at
+TT (sign-off limit 60 ps).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay that counts for the ports is the mean clock arrival at
+the registers on port paths, from the level's clock pin. Sign-off gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - run
+   * - ``core_clk``
+     - ``grebe_auth``
+     - 498.8
+     - 372.1
+     - 298.9
+     - sign-off of top run 20
+   * - ``fabric_clk``
+     - ``grebe_auth``
+     - 119.5
+     - 86.5
+     - 67.7
+     - sign-off of top run 20
+   * - ``core_clk``
+     - ``auth_port``
+     - 272.1
+     - 195.6
+     - 152.3
+     - sign-off of partition run 8
+
+The top's tree feeds each partition's clock pin early by the partition's
+own latency, 272 ps at SS in its views, so that the partitions' registers
+and the top's registers are clocked together. The project's flat check
+(``make flat-skew`` on top run 20) reads every clock pin through the
+hierarchy, from the top's ``core_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - SS (ps)
+     - FF (ps)
+   * - partitions' ``core_clk``
+     - 251.0 to 274.8
+     - 125.4 to 134.2
+   * - top's registers
+     - 498.8 to 542.1
+     - 251.5 to 282.6
+   * - partitions' registers
+     - 536.5 to 563.6
+     - 258.5 to 277.3
+   * - memories
+     - 492.5 to 576.1
+     - 252.7 to 282.3
+   * - core skew, all of the above (limit 100)
+     - 83.6
+     - 31.1
+   * - ``fabric_clk`` spread
+     - 4.8
+     - 3.7
+
+The flat check and sign-off are separate analyses, so compare each figure
+only with figures of its own table. The Liberty views give the same trees
+as clock tree path arcs that grow with the slew at the clock pin. At a
+slew of 0 ps the top's ``core_clk`` arcs are 428.9 ps (minimum) and
+529.5 ps (maximum) at SS and 255.4 and 303.6 ps at FF, and the
+``fabric_clk`` arcs 86.0 and 98.1 ps at SS and 52.2 and 59.8 ps at FF.
+
+Skew budget
+~~~~~~~~~~~
+
+The requirements allow 100 ps of skew in the core domain through the
+hierarchy. The specification, Skew budget, splits it into 30 ps for the
+memories' early clock, 25 ps inside a partition, 20 ps between the
+partitions' clock pins and 20 ps between the top's registers and the
+partitions' registers, 95 ps in all at SS and FF. The block asks for no
+skew between copies. Between a copy and the blocks that it talks to, the
+port budgets below count from the mean arrival, and any offset of your
+clock against it comes out of the budget or adds to it.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the block's registers on
+port paths, not from the clock pin. An input budget of 355 ps means that
+the data must reach the pin no later than 355 ps after the block's own
+registers are clocked, at 498.8 ps after the ``core_clk`` pin at SS. If
+your launching register is clocked at the same moment, its clock to
+output and its wire to the pin share the 355 ps. If it is clocked 20 ps
+earlier, you gain 20 ps. Output budgets work the same way at the capturing
+register. Every minimum delay is 0, counted from the same reference.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries
+5 fF in both modes, at both levels. The table holds the top's budgets,
+which are the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+     - scan shift
+   * - ``rx{p}_*``, ``mask{p}_*`` inputs
+     - south
+     - ``core_clk``
+     - 355 ps, 0
+     -
+     - 3.0 ns
+   * - ``rx{p}_ready``, ``mask{p}_ready``
+     - south
+     - ``core_clk``
+     -
+     - 444 ps, 0
+     - 3.0 ns
+   * - ``tx{p}_*``, ``verdict{p}_*``
+     - north
+     - ``core_clk``
+     -
+     - 444 ps, 0
+     - 3.0 ns
+   * - ``ahb_*`` inputs
+     - west
+     - ``fabric_clk``
+     - 1.0 ns, 0
+     -
+     - 3.0 ns
+   * - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
+     - west
+     - ``fabric_clk``
+     -
+     - 1.0 ns, 0
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out`` 0 to 57
+     - south (0 to 47), west
+     - ``core_clk``
+     - 355 ps, 0
+     - 444 ps, 0
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out`` 58 and 59
+     - west
+     - ``fabric_clk``
+     - 355 ps, 0
+     - 444 ps, 0
+     - 3.0 ns
+   * - ``test_mode``
+     - west
+     - both
+     - held 0 by case analysis
+     -
+     - held 1
+   * - ``scan_en``
+     - west
+     - both
+     - no budget, see below
+     -
+     - held 1
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - west
+     - own domain
+     - no budget, see below
+     -
+     - the same
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
+released through a reset synchronizer, so they need no timing relation to
+any clock at the pin. Inside the block their route to the synchronizer is
+bounded to 888 ps from the pin. ``scan_en`` likewise has a bound of 888 ps
+from its pin to every scan flop and clock gate of both domains, and no
+hold check, because it may change only while both clocks are stopped (see
+Scan).
+
+The sign-off results of the runs of record at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack
+     - path
+     - run
+   * - setup, SS
+     - +39.2 ps
+     - ``rx3_valid`` into ``u_port3``
+     - sign-off of top run 20
+   * - output setup, SS
+     - +97.7 ps
+     - ``u_port2`` to ``tx2_data[83]``
+     - sign-off of top run 20
+   * - hold, SS
+     - +11.8 ps
+     - ``rx2_data[63]`` into ``u_port2``
+     - sign-off of top run 20
+   * - registers on port paths, off the mean at SS
+     - 9.4 ps (limit 44.4)
+     -
+     - sign-off of top run 20
+
+The worst setup path of the whole top starts at an ingress pin, so count
+on no more than the 355 ps of the table.
+
+Resets
+------
+
+Each reset is asserted asynchronously at the pin and released through a
+synchronizer, and both clocks must run during a reset. The interface
+document, Clocks and resets, gives what each reset does. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Resets every core register of the top and the partitions. The
+       memories keep their contents. Each partition drives
+       ``verdict{p}_flush`` high and takes no frame or mask. Frames without
+       a verdict are forgotten. An install in progress is abandoned, and
+       core-side AHB accesses end with ERROR.
+   * - ``fabric_rst_n``
+     - 8 ``fabric_clk`` cycles
+     - Resets the AHB-Lite slave, apart from its key registers, and the
+       fabric half of the crossing. Nothing in the core domain changes, and
+       a command already handed over completes with its result dropped.
+
+A raw reset of N cycles holds its domain in reset for about N + 2 cycles.
+Partition p enters reset p + 1 core cycles after the top and leaves it
+p + 1 cycles after the top.
+
+At power-up:
+
+#. Hold ``core_rst_n`` and ``fabric_rst_n`` low, and ``scan_en`` and
+   ``test_mode`` low, while the supply comes up.
+#. Start both clocks, and keep both resets low for at least 16 core cycles
+   and 8 fabric cycles of running clock.
+#. Release the resets in either order. The slave takes no transfer until
+   4 fabric cycles after ``fabric_rst_n`` rises. While the core side is in
+   reset, ``STATUS`` bit 0 is set and every core-side access gets ERROR.
+#. Install every association before its first frame. The memories, the
+   statistics banks and the key registers have no defined contents after
+   power-up, and an install writes the hash subkey powers, clears the
+   window and the counts, and zeroes the statistics entry.
+
+The parser and the cipher block may start as soon as ``verdict{p}_flush``
+is low. ``rx{p}_ready`` and ``mask{p}_ready`` stay low until one cycle after
+the partition's reset ends.
+
+Flush wiring
+------------
+
+Connect ``verdict{p}_flush`` of every port to three blocks: the fabric
+ingress buffer, the port parser of port p and the cipher block of port p.
+The output is registered and high from the first edge of partition p's
+reset to the first edge after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - what it must do while ``verdict{p}_flush`` is high
+   * - fabric ingress buffer
+     - Discard every stored frame of port p that has no verdict, a
+       partial one too. ``tx{p}_valid`` is low during the reset, so no
+       new beat arrives.
+   * - port parser
+     - Drop the rest of every frame of which a beat was taken before the
+       flush rose, and restart with beat 0 of the next frame. It may offer
+       that beat while the flush is high, and it is taken after the reset.
+   * - cipher block
+     - Drop the mask of every frame of which the parser had sent a beat,
+       whether the mask was already taken or not, and offer next the mask
+       of the first frame that the parser sends after the reset.
+
+The partition forgets every mask that it took before the reset and pairs
+the first frame taken after the reset with the first mask taken after
+it. Because a mask may arrive before its frame, the partition may have
+taken the mask of that first frame before the reset. The cipher block must
+then offer it again. Masks are paired with frames in order of arrival, so the parser and
+the cipher block must drop exactly the same frames. If they differ by one
+frame, every later frame of the port meets another frame's mask and fails
+its tag (``verdict_code`` 1) until the next core reset.
+
+A fabric reset alone does not raise any flush.
+
+Scan
+----
+
+The block has full mux-D scan with 60 chains, each of one clock domain and
+at most 600 flops. Every flop is on a chain except the first two stages of
+the two reset synchronizers (4 flops). ASAP7's scan flop passes its scan
+input to its inverted output, so a chain of an odd length inverts. The
+chains of the routed netlists (``make netsim`` on top run 20 and
+partition run 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - pins
+     - flops each
+     - data
+     - clock
+   * - 12p to 12p + 10, for p = 0 to 3
+     - south, under partition p
+     - 466
+     - in phase
+     - ``core_clk``
+   * - 12p + 11, for p = 0 to 3
+     - south, under partition p
+     - 458
+     - in phase
+     - ``core_clk``
+   * - 48 to 56
+     - west
+     - 261
+     - inverted
+     - ``core_clk``
+   * - 57
+     - west
+     - 258
+     - in phase
+     - ``core_clk``
+   * - 58 and 59
+     - west
+     - 166
+     - in phase
+     - ``fabric_clk``
+
+Chains 0 to 47 are the partitions' own 12 chains each and pass through
+the top unchanged. The top holds 25,275 scan flops in all, and a load
+takes 466 shift cycles.
+
+Shift protocol:
+
+* Hold ``test_mode`` high through every test mode. It holds both
+  synchronized resets inactive and enables the clock gates' test inputs.
+* Shift with ``scan_en`` high and both clocks at 10 ns.
+* Change ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are both
+  stopped, with at least one period of each clock without an edge before
+  and after the change. The constraints time no hold from ``scan_en``
+  because of this rule, and the scan shift simulation fails on a clock
+  edge within one shift period of a change.
+* While ``scan_en`` is high, every memory's chip enable and write enable
+  are held inactive, so a shift never writes or reads a memory.
+
+The memories are not on any chain and have no built-in self-test. No
+capture mode is constrained. Capture with ``test_mode`` high and
+``scan_en`` low uses the register paths of the functional mode, which are
+timed at 888 ps.
+
+Memories
+--------
+
+Each partition holds six memories and the top four, 28 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - macro
+     - contents
+   * - ``auth_port``
+     - ``u_power[0..3]``
+     - 256x128
+     - hash subkey powers H^1 to H^4
+   * - ``auth_port``
+     - ``u_window``
+     - 256x128
+     - replay bitmaps
+   * - ``auth_port``
+     - ``u_seqcnt``
+     - 256x64
+     - highest sequence number and the failure and replay-drop counts
+   * - ``grebe_auth``
+     - ``u_stats_bank[0..3]``
+     - 256x128
+     - statistics of 1,024 associations
+
+The macros are the platform's ``fakeram_256x128`` and ``fakeram_256x64``.
+Their LEF is an abstract with every pin on one edge on M4, and their
+Liberty is typical only, so every corner reads that one view with its
+delays derated by 10% each way. Their GDS cells are empty: sign-off's DRC
+and LVS took them as black boxes with their LEF pins. Timing through the
+memories, the power and the IR drop are therefore estimates. When you
+replace them with the chip's memories, their views, layout and power
+must be checked again at both levels.
+
+Known limits and open items
+---------------------------
+
+Both levels passed sign-off with these items left:
+
+* At SS the top's registers are clocked 37.7 ps outside the partitions'
+  window against their 20 ps share of the skew budget, and the partitions'
+  clock pins spread 23.8 ps against 20 ps (``make flat-skew`` on top run
+  20). The total of 83.6 ps is within the 100 ps limit.
+* The top's VDD drop leaves 0.12 points of its 2.1% share.
+* A KEY write taken in the first two fabric cycles of a fabric reset still
+  stores the stale bus data (the specification, Register behaviour).
+* Three mutants survive at each level. The specification's verification
+  section gives each with its reason.
+* The sign-off DRC deck ran on 195 of the top's 975 windows and 39 of the
+  partition's 192. ASAP7 has no LVS deck, so LVS traced metal and vias to
+  the cells' pins without extracting devices, and the kit has no antenna
+  rules.
+* The views of runs 20 and 8 predate the memories' hold-off in shift. In
+  their netlists the memories are enabled, with unknown addresses, while
+  the chains shift, so the scan shift simulation fails on them until the
+  views are rebuilt.
+* The drop left for the chip's grid is not stated yet (see Power).
