@@ -422,6 +422,7 @@ def run(options):
         for name in sorted(partitions):
             left, bottom = partitions[name]
             centres.extend((left + (x0 + x1) / 2, bottom + (y0 + y1) / 2) for _, x0, y0, x1, y1 in rects)
+        local_mv = {}
         segments = read_injection(top_dir / "ir" / f"{net}.current.csv", centres, width, layer_ohms["M6"])
         say(f"injection: {len(rects)} straps a partition, fed at their middles; "
             f"M6 {layer_ohms['M6']} ohm/sq, {width} um wide")
@@ -437,25 +438,36 @@ def run(options):
                                  f"not the partition's {1000 * port_power_w / supply:.3f} mA")
             star_mv = next(row[1] for row in rows if row[0] == name)
             beyond = [star_mv - 1000 * current * resistance for strap in straps for current, resistance in strap]
+            local_mv[name] = star_mv - max(beyond)
             say(f"{name:<10} {1000 * amps:>7.3f} {1000 * port_power_w / supply:>7.3f} {star_mv:>8.3f} "
                 f"{max(beyond):>17.3f} {sum(beyond) / len(beyond):>8.3f} {star_mv - max(beyond):>12.3f}")
 
         # Read the top's grid along each partition's north edge
-        say("top cells along the north edge of each partition (within 3 um):")
+        # A point load at the middle raises the grid there by more than an even
+        # load along the straps would. By reciprocity the middle's drop under
+        # an even load is about the mean of the point load's profile, so the
+        # estimate takes the middle's excess over the mean off the star.
+        say("top cells along the north edge of each partition (within 3 um, worst of each 2 um of x):")
         for name in sorted(partitions):
             left, bottom = partitions[name]
             top_edge = bottom + port_height
             middle = left + port_width / 2
-            edge = [(node[2], 1000 * drop(node[4])) for node in own
-                    if top_edge < node[3] <= top_edge + 3.0 and left <= node[2] <= left + port_width]
-            if not edge:
-                raise CheckError(f"no top cell lies along the north edge of {name}")
-            centre = [value for x, value in edge if abs(x - middle) <= 2.7]
-            lowest = min(edge, key=lambda item: item[1])
-            highest = max(edge, key=lambda item: item[1])
-            say(f"  {name}: middle {max(centre) if centre else float('nan'):.3f} mV, mean "
-                f"{sum(value for _, value in edge) / len(edge):.3f}, lowest {lowest[1]:.3f} at x {lowest[0]:.1f}, "
-                f"highest {highest[1]:.3f} at x {highest[0]:.1f} ({len(edge)} cells)")
+            bins = {}
+            for node in own:
+                if top_edge < node[3] <= top_edge + 3.0 and left <= node[2] <= left + port_width:
+                    index = int((node[2] - left) // 2.0)
+                    bins[index] = max(bins.get(index, 0.0), 1000 * drop(node[4]))
+            centre = [value for index, value in bins.items() if abs(left + 2.0 * index + 1.0 - middle) <= 3.0]
+            if len(bins) < 0.5 * port_width / 2.0 or not centre:
+                raise CheckError(f"too few top cells along the north edge of {name} to read the grid")
+            mean_mv = sum(bins.values()) / len(bins)
+            lowest = min(bins, key=bins.get)
+            highest = max(bins, key=bins.get)
+            star_mv = next(row[1] for row in rows if row[0] == name)
+            spread_mv = star_mv - local_mv[name] - max(0.0, max(centre) - mean_mv)
+            say(f"  {name}: middle {max(centre):.3f} mV, mean {mean_mv:.3f}, lowest {bins[lowest]:.3f} at x "
+                f"{left + 2.0 * lowest + 1.0:.0f}, highest {bins[highest]:.3f} at x {left + 2.0 * highest + 1.0:.0f}; "
+                f"star {star_mv:.3f} mV, with the load spread along the straps about {spread_mv:.3f} mV at the middle")
 
         summary.append((net, worst[0], scale * worst[5], worst_pct))
 
