@@ -2660,6 +2660,104 @@ module grebe_auth_tb;
             install_used(p, 1);
         end
         check_all_used();
+        key_reset_sweep();
+    endtask
+
+    // Fabric reset across a KEY write
+    // The write may land only if its data phase ended before fabric_rst_n fell, and must land if it did; the key
+    // keeps its old value otherwise. A master that is reset at once drives junk on ahb_wdata from that moment, with
+    // its address and control changed to junk with HTRANS IDLE (pass 0), since AHB-Lite asks for IDLE in reset, or
+    // held until its next edge (pass 1).
+    localparam int KEY_RESET_POINTS = 22;
+    localparam real KEY_DATA_END_NS = 4.0;
+
+    task automatic key_reset_sweep();
+        real         offsets [KEY_RESET_POINTS];
+        logic [31:0] old_keys [4];
+        logic [31:0] value;
+        logic [31:0] junk;
+        logic [31:0] expected;
+        logic [31:0] word;
+        logic [15:0] addr;
+        int          status;
+        int          taken;
+        int          wrong;
+        string       phase;
+        offsets = '{0.1, 1.0, 1.7, 1.8, 1.9, 1.99, 2.01, 2.1, 2.2, 2.3, 3.0, 3.7, 3.8, 3.9, 3.99, 4.01, 4.1, 4.2, 4.3,
+                    5.0, 5.9, 6.1};
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int k = 0; k < 4; k++) begin
+                taken = 0;
+                wrong = 0;
+                addr = ADDR_KEY + 16'(4 * k);
+                foreach (offsets[i]) begin
+                    // Give every key a known value
+                    for (int j = 0; j < 4; j++) begin
+                        old_keys[j] = rand32();
+                        write_expect(ADDR_KEY + 16'(4 * j), old_keys[j], AHB_OKAY);
+                    end
+                    value = ~old_keys[k];
+                    junk = old_keys[k] ^ 32'h5a5a_0000 ^ 32'(i);
+
+                    // Start the write and reset the fabric side part way through it
+                    fork
+                        ahb_write_word(addr, value, status);
+                        begin
+                            wait (ahb_sel === 1'b1 && ahb_trans === 2'b10 && ahb_write === 1'b1 && ahb_addr === addr);
+                            #(offsets[i]);
+                            fabric_rst_n = 1'b0;
+                            ahb_wdata = junk;
+                            if (pass == 0) begin
+                                ahb_sel = 1'(rand32());
+                                ahb_trans = 2'b00;
+                                ahb_addr = 16'(rand32());
+                                ahb_write = 1'(rand32());
+                                ahb_size = 3'(rand32());
+                                ahb_burst = 3'(rand32());
+                                ahb_prot = 4'(rand32());
+                            end
+                            repeat (FABRIC_RESET_CYCLES) @(posedge fabric_clk);
+                            fabric_rst_n <= 1'b1;
+                            ahb_sel <= 1'b0;
+                            ahb_trans <= 2'b00;
+                            ahb_write <= 1'b0;
+                            ahb_size <= 3'd2;
+                        end
+                    join
+                    fabric_settle();
+
+                    // Read all four keys back
+                    if (offsets[i] < KEY_DATA_END_NS / 2.0)
+                        phase = "address phase";
+                    else if (offsets[i] < KEY_DATA_END_NS)
+                        phase = "data phase";
+                    else
+                        phase = "after the data phase";
+                    expected = (status == AHB_OKAY) ? value : old_keys[k];
+                    if (status == AHB_OKAY)
+                        taken++;
+                    if ((status == AHB_OKAY) != (offsets[i] > KEY_DATA_END_NS))
+                        miss($sformatf("KEY%0d: the write ended with status %0d, a fabric reset %0.2f ns into it", k, status,
+                                       offsets[i]));
+                    read_expect_okay(addr, word);
+                    if (word !== expected) begin
+                        wrong++;
+                        miss($sformatf("KEY%0d pass %0d: fabric reset %0.2f ns into the write (%s): read %h, expected %h (old %h, written %h, junk %h)",
+                                       k, pass, offsets[i], phase, word, expected, old_keys[k], value, junk));
+                    end
+                    for (int j = 0; j < 4; j++) begin
+                        if (j == k)
+                            continue;
+                        read_expect_okay(ADDR_KEY + 16'(4 * j), word);
+                        if (word !== old_keys[j])
+                            miss($sformatf("KEY%0d changed to %h by a write of KEY%0d cut by a fabric reset %0.2f ns into it, expected %h",
+                                           j, word, k, offsets[i], old_keys[j]));
+                    end
+                end
+                note($sformatf("KEY%0d pass %0d: write taken at %0d of %0d fabric reset points, wrong value at %0d", k, pass, taken,
+                               KEY_RESET_POINTS, wrong));
+            end
+        end
     endtask
 
     // Statistics bank pattern, snapshots and final sums
