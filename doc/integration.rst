@@ -97,10 +97,12 @@ SPEF, and the partition's SPEF once for each of ``u_port0`` to ``u_port3``
 
 The hand-off SDC of each mode is written by the static timer from the
 project's constraints after the clock tree is built, with the reference
-of every port delay resolved to a register clock pin. It therefore reads in
-any SDC timer without the sign-off command's own procedures. Use it when
-you time a copy on its netlist and SPEF. When you time the chip on the
-Liberty views instead, the same budgets are already inside the arcs.
+of every port delay resolved to a register clock pin. It therefore reads
+without the sign-off command's own SDC procedures. Use it when you time a
+copy on its netlist and SPEF. When you time the chip on the Liberty views
+instead, the arcs give each port's setup, hold and output delay against
+the clock pin, and the port budgets (see Port timing) let you check the
+result.
 
 Outline and placement
 ---------------------
@@ -130,10 +132,11 @@ Outline and placement
 You place each copy unrotated and unmirrored (R0), which is the only
 orientation that was analysed. Its lower-left corner must lie 25 um to the
 left of and below a VDD bump of the chip's bump grid (see Power), so that
-the block's M9 columns sit under bumps of their own rail. Two copies side
-by side therefore stand a multiple of 100 um apart, for example 800 um,
-and two copies one above the other a multiple of 50 um apart, for example
-150 um.
+the block's M9 columns sit under bumps of their own rail. The origins of
+two copies side by side must therefore lie a multiple of 100 um apart
+(800 um at the least, since a copy is 744 um wide), and those of two
+copies one above the other a multiple of 50 um apart (150 um at the
+least).
 
 Because the LEF obstructs every metal layer over the whole die, no chip
 wire may cross a copy. Keep chip cells at least 1 um from the outline, the
@@ -298,7 +301,7 @@ cell delays, so glitch power is left out.
 
    * - level
      - total
-     - memories (and partitions)
+     - partitions and memories
      - own standard cells
      - run
    * - ``grebe_auth``
@@ -308,7 +311,7 @@ cell delays, so glitch power is left out.
      - sign-off of top run 20
    * - ``auth_port``
      - 42.2 mW
-     - 33.1 mW
+     - 33.1 mW, six memories
      - 9.0 mW
      - sign-off of partition run 8
 
@@ -474,12 +477,18 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's registers on
 port paths, not from the clock pin. An input budget of 355 ps means that
-the data must reach the pin no later than 355 ps after the block's own
-registers are clocked, at 498.8 ps after the ``core_clk`` pin at SS. If
-your launching register is clocked at the same moment, its clock to
-output and its wire to the pin share the 355 ps. If it is clocked 20 ps
-earlier, you gain 20 ps. Output budgets work the same way at the capturing
-register. Every minimum delay is 0, counted from the same reference.
+the data must reach the pin no later than 355 ps after that arrival. At
+SS the block's registers see a ``core_clk`` edge 498.8 ps after it reaches
+the pin, so the data must be at the pin 853.8 ps after the edge that
+launched it reaches the pin. If your launching register is clocked at the
+same moment as the block's registers, its clock to output and its wire to
+the pin share the 355 ps. If it is clocked 20 ps earlier, you gain 20 ps.
+Output budgets work the same way at your capturing register.
+
+Every minimum delay is 0, counted from the same reference. For hold, the
+data launched by an edge must therefore not reach an input pin before the
+block's registers see that edge, which at FF is 298.9 ps after the edge
+reaches the pin.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries
 5 fF in both modes, at both levels. The table holds the top's budgets,
@@ -590,7 +599,28 @@ The sign-off results of the runs of record at the ports:
      - sign-off of top run 20
 
 The worst setup path of the whole top starts at an ingress pin, so count
-on no more than the 355 ps of the table.
+on no more than the 355 ps of the table. The slack of each level in every
+corner, and of the hierarchy timed flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - setup SS, TT, FF (ps)
+     - hold SS, TT, FF (ps)
+     - run
+   * - ``grebe_auth``, functional mode
+     - +39.2, +161.5, +231.6
+     - +11.8, +12.4, +8.8
+     - sign-off of top run 20
+   * - ``auth_port``, functional mode
+     - +51.7, +154.4, +192.0
+     - +29.7, +18.6, +9.0
+     - sign-off of partition run 8
+   * - flat through the hierarchy
+     - +20.6 at SS
+     - +5.6 at FF
+     - ``make flat-timing`` on top run 20
 
 Resets
 ------
@@ -610,8 +640,8 @@ document, Clocks and resets, gives what each reset does. In short:
      - Resets every core register of the top and the partitions. The
        memories keep their contents. Each partition drives
        ``verdict{p}_flush`` high and takes no frame or mask. Frames without
-       a verdict are forgotten. An install in progress is abandoned, and
-       core-side AHB accesses end with ERROR.
+       a verdict are forgotten. An install in progress is abandoned and
+       must be repeated, and core-side AHB accesses end with ERROR.
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles
      - Resets the AHB-Lite slave, apart from its key registers, and the
@@ -631,10 +661,10 @@ At power-up:
 #. Release the resets in either order. The slave takes no transfer until
    4 fabric cycles after ``fabric_rst_n`` rises. While the core side is in
    reset, ``STATUS`` bit 0 is set and every core-side access gets ERROR.
-#. Install every association before its first frame. The memories, the
-   statistics banks and the key registers have no defined contents after
-   power-up, and an install writes the hash subkey powers, clears the
-   window and the counts, and zeroes the statistics entry.
+#. Install every association before its first frame. The memories and
+   the key registers have no defined contents after power-up, and an
+   install writes the hash subkey powers, clears the window and the
+   counts, and zeroes the statistics entry.
 
 The parser and the cipher block may start as soon as ``verdict{p}_flush``
 is low. ``rx{p}_ready`` and ``mask{p}_ready`` stay low until one cycle after
@@ -644,9 +674,9 @@ Flush wiring
 ------------
 
 Connect ``verdict{p}_flush`` of every port to three blocks: the fabric
-ingress buffer, the port parser of port p and the cipher block of port p.
-The output is registered and high from the first edge of partition p's
-reset to the first edge after it.
+ingress buffer, the port parser of port p and the cipher block of port p
+(design review, rows 4 and R2-2). The output is registered and high from
+the first edge of partition p's reset to the first edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +689,7 @@ reset to the first edge after it.
        new beat arrives.
    * - port parser
      - Drop the rest of every frame of which a beat was taken before the
-       flush rose, and restart with beat 0 of the next frame. It may offer
+       flush fell, and restart with beat 0 of the next frame. It may offer
        that beat while the flush is high, and it is taken after the reset.
    * - cipher block
      - Drop the mask of every frame of which the parser had sent a beat,
@@ -670,10 +700,11 @@ The partition forgets every mask that it took before the reset and pairs
 the first frame taken after the reset with the first mask taken after
 it. Because a mask may arrive before its frame, the partition may have
 taken the mask of that first frame before the reset. The cipher block must
-then offer it again. Masks are paired with frames in order of arrival, so the parser and
-the cipher block must drop exactly the same frames. If they differ by one
-frame, every later frame of the port meets another frame's mask and fails
-its tag (``verdict_code`` 1) until the next core reset.
+then offer it again. Masks are paired with frames in order of arrival, so
+the parser and the cipher block must drop exactly the same frames. If
+they differ by one frame, every later frame of the port meets another
+frame's mask and fails its tag (``verdict_code`` 1) until the next core
+reset.
 
 A fabric reset alone does not raise any flush.
 
@@ -722,8 +753,8 @@ partition run 8):
      - ``fabric_clk``
 
 Chains 0 to 47 are the partitions' own 12 chains each and pass through
-the top unchanged. The top holds 25,275 scan flops in all, and a load
-takes 466 shift cycles.
+the top with only the port buffers. The top holds 25,275 scan flops in
+all, and a load takes 466 shift cycles.
 
 Shift protocol:
 
@@ -740,8 +771,9 @@ Shift protocol:
 
 The memories are not on any chain and have no built-in self-test. No
 capture mode is constrained. Capture with ``test_mode`` high and
-``scan_en`` low uses the register paths of the functional mode, which are
-timed at 888 ps.
+``scan_en`` low was not timed as a mode of its own. Its register paths
+are those of the functional mode, timed at 888 ps, apart from the
+synchronized resets, which ``test_mode`` holds.
 
 Memories
 --------
@@ -775,8 +807,8 @@ Each partition holds six memories and the top four, 28 in all:
 The macros are the platform's ``fakeram_256x128`` and ``fakeram_256x64``.
 Their LEF is an abstract with every pin on one edge on M4, and their
 Liberty is typical only, so every corner reads that one view with its
-delays derated by 10% each way. Their GDS cells are empty: sign-off's DRC
-and LVS took them as black boxes with their LEF pins. Timing through the
+delays derated by 10% each way. Their GDS cells are empty, and sign-off's
+DRC and LVS took them as black boxes with their LEF pins. Timing through the
 memories, the power and the IR drop are therefore estimates. When you
 replace them with the chip's memories, their views, layout and power
 must be checked again at both levels.
@@ -784,7 +816,7 @@ must be checked again at both levels.
 Known limits and open items
 ---------------------------
 
-Both levels passed sign-off with these items left:
+These limits and open items remain:
 
 * At SS the top's registers are clocked 37.7 ps outside the partitions'
   window against their 20 ps share of the skew budget, and the partitions'
