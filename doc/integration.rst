@@ -75,17 +75,17 @@ ASAP7 libraries:
      - temperature
      - use
    * - ``_slow``
-     - SS
+     - SS, ``PVT_0P63V_100C``
      - 0.63 V
      - 100 C
      - setup, the specification's timing corner
    * - ``_typical``
-     - TT
+     - TT, ``PVT_0P7V_25C``
      - 0.70 V
      - 25 C
      - power and IR drop
    * - ``_fast``
-     - FF
+     - FF, ``PVT_0P77V_0C``
      - 0.77 V
      - 0 C
      - hold
