@@ -142,6 +142,18 @@ netsim-bad-scan-race: netsim-scan-auth_port
 	$(call netsim_files,$(NETSIM_BAD)/scan_race,$(auth_port_NETSIM_NETLIST),tb/netlist/scan_tb.sv)
 	@echo '`define NETSIM_SCAN_EN_RACE' > $(NETSIM_BAD)/scan_race/scan_options.svh
 
+# The macro copy holds one memory's chip enable high through the shift
+$(NETSIM_BAD)/macro_enabled/auth_port.v: $(auth_port_NETSIM_NETLIST) tests/cases/netlist_macro_enabled.sed
+	@mkdir -p $(@D)
+	@sed -f tests/cases/netlist_macro_enabled.sed $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 1 || { echo "the enable fault did not apply to exactly one line"; exit 1; }
+	@diff $< $@.new | sed 's/^/bad input: /'; mv $@.new $@
+
+netsim-bad-macro: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/macro_enabled/auth_port.v netsim-scan-auth_port
+	@mkdir -p $(NETSIM_BAD)/macro_enabled/sim
+	@cp $(addprefix $(NETSIM_DIR)/auth_port/scan/,chains.svh harness.svh macros.svh) $(NETSIM_BAD)/macro_enabled/sim/
+	$(call netsim_files,$(NETSIM_BAD)/macro_enabled/sim,$(NETSIM_BAD)/macro_enabled/auth_port.v,tb/netlist/scan_tb.sv)
+
 netsim-bad-reset-auth_port: $(NETSIM_MODEL_FILES) $(NETSIM_BAD)/reset_held/auth_port.v
 	$(call netsim_harness,auth_port,$(NETSIM_BAD)/reset_held/auth_port.v,$(NETSIM_BAD)/reset_held)
 	$(call netsim_files,$(NETSIM_BAD)/reset_held,$(NETSIM_BAD)/reset_held/auth_port.v,tb/netlist/reset_tb.sv)
@@ -158,7 +170,7 @@ netsim-bad-reset-grebe_auth: $(NETSIM_MODEL_FILES) $(auth_port_NETSIM_NETLIST) $
 	$(call netsim_harness,grebe_auth,$(NETSIM_BAD)/reset_tied/grebe_auth.v,$(NETSIM_BAD)/reset_tied)
 	$(call netsim_files,$(NETSIM_BAD)/reset_tied,$(auth_port_NETSIM_NETLIST) $(NETSIM_BAD)/reset_tied/grebe_auth.v,tb/netlist/reset_tb.sv)
 
-.PHONY: netsim-bad-scan netsim-bad-reset-auth_port netsim-bad-response-auth_port netsim-bad-stuck-auth_port \
+.PHONY: netsim-bad-scan netsim-bad-macro netsim-bad-reset-auth_port netsim-bad-response-auth_port netsim-bad-stuck-auth_port \
     netsim-bad-reset-grebe_auth
 
 # Chain list faults: scan_out[0] and scan_out[1] swapped, two flops on one scan
