@@ -54,6 +54,9 @@ scan-sim-bad-auth_port: netsim-bad-scan
 scan-sim-bad-race-auth_port: netsim-bad-scan-race
 	$(call netsim_run,$(NETSIM_BAD)/scan_race,scan_tb,SCAN PASS)
 
+scan-sim-bad-macro-auth_port: netsim-bad-macro
+	$(call netsim_run,$(NETSIM_BAD)/macro_enabled/sim,scan_tb,SCAN PASS)
+
 xsim-bad-auth_port: netsim-bad-reset-auth_port
 	$(call netsim_run,$(NETSIM_BAD)/reset_held,reset_tb,XSIM PASS)
 
@@ -67,4 +70,4 @@ xsim-bad-grebe_auth: netsim-bad-reset-grebe_auth
 	$(call netsim_run,$(NETSIM_BAD)/reset_tied,reset_tb,XSIM PASS)
 
 .PHONY: netsim scan-sim-auth_port scan-sim-grebe_auth xsim-auth_port xsim-grebe_auth \
-    scan-sim-bad-auth_port scan-sim-bad-race-auth_port xsim-bad-auth_port xsim-bad-response-auth_port xsim-bad-stuck-auth_port xsim-bad-grebe_auth
+    scan-sim-bad-auth_port scan-sim-bad-race-auth_port scan-sim-bad-macro-auth_port xsim-bad-auth_port xsim-bad-response-auth_port xsim-bad-stuck-auth_port xsim-bad-grebe_auth
