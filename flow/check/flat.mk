@@ -6,22 +6,26 @@ FLAT_CPUS    ?= 2-3
 FLAT_THREADS ?= 2
 FLAT_RUN      = taskset -c $(FLAT_CPUS) $(PNR_EXE) -no_init -threads $(FLAT_THREADS) -exit
 
-# Routed layouts of both levels
-FLAT_TOP_ODB      ?= $(abspath $(BUILD))/grebe_auth/results/6_final.odb
+# Routed layouts of both levels, as DEF, which sign-off reads
 FLAT_TOP_LAYOUT   ?= $(abspath $(BUILD))/grebe_auth/results/6_final.def
 FLAT_PORT_RESULTS ?= $(abspath $(BUILD))/auth_port/results
-FLAT_PORT_NETLIST ?= $(FLAT_PORT_RESULTS)/6_final.v
-FLAT_PORT_SPEF    ?= $(FLAT_PORT_RESULTS)/6_final.spef
+FLAT_PORT_LAYOUT  ?= $(FLAT_PORT_RESULTS)/6_final.def
 FLAT_PORT_LEF     ?= $(FLAT_PORT_RESULTS)/auth_port.lef
-FLAT_PORT_VIEW_slow ?= $(FLAT_PORT_RESULTS)/auth_port_slow.lib
-FLAT_PORT_VIEW_fast ?= $(FLAT_PORT_RESULTS)/auth_port_fast.lib
+FLAT_PORT_VIEW_SS ?= $(FLAT_PORT_RESULTS)/auth_port_slow.lib
+FLAT_PORT_VIEW_TT ?= $(FLAT_PORT_RESULTS)/auth_port_typical.lib
+FLAT_PORT_VIEW_FF ?= $(FLAT_PORT_RESULTS)/auth_port_fast.lib
 FLAT_INSTANCES    ?= u_port0 u_port1 u_port2 u_port3
 FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 
-# Sign-off reports of each level, compared where they are found
-FLAT_TOP_REPORT  ?= $(abspath $(BUILD))/signoff/grebe_auth/report.json
-FLAT_PORT_REPORT ?= $(abspath $(BUILD))/signoff/auth_port/report.json
-FLAT_PORT_LAYOUT ?= $(FLAT_PORT_RESULTS)/6_final.def
+# Sign-off's output of each level: its report and the parasitics of each corner
+FLAT_SIGNOFF_TOP  ?= $(abspath $(BUILD))/signoff/grebe_auth
+FLAT_SIGNOFF_PORT ?= $(abspath $(BUILD))/signoff/auth_port
+FLAT_TOP_REPORT   ?= $(FLAT_SIGNOFF_TOP)/report.json
+FLAT_PORT_REPORT  ?= $(FLAT_SIGNOFF_PORT)/report.json
+FLAT_CORNERS      ?= SS TT FF
+FLAT_MODES        ?= func shift
+flat_top_spef  = $(FLAT_SIGNOFF_TOP)/parasitics/$(1).spef
+flat_port_spef = $(FLAT_SIGNOFF_PORT)/parasitics/$(1).spef
 
 # Drivers without parasitics on a loaded net
 FLAT_UNANNOTATED_MAX ?= 0
@@ -32,6 +36,7 @@ FLAT_SKEW_MAX    ?= 100
 FLAT_SKEW_BUDGET ?= 30 25 20 20
 
 # Cells of each corner, every Vt that either level uses
+# The memories have a typical view only, which the constraints derate.
 FLAT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLAT_LIB_DIR  := $(FLAT_PLATFORM)/lib/NLDM
 FLAT_VTS      := L R SL
@@ -45,27 +50,37 @@ flat_libs = $(foreach vt,$(FLAT_VTS), \
   $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
   $(FLAT_LIB_DIR)/fakeram_256x128.lib $(FLAT_LIB_DIR)/fakeram_256x64.lib
-FLAT_LIBS_slow = $(call flat_libs,SS)
-FLAT_LIBS_fast = $(call flat_libs,FF)
 
-# Write the top's netlist and extract its parasitics
-# The hash of the DEF written beside the database is kept, so that a
-# sign-off report, which reads the DEF, can be matched to these views.
-FLAT_TOP_VIEWS = $(FLAT_DIR)/grebe_auth.v $(FLAT_DIR)/grebe_auth.spef $(FLAT_DIR)/grebe_auth.def.sha256
-$(FLAT_TOP_VIEWS) &: $(FLAT_TOP_ODB) $(FLAT_SCRIPTS)/flat_views.tcl
+# Write each level's netlist from its DEF
+# Sign-off extracts from the same DEF, so the netlist and its parasitics
+# name every net alike. The DEF's hash is kept beside the netlist and must
+# match the one in the sign-off report.
+FLAT_TOP_NETLIST  = $(FLAT_DIR)/grebe_auth.v
+FLAT_PORT_NETLIST = $(FLAT_DIR)/auth_port.v
+FLAT_LAYOUT_HASHES = grebe_auth $(FLAT_DIR)/grebe_auth.def.sha256 auth_port $(FLAT_DIR)/auth_port.def.sha256
+
+# Write one netlist ($(1) design, $(2) DEF, $(3) LEFs)
+define flat_view
+	@echo "flat: netlist of $(1) from $(2)"
+	@rm -f $(FLAT_DIR)/$(1).v $(FLAT_DIR)/$(1).def.sha256
+	@sha256sum < $(2) | cut -c1-64 > $(FLAT_DIR)/$(1).def.new
+	@VIEW_DESIGN=$(1) VIEW_LAYOUT=$(2) VIEW_LEFS="$(3)" VIEW_NETLIST=$(FLAT_DIR)/$(1).v \
+	  $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/views_$(1).log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/views_$(1).log; echo "flat: netlist of $(1) failed"; rm -f $(FLAT_DIR)/$(1).v; exit 1; }
+	@mv $(FLAT_DIR)/$(1).def.new $(FLAT_DIR)/$(1).def.sha256
+	@grep "^Flat views" $(FLAT_DIR)/views_$(1).log
+endef
+
+$(FLAT_TOP_NETLIST): $(FLAT_TOP_LAYOUT) $(FLAT_PORT_LEF) $(FLAT_SCRIPTS)/flat_views.tcl
 	@mkdir -p $(FLAT_DIR)
-	@echo "flat: netlist and parasitics of the top from $(FLAT_TOP_ODB)"
-	@rm -f $(FLAT_TOP_VIEWS)
-	@sha256sum < $(FLAT_TOP_LAYOUT) | cut -c1-64 > $(FLAT_DIR)/grebe_auth.def.new
-	@TOP_ODB=$(FLAT_TOP_ODB) TOP_NETLIST=$(FLAT_DIR)/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/grebe_auth.spef \
-	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules \
-	  $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/views.log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/views.log; echo "flat: views of the top failed"; rm -f $(FLAT_TOP_VIEWS); exit 1; }
-	@mv $(FLAT_DIR)/grebe_auth.def.new $(FLAT_DIR)/grebe_auth.def.sha256
-	@grep "^Flat views" $(FLAT_DIR)/views.log
+	$(call flat_view,grebe_auth,$(FLAT_TOP_LAYOUT),$(FLAT_LEFS) $(FLAT_PORT_LEF))
+
+$(FLAT_PORT_NETLIST): $(FLAT_PORT_LAYOUT) $(FLAT_SCRIPTS)/flat_views.tcl
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_view,auth_port,$(FLAT_PORT_LAYOUT),$(FLAT_LEFS))
 
 .PHONY: flat-views
-flat-views: $(FLAT_TOP_VIEWS)
+flat-views: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST)
 
 # Run one session ($(1) script, $(2) level, $(3) mode, $(4) corner, $(5) output,
 # $(6) settings that replace the inputs)
@@ -79,19 +94,18 @@ define flat_session
 	echo "flat: $(notdir $(1)) $(2) $(3) $(4)"; \
 	start=$$(date +%s); \
 	FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
-	  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(4))" \
+	  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,$(4))" \
 	  FLAT_SDC=$(CURDIR)/constraints/$(if $(filter port,$(2)),auth_port,grebe_auth).$(3).sdc \
-	  TOP_NAME=grebe_auth TOP_NETLIST=$(FLAT_DIR)/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/grebe_auth.spef \
-	  PORT_NAME=auth_port PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(FLAT_PORT_SPEF) \
+	  TOP_NAME=grebe_auth TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(4)) \
+	  PORT_NAME=auth_port PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(call flat_port_spef,$(4)) \
 	  PORT_LEF=$(FLAT_PORT_LEF) PORT_LIB=$(FLAT_PORT_VIEW_$(4)) PORT_INSTANCES="$(FLAT_INSTANCES)" PORT_SPEF_PATHS="$(FLAT_SPEF_PATHS)" PORT_CLOCK=core_clk \
 	  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) FLAT_SKEW_BUDGET="$(FLAT_SKEW_BUDGET)" \
 	  FLAT_COMPARE_TOP=$(dir $(5))top_$(3)_$(4).dict FLAT_COMPARE_PORT=$(dir $(5))port_$(3)_$(4).dict \
 	  FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) FLAT_PORT_REPORT=$(FLAT_PORT_REPORT) \
-	  FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_TOP_LAYOUT_HASH=$(FLAT_DIR)/grebe_auth.def.sha256 \
-	  FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) \
+	  FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) FLAT_LAYOUT_HASHES="$(FLAT_LAYOUT_HASHES)" \
 	  $(6) $(FLAT_RUN) $(1) > $(5).log 2>&1; \
 	code=$$?; \
-	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]' $(5).log \
+	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]|^\[WARNING STA-0363\]' $(5).log \
 	  | $(if $(filter flat,$(2)),grep -v "STA-3440.*no path can end at 'u_port[0-3]/scan_en'",cat) | head -5 | grep .; then \
 	  echo "FAIL warnings on the netlists, parasitics or constraints in $(5).log"; code=1; fi; \
 	grep -E '^(Flat|Compare|FAIL)' $(5).log | grep -v '^Flat load'; \
@@ -100,12 +114,13 @@ define flat_session
 	  grep -q . $(5).line 2>/dev/null || echo "$(2) $(3) $(4): FAIL, no figures ($(5).log)" > $(5).line; fi;
 endef
 
-# Name the scripts' commit and a hash of each layout input of a run
+# Name the scripts' commit and a hash of each input of a run
 flat_inputs = { echo "scripts at $$(git -C $(CURDIR) rev-parse --short HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- flow/check constraints \
   || echo ', with uncommitted edits under flow/check or constraints')"; \
-  echo "input $$(cut -c1-16 $(FLAT_DIR)/grebe_auth.def.sha256) $(FLAT_TOP_LAYOUT), beside the database of the top's views"; \
-  for file in $(FLAT_PORT_LAYOUT) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_PORT_VIEW_slow) $(FLAT_PORT_VIEW_fast); do \
-  echo "input $$(sha256sum < $$file | cut -c1-16) $$file"; done; } > $(1);
+  echo "input $$(cut -c1-16 $(FLAT_DIR)/grebe_auth.def.sha256) $(FLAT_TOP_LAYOUT), written out as $(FLAT_TOP_NETLIST)"; \
+  echo "input $$(cut -c1-16 $(FLAT_DIR)/auth_port.def.sha256) $(FLAT_PORT_LAYOUT), written out as $(FLAT_PORT_NETLIST)"; \
+  for file in $(foreach corner,$(2),$(call flat_top_spef,$(corner)) $(call flat_port_spef,$(corner)) $(FLAT_PORT_VIEW_$(corner))); do \
+  if [ -r $$file ]; then echo "input $$(sha256sum < $$file | cut -c1-16) $$file"; else echo "input missing $$file"; fi; done; } > $(1);
 
 # Time each mode and corner in its own session: the top alone on the
 # partition's views, the partition alone, then the flat design
@@ -114,8 +129,8 @@ flat-timing: flat-views
 	@mkdir -p $(FLAT_DIR)/timing
 	@rm -f $(FLAT_DIR)/timing/*.line $(FLAT_DIR)/timing/*.dict $(FLAT_DIR)/timing/*.compare
 	@status=0; \
-	$(call flat_inputs,$(FLAT_DIR)/timing/inputs.txt) \
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach level,top port flat, \
+	$(call flat_inputs,$(FLAT_DIR)/timing/inputs.txt,$(FLAT_CORNERS)) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach level,top port flat, \
 	  $(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,$(level),$(mode),$(corner),$(FLAT_DIR)/timing/$(level)_$(mode)_$(corner))))) \
 	$(flat_summary); \
 	exit $$status
@@ -126,16 +141,18 @@ flat-skew: flat-views
 	@mkdir -p $(FLAT_DIR)/skew
 	@rm -f $(FLAT_DIR)/skew/*.line
 	@status=0; \
-	$(call flat_inputs,$(FLAT_DIR)/skew/inputs.txt) \
-	$(foreach corner,slow fast,$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,$(corner),$(FLAT_DIR)/skew/$(corner))) \
+	$(call flat_inputs,$(FLAT_DIR)/skew/inputs.txt,$(FLAT_CORNERS)) \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,$(corner),$(FLAT_DIR)/skew/$(corner))) \
 	$(flat_summary); \
 	exit $$status
 
-# Gather the lines of the last runs
-flat_summary = { echo "Flat timing"; cat $(FLAT_DIR)/timing/inputs.txt $(FLAT_DIR)/timing/flat_*.line \
-  $(FLAT_DIR)/timing/top_*.line $(FLAT_DIR)/timing/port_*.line; echo; \
-  echo "Flat against each level alone and its sign-off report"; cat $(FLAT_DIR)/timing/*.compare; echo; \
-  echo "Flat skew"; cat $(FLAT_DIR)/skew/inputs.txt $(FLAT_DIR)/skew/*.line; } > $(FLAT_DIR)/summary.txt 2> /dev/null; \
+# Gather the lines of the last runs, flat sessions by mode and corner
+flat_lines = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/timing/$(1)_$(mode)_$(corner).line))
+flat_summary = { echo "Flat timing on sign-off's parasitics"; cat $(FLAT_DIR)/timing/inputs.txt $(call flat_lines,flat) \
+  $(call flat_lines,top) $(call flat_lines,port); echo; \
+  echo "Flat against each level alone and its sign-off report"; cat $(patsubst %.line,%.compare,$(call flat_lines,flat)); echo; \
+  echo "Flat skew on sign-off's parasitics"; cat $(FLAT_DIR)/skew/inputs.txt $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/skew/$(corner).line); } \
+  > $(FLAT_DIR)/summary.txt 2> /dev/null; \
   echo "flat: summary in $(FLAT_DIR)/summary.txt"; cat $(FLAT_DIR)/summary.txt
 
 .PHONY: flat-summary
@@ -148,9 +165,13 @@ flat-summary:
 # are its SPEF read twice into u_port2 and never into u_port3, a SPEF that
 # is missing, a netlist whose module has another name, a netlist with one
 # leaf clock buffer taken out, and one with ten buffers put in front of
-# that leaf. The top's is a database that is missing.
+# that leaf. Sign-off's parasitics are taken from a copy of each level's
+# output: a report that names another top DEF, a partition SPEF written
+# after its report, and the partition's SPEF given as the top's. The views
+# are asked for a DEF that is missing.
 FLAT_BAD_CLOCK_BUFFER ?= clkbuf_leaf_9_core_clk
 FLAT_BAD_DELAY_CELLS  ?= 10
+FLAT_BAD_SIGNOFF       = $(FLAT_DIR)/bad/signoff
 
 # Check that a bad case failed with its message ($(1) pattern, $(2) log, $(3) case)
 define flat_expect
@@ -172,26 +193,43 @@ flat-bad: flat-views
 	    previous = "flat_bad_delay_" i } } \
 	  { print }' $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port_delayed.v
 	@sed 's/^module auth_port\b/module auth_port_renamed/' $(FLAT_PORT_NETLIST) > $(FLAT_DIR)/bad/auth_port_renamed.v
+
+# Copy the sign-off reports and link their parasitics
+	@mkdir -p $(FLAT_BAD_SIGNOFF)/grebe_auth/parasitics $(FLAT_BAD_SIGNOFF)/auth_port/parasitics
+	@for corner in $(FLAT_CORNERS); do \
+	  ln -s $(call flat_top_spef,$$corner) $(FLAT_BAD_SIGNOFF)/grebe_auth/parasitics/$$corner.spef; \
+	  ln -s $(call flat_port_spef,$$corner) $(FLAT_BAD_SIGNOFF)/auth_port/parasitics/$$corner.spef; done
+	@hash=$$(cat $(FLAT_DIR)/grebe_auth.def.sha256); \
+	sed "s/$$hash/$$(echo $$hash | rev)/" $(FLAT_TOP_REPORT) > $(FLAT_BAD_SIGNOFF)/grebe_auth/report.json; \
+	touch -r $(FLAT_TOP_REPORT) $(FLAT_BAD_SIGNOFF)/grebe_auth/report.json
+	@cp -p $(FLAT_PORT_REPORT) $(FLAT_BAD_SIGNOFF)/auth_port/report.json; \
+	touch -d "@$$(( $$(stat -L -c %Y $(call flat_port_spef,FF)) - 60 ))" $(FLAT_BAD_SIGNOFF)/auth_port/report.json
+
 	@status=0; wrong=0; \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,port,func,fast,$(FLAT_DIR)/bad/port_func_fast) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,top,func,fast,$(FLAT_DIR)/bad/top_func_fast) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/spef_path,PORT_SPEF_PATHS="u_port0 u_port1 u_port2 u_port2") \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,port,func,FF,$(FLAT_DIR)/bad/port_func_FF) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,top,func,FF,$(FLAT_DIR)/bad/top_func_FF) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/spef_path,PORT_SPEF_PATHS="u_port0 u_port1 u_port2 u_port2") \
 	$(call flat_expect,^FAIL parasitics,$(FLAT_DIR)/bad/spef_path.log,timing of a SPEF read into the wrong copy) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/spef_missing,PORT_SPEF=$(FLAT_DIR)/bad/missing.spef) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/spef_missing,PORT_SPEF=$(FLAT_BAD_SIGNOFF)/auth_port/parasitics/missing.spef) \
 	$(call flat_expect,^FAIL input,$(FLAT_DIR)/bad/spef_missing.log,timing without the partition SPEF) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/renamed,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_renamed.v) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/report_stale,TOP_SPEF=$(FLAT_BAD_SIGNOFF)/grebe_auth/parasitics/FF.spef FLAT_TOP_REPORT=$(FLAT_BAD_SIGNOFF)/grebe_auth/report.json) \
+	$(call flat_expect,^FAIL parasitics: stale .*6_final.def is,$(FLAT_DIR)/bad/report_stale.log,timing on a report of another top layout) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/spef_late,PORT_SPEF=$(FLAT_BAD_SIGNOFF)/auth_port/parasitics/FF.spef FLAT_PORT_REPORT=$(FLAT_BAD_SIGNOFF)/auth_port/report.json) \
+	$(call flat_expect,^FAIL parasitics: stale .*written after the report,$(FLAT_DIR)/bad/spef_late.log,timing on a partition SPEF newer than its report) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/spef_level,TOP_SPEF=$(call flat_port_spef,FF)) \
+	$(call flat_expect,^FAIL parasitics: stale .*not of grebe_auth,$(FLAT_DIR)/bad/spef_level.log,timing on the partition's SPEF as the top's) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/renamed,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_renamed.v) \
 	$(call flat_expect,^\[ERROR,$(FLAT_DIR)/bad/renamed.log,timing with the partition module unlinked) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,fast,$(FLAT_DIR)/bad/unclocked,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/unclocked,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
 	$(call flat_expect,^FAIL constraints,$(FLAT_DIR)/bad/unclocked.log,timing with registers left unclocked) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,slow,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,SS,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
 	$(call flat_expect,^FAIL clock,$(FLAT_DIR)/bad/clock_buffer.log,skew without $(FLAT_BAD_CLOCK_BUFFER)) \
-	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,slow,$(FLAT_DIR)/bad/clock_delay,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_delayed.v) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,SS,$(FLAT_DIR)/bad/clock_delay,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_delayed.v) \
 	$(call flat_expect,^FAIL skew,$(FLAT_DIR)/bad/clock_delay.log,skew with buffers in front of $(FLAT_BAD_CLOCK_BUFFER)) \
-	echo "flat: views of a missing top database"; \
-	TOP_ODB=$(FLAT_DIR)/bad/missing.odb TOP_NETLIST=$(FLAT_DIR)/bad/grebe_auth.v TOP_SPEF=$(FLAT_DIR)/bad/grebe_auth.spef \
-	  RCX_RULES=$(FLAT_PLATFORM)/rcx_patterns.rules \
+	echo "flat: netlist of a missing top DEF"; \
+	VIEW_DESIGN=grebe_auth VIEW_LAYOUT=$(FLAT_DIR)/bad/missing.def VIEW_LEFS="$(FLAT_LEFS) $(FLAT_PORT_LEF)" VIEW_NETLIST=$(FLAT_DIR)/bad/grebe_auth.v \
 	  $(FLAT_RUN) $(FLAT_SCRIPTS)/flat_views.tcl > $(FLAT_DIR)/bad/views.log 2>&1 \
-	  && { echo "flat: views passed without a database"; wrong=1; }; \
+	  && { echo "flat: views passed without a DEF"; wrong=1; }; \
 	tail -2 $(FLAT_DIR)/bad/views.log; \
 	if [ $$wrong -ne 0 ]; then echo "flat: a bad input passed"; exit 1; fi; \
 	echo "flat: every bad input failed as it must"

@@ -17,11 +17,86 @@ if { $level in {flat port} } {
 if { $level eq "top" } {
   lappend inputs $::env(PORT_LEF) $::env(PORT_LIB)
 }
+foreach {design file} $::env(FLAT_LAYOUT_HASHES) {
+  lappend inputs $file
+}
+if { $level in {flat top} } {
+  lappend inputs $::env(FLAT_TOP_REPORT)
+}
+if { $level in {flat port} } {
+  lappend inputs $::env(FLAT_PORT_REPORT)
+}
 foreach input $inputs {
   if { ![file readable $input] || [file size $input] == 0 } {
     puts "FAIL input: $input is missing or empty"
     exit 1
   }
+}
+
+# Read the hash of each layout that the netlists were written from
+foreach {design file} $::env(FLAT_LAYOUT_HASHES) {
+  set channel [open $file]
+  set layout_hash($design) [string trim [read $channel]]
+  close $channel
+}
+
+# Check that sign-off's parasitics belong to the layouts of the netlists
+# Sign-off extracts from the DEF that its report lists with a hash. A SPEF
+# written after that report comes from another run, even if it sits in the
+# same folder, so its age is checked as well.
+proc check_signoff { design spef report hashes } {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set named [regexp -all -inline {"([^"]+)": "([0-9a-f]{64})"} $text]
+  set stale {}
+  foreach {file hash} $hashes {
+    set listed [lmap {all key value} $named {
+      if { [file tail $key] ne [file tail $file] } { continue }
+      set value
+    }]
+    if { [llength $listed] == 0 } {
+      lappend stale "the report lists no [file tail $file]"
+    } elseif { $hash ni $listed } {
+      lappend stale "the report's [file tail $file] is [string range [lindex $listed 0] 0 15], not [string range $hash 0 15] of $file"
+    }
+  }
+  if { [file dirname [file dirname $spef]] ne [file dirname $report] } {
+    lappend stale "the SPEF is not in the folder of the report"
+  }
+  if { [file mtime $spef] > [file mtime $report] } {
+    lappend stale "the SPEF was written after the report"
+  }
+  set channel [open $spef]
+  set head [read $channel 400]
+  close $channel
+  if { ![regexp {\*DESIGN "([^"]*)"} $head -> name] || $name ne $design } {
+    lappend stale "the SPEF is not of $design"
+  }
+  foreach reason $stale {
+    puts "FAIL parasitics: stale $spef: $reason ($report)"
+  }
+  if { [llength $stale] == 0 } {
+    puts "Flat load: $spef matches $report"
+  }
+  return [llength $stale]
+}
+set stale 0
+if { $level in {flat top} } {
+  set hashes [list $::env(FLAT_TOP_LAYOUT) $layout_hash($::env(TOP_NAME))]
+  if { $level eq "top" } {
+    foreach view [list $::env(PORT_LEF) $::env(PORT_LIB)] {
+      lappend hashes $view [lindex [exec sha256sum $view] 0]
+    }
+  }
+  incr stale [check_signoff $::env(TOP_NAME) $::env(TOP_SPEF) $::env(FLAT_TOP_REPORT) $hashes]
+}
+if { $level in {flat port} } {
+  set hashes [list $::env(FLAT_PORT_LAYOUT) $layout_hash($::env(PORT_NAME))]
+  incr stale [check_signoff $::env(PORT_NAME) $::env(PORT_SPEF) $::env(FLAT_PORT_REPORT) $hashes]
+}
+if { $stale > 0 } {
+  exit 1
 }
 
 # Read the cells of the corner
@@ -120,13 +195,23 @@ foreach line [split $annotation \n] {
   if { $name eq "" || [string match Found* $name] } {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins $name]]
+  set driver [get_pins -quiet $name]
+  set outputs {}
+  if { [llength $driver] == 0 } {
+    set driver [get_ports -quiet $name]
+    set outputs [get_ports -quiet $name -filter "direction == output"]
+  }
+  if { [llength $driver] != 1 } {
+    lappend failures "parasitics: unread line of the annotation report: $line"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
   if { [llength $net] == 0 } {
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set ports [get_ports -quiet -of_objects $net]
-  if { [llength $loads] + [llength $ports] > 0 } {
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $loads] + [llength $ports] + [llength $outputs] > 0 } {
     lappend loaded $name
   }
 }

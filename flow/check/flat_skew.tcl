@@ -5,9 +5,9 @@ set instances $::env(PORT_INSTANCES)
 set limit $::env(FLAT_SKEW_MAX)
 lassign $::env(FLAT_SKEW_BUDGET) budget_ahead budget_inside budget_pins budget_top
 
-# Take the late arrival at the slow corner and the early one at the fast
-# corner, as the partition's own clock check does
-set property [expr { $corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise" }]
+# Take the late arrival at the slow and typical corners and the early one
+# at the fast corner, as the partition's own clock check does at its two
+set property [expr { $corner eq "FF" ? "arrival_min_rise" : "arrival_max_rise" }]
 
 # Name the part of the design that holds an instance
 proc part_of { name } {

@@ -136,26 +136,16 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
 
-# Read a level's sign-off figure and whether it judged the same layout
-# The report is optional, so a missing one is only named.
-proc signoff_figure { file layout hash key } {
-  if { ![file readable $file] } {
-    return ""
-  }
+# Read a level's sign-off figure
+# The load has checked that the report judged the same layout.
+proc signoff_figure { file key } {
   set channel [open $file]
   set text [read $channel]
   close $channel
   if { ![regexp "\"$key\": (-?\[0-9.eE+-\]+)" $text -> value] } {
     return ""
   }
-  if { $hash eq "" } {
-    if { ![file readable $layout] } {
-      return [list [expr { $value * 1000.0 }] "layout not found"]
-    }
-    set hash [lindex [exec sha256sum $layout] 0]
-  }
-  set same [regexp "\"\[^\"\]*[file tail $layout]\": \"$hash\"" $text]
-  return [list [expr { $value * 1000.0 }] [expr { $same ? "same layout" : "another layout" }]]
+  return [expr { $value * 1000.0 }]
 }
 
 # Compare with each level timed alone and with its sign-off report
@@ -171,16 +161,12 @@ if { $level eq "flat" } {
     set alone($name) [read $channel]
     close $channel
   }
-  set pvt [expr { $corner eq "fast" ? "FF" : "SS" }]
-  set channel [open $::env(FLAT_TOP_LAYOUT_HASH)]
-  set top_hash [string trim [read $channel]]
-  close $channel
   set rows {}
   if { [info exists alone(top)] && [info exists alone(port)] } {
     foreach check {setup hold} {
-      set key ${check}_slack_${mode}_${pvt}_ns
-      set signoff(top) [signoff_figure $::env(FLAT_TOP_REPORT) $::env(FLAT_TOP_LAYOUT) $top_hash $key]
-      set signoff(port) [signoff_figure $::env(FLAT_PORT_REPORT) $::env(FLAT_PORT_LAYOUT) "" $key]
+      set key ${check}_slack_${mode}_${corner}_ns
+      set signoff(top) [signoff_figure $::env(FLAT_TOP_REPORT) $key]
+      set signoff(port) [signoff_figure $::env(FLAT_PORT_REPORT) $key]
       foreach part [concat top $instances] {
         set whose [expr { $part eq "top" ? "top" : "port" }]
         set reference [expr { $part eq "top" ? [dict get $alone(top) ${check}_parts top] : [dict get $alone(port) ${check}_wns] }]
@@ -192,10 +178,10 @@ if { $level eq "flat" } {
         set row [format "%-5s %-5s %-5s at %-7s flat %8.1f ps, %s alone %8.1f ps (%+6.1f)" $mode $corner $check $part \
           $value $whose $reference [expr { $value - $reference }]]
         if { $signoff($whose) eq "" } {
-          append row ", no sign-off figure"
+          lappend failures "compare: no $key in the $whose's sign-off report"
         } else {
-          lassign $signoff($whose) figure same
-          append row [format ", %s sign-off %8.1f ps (%+6.1f, %s)" $whose $figure [expr { $value - $figure }] $same]
+          set figure $signoff($whose)
+          append row [format ", %s sign-off %8.1f ps (%+6.1f)" $whose $figure [expr { $value - $figure }]]
         }
         lappend rows $row
         puts "Compare $row"
