@@ -2,6 +2,7 @@
 
 module sram_256x64 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        ce,
     input  logic        we,
     input  logic [7:0]  addr,
@@ -9,10 +10,17 @@ module sram_256x64 (
     output logic [63:0] rdata
 );
 
+    // Hold the macro off during scan shift, when its inputs follow the chains
+    logic enable;
+    logic write;
+
+    assign enable = ce && !scan_en;
+    assign write = we && !scan_en;
+
     fakeram_256x64 u_macro (
         .clk     (clk),
-        .ce_in   (ce),
-        .we_in   (we),
+        .ce_in   (enable),
+        .we_in   (write),
         .addr_in (addr),
         .wd_in   (wdata),
         .rd_out  (rdata)

@@ -65,12 +65,13 @@ module auth_port #(
 
     for (genvar k = 0; k < LANES; k++) begin : u_power
         sram_256x128 u_sram (
-            .clk   (core_clk),
-            .ce    (power_ce[k]),
-            .we    (power_we[k]),
-            .addr  (power_addr[8*k+7:8*k]),
-            .wdata (power_wdata),
-            .rdata (power_rdata[128*k+127:128*k])
+            .clk     (core_clk),
+            .scan_en (scan_en),
+            .ce      (power_ce[k]),
+            .we      (power_we[k]),
+            .addr    (power_addr[8*k+7:8*k]),
+            .wdata   (power_wdata),
+            .rdata   (power_rdata[128*k+127:128*k])
         );
     end
 
@@ -82,12 +83,13 @@ module auth_port #(
     logic [127:0] window_rdata;
 
     sram_256x128 u_window (
-        .clk   (core_clk),
-        .ce    (window_ce),
-        .we    (window_we),
-        .addr  (window_addr),
-        .wdata (window_wdata),
-        .rdata (window_rdata)
+        .clk     (core_clk),
+        .scan_en (scan_en),
+        .ce      (window_ce),
+        .we      (window_we),
+        .addr    (window_addr),
+        .wdata   (window_wdata),
+        .rdata   (window_rdata)
     );
 
     // Highest sequence number and counts
@@ -98,12 +100,13 @@ module auth_port #(
     logic [63:0]  seqcnt_rdata;
 
     sram_256x64 u_seqcnt (
-        .clk   (core_clk),
-        .ce    (seqcnt_ce),
-        .we    (seqcnt_we),
-        .addr  (seqcnt_addr),
-        .wdata (seqcnt_wdata),
-        .rdata (seqcnt_rdata)
+        .clk     (core_clk),
+        .scan_en (scan_en),
+        .ce      (seqcnt_ce),
+        .we      (seqcnt_we),
+        .addr    (seqcnt_addr),
+        .wdata   (seqcnt_wdata),
+        .rdata   (seqcnt_rdata)
     );
 
     // Ingress

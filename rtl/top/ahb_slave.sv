@@ -50,6 +50,9 @@ module ahb_slave (
     logic [7:0]   access_index;
     logic         key_write;
     logic [1:0]   key_select;
+    logic [1:0]   key_held_valid;
+    logic [1:0]   key_held_select [2];
+    logic [31:0]  key_held_data [2];
     logic [31:0]  key [4];
     logic [9:0]   install_value;
     logic         install_flag;
@@ -105,9 +108,15 @@ module ahb_slave (
 
     assign status_value = {29'd0, install_error, install_busy, core_in_reset};
 
-    // Forward a key write still in its data phase
+    // Forward a key write that has not reached its register, the youngest first
     always_comb begin
         key_value = key[ahb_addr[3:2]];
+        if (key_held_valid[1] && key_held_select[1] == ahb_addr[3:2]) begin
+            key_value = key_held_data[1];
+        end
+        if (key_held_valid[0] && key_held_select[0] == ahb_addr[3:2]) begin
+            key_value = key_held_data[0];
+        end
         if (key_write && key_select == ahb_addr[3:2]) begin
             key_value = ahb_wdata;
         end
@@ -212,12 +221,16 @@ module ahb_slave (
         end
     end
 
-    // Key registers, written at the end of their data phase
+    // Key writes, held two cycles after their data phase before they reach the register. A
+    // fabric reset that the master saw before the end of the data phase reaches this slave within
+    // those cycles and drops the write, so an abandoned write's data is never stored.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             key_write <= 1'b0;
+            key_held_valid <= 2'b00;
         end else begin
             key_write <= transfer && !access_error && ahb_write && hit_key;
+            key_held_valid <= {key_held_valid[0], key_write};
         end
     end
 
@@ -227,23 +240,34 @@ module ahb_slave (
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (key_write) begin
+            key_held_select[0] <= key_select;
+            key_held_data[0] <= ahb_wdata;
+        end
+        if (key_held_valid[0]) begin
+            key_held_select[1] <= key_held_select[0];
+            key_held_data[1] <= key_held_data[0];
+        end
+    end
+
     for (genvar k = 0; k < 4; k++) begin : g_key
         logic        key_clk;
 
         clock_gate u_key_gate (
             .clk         (clk),
-            .enable      (key_write && key_select == 2'(k)),
+            .enable      (rst_n && key_held_valid[1] && key_held_select[1] == 2'(k)),
             .test_enable (scan_en),
             .gated_clk   (key_clk)
         );
 
-        logic [31:0] key_held;
+        logic [31:0] key_stored;
 
         always_ff @(posedge key_clk) begin
-            key_held <= ahb_wdata;
+            key_stored <= key_held_data[1];
         end
 
-        assign key[k] = key_held;
+        assign key[k] = key_stored;
     end
 
     // Install register and status flags

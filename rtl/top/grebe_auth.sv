@@ -320,6 +320,7 @@ module grebe_auth (
         stats_bank u_bank (
             .clk         (core_clk),
             .rst_n       (core_reset_n),
+            .scan_en     (scan_en),
             .issue_valid (bank_issue_valid[b]),
             .issue_kind  (bank_issue_kind[b]),
             .issue_addr  (bank_issue_addr[b]),

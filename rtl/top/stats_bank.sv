@@ -3,6 +3,7 @@
 module stats_bank (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         issue_valid,
     input  logic [1:0]   issue_kind,
@@ -80,12 +81,13 @@ module stats_bank (
     assign ram_wdata = second_valid ? {frames_next, octets_next} : 128'd0;
 
     sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (ram_rdata)
     );
 
     // Read data is valid in the cycle after its read
