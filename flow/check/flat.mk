@@ -18,8 +18,9 @@ FLAT_INSTANCES    ?= u_port0 u_port1 u_port2 u_port3
 FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 
 # Sign-off's output of each level: its report and the parasitics of each corner
-FLAT_SIGNOFF_TOP  ?= $(abspath $(BUILD))/signoff/grebe_auth
-FLAT_SIGNOFF_PORT ?= $(abspath $(BUILD))/signoff/auth_port
+FLAT_SIGNOFF_DIR  ?= $(abspath $(or $(SIGNOFF_OUT),$(BUILD)/signoff))
+FLAT_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF_DIR)/grebe_auth
+FLAT_SIGNOFF_PORT ?= $(FLAT_SIGNOFF_DIR)/auth_port
 FLAT_TOP_REPORT   ?= $(FLAT_SIGNOFF_TOP)/report.json
 FLAT_PORT_REPORT  ?= $(FLAT_SIGNOFF_PORT)/report.json
 FLAT_CORNERS      ?= SS TT FF
@@ -167,8 +168,9 @@ flat-summary:
 # leaf clock buffer taken out, and one with ten buffers put in front of
 # that leaf. Sign-off's parasitics are taken from a copy of each level's
 # output: a report that names another top DEF, a partition SPEF written
-# after its report, and the partition's SPEF given as the top's. The views
-# are asked for a DEF that is missing.
+# after its report, and the partition's SPEF given as the top's. The top's
+# DEF is also swapped for a copy with one wire moved after its netlist was
+# written, and the views are asked for a DEF that is missing.
 FLAT_BAD_CLOCK_BUFFER ?= clkbuf_leaf_9_core_clk
 FLAT_BAD_DELAY_CELLS  ?= 10
 FLAT_BAD_SIGNOFF       = $(FLAT_DIR)/bad/signoff
@@ -202,6 +204,7 @@ flat-bad: flat-views
 	@hash=$$(cat $(FLAT_DIR)/grebe_auth.def.sha256); \
 	sed "s/$$hash/$$(echo $$hash | rev)/" $(FLAT_TOP_REPORT) > $(FLAT_BAD_SIGNOFF)/grebe_auth/report.json; \
 	touch -r $(FLAT_TOP_REPORT) $(FLAT_BAD_SIGNOFF)/grebe_auth/report.json
+	@awk '!done && /^ *\+ ROUTED M2 \( [0-9]+ [0-9]+ \)/ { $$5 = $$5 + 36; done = 1 } { print }' $(FLAT_TOP_LAYOUT) > $(FLAT_DIR)/bad/grebe_auth_moved.def
 	@cp -p $(FLAT_PORT_REPORT) $(FLAT_BAD_SIGNOFF)/auth_port/report.json; \
 	touch -d "@$$(( $$(stat -L -c %Y $(call flat_port_spef,FF)) - 60 ))" $(FLAT_BAD_SIGNOFF)/auth_port/report.json
 
@@ -218,6 +221,8 @@ flat-bad: flat-views
 	$(call flat_expect,^FAIL parasitics: stale .*written after the report,$(FLAT_DIR)/bad/spef_late.log,timing on a partition SPEF newer than its report) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/spef_level,TOP_SPEF=$(call flat_port_spef,FF)) \
 	$(call flat_expect,^FAIL parasitics: stale .*not of grebe_auth,$(FLAT_DIR)/bad/spef_level.log,timing on the partition's SPEF as the top's) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/layout_moved,FLAT_TOP_LAYOUT=$(FLAT_DIR)/bad/grebe_auth_moved.def) \
+	$(call flat_expect,^FAIL input: .* is not the DEF,$(FLAT_DIR)/bad/layout_moved.log,timing after the top's DEF changed) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/renamed,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_renamed.v) \
 	$(call flat_expect,^\[ERROR,$(FLAT_DIR)/bad/renamed.log,timing with the partition module unlinked) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/unclocked,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \

@@ -34,10 +34,23 @@ foreach input $inputs {
 }
 
 # Read the hash of each layout that the netlists were written from
+# A layout that changed since then fails, as make can miss a DEF copied
+# in with an older date.
 foreach {design file} $::env(FLAT_LAYOUT_HASHES) {
   set channel [open $file]
   set layout_hash($design) [string trim [read $channel]]
   close $channel
+}
+foreach {design layout} [list $::env(TOP_NAME) $::env(FLAT_TOP_LAYOUT) $::env(PORT_NAME) $::env(FLAT_PORT_LAYOUT)] {
+  if { ![file readable $layout] } {
+    puts "FAIL input: $layout is missing"
+    exit 1
+  }
+  set hash [lindex [exec sha256sum $layout] 0]
+  if { $hash ne $layout_hash($design) } {
+    puts "FAIL input: $layout is not the DEF that the netlist of $design was written from ([string range $hash 0 15], not [string range $layout_hash($design) 0 15]); write the netlists again"
+    exit 1
+  }
 }
 
 # Check that sign-off's parasitics belong to the layouts of the netlists
@@ -61,7 +74,7 @@ proc check_signoff { design spef report hashes } {
       lappend stale "the report's [file tail $file] is [string range [lindex $listed 0] 0 15], not [string range $hash 0 15] of $file"
     }
   }
-  if { [file dirname [file dirname $spef]] ne [file dirname $report] } {
+  if { [file dirname [file dirname [file normalize $spef]]] ne [file dirname [file normalize $report]] } {
     lappend stale "the SPEF is not in the folder of the report"
   }
   if { [file mtime $spef] > [file mtime $report] } {
