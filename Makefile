@@ -27,6 +27,9 @@ include flow/grebe_auth/flow.mk
 include flow/check/flat.mk
 include flow/check/targets.mk
 
+# IR drop of both levels together against the requirement
+include flow/check/ir.mk
+
 # Continuous integration: function checks, the partition through global
 # placement with its floorplan and scan check, equivalence of that netlist,
 # and the early constraint check of each level
@@ -72,6 +75,7 @@ signoff-checks:
 	$(MAKE) targets
 	$(MAKE) ir-maps IR_LEVEL=auth_port
 	$(MAKE) ir-maps IR_LEVEL=grebe_auth
+	$(MAKE) ir-total
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and
 # constraints, with a checksum list

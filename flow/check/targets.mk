@@ -138,7 +138,7 @@ targets-input-bad: $(TARGETS_BAD)/auth_port_cut.def
 targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
 	$(call targets_run,auth_port,$(TARGETS_BAD)/unrouted.txt,wire_layers,$(call targets_port,$<,$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef))
 
-targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad
+targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad ir-total-bad
 
 # IR drop maps from a sign-off output folder
 # The die comes from the level's floorplan settings and the caption's limit
