@@ -17,6 +17,7 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/grebe_auth.func.sdc
 PORT_LEF      ?= $(PROJECT_DIR)/build/auth_port/results/auth_port.lef
 PORT_LIB      ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.lib
 PORT_LIB_FAST ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.lib
+PORT_LIB_TYPICAL ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_typical.lib
 
 # Libraries
 # The flops and clock buffers come from the first Vt named.
@@ -30,6 +31,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_LIB
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_LIB_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_LIB_TYPICAL)
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
@@ -103,10 +105,12 @@ export PLACE_DENSITY          = 0.65
 # the slow corner, where the stock clusters spread them over 30 ps. The
 # banks leave the tree while it is built and then hang on it 15 to 30 ps
 # ahead of the registers at the slow corner, within the macro tap of the
-# skew budget. Each partition's pin is delayed until its ports' setup and
-# hold slacks are balanced. The constraints are read again on the built
-# tree, so that the port budgets count from the registers' mean clock
-# arrival.
+# skew budget. Each partition's pin is delayed so that the partition's
+# registers, by the latency that its views were written with, meet the
+# mean arrival of the top's registers at both corners. The chain's buffers
+# are the sizes that the tree's leaves use, which the partition's latency
+# assumes. The constraints are read again on the built tree, so that the
+# port budgets count from the registers' mean clock arrival.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_detach.tcl
 export CTS_CLUSTER_DIAMETER   = 30
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
@@ -114,7 +118,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS        = $(SDC_FILE)
 export BANK_CLOCK_LEAD        = 15 30
 export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export PORT_CLOCK_BUFFERS     = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PORT_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export SCAN_OUT_HOLD_BUFFER   = BUFx2_ASAP7_75t_L
+export PORT_CLOCK_SLOW        = $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock
+export PORT_CLOCK_FAST        = $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.clock
 export HOLD_SLACK_MARGIN      = 10
 
 # Routing

@@ -21,3 +21,10 @@ foreach inst [lsort -command { apply { { a b } { string compare [$a getName] [$b
 if { $index != 4 } {
   utl::error FLW 951 "Expected 4 statistics banks, found $index"
 }
+
+# Estimate clock wires as routed
+# The platform's clock wire is 51 ohm/um, but the routed tree of the top
+# runs mostly on M4 to M7 at about 22 ohm/um and 0.17 fF/um, so the builder
+# balanced the long trunks to the band against a slower wire than they
+# have. M4's figures are the nearest.
+set_wire_rc -clock -layer M4

@@ -65,56 +65,48 @@ set fast_earliest [lindex [arrival_range $arrivals 1] 0]
 puts [format "Bank clocks: %d registers clocked from %.1f to %.1f ps at the slow corner" \
   [llength $arrivals] $earliest $latest]
 
-# Return the worst setup and hold slack of a list of pins
-proc worst_slacks { pins } {
-  set setup 1e9
-  set hold 1e9
-  foreach pin $pins {
-    set setup [expr { min($setup, [get_property $pin slack_max]) }]
-    set hold [expr { min($hold, [get_property $pin slack_min]) }]
+# Read the partition's register clock latency at each corner
+# Each line of the files written with the partition's views gives the
+# latest, mean and earliest late arrival, then the same of the early one.
+proc partition_latency { file } {
+  set channel [open $file]
+  set line [gets $channel]
+  close $channel
+  if { ![regexp {^core_clk registers \d+ late \S+ (\S+) \S+ early \S+ (\S+) \S+$} $line match late early] } {
+    utl::error FLW 954 "No core_clk latency in $file"
   }
-  return [list $setup $hold]
+  return [list $late $early]
+}
+set slow_latency [lindex [partition_latency $::env(PORT_CLOCK_SLOW)] 0]
+set fast_latency [lindex [partition_latency $::env(PORT_CLOCK_FAST)] 1]
+
+# Return the mean of a list
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
-# Delay each partition's clock until its ports are balanced
-# The tree builder balances a partition's pin by the latest sink in its
-# view, which leaves the partition's registers ahead of the top's. The
-# partition's port budgets count from the mean of its own registers, which
-# the view does not give, so the delay is found by timing instead: a chain
-# of buffers at the pin is sized for the best of the worst setup and the
-# worst hold slack at the partition's inputs and the top's outputs that it
-# drives, through their port buffers. Both corners count, with scan_en low as in the functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Delay each partition's clock to the partitions' insertion delay
+# The tree builder takes a partition's pin as a sink with no latency behind
+# it, so it lands far ahead of the top's registers. A chain of buffers at
+# the pin brings the partition's registers, on average, to the mean arrival
+# of the top's registers at both corners: the pin's target is that mean less
+# the partition's own mean latency. Every chain of one to six buffers of each
+# size is timed, and the one with the smaller worse error of the two
+# corners is kept.
+set slow_target [expr { [mean [lmap item $arrivals { lindex $item 0 }]] - $slow_latency }]
+set fast_target [expr { [mean [lmap item $arrivals { lindex $item 1 }]] - $fast_latency }]
+puts [format "Partition clocks: pin targets %.1f ps (slow), %.1f ps (fast), partition latency %.1f and %.1f ps" \
+  $slow_target $fast_target $slow_latency $fast_latency]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "auth_port" } {
     continue
   }
   set name "[$inst getName]/core_clk"
   set pin [$inst findITerm core_clk]
-  set ends {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$iterm isClocked] } {
-      continue
-    }
-    if { [$iterm isInputSignal] } {
-      lappend ends [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    } else {
-      set nets [list $net]
-      foreach load [$net getITerms] {
-        if { [$load isInputSignal] && [string match port_buf_* [[$load getInst] getName]] } {
-          lappend nets [[[$load getInst] findITerm Y] getNet]
-        }
-      }
-      foreach output_net $nets {
-        foreach port [$output_net getBTerms] {
-          lappend ends [get_ports [$port getName]]
-        }
-      }
-    }
-  }
-  lassign [worst_slacks $ends] setup hold
-  set best [list [expr { min($setup, $hold) }] 0 "" [get_property [get_pins $name] arrival_max_rise] $setup $hold]
+  set slow_arrival [get_property [get_pins $name] arrival_max_rise]
+  set fast_arrival [get_property [get_pins $name] arrival_min_rise]
+  set best [list [expr { max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target)) }] 0 "" \
+    $slow_arrival $fast_arrival]
 
   # Try chains of one to six buffers of each size
   set tree_net [$pin getNet]
@@ -135,16 +127,17 @@ foreach inst [$block getInsts] {
         $buffer swapMaster [$master_db findMaster $size]
       }
       estimate_parasitics -placement
-      lassign [worst_slacks $ends] setup hold
-      if { min($setup, $hold) > [lindex $best 0] } {
-        set best [list [expr { min($setup, $hold) }] $length $size \
-          [get_property [get_pins $name] arrival_max_rise] $setup $hold]
+      set slow_arrival [get_property [get_pins $name] arrival_max_rise]
+      set fast_arrival [get_property [get_pins $name] arrival_min_rise]
+      set error [expr { max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target)) }]
+      if { $error < [lindex $best 0] } {
+        set best [list $error $length $size $slow_arrival $fast_arrival]
       }
     }
   }
 
   # Keep the best chain, or none
-  lassign $best score length size reached setup hold
+  lassign $best error length size slow_arrival fast_arrival
   foreach buffer [lrange $chain $length end] {
     [$buffer findITerm A] disconnect
     [$buffer findITerm Y] disconnect
@@ -166,10 +159,9 @@ foreach inst [$block getInsts] {
       odb::dbNet_destroy $net
     }
   }
-  puts [format "Partition clocks: %s behind %d buffers %s at %.1f ps (slow), ports %.1f ps setup, %.1f ps hold" \
-    $name $length $size $reached $setup $hold]
+  puts [format "Partition clocks: %s behind %d buffers %s at %.1f ps (slow), %.1f ps (fast), %.1f ps off target" \
+    $name $length $size $slow_arrival $fast_arrival $error]
 }
-unset_case_analysis [get_ports scan_en]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -317,6 +309,54 @@ foreach net [$block getNets] {
   }
 }
 puts "Egress wires: $egress kept out of repair"
+
+# Put one buffer ahead of each scan output's port buffer
+# In functional mode a scan output's hold counts from the top's mean clock
+# arrival, taken late at FF, against the partition's early one, which left
+# under 1 ps once the partitions meet the top's registers. The flow's own
+# hold repair mixes the two corners in the reference's latency and fitted
+# nine buffers there, which broke setup, so the wires stay out of repair and
+# get one buffer here: about 10 ps at FF, of some 200 ps of setup room.
+set scan_holds 0
+foreach port_buffer [$block getInsts] {
+  if { ![string match port_buf_scan_out_* [$port_buffer getName]] } {
+    continue
+  }
+  set input [$port_buffer findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "auth_port" } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set hold [odb::dbInst_create $block [$master_db findMaster $::env(SCAN_OUT_HOLD_BUFFER)] \
+    "[$port_buffer getName]_hold"]
+  lassign [$input getAvgXY] found x y
+  $hold setLocation [expr { int($x) }] [expr { int($y) }]
+  $hold setPlacementStatus PLACED
+  set hold_net [odb::dbNet_create $block "[$port_buffer getName]_hold"]
+  set kept [$port_buffer isDoNotTouch]
+  set net_kept [$net isDoNotTouch]
+  $port_buffer setDoNotTouch 0
+  $net setDoNotTouch 0
+  $input disconnect
+  $input connect $hold_net
+  $port_buffer setDoNotTouch $kept
+  [$hold findITerm A] connect $net
+  $net setDoNotTouch $net_kept
+  [$hold findITerm Y] connect $hold_net
+  $hold_net setDoNotTouch 1
+  $hold setDoNotTouch 1
+  incr scan_holds
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "Scan outputs: $scan_holds hold buffers"
 
 # Repair setup, then hold
 # The constraints time no hold from scan_en, so the hold repair works on the

@@ -18,7 +18,10 @@ TOP_SDC      ?= $(CURDIR)/constraints/grebe_auth.func.sdc
 PORT_LEF     ?= $(CURDIR)/build/auth_port/results/auth_port.lef
 PORT_LIB     ?= $(CURDIR)/build/auth_port/results/auth_port_slow.lib
 PORT_LIB_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.lib
+PORT_LIB_TYPICAL ?= $(CURDIR)/build/auth_port/results/auth_port_typical.lib
 PORT_GDS     ?= $(CURDIR)/build/auth_port/results/6_final.gds
+PORT_CLOCK_SLOW ?= $(CURDIR)/build/auth_port/results/auth_port_slow.clock
+PORT_CLOCK_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.clock
 
 # The platform's own list is replaced on the command line because its
 # config.mk overwrites a design's. SDF* stays usable for the scan flops.
@@ -37,7 +40,7 @@ TOP_ORFS = $(top_cts_env) taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f
   LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) PORT_GDS=$(PORT_GDS) \
+  PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) PORT_LIB_TYPICAL=$(PORT_LIB_TYPICAL) PORT_GDS=$(PORT_GDS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(TOP_EXTRA)
 
@@ -130,7 +133,7 @@ top_timing = TIMING_STAGE="$(1)" $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tc
 
 .PHONY: cts-grebe_auth
 cts-grebe_auth: place-grebe_auth
-	@STAGE_SETTINGS='$(TOP_CTS_ARGS)' $(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl,do-4_cts)
+	@STAGE_SETTINGS='$(TOP_CTS_ARGS)' $(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl $(PORT_CLOCK_SLOW) $(PORT_CLOCK_FAST),do-4_cts)
 	@grep "^Bank clocks\|^Clock skew" $(TOP_LOGS)/4_1_cts.log
 	@$(call top_timing,4_cts 4_cts placement,4_timing)
 
@@ -151,9 +154,7 @@ final-grebe_auth: route-grebe_auth
 	@$(call top_timing,6_final 6_final extracted,6_timing)
 
 # Views of the top for chip integration, one corner a session
-# The typical corner has no partition view at the top, so the top's views
-# are the slow and fast ones.
-TOP_CORNERS_ABSTRACT := slow fast
+TOP_CORNERS_ABSTRACT := slow fast typical
 
 .PHONY: abstract-grebe_auth
 abstract-grebe_auth: final-grebe_auth
