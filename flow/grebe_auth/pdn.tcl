@@ -25,9 +25,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 1.0
 
 # Add the M8 mesh
-# Straps of 1.6 um need 1.0 um of spacing on M8, so a rail pair repeats
-# every 5.2 um.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.4 \
+# M8 carries each partition's current sideways to the bump columns of its
+# rail, 100 um apart, and the drop peaks midway between them. The straps
+# take M8's widest wire, 2.0 um, with the 1.0 um of spacing that it needs,
+# so a rail pair repeats every 6.0 um and covers two thirds of the layer.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.4 \
   -extend_to_boundary
 
 # Add the M9 straps under each bump column
