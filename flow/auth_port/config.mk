@@ -65,6 +65,7 @@ export SCAN_PORT_SIDE       = south
 export SCAN_CHAIN_MAX_FLOPS = 600
 export SCAN_SYNC_PATTERN    = *stage1*
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_LOGIC_BUFFER = BUFx4_ASAP7_75t_L
 
 export PRE_RESIZE_TCL        = $(COMMON_DIR)/scan_enable_release.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/place_repair.tcl

@@ -202,5 +202,30 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 puts "Scan stitch: scan_en drives $chain_count chain buffers"
 
+# Put the other loads of scan_en behind a buffer of their own
+# The clock gates' test enables and the memories' hold-off logic read
+# scan_en too, and a port must meet logic through a buffer. A level whose
+# ports get buffers of their own later leaves SCAN_ENABLE_LOGIC_BUFFER unset.
+if { [info exists ::env(SCAN_ENABLE_LOGIC_BUFFER)] } {
+  set others {}
+  foreach iterm [$enable_net getITerms] {
+    if { [$iterm isInputSignal] && ![string match scan_en_chain*_buf [[$iterm getInst] getName]] } {
+      lappend others $iterm
+    }
+  }
+  set logic_net [odb::dbNet_create $block scan_en_logic]
+  set logic_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_LOGIC_BUFFER)] \
+    scan_en_chain_logic_buf]
+  [$logic_buffer findITerm A] connect $enable_net
+  [$logic_buffer findITerm Y] connect $logic_net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  place_at_centre $logic_buffer [lmap iterm $others { $iterm getInst }]
+  $logic_buffer setDoNotTouch 1
+  puts "Scan stitch: scan_en drives [llength $others] other loads through scan_en_chain_logic_buf"
+}
+
 # Connect the new buffers to the supplies
 global_connect
