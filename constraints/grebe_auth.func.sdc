@@ -7,7 +7,7 @@ set core_setup_uncertainty 27
 set fabric_setup_uncertainty 60
 set hold_uncertainty 8
 set crossing_bound 888
-set partition_latency 272
+set memory_latency 249
 set ingress_input 355
 set egress_output 444
 set ahb_input 1000
@@ -107,10 +107,12 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Bound scan_en's route to the partitions so that route and partition tree together
-# stay inside that bound. A partition's view gives its tree as a setup time against
-# its clock pin, which is shorter by the partition's clock latency (272 ps at SS in
-# its routed layout), so the route's bound is one core period less that latency.
-set_max_delay [expr { $crossing_bound - $partition_latency }] -ignore_clock_latency \
+# stay inside that bound. A partition's view gives its scan_en tree as a setup time
+# against its clock pin, set by the memory enables, which take scan_en to hold the
+# memories off in shift. That setup time is shorter by the memories' clock latency
+# (249 ps at SS for the earliest in the routed partition), so the route's bound is one
+# core period less that latency. Flat timing checks the whole path to every endpoint.
+set_max_delay [expr { $crossing_bound - $memory_latency }] -ignore_clock_latency \
     -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 
 # Both resets are asserted asynchronously and released through a reset synchronizer,
