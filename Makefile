@@ -77,24 +77,50 @@ signoff-checks:
 	$(MAKE) ir-maps IR_LEVEL=grebe_auth
 	$(MAKE) ir-total
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and
-# constraints, with a checksum list
+# Hand-off constraints of one level, each mode written by the timer on the
+# routed design, so that every port budget's reference is a pin and the file
+# reads without the sign-off command's helper. The driving cells lose the
+# name of the slow library that the timer writes, and a second session with
+# only the fast libraries reads the file back
+# ($(1) level, $(2) results folder, $(3) flow command, $(4) mode)
+define handoff_sdc
+	: > $(2)/handoff_none.sdc
+	ODB_FILE=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_MODE=$(4) \
+	  HANDOFF_SOURCE=$(CURDIR)/constraints/$(1).$(4).sdc HANDOFF_SDC=$(2)/$(1).$(4).sdc \
+	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(4) > /dev/null
+	sed -i '/^set_driving_cell/s/ -library [^ ]*//' $(2)/$(1).$(4).sdc
+	! grep -n -e '^source' -e 'at_mean_arrival' -e 'clock_arrival' -e '-library' $(2)/$(1).$(4).sdc
+	ODB_FILE=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_SDC=$(2)/$(1).$(4).sdc \
+	  $(3) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_$(4) \
+	  > $(2)/handoff_check_$(4).log 2>&1 || { tail -20 $(2)/handoff_check_$(4).log; exit 1; }
+	! grep -E '^\[(ERROR|WARNING [A-Z]+-[0-9]+)\]' $(2)/handoff_check_$(4).log
+	grep -E '^(worst slack|Hand-off)' $(2)/handoff_check_$(4).log
+endef
+
+handoff-sdc: abstract-auth_port abstract-grebe_auth
+	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(call auth_port_orfs,$(AUTH_PORT_BUILD),),func)
+	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(call auth_port_orfs,$(AUTH_PORT_BUILD),),shift)
+	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(TOP_ORFS),func)
+	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(TOP_ORFS),shift)
+
+# Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, parasitics and the constraints of each mode, with a checksum list
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PORT := $(BUILD)/auth_port/results
 HANDOFF_TOP := $(BUILD)/grebe_auth/results
 
-handoff: abstract-auth_port abstract-grebe_auth
+handoff: handoff-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/auth_port $(HANDOFF)/grebe_auth
 	cd $(HANDOFF_PORT) && cp 6_final.gds 6_final.v 6_final.spef auth_port.lef \
-	  auth_port_slow.lib auth_port_fast.lib auth_port_typical.lib $(CURDIR)/$(HANDOFF)/auth_port/
-	cp constraints/auth_port.func.sdc constraints/auth_port.shift.sdc $(HANDOFF)/auth_port/
+	  auth_port_slow.lib auth_port_fast.lib auth_port_typical.lib \
+	  auth_port.func.sdc auth_port.shift.sdc $(CURDIR)/$(HANDOFF)/auth_port/
 	cd $(HANDOFF_TOP) && cp 6_final.gds 6_final.v 6_final.spef grebe_auth.lef \
-	  grebe_auth_slow.lib grebe_auth_fast.lib $(CURDIR)/$(HANDOFF)/grebe_auth/
-	cp constraints/grebe_auth.func.sdc constraints/grebe_auth.shift.sdc $(HANDOFF)/grebe_auth/
+	  grebe_auth_slow.lib grebe_auth_fast.lib grebe_auth_typical.lib \
+	  grebe_auth.func.sdc grebe_auth.shift.sdc $(CURDIR)/$(HANDOFF)/grebe_auth/
 	cd $(HANDOFF) && for level in auth_port grebe_auth; do \
 	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
 	  mv $$level/6_final.spef $$level/$$level.spef; done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-.PHONY: help test test-function test-flow test-early signoff signoff-checks handoff
+.PHONY: help test test-function test-flow test-early signoff signoff-checks handoff handoff-sdc
