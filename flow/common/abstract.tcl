@@ -22,7 +22,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 puts "Abstract: wrote $::env(DESIGN_NAME)_$corner.lib"
 
-# Write the clock latency of the registers and memories
+# Write the clock latency of the registers and macros
 # The top builds its tree so that each partition's registers meet its own at
 # this corner. The clock port is driven by the size of buffer that the top's
 # tree puts at a partition's pin, because the slew there moves the latency:
@@ -37,13 +37,13 @@ foreach clock [all_clocks] {
 set latency_file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
 foreach clock [all_clocks] {
   set port [lindex [get_property $clock sources] 0]
-  set sinks [dict create registers {} memories {}]
+  set sinks [dict create registers {} macros {}]
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
     set inst [$pin instance]
     if { 1 in [lmap out [get_pins -of_objects $inst -filter "direction == output"] { sta::is_clock $out }] } {
       continue
     }
-    set kind [expr { [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock] ? "memories" : "registers" }]
+    set kind [expr { [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock] ? "macros" : "registers" }]
     dict lappend sinks $kind [list [expr { [get_property $pin arrival_max_rise] - [get_property $port arrival_max_rise] }] \
       [expr { [get_property $pin arrival_min_rise] - [get_property $port arrival_min_rise] }]]
   }
