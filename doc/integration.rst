@@ -16,12 +16,14 @@ a copy from its hand-off views, without reading the RTL. What the ports do
 is in the interface document, and how the design works is in the
 specification.
 
-Every figure below names the run that gave it. The runs of record are the
-top's run 20 and the partition's run 8, which passed sign-off (run records
-"grebe_auth sign-off runs" and "auth_port sign-off runs"). The figures will
-be refreshed from the release runs. The memories have an abstract view
-with typical timing only, so every figure that involves them is an
-estimate (see Memories).
+Every figure below names the run that gave it. The figures are still those
+of top sign-off run 20 and partition sign-off run 8, which passed sign-off
+(run records "grebe_auth sign-off runs" and "auth_port sign-off runs").
+Their layouts predate the RTL frozen at commit 935e404 (specification,
+"RTL freeze and outline"), which holds every memory off in scan shift and
+drops a ``KEY`` write that a fabric reset meets. The memories have an
+abstract view with typical timing only, so every figure that involves them
+is an estimate (see Memories).
 
 Hand-off views
 --------------
@@ -93,16 +95,41 @@ ASAP7 libraries:
 ASAP7 has one set of wire RC, so each level has one SPEF for every corner.
 To time a copy flat, read ``grebe_auth.v`` and ``auth_port.v``, the top's
 SPEF, and the partition's SPEF once for each of ``u_port0`` to ``u_port3``
-(``read_spef -path``).
+(``read_spef -path``). The project's own flat timing (``make flat-timing
+flat-skew``) does the same on the parasitics that sign-off extracted, at
+SS, TT and FF.
 
-The hand-off SDC of each mode is written by the static timer from the
-project's constraints after the clock tree is built, with the reference
-of every port delay resolved to a register clock pin. It therefore reads
-without the sign-off command's own SDC procedures. Use it when you time a
-copy on its netlist and SPEF. When you time the chip on the Liberty views
-instead, the arcs give each port's setup, hold and output delay against
-the clock pin, and the port budgets (see Port timing) let you check the
-result.
+The hand-off SDC of each mode is written by the static timer on the routed
+design (``make handoff-sdc``, which ``make handoff`` runs first). The timer
+reads the project's constraints on the built tree with the extracted
+parasitics, so the reference of every port budget is resolved to a
+``-reference_pin`` on a register clock pin inside the block. The driving
+cells name no library, and each file is read back alone in a session with
+the fast libraries only, which must report no error or warning. The file
+therefore reads without the sign-off command's own SDC procedures. The
+functional file holds ``scan_en`` at 0 by case analysis, as sign-off times
+that mode.
+
+Because a ``-reference_pin`` names a pin inside the block, the hand-off
+SDC needs the block's netlist. Use it when you time a copy on its netlist
+and SPEF, alone or flat in the chip. When you time the chip on the Liberty
+views instead, the SDC does not apply. The budgets are then the numbers in
+the port budget table (see Port timing), counted from the mean clock
+arrival at the block's registers (see Insertion delay), and the views'
+arcs give each port's setup, hold and output delay against the clock pin.
+
+``make abstract-auth_port`` and ``make abstract-grebe_auth`` also write
+each level's clock latency at each corner beside its views, as
+``auth_port_slow.clock``, ``auth_port_typical.clock`` and
+``auth_port_fast.clock`` in ``build/auth_port/results``, and the same
+three ``grebe_auth_*.clock`` files in ``build/grebe_auth/results``.
+``make handoff`` does not copy them, so take them from those folders. Each
+line gives one clock and one kind of sink (``registers`` or
+``memories``), the number of sinks, then the earliest, mean and latest
+late latency and the same three of the early latency, in ps from the
+level's clock pin with a ``BUFx6f_ASAP7_75t_L`` driving it. Clock gates
+are left out. The top's files give the insertion delay of ``core_clk`` and
+``fabric_clk`` at SS, TT and FF (see Insertion delay).
 
 Outline and placement
 ---------------------
@@ -269,8 +296,10 @@ that row.
 
 Under each bump column the block has 7 M9 straps of 1.6 um at a 2.8 um
 pitch, from x - 9.2 to x + 9.2 um around the column, running the full
-height of the die. An M8 mesh of 1.6 um straps runs the full width, VSS
-centred at y = 0.94 + 5.2k um and VDD at y = 3.54 + 5.2k um (k = 0 to 23).
+height of the die. An M8 mesh of 2.0 um straps at a 6.0 um pair pitch runs
+the full width, VDD centred at y = 3.94 + 6k um and VSS at y = 6.94 + 6k um
+(k = 0 to 19). This is the grid of the frozen RTL's layout. The grid of top
+run 20 had 1.6 um M8 straps at a 5.2 um pair pitch.
 M7 straps at a 5.4 um pitch land on the partitions' M6 supply straps. The
 specification's top floorplan section, Power grid and bumps, gives the
 lower layers.
@@ -353,12 +382,40 @@ figures rest on the memories' assumed power and are estimates.
 Drop left for the chip's grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. note::
+The requirement binds the two levels together. ``make ir-total`` adds, for
+each rail, the top's drop at each partition's supply node to the
+partition's own worst drop, and takes the top's own cells with the top's
+drop alone. Static drop is linear in the current, so it scales the sum by
+1.2 and holds it against the requirement's 3%. On partition sign-off
+run 8 and top sign-off run 20:
 
-   Open. The drop that the chip's grid may add ahead of the bumps, for
-   each rail, is not stated yet. It is the 2.5% at the virus power less
-   the drops of the two levels above, and it will be given here for VDD
-   and VSS with the runs it comes from.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst place
+     - top
+     - partition
+     - sum at 1.2 times
+     - left for the chip
+   * - VDD
+     - ``u_port0``
+     - 13.878 mV
+     - 1.065 mV
+     - 17.932 mV, 2.562%
+     - 0.438 points, 3.068 mV
+   * - VSS
+     - ``u_port1``
+     - 12.197 mV
+     - 1.249 mV
+     - 16.135 mV, 2.305%
+     - 0.695 points, 4.865 mV
+
+The block's figures assume ideal supplies at its bumps. The chip's own
+grid and package may add, at each of the block's bumps, at most the
+requirement's 3% less the block's worst figure at 1.2 times the virus
+power. That is the last column, counted at 1.2 times the block's virus
+current.
 
 Clocks
 ------
@@ -422,9 +479,13 @@ the registers on port paths, from the level's clock pin. Sign-off gives:
      - 152.3
      - sign-off of partition run 8
 
-The top's tree feeds each partition's clock pin early by the partition's
-own latency, 272 ps at SS in its views, so that the partitions' registers
-and the top's registers are clocked together. The project's flat check
+The top's tree is built to the partitions' insertion delay (specification,
+top floorplan, "Clock tree"). Each partition pin gets a chain of leaf-size
+buffers that brings the partition's registers, at the latency of its
+``.clock`` files, nearest the mean arrival of the top's registers at both
+SS and FF. Top run 20 predates this. Its tree fed each partition's clock
+pin early by the partition's latency of 272 ps at SS, with the pins
+delayed only to balance the port slacks. The project's flat check
 (``make flat-skew`` on top run 20) reads every clock pin through the
 hierarchy, from the top's ``core_clk`` pin:
 
@@ -568,9 +629,12 @@ which are the specification's limits:
 released through a reset synchronizer, so they need no timing relation to
 any clock at the pin. Inside the block their route to the synchronizer is
 bounded to 888 ps from the pin. ``scan_en`` likewise has a bound of 888 ps
-from its pin to every scan flop and clock gate of both domains, and no
-hold check, because it may change only while both clocks are stopped (see
-Scan).
+from its pin to every scan flop, clock gate and memory enable of both
+domains, and no hold check, because it may change only while both clocks
+are stopped (see Scan). Inside the top, its route to the partitions'
+``scan_en`` pins is bounded to 639 ps, which is 888 ps less the 249 ps of
+clock latency of the partition's earliest memory at SS, so that route and
+partition tree together stay within the 888 ps.
 
 The sign-off results of the runs of record at the ports:
 
@@ -646,7 +710,9 @@ document, Clocks and resets, gives what each reset does. In short:
      - 8 ``fabric_clk`` cycles
      - Resets the AHB-Lite slave, apart from its key registers, and the
        fabric half of the crossing. Nothing in the core domain changes, and
-       a command already handed over completes with its result dropped.
+       a command already handed over completes with its result dropped. A
+       ``KEY`` write whose address or data phase is under way when the
+       reset falls is dropped, and the register keeps its value.
 
 A raw reset of N cycles holds its domain in reset for about N + 2 cycles.
 Partition p enters reset p + 1 core cycles after the top and leaves it
@@ -767,7 +833,10 @@ Shift protocol:
   because of this rule, and the scan shift simulation fails on a clock
   edge within one shift period of a change.
 * While ``scan_en`` is high, every memory's chip enable and write enable
-  are held inactive, so a shift never writes or reads a memory.
+  are held inactive at both levels, so a shift never writes or reads a
+  memory and the memories keep their contents (interface document, Clocks
+  and resets). The scan shift simulation of each level fails on a macro
+  whose enable is 1 or unknown in a cycle with ``scan_en`` high.
 
 The memories are not on any chain and have no built-in self-test. No
 capture mode is constrained. Capture with ``test_mode`` high and
@@ -823,8 +892,6 @@ These limits and open items remain:
   clock pins spread 23.8 ps against 20 ps (``make flat-skew`` on top run
   20). The total of 83.6 ps is within the 100 ps limit.
 * The top's VDD drop leaves 0.12 points of its 2.1% share.
-* A KEY write taken in the first two fabric cycles of a fabric reset still
-  stores the stale bus data (the specification, Register behaviour).
 * Three mutants survive at each level. The specification's verification
   section gives each with its reason.
 * The sign-off DRC deck ran on 195 of the top's 975 windows and 39 of the
@@ -833,6 +900,4 @@ These limits and open items remain:
   rules.
 * The views of runs 20 and 8 predate the memories' hold-off in shift. In
   their netlists the memories are enabled, with unknown addresses, while
-  the chains shift, so the scan shift simulation fails on them until the
-  views are rebuilt.
-* The drop left for the chip's grid is not stated yet (see Power).
+  the chains shift, so the scan shift simulation fails on them.
