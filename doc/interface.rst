@@ -64,6 +64,13 @@ last shift pulse and the capture pulses. The design then needs no hold
 check on ``scan_en``, and the constraints time none. Its settling time is
 still bounded to one core period from the pin.
 
+While ``scan_en`` is high every SRAM is held off: no macro's chip enable
+or write enable is active in any cycle of a shift, at either level, so a
+shift neither reads nor writes the memories and keeps their contents. The
+memories' outputs hold the last word read before the shift. The scan shift
+simulation of each level fails on a macro whose enable is 1 or unknown
+while ``scan_en`` is high.
+
 Minimum reset lengths. ``core_rst_n`` must stay low for at least 16 cycles
 of ``core_clk``, and ``fabric_rst_n`` for at least 8 cycles of
 ``fabric_clk``. Both clocks run during a reset. The lengths cover the two
@@ -564,6 +571,15 @@ last snapshot of that region, at once, whatever the entry address bits.
 A 64-bit count therefore never tears between its two words. While
 ``STATUS`` bit 0 is set, a core-side access gets ERROR, and one already
 waiting ends with ERROR when the bit sets.
+
+Key writes and the fabric reset. A ``KEY`` write is taken only if its
+data phase ended before ``fabric_rst_n`` fell. A write whose address or
+data phase is under way when ``fabric_rst_n`` falls is dropped, and the
+register keeps its previous value, because a master that is reset at once
+no longer drives ``ahb_wdata`` validly. The ``KEY`` registers have no reset
+value of their own, so a fabric reset otherwise leaves them unchanged. A
+read of a ``KEY`` register returns the last write taken, also in the
+cycles right after that write's data phase.
 
 Install. A write of ``INSTALL`` while an install is busy gets ERROR. Else
 the slave hands {port, index, H} to the install engine and responds OKAY

@@ -174,7 +174,16 @@ latest register, the budget is, at both the SS and the FF corner:
 Macro hold that the 30 ps offset does not cover is met by delay cells. The
 trees are balanced against the routed partition's own timing views, not
 an earlier abstract, and a script of the project measures the skew flat
-through the hierarchy.
+through the hierarchy and reports each share against this table.
+
+The top's tree is built to the partitions' insertion delay (top floorplan
+section, "Clock tree"): each partition's pin is delayed so that its
+registers meet the mean arrival of the top's registers, by the latency
+that the partition's views were written with. Before that the tree builder
+took a partition pin as a sink with nothing behind it, and with the pins
+delayed only to balance the port slacks, the top's registers lay 37.7 ps
+outside the partitions' window at SS and the partition pins spread
+23.8 ps, both over their 20 ps shares.
 
 .. include:: plan/constraints.rst
 
@@ -218,10 +227,15 @@ on its test enable.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 9c36e47. Later RTL changes go through an ECO
-with its own sign-off configuration, as a patch in ``eco/`` that the
-Makefile applies to a copy. The outline that the partitions' 52% start
-utilization gives is the goal for ``die_area_um2`` of each level:
+The RTL is frozen at commit 935e404. The first freeze, at commit 9c36e47,
+was reopened once for two fixes that a reading of the hand-off found: every
+SRAM is now held off while ``scan_en`` is high, and a ``KEY`` write is held
+two cycles so that a fabric reset drops it (design review, rows H-1 and
+H-2). Later RTL changes go through an ECO with its own sign-off
+configuration, as a patch in ``eco/`` that the Makefile applies to a copy.
+The outline that the partitions' 52% start utilization gave at the first
+freeze is the goal for ``die_area_um2`` of each level, and it did not
+change:
 
 .. list-table::
    :header-rows: 1

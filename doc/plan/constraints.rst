@@ -269,15 +269,19 @@ no multicycle path and no false path between registers of one clock.
        budget. The split gives the top 290 ps for its route to the
        farthest partition.
    * - ``set_max_delay -ignore_clock_latency`` from ``scan_en`` to the
-       partitions' ``scan_en`` pins, 616 ps (888 less 272)
+       partitions' ``scan_en`` pins, 639 ps (888 less 249)
      - ``func``, top
      - A partition's view gives its ``scan_en`` tree as a setup time
-       against its clock pin, shorter than the tree by the partition's
-       clock latency (272 ps at SS in its routed layout). The top's 888 ps
-       bound alone let the route and the tree add up to 929 ps in flat
-       timing. With this bound the view's setup time and the route share
-       616 ps, so route and tree stay within 888 ps. Flat timing checks
-       the sum (run record "grebe_auth sign-off runs").
+       against its clock pin, shorter than the tree by the clock latency
+       of the endpoint that sets it. Since the memories are held off in
+       shift, that endpoint is a memory enable, and the earliest memory
+       clock pin has 249 ps of latency at SS in the routed partition
+       (272 ps for the mean register before, when the scan flops set it).
+       The top's 888 ps bound alone let the route and the tree add up to
+       929 ps in flat timing. With this bound the view's setup time and
+       the route share 639 ps, so route and tree stay within 888 ps at the
+       memory enables. Flat timing checks the whole path to every endpoint
+       (run record "grebe_auth sign-off runs").
    * - ``set_false_path -hold`` from ``scan_en``
      - ``func``
      - ``scan_en`` changes only while both clocks are stopped (interface,

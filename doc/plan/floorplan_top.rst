@@ -240,8 +240,8 @@ bump column carries one rail. The strip has 15 columns: VDD at x = 25, 125,
      - M8, and the partitions' M6 pins at cut pitch 0.078
    * - M8
      - alternating mesh
-     - 1.6
-     - 5.2 a pair
+     - 2.0
+     - 6.0 a pair
      - M9, cut pitch 0.114
    * - M9
      - groups of 7 straps, 1.2 um apart, under each bump column
@@ -249,7 +249,12 @@ bump column carries one rail. The strip has 15 columns: VDD at x = 25, 125,
      - 100 per rail
      - the bumps
 
-The cut pitches keep the via arrays at the spacing that the design rules
+M8 is the only layer that carries a partition's current sideways to the
+bump columns of its rail, which stand 100 um apart, so the drop peaks
+midway between two columns. Its straps therefore take M8's widest wire,
+2.0 um, with the 1.0 um of spacing that the rules ask for a wire that wide,
+and cover two thirds of the layer (1.6 um straps covered 62%). The cut
+pitches keep the via arrays at the spacing that the design rules
 ask on V6 and V8. The banks get their own grid of M5 straps at 2.16 um
 over each macro, which picks up every M4 supply bar of the fakeram and
 carries it to M6. M8 and M9 carry power only.
@@ -353,31 +358,47 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built on ``core_clk`` and ``fabric_clk`` by the flow, with the
-partitions among the sinks and their clock latency taken from their timing
-views. Sink clusters of at most 30 um keep the top's registers within
-25 ps at the slow corner. The banks are taken off the tree while it is built
-(``cts_detach.tcl``), because the tree builder would put them on a macro
-tree with the partitions, far ahead of the registers. After the tree,
-``cts_repair.tcl`` does four things:
+partitions' clock pins among the sinks. Sink clusters of at most 30 um
+keep the top's registers within 25 ps at the slow corner. The builder
+estimates clock wires at M4's resistance and capacitance
+(``cts_detach.tcl``): the routed tree runs mostly on M4 to M7 at about
+22 ohm/um and 0.17 fF/um, against the platform's 51 ohm/um, and with the
+platform's figure it balanced the long runs to the band against a wire
+slower than it is. The banks are taken off the tree while it is built,
+because the tree builder would put them on a macro tree with the
+partitions, far ahead of the registers. After the tree,
+``cts_repair.tcl`` does these things:
 
 * Each bank hangs on a buffer of its own, fed from the tree net within
   100 um that brings its clock 15 to 30 ps ahead of the earliest register
   at the slow corner. That lead is the macro tap of the skew budget and
   meets part of the bank's 50 ps of input hold.
-* Each partition pin gets a chain of zero to six buffers, sized for the
-  best of the worst setup and hold slack at its ports, the outputs taken at
-  the top's ports behind their buffers. The partition's port
-  budgets count from the mean clock arrival of its own registers, which its
-  view does not give, so timing decides.
+* The tree is built to the partitions' insertion delay. The builder takes
+  a partition's pin as a sink with nothing behind it, but the partition's
+  registers lie a whole partition tree further on. Each partition's views
+  come with its registers' clock latency at each corner (``make
+  abstract-auth_port`` writes ``auth_port_slow.clock`` and
+  ``auth_port_fast.clock``, measured with the tree's leaf buffer,
+  BUFx6f, driving the clock pin). The target of each partition pin is the
+  mean arrival of the top's registers less that latency, and a chain of
+  zero to six buffers of the leaf sizes at the pin is chosen for the
+  smaller worse error of the two corners. The top's tree is mostly wire,
+  whose delay changes little between corners, and the partition's is
+  mostly cells, so the two can't meet exactly at both corners: the chosen
+  chains leave each pin within about 15 ps of its target at both.
 * The wires from the partitions' outputs to their port buffers are kept
   out of hold repair. Their budget leaves little room either way, and a
   hold buffer fitted at the fast corner costs about 2.5 times its delay at
   the slow one.
-* Hold is repaired once with ``scan_en`` low and once with it high. The
-  constraints give ``scan_en`` its input delay at the ideal clock edge, so
-  on the built tree every SE pin misses hold by about the tree's latency,
-  and a repair with ``scan_en`` free would spend thousands of buffers
-  there.
+* Each scan output gets one BUFx2 ahead of its port buffer. In functional
+  mode its hold counts from the top's mean arrival, late at FF, against the
+  partition's early one, which leaves under 1 ps once the partitions meet
+  the top's registers. The flow's repair mixes the two corners in the
+  reference's latency there and fitted nine buffers, which broke setup.
+* Hold is repaired with the constraints read again on the built tree, so
+  that the port budgets count from the registers' mean clock arrival.
+  ``scan_en`` has no hold check, so the repair works on the functional
+  paths and the chains alike.
 
 The stock repair after global routing is replaced by ``grt_repair.tcl``,
 which repairs in the same way on the global routes.

@@ -51,7 +51,9 @@ slave answers every local access with no wait state. ``ahb_readyout``,
 ``ahb_resp`` and ``ahb_rdata`` come from flip-flops, so read data is
 chosen in the address phase. A write lands at the end of its data phase.
 To avoid returning stale data, a read of a key register in the data phase
-of a write to it returns the data being written.
+of a write to it returns the data being written, and a read in the two
+cycles after that returns the write still held on its way to the
+register.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +74,9 @@ of a write to it returns the data being written.
      - unchanged
      - no reset, because the core side may still be taking them as
        command data when a fabric reset starts; unknown after power-up
-       until written. A key write taken in the first two cycles of a
-       fabric reset still writes the stale ``ahb_wdata`` (found by
-       reading the RTL, not simulated)
+       until written. A write reaches its register two cycles after its
+       data phase, and a fabric reset that reaches the slave meanwhile
+       drops it
    * - ``INSTALL``
      - 0
      - updated when the install request is handed to the crossing, so a
@@ -464,9 +466,17 @@ holds its request for two cycles after it samples the data. A reset that
 fell before the edge that sampled the data reaches the slave at the latest
 at the edge that would raise the request, and the reset wins. Without the
 hold, a reset that fell just before an ``INSTALL`` write's address phase
-let the slave install the stale bus data as {port, index}. Reads need no
-hold, since their command comes from the address phase and a read changes
-nothing.
+let the slave install the stale bus data as {port, index}. A ``KEY``
+write is held the same way: its data is sampled at the end of the data
+phase into a two-stage holding register, and reaches the key register two
+cycles later only while the slave is out of reset. Without that hold, a
+write whose address or data phase was under way when ``fabric_rst_n`` fell
+stored the junk that the reset master drove on ``ahb_wdata``: the bench's
+fabric reset sweep across a ``KEY`` write found it stored at the 9 reset
+points in the data phase of every key, and at the 6 in the address phase
+too when the master held its address and control (96 misses in each AHB
+run). Reads need no hold, since their command comes from
+the address phase and a read changes nothing.
 
 The minimum lengths of the interface document hold for this design:
 

@@ -521,6 +521,17 @@ run on any clock edge within one shift period of a ``scan_en`` change, the
 rule of the interface that lets the constraints time no hold from
 ``scan_en``. The captured state is not judged.
 
+The same run checks that the memories are held off. At every ``core_clk``
+edge while ``scan_en`` is high, ``ce_in`` and ``we_in`` of every macro must
+be 0, and a 1 or an unknown fails the run with the macro and the cycle
+named. ``tb/netlist/scan_macros.tcl`` finds the macros in the netlist and
+in the partitions' netlists (6 in the partition, 28 at the top), and fails
+if it finds none. On the netlists of the layouts before the memories were
+held off, the run failed on every macro at both levels (the partition's
+``u_power[0]`` was enabled or unknown in 322 of 551 shift cycles). ``make
+scan-sim-bad-macro-auth_port`` runs a copy of the partition's netlist with
+one macro's ``ce_in`` tied high, which must fail.
+
 .. list-table:: Chains of the partition
    :header-rows: 1
 
@@ -675,6 +686,52 @@ minimum length with idle inputs and one phase of ``fabric_clk``. A reset of
 one domain alone, a reset in mid-traffic and AHB accesses around a reset
 are left to the testbench on the RTL.
 
+Flat timing and skew
+~~~~~~~~~~~~~~~~~~~~
+
+Flat timing checks the paths that cross the partitions' boundary on real
+wires. ``make flat-timing`` links the top's netlist with the partition's
+netlist in each of ``u_port0`` to ``u_port3``, and times each mode
+(``func``, ``shift``) at SS, TT and FF in a session of its own. Both
+netlists are written from the routed DEFs that the sign-off command read,
+and the parasitics are the SPEFs that the command extracted for each level
+and corner, so every net name matches. The top's SPEF is read once and the
+partition's once under each instance. Cells take the kit's libraries of
+the corner for every Vt, and the memories their typical view, which the
+constraints derate by 10%. Before timing, a session checks that each
+level's sign-off report lists the hash of the DEF that its netlist came
+from, that the SPEF is in that report's folder and no newer than the
+report, and that every loaded driver has parasitics, and it fails
+otherwise. The top alone and the partition alone are timed as well, for
+comparison with the flat result and the sign-off figures. ASAP7 has one RC
+set, so the three corners differ in their cells only. Crosstalk is not
+analysed.
+
+``make flat-skew`` reads the core clock arrival at every register and
+memory of the hierarchy on the same inputs, late at SS and TT and early at
+FF, and reports each share of the skew budget beside the specification's
+figure. It fails when the whole spread is over 100 ps. ``make flat-bad``
+runs eleven broken inputs (a SPEF read into the wrong copy, a missing or
+stale sign-off SPEF, a renamed module, a netlist with a clock buffer taken
+out or delayed, a moved wire, a missing database), each of which must fail
+with its own message.
+
+IR drop of both levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures each level's static drop at the virus power from ideal
+supplies at that level's boundary: the top from the bumps to the
+partitions' supply pins and its own cells, a partition from its M6 straps
+to its cells. ``make ir-total`` adds them along each path for the
+requirement's figure. For each rail and partition it takes the top's drop
+at the partition's supply node plus the partition's own worst drop, scales
+the sum by 1.2 (static drop is linear in the current) and compares it with
+3% of 0.7 V, and it does the same for the top's own cells. It fails on a
+figure over 3%, on a missing or unparsable file, on a partition with no
+node in the top's analysis, and on sign-off runs that read different
+partition layouts. ``make ir-total-bad`` runs eight broken copies of the
+outputs, each of which must fail.
+
 Decisions
 ~~~~~~~~~
 
@@ -699,6 +756,13 @@ not settle:
   ``STATUS`` bit 1 reads clear.
 * A statistics read in bank 0 traffic must end within 100 ``fabric_clk``
   cycles.
+* A ``KEY`` write whose data phase ended before ``fabric_rst_n`` fell must
+  land: the AHB test's fabric reset sweep expects the new value at those
+  points, where the interface only forbids storing junk. The sweep runs
+  each key at 22 reset points from the address phase to one cycle after
+  the data phase, with the master driving junk from the reset on, once
+  with its address and control junk as well and HTRANS IDLE, and once with
+  them held.
 * A statistics entry's frame count never falls across a core reset unless
   an install of its association came between, because the banks keep
   their contents through a core reset.
@@ -724,3 +788,12 @@ Not checked
 * Frames of more than 9 ciphertext beats, and framing outside the
   specification.
 * Gate-level runs of this run list, which the sign-off command makes.
+* A fabric reset that falls inside the setup window of the edge that ends
+  a ``KEY`` or ``INSTALL`` write's data phase. The reset synchronizer's
+  first retiming flop may then take the reset one edge late, and the two
+  cycles that the write is held would no longer cover it. Zero-delay
+  simulation can't show this window. A third cycle of hold would close it,
+  at the price of dropping writes whose reset falls within a cycle after
+  their data phase.
+* The memories' hold-off is checked in shift cycles only, not in the
+  capture cycles, and with one pattern.
