@@ -59,7 +59,7 @@ reason = "the fabric reset is asserted asynchronously and released through its r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.g_key[*].key_held", "u_ahb_slave.access_port", "u_ahb_slave.access_index", "u_ahb_slave.access_kind"]
+from = ["u_ahb_slave.g_key[*].key_stored", "u_ahb_slave.access_port", "u_ahb_slave.access_index", "u_ahb_slave.access_kind"]
 reason = "command words that the fabric side holds while its request is high; the core side takes them only once the synchronized request is high"
 
 [[crossing]]
