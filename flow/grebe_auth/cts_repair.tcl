@@ -338,7 +338,7 @@ foreach port_buffer [$block getInsts] {
   lassign [$input getAvgXY] found x y
   $hold setLocation [expr { int($x) }] [expr { int($y) }]
   $hold setPlacementStatus PLACED
-  set hold_net [odb::dbNet_create $block "[$port_buffer getName]_hold"]
+  set hold_net [odb::dbNet_create $block "[$port_buffer getName]_input"]
   set kept [$port_buffer isDoNotTouch]
   set net_kept [$net isDoNotTouch]
   $port_buffer setDoNotTouch 0
