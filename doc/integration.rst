@@ -16,14 +16,14 @@ a copy from its hand-off views, without reading the RTL. What the ports do
 is in the interface document, and how the design works is in the
 specification.
 
-Every figure below names the run that gave it. The figures are still those
-of top sign-off run 20 and partition sign-off run 8, which passed sign-off
-(run records "grebe_auth sign-off runs" and "auth_port sign-off runs").
-Their layouts predate the RTL frozen at commit 935e404 (specification,
-"RTL freeze and outline"), which holds every memory off in scan shift and
-drops a ``KEY`` write that a fabric reset meets. The memories have an
-abstract view with typical timing only, so every figure that involves them
-is an estimate (see Memories).
+Every figure below names the run that gave it. The runs of record are
+partition sign-off run 9 and top sign-off run 21, whose layouts are built
+from the RTL frozen at commit 935e404 (specification, "RTL freeze and
+outline"). Both passed the sign-off command (SIGNOFF PASS) on 26 December
+2026 (run records "auth_port sign-off runs" and "grebe_auth sign-off
+runs"), and the project's own checks below were run on the same layouts.
+The memories have an abstract view with typical timing only, so every
+figure that involves them is an estimate (see Memories).
 
 Hand-off views
 --------------
@@ -121,15 +121,21 @@ arcs give each port's setup, hold and output delay against the clock pin.
 ``make abstract-auth_port`` and ``make abstract-grebe_auth`` also write
 each level's clock latency at each corner beside its views, as
 ``auth_port_slow.clock``, ``auth_port_typical.clock`` and
-``auth_port_fast.clock`` in ``build/auth_port/results``, and the same
-three ``grebe_auth_*.clock`` files in ``build/grebe_auth/results``.
-``make handoff`` does not copy them, so take them from those folders. Each
-line gives one clock and one kind of sink (``registers`` or
-``memories``), the number of sinks, then the earliest, mean and latest
-late latency and the same three of the early latency, in ps from the
-level's clock pin with a ``BUFx6f_ASAP7_75t_L`` driving it. Clock gates
-are left out. The top's files give the insertion delay of ``core_clk`` and
-``fabric_clk`` at SS, TT and FF (see Insertion delay).
+``auth_port_fast.clock`` in ``build/auth_port/results``, and the same three
+``grebe_auth_*.clock`` files in ``build/grebe_auth/results``. ``make
+handoff`` does not copy them, so take them from those folders. Each line
+gives one clock and one kind of sink (``registers``, or ``macros`` for the
+memories and, at the top, the partitions' clock pins), the number of sinks,
+then the earliest, mean and latest late latency and the same three of the
+early latency, in ps from the level's clock pin with a
+``BUFx6f_ASAP7_75t_L`` driving it. Clock gates are left out. The top's
+files give the insertion delay of ``core_clk`` and ``fabric_clk`` at SS, TT
+and FF (see Insertion delay).
+
+The figures in this guide were read from the views in the two results
+folders, which top sign-off run 21 read. ``make handoff`` was not run on
+these layouts, so the hand-off SDC files and the checksum list of runs 9
+and 21 were not checked here.
 
 Outline and placement
 ---------------------
@@ -174,9 +180,11 @@ from outside. The halo was not analysed at chip level.
 Pins
 ~~~~
 
-Every signal pin is a 0.024 x 0.084 um shape on the die edge. The table
-gives the pins of one copy, read from the LEF of top run 20 (1,912 signal
-pins). Positions are along the edge, from the lower-left corner.
+Every signal pin is a small rectangle on the die edge, 0.024 x 0.084 um on
+M5 at the south and north edges, and 0.084 x 0.024 um on M4 or
+0.069 x 0.032 um on M6 at the west edge. The table gives the pins of one
+copy, read from the LEF of top sign-off run 21 (1,912 signal pins).
+Positions are along the edge, from the lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -188,42 +196,42 @@ pins). Positions are along the edge, from the lower-left corner.
      - pins
    * - ``rx0_*``, ``mask0_*``, ``scan_in`` and ``scan_out`` 0 to 11
      - south
-     - x = 107.7 to 248.7
+     - x = 111.6 to 249.4
      - M5
      - 298
    * - ``rx1_*``, ``mask1_*``, ``scan_in`` and ``scan_out`` 12 to 23
      - south
-     - x = 270.9 to 411.9
+     - x = 274.8 to 412.6
      - M5
      - 298
    * - ``rx2_*``, ``mask2_*``, ``scan_in`` and ``scan_out`` 24 to 35
      - south
-     - x = 434.1 to 575.1
+     - x = 438.0 to 575.8
      - M5
      - 298
    * - ``rx3_*``, ``mask3_*``, ``scan_in`` and ``scan_out`` 36 to 47
      - south
-     - x = 597.3 to 738.3
+     - x = 601.2 to 739.0
      - M5
      - 298
    * - ``tx0_*``, ``verdict0_*``
      - north
-     - x = 115.2 to 252.3
+     - x = 114.6 to 252.3
      - M5
      - 148
    * - ``tx1_*``, ``verdict1_*``
      - north
-     - x = 278.4 to 415.5
+     - x = 277.8 to 415.5
      - M5
      - 148
    * - ``tx2_*``, ``verdict2_*``
      - north
-     - x = 441.6 to 578.7
+     - x = 441.0 to 578.7
      - M5
      - 148
    * - ``tx3_*``, ``verdict3_*``
      - north
-     - x = 604.8 to 741.9
+     - x = 604.2 to 741.9
      - M5
      - 148
    * - ``core_clk``
@@ -233,37 +241,70 @@ pins). Positions are along the edge, from the lower-left corner.
      - 1
    * - ``ahb_*``
      - west
-     - y = 0.8 to 123.2, most of them below 23
+     - y = 0.8 to 123.2, 54 of them below 20
      - M4, M6
      - 98
    * - ``fabric_clk``
      - west
-     - y = 21.516
+     - y = 29.964
      - M4
      - 1
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - west
-     - y = 58.860 and 95.052
-     - M4
-     - 2
-   * - ``fabric_rst_n``, ``core_rst_n``
+     - y = 58.896
+     - M6
+     - 1
+   * - ``scan_en``
      - west
-     - y = 116.844 and 122.316
+     - y = 96.780
      - M4
-     - 2
+     - 1
+   * - ``fabric_rst_n``
+     - west
+     - y = 117.264
+     - M6
+     - 1
+   * - ``core_rst_n``
+     - west
+     - y = 122.604
+     - M4
+     - 1
    * - ``scan_in`` and ``scan_out`` 48 to 59
      - west
-     - y = 5.5 to 122.5
+     - y = 2.7 to 121.2
      - M4, M6
      - 24
 
 The south and north spans of port p lie over partition p, whose west edges
 stand at x = 94.464, 257.664, 420.864 and 584.064 um. Each switching pin
-has a buffer of its own next to it inside the block, so every input loads
-you with at most 1.02 fF at SS, apart from ``scan_in`` (up to 2.82 fF),
-``test_mode`` (2.87 fF), ``scan_en`` (1.80 fF), ``core_clk`` (10.0 fF) and
-``fabric_clk`` (14.5 fF). ``ahb_burst``, ``ahb_prot``, ``ahb_mastlock``
-and ``ahb_trans[0]`` reach no logic.
+has a ``BUFx4_ASAP7_75t_L`` of its own inside the block. The slow view of
+top run 21 gives every input pin at most 0.86 fF, apart from the ones
+below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - capacitance at SS (fF)
+   * - ``ahb_addr``
+     - up to 5.51
+   * - ``ahb_wdata``
+     - up to 4.40
+   * - ``ahb_write``
+     - 3.25
+   * - ``scan_in``
+     - up to 2.76
+   * - ``test_mode``
+     - 2.81
+   * - ``scan_en``
+     - 1.78
+   * - ``core_clk``
+     - 8.32
+   * - ``fabric_clk``
+     - 9.70
+
+``ahb_burst``, ``ahb_prot``, ``ahb_mastlock`` and ``ahb_trans[0]`` reach
+no logic.
 
 Power
 -----
@@ -298,11 +339,9 @@ Under each bump column the block has 7 M9 straps of 1.6 um at a 2.8 um
 pitch, from x - 9.2 to x + 9.2 um around the column, running the full
 height of the die. An M8 mesh of 2.0 um straps at a 6.0 um pair pitch runs
 the full width, VDD centred at y = 3.94 + 6k um and VSS at y = 6.94 + 6k um
-(k = 0 to 19). This is the grid of the frozen RTL's layout. The grid of top
-run 20 had 1.6 um M8 straps at a 5.2 um pair pitch.
-M7 straps at a 5.4 um pitch land on the partitions' M6 supply straps. The
-specification's top floorplan section, Power grid and bumps, gives the
-lower layers.
+(k = 0 to 19), as read from the DEF of top run 21. M7 straps at a 5.4 um
+pitch land on the partitions' M6 supply straps. The specification's top
+floorplan section, Power grid and bumps, gives the lower layers.
 
 Sign-off took each bump as a 16 um pad on its straps and fed the rail at
 20 points a bump, on the 5 straps under the pad at 4 um steps (320 points
@@ -334,18 +373,18 @@ cell delays, so glitch power is left out.
      - own standard cells
      - run
    * - ``grebe_auth``
-     - 194.6 mW
-     - 191.4 mW, each partition counted at its own 42.2 mW
+     - 194.2 mW
+     - 191.0 mW, each partition counted at its own 42.1 mW
      - 3.2 mW
-     - sign-off of top run 20
+     - sign-off of top run 21
    * - ``auth_port``
-     - 42.2 mW
+     - 42.1 mW
      - 33.1 mW, six memories
      - 9.0 mW
-     - sign-off of partition run 8
+     - sign-off of partition run 9
 
-At 0.7 V, 194.6 mW is 278 mA per rail for one copy, or an average of
-17.4 mA for each VDD bump and 19.9 mA for each VSS bump. Twelve copies
+At 0.7 V, 194.2 mW is 277 mA per rail for one copy, or an average of
+17.3 mA for each VDD bump and 19.8 mA for each VSS bump. Twelve copies
 draw about 2.3 W. These currents are derived from the estimate above.
 
 IR drop
@@ -366,15 +405,15 @@ to its cells. Sign-off measured both at the virus power with ideal bumps:
      - share
      - run
    * - ``grebe_auth``, bumps to partition pins
-     - 1.983% (13.9 mV), in ``u_port0`` near (173.9, 64.2) um
-     - 1.742% (12.2 mV), in ``u_port1`` near (337.1, 63.8) um
+     - 1.887% (13.2 mV), in ``u_port0`` near (173.9, 64.2) um
+     - 1.726% (12.1 mV), in ``u_port1`` near (337.1, 63.8) um
      - 2.1%
-     - sign-off of top run 20
+     - sign-off of top run 21
    * - ``auth_port``, pins to cells
-     - 0.152% (1.06 mV)
-     - 0.178% (1.25 mV)
+     - 0.146% (1.02 mV)
+     - 0.125% (0.87 mV)
      - 0.4%
-     - sign-off of partition run 8
+     - sign-off of partition run 9
 
 The top fed each partition as one macro drawing its own run's power. Both
 figures rest on the memories' assumed power and are estimates.
@@ -387,7 +426,7 @@ each rail, the top's drop at each partition's supply node to the
 partition's own worst drop, and takes the top's own cells with the top's
 drop alone. Static drop is linear in the current, so it scales the sum by
 1.2 and holds it against the requirement's 3%. On partition sign-off
-run 8 and top sign-off run 20:
+run 9 and top sign-off run 21 it passed with:
 
 .. list-table::
    :header-rows: 1
@@ -400,16 +439,16 @@ run 8 and top sign-off run 20:
      - left for the chip
    * - VDD
      - ``u_port0``
-     - 13.878 mV
-     - 1.065 mV
-     - 17.932 mV, 2.562%
-     - 0.438 points, 3.068 mV
+     - 13.212 mV
+     - 1.025 mV
+     - 17.084 mV, 2.441%
+     - 0.559 points, 3.916 mV
    * - VSS
      - ``u_port1``
-     - 12.197 mV
-     - 1.249 mV
-     - 16.135 mV, 2.305%
-     - 0.695 points, 4.865 mV
+     - 12.080 mV
+     - 0.874 mV
+     - 15.545 mV, 2.221%
+     - 0.779 points, 5.455 mV
 
 The block's figures assume ideal supplies at its bumps. The chip's own
 grid and package may add, at each of the block's bumps, at most the
@@ -442,8 +481,8 @@ statistics and bus band. ``fabric_clk`` clocks the AHB-Lite slave and the
 fabric half of the crossing. The two meet only in the crossing's
 synchronizers. Both trees are built inside the block from its pins. The
 constraints assume a ``BUFx4_ASAP7_75t_L`` driving each clock pin, and the
-clock-pin slew inside is 26.2 ps at the top and 27.1 ps in a partition at
-TT (sign-off limit 60 ps).
+clock-pin slew inside is 27.4 ps at the top and 26.0 ps in a partition at
+TT (sign-off of top run 21 and partition run 9, limit 60 ps).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -462,64 +501,121 @@ the registers on port paths, from the level's clock pin. Sign-off gives:
      - run
    * - ``core_clk``
      - ``grebe_auth``
-     - 498.8
-     - 372.1
-     - 298.9
-     - sign-off of top run 20
+     - 407.1
+     - 310.5
+     - 255.0
+     - sign-off of top run 21
    * - ``fabric_clk``
      - ``grebe_auth``
-     - 119.5
-     - 86.5
-     - 67.7
-     - sign-off of top run 20
+     - 167.2
+     - 122.3
+     - 96.6
+     - sign-off of top run 21
    * - ``core_clk``
      - ``auth_port``
-     - 272.1
-     - 195.6
-     - 152.3
-     - sign-off of partition run 8
+     - 266.2
+     - 190.9
+     - 148.2
+     - sign-off of partition run 9
+
+The ``.clock`` files count every register of the level, not only those on
+port paths, with a ``BUFx6f_ASAP7_75t_L`` at the clock pin in place of the
+constraints' ``BUFx4_ASAP7_75t_L``, so their means lie 4 to 19 ps above the
+figures of sign-off. Their late latency, mean with the earliest and latest
+register, from the views of top run 21 and partition run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - ``grebe_auth``
+     - 2,609
+     - 426.3 (406.7 to 436.5)
+     - 324.2 (302.1 to 332.7)
+     - 265.9 (241.5 to 274.3)
+   * - ``fabric_clk``
+     - ``grebe_auth``
+     - 404
+     - 172.7 (168.6 to 175.4)
+     - 126.6 (123.9 to 129.5)
+     - 100.4 (97.2 to 103.5)
+   * - ``core_clk``
+     - ``auth_port``
+     - 5,584
+     - 276.8 (269.6 to 285.1)
+     - 199.5 (190.0 to 207.7)
+     - 155.5 (143.6 to 164.3)
+
+In the top's files the ``macros`` line of ``core_clk`` counts the four
+banks and the four partitions' clock pins, so its figures are no insertion
+delay of registers.
 
 The top's tree is built to the partitions' insertion delay (specification,
 top floorplan, "Clock tree"). Each partition pin gets a chain of leaf-size
 buffers that brings the partition's registers, at the latency of its
 ``.clock`` files, nearest the mean arrival of the top's registers at both
-SS and FF. Top run 20 predates this. Its tree fed each partition's clock
-pin early by the partition's latency of 272 ps at SS, with the pins
-delayed only to balance the port slacks. The project's flat check
-(``make flat-skew`` on top run 20) reads every clock pin through the
-hierarchy, from the top's ``core_clk`` pin:
+SS and FF. The project's flat check (``make flat-skew`` on top sign-off
+run 21 and partition sign-off run 9, with sign-off's parasitics) reads
+every clock pin through the hierarchy, from the top's ``core_clk`` pin:
 
 .. list-table::
    :header-rows: 1
 
    * - clock pins
      - SS (ps)
+     - TT (ps)
      - FF (ps)
-   * - partitions' ``core_clk``
-     - 251.0 to 274.8
-     - 125.4 to 134.2
+   * - partitions' ``core_clk``, at the first cell behind the pin
+     - 163.2 to 179.2
+     - 125.8 to 136.1
+     - 87.9 to 94.8
    * - top's registers
-     - 498.8 to 542.1
-     - 251.5 to 282.6
+     - 415.8 to 448.5
+     - 308.9 to 342.2
+     - 214.9 to 244.5
    * - partitions' registers
-     - 536.5 to 563.6
-     - 258.5 to 277.3
+     - 427.6 to 458.6
+     - 314.9 to 342.6
+     - 213.1 to 235.8
    * - memories
-     - 492.5 to 576.1
-     - 252.7 to 282.3
+     - 405.0 to 441.3
+     - 298.0 to 325.1
+     - 203.8 to 222.1
    * - core skew, all of the above (limit 100)
-     - 83.6
-     - 31.1
+     - 53.6
+     - 44.6
+     - 40.7
    * - ``fabric_clk`` spread
-     - 4.8
-     - 3.7
+     - 6.0
+     - 7.1
+     - 8.1
 
 The flat check and sign-off are separate analyses, so compare each figure
 only with figures of its own table. The Liberty views give the same trees
 as clock tree path arcs that grow with the slew at the clock pin. At a
-slew of 0 ps the top's ``core_clk`` arcs are 428.9 ps (minimum) and
-529.5 ps (maximum) at SS and 255.4 and 303.6 ps at FF, and the
-``fabric_clk`` arcs 86.0 and 98.1 ps at SS and 52.2 and 59.8 ps at FF.
+slew of 0 ps the views of top run 21 give these rise arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, minimum and maximum (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 345.6, 415.9
+     - 257.4, 311.0
+     - 204.5, 255.4
+   * - ``fabric_clk``
+     - 140.0, 153.4
+     - 103.7, 115.1
+     - 83.0, 93.1
 
 Skew budget
 ~~~~~~~~~~~
@@ -528,27 +624,60 @@ The requirements allow 100 ps of skew in the core domain through the
 hierarchy. The specification, Skew budget, splits it into 30 ps for the
 memories' early clock, 25 ps inside a partition, 20 ps between the
 partitions' clock pins and 20 ps between the top's registers and the
-partitions' registers, 95 ps in all at SS and FF. The block asks for no
-skew between copies. Between a copy and the blocks that it talks to, the
-port budgets below count from the mean arrival, and any offset of your
-clock against it comes out of the budget or adds to it.
+partitions' registers, 95 ps in all at SS and FF. The flat check reports
+each share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - memories ahead of the earliest register
+     - 30
+     - 10.8
+     - 10.9
+     - 9.3
+   * - registers inside a partition, worst copy
+     - 25
+     - 17.2
+     - 20.5
+     - 17.8
+   * - between the partitions' clock pins
+     - 20
+     - 15.9
+     - 10.4
+     - 6.9
+   * - top's registers outside the partitions' window
+     - 20
+     - 11.9
+     - 6.0
+     - 8.6
+
+Every share is within its budget at every corner (``make flat-skew`` on top
+run 21 and partition run 9). The block asks for no skew between copies.
+Between a copy and the blocks that it talks to, the port budgets below
+count from the mean arrival, and any offset of your clock against it comes
+out of the budget or adds to it.
 
 Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers on
 port paths, not from the clock pin. An input budget of 355 ps means that
-the data must reach the pin no later than 355 ps after that arrival. At
-SS the block's registers see a ``core_clk`` edge 498.8 ps after it reaches
-the pin, so the data must be at the pin 853.8 ps after the edge that
-launched it reaches the pin. If your launching register is clocked at the
-same moment as the block's registers, its clock to output and its wire to
-the pin share the 355 ps. If it is clocked 20 ps earlier, you gain 20 ps.
-Output budgets work the same way at your capturing register.
+the data must reach the pin no later than 355 ps after that arrival. At SS
+the block's registers see a ``core_clk`` edge 407.1 ps after it reaches the
+pin (top run 21), so the data must be at the pin 762.1 ps after the edge
+that launched it reaches the pin. If your launching register is clocked at
+the same moment as the block's registers, its clock to output and its wire
+to the pin share the 355 ps. If it is clocked 20 ps earlier, you gain 20
+ps. Output budgets work the same way at your capturing register.
 
 Every minimum delay is 0, counted from the same reference. For hold, the
 data launched by an edge must therefore not reach an input pin before the
-block's registers see that edge, which at FF is 298.9 ps after the edge
+block's registers see that edge, which at FF is 255.0 ps after the edge
 reaches the pin.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries
@@ -632,9 +761,13 @@ bounded to 888 ps from the pin. ``scan_en`` likewise has a bound of 888 ps
 from its pin to every scan flop, clock gate and memory enable of both
 domains, and no hold check, because it may change only while both clocks
 are stopped (see Scan). Inside the top, its route to the partitions'
-``scan_en`` pins is bounded to 639 ps, which is 888 ps less the 249 ps of
-clock latency of the partition's earliest memory at SS, so that route and
-partition tree together stay within the 888 ps.
+``scan_en`` pins is bounded to 639 ps, which is 888 ps less the 249 ps
+that the constraints take for the clock latency of the partition's
+earliest memory at SS, so that route and partition tree together stay
+within the 888 ps. The slow ``.clock`` file of partition run 9 gives
+246.8 ps for that memory. Flat timing checks the whole path to every
+endpoint inside the partitions, and the worst of them meets the 888 ps by
+93.3 ps at SS (``make flat-timing`` on top run 21 and partition run 9).
 
 The sign-off results of the runs of record at the ports:
 
@@ -645,26 +778,31 @@ The sign-off results of the runs of record at the ports:
      - worst slack
      - path
      - run
-   * - setup, SS
-     - +39.2 ps
-     - ``rx3_valid`` into ``u_port3``
-     - sign-off of top run 20
+   * - input setup, SS
+     - +69.5 ps
+     - ``rx3_bytes[1]`` into ``u_port3``
+     - sign-off of top run 21
    * - output setup, SS
-     - +97.7 ps
-     - ``u_port2`` to ``tx2_data[83]``
-     - sign-off of top run 20
-   * - hold, SS
-     - +11.8 ps
-     - ``rx2_data[63]`` into ``u_port2``
-     - sign-off of top run 20
+     - +105.8 ps
+     - ``u_port0`` to ``mask0_ready``
+     - sign-off of top run 21
+   * - input hold, SS
+     - +12.3 ps
+     - ``rx0_sop`` into ``u_port0``
+     - sign-off of top run 21
+   * - ``scan_en`` bound to the partitions, SS
+     - +65.0 ps
+     - ``scan_en`` to ``u_port1/scan_en``
+     - sign-off of top run 21
    * - registers on port paths, off the mean at SS
-     - 9.4 ps (limit 44.4)
+     - 4.7 ps (limit 44.4)
      -
-     - sign-off of top run 20
+     - sign-off of top run 21
 
-The worst setup path of the whole top starts at an ingress pin, so count
-on no more than the 355 ps of the table. The slack of each level in every
-corner, and of the hierarchy timed flat:
+The worst setup path of the whole top is the ``scan_en`` bound, and the
+next starts at an ingress pin, so count on no more than the 355 ps of the
+table. The slack of each level in every corner, and of the hierarchy timed
+flat:
 
 .. list-table::
    :header-rows: 1
@@ -674,17 +812,21 @@ corner, and of the hierarchy timed flat:
      - hold SS, TT, FF (ps)
      - run
    * - ``grebe_auth``, functional mode
-     - +39.2, +161.5, +231.6
-     - +11.8, +12.4, +8.8
-     - sign-off of top run 20
+     - +65.0, +181.6, +241.2
+     - +12.3, +11.2, +6.9
+     - sign-off of top run 21
    * - ``auth_port``, functional mode
-     - +51.7, +154.4, +192.0
-     - +29.7, +18.6, +9.0
-     - sign-off of partition run 8
-   * - flat through the hierarchy
-     - +20.6 at SS
-     - +5.6 at FF
-     - ``make flat-timing`` on top run 20
+     - +44.8, +148.3, +200.8
+     - +17.2, +13.9, +9.4
+     - sign-off of partition run 9
+   * - flat through the hierarchy, functional mode
+     - +55.6, +172.7, +229.2
+     - +11.9, +10.9, +3.5
+     - ``make flat-timing`` on top run 21 and partition run 9
+
+The flat hold figure at FF (+3.5 ps) ends at a register of the top, which
+has +6.9 ps when the top is timed on the partition's views. The worst flat
+hold at the partitions' boundary is +8.1 ps.
 
 Resets
 ------
@@ -781,8 +923,8 @@ The block has full mux-D scan with 60 chains, each of one clock domain and
 at most 600 flops. Every flop is on a chain except the first two stages of
 the two reset synchronizers (4 flops). ASAP7's scan flop passes its scan
 input to its inverted output, so a chain of an odd length inverts. The
-chains of the routed netlists (``make netsim`` on top run 20 and
-partition run 8):
+chains of the routed netlists (``make netsim`` on top sign-off run 21 and
+partition sign-off run 9):
 
 .. list-table::
    :header-rows: 1
@@ -814,13 +956,17 @@ partition run 8):
      - ``core_clk``
    * - 58 and 59
      - west
-     - 166
-     - in phase
+     - 201
+     - inverted
      - ``fabric_clk``
 
 Chains 0 to 47 are the partitions' own 12 chains each and pass through
-the top with only the port buffers. The top holds 25,275 scan flops in
-all, and a load takes 466 shift cycles.
+the top with only the port buffers. The top holds 25,345 scan flops in
+all, 3,009 of them its own, and a load takes 466 shift cycles. The scan
+shift simulation passed on both netlists (``make netsim``), with all 12
+chains of the partition and all 60 of the top, every one of the 28
+memories held off in each of the 551 cycles with ``scan_en`` high, and no
+``scan_en`` protocol fault.
 
 Shift protocol:
 
@@ -887,17 +1033,15 @@ Known limits and open items
 
 These limits and open items remain:
 
-* At SS the top's registers are clocked 37.7 ps outside the partitions'
-  window against their 20 ps share of the skew budget, and the partitions'
-  clock pins spread 23.8 ps against 20 ps (``make flat-skew`` on top run
-  20). The total of 83.6 ps is within the 100 ps limit.
-* The top's VDD drop leaves 0.12 points of its 2.1% share.
-* Three mutants survive at each level. The specification's verification
-  section gives each with its reason.
+* The top's VDD drop leaves 0.21 points of its 2.1% share, and the two
+  levels together leave the chip 0.559 points on VDD (see Power).
+* Three mutants survive at each level in the sign-off of runs 9 and 21.
+  The specification's verification section gives each with its reason.
 * The sign-off DRC deck ran on 195 of the top's 975 windows and 39 of the
   partition's 192. ASAP7 has no LVS deck, so LVS traced metal and vias to
   the cells' pins without extracting devices, and the kit has no antenna
   rules.
-* The views of runs 20 and 8 predate the memories' hold-off in shift. In
-  their netlists the memories are enabled, with unknown addresses, while
-  the chains shift, so the scan shift simulation fails on them.
+* ``make handoff`` does not copy the ``.clock`` files, and it was not run
+  on the layouts of runs 9 and 21 (see Hand-off views).
+* Only the flat check splits the skew into its shares. Sign-off times each
+  level on its own and the top on the partition's views.
