@@ -854,7 +854,8 @@ document, Clocks and resets, gives what each reset does. In short:
        fabric half of the crossing. Nothing in the core domain changes, and
        a command already handed over completes with its result dropped. A
        ``KEY`` write whose address or data phase is under way when the
-       reset falls is dropped, and the register keeps its value.
+       reset falls is dropped, and the register keeps its value
+       (interface document, Registers).
 
 A raw reset of N cycles holds its domain in reset for about N + 2 cycles.
 Partition p enters reset p + 1 core cycles after the top and leaves it
