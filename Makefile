@@ -81,7 +81,9 @@ signoff-checks:
 # routed design, so that every port budget's reference is a pin and the file
 # reads without the sign-off command's helper. The driving cells lose the
 # name of the slow library that the timer writes, and a second session with
-# only the fast libraries reads the file back
+# only the fast libraries reads the file back. Its one warning let through
+# is the top's, that scan_en held at 0 ties the partitions' scan_en pins,
+# which is the functional mode itself.
 # ($(1) level, $(2) results folder, $(3) flow command, $(4) mode)
 define handoff_sdc
 	: > $(2)/handoff_none.sdc
@@ -93,7 +95,7 @@ define handoff_sdc
 	ODB_FILE=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_SDC=$(2)/$(1).$(4).sdc \
 	  $(3) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_$(4) \
 	  > $(2)/handoff_check_$(4).log 2>&1 || { tail -20 $(2)/handoff_check_$(4).log; exit 1; }
-	! grep -E '^\[(ERROR|WARNING [A-Z]+-[0-9]+)\]' $(2)/handoff_check_$(4).log
+	! grep -E '^\[(ERROR|WARNING [A-Z]+-[0-9]+)\]' $(2)/handoff_check_$(4).log | grep -v 'STA-3793.*u_port[0-3]/scan_en'
 	grep -E '^(worst slack|Hand-off)' $(2)/handoff_check_$(4).log
 endef
 
@@ -103,8 +105,21 @@ handoff-sdc: abstract-auth_port abstract-grebe_auth
 	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(TOP_ORFS),func)
 	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(TOP_ORFS),shift)
 
-# Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF,
-# netlist, parasitics and the constraints of each mode, with a checksum list
+# Show that the hand-off check fails: the committed constraints, which
+# source the sign-off command's helper, and a written file with a port that
+# the design lacks
+handoff-sdc-bad: handoff-sdc
+	grep -n -e '^source' -e 'at_mean_arrival' constraints/auth_port.func.sdc
+	sed '$$a set_false_path -to [get_ports no_such_port]' $(HANDOFF_PORT)/auth_port.func.sdc > $(HANDOFF_PORT)/handoff_bad.sdc
+	ODB_FILE=$(HANDOFF_PORT)/6_final.odb HANDOFF_SPEF=$(HANDOFF_PORT)/6_final.spef HANDOFF_SDC=$(HANDOFF_PORT)/handoff_bad.sdc \
+	  $(call auth_port_orfs,$(AUTH_PORT_BUILD),) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/handoff_check.tcl \
+	  RUN_LOG_NAME_STEM=handoff_check_bad > $(HANDOFF_PORT)/handoff_check_bad.log 2>&1 || true
+	grep -E '^\[(ERROR|WARNING [A-Z]+-[0-9]+)\]' $(HANDOFF_PORT)/handoff_check_bad.log
+	@echo "hand-off check: both bad inputs failed as they must"
+
+# Hand-off views of both levels: GDS, LEF, Liberty and clock latency at SS,
+# TT and FF, netlist, parasitics and the constraints of each mode, with a
+# checksum list
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PORT := $(BUILD)/auth_port/results
 HANDOFF_TOP := $(BUILD)/grebe_auth/results
@@ -113,9 +128,11 @@ handoff: handoff-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/auth_port $(HANDOFF)/grebe_auth
 	cd $(HANDOFF_PORT) && cp 6_final.gds 6_final.v 6_final.spef auth_port.lef \
 	  auth_port_slow.lib auth_port_fast.lib auth_port_typical.lib \
+	  auth_port_slow.clock auth_port_fast.clock auth_port_typical.clock \
 	  auth_port.func.sdc auth_port.shift.sdc $(CURDIR)/$(HANDOFF)/auth_port/
 	cd $(HANDOFF_TOP) && cp 6_final.gds 6_final.v 6_final.spef grebe_auth.lef \
 	  grebe_auth_slow.lib grebe_auth_fast.lib grebe_auth_typical.lib \
+	  grebe_auth_slow.clock grebe_auth_fast.clock grebe_auth_typical.clock \
 	  grebe_auth.func.sdc grebe_auth.shift.sdc $(CURDIR)/$(HANDOFF)/grebe_auth/
 	cd $(HANDOFF) && for level in auth_port grebe_auth; do \
 	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
@@ -123,4 +140,4 @@ handoff: handoff-sdc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-.PHONY: help test test-function test-flow test-early signoff signoff-checks handoff handoff-sdc
+.PHONY: help test test-function test-flow test-early signoff signoff-checks handoff handoff-sdc handoff-sdc-bad
