@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with its failing case. A second review
-of the plan added the cases R2-1 to R2-5. The table gives each case, its
+of the plan added the cases R2-1 to R2-5, design work the cases D-1 to
+D-3, and a reading of the signed-off hand-off the cases H-1 to H-6. The
+table gives each case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (see the verification section
 of the specification).
@@ -130,8 +132,9 @@ of the specification).
      - medium
      - Budgets at SS and FF between partition pins, inside a partition and
        top to partitions, balanced on the routed partition's views.
-     - run: ``make flat-skew`` through the hierarchy, 83.6 ps at SS and
-       31.1 ps at FF on top run 20 (run record "grebe_auth sign-off runs")
+     - run: ``make flat-skew`` through the hierarchy, 53.6 ps at SS, 44.6 ps at TT and 40.7 ps at FF on
+       partition run 9 and top run 21 (run record "grebe_auth sign-off
+       runs")
    * - R2-1
      - A frame whose header check precedes a clear but whose first group
        uses the new powers passes with a good tag; its commit is stale and
@@ -178,10 +181,7 @@ of the specification).
      - The budget counts from the earliest macro pin: 30 + 25 + 20 + 20
        = 95 ps at SS and FF; macro hold beyond the 30 ps offset is met by
        delay cells.
-     - run: ``make flat-skew``; the memories lead the earliest register
-       by 6.3 ps at SS, within 30, and the total is 83.6 ps, while the
-       top's registers (37.7 ps) and the partition pins (23.8 ps) exceed
-       their 20 ps shares (top run 20)
+     - run: ``make flat-skew``; the memories lead the earliest register by 10.8 ps at SS, within 30, and every share is met at SS, TT and FF, with a total of 53.6 ps at SS (partition run 9, top run 21)
    * - D-1
      - The plan merges each header read with a snapshot of the pending
        table's unverified entries. Once every commit re-checks the frame
@@ -225,3 +225,83 @@ of the specification).
        ``scan_in`` and ``scan_out`` on its south edge. The top's own chains,
        ``scan_en`` and ``test_mode`` stay on the west edge.
      - run: top placement (scan port slack, band global route)
+   * - H-1
+     - The SRAM wrappers pass ``ce``, ``we``, ``addr`` and ``wdata``
+       straight to the macro. In shift these follow scan flops, so all 28
+       SRAMs read and write random addresses for the whole shift: a scan
+       test destroys the memories' contents, shift power includes memory
+       power that no budget holds, and capture sees memory outputs that
+       nothing controls.
+     - high
+     - Both wrappers hold ``ce`` and ``we`` low while ``scan_en`` is high,
+       so both levels get it (RTL freeze commit 935e404). The interface's
+       test section states the rule. The partition puts the hold-off logic
+       behind a buffer of its own on ``scan_en``, and the top bounds the
+       route of ``scan_en`` by the memories' clock latency, since the
+       memory enables now set the partition view's ``scan_en`` setup time.
+     - netlist scan shift of both levels: every macro's enables must be 0
+       at each shift edge; it failed on every macro of partition run 8 and
+       top run 20, and passes on partition run 9 and top run 21; ``make
+       scan-sim-bad-macro-auth_port`` fails on a copy with one macro
+       enabled
+   * - H-2
+     - A ``KEY`` write whose address or data phase is under way when
+       ``fabric_rst_n`` falls still stores ``ahb_wdata``, which a master
+       that is reset at once no longer drives validly, although no port
+       may accept a transfer while the logic behind it is in reset.
+     - medium
+     - A ``KEY`` write is held two cycles after its data phase, as the
+       ``INSTALL`` write was, and reaches its register only while the slave
+       is out of reset, so a reset that the master saw before the data
+       phase ended drops it. The interface gives the outcome.
+     - bench ``test=ahb``: a fabric reset at 22 points across a write of
+       each key, with the master driving junk from the reset; 96 misses in
+       each AHB run on the old RTL, none now
+   * - H-3
+     - The data flow of the specification says that the header fetch takes
+       a snapshot of the pending table and that a frame sees the earlier
+       frames' unverified updates, while the partition section and D-1 say
+       that no merge is built.
+     - medium
+     - Every document now says what is built: the replay check is made at
+       the commit against committed state, and commits run in frame order
+       after the previous write has landed. The README lists this as a
+       departure from the requirements' merge, with its reason.
+     - Murphi pipeline model; bench ``test=frames`` and ``test=replay``
+   * - H-4
+     - The flat core skew met the 100 ps limit, but at SS the top's
+       registers lay 37.7 ps outside the partitions' window and the
+       partition pins spread 23.8 ps, against 20 ps shares of the
+       specification's own budget.
+     - medium
+     - The top's tree is built to the partitions' insertion delay: each
+       partition pin gets the chain of leaf-size buffers that brings its
+       registers, by the latency that its views give, nearest the mean
+       arrival of the top's registers at SS and FF. The builder estimates
+       clock wires at M4's figures, as routed.
+     - run: ``make flat-skew`` on partition run 9 and top run 21, which
+       reports each share (at SS the top's registers lie 11.9 ps outside the partitions' window and the partition pins spread 15.9 ps, at FF 8.6 and 6.9 ps, all within their 20 ps shares; the total is 53.6, 44.6 and 40.7 ps at SS, TT and FF)
+   * - H-5
+     - Flat timing, the only check of paths across the partition boundary
+       on real wires, read the flow's extraction for both corners and
+       skipped the typical corner.
+     - medium
+     - Flat timing reads the SPEFs that sign-off extracted for each level
+       at SS, TT and FF, in both modes, with netlists written from the
+       DEFs that sign-off read, and fails on a stale or missing SPEF.
+     - run: ``make flat-timing`` on partition run 9 and top run 21
+       (setup +55.6 ps at SS and +172.7 ps at TT, hold +3.5 ps at FF, in both modes, no endpoint failing); ``make flat-bad``
+   * - H-6
+     - The README gives each level's share of the IR budget but not the
+       requirement's figure, the drop on each rail at 1.2 times the virus
+       power against 3%, and the top's share has 0.12 points left.
+     - low
+     - ``make ir-total`` adds the top's drop where each partition is fed
+       to the partition's own and scales by 1.2. The top's analysis draws
+       each partition at one node tied to the middle of its M6 straps,
+       which concentrates its current between two bump columns of the
+       rail, where the map peaks. The top's M8 mesh, the only layer that
+       carries the current sideways to the columns, takes M8's widest
+       wire.
+     - run: ``make ir-total`` on partition run 9 and top run 21 (2.441% on VDD at ``u_port0`` and 2.221% on VSS at ``u_port1``, against 3%; the top's share 1.887% against 2.1%);
+       ``make ir-total-bad``

@@ -206,6 +206,51 @@ the virus power itself, the figure that sign-off measures. The drops of
 the two levels add, so the limit is shared: 2.1% at the top (bumps to the
 partitions' pins) and 0.4% inside a partition (pins to cells).
 
+Sign-off measures each level from ideal supplies at its own boundary, and
+``make ir-total`` adds the two along each path for the requirement's
+figure: the top's drop where each partition is fed plus the partition's
+own worst drop, scaled by 1.2 (verification section, "IR drop of both
+levels"). On partition run 9 and top run 21 the worst is 2.441% on VDD at
+``u_port0`` and 2.221% on VSS at ``u_port1``, against 3%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, at the virus power (share 2.1%)
+     - partition, at the virus power (share 0.4%)
+     - both, at 1.2 times (limit 3%)
+     - peak on the top's map
+   * - VDD
+     - 1.887%
+     - 0.146%
+     - 2.441%
+     - ``u_port0``'s supply node at (173.9, 64.2) um, midway between the
+       VDD columns at x = 125 and 225 um
+   * - VSS
+     - 1.726%
+     - 0.125%
+     - 2.221%
+     - ``u_port1``'s supply node at (337.1, 63.8) um, 39.5 um from the
+       VSS bump at (375, 75) um
+
+The top's analysis sees each partition through its abstract: it joins the
+partition's supply pins into one node tied to the middle of each of the 45
+M6 straps of the rail, so the whole partition's current enters the top's
+grid along its middle column. A real partition draws its current along
+the whole length of each strap, where the top's M7 straps cross it. Where
+that middle lies between two bump columns of the rail, as for VDD at
+``u_port0``, the model is pessimistic: spread along the straps, the load
+would give about 8.8 mV there instead of 13.9 mV on run 20 (an estimate
+from the top's grid along the partition's north edge, not an analysis).
+Where the middle lies close to a column of the rail, the model can be
+optimistic, but the drop there can't exceed that of the same current drawn
+at the worst point of the partition's span, which the partitions between
+columns bound. The peak is therefore where M8 carries the current
+sideways to the columns, and M8 takes its widest wire there (top
+floorplan section, "Power grid and bumps"). The top's VDD drop went from
+1.983% in run 20 to 1.887% in run 21, which also moved cells.
+
 Statistics traffic alone cannot keep the banks busy: four ports give 0.5
 events a cycle, and each event takes one two-cycle read-modify-write, so
 each of the four banks is busy a quarter of the cycles. The power analysis

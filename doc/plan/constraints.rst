@@ -275,8 +275,10 @@ no multicycle path and no false path between registers of one clock.
        against its clock pin, shorter than the tree by the clock latency
        of the endpoint that sets it. Since the memories are held off in
        shift, that endpoint is a memory enable, and the earliest memory
-       clock pin has 249 ps of latency at SS in the routed partition
-       (272 ps for the mean register before, when the scan flops set it).
+       clock pin has about 249 ps of latency at SS in the routed partition
+       (246.8 ps in partition run 9; the constant's 2.2 ps more only
+       tightens the bound), against 272 ps for the mean register before,
+       when the scan flops set it.
        The top's 888 ps bound alone let the route and the tree add up to
        929 ps in flat timing. With this bound the view's setup time and
        the route share 639 ps, so route and tree stay within 888 ps at the

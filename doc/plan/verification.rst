@@ -570,11 +570,12 @@ The partition has 5,584 scan flops, all on chains.
      - in phase
      - ``core_clk``
    * - 58, 59
-     - 166
-     - in phase
+     - 201
+     - inverting
      - ``fabric_clk``
 
-The top's chains hold 25,275 flops in all. Only the first two stages of
+The top's chains hold 25,345 flops in all (top run 21; the held ``KEY``
+writes added 68 fabric-clock flops). Only the first two stages of
 each reset synchronizer have no scan.
 
 Four-state reset

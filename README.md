@@ -15,58 +15,76 @@ them, ingress and egress logic below.*
 
 ## Status
 
-The design is signed off. `make signoff` on a clean clone of commit
-eeb0ea4 rebuilt both levels to GDS, gave SIGNOFF PASS at both levels
-(the partition's run 8 and the top's run 20, RTL frozen at commit
-9c36e47) and passed every own check: flat timing and skew through the
-hierarchy, the scan shift and four-state netlist simulations, the layout
-targets and the partition's clock check. It took 53 minutes and wrote the
-same DEFs, byte for byte, as the runs of record. After the bench gained
-checks for eight surviving mutants, both levels passed a whole run again
-on commit 6caa6c0 with the same layouts (96.7% of mutants caught at each
-level).
+Release 1.0. Both levels are signed off on the RTL frozen at commit
+935e404, with layouts built from commit 788a3dd: the partition's sign-off
+run 9 and the top's run 21 gave SIGNOFF PASS, the release runs of both
+levels (`signoff run --release`) passed with nothing open, and every own
+check passed. `signoff/pending` is empty. The run records in `runs/` hold
+the report lines, and `runs/signoff.csv` the recorded figures. The release
+record "Release 1.0" gives the further DRC draws, the hand-off
+and the rebuild of this release from a clean clone.
 
 The table gives the specification's targets against the measured figures
-and the run that gave each. The run records are in `runs/`, and
-`signoff/pending` is empty.
+and the run that gave each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +51.7 ps, hold +9.0 ps | sign-off, partition run 8 |
-| core clock, top | as above, fabric 2.0 ns | setup +39.2 ps, hold +8.8 ps | sign-off, top run 20 |
-| core clock, flat through the hierarchy | as above | setup +20.6 ps at SS, hold +5.6 ps at FF | `make flat-timing`, top run 20 |
-| skew, core domain | at most 100 ps through the hierarchy | 83.6 ps at SS, 31.1 ps at FF | `make flat-skew`, top run 20 |
+| core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +44.8 ps, hold +9.4 ps | sign-off, partition run 9 |
+| core clock, top | as above, fabric 2.0 ns | setup +65.0 ps, hold +6.9 ps | sign-off, top run 21 |
+| core clock, flat through the hierarchy | as above, on sign-off's parasitics at SS, TT and FF | setup +55.6 ps at SS, hold +3.5 ps at FF | `make flat-timing`, runs 9 and 21 |
+| skew, core domain | at most 100 ps through the hierarchy | 53.6 ps at SS, 44.6 ps at TT, 40.7 ps at FF | `make flat-skew`, runs 9 and 21 |
+| skew shares at SS (specification's budget) | memories 30, partition 25, partition pins 20, top registers 20 ps | 10.8, 17.2, 15.9, 11.9 ps | `make flat-skew`, runs 9 and 21 |
 | hash rate per port | at least 51.2 Gb/s | 72.07 Gb/s | bench `test=workload` |
 | verdict latency | at most 28 cycles | 27 cycles, worst of 11 runs | bench, every run |
-| partition instances | about 25,000 planned | 29,677 synthesized, 37,069 placed | sign-off `size`, `placement` |
-| top instances | about 14,000 planned | 10,384 synthesized, 20,140 placed | sign-off `size`, `placement` |
-| partition start utilization | 52% of placeable rows | 51.98% | `make targets` |
+| partition instances | about 25,000 planned | 29,529 synthesized, 36,577 placed | sign-off `size`, `placement`, run 9 |
+| top instances | about 14,000 planned | 10,635 synthesized, 19,966 placed | sign-off `size`, `placement`, run 21 |
+| die area | at most 17,587 um2 (partition), 92,256 um2 (top), the outlines at RTL freeze | 17,587 um2, 92,256 um2 | sign-off `goals`, runs 9 and 21 |
+| partition start utilization | 52% of placeable rows | 51.76% | `make targets` |
 | strip | 6:1, partitions in a row | 744 x 124 um (6.00:1) | `make targets` |
 | channels between partitions | at most 12 um | 4.33 um | `make targets` |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power only | M6, M7; M8 and M9 power only | `make targets`, sign-off `routing` |
-| SLVT share | at most 35% of instances | 2.64% over the hierarchy (2.06% partition, 6.88% top logic cells) | `make targets` |
-| static IR drop, partition | 0.4% (share of 2.5% at the virus power) | 0.178% (VSS), 0.152% (VDD) | sign-off `ir`, partition run 8 |
-| static IR drop, top | 2.1% | 1.983% (VDD), 1.742% (VSS) | sign-off `ir`, top run 20 |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, DRC and LVS pass at both levels | sign-off `drc`, `lvs` |
-| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches | sign-off `coverage` on commit 6caa6c0, in CI |
+| SLVT share | at most 35% of instances | 3.57% over the hierarchy (3.23% partition, 6.09% top logic cells) | `make targets` |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power, every partition and the top | 2.441% (VDD, at `u_port0`), 2.221% (VSS, at `u_port1`) | `make ir-total`, runs 9 and 21 |
+| static IR drop, partition share | 0.4% at the virus power | 0.146% (VDD), 0.125% (VSS) | sign-off `ir`, run 9 |
+| static IR drop, top share | 2.1% at the virus power | 1.887% (VDD), 1.726% (VSS) | sign-off `ir`, run 21 |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, DRC and LVS pass at both levels, DRC on five draws of windows | sign-off `drc`, `lvs`, runs 9 and 21 and the seeds of the release record |
+| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches (top), 99.1% (partition) | sign-off `coverage`, runs 9 and 21 |
+| mutants | at least 85% caught, 70% in control logic | 96.7% at each level, 90% in control logic | sign-off `mutants`, runs 9 and 21 |
 
 Power and IR figures rest on the specification's memory power and on
 typical-only memory views, so they are estimates, as are all timing
-figures of paths through the memories. The sign-off DRC deck ran on a
-fifth of each die's windows, as the command chooses.
+figures of paths through the memories.
+
+What this release closed, since the layouts of the first sign-off:
+
+- Every SRAM is held off while `scan_en` is high, at both levels, and the
+  scan shift simulation fails on a macro enabled in shift.
+- A `KEY` write under way when a fabric reset falls is dropped instead of
+  storing stale bus data, and the bench sweeps that reset.
+- The top's tree is built to the partitions' insertion delay, and every
+  share of the skew budget is met at SS, TT and FF.
+- Flat timing reads sign-off's parasitics at SS, TT and FF in both modes.
+- The IR drop of both levels together is checked against the
+  requirement's 3% at 1.2 times the virus power, and the top's M8 mesh
+  was widened where the drop peaks.
+- The hand-off views include typical Liberty of both levels and an SDC of
+  each mode that reads without the sign-off command's helper.
 
 Open items, none of them a miss of a limit:
 
-- The top's registers spread 37.7 ps outside the partitions' clock window
-  at SS against their 20 ps share of the skew budget, and the partitions'
-  clock pins 23.8 ps against 20 ps. The total is within the limit.
-- The top's IR drop leaves 0.12 points of its 2.1% share.
+- The top's analysis draws each partition's power at one node, between
+  two bump columns of the rail, which the integration notes discuss; the
+  VDD figure at `u_port0` is the worst and partly this modelling.
+- Hold at the top's endpoints is 3.5 ps at FF in flat timing, 3.4 ps less
+  than the top alone.
+- A fabric reset inside the setup window of the edge that ends a `KEY` or
+  `INSTALL` write may reach the slave one edge late, which zero-delay
+  simulation can't show (verification section, "Not checked").
 - Three mutants survive at each level, each equivalent by argument from
   the RTL or changing only an order that the specification leaves open;
   the verification section gives each with its reason.
-- A KEY write taken in the first two fabric cycles of a fabric reset still
-  stores the stale bus data (found by reading the RTL, written in the
-  specification).
+- The sign-off DRC deck checks a fifth of each die's windows per draw; five
+  draws ran at each level.
 
 ## Departures from the requirements
 
@@ -97,7 +115,7 @@ Open items, none of them a miss of a limit:
 | `constraints/` | SDC of each level, by mode, and the partition's derived port budgets |
 | `flow/` | floorplan, power grid, scan, clock tree and routing scripts of each level, and the own checks under `flow/check/` |
 | `signoff/` | sign-off configuration of each level and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs the project wrote for its tests, bad inputs included |
 | `tools/` | the tool-specific make include, synthesis scripts, versions and log excerpts |
@@ -120,8 +138,8 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make synth`, `make equiv` | synthesis of both levels and their equivalence with the RTL |
 | `make final-auth_port`, `make final-grebe_auth` | each level to GDS, the top on the partition's views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
-| `make signoff-checks` | the own checks alone: clock check, netlist simulations, flat timing and skew, layout targets, IR maps |
-| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in `build/handoff` |
+| `make signoff-checks` | the own checks alone: clock check, netlist simulations, flat timing and skew, layout targets, IR maps, IR drop of both levels against the requirement |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and an SDC of each mode, written by the timer with every reference resolved, of both levels in `build/handoff`, with a `SHA256SUMS` list; the integration notes describe them |
 
 ## Test
 
