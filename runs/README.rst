@@ -103,6 +103,15 @@ run.
      - 13
      - 0
      - 5,326.7 (62.6%)
+   * - "auth_port sign-off runs", run 9, memories held off in shift
+     - 29,529 cells, RTL at 935e404 (frozen)
+     - GDS, whole sign-off and release run: SIGNOFF PASS
+     - +41.1 (sign-off +44.8)
+     - 0
+     - +8.4 (sign-off +9.4)
+     - 2
+     - 0
+     - 5,279.1 (62.1%)
    * - "grebe_auth placement with the full partition", run 2 (792 x 124 um trial)
      - top 17,358 cells, partition 166.4 um
      - placement
@@ -193,3 +202,12 @@ run.
      - 6
      - 0
      - 2,678.3 um2 of top cells
+   * - "grebe_auth sign-off runs", run 21, tree built to the partitions
+     - top 10,635 cells, RTL at 935e404 (frozen), partition run 9
+     - GDS, whole sign-off and release run: SIGNOFF PASS
+     - +60.8 (sign-off +65.0, flat +55.6)
+     - 0
+     - +8.3 (sign-off +6.9, flat +3.5)
+     - 9
+     - 0
+     - 2,669.5 um2 of top cells

@@ -116,6 +116,102 @@ stayed the same byte for byte, and the whole run on run 8 with the frozen
 RTL gave the same figures and SIGNOFF PASS again. That is the run of
 record in ``runs/signoff.csv``, and the top's ``levels`` check reads it.
 
+Run 9: memories held off in shift, new RTL freeze
+-------------------------------------------------
+
+A reading of the hand-off found that every SRAM ran during scan shift:
+its enables followed scan flops, so a shift read and wrote random
+addresses. The netlist scan shift gained a check on the macros' enables
+and failed on every macro of run 8 (``u_power[0]`` enabled or unknown in
+322 of 551 shift cycles). The SRAM wrappers now hold ``ce`` and ``we``
+low while ``scan_en`` is high (RTL freeze commit 935e404). Synthesis
+folded the gate into the enable logic, and the first layout of it failed
+sign-off's ``electrical`` group::
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+The scan stitch now puts the clock gates' test enables and the memories'
+hold-off logic behind a buffer of their own (``scan_en_chain_logic_buf``,
+31 loads). The views now also carry the registers' and macros' clock
+latency at each corner, for the top's tree. The flow ran again from
+synthesis, and ``make clock-check-auth_port`` passed::
+
+   Clock check slow: registers from 281.5 to 296.9 ps, spread 15.4 ps
+   Clock check slow: u_window.u_macro/clk at 258.6 ps, 22.8 ps ahead of the earliest register
+   Clock check slow: 38.3 ps from the earliest to the latest clock pin
+   Clock check fast: registers from 128.7 to 144.0 ps, spread 15.3 ps
+   Clock check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - run 9
+   * - synthesized cells
+     - 29,677
+     - 29,529
+   * - flow setup, hold at the final report (ps)
+     - +44.2, +8.8
+     - +41.1, +8.4
+   * - registers' clock spread, SS and FF (ps)
+     - 12.7, 12.3
+     - 15.4, 15.3
+   * - earliest memory to latest register, SS and FF (ps)
+     - 36.2, 23.1
+     - 38.3, 25.4
+   * - sign-off setup, hold (ps)
+     - +51.7, +9.0
+     - +44.8, +9.4
+   * - setup slack, functional, SS, TT, FF (ps)
+     - +51.7, +154.4, +192.0
+     - +44.8, +148.3, +200.8
+   * - hold slack, functional, SS, TT, FF (ps)
+     - +29.7, +18.6, +9.0
+     - +17.2, +13.9, +9.4
+   * - clock latency, skew, slew at SS (ps)
+     - 272.1, 12.5, 27.1
+     - 266.2, 20.7, 26.0
+   * - placed cells, cell area (um2)
+     - 37,069, 5,326.7
+     - 36,577, 5,279.1
+   * - wire length (um), router violations
+     - 255,957, 0
+     - 253,594, 0
+   * - power in the workload, of which memories (mW)
+     - 42.2, 33.1
+     - 42.1, 33.1
+   * - static IR drop, VDD and VSS
+     - 0.152%, 0.178%
+     - 0.146%, 0.125%
+   * - line and branch coverage, mutants caught (control)
+     - 100%, 99.1%, 90%
+     - 100%, 99.1%, 96.7% (90%)
+
+The whole sign-off run of run 9 (``build/signoff/auth_port``, recorded in
+``runs/signoff.csv``), with the die-area goal of the locked limits::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD over its 45 pin shapes on M6; VSS over its 45 pin shapes on M6
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 39 of the die's 192 windows; --seed draws others
+         note: 25008 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   figures: bench_verdict_cycles=20 bench_port_gbps=72.07 synth_cells=29529 die_area_um2=17587
+     core_area_um2=17297 cell_area_um2=5279.1 wire_length_um=2.5359e+05 power_mw=42.067
+     period_ns=0.888 setup_slack_ns=0.044781 hold_slack_ns=0.009354
+   SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants left are the three of the verification section
+(``replay_window.sv:300``, ``ghash_collect.sv:77``,
+``replay_window.sv:142``); the command set nine aside by its own rule, as
+changing only a RAM's idle pins, unused reads, the order of words or scan
+mode.
+
 Trial that was dropped
 ----------------------
 

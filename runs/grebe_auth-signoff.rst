@@ -153,15 +153,137 @@ chains and four-state reset, both levels), ``make flat-timing flat-skew``
 and ``make targets`` all passed, with the figures of the verification
 section and the README.
 
+Corrected RTL and the tree built to the partitions (run 21)
+-----------------------------------------------------------
+
+Run 21 takes the corrected RTL (freeze commit 935e404: memories held off
+in shift, ``KEY`` writes held two cycles) and reads the partition's views
+of its run 9. Four layout changes went into it, each from a finding of the
+run 20 layout:
+
+* The skew budget's own shares were missed at SS: the top's registers lay
+  37.7 ps outside the partitions' window and the partition pins spread
+  23.8 ps, against 20 ps each. The tree builder takes a partition pin as a
+  sink with nothing behind it, and the pin chains were sized for port
+  slack. ``cts_repair.tcl`` now targets each pin at the top registers'
+  mean arrival less the partition's own latency, which the partition's
+  views now carry (``auth_port_slow.clock``, ``auth_port_fast.clock``), and
+  ``cts_detach.tcl`` gives the builder M4's wire figures for clock nets,
+  since the routed tree averages 22 ohm/um against the platform's
+  51 ohm/um. The chains use the tree's leaf sizes, since the latency is
+  measured with a BUFx6f at the pin (a BUFx4 gave 17 ps more at SS).
+* With the partitions on the top's mean, each scan output's functional
+  hold fell to 0.6 ps at FF in a top-alone session. The flow's repair,
+  whose two corners mix the reference's latency, fitted nine buffers on
+  such a wire and broke setup by 21.7 ps (trial). Each scan output now
+  gets one BUFx2 ahead of its port buffer. Its first name, shared with the
+  buffer, stopped sign-off's gate-level run::
+
+     error final/build: yosys exited with 1: .../layout/final.v:69796: ERROR: Cannot add cell `\port_buf_scan_out_0__hold' because a signal with the same name
+
+* The memory enables now take ``scan_en``, so they set the partition
+  view's ``scan_en`` setup time (232.7 ps against about 206 before), and
+  the top alone missed the old bound on the route to ``u_port3`` by
+  6.5 ps while flat timing met the whole path by 34.8 ps. The route's
+  bound is now one period less the earliest memory clock latency
+  (639 ps), and flat timing meets the whole path.
+* The top's M8 mesh takes M8's widest wire (2.0 um at a 6.0 um pair
+  pitch), since M8 alone carries each partition's current to its rail's
+  bump columns, 100 um apart, and the drop peaked midway between them.
+
+A first whole run also failed ``crossings``, because the key registers had
+a new name (``key_stored``) that the qualified crossing entry did not
+name. With the entry renamed, the whole run passed
+(``build/signoff/grebe_auth``, recorded in ``runs/signoff.csv``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 320 points of power.sources; VSS at the 280 points of power.sources
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 195 of the die's 975 windows; --seed draws others
+         note: 325074 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   figures: bench_verdict_cycles=20 bench_port_gbps=72.07 synth_cells=10635 die_area_um2=92256
+     core_area_um2=91470 cell_area_um2=2669.5 wire_length_um=2.5582e+05 power_mw=194.23
+     period_ns=0.888 setup_slack_ns=0.065043 hold_slack_ns=0.006853
+   SIGNOFF PASS grebe_auth: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tree step placed the partition pins within 13.1 ps of their targets
+at both corners (``u_port0`` and ``u_port2`` behind one BUFx6f each)::
+
+   Partition clocks: pin targets 191.3 ps (slow), 119.2 ps (fast), partition latency 276.8 and 133.2 ps
+   Partition clocks: u_port0/core_clk behind 1 buffers BUFx6f_ASAP7_75t_L at 204.4 ps (slow), 109.1 ps (fast), 13.0 ps off target
+   Partition clocks: u_port3/core_clk behind 0 buffers  at 196.5 ps (slow), 113.1 ps (fast), 6.1 ps off target
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 20
+     - run 21
+   * - sign-off setup, functional, SS, TT, FF (ps)
+     - +39.2, +161.5, +231.6
+     - +65.0, +181.6, +241.2
+   * - sign-off hold, functional, SS, TT, FF (ps)
+     - +11.8, +12.4, +8.8
+     - +12.4, +11.2, +6.9
+   * - flat setup at SS, hold at FF (ps)
+     - +20.6, +5.6 (flow's extraction)
+     - +55.6, +3.5 (sign-off's parasitics)
+   * - flat core skew at SS, TT, FF (ps, limit 100)
+     - 83.6, not run, 31.1
+     - 53.6, 44.6, 40.7
+   * - top registers outside the partitions' window at SS, FF (share 20)
+     - 37.7, 12.3
+     - 11.9, 8.6
+   * - partition clock pins at SS, FF (share 20)
+     - 23.8, 8.8
+     - 15.9, 6.9
+   * - clock latency, skew, slew at SS (ps)
+     - 498.8, 38.1, 26.2
+     - 407.1, 33.1, 27.4
+   * - static IR drop, VDD and VSS (share 2.1%)
+     - 1.983%, 1.742%
+     - 1.887%, 1.726%
+   * - IR drop of both levels at 1.2 times, VDD and VSS (limit 3%)
+     - 2.562%, 2.305%
+     - 2.441%, 2.221%
+   * - placed top cells, cell area (um2)
+     - 20,140, 2,678.3
+     - 19,966, 2,669.5
+   * - power in the workload (mW)
+     - 194.6
+     - 194.2
+   * - line and branch coverage, mutants caught (control)
+     - 100%, 99.5%, 96.7% (90%)
+     - 100%, 99.5%, 96.7% (90%)
+
+The IR figures of run 20 in this table come from ``make ir-total`` on
+partition run 8 and top run 20. The mutants left are the three of the
+verification section (``install_engine.sv:175``, ``stats_arbiter.sv:205``,
+``pending_table.sv:182``).
+
+The own checks ran on the layouts of runs 9 and 21 (``make
+clock-check-auth_port``, ``make netsim``, ``make flat-timing flat-skew``,
+``make targets``, ``make ir-maps``, ``make ir-total``) and all passed.
+The scan shift held all 28 memories off in all 551 shift cycles at the
+top.
+
 What failed or was not checked
 ------------------------------
 
-* The top's registers spread 37.7 ps outside the partitions' window at SS
-  against their 20 ps share, and the partitions' clock pins 23.8 ps
-  against 20. The total skew of 83.6 ps is within the 100 ps limit.
-* IR drop leaves 0.12 points to the top's 2.1% share. The partitions are
-  fed as macros with their own runs' power, each drawing at one node.
-* The DRC deck ran on 195 of 975 windows.
+* Run 20: the top's registers spread 37.7 ps outside the partitions'
+  window at SS against their 20 ps share, and the partitions' clock pins
+  23.8 ps against 20 (met in run 21).
+* IR drop: the partitions are fed as macros with their own runs' power,
+  each drawing at one node; run 21 leaves 0.21 points of the top's share
+  on VDD.
+* The DRC deck ran on 195 of 975 windows per draw; the release record
+  gives the further draws.
 * Mutant survivors of this run: stats_bank.sv:78, install_engine.sv:175,
   ghash_collect.sv:93, pending_table.sv:182 (two), stats_arbiter.sv:67 and
   :205, install_target.sv:48 and hdr_fetch.sv:99.
