@@ -53,6 +53,11 @@ with ``sha256sum -c SHA256SUMS`` in that folder after you copy it.
        ``grebe_auth_fast.lib``
      - ``auth_port_slow.lib``, ``auth_port_typical.lib``,
        ``auth_port_fast.lib``
+   * - clock latency at each corner
+     - ``grebe_auth_slow.clock``, ``grebe_auth_typical.clock``,
+       ``grebe_auth_fast.clock``
+     - ``auth_port_slow.clock``, ``auth_port_typical.clock``,
+       ``auth_port_fast.clock``
    * - routed netlist, Verilog
      - ``grebe_auth.v``, with ``auth_port`` instantiated four times
      - ``auth_port.v``
@@ -123,7 +128,7 @@ each level's clock latency at each corner beside its views, as
 ``auth_port_slow.clock``, ``auth_port_typical.clock`` and
 ``auth_port_fast.clock`` in ``build/auth_port/results``, and the same three
 ``grebe_auth_*.clock`` files in ``build/grebe_auth/results``. ``make
-handoff`` does not copy them, so take them from those folders. Each line
+handoff`` copies them with the views. Each line
 gives one clock and one kind of sink (``registers``, or ``macros`` for the
 memories and, at the top, the partitions' clock pins), the number of sinks,
 then the earliest, mean and latest late latency and the same three of the
@@ -133,9 +138,9 @@ files give the insertion delay of ``core_clk`` and ``fabric_clk`` at SS, TT
 and FF (see Insertion delay).
 
 The figures in this guide were read from the views in the two results
-folders, which top sign-off run 21 read. ``make handoff`` was not run on
-these layouts, so the hand-off SDC files and the checksum list of runs 9
-and 21 were not checked here.
+folders, which top sign-off run 21 read. ``make handoff`` copied the same
+files on these layouts, wrote the SDC of each mode and read each back
+alone (run record "Release 1.0", section "Hand-off").
 
 Outline and placement
 ---------------------
@@ -1042,7 +1047,8 @@ These limits and open items remain:
   partition's 192. ASAP7 has no LVS deck, so LVS traced metal and vias to
   the cells' pins without extracting devices, and the kit has no antenna
   rules.
-* ``make handoff`` does not copy the ``.clock`` files, and it was not run
-  on the layouts of runs 9 and 21 (see Hand-off views).
+* ``make handoff`` ran on the layouts of runs 9 and 21, and each SDC read
+  back alone with the fast libraries; no tool outside the project has read
+  the views (see Hand-off views).
 * Only the flat check splits the skew into its shares. Sign-off times each
   level on its own and the top on the partition's views.
