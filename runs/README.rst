@@ -211,3 +211,12 @@ run.
      - 9
      - 0
      - 2,669.5 um2 of top cells
+   * - "Release 1.0", ``make signoff`` on a clean clone of 3695c02
+     - as partition run 9 and top run 21
+     - GDS of both levels, SIGNOFF PASS at both, every own check
+     - +44.8 partition, +65.0 top (sign-off)
+     - 0
+     - +9.4 partition, +6.9 top (sign-off)
+     - 2, 9
+     - 0, 0
+     - DEFs equal to runs 9 and 21

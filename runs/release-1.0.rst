@@ -131,4 +131,38 @@ file with a port that the design lacks::
 Rebuild from a clean clone
 --------------------------
 
-The rebuild is recorded below once it has run.
+``make signoff`` ran on a clean clone of the release commit, 3695c02, with
+``build/`` empty and an empty home folder, with 4 threads as the Makefile
+sets. It synthesized both levels, took them to GDS, ran the sign-off
+command on each and then every own check, and ended with exit status 0 in
+2,655 s (44 min 15 s)::
+
+   PASS  record       17 of 17 items passed
+   figures: bench_verdict_cycles=20 bench_port_gbps=72.07 synth_cells=29529 die_area_um2=17587
+     core_area_um2=17297 cell_area_um2=5279.1 wire_length_um=2.5359e+05 power_mw=42.067
+     period_ns=0.888 setup_slack_ns=0.044781 hold_slack_ns=0.009354
+   SIGNOFF PASS auth_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed
+   figures: bench_verdict_cycles=20 bench_port_gbps=72.07 synth_cells=10635 die_area_um2=92256
+     core_area_um2=91470 cell_area_um2=2669.5 wire_length_um=2.5582e+05 power_mw=194.23
+     period_ns=0.888 setup_slack_ns=0.065043 hold_slack_ns=0.006853
+   SIGNOFF PASS grebe_auth: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   Clock check passed
+   SCAN PASS: 12 chains
+   SCAN PASS: 60 chains
+   XSIM PASS: control outputs known for 64 cycles of each clock after reset
+   skew SS                core   53.6 ps (limit 100), ... partition pins  15.9 ... top outside  11.9 ... pass
+   Targets of auth_port: pass
+   Targets of grebe_auth: pass
+   ir total: VDD worst u_port0: 17.084 mV = 2.441% of 0.7 V at 1.2 times the power, limit 3.0%, margin 0.559 points
+   ir total: PASS
+
+The lock is not applicable in a clone, because the clone has no locked
+limits beside it to compare; the release runs above compared them. The
+final DEFs of both levels equal those of partition run 9 and top run 21
+byte for byte. The GDS files differ only in the dates of their headers.
+Every figure of the sign-off reports and the own checks equals that of
+the runs of record.
+
+CI (``.ci/run``, which runs ``make test``) passed on a clean clone of
+3695c02 with no home folder set, in 515 s.

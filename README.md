@@ -20,9 +20,12 @@ Release 1.0. Both levels are signed off on the RTL frozen at commit
 run 9 and the top's run 21 gave SIGNOFF PASS, the release runs of both
 levels (`signoff run --release`) passed with nothing open, and every own
 check passed. `signoff/pending` is empty. The run records in `runs/` hold
-the report lines, and `runs/signoff.csv` the recorded figures. The release
-record "Release 1.0" gives the further DRC draws, the hand-off
-and the rebuild of this release from a clean clone.
+the report lines, and `runs/signoff.csv` the recorded figures.
+`make signoff` on a clean clone of the release commit, 3695c02, rebuilt
+both levels to GDS with DEFs equal byte for byte to those of runs 9 and
+21, gave SIGNOFF PASS at both levels and passed every own check in
+44 minutes. The run record "Release 1.0" gives that rebuild, the further
+DRC draws and the hand-off.
 
 The table gives the specification's targets against the measured figures
 and the run that gave each.
