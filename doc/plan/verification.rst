@@ -662,6 +662,9 @@ made by a script in ``tests/cases`` or a make target:
    * - ``scan-sim-bad-race-auth_port``
      - ``scan_en`` switched with the clocks running
      - 4 protocol faults
+   * - ``scan-sim-bad-macro-auth_port``
+     - the first macro's ``ce_in`` tied high
+     - that macro enabled in all 551 shift cycles, the other five held off
    * - ``xsim-bad-auth_port``
      - ``verdict_valid`` register held at its power-up value
      - ``verdict_valid`` not low under flush, ``rx_ready`` unknown after
@@ -679,10 +682,8 @@ made by a script in ``tests/cases`` or a make target:
 
 The netlist simulations leave out capture cycles and test patterns. The
 shift runs without delays, so its timing rests on sign-off's shift-mode
-timing. The memories are not held off in shift mode, and at the top the
-statistics banks are written at unknown addresses during the first shifts,
-so their contents after a shift are undefined and their power during
-shift is not measured. The reset run covers both resets together at their
+timing. The memories are held off in shift, which the shift run checks,
+but their power during shift is not measured. The reset run covers both resets together at their
 minimum length with idle inputs and one phase of ``fabric_clk``. A reset of
 one domain alone, a reset in mid-traffic and AHB accesses around a reset
 are left to the testbench on the RTL.
