@@ -22,6 +22,9 @@ include tb/bench.mk
 include flow/auth_port/flow.mk
 include flow/grebe_auth/flow.mk
 
+# Engineering change on the routed top: patched sources, netlist and layout
+include eco/eco.mk
+
 # Own checks of the layouts: flat timing and skew through the hierarchy,
 # and the targets that the sign-off command does not measure
 include flow/check/flat.mk
