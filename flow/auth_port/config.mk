@@ -67,6 +67,18 @@ export SCAN_SYNC_PATTERN    = *stage1*
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_LOGIC_BUFFER = BUFx4_ASAP7_75t_L
 
+# Spare cells
+# Groups of 20 cells, tied off, on a 25 x 15 um grid over the standard-cell
+# area and on a 12 um grid over the registers of the header fetch, the tag
+# compare and the replay window, for fixes after the base layers are frozen.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+export SPARE_VT              = _ASAP7_75t_R
+export SPARE_CELLS           = INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 \
+                               AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 SDFHx1 2
+export SPARE_PITCH           = 25 15
+export SPARE_DENSE_PITCH     = 12 12
+export SPARE_DENSE_PATTERNS  = u_fetch.* u_tag.* u_replay.*
+
 export PRE_RESIZE_TCL        = $(COMMON_DIR)/scan_enable_release.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT       = 100

@@ -59,7 +59,8 @@ AUTH_PORT_INPUTS_3_1_place_gp_skip_io  = $(call auth_port_sections,Common|Placem
   cat $(AUTH_PORT_COMMON)/scan_stitch.tcl
 AUTH_PORT_INPUTS_3_2_place_iop         = $(call auth_port_sections,Common|Placement); \
   cat $(AUTH_PORT_FLOW)/pin_place.tcl
-AUTH_PORT_INPUTS_3_3_place_gp          = $(call auth_port_sections,Common|Placement)
+AUTH_PORT_INPUTS_3_3_place_gp          = $(call auth_port_sections,Common|Placement); \
+  cat $(AUTH_PORT_COMMON)/spares.tcl
 AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placement); \
   cat $(AUTH_PORT_COMMON)/scan_enable_release.tcl
 AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement); \

@@ -16,6 +16,9 @@ set registers {}
 set memories {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [$pin instance]
+  if { [regexp {(^|/)spare_[0-9]+_} [get_full_name $inst]] } {
+    continue
+  }
   if { 1 in [lmap out [get_pins -of_objects $inst -filter "direction == output"] { sta::is_clock $out }] } {
     continue
   }

@@ -49,9 +49,18 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # Check that no register is left without a clock
-set all_pins [all_registers -clock_pins -edge_triggered]
+# The spare flops' clock pins are tied low, so they are counted apart.
+set all_pins {}
+set spare_pins 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if { [regexp {(^|/)spare_[0-9]+_} [get_full_name $pin]] } {
+    incr spare_pins
+  } else {
+    lappend all_pins $pin
+  }
+}
 set unclocked [expr { [llength $all_pins] - $clocked - $gates }]
-puts "Flat skew: $clocked clock pins of registers and memories, $gates clock gates, $unclocked without a clock"
+puts "Flat skew: $clocked clock pins of registers and memories, $gates clock gates, $unclocked without a clock, $spare_pins spare flops"
 if { $unclocked != 0 } {
   lappend failures "clock: $unclocked register clock pins have no arrival of core_clk or fabric_clk"
 }

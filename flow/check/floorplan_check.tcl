@@ -367,9 +367,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 
 # Check that every flop is on a chain
 # A flop with an asynchronous reset has no scan twin and is named here too.
+# Spare flops stay off the chains, with their inputs tied low.
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if { [$inst findITerm SI] ne "NULL" } {
+  if { [regexp {^spare_[0-9]+_} [$inst getName]] } {
+    if { [[$inst getMaster] isSequential] } {
+      incr spare_flops
+    }
+  } elseif { [$inst findITerm SI] ne "NULL" } {
     if { ![dict exists $on_chain [$inst getName]] } {
       fail scan_chains "[$inst getName] is on no chain"
     }
@@ -377,6 +383,7 @@ foreach inst $cells {
     fail scan_chains "[$inst getName] ($master) is not a scan flop"
   }
 }
+puts "Check scan: $spare_flops spare flops left off the chains"
 
 # Check the scan enable tree
 # The tree is followed through buffers and inverters only.

@@ -12,3 +12,6 @@ if { $released != 4 } {
   utl::error FLW 943 "Expected 4 band blockages after global placement, found $released"
 }
 puts "Band blockages released after global placement"
+
+# Add the spare cells
+source [file join $::env(COMMON_DIR) spares.tcl]

@@ -228,9 +228,14 @@ close $order_channel
 set scan_flops 0
 set off_chain {}
 set plain_flops {}
+set spare_flops 0
 foreach inst $instances {
   set cell $cell_of($inst)
-  if { [info exists direction($cell,SI)] && [info exists direction($cell,QN)] } {
+  if { [regexp {(^|/)spare_[0-9]+_} $inst] } {
+    if { [regexp {^(DFF|SDF)} $cell] } {
+      incr spare_flops
+    }
+  } elseif { [info exists direction($cell,SI)] && [info exists direction($cell,QN)] } {
     incr scan_flops
     if { ![dict exists $on_chain $inst] } {
       lappend off_chain $inst
@@ -239,7 +244,7 @@ foreach inst $instances {
     lappend plain_flops $inst
   }
 }
-puts "scan chains: $scan_flops scan flops at this level, [dict size $on_chain] on chains"
+puts "scan chains: $scan_flops scan flops at this level, [dict size $on_chain] on chains, $spare_flops spare flops off them"
 if { [llength $off_chain] > 0 } {
   fail "[llength $off_chain] scan flops are on no chain, first [lrange $off_chain 0 4]"
 }
