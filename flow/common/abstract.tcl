@@ -22,7 +22,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 puts "Abstract: wrote $::env(DESIGN_NAME)_$corner.lib"
 
-# Write the clock latency of the registers and macros
+# Write the clock latency of the registers, macros and partitions
 # The top builds its tree so that each partition's registers meet its own at
 # this corner. The clock port is driven by the size of buffer that the top's
 # tree puts at a partition's pin, because the slew there moves the latency:
@@ -30,20 +30,29 @@ puts "Abstract: wrote $::env(DESIGN_NAME)_$corner.lib"
 # more. The latency counts from the port, and clock gates are left out. The
 # driver is set after the timing view is written, which must not count it.
 # Each line gives the earliest, mean and latest late latency, then the same
-# of the early one.
+# of the early one. Hardened partitions, named in PARTITION_MASTERS, get a
+# line of their own, apart from the memories.
+set partition_masters [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : "" }]
 foreach clock [all_clocks] {
   set_driving_cell -lib_cell BUFx6f_ASAP7_75t_L -pin Y [get_property $clock sources]
 }
 set latency_file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
 foreach clock [all_clocks] {
   set port [lindex [get_property $clock sources] 0]
-  set sinks [dict create registers {} macros {}]
+  set sinks [dict create registers {} macros {} partitions {}]
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
     set inst [$pin instance]
     if { 1 in [lmap out [get_pins -of_objects $inst -filter "direction == output"] { sta::is_clock $out }] } {
       continue
     }
-    set kind [expr { [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock] ? "macros" : "registers" }]
+    set master [[[ord::get_db_block] findInst [get_full_name $inst]] getMaster]
+    if { ![$master isBlock] } {
+      set kind registers
+    } elseif { [$master getName] in $partition_masters } {
+      set kind partitions
+    } else {
+      set kind macros
+    }
     dict lappend sinks $kind [list [expr { [get_property $pin arrival_max_rise] - [get_property $port arrival_max_rise] }] \
       [expr { [get_property $pin arrival_min_rise] - [get_property $port arrival_min_rise] }]]
   }

@@ -18,6 +18,7 @@ PORT_LEF      ?= $(PROJECT_DIR)/build/auth_port/results/auth_port.lef
 PORT_LIB      ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.lib
 PORT_LIB_FAST ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.lib
 PORT_LIB_TYPICAL ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_typical.lib
+export PARTITION_MASTERS = auth_port
 
 # Libraries
 # The flops and clock buffers come from the first Vt named.
@@ -65,6 +66,18 @@ export MACRO_ROWS_HALO_Y = 1.0
 export POST_TAPCELL_TCL      = $(TOP_FLOW_DIR)/band.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/band_release.tcl
 export BAND_DENSITY          = 30
+
+# Spare cells
+# Groups of 20 cells, tied off, on a 120 x 40 um grid over the standard-cell
+# area and on a 15 um grid over the registers of the AHB slave, the install
+# engine and the statistics arbiter. The band release adds them.
+export SPARE_VT             = _ASAP7_75t_L
+export SPARE_CELLS          = INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 \
+                              AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 SDFHx1 1 DFFASRHQNx1 1
+export SPARE_TIE_HIGH       = SETN RESETN
+export SPARE_PITCH          = 120 40
+export SPARE_DENSE_PITCH    = 15 15
+export SPARE_DENSE_PATTERNS = u_ahb_slave.* u_install_engine.* u_stats_arbiter.*
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
