@@ -40,6 +40,23 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $report]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*$}]
 close $channel
+
+# Leave out the spare flops, whose clock pins are tied low
+# Their count comes off the warning that lists them, which goes when no
+# other pin is left under it.
+set spare_lines [lsearch -all -inline -regexp $lines {^\s*spare_[0-9]+_\S+/CLK\s*$}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*spare_[0-9]+_\S+/CLK\s*$}]
+set index [lsearch -regexp $lines {There are [0-9]+ unclocked register/latch pins}]
+if { $index >= 0 } {
+  regexp {There are ([0-9]+) unclocked} [lindex $lines $index] -> unclocked
+  set unclocked [expr { $unclocked - [llength $spare_lines] }]
+  if { $unclocked == 0 } {
+    set lines [lreplace $lines $index $index]
+  } else {
+    lset lines $index "Warning: There are $unclocked unclocked register/latch pins, spare flops left out."
+  }
+}
+puts "Flow check: [llength $spare_lines] spare flop clock pins left out of the unclocked pins"
 foreach line [lrange $lines 0 19] {
   lappend failures [list endpoints [string trim $line]]
 }

@@ -136,7 +136,7 @@ foreach point $points {
       set inst [odb::dbInst_create $block $master ${prefix}_${name}_$index]
       lappend cells $inst
       foreach mterm [$master getMTerms] {
-        if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" } {
+        if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" } {
           continue
         }
         if { [lsearch -exact $tie_high_pins [$mterm getName]] >= 0 } {
