@@ -28,3 +28,29 @@ $(eval $(call eco_source_rules,$(ECO_BASE_SRC),$(ECO_TB_PATCH)))
 eco-sources: $(ECO_SRC)/applied $(ECO_BASE_SRC)/applied
 
 .PHONY: eco-always eco-sources
+
+# Layout of the change, on the routed top of the base
+# The patch and the router's work run on a copy of the base's final
+# database in a folder of their own, which then takes the stock flow's
+# final report and GDS merge. The partition is not touched.
+ECO_WORK ?= $(abspath $(BUILD))/grebe_auth_eco
+ECO_RESULTS = $(ECO_WORK)/results
+ECO_START ?= $(TOP_RESULTS)
+ECO_ORFS = $(subst $(TOP_WORK),$(ECO_WORK),$(TOP_ORFS))
+ECO_STAGE = $(TOP_DIR)/stage.sh $(ECO_WORK)/stamps
+
+.PHONY: eco-grebe_auth-patch eco-grebe_auth
+eco-grebe_auth-patch:
+	@mkdir -p $(ECO_RESULTS)
+	@STAGE_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_STAGE) eco_1_patch "" \
+	  "$(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(CURDIR)/eco/patch.tcl" \
+	  "cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_1_patch > /dev/null"
+	@grep "^ECO:" $(ECO_WORK)/logs/eco_1_patch.log
+
+eco-grebe_auth: final-grebe_auth synth-grebe_auth_eco
+	@$(MAKE) --no-print-directory eco-grebe_auth-patch
+	@STAGE_OUTPUT=$(ECO_RESULTS)/6_final.gds $(ECO_STAGE) eco_2_final eco_1_patch "$(TOP_DIR)/layer_rc.tcl $(PORT_GDS)" \
+	  "$(ECO_ORFS) do-6_report do-gds"
+	@TIMING_STAGE="6_final 6_final extracted" $(ECO_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=6_timing \
+	  > /dev/null && grep "^Timing of\|^Flow\|^Functional\|^worst slack\|^tns\|^Clock skew" $(ECO_WORK)/logs/6_timing.log
