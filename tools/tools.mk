@@ -23,6 +23,12 @@ grebe_auth_SOURCES = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
 auth_port_BOXES =
 grebe_auth_BOXES = --blackbox auth_port
 
+# The engineering change's top, synthesized from the patched copy of the sources
+grebe_auth_eco_TOP = grebe_auth
+grebe_auth_eco_SOURCES = $(addprefix $(ECO_SRC)/,$(grebe_auth_SOURCES))
+grebe_auth_eco_BOXES = $(grebe_auth_BOXES)
+grebe_auth_eco_READY = $(BUILD)/eco/src/applied
+
 # Check against the RVT cells too, which the layout flow may use in repair
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_EXTRA_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
@@ -43,24 +49,25 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# Prove a netlist equal to the RTL that synthesis read ($(1) level, $(2) folder, $(3) netlist)
+# Prove a netlist equal to the RTL that synthesis read ($(1) level, $(2) folder, $(3) netlist,
+# $(4) design)
 define equiv_rules
 
 $(2)/inputs.sha256: $(3) synth-always
-	$$(call write_stamp,$(SYNTH_EXE) --version; $(EQUIV_EXE) --version; sha256sum $(3) tools/equiv_$(1).yaml tools/drop_outputs.tcl; cd $(SYNTH_DIR)/$(1) && find rtl stages libraries.txt sources.txt -type f | sort | xargs sha256sum)
+	$$(call write_stamp,$(SYNTH_EXE) --version; $(EQUIV_EXE) --version; sha256sum $(3) tools/equiv_$(4).yaml tools/drop_outputs.tcl; cd $(SYNTH_DIR)/$(1) && find rtl stages libraries.txt sources.txt -type f | sort | xargs sha256sum)
 
 $(2)/pass: $(2)/inputs.sha256
 	@echo "equivalence of $(1): reference, netlist copy and job in $(2)"
 	@exec 9> $(SYNTH_DIR)/$(1)/.lock; flock 9; \
 	    rm -rf $(2)/in $(2)/job.yaml $(2)/report.json $$@ && mkdir -p $(2)/in && \
 	    cp -r $(SYNTH_DIR)/$(1)/rtl $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/sources.txt $(SYNTH_DIR)/$(1)/libraries.txt $(2)/in/ && \
-	    $(TCLSH) tools/drop_outputs.tcl $(3) $(2)/in/net.v $(1) scan_out
-	@$(SYNTH_EXE) ref --top $(1) $$$$(sed 's/^/--lib /' $(2)/in/libraries.txt) $(addprefix --lib ,$(EQUIV_EXTRA_LIBS)) $($(1)_BOXES) \
+	    $(TCLSH) tools/drop_outputs.tcl $(3) $(2)/in/net.v $(4) scan_out
+	@$(SYNTH_EXE) ref --top $(4) $$$$(sed 's/^/--lib /' $(2)/in/libraries.txt) $(addprefix --lib ,$(EQUIV_EXTRA_LIBS)) $($(1)_BOXES) \
 	    --remove-port scan_out --findings $(2)/in/ref.found --threads $(SYNTH_THREADS) \
 	    -o $(2)/in/ref.v $$$$(sed 's|^|$(2)/in/rtl/|' $(2)/in/sources.txt) > $(2)/ref.log 2>&1 \
 	    || { tail -20 $(2)/ref.log; echo "reference of $(1) failed"; exit 1; }
 	@libraries=$$$$(for library in $$$$(cat $(2)/in/libraries.txt) $(EQUIV_EXTRA_LIBS); do printf "'%s', " $$$$library; done); \
-	    sed -e "s|@LIBERTY@|$$$${libraries%, }|" -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/equiv_$(1).yaml > $(2)/job.yaml
+	    sed -e "s|@LIBERTY@|$$$${libraries%, }|" -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/equiv_$(4).yaml > $(2)/job.yaml
 	@echo "findings of the reference:"; cut -f1 -d' ' $(2)/in/ref.found | sort | uniq -c
 	@cd $$$$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	    tail -5 eqcheck.out; \
@@ -72,17 +79,18 @@ endef
 
 # Synthesize from a copy of the sources, which the equivalence check then reads, so
 # that edits made meanwhile in the work tree reach neither; a lock keeps two runs apart
+# ($(1) level, $(2) design)
 define level_rules
 
-$(SYNTH_DIR)/$(1)/inputs.sha256: synth-always
-	$$(call write_stamp,$(SYNTH_EXE) --version; sha256sum $$($(1)_SOURCES) constraints/$(1).func.sdc tools/synth_setup.tcl tools/synth_$(1).tcl /opt/signoff/sdc.tcl)
+$(SYNTH_DIR)/$(1)/inputs.sha256: synth-always $$($(1)_READY)
+	$$(call write_stamp,$(SYNTH_EXE) --version; sha256sum $$($(1)_SOURCES) constraints/$(2).func.sdc tools/synth_setup.tcl tools/synth_$(2).tcl /opt/signoff/sdc.tcl)
 
 $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@echo "synthesis of $(1) with $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/$(1)/synth.log"
 	@exec 9> $(SYNTH_DIR)/$(1)/.lock; flock 9; \
 	    rm -rf $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/rtl $$@ && mkdir -p $(SYNTH_DIR)/$(1)/rtl && \
 	    cp --parents $$($(1)_SOURCES) $(SYNTH_DIR)/$(1)/rtl/ && printf '%s\n' $$($(1)_SOURCES) > $(SYNTH_DIR)/$(1)/sources.txt && \
-	    $(SYNTH_EXE) tools/synth_$(1).tcl $(SYNTH_DIR)/$(1) $(SYNTH_THREADS) $$(addprefix $(SYNTH_DIR)/$(1)/rtl/,$$($(1)_SOURCES)) \
+	    $(SYNTH_EXE) tools/synth_$(2).tcl $(SYNTH_DIR)/$(1) $(SYNTH_THREADS) $$(addprefix $(SYNTH_DIR)/$(1)/rtl/,$$($(1)_SOURCES)) \
 	    > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
 	    || { grep -E 'ERROR|Warning' $(SYNTH_DIR)/$(1)/synth.log | head -40; echo "synthesis of $(1) failed"; rm -f $$@; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/$(1)/results.txt
@@ -91,13 +99,13 @@ $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 
 synth-$(1): $(SYNTH_DIR)/$(1)/synth.v
 
-$$(eval $$(call equiv_rules,$(1),$(SYNTH_DIR)/$(1)/equiv,$(SYNTH_DIR)/$(1)/synth.v))
+$$(eval $$(call equiv_rules,$(1),$(SYNTH_DIR)/$(1)/equiv,$(SYNTH_DIR)/$(1)/synth.v,$(2)))
 
 equiv-$(1): $(SYNTH_DIR)/$(1)/equiv/pass
 
 endef
 
-$(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(SYNTH_LEVELS) grebe_auth_eco,$(eval $(call level_rules,$(level),$(or $($(level)_TOP),$(level)))))
 
 # Write the placed partition's netlist, again only when the database changes
 $(SYNTH_DIR)/auth_port/placed/inputs.sha256: synth-always
@@ -108,7 +116,7 @@ $(SYNTH_DIR)/auth_port/placed/net.v: $(SYNTH_DIR)/auth_port/placed/inputs.sha256
 	@ODB_FILE=$(auth_port_PLACED_ODB) NETLIST_FILE=$@ $(PNR_EXE) -exit tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	    || { tail -20 $(@D)/write_netlist.log; echo "netlist of the placed partition failed"; rm -f $@; exit 1; }
 
-$(eval $(call equiv_rules,auth_port,$(SYNTH_DIR)/auth_port/equiv_placed,$(SYNTH_DIR)/auth_port/placed/net.v))
+$(eval $(call equiv_rules,auth_port,$(SYNTH_DIR)/auth_port/equiv_placed,$(SYNTH_DIR)/auth_port/placed/net.v,auth_port))
 
 equiv-auth_port-placed: $(SYNTH_DIR)/auth_port/equiv_placed/pass
 
