@@ -6,6 +6,10 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
+# The top layout that the own checks and the hand-off read: the release's,
+# after its engineering change. TOP_LEVEL=grebe_auth reads the base.
+TOP_LEVEL ?= grebe_auth_eco
+
 help:
 	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff handoff test"
 
@@ -60,14 +64,16 @@ test-early:
 	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v -D port_views=$(BUILD)/auth_port/ci/results --out $(SIGNOFF_OUT)/ci-grebe_auth-early
 
 # Sign-off of every level from the committed files: the partition to GDS
-# and its views, then the top on those views, then the command on each,
-# then the project's own checks and the IR maps
+# and its views, then the base top on those views and the engineering
+# change on the base, then the command on the partition and the changed
+# top, then the project's own checks and the IR maps
 signoff:
 	$(MAKE) final-auth_port
 	$(MAKE) abstract-auth_port
 	$(MAKE) final-grebe_auth
+	$(MAKE) eco-grebe_auth
 	$(SIGNOFF) run signoff/auth_port.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/grebe_auth.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/grebe_auth_eco.toml -j $(THREADS)
 	$(MAKE) signoff-checks
 
 # Own checks of what the command does not measure
@@ -77,7 +83,7 @@ signoff-checks:
 	$(MAKE) flat-timing flat-skew
 	$(MAKE) targets
 	$(MAKE) ir-maps IR_LEVEL=auth_port
-	$(MAKE) ir-maps IR_LEVEL=grebe_auth
+	$(MAKE) ir-maps IR_LEVEL=grebe_auth IR_DIR=$(abspath $(BUILD))/signoff/$(TOP_LEVEL)
 	$(MAKE) ir-total
 
 # Hand-off constraints of one level, each mode written by the timer on the
@@ -102,11 +108,11 @@ define handoff_sdc
 	grep -E '^(worst slack|Hand-off)' $(2)/handoff_check_$(4).log
 endef
 
-handoff-sdc: abstract-auth_port abstract-grebe_auth
+handoff-sdc: abstract-auth_port abstract-$(TOP_LEVEL)
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(call auth_port_orfs,$(AUTH_PORT_BUILD),),func)
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(call auth_port_orfs,$(AUTH_PORT_BUILD),),shift)
-	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(TOP_ORFS),func)
-	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(TOP_ORFS),shift)
+	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(FINAL_TOP_ORFS),func)
+	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(FINAL_TOP_ORFS),shift)
 
 # Show that the hand-off check fails: the committed constraints, which
 # source the sign-off command's helper, and a written file with a port that
@@ -125,7 +131,8 @@ handoff-sdc-bad: handoff-sdc
 # checksum list
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PORT := $(BUILD)/auth_port/results
-HANDOFF_TOP := $(BUILD)/grebe_auth/results
+HANDOFF_TOP := $(BUILD)/$(TOP_LEVEL)/results
+FINAL_TOP_ORFS = $(subst $(TOP_WORK),$(abspath $(BUILD))/$(TOP_LEVEL),$(TOP_ORFS))
 
 handoff: handoff-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/auth_port $(HANDOFF)/grebe_auth

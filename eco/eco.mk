@@ -54,3 +54,8 @@ eco-grebe_auth: final-grebe_auth synth-grebe_auth_eco
 	  "$(ECO_ORFS) do-6_report do-gds"
 	@TIMING_STAGE="6_final 6_final extracted" $(ECO_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=6_timing \
 	  > /dev/null && grep "^Timing of\|^Flow\|^Functional\|^worst slack\|^tns\|^Clock skew" $(ECO_WORK)/logs/6_timing.log
+
+# Views of the changed top for chip integration
+.PHONY: abstract-grebe_auth_eco
+abstract-grebe_auth_eco: eco-grebe_auth
+	$(call top_abstract,$(ECO_RESULTS),$(ECO_ORFS))

@@ -16,7 +16,7 @@ TCLSH ?= tclsh
 # its final database; set auth_port_NETSIM_NETLIST=$(NETSIM_DIR)/auth_port/net.v
 # to take the partition's from its database the same way.
 auth_port_NETSIM_NETLIST ?= $(BUILD)/auth_port/results/6_final.v
-grebe_auth_NETSIM_NETLIST ?= $(NETSIM_DIR)/grebe_auth/net.v
+grebe_auth_NETSIM_NETLIST ?= $(NETSIM_DIR)/$(TOP_LEVEL)/net.v
 auth_port_NETSIM_SOURCES = $(auth_port_NETSIM_NETLIST)
 grebe_auth_NETSIM_SOURCES = $(auth_port_NETSIM_NETLIST) $(grebe_auth_NETSIM_NETLIST)
 auth_port_NETSIM_BLOCKS =

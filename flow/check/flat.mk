@@ -7,7 +7,7 @@ FLAT_THREADS ?= 2
 FLAT_RUN      = taskset -c $(FLAT_CPUS) $(PNR_EXE) -no_init -threads $(FLAT_THREADS) -exit
 
 # Routed layouts of both levels, as DEF, which sign-off reads
-FLAT_TOP_LAYOUT   ?= $(abspath $(BUILD))/grebe_auth/results/6_final.def
+FLAT_TOP_LAYOUT   ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results/6_final.def
 FLAT_PORT_RESULTS ?= $(abspath $(BUILD))/auth_port/results
 FLAT_PORT_LAYOUT  ?= $(FLAT_PORT_RESULTS)/6_final.def
 FLAT_PORT_LEF     ?= $(FLAT_PORT_RESULTS)/auth_port.lef
@@ -19,7 +19,7 @@ FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 
 # Sign-off's output of each level: its report and the parasitics of each corner
 FLAT_SIGNOFF_DIR  ?= $(abspath $(or $(SIGNOFF_OUT),$(BUILD)/signoff))
-FLAT_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF_DIR)/grebe_auth
+FLAT_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF_DIR)/$(TOP_LEVEL)
 FLAT_SIGNOFF_PORT ?= $(FLAT_SIGNOFF_DIR)/auth_port
 FLAT_TOP_REPORT   ?= $(FLAT_SIGNOFF_TOP)/report.json
 FLAT_PORT_REPORT  ?= $(FLAT_SIGNOFF_PORT)/report.json

@@ -2,8 +2,8 @@
 
 IR_TOTAL_DIR      := $(abspath $(BUILD))/irsum
 IR_TOTAL_PORT_DIR ?= $(abspath $(BUILD))/signoff/auth_port
-IR_TOTAL_TOP_DIR  ?= $(abspath $(BUILD))/signoff/grebe_auth
-IR_TOTAL_DEF      ?= $(abspath $(BUILD))/grebe_auth/results/6_final.def
+IR_TOTAL_TOP_DIR  ?= $(abspath $(BUILD))/signoff/$(TOP_LEVEL)
+IR_TOTAL_DEF      ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results/6_final.def
 IR_TOTAL_LEF      ?= $(abspath $(BUILD))/auth_port/results/auth_port.lef
 IR_TOTAL_SOURCES  ?= $(CURDIR)/signoff/grebe_auth.sources.toml
 IR_TOTAL_CPUS     ?= 8

@@ -6,7 +6,7 @@ TARGETS_EXE     ?= $(PNR_EXE)
 TARGETS_CPUS    ?= 8
 TARGETS_PYTHON  ?= python3
 TARGETS_PORT    ?= $(abspath $(BUILD))/auth_port/results
-TARGETS_TOP     ?= $(abspath $(BUILD))/grebe_auth/results
+TARGETS_TOP     ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results
 
 # Views of the kit
 TARGETS_KIT       := $(FLOW_HOME)/platforms/asap7/lef

@@ -157,12 +157,17 @@ final-grebe_auth: route-grebe_auth
 TOP_CORNERS_ABSTRACT := slow fast typical
 
 .PHONY: abstract-grebe_auth
-abstract-grebe_auth: final-grebe_auth
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/abstract.sdc
-	$(foreach corner,$(TOP_CORNERS_ABSTRACT),ODB_FILE=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=abstract.sdc \
-	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS) run CORNERS=$(corner) \
+# ($(1) results folder, $(2) flow command)
+define top_abstract
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/abstract.sdc
+	$(foreach corner,$(TOP_CORNERS_ABSTRACT),ODB_FILE=$(1)/6_final.odb ABSTRACT_SDC=abstract.sdc \
+	  ABSTRACT_SPEF=$(1)/6_final.spef $(2) run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) && ) true
-	cd $(TOP_RESULTS) && ls -l grebe_auth.lef $(foreach corner,$(TOP_CORNERS_ABSTRACT),grebe_auth_$(corner).lib)
+	cd $(1) && ls -l grebe_auth.lef $(foreach corner,$(TOP_CORNERS_ABSTRACT),grebe_auth_$(corner).lib)
+endef
+
+abstract-grebe_auth: final-grebe_auth
+	$(call top_abstract,$(TOP_RESULTS),$(TOP_ORFS))
 
 # Sign-off's supply sources, generated from the bump map and the grid
 .PHONY: sources-grebe_auth
