@@ -137,3 +137,10 @@ TOP_CTS_ARGS ?= -sink_clustering_enable -sink_clustering_max_diameter 30 -repair
 
 # Netlist simulations
 include tools/netlist_sim.mk
+
+# Prove the changed top's routed netlist equal to the patched RTL
+$(eval $(call equiv_rules,grebe_auth_eco,$(SYNTH_DIR)/grebe_auth_eco/equiv_layout,$(abspath $(BUILD))/grebe_auth_eco/results/6_final.v,grebe_auth))
+
+equiv-grebe_auth_eco-layout: $(SYNTH_DIR)/grebe_auth_eco/equiv_layout/pass
+
+.PHONY: equiv-grebe_auth_eco-layout
