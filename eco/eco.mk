@@ -51,7 +51,7 @@ eco-grebe_auth-patch:
 eco-grebe_auth: final-grebe_auth synth-grebe_auth_eco
 	@$(MAKE) --no-print-directory eco-grebe_auth-patch
 	@STAGE_OUTPUT=$(ECO_RESULTS)/6_final.gds $(ECO_STAGE) eco_2_final eco_1_patch "$(TOP_DIR)/layer_rc.tcl $(PORT_GDS)" \
-	  "$(ECO_ORFS) do-6_report do-gds"
+	  "cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && $(ECO_ORFS) do-6_report do-gds"
 	@TIMING_STAGE="6_final 6_final extracted" $(ECO_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=6_timing \
 	  > /dev/null && grep "^Timing of\|^Flow\|^Functional\|^worst slack\|^tns\|^Clock skew" $(ECO_WORK)/logs/6_timing.log
 
@@ -59,3 +59,6 @@ eco-grebe_auth: final-grebe_auth synth-grebe_auth_eco
 .PHONY: abstract-grebe_auth_eco
 abstract-grebe_auth_eco: eco-grebe_auth
 	$(call top_abstract,$(ECO_RESULTS),$(ECO_ORFS))
+
+# Bench of the change on the patched copy, and on the base RTL where it must fail
+include eco/bench.mk

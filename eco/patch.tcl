@@ -47,10 +47,12 @@ proc centre_of { iterms } {
 }
 
 # Take the nearest unused spare of a kind
-# A spare is unused while all its inputs are on its group's tie nets.
+# A spare is unused while all its inputs are on its group's tie nets. Its
+# dont_touch is lifted while it is wired and set again at the end.
 set touched [dict create]
+set taken {}
 proc take_spare { kind location } {
-  global touched
+  global touched taken
   lassign $location x y
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
@@ -76,6 +78,8 @@ proc take_spare { kind location } {
     utl::error FLW 982 "No unused spare $kind is left"
   }
   set inst [lindex $best 1]
+  $inst setDoNotTouch 0
+  lappend taken $inst
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
       dict set touched [[$iterm getNet] getName] 1
@@ -208,6 +212,10 @@ if { ![dict exists $started_cone [$start_term getName]] } {
   utl::error FLW 986 "The request's start term [$start_term getName] does not reach the started flag"
 }
 gate_loads $start_term [loads_of $start_term] $early eco_install_start
+
+foreach inst $taken {
+  $inst setDoNotTouch 1
+}
 
 # Reroute the touched nets
 # Their wires are removed, so that the router draws them again from the
