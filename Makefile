@@ -37,9 +37,10 @@ include flow/check/targets.mk
 # IR drop of both levels together against the requirement
 include flow/check/ir.mk
 
-# Continuous integration: function checks, the partition through global
-# placement with its floorplan and scan check, equivalence of that netlist,
-# and the early constraint check of each level
+# Continuous integration: function checks of the base and of the changed
+# top, the partition through global placement with its floorplan and scan
+# check, equivalence of that netlist, and the early constraint check of
+# each level
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench
@@ -48,8 +49,9 @@ CI_FUNCTION_TOP := lock,design,bench,coverage,mutants
 test: test-function test-flow test-early
 	@echo "test: all CI checks passed"
 
-test-function:
+test-function: eco-sources
 	$(SIGNOFF) run signoff/grebe_auth.toml --only $(CI_FUNCTION_TOP) --out $(SIGNOFF_OUT)/ci-grebe_auth -j $(THREADS)
+	$(SIGNOFF) run signoff/grebe_auth_eco.toml --only $(CI_FUNCTION_TOP) --out $(SIGNOFF_OUT)/ci-grebe_auth_eco -j $(THREADS)
 	$(SIGNOFF) run signoff/auth_port.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-auth_port -j $(THREADS)
 
 test-flow:
@@ -58,10 +60,11 @@ test-flow:
 	$(MAKE) equiv-auth_port-placed
 
 test-early:
-	$(MAKE) synth-grebe_auth
+	$(MAKE) synth-grebe_auth synth-grebe_auth_eco
 	$(MAKE) abstract-auth_port-ci
 	$(SIGNOFF) run signoff/auth_port.toml --early $(BUILD)/auth_port/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/ci-auth_port-early
 	$(SIGNOFF) run signoff/grebe_auth.toml --early $(BUILD)/synth/grebe_auth/synth.v -D port_views=$(BUILD)/auth_port/ci/results --out $(SIGNOFF_OUT)/ci-grebe_auth-early
+	$(SIGNOFF) run signoff/grebe_auth_eco.toml --early $(BUILD)/synth/grebe_auth_eco/synth.v -D port_views=$(BUILD)/auth_port/ci/results --out $(SIGNOFF_OUT)/ci-grebe_auth_eco-early
 
 # Sign-off of every level from the committed files: the partition to GDS
 # and its views, then the base top on those views and the engineering
