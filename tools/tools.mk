@@ -144,3 +144,13 @@ $(eval $(call equiv_rules,grebe_auth_eco,$(SYNTH_DIR)/grebe_auth_eco/equiv_layou
 equiv-grebe_auth_eco-layout: $(SYNTH_DIR)/grebe_auth_eco/equiv_layout/pass
 
 .PHONY: equiv-grebe_auth_eco-layout
+
+# Show that check failing: the base top's routed netlist against the patched RTL
+$(eval $(call equiv_rules,grebe_auth_eco,$(SYNTH_DIR)/grebe_auth_eco/equiv_base,$(abspath $(BUILD))/grebe_auth/results/6_final.v,grebe_auth))
+
+equiv-grebe_auth_eco-base-bad:
+	@if $(MAKE) --no-print-directory $(SYNTH_DIR)/grebe_auth_eco/equiv_base/pass; then \
+	    echo "the base top's netlist passed against the patched RTL"; exit 1; fi
+	@echo "the base top's netlist differs from the patched RTL, as it must"
+
+.PHONY: equiv-grebe_auth_eco-base-bad
