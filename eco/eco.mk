@@ -62,3 +62,13 @@ abstract-grebe_auth_eco: eco-grebe_auth
 
 # Bench of the change on the patched copy, and on the base RTL where it must fail
 include eco/bench.mk
+
+# Picture of the change: spares and rewired nets at the west end
+ECO_IMAGE ?= $(CURDIR)/doc/img/grebe_auth_eco.png
+ECO_IMAGE_AREA ?= 25 0 95 40
+.PHONY: eco-image
+eco-image:
+	@test -f $(ECO_RESULTS)/6_final.def || { echo "missing $(ECO_RESULTS)/6_final.def: run make eco-grebe_auth"; exit 1; }
+	cd $(ECO_WORK) && STAGE_DEF=$(ECO_RESULTS)/6_final.def PORT_LEF=$(PORT_LEF) ECO_NETS=$(ECO_RESULTS)/eco_nets.txt \
+	  ECO_IMAGE=$(ECO_IMAGE) ECO_IMAGE_AREA='$(ECO_IMAGE_AREA)' QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -no_init -gui -threads 2 -exit $(CURDIR)/eco/image.tcl
