@@ -305,3 +305,25 @@ of the specification).
        wire.
      - run: ``make ir-total`` on partition run 9 and top run 21 (2.441% on VDD at ``u_port0`` and 2.221% on VSS at ``u_port1``, against 3%; the top's share 1.887% against 2.1%);
        ``make ir-total-bad``
+   * - E-1
+     - A fabric reset that falls in the setup window of the edge ending a
+       ``KEY`` or ``INSTALL`` data phase can be taken by the reset
+       synchronizer's first retiming flop one edge late. The write is held
+       two cycles only, so the junk word that the reset master drives is
+       stored, or starts an install of another association.
+     - high
+     - The AHB slave gates the key stores and the install request with the
+       first retimed stage as well as the second (``eco/rtl.patch``),
+       drawn on spare cells of the routed top in metal alone.
+     - run: ``make eco-bench-base`` (the late-edge runs fail on the base
+       RTL with 12 misses each), ``make eco-bench`` (every run passes on
+       the patched sources), sign-off of ``grebe_auth_eco`` with
+       ``frozen`` against top run 22
+   * - E-2
+     - The layouts carry no spare cells, so any fix after the base layers
+       are frozen needs a new base.
+     - medium
+     - Both levels get groups of tied-off spare cells after global
+       placement, on a regular grid and denser over the control logic
+       (specification, floorplan sections).
+     - run: partition run 10 and top run 22
