@@ -136,6 +136,22 @@ and every output a minimum of 0.
      -
      - the same
 
+Nine inputs of the top reach no logic: ``ahb_burst[2:0]``,
+``ahb_mastlock``, ``ahb_prot[3:0]`` and ``ahb_trans[0]``. The AHB slave
+ignores burst type, protection and lock, and takes a transfer on
+``ahb_trans[1]`` alone (interface, section "Top ports"). These ports keep
+the input budget of the other ``ahb_*`` inputs, but with no load behind
+them the static timer names each of them as an unconstrained endpoint.
+You will therefore see the same nine in every mode and at every corner,
+at the top alone and flat, and none in the partition. In the run of
+``make flat-timing`` on the layouts of partition run 9 and top run 21,
+each line of the summary for those two levels ends in
+``9 unconstrained, pass``, and
+each of their logs reads ``Flat timing: 9 unconstrained endpoints``. Flat
+timing fails on an unconstrained endpoint only when the top alone does not
+have it, and the top's sign-off configuration allows the nine as unread
+inputs with this reason.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

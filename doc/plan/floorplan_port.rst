@@ -262,6 +262,105 @@ buffer for every run of 32 consecutive stages. The tree's buffers are
 marked dont-touch, because timing-driven placement removes every other
 buffer before it starts.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you make a functional fix in the metal layers alone, once
+the base layers are frozen. ``flow/common/spares.tcl`` adds them right
+after global placement, in groups of 18 cells that stand side by side in
+one row, 8.7 um wide. Each group holds one ``TIELOx1`` and the 17 cells of
+the table below, all RVT like most of the partition's logic. Every input,
+the flops' clock and scan pins included, is tied to the group's tie-low
+cell, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - fix that it serves
+   * - ``INVx2``
+     - 2
+     - an inverted term or flag
+   * - ``BUFx2``
+     - 1
+     - a repeater on a new wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an extra term of an enable or a clear
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - the same in true polarity, such as a gated request
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a term added to an existing product or sum in one stage
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux, with an inverter on its select
+   * - ``XOR2x1``
+     - 1
+     - a parity or compare term
+   * - ``SDFHx1``
+     - 2
+     - a flag delayed by one cycle
+
+A late fix in control logic is nearly always an inverted or extra term of
+an enable, a mux select, a parity or compare term, or a flag that must be
+one cycle later, and the mix is chosen for these. The kit has no mux
+cell, so ``AO22x1`` with an inverter stands in for one. The flops are scan
+flops without reset, because the partition has no other kind of flop.
+
+Groups stand on two grids. A regular 25 x 15 um grid covers the
+standard-cell area, and a grid point takes a group only where it falls on
+a row segment with room for one. A finer 12 um grid covers the middle 80%,
+in each direction, of the registers of the header fetch (``u_fetch``), the
+tag compare (``u_tag``) and the replay window (``u_replay``), and skips a
+point within half a pitch of a group already placed. These three blocks
+hold the partition's control state, which is where a late fix lands, and
+a spare close to the registers that it feeds adds little wire to their
+paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - pitch
+     - area (um)
+     - groups
+   * - regular
+     - 25 x 15 um
+     - standard-cell area
+     - 15, numbered 00 to 14
+   * - ``u_fetch``
+     - 12 um
+     - (109.8, 5.9) to (144.2, 57.6)
+     - 5, 15 to 19
+   * - ``u_tag``
+     - 12 um
+     - (92.7, 2.7) to (147.7, 44.5)
+     - 7, 20 to 26
+   * - ``u_replay``
+     - 12 um
+     - (72.2, 64.7) to (132.7, 104.0)
+     - 3, 27 to 29
+
+Twelve regular groups stand in the rows under the macros and three in the
+rows under ``u_seqcnt``. The 30 groups hold 540 cells, which are 1.49% of
+the 36,287 instances of the database right after they are added (macros,
+taps and end caps included), and take about 70 um2, 0.8% of the placeable
+rows.
+These are the figures of the global placement log
+(``build/auth_port/logs/3_3_place_gp.log``) of the layout built with the
+spare cells. A cell is named ``spare_NN_CELL_I`` (for example
+``spare_21_NAND2x1_1``), and its group's tie net ``spare_NN_low``. A spare
+counts as unused while all its inputs are on its group's tie net.
+
+The gates are marked dont-touch, so that repair leaves them as placed. The
+flops are not, because the clock tree builder stops on a dont-touch flop.
+The spare flops stay off the scan chains. The floorplan check, the flow
+check, the clock check, the flat skew check and the netlist's scan chain
+list know the spares by name and count their flops apart.
+
 Macro clock pins and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -357,8 +456,8 @@ utilization over the placeable rows at most 62%, no cell or row in a halo
 (blockages over every halo before legalization), the macro orientations
 and channels above, pin sides, signal layers M2 to M6 and nothing above
 M6, and scan chains of one clock, at most 600 flops, each reaching its
-``scan_out``, with every flop on a chain and at most 40 loads on any
-``scan_en`` net.
+``scan_out``, with every flop but the spares on a chain and at most 40
+loads on any ``scan_en`` net.
 
 ``make check-auth_port-bad`` shows both scripts failing. It plants a
 missing port and unconstrained egress outputs in a copy of the SDC, and a

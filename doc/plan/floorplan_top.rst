@@ -202,6 +202,110 @@ The top's own flops are stitched after the first global placement
 57 of at most 261, and 332 fabric-clock flops in chains 58 and 59 of
 166, each chain a loop from the west edge.
 
+Spare cells
+~~~~~~~~~~~
+
+The top carries spare cells for fixes in the metal layers alone, once the
+base layers are frozen, as the partition does. ``band_release.tcl`` adds
+them with ``flow/common/spares.tcl`` right after global placement, once the
+band's blockages are gone. Each group is one row of 19 cells side by side,
+8.8 um wide, all LVT like the rest of the top. Every input is tied to the
+group's ``TIELOx1``, except the set and reset pins (``SETN``, ``RESETN``)
+of the asynchronous flop, which its ``TIEHIx1`` holds inactive. Every
+output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - fix that it serves
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's tie nets
+   * - ``INVx2``
+     - 2
+     - an inverted term or flag
+   * - ``BUFx2``
+     - 1
+     - a repeater on a new wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an extra term of an enable or a clear
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - the same in true polarity, such as a gated request
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a term added to an existing product or sum in one stage
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux, with an inverter on its select
+   * - ``XOR2x1``
+     - 1
+     - a parity or compare term
+   * - ``SDFHx1``
+     - 1
+     - a flag delayed by one cycle
+   * - ``DFFASRHQNx1``
+     - 1
+     - a delayed flag that a reset must clear
+
+The gates match the fixes that control logic needs: an inverted or extra
+term of an enable, a mux select, a parity or compare term, or a delayed
+flag. The kit has no mux cell, so ``AO22x1`` with an inverter stands in
+for one. The top's reset synchronizers are built from the asynchronous
+flop, so a group carries one of those beside the scan flop.
+
+Groups stand on two grids. A regular 120 x 40 um grid covers the
+standard-cell area, and a grid point takes a group only where it falls on
+a row segment with room for one. A finer 15 um grid covers the middle 80%,
+in each direction, of the registers of the AHB slave, the install engine
+and the statistics arbiter, where a late fix to the register interface or
+the buses is most likely, and skips a point within half a pitch of a group
+already placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - pitch
+     - area (um)
+     - groups
+   * - regular
+     - 120 x 40 um
+     - standard-cell area
+     - 12, numbered 00 to 11
+   * - ``u_ahb_slave``
+     - 15 um
+     - (37.0, 1.9) to (67.3, 30.2)
+     - 2, 12 and 13
+   * - ``u_install_engine``
+     - 15 um
+     - (31.9, 3.7) to (80.9, 73.5)
+     - 2, 14 and 15
+   * - ``u_stats_arbiter``
+     - 15 um
+     - (37.8, 113.1) to (87.6, 122.5)
+     - 3, 16 to 18
+
+The regular grid meets rows only in the strips under and over the
+partitions, so six groups stand in the port buffer rows along the south
+edge and six in the bus band, at x = 60.5 um and every 120 um after. The
+19 groups hold 361 cells, which are 2.17% of the 16,609 instances of the
+database right after they are added (taps, end caps and the four
+partitions included), and take about 45 um2. These are the figures of the
+global placement log (``build/grebe_auth/logs/3_3_place_gp.log``) of the
+layout built with the spare cells.
+
+The cells are named as in the partition (``spare_NN_CELL_I``, tie nets
+``spare_NN_low`` and ``spare_NN_high``), and a spare counts as unused while
+all its inputs are on its group's tie nets. The release 1.1 engineering
+change takes its gates from the unused spares nearest to their loads. The
+gates are marked dont-touch and the flops are not, because the clock tree
+builder stops on a dont-touch flop. The spare flops stay off the top's
+scan chains, and the checks count them apart.
+
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
