@@ -858,9 +858,11 @@ document, Clocks and resets, gives what each reset does. In short:
      - Resets the AHB-Lite slave, apart from its key registers, and the
        fabric half of the crossing. Nothing in the core domain changes, and
        a command already handed over completes with its result dropped. A
-       ``KEY`` write whose address or data phase is under way when the
-       reset falls is dropped, and the register keeps its value
-       (interface document, Registers).
+       ``KEY`` or ``INSTALL`` write whose data the slave has not taken when
+       the reset falls is dropped, also when the reset synchronizer takes
+       the assertion one edge late. One whose data was taken less than one
+       ``fabric_clk`` cycle before may be dropped or taken (interface
+       document, Registers).
 
 A raw reset of N cycles holds its domain in reset for about N + 2 cycles.
 Partition p enters reset p + 1 core cycles after the top and leaves it

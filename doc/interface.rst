@@ -576,10 +576,31 @@ Key writes and the fabric reset. A ``KEY`` write is taken only if its
 data phase ended before ``fabric_rst_n`` fell. A write whose address or
 data phase is under way when ``fabric_rst_n`` falls is dropped, and the
 register keeps its previous value, because a master that is reset at once
-no longer drives ``ahb_wdata`` validly. The ``KEY`` registers have no reset
-value of their own, so a fabric reset otherwise leaves them unchanged. A
-read of a ``KEY`` register returns the last write taken, also in the
-cycles right after that write's data phase.
+no longer drives ``ahb_wdata`` validly. This holds also when the reset
+synchronizer takes the assertion one ``fabric_clk`` edge late, as it may
+when ``fabric_rst_n`` falls within the setup window of an edge. The
+outcome depends on where ``fabric_rst_n`` falls against the rising edge of
+``fabric_clk`` that ends the data phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fabric_rst_n`` falls
+     - ``KEY`` write
+   * - before that edge
+     - dropped
+   * - after it, before the next rising edge
+     - dropped, or taken if the synchronizer takes the assertion one edge
+       late
+   * - at or after the next rising edge
+     - taken
+
+Either outcome of the middle row can occur, so you should write a key
+again if a fabric reset fell within one cycle after its data phase. The
+slave never stores the data that a master drives after its reset. The
+``KEY`` registers have no reset value of their own, so a fabric reset
+otherwise leaves them unchanged. A read of a ``KEY`` register returns the
+last write taken, also in the cycles right after that write's data phase.
 
 Install. A write of ``INSTALL`` while an install is busy gets ERROR. Else
 the slave hands {port, index, H} to the install engine and responds OKAY
@@ -589,6 +610,28 @@ over the partition's install port, clears the association, and has its
 statistics entry zeroed after every event of that port queued ahead of the
 clear. Frames of the association whose beat 1 was taken before the clear
 get the stale verdict; frames taken after it use the new powers.
+
+The slave takes {port, index} at the rising edge of ``fabric_clk`` that
+ends the write's first data cycle. A fabric reset during the write has
+these outcomes, also when the synchronizer takes the assertion one edge
+late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fabric_rst_n`` falls
+     - ``INSTALL`` write
+   * - before that edge
+     - no install starts
+   * - after it, before the next rising edge
+     - no install starts, or the install written runs if the synchronizer
+       takes the assertion one edge late
+   * - at or after the next rising edge, before the OKAY response
+     - the install written runs to its end or never starts
+
+An install of any other {port, index} never starts, whatever the master
+drives on ``ahb_wdata`` after its reset. If a fabric reset cut an
+``INSTALL`` write, install the association again.
 
 Statistics. An entry counts good frames and their ciphertext bytes, modulo
 2^64. The entry of {port, index} lives in bank (index[1:0] + port) mod 4 at

@@ -204,14 +204,21 @@ Runs
        starts, and a frame with the key that took effect then passes), a
        fabric reset in each of the cycles after a core-side read at sixteen
        phases of ``fabric_clk`` against ``core_clk``, followed by a read in
-       the first cycle after it, and both resets together at their minimum
-       length in traffic
+       the first cycle after it, both resets together at their minimum
+       length in traffic, then a fabric reset at 23 points across a write
+       of each key and at 6 points across an ``INSTALL`` write of each
+       port, with the master driving junk from its reset on
      - review finding 8, resets and crossings
    * - ``+test=ahb +fabric_offset_ns=0.9``
      - the same with the first ``fabric_clk`` edge 0.9 ns after time 0
        instead of 0.37 ns, which moves every crossing to other phases
        of ``core_clk``
      - resets and crossings
+   * - ``+test=ahb +reset_late=1``
+     - the ``ahb`` run with the late fabric reset edge (see below), in
+       the run list of release 1.1
+     - a reset in the setup window of the edge that ends a ``KEY`` or
+       ``INSTALL`` write's data
    * - ``+test=stats``
      - ports 0 to 3 on indices 0, 3, 2 and 1 (all in bank 0) with
        statistics reads throughout, the snapshot of ``STATS`` and
@@ -231,6 +238,51 @@ Runs
      - as above, with a core, fabric or combined reset in every other
        round
      - resets in mid-traffic
+
+Late fabric reset edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+When ``fabric_rst_n`` falls inside the setup window of a ``fabric_clk``
+edge, the first retiming flop of the reset synchronizer (``retime1`` in
+``u_fabric_reset_sync``) may take the assertion one edge late. Zero-delay
+simulation has neither a setup window nor metastability, so the bench
+models the late outcome as a forced one-edge delay of ``retime1``. With
+``+reset_late=1``, a fall of ``fabric_rst_n`` less than 50 ps before a
+rising edge of ``fabric_clk`` reaches the DUT's pin 10 ps after that edge.
+``retime1`` then holds 1 over that edge and takes 0 at the next. The pin
+drives nothing but the synchronizer, and its first two stages are read
+only at clock edges, so the DUT can't tell this from a late ``retime1``.
+The rest of the bench, the master included, takes the reset from the
+earlier fall, so the master drives junk on ``ahb_wdata`` before the edge.
+The bench reaches nothing inside the DUT, so the option runs in Verilator,
+in the four-state simulator and on a netlist alike. Every late edge prints
+``fabric reset taken one edge late``.
+
+The ``KEY`` and ``INSTALL`` sweeps of the ``ahb`` run have points 10 ps
+before each edge that matters, and the option takes exactly these late.
+Offsets count from the start of the write's address phase, so the edges
+fall at 2, 4, 6 and 8 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - points taken late (ns)
+     - edges
+   * - ``KEY``, each key, both passes
+     - 1.99, 3.99, 5.99
+     - end of the address phase, end of the data phase, one cycle later
+   * - ``INSTALL``, each port
+     - 1.99, 3.99, 5.99, 7.99
+     - end of the address phase, end of the first data cycle (the slave
+       takes the word), the two edges after it
+
+Without the option the same points are taken at the first edge. The
+``INSTALL`` sweep's junk word names association 12 of the next port,
+which holds a count word, so an install that the junk starts shows as a
+cleared count. Every miss line gives the key or port, the point, the
+phase, whether the reset was taken late, and the values read and
+expected.
 
 Figures
 ~~~~~~~
@@ -472,6 +524,105 @@ These survivors remain, with the reason:
        cycle that would show the deviation from the partition section's
        rule is not visible at the top's ports. The hand mutant passes all
        eleven runs
+
+Release 1.1
+~~~~~~~~~~~
+
+The change of release 1.1 is applied as patches to a copy of the frozen
+RTL and bench of 935e404 (``eco/rtl.patch`` and ``eco/tb.patch``). You run
+the bench on both copies with:
+
+.. code-block:: sh
+
+   make eco-bench-base
+   make eco-bench
+
+``make eco-bench-base`` runs the patched bench on the base RTL. It passes
+only when the plain ``ahb`` run passes and both late runs fail with
+misses, and it prints their first miss lines. It was seen to fail when
+pointed at the patched RTL, where the late runs pass. ``make eco-bench``
+runs every entry of the run list and both late runs on the patched RTL,
+and every run must pass. With the patches of commit de19167, on three
+cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base RTL
+     - patched RTL
+   * - ``ahb``
+     - pass
+     - pass
+   * - ``ahb`` with ``+reset_late=1``
+     - fail, 12 misses
+     - pass
+   * - the same at the second phase
+     - fail, 12 misses
+     - pass
+   * - the other ten runs of the list
+     - not run
+     - pass, figures as in Results
+
+On the base RTL the late edge stores the master's junk in every key, at
+3.99 ns in both passes, and the junk ``INSTALL`` word starts an install of
+the next port's association at 3.99 ns on every port:
+
+.. code-block:: text
+
+   MISS cycle 59083 (52465.354 ns): KEY0 pass 0: fabric reset 3.99 ns into the write (data phase, taken one edge late): read 6b9fd9b6, expected 31c5d9b8 (old 31c5d9b8, written ce3a2647, junk 6b9fd9b6)
+   MISS cycle 75914 (67411.354 ns): INSTALL port 0: fabric reset 3.99 ns into the write (taken one edge late): junk 0000010c started an install of port 1 assoc 12, its COUNTS read 00000000 00000000, expected 0000000600000000
+
+On the patched RTL the slave gates its key store and its install request
+with ``retime1`` as well, so both are dropped. The price is the cycle after
+the data phase. There a ``KEY`` write is now dropped when the reset is
+taken at the first edge, and taken only when it is taken late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - points of each key and pass after the data phase
+     - base RTL
+     - patched RTL
+     - patched RTL, late edge
+   * - 4.01 to 5.9 ns (6 points)
+     - taken
+     - dropped
+     - dropped
+   * - 5.99 ns
+     - taken
+     - dropped
+     - taken
+   * - 6.1 ns
+     - taken
+     - taken
+     - taken
+
+The new ``INSTALL`` sweep ran the install at 3 of the 6 points of each
+port on the base RTL, and at 1 on the patched RTL (2 with the late edge),
+all of them after the slave took the word. In the older ``INSTALL`` sweep of the ``ahb`` run the install ran at
+32 of 49 steps on the patched RTL against 37 on the base RTL. The bench of
+935e404 as committed fails the ``ahb`` run on the patched RTL with 48
+misses, at the six points from 4.01 to 5.9 ns of each key and pass, since
+it expects every write cut after its data phase to land. The patched
+bench accepts a drop there, as the interface's table now allows.
+
+The four-state simulator gives the same 12 misses on the base RTL and
+passes the late run on the patched RTL. It takes 41 resets late there
+against 40 in Verilator, because one step of the older ``INSTALL`` sweep
+falls inside the window at that simulator's clock phase.
+
+The sign-off command, run with ``--only
+lock,design,bench,coverage,mutants`` on the release's configuration with
+the same patches, passed all five checks. Its twelve runs, the list above
+with ``+test=ahb +reset_late=1`` and without the late run at the second
+phase, which the limit of twelve runs leaves out, took 14.3 s. Coverage
+reached 100% of the lines (902) and 99.5% of the branches (418 of 420),
+missing only the two saturation arms. The mutant check caught 29 of 30 at
+the top (3 others proved equivalent) and 18 of 20 in control logic. The
+three survivors are the ones in the last table of Results: the install
+engine's zeroing-wait state code, the round-robin order of bank 3 and
+``tag_valid`` of port 0's pending table.
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -758,13 +909,18 @@ not settle:
   ``STATUS`` bit 1 reads clear.
 * A statistics read in bank 0 traffic must end within 100 ``fabric_clk``
   cycles.
-* A ``KEY`` write whose data phase ended before ``fabric_rst_n`` fell must
-  land: the AHB test's fabric reset sweep expects the new value at those
-  points, where the interface only forbids storing junk. The sweep runs
-  each key at 22 reset points from the address phase to one cycle after
-  the data phase, with the master driving junk from the reset on, once
-  with its address and control junk as well and HTRANS IDLE, and once with
-  them held.
+* A ``KEY`` write whose data phase ended one ``fabric_clk`` cycle or more
+  before ``fabric_rst_n`` fell must land, and one cut within that cycle
+  may land or be dropped, as the interface's table gives. The sweep runs
+  each key at 23 reset points from the address phase to just over one
+  cycle after the data phase, with the master driving junk from the reset
+  on, once with its address and control junk as well and HTRANS IDLE, and
+  once with them held. Up to release 1.0 the bench expected the new value
+  at every point after the data phase.
+* An ``INSTALL`` write cut after the slave took its word may run or start
+  nothing at every point of its sweep. The bench only requires that no
+  install starts when the reset fell before that edge, and that the junk
+  word never starts one.
 * A statistics entry's frame count never falls across a core reset unless
   an install of its association came between, because the banks keep
   their contents through a core reset.
@@ -790,12 +946,9 @@ Not checked
 * Frames of more than 9 ciphertext beats, and framing outside the
   specification.
 * Gate-level runs of this run list, which the sign-off command makes.
-* A fabric reset that falls inside the setup window of the edge that ends
-  a ``KEY`` or ``INSTALL`` write's data phase. The reset synchronizer's
-  first retiming flop may then take the reset one edge late, and the two
-  cycles that the write is held would no longer cover it. Zero-delay
-  simulation can't show this window. A third cycle of hold would close it,
-  at the price of dropping writes whose reset falls within a cycle after
-  their data phase.
+* The late reset edge beyond its model. The bench delays ``retime1`` of
+  the fabric reset synchronizer by exactly one edge. A flop that stays
+  metastable for longer, and a late edge of the core reset synchronizer,
+  are not checked.
 * The memories' hold-off is checked in shift cycles only, not in the
   capture cycles, and with one pattern.
