@@ -289,9 +289,11 @@ already placed.
      - (37.8, 113.1) to (87.6, 122.5)
      - 3, 16 to 18
 
-The regular grid meets rows only in the strips under and over the
-partitions, so six groups stand in the port buffer rows along the south
-edge and six in the bus band, at x = 60.5 um and every 120 um after. The
+The partitions and the banks cover the regular grid's two middle lines
+of points, so its groups stand along the south edge and in the bus band,
+six on each, at x = 60.5 um and every 120 um after. On the south edge the
+west group sits in the rows under the banks and the others in the port
+buffer rows under the partitions. The
 19 groups hold 361 cells, which are 2.17% of the 16,609 instances of the
 database right after they are added (taps, end caps and the four
 partitions included), and take about 45 um2. These are the figures of the
