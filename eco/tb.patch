@@ -70,11 +70,11 @@
 -    // held until its next edge (pass 1).
 -    localparam int KEY_RESET_POINTS = 22;
 +    // The write may land only if its data phase ended before fabric_rst_n fell, and the key keeps its old value
-+    // otherwise. A write whose data phase ended less than one fabric cycle before the fall may land or be dropped,
-+    // since the slave gates its store with the first retimed reset stage; one that ended earlier must land. A master
-+    // that is reset at once drives junk on ahb_wdata from that moment, with its address and control changed to junk
-+    // with HTRANS IDLE (pass 0), since AHB-Lite asks for IDLE in reset, or held until its next edge (pass 1). The
-+    // points 10 ps before an edge are the ones that +reset_late=1 takes one edge late.
++    // otherwise. A write whose data phase ended less than one fabric cycle before the fall may land or be dropped, as
++    // the interface allows, and one that ended earlier must land. A master that is reset at once drives junk on
++    // ahb_wdata from that moment, with its address and control changed to junk with HTRANS IDLE (pass 0), since
++    // AHB-Lite asks for IDLE in reset, or held until its next edge (pass 1). The points 10 ps before an edge are the
++    // ones that +reset_late=1 takes one edge late.
 +    localparam int KEY_RESET_POINTS = 23;
      localparam real KEY_DATA_END_NS = 4.0;
 +    localparam real KEY_FREE_END_NS = 6.0;
@@ -141,7 +141,7 @@
                      end
                      for (int j = 0; j < 4; j++) begin
                          if (j == k)
-@@ -2754,9 +2812,122 @@
+@@ -2754,9 +2812,120 @@
                                             j, word, k, offsets[i], old_keys[j]));
                      end
                  end
@@ -165,7 +165,6 @@
 +    task automatic install_reset_sweep();
 +        real          offsets [INSTALL_RESET_POINTS];
 +        logic [127:0] old_key;
-+        logic [127:0] other_key;
 +        logic [127:0] new_key;
 +        logic [31:0]  highest;
 +        logic [31:0]  second;
@@ -190,7 +189,6 @@
 +                push_next(q, 12, 1'b1);
 +                drain(2000);
 +                old_key = key_cur[p][12];
-+                other_key = key_cur[q][12];
 +                new_key = rand128();
 +                for (int w = 0; w < 4; w++)
 +                    write_expect(ADDR_KEY + 16'(4 * w), new_key[127 - 32 * w -: 32], AHB_OKAY);
