@@ -542,7 +542,7 @@ only when the plain ``ahb`` run passes and both late runs fail with
 misses, and it prints their first miss lines. It was seen to fail when
 pointed at the patched RTL, where the late runs pass. ``make eco-bench``
 runs every entry of the run list and both late runs on the patched RTL,
-and every run must pass. With the patches of commit de19167, on three
+and every run must pass. With the patches of commit 406f31f, on three
 cores:
 
 .. list-table::
@@ -614,7 +614,8 @@ falls inside the window at that simulator's clock phase.
 
 The sign-off command, run with ``--only
 lock,design,bench,coverage,mutants`` on the release's configuration with
-the same patches, passed all five checks. Its twelve runs, the list above
+the patches of commit de19167, passed all five checks. The bench patch of
+406f31f differs from that one in a comment and an unused variable. Its twelve runs, the list above
 with ``+test=ahb +reset_late=1`` and without the late run at the second
 phase, which the limit of twelve runs leaves out, took 14.3 s. Coverage
 reached 100% of the lines (902) and 99.5% of the branches (418 of 420),
