@@ -314,7 +314,9 @@ of the specification).
      - high
      - The AHB slave gates the key stores and the install request with the
        first retimed stage as well as the second (``eco/rtl.patch``),
-       drawn on spare cells of the routed top in metal alone.
+       drawn on spare cells of the routed top in metal alone. A write whose
+       reset falls in the cycle after its data phase, which was taken
+       before, may now be dropped; the interface states it.
      - run: ``make eco-bench-base`` (the late-edge runs fail on the base
        RTL with 12 misses each), ``make eco-bench`` (every run passes on
        the patched sources), sign-off of ``grebe_auth_eco`` with

@@ -280,13 +280,16 @@ H-2). Later RTL changes go through an ECO with its own sign-off
 configuration, as a patch in ``eco/`` that the Makefile applies to a copy.
 
 Release 1.1 carries one such change, the RTL patch ``eco/rtl.patch`` of
-commit efa4a82, with the bench patch ``eco/tb.patch`` of commit de19167.
+commit efa4a82, with the bench patch ``eco/tb.patch`` of commit 406f31f.
 Its reason is a defect at the fabric reset: the reset synchronizer's first
 retiming flop may take an assertion that falls in the setup window of the
 edge ending a ``KEY`` or ``INSTALL`` data phase one edge late, and the
 two-cycle hold then stores the junk word or starts an install with it. The
 patch gates the key stores and the install request with that first
-retimed stage as well. ``rtl/`` stays at 935e404, so that ``make`` rebuilds
+retimed stage as well. The price is the fabric cycle after the data phase:
+a ``KEY`` write or an install whose reset falls in that cycle, which the
+base always took, is now dropped unless the stage takes the reset late
+(the interface gives the outcome of each cycle). ``rtl/`` stays at 935e404, so that ``make`` rebuilds
 the base layouts, and the change is drawn on the routed base top in metal
 alone, on spare cells (``signoff/grebe_auth_eco.toml``). The partition is
 unchanged.
