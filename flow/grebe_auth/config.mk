@@ -141,6 +141,12 @@ export HOLD_SLACK_MARGIN      = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 
+# The partitions' inputs are timed again on the routed, extracted wires,
+# and one below the hold margin gets a buffer at its pin.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_hold.tcl
+export ROUTE_HOLD_MARGIN     = 10
+export ROUTE_HOLD_BUFFER     = BUFx2_ASAP7_75t_L
+
 # Final layout
 # The partitions' cells come from their own final GDS.
 PORT_GDS ?= $(PROJECT_DIR)/build/auth_port/results/6_final.gds
