@@ -212,6 +212,98 @@ The mutants left are the three of the verification section
 changing only a RAM's idle pins, unused reads, the order of words or scan
 mode.
 
+Run 10: spare cells, the base of release 1.1
+--------------------------------------------
+
+Release 1.1 needs spare cells, so that a fix found after the base layers
+are frozen can be drawn in metal alone. ``flow/common/spares.tcl`` now runs
+after global placement: 540 tied-off cells in 30 groups of 18 (a 25 x 15 um
+grid over the rows, and a 12 um grid over the registers of the header
+fetch, the tag compare and the replay window), 1.46% of the 37,079 placed
+cells. The specification's floorplan section gives the mix. The RTL and the
+netlist are those of run 9.
+
+The first try left the spare flops' clock pins open, since the script tied
+only pins of signal use. Sign-off's ``design`` check failed on them::
+
+   fail undriven: 60 undriven nets and pins not listed under [[allow]] what = "undriven":
+     spare_00_SDFHx1_0.CLK, spare_00_SDFHx1_1.CLK, ...
+
+The clock pins are now tied low as well. The flow check still counts a tied
+clock pin as unclocked, so it leaves out the spare flops by name, as the
+chain, clock and skew checks do. The second try passed the whole sign-off
+run, and the clock check and the netlist simulations passed::
+
+   Clock check slow: registers from 289.6 to 303.0 ps, spread 13.4 ps
+   Clock check slow: 13.4 ps from the earliest to the latest clock pin
+   Clock check fast: registers from 133.1 to 147.8 ps, spread 14.7 ps
+   Clock check passed
+   Check scan: 60 spare flops left off the chains
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 39 of the die's 192 windows; --seed draws others
+         note: 25313 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   figures: ... synth_cells=29529 die_area_um2=17587 core_area_um2=17297 cell_area_um2=5367.3
+     wire_length_um=2.5393e+05 power_mw=42.132 period_ns=0.888 setup_slack_ns=0.033601 hold_slack_ns=0.00952
+   SIGNOFF PASS auth_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The setup slack fell by 11.2 ps, and the worst path now ends at
+``u_power[1]``'s memory. The cause was not traced further. It stays within the 2% of
+the period that the sign-off record allows, and the run was recorded in
+``runs/signoff.csv`` by a second whole run with ``--record`` on the same
+layout. The drop at the clock root buffer rose to 0.22%, within the
+partition's 0.4% share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 10
+   * - spare cells, groups
+     - none
+     - 540, 30
+   * - flow setup, hold at the final report (ps)
+     - +41.1, +8.4
+     - +33.0, +10.0
+   * - registers' clock spread, SS and FF (ps)
+     - 15.4, 15.3
+     - 13.4, 14.7
+   * - sign-off setup, hold (ps)
+     - +44.8, +9.4
+     - +33.6, +9.5
+   * - setup slack, functional, SS, TT, FF (ps)
+     - +44.8, +148.3, +200.8
+     - +33.6, +142.9, +197.1
+   * - hold slack, functional, SS, TT, FF (ps)
+     - +17.2, +13.9, +9.4
+     - +21.3, +19.0, +9.5
+   * - clock latency, skew, slew at SS (ps)
+     - 266.2, 20.7, 26.0
+     - 275.7, 17.7, 26.5
+   * - placed cells, cell area (um2)
+     - 36,577, 5,279.1
+     - 37,079, 5,367.3
+   * - wire length (um), router violations
+     - 253,594, 0
+     - 253,927, 0
+   * - power in the workload, of which memories (mW)
+     - 42.1, 33.1
+     - 42.1, 33.1
+   * - static IR drop, VDD and VSS
+     - 0.146%, 0.125%
+     - 0.189%, 0.221%
+   * - line and branch coverage, mutants caught (control)
+     - 100%, 99.1%, 96.7% (90%)
+     - 100%, 99.1%, 96.7% (90%)
+
+The mutants left are the three of run 9. The layout picture of run 10 is
+``doc/img/auth_port_final.png``.
+
 Trial that was dropped
 ----------------------
 
