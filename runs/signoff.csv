@@ -1,19 +1,19 @@
 name,figure,value
 auth_port,bench_port_gbps,72.07
 auth_port,bench_verdict_cycles,20
-auth_port,cell_area_um2,5279.05
+auth_port,cell_area_um2,5367.29
 auth_port,core_area_um2,17296.7
 auth_port,die_area_um2,17586.7
 auth_port,excepted_endpoints,11244
 auth_port,exceptions,5
-auth_port,hold_slack_ns,0.009354
+auth_port,hold_slack_ns,0.00952
 auth_port,max_delays_ns,0.595
 auth_port,period_ns,0.888
-auth_port,power_mw,42.0666
-auth_port,setup_slack_ns,0.044781
+auth_port,power_mw,42.1317
+auth_port,setup_slack_ns,0.033601
 auth_port,synth_cells,29529
 auth_port,timed_endpoints,29924
-auth_port,wire_length_um,253594
+auth_port,wire_length_um,253927
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
 grebe_auth,cell_area_um2,2669.47
