@@ -345,15 +345,15 @@ paths.
      - 3, 27 to 29
 
 Twelve regular groups stand in the rows under the macros and three in the
-rows under ``u_seqcnt``. The 30 groups hold 540 cells, which are 1.49% of
-the 36,287 instances of the database right after they are added (macros,
-taps and end caps included), and take about 70 um2, 0.8% of the placeable
-rows.
-These are the figures of the global placement log
-(``build/auth_port/logs/3_3_place_gp.log``) of the layout built with the
-spare cells. A cell is named ``spare_NN_CELL_I`` (for example
-``spare_21_NAND2x1_1``), and its group's tie net ``spare_NN_low``. A spare
-counts as unused while all its inputs are on its group's tie net.
+rows under ``u_seqcnt``. The 30 groups hold 540 cells and take about
+70 um2, 0.8% of the placeable rows. In partition run 10, they are 1.46% of
+the 37,085 components of the final DEF that are not fill, decap or tap
+cells (the six memories included). The boxes above are those of that
+run's global placement log (``build/auth_port/logs/3_3_place_gp.log``),
+and they follow the registers from run to run. A cell is named
+``spare_NN_CELL_I`` (for example ``spare_21_NAND2x1_1``), and its group's
+tie net ``spare_NN_low``. A spare counts as unused while all its inputs
+are on its group's tie net.
 
 The gates are marked dont-touch, so that repair leaves them as placed. The
 flops are not, because the clock tree builder stops on a dont-touch flop.

@@ -278,27 +278,28 @@ already placed.
      - 12, numbered 00 to 11
    * - ``u_ahb_slave``
      - 15 um
-     - (37.0, 1.9) to (67.3, 30.2)
+     - (37.1, 1.8) to (67.3, 34.8)
      - 2, 12 and 13
    * - ``u_install_engine``
      - 15 um
-     - (31.9, 3.7) to (80.9, 73.5)
+     - (33.6, 4.0) to (82.1, 82.2)
      - 2, 14 and 15
    * - ``u_stats_arbiter``
      - 15 um
-     - (37.8, 113.1) to (87.6, 122.5)
+     - (37.4, 113.2) to (88.1, 122.4)
      - 3, 16 to 18
 
 The partitions and the banks cover the regular grid's two middle lines
 of points, so its groups stand along the south edge and in the bus band,
-six on each, at x = 60.5 um and every 120 um after. On the south edge the
+six on each, from x = 60.5 um every 120 um. On the south edge the
 west group sits in the rows under the banks and the others in the port
 buffer rows under the partitions. The
-19 groups hold 361 cells, which are 2.17% of the 16,609 instances of the
-database right after they are added (taps, end caps and the four
-partitions included), and take about 45 um2. These are the figures of the
-global placement log (``build/grebe_auth/logs/3_3_place_gp.log``) of the
-layout built with the spare cells.
+19 groups hold 361 cells and take about 45 um2. In the top routed with the
+spare cells at commit 571f0c5, they are 1.77% of the 20,388 components of
+the final DEF that are not fill, decap or tap cells (the four partitions
+and the four banks included). The boxes above are those of that run's
+global placement log (``build/grebe_auth/logs/3_3_place_gp.log``), and
+they follow the registers from run to run.
 
 The cells are named as in the partition (``spare_NN_CELL_I``, tie nets
 ``spare_NN_low`` and ``spare_NN_high``), and a spare counts as unused while
