@@ -68,7 +68,7 @@ export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_LOGIC_BUFFER = BUFx4_ASAP7_75t_L
 
 # Spare cells
-# Groups of 20 cells, tied off, on a 25 x 15 um grid over the standard-cell
+# Groups of 18 cells, tied off, on a 25 x 15 um grid over the standard-cell
 # area and on a 12 um grid over the registers of the header fetch, the tag
 # compare and the replay window, for fixes after the base layers are frozen.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl

@@ -367,7 +367,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 
 # Check that every flop is on a chain
 # A flop with an asynchronous reset has no scan twin and is named here too.
-# Spare flops stay off the chains, with their inputs tied low.
+# Spare flops, found by their names, stay off the chains.
 set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]

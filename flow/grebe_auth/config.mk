@@ -68,7 +68,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/band_release.tcl
 export BAND_DENSITY          = 30
 
 # Spare cells
-# Groups of 20 cells, tied off, on a 120 x 40 um grid over the standard-cell
+# Groups of 19 cells, tied off, on a 120 x 40 um grid over the standard-cell
 # area and on a 15 um grid over the registers of the AHB slave, the install
 # engine and the statistics arbiter. The band release adds them.
 export SPARE_VT             = _ASAP7_75t_L
