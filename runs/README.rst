@@ -220,3 +220,39 @@ run.
      - 2, 9
      - 0, 0
      - DEFs equal to runs 9 and 21
+   * - "auth_port sign-off runs", run 10, spare cells
+     - 29,529 cells, RTL at 935e404 (frozen), 540 spares
+     - GDS, whole sign-off with --record and release run: SIGNOFF PASS
+     - +33.0 (sign-off +33.6)
+     - 0
+     - +10.0 (sign-off +9.5)
+     - 7
+     - 0
+     - 5,367.3 (63.1%)
+   * - "grebe_auth sign-off runs", run 22 first layout, spare cells
+     - top 10,635 cells, RTL at 935e404, 361 spares, partition run 10
+     - GDS, whole sign-off: FAIL, hold -0.2 ps at SS on ``u_port1/rx_bytes[0]``
+     - +51.9 (sign-off +44.2)
+     - 0
+     - +1.4 at SS (sign-off -0.2)
+     - 7
+     - 0
+     - 2,722.2 um2 of top cells
+   * - "grebe_auth sign-off runs", run 22, hold repair on the routed wires
+     - as the first layout, one hold buffer more
+     - GDS, whole sign-off with --record: SIGNOFF PASS; the base of release 1.1
+     - +51.9 (sign-off +44.2, flat +49.7)
+     - 0
+     - +7.4 (sign-off +8.4, flat +3.4)
+     - 7
+     - 0
+     - 2,722.2 um2 of top cells
+   * - "grebe_auth engineering change of release 1.1", run 23
+     - top 10,714 cells from the patched RTL, run 22 rewired on 2 spares
+     - GDS, whole sign-off with --record: SIGNOFF PASS, frozen 0 cells changed, 7 nets rerouted
+     - +51.9 (sign-off +44.2, flat +49.7)
+     - 0
+     - +7.4 (sign-off +8.4, flat +3.4)
+     - not run (incremental)
+     - 0
+     - 2,722.2 um2 of top cells

@@ -273,6 +273,115 @@ clock-check-auth_port``, ``make netsim``, ``make flat-timing flat-skew``,
 The scan shift held all 28 memories off in all 551 shift cycles at the
 top.
 
+Spare cells, the base of release 1.1 (run 22)
+---------------------------------------------
+
+Run 22 is the top of run 21 with spare cells, on the views of partition
+run 10, and is the base of release 1.1's engineering change. The band
+release after global placement now adds 361 tied-off cells in 19 groups
+(a 120 x 40 um grid over the rows, which put six groups on the south edge
+and six in the bus band, and a 15 um grid over the registers of the AHB
+slave, the install engine and the statistics arbiter), 1.77% of the
+20,380 placed cells. The netlist is run 21's.
+
+The first layout passed every group of the sign-off run but ``slack``,
+by 0.2 ps of hold at SS on one partition input::
+
+   FAIL  slack        40 of 42 items passed
+         fail hold/func/SS: -0.000225 ns (at least 0), rx1_bytes[0] to u_port1/rx_bytes[0];
+           1 of 7822 endpoints miss, by 0.000225 ns in all
+
+The flow's final report had that input at +1.4 ps. Global route's repair
+had met its 10 ps margin there on estimated wires, and the routed clock
+wires to ``u_port1`` came out later than the estimate; ``u_port1``'s pin
+lies 16.7 to 20.8 ps after the other three partitions' pins at SS. The
+path had 83 ps of setup slack. The top's flow now times the partitions'
+inputs again after detailed routing, on wires extracted and read back
+through a SPEF, and puts one ``BUFx2`` before each input below 10 ps of
+hold whose setup slack is at least three times that margin
+(``flow/grebe_auth/route_hold.tcl``). A first version also buffered two
+partitions' clock pins, whose hold figure is a clock gating view, and then
+every input of those partitions, and failed global route with 2,446
+buffers; clock pins are now left to the tree. The second layout buffered
+``u_port1/rx_bytes[0]`` alone::
+
+   Route hold: u_port1/rx_bytes[0] at 1.4 ps, buffered
+   Route hold: every partition input meets 10 ps of hold
+   Route hold: 0 partition inputs below 10 ps after repair
+
+It passed the whole sign-off run but ``record``, since its setup slack of
++44.2 ps lies 20.9 ps under run 21's recorded +65.0 ps, beyond 2% of the
+period; a second whole run with ``--record`` recorded it. The worst setup
+path at SS is the bound on ``scan_en`` into ``u_port3``; the top's
+registers' clock latency rose from 407.1 to 460.8 ps, which the bound
+counts::
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 195 of the die's 975 windows; --seed draws others
+         note: 325857 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   figures: ... synth_cells=10635 die_area_um2=92256 core_area_um2=91470 cell_area_um2=2722.2
+     wire_length_um=2.5463e+05 power_mw=194.44 period_ns=0.888 setup_slack_ns=0.044158 hold_slack_ns=0.008427
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 21
+     - run 22
+   * - spare cells, groups
+     - none
+     - 361, 19
+   * - sign-off setup, functional, SS, TT, FF (ps)
+     - +65.0, +181.6, +241.2
+     - +44.2, +164.1, +226.8
+   * - sign-off hold, functional, SS, TT, FF (ps)
+     - +12.4, +11.2, +6.9
+     - +10.8, +12.9, +8.4
+   * - flat setup at SS, hold at FF (ps)
+     - +55.6, +3.5
+     - +49.7, +3.4
+   * - flat core skew at SS, TT, FF (ps, limit 100)
+     - 53.6, 44.6, 40.7
+     - 52.3, 35.4, 35.1
+   * - top registers outside the partitions' window at SS, FF (share 20)
+     - 11.9, 8.6
+     - 3.3, 9.5
+   * - partition clock pins at SS, FF (share 20)
+     - 15.9, 6.9
+     - 20.8, 8.0
+   * - clock latency, skew, slew at SS (ps)
+     - 407.1, 33.1, 27.4
+     - 460.8, 34.5, 24.7
+   * - static IR drop, VDD and VSS (share 2.1%)
+     - 1.887%, 1.726%
+     - 1.889%, 1.729%
+   * - IR drop of both levels at 1.2 times, VDD and VSS (limit 3%)
+     - 2.441%, 2.221%
+     - 2.494%, 2.340%
+   * - placed top cells, cell area (um2)
+     - 19,966, 2,669.5
+     - 20,380, 2,722.2
+   * - power in the workload (mW)
+     - 194.2
+     - 194.4
+   * - line and branch coverage, mutants caught (control)
+     - 100%, 99.5%, 96.7% (90%)
+     - 100%, 99.5%, 96.7% (90%)
+
+The flat and IR figures of run 22 come from ``make flat-timing flat-skew``
+and ``make ir-total`` with ``TOP_LEVEL=grebe_auth`` on partition run 10
+and run 22. The partitions' clock pins spread 20.8 ps at SS, 0.8 ps over
+their share, while the total stays at 52.3 ps; the tree is not changed in
+this release, and the README lists it as open. The own checks (``make
+clock-check-auth_port``, the netlist simulations, flat timing and skew,
+``make targets``, ``make ir-total``) passed on runs 10 and 22. The pictures
+``doc/img/grebe_auth_final_place.png``, ``_west.png`` and ``_grid.png``
+are of run 22.
+
 What failed or was not checked
 ------------------------------
 
