@@ -625,6 +625,20 @@ three survivors are the ones in the last table of Results: the install
 engine's zeroing-wait state code, the round-robin order of bank 3 and
 ``tag_valid`` of port 0's pending table.
 
+The routed netlist of the changed top (run 23) is proved equal to the
+patched RTL by the equivalence checker, and the same check fails on the
+base top's netlist, which still has the old enables:
+
+.. code-block:: sh
+
+   make equiv-grebe_auth_eco-layout
+   make equiv-grebe_auth_eco-base-bad
+
+The first ended EQUIVALENT and the second NOT-EQUIVALENT (exit 1), which
+the bad target requires; ``tools/logs`` keeps both verdicts. Sign-off's
+``equiv`` and ``rtl`` checks of ``grebe_auth_eco`` passed as well, against
+the patched RTL's synthesis and the patched sources.
+
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
 
