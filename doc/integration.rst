@@ -16,14 +16,22 @@ a copy from its hand-off views, without reading the RTL. What the ports do
 is in the interface document, and how the design works is in the
 specification.
 
-Every figure below names the run that gave it. The runs of record are
-partition sign-off run 9 and top sign-off run 21, whose layouts are built
-from the RTL frozen at commit 935e404 (specification, "RTL freeze and
-outline"). Both passed the sign-off command (SIGNOFF PASS) on 26 December
-2026 (run records "auth_port sign-off runs" and "grebe_auth sign-off
-runs"), and the project's own checks below were run on the same layouts.
-The memories have an abstract view with typical timing only, so every
-figure that involves them is an estimate (see Memories).
+Every figure below names the run that gave it. Release 1.1 is partition
+sign-off run 10 and top sign-off run 23. The partition of run 10 and the
+top of run 22 are built from the RTL frozen at commit 935e404
+(specification, "RTL freeze and outline"), with spare cells added. Run 23
+is run 22 with the release 1.1 change drawn on it in metal alone (see
+Release 1.1). Partition run 10 passed the sign-off command (SIGNOFF PASS)
+on 26 December 2026, in a whole run with ``--record`` and in the release
+run (run record "auth_port sign-off runs", section "Run 10"). Every check
+of the sign-off runs of tops 22 and 23 passed. The verdict of each was
+still FAIL on the ``record`` check alone, because run 22's setup slack
+moved from run 21's recorded figure and run 23's configuration had no
+recorded row yet, and the two ``--record`` runs that settle this had not
+ended when this guide was written. The project's own checks below were
+run on the layouts of runs 10 and 23. The memories have an abstract view
+with typical timing only, so every figure that involves them is an
+estimate (see Memories).
 
 Hand-off views
 --------------
@@ -35,6 +43,14 @@ database with the extracted parasitics. The views are copied into one
 folder per level under the level's name, and a checksum list,
 ``build/handoff/SHA256SUMS``, is written over every file. Check the list
 with ``sha256sum -c SHA256SUMS`` in that folder after you copy it.
+
+The top's views come from the changed top of run 23 in
+``build/grebe_auth_eco/results``, since the Makefile's ``TOP_LEVEL``
+defaults to ``grebe_auth_eco``. ``make handoff TOP_LEVEL=grebe_auth``
+takes the base top of run 22 from ``build/grebe_auth/results`` instead,
+which lacks the release 1.1 change. The partition's views come from
+``build/auth_port/results`` in both cases. The views keep the level's
+name, so the changed top's files are still called ``grebe_auth``.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +126,13 @@ reads the project's constraints on the built tree with the extracted
 parasitics, so the reference of every port budget is resolved to a
 ``-reference_pin`` on a register clock pin inside the block. The driving
 cells name no library, and each file is read back alone in a session with
-the fast libraries only, which must report no error or warning. The file
-therefore reads without the sign-off command's own SDC procedures. The
-functional file holds ``scan_en`` at 0 by case analysis, as sign-off times
-that mode.
+the fast libraries only, which must report no error and no warning but
+one. That warning notes that tied pins of a partition's view may switch
+as one, and it names the partitions' ``scan_en`` pins in the functional
+file, and their ``scan_en`` and ``core_rst_n`` pins in the shift file. The
+file therefore reads without the sign-off command's own SDC procedures.
+The functional file holds ``scan_en`` at 0 by case analysis, as sign-off
+times that mode.
 
 Because a ``-reference_pin`` names a pin inside the block, the hand-off
 SDC needs the block's netlist. Use it when you time a copy on its netlist
@@ -123,24 +142,104 @@ the port budget table (see Port timing), counted from the mean clock
 arrival at the block's registers (see Insertion delay), and the views'
 arcs give each port's setup, hold and output delay against the clock pin.
 
-``make abstract-auth_port`` and ``make abstract-grebe_auth`` also write
-each level's clock latency at each corner beside its views, as
-``auth_port_slow.clock``, ``auth_port_typical.clock`` and
-``auth_port_fast.clock`` in ``build/auth_port/results``, and the same three
-``grebe_auth_*.clock`` files in ``build/grebe_auth/results``. ``make
-handoff`` copies them with the views. Each line
-gives one clock and one kind of sink (``registers``, or ``macros`` for the
-memories and, at the top, the partitions' clock pins), the number of sinks,
-then the earliest, mean and latest late latency and the same three of the
-early latency, in ps from the level's clock pin with a
-``BUFx6f_ASAP7_75t_L`` driving it. Clock gates are left out. The top's
-files give the insertion delay of ``core_clk`` and ``fabric_clk`` at SS, TT
-and FF (see Insertion delay).
+``make abstract-auth_port`` and ``make abstract-grebe_auth_eco`` (or
+``abstract-grebe_auth`` for the base) also write each level's clock
+latency at each corner beside its views, as ``auth_port_slow.clock``,
+``auth_port_typical.clock`` and ``auth_port_fast.clock`` in
+``build/auth_port/results``, and the same three ``grebe_auth_*.clock``
+files in the top's results folder. ``make handoff`` copies them with the
+views. Each line gives one clock and one kind of sink, then the number of
+sinks, then the earliest, mean and latest late latency and the same three
+of the early latency, in ps from the level's clock pin with a
+``BUFx6f_ASAP7_75t_L`` driving it. Clock gates are left out. There are
+three kinds of sink, each on a line of its own:
 
-The figures in this guide were read from the views in the two results
-folders, which top sign-off run 21 read. ``make handoff`` copied the same
-files on these layouts, wrote the SDC of each mode and read each back
-alone (run record "Release 1.0", section "Hand-off").
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - sinks
+     - files
+   * - ``registers``
+     - the clock pins of the level's own flops
+     - both levels
+   * - ``macros``
+     - the clock pins of the memories
+     - both levels
+   * - ``partitions``
+     - the clock pins of the hardened partitions (``u_port0`` to
+       ``u_port3``)
+     - the top's only
+
+For example, the top's slow file of run 23 holds this line::
+
+   core_clk partitions 4 late 209.4 215.6 230.3 early 179.2 186.0 198.7
+
+The top's files give the insertion delay of ``core_clk`` and
+``fabric_clk`` at SS, TT and FF (see Insertion delay).
+
+The figures in this guide were read from the views of partition run 10 in
+``build/auth_port/results``, which the sign-off runs of tops 22 and 23
+read, and from those of top run 23 in ``build/grebe_auth_eco/results``.
+``make handoff`` copied the same files into ``build/handoff``, as its
+checksum list shows, wrote the SDC of each mode and read each back alone
+(run record "grebe_auth engineering change of release 1.1").
+
+Release 1.1
+-----------
+
+The top delivered in release 1.1 is the changed top of run 23. It fixes a
+defect at the fabric reset. When ``fabric_rst_n`` falls in the setup
+window of the ``fabric_clk`` edge that ends a ``KEY`` or ``INSTALL`` data
+phase, the reset synchronizer's first retiming flop may take it one edge
+late, and release 1.0 then stored the master's junk word as a key or
+started an install with it. The change gates the AHB slave's key stores
+and install request with that first retimed stage as well. It is the RTL
+patch ``eco/rtl.patch`` of commit efa4a82, while ``rtl/`` stays at 935e404
+(specification, "RTL freeze and outline"). It was drawn on the routed base
+top of run 22 in metal alone, on two spare ``AND2x2`` cells of the groups
+over the AHB slave and the install engine, and seven nets were rerouted.
+Sign-off's frozen check of run 23 found no change against run 22 in the
+ports, pins, pin order, outline or base layers, and its goals counted no
+cell added, removed, resized or moved. The equivalence checker proved run 23's routed
+netlist equal to the patched RTL. The partition of run 10 is the same in
+both tops.
+
+For software, the change alters the outcome in one cycle. A ``KEY`` or
+``INSTALL`` write whose reset falls in the ``fabric_clk`` cycle after the
+slave took its data is now dropped, and taken only if the synchronizer
+takes the assertion one edge late. Release 1.0 always took it. Resets
+gives the outcome for each cycle, after the interface document,
+Registers. Write a key again, or install the association again, if a
+fabric reset fell within one cycle after the write.
+
+The other changes against release 1.0 (top run 21 and partition run 9)
+that you see at the block's boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - spare cells
+     - none
+     - 540 in each partition and 361 at the top, 2 of them used by the
+       change (see Spare cells)
+   * - west-edge pins
+     - as in the LEF of run 21
+     - 89 of them moved along the edge (see Pins)
+   * - ``core_clk`` pin load at SS
+     - 8.32 fF
+     - 1.52 fF, since the top's clock root is now a ``BUFx6f_ASAP7_75t_L``
+   * - ``core_clk`` insertion delay at SS
+     - 407.1 ps
+     - 460.8 ps (see Insertion delay)
+
+The south and north pins, the outline, the partitions' places and the
+power grid are the same as in release 1.0, as the DEFs of runs 21 and 23
+show. Run 22 also buffers one partition input, ``u_port1/rx_bytes[0]``,
+after routing to meet hold at SS (``flow/grebe_auth/route_hold.tcl``).
 
 Outline and placement
 ---------------------
@@ -188,8 +287,8 @@ Pins
 Every signal pin is a small rectangle on the die edge, 0.024 x 0.084 um on
 M5 at the south and north edges, and 0.084 x 0.024 um on M4 or
 0.069 x 0.032 um on M6 at the west edge. The table gives the pins of one
-copy, read from the LEF of top sign-off run 21 (1,912 signal pins).
-Positions are along the edge, from the lower-left corner.
+copy, read from the LEF of top run 23 (1,912 signal pins). Positions are
+along the edge, from the lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +350,7 @@ Positions are along the edge, from the lower-left corner.
      - 98
    * - ``fabric_clk``
      - west
-     - y = 29.964
+     - y = 29.868
      - M4
      - 1
    * - ``test_mode``
@@ -261,30 +360,35 @@ Positions are along the edge, from the lower-left corner.
      - 1
    * - ``scan_en``
      - west
-     - y = 96.780
-     - M4
+     - y = 96.656
+     - M6
      - 1
    * - ``fabric_rst_n``
      - west
-     - y = 117.264
-     - M6
+     - y = 117.036
+     - M4
      - 1
    * - ``core_rst_n``
      - west
-     - y = 122.604
+     - y = 121.644
      - M4
      - 1
    * - ``scan_in`` and ``scan_out`` 48 to 59
      - west
-     - y = 2.7 to 121.2
+     - y = 2.8 to 121.1
      - M4, M6
      - 24
 
 The south and north spans of port p lie over partition p, whose west edges
-stand at x = 94.464, 257.664, 420.864 and 584.064 um. Each switching pin
-has a ``BUFx4_ASAP7_75t_L`` of its own inside the block. The slow view of
-top run 21 gives every input pin at most 0.86 fF, apart from the ones
-below:
+stand at x = 94.464, 257.664, 420.864 and 584.064 um. The west-edge pins
+differ from release 1.0: against the DEF of top run 21, 89 of them moved
+along the edge by at most 1.28 um, and 56 of these changed between M4 and
+M6. The south and north pins did not move. If your routing to the west
+edge was drawn on release 1.0, check it against the LEF of run 23.
+
+Each switching pin has a ``BUFx4_ASAP7_75t_L`` of its own inside the
+block. The slow view of top run 23 gives every input pin at most 0.86 fF,
+apart from the ones below:
 
 .. list-table::
    :header-rows: 1
@@ -292,24 +396,30 @@ below:
    * - input
      - capacitance at SS (fF)
    * - ``ahb_addr``
-     - up to 5.51
+     - up to 4.62
    * - ``ahb_wdata``
-     - up to 4.40
+     - up to 3.55
    * - ``ahb_write``
-     - 3.25
+     - 3.15
    * - ``scan_in``
-     - up to 2.76
+     - up to 2.80
    * - ``test_mode``
-     - 2.81
+     - 2.82
    * - ``scan_en``
-     - 1.78
+     - 2.18
    * - ``core_clk``
-     - 8.32
+     - 1.52
    * - ``fabric_clk``
-     - 9.70
+     - 10.13
 
-``ahb_burst``, ``ahb_prot``, ``ahb_mastlock`` and ``ahb_trans[0]`` reach
-no logic.
+The slave doesn't read ``ahb_burst[2:0]``, ``ahb_mastlock``,
+``ahb_prot[3:0]`` and ``ahb_trans[0]``, so these nine inputs reach no
+logic and show about 0.01 fF each. They are the nine
+endpoints that the project's flat timing lists as unconstrained, both
+flat and with the top timed alone, in every mode and corner ("9
+unconstrained" in its summary, ``build/flat/summary.txt``). Sign-off's
+structure check lists them as the top's allowed unread inputs. No other
+endpoint is unconstrained.
 
 Power
 -----
@@ -344,7 +454,8 @@ Under each bump column the block has 7 M9 straps of 1.6 um at a 2.8 um
 pitch, from x - 9.2 to x + 9.2 um around the column, running the full
 height of the die. An M8 mesh of 2.0 um straps at a 6.0 um pair pitch runs
 the full width, VDD centred at y = 3.94 + 6k um and VSS at y = 6.94 + 6k um
-(k = 0 to 19), as read from the DEF of top run 21. M7 straps at a 5.4 um
+(k = 0 to 19), as read from the DEF of top run 23, whose grid is run 21's.
+M7 straps at a 5.4 um
 pitch land on the partitions' M6 supply straps. The specification's top
 floorplan section, Power grid and bumps, gives the lower layers.
 
@@ -378,18 +489,18 @@ cell delays, so glitch power is left out.
      - own standard cells
      - run
    * - ``grebe_auth``
-     - 194.2 mW
-     - 191.0 mW, each partition counted at its own 42.1 mW
+     - 194.4 mW
+     - 191.3 mW, each partition counted at its own 42.1 mW
      - 3.2 mW
-     - sign-off of top run 21
+     - sign-off of top run 23
    * - ``auth_port``
      - 42.1 mW
      - 33.1 mW, six memories
      - 9.0 mW
-     - sign-off of partition run 9
+     - sign-off of partition run 10
 
-At 0.7 V, 194.2 mW is 277 mA per rail for one copy, or an average of
-17.3 mA for each VDD bump and 19.8 mA for each VSS bump. Twelve copies
+At 0.7 V, 194.4 mW is 278 mA per rail for one copy, or an average of
+17.4 mA for each VDD bump and 19.8 mA for each VSS bump. Twelve copies
 draw about 2.3 W. These currents are derived from the estimate above.
 
 IR drop
@@ -410,18 +521,20 @@ to its cells. Sign-off measured both at the virus power with ideal bumps:
      - share
      - run
    * - ``grebe_auth``, bumps to partition pins
-     - 1.887% (13.2 mV), in ``u_port0`` near (173.9, 64.2) um
-     - 1.726% (12.1 mV), in ``u_port1`` near (337.1, 63.8) um
+     - 1.889% (13.2 mV), in ``u_port0`` near (173.9, 64.2) um
+     - 1.729% (12.1 mV), in ``u_port1`` near (337.1, 63.8) um
      - 2.1%
-     - sign-off of top run 21
+     - sign-off of top run 23
    * - ``auth_port``, pins to cells
-     - 0.146% (1.02 mV)
-     - 0.125% (0.87 mV)
+     - 0.189% (1.32 mV), at the clock root buffer
+     - 0.221% (1.55 mV), at the clock root buffer
      - 0.4%
-     - sign-off of partition run 9
+     - sign-off of partition run 10
 
-The top fed each partition as one macro drawing its own run's power. Both
-figures rest on the memories' assumed power and are estimates.
+The top fed each partition as one macro drawing its own run's power at
+the middles of its supply straps, and gives one drop for the partition's
+supply node. Both figures rest on the memories' assumed power and are
+estimates.
 
 Drop left for the chip's grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,7 +544,7 @@ each rail, the top's drop at each partition's supply node to the
 partition's own worst drop, and takes the top's own cells with the top's
 drop alone. Static drop is linear in the current, so it scales the sum by
 1.2 and holds it against the requirement's 3%. On partition sign-off
-run 9 and top sign-off run 21 it passed with:
+run 10 and top sign-off run 23 it gave:
 
 .. list-table::
    :header-rows: 1
@@ -444,16 +557,21 @@ run 9 and top sign-off run 21 it passed with:
      - left for the chip
    * - VDD
      - ``u_port0``
-     - 13.212 mV
-     - 1.025 mV
-     - 17.084 mV, 2.441%
-     - 0.559 points, 3.916 mV
+     - 13.225 mV
+     - 1.325 mV
+     - 17.460 mV, 2.494%
+     - 0.506 points, 3.540 mV
    * - VSS
      - ``u_port1``
-     - 12.080 mV
-     - 0.874 mV
-     - 15.545 mV, 2.221%
-     - 0.779 points, 5.455 mV
+     - 12.100 mV
+     - 1.548 mV
+     - 16.378 mV, 2.340%
+     - 0.660 points, 4.622 mV
+
+Both sums are within the 3%. The check itself still ended with FAIL on
+these runs, because it also requires the top's sign-off verdict to be
+PASS, and run 23's verdict was FAIL on ``record`` alone (see the start of
+this guide).
 
 The block's figures assume ideal supplies at its bumps. The chip's own
 grid and package may add, at each of the block's bumps, at most the
@@ -486,8 +604,8 @@ statistics and bus band. ``fabric_clk`` clocks the AHB-Lite slave and the
 fabric half of the crossing. The two meet only in the crossing's
 synchronizers. Both trees are built inside the block from its pins. The
 constraints assume a ``BUFx4_ASAP7_75t_L`` driving each clock pin, and the
-clock-pin slew inside is 27.4 ps at the top and 26.0 ps in a partition at
-TT (sign-off of top run 21 and partition run 9, limit 60 ps).
+clock-pin slew inside is 24.7 ps at the top and 26.5 ps in a partition at
+TT (sign-off of top run 23 and partition run 10, limit 60 ps).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -506,28 +624,33 @@ the registers on port paths, from the level's clock pin. Sign-off gives:
      - run
    * - ``core_clk``
      - ``grebe_auth``
-     - 407.1
-     - 310.5
-     - 255.0
-     - sign-off of top run 21
+     - 460.8
+     - 352.7
+     - 290.4
+     - sign-off of top run 23
    * - ``fabric_clk``
      - ``grebe_auth``
-     - 167.2
-     - 122.3
-     - 96.6
-     - sign-off of top run 21
+     - 150.9
+     - 110.1
+     - 86.8
+     - sign-off of top run 23
    * - ``core_clk``
      - ``auth_port``
-     - 266.2
-     - 190.9
-     - 148.2
-     - sign-off of partition run 9
+     - 275.7
+     - 198.8
+     - 155.0
+     - sign-off of partition run 10
+
+The top's ``core_clk`` figure is 53.7 ps above release 1.0's at SS
+(407.1 ps in run 21). Run 22 built the top's tree again, with a
+``BUFx6f_ASAP7_75t_L`` at its root, and the cause of the rise was not
+traced further.
 
 The ``.clock`` files count every register of the level, not only those on
 port paths, with a ``BUFx6f_ASAP7_75t_L`` at the clock pin in place of the
-constraints' ``BUFx4_ASAP7_75t_L``, so their means lie 4 to 19 ps above the
-figures of sign-off. Their late latency, mean with the earliest and latest
-register, from the views of top run 21 and partition run 9:
+constraints' ``BUFx4_ASAP7_75t_L``, so their means lie 2.5 to 25.9 ps
+above the figures of sign-off. Their late latency, mean with the earliest
+and latest register, from the views of top run 23 and partition run 10:
 
 .. list-table::
    :header-rows: 1
@@ -541,32 +664,33 @@ register, from the views of top run 21 and partition run 9:
    * - ``core_clk``
      - ``grebe_auth``
      - 2,609
-     - 426.3 (406.7 to 436.5)
-     - 324.2 (302.1 to 332.7)
-     - 265.9 (241.5 to 274.3)
+     - 486.7 (458.9 to 497.9)
+     - 371.4 (341.8 to 381.6)
+     - 305.4 (274.7 to 316.8)
    * - ``fabric_clk``
      - ``grebe_auth``
      - 404
-     - 172.7 (168.6 to 175.4)
-     - 126.6 (123.9 to 129.5)
-     - 100.4 (97.2 to 103.5)
+     - 153.8 (151.8 to 155.7)
+     - 112.6 (110.3 to 114.0)
+     - 89.3 (86.6 to 90.7)
    * - ``core_clk``
      - ``auth_port``
      - 5,584
-     - 276.8 (269.6 to 285.1)
-     - 199.5 (190.0 to 207.7)
-     - 155.5 (143.6 to 164.3)
+     - 284.3 (277.5 to 291.0)
+     - 205.7 (197.3 to 212.0)
+     - 160.8 (150.1 to 168.5)
 
 In the top's files the ``macros`` line of ``core_clk`` counts the four
-banks and the four partitions' clock pins, so its figures are no insertion
-delay of registers.
+statistics banks only, and the ``partitions`` line the four partitions'
+clock pins, at SS 209.4 to 230.3 ps late in run 23. Neither is an
+insertion delay of registers.
 
 The top's tree is built to the partitions' insertion delay (specification,
 top floorplan, "Clock tree"). Each partition pin gets a chain of leaf-size
 buffers that brings the partition's registers, at the latency of its
 ``.clock`` files, nearest the mean arrival of the top's registers at both
 SS and FF. The project's flat check (``make flat-skew`` on top sign-off
-run 21 and partition sign-off run 9, with sign-off's parasitics) reads
+run 23 and partition sign-off run 10, with sign-off's parasitics) reads
 every clock pin through the hierarchy, from the top's ``core_clk`` pin:
 
 .. list-table::
@@ -577,34 +701,37 @@ every clock pin through the hierarchy, from the top's ``core_clk`` pin:
      - TT (ps)
      - FF (ps)
    * - partitions' ``core_clk``, at the first cell behind the pin
-     - 163.2 to 179.2
-     - 125.8 to 136.1
-     - 87.9 to 94.8
+     - 208.0 to 228.8
+     - 160.4 to 173.0
+     - 113.2 to 121.2
    * - top's registers
-     - 415.8 to 448.5
-     - 308.9 to 342.2
-     - 214.9 to 244.5
+     - 473.6 to 506.2
+     - 353.3 to 388.7
+     - 246.6 to 275.8
    * - partitions' registers
-     - 427.6 to 458.6
-     - 314.9 to 342.6
-     - 213.1 to 235.8
+     - 476.9 to 516.3
+     - 353.3 to 385.0
+     - 240.7 to 266.3
    * - memories
-     - 405.0 to 441.3
-     - 298.0 to 325.1
-     - 203.8 to 222.1
+     - 464.0 to 509.6
+     - 354.5 to 379.4
+     - 248.6 to 263.3
    * - core skew, all of the above (limit 100)
-     - 53.6
-     - 44.6
-     - 40.7
+     - 52.3
+     - 35.4
+     - 35.1
    * - ``fabric_clk`` spread
-     - 6.0
-     - 7.1
-     - 8.1
+     - 4.6
+     - 4.3
+     - 5.1
+
+The check counts the 278 spare flops (60 in each partition and 38 at the
+top) apart, since their clock pins are tied low.
 
 The flat check and sign-off are separate analyses, so compare each figure
 only with figures of its own table. The Liberty views give the same trees
 as clock tree path arcs that grow with the slew at the clock pin. At a
-slew of 0 ps the views of top run 21 give these rise arcs:
+slew of 0 ps the views of top run 23 give these rise arcs:
 
 .. list-table::
    :header-rows: 1
@@ -614,13 +741,13 @@ slew of 0 ps the views of top run 21 give these rise arcs:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 345.6, 415.9
-     - 257.4, 311.0
-     - 204.5, 255.4
+     - 412.0, 485.1
+     - 310.8, 361.2
+     - 249.5, 299.8
    * - ``fabric_clk``
-     - 140.0, 153.4
-     - 103.7, 115.1
-     - 83.0, 93.1
+     - 122.7, 134.6
+     - 91.4, 100.4
+     - 73.3, 80.9
 
 Skew budget
 ~~~~~~~~~~~
@@ -642,27 +769,34 @@ each share:
      - FF (ps)
    * - memories ahead of the earliest register
      - 30
-     - 10.8
-     - 10.9
-     - 9.3
+     - 9.5
+     - 0.0
+     - 0.0
    * - registers inside a partition, worst copy
      - 25
-     - 17.2
-     - 20.5
-     - 17.8
+     - 15.1
+     - 17.1
+     - 16.3
    * - between the partitions' clock pins
      - 20
-     - 15.9
-     - 10.4
-     - 6.9
+     - 20.8
+     - 12.6
+     - 8.0
    * - top's registers outside the partitions' window
      - 20
-     - 11.9
-     - 6.0
-     - 8.6
+     - 3.3
+     - 3.8
+     - 9.5
 
-Every share is within its budget at every corner (``make flat-skew`` on top
-run 21 and partition run 9). The block asks for no skew between copies.
+These are the figures of ``make flat-skew`` on top run 23 and partition
+run 10. The share between the partitions' clock pins is 20.8 ps at SS,
+0.8 ps over the specification's 20 ps. ``u_port1``'s pin is the late one.
+At SS it sees the edge at 228.8 ps, 12.3 to 20.8 ps after the other three
+(208.0, 212.1 and 216.5 ps). Every other share is within its budget at
+every corner. The total core skew, 52.3 ps at SS, stays within the
+requirements' 100 ps, which is the only limit that the check judges, so
+it passed. Run 22, the base, gives the same figures. The tree is not
+changed in this release. The block asks for no skew between copies.
 Between a copy and the blocks that it talks to, the port budgets below
 count from the mean arrival, and any offset of your clock against it comes
 out of the budget or adds to it.
@@ -673,8 +807,8 @@ Port timing
 Port delays count from the mean clock arrival at the block's registers on
 port paths, not from the clock pin. An input budget of 355 ps means that
 the data must reach the pin no later than 355 ps after that arrival. At SS
-the block's registers see a ``core_clk`` edge 407.1 ps after it reaches the
-pin (top run 21), so the data must be at the pin 762.1 ps after the edge
+the block's registers see a ``core_clk`` edge 460.8 ps after it reaches the
+pin (top run 23), so the data must be at the pin 815.8 ps after the edge
 that launched it reaches the pin. If your launching register is clocked at
 the same moment as the block's registers, its clock to output and its wire
 to the pin share the 355 ps. If it is clocked 20 ps earlier, you gain 20
@@ -682,8 +816,8 @@ ps. Output budgets work the same way at your capturing register.
 
 Every minimum delay is 0, counted from the same reference. For hold, the
 data launched by an edge must therefore not reach an input pin before the
-block's registers see that edge, which at FF is 255.0 ps after the edge
-reaches the pin.
+block's registers see that edge, which at FF is 290.4 ps after the edge
+reaches the pin (top run 23).
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries
 5 fF in both modes, at both levels. The table holds the top's budgets,
@@ -769,10 +903,12 @@ are stopped (see Scan). Inside the top, its route to the partitions'
 ``scan_en`` pins is bounded to 639 ps, which is 888 ps less the 249 ps
 that the constraints take for the clock latency of the partition's
 earliest memory at SS, so that route and partition tree together stay
-within the 888 ps. The slow ``.clock`` file of partition run 9 gives
-246.8 ps for that memory. Flat timing checks the whole path to every
-endpoint inside the partitions, and the worst of them meets the 888 ps by
-93.3 ps at SS (``make flat-timing`` on top run 21 and partition run 9).
+within the 888 ps. The slow ``.clock`` file of partition run 10 gives
+282.7 ps for that memory, 33.7 ps more than the constraints take, so the
+top's bound alone no longer keeps route and tree within the 888 ps. Flat
+timing checks the whole path to every endpoint inside the partitions, and
+the worst of them meets the 888 ps by 70.8 ps at SS (``make flat-timing``
+on top run 23 and partition run 10).
 
 The sign-off results of the runs of record at the ports:
 
@@ -784,25 +920,25 @@ The sign-off results of the runs of record at the ports:
      - path
      - run
    * - input setup, SS
-     - +69.5 ps
-     - ``rx3_bytes[1]`` into ``u_port3``
-     - sign-off of top run 21
+     - +49.2 ps
+     - ``rx0_bytes[1]`` into ``u_port0``
+     - sign-off of top run 23
    * - output setup, SS
-     - +105.8 ps
-     - ``u_port0`` to ``mask0_ready``
-     - sign-off of top run 21
+     - +110.8 ps
+     - ``u_port1`` to ``rx1_ready``
+     - sign-off of top run 23
    * - input hold, SS
-     - +12.3 ps
-     - ``rx0_sop`` into ``u_port0``
-     - sign-off of top run 21
+     - +12.9 ps
+     - ``rx1_eop`` into ``u_port1``
+     - sign-off of top run 23
    * - ``scan_en`` bound to the partitions, SS
-     - +65.0 ps
-     - ``scan_en`` to ``u_port1/scan_en``
-     - sign-off of top run 21
+     - +44.2 ps
+     - ``scan_en`` to ``u_port3/scan_en``
+     - sign-off of top run 23
    * - registers on port paths, off the mean at SS
-     - 4.7 ps (limit 44.4)
+     - 9.9 ps (limit 44.4)
      -
-     - sign-off of top run 21
+     - sign-off of top run 23
 
 The worst setup path of the whole top is the ``scan_en`` bound, and the
 next starts at an ingress pin, so count on no more than the 355 ps of the
@@ -817,21 +953,27 @@ flat:
      - hold SS, TT, FF (ps)
      - run
    * - ``grebe_auth``, functional mode
-     - +65.0, +181.6, +241.2
-     - +12.3, +11.2, +6.9
-     - sign-off of top run 21
+     - +44.2, +165.1, +226.8
+     - +12.9, +12.9, +8.4
+     - sign-off of top run 23
+   * - ``grebe_auth`` base, functional mode
+     - +44.2, +164.1, +226.8
+     - +10.8, +12.9, +8.4
+     - sign-off of top run 22
    * - ``auth_port``, functional mode
-     - +44.8, +148.3, +200.8
-     - +17.2, +13.9, +9.4
-     - sign-off of partition run 9
+     - +33.6, +142.9, +197.1
+     - +21.3, +19.0, +9.5
+     - sign-off of partition run 10
    * - flat through the hierarchy, functional mode
-     - +55.6, +172.7, +229.2
-     - +11.9, +10.9, +3.5
-     - ``make flat-timing`` on top run 21 and partition run 9
+     - +49.7, +159.4, +217.8
+     - +13.2, +9.3, +3.4
+     - ``make flat-timing`` on top run 23 and partition run 10
 
-The flat hold figure at FF (+3.5 ps) ends at a register of the top, which
-has +6.9 ps when the top is timed on the partition's views. The worst flat
-hold at the partitions' boundary is +8.1 ps.
+The flat hold figure at FF (+3.4 ps) is at the partitions' boundary, from
+``rx1_data[74]`` to its first register in ``u_port1``. The partition timed
+alone has +9.5 ps at FF. ``u_port1`` has the latest clock pin of the four
+(see Skew budget), and its endpoints have the least hold flat at every
+corner.
 
 Resets
 ------
@@ -857,12 +999,40 @@ document, Clocks and resets, gives what each reset does. In short:
      - 8 ``fabric_clk`` cycles
      - Resets the AHB-Lite slave, apart from its key registers, and the
        fabric half of the crossing. Nothing in the core domain changes, and
-       a command already handed over completes with its result dropped. A
-       ``KEY`` or ``INSTALL`` write whose data the slave has not taken when
-       the reset falls is dropped, also when the reset synchronizer takes
-       the assertion one edge late. One whose data was taken less than one
-       ``fabric_clk`` cycle before may be dropped or taken (interface
-       document, Registers).
+       a command already handed over completes with its result dropped.
+       ``KEY`` and ``INSTALL`` writes cut by the reset are dropped or taken
+       as the table below gives.
+
+The outcome of a ``KEY`` or ``INSTALL`` write depends on where
+``fabric_rst_n`` falls against the ``fabric_clk`` edge at which the slave
+takes the write's data: the edge that ends the data phase of a ``KEY``
+write, or the first data cycle of an ``INSTALL`` write. The table covers
+the reset synchronizer taking the assertion at the first edge or one edge
+late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fabric_rst_n`` falls
+     - ``KEY`` write
+     - ``INSTALL`` write
+   * - before that edge
+     - dropped
+     - no install starts
+   * - after it, before the next rising edge
+     - dropped, or taken if the synchronizer takes the assertion one edge
+       late
+     - no install starts, or the install written runs if the synchronizer
+       takes the assertion one edge late
+   * - at or after the next rising edge
+     - taken
+     - the install written runs to its end or never starts, when the
+       reset falls before the OKAY response
+
+The middle row is the release 1.1 change, and release 1.0 took those
+writes. The interface document, Registers, gives these rules. Data that a
+master drives after its reset is never stored as a key and never starts
+an install of another association.
 
 A raw reset of N cycles holds its domain in reset for about N + 2 cycles.
 Partition p enters reset p + 1 core cycles after the top and leaves it
@@ -929,10 +1099,12 @@ Scan
 
 The block has full mux-D scan with 60 chains, each of one clock domain and
 at most 600 flops. Every flop is on a chain except the first two stages of
-the two reset synchronizers (4 flops). ASAP7's scan flop passes its scan
-input to its inverted output, so a chain of an odd length inverts. The
-chains of the routed netlists (``make netsim`` on top sign-off run 21 and
-partition sign-off run 9):
+the two reset synchronizers (4 flops) and the spare flops (60 in each
+partition and 38 at the top), whose inputs and clock pins are tied off.
+ASAP7's scan flop passes its scan input to its inverted output, so a chain
+of an odd length inverts. The chains of the routed netlists (``make
+netsim`` on top sign-off run 23 and partition sign-off run 10), which are
+the same as in release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -971,10 +1143,10 @@ partition sign-off run 9):
 Chains 0 to 47 are the partitions' own 12 chains each and pass through
 the top with only the port buffers. The top holds 25,345 scan flops in
 all, 3,009 of them its own, and a load takes 466 shift cycles. The scan
-shift simulation passed on both netlists (``make netsim``), with all 12
-chains of the partition and all 60 of the top, every one of the 28
-memories held off in each of the 551 cycles with ``scan_en`` high, and no
-``scan_en`` protocol fault.
+shift simulation passed on both netlists (``make netsim`` on runs 10 and
+23), with all 12 chains of the partition and all 60 of the top, every one
+of the 28 memories held off in each of the 551 cycles with ``scan_en``
+high, and no ``scan_en`` protocol fault.
 
 Shift protocol:
 
@@ -1036,20 +1208,109 @@ memories, the power and the IR drop are therefore estimates. When you
 replace them with the chip's memories, their views, layout and power
 must be checked again at both levels.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix found after the
+base layers are frozen can be drawn in the metal layers alone. They stand
+in groups of tied-off cells in the standard-cell rows, placed after global
+placement. A cell is named ``spare_NN_CELL_I`` (for example
+``spare_21_NAND2x1_1``), its group's tie cells ``spare_NN_tielo`` and, at
+the top, ``spare_NN_tiehi``, and their nets ``spare_NN_low`` and
+``spare_NN_high``. Every input, the flops' clock pins included, is on a
+tie net, and every output is open. A spare counts as unused while all its
+inputs are on its group's tie nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups and cells
+     - a group's cells
+     - where
+   * - ``auth_port``
+     - 30 groups of 18, 540 cells, RVT
+     - ``TIELOx1``, 2 ``INVx2``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``,
+       ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``OAI22x1``, ``AO22x1``, ``XOR2x1``, 2 ``SDFHx1``
+     - 15 on a 25 x 15 um grid (twelve in the rows under the macros,
+       three under ``u_seqcnt``), 15 on a 12 um grid over the header fetch,
+       the tag compare and the replay window
+   * - ``grebe_auth``
+     - 19 groups of 19, 361 cells, LVT
+     - ``TIELOx1``, ``TIEHIx1``, the same gates, one ``SDFHx1`` and one
+       ``DFFASRHQNx1``
+     - 12 on a 120 x 40 um grid (six on the south edge and six in the bus
+       band), 7 on a 15 um grid over the AHB slave, the install engine
+       and the statistics arbiter
+
+The specification's "Partition floorplan" and "Top floorplan", section
+"Spare cells", give the grids, the boxes and the reasons for the mix. The
+release 1.1 change uses two of the top's spares, ``spare_13_AND2x2_0`` and
+``spare_14_AND2x2_0``. The other 359 at the top and all 540 in each
+partition are unused in the views of runs 10 and 23.
+
+A later change uses them as ``eco/patch.tcl`` does for release 1.1. It
+works on a copy of the routed top's final database, finds the nets to
+change by query, and takes the nearest unused spare of each kind that it
+needs. It lifts the spare's dont-touch while it wires it, moves the loads
+onto the new net, and lists every touched net, tie nets included. Only
+those nets are routed again (incremental global route, then the router),
+and the stock flow's final report and GDS merge follow. Sign-off then
+compares the result with the base DEF in a ``[frozen]`` table and holds it
+to goals of no cell added, removed, resized or moved
+(``signoff/grebe_auth_eco.toml``). Such a change needs the project's
+databases, not only the hand-off views, and gives new views of the level.
+A change inside a partition uses the partition's own spares and changes
+all four copies at once, since ``u_port0`` to ``u_port3`` are one layout.
+The top must then be signed off again on the partition's new views.
+
 Known limits and open items
 ---------------------------
 
-These limits and open items remain:
+These limits and open items remain in release 1.1:
 
+* The share of the skew between the partitions' clock pins is 20.8 ps at
+  SS, 0.8 ps over the specification's 20 ps, with ``u_port1``'s pin 12.3
+  to 20.8 ps after the other three. The total, 52.3 ps, is within the
+  requirements' 100 ps (see Skew budget). The tree was not changed.
 * The top's VDD drop leaves 0.21 points of its 2.1% share, and the two
-  levels together leave the chip 0.559 points on VDD (see Power).
-* Three mutants survive at each level in the sign-off of runs 9 and 21.
+  levels together leave the chip 0.506 points on VDD (see Power). ``make
+  ir-total`` ended with FAIL on runs 10 and 23 only because run 23's
+  sign-off verdict was FAIL on ``record``.
+* The top's IR analysis draws each partition's current at the middles of
+  its 45 supply straps and gives one drop for the partition's supply node.
+  ``make ir-total`` estimates that with the current spread along the
+  straps, the drop at the middle of ``u_port0``'s north edge would be
+  about 8.1 mV against the node's 13.2 mV, so the sums are likely
+  pessimistic there. That estimate is no analysis of the grid, and the
+  drop along the straps was not analysed.
+* The sign-off runs of tops 22 and 23 passed every check, but their
+  verdict waits on ``--record`` runs that had not ended when this guide
+  was written (see the start of this guide).
+* The constraints bound ``scan_en``'s route to the partitions with an
+  earliest memory latency of 249 ps, while partition run 10 gives
+  282.7 ps. Only flat timing checks the whole path, which meets the
+  888 ps by 70.8 ps at SS (see Port timing).
+* Three mutants survive at each level in the sign-off of runs 10 and 23.
   The specification's verification section gives each with its reason.
 * The sign-off DRC deck ran on 195 of the top's 975 windows and 39 of the
-  partition's 192. ASAP7 has no LVS deck, so LVS traced metal and vias to
-  the cells' pins without extracting devices, and the kit has no antenna
-  rules.
-* ``make handoff`` ran on the layouts of runs 9 and 21, and each SDC read
+  partition's 192, one draw in each run, and its reports do not name the
+  windows that a draw checked. Release 1.1 ran only the default draw of
+  each sign-off run (partition run 10, top runs 22 and 23). For release
+  1.0, a reconstruction from the per-window GDS files of five draws at
+  each level, on the layouts of runs 9 and 21, gave about 51% of each die
+  as checked by at least one draw (51.0% of the partition and 50.8% of the
+  top, without the windows' margins). That figure is a reconstruction of
+  release 1.0's layouts, not a figure that the sign-off command gives.
+* ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins
+  without extracting devices, and the kit has no antenna rules.
+* The bench models a fabric reset taken late as a delay of exactly one
+  edge of the synchronizer's first retiming flop. A flop that stays
+  metastable past one edge, and a late edge of the core reset's
+  synchronizer, are not checked (specification, verification section,
+  "Not checked").
+* ``make handoff`` ran on the layouts of runs 10 and 23, and each SDC read
   back alone with the fast libraries; no tool outside the project has read
   the views (see Hand-off views).
 * Only the flat check splits the skew into its shares. Sign-off times each
