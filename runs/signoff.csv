@@ -16,16 +16,31 @@ auth_port,timed_endpoints,29924
 auth_port,wire_length_um,253927
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
-grebe_auth,cell_area_um2,2669.47
+grebe_auth,cell_area_um2,2722.17
 grebe_auth,core_area_um2,91469.8
 grebe_auth,die_area_um2,92256
 grebe_auth,excepted_endpoints,14188
 grebe_auth,exceptions,18
-grebe_auth,hold_slack_ns,0.006853
+grebe_auth,hold_slack_ns,0.008427
 grebe_auth,max_delays_ns,1.527
 grebe_auth,period_ns,0.888
-grebe_auth,power_mw,194.231
-grebe_auth,setup_slack_ns,0.065043
+grebe_auth,power_mw,194.444
+grebe_auth,setup_slack_ns,0.044158
 grebe_auth,synth_cells,10635
 grebe_auth,timed_endpoints,20361
-grebe_auth,wire_length_um,255820
+grebe_auth,wire_length_um,254633
+grebe_auth_eco,bench_port_gbps,72.07
+grebe_auth_eco,bench_verdict_cycles,20
+grebe_auth_eco,cell_area_um2,2722.17
+grebe_auth_eco,core_area_um2,91469.8
+grebe_auth_eco,die_area_um2,92256
+grebe_auth_eco,excepted_endpoints,14188
+grebe_auth_eco,exceptions,18
+grebe_auth_eco,hold_slack_ns,0.008427
+grebe_auth_eco,max_delays_ns,1.527
+grebe_auth_eco,period_ns,0.888
+grebe_auth_eco,power_mw,194.444
+grebe_auth_eco,setup_slack_ns,0.044158
+grebe_auth_eco,synth_cells,10714
+grebe_auth_eco,timed_endpoints,20361
+grebe_auth_eco,wire_length_um,254720
