@@ -23,15 +23,16 @@ top of run 22 are built from the RTL frozen at commit 935e404
 is run 22 with the release 1.1 change drawn on it in metal alone (see
 Release 1.1). Partition run 10 passed the sign-off command (SIGNOFF PASS)
 on 26 December 2026, in a whole run with ``--record`` and in the release
-run (run record "auth_port sign-off runs", section "Run 10"). Every check
-of the sign-off runs of tops 22 and 23 passed. The verdict of each was
-still FAIL on the ``record`` check alone, because run 22's setup slack
-moved from run 21's recorded figure and run 23's configuration had no
-recorded row yet, and the two ``--record`` runs that settle this had not
-ended when this guide was written. The project's own checks below were
-run on the layouts of runs 10 and 23. The memories have an abstract view
-with typical timing only, so every figure that involves them is an
-estimate (see Memories).
+run (run record "auth_port sign-off runs", section "Run 10"). Top runs 22
+and 23 passed it on the same day in whole runs with ``--record`` (run
+records "grebe_auth sign-off runs" and "grebe_auth engineering change of
+release 1.1"). Their first whole runs had passed every check but
+``record``, because run 22's setup slack moved from run 21's recorded
+figure and run 23's configuration had no recorded row yet. Both pairs of
+runs read the same layouts and gave the same figures, run times apart. The
+project's own checks below were run on the layouts of runs 10 and 23. The
+memories have an abstract view with typical timing only, so every figure
+that involves them is an estimate (see Memories).
 
 Hand-off views
 --------------
@@ -201,9 +202,9 @@ top of run 22 in metal alone, on two spare ``AND2x2`` cells of the groups
 over the AHB slave and the install engine, and seven nets were rerouted.
 Sign-off's frozen check of run 23 found no change against run 22 in the
 ports, pins, pin order, outline or base layers, and its goals counted no
-cell added, removed, resized or moved. The equivalence checker proved run 23's routed
-netlist equal to the patched RTL. The partition of run 10 is the same in
-both tops.
+cell added, removed, resized or moved. The equivalence checker proved run
+23's routed netlist equal to the patched RTL. The partition of run 10 is
+the same in both tops.
 
 For software, the change alters the outcome in one cycle. A ``KEY`` or
 ``INSTALL`` write whose reset falls in the ``fabric_clk`` cycle after the
@@ -568,10 +569,10 @@ run 10 and top sign-off run 23 it gave:
      - 16.378 mV, 2.340%
      - 0.660 points, 4.622 mV
 
-Both sums are within the 3%. The check itself still ended with FAIL on
-these runs, because it also requires the top's sign-off verdict to be
-PASS, and run 23's verdict was FAIL on ``record`` alone (see the start of
-this guide).
+Both sums are within the 3%. The check itself ended with FAIL, because it
+also requires the top's sign-off verdict to be PASS, and it read run 23's
+first report, whose verdict was FAIL on ``record`` alone (see the start of
+this guide). It was not run again after the ``--record`` run passed.
 
 The block's figures assume ideal supplies at its bumps. The chip's own
 grid and package may add, at each of the block's bumps, at most the
@@ -1276,8 +1277,9 @@ These limits and open items remain in release 1.1:
   requirements' 100 ps (see Skew budget). The tree was not changed.
 * The top's VDD drop leaves 0.21 points of its 2.1% share, and the two
   levels together leave the chip 0.506 points on VDD (see Power). ``make
-  ir-total`` ended with FAIL on runs 10 and 23 only because run 23's
-  sign-off verdict was FAIL on ``record``.
+  ir-total`` ended with FAIL on runs 10 and 23 only because it read run
+  23's first sign-off report, whose verdict was FAIL on ``record``. It was
+  not run again on the passing report.
 * The top's IR analysis draws each partition's current at the middles of
   its 45 supply straps and gives one drop for the partition's supply node.
   ``make ir-total`` estimates that with the current spread along the
@@ -1285,9 +1287,6 @@ These limits and open items remain in release 1.1:
   about 8.1 mV against the node's 13.2 mV, so the sums are likely
   pessimistic there. That estimate is no analysis of the grid, and the
   drop along the straps was not analysed.
-* The sign-off runs of tops 22 and 23 passed every check, but their
-  verdict waits on ``--record`` runs that had not ended when this guide
-  was written (see the start of this guide).
 * The constraints bound ``scan_en``'s route to the partitions with an
   earliest memory latency of 249 ps, while partition run 10 gives
   282.7 ps. Only flat timing checks the whole path, which meets the
