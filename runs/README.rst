@@ -241,7 +241,7 @@ run.
    * - "grebe_auth sign-off runs", run 22, hold repair on the routed wires
      - as the first layout, one hold buffer more
      - GDS, whole sign-off with --record: SIGNOFF PASS; the base of release 1.1
-     - +51.9 (sign-off +44.2, flat +49.7)
+     - +51.9 (sign-off +44.2, flat +49.6)
      - 0
      - +7.4 (sign-off +8.4, flat +3.4)
      - 7

@@ -144,7 +144,7 @@ which had no row for the new configuration yet; a second whole run with
      - +10.8, +12.9, +8.4
      - +12.9, +12.9, +8.4
    * - flat setup at SS, hold at FF (ps)
-     - +49.7, +3.4
+     - +49.6, +3.4
      - +49.7, +3.4
    * - flat core skew at SS, TT, FF (ps, limit 100)
      - 52.3, 35.4, 35.1
@@ -170,7 +170,11 @@ did not move; hold at SS rose by 2.1 ps where the router redrew neighbours
 of the touched nets. The own checks ran on partition run 10 and run 23
 and passed: the netlist simulations (scan shift through all 60 chains and
 the four-state reset run, on a netlist written from run 23's database),
-flat timing and skew, ``make targets`` and ``make ir-total``. The hand-off
+flat timing and skew, ``make targets`` and ``make ir-total``. The first
+``make ir-total`` read run 23's first report, whose verdict was FAIL on
+``record`` alone, and failed on that verdict with the sums within 3%; run
+again on the recorded reports of runs 10 and 23 (and of 22), it passed
+with the same sums. The hand-off
 views of the release (``make handoff``) are run 23's.
 
 What was not checked

@@ -294,7 +294,7 @@ by 0.2 ps of hold at SS on one partition input::
 The flow's final report had that input at +1.4 ps. Global route's repair
 had met its 10 ps margin there on estimated wires, and the routed clock
 wires to ``u_port1`` came out later than the estimate; ``u_port1``'s pin
-lies 16.7 to 20.8 ps after the other three partitions' pins at SS. The
+lies 12.3 to 20.8 ps after the other three partitions' pins at SS. The
 path had 83 ps of setup slack. The top's flow now times the partitions'
 inputs again after detailed routing, on wires extracted and read back
 through a SPEF, and puts one ``BUFx2`` before each input below 10 ps of
@@ -343,7 +343,7 @@ counts::
      - +10.8, +12.9, +8.4
    * - flat setup at SS, hold at FF (ps)
      - +55.6, +3.5
-     - +49.7, +3.4
+     - +49.6, +3.4
    * - flat core skew at SS, TT, FF (ps, limit 100)
      - 53.6, 44.6, 40.7
      - 52.3, 35.4, 35.1
@@ -380,7 +380,9 @@ this release, and the README lists it as open. The own checks (``make
 clock-check-auth_port``, the netlist simulations, flat timing and skew,
 ``make targets``, ``make ir-total``) passed on runs 10 and 22. The pictures
 ``doc/img/grebe_auth_final_place.png``, ``_west.png`` and ``_grid.png``
-are of run 22.
+are of run 22. ``make ir-total`` passed on the recorded reports; its first
+run read run 22's first report, which failed on ``record`` alone, and it
+failed on that verdict.
 
 What failed or was not checked
 ------------------------------

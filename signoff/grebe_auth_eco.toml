@@ -14,7 +14,7 @@ gds = "build/grebe_auth_eco/results/6_final.gds"
 [frozen]
 start = "build/grebe_auth/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "release 1.1 rewires three spare cells near the AHB slave and leaves every cell of the base in its place"
+reason = "release 1.1 rewires two spare AND gates near the AHB slave and leaves every cell of the base in its place"
 
 # Metal-only: the base's cells stay as they are, and few nets change
 [[goal]]

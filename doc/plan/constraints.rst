@@ -294,7 +294,12 @@ no multicycle path and no false path between registers of one clock.
        clock pin has about 249 ps of latency at SS in the routed partition
        (246.8 ps in partition run 9; the constant's 2.2 ps more only
        tightens the bound), against 272 ps for the mean register before,
-       when the scan flops set it.
+       when the scan flops set it. Partition run 10 of release 1.1 gives
+       282.7 ps, so the bound is 33.7 ps looser than the rule: the top's
+       route to ``u_port3`` has 44.2 ps against 639 ps and would have
+       10.5 ps against 605 ps, and flat timing meets the whole path's
+       888 ps by 70.8 ps at SS. The constant is kept for the base layouts
+       of this release.
        The top's 888 ps bound alone let the route and the tree add up to
        929 ps in flat timing. With this bound the view's setup time and
        the route share 639 ps, so route and tree stay within 888 ps at the

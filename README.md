@@ -15,79 +15,94 @@ them, ingress and egress logic below.*
 
 ## Status
 
-Release 1.0. Both levels are signed off on the RTL frozen at commit
-935e404, with layouts built from commit 788a3dd: the partition's sign-off
-run 9 and the top's run 21 gave SIGNOFF PASS, the release runs of both
-levels (`signoff run --release`) passed with nothing open, and every own
-check passed. `signoff/pending` is empty. The run records in `runs/` hold
-the report lines, and `runs/signoff.csv` the recorded figures.
-`make signoff` on a clean clone of the release commit, 3695c02, rebuilt
-both levels to GDS with DEFs equal byte for byte to those of runs 9 and
-21, gave SIGNOFF PASS at both levels and passed every own check in
-44 minutes. The run record "Release 1.0" gives that rebuild, the further
-DRC draws and the hand-off.
-
-The table gives the specification's targets against the measured figures
-and the run that gave each.
+Release 1.1. It adds spare cells to both levels and fixes one defect at
+the fabric reset by an engineering change (ECO) on the routed top. The
+RTL in `rtl/` stays at the freeze of commit 935e404; the change is the RTL
+patch `eco/rtl.patch` of commit efa4a82, with its bench patch
+`eco/tb.patch` (commit 406f31f), which the Makefile applies to a copy of
+the sources. The base layouts are partition run 10 and top run 22, both
+with spare cells, and the release's top is run 23, the change drawn on
+run 22 in metal alone on two spare cells. Partition run 10 and top run
+23 gave SIGNOFF PASS in whole sign-off runs recorded in
+`runs/signoff.csv`, as did top run 22 as the base, and every own check
+passed on them. `signoff/pending` is empty. The figures below come from
+those runs, whose layouts the flow of commit 322bfd8 builds; the run records
+"auth_port sign-off runs", "grebe_auth sign-off runs", "grebe_auth
+engineering change of release 1.1" and "Release 1.1" in `runs/` hold the
+report lines, the rebuild from a clean clone and the release runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +44.8 ps, hold +9.4 ps | sign-off, partition run 9 |
-| core clock, top | as above, fabric 2.0 ns | setup +65.0 ps, hold +6.9 ps | sign-off, top run 21 |
-| core clock, flat through the hierarchy | as above, on sign-off's parasitics at SS, TT and FF | setup +55.6 ps at SS, hold +3.5 ps at FF | `make flat-timing`, runs 9 and 21 |
-| skew, core domain | at most 100 ps through the hierarchy | 53.6 ps at SS, 44.6 ps at TT, 40.7 ps at FF | `make flat-skew`, runs 9 and 21 |
-| skew shares at SS (specification's budget) | memories 30, partition 25, partition pins 20, top registers 20 ps | 10.8, 17.2, 15.9, 11.9 ps | `make flat-skew`, runs 9 and 21 |
+| core clock, partition | 888 ps at SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +33.6 ps, hold +9.5 ps | sign-off, partition run 10 |
+| core clock, top | as above, fabric 2.0 ns | setup +44.2 ps, hold +8.4 ps | sign-off, top run 23 (run 22 the same) |
+| core clock, flat through the hierarchy | as above, on sign-off's parasitics at SS, TT and FF | setup +49.7 ps at SS, hold +3.4 ps at FF | `make flat-timing`, runs 10 and 23 |
+| skew, core domain | at most 100 ps through the hierarchy | 52.3 ps at SS, 35.4 ps at TT, 35.1 ps at FF | `make flat-skew`, runs 10 and 23 |
+| skew shares at SS (specification's budget) | memories 30, partition 25, partition pins 20, top registers 20 ps | 9.5, 15.1, 20.8, 3.3 ps | `make flat-skew`, runs 10 and 23 |
 | hash rate per port | at least 51.2 Gb/s | 72.07 Gb/s | bench `test=workload` |
-| verdict latency | at most 28 cycles | 27 cycles, worst of 11 runs | bench, every run |
-| partition instances | about 25,000 planned | 29,529 synthesized, 36,577 placed | sign-off `size`, `placement`, run 9 |
-| top instances | about 14,000 planned | 10,635 synthesized, 19,966 placed | sign-off `size`, `placement`, run 21 |
-| die area | at most 17,587 um2 (partition), 92,256 um2 (top), the outlines at RTL freeze | 17,587 um2, 92,256 um2 | sign-off `goals`, runs 9 and 21 |
+| verdict latency | at most 28 cycles | 27 cycles, worst of all runs | bench, every run |
+| partition instances | about 25,000 planned | 29,529 synthesized, 37,079 placed, of which 540 spares | sign-off `size`, `placement`, run 10 |
+| top instances | about 14,000 planned | 10,714 synthesized (patched RTL), 20,380 placed, of which 361 spares | sign-off `size`, `placement`, run 23 |
+| spare cells | 1% to 2% of the placed instances | 1.46% (partition), 1.77% (top) | specification, floorplan sections |
+| engineering change | metal only: no cell added, removed, resized or moved | 0, 0, 0, 0; 7 nets rerouted | sign-off `frozen` and `goals`, run 23 against run 22 |
+| die area | at most 17,587 um2 (partition), 92,256 um2 (top), the outlines at RTL freeze | 17,587 um2, 92,256 um2 | sign-off `goals`, runs 10 and 23 |
 | partition start utilization | 52% of placeable rows | 51.76% | `make targets` |
 | strip | 6:1, partitions in a row | 744 x 124 um (6.00:1) | `make targets` |
 | channels between partitions | at most 12 um | 4.33 um | `make targets` |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power only | M6, M7; M8 and M9 power only | `make targets`, sign-off `routing` |
-| SLVT share | at most 35% of instances | 3.57% over the hierarchy (3.23% partition, 6.09% top logic cells) | `make targets` |
-| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power, every partition and the top | 2.441% (VDD, at `u_port0`), 2.221% (VSS, at `u_port1`) | `make ir-total`, runs 9 and 21 |
-| static IR drop, partition share | 0.4% at the virus power | 0.146% (VDD), 0.125% (VSS) | sign-off `ir`, run 9 |
-| static IR drop, top share | 2.1% at the virus power | 1.887% (VDD), 1.726% (VSS) | sign-off `ir`, run 21 |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, DRC and LVS pass at both levels, DRC on five draws of windows | sign-off `drc`, `lvs`, runs 9 and 21 and the seeds of the release record |
-| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches (top), 99.1% (partition) | sign-off `coverage`, runs 9 and 21 |
-| mutants | at least 85% caught, 70% in control logic | 96.7% at each level, 90% in control logic | sign-off `mutants`, runs 9 and 21 |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power, every partition and the top | 2.494% (VDD, at `u_port0`), 2.340% (VSS, at `u_port1`) | `make ir-total`, runs 10 and 23 |
+| static IR drop, partition share | 0.4% at the virus power | 0.189% (VDD), 0.221% (VSS) | sign-off `ir`, run 10 |
+| static IR drop, top share | 2.1% at the virus power | 1.889% (VDD), 1.729% (VSS) | sign-off `ir`, run 23 |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, DRC and LVS pass at both levels | sign-off `drc`, `lvs`, runs 10 and 23 |
+| coverage | at least 90% of lines and branches | 100% lines, 99.5% branches (top), 99.1% (partition) | sign-off `coverage`, runs 10 and 23 |
+| mutants | at least 85% caught, 70% in control logic | 96.7% at each level, 90% in control logic | sign-off `mutants`, runs 10 and 23 |
 
 Power and IR figures rest on the specification's memory power and on
 typical-only memory views, so they are estimates, as are all timing
 figures of paths through the memories.
 
-What this release closed, since the layouts of the first sign-off:
+What changed since release 1.0:
 
-- Every SRAM is held off while `scan_en` is high, at both levels, and the
-  scan shift simulation fails on a macro enabled in shift.
-- A `KEY` write under way when a fabric reset falls is dropped instead of
-  storing stale bus data, and the bench sweeps that reset.
-- The top's tree is built to the partitions' insertion delay, and every
-  share of the skew budget is met at SS, TT and FF.
-- Flat timing reads sign-off's parasitics at SS, TT and FF in both modes.
-- The IR drop of both levels together is checked against the
-  requirement's 3% at 1.2 times the virus power, and the top's M8 mesh
-  was widened where the drop peaks.
-- The hand-off views include typical Liberty of both levels and an SDC of
-  each mode that reads without the sign-off command's helper.
+- Both levels carry spare cells: groups of tied-off inverters, buffers,
+  NAND, NOR, AND, OR, AOI, OAI, AO22, XOR and flops, on a regular grid
+  and denser over the control logic, added after global placement.
+- A fabric reset that falls in the setup window of the edge ending a
+  `KEY` or `INSTALL` data phase, which the synchronizer may take one edge
+  late, no longer stores the junk word or starts an install with it. The
+  bench shows the defect on the base RTL (12 misses in each late-edge run)
+  and passes on the patched one. The price is the fabric cycle after the
+  data phase, whose writes the base always took and which may now be
+  dropped; the interface gives each outcome.
+- The change is drawn on the routed top by `make eco-grebe_auth` and has
+  its own sign-off configuration, `signoff/grebe_auth_eco.toml`, with run
+  22 as the frozen start.
+- The top's flow times the partitions' inputs again on the routed wires
+  and buffers one that falls below 10 ps of hold.
+- The top's clock latency file lists the partitions' clock pins on a line
+  of their own.
 
 Open items, none of them a miss of a limit:
 
+- The partitions' clock pins spread 20.8 ps at SS, 0.8 ps over their
+  20 ps share of the skew budget, because `u_port1`'s pin lies 12.3 to
+  20.8 ps after the other three; the total skew, 52.3 ps, is within 100 ps.
+- The top's bound on `scan_en`'s route counts an earliest memory clock
+  latency of 249 ps, while partition run 10 gives 282.7 ps, so the top's
+  check alone is 33.7 ps looser than intended (its slack, 44.2 ps, would
+  be 10.5 ps); flat timing meets the whole path's 888 ps by 70.8 ps at SS.
 - The top's analysis draws each partition's power at one node, between
   two bump columns of the rail, which the integration notes discuss; the
   VDD figure at `u_port0` is the worst and partly this modelling.
-- Hold at the top's endpoints is 3.5 ps at FF in flat timing, 3.4 ps less
+- Hold at the top's endpoints is 3.4 ps at FF in flat timing, 5.0 ps less
   than the top alone.
-- A fabric reset inside the setup window of the edge that ends a `KEY` or
-  `INSTALL` write may reach the slave one edge late, which zero-delay
-  simulation can't show (verification section, "Not checked").
+- The late reset edge is modelled in the bench as a one-edge delay of the
+  synchronizer's first retiming flop; a flop that stays metastable past
+  one edge, and a late edge of the core reset, are not simulated.
 - Three mutants survive at each level, each equivalent by argument from
   the RTL or changing only an order that the specification leaves open;
   the verification section gives each with its reason.
-- The sign-off DRC deck checks a fifth of each die's windows per draw; five
-  draws ran at each level.
+- The sign-off DRC deck checks a fifth of each die's windows per draw, and
+  its reports do not name the windows; release 1.1 ran one draw per
+  sign-off run.
 
 ## Departures from the requirements
 
@@ -120,6 +135,7 @@ Open items, none of them a miss of a limit:
 | `signoff/` | sign-off configuration of each level and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | the engineering change of release 1.1: RTL and bench patches, the layout script and its make rules |
 | `tests/cases/` | inputs the project wrote for its tests, bad inputs included |
 | `tools/` | the tool-specific make include, synthesis scripts, versions and log excerpts |
 
@@ -140,7 +156,9 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | the Murphi models of the replay protocol |
 | `make synth`, `make equiv` | synthesis of both levels and their equivalence with the RTL |
 | `make final-auth_port`, `make final-grebe_auth` | each level to GDS, the top on the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
+| `make eco-grebe_auth` | the engineering change on the routed base top, to GDS in `build/grebe_auth_eco` |
+| `make eco-bench`, `make eco-bench-base` | the patched bench on the patched sources (all pass), and on the base RTL (the late-edge runs must fail) |
+| `make signoff` | both levels from a clean checkout to GDS, the change on the top, the sign-off command on the partition and the changed top, then the own checks |
 | `make signoff-checks` | the own checks alone: clock check, netlist simulations, flat timing and skew, layout targets, IR maps, IR drop of both levels against the requirement |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and an SDC of each mode, written by the timer with every reference resolved, of both levels in `build/handoff`, with a `SHA256SUMS` list; the integration notes describe them |
 
@@ -149,7 +167,9 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
     make test
 
 This is what CI runs: the lock, design, bench, coverage and mutant checks
-of the top, the lock, design and bench checks of the partition (tested
-where it stands, as `dut.u_port0`), the partition's flow through global
-placement with its floorplan and scan check, the equivalence of that
-netlist with the RTL, and the early constraint check of each level.
+of the base top and of the changed top (on the patched copy of the
+sources, with the late-edge run), the lock, design and bench checks of the
+partition (tested where it stands, as `dut.u_port0`), the partition's flow
+through global placement with its spare cells and its floorplan and scan
+check, the equivalence of that netlist with the RTL, and the early
+constraint check of each level and of the changed top.
