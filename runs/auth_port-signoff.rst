@@ -302,7 +302,11 @@ partition's 0.4% share.
      - 100%, 99.1%, 96.7% (90%)
 
 The mutants left are the three of run 9. The layout picture of run 10 is
-``doc/img/auth_port_final.png``.
+``doc/img/auth_port_final.png``. The six memories now clock 5.1 to 8.6 ps
+after the earliest register at SS (7.5 to 11.9 ps at FF), inside the
+registers' window, where run 9 had them up to 22.8 ps ahead; the clock
+check allows both, and sign-off's hold and setup pass, but the lead that
+the partition's floorplan section describes is gone in this run.
 
 Trial that was dropped
 ----------------------
