@@ -30,6 +30,12 @@ those runs, whose layouts the flow of commit 322bfd8 builds; the run records
 "auth_port sign-off runs", "grebe_auth sign-off runs", "grebe_auth
 engineering change of release 1.1" and "Release 1.1" in `runs/` hold the
 report lines, the rebuild from a clean clone and the release runs.
+`signoff run --release` passed at both levels. `make signoff` on a clean
+clone of the release commit, 76fa2f2, rebuilt the base of both levels
+with DEFs equal byte for byte to runs 10 and 22, applied the change with
+the DEF of run 23, gave SIGNOFF PASS for the partition and the changed
+top and passed every own check, in 61 minutes. Release 1.0 still
+rebuilds from its commit, 3695c02.
 
 | target | specification | measured | run |
 |---|---|---|---|
