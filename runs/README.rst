@@ -256,3 +256,12 @@ run.
      - not run (incremental)
      - 0
      - 2,722.2 um2 of top cells
+   * - "Release 1.1", ``make signoff`` on a clean clone of 76fa2f2
+     - as partition run 10, top runs 22 and 23
+     - GDS of both levels and the change, SIGNOFF PASS for the partition and the changed top, every own check
+     - +33.6 partition, +44.2 top (sign-off)
+     - 0
+     - +9.5 partition, +8.4 top (sign-off)
+     - 7, 7
+     - 0, 0
+     - DEFs equal to runs 10, 22 and 23
