@@ -7,7 +7,6 @@ set core_setup_uncertainty 27
 set fabric_setup_uncertainty 60
 set hold_uncertainty 8
 set crossing_bound 888
-set memory_latency 249
 set ingress_input 355
 set egress_output 444
 set ahb_input 1000
@@ -109,9 +108,27 @@ set_false_path -hold -from [get_ports scan_en]
 # Bound scan_en's route to the partitions so that route and partition tree together
 # stay inside that bound. A partition's view gives its scan_en tree as a setup time
 # against its clock pin, set by the memory enables, which take scan_en to hold the
-# memories off in shift. That setup time is shorter by the memories' clock latency
-# (249 ps at SS for the earliest in the routed partition), so the route's bound is one
-# core period less that latency. Flat timing checks the whole path to every endpoint.
+# memories off in shift. That setup time is shorter by the memories' clock latency, so
+# the route's bound is the crossing bound less the earliest late latency of the
+# partition's memories at SS. The latency is read from the partition's clock latency
+# file, which the flow names in PORT_CLOCK_SLOW, and which otherwise lies beside the
+# partition's views under build/. Flat timing checks the whole path to every endpoint.
+if { [info exists ::env(PORT_CLOCK_SLOW)] } {
+    set port_clock_file $::env(PORT_CLOCK_SLOW)
+} else {
+    set port_clock_file [file join [file dirname [file normalize [info script]]] .. build auth_port results auth_port_slow.clock]
+}
+set port_clock [open $port_clock_file r]
+set memory_latency {}
+foreach line [split [read $port_clock] "\n"] {
+    if { [lrange $line 0 1] eq "core_clk macros" && [lindex $line 3] eq "late" } {
+        set memory_latency [lindex $line 4]
+    }
+}
+close $port_clock
+if { ![string is double -strict $memory_latency] } {
+    error "no memory clock latency of core_clk in $port_clock_file"
+}
 set_max_delay [expr { $crossing_bound - $memory_latency }] -ignore_clock_latency \
     -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 

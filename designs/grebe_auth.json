@@ -69,7 +69,8 @@
       "+test=ahb +fabric_offset_ns=0.9",
       "+test=stats",
       "+test=random +seed=1",
-      "+test=random +seed=2 +resets=1"
+      "+test=random +seed=2 +resets=1",
+      "+test=ahb +reset_late=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,8 @@ module reset_sync (
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
-    output logic rst_out_n
+    output logic rst_out_n,
+    output logic rst_early_n
 );
 
     logic stage1;
@@ -30,5 +31,10 @@ module reset_sync (
     end
 
     assign rst_out_n = retime2 | test_mode;
+
+    // Give the first retimed stage too. It can take an assertion one edge late, and
+    // gating a write with both stages drops it all the same. It only gates enables,
+    // so test mode leaves it alone.
+    assign rst_early_n = retime1;
 
 endmodule

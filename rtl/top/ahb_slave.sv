@@ -3,6 +3,7 @@
 module ahb_slave (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         rst_early_n,
     input  logic         scan_en,
 
     input  logic         ahb_sel,
@@ -146,8 +147,9 @@ module ahb_slave (
     // Hand a core-side access to the crossing. An install's request waits two cycles after its
     // write data is sampled: a fabric reset that the master saw before the data phase reaches this
     // slave through the synchronizer within those cycles, so the data of an abandoned write never
-    // starts an install.
-    assign xfer_start = state == CORE && !started && !core_in_reset && install_hold == 2'd0;
+    // starts an install. The first retimed reset stage gates the request too, because that stage
+    // may take the assertion one edge late, and the second stage is then too late for the request.
+    assign xfer_start = state == CORE && !started && !core_in_reset && install_hold == 2'd0 && rst_early_n;
     assign xfer_abort = state == CORE && core_in_reset;
     assign xfer_kind = access_kind;
     assign xfer_port = access_port;
@@ -223,7 +225,9 @@ module ahb_slave (
 
     // Key writes, held two cycles after their data phase before they reach the register. A
     // fabric reset that the master saw before the end of the data phase reaches this slave within
-    // those cycles and drops the write, so an abandoned write's data is never stored.
+    // those cycles and drops the write, so an abandoned write's data is never stored. The store
+    // is gated by the first retimed reset stage as well, for the case where it takes the
+    // assertion one edge late.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             key_write <= 1'b0;
@@ -256,7 +260,7 @@ module ahb_slave (
 
         clock_gate u_key_gate (
             .clk         (clk),
-            .enable      (rst_n && key_held_valid[1] && key_held_select[1] == 2'(k)),
+            .enable      (rst_n && rst_early_n && key_held_valid[1] && key_held_select[1] == 2'(k)),
             .test_enable (scan_en),
             .gated_clk   (key_clk)
         );

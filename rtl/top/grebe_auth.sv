@@ -119,19 +119,22 @@ module grebe_auth (
     // Reset synchronizers
     logic core_reset_n;
     logic fabric_reset_n;
+    logic fabric_reset_early_n;
 
     reset_sync u_core_reset_sync (
         .clk       (core_clk),
-        .rst_in_n  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_reset_n)
+        .rst_in_n    (core_rst_n),
+        .test_mode   (test_mode),
+        .rst_out_n   (core_reset_n),
+        .rst_early_n ()
     );
 
     reset_sync u_fabric_reset_sync (
         .clk       (fabric_clk),
-        .rst_in_n  (fabric_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (fabric_reset_n)
+        .rst_in_n    (fabric_rst_n),
+        .test_mode   (test_mode),
+        .rst_out_n   (fabric_reset_n),
+        .rst_early_n (fabric_reset_early_n)
     );
 
     // Top chains are stitched after placement
@@ -153,6 +156,7 @@ module grebe_auth (
     ahb_slave u_ahb_slave (
         .clk             (fabric_clk),
         .rst_n           (fabric_reset_n),
+        .rst_early_n     (fabric_reset_early_n),
         .scan_en         (scan_en),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),

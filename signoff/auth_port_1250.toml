@@ -1,0 +1,33 @@
+# auth_port at the 1.25 GHz grade, on the same layout as auth_port.toml
+include = ["signoff/auth_port_1250.limits.toml", "constraints/auth_port_1250.ports.toml"]
+design = "designs/auth_port_1250.json"
+
+[files]
+synth = "build/synth/auth_port/synth.v"
+def = "build/auth_port/results/6_final.def"
+gds = "build/auth_port/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/auth_port_1250.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/auth_port.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets come synchronized and held inactive in test from the top, and its clock gates take scan_en, so test_mode reaches no logic here; the port keeps the partition's test interface the same as the top's"
