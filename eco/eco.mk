@@ -1,74 +1,98 @@
-# Engineering change of release 1.1 on the routed top
+# Engineering change on the routed top
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_BASE_SRC := $(ECO_DIR)/base_src
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_TB_PATCH := eco/tb.patch
 
-# Copy the sources and apply the patches ($(1) folder, $(2) patches)
+# Patches of the change, applied in order to a copy of rtl/ and tb/
+# Release 1.2 lists none, so the copy equals the sources.
+ECO_PATCHES ?=
+
+# Copy the sources and apply the patches
 # The copy is redone only when a source or a patch changes.
-define eco_source_rules
+$(ECO_SRC)/inputs.sha256: eco-always
+	$(call write_stamp,find rtl tb -type f | sort | xargs sha256sum; $(if $(strip $(ECO_PATCHES)),sha256sum $(ECO_PATCHES),echo no patches))
 
-$(1)/inputs.sha256: eco-always
-	$$(call write_stamp,find rtl tb -type f | sort | xargs sha256sum; sha256sum $(2))
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@ && cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@echo "patches applied in $(ECO_SRC): $(or $(strip $(ECO_PATCHES)),none)"
+	@touch $@
 
-$(1)/applied: $(1)/inputs.sha256
-	@rm -rf $(1)/rtl $(1)/tb $$@ && cp -r rtl tb $(1)/
-	@for patch in $(2); do patch -p1 -s -d $(1) < $$$$patch || { echo "$$$$patch does not apply"; exit 1; }; done
-	@echo "$(2) applied in $(1)"
-	@touch $$@
-
-endef
-
-# The release's sources, and the base RTL with the bench patch alone
-$(eval $(call eco_source_rules,$(ECO_SRC),$(ECO_RTL_PATCH) $(ECO_TB_PATCH)))
-$(eval $(call eco_source_rules,$(ECO_BASE_SRC),$(ECO_TB_PATCH)))
-
-eco-sources: $(ECO_SRC)/applied $(ECO_BASE_SRC)/applied
+eco-sources: $(ECO_SRC)/applied
 
 .PHONY: eco-always eco-sources
 
 # Layout of the change, on the routed top of the base
-# The patch and the router's work run on a copy of the base's final
-# database in a folder of their own, which then takes the stock flow's
-# final report and GDS merge. The partition is not touched.
+# The change script and the router's work run on a copy of the base's
+# final database in a folder of their own, which then takes the stock
+# flow's final report and GDS merge. The partition is not touched.
+# ECO_CHANGE names the script that says what to wire.
 ECO_WORK ?= $(abspath $(BUILD))/grebe_auth_eco
 ECO_RESULTS = $(ECO_WORK)/results
 ECO_START ?= $(TOP_RESULTS)
+ECO_CHANGE ?= $(CURDIR)/eco/change.tcl
 ECO_ORFS = $(subst $(TOP_WORK),$(ECO_WORK),$(TOP_ORFS))
 ECO_STAGE = $(TOP_DIR)/stage.sh $(ECO_WORK)/stamps
 
-.PHONY: eco-grebe_auth-patch eco-grebe_auth
-eco-grebe_auth-patch:
-	@mkdir -p $(ECO_RESULTS)
-	@STAGE_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_STAGE) eco_1_patch "" \
-	  "$(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(CURDIR)/eco/patch.tcl" \
-	  "cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_1_patch > /dev/null"
-	@grep "^ECO:" $(ECO_WORK)/logs/eco_1_patch.log
-
+.PHONY: eco-grebe_auth eco-layout eco-grebe_auth-patch
 eco-grebe_auth: final-grebe_auth synth-grebe_auth_eco
+	@$(MAKE) --no-print-directory eco-layout
+
+# The change on the base as it stands, without bringing the base up to date
+eco-layout:
+	@test -f $(ECO_START)/6_final.odb -a -f $(ECO_START)/6_final.sdc || { echo "no routed base in $(ECO_START)"; exit 1; }
+	@test -f $(ECO_CHANGE) || { echo "no change script $(ECO_CHANGE)"; exit 1; }
 	@$(MAKE) --no-print-directory eco-grebe_auth-patch
 	@STAGE_OUTPUT=$(ECO_RESULTS)/6_final.gds $(ECO_STAGE) eco_2_final eco_1_patch "$(TOP_DIR)/layer_rc.tcl $(PORT_GDS)" \
 	  "cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && $(ECO_ORFS) do-6_report do-gds"
 	@TIMING_STAGE="6_final 6_final extracted" $(ECO_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=6_timing \
 	  > /dev/null && grep "^Timing of\|^Flow\|^Functional\|^worst slack\|^tns\|^Clock skew" $(ECO_WORK)/logs/6_timing.log
 
+eco-grebe_auth-patch:
+	@mkdir -p $(ECO_RESULTS)
+	@STAGE_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_STAGE) eco_1_patch "" \
+	  "$(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(CURDIR)/eco/patch.tcl $(ECO_CHANGE)" \
+	  "cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
+	    ECO_CHANGE=$(ECO_CHANGE) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_1_patch > /dev/null"
+	@grep "^ECO:" $(ECO_WORK)/logs/eco_1_patch.log
+
 # Views of the changed top for chip integration
 .PHONY: abstract-grebe_auth_eco
 abstract-grebe_auth_eco: eco-grebe_auth
 	$(call top_abstract,$(ECO_RESULTS),$(ECO_ORFS))
 
-# Bench of the change on the patched copy, and on the base RTL where it must fail
+# Bench of the change on the patched copy
 include eco/bench.mk
 
-# Picture of the change: spares and rewired nets at the west end
-ECO_IMAGE ?= $(CURDIR)/doc/img/grebe_auth_eco.png
-ECO_IMAGE_AREA ?= 25 0 95 40
-.PHONY: eco-image
-eco-image:
-	@test -f $(ECO_RESULTS)/6_final.def || { echo "missing $(ECO_RESULTS)/6_final.def: run make eco-grebe_auth"; exit 1; }
-	cd $(ECO_WORK) && STAGE_DEF=$(ECO_RESULTS)/6_final.def PORT_LEF=$(PORT_LEF) ECO_NETS=$(ECO_RESULTS)/eco_nets.txt \
-	  ECO_IMAGE=$(ECO_IMAGE) ECO_IMAGE_AREA='$(ECO_IMAGE_AREA)' QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(TOP_CPUS) openroad -no_init -gui -threads 2 -exit $(CURDIR)/eco/image.tcl
+# Prove the stage on a scratch copy of a routed top
+# The stage runs twice from ECO_CHECK_START, with the empty change and with
+# a test change that moves one spare input to another tie, each in a
+# folder of its own under ECO_CHECK_DIR. A copy of the change's sign-off
+# configuration then reads each result, and its frozen check must pass
+# with no net rerouted for the empty change and two for the test change.
+ECO_CHECK_DIR ?= $(abspath $(BUILD))/eco_check
+ECO_CHECK_START ?= $(TOP_RESULTS)
+ECO_CHECK_CASES := noop:$(CURDIR)/eco/change.tcl:0 retie:$(CURDIR)/eco/retie_check.tcl:2
+
+.PHONY: eco-check
+eco-check:
+	@test -f $(ECO_CHECK_START)/6_final.def || { echo "no routed base in $(ECO_CHECK_START)"; exit 1; }
+	@status=0; \
+	for case in $(ECO_CHECK_CASES); do \
+	  IFS=: read name change nets <<< "$$case"; \
+	  work=$(ECO_CHECK_DIR)/$$name; \
+	  echo "eco-check: $$name from $$change in $$work"; \
+	  $(MAKE) --no-print-directory eco-layout ECO_WORK=$$work ECO_START=$(ECO_CHECK_START) ECO_CHANGE=$$change \
+	    || { echo "eco-check: the stage failed on $$name"; status=1; continue; }; \
+	  config=$(ECO_CHECK_DIR)/grebe_auth_eco_$$name.toml; \
+	  sed -e "s|^start = .*|start = \"$(ECO_CHECK_START)/6_final.def\"|" \
+	    -e "s|^def = .*|def = \"$$work/results/6_final.def\"|" -e "s|^gds = \"build/grebe_auth_eco/.*|gds = \"$$work/results/6_final.gds\"|" \
+	    signoff/grebe_auth_eco.toml > $$config; \
+	  $(SIGNOFF) run $$config --only frozen -v --out $(ECO_CHECK_DIR)/signoff_$$name > $(ECO_CHECK_DIR)/signoff_$$name.log 2>&1; \
+	  code=$$?; grep -E 'frozen|goals|nets_rerouted|cells_|SIGNOFF' $(ECO_CHECK_DIR)/signoff_$$name.log; \
+	  rerouted=$$(grep -c . $$work/results/eco_nets.txt); \
+	  if [ $$code -ne 0 ] || ! grep -q '^PASS  frozen' $(ECO_CHECK_DIR)/signoff_$$name.log || [ "$$rerouted" != "$$nets" ]; then \
+	    echo "eco-check: $$name failed (exit $$code, $$rerouted nets touched, $$nets expected)"; status=1; \
+	  else echo "eco-check: $$name passed, $$rerouted nets touched"; fi; \
+	done; \
+	exit $$status

@@ -1,4 +1,4 @@
-# grebe_auth after the release 1.1 change on its routed base
+# grebe_auth after an engineering change on its routed base
 include = ["signoff/grebe_auth.limits.toml", "signoff/grebe_auth.sources.toml"]
 design = "designs/grebe_auth_eco.json"
 
@@ -14,7 +14,7 @@ gds = "build/grebe_auth_eco/results/6_final.gds"
 [frozen]
 start = "build/grebe_auth/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "release 1.1 rewires two spare AND gates near the AHB slave and leaves every cell of the base in its place"
+reason = "a change after the base layers are frozen is drawn in metal alone, on the spare cells, and leaves every cell of the base in its place"
 
 # Metal-only: the base's cells stay as they are, and few nets change
 [[goal]]

@@ -12,6 +12,7 @@ BENCH_RTL = $(sort $(wildcard rtl/common/*_pkg.sv rtl/port/*_pkg.sv rtl/top/*_pk
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)))
 FAKERAM_DIR := $(FLOW_HOME)/platforms/asap7/verilog
 
+# The core clock of the 1.125 GHz grade; BENCH_PERIOD_NS=0.8 runs the 1.25 GHz grade's
 BENCH_PERIOD_NS ?= 0.888
 BENCH_RUNS ?= \
     +test=workload \
@@ -24,7 +25,9 @@ BENCH_RUNS ?= \
     "+test=ahb +fabric_offset_ns=0.9" \
     +test=stats \
     "+test=random +seed=1" \
-    "+test=random +seed=2 +resets=1"
+    "+test=random +seed=2 +resets=1" \
+    "+test=ahb +reset_late=1" \
+    "+test=ahb +reset_late=1 +fabric_offset_ns=0.9"
 
 # Check the reference model against the known answers
 model-check:

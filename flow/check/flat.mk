@@ -1,6 +1,6 @@
 # Flat timing and skew through the hierarchy
 
-FLAT_DIR     := $(abspath $(BUILD))/flat
+FLAT_DIR     ?= $(abspath $(BUILD))/flat$(GRADE_SUFFIX)
 FLAT_SCRIPTS := $(CURDIR)/flow/check
 FLAT_CPUS    ?= 2-3
 FLAT_THREADS ?= 2
@@ -17,10 +17,11 @@ FLAT_PORT_VIEW_FF ?= $(FLAT_PORT_RESULTS)/auth_port_fast.lib
 FLAT_INSTANCES    ?= u_port0 u_port1 u_port2 u_port3
 FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 
-# Sign-off's output of each level: its report and the parasitics of each corner
+# Sign-off's output of each level at the grade: its report and the
+# parasitics of each corner
 FLAT_SIGNOFF_DIR  ?= $(abspath $(or $(SIGNOFF_OUT),$(BUILD)/signoff))
-FLAT_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF_DIR)/$(TOP_LEVEL)
-FLAT_SIGNOFF_PORT ?= $(FLAT_SIGNOFF_DIR)/auth_port
+FLAT_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF_DIR)/$(TOP_LEVEL)$(GRADE_SUFFIX)
+FLAT_SIGNOFF_PORT ?= $(FLAT_SIGNOFF_DIR)/auth_port$(GRADE_SUFFIX)
 FLAT_TOP_REPORT   ?= $(FLAT_SIGNOFF_TOP)/report.json
 FLAT_PORT_REPORT  ?= $(FLAT_SIGNOFF_PORT)/report.json
 FLAT_CORNERS      ?= SS TT FF
@@ -96,7 +97,7 @@ define flat_session
 	start=$$(date +%s); \
 	FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
 	  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,$(4))" \
-	  FLAT_SDC=$(CURDIR)/constraints/$(if $(filter port,$(2)),auth_port,grebe_auth).$(3).sdc \
+	  FLAT_SDC=$(CURDIR)/$(call grade_sdc,$(if $(filter port,$(2)),auth_port,grebe_auth),$(3),$(GRADE)) \
 	  TOP_NAME=grebe_auth TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(4)) \
 	  PORT_NAME=auth_port PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(call flat_port_spef,$(4)) \
 	  PORT_LEF=$(FLAT_PORT_LEF) PORT_LIB=$(FLAT_PORT_VIEW_$(4)) PORT_INSTANCES="$(FLAT_INSTANCES)" PORT_SPEF_PATHS="$(FLAT_SPEF_PATHS)" PORT_CLOCK=core_clk \

@@ -1,8 +1,10 @@
 # Static IR drop of both levels together
 
-IR_TOTAL_DIR      := $(abspath $(BUILD))/irsum
-IR_TOTAL_PORT_DIR ?= $(abspath $(BUILD))/signoff/auth_port
-IR_TOTAL_TOP_DIR  ?= $(abspath $(BUILD))/signoff/$(TOP_LEVEL)
+# The sign-off runs of the grade give each level's drop, and the grade's
+# limits its shares.
+IR_TOTAL_DIR      ?= $(abspath $(BUILD))/irsum$(GRADE_SUFFIX)
+IR_TOTAL_PORT_DIR ?= $(abspath $(BUILD))/signoff/auth_port$(GRADE_SUFFIX)
+IR_TOTAL_TOP_DIR  ?= $(abspath $(BUILD))/signoff/$(TOP_LEVEL)$(GRADE_SUFFIX)
 IR_TOTAL_DEF      ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results/6_final.def
 IR_TOTAL_LEF      ?= $(abspath $(BUILD))/auth_port/results/auth_port.lef
 IR_TOTAL_SOURCES  ?= $(CURDIR)/signoff/grebe_auth.sources.toml
@@ -15,7 +17,7 @@ IR_TOTAL_PYTHON   ?= python3
 IR_TOTAL_SUPPLY    := 0.7
 IR_TOTAL_SCALE     := 1.2
 IR_TOTAL_LIMIT_PCT := 3.0
-ir_total_share = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(1).limits.toml)
+ir_total_share = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(1)$(GRADE_SUFFIX).limits.toml)
 
 # Run the sum on one pair of sign-off folders ($(1) partition, $(2) top)
 ir_total_command = taskset -c $(IR_TOTAL_CPUS) $(IR_TOTAL_PYTHON) $(CURDIR)/flow/check/ir_total.py \
@@ -28,6 +30,7 @@ ir-total:
 	@test -n "$(call ir_total_share,grebe_auth)" -a -n "$(call ir_total_share,auth_port)" || \
 	  { echo "no ir_drop_pct in the locked limits"; exit 1; }
 	@mkdir -p $(IR_TOTAL_DIR)
+	@echo "ir total at grade $(GRADE): $(IR_TOTAL_PORT_DIR) and $(IR_TOTAL_TOP_DIR)"
 	@set -o pipefail; $(call ir_total_command,$(IR_TOTAL_PORT_DIR),$(IR_TOTAL_TOP_DIR)) | tee $(IR_TOTAL_DIR)/ir_total.txt
 
 # Broken copies of the sign-off outputs that must stop the sum

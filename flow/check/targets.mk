@@ -142,20 +142,22 @@ targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targ
 
 # IR drop maps from a sign-off output folder
 # The die comes from the level's floorplan settings and the caption's limit
-# from its locked limits.
+# from the grade's locked limits. The 1.25 GHz grade's maps carry _1250 in
+# their names.
 IR_LEVEL   ?= auth_port
-IR_DIR     ?= $(abspath $(BUILD))/signoff/$(IR_LEVEL)
+IR_DIR     ?= $(abspath $(BUILD))/signoff/$(IR_LEVEL)$(GRADE_SUFFIX)
 IR_SUPPLY  ?= 0.7
-IR_VDD_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)_ir_vdd.png
-IR_VSS_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)_ir_vss.png
+IR_VDD_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)$(GRADE_SUFFIX)_ir_vdd.png
+IR_VSS_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)$(GRADE_SUFFIX)_ir_vss.png
 ir_die = $(shell awk '$$1 == "export" && $$2 == "DIE_AREA" && $$4 == 0 && $$5 == 0 { print $$6, $$7 }' \
   $(CURDIR)/flow/$(IR_LEVEL)/config.mk)
 ir_map_tool = taskset -c $(TARGETS_CPUS) $(TARGETS_PYTHON) $(CURDIR)/flow/check/ir_map.py --supply $(IR_SUPPLY)
-ir_limit = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(IR_LEVEL).limits.toml)
+ir_limit = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(IR_LEVEL)$(GRADE_SUFFIX).limits.toml)
 ir_map = $(ir_map_tool) --level $(IR_LEVEL) --die $(ir_die) $(if $(ir_limit),--limit-pct $(ir_limit))
 
 ir-maps:
 	@test -n "$(ir_die)" || { echo "no die from origin in flow/$(IR_LEVEL)/config.mk"; exit 1; }
+	@test -n "$(ir_limit)" || { echo "no ir_drop_pct in signoff/$(IR_LEVEL)$(GRADE_SUFFIX).limits.toml"; exit 1; }
 	@echo "IR maps of $(IR_LEVEL) from $(IR_DIR)/ir"
 	@mkdir -p $(dir $(IR_VDD_PNG)) $(dir $(IR_VSS_PNG))
 	@$(ir_map) --rail power --net VDD $(IR_DIR)/ir/VDD.voltage.csv $(IR_VDD_PNG)
