@@ -135,6 +135,17 @@ AUTH_PORT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 18
 # bound the skew of the top's registers.
 TOP_CTS_ARGS ?= -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -max_skew 18
 
+# Warnings that the hand-off read-back expects, word for word
+# The top's files hold the partitions' inputs that each mode ties: scan_en
+# at 0 in func, and scan_en with core_rst_n at 1 in shift, where test_mode
+# holds the partitions' resets released. Both are the mode itself. Any
+# other line, or another list of pins, fails the read-back.
+HANDOFF_EXPECTED_grebe_auth_func := [WARNING STA-3793] tied pins may make gates within a model switch as one, unseen here: \
+  u_port0/scan_en, u_port1/scan_en, u_port2/scan_en, u_port3/scan_en.
+HANDOFF_EXPECTED_grebe_auth_shift := [WARNING STA-3793] tied pins may make gates within a model switch as one, unseen here: \
+  u_port0/core_rst_n, u_port0/scan_en, u_port1/core_rst_n, u_port1/scan_en, \
+  u_port2/core_rst_n, u_port2/scan_en, u_port3/core_rst_n, u_port3/scan_en.
+
 # Netlist simulations
 include tools/netlist_sim.mk
 
@@ -146,6 +157,7 @@ equiv-grebe_auth_eco-layout: $(SYNTH_DIR)/grebe_auth_eco/equiv_layout/pass
 .PHONY: equiv-grebe_auth_eco-layout
 
 # Show that check failing: the base top's routed netlist against the patched RTL
+# This holds only while a listed patch changes the RTL.
 $(eval $(call equiv_rules,grebe_auth_eco,$(SYNTH_DIR)/grebe_auth_eco/equiv_base,$(abspath $(BUILD))/grebe_auth/results/6_final.v,grebe_auth))
 
 equiv-grebe_auth_eco-base-bad:
