@@ -251,8 +251,12 @@ run, and the clock check and the netlist simulations passed::
      wire_length_um=2.5393e+05 power_mw=42.132 period_ns=0.888 setup_slack_ns=0.033601 hold_slack_ns=0.00952
    SIGNOFF PASS auth_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The setup slack fell by 11.2 ps, and the worst path now ends at
-``u_power[1]``'s memory. The cause was not traced further. It stays within the 2% of
+The setup slack fell by 11.2 ps. The worst path is ``rx_bytes[1]`` to
+``u_fetch.byte_count[15]`` in both runs, and the loss is the 12.1 ps rise
+of the registers' mean clock arrival from which its input delay counts
+(traced in the run record "Speed grade 1.25 GHz"). An earlier version of
+this record named ``u_power[1]``'s memory as the new worst endpoint,
+which sign-off's reports do not show. It stays within the 2% of
 the period that the sign-off record allows, and the run was recorded in
 ``runs/signoff.csv`` by a second whole run with ``--record`` on the same
 layout. The drop at the clock root buffer rose to 0.22%, within the
