@@ -68,8 +68,10 @@ include eco/bench.mk
 # The stage runs twice from ECO_CHECK_START, with the empty change and with
 # a test change that moves one spare input to another tie, each in a
 # folder of its own under ECO_CHECK_DIR. A copy of the change's sign-off
-# configuration then reads each result, and its frozen check must pass
-# with no net rerouted for the empty change and two for the test change.
+# configuration then reads each result. The test change must pass the
+# frozen check with two nets rerouted. The empty change must give the
+# base's DEF byte for byte, which the frozen check refuses to take as a
+# change of its own start, so its figures are printed but not judged.
 ECO_CHECK_DIR ?= $(abspath $(BUILD))/eco_check
 ECO_CHECK_START ?= $(TOP_RESULTS)
 ECO_CHECK_CASES := noop:$(CURDIR)/eco/change.tcl:0 retie:$(CURDIR)/eco/retie_check.tcl:2
@@ -89,9 +91,13 @@ eco-check:
 	    -e "s|^def = .*|def = \"$$work/results/6_final.def\"|" -e "s|^gds = \"build/grebe_auth_eco/.*|gds = \"$$work/results/6_final.gds\"|" \
 	    signoff/grebe_auth_eco.toml > $$config; \
 	  $(SIGNOFF) run $$config --only frozen -v --out $(ECO_CHECK_DIR)/signoff_$$name > $(ECO_CHECK_DIR)/signoff_$$name.log 2>&1; \
-	  code=$$?; grep -E 'frozen|goals|nets_rerouted|cells_|SIGNOFF' $(ECO_CHECK_DIR)/signoff_$$name.log; \
+	  code=$$?; grep -E 'frozen|figures|SIGNOFF' $(ECO_CHECK_DIR)/signoff_$$name.log; \
 	  rerouted=$$(grep -c . $$work/results/eco_nets.txt); \
-	  if [ $$code -ne 0 ] || ! grep -q '^PASS  frozen' $(ECO_CHECK_DIR)/signoff_$$name.log || [ "$$rerouted" != "$$nets" ]; then \
+	  if [ "$$nets" -eq 0 ]; then \
+	    if [ "$$rerouted" -eq 0 ] && cmp -s $(ECO_CHECK_START)/6_final.def $$work/results/6_final.def; then \
+	      echo "eco-check: $$name passed, its DEF is the base's byte for byte"; \
+	    else echo "eco-check: $$name failed ($$rerouted nets touched, or its DEF differs from the base's)"; status=1; fi; \
+	  elif [ $$code -ne 0 ] || ! grep -q '^PASS  frozen' $(ECO_CHECK_DIR)/signoff_$$name.log || [ "$$rerouted" != "$$nets" ]; then \
 	    echo "eco-check: $$name failed (exit $$code, $$rerouted nets touched, $$nets expected)"; status=1; \
 	  else echo "eco-check: $$name passed, $$rerouted nets touched"; fi; \
 	done; \
