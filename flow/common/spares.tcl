@@ -33,25 +33,107 @@ foreach { name master count } $masters {
   incr group_span [expr { $count * [$master getWidth] }]
 }
 
-# Collect the row segments
+# Collect the row segments by row
 # The flow has already cut the rows around every macro and its halo, so a
 # point on a segment lies in the standard-cell area.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] yMin }]] 0]
 set segments {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+  set line [expr { ([$box yMin] - $row_base) / $row_height }]
+  dict lappend segments $line [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient] [[$row getSite] getWidth]]
 }
 
 # Find the segment under a point with room for a group
 proc segment_at { x y } {
-  upvar 1 segments segments group_span group_span
-  foreach segment $segments {
-    lassign $segment left bottom right top
-    if { $y >= $bottom && $y < $top && $x >= $left && $x + $group_span <= $right } {
+  upvar 1 segments segments group_span group_span row_base row_base row_height row_height
+  set line [expr { ($y - $row_base) / $row_height }]
+  if { ![dict exists $segments $line] } {
+    return ""
+  }
+  foreach segment [dict get $segments $line] {
+    lassign $segment left right
+    if { $x >= $left && $x + $group_span <= $right } {
       return $segment
     }
   }
   return ""
+}
+
+# Mark a box as taken in every row that it crosses
+proc take { left bottom right top } {
+  upvar 1 taken taken row_base row_base row_height row_height
+  set first [expr { max(0, ($bottom - $row_base) / $row_height) }]
+  set last [expr { ($top - 1 - $row_base) / $row_height }]
+  for { set line $first } { $line <= $last } { incr line } {
+    dict lappend taken $line [list $left $right]
+  }
+}
+
+# Collect what already stands in the rows
+# Tap cells and macros are fixed before global placement, and placement
+# blockages count as taken too. The standard cells are only globally
+# placed here, so legalization later moves them clear of the groups.
+set taken {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+    set box [$inst getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Find the free spot for a group nearest a point
+# A spot lies on one row segment, starts on a site and overlaps nothing
+# taken, earlier groups included. The search widens one row at a time and
+# stops once a further row can only be worse.
+proc free_spot { x y } {
+  upvar 1 segments segments taken taken group_span group_span row_base row_base row_height row_height
+  set home [expr { ($y - $row_base) / $row_height }]
+  set best ""
+  for { set step 0 } { $step <= 40 } { incr step } {
+    if { $best ne "" && ($step - 1) * $row_height > [lindex $best 0] } {
+      break
+    }
+    foreach line [lsort -unique -integer [list [expr { $home - $step }] [expr { $home + $step }]]] {
+      if { ![dict exists $segments $line] } {
+        continue
+      }
+      set blocked {}
+      if { [dict exists $taken $line] } {
+        set blocked [lsort -integer -index 0 [dict get $taken $line]]
+      }
+      foreach segment [dict get $segments $line] {
+        lassign $segment left right bottom orient site
+        set start $left
+        foreach interval [concat $blocked [list [list $right $right]]] {
+          lassign $interval from to
+          if { $from > $start } {
+            set end [expr { min($from, $right) }]
+            set first [expr { $left + (($start - $left + $site - 1) / $site) * $site }]
+            set last [expr { $left + (($end - $group_span - $left) / $site) * $site }]
+            if { $first <= $last } {
+              set target [expr { $left + (($x - $left) / $site) * $site }]
+              set spot [expr { min(max($target, $first), $last) }]
+              set cost [expr { abs($spot - $x) + abs($bottom - $y) }]
+              if { $best eq "" || $cost < [lindex $best 0] } {
+                set best [list $cost $spot $bottom $orient $line]
+              }
+            }
+          }
+          set start [expr { max($start, $to) }]
+          if { $start >= $right } {
+            break
+          }
+        }
+      }
+    }
+  }
+  return $best
 }
 
 # Place the regular grid
@@ -112,19 +194,27 @@ foreach pattern $::env(SPARE_DENSE_PATTERNS) {
     [expr { $right / double($dbu) }] [expr { $top / double($dbu) }]]"
 }
 
-# Create each group, tied off, side by side from its point
-# Inputs go to the group's tie-low cell, and the pins named in
-# SPARE_TIE_HIGH (a flop's set and reset) to its tie-high cell. Outputs
-# stay open. The gates are kept from the resizer; the flops are left free,
-# because the clock tree builder stops on a dont_touch flop.
+# Create each group, tied off, side by side on the free spot nearest its point
+# Each group is fixed as a whole on legal sites (FIRM, which DEF writes as
+# FIXED), so that legalization moves the logic around it and never splits
+# it. Inputs go to the group's tie-low
+# cell, and the pins named in SPARE_TIE_HIGH (a flop's set and reset) to its
+# tie-high cell. Outputs stay open. The gates are kept from the resizer,
+# and the flops are left free, because the clock tree builder stops on a
+# dont_touch flop.
 set group 0
 set created 0
+set moved 0
 foreach point $points {
   lassign $point x y
   set prefix [format "spare_%02d" $group]
-  set segment [segment_at $x $y]
-  lassign $segment left bottom right top orient site
-  set x [expr { $left + (($x - $left) / $site) * $site }]
+  set spot [free_spot $x $y]
+  if { $spot eq "" } {
+    utl::error FLW 965 "No free row room for spare group $prefix near [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] um"
+  }
+  lassign $spot cost x bottom orient line
+  dict lappend taken $line [list $x [expr { $x + $group_span }]]
+  set moved [expr { max($moved, $cost) }]
 
   set cells {}
   set low [odb::dbInst_create $block $tie_low ${prefix}_tielo]
@@ -159,7 +249,7 @@ foreach point $points {
   foreach inst $cells {
     $inst setOrient $orient
     $inst setLocation $cursor $bottom
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     if { ![[$inst getMaster] isSequential] } {
       $inst setDoNotTouch 1
     }
@@ -175,3 +265,4 @@ global_connect
 set instances [llength [$block getInsts]]
 puts [format "Spare cells: %d in %d groups (%d on the regular grid, %.1f um wide), %.2f%% of %d instances" \
   $created $group $regular_count [expr { $group_span / double($dbu) }] [expr { 100.0 * $created / $instances }] $instances]
+puts [format "Spare cells: every group fixed in one row, at most %.1f um from its grid point" [expr { $moved / double($dbu) }]]
