@@ -9,7 +9,7 @@ TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/grebe_auth/synth.v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/grebe_auth.func.sdc
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/grebe_auth_1250.func.sdc
 
 # Partition views
 # The partition is a hardened block, so the top reads its abstract and the
@@ -118,12 +118,14 @@ export PLACE_DENSITY          = 0.65
 # the slow corner, where the stock clusters spread them over 30 ps. The
 # banks leave the tree while it is built and then hang on it 15 to 30 ps
 # ahead of the registers at the slow corner, within the macro tap of the
-# skew budget. Each partition's pin is delayed so that the partition's
-# registers, by the latency that its views were written with, meet the
-# mean arrival of the top's registers at both corners. The chain's buffers
-# are the sizes that the tree's leaves use, which the partition's latency
-# assumes. The constraints are read again on the built tree, so that the
-# port budgets count from the registers' mean clock arrival.
+# skew budget. Each partition's pin gets a chain of buffers of the sizes
+# that the tree's leaves use, which the partition's latency assumes. The
+# chains of all four pins are chosen together: the pins stay within
+# PORT_CLOCK_SPREAD (ps) of each other at both corners, and the top's
+# registers then stay as far as they can inside the partitions' register
+# window, by the latency that the views were written with. The constraints
+# are read again on the built tree, so that the port budgets count from the
+# registers' mean clock arrival.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_detach.tcl
 export CTS_CLUSTER_DIAMETER   = 30
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
@@ -132,9 +134,10 @@ export TOP_CONSTRAINTS        = $(SDC_FILE)
 export BANK_CLOCK_LEAD        = 15 30
 export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PORT_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export PORT_CLOCK_SPREAD      = 8
 export SCAN_OUT_HOLD_BUFFER   = BUFx2_ASAP7_75t_L
-export PORT_CLOCK_SLOW        = $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock
-export PORT_CLOCK_FAST        = $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.clock
+export PORT_CLOCK_SLOW       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock
+export PORT_CLOCK_FAST       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.clock
 export HOLD_SLACK_MARGIN      = 10
 
 # Routing

@@ -67,49 +67,68 @@ puts [format "Bank clocks: %d registers clocked from %.1f to %.1f ps at the slow
 
 # Read the partition's register clock latency at each corner
 # Each line of the files written with the partition's views gives the
-# latest, mean and earliest late arrival, then the same of the early one.
-proc partition_latency { file } {
+# earliest, mean and latest late arrival, then the same of the early one.
+# The late figures of the slow view and the early ones of the fast view are
+# kept, each as its mean, earliest and latest.
+proc partition_latency { file kind } {
   set channel [open $file]
   set line [gets $channel]
   close $channel
-  if { ![regexp {^core_clk registers \d+ late \S+ (\S+) \S+ early \S+ (\S+) \S+$} $line match late early] } {
+  if { ![regexp {^core_clk registers \d+ late (\S+) (\S+) (\S+) early (\S+) (\S+) (\S+)$} $line match \
+      late_first late_mean late_last early_first early_mean early_last] } {
     utl::error FLW 954 "No core_clk latency in $file"
   }
-  return [list $late $early]
+  if { $kind eq "late" } {
+    return [list $late_mean [expr { min($late_first, $late_last) }] [expr { max($late_first, $late_last) }]]
+  }
+  return [list $early_mean [expr { min($early_first, $early_last) }] [expr { max($early_first, $early_last) }]]
 }
-set slow_latency [lindex [partition_latency $::env(PORT_CLOCK_SLOW)] 0]
-set fast_latency [lindex [partition_latency $::env(PORT_CLOCK_FAST)] 1]
+lassign [partition_latency $::env(PORT_CLOCK_SLOW) late] slow_latency slow_inside_first slow_inside_last
+lassign [partition_latency $::env(PORT_CLOCK_FAST) early] fast_latency fast_inside_first fast_inside_last
 
 # Return the mean of a list
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
-# Delay each partition's clock to the partitions' insertion delay
+# Set the partition pin targets
 # The tree builder takes a partition's pin as a sink with no latency behind
 # it, so it lands far ahead of the top's registers. A chain of buffers at
-# the pin brings the partition's registers, on average, to the mean arrival
-# of the top's registers at both corners: the pin's target is that mean less
-# the partition's own mean latency. Every chain of one to six buffers of each
-# size is timed, and the one with the smaller worse error of the two
-# corners is kept.
+# the pin brings the partition's registers toward the mean arrival of the
+# top's registers: the pin's target is that mean less the partition's own
+# mean latency.
 set slow_target [expr { [mean [lmap item $arrivals { lindex $item 0 }]] - $slow_latency }]
 set fast_target [expr { [mean [lmap item $arrivals { lindex $item 1 }]] - $fast_latency }]
 puts [format "Partition clocks: pin targets %.1f ps (slow), %.1f ps (fast), partition latency %.1f and %.1f ps" \
   $slow_target $fast_target $slow_latency $fast_latency]
+
+# Return the error of an arrival pair against the pin targets
+# Hooks run inside a procedure, so the targets are kept in a global.
+set ::pin_targets [list $slow_target $fast_target]
+proc target_error { slow fast } {
+  lassign $::pin_targets slow_target fast_target
+  return [expr { max(abs($slow - $slow_target), abs($fast - $fast_target)) }]
+}
+
+# Time every chain at each partition pin
+# Chains of one to six buffers of each size are timed one pin at a time,
+# with the other pins on the tree, and every try is kept for the choice
+# below. The pin goes back on the tree until the choice is made.
+set partitions {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "auth_port" } {
-    continue
+  if { [[$inst getMaster] getName] eq "auth_port" } {
+    lappend partitions $inst
   }
+}
+set partitions [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $partitions]
+set tries {}
+set chains {}
+foreach inst $partitions {
   set name "[$inst getName]/core_clk"
   set pin [$inst findITerm core_clk]
-  set slow_arrival [get_property [get_pins $name] arrival_max_rise]
-  set fast_arrival [get_property [get_pins $name] arrival_min_rise]
-  set best [list [expr { max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target)) }] 0 "" \
-    $slow_arrival $fast_arrival]
-
-  # Try chains of one to six buffers of each size
   set tree_net [$pin getNet]
+  set pin_tries [list [list 0 "" [get_property [get_pins $name] arrival_max_rise] \
+    [get_property [get_pins $name] arrival_min_rise]]]
   set port_net [odb::dbNet_create $block "[$inst getName]_clock"]
   $pin disconnect
   $pin connect $port_net
@@ -127,27 +146,91 @@ foreach inst [$block getInsts] {
         $buffer swapMaster [$master_db findMaster $size]
       }
       estimate_parasitics -placement
-      set slow_arrival [get_property [get_pins $name] arrival_max_rise]
-      set fast_arrival [get_property [get_pins $name] arrival_min_rise]
-      set error [expr { max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target)) }]
-      if { $error < [lindex $best 0] } {
-        set best [list $error $length $size $slow_arrival $fast_arrival]
-      }
+      lappend pin_tries [list $length $size [get_property [get_pins $name] arrival_max_rise] \
+        [get_property [get_pins $name] arrival_min_rise]]
+      puts [format "Partition clocks: %s with %d %s at %.1f ps (slow), %.1f ps (fast)" \
+        $name $length $size {*}[lrange [lindex $pin_tries end] 2 3]]
     }
   }
-
-  # Keep the best chain, or none
-  lassign $best error length size slow_arrival fast_arrival
-  foreach buffer [lrange $chain $length end] {
+  foreach buffer $chain {
     [$buffer findITerm A] disconnect
     [$buffer findITerm Y] disconnect
+  }
+  $pin disconnect
+  $pin connect $tree_net
+  estimate_parasitics -placement
+  lappend tries $pin_tries
+  lappend chains [list $chain $tree_net $port_net]
+}
+
+# Choose the chains of all pins together
+# Each pin taking its own best chain left one pin a whole buffer later than
+# the others (20.8 ps between pins at SS in release 1.1), because a buffer
+# moves the slow arrival about twice as far as the fast one. The pins'
+# spread at both corners is therefore held to PORT_CLOCK_SPREAD first. Among
+# the sets that meet it, the one that leaves the fewest picoseconds of top
+# registers outside the partitions' register window, at the worse corner,
+# is kept, and the smaller error against the targets decides a tie. The
+# window is each pin's arrival plus the partition's earliest and latest
+# register latency from its clock files.
+set spread_max $::env(PORT_CLOCK_SPREAD)
+lassign [arrival_range $arrivals 0] top_slow_first top_slow_last
+lassign [arrival_range $arrivals 1] top_fast_first top_fast_last
+set best ""
+set choice [lrepeat [llength $partitions] 0]
+set counts [lmap pin_tries $tries { llength $pin_tries }]
+while { 1 } {
+  set picked [lmap pin_tries $tries index $choice { lindex $pin_tries $index }]
+  set slow [lmap item $picked { lindex $item 2 }]
+  set fast [lmap item $picked { lindex $item 3 }]
+  set slow_min [tcl::mathfunc::min {*}$slow]
+  set slow_max [tcl::mathfunc::max {*}$slow]
+  set fast_min [tcl::mathfunc::min {*}$fast]
+  set fast_max [tcl::mathfunc::max {*}$fast]
+  set spread [expr { max($slow_max - $slow_min, $fast_max - $fast_min) }]
+  set slow_outside [expr { max(0.0, $slow_min + $slow_inside_first - $top_slow_first) \
+    + max(0.0, $top_slow_last - $slow_max - $slow_inside_last) }]
+  set fast_outside [expr { max(0.0, $fast_min + $fast_inside_first - $top_fast_first) \
+    + max(0.0, $top_fast_last - $fast_max - $fast_inside_last) }]
+  set outside [expr { max($slow_outside, $fast_outside) }]
+  set error [tcl::mathfunc::max {*}[lmap item $picked { target_error [lindex $item 2] [lindex $item 3] }]]
+  set score [expr { $spread <= $spread_max ? $outside + 0.01 * $error : 1000 + $spread }]
+  if { $best eq "" || $score < [lindex $best 0] } {
+    set best [list $score $choice $spread $outside $error]
+  }
+  set position 0
+  while { $position < [llength $choice] } {
+    lset choice $position [expr { [lindex $choice $position] + 1 }]
+    if { [lindex $choice $position] < [lindex $counts $position] } {
+      break
+    }
+    lset choice $position 0
+    incr position
+  }
+  if { $position == [llength $choice] } {
+    break
+  }
+}
+lassign $best score choice spread outside error
+puts [format "Partition clocks: chosen set %.1f ps apart, top registers %.1f ps outside the partitions' window, %.1f ps off target at worst" \
+  $spread $outside $error]
+if { $spread > $spread_max } {
+  utl::warn FLW 955 [format "Partition clock pins spread %.1f ps, over %.1f" $spread $spread_max]
+}
+
+# Wire the chosen chain at each pin and drop the rest
+foreach inst $partitions pin_tries $tries index $choice pin_chain $chains {
+  lassign [lindex $pin_tries $index] length size
+  lassign $pin_chain chain tree_net port_net
+  set name "[$inst getName]/core_clk"
+  set pin [$inst findITerm core_clk]
+  foreach buffer [lrange $chain $length end] {
     odb::dbInst_destroy $buffer
   }
   set chain [lrange $chain 0 [expr { $length - 1 }]]
-  if { $length == 0 } {
+  if { $length > 0 } {
     $pin disconnect
-    $pin connect $tree_net
-  } else {
+    $pin connect $port_net
     connect_chain $block $chain $tree_net $port_net "[$inst getName]_clock"
     foreach buffer $chain {
       $buffer swapMaster [$master_db findMaster $size]
@@ -159,8 +242,15 @@ foreach inst [$block getInsts] {
       odb::dbNet_destroy $net
     }
   }
+}
+estimate_parasitics -placement
+foreach inst $partitions pin_tries $tries index $choice {
+  lassign [lindex $pin_tries $index] length size
+  set name "[$inst getName]/core_clk"
+  set slow_arrival [get_property [get_pins $name] arrival_max_rise]
+  set fast_arrival [get_property [get_pins $name] arrival_min_rise]
   puts [format "Partition clocks: %s behind %d buffers %s at %.1f ps (slow), %.1f ps (fast), %.1f ps off target" \
-    $name $length $size $slow_arrival $fast_arrival $error]
+    $name $length $size $slow_arrival $fast_arrival [target_error $slow_arrival $fast_arrival]]
 }
 global_connect
 detailed_placement

@@ -2,7 +2,7 @@
 
 TOP_DIR      := $(CURDIR)/flow/grebe_auth
 TOP_CONFIG   := $(TOP_DIR)/config.mk
-TOP_WORK     := $(abspath $(BUILD))/grebe_auth
+TOP_WORK     ?= $(abspath $(BUILD))/grebe_auth
 TOP_RESULTS  := $(TOP_WORK)/results
 TOP_LOGS     := $(TOP_WORK)/logs
 TOP_STAMPS   := $(TOP_WORK)/stamps
@@ -11,17 +11,19 @@ TOP_CPUS     ?= 4-7
 
 # Inputs from synthesis and the partition flow
 # TOP_SYNTH names the target that brings the netlist up to date; set it
-# empty to place a netlist that you give in TOP_NETLIST.
+# empty to place a netlist that you give in TOP_NETLIST. PORT_RESULTS names
+# the folder of the partition's views, and each view can be given alone.
 TOP_SYNTH    ?= synth-grebe_auth
 TOP_NETLIST  ?= $(CURDIR)/build/synth/grebe_auth/synth.v
-TOP_SDC      ?= $(CURDIR)/constraints/grebe_auth.func.sdc
-PORT_LEF     ?= $(CURDIR)/build/auth_port/results/auth_port.lef
-PORT_LIB     ?= $(CURDIR)/build/auth_port/results/auth_port_slow.lib
-PORT_LIB_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.lib
-PORT_LIB_TYPICAL ?= $(CURDIR)/build/auth_port/results/auth_port_typical.lib
-PORT_GDS     ?= $(CURDIR)/build/auth_port/results/6_final.gds
-PORT_CLOCK_SLOW ?= $(CURDIR)/build/auth_port/results/auth_port_slow.clock
-PORT_CLOCK_FAST ?= $(CURDIR)/build/auth_port/results/auth_port_fast.clock
+TOP_SDC      ?= $(CURDIR)/constraints/grebe_auth_1250.func.sdc
+PORT_RESULTS ?= $(CURDIR)/build/auth_port/results
+PORT_LEF     ?= $(PORT_RESULTS)/auth_port.lef
+PORT_LIB     ?= $(PORT_RESULTS)/auth_port_slow.lib
+PORT_LIB_FAST ?= $(PORT_RESULTS)/auth_port_fast.lib
+PORT_LIB_TYPICAL ?= $(PORT_RESULTS)/auth_port_typical.lib
+PORT_GDS     ?= $(PORT_RESULTS)/6_final.gds
+PORT_CLOCK_SLOW ?= $(PORT_RESULTS)/auth_port_slow.clock
+PORT_CLOCK_FAST ?= $(PORT_RESULTS)/auth_port_fast.clock
 
 # The platform's own list is replaced on the command line because its
 # config.mk overwrites a design's. SDF* stays usable for the scan flops.
@@ -41,6 +43,7 @@ TOP_ORFS = $(top_cts_env) taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) PORT_LIB_FAST=$(PORT_LIB_FAST) PORT_LIB_TYPICAL=$(PORT_LIB_TYPICAL) PORT_GDS=$(PORT_GDS) \
+  PORT_CLOCK_SLOW=$(PORT_CLOCK_SLOW) PORT_CLOCK_FAST=$(PORT_CLOCK_FAST) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(TOP_EXTRA)
 
@@ -65,7 +68,7 @@ load-grebe_auth: $(TOP_SYNTH)
 	@test -f $(PORT_LIB_FAST) || { echo "missing partition timing view $(PORT_LIB_FAST)"; exit 1; }
 	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS) $(TOP_EXTRA)" STAGE_OUTPUT=$(TOP_RESULTS)/1_synth.odb \
 	  $(TOP_STAGE) 1_synth "" \
-	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(TOP_CONFIG)" \
+	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(PORT_LIB_TYPICAL) $(TOP_CONFIG)" \
 	  "mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth"
 

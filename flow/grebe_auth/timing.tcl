@@ -66,3 +66,18 @@ set rows [lmap key [dict keys $worst] { list [dict get $worst $key] [dict get $c
 foreach row [lsort -real -index 0 $rows] {
   puts [format "%8.1f ps %5d  %s" {*}$row]
 }
+
+# Report the partition clock pins
+# Arrivals are the latest over the corners (slow) and the earliest (fast).
+set pin_arrivals {}
+foreach pin [lsort [lmap item [get_pins u_port*/core_clk] { get_full_name $item }]] {
+  set slow [get_property [get_pins $pin] arrival_max_rise]
+  set fast [get_property [get_pins $pin] arrival_min_rise]
+  lappend pin_arrivals [list $slow $fast]
+  puts [format "Clock skew: %s at %.1f ps (slow), %.1f ps (fast)" $pin $slow $fast]
+}
+foreach corner {slow fast} index {0 1} {
+  set values [lmap item $pin_arrivals { lindex $item $index }]
+  puts [format "Clock skew: partition pins %.1f ps apart at the %s corner" \
+    [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }] $corner]
+}
