@@ -1,11 +1,15 @@
 # auth_port clock arrival procedures
 
 # Read the register clock arrivals, slow late and fast early
-# Memories and clock gates are no sinks of the register tree.
+# Memories and clock gates are no sinks of the register tree, and the spare
+# flops, whose clock pins are tied low, have no arrival.
 proc register_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set inst [$pin instance]
+    if { [regexp {(^|/)spare_[0-9]+_} [get_full_name $inst]] } {
+      continue
+    }
     if { [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock] } {
       continue
     }
@@ -41,7 +45,8 @@ proc tap_level { net sink } {
   lassign [$sink getAvgXY] found x y
   set inputs {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![string match memory_clock_buf_* [[$iterm getInst] getName]] } {
+    if { [$iterm isInputSignal] && ![string match memory_clock_buf_* [[$iterm getInst] getName]] \
+      && ![[[$iterm getInst] getMaster] isBlock] } {
       set input "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       lappend inputs [list $input [get_property [get_pins $input] arrival_max_rise]]
     }
@@ -60,35 +65,48 @@ proc level_slowed { level } {
 }
 
 # Time one try and keep it if it beats the best so far
-# The caller names the parasitic estimate in ::memory_clock_estimate.
-# Of the tries that meet the lead at the slow corner, those near its middle
-# and with more lead at the fast corner, where hold binds, win. A try that
-# leads by more than the budget allows, slows any sink of the net it hangs
-# on by more than 3 ps, or brings the latest register more than 3 ps later
-# than before any memory was moved, is refused, so that the memories and
-# the registers keep their shares of the skew budget.
+# The caller names the parasitic estimate in ::memory_clock_estimate and
+# the memory's wanted lead in target. The try nearest that lead wins, and
+# more lead at the fast corner, where hold binds, breaks a tie. A try that
+# leaves the lead range, slows any sink of the net it hangs on by more than
+# 3 ps, or brings the latest register more than 3 ps later than before any
+# memory was moved, is refused, so that the memories and the registers keep
+# their shares of the skew budget.
 # A slower edge at a sink can delay the registers further down, which the
 # sink's own arrival does not show.
 proc try_memory { name tap size place } {
   upvar 1 best best earliest earliest fast_earliest fast_earliest lead_min lead_min lead_max lead_max \
-    latest latest
+    latest latest target target
   {*}$::memory_clock_estimate
   set lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
   set fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
-  set centre [expr { ($lead_min + $lead_max) / 2.0 }]
   set slowed [level_slowed $tap]
   set later [expr { [lindex [arrival_range [register_arrivals] 0] 1] - $latest }]
   set slowed [expr { max($slowed, $later) }]
-  if { $slowed > 3.0 || $lead > $lead_max } {
-    set score [expr { 2000 + $slowed + max(0.0, $lead - $lead_max) }]
-  } elseif { $lead >= $lead_min && $lead <= $lead_max } {
-    set score [expr { abs($lead - $centre) - 0.5 * $fast_lead }]
+  if { $slowed > 3.0 || $lead > $lead_max || $lead < $lead_min } {
+    set score [expr { 2000 + $slowed + max(0.0, $lead - $lead_max, $lead_min - $lead) }]
   } else {
-    set score [expr { 1000 + abs($lead - $centre) }]
+    set score [expr { abs($lead - $target) - 0.1 * $fast_lead }]
   }
   if { $best eq "" || $score < [lindex $best 0] } {
     set best [list $score $tap $size $place $lead $fast_lead]
   }
+}
+
+# Choose a memory's lead from its setup slacks
+# Moving the memory clock earlier by d takes d from the paths into the
+# memory and gives it to the paths out of it. Where both sides can keep the
+# margin, the memory gets the largest lead that leaves its inputs the
+# margin, because an earlier clock also adds hold into the memory at the
+# fast corner. Otherwise the two sides are balanced. The lead stays in its
+# range either way.
+proc memory_target { lead in_slack out_slack margin lead_min lead_max } {
+  if { $in_slack - $margin >= $margin - $out_slack } {
+    set shift [expr { $in_slack - $margin }]
+  } else {
+    set shift [expr { ($in_slack - $out_slack) / 2.0 }]
+  }
+  return [expr { min($lead_max, max($lead_min, $lead + $shift)) }]
 }
 
 # Tell whether a net of the tree feeds only buffers
@@ -109,4 +127,35 @@ proc route_and_estimate {} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
+}
+
+# Return the worst path slack of a query, or nothing where no path is timed
+proc worst_path_slack { args } {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if { abs($slack) < 1e20 && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Read a memory's path slacks
+# Returns the setup slack into its inputs and out of its read data at the
+# slow corner, and the hold slack into its inputs at the fast corner.
+proc memory_slacks { name } {
+  set cell [get_cells $name]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { ![string match */clk [get_full_name $pin]] } {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  return [list \
+    [worst_path_slack -corner slow -path_delay max -to $inputs] \
+    [worst_path_slack -corner slow -path_delay max -through $outputs] \
+    [worst_path_slack -corner fast -path_delay min -to $inputs]]
 }

@@ -10,7 +10,7 @@ PROJECT_DIR   := $(abspath $(PORT_FLOW_DIR)/../..)
 export COMMON_DIR := $(PROJECT_DIR)/flow/common
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/auth_port/synth.v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/auth_port.func.sdc
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/auth_port_1250.func.sdc
 
 # The flops and clock buffers come from the first Vt named.
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -89,19 +89,25 @@ export PLACE_DENSITY          = 0.62
 
 # Clock tree
 # The constraints are read again once the tree exists, so that the port
-# budgets count from the registers' mean clock arrival. The skew budget lets
-# the memory clock pins run up to 30 ps ahead of the earliest register. The
-# search aims at 15 to 25 ps on a global route, because the extracted layout
-# read the lead up to 8 ps larger.
+# budgets count from the registers' mean clock arrival. Each memory's lead
+# on the earliest register follows its own setup slacks in and out, and
+# keeps 50 ps of setup slack on both sides where it can. The skew budget
+# lets a memory clock run up to 30 ps ahead of the earliest register. The
+# search keeps to 22 ps either way on a global route, because the extracted
+# layout read the lead up to 8 ps larger.
 export POST_CTS_TCL           = $(PORT_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_CONSTRAINTS       = $(SDC_FILE)
-export MEMORY_CLOCK_LEAD      = 15 25
+export MEMORY_CLOCK_LEAD      = -22 22
+export MEMORY_CLOCK_SETUP_MARGIN = 50
 export MEMORY_CLOCK_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MEMORY_CLOCK_BUFFERS   = BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to 14 ps on estimated wires, because extraction read
+# the hold into the memories up to 3.4 ps lower, and the top's flat hold
+# needs 9 ps at the partition.
+export HOLD_SLACK_MARGIN      = 14
 
 # Routing
 export POST_DETAIL_ROUTE_TCL = $(PORT_FLOW_DIR)/route_repair.tcl

@@ -50,13 +50,16 @@ proc keep_on_leaf { pin buffer leaf } {
   odb::dbNet_destroy $net
 }
 
-# Move each memory up its own branch of the tree
+# Move each memory along its own branch of the tree
 # The tree was built with the memories among its sinks, so each one hangs
-# on a leaf near its pin, balanced with the registers. A buffer of its own,
-# fed from the leaf's parent or a level further up and placed beside the
-# branch, beside the pin or half way, clocks it earlier. Every level, size
-# and place is tried and timed.
+# on a leaf near its pin, balanced with the registers. Its setup slacks in
+# and out give the lead that it should have. A buffer of its own, fed from
+# the leaf's parent or a level further up and placed beside the branch,
+# beside the pin or half way, clocks it earlier, and one fed from the leaf
+# itself clocks it later. Every level, size and place is tried and timed,
+# and the memory stays on its leaf unless a try comes 2 ps nearer its lead.
 lassign $::env(MEMORY_CLOCK_LEAD) lead_min lead_max
+set margin $::env(MEMORY_CLOCK_SETUP_MARGIN)
 set fast_earliest [lindex [arrival_range $arrivals 1] 0]
 set master_db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,8 +78,20 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set outside [expr { $pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - 3 * $dbu : $pin_x + 3 * $dbu }]
 
+  # Take the wanted lead from the slacks on the leaf
+  # The routes are brought up to date first, since the memory before this
+  # one has just been hung on its own buffer.
+  route_and_estimate
+  set leaf_lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
+  set leaf_fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
+  lassign [memory_slacks [$inst getName]] in_slack out_slack
+  set target [memory_target $leaf_lead $in_slack $out_slack $margin $lead_min $lead_max]
+  set leaf_score [expr { abs($leaf_lead - $target) - 0.1 * $leaf_fast_lead }]
+  puts [format "Memory clocks: %s leads by %.1f ps on its leaf, setup slack %.1f ps in and %.1f ps out, aims at %.1f ps" \
+    $name $leaf_lead $in_slack $out_slack $target]
+
   # Collect the branch from the leaf up to the root
-  set levels {}
+  set levels [list [tap_level $leaf [net_driver $leaf]]]
   set net $leaf
   set child [net_driver $net]
   while { $child ne "" && [string match BUFx* [[[$child getInst] getMaster] getName]] } {
@@ -121,13 +136,18 @@ foreach inst [$block getInsts] {
     puts "Memory clocks: $name stays on its leaf, since every try breaks the skew budget"
     continue
   }
+  if { $score > $leaf_score - 2.0 } {
+    keep_on_leaf $pin $buffer $leaf
+    puts "Memory clocks: $name stays on its leaf, which is as near its lead as any try"
+    continue
+  }
   set net [lindex $level 0]
   $input connect $net
   $buffer setLocation {*}[lmap value $place { expr { int($value) } }]
   $buffer swapMaster [$master_db findMaster $size]
   puts [format "Memory clocks: %s from %s on %s, %.1f ps ahead at the slow corner, %.1f at the fast" \
     $name $size [$net getName] $lead $fast_lead]
-  lappend memories [list $buffer $name $levels $pin $leaf]
+  lappend memories [list $buffer $name $levels $pin $leaf $target $leaf_score]
   incr index
 }
 
@@ -138,12 +158,14 @@ global_connect
 detailed_placement
 set kept {}
 foreach memory $memories {
-  lassign $memory buffer name levels pin leaf
+  lassign $memory buffer name levels pin leaf target leaf_score
   set input [$buffer findITerm A]
   $input disconnect
 
-  # Take each level's arrivals afresh, since the other memories hang on too
+  # Take each level's arrivals and the latest register afresh, since the
+  # other memories hang on too and legalization has moved their buffers
   route_and_estimate
+  set latest [lindex [arrival_range [register_arrivals] 0] 1]
   set levels [lmap level $levels {
     lreplace $level 3 3 [lmap item [lindex $level 3] {
       list [lindex $item 0] [get_property [get_pins [lindex $item 0]] arrival_max_rise]
@@ -158,12 +180,15 @@ foreach memory $memories {
     }
     $input disconnect
   }
-  lassign $best score level size
-  if { $score >= 2000 } {
+  lassign $best score level size place lead
+  if { $score >= 2000 || $score > $leaf_score } {
     keep_on_leaf $pin $buffer $leaf
-    puts "Memory clocks: $name goes back to its leaf, since every try breaks the skew budget"
+    puts [format "Memory clocks: %s goes back to its leaf, since no try where it landed beats the leaf (best %.1f ps ahead, score %.1f)" \
+      $name $lead $score]
     continue
   }
+  puts [format "Memory clocks: %s from %s on %s where it landed, %.1f ps ahead at the slow corner" \
+    $name $size [[lindex $level 0] getName] $lead]
   $input connect [lindex $level 0]
   $buffer swapMaster [$master_db findMaster $size]
   $buffer setDoNotTouch 1
@@ -174,14 +199,15 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Send back a memory that legalization left over the lead
+# Send back a memory that legalization left outside the lead range
 set returned 0
 foreach memory $memories {
   lassign $memory buffer name levels pin leaf
-  if { $earliest - [get_property [get_pins $name] arrival_max_rise] > $lead_max } {
+  set lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
+  if { $lead > $lead_max || $lead < $lead_min } {
     $buffer setDoNotTouch 0
     keep_on_leaf $pin $buffer $leaf
-    puts "Memory clocks: $name goes back to its leaf, since legalization left it over the lead"
+    puts "Memory clocks: $name goes back to its leaf, since legalization left it outside the lead range"
     incr returned
   }
 }
@@ -200,7 +226,7 @@ foreach name $memory_names {
   }
 }
 if { $failed > 0 } {
-  utl::warn FLW 961 "$failed memory clock pins miss the lead of $lead_min to $lead_max ps."
+  utl::warn FLW 961 "$failed memory clock pins lie outside the lead range of $lead_min to $lead_max ps."
 }
 puts [format "Memory clocks: registers from %.1f to %.1f ps at the slow corner with the memories hung" \
   {*}[arrival_range [register_arrivals] 0]]
@@ -223,3 +249,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Report each memory's slacks after the repair
+foreach name $memory_names {
+  lassign [memory_slacks [string range $name 0 end-4]] in_slack out_slack hold_slack
+  puts [format "Memory clocks: %s setup %.1f ps in and %.1f ps out at the slow corner, hold %.1f ps in at the fast" \
+    $name $in_slack $out_slack $hold_slack]
+}

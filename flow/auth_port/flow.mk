@@ -5,7 +5,7 @@ AUTH_PORT_CHECK   := $(CURDIR)/flow/check
 AUTH_PORT_COMMON  := $(CURDIR)/flow/common
 AUTH_PORT_BUILD   ?= $(abspath $(BUILD))/auth_port
 AUTH_PORT_NETLIST ?= $(BUILD)/synth/auth_port/synth.v
-AUTH_PORT_SDC     ?= $(CURDIR)/constraints/auth_port.func.sdc
+AUTH_PORT_SDC     ?= $(CURDIR)/constraints/auth_port_1250.func.sdc
 
 # Six threads, pinned to six cores, so that reruns repeat exactly
 AUTH_PORT_THREADS ?= 6
@@ -177,6 +177,11 @@ clock-check-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
 	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/clock_check.tcl RUN_LOG_NAME_STEM=check_clock)
 
+# Clock arrival and path slacks of each memory on the routed layout
+memory-report-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
+	ODB_FILE=$< REPORT_SDC=6_final.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_FLOW)/memory_report.tcl RUN_LOG_NAME_STEM=memory_report)
+
 # CI flow through global placement
 auth_port_flow_check = ODB_FILE=$(2) SDC_SOURCE=$(3) CHECK_EXPECT='$(4)' $(call auth_port_orfs,$(1),run \
 	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/flow_check.tcl RUN_LOG_NAME_STEM=check_flow_$(notdir $(basename $(3))))
@@ -237,5 +242,5 @@ picture-auth_port-final: $(AUTH_PORT_BUILD)/results/6_final.odb
 auth-port-force:
 
 .PHONY: place-auth_port floorplan-auth_port cts-auth_port groute-auth_port route-auth_port final-auth_port \
-	route-estimate-auth_port check-auth_port clock-check-auth_port ci-auth_port check-auth_port-bad \
+	route-estimate-auth_port check-auth_port clock-check-auth_port memory-report-auth_port ci-auth_port check-auth_port-bad \
 	abstract-auth_port abstract-auth_port-ci picture-auth_port picture-auth_port-final auth-port-force
