@@ -95,6 +95,13 @@ export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER          = BUFx4_ASAP7_75t_L
 
+# The partitions' scan_en pins get a chain of fixed buffers of their own in
+# the first row over the partitions, at most 85 um apart, which splits each
+# partition pitch into two spans.
+export SCAN_FEED_BUFFER     = BUFx12f_ASAP7_75t_SL
+export SCAN_FEED_TAP_BUFFER = BUFx4_ASAP7_75t_SL
+export SCAN_FEED_PITCH      = 85
+
 # The top's own chains are 48 to 57 on the core clock and 58 and 59 on the
 # fabric clock, with their ports on the west edge. Chains 0 to 47 belong to
 # the partitions and pass straight through.
@@ -118,14 +125,13 @@ export PLACE_DENSITY          = 0.65
 # the slow corner, where the stock clusters spread them over 30 ps. The
 # banks leave the tree while it is built and then hang on it 15 to 30 ps
 # ahead of the registers at the slow corner, within the macro tap of the
-# skew budget. Each partition's pin gets a chain of buffers of the sizes
-# that the tree's leaves use, which the partition's latency assumes. The
-# chains of all four pins are chosen together: the pins stay within
-# PORT_CLOCK_SPREAD (ps) of each other at both corners, and the top's
-# registers then stay as far as they can inside the partitions' register
-# window, by the latency that the views were written with. The constraints
-# are read again on the built tree, so that the port budgets count from the
-# registers' mean clock arrival.
+# skew budget. Each partition's pin gets a chain of up to four buffers of
+# one size (PORT_CLOCK_BUFFERS). The chains of all four pins are chosen
+# together: the pins stay within PORT_CLOCK_SPREAD (ps) of each other at
+# both corners, and the top's registers then stay as far as they can
+# inside the partitions' register window, by the latency that the views
+# were written with. The constraints are read again on the built tree, so
+# that the port budgets count from the registers' mean clock arrival.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_detach.tcl
 export CTS_CLUSTER_DIAMETER   = 30
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
@@ -133,7 +139,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS        = $(SDC_FILE)
 export BANK_CLOCK_LEAD        = 15 30
 export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export PORT_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export PORT_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PORT_CLOCK_SPREAD      = 8
 export SCAN_OUT_HOLD_BUFFER   = BUFx2_ASAP7_75t_L
 export PORT_CLOCK_SLOW       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock

@@ -111,7 +111,7 @@ proc target_error { slow fast } {
 }
 
 # Time every chain at each partition pin
-# Chains of one to six buffers of each size are timed one pin at a time,
+# Chains of one to four buffers of each size are timed one pin at a time,
 # with the other pins on the tree, and every try is kept for the choice
 # below. The pin goes back on the tree until the choice is made.
 set partitions {}
@@ -129,12 +129,14 @@ foreach inst $partitions {
   set tree_net [$pin getNet]
   set pin_tries [list [list 0 "" [get_property [get_pins $name] arrival_max_rise] \
     [get_property [get_pins $name] arrival_min_rise]]]
+  puts [format "Partition clocks: %s on the tree at %.1f ps (slow), %.1f ps (fast)" \
+    $name {*}[lrange [lindex $pin_tries 0] 2 3]]
   set port_net [odb::dbNet_create $block "[$inst getName]_clock"]
   $pin disconnect
   $pin connect $port_net
   lassign [$pin getAvgXY] found pin_x pin_y
   set chain {}
-  for { set length 1 } { $length <= 6 } { incr length } {
+  for { set length 1 } { $length <= 4 } { incr length } {
     set buffer [odb::dbInst_create $block [$master_db findMaster [lindex $::env(PORT_CLOCK_BUFFERS) 0]] \
       "[$inst getName]_clock_buf_$length"]
     $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) + $dbu }]
@@ -170,8 +172,9 @@ foreach inst $partitions {
 # spread at both corners is therefore held to PORT_CLOCK_SPREAD first. Among
 # the sets that meet it, the one that leaves the fewest picoseconds of top
 # registers outside the partitions' register window, at the worse corner,
-# is kept, and the smaller error against the targets decides a tie. The
-# window is each pin's arrival plus the partition's earliest and latest
+# is kept, and the smaller error against the targets decides a tie. Where no
+# set meets it, each picosecond of spread over the bound counts ten times.
+# The window is each pin's arrival plus the partition's earliest and latest
 # register latency from its clock files.
 set spread_max $::env(PORT_CLOCK_SPREAD)
 lassign [arrival_range $arrivals 0] top_slow_first top_slow_last
@@ -194,7 +197,7 @@ while { 1 } {
     + max(0.0, $top_fast_last - $fast_max - $fast_inside_last) }]
   set outside [expr { max($slow_outside, $fast_outside) }]
   set error [tcl::mathfunc::max {*}[lmap item $picked { target_error [lindex $item 2] [lindex $item 3] }]]
-  set score [expr { $spread <= $spread_max ? $outside + 0.01 * $error : 1000 + $spread }]
+  set score [expr { $outside + 0.01 * $error + 10.0 * max(0.0, $spread - $spread_max) }]
   if { $best eq "" || $score < [lindex $best 0] } {
     set best [list $score $choice $spread $outside $error]
   }

@@ -85,7 +85,7 @@ floorplan-grebe_auth: load-grebe_auth
 place-grebe_auth: floorplan-grebe_auth
 	@$(call top_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(CURDIR)/flow/common/scan_stitch.tcl)
 	@$(call top_step,3_2_place_iop,3_1_place_gp_skip_io,$(TOP_DIR)/pins.tcl)
-	@$(call top_step,3_3_place_gp,3_2_place_iop,$(TOP_DIR)/port_buffers.tcl $(TOP_DIR)/band_release.tcl $(CURDIR)/flow/common/spares.tcl)
+	@$(call top_step,3_3_place_gp,3_2_place_iop,$(TOP_DIR)/port_buffers.tcl $(TOP_DIR)/scan_feed.tcl $(TOP_DIR)/band_release.tcl $(CURDIR)/flow/common/spares.tcl)
 	@$(call top_step,3_4_place_resized,3_3_place_gp,$(CURDIR)/flow/common/scan_enable_release.tcl)
 	@$(call top_step,3_5_place_dp,3_4_place_resized,$(TOP_DIR)/place_repair.tcl,do-3_place do-3_place.sdc)
 	@STAGE_OUTPUT=$(TOP_LOGS)/3_timing.log $(TOP_STAGE) 3_timing 3_5_place_dp "$(TOP_DIR)/timing.tcl" \

@@ -136,3 +136,6 @@ foreach port [$block getBTerms] {
 }
 global_connect
 puts "Port buffers: $count ports buffered beside their pins"
+
+# Feed the partitions' scan enable pins
+source [file join [file dirname [info script]] scan_feed.tcl]
