@@ -23,7 +23,8 @@ GRADE_SUFFIX = $(call grade_suffix,$(GRADE))
 grade_sdc = constraints/$(1)$(if $(filter func,$(2)),$(call grade_suffix,$(3))).$(2).sdc
 
 help:
-	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff handoff test"
+	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff handoff test eco-check"
+	@echo "GRADE=1125 or 1250 picks the speed grade of flat-timing, flat-skew, ir-maps and ir-total"
 
 # Tool invocations, synthesis and equivalence
 include tools/tools.mk
@@ -75,14 +76,18 @@ test-flow:
 CI_PORT_PLACED := $(BUILD)/auth_port/ci/results/3_3_place_gp.def
 CI_TOP_NETLIST := $(BUILD)/synth/grebe_auth/synth.v
 
+# The top's constraints bound the scan_en route with the partition's memory
+# clock latency, read from the clock latency file of the views in use.
+CI_PORT_CLOCK := PORT_CLOCK_SLOW=$(abspath $(BUILD))/auth_port/ci/results/auth_port_slow.clock
+
 test-early:
 	$(MAKE) synth-grebe_auth
 	$(MAKE) abstract-auth_port-ci
 	$(SIGNOFF) run signoff/auth_port.toml --early $(CI_PORT_PLACED) --out $(SIGNOFF_OUT)/ci-auth_port-early
 	$(SIGNOFF) run signoff/auth_port_1250.toml --early $(CI_PORT_PLACED) --out $(SIGNOFF_OUT)/ci-auth_port_1250-early
-	$(SIGNOFF) run signoff/grebe_auth.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
+	$(CI_PORT_CLOCK) $(SIGNOFF) run signoff/grebe_auth.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth-early
-	$(SIGNOFF) run signoff/grebe_auth_1250.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
+	$(CI_PORT_CLOCK) $(SIGNOFF) run signoff/grebe_auth_1250.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth_1250-early
 
 # Sign-off of every level from the committed files: the partition to GDS
