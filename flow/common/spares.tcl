@@ -72,9 +72,11 @@ proc take { left bottom right top } {
 }
 
 # Collect what already stands in the rows
-# Tap cells and macros are fixed before global placement, and placement
-# blockages count as taken too. The standard cells are only globally
-# placed here, so legalization later moves them clear of the groups.
+# Tap cells and macros are fixed before global placement, and hard
+# placement blockages count as taken too. Soft blockages bind global
+# placement alone, so a group may stand in one. The standard cells are only
+# globally placed here, so legalization later moves them clear of the
+# groups.
 set taken {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
@@ -83,8 +85,10 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 # Find the free spot for a group nearest a point
