@@ -94,6 +94,7 @@ export IO_PLACER_V = M5
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER          = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_INGRESS  = BUFx4_ASAP7_75t_SL
 
 # The partitions' scan_en pins get a chain of fixed buffers of their own in
 # the first row over the partitions, at most 85 um apart, which splits each

@@ -6,8 +6,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-if { $master eq "NULL" } {
-  utl::error FLW 944 "No cell $::env(PORT_BUFFER) for the port buffers"
+set ingress_master [[ord::get_db] findMaster $::env(PORT_BUFFER_INGRESS)]
+if { $master eq "NULL" || $ingress_master eq "NULL" } {
+  utl::error FLW 944 "No cell $::env(PORT_BUFFER) or $::env(PORT_BUFFER_INGRESS) for the port buffers"
 }
 set rows {}
 foreach row [$block getRows] {
@@ -86,7 +87,8 @@ proc nearest_spot { x y width } {
 # to its pin, in the two rows under the partitions or the band's top row,
 # and keeps the wire straight. The buffers are fixed and kept from repair,
 # which would otherwise remove them. The clock ports get their buffers from
-# the tree.
+# the tree. An input that goes straight to a partition pin gets the faster
+# PORT_BUFFER_INGRESS, since its port budget leaves the top only the buffer.
 set width [$master getWidth]
 set count 0
 foreach port [$block getBTerms] {
@@ -110,7 +112,15 @@ foreach port [$block getBTerms] {
   # names nets after ports would otherwise join the port to the inner net
   # and short the buffer.
   set name [string map {[ _ ] _} [$port getName]]
-  set buffer [odb::dbInst_create $block $master "port_buf_$name"]
+  set buffer_master $master
+  if { [$port getIoType] eq "INPUT" } {
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set buffer_master $ingress_master
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buf_$name"]
   set inner [odb::dbNet_create $block "port_net_$name"]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
