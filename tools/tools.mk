@@ -146,6 +146,12 @@ HANDOFF_EXPECTED_grebe_auth_shift := [WARNING STA-3793] tied pins may make gates
   u_port0/core_rst_n, u_port0/scan_en, u_port1/core_rst_n, u_port1/scan_en, \
   u_port2/core_rst_n, u_port2/scan_en, u_port3/core_rst_n, u_port3/scan_en.
 
+# Warnings of the flat timing sessions
+# The first pattern fails any session, the second is the one warning that
+# the flat design may give.
+FLAT_FAILING_WARNING := ^\[WARNING STA-0363\]
+FLAT_EXPECTED_WARNING := STA-3440.*no path can end at 'u_port[0-3]/scan_en'
+
 # Netlist simulations
 include tools/netlist_sim.mk
 
