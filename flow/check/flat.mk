@@ -91,7 +91,8 @@ flat-views: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST)
 # one file names and the other lacks. The one warning let through is the
 # flat design's on the top's bound to the partitions' scan_en pins, which
 # end no path there, because the whole path to the partitions' flops is
-# timed instead.
+# timed instead. The tools give both patterns (FLAT_FAILING_WARNING and
+# FLAT_EXPECTED_WARNING).
 define flat_session
 	echo "flat: $(notdir $(1)) $(2) $(3) $(4)"; \
 	start=$$(date +%s); \
@@ -107,8 +108,8 @@ define flat_session
 	  FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PORT_LAYOUT=$(FLAT_PORT_LAYOUT) FLAT_LAYOUT_HASHES="$(FLAT_LAYOUT_HASHES)" \
 	  $(6) $(FLAT_RUN) $(1) > $(5).log 2>&1; \
 	code=$$?; \
-	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]|^\[WARNING STA-0363\]' $(5).log \
-	  | $(if $(filter flat,$(2)),grep -v "STA-3440.*no path can end at 'u_port[0-3]/scan_en'",cat) | head -5 | grep .; then \
+	if grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.(spef|v|sdc)[:, ]|$(FLAT_FAILING_WARNING)' $(5).log \
+	  | $(if $(filter flat,$(2)),grep -v "$(FLAT_EXPECTED_WARNING)",cat) | head -5 | grep .; then \
 	  echo "FAIL warnings on the netlists, parasitics or constraints in $(5).log"; code=1; fi; \
 	grep -E '^(Flat|Compare|FAIL)' $(5).log | grep -v '^Flat load'; \
 	echo "flat: $(2) $(3) $(4) took $$(( $$(date +%s) - start )) s, exit $$code"; \
