@@ -89,7 +89,7 @@ proc try_memory { name tap size place } {
     set score [expr { abs($lead - $target) - 0.1 * $fast_lead }]
   }
   if { $best eq "" || $score < [lindex $best 0] } {
-    set best [list $score $tap $size $place $lead $fast_lead]
+    set best [list $score $tap $size $place $lead $fast_lead $slowed]
   }
 }
 

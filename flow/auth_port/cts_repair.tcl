@@ -80,12 +80,14 @@ foreach inst [$block getInsts] {
 
   # Take the wanted lead from the slacks on the leaf
   # The routes are brought up to date first, since the memory before this
-  # one has just been hung on its own buffer.
+  # one has just been hung on its own buffer. The aim stays 4 ps inside the
+  # lead range below and 8 ps inside above, because the full route and
+  # extraction read an early memory up to 8 ps earlier still.
   route_and_estimate
   set leaf_lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
   set leaf_fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
   lassign [memory_slacks [$inst getName]] in_slack out_slack
-  set target [memory_target $leaf_lead $in_slack $out_slack $margin $lead_min $lead_max]
+  set target [memory_target $leaf_lead $in_slack $out_slack $margin [expr { $lead_min + 4 }] [expr { $lead_max - 8 }]]
   set leaf_score [expr { abs($leaf_lead - $target) - 0.1 * $leaf_fast_lead }]
   puts [format "Memory clocks: %s leads by %.1f ps on its leaf, setup slack %.1f ps in and %.1f ps out, aims at %.1f ps" \
     $name $leaf_lead $in_slack $out_slack $target]
@@ -153,54 +155,61 @@ foreach inst [$block getInsts] {
 
 # Legalize, then choose level and size again where each buffer landed
 # Legalization moves a buffer by a few microns, which can cost it 10 ps of
-# lead, so this search has the finer steps of every buffer size.
-global_connect
-detailed_placement
-set kept {}
-foreach memory $memories {
-  lassign $memory buffer name levels pin leaf target leaf_score
-  set input [$buffer findITerm A]
-  $input disconnect
-
-  # Take each level's arrivals and the latest register afresh, since the
-  # other memories hang on too and legalization has moved their buffers
-  route_and_estimate
-  set latest [lindex [arrival_range [register_arrivals] 0] 1]
-  set levels [lmap level $levels {
-    lreplace $level 3 3 [lmap item [lindex $level 3] {
-      list [lindex $item 0] [get_property [get_pins [lindex $item 0]] arrival_max_rise]
-    }]
-  }]
-  set best ""
-  foreach level $levels {
-    $input connect [lindex $level 0]
-    foreach size $::env(MEMORY_CLOCK_TRIM_BUFFERS) {
-      $buffer swapMaster [$master_db findMaster $size]
-      try_memory $name $level $size {}
-    }
+# lead, so this search has the finer steps of every buffer size. Memories
+# that hang on one net of the tree load it for each other, so the search
+# runs twice, the second time against the others' final sizes.
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  global_connect
+  detailed_placement
+  set kept {}
+  foreach memory $memories {
+    lassign $memory buffer name levels pin leaf target leaf_score
+    set input [$buffer findITerm A]
     $input disconnect
+
+    # Take each level's arrivals and the latest register afresh, since the
+    # other memories hang on too and legalization has moved their buffers
+    route_and_estimate
+    set latest [lindex [arrival_range [register_arrivals] 0] 1]
+    set levels [lmap level $levels {
+      lreplace $level 3 3 [lmap item [lindex $level 3] {
+        list [lindex $item 0] [get_property [get_pins [lindex $item 0]] arrival_max_rise]
+      }]
+    }]
+    set best ""
+    foreach level $levels {
+      $input connect [lindex $level 0]
+      foreach size $::env(MEMORY_CLOCK_TRIM_BUFFERS) {
+        $buffer swapMaster [$master_db findMaster $size]
+        try_memory $name $level $size {}
+      }
+      $input disconnect
+    }
+    lassign $best score level size place lead fast_lead slowed
+    if { $score >= 2000 || $score > $leaf_score } {
+      keep_on_leaf $pin $buffer $leaf
+      puts [format "Memory clocks: pass %d, %s goes back to its leaf, since no try where it landed beats the leaf (best %.1f ps ahead, %.1f ps slower elsewhere)" \
+        $pass $name $lead $slowed]
+      continue
+    }
+    puts [format "Memory clocks: pass %d, %s from %s on %s where it landed, %.1f ps ahead at the slow corner" \
+      $pass $name $size [[lindex $level 0] getName] $lead]
+    $input connect [lindex $level 0]
+    $buffer swapMaster [$master_db findMaster $size]
+    lappend kept $memory
   }
-  lassign $best score level size place lead
-  if { $score >= 2000 || $score > $leaf_score } {
-    keep_on_leaf $pin $buffer $leaf
-    puts [format "Memory clocks: %s goes back to its leaf, since no try where it landed beats the leaf (best %.1f ps ahead, score %.1f)" \
-      $name $lead $score]
-    continue
-  }
-  puts [format "Memory clocks: %s from %s on %s where it landed, %.1f ps ahead at the slow corner" \
-    $name $size [[lindex $level 0] getName] $lead]
-  $input connect [lindex $level 0]
-  $buffer swapMaster [$master_db findMaster $size]
-  $buffer setDoNotTouch 1
-  lappend kept $memory
+  set memories $kept
 }
-set memories $kept
+foreach memory $memories {
+  [lindex $memory 0] setDoNotTouch 1
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Send back a memory that legalization left outside the lead range
 set returned 0
+global_route -start_incremental
 foreach memory $memories {
   lassign $memory buffer name levels pin leaf
   set lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
@@ -211,6 +220,7 @@ foreach memory $memories {
     incr returned
   }
 }
+global_route -end_incremental
 if { $returned > 0 } {
   estimate_parasitics -global_routing
 }
