@@ -5,11 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with its failing case. A second review
 of the plan added the cases R2-1 to R2-5, design work the cases D-1 to
-D-3, and a reading of the signed-off hand-off the cases H-1 to H-6. The
-table gives each case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. Bench runs are named by their plusargs (see the verification section
-of the specification).
+D-3, a reading of the signed-off hand-off the cases H-1 to H-6, the
+engineering change of release 1.1 the cases E-1 and E-2, and a review of
+the 1.25 GHz speed grade's plan against the budgets of release 1.1 the
+cases G-1 to G-4. The table gives each case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named
+by their plusargs (see the verification section of the specification).
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +318,12 @@ of the specification).
        drawn on spare cells of the routed top in metal alone. A write whose
        reset falls in the cycle after its data phase, which was taken
        before, may now be dropped; the interface states it.
-     - run: ``make eco-bench-base`` (the late-edge runs fail on the base
-       RTL with 12 misses each), ``make eco-bench`` (every run passes on
-       the patched sources), sign-off of ``grebe_auth_eco`` with
-       ``frozen`` against top run 22
+     - run, release 1.1: ``make eco-bench-base`` (the late-edge runs
+       failed on the base RTL with 12 misses each), ``make eco-bench``
+       (every run passed on the patched sources), sign-off of
+       ``grebe_auth_eco`` with ``frozen`` against top run 22. Release 1.2
+       folds the patch into ``rtl/`` (commit 156a9a6), and the late-edge
+       runs (``+test=ahb +reset_late=1``) are part of every bench run.
    * - E-2
      - The layouts carry no spare cells, so any fix after the base layers
        are frozen needs a new base.
@@ -329,3 +332,51 @@ of the specification).
        placement, on a regular grid and denser over the control logic
        (specification, floorplan sections).
      - run: partition run 10 and top run 22
+   * - G-1
+     - With the crossing bound cut to 800 ps, ``scan_en`` fails at both
+       levels. Release 1.1 has its whole path at 817 ps flat, a long route
+       and a fanout tree with no logic to speed up, and the top's route
+       bound of 800 ps less the partition's 282.7 ps memory clock latency
+       misses by about 77 ps.
+     - high
+     - ``scan_en`` changes only while both clocks have been stopped for at
+       least 888 ps, in both grades, so the grade keeps the 888 ps bound
+       on crossings, resets and ``scan_en``. That is under the two
+       destination cycles that a synchronizer takes at 800 ps.
+     - run: ``make flat-timing GRADE=1250``, ``scan_en`` to every scan
+       flop and clock gate at 800 ps; sign-off ``sdc`` and ``slack`` of
+       ``grebe_auth_1250``
+   * - G-2
+     - A frame of 6 ciphertext beats (groups 4, 4 and 1) waits twice for
+       the previous pass's carry. A stage added to the GHASH carry loop or
+       the lane's digit step adds a cycle to each pass, 27 to 29 cycles,
+       and one in the replay commit gives 30, against 28.
+     - high
+     - The carry loop, the digit step and the replay commit get no added
+       stage. They close at 800 ps by cell choice, sizing and placement.
+       The release 1.1 layouts were timed at 800 ps before any change.
+     - bench (locked) at 800 ps: ``verdict_cycles`` goal of 28; run:
+       release 1.1 layouts timed at 800 ps (run record "Speed grade
+       1.25 GHz")
+   * - G-3
+     - A fixed memory clock lead of 50 ps buys little hold, since a 47 ps
+       lead at SS is 10.5 ps at FF, while every path into a memory loses
+       the whole lead at SS. Run 10's worst partition path ends at
+       ``u_power[1]``'s memory and would fall to about -110 ps at 800 ps.
+       50 ps is also over the 30 ps memory share of the skew budget.
+     - medium
+     - No fixed lead. Each memory's clock arrival follows the setup slacks
+       of its own paths in and out, within the 30 ps memory share.
+     - run: the partition's clock tree at 800 ps, with the paths into and
+       out of each memory at SS and FF (``make memory-report-auth_port``)
+   * - G-4
+     - Scaled port delays of 320 and 400 ps let the port parser launch
+       ``rx`` data 355 ps after the edge, as the requirements allow, into
+       a block signed off for 453 ps: 355 + 453 = 808 ps against 773 ps.
+       The verdict misses by 44 ps the same way.
+     - medium
+     - The grade keeps 355 and 444 ps, which the requirements give in
+       picoseconds, and the partition's port budgets are derived again
+       from them at 800 ps.
+     - sign-off ``sdc`` and ``slack`` of ``grebe_auth_1250``; ``make
+       flat-timing GRADE=1250``
