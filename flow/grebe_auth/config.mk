@@ -128,10 +128,10 @@ export PLACE_DENSITY          = 0.65
 # ahead of the registers at the slow corner, within the macro tap of the
 # skew budget. Each partition's pin gets a chain of up to four buffers of
 # one size (PORT_CLOCK_BUFFERS). The chains of all four pins are chosen
-# together: the pins stay within PORT_CLOCK_SPREAD (ps) of each other at
-# both corners, and the top's registers then stay as far as they can
-# inside the partitions' register window, by the latency that the views
-# were written with. The constraints are read again on the built tree, so
+# together, so that the pins stay within about PORT_CLOCK_SPREAD (ps) of
+# each other at both corners and the top's registers stay as far as they
+# can inside the partitions' register window, by the latency that the
+# views were written with. The constraints are read again on the built tree, so
 # that the port budgets count from the registers' mean clock arrival.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_detach.tcl
 export CTS_CLUSTER_DIAMETER   = 30

@@ -168,14 +168,13 @@ foreach inst $partitions {
 # Choose the chains of all pins together
 # Each pin taking its own best chain left one pin a whole buffer later than
 # the others (20.8 ps between pins at SS in release 1.1), because a buffer
-# moves the slow arrival about twice as far as the fast one. The pins'
-# spread at both corners is therefore held to PORT_CLOCK_SPREAD first. Among
-# the sets that meet it, the one that leaves the fewest picoseconds of top
-# registers outside the partitions' register window, at the worse corner,
-# is kept, and the smaller error against the targets decides a tie. Where no
-# set meets it, each picosecond of spread over the bound counts ten times.
-# The window is each pin's arrival plus the partition's earliest and latest
-# register latency from its clock files.
+# moves the slow arrival about twice as far as the fast one. Each set of
+# chains is therefore scored by the picoseconds of top registers that it
+# leaves outside the partitions' register window at the worse corner, plus
+# ten times each picosecond by which the pins spread over PORT_CLOCK_SPREAD,
+# and the smaller error against the targets decides a tie. The window is
+# each pin's arrival plus the partition's earliest and latest register
+# latency from its clock files.
 set spread_max $::env(PORT_CLOCK_SPREAD)
 lassign [arrival_range $arrivals 0] top_slow_first top_slow_last
 lassign [arrival_range $arrivals 1] top_fast_first top_fast_last
