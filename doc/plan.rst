@@ -8,7 +8,9 @@ hardened partitions, ``auth_port`` (``u_port0`` to ``u_port3``), one per
 port, and the shared top logic: an AHB-Lite register slave, the install
 engine that derives hash subkey powers, and four statistics banks behind a
 4x4 arbiter. The kit is ASAP7. The core clock runs at 1.125 GHz (888 ps)
-at the slow corner (SS, 0.63 V, 100 C).
+at the slow corner (SS, 0.63 V, 100 C), and from release 1.2 a second
+speed grade runs it at 1.25 GHz (800 ps) on the same layouts (see "Speed
+grade 1.25 GHz").
 
 What you see at the ports and registers, and the outcome wherever requests
 meet on one resource, is in the interface document (``doc/interface.rst``).
@@ -72,15 +74,14 @@ Main sizes
      - one 256x128 power macro per lane, and one pass per minimum-size
        frame (four blocks)
    * - hash rate per port
-     - 64 bits a cycle, 72 Gb/s
-     - 4 lanes x 128 bits / 8 cycles at 1.125 GHz, against 51.2 Gb/s of
-       payload
+     - 64 bits a cycle, 72 Gb/s at 1.125 GHz and 80 Gb/s at 1.25 GHz
+     - 4 lanes x 128 bits / 8 cycles, against 51.2 Gb/s of payload
    * - minimum-size frame rate
      - one frame every 8 cycles
      - a minimum frame has four GHASH blocks (AAD 2, ciphertext 1,
        length 1), one pass
    * - verdict latency
-     - at most 28 cycles
+     - at most 28 cycles (24.9 ns at 888 ps, 22.4 ns at 800 ps)
      - derived in the partition section
    * - pending-update table
      - 8 entries
@@ -120,7 +121,8 @@ passes (36 Gb/s), and 5 or 6 lanes need 5 or 6 power macros.
 Clocks and resets
 -----------------
 
-``core_clk`` (888 ps) clocks the partitions and the top's install engine,
+``core_clk`` (888 ps, or 800 ps in the 1.25 GHz grade) clocks the
+partitions and the top's install engine,
 statistics and band stages. ``fabric_clk`` (2.0 ns) clocks the AHB-Lite
 slave and the fabric half of the crossing. The two are asynchronous and
 meet only in ``cdc_handshake``, whose request, acknowledge and core-reset
@@ -171,19 +173,272 @@ latest register, the budget is, at both the SS and the FF corner:
    * - total
      - 95 ps
 
-Macro hold that the 30 ps offset does not cover is met by delay cells. The
-trees are balanced against the routed partition's own timing views, not
+The 30 ps share is a range, not a fixed lead. An early memory clock gives
+the memory's inputs hold, but every path into the memory loses the whole
+lead at SS, and most of the lead is gone at FF, where hold is checked (a
+47 ps lead at SS was 10.5 ps at FF in the run records). Each memory's
+clock arrival therefore follows the setup slacks of its own paths in and
+out, within the share (partition floorplan section, "Macro clock pins and
+hold"), and macro hold that the lead does not cover is met by delay
+cells. The trees are balanced against the routed partition's own timing views, not
 an earlier abstract, and a script of the project measures the skew flat
 through the hierarchy and reports each share against this table.
 
 The top's tree is built to the partitions' insertion delay (top floorplan
 section, "Clock tree"): each partition's pin is delayed so that its
 registers meet the mean arrival of the top's registers, by the latency
-that the partition's views were written with. Before that the tree builder
+that the partition's views were written with. The chains of the four pins
+are chosen together, so that the pins stay within 8 ps of each other at
+both corners. Before that the tree builder
 took a partition pin as a sink with nothing behind it, and with the pins
 delayed only to balance the port slacks, the top's registers lay 37.7 ps
 outside the partitions' window at SS and the partition pins spread
 23.8 ps, both over their 20 ps shares.
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 adds a second speed grade of the same block for chips whose
+port core is clocked faster: ``core_clk`` runs at 1.25 GHz (800 ps) in
+functional mode. The outline, the pins, the partitions, the memories and
+the four lanes are those of the 1.125 GHz grade, so a chip floorplan takes
+either grade unchanged. One layout of each level serves both grades. It is
+signed off against the limits of each grade, and the hand-off carries the
+constraints of both (integration notes, "Speed grades").
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - sign-off configurations
+     - ``auth_port``, ``grebe_auth``
+     - ``auth_port_1250``, ``grebe_auth_1250``
+   * - ``core_clk`` in ``func``
+     - 888 ps
+     - 800 ps
+   * - ``fabric_clk`` in ``func``, both clocks in ``shift``
+     - 2.0 ns, 10 ns
+     - unchanged
+   * - setup uncertainty (core, fabric), hold uncertainty
+     - 27 ps, 60 ps, 8 ps
+     - unchanged
+   * - OCV derate, corners
+     - 5% (10% on the memories), SS and FF
+     - unchanged
+   * - top ingress input delay (``rx{p}_*``, ``mask{p}_*``)
+     - 355 ps
+     - 355 ps
+   * - top output delay (egress, verdicts, ready outputs)
+     - 444 ps
+     - 444 ps
+   * - AHB-Lite, each way
+     - 1.0 ns
+     - unchanged
+   * - bound on a crossing, a reset or ``scan_en``
+     - 888 ps
+     - 888 ps
+   * - time with both clocks stopped around a change of ``scan_en``
+     - at least 888 ps
+     - at least 888 ps
+   * - macro power at the virus rate (256x128, 256x64)
+     - 2.5 mW, 1.6 mW
+     - 2.78 mW, 1.78 mW
+   * - static IR drop
+     - 3% at 1.2 times the virus power, shares 2.1% top and 0.4%
+       partition
+     - unchanged
+   * - verdict latency
+     - 28 cycles, 24.9 ns
+     - 28 cycles, 22.4 ns
+   * - hash rate per port
+     - 72 Gb/s
+     - 80 Gb/s
+   * - skew in the core domain
+     - 100 ps, shared as in "Skew budget"
+     - unchanged
+
+The requirements give the port delays, the uncertainties and the skew in
+picoseconds, so the grade keeps them as they are. It is harder than the
+1.125 GHz grade at its ports as well as inside, and never looser. Port
+delays scaled with the clock (320 and 400 ps) would let a port parser that
+launches ``rx`` data 355 ps after the edge, as the requirements allow,
+meet a block that takes 453 ps of the cycle, and the two would miss 773 ps
+by 35 ps (design review, row G-4).
+
+``scan_en`` changes only while the chip's clock controller holds both
+clocks stopped, and that gap is at least 888 ps in both grades. Its bound
+therefore stays at 888 ps. Its path is a long route and a fanout tree with
+no logic to speed up, and it took 817 ps flat in release 1.1 (design
+review, row G-1). The crossings and the resets keep the same 888 ps bound,
+which is still under the two destination cycles (1.6 ns) that a
+synchronizer takes at 800 ps. The macro power of the requirements is
+scaled with the clock (2.5 mW x 888 / 800 = 2.78 mW).
+
+The function is that of release 1.1. Its engineering change is folded
+into the RTL (see "RTL freeze and outline"), and no RTL change was made
+for the grade. The GHASH carry loop, the lane's digit step and the replay
+commit get no added stage, because each stage adds a cycle to every pass
+of a frame, and a frame of 6 ciphertext beats would then take 29 or 30
+cycles against 28 (design review, row G-2). These paths close at 800 ps by
+cell choice, sizing and placement. The testbench runs at 800 ps in the
+function checks of ``grebe_auth_1250`` and holds ``verdict_cycles`` to the
+same goal of 28.
+
+One layout for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flows of both levels read the 1.25 GHz grade's functional constraints
+(``constraints/auth_port_1250.func.sdc`` and
+``constraints/grebe_auth_1250.func.sdc``), so placement, the clock tree
+and every repair close at 800 ps. The 1.125 GHz grade differs only in the
+core period, which gives each of its setup checks 88 ps more. Hold and
+shift mode do not depend on the core period. The top's configurations of
+both grades read the same partition views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``func`` constraints
+     - ``shift`` constraints
+     - port budgets
+   * - ``auth_port``
+     - ``constraints/auth_port.func.sdc``
+     - ``constraints/auth_port.shift.sdc``
+     - ``constraints/auth_port.ports.toml``
+   * - ``auth_port_1250``
+     - ``constraints/auth_port_1250.func.sdc``
+     - ``constraints/auth_port.shift.sdc``
+     - ``constraints/auth_port_1250.ports.toml``
+   * - ``grebe_auth``
+     - ``constraints/grebe_auth.func.sdc``
+     - ``constraints/grebe_auth.shift.sdc``
+     - the level's limits
+   * - ``grebe_auth_1250``
+     - ``constraints/grebe_auth_1250.func.sdc``
+     - ``constraints/grebe_auth.shift.sdc``
+     - the level's limits
+
+Shift mode runs both clocks at 10 ns in both grades, so the grades share
+the shift files. ``make signoff`` builds both levels once, runs the four
+configurations one after another, and then runs the project's own checks.
+The clock check, the netlist simulations and the layout targets read the
+layouts alone and run once. Flat timing, flat skew, the IR maps and the IR
+sum read the sign-off runs of one grade and run at each (``GRADE=1125`` or
+``GRADE=1250``).
+
+Closing at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The routed layouts of release 1.1 were timed against the grade's
+constraints before anything was changed (run record "Speed grade
+1.25 GHz"). The partition missed setup by 30.9 ps in sign-off, in the
+replay commit and the GHASH digit step, and the top by 38.8 ps on the
+ingress paths into the partitions' views, with ``u_port1``'s clock pin up
+to 20.8 ps behind the others. Hold does not change with the period. These
+changes closed the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - level
+     - described in
+   * - the flows read the 800 ps constraints
+     - both
+     - "One layout for both grades"
+   * - the partition's port budgets derived again at 800 ps
+     - partition
+     - constraints, "Partition port budgets"
+   * - each memory's clock arrival follows its own path slacks
+     - partition
+     - partition floorplan, "Macro clock pins and hold"
+   * - faster threshold voltage on the worst cones and on the ingress port
+       buffers
+     - both
+     - "Threshold voltage" below
+   * - the four partition clock pins' chains chosen together
+     - top
+     - top floorplan, "Clock tree"
+   * - ``scan_en`` fed to the partitions by a chain of fixed buffers
+     - top
+     - top floorplan, "Scan enable feed"
+   * - the ``scan_en`` route bound read from the partition's measured
+       memory clock latency
+     - top
+     - constraints, "Exceptions"
+   * - denser M8 supply straps
+     - top
+     - top floorplan, "Power grid and bumps"
+   * - spare groups placed as fixed cells
+     - both
+     - floorplan sections, "Spare cells"
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The partition maps to LVT, RVT and SLVT cells and the top to LVT and SLVT
+(``ASAP7_USE_VT`` in each level's flow settings). The flops and the clock
+buffers come from the first one named. The flow's timing repair may
+resize a cell into any of them, so the worst cones take SLVT where that
+pays. Each input of the top that goes straight to a partition pin gets an
+SLVT port buffer (``BUFx4_ASAP7_75t_SL``), because the partition's
+ingress budget at 800 ps leaves the top little more than that buffer, and
+the ``scan_en`` feed over the partitions is built from SLVT buffers.
+
+The specification's limit is 35% SLVT over the hierarchy. ``make targets``
+counts the share on each level's final DEF and over the top with its four
+partitions. SLVT cells leak more at 100 C, which the power analysis and
+the IR drop carry. The partition's share rose from 2.55% in release 1.1
+(run 10) to 4.98% on its first layout closed at 800 ps [figure], counted
+without fill, decap and tap cells.
+
+Results at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The figures below come from the layouts that closed the grade. The
+release runs of 1.2 will replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - partition, flow's extracted setup and hold at 800 ps
+     - +19.14 ps, +12.88 ps [figure]
+     - partition flow at commit 289a33f
+   * - partition, sign-off setup at SS and hold at FF, 800 ps
+     - +22.5 ps, +11.8 ps [figure]
+     - ``slack`` of ``auth_port_1250`` on the partition layout of commit
+       34f577f
+   * - partition, sign-off setup and hold, 888 ps
+     - +80.5 ps, +11.8 ps [figure]
+     - ``slack`` of ``auth_port`` on the same layout
+   * - top, sign-off worst setup at SS, 800 ps
+     - +17.2 ps (``u_port0/rsp_valid`` to a band clock gate) [figure]
+     - ``slack``, ``electrical`` and ``clocks`` of ``grebe_auth_1250`` on
+       the top of commit ae49e4a, all passed
+   * - top, sign-off worst hold at FF, 800 ps
+     - +0.48 ps (``rx1_bytes[3]`` into ``u_port1``) [figure]
+     - the same run
+   * - ``scan_en`` route to ``u_port3``, setup at SS against its bound
+     - +40.4 ps [figure]
+     - sign-off of ``grebe_auth_1250`` on the top of commit ae49e4a
+   * - memory clock leads at SS
+     - 10.8 to 25.2 ps for five memories, ``u_power[2]`` on its leaf at
+       -4.6 ps [figure]
+     - ``make memory-report-auth_port`` on the layout of commit 289a33f
+   * - flat core skew at SS, TT and FF
+     - 57.2, 41.0 and 30.1 ps [figure]
+     - ``make flat-skew`` on the top of commit ae49e4a and the partition
+       of commit 34f577f
+
+No whole sign-off run of either 1.25 GHz configuration had been made when
+these figures were taken. The top's DRC, LVS and routing checks had not
+been run on the denser M8 grid.
 
 .. include:: plan/constraints.rst
 
@@ -257,6 +512,42 @@ each of the four banks is busy a quarter of the cycles. The power analysis
 therefore adds the requirements' macro power to every macro instead of
 relying on the bank rate that the virus reaches.
 
+At the 1.25 GHz grade the limit and its shares are the same, while the
+power rises with the clock by about 11%, plus the leakage of the added
+SLVT cells. The grade's configurations take 2.78 mW for each 256x128 macro
+and 1.78 mW for each 256x64 macro. Scaled from release 1.1, the top's VDD
+drop of 1.889% would have reached about 2.10% of its 2.1% share, and both
+levels together about 2.8% of the 3% at 1.2 times. The top's grid
+therefore gained M8 copper first (top floorplan section, "Power grid and
+bumps"), because M8 carries each partition's current sideways to the bump
+columns. ``make ir-total GRADE=1250`` adds the two levels' drops from the
+grade's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - top, VDD drop at ``u_port0``, 1.25 GHz grade's macro power
+     - 1.895% on the release 1.1 grid, 1.633% with the denser M8 [figure]
+     - ``ir`` of ``grebe_auth_1250`` on top layouts at commit 548e584 and
+       before it, with the partition's power of release 1.1 (42.13 mW at
+       888 ps)
+   * - top, VSS drop, the same runs
+     - 1.729%, 1.493% [figure]
+     - the same
+   * - partition's own drop at the grade
+     - not yet run [figure]
+     - ``ir`` of ``auth_port_1250``
+   * - both levels at 1.2 times, per rail
+     - not yet run [figure]
+     - ``make ir-total GRADE=1250``
+
+Note that the top's figures above draw each partition at its release 1.1
+power, measured at 888 ps, so they understate the grade by the
+partition's rise with the clock.
+
 Scan and clock gating
 ---------------------
 
@@ -272,27 +563,58 @@ on its test enable.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 935e404. The first freeze, at commit 9c36e47,
-was reopened once for two fixes that a reading of the hand-off found: every
-SRAM is now held off while ``scan_en`` is high, and a ``KEY`` write is held
-two cycles so that a fabric reset drops it (design review, rows H-1 and
-H-2). Later RTL changes go through an ECO with its own sign-off
-configuration, as a patch in ``eco/`` that the Makefile applies to a copy.
+The RTL of release 1.2, for both speed grades, is that of commit
+156a9a6. The first freeze, at commit 9c36e47, was reopened once for two
+fixes that a reading of the hand-off found: every SRAM is held off while
+``scan_en`` is high, and a ``KEY`` write is held two cycles so that a
+fabric reset drops it (design review, rows H-1 and H-2). That gave commit
+935e404, the RTL of releases 1.0 and 1.1.
 
-Release 1.1 carries one such change, the RTL patch ``eco/rtl.patch`` of
-commit efa4a82, with the bench patch ``eco/tb.patch`` of commit 406f31f.
+Release 1.1 carried one engineering change, the RTL patch of commit
+efa4a82 with the bench patch of commit 406f31f (design review, row E-1).
 Its reason is a defect at the fabric reset: the reset synchronizer's first
 retiming flop may take an assertion that falls in the setup window of the
 edge ending a ``KEY`` or ``INSTALL`` data phase one edge late, and the
 two-cycle hold then stores the junk word or starts an install with it. The
 patch gates the key stores and the install request with that first
 retimed stage as well. The price is the fabric cycle after the data phase:
-a ``KEY`` write or an install whose reset falls in that cycle, which the
-base always took, is now dropped unless the stage takes the reset late
-(the interface gives the outcome of each cycle). ``rtl/`` stays at 935e404, so that ``make`` rebuilds
-the base layouts, and the change is drawn on the routed base top in metal
-alone, on spare cells (``signoff/grebe_auth_eco.toml``). The partition is
-unchanged.
+a ``KEY`` write or an install whose reset falls in that cycle, which
+release 1.0 always took, is now dropped unless the stage takes the reset
+late (the interface gives the outcome of each cycle). In release 1.1 the
+change was drawn on the routed base top in metal alone, on spare cells,
+while ``rtl/`` stayed at 935e404.
+
+Commit 156a9a6 folds that patch into ``rtl/`` (``reset_sync``,
+``ahb_slave`` and ``grebe_auth``) and the bench patch into the testbench,
+whose late-edge runs are now part of every bench run. The layouts of
+release 1.2 are built from this RTL, so they carry the change in their
+own logic and not as a metal fix. No RTL change was made for the
+1.25 GHz grade. The partition's RTL is the same as at 935e404.
+
+The engineering change stage stays in place for the next change:
+
+* ``eco/eco.mk`` applies the patches listed in ``ECO_PATCHES`` (none in
+  release 1.2) in order to a copy of ``rtl/`` and ``tb/`` under
+  ``build/eco/src``, and ``make eco-bench`` runs every bench run on that
+  copy.
+* ``eco/change.tcl`` says what to wire: it takes spares and attaches them.
+  In release 1.2 it changes nothing. ``eco/patch.tcl`` runs it on a copy of
+  the routed top's final database and reroutes every net that it touched,
+  and the stock flow's final report and GDS merge follow.
+* ``signoff/grebe_auth_eco.toml`` signs off the changed top with the
+  1.125 GHz grade's limits, a ``[frozen]`` table against the base's DEF
+  (ports, pins, pin order, outline and base layers) and goals of no cell
+  added, removed, resized or moved and at most 20 nets rerouted.
+* ``make eco-check`` runs the stage on a scratch copy of a routed top
+  twice. The empty change must give the base's DEF byte for byte, and a
+  test change that moves one spare input to another tie must pass the
+  frozen check with two nets rerouted.
+
+``TOP_LEVEL=grebe_auth_eco`` points the project's own checks and the
+hand-off at a changed top. The stage has no configuration at the 1.25 GHz
+grade yet, so a change needs one before it can be signed off in that
+grade.
+
 The outline that the partitions' 52% start utilization gave at the first
 freeze is the goal for ``die_area_um2`` of each level, and it did not
 change:

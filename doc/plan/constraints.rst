@@ -3,12 +3,16 @@ Constraints
 
 Each level has one SDC file for each mode in ``constraints/``:
 ``grebe_auth.func.sdc``, ``grebe_auth.shift.sdc``, ``auth_port.func.sdc``
-and ``auth_port.shift.sdc``. Times are in ps and capacitances in fF, the
+and ``auth_port.shift.sdc``. The 1.25 GHz grade adds a functional file of
+each level, ``grebe_auth_1250.func.sdc`` and ``auth_port_1250.func.sdc``,
+and shares the shift files. Times are in ps and capacitances in fF, the
 units of the ASAP7 libraries. Each file sets its budgets at its head and
 then gives the clocks, the margins, the mode's constants, the drive and
 load of the ports, the port delays by interface, and last the exceptions.
-Synthesis and the layout flow read the functional file of their level, and
-sign-off reads both files of each level.
+Synthesis reads the 1.125 GHz grade's functional file of its level, the
+layout flow reads the 1.25 GHz grade's, and each sign-off configuration
+reads its grade's functional file and the shift file (see "Speed grade
+1.25 GHz").
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -23,25 +27,31 @@ Clocks and modes
      - hold uncertainty
      - held by case analysis
    * - ``func``
-     - ``core_clk``
+     - ``core_clk``, 1.125 GHz grade
      - 888 ps
      - 27 ps
      - 8 ps
      - ``test_mode`` = 0
    * - ``func``
-     - ``fabric_clk`` (top)
+     - ``core_clk``, 1.25 GHz grade
+     - 800 ps
+     - 27 ps
+     - 8 ps
+     - ``test_mode`` = 0
+   * - ``func``
+     - ``fabric_clk`` (top), both grades
      - 2,000 ps
      - 60 ps
      - 8 ps
      -
    * - ``shift``
-     - ``core_clk``
+     - ``core_clk``, both grades
      - 10 ns
      - 27 ps
      - 8 ps
      - ``scan_en`` = 1, ``test_mode`` = 1
    * - ``shift``
-     - ``fabric_clk`` (top)
+     - ``fabric_clk`` (top), both grades
      - 10 ns
      - 60 ps
      - 8 ps
@@ -84,8 +94,8 @@ pin.
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
-These are the specification's limits. Every input has a minimum delay of 0
-and every output a minimum of 0.
+These are the specification's limits, the same in both grades. Every
+input has a minimum delay of 0 and every output a minimum of 0.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +259,69 @@ setup time. The run record "auth_port placement trial", section "Scan
 enable in functional mode", shows a miss of 51 ps on those paths after
 repair, so the bound replaced the budget.
 
+Partition port budgets at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps its own budgets of 355 and 444 ps at 800 ps, so the
+partition's budgets on the south and north edges are derived again from
+the routed top instead of from the estimates above. On top run 23 the top's
+path from a port to the partition pin is the port buffer and its wire,
+28 ps at SS. The top keeps 50 ps of the period for that path, so the
+partition gets 405 ps in and 494 ps out on those edges. The band ports
+face the top's band registers, whose share does not scale with the clock,
+and the test ports keep their shares of the 888 ps bound, which the grade
+keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+     - top's share at 1.25 GHz
+   * - ``rx_*``, ``mask_valid``, ``mask_data``, ``scan_in``
+     - in
+     - 435 ps
+     - 405 ps
+     - 355 + 50
+   * - ``rx_ready``, ``mask_ready``, ``scan_out``
+     - out
+     - 525 ps
+     - 494 ps
+     - 444 + 50
+   * - ``tx_*``, ``verdict_*``
+     - out
+     - 525 ps
+     - 494 ps
+     - 444 + 50
+   * - ``inst_*``, ``stat_credit``, ``core_rst_n``, ``rsp_*``,
+       ``stat_valid``, ``stat_zero``, ``stat_assoc``, ``stat_bytes``
+     - in, out
+     - 200 ps
+     - 200 ps
+     - as at 1.125 GHz
+   * - ``test_mode``
+     - in
+     - 645 ps
+     - 645 ps
+     - as at 1.125 GHz
+   * - ``scan_en``
+     - in
+     - bound of 595 ps from the pin
+     - bound of 595 ps from the pin
+     - 290 of the 888 ps bound
+
+``constraints/auth_port_1250.func.sdc`` and
+``constraints/auth_port_1250.ports.toml`` hold the 1.25 GHz column. The
+partition's layout flow reads the 1.25 GHz file, so its layout is built to
+the tighter budgets and meets the 1.125 GHz ones with room. On the top
+built on the first 800 ps partition views, six ingress endpoints still
+missed by up to 5.7 ps at SS (``rx2_bytes[0]`` into ``u_port2``), with
+the top's port buffer taking 41 ps of its 50 ps share. The inputs that
+go straight to a partition pin now get an SLVT port buffer (see "Speed
+grade 1.25 GHz", "Threshold voltage").
+
 Exceptions
 ~~~~~~~~~~
 
@@ -267,8 +340,8 @@ no multicycle path and no false path between registers of one clock.
      - The clocks are asynchronous. Every crossing passes a two-flop
        synchronizer or is data held stable by the request and acknowledge
        handshake, so a path needs a bound on its skew, not a clock check.
-       One core period is below the two destination cycles that a
-       synchronized request takes.
+       888 ps is below the two destination cycles that a synchronized
+       request takes, 1.6 ns even at 800 ps, so both grades keep it.
    * - ``set_max_delay 888 -ignore_clock_latency`` from ``core_rst_n`` and
        ``fabric_rst_n``, with an input delay of 0, and
        ``set_false_path -hold`` from them
@@ -276,35 +349,39 @@ no multicycle path and no false path between registers of one clock.
      - The resets are asserted asynchronously and released through
        ``reset_sync``, so they need no recovery or removal check at the
        port. The bound counts from the pin, and it holds the route to the
-       synchronizer to one core period.
+       synchronizer to 888 ps in both grades.
    * - ``set_max_delay -ignore_clock_latency`` from ``scan_en``, 888 ps at
-       the top and 595 ps at the partition, with an input delay of 0
+       the top and 595 ps at the partition in both grades, with an input
+       delay of 0
      - ``func``
      - ``scan_en`` is a mode pin that the functional clock never samples in
        a change, so it needs a bound on its tree rather than a port
        budget. The split gives the top 290 ps for its route to the
-       farthest partition.
+       farthest partition. The bound does not shrink at 800 ps, because
+       both clocks stay stopped for at least 888 ps around a change in
+       both grades.
    * - ``set_max_delay -ignore_clock_latency`` from ``scan_en`` to the
-       partitions' ``scan_en`` pins, 639 ps (888 less 249)
+       partitions' ``scan_en`` pins, 888 ps less the partition's earliest
+       memory clock latency at SS
      - ``func``, top
      - A partition's view gives its ``scan_en`` tree as a setup time
        against its clock pin, shorter than the tree by the clock latency
        of the endpoint that sets it. Since the memories are held off in
-       shift, that endpoint is a memory enable, and the earliest memory
-       clock pin has about 249 ps of latency at SS in the routed partition
-       (246.8 ps in partition run 9; the constant's 2.2 ps more only
-       tightens the bound), against 272 ps for the mean register before,
-       when the scan flops set it. Partition run 10 of release 1.1 gives
-       282.7 ps, so the bound is 33.7 ps looser than the rule: the top's
-       route to ``u_port3`` has 44.2 ps against 639 ps and would have
-       10.5 ps against 605 ps, and flat timing meets the whole path's
-       888 ps by 70.8 ps at SS. The constant is kept for the base layouts
-       of this release.
-       The top's 888 ps bound alone let the route and the tree add up to
-       929 ps in flat timing. With this bound the view's setup time and
-       the route share 639 ps, so route and tree stay within 888 ps at the
-       memory enables. Flat timing checks the whole path to every endpoint
-       (run record "grebe_auth sign-off runs").
+       shift, that endpoint is a memory enable. With this bound the view's
+       setup time and the route share what is left of 888 ps, so route and
+       tree stay within 888 ps at the memory enables. The top's 888 ps
+       bound alone let them add up to 929 ps in flat timing. The
+       constraints read the latency from the ``macros`` line (earliest
+       late latency) of the partition's slow clock latency file, which the
+       flow names in ``PORT_CLOCK_SLOW`` and which otherwise lies beside
+       the partition's views under ``build/``. They stop with an error
+       when the file has no such line. CI's early check of the top names
+       the file of the partition that CI placed, since a clean clone has
+       no routed views. Release 1.1 typed the latency as a
+       constant of 249 ps, while its partition had 282.7 ps, so the bound
+       was 33.7 ps looser than the rule. The first 800 ps partition views
+       give 248.7 ps [figure]. Flat timing checks the whole path to every
+       endpoint (run record "grebe_auth sign-off runs").
    * - ``set_false_path -hold`` from ``scan_en``
      - ``func``
      - ``scan_en`` changes only while both clocks are stopped (interface,
@@ -314,7 +391,8 @@ no multicycle path and no false path between registers of one clock.
      - both
      - They are the mode's constants, as in the table of modes.
 
-The specification's limit on any ``set_max_delay`` is 888 ps. Because a
+The specification's limit on any ``set_max_delay`` is 888 ps in both
+grades. Because a
 bound from a port counts the port's input delay, the resets and
 ``scan_en`` have an input delay of 0: with the shift mode's 3.0 ns the
 bound on the resets could not be met.
@@ -336,9 +414,10 @@ Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's limits hold no port budgets. ``constraints/auth_port.ports.toml``
-gives the budgets of the table above as ``[[timing.port]]`` entries, with
-the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF for every port, and the
-partition's sign-off configuration must include it beside the limits.
+and, at 1.25 GHz, ``constraints/auth_port_1250.ports.toml`` give the
+budgets of the tables above as ``[[timing.port]]`` entries, with
+the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF for every port. Each
+partition configuration must include its grade's file beside the limits.
 Without it sign-off's ``sdc`` check fails on every port. The top's
 configuration needs an entry for the hardened ``auth_port``, or the early
 check stops before it reads the SDC.
@@ -367,3 +446,9 @@ partition's netlist in place, and ``check_setup`` reported nothing.
 with scratch configurations that held the partition's budgets as above. At
 the top, the partition had no Liberty yet, so paths into and out of it
 were not judged. No figure here rests on a placed or routed layout.
+
+The 1.25 GHz grade's files were read by the layout flows of both levels
+and by CI's early checks of both grades. Sign-off's ``slack``,
+``electrical`` and ``clocks`` checks read them on the partition layout of
+commit 34f577f and the top of commit ae49e4a, and passed [figure]. No
+whole sign-off run of the grade had been made at the time of writing.

@@ -355,6 +355,15 @@ and they follow the registers from run to run. A cell is named
 tie net ``spare_NN_low``. A spare counts as unused while all its inputs
 are on its group's tie net.
 
+Each group is placed as fixed cells on legal sites (``FIRM``, which the
+DEF writes as ``FIXED``): on the nearest free run of sites in one row
+segment, clear of tap cells, macros, hard placement blockages and the
+other groups. Legalization then moves the logic around a group and never
+splits it. In release 1.1 the groups were only placed, and legalization
+could shift their cells apart. On the partition layouts of release 1.2
+every one of the 30 groups stands whole in one row, within 0.2 um of its
+grid point.
+
 The gates are marked dont-touch, so that repair leaves them as placed. The
 flops are not, because the clock tree builder stops on a dont-touch flop.
 The spare flops stay off the scan chains. The floorplan check, the flow
@@ -365,30 +374,54 @@ Macro clock pins and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every fakeram input needs 50 ps of hold (typical view). The skew budget of
-the clock section lets the macro clock pins run up to 30 ps ahead of the
-partition's registers, which turns that much of the hold into skew. The
-tree builder of the router balances the memories with the registers, so
-after the tree is built ``flow/auth_port/cts_repair.tcl`` moves each
-memory up its own branch. The memory gets a buffer of its own, fed from
-the parent of its leaf or a level further up and placed beside the branch,
-beside the pin or half way. Every level, size and place is routed globally
-and timed, and the try that lands 20 to 30 ps ahead of the earliest
-register at the slow corner, with the most lead at the fast corner, is
-kept. A try that slows a sink of the net it hangs on by more than 3 ps, or
-the latest register by more than 3 ps, is refused, so the registers keep
-their share of the budget. After legalization the level and size are
-chosen again among eight buffer sizes, and the buffer is then fixed. A
-memory for which every try is refused goes back to its leaf and stays
-balanced with the registers.
+the clock section lets a memory's clock pin run up to 30 ps ahead of the
+partition's earliest register, which turns that much of the hold into
+skew. An early memory clock costs every path into the memory its whole
+lead at SS, though, and most of the lead is gone at FF, where hold is
+checked. There is therefore no fixed lead: each memory's clock arrival
+follows the setup slacks of its own paths, in and out (design review, row
+G-3).
+
+The tree builder of the router balances the memories with the registers.
+After the tree is built, ``flow/auth_port/cts_repair.tcl`` times each
+memory on its leaf and takes its wanted lead from its setup slacks. Where
+the paths into the memory keep at least ``MEMORY_CLOCK_SETUP_MARGIN``
+(50 ps) after the paths out of it have theirs, the memory gets the largest
+lead that still leaves its inputs 50 ps, since an earlier clock adds hold
+into the memory at FF. Otherwise the lead balances the two sides. The
+wanted lead is held 4 ps inside the lower end and 8 ps inside the upper
+end of ``MEMORY_CLOCK_LEAD`` (-22 to +22 ps), because the full route and
+extraction read the lead up to 8 ps larger than the global route does.
+
+The memory then gets a buffer of its own, fed from the parent of its leaf
+or a level further up for an earlier clock, or from the leaf itself for a
+later one, and placed beside the branch, beside the pin or half way. Every
+level, size and place is routed globally and timed, and the try nearest
+the wanted lead is kept, with more lead at FF breaking a tie. A try that
+leaves the lead range, slows a sink of the net it hangs on by more than
+3 ps, or brings the latest register more than 3 ps later, is refused, so
+the registers keep their share of the budget. The memory stays on its
+leaf unless a try comes 2 ps nearer its lead. After legalization the
+level and size are chosen again where each buffer landed, among eight
+sizes, in two passes. Memories that hang on one net load it for each
+other, so the second pass runs against the others' final sizes, and the
+changed nets are routed again before each memory is timed. The buffers
+are then fixed. A memory that legalization left outside the lead range
+goes back to its leaf. The spare flops, whose clock pins are tied low, do
+not count as registers in this search (``flow/auth_port/clock_arrivals.tcl``).
 
 The tries are timed on a global route because the placement estimate
 misread the memory leads by up to 30 ps against the extracted layout,
-where a global route came within 5 ps. The clock pin of a fakeram sits at
-the top of its pin edge, about 84 um above the rows where the tree's early
-levels run, so not every memory finds a tap that leads by 20 ps. Those
-memories stay inside the register spread, and delay cells meet their hold
-and the rest of the 50 ps at every memory. The run record "auth_port clock
-tree and routing" gives the leads reached.
+where a global route came within 5 ps. Hold is then repaired to 14 ps
+(``HOLD_SLACK_MARGIN``), because extraction read the hold into the
+memories up to 3.4 ps below the global route. Delay cells meet the hold
+that the lead does not cover.
+
+``make memory-report-auth_port`` lists each memory's clock arrival and
+lead at SS and FF with its setup slacks in and out and its hold at FF.
+On the layout of commit 289a33f, five of the six memories clock ahead as
+their slacks ask, with extracted leads of 10.8 to 25.2 ps, and
+``u_power[2]`` stays on its leaf at -4.6 ps [figure].
 
 Flow targets
 ~~~~~~~~~~~~

@@ -301,10 +301,19 @@ and the four banks included). The boxes above are those of that run's
 global placement log (``build/grebe_auth/logs/3_3_place_gp.log``), and
 they follow the registers from run to run.
 
+The groups are placed as fixed cells on legal sites, as in the partition.
+A soft placement blockage binds global placement alone, so a group may
+stand in one. While soft blockages counted as taken, the group under the
+soft blockage north of ``u_port3`` landed 103 um from its grid point, and
+every group now lands within 0.8 um of its point. On the top layout of commit ae49e4a the spares
+are 342 cells in 18 groups, 1.69% of the placed cells without fill, decap
+and tap cells [figure].
+
 The cells are named as in the partition (``spare_NN_CELL_I``, tie nets
 ``spare_NN_low`` and ``spare_NN_high``), and a spare counts as unused while
 all its inputs are on its group's tie nets. The release 1.1 engineering
-change takes its gates from the unused spares nearest to their loads. The
+change took its gates from the unused spares nearest to their loads, and
+a later change does the same (see "RTL freeze and outline"). The
 gates are marked dont-touch and the flops are not, because the clock tree
 builder stops on a dont-touch flop. The spare flops stay off the top's
 scan chains, and the checks count them apart.
@@ -347,8 +356,8 @@ bump column carries one rail. The strip has 15 columns: VDD at x = 25, 125,
      - M8, and the partitions' M6 pins at cut pitch 0.078
    * - M8
      - alternating mesh
-     - 2.0
-     - 6.0 a pair
+     - 0.48
+     - 1.12 a pair
      - M9, cut pitch 0.114
    * - M9
      - groups of 7 straps, 1.2 um apart, under each bump column
@@ -358,9 +367,16 @@ bump column carries one rail. The strip has 15 columns: VDD at x = 25, 125,
 
 M8 is the only layer that carries a partition's current sideways to the
 bump columns of its rail, which stand 100 um apart, so the drop peaks
-midway between two columns. Its straps therefore take M8's widest wire,
-2.0 um, with the 1.0 um of spacing that the rules ask for a wire that wide,
-and cover two thirds of the layer (1.6 um straps covered 62%). The cut
+midway between two columns. The technology LEF asks only 0.04 um between
+straps under 0.5 um wide, where wider ones need 1.0 um, so M8 takes
+0.48 um straps 0.08 um apart, which cover 86% of the layer. Release 1.1
+had M8's widest wire, 2.0 um straps 1.0 um apart, which covered two thirds
+of it. The 1.25 GHz grade needs the copper: at the grade's macro power,
+with the partition's power of release 1.1, the top's VDD drop at
+``u_port0`` fell from 1.895% to 1.633% (power section). The design rule
+deck's wide-metal spacing rules on M8 (M8.S.6 to M8.S.8) are broken by
+every stock grid and are not judged. The M7 landings on the partitions'
+M6 straps did not change. The cut
 pitches keep the via arrays at the spacing that the design rules
 ask on V6 and V8. The banks get their own grid of M5 straps at 2.16 um
 over each macro, which picks up every M4 supply bar of the fakeram and
@@ -487,12 +503,17 @@ partitions, far ahead of the registers. After the tree,
   abstract-auth_port`` writes ``auth_port_slow.clock`` and
   ``auth_port_fast.clock``, measured with the tree's leaf buffer,
   BUFx6f, driving the clock pin). The target of each partition pin is the
-  mean arrival of the top's registers less that latency, and a chain of
-  zero to six buffers of the leaf sizes at the pin is chosen for the
-  smaller worse error of the two corners. The top's tree is mostly wire,
-  whose delay changes little between corners, and the partition's is
-  mostly cells, so the two can't meet exactly at both corners: the chosen
-  chains leave each pin within about 15 ps of its target at both.
+  mean arrival of the top's registers less that latency. Chains of one to
+  four buffers of one size (``PORT_CLOCK_BUFFERS``, four sizes) are timed
+  at each pin, and the chains of all four pins are then chosen together.
+  Each pin taking its own best chain had left ``u_port1`` a whole buffer
+  later than the others in release 1.1 (20.8 ps between pins at SS),
+  because a buffer moves the slow arrival about twice as far as the fast
+  one. A set of chains is scored by the picoseconds of top registers that
+  it leaves outside the partitions' register window at the worse corner,
+  plus ten times each picosecond by which the pins spread over
+  ``PORT_CLOCK_SPREAD`` (8 ps), and the smaller error against the targets
+  breaks a tie. The flow reports the pins' spread at every timed stage.
 * The wires from the partitions' outputs to their port buffers are kept
   out of hold repair. Their budget leaves little room either way, and a
   hold buffer fitted at the fast corner costs about 2.5 times its delay at
@@ -513,3 +534,31 @@ which repairs in the same way on the global routes.
 In run 12 of the run record, the top's registers are clocked from 442 to
 466 ps and the partition pins from 214 to 227 ps at the slow corner, and
 the banks 19 to 24 ps ahead of the earliest register.
+
+On the top layout of commit ae49e4a, ``make flat-skew`` reads the
+partition pins 10.2, 3.6 and 6.6 ps apart at SS, TT and FF (20.8, 12.6 and
+8.0 ps in release 1.1's top run 22), and the top's registers 17.7, 12.2
+and 8.8 ps outside the partitions' window [figure].
+
+Scan enable feed
+~~~~~~~~~~~~~~~~
+
+The route from the ``scan_en`` port to each partition's ``scan_en`` pin
+is bounded by 888 ps less the partition's earliest memory clock latency
+(constraints section, "Exceptions"), and the partition view's setup time
+on the pin takes part of that, which left about 380 ps for some 690 um
+from the west edge to ``u_port3`` with release 1.1's views. The flow's
+repair had left that route to the buffers that it added along the scan
+flops' tree, some 50 um apart with branches, and it took 418 ps at SS.
+
+``flow/grebe_auth/scan_feed.tcl`` therefore takes the partitions' pins
+off the scan enable net and gives them a feed of their own: a chain of
+fixed ``BUFx12f`` SLVT buffers (``SCAN_FEED_BUFFER``) in the first row
+over the partitions, at most 85 um apart (``SCAN_FEED_PITCH``), which
+splits each partition pitch into two spans. The chain has a stop over
+each partition's pin, and a ``BUFx4`` SLVT tap buffer
+(``SCAN_FEED_TAP_BUFFER``) at each stop but the last drives its pin down
+the channel. With release 1.1's views the route to ``u_port3`` fell to
+389.2 ps at SS in sign-off. The 800 ps partition views give the route
+34 ps more room, and the path keeps +40.4 ps on the top of commit ae49e4a
+[figure].
