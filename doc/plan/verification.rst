@@ -15,7 +15,9 @@ expectation. You run them with:
 
 ``make bench`` builds the testbench with the RTL in ``build/bench``, runs
 every entry of the run list from the project's root with
-``+period_ns=0.888`` added last, keeps one log a run and prints a summary
+``+period_ns=0.888`` added last (``BENCH_PERIOD_NS=0.8`` runs the
+1.25 GHz grade's period, as the function checks of ``grebe_auth_1250``
+do), keeps one log a run and prints a summary
 with the figures and the run times. A run passes when its last line is
 ``BENCH PASS``. Every miss prints a ``MISS`` line with the core cycle, the
 port, the association and the expected and observed values, and the run
@@ -528,9 +530,17 @@ These survivors remain, with the reason:
 Release 1.1
 ~~~~~~~~~~~
 
-The change of release 1.1 is applied as patches to a copy of the frozen
-RTL and bench of 935e404 (``eco/rtl.patch`` and ``eco/tb.patch``). You run
-the bench on both copies with:
+This section records how the change of release 1.1 was verified. Release
+1.2 folds both patches into ``rtl/`` and the testbench (commit 156a9a6),
+and the two late runs are now entries of the run list, so ``make bench``
+runs them on every landing. The patch files and ``make eco-bench-base`` are
+gone, and ``make eco-bench`` now runs the bench on the copy of the
+sources with the patches of ``ECO_PATCHES`` (see "RTL freeze and
+outline").
+
+In release 1.1 the change was applied as patches to a copy of the frozen
+RTL and bench of 935e404 (``eco/rtl.patch`` and ``eco/tb.patch``), and the
+bench ran on both copies with:
 
 .. code-block:: sh
 
@@ -625,9 +635,9 @@ three survivors are the ones in the last table of Results: the install
 engine's zeroing-wait state code, the round-robin order of bank 3 and
 ``tag_valid`` of port 0's pending table.
 
-The routed netlist of the changed top (run 23) is proved equal to the
-patched RTL by the equivalence checker, and the same check fails on the
-base top's netlist, which still has the old enables:
+The routed netlist of the changed top (run 23) was proved equal to the
+patched RTL by the equivalence checker, and the same check failed on the
+base top's netlist, which still had the old enables:
 
 .. code-block:: sh
 
