@@ -532,8 +532,7 @@ Release 1.1
 
 This section records how the change of release 1.1 was verified. Release
 1.2 folds both patches into ``rtl/`` and the testbench (commit 156a9a6),
-and the two late runs are now entries of the run list, so ``make bench``
-runs them on every landing. The patch files and ``make eco-bench-base`` are
+and the two late runs are now entries of the run list of ``make bench``. The patch files and ``make eco-bench-base`` are
 gone, and ``make eco-bench`` now runs the bench on the copy of the
 sources with the patches of ``ECO_PATCHES`` (see "RTL freeze and
 outline").
