@@ -30,7 +30,8 @@ Clocks and resets
      - description
    * - ``core_clk``
      - both
-     - core clock, 888 ps in functional mode, 10 ns in scan shift
+     - core clock in functional mode, 888 ps (1.125 GHz grade) or 800 ps
+       (1.25 GHz grade); 10 ns in scan shift in both grades
    * - ``fabric_clk``
      - top
      - AHB-Lite clock, 2.0 ns, asynchronous to ``core_clk``; 10 ns in
@@ -58,11 +59,12 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. The scan chains
 are stitched after placement, so ``scan_out`` is 0 in the RTL.
 
 ``scan_en`` must change only while ``core_clk`` and ``fabric_clk`` are
-both stopped, with at least one period of each clock before the change and
-after it without an edge, as a chip's clock controller does between the
-last shift pulse and the capture pulses. The design then needs no hold
-check on ``scan_en``, and the constraints time none. Its settling time is
-still bounded to one core period from the pin.
+both stopped, with no ``core_clk`` edge for at least 888 ps and no
+``fabric_clk`` edge for at least one of its periods, before the change
+and after it, in both speed grades. A chip's clock controller does this
+between the last shift pulse and the capture pulses. The design then needs
+no hold check on ``scan_en``, and the constraints time none. Its settling
+time is bounded to 888 ps from the pin in both grades.
 
 While ``scan_en`` is high every SRAM is held off: no macro's chip enable
 or write enable is active in any cycle of a shift, at either level, so a
@@ -325,7 +327,7 @@ Verdict latency. For a frame whose tag mask was taken before its last
 ciphertext beat, and whose ICV beat is offered from the cycle after that
 beat, ``verdict_valid`` rises at most 28 cycles after the cycle in which
 the last ciphertext beat was taken, whatever the install, count read and
-statistics traffic.
+statistics traffic. That is 24.9 ns at 888 ps and 22.4 ns at 800 ps.
 
 Anti-replay window
 ~~~~~~~~~~~~~~~~~~
