@@ -16,6 +16,14 @@ a copy from its hand-off views, without reading the RTL. What the ports do
 is in the interface document, and how the design works is in the
 specification.
 
+Release 1.2 delivers the block in two speed grades, 1.125 GHz and
+1.25 GHz, on one layout of each level (see Speed grades). Its layouts are
+built from the RTL of commit 156a9a6, which folds release 1.1's change
+into the RTL, so the delivered top is the base top and carries no metal
+change. The figures of release 1.2 in Speed grades come from the runs
+that closed the 1.25 GHz grade, ahead of the release runs. The other
+sections give release 1.1's figures, as follows.
+
 Every figure below names the run that gave it. Release 1.1 is partition
 sign-off run 10 and top sign-off run 23. The partition of run 10 and the
 top of run 22 are built from the RTL frozen at commit 935e404
@@ -45,13 +53,14 @@ folder per level under the level's name, and a checksum list,
 ``build/handoff/SHA256SUMS``, is written over every file. Check the list
 with ``sha256sum -c SHA256SUMS`` in that folder after you copy it.
 
-The top's views come from the changed top of run 23 in
-``build/grebe_auth_eco/results``, since the Makefile's ``TOP_LEVEL``
-defaults to ``grebe_auth_eco``. ``make handoff TOP_LEVEL=grebe_auth``
-takes the base top of run 22 from ``build/grebe_auth/results`` instead,
-which lacks the release 1.1 change. The partition's views come from
-``build/auth_port/results`` in both cases. The views keep the level's
-name, so the changed top's files are still called ``grebe_auth``.
+The top's views come from ``build/grebe_auth/results`` and the
+partition's from ``build/auth_port/results``. In release 1.2 the
+Makefile's ``TOP_LEVEL`` defaults to ``grebe_auth``, because the change of
+release 1.1 is in the RTL. ``make handoff TOP_LEVEL=grebe_auth_eco``
+takes a top changed by the engineering change stage from
+``build/grebe_auth_eco/results`` instead, as release 1.1 did. The views
+keep the level's name, so a changed top's files are still called
+``grebe_auth``.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +90,12 @@ name, so the changed top's files are still called ``grebe_auth``.
    * - parasitics, SPEF
      - ``grebe_auth.spef``, the top's own nets
      - ``auth_port.spef``
-   * - constraints, SDC
+   * - constraints, SDC, 1.125 GHz grade
      - ``grebe_auth.func.sdc``, ``grebe_auth.shift.sdc``
      - ``auth_port.func.sdc``, ``auth_port.shift.sdc``
+   * - constraints, SDC, 1.25 GHz grade
+     - ``grebe_auth_1250.func.sdc``, ``grebe_auth_1250.shift.sdc``
+     - ``auth_port_1250.func.sdc``, ``auth_port_1250.shift.sdc``
 
 The Liberty views model each level from its clock and data pins, with the
 clock tree inside as a minimum and maximum clock tree path. The top's views
@@ -121,8 +133,9 @@ SPEF, and the partition's SPEF once for each of ``u_port0`` to ``u_port3``
 flat-skew``) does the same on the parasitics that sign-off extracted, at
 SS, TT and FF.
 
-The hand-off SDC of each mode is written by the static timer on the routed
-design (``make handoff-sdc``, which ``make handoff`` runs first). The timer
+The hand-off SDC of each mode and grade is written by the static timer on
+the routed design (``make handoff-sdc``, which ``make handoff`` runs
+first). Every other view serves both grades. The timer
 reads the project's constraints on the built tree with the extracted
 parasitics, so the reference of every port budget is resolved to a
 ``-reference_pin`` on a register clock pin inside the block. The driving
@@ -143,8 +156,8 @@ the port budget table (see Port timing), counted from the mean clock
 arrival at the block's registers (see Insertion delay), and the views'
 arcs give each port's setup, hold and output delay against the clock pin.
 
-``make abstract-auth_port`` and ``make abstract-grebe_auth_eco`` (or
-``abstract-grebe_auth`` for the base) also write each level's clock
+``make abstract-auth_port`` and ``make abstract-grebe_auth`` (or
+``abstract-grebe_auth_eco`` for a changed top) also write each level's clock
 latency at each corner beside its views, as ``auth_port_slow.clock``,
 ``auth_port_typical.clock`` and ``auth_port_fast.clock`` in
 ``build/auth_port/results``, and the same three ``grebe_auth_*.clock``
@@ -179,9 +192,10 @@ For example, the top's slow file of run 23 holds this line::
 The top's files give the insertion delay of ``core_clk`` and
 ``fabric_clk`` at SS, TT and FF (see Insertion delay).
 
-The figures in this guide were read from the views of partition run 10 in
-``build/auth_port/results``, which the sign-off runs of tops 22 and 23
-read, and from those of top run 23 in ``build/grebe_auth_eco/results``.
+Release 1.1's figures in this guide were read from the views of partition
+run 10 in ``build/auth_port/results``, which the sign-off runs of tops 22
+and 23 read, and from those of top run 23 in
+``build/grebe_auth_eco/results``.
 ``make handoff`` copied the same files into ``build/handoff``, as its
 checksum list shows, wrote the SDC of each mode and read each back alone
 (run record "grebe_auth engineering change of release 1.1").
@@ -189,15 +203,18 @@ checksum list shows, wrote the SDC of each mode and read each back alone
 Release 1.1
 -----------
 
-The top delivered in release 1.1 is the changed top of run 23. It fixes a
+The top delivered in release 1.1 is the changed top of run 23. Release
+1.2 folds its change into the RTL (commit 156a9a6), so the release 1.2
+layouts carry the same logic without the metal change, and the outcome
+for software described here holds in both grades. The change fixes a
 defect at the fabric reset. When ``fabric_rst_n`` falls in the setup
 window of the ``fabric_clk`` edge that ends a ``KEY`` or ``INSTALL`` data
 phase, the reset synchronizer's first retiming flop may take it one edge
 late, and release 1.0 then stored the master's junk word as a key or
 started an install with it. The change gates the AHB slave's key stores
-and install request with that first retimed stage as well. It is the RTL
-patch ``eco/rtl.patch`` of commit efa4a82, while ``rtl/`` stays at 935e404
-(specification, "RTL freeze and outline"). It was drawn on the routed base
+and install request with that first retimed stage as well. In release 1.1
+it was the RTL patch ``eco/rtl.patch`` of commit efa4a82, while ``rtl/``
+stayed at 935e404 (specification, "RTL freeze and outline"). It was drawn on the routed base
 top of run 22 in metal alone, on two spare ``AND2x2`` cells of the groups
 over the AHB slave and the install engine, and seven nets were rerouted.
 Sign-off's frozen check of run 23 found no change against run 22 in the
@@ -241,6 +258,133 @@ The south and north pins, the outline, the partitions' places and the
 power grid are the same as in release 1.0, as the DEFs of runs 21 and 23
 show. Run 22 also buffers one partition input, ``u_port1/rx_bytes[0]``,
 after routing to meet hold at SS (``flow/grebe_auth/route_hold.tcl``).
+
+Speed grades
+------------
+
+From release 1.2 the block comes in two speed grades on the same layouts:
+``core_clk`` at 888 ps (1.125 GHz) or at 800 ps (1.25 GHz). The outline,
+the pins, the power grid and every view but the constraints are the same,
+so a chip floorplan takes either grade unchanged. You pick the grade by
+the constraints that you time the block with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - ``core_clk`` in functional mode
+     - 888 ps
+     - 800 ps
+   * - ``fabric_clk``, and both clocks in scan shift
+     - 2.0 ns, 10 ns
+     - the same
+   * - top port budgets (see Port timing)
+     - 355 ps in, 444 ps out, AHB-Lite 1.0 ns each way
+     - the same
+   * - bound on the resets, the crossings and ``scan_en`` from the pin
+     - 888 ps
+     - 888 ps
+   * - both clocks stopped around a change of ``scan_en``
+     - at least 888 ps
+     - at least 888 ps
+   * - verdict latency
+     - 28 cycles, 24.9 ns
+     - 28 cycles, 22.4 ns
+   * - hash rate per port
+     - 72 Gb/s
+     - 80 Gb/s
+   * - memory power assumed at the power virus (256x128, 256x64)
+     - 2.5 mW, 1.6 mW
+     - 2.78 mW, 1.78 mW
+   * - IR drop limit and shares
+     - 3% at 1.2 times the virus power, 2.1% top, 0.4% partition
+     - the same
+   * - sign-off configurations
+     - ``auth_port``, ``grebe_auth``
+     - ``auth_port_1250``, ``grebe_auth_1250``
+   * - hand-off constraints
+     - ``grebe_auth.func.sdc``, ``grebe_auth.shift.sdc``,
+       ``auth_port.func.sdc``, ``auth_port.shift.sdc``
+     - ``grebe_auth_1250.func.sdc``, ``grebe_auth_1250.shift.sdc``,
+       ``auth_port_1250.func.sdc``, ``auth_port_1250.shift.sdc``
+
+The chip sees the same port budgets in both grades, because the
+requirements give them in picoseconds. At 800 ps your launching and
+capturing registers therefore have 88 ps less of the cycle than at
+888 ps, and the block is no looser at its ports. Inside the top the
+partitions' own budgets on the south and north edges were derived again
+at 800 ps (405 ps in and 494 ps out, against 435 and 525 ps at 888 ps).
+You do not see them at the block's pins, but they appear in the
+partition's hand-off SDC of each grade.
+
+Your clock controller must hold both clocks stopped for at least 888 ps
+before and after every change of ``scan_en`` in both grades, not one
+800 ps period, since the 1.25 GHz grade keeps the 888 ps bound on the
+``scan_en`` tree (see Scan).
+
+The two shift files of a level are written from the same shift
+constraints, since shift runs at 10 ns in both grades. When you time the
+chip on the Liberty views instead of the SDC, set ``core_clk`` to the
+grade's period and use the same port budgets. The views' arcs serve both
+grades.
+
+Each level's layout is signed off in both grades. ``make signoff`` runs
+the four configurations and then the project's own checks, flat timing,
+flat skew, the IR maps and the IR sum once for each grade. The figures of
+the 1.25 GHz grade so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.25 GHz grade
+     - run
+   * - partition setup at SS, hold at FF
+     - +22.5 ps, +11.8 ps [figure]
+     - ``slack`` of ``auth_port_1250`` on the partition layout of commit
+       34f577f
+   * - top setup at SS, worst path
+     - +17.2 ps, ``u_port0/rsp_valid`` to a band clock gate [figure]
+     - ``slack`` of ``grebe_auth_1250`` on the top of commit ae49e4a
+   * - top hold at FF, worst path
+     - +0.48 ps, ``rx1_bytes[3]`` into ``u_port1`` [figure]
+     - the same
+   * - ``scan_en`` route to ``u_port3`` against its bound, SS
+     - +40.4 ps [figure]
+     - the same
+   * - flat timing through the hierarchy, setup SS and hold FF
+     - not yet run [figure]
+     - ``make flat-timing GRADE=1250``
+   * - flat core skew at SS, TT, FF
+     - 57.2, 41.0, 30.1 ps [figure]
+     - ``make flat-skew`` on the top of commit ae49e4a
+   * - partition clock pins apart at SS, TT, FF
+     - 10.2, 3.6, 6.6 ps [figure]
+     - the same
+   * - power of one copy at the virus workload, TT
+     - not yet run [figure]
+     - ``power`` of ``grebe_auth_1250``
+   * - top IR drop at the virus power, VDD and VSS
+     - 1.633%, 1.493% [figure]
+     - ``ir`` of ``grebe_auth_1250`` on a top layout with the denser M8
+       grid, with the partition drawing its release 1.1 power
+       (42.1 mW at 888 ps)
+   * - partition IR drop at the virus power
+     - not yet run [figure]
+     - ``ir`` of ``auth_port_1250``
+   * - both levels at 1.2 times, per rail, and the drop left for the chip
+     - not yet run [figure]
+     - ``make ir-total GRADE=1250``
+
+At the 1.125 GHz grade the same layouts have about 88 ps more setup slack
+in every check of the core clock. The partition layout of commit 34f577f
+reads +80.5 ps setup and +11.8 ps hold in the ``slack`` check of
+``auth_port`` [figure]. The release runs of 1.2 will give the figures of
+both grades in full. Power rises with the clock by about 11% and with the
+leakage of the added SLVT cells, so use the 1.25 GHz grade's power and
+IR figures for a chip that runs that grade.
 
 Outline and placement
 ---------------------
@@ -453,9 +597,13 @@ that row.
 
 Under each bump column the block has 7 M9 straps of 1.6 um at a 2.8 um
 pitch, from x - 9.2 to x + 9.2 um around the column, running the full
-height of the die. An M8 mesh of 2.0 um straps at a 6.0 um pair pitch runs
-the full width, VDD centred at y = 3.94 + 6k um and VSS at y = 6.94 + 6k um
-(k = 0 to 19), as read from the DEF of top run 23, whose grid is run 21's.
+height of the die. In release 1.1 an M8 mesh of 2.0 um straps at a 6.0 um
+pair pitch ran the full width, VDD centred at y = 3.94 + 6k um and VSS at
+y = 6.94 + 6k um (k = 0 to 19), as read from the DEF of top run 23, whose
+grid is run 21's. Release 1.2 lays M8 as 0.48 um straps 0.08 um apart,
+alternating VDD and VSS at a 1.12 um pair pitch, so the M8 slivers on the
+west and east edges move; read their places from the release 1.2 LEF
+[figure].
 M7 straps at a 5.4 um
 pitch land on the partitions' M6 supply straps. The specification's top
 floorplan section, Power grid and bumps, gives the lower layers.
@@ -592,7 +740,8 @@ Clocks
      - scan shift
    * - ``core_clk``
      - north edge, centre
-     - 888 ps (1.125 GHz), setup uncertainty 27 ps, hold 8 ps
+     - 888 ps (1.125 GHz grade) or 800 ps (1.25 GHz grade), setup
+       uncertainty 27 ps, hold 8 ps
      - 10 ns
    * - ``fabric_clk``
      - west edge
@@ -900,18 +1049,20 @@ any clock at the pin. Inside the block their route to the synchronizer is
 bounded to 888 ps from the pin. ``scan_en`` likewise has a bound of 888 ps
 from its pin to every scan flop, clock gate and memory enable of both
 domains, and no hold check, because it may change only while both clocks
-are stopped (see Scan). Inside the top, its route to the partitions'
-``scan_en`` pins is bounded to 639 ps, which is 888 ps less the 249 ps
-that the constraints take for the clock latency of the partition's
-earliest memory at SS, so that route and partition tree together stay
-within the 888 ps. The slow ``.clock`` file of partition run 10 gives
-282.7 ps for that memory, 33.7 ps more than the constraints take, so the
-top's bound alone no longer keeps route and tree within the 888 ps. Flat
-timing checks the whole path to every endpoint inside the partitions, and
-the worst of them meets the 888 ps by 70.8 ps at SS (``make flat-timing``
-on top run 23 and partition run 10).
+are stopped (see Scan). These bounds are 888 ps in both grades. Inside the
+top, the route to the partitions' ``scan_en`` pins is bounded to 888 ps
+less the clock latency of the partition's earliest memory at SS, so that
+route and partition tree together stay within the 888 ps. In release 1.2
+the constraints read that latency from the partition's slow ``.clock``
+file. Release 1.1 typed it as 249 ps, while partition run 10 gives
+282.7 ps, so there the top's bound alone did not keep route and tree
+within the 888 ps. Flat timing checks the whole path to every endpoint
+inside the partitions, and on release 1.1 the worst of them met the
+888 ps by 70.8 ps at SS (``make flat-timing`` on top run 23 and partition
+run 10).
 
-The sign-off results of the runs of record at the ports:
+The sign-off results of release 1.1's runs of record at the ports, at
+888 ps (see Speed grades for the 1.25 GHz grade):
 
 .. list-table::
    :header-rows: 1
@@ -1155,8 +1306,9 @@ Shift protocol:
   synchronized resets inactive and enables the clock gates' test inputs.
 * Shift with ``scan_en`` high and both clocks at 10 ns.
 * Change ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are both
-  stopped, with at least one period of each clock without an edge before
-  and after the change. The constraints time no hold from ``scan_en``
+  stopped, with no ``core_clk`` edge for at least 888 ps and no
+  ``fabric_clk`` edge for at least one of its periods before and after the
+  change, in both grades. The constraints time no hold from ``scan_en``
   because of this rule, and the scan shift simulation fails on a clock
   edge within one shift period of a change.
 * While ``scan_en`` is high, every memory's chip enable and write enable
@@ -1168,8 +1320,8 @@ Shift protocol:
 The memories are not on any chain and have no built-in self-test. No
 capture mode is constrained. Capture with ``test_mode`` high and
 ``scan_en`` low was not timed as a mode of its own. Its register paths
-are those of the functional mode, timed at 888 ps, apart from the
-synchronized resets, which ``test_mode`` holds.
+are those of the functional mode, timed at each grade's period, apart
+from the synchronized resets, which ``test_mode`` holds.
 
 Memories
 --------
@@ -1215,7 +1367,8 @@ Spare cells
 Both levels carry spare cells, so that a functional fix found after the
 base layers are frozen can be drawn in the metal layers alone. They stand
 in groups of tied-off cells in the standard-cell rows, placed after global
-placement. A cell is named ``spare_NN_CELL_I`` (for example
+placement. From release 1.2 each group is placed as fixed cells on legal
+sites, whole in one row, so legalization never splits it. A cell is named ``spare_NN_CELL_I`` (for example
 ``spare_21_NAND2x1_1``), its group's tie cells ``spare_NN_tielo`` and, at
 the top, ``spare_NN_tiehi``, and their nets ``spare_NN_low`` and
 ``spare_NN_high``. Every input, the flops' clock pins included, is on a
@@ -1238,7 +1391,8 @@ inputs are on its group's tie nets.
        three under ``u_seqcnt``), 15 on a 12 um grid over the header fetch,
        the tag compare and the replay window
    * - ``grebe_auth``
-     - 19 groups of 19, 361 cells, LVT
+     - 19 groups of 19, 361 cells, LVT, in release 1.1 (18 groups, 342
+       cells, on the top layout of commit ae49e4a [figure])
      - ``TIELOx1``, ``TIEHIx1``, the same gates, one ``SDFHx1`` and one
        ``DFFASRHQNx1``
      - 12 on a 120 x 40 um grid (six on the south edge and six in the bus
@@ -1247,15 +1401,18 @@ inputs are on its group's tie nets.
 
 The specification's "Partition floorplan" and "Top floorplan", section
 "Spare cells", give the grids, the boxes and the reasons for the mix. The
-release 1.1 change uses two of the top's spares, ``spare_13_AND2x2_0`` and
-``spare_14_AND2x2_0``. The other 359 at the top and all 540 in each
-partition are unused in the views of runs 10 and 23.
+release 1.1 change used two of the top's spares, ``spare_13_AND2x2_0`` and
+``spare_14_AND2x2_0``, and the other 359 at the top and all 540 in each
+partition were unused in the views of runs 10 and 23. Release 1.2 has the
+change in its logic, so every spare of its layouts is unused.
 
-A later change uses them as ``eco/patch.tcl`` does for release 1.1. It
-works on a copy of the routed top's final database, finds the nets to
-change by query, and takes the nearest unused spare of each kind that it
-needs. It lifts the spare's dont-touch while it wires it, moves the loads
-onto the new net, and lists every touched net, tie nets included. Only
+A later change uses them through the engineering change stage, as release
+1.1 did. ``eco/patch.tcl`` runs the change script (``eco/change.tcl``) on
+a copy of the routed top's final database. The script finds the nets to
+change by query, takes the nearest unused spare of each kind that it needs
+(``take_spare``) and wires it (``attach``). The spare's dont-touch is
+lifted while it is wired, and every touched net, tie nets included, is
+listed. Only
 those nets are routed again (incremental global route, then the router),
 and the stock flow's final report and GDS merge follow. Sign-off then
 compares the result with the base DEF in a ``[frozen]`` table and holds it
@@ -1269,17 +1426,31 @@ The top must then be signed off again on the partition's new views.
 Known limits and open items
 ---------------------------
 
-These limits and open items remain in release 1.1:
+These limits and open items stand in release 1.2. Items that name
+release 1.1's runs were found there, and the release runs of 1.2 will
+confirm or clear them.
 
-* The share of the skew between the partitions' clock pins is 20.8 ps at
-  SS, 0.8 ps over the specification's 20 ps, with ``u_port1``'s pin 12.3
-  to 20.8 ps after the other three. The total, 52.3 ps, is within the
-  requirements' 100 ps (see Skew budget). The tree was not changed.
-* The top's VDD drop leaves 0.21 points of its 2.1% share, and the two
-  levels together leave the chip 0.506 points on VDD (see Power). ``make
-  ir-total`` ended with FAIL on runs 10 and 23 only because it read run
-  23's first sign-off report, whose verdict was FAIL on ``record``. It was
-  not run again on the passing report.
+* Release 1.2's figures come from the runs that closed the 1.25 GHz grade
+  (see Speed grades). No whole sign-off run of any configuration, and no
+  ``make handoff``, had been made on release 1.2's layouts at the time of
+  writing [figure].
+* In release 1.1 the partitions' clock pins spread 20.8 ps at SS, 0.8 ps
+  over the specification's 20 ps share, with ``u_port1``'s pin 12.3 to
+  20.8 ps after the other three. Release 1.2 chooses the four pins' chains
+  together, and the top of commit ae49e4a reads 10.2 ps at SS [figure].
+* The top's worst hold at FF in the 1.25 GHz grade is +0.48 ps, from
+  ``rx1_bytes[3]`` into ``u_port1`` [figure]. The SLVT port buffers that
+  the ingress setup needs at 800 ps cost hold there, and the flow's hold
+  step after routing left that input because its setup slack was under
+  three times its margin.
+* In release 1.1 the top's VDD drop left 0.21 points of its 2.1% share,
+  and the two levels together left the chip 0.506 points on VDD (see
+  Power). ``make ir-total`` ended with FAIL on runs 10 and 23 only because
+  it read run 23's first sign-off report, whose verdict was FAIL on
+  ``record``. It was not run again on the passing report. At the 1.25 GHz
+  grade the top's drop is 1.633% on the denser M8 grid with the
+  partition's release 1.1 power [figure], and the sum of both levels has
+  not been run [figure].
 * The top's IR analysis draws each partition's current at the middles of
   its 45 supply straps and gives one drop for the partition's supply node.
   ``make ir-total`` estimates that with the current spread along the
@@ -1287,10 +1458,18 @@ These limits and open items remain in release 1.1:
   about 8.1 mV against the node's 13.2 mV, so the sums are likely
   pessimistic there. That estimate is no analysis of the grid, and the
   drop along the straps was not analysed.
-* The constraints bound ``scan_en``'s route to the partitions with an
-  earliest memory latency of 249 ps, while partition run 10 gives
-  282.7 ps. Only flat timing checks the whole path, which meets the
-  888 ps by 70.8 ps at SS (see Port timing).
+* Release 1.1's constraints bounded ``scan_en``'s route to the partitions
+  with an earliest memory latency of 249 ps, while partition run 10 gives
+  282.7 ps. Release 1.2 reads the latency from the partition's clock
+  latency file, so this item is closed once the release runs read it.
+* The M8 straps of release 1.2 are 0.48 um wide and 0.08 um apart. The
+  DRC deck's wide-metal spacing rules on M8 (M8.S.6 to M8.S.8) are broken
+  by every stock grid and are not judged, and sign-off's DRC, LVS and
+  routing checks had not been run on the new grid at the time of writing
+  [figure].
+* The engineering change stage's sign-off configuration
+  (``signoff/grebe_auth_eco.toml``) holds the 1.125 GHz grade's limits
+  only. A change at the 1.25 GHz grade needs a configuration of its own.
 * Three mutants survive at each level in the sign-off of runs 10 and 23.
   The specification's verification section gives each with its reason.
 * The sign-off DRC deck ran on 195 of the top's 975 windows and 39 of the
@@ -1309,8 +1488,8 @@ These limits and open items remain in release 1.1:
   metastable past one edge, and a late edge of the core reset's
   synchronizer, are not checked (specification, verification section,
   "Not checked").
-* ``make handoff`` ran on the layouts of runs 10 and 23, and each SDC read
-  back alone with the fast libraries; no tool outside the project has read
-  the views (see Hand-off views).
+* In release 1.1 ``make handoff`` ran on the layouts of runs 10 and 23,
+  and each SDC read back alone with the fast libraries. No tool outside
+  the project has read the views (see Hand-off views).
 * Only the flat check splits the skew into its shares. Sign-off times each
   level on its own and the top on the partition's views.
