@@ -144,7 +144,8 @@ The minimum reset lengths (16 core cycles, 8 fabric cycles) are given in
 the interface document. The core figure covers 2 synchronizer and 2
 retiming stages, the reset pipeline to the partitions (at most 4 stages),
 and the fabric side's view of the core reset through its own synchronizer
-(3 fabric cycles, under 7 core cycles). The fabric figure covers its own 4
+(3 fabric cycles, under 7 core cycles at 888 ps and 7.5 at 800 ps, so
+the 16 cycles hold in both grades). The fabric figure covers its own 4
 stages and the core side's view of the fabric request through 2
 synchronizer stages.
 
@@ -198,9 +199,9 @@ outside the partitions' window at SS and the partition pins spread
 Speed grade 1.25 GHz
 --------------------
 
-Release 1.2 adds a second speed grade of the same block for chips whose
-port core is clocked faster: ``core_clk`` runs at 1.25 GHz (800 ps) in
-functional mode. The outline, the pins, the partitions, the memories and
+Release 1.2 adds a second speed grade of the same block, in which
+``core_clk`` runs at 1.25 GHz (800 ps) in functional mode, for chips whose
+port core is clocked faster. The outline, the pins, the partitions, the memories and
 the four lanes are those of the 1.125 GHz grade, so a chip floorplan takes
 either grade unchanged. One layout of each level serves both grades. It is
 signed off against the limits of each grade, and the hand-off carries the
