@@ -311,9 +311,10 @@ the constraints that you time the block with.
        ``auth_port_1250.func.sdc``, ``auth_port_1250.shift.sdc``
 
 The chip sees the same port budgets in both grades, because the
-requirements give them in picoseconds. At 800 ps your launching and
-capturing registers therefore have 88 ps less of the cycle than at
-888 ps, and the block is no looser at its ports. Inside the top the
+requirements give them in picoseconds. Your logic on the other side of a
+port keeps its 355 or 444 ps in both grades, and the block takes the
+88 ps that the shorter period removes out of its own share of the
+cycle. Inside the top the
 partitions' own budgets on the south and north edges were derived again
 at 800 ps (405 ps in and 494 ps out, against 435 and 525 ps at 888 ps).
 You do not see them at the block's pins, but they appear in the
