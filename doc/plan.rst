@@ -153,10 +153,10 @@ Skew budget
 ~~~~~~~~~~~
 
 The requirements allow 100 ps of skew in the core domain through the
-hierarchy. Every fakeram input needs about 50 ps of hold, so the
-SRAMs' clock pins are hung on an earlier tap than the registers that feed
-them. Because the skew is counted from the earliest macro pin to the
-latest register, the budget is, at both the SS and the FF corner:
+hierarchy. Every fakeram input needs about 50 ps of hold, so an SRAM's
+clock pin may hang on an earlier tap than the registers that feed it.
+Because the skew is counted from the earliest macro pin to the latest
+register, the budget is, at both the SS and the FF corner:
 
 .. list-table::
    :header-rows: 1
