@@ -946,8 +946,9 @@ At SS it sees the edge at 228.8 ps, 12.3 to 20.8 ps after the other three
 (208.0, 212.1 and 216.5 ps). Every other share is within its budget at
 every corner. The total core skew, 52.3 ps at SS, stays within the
 requirements' 100 ps, which is the only limit that the check judges, so
-it passed. Run 22, the base, gives the same figures. The tree is not
-changed in this release. The block asks for no skew between copies.
+it passed. Run 22, the base, gives the same figures. Release 1.1 left the
+tree as it was. Release 1.2 chooses the four pins' chains together, which
+brings them within about 10 ps of each other (see Speed grades). The block asks for no skew between copies.
 Between a copy and the blocks that it talks to, the port budgets below
 count from the mean arrival, and any offset of your clock against it comes
 out of the budget or adds to it.
