@@ -134,7 +134,7 @@ Each reset is asserted asynchronously at the top and released through
 ``reset_sync``: two synchronizer flops with asynchronous clear, then two
 plain flops, so that both edges of the reset reach synchronous-reset logic
 on a clock edge. Without the two plain flops a reset that falls just before
-an edge could leave the install engine half reset and issue a power write
+an edge could leave the install engine half reset and send a power write
 or a clear for a wrong association, which the SRAM would keep. The core
 reset is then pipelined through the band stages to each partition, where
 it is a synchronous reset. In scan shift ``test_mode`` holds both

@@ -84,7 +84,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 buffers and its short wires.
 
 Port delays count from the mean clock arrival at the level's own
-registers. Each file sources the sign-off command's helper
+registers. Each file sources the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) after the clocks, the case analysis and the
 loads, and takes ``at_mean_arrival`` of each clock. Before the clock tree
 this gives the clock alone. After the tree you must source the file again

@@ -180,7 +180,7 @@ handover in the next cycle. Its busy flag rises one cycle before the
 acknowledge, so the fabric side sees it no later than the acknowledge.
 The engine then runs these steps for power number n from 0 to 3:
 
-#. Issue a write power command (op 0, ``inst_index`` n) with H^(n+1)
+#. Send a write power command (op 0, ``inst_index`` n) with H^(n+1)
    once the port has no command outstanding. The word leaves as four
    32-bit beats, high bits first, in consecutive cycles.
 #. For n below 3, start H^(n+2) = H^(n+1)·H in the digit-serial
@@ -238,7 +238,7 @@ but the one right after it has taken an update.
    :header-rows: 1
 
    * - operation
-     - cycle after issue
+     - cycle after the grant
      - next cycle
    * - update (event)
      - read the entry

@@ -395,7 +395,7 @@ ten runs of the design description (the second ``ahb`` phase not yet
 among them), reached 100% of the RTL's lines (884) and 99.0% of its
 branches (402 of 406). The four branches missed are the saturation of the
 failure and replay-drop counts, which the bench does not reach (see
-below), and two ``else`` arms of the install engine's command issue.
+below), and two ``else`` arms of the install engine's command handling.
 
 Each check was seen to fail on a bad design. Hand mutants of a copy of the
 RTL were caught as follows:
