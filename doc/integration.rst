@@ -379,8 +379,9 @@ the 1.25 GHz grade so far:
      - not yet run [figure]
      - ``make ir-total GRADE=1250``
 
-At the 1.125 GHz grade the same layouts have about 88 ps more setup slack
-in every check of the core clock. The partition layout of commit 34f577f
+At the 1.125 GHz grade the same layouts have 88 ps more setup slack on
+every path between registers of the core clock and at the block's ports,
+and 57 or 58 ps more at the partition's own ports. The partition layout of commit 34f577f
 reads +80.5 ps setup and +11.8 ps hold in the ``slack`` check of
 ``auth_port`` [figure]. The release runs of 1.2 will give the figures of
 both grades in full. Power rises with the clock by about 11% and with the

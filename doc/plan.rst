@@ -293,9 +293,12 @@ One layout for both grades
 The flows of both levels read the 1.25 GHz grade's functional constraints
 (``constraints/auth_port_1250.func.sdc`` and
 ``constraints/grebe_auth_1250.func.sdc``), so placement, the clock tree
-and every repair close at 800 ps. The 1.125 GHz grade differs only in the
-core period, which gives each of its setup checks 88 ps more. Hold and
-shift mode do not depend on the core period. The top's configurations of
+and every repair close at 800 ps. At 888 ps each setup check between
+registers of the core clock has 88 ps more, and so does each of the top's
+port paths. The partition's port paths have 57 or 58 ps more, because
+its budgets at 800 ps are 30 or 31 ps tighter (constraints section,
+"Partition port budgets at 1.25 GHz"). Hold and shift mode do not depend
+on the core period. The top's configurations of
 both grades read the same partition views.
 
 .. list-table::
