@@ -355,7 +355,7 @@ changes closed the grade:
      - "One layout for both grades"
    * - the partition's port budgets derived again at 800 ps
      - partition
-     - constraints, "Partition port budgets"
+     - constraints, "Partition port budgets at 1.25 GHz"
    * - each memory's clock arrival follows its own path slacks
      - partition
      - partition floorplan, "Macro clock pins and hold"
