@@ -189,8 +189,9 @@ The top's tree is built to the partitions' insertion delay (top floorplan
 section, "Clock tree"): each partition's pin is delayed so that its
 registers meet the mean arrival of the top's registers, by the latency
 that the partition's views were written with. The chains of the four pins
-are chosen together, so that the pins stay within 8 ps of each other at
-both corners. Before that the tree builder
+are chosen together, to keep the pins within about 8 ps of each other at
+both corners (a spread over 8 ps counts ten times against the top's
+registers that fall outside the partitions' window). Before that the tree builder
 took a partition pin as a sink with nothing behind it, and with the pins
 delayed only to balance the port slacks, the top's registers lay 37.7 ps
 outside the partitions' window at SS and the partition pins spread
