@@ -127,7 +127,8 @@ export PLACE_DENSITY          = 0.65
 # banks leave the tree while it is built and then hang on it 15 to 30 ps
 # ahead of the registers at the slow corner, within the macro tap of the
 # skew budget. Each partition's pin gets a chain of up to four buffers of
-# one size (PORT_CLOCK_BUFFERS). The chains of all four pins are chosen
+# one size (PORT_CLOCK_BUFFERS, the sizes that the tree's leaves use, which
+# the partition's latency assumes). The chains of all four pins are chosen
 # together, so that the pins stay within about PORT_CLOCK_SPREAD (ps) of
 # each other at both corners and the top's registers stay as far as they
 # can inside the partitions' register window, by the latency that the
@@ -140,8 +141,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS        = $(SDC_FILE)
 export BANK_CLOCK_LEAD        = 15 30
 export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export PORT_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PORT_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PORT_CLOCK_SPREAD      = 8
+
+# Sign-off's extraction put the partition pins 12 to 40 ps (SS) and about
+# 8 ps (FF) earlier against the top's registers than the tree's estimate,
+# on the 800 ps partition views, which cost the ingress ports their setup
+# at SS, so the pins aim 25 ps and 10 ps later.
+export PORT_CLOCK_OFFSET      = 25 10
 export SCAN_OUT_HOLD_BUFFER   = BUFx2_ASAP7_75t_L
 export PORT_CLOCK_SLOW       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock
 export PORT_CLOCK_FAST       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.clock

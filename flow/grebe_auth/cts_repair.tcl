@@ -86,6 +86,19 @@ proc partition_latency { file kind } {
 lassign [partition_latency $::env(PORT_CLOCK_SLOW) late] slow_latency slow_inside_first slow_inside_last
 lassign [partition_latency $::env(PORT_CLOCK_FAST) early] fast_latency fast_inside_first fast_inside_last
 
+# Allow for the extracted pin arrival
+# Sign-off's extraction puts the partition pins earlier against the top's
+# registers than the placement estimate here does, so the partition's
+# latency is taken shorter by PORT_CLOCK_OFFSET (ps, slow and fast), which
+# moves the pin targets and the partitions' window later by as much.
+lassign $::env(PORT_CLOCK_OFFSET) slow_offset fast_offset
+foreach name {slow_latency slow_inside_first slow_inside_last} {
+  set $name [expr { [set $name] - $slow_offset }]
+}
+foreach name {fast_latency fast_inside_first fast_inside_last} {
+  set $name [expr { [set $name] - $fast_offset }]
+}
+
 # Return the mean of a list
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
