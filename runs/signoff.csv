@@ -1,19 +1,34 @@
 name,figure,value
 auth_port,bench_port_gbps,72.07
 auth_port,bench_verdict_cycles,20
-auth_port,cell_area_um2,5367.29
+auth_port,cell_area_um2,5442
 auth_port,core_area_um2,17296.7
 auth_port,die_area_um2,17586.7
 auth_port,excepted_endpoints,11244
 auth_port,exceptions,5
-auth_port,hold_slack_ns,0.00952
+auth_port,hold_slack_ns,0.012421
 auth_port,max_delays_ns,0.595
 auth_port,period_ns,0.888
-auth_port,power_mw,42.1317
-auth_port,setup_slack_ns,0.033601
+auth_port,power_mw,42.1169
+auth_port,setup_slack_ns,0.084414
 auth_port,synth_cells,29529
 auth_port,timed_endpoints,29924
-auth_port,wire_length_um,253927
+auth_port,wire_length_um,255984
+auth_port_1250,bench_port_gbps,80
+auth_port_1250,bench_verdict_cycles,20
+auth_port_1250,cell_area_um2,5442
+auth_port_1250,core_area_um2,17296.7
+auth_port_1250,die_area_um2,17586.7
+auth_port_1250,excepted_endpoints,11244
+auth_port_1250,exceptions,5
+auth_port_1250,hold_slack_ns,0.012421
+auth_port_1250,max_delays_ns,0.595
+auth_port_1250,period_ns,0.8
+auth_port_1250,power_mw,46.5359
+auth_port_1250,setup_slack_ns,0.026414
+auth_port_1250,synth_cells,29529
+auth_port_1250,timed_endpoints,29924
+auth_port_1250,wire_length_um,255984
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
 grebe_auth,cell_area_um2,2722.17

@@ -155,3 +155,138 @@ endpoint's own clock came only 4.2 ps later. The cells of the path changed
 by 1.6 ps. The memory path that the record names (into ``u_power[1]``'s
 ``ce_in``) keeps 54.4 ps at 800 ps on the flow's parasitics, and so about
 142 ps at 888 ps.
+
+Partition run 11
+----------------
+
+Run 11 is the partition of release 1.2, built by the flow of commit
+289a33f from the unchanged netlist of release 1.1 (29,529 cells, start
+utilization 51.76%). One layout serves both grades.
+
+The first change was to let the flow see the grade. It read the 888 ps
+constraints, so its repair never saw the 800 ps paths. With
+``constraints/auth_port_1250.func.sdc`` as the flow's constraints the
+first layout met setup at global route (+10.4 ps) and in sign-off (+31.3
+ps at SS), with no new synthesis, but read hold into the memories at only
++6.2 ps at FF, under the 9 ps that the top's flat hold needs.
+
+That hold miss had a cause older than the grade. The spare flops, whose
+clock pins are tied low, report an arrival of minus infinity, and the
+memory clock search took that as the earliest register. Every try then
+seemed to break the skew budget, and every memory stayed on its leaf
+(run 10's log: ``Memory clocks: u_power[0].u_sram.u_macro/clk leads by
+-inf ps (slow)``). The memories clocked up to 20 ps after the earliest
+register at FF, so the 50 ps library hold of their inputs became the worst
+hold path.
+
+Fixes, each in the flow:
+
+- Spare flops are left out of the register arrivals.
+- Each memory's clock lead follows its own setup slacks (design review,
+  row G-3). A memory whose input and output paths can both keep 50 ps gets
+  the largest lead that leaves its inputs 50 ps, since an earlier clock
+  also buys hold into it at FF. Otherwise the two sides are balanced. The
+  search keeps the lead within -22 to +22 ps on the global route, because
+  extraction reads up to 8 ps more, inside the 30 ps share.
+- The hold repair margin rose from 10 to 14 ps, because extraction read the
+  hold into the memories up to 3.4 ps below the global route.
+- Spare groups are placed on legal sites in one row segment each, clear of
+  taps, macros, blockages and each other, and fixed. All 30 groups (540
+  cells) stay whole, each within 0.2 um of its grid point.
+
+Whole sign-off runs with ``--record`` at both grades gave::
+
+   SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=42.117 period_ns=0.888 setup_slack_ns=0.084414 hold_slack_ns=0.012421
+   SIGNOFF PASS auth_port_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... bench_port_gbps=80 power_mw=46.536 period_ns=0.8 setup_slack_ns=0.026414 hold_slack_ns=0.012421
+
+``make memory-report-auth_port`` on the extracted layout (earliest
+register at 284.3 ps at SS and 131.2 ps at FF; a positive lead is a
+memory clock ahead of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - lead SS, FF (ps)
+     - setup in, out at SS (ps)
+     - hold in at FF (ps)
+   * - ``u_power[0]``
+     - +24.5, +5.5
+     - 136.3, 504.4
+     - 13.2
+   * - ``u_power[1]``
+     - +25.2, +2.1
+     - 99.7, 497.2
+     - 24.1
+   * - ``u_power[2]``
+     - -4.6, -9.4
+     - 129.4, 472.0
+     - 18.3
+   * - ``u_power[3]``
+     - +11.8, +2.3
+     - 145.2, 474.0
+     - 21.4
+   * - ``u_seqcnt``
+     - +11.1, +3.9
+     - 149.1, 150.1
+     - 16.1
+   * - ``u_window``
+     - +10.8, +0.6
+     - 146.1, 427.1
+     - 18.5
+
+``u_power[2]`` stays on its leaf: every tap that would move it slowed
+other sinks of that net by more than 3 ps. Its inputs keep 129 ps of
+setup and 18.3 ps of hold, so it costs nothing here. The leads read on
+incremental global routes moved by up to 10 ps once the whole design was
+routed and by up to 8 ps more after extraction, so they are not exact.
+The clock check passed with a register spread of 16.3 ps, a largest
+memory lead of 25.2 ps (limit 30) and 41.4 ps from the earliest to the
+latest clock pin (limit 55).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10 (release 1.1)
+     - run 11
+   * - sign-off setup at SS, 888 ps (ps)
+     - +33.6
+     - +84.4
+   * - sign-off setup at SS, 800 ps (ps)
+     - -30.9
+     - +26.4
+   * - sign-off hold at FF (ps)
+     - +9.5
+     - +12.4
+   * - worst classes at 800 ps, flow's extraction (ps)
+     - replay commit -39.2, digit step -39.3, ingress -25.0
+     - ingress ``rx_valid`` +19.1, ``rx_ready`` +26.5, digit step +29.3, replay commit +34.6
+   * - SLVT share of the logic cells
+     - 2.55%
+     - 4.85%
+   * - hold cells
+     - 3,248
+     - 4,086
+   * - cell area (um2), final utilization
+     - 5,367.3
+     - 5,442.0, 63.97%
+   * - power in the workload (mW), 888 and 800 ps
+     - 42.1
+     - 42.1, 46.5
+   * - static IR drop, worst rail, 888 and 800 ps
+     - 0.221%
+     - 0.141%, 0.156%
+   * - spare cells
+     - 540, placed
+     - 540, fixed in 30 whole groups
+   * - router violations
+     - 0
+     - 0
+
+No RTL change was needed. The GHASH carry loop, the digit step and the
+replay commit closed by Vt choice and sizing in the flow's repair, with no
+added stage. The extra SLVT leakage is inside sign-off's power figure,
+which reads the TT corner; leakage at 100 C was not analysed.
