@@ -17,6 +17,7 @@ name = "auth_port"
 lef = "$port_views/auth_port.lef"
 gds = "build/auth_port/results/6_final.gds"
 lib = { slow = "$port_views/auth_port_slow.lib", typical = "$port_views/auth_port_typical.lib", fast = "$port_views/auth_port_fast.lib" }
+report = "build/signoff/auth_port/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
