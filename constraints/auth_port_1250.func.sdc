@@ -4,7 +4,7 @@
 set core_period 800
 set core_setup_uncertainty 27
 set hold_uncertainty 8
-set ingress_input 405
+set ingress_input 435
 set ingress_output 494
 set egress_output 494
 set band_input 200

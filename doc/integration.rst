@@ -316,7 +316,7 @@ port keeps its 355 or 444 ps in both grades, and the block takes the
 88 ps that the shorter period removes out of its own share of the
 cycle. Inside the top the
 partitions' own budgets on the south and north edges were derived again
-at 800 ps (405 ps in and 494 ps out, against 435 and 525 ps at 888 ps).
+at 800 ps (435 ps in and 494 ps out, against 435 and 525 ps at 888 ps).
 You do not see them at the block's pins, but they appear in the
 partition's hand-off SDC of each grade.
 

@@ -266,8 +266,16 @@ The top keeps its own budgets of 355 and 444 ps at 800 ps, so the
 partition's budgets on the south and north edges are derived again from
 the routed top instead of from the estimates above. On top run 23 the top's
 path from a port to the partition pin is the port buffer and its wire,
-28 ps at SS. The top keeps 50 ps of the period for that path, so the
-partition gets 405 ps in and 494 ps out on those edges. The band ports
+28 ps at SS, and the first derivation gave the top 50 ps of each period:
+405 ps in and 494 ps out. The tops built on those partitions showed what
+the inputs take besides the buffer. On the layout built on the first
+partition of release 1.2 (run record "Speed grade 1.25 GHz"), an ingress
+path had 32 ps of SLVT port buffer, 17 ps of hold buffer and 26 ps by which
+the partition's registers were clocked ahead of the top's mean arrival, and
+missed by 0.5 ps. The inputs therefore keep the top's 80 ps of the
+1.125 GHz grade, and the partition gets 435 ps in, its ingress paths
+closing 30 ps shorter inside. The outputs keep 494 ps, since the top's
+output paths from the partitions carry no hold buffer. The band ports
 face the top's band registers, whose share does not scale with the clock,
 and the test ports keep their shares of the 888 ps bound, which the grade
 keeps.
@@ -283,8 +291,8 @@ keeps.
    * - ``rx_*``, ``mask_valid``, ``mask_data``, ``scan_in``
      - in
      - 435 ps
-     - 405 ps
-     - 355 + 50
+     - 435 ps
+     - 355 + 80
    * - ``rx_ready``, ``mask_ready``, ``scan_out``
      - out
      - 525 ps
@@ -315,12 +323,9 @@ keeps.
 ``constraints/auth_port_1250.func.sdc`` and
 ``constraints/auth_port_1250.ports.toml`` hold the 1.25 GHz column. The
 partition's layout flow reads the 1.25 GHz file, so its layout is built to
-the tighter budgets and meets the 1.125 GHz ones with room. On the top
-built on the first 800 ps partition views, six ingress endpoints still
-missed by up to 5.7 ps at SS (``rx2_bytes[0]`` into ``u_port2``), with
-the top's port buffer taking 41 ps of its 50 ps share. The inputs that
-go straight to a partition pin now get an SLVT port buffer (see "Speed
-grade 1.25 GHz", "Threshold voltage").
+the tighter budgets and meets the 1.125 GHz ones with room. The inputs
+that go straight to a partition pin get an SLVT port buffer at the top
+(see "Speed grade 1.25 GHz", "Threshold voltage").
 
 Exceptions
 ~~~~~~~~~~
