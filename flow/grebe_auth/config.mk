@@ -146,9 +146,10 @@ export PORT_CLOCK_SPREAD      = 8
 
 # Sign-off's extraction put the partition pins 12 to 40 ps (SS) and about
 # 8 ps (FF) earlier against the top's registers than the tree's estimate,
-# on the 800 ps partition views, which cost the ingress ports their setup
-# at SS, so the pins aim 25 ps and 10 ps later.
-export PORT_CLOCK_OFFSET      = 25 10
+# so the pins aim 12 ps and 4 ps later. With the partition's ingress closed
+# to 435 ps, 25 ps and 10 ps had left the top's registers 24.6 ps ahead of
+# the partitions' window at SS, over their 20 ps share.
+export PORT_CLOCK_OFFSET      = 12 4
 export SCAN_OUT_HOLD_BUFFER   = BUFx2_ASAP7_75t_L
 export PORT_CLOCK_SLOW       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock
 export PORT_CLOCK_FAST       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.clock
