@@ -143,6 +143,9 @@ foreach row $rows {
   lassign $row name value budget
   set note [expr { $value > $budget ? "over its share" : "within its share" }]
   puts [format "Flat skew %s: %-46s %6.1f ps (share %s ps, %s)" $corner $name $value $budget $note]
+  if { $value > $budget } {
+    lappend failures [format "skew: %s %.1f ps at %s, over its share of %s ps" $name $value $corner $budget]
+  }
 }
 puts [format "Flat skew %s: the partitions' earliest registers lie within %.1f ps of each other" $corner $offset]
 puts [format "Flat skew %s: top registers %.1f ps before and %.1f ps after the partitions' registers" $corner $top_before $top_after]
