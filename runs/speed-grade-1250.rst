@@ -156,12 +156,14 @@ by 1.6 ps. The memory path that the record names (into ``u_power[1]``'s
 ``ce_in``) keeps 54.4 ps at 800 ps on the flow's parasitics, and so about
 142 ps at 888 ps.
 
-Partition run 11
-----------------
+Partition runs 11 and 12
+------------------------
 
-Run 11 is the partition of release 1.2, built by the flow of commit
-289a33f from the unchanged netlist of release 1.1 (29,529 cells, start
-utilization 51.76%). One layout serves both grades.
+Run 11 is the first partition closed at 800 ps, built by the flow of
+commit 289a33f from the unchanged netlist of release 1.1 (29,529 cells,
+start utilization 51.76%). One layout serves both grades. Run 12, the
+partition of release 1.2, is the same flow with the ingress inputs closed
+to 435 ps instead of 405 ps (see the top's section below).
 
 The first change was to let the flow see the grade. It read the 888 ps
 constraints, so its repair never saw the 800 ps paths. With
@@ -194,14 +196,21 @@ Fixes, each in the flow:
   taps, macros, blockages and each other, and fixed. All 30 groups (540
   cells) stay whole, each within 0.2 um of its grid point.
 
-Whole sign-off runs with ``--record`` at both grades gave::
+Whole sign-off runs with ``--record`` at both grades gave, for run 11::
 
    SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: ... power_mw=42.117 period_ns=0.888 setup_slack_ns=0.084414 hold_slack_ns=0.012421
    SIGNOFF PASS auth_port_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: ... bench_port_gbps=80 power_mw=46.536 period_ns=0.8 setup_slack_ns=0.026414 hold_slack_ns=0.012421
 
-``make memory-report-auth_port`` on the extracted layout (earliest
+and for run 12, which ``runs/signoff.csv`` now holds::
+
+   SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=5409.3 power_mw=42.209 period_ns=0.888 setup_slack_ns=0.11688 hold_slack_ns=0.011023
+   SIGNOFF PASS auth_port_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... bench_port_gbps=80 power_mw=46.637 period_ns=0.8 setup_slack_ns=0.028878 hold_slack_ns=0.011023
+
+``make memory-report-auth_port`` on run 11's extracted layout (earliest
 register at 284.3 ps at SS and 131.2 ps at FF; a positive lead is a
 memory clock ahead of it):
 
@@ -252,37 +261,53 @@ latest clock pin (limit 55).
    * - figure
      - run 10 (release 1.1)
      - run 11
+     - run 12 (release 1.2)
+   * - ingress input budget at 800 ps
+     - 405 ps (timed only)
+     - 405 ps
+     - 435 ps
    * - sign-off setup at SS, 888 ps (ps)
      - +33.6
      - +84.4
+     - +116.9
    * - sign-off setup at SS, 800 ps (ps)
      - -30.9
      - +26.4
+     - +28.9
    * - sign-off hold at FF (ps)
      - +9.5
      - +12.4
+     - +11.0
    * - worst classes at 800 ps, flow's extraction (ps)
      - replay commit -39.2, digit step -39.3, ingress -25.0
      - ingress ``rx_valid`` +19.1, ``rx_ready`` +26.5, digit step +29.3, replay commit +34.6
+     - ingress ``mask_data[18]`` +28.8, ``rx_ready`` +30.0, ``mask_ready`` +31.2
    * - SLVT share of the logic cells
      - 2.55%
      - 4.85%
-   * - hold cells
+     - 4.73% (1,769 of 37,430)
+   * - hold cells (instances named ``hold*``)
      - 3,248
      - 4,086
+     - 3,725
    * - cell area (um2), final utilization
      - 5,367.3
      - 5,442.0, 63.97%
+     - 5,409.3, 63.58%
    * - power in the workload (mW), 888 and 800 ps
      - 42.1
      - 42.1, 46.5
+     - 42.2, 46.6
    * - static IR drop, worst rail, 888 and 800 ps
      - 0.221%
      - 0.141%, 0.156%
+     - 0.188%, 0.208%
    * - spare cells
      - 540, placed
      - 540, fixed in 30 whole groups
+     - 540, fixed in 30 whole groups
    * - router violations
+     - 0
      - 0
      - 0
 
@@ -290,3 +315,101 @@ No RTL change was needed. The GHASH carry loop, the digit step and the
 replay commit closed by Vt choice and sizing in the flow's repair, with no
 added stage. The extra SLVT leakage is inside sign-off's power figure,
 which reads the TT corner; leakage at 100 C was not analysed.
+
+Top run 24
+----------
+
+Run 24 is the top of release 1.2, built from the folded RTL at 800 ps on
+partition run 12's views by the flow of commit a2e8c94. Fifteen layouts
+led to it; those that decided something follow (flow's extracted setup at
+SS and hold at FF; sign-off and flat figures where they were run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - partition views
+     - change
+     - result
+   * - 1
+     - run 10 (888 ps)
+     - the release 1.1 flow at 800 ps
+     - flow -37.1 / +1.9 ps
+   * - 3
+     - run 10
+     - M8 straps of 0.48 um, 0.08 um apart; the four pin chains chosen together
+     - flow -28.2 / +7.8 ps; VDD drop 1.895% to 1.633%
+   * - 5, 6
+     - run 10
+     - fixed ``scan_en`` feed chain over the partitions; fixed spare groups
+     - ``scan_en`` route to ``u_port3`` 418 to 389 ps
+   * - 8
+     - first 800 ps partition
+     - SLVT port buffers on the ingress inputs
+     - both grades pass slack; views replaced before sign-off
+   * - 13
+     - run 11
+     - pins aimed 25 ps (SS) and 10 ps (FF) later than the tree's estimate
+     - 1.25 GHz slack -0.55 ps (2 ingress ends), flat hold -0.2 ps, top registers 35.2 ps outside the partitions' window at SS
+   * - 14
+     - run 12 (ingress closed to 435 ps)
+     - as 13
+     - both grades pass slack; flat setup +13.2 ps, hold +8.0 ps; top registers 24.6 ps outside the window at SS
+   * - 15, run 24
+     - run 12
+     - pins aimed 12 ps (SS) and 4 ps (FF) later
+     - both grades pass slack; flat setup +25.6 ps, hold +5.3 ps; every skew share met
+
+Partition clock pins. Each ``u_port*/core_clk`` pin had had its own
+buffer chain, chosen for that pin's target. A buffer moves the slow
+arrival about twice as far as the fast one, so the pin whose tap was
+earliest at FF took one buffer more than the others and came out a whole
+buffer late at SS (release 1.1: ``u_port1``, 20.8 ps at SS). The four
+chains are now chosen together, from the tree's leaf sizes, and scored by
+the top registers that they leave outside the partitions' window plus ten
+times any spread over 8 ps. Sign-off's extraction puts the pins 12 to
+40 ps earlier at SS than the tree's estimate, so the pins aim later. An
+aim of 25 ps cost the skew share once the partition's ingress no longer
+needed it (layouts 13 and 14); 12 ps (SS) and 4 ps (FF) met every share.
+
+Ingress. On the first 800 ps partition the top missed setup at SS by up
+to 5.7 ps on six ingress ends (``rx2_bytes[0]`` into ``u_port2``), with a
+41 ps port buffer. SLVT port buffers on the inputs that go straight to a
+partition pin cured that, but on run 11's views the hold repair put a
+17 ps buffer ahead of some of them. Layout 13's worst ingress path, from
+sign-off::
+
+   0.3550    0.8595 v input external delay
+   0.0012    0.8607 v rx3_bytes[0] (in)
+   0.0170    0.8777 v hold1941/Y (BUFx3_ASAP7_75t_SL)
+   0.0320    0.9097 v port_buf_rx3_bytes_0_/Y (BUFx4_ASAP7_75t_SL)
+   0.0008    0.9105 v u_port3/rx_bytes[0] (auth_port)
+             ...
+  -0.0566    0.9100   library setup time
+                     -0.0005   slack (VIOLATED)
+
+The top's share of 50 ps could not hold a port buffer, a hold buffer and
+the 26 ps by which the partition's registers ran ahead of the top's mean
+clock arrival. The partition's ingress inputs now keep 435 ps in the
+1.25 GHz grade too (specification, constraints section), and partition
+run 12 closed them with 28.8 ps to spare.
+
+``scan_en``. The top's bound on the route to the partitions now reads the
+partition's memory clock latency from its clock latency file (248.2 ps at
+SS in run 12's views, 282.7 ps in run 10's), so the bound is 888 ps less
+that figure. Through the repair's buffers along the scan flops' tree the
+route to ``u_port3`` took 418 ps on layout 3. A chain of fixed SLVT
+buffers over the partitions, at most 85 um apart with a tap at each pin,
+took it to 389 ps; on run 24 the path keeps 19.3 ps at SS.
+
+Grid. Sign-off draws each partition's current at the middle of its
+straps. VDD peaks at ``u_port0``'s middle, about 50 um from the nearest
+VDD bump columns, so M8 carries the current sideways. M8 went from 2.0 um
+straps 1.0 um apart (67% of the layer) to 0.48 um straps 0.08 um apart
+(86%), which the technology LEF allows. The deck's M8.S.6 and M8.S.8
+markers (219 each) are among the stock rules that sign-off does not judge.
+The M7 landings were not changed.
+
+Spares. The groups are placed as fixed cells on legal sites and may stand
+in soft placement blockages, which bind only global placement. Every top
+group lands within 0.8 um of its grid point.
