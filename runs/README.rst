@@ -265,3 +265,48 @@ run.
      - 7, 7
      - 0, 0
      - DEFs equal to runs 10, 22 and 23
+   * - "Speed grade 1.25 GHz", release 1.1 timed at 800 ps
+     - as partition run 10 and top run 23
+     - timing only, no change
+     - -30.9 partition, -38.8 top (sign-off, 800 ps)
+     - -2,364 partition, -450 top
+     - +9.5, +8.4
+     - not run
+     - not run
+     - as runs 10 and 23
+   * - "Speed grade 1.25 GHz", partition run 11
+     - 29,529 cells, RTL of 156a9a6
+     - GDS, whole sign-off with --record at both grades: SIGNOFF PASS
+     - +26.4 at 800 ps, +84.4 at 888 ps (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - not read
+     - 0
+     - 5,442.0 (63.97%)
+   * - "Speed grade 1.25 GHz", partition run 12
+     - as run 11, ingress closed to 435 ps
+     - GDS, whole sign-off with --record at both grades: SIGNOFF PASS
+     - +28.9 at 800 ps, +116.9 at 888 ps (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - not read
+     - 0
+     - 5,409.3 (63.58%)
+   * - "Speed grade 1.25 GHz", top layout 13
+     - top 10,714 cells, RTL of 156a9a6, on partition run 11
+     - GDS, sign-off slack, electrical and clocks
+     - -0.55 at 800 ps, +35.5 at 888 ps (sign-off); flat hold -0.2
+     - -0.57 at 800 ps
+     - +5.8 (sign-off)
+     - not read
+     - 0
+     - not read
+   * - "Speed grade 1.25 GHz", top run 24
+     - top 10,714 cells, RTL of 156a9a6, on partition run 12
+     - GDS, whole sign-off with --record at both grades: SIGNOFF PASS
+     - +19.3 at both grades (sign-off), flat +25.6 at 800 ps and +40.6 at 888 ps
+     - 0
+     - +7.5 (sign-off), flat +5.3
+     - not read
+     - 0
+     - 2,735.2 um2 of top cells

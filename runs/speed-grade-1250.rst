@@ -413,3 +413,90 @@ The M7 landings were not changed.
 Spares. The groups are placed as fixed cells on legal sites and may stand
 in soft placement blockages, which bind only global placement. Every top
 group lands within 0.8 um of its grid point.
+
+Whole sign-off runs with ``--record`` of run 24 at both grades::
+
+   SIGNOFF PASS grebe_auth: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=10714 cell_area_um2=2735.2 power_mw=194.94 period_ns=0.888
+     setup_slack_ns=0.019292 hold_slack_ns=0.007525
+   SIGNOFF PASS grebe_auth_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... bench_port_gbps=80 power_mw=215.39 period_ns=0.8
+     setup_slack_ns=0.019292 hold_slack_ns=0.007525
+
+The worst setup path of both grades is ``scan_en`` to a partition pin,
+under the 888 ps bound that the grades share. The worst ``core_clk`` path
+at 800 ps keeps 39.4 ps (``u_stats_arbiter``'s queue), and the statistics
+bank's read-modify-write 44.0 ps. The own checks on runs 12 and 24
+(``make signoff-checks``) passed at both grades:
+
+.. code-block:: text
+
+   flat func SS  setup WNS 40.6 ps ... hold WNS 25.1 ps ... pass      (1.125 GHz)
+   flat func FF  setup WNS 244.2 ps ... hold WNS 5.3 ps ... pass
+   flat func SS  setup WNS 25.6 ps ... hold WNS 25.1 ps ... pass      (1.25 GHz)
+   flat func FF  setup WNS 156.2 ps ... hold WNS 5.3 ps ... pass
+   skew SS  core 53.3 ps (limit 100), ... partition pins 14.3 ..., top outside 15.7, fabric 6.2, pass
+   skew TT  core 43.1 ps (limit 100), ... partition pins 12.2 ..., top outside  6.1, fabric 5.0, pass
+   skew FF  core 42.2 ps (limit 100), ... partition pins 10.7 ..., top outside 10.0, fabric 2.5, pass
+   ir total: VDD worst u_port0: 14.980 mV = 2.140% of 0.7 V at 1.2 times the power, limit 3.0%   (1.125 GHz)
+   worst: u_port0, 16.558 mV = 2.365% against 3.0%                                         (1.25 GHz)
+
+Flat skew now fails where a share of the specification's budget is
+exceeded, not only the total. On layout 14 it failed as it must::
+
+   FAIL skew: top registers outside the partitions' window 24.6 ps at SS, over its share of 20 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs 22 and 23 (release 1.1)
+     - run 24 (release 1.2)
+   * - sign-off setup, hold, 888 ps (ps)
+     - +44.2, +8.4
+     - +19.3, +7.5 (``scan_en`` route; ``core_clk`` +127.4)
+   * - sign-off setup, hold, 800 ps (ps)
+     - -38.8, +8.4 (run 23)
+     - +19.3, +7.5
+   * - flat setup at SS, 888 and 800 ps (ps)
+     - +49.7, not met
+     - +40.6, +25.6
+   * - flat hold at FF (ps)
+     - +3.4
+     - +5.3
+   * - partition clock pins apart, SS, TT, FF (ps; share 20)
+     - 20.8, 12.6, 8.0
+     - 14.3, 12.2, 10.7
+   * - top registers outside the partitions' window, SS, TT, FF (ps; share 20)
+     - 3.3, 3.8, 9.5
+     - 15.7, 6.1, 10.0
+   * - core skew, SS, TT, FF (ps; limit 100)
+     - 52.3, 35.4, 35.1
+     - 53.3, 43.1, 42.2
+   * - top's IR drop, VDD and VSS, 888 ps power
+     - 1.889%, 1.729%
+     - 1.634%, 1.495%
+   * - top's IR drop, VDD and VSS, 1.25 GHz power
+     - not run
+     - 1.805%, 1.652%
+   * - both levels at 1.2 times (``make ir-total``), 888 and 800 ps, VDD
+     - 2.494%, not run
+     - 2.140%, 2.365%
+   * - SLVT share over the hierarchy
+     - 3.6%
+     - 5.38% of all cells, 5.76% of logic cells
+   * - power in the virus run (mW), 888 and 800 ps
+     - 194.4, not run
+     - 194.9, 215.4
+   * - spare cells
+     - 361 in 19 groups, placed
+     - 342 in 18 groups, fixed
+   * - placed cells, cell area (um2)
+     - 20,380, 2,722.2
+     - 20,826 without fill, decap and tap, 2,735.2
+
+Left open: the clock pins are chosen on the placement estimate after the
+tree, and sign-off's extraction moves each pin by a different amount, up
+to about 10 ps, which the fixed aim of 12 ps and 4 ps allows for only on
+average. The tree builder times the top's clock wires at M4's figures,
+while the wires over the partitions run on M7.
