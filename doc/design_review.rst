@@ -343,9 +343,11 @@ by their plusargs (see the verification section of the specification).
        least 888 ps, in both grades, so the grade keeps the 888 ps bound
        on crossings, resets and ``scan_en``. That is under the two
        destination cycles that a synchronizer takes at 800 ps.
-     - run: ``make flat-timing GRADE=1250``, ``scan_en`` to every scan
-       flop and clock gate at 800 ps; sign-off ``sdc`` and ``slack`` of
-       ``grebe_auth_1250``
+     - run: ``make flat-timing GRADE=1250`` on partition run 12 and top
+       run 24, ``scan_en`` to every scan flop and clock gate at 800 ps
+       (flat setup +25.6 ps); sign-off ``sdc`` and ``slack`` of
+       ``grebe_auth_1250`` on top run 24 (SIGNOFF PASS, ``scan_en`` route
+       +19.3 ps)
    * - G-2
      - A frame of 6 ciphertext beats (groups 4, 4 and 1) waits twice for
        the previous pass's carry. A stage added to the GHASH carry loop or
@@ -355,9 +357,10 @@ by their plusargs (see the verification section of the specification).
      - The carry loop, the digit step and the replay commit get no added
        stage. They close at 800 ps by cell choice, sizing and placement.
        The release 1.1 layouts were timed at 800 ps before any change.
-     - bench (locked) at 800 ps: ``verdict_cycles`` goal of 28; run:
-       release 1.1 layouts timed at 800 ps (run record "Speed grade
-       1.25 GHz")
+     - bench (locked) at 800 ps: ``verdict_cycles`` goal of 28, 20
+       recorded in the SIGNOFF PASS of ``auth_port_1250`` on partition
+       run 12 and ``grebe_auth_1250`` on top run 24; run: release 1.1
+       layouts timed at 800 ps (run record "Speed grade 1.25 GHz")
    * - G-3
      - A fixed memory clock lead of 50 ps buys little hold, since a 47 ps
        lead at SS is 10.5 ps at FF, while every path into a memory loses
@@ -367,8 +370,9 @@ by their plusargs (see the verification section of the specification).
      - medium
      - No fixed lead. Each memory's clock arrival follows the setup slacks
        of its own paths in and out, within the 30 ps memory share.
-     - run: the partition's clock tree at 800 ps, with the paths into and
-       out of each memory at SS and FF (``make memory-report-auth_port``)
+     - run: ``make memory-report-auth_port`` on partition run 12, the
+       paths into and out of each memory at SS and FF (leads -7.2 to
+       +22.6 ps at SS, hold into a memory at least 12.9 ps at FF)
    * - G-4
      - Scaled port delays of 320 and 400 ps let the port parser launch
        ``rx`` data 355 ps after the edge, as the requirements allow, into
@@ -378,5 +382,7 @@ by their plusargs (see the verification section of the specification).
      - The grade keeps 355 and 444 ps, which the requirements give in
        picoseconds, and the partition's port budgets are derived again
        from them at 800 ps.
-     - sign-off ``sdc`` and ``slack`` of ``grebe_auth_1250``; ``make
-       flat-timing GRADE=1250``
+     - run: sign-off of ``grebe_auth_1250`` on top run 24 (SIGNOFF PASS),
+       port budgets 355 and 444 ps at the top; ``make flat-timing
+       GRADE=1250`` on partition run 12 and top run 24 with the
+       partition's budgets of 435 and 494 ps

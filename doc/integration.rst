@@ -20,9 +20,10 @@ Release 1.2 delivers the block in two speed grades, 1.125 GHz and
 1.25 GHz, on one layout of each level (see Speed grades). Its layouts are
 built from the RTL of commit 156a9a6, which folds release 1.1's change
 into the RTL, so the delivered top is the base top and carries no metal
-change. The figures of release 1.2 in Speed grades come from the runs
-that closed the 1.25 GHz grade, ahead of the release runs. The other
-sections give release 1.1's figures, as follows.
+change. Release 1.2's figures come from partition run 12 and top run 24,
+whose whole sign-off with ``--record`` passed in all four configurations
+(commit 5db823d). Speed grades and every passage that names those runs
+give them. The other figures are release 1.1's, as follows.
 
 Every figure below names the run that gave it. Release 1.1 is partition
 sign-off run 10 and top sign-off run 23. The partition of run 10 and the
@@ -333,8 +334,9 @@ grades.
 
 Each level's layout is signed off in both grades. ``make signoff`` runs
 the four configurations and then the project's own checks, flat timing,
-flat skew, the IR maps and the IR sum once for each grade. The figures of
-the 1.25 GHz grade so far:
+flat skew, the IR maps and the IR sum once for each grade. On partition
+run 12 and top run 24 all four configurations gave SIGNOFF PASS, and the
+1.25 GHz grade reads:
 
 .. list-table::
    :header-rows: 1
@@ -343,50 +345,59 @@ the 1.25 GHz grade so far:
      - 1.25 GHz grade
      - run
    * - partition setup at SS, hold at FF
-     - +22.5 ps, +11.8 ps [figure]
-     - ``slack`` of ``auth_port_1250`` on the partition layout of commit
-       34f577f
+     - +28.9 ps, +11.0 ps
+     - sign-off of ``auth_port_1250`` on partition run 12
    * - top setup at SS, worst path
-     - +17.2 ps, ``u_port0/rsp_valid`` to a band clock gate [figure]
-     - ``slack`` of ``grebe_auth_1250`` on the top of commit ae49e4a
-   * - top hold at FF, worst path
-     - +0.48 ps, ``rx1_bytes[3]`` into ``u_port1`` [figure]
+     - +19.3 ps, the ``scan_en`` route to the partitions against its bound
+       of 888 ps less 248.2 ps
+     - sign-off of ``grebe_auth_1250`` on top run 24
+   * - top's worst ``core_clk`` path at SS
+     - +39.4 ps, in the ``u_stats_arbiter`` queue
      - the same
-   * - ``scan_en`` route to ``u_port3`` against its bound, SS
-     - +40.4 ps [figure]
+   * - top hold at FF
+     - +7.5 ps
      - the same
-   * - flat timing through the hierarchy, setup SS and hold FF
-     - not yet run [figure]
-     - ``make flat-timing GRADE=1250``
-   * - flat core skew at SS, TT, FF
-     - 57.2, 41.0, 30.1 ps [figure]
-     - ``make flat-skew`` on the top of commit ae49e4a
-   * - partition clock pins apart at SS, TT, FF
-     - 10.2, 3.6, 6.6 ps [figure]
+   * - flat timing through the hierarchy, setup at SS and hold at FF
+     - +25.6 ps (``u_port0``'s ``rx0_ready`` output path), +5.3 ps
+     - ``make flat-timing GRADE=1250`` on runs 12 and 24
+   * - flat core skew at SS, TT, FF (limit 100 ps)
+     - 53.3, 43.1, 42.2 ps
+     - ``make flat-skew`` on runs 12 and 24
+   * - partition clock pins apart at SS, TT, FF (share 20 ps)
+     - 14.3, 12.2, 10.7 ps
+     - the same
+   * - top registers outside the partitions' window at SS, TT, FF
+       (share 20 ps)
+     - 15.7, 6.1, 10.0 ps
      - the same
    * - power of one copy at the virus workload, TT
-     - not yet run [figure]
-     - ``power`` of ``grebe_auth_1250``
+     - 215.4 mW, each partition 46.6 mW
+     - sign-off of ``grebe_auth_1250`` on top run 24 and of
+       ``auth_port_1250`` on partition run 12
    * - top IR drop at the virus power, VDD and VSS
-     - 1.633%, 1.493% [figure]
-     - ``ir`` of ``grebe_auth_1250`` on a top layout with the denser M8
-       grid, with the partition drawing its release 1.1 power
-       (42.1 mW at 888 ps)
-   * - partition IR drop at the virus power
-     - not yet run [figure]
-     - ``ir`` of ``auth_port_1250``
+     - 1.805%, 1.652%
+     - sign-off of ``grebe_auth_1250`` on top run 24, each partition
+       drawing its 800 ps power
+   * - partition IR drop at the virus power, VDD and VSS
+     - 0.166%, 0.208%
+     - sign-off of ``auth_port_1250`` on partition run 12
    * - both levels at 1.2 times, per rail, and the drop left for the chip
-     - not yet run [figure]
-     - ``make ir-total GRADE=1250``
+     - VDD 2.365% at ``u_port0``, VSS 2.232% at ``u_port1``, leaving
+       0.635 and 0.768 points of the 3%
+     - ``make ir-total GRADE=1250`` on runs 12 and 24
 
 At the 1.125 GHz grade the same layouts have 88 ps more setup slack on
-every path between registers of the core clock and at the block's ports,
-and 57 or 58 ps more at the partition's own ports. The partition layout of commit 34f577f
-reads +80.5 ps setup and +11.8 ps hold in the ``slack`` check of
-``auth_port`` [figure]. The release runs of 1.2 will give the figures of
-both grades in full. Power rises with the clock by about 11% and with the
-leakage of the added SLVT cells, so use the 1.25 GHz grade's power and
-IR figures for a chip that runs that grade.
+every path between registers of the core clock, at the block's ports and
+at the partition's inputs and band ports, and 57 ps more at the
+partition's outputs on the south and north edges, whose budget is 31 ps
+tighter at 800 ps. Partition run 12 reads +116.9 ps setup and +11.0 ps
+hold in the sign-off of ``auth_port``. Top run 24 reads +19.3 ps and
++7.5 ps in that of ``grebe_auth``, because its worst path is the
+``scan_en`` route, whose 888 ps bound is the same in both grades. Flat
+timing at 888 ps gives +40.6 ps setup at SS and +5.3 ps hold at FF. Power
+rises with the clock by about 10.5% (one copy 194.9 mW at 888 ps and
+215.4 mW at 800 ps), so use the 1.25 GHz grade's power and IR figures for
+a chip that runs that grade.
 
 Outline and placement
 ---------------------
@@ -599,15 +610,12 @@ that row.
 
 Under each bump column the block has 7 M9 straps of 1.6 um at a 2.8 um
 pitch, from x - 9.2 to x + 9.2 um around the column, running the full
-height of the die. In release 1.1 an M8 mesh of 2.0 um straps at a 6.0 um
-pair pitch ran the full width, VDD centred at y = 3.94 + 6k um and VSS at
-y = 6.94 + 6k um (k = 0 to 19), as read from the DEF of top run 23, whose
-grid is run 21's. Release 1.2 lays M8 as 0.48 um straps 0.08 um apart,
-alternating VDD and VSS at a 1.12 um pair pitch, so the M8 slivers on the
-west and east edges move; read their places from the release 1.2 LEF
-[figure].
-M7 straps at a 5.4 um
-pitch land on the partitions' M6 supply straps. The specification's top
+height of the die. An M8 mesh of 0.48 um straps 0.08 um apart runs the
+full width, alternating VSS and VDD at a 1.12 um pair pitch, VSS centred
+at y = 0.94 + 1.12k um and VDD at y = 1.50 + 1.12k um (k = 0 to 109), as
+read from the DEF of top run 24. Release 1.1 had 2.0 um straps at a
+6.0 um pair pitch, so the M8 slivers on the west and east edges have
+moved since then. M7 straps at a 5.4 um pitch land on the partitions' M6 supply straps. The specification's top
 floorplan section, Power grid and bumps, gives the lower layers.
 
 Sign-off took each bump as a 16 um pad on its straps and fed the rail at
@@ -650,6 +658,10 @@ cell delays, so glitch power is left out.
      - 9.0 mW
      - sign-off of partition run 10
 
+Release 1.2's layouts give 194.9 mW for one copy and 42.2 mW for a
+partition at 888 ps (sign-off of top run 24 and partition run 12), and
+Speed grades gives the 800 ps figures.
+
 At 0.7 V, 194.4 mW is 278 mA per rail for one copy, or an average of
 17.4 mA for each VDD bump and 19.8 mA for each VSS bump. Twelve copies
 draw about 2.3 W. These currents are derived from the estimate above.
@@ -681,6 +693,10 @@ to its cells. Sign-off measured both at the virus power with ideal bumps:
      - 0.221% (1.55 mV), at the clock root buffer
      - 0.4%
      - sign-off of partition run 10
+
+On release 1.2's layouts at 888 ps the top reads 1.634% on VDD (at
+``u_port0``'s node) and 1.495% on VSS in the sign-off of top run 24, and
+the partition 0.150% and 0.188% in that of partition run 12.
 
 The top fed each partition as one macro drawing its own run's power at
 the middles of its supply straps, and gives one drop for the partition's
@@ -719,7 +735,10 @@ run 10 and top sign-off run 23 it gave:
      - 16.378 mV, 2.340%
      - 0.660 points, 4.622 mV
 
-Both sums are within the 3%. The check itself ended with FAIL, because it
+Both sums are within the 3%. On partition run 12 and top run 24 the
+same check gives 2.140% on VDD at ``u_port0`` and 2.019% on VSS at
+``u_port1`` at 888 ps, and 2.365% and 2.232% at 800 ps. On runs 10 and
+23 the check itself ended with FAIL, because it
 also requires the top's sign-off verdict to be PASS, and it read run 23's
 first report, whose verdict was FAIL on ``record`` alone (see the start of
 this guide). It was not run again after the ``--record`` run passed.
@@ -909,7 +928,8 @@ hierarchy. The specification, Skew budget, splits it into 30 ps for the
 memories' early clock, 25 ps inside a partition, 20 ps between the
 partitions' clock pins and 20 ps between the top's registers and the
 partitions' registers, 95 ps in all at SS and FF. The flat check reports
-each share:
+each share and fails when a share or the 100 ps total is exceeded. On
+partition run 12 and top run 24, one layout for both grades, it reads:
 
 .. list-table::
    :header-rows: 1
@@ -922,34 +942,34 @@ each share:
    * - memories ahead of the earliest register
      - 30
      - 9.5
-     - 0.0
-     - 0.0
-   * - registers inside a partition, worst copy
+     - 12.4
+     - 10.1
+   * - registers inside a partition
      - 25
-     - 15.1
-     - 17.1
-     - 16.3
+     - 13.0
+     - 12.0
+     - 11.4
    * - between the partitions' clock pins
      - 20
-     - 20.8
-     - 12.6
-     - 8.0
+     - 14.3
+     - 12.2
+     - 10.7
    * - top's registers outside the partitions' window
      - 20
-     - 3.3
-     - 3.8
-     - 9.5
+     - 15.7
+     - 6.1
+     - 10.0
+   * - core skew, total
+     - 100
+     - 53.3
+     - 43.1
+     - 42.2
 
-These are the figures of ``make flat-skew`` on top run 23 and partition
-run 10. The share between the partitions' clock pins is 20.8 ps at SS,
-0.8 ps over the specification's 20 ps. ``u_port1``'s pin is the late one.
-At SS it sees the edge at 228.8 ps, 12.3 to 20.8 ps after the other three
-(208.0, 212.1 and 216.5 ps). Every other share is within its budget at
-every corner. The total core skew, 52.3 ps at SS, stays within the
-requirements' 100 ps, which is the only limit that the check judges, so
-it passed. Run 22, the base, gives the same figures. Release 1.1 left the
-tree as it was. Release 1.2 chooses the four pins' chains together, which
-brings them within about 10 ps of each other (see Speed grades). The block asks for no skew between copies.
+Every share is met at every corner. In release 1.1 (top run 23 and
+partition run 10) the share between the partitions' clock pins was
+20.8 ps at SS, 0.8 ps over its budget, with ``u_port1``'s pin the late
+one, and the check then judged only the total. Release 1.2 chooses the
+four pins' chains together (see Speed grades). The block asks for no skew between copies.
 Between a copy and the blocks that it talks to, the port budgets below
 count from the mean arrival, and any offset of your clock against it comes
 out of the budget or adds to it.
@@ -1394,13 +1414,13 @@ inputs are on its group's tie nets.
        three under ``u_seqcnt``), 15 on a 12 um grid over the header fetch,
        the tag compare and the replay window
    * - ``grebe_auth``
-     - 19 groups of 19, 361 cells, LVT, in release 1.1 (18 groups, 342
-       cells, on the top layout of commit ae49e4a [figure])
+     - 18 groups of 19, 342 cells, LVT, in top run 24 (19 groups, 361
+       cells, in release 1.1)
      - ``TIELOx1``, ``TIEHIx1``, the same gates, one ``SDFHx1`` and one
        ``DFFASRHQNx1``
      - 12 on a 120 x 40 um grid (six on the south edge and six in the bus
-       band), 7 on a 15 um grid over the AHB slave, the install engine
-       and the statistics arbiter
+       band), 6 on a 15 um grid over the AHB slave, the install engine
+       and the statistics arbiter (7 in release 1.1)
 
 The specification's "Partition floorplan" and "Top floorplan", section
 "Spare cells", give the grids, the boxes and the reasons for the mix. The
@@ -1430,46 +1450,42 @@ Known limits and open items
 ---------------------------
 
 These limits and open items stand in release 1.2. Items that name
-release 1.1's runs were found there, and the release runs of 1.2 will
-confirm or clear them.
+release 1.1's runs were found there and were not run again on release
+1.2's layouts unless the item says so.
 
-* Release 1.2's figures come from the runs that closed the 1.25 GHz grade
-  (see Speed grades). No whole sign-off run of any configuration, and no
-  ``make handoff``, had been made on release 1.2's layouts at the time of
-  writing [figure].
+* Release 1.2's figures come from partition run 12 and top run 24, whose
+  whole sign-off with ``--record`` passed in all four configurations (see
+  Speed grades). No ``make handoff`` run on these layouts is recorded in
+  the run records.
 * In release 1.1 the partitions' clock pins spread 20.8 ps at SS, 0.8 ps
   over the specification's 20 ps share, with ``u_port1``'s pin 12.3 to
   20.8 ps after the other three. Release 1.2 chooses the four pins' chains
-  together, and the top of commit ae49e4a reads 10.2 ps at SS [figure].
-* The top's worst hold at FF in the 1.25 GHz grade is +0.48 ps, from
-  ``rx1_bytes[3]`` into ``u_port1`` [figure]. The SLVT port buffers that
-  the ingress setup needs at 800 ps cost hold there, and the flow's hold
-  step after routing left that input because its setup slack was under
-  three times its margin.
-* In release 1.1 the top's VDD drop left 0.21 points of its 2.1% share,
-  and the two levels together left the chip 0.506 points on VDD (see
-  Power). ``make ir-total`` ended with FAIL on runs 10 and 23 only because
-  it read run 23's first sign-off report, whose verdict was FAIL on
-  ``record``. It was not run again on the passing report. At the 1.25 GHz
-  grade the top's drop is 1.633% on the denser M8 grid with the
-  partition's release 1.1 power [figure], and the sum of both levels has
-  not been run [figure].
+  together, and ``make flat-skew`` on runs 12 and 24 reads 14.3 ps at SS.
+* The thinnest hold margin is +5.3 ps at FF, in flat timing through the
+  hierarchy on runs 12 and 24, against +7.5 ps in the top's own sign-off
+  of run 24.
+* In release 1.1 the two levels together left the chip 0.506 points on
+  VDD (see Power), and ``make ir-total`` ended with FAIL on runs 10 and 23
+  only because it read run 23's first sign-off report, whose verdict was
+  FAIL on ``record``, and it was not run again on the passing report. On
+  runs 12 and 24 it gives 2.140% on VDD and 2.019% on VSS at the
+  1.125 GHz grade and 2.365% and 2.232% at the 1.25 GHz grade, against
+  3%.
 * The top's IR analysis draws each partition's current at the middles of
   its 45 supply straps and gives one drop for the partition's supply node.
   ``make ir-total`` estimates that with the current spread along the
   straps, the drop at the middle of ``u_port0``'s north edge would be
-  about 8.1 mV against the node's 13.2 mV, so the sums are likely
-  pessimistic there. That estimate is no analysis of the grid, and the
+  about 8.1 mV against the node's 13.2 mV on runs 10 and 23, so the sums
+  are likely pessimistic there. That estimate is no analysis of the grid, and the
   drop along the straps was not analysed.
 * Release 1.1's constraints bounded ``scan_en``'s route to the partitions
   with an earliest memory latency of 249 ps, while partition run 10 gives
   282.7 ps. Release 1.2 reads the latency from the partition's clock
-  latency file, so this item is closed once the release runs read it.
+  latency file (248.2 ps at SS in run 12's), which closes this item.
 * The M8 straps of release 1.2 are 0.48 um wide and 0.08 um apart. The
   DRC deck's wide-metal spacing rules on M8 (M8.S.6 to M8.S.8) are broken
-  by every stock grid and are not judged, and sign-off's DRC, LVS and
-  routing checks had not been run on the new grid at the time of writing
-  [figure].
+  by every stock grid and are not judged. Sign-off's DRC, LVS and routing
+  checks passed on the new grid in the whole sign-off of top run 24.
 * The engineering change stage's sign-off configuration
   (``signoff/grebe_auth_eco.toml``) holds the 1.125 GHz grade's limits
   only. A change at the 1.25 GHz grade needs a configuration of its own.

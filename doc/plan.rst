@@ -296,9 +296,10 @@ The flows of both levels read the 1.25 GHz grade's functional constraints
 ``constraints/grebe_auth_1250.func.sdc``), so placement, the clock tree
 and every repair close at 800 ps. At 888 ps each setup check between
 registers of the core clock has 88 ps more, and so does each of the top's
-port paths. The partition's port paths have 57 or 58 ps more, because
-its budgets at 800 ps are 30 or 31 ps tighter (constraints section,
-"Partition port budgets at 1.25 GHz"). Hold and shift mode do not depend
+port paths. So do the partition's inputs and band ports, while its
+outputs on the south and north edges have 57 ps more, because their
+budget at 800 ps is 31 ps tighter (constraints section, "Partition port
+budgets at 1.25 GHz"). Hold and shift mode do not depend
 on the core period. The top's configurations of
 both grades read the same partition views.
 
@@ -389,22 +390,25 @@ The partition maps to LVT, RVT and SLVT cells and the top to LVT and SLVT
 buffers come from the first one named. The flow's timing repair may
 resize a cell into any of them, so the worst cones take SLVT where that
 pays. Each input of the top that goes straight to a partition pin gets an
-SLVT port buffer (``BUFx4_ASAP7_75t_SL``), because the partition's
-ingress budget at 800 ps leaves the top little more than that buffer, and
-the ``scan_en`` feed over the partitions is built from SLVT buffers.
+SLVT port buffer (``BUFx4_ASAP7_75t_SL``), because the top's 80 ps of an
+ingress path must also carry a hold buffer and the partition registers'
+early clock (constraints section, "Partition port budgets at 1.25 GHz"),
+and the ``scan_en`` feed over the partitions is built from SLVT buffers.
 
 The specification's limit is 35% SLVT over the hierarchy. ``make targets``
 counts the share on each level's final DEF and over the top with its four
-partitions. SLVT cells leak more at 100 C, which the power analysis and
-the IR drop carry. The partition's share rose from 2.55% in release 1.1
-(run 10) to 4.98% on its first layout closed at 800 ps [figure], counted
-without fill, decap and tap cells.
+partitions. The added SLVT leakage is inside sign-off's power at TT and
+so inside the IR drop, and leakage at 100 C was not analysed. Counted
+without fill, decap and tap cells, the partition's share rose from 2.55%
+in release 1.1 (run 10) to 4.73% in run 12 (1,769 of 37,430 cells), and
+the hierarchy of runs 12 and 24 has 5.76% (``make targets``, limit 35%).
 
 Results at 800 ps
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from the layouts that closed the grade. The
-release runs of 1.2 will replace them.
+Release 1.2 rests on partition run 12 and top run 24. Their whole sign-off
+with ``--record`` gave SIGNOFF PASS in all four configurations (28 checks
+passed at the partition and 29 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -413,37 +417,36 @@ release runs of 1.2 will replace them.
      - value
      - run
    * - partition, flow's extracted setup and hold at 800 ps
-     - +19.14 ps, +12.88 ps [figure]
-     - partition flow at commit 289a33f
+     - +28.8 ps (``mask_data[18]`` ingress), +11.8 ps
+     - partition run 12
    * - partition, sign-off setup at SS and hold at FF, 800 ps
-     - +22.5 ps, +11.8 ps [figure]
-     - ``slack`` of ``auth_port_1250`` on the partition layout of commit
-       34f577f
+     - +28.9 ps, +11.0 ps
+     - sign-off of ``auth_port_1250`` on partition run 12
    * - partition, sign-off setup and hold, 888 ps
-     - +80.5 ps, +11.8 ps [figure]
-     - ``slack`` of ``auth_port`` on the same layout
-   * - top, sign-off worst setup at SS, 800 ps
-     - +17.2 ps (``u_port0/rsp_valid`` to a band clock gate) [figure]
-     - ``slack``, ``electrical`` and ``clocks`` of ``grebe_auth_1250`` on
-       the top of commit ae49e4a, all passed
-   * - top, sign-off worst hold at FF, 800 ps
-     - +0.48 ps (``rx1_bytes[3]`` into ``u_port1``) [figure]
-     - the same run
-   * - ``scan_en`` route to ``u_port3``, setup at SS against its bound
-     - +40.4 ps [figure]
-     - sign-off of ``grebe_auth_1250`` on the top of commit ae49e4a
+     - +116.9 ps, +11.0 ps
+     - sign-off of ``auth_port`` on partition run 12
+   * - top, sign-off worst setup at SS, both grades
+     - +19.3 ps (the ``scan_en`` route to the partitions)
+     - sign-off of ``grebe_auth`` and ``grebe_auth_1250`` on top run 24
+   * - top, worst ``core_clk`` path at SS, 800 ps
+     - +39.4 ps (``u_stats_arbiter`` queue), statistics bank
+       read-modify-write +44.0 ps
+     - sign-off of ``grebe_auth_1250`` on top run 24
+   * - top, sign-off worst hold at FF, both grades
+     - +7.5 ps
+     - the same runs
+   * - flat timing, setup at SS and hold at FF, 800 ps
+     - +25.6 ps (``u_port0``'s ``rx0_ready`` output path), +5.3 ps
+     - ``make flat-timing GRADE=1250`` on runs 12 and 24
+   * - flat timing, setup at SS and hold at FF, 888 ps
+     - +40.6 ps, +5.3 ps
+     - ``make flat-timing GRADE=1125`` on runs 12 and 24
    * - memory clock leads at SS
-     - 10.8 to 25.2 ps for five memories, ``u_power[2]`` on its leaf at
-       -4.6 ps [figure]
-     - ``make memory-report-auth_port`` on the layout of commit 289a33f
+     - -7.2 to +22.6 ps (partition floorplan, "Macro clock pins and hold")
+     - ``make memory-report-auth_port`` on partition run 12
    * - flat core skew at SS, TT and FF
-     - 57.2, 41.0 and 30.1 ps [figure]
-     - ``make flat-skew`` on the top of commit ae49e4a and the partition
-       of commit 34f577f
-
-No whole sign-off run of either 1.25 GHz configuration had been made when
-these figures were taken. The top's DRC, LVS and routing checks had not
-been run on the denser M8 grid.
+     - 53.3, 43.1 and 42.2 ps, every share of the skew budget met
+     - ``make flat-skew`` on runs 12 and 24
 
 .. include:: plan/constraints.rst
 
@@ -518,40 +521,46 @@ therefore adds the requirements' macro power to every macro instead of
 relying on the bank rate that the virus reaches.
 
 At the 1.25 GHz grade the limit and its shares are the same, while the
-power rises with the clock by about 11%, plus the leakage of the added
-SLVT cells. The grade's configurations take 2.78 mW for each 256x128 macro
-and 1.78 mW for each 256x64 macro. Scaled from release 1.1, the top's VDD
-drop of 1.889% would have reached about 2.10% of its 2.1% share, and both
-levels together about 2.8% of the 3% at 1.2 times. The top's grid
-therefore gained M8 copper first (top floorplan section, "Power grid and
-bumps"), because M8 carries each partition's current sideways to the bump
-columns. ``make ir-total GRADE=1250`` adds the two levels' drops from the
-grade's sign-off runs.
+power rises with the clock, and the grade's configurations take 2.78 mW
+for each 256x128 macro and 1.78 mW for each 256x64 macro. Scaled from
+release 1.1, the top's VDD drop of 1.889% would have reached about 2.10%
+of its 2.1% share, and both levels together about 2.8% of the 3% at
+1.2 times. The top's grid therefore gained M8 copper (top floorplan
+section, "Power grid and bumps"), because M8 carries each partition's
+current sideways to the bump columns. The top's sign-off of each grade
+counts each partition at the power of the partition's sign-off run of the
+same grade. Release 1.2 gives:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - 1.125 GHz grade
+     - 1.25 GHz grade
      - run
-   * - top, VDD drop at ``u_port0``, 1.25 GHz grade's macro power
-     - 1.895% on the release 1.1 grid, 1.633% with the denser M8 [figure]
-     - ``ir`` of ``grebe_auth_1250`` on top layouts at commit 548e584 and
-       before it, with the partition's power of release 1.1 (42.13 mW at
-       888 ps)
-   * - top, VSS drop, the same runs
-     - 1.729%, 1.493% [figure]
-     - the same
-   * - partition's own drop at the grade
-     - not yet run [figure]
-     - ``ir`` of ``auth_port_1250``
-   * - both levels at 1.2 times, per rail
-     - not yet run [figure]
-     - ``make ir-total GRADE=1250``
-
-Note that the top's figures above draw each partition at its release 1.1
-power, measured at 888 ps, so they understate the grade by the
-partition's rise with the clock.
+   * - power of one copy at the virus workload, TT
+     - 194.9 mW
+     - 215.4 mW
+     - sign-off of ``grebe_auth`` and ``grebe_auth_1250`` on top run 24
+   * - partition power at the virus workload, TT
+     - 42.2 mW
+     - 46.6 mW
+     - sign-off of ``auth_port`` and ``auth_port_1250`` on partition
+       run 12
+   * - top, VDD and VSS drop
+     - 1.634% (``u_port0``'s node at (173.9, 64.2) um), 1.495%
+     - 1.805%, 1.652%
+     - sign-off of ``grebe_auth`` and ``grebe_auth_1250`` on top run 24
+   * - partition's own drop, VDD and VSS
+     - 0.150%, 0.188%
+     - 0.166%, 0.208%
+     - sign-off of ``auth_port`` and ``auth_port_1250`` on partition
+       run 12
+   * - both levels at 1.2 times, VDD at ``u_port0`` and VSS at
+       ``u_port1`` (limit 3%)
+     - 2.140%, 2.019%
+     - 2.365%, 2.232%
+     - ``make ir-total`` at each grade on runs 12 and 24
 
 Scan and clock gating
 ---------------------

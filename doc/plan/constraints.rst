@@ -384,9 +384,10 @@ no multicycle path and no false path between registers of one clock.
        the file of the partition that CI placed, since a clean clone has
        no routed views. Release 1.1 typed the latency as a
        constant of 249 ps, while its partition had 282.7 ps, so the bound
-       was 33.7 ps looser than the rule. The first 800 ps partition views
-       give 248.7 ps [figure]. Flat timing checks the whole path to every
-       endpoint (run record "grebe_auth sign-off runs").
+       was 33.7 ps looser than the rule. Partition run 12's file gives
+       248.2 ps, so the bound is 639.8 ps, and top run 24 keeps +19.3 ps
+       on it at SS. Flat timing checks the whole path to every endpoint
+       (run record "grebe_auth sign-off runs").
    * - ``set_false_path -hold`` from ``scan_en``
      - ``func``
      - ``scan_en`` changes only while both clocks are stopped (interface,
@@ -453,7 +454,6 @@ the top, the partition had no Liberty yet, so paths into and out of it
 were not judged. No figure here rests on a placed or routed layout.
 
 The 1.25 GHz grade's files were read by the layout flows of both levels
-and by CI's early checks of both grades. Sign-off's ``slack``,
-``electrical`` and ``clocks`` checks read them on the partition layout of
-commit 34f577f and the top of commit ae49e4a, and passed [figure]. No
-whole sign-off run of the grade had been made at the time of writing.
+and by CI's early checks of both grades. The whole sign-off of
+``auth_port_1250`` on partition run 12 and of ``grebe_auth_1250`` on top
+run 24 read them and passed, ``sdc`` and ``slack`` included.

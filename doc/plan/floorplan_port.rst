@@ -360,9 +360,10 @@ DEF writes as ``FIXED``): on the nearest free run of sites in one row
 segment, clear of tap cells, macros, hard placement blockages and the
 other groups. Legalization then moves the logic around a group and never
 splits it. In release 1.1 the groups were only placed, and legalization
-could shift their cells apart. On the partition layouts of release 1.2
-every one of the 30 groups stands whole in one row, within 0.2 um of its
-grid point.
+could shift their cells apart. In partition run 12 the 30 groups (540
+cells, 1.46% of the placed instances) are fixed and each stands whole in
+one row (``make targets``). On run 11 each lay within 0.2 um of its grid
+point.
 
 The gates are marked dont-touch, so that repair leaves them as placed. The
 flops are not, because the clock tree builder stops on a dont-touch flop.
@@ -419,9 +420,45 @@ that the lead does not cover.
 
 ``make memory-report-auth_port`` lists each memory's clock arrival and
 lead at SS and FF with its setup slacks in and out and its hold at FF.
-On the layout of commit 289a33f, five of the six memories clock ahead as
-their slacks ask, with extracted leads of 10.8 to 25.2 ps, and
-``u_power[2]`` stays on its leaf at -4.6 ps [figure].
+On partition run 12 the earliest register is clocked at 287.1 ps at SS
+and 134.5 ps at FF, and a positive lead is a memory clock ahead of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - lead SS, FF (ps)
+     - setup in, out at SS (ps)
+     - hold in at FF (ps)
+   * - ``u_power[0]``
+     - +18.1, +8.2
+     - 152.8, 484.3
+     - 14.6
+   * - ``u_power[1]``
+     - -5.3, -4.8
+     - 96.2, 464.8
+     - 12.9
+   * - ``u_power[2]``
+     - -7.2, -5.6
+     - 126.5, 482.0
+     - 18.8
+   * - ``u_power[3]``
+     - +22.6, +7.3
+     - 173.0, 477.2
+     - 23.7
+   * - ``u_seqcnt``
+     - +10.4, +2.6
+     - 147.7, 125.8
+     - 18.0
+   * - ``u_window``
+     - +17.0, +10.5
+     - 144.5, 449.2
+     - 18.7
+
+``u_power[1]`` and ``u_power[2]`` clock after the earliest register,
+and every memory keeps at least 96 ps of setup and 12.9 ps of hold at its
+inputs. ``make flat-skew`` on runs 12 and 24 reads the memories' share at
+9.5 ps at SS, against 30 ps.
 
 Flow targets
 ~~~~~~~~~~~~

@@ -305,9 +305,10 @@ The groups are placed as fixed cells on legal sites, as in the partition.
 A soft placement blockage binds global placement alone, so a group may
 stand in one. While soft blockages counted as taken, the group under the
 soft blockage north of ``u_port3`` landed 103 um from its grid point, and
-every group now lands within 0.8 um of its point. On the top layout of commit ae49e4a the spares
-are 342 cells in 18 groups, 1.69% of the placed cells without fill, decap
-and tap cells [figure].
+every group now lands within 0.8 um of its point. In top run 24 the
+spares are 342 cells in 18 groups, 1.64% of its 20,826 placed cells
+without fill, decap and tap cells, and every group is fixed and whole
+(``make targets``).
 
 The cells are named as in the partition (``spare_NN_CELL_I``, tie nets
 ``spare_NN_low`` and ``spare_NN_high``), and a spare counts as unused while
@@ -371,11 +372,13 @@ midway between two columns. The technology LEF asks only 0.04 um between
 straps under 0.5 um wide, where wider ones need 1.0 um, so M8 takes
 0.48 um straps 0.08 um apart, which cover 86% of the layer. Release 1.1
 had M8's widest wire, 2.0 um straps 1.0 um apart, which covered two thirds
-of it. The 1.25 GHz grade needs the copper: at the grade's macro power,
-with the partition's power of release 1.1, the top's VDD drop at
-``u_port0`` fell from 1.895% to 1.633% (power section). The design rule
-deck's wide-metal spacing rules on M8 (M8.S.6 to M8.S.8) are broken by
-every stock grid and are not judged. The M7 landings on the partitions'
+of it. The 1.25 GHz grade needs the copper. At the grade's macro power,
+with the partition's power of release 1.1, the denser M8 took the top's
+VDD drop at ``u_port0`` from 1.895% to 1.633% on the layouts that chose
+the grid (run record "Speed grade 1.25 GHz"). Top run 24 reads 1.805% at
+the grade, with the partitions at their 800 ps power (power section). The
+design rule deck's wide-metal spacing rules on M8 (M8.S.6 to M8.S.8) are
+broken by every stock grid and are not judged. The M7 landings on the partitions'
 M6 straps did not change. The cut
 pitches keep the via arrays at the spacing that the design rules
 ask on V6 and V8. The banks get their own grid of M5 straps at 2.16 um
@@ -535,10 +538,39 @@ In run 12 of the run record, the top's registers are clocked from 442 to
 466 ps and the partition pins from 214 to 227 ps at the slow corner, and
 the banks 19 to 24 ps ahead of the earliest register.
 
-On the top layout of commit ae49e4a, ``make flat-skew`` reads the
-partition pins 10.2, 3.6 and 6.6 ps apart at SS, TT and FF (20.8, 12.6 and
-8.0 ps in release 1.1's top run 22), and the top's registers 17.7, 12.2
-and 8.8 ps outside the partitions' window [figure].
+The chains aim each pin 12 ps (SS) and 4 ps (FF) later than the tree's
+estimate (``PORT_CLOCK_OFFSET``), because sign-off's extraction puts the pins 12 to 40 ps earlier
+at SS. An aim of 25 and 10 ps left the top's registers 24.6 ps outside the
+partitions' window at SS, over their 20 ps share (run record "Speed grade
+1.25 GHz"). On runs 12 and 24, ``make flat-skew`` reads the core skew at
+53.3, 43.1 and 42.2 ps at SS, TT and FF, and every share is met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share (budget)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - memories ahead (30 ps)
+     - 9.5
+     - 12.4
+     - 10.1
+   * - registers inside a partition (25 ps)
+     - 13.0
+     - 12.0
+     - 11.4
+   * - partition pins apart (20 ps)
+     - 14.3
+     - 12.2
+     - 10.7
+   * - top registers outside the partitions' window (20 ps)
+     - 15.7
+     - 6.1
+     - 10.0
+
+Release 1.1's top run 22 had the partition pins 20.8, 12.6 and 8.0 ps
+apart.
 
 Scan enable feed
 ~~~~~~~~~~~~~~~~
@@ -559,6 +591,6 @@ splits each partition pitch into two spans. The chain has a stop over
 each partition's pin, and a ``BUFx4`` SLVT tap buffer
 (``SCAN_FEED_TAP_BUFFER``) at each stop but the last drives its pin down
 the channel. With release 1.1's views the route to ``u_port3`` fell to
-389.2 ps at SS in sign-off. The 800 ps partition views give the route
-34 ps more room, and the path keeps +40.4 ps on the top of commit ae49e4a
-[figure].
+389.2 ps at SS in sign-off. Partition run 12's memory clock latency of
+248.2 ps sets the bound at 639.8 ps, and the path keeps +19.3 ps at SS in
+the sign-off of top run 24, in both grades.
