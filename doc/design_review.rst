@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and reported each fault with its failing case. A second review
+The plan was reviewed before design work from the requirements and the
+plan alone, by working concrete cases through it, and each fault was
+reported with its failing case. A second review
 of the plan added the cases R2-1 to R2-5, design work the cases D-1 to
 D-3, a reading of the signed-off hand-off the cases H-1 to H-6, the
 engineering change of release 1.1 the cases E-1 and E-2, and a review of
@@ -357,9 +357,10 @@ by their plusargs (see the verification section of the specification).
      - The carry loop, the digit step and the replay commit get no added
        stage. They close at 800 ps by cell choice, sizing and placement.
        The release 1.1 layouts were timed at 800 ps before any change.
-     - bench (locked) at 800 ps: ``verdict_cycles`` goal of 28, 20
-       recorded in the SIGNOFF PASS of ``auth_port_1250`` on partition
-       run 12 and ``grebe_auth_1250`` on top run 24; run: release 1.1
+     - bench (locked) at 800 ps: the goal of at most 28 cycles from the
+       last beat to the verdict, worst 27 cycles over all runs, in the
+       SIGNOFF PASS of ``auth_port_1250`` on partition run 12 and
+       ``grebe_auth_1250`` on top run 24; run: release 1.1
        layouts timed at 800 ps (run record "Speed grade 1.25 GHz")
    * - G-3
      - A fixed memory clock lead of 50 ps buys little hold, since a 47 ps

@@ -1455,8 +1455,10 @@ release 1.1's runs were found there and were not run again on release
 
 * Release 1.2's figures come from partition run 12 and top run 24, whose
   whole sign-off with ``--record`` passed in all four configurations (see
-  Speed grades). No ``make handoff`` run on these layouts is recorded in
-  the run records.
+  Speed grades). ``make handoff`` ran on these layouts (run record
+  "Release 1.2"): it wrote the eight SDC files of both levels, modes and
+  grades and read each back alone with the fast libraries, with no
+  warning but the one that its level and mode expect.
 * In release 1.1 the partitions' clock pins spread 20.8 ps at SS, 0.8 ps
   over the specification's 20 ps share, with ``u_port1``'s pin 12.3 to
   20.8 ps after the other three. Release 1.2 chooses the four pins' chains
