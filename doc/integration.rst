@@ -144,8 +144,14 @@ cells name no library, and each file is read back alone in a session with
 the fast libraries only, which must report no error and no warning but
 one. That warning notes that tied pins of a partition's view may switch
 as one, and it names the partitions' ``scan_en`` pins in the functional
-file, and their ``scan_en`` and ``core_rst_n`` pins in the shift file. The
-file therefore reads without the sign-off command's own SDC procedures.
+file, and their ``scan_en`` and ``core_rst_n`` pins in the shift file.
+In shift mode ``test_mode`` is 1, and the top ORs it into each
+partition's core reset, so those reset pins are held inactive as the
+interface specifies. The read-back passes each mode's warning only word
+for word, so a warning with another list of pins, such as one naming
+``core_rst_n`` in the functional file, fails it (``make
+handoff-sdc-bad``). The file reads without the sign-off command's own SDC
+procedures.
 The functional file holds ``scan_en`` at 0 by case analysis, as sign-off
 times that mode.
 
