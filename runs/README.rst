@@ -310,3 +310,12 @@ run.
      - not read
      - 0
      - 2,735.2 um2 of top cells
+   * - "Release 1.2", ``make signoff`` on a clean clone of 5db823d
+     - as partition run 12 and top run 24
+     - GDS of both levels, SIGNOFF PASS in all four configurations, every own check at both grades
+     - +116.9 and +28.9 partition, +19.3 top (sign-off, 888 and 800 ps)
+     - 0
+     - +11.0 partition, +7.5 top (sign-off)
+     - not read
+     - 0, 0
+     - DEFs equal to runs 12 and 24
