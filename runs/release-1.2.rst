@@ -91,13 +91,13 @@ on the release 1.2 layouts, with ``--only drc --seed N`` on the
      - PASS, 390,129 markers in 18 stock rules
    * - seed 3
      - PASS, 27,617 markers in 12 stock rules
-     - TOP3
+     - PASS, 386,014 markers in 18 stock rules
    * - seed 4
      - PASS, 25,562 markers in 12 stock rules
-     - TOP4
+     - PASS, 387,600 markers in 18 stock rules
    * - seed 5
      - PASS, 25,773 markers in 12 stock rules
-     - TOP5
+     - PASS, 386,119 markers in 18 stock rules
 
 The markers lie in rules that stock blocks break too, which sign-off does
 not judge. At the top the new M8 straps add markers of M8.S.6 and M8.S.8
