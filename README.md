@@ -22,13 +22,17 @@ signed off at both grades: the sign-off configurations `auth_port` and
 `grebe_auth_1250` the 1.25 GHz limits. The release 1.1 engineering change
 is folded into `rtl/` (commit 156a9a6), which is the RTL of both grades; no
 RTL change was needed for speed. The base layouts are partition run 12 and
-top run 24, built by the flows of commit RELEASE. All four configurations
+top run 24, built by the flows of the release commit, 5db823d. All four configurations
 gave SIGNOFF PASS in whole sign-off runs recorded in `runs/signoff.csv`,
 and every own check passed at both grades. `signoff/pending` is empty.
 `make signoff` on a clean clone of the release commit rebuilt both levels
 with DEFs equal byte for byte to runs 12 and 24 and gave SIGNOFF PASS in
-all four configurations (run record "Release 1.2"). Releases 1.1 and 1.0
-still rebuild from their commits, 76fa2f2 and 3695c02.
+all four configurations and every own check at both grades, in 2 hours
+on a loaded machine (run record "Release 1.2"). `signoff run --release`
+passed in all four configurations, and the five DRC draws of each level
+passed. Releases 1.1 and 1.0 still rebuild from their commits, 76fa2f2
+and 3695c02. Commits after 5db823d change only documents, run records and
+pictures.
 
 | target | specification | 1.125 GHz grade (888 ps) | 1.25 GHz grade (800 ps) | run |
 |---|---|---|---|---|
