@@ -18,7 +18,21 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	@echo "patches applied in $(ECO_SRC): $(or $(strip $(ECO_PATCHES)),none)"
 	@touch $@
 
-eco-sources: $(ECO_SRC)/applied
+# Write the change's design file at the 1.25 GHz grade
+# It is the change's own file with the core clock of the grade's design
+# file, so that sign-off at that grade runs the bench at 800 ps on the
+# patched copy.
+ECO_DESIGN_1250 := $(ECO_DIR)/grebe_auth_eco_1250.json
+
+$(ECO_DESIGN_1250): designs/grebe_auth_eco.json designs/grebe_auth_1250.json
+	@mkdir -p $(ECO_DIR)
+	@python3 -c 'import json, sys; change = json.load(open(sys.argv[1])); grade = json.load(open(sys.argv[2])); \
+	  assert [clock["port"] for clock in change["clocks"]] == [clock["port"] for clock in grade["clocks"]], "the clocks differ"; \
+	  change["clocks"] = grade["clocks"]; json.dump(change, open(sys.argv[3], "w"), indent=2)' $^ $@.new
+	@mv $@.new $@
+	@echo "wrote $@ with the core clock of designs/grebe_auth_1250.json"
+
+eco-sources: $(ECO_SRC)/applied $(ECO_DESIGN_1250)
 
 .PHONY: eco-always eco-sources
 
@@ -68,16 +82,18 @@ include eco/bench.mk
 # The stage runs twice from ECO_CHECK_START, with the empty change and with
 # a test change that moves one spare input to another tie, each in a
 # folder of its own under ECO_CHECK_DIR. A copy of the change's sign-off
-# configuration then reads each result. The test change must pass the
-# frozen check with two nets rerouted. The empty change must give the
-# base's DEF byte for byte, which the frozen check refuses to take as a
-# change of its own start, so its figures are printed but not judged.
+# configuration at each grade then reads each result. The test change must
+# pass the frozen check at both grades with two nets rerouted. The empty
+# change must give the base's DEF byte for byte, which the frozen check
+# refuses to take as a change of its own start, so its figures are printed
+# but not judged.
 ECO_CHECK_DIR ?= $(abspath $(BUILD))/eco_check
 ECO_CHECK_START ?= $(TOP_RESULTS)
 ECO_CHECK_CASES := noop:$(CURDIR)/eco/change.tcl:0 retie:$(CURDIR)/eco/retie_check.tcl:2
+ECO_CHECK_CONFIGS := grebe_auth_eco grebe_auth_eco_1250
 
 .PHONY: eco-check
-eco-check:
+eco-check: eco-sources
 	@test -f $(ECO_CHECK_START)/6_final.def || { echo "no routed base in $(ECO_CHECK_START)"; exit 1; }
 	@status=0; \
 	for case in $(ECO_CHECK_CASES); do \
@@ -86,19 +102,25 @@ eco-check:
 	  echo "eco-check: $$name from $$change in $$work"; \
 	  $(MAKE) --no-print-directory eco-layout ECO_WORK=$$work ECO_START=$(ECO_CHECK_START) ECO_CHANGE=$$change \
 	    || { echo "eco-check: the stage failed on $$name"; status=1; continue; }; \
-	  config=$(ECO_CHECK_DIR)/grebe_auth_eco_$$name.toml; \
-	  sed -e "s|^start = .*|start = \"$(ECO_CHECK_START)/6_final.def\"|" \
-	    -e "s|^def = .*|def = \"$$work/results/6_final.def\"|" -e "s|^gds = \"build/grebe_auth_eco/.*|gds = \"$$work/results/6_final.gds\"|" \
-	    signoff/grebe_auth_eco.toml > $$config; \
-	  $(SIGNOFF) run $$config --only frozen -v --out $(ECO_CHECK_DIR)/signoff_$$name > $(ECO_CHECK_DIR)/signoff_$$name.log 2>&1; \
-	  code=$$?; grep -E 'frozen|figures|SIGNOFF' $(ECO_CHECK_DIR)/signoff_$$name.log; \
 	  rerouted=$$(grep -c . $$work/results/eco_nets.txt); \
 	  if [ "$$nets" -eq 0 ]; then \
 	    if [ "$$rerouted" -eq 0 ] && cmp -s $(ECO_CHECK_START)/6_final.def $$work/results/6_final.def; then \
 	      echo "eco-check: $$name passed, its DEF is the base's byte for byte"; \
 	    else echo "eco-check: $$name failed ($$rerouted nets touched, or its DEF differs from the base's)"; status=1; fi; \
-	  elif [ $$code -ne 0 ] || ! grep -q '^PASS  frozen' $(ECO_CHECK_DIR)/signoff_$$name.log || [ "$$rerouted" != "$$nets" ]; then \
-	    echo "eco-check: $$name failed (exit $$code, $$rerouted nets touched, $$nets expected)"; status=1; \
-	  else echo "eco-check: $$name passed, $$rerouted nets touched"; fi; \
+	  fi; \
+	  for base in $(ECO_CHECK_CONFIGS); do \
+	    config=$(ECO_CHECK_DIR)/$${base}_$$name.toml; \
+	    out=$(ECO_CHECK_DIR)/signoff_$${base}_$$name; \
+	    sed -e "s|^start = .*|start = \"$(ECO_CHECK_START)/6_final.def\"|" \
+	      -e "s|^def = .*|def = \"$$work/results/6_final.def\"|" -e "s|^gds = \"build/grebe_auth_eco/.*|gds = \"$$work/results/6_final.gds\"|" \
+	      signoff/$$base.toml > $$config; \
+	    echo "eco-check: $$name, frozen check of $$base"; \
+	    $(SIGNOFF) run $$config --only frozen -v --out $$out > $$out.log 2>&1; \
+	    code=$$?; grep -E 'frozen|figures|SIGNOFF' $$out.log; \
+	    if [ "$$nets" -eq 0 ]; then continue; fi; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS  frozen' $$out.log || [ "$$rerouted" != "$$nets" ]; then \
+	      echo "eco-check: $$name failed in $$base (exit $$code, $$rerouted nets touched, $$nets expected)"; status=1; \
+	    else echo "eco-check: $$name passed in $$base, $$rerouted nets touched"; fi; \
+	  done; \
 	done; \
 	exit $$status

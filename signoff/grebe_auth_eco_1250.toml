@@ -1,0 +1,98 @@
+# grebe_auth at the 1.25 GHz grade after an engineering change, on the same layout as grebe_auth_eco.toml
+include = ["signoff/grebe_auth_1250.limits.toml", "signoff/grebe_auth.sources.toml"]
+# make eco-sources writes the design file: the change's own, with the 800 ps core clock
+design = "build/eco/grebe_auth_eco_1250.json"
+
+[vars]
+port_views = "build/auth_port/results"
+
+[files]
+synth = "build/synth/grebe_auth_eco/synth.v"
+def = "build/grebe_auth_eco/results/6_final.def"
+gds = "build/grebe_auth_eco/results/6_final.gds"
+
+# The change is drawn on the routed base top in metal alone, on spare cells
+[frozen]
+start = "build/grebe_auth/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "a change after the base layers are frozen is drawn in metal alone, on the spare cells, and leaves every cell of the base in its place"
+
+# Metal-only: the base's cells stay as they are, and few nets change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "auth_port"
+lef = "$port_views/auth_port.lef"
+gds = "build/auth_port/results/6_final.gds"
+lib = { slow = "$port_views/auth_port_slow.lib", typical = "$port_views/auth_port_typical.lib", fast = "$port_views/auth_port_fast.lib" }
+report = "build/signoff/auth_port_1250/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grebe_auth_1250.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grebe_auth.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst*", "ahb_prot*", "ahb_mastlock", "ahb_trans[0]"]
+reason = "the register slave ignores burst type, protection and lock, as the interface specifies, and takes a transfer on ahb_trans[1] alone, since BUSY is answered as IDLE; these AHB-Lite inputs reach no logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.request", "u_cdc_handshake.acknowledge", "u_install_engine.busy", "u_cdc_handshake.core_in_reset"]
+reason = "the handshake's request and acknowledge, the install engine's busy flag and the core reset's status bit, each a single register into a two-flop sync_2ff of the other clock (specification, top, crossing protocol)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2"]
+reason = "the fabric reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.g_key[*].key_stored", "u_ahb_slave.access_port", "u_ahb_slave.access_index", "u_ahb_slave.access_kind"]
+reason = "command words that the fabric side holds while its request is high; the core side takes them only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.response_hold"]
+reason = "response words that the core side holds until the request falls; the fabric side captures them only once the synchronized acknowledge is high"
