@@ -6,6 +6,12 @@ synth = "build/synth/auth_port/synth.v"
 def = "build/auth_port/results/6_final.def"
 gds = "build/auth_port/results/6_final.gds"
 
+[power]
+# Traffic phase of test=workload only: the bench's "installs took" line to its
+# "traffic done" line, each cycle times the period (cycles 4130 and 8234 at 888 ps)
+from_ns = 3667.4
+to_ns = 7311.8
+
 [[macro]]
 name = "fakeram_256x128"
 

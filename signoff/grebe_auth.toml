@@ -9,6 +9,12 @@ synth = "build/synth/grebe_auth/synth.v"
 def = "build/grebe_auth/results/6_final.def"
 gds = "build/grebe_auth/results/6_final.gds"
 
+[power]
+# Traffic phase of test=workload only: the bench's "installs took" line to its
+# "traffic done" line, each cycle times the period (cycles 4130 and 8234 at 888 ps)
+from_ns = 3667.4
+to_ns = 7311.8
+
 [[macro]]
 name = "fakeram_256x128"
 

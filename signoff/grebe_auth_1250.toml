@@ -10,6 +10,12 @@ synth = "build/synth/grebe_auth/synth.v"
 def = "build/grebe_auth/results/6_final.def"
 gds = "build/grebe_auth/results/6_final.gds"
 
+[power]
+# Traffic phase of test=workload only: the bench's "installs took" line to its
+# "traffic done" line, each cycle times the period (cycles 4299 and 8409 at 800 ps)
+from_ns = 3439.2
+to_ns = 6727.2
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -10,6 +10,12 @@ synth = "build/synth/grebe_auth_eco/synth.v"
 def = "build/grebe_auth_eco/results/6_final.def"
 gds = "build/grebe_auth_eco/results/6_final.gds"
 
+[power]
+# Traffic phase of test=workload only: the bench's "installs took" line to its
+# "traffic done" line, each cycle times the period (cycles 4130 and 8234 at 888 ps)
+from_ns = 3667.4
+to_ns = 7311.8
+
 # The change is drawn on the routed base top in metal alone, on spare cells
 [frozen]
 start = "build/grebe_auth/results/6_final.def"
