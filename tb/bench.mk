@@ -70,4 +70,14 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	printf 'total run time %.1f s\n' $$(echo "$$end - $$start" | bc) | tee -a $(BENCH_DIR)/summary.txt; \
 	exit $$status
 
-.PHONY: model-check bench bench-build
+# Gated SRAM wrapper unit bench, then the same bench on broken copies of
+# the wrappers, each of which must fail it
+SRAM_GATE_RUN := SRAM_GATE_BUILD=$(abspath $(BUILD))/unit/sram_gate THREADS=$(BENCH_THREADS) tb/unit/run_sram_gate.sh
+
+unit-sram-gate:
+	$(SRAM_GATE_RUN)
+
+unit-sram-gate-bad:
+	$(SRAM_GATE_RUN) bad
+
+.PHONY: model-check bench bench-build unit-sram-gate unit-sram-gate-bad

@@ -480,3 +480,17 @@ ignored. They were not run again. On the narrow bus, five faults in
 first beat, the beats shifted in from the left, a count response of three
 beats, the count word taken 16 bits off, and ones shifted in behind the
 count beats.
+
+``tb/unit/sram_gate_tb.sv`` drives a gated ``sram_256x128``, an
+``sram_256x64`` and a free-running ``sram_256x128`` (``GATED = 0``, as in
+the top's statistics banks) with random reads and writes, idle cycles,
+back-to-back accesses, single accesses after up to 300 idle cycles and
+``scan_en`` pulses, against a reference array. It checks the read data in
+the cycle after each read, every write in the macro's array, exactly one
+rising edge on a gated macro's clock pin in each cycle with ``ce`` and
+none in any other, and that no macro enable is active and no word changes
+in shift. ``make unit-sram-gate`` runs it at four seeds, and ``make
+unit-sram-gate-bad`` passes only if the bench fails on each of five broken
+copies of the wrappers (a gate enable of ``ce && we``, of ``ce && !we``,
+one cycle late or always on, and a macro enable that ignores ``scan_en``)
+and on a run too short for its coverage check.
