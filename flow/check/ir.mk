@@ -87,3 +87,6 @@ ir-total-bad:
 	@echo "ir total stopped on every broken input"
 
 .PHONY: ir-total ir-total-bad
+
+# Power by unit, memory enable duty, leakage and hold buffers by class
+include flow/check/power.mk
