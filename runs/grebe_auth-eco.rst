@@ -188,3 +188,77 @@ What was not checked
   equivalence checks prove the result equal to the patched RTL.
 * The DRC deck ran on one draw of 195 of the 975 windows, and its report
   does not name them.
+
+The stage check at the 1.25 GHz grade
+-------------------------------------
+
+Release 1.2 signs off one layout at both grades, so a change needs a
+sign-off configuration at each. ``signoff/grebe_auth_eco_1250.toml`` is
+``grebe_auth_eco.toml`` with what ``grebe_auth_1250.toml`` changes: the
+grade's limits, ``constraints/grebe_auth_1250.func.sdc`` in functional
+mode and the partition's 800 ps sign-off report. Its design file is
+written by ``make eco-sources`` into ``build/eco/grebe_auth_eco_1250.json``:
+the change's own design file with the core clock of
+``designs/grebe_auth_1250.json``, so that the bench runs at 800 ps on the
+patched copy. ``signoff validate`` accepts the configuration. The rule
+that writes the design file stops with "the clocks differ" when the
+grade's file lists other clocks. Its command, run once by hand on a copy
+of the grade's file without the fabric clock, stopped so.
+
+``make eco-check`` now reads each result with both configurations. It ran
+on a clone of f0588ff whose build folder held copies of top run 24 and
+partition run 12, in 2 min 36 s. The test change moved input A of
+``spare_12_NAND2x1_0`` to ``spare_12_high``::
+
+   eco-check: retie, frozen check of grebe_auth_eco
+   PASS  frozen       5 of 5 items passed, 45 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+   SIGNOFF PARTIAL grebe_auth_eco_retie (not signed off): 1 passed; not run: lock, design, ...
+   eco-check: retie passed in grebe_auth_eco, 2 nets touched
+   eco-check: retie, frozen check of grebe_auth_eco_1250
+   PASS  frozen       5 of 5 items passed, 46 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+   SIGNOFF PARTIAL grebe_auth_eco_1250_retie (not signed off): 1 passed; not run: lock, design, ...
+   eco-check: retie passed in grebe_auth_eco_1250, 2 nets touched
+
+The empty change gave run 24's DEF byte for byte, and its frozen check
+ended at both grades as the check expects (``ERROR frozen ... frozen.start
+is the final layout itself``, ``SIGNOFF FAIL``).
+
+``make eco-check`` runs only the frozen group, which compares layouts and
+reads alike at both grades. To see the grade's own inputs at work, the
+test change's copy of the 1.25 GHz configuration was also run with
+``--only slack`` and with ``--only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of the test change
+     - 1.125 GHz configuration
+     - 1.25 GHz configuration
+   * - frozen (ports, pins, pin order, outline, base layers)
+     - pass, 5 of 5
+     - pass, 5 of 5
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 2
+     - 2
+   * - slack, setup at SS and hold at FF (ps)
+     - not run
+     - +19.3, +7.5 (42 of 42 items), as run 24
+   * - design, bench
+     - not run
+     - pass, 14 and 16 items, every run at ``period_ns=0.8``, 80 Gb/s a port
+
+What was not checked:
+
+* No whole sign-off of either change configuration was run, since release
+  1.2 has no change. The lock check is not applicable in a clone without
+  ``../shared/lock``.
+* ``grebe_auth_eco.toml`` names no partition report, so sign-off takes the
+  partition's run from ``build/signoff`` by its name, which is the
+  1.125 GHz run. The 1.25 GHz configuration must name the 800 ps run, as
+  ``grebe_auth_1250.toml`` does. The power check, which reads it, was not
+  run in either configuration.
