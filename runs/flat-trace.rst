@@ -120,7 +120,10 @@ reads about half the spread more margin at an output than the
 specification's budget gives, and the flat tool about half the spread
 less. The release layouts show the same gap: on top run 24 at 800 ps
 sign-off gives ``rx2_ready`` +69.7 ps and the flat tool's top alone +9.1
-ps.
+ps. The flat design's worst setup is an output too, timed by the same
+rule against the reference register of the whole hierarchy: ``rx0_ready``
+at +13.2 ps on layout 14, and ``rx2_ready`` at +25.6 ps on runs 12 and 24,
+which is release 1.2's flat setup figure at 800 ps.
 
 If you read a negative top-alone or flat line at an output port, look up
 that endpoint in sign-off's ``timing/func/SS/sta.tsv`` before you treat it
