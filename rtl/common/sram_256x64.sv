@@ -17,8 +17,21 @@ module sram_256x64 (
     assign enable = ce && !scan_en;
     assign write = we && !scan_en;
 
+    // Clock the macro only in cycles with an access
+    // The gate takes ce alone and never scan_en, so that the scan enable does
+    // not time against the gate's early clock. The macro's own enable is held
+    // off in shift instead.
+    logic macro_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (ce),
+        .test_enable (1'b0),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (addr),

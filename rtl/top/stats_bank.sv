@@ -80,7 +80,10 @@ module stats_bank (
     assign ram_addr = second_valid ? second_addr : first_addr;
     assign ram_wdata = second_valid ? {frames_next, octets_next} : 128'd0;
 
-    sram_256x128 u_sram (
+    // Keep the bank's clock free, since the virus accesses it on every cycle
+    sram_256x128 #(
+        .GATED (1'b0)
+    ) u_sram (
         .clk     (clk),
         .scan_en (scan_en),
         .ce      (ram_ce),
