@@ -1,8 +1,9 @@
 # auth_port clock arrival procedures
 
 # Read the register clock arrivals, slow late and fast early
-# Memories and clock gates are no sinks of the register tree, and the spare
-# flops, whose clock pins are tied low, have no arrival.
+# Memories and clock gates, the memories' own gates among them, are no sinks
+# of the register tree, and the spare flops, whose clock pins are tied low,
+# have no arrival.
 proc register_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -37,6 +38,29 @@ proc net_driver { net } {
   return ""
 }
 
+# Return the clock gate that drives a macro's clock pin
+proc memory_gate { macro } {
+  set driver [net_driver [[$macro findITerm clk] getNet]]
+  if { $driver eq "" || [[$driver getMTerm] getName] ne "GCLK" } {
+    utl::error FLW 963 "The clock pin of [$macro getName] is not driven by a clock gate."
+  }
+  return [$driver getInst]
+}
+
+# Tell whether an instance is a clock gate that drives a macro
+proc is_memory_gate { inst } {
+  set output [$inst findITerm GCLK]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Describe a tap for a memory buffer
 # A level is its net, the place of the sink that leads on towards the
 # memory, and every other sink's input pin with its arrival, none of which
@@ -46,7 +70,7 @@ proc tap_level { net sink } {
   set inputs {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && ![string match memory_clock_buf_* [[$iterm getInst] getName]] \
-      && ![[[$iterm getInst] getMaster] isBlock] } {
+      && ![[[$iterm getInst] getMaster] isBlock] && ![is_memory_gate [$iterm getInst]] } {
       set input "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       lappend inputs [list $input [get_property [get_pins $input] arrival_max_rise]]
     }
@@ -144,7 +168,9 @@ proc worst_path_slack { args } {
 
 # Read a memory's path slacks
 # Returns the setup slack into its inputs and out of its read data at the
-# slow corner, and the hold slack into its inputs at the fast corner.
+# slow corner, and the hold slack into its inputs at the fast corner. The
+# enable of the memory's clock gate counts as an input, since it loses the
+# same lead.
 proc memory_slacks { name } {
   set cell [get_cells $name]
   set inputs {}
@@ -153,6 +179,8 @@ proc memory_slacks { name } {
       lappend inputs $pin
     }
   }
+  set gate [memory_gate [[ord::get_db_block] findInst $name]]
+  lappend inputs [get_pins "[$gate getName]/ENA"]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   return [list \
     [worst_path_slack -corner slow -path_delay max -to $inputs] \

@@ -50,6 +50,15 @@ export MACRO_PLACE_HALO    = 1.5 2.0
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 2.0
 
+# Memory clock gates are swapped and fixed beside their macros once the taps
+# stand. ICGx5 SLVT has the shortest lead from its clock to the macro's
+# (42.3 ps at SS and 800 ps, against 82.5 ps for the synthesized ICGx2 LVT
+# and 45.6 ps for ICGx4 SLVT), so its clock can tap latest. The power
+# macros' combinational enable then keeps about +60 ps of setup slack at
+# the gate, against +9 ps with ICGx2 LVT.
+export POST_TAPCELL_TCL = $(PORT_FLOW_DIR)/memory_gates.tcl
+export MEMORY_GATE_CELL = ICGx5_ASAP7_75t_SL
+
 # Power grid
 export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
 

@@ -4,6 +4,33 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
+# Take the tree builder's buffers out from under each memory gate
+# The tree builder buffers a gated clock net like any other, but the gate
+# stands beside its macro's clock pin and drives that pin alone, so a
+# buffer there only adds delay between gate and macro.
+set macros [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
+  expr { [[$inst getMaster] isBlock] ? $inst : "" }
+}] ""]
+foreach inst $macros {
+  set net [[$inst findITerm clk] getNet]
+  set driver [net_driver $net]
+  while { $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    puts "Memory clocks: [$buffer getName] taken out from under the gate of [$inst getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+    set driver [net_driver $net]
+  }
+}
+
 # Time the memory clocks on routed wires
 # The placement estimate misread the memory leads by up to 30 ps against
 # the extracted layout, while a global route read them within 5 ps. Every
@@ -39,9 +66,9 @@ proc is_blocked { blocked x y } {
   return 0
 }
 
-# Put a memory back on its leaf and remove its buffer
-# Where no try keeps within the skew budget, the memory stays balanced with
-# the registers, and delay cells meet its hold.
+# Put a memory's gate back on its leaf and remove its buffer
+# Where no try keeps within the skew budget, the gate stays where the tree
+# hung it, and delay cells meet the memory's hold.
 proc keep_on_leaf { pin buffer leaf } {
   set net [[$buffer findITerm Y] getNet]
   $pin disconnect
@@ -51,13 +78,17 @@ proc keep_on_leaf { pin buffer leaf } {
 }
 
 # Move each memory along its own branch of the tree
-# The tree was built with the memories among its sinks, so each one hangs
-# on a leaf near its pin, balanced with the registers. Its setup slacks in
-# and out give the lead that it should have. A buffer of its own, fed from
-# the leaf's parent or a level further up and placed beside the branch,
-# beside the pin or half way, clocks it earlier, and one fed from the leaf
-# itself clocks it later. Every level, size and place is tried and timed,
-# and the memory stays on its leaf unless a try comes 2 ps nearer its lead.
+# Each macro is clocked through its own gate, fixed beside its clock pin,
+# and the tree was built with the gates among its sinks, so each gate hangs
+# on a leaf near its macro. The macro's clock pin stays on its gate, and the
+# gate's clock pin is what moves. The lead is still read at the macro's
+# clock pin, so it counts the gate's own delay. The memory's setup slacks in
+# (the gate's enable among them) and out give the lead that it should have.
+# A buffer of its own, fed from the leaf's parent or a level further up and
+# placed beside the branch, beside the gate or half way, clocks it earlier,
+# and one fed from the leaf itself clocks it later. Every level, size and
+# place is tried and timed, and the gate stays on its leaf unless a try
+# comes 2 ps nearer its lead.
 lassign $::env(MEMORY_CLOCK_LEAD) lead_min lead_max
 set margin $::env(MEMORY_CLOCK_SETUP_MARGIN)
 set fast_earliest [lindex [arrival_range $arrivals 1] 0]
@@ -70,11 +101,13 @@ foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  set pin [$inst findITerm clk]
+  set gate [memory_gate $inst]
+  set pin [$gate findITerm CLK]
   set leaf [$pin getNet]
   set name "[$inst getName]/clk"
   lappend memory_names $name
   lassign [$pin getAvgXY] found pin_x pin_y
+  puts "Memory clocks: $name through [$gate getName] ([[$gate getMaster] getName]), its clock on [$leaf getName]"
   set box [$inst getBBox]
   set outside [expr { $pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - 3 * $dbu : $pin_x + 3 * $dbu }]
 

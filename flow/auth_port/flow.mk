@@ -52,7 +52,8 @@ AUTH_PORT_INPUTS_2_1_floorplan         = $(call auth_port_sections,Common|Floorp
   cat $(AUTH_PORT_FLOW)/floorplan.tcl $(AUTH_PORT_COMMON)/scan_swap.tcl
 AUTH_PORT_INPUTS_2_2_floorplan_macro   = $(call auth_port_sections,Common|Macros); \
   cat $(AUTH_PORT_FLOW)/macro_place.tcl
-AUTH_PORT_INPUTS_2_3_floorplan_tapcell = $(call auth_port_sections,Common|Taps)
+AUTH_PORT_INPUTS_2_3_floorplan_tapcell = $(call auth_port_sections,Common|Taps); \
+  cat $(AUTH_PORT_FLOW)/memory_gates.tcl
 AUTH_PORT_INPUTS_2_4_floorplan_pdn     = $(call auth_port_sections,Common|Power grid); \
   cat $(AUTH_PORT_FLOW)/pdn.tcl
 AUTH_PORT_INPUTS_3_1_place_gp_skip_io  = $(call auth_port_sections,Common|Placement); \
