@@ -319,3 +319,39 @@ run.
      - not read
      - 0, 0
      - DEFs equal to runs 12 and 24
+   * - "Power recovery baseline", ``auth_port`` in the traffic window
+     - as partition run 12
+     - sign-off power, IR and LVS at 888 ps (PARTIAL): 49.86 mW, drop 0.191%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 12
+   * - "Power recovery baseline", ``auth_port_1250`` in the traffic window
+     - as partition run 12
+     - sign-off power, IR and LVS at 800 ps (PARTIAL): 55.33 mW, drop 0.212%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 12
+   * - "Power recovery baseline", ``grebe_auth`` in the traffic window
+     - as top run 24, partitions at their windowed power
+     - sign-off power and IR at 888 ps (PARTIAL): 226.49 mW, drop 1.927%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 24
+   * - "Power recovery baseline", ``grebe_auth_1250`` in the traffic window
+     - as top run 24, partitions at their windowed power
+     - sign-off power and IR at 800 ps (FAIL): 251.24 mW, drop 2.139% over the top's 2.1% share
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 24

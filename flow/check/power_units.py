@@ -38,7 +38,7 @@ TOP_UNITS = [
     (r"^u_(core|fabric)_reset_sync\.", "reset synchronizers"),
     (r"^port_buf_", "port buffers"),
 ]
-SHARED_UNITS = [
+COMMON_UNITS = [
     (r"^(clkbuf_|memory_clock_buf_|u_port\d+_clock_buf_)", "clock tree"),
     (r"^spare_", "spare cells"),
     (r"^scan_en_chain", "scan enable tree"),
@@ -426,6 +426,9 @@ def main():
         if "report" in macro:
             partition_report = read_report(root / macro["report"])
             partition_mw = partition_report["figures"]["power_mw"]
+            if abs(partition_report["figures"]["workload_ns"] - figures["workload_ns"]) > 0.01:
+                raise CheckError(f"{macro['report']} averages {partition_report['figures']['workload_ns']} ns "
+                                 f"and this run {figures['workload_ns']} ns")
             say(f"power units: partition {macro['name']} at {partition_mw:.3f} mW from {macro['report']}, "
                 f"window of {partition_report['figures']['workload_ns']} ns")
             for name, (cell, *_) in rows.items():
@@ -436,7 +439,7 @@ def main():
             added[name] = macro_rate[cell]
 
     # Units by name, then by connection
-    rules = (PORT_UNITS if args.level == "auth_port" else TOP_UNITS) + SHARED_UNITS
+    rules = (PORT_UNITS if args.level == "auth_port" else TOP_UNITS) + COMMON_UNITS
     units = {}
     for name, (cell, *_) in rows.items():
         if cell.startswith("fakeram"):

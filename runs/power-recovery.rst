@@ -1,0 +1,520 @@
+Power recovery baseline
+=======================
+
+Release 1.3 measures power in the traffic phase of the bench's
+``test=workload`` run, where all four ports stream minimum frames while
+the install engine and the statistics banks work. Before any change, the
+release 1.2 layouts (partition run 12 and top run 24, DEF MD5
+93b0e7c9... and 33edbaae...) were measured again in that window at both
+grades. This baseline is the figure that release 1.3 must beat by 20% at
+each grade (specification, "Power recovery (release 1.3)"). The layouts,
+views and netlists were copied from the release build into a build folder
+of their own, and their DEF checksums were compared before the runs.
+
+Power window
+------------
+
+The window runs from the bench's ``installs took`` line to its ``traffic
+done`` line. Each line prints the cycle count of ``core_clk``, and you get
+the time by multiplying that count by the period. The rule needs nothing
+but the bench's own log, and it gives the same cycles on the RTL, on both
+levels' netlists and in every configuration of a grade, since all of them
+run the same bench with the same seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``installs took``
+     - ``traffic done``
+     - ``power.from_ns``
+     - ``power.to_ns``
+     - window
+   * - 1.125 GHz (888 ps)
+     - cycle 4130
+     - cycle 8234
+     - 3667.4
+     - 7311.8
+     - 3644.4 ns, 4104 cycles
+   * - 1.25 GHz (800 ps)
+     - cycle 4299
+     - cycle 8409
+     - 3439.2
+     - 6727.2
+     - 3288.0 ns, 4110 cycles
+
+The first line comes once the 32 installs of the run have ended, and the
+frames of all four ports are queued in the same instant, so the first
+verdict follows 28 cycles later (cycle 4158 at 888 ps). The second comes
+once every frame has its verdict and the AHB round in flight (an install
+and two statistics reads) has finished. The window therefore holds the
+whole traffic phase and nothing of the installs before it or the final
+checks after it. Its last 80 or so cycles keep the install engine and the
+AHB reads busy with no frames, about 2% of the window. A count printed by
+a note lies within half a period of the line's time, under 0.45 ns in a
+window of 3.6 us. The release 1.2 figures averaged the whole run, 9447.4 ns
+at 888 ps and 8805.4 ns at 800 ps.
+
+What was run
+------------
+
+Each configuration ran ``signoff run signoff/NAME.toml --only power,ir``
+into ``build/signoff/base_NAME``, pinned to three cores, the partitions
+first. Sign-off confirmed the window in its note (``activity is counted
+from 3667.4 to 7311.8 ns of the run's 9447.37``). The partition runs also
+took ``lvs``, which reads the GDS, because the sum of both levels' drop
+(``make ir-total``) demands one layout in common between the two reports.
+
+The top adds each partition at the power of the partition's own run only
+where that run says PASS, and a run with ``--only`` says PARTIAL. The first
+two top runs therefore counted the partitions at nothing (27.06 mW and a
+top drop of 1.383% at 888 ps) and were set aside. The top runs of the
+baseline used a copy of each top configuration in the build folder, equal
+to the committed one but for ``power.macro_mw.auth_port``, which gives the
+windowed partition power of the same grade (49.8595 and 55.3288 mW). That
+is the value that the top takes by default from a passing partition run,
+so ``make signoff``, which runs each partition whole before the top, needs
+no such copy.
+
+The breakdowns come from ``make power-units`` and the hold buffer counts
+from ``make hold-classes`` (both in ``flow/check/power.mk``), for example::
+
+   make power-units GRADE=1250 POWER_LEVEL=auth_port POWER_RUN_DIR=$PWD/build/signoff/base_auth_port_1250
+   make hold-classes POWER_LEVEL=grebe_auth
+
+Power
+-----
+
+All figures are at TT from sign-off's power check. The whole-run rows are
+release 1.2's recording runs (``runs/signoff.csv``, run record "Release
+1.2"). The memory power rests on typical-only views and the
+specification's added rate, so every figure here is an estimate.
+
+.. list-table:: Power in mW, whole run against the traffic window
+   :header-rows: 1
+
+   * - level, grade, run
+     - total
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - ``auth_port`` 888 ps, whole run
+     - 42.21
+     - 24.01
+     - 3.30
+     - 0.80
+     - 2.25
+     - 4.04
+     - 2.81
+     - 33.11
+   * - ``auth_port`` 888 ps, window
+     - 49.86
+     - 28.02
+     - 6.94
+     - 0.80
+     - 3.09
+     - 6.37
+     - 7.20
+     - 33.20
+   * - ``auth_port_1250`` 800 ps, whole run
+     - 46.64
+     - 26.57
+     - 3.58
+     - 0.80
+     - 2.48
+     - 4.43
+     - 3.03
+     - 36.69
+   * - ``auth_port_1250`` 800 ps, window
+     - 55.33
+     - 31.12
+     - 7.72
+     - 0.80
+     - 3.42
+     - 7.07
+     - 8.04
+     - 36.80
+   * - ``grebe_auth`` 888 ps, whole run
+     - 194.94
+     - 14.15
+     - 1.37
+     - 0.58
+     - 1.41
+     - 1.01
+     - 0.94
+     - 191.57
+   * - ``grebe_auth`` 888 ps, window
+     - 226.49
+     - 14.59
+     - 1.89
+     - 0.58
+     - 1.45
+     - 1.10
+     - 1.61
+     - 222.33
+   * - ``grebe_auth_1250`` 800 ps, whole run
+     - 215.39
+     - 15.65
+     - 1.48
+     - 0.58
+     - 1.55
+     - 1.09
+     - 1.00
+     - 211.70
+   * - ``grebe_auth_1250`` 800 ps, window
+     - 251.24
+     - 16.15
+     - 2.07
+     - 0.58
+     - 1.59
+     - 1.19
+     - 1.77
+     - 246.69
+
+Internal, switching and leakage power leave out the added macro power
+(2.5 and 1.6 mW a macro at 888 ps, 2.78 and 1.78 mW at 800 ps), and the
+top's macro column holds its four partitions. In the window a partition
+draws 18.1% more at 888 ps and 18.6% more at 800 ps than over the whole
+run, and one copy of the block 16.2% and 16.6% more. The memories' view
+power barely moves, since the views charge each clock edge whatever the
+enable, while the logic's switching doubles. Release 1.3's aim of 20%
+below this baseline is 181.2 mW at 888 ps and 201.0 mW at 800 ps for one
+copy.
+
+IR drop
+-------
+
+.. list-table:: Static drop in the window, % of 0.7 V at 1.0 times the power
+   :header-rows: 1
+
+   * - configuration
+     - VDD
+     - VSS
+     - share
+     - whole run (release 1.2)
+   * - ``auth_port``
+     - 0.186
+     - 0.191
+     - 0.4, met
+     - 0.188
+   * - ``auth_port_1250``
+     - 0.209
+     - 0.212
+     - 0.4, met
+     - 0.208
+   * - ``grebe_auth``
+     - 1.927 at ``u_port0``
+     - 1.766 at ``u_port1``
+     - 2.1, met
+     - 1.634
+   * - ``grebe_auth_1250``
+     - 2.139 at ``u_port0``
+     - 1.960 at ``u_port1``
+     - 2.1, **missed**
+     - 1.805
+
+The top's share fails at 800 ps on release 1.2's layouts, so this is a
+miss of release 1.2 at the 1.25 GHz grade, not of the window::
+
+   FAIL  ir           1 of 2 items passed, 226 s
+         fail drop/VDD: 2.1386 % (at most 2.1), 15 mV at u_port0 (173.898, 64.164)
+
+``make ir-total`` ran at both grades on the windowed runs
+(``IR_TOTAL_PORT_DIR`` and ``IR_TOTAL_TOP_DIR`` set to the ``base_``
+folders, output in ``build/irsum_base`` and ``build/irsum_base_1250``).
+The sum of both levels at 1.2 times the power stays within 3% at both
+grades:
+
+.. list-table:: Sum of both levels at 1.2 times the power
+   :header-rows: 1
+
+   * - grade
+     - VDD
+     - VSS
+     - whole run (release 1.2), VDD and VSS
+   * - 888 ps
+     - 2.536% at ``u_port0``
+     - 2.349% at ``u_port1``
+     - 2.140%, 2.019%
+   * - 800 ps
+     - 2.817% at ``u_port0``, margin 0.183 points
+     - 2.607% at ``u_port1``
+     - 2.365%, 2.232%
+
+Both sums end in FAIL all the same, because the script demands a PASS
+verdict of both sign-off runs and the ``--only`` runs say PARTIAL. At
+800 ps it also fails the top's share (``VDD: the top's 2.139% at 1.0 times
+is over its share of 2.1%``).
+
+Power by unit
+-------------
+
+``make power-units`` sums ``power/instances.tsv`` of a run by unit and adds
+the power that sign-off adds on top of the instances (each memory's rate,
+each partition's run), and it fails unless the sum equals the report's
+``power_mw`` within 0.1%. Registers and macros carry their unit in their
+names. A cell that synthesis or the layout named on its own takes the unit
+of the nearest named cell that it drives, or failing that of the one that
+drives it, so the split between neighbouring units is approximate.
+
+.. list-table:: ``auth_port`` by unit in the window, mW
+   :header-rows: 1
+
+   * - unit
+     - 888 ps
+     - 800 ps
+   * - ``u_power[0..3]``, ``u_window`` (each, with 2.5 or 2.78 mW added)
+     - 5.67 to 5.72
+     - 6.28 to 6.34
+   * - ``u_seqcnt`` (with 1.6 or 1.78 mW added)
+     - 4.79
+     - 5.30
+   * - clock tree (404 buffers)
+     - 3.05
+     - 3.39
+   * - GHASH lanes 0, 1, 2, 3
+     - 2.61, 2.27, 2.21, 1.08
+     - 2.92, 2.51, 2.48, 1.20
+   * - tag check
+     - 1.26
+     - 1.40
+   * - replay window
+     - 1.10
+     - 1.22
+   * - collector
+     - 0.82
+     - 0.91
+   * - egress
+     - 0.81
+     - 0.90
+   * - pending table
+     - 0.76
+     - 0.84
+   * - header extract and fetch
+     - 0.41
+     - 0.45
+   * - install target
+     - 0.29
+     - 0.32
+   * - total
+     - 49.86
+     - 55.33
+
+Lane 3 takes the length block of every minimum frame, a constant, and
+switches about half as much as the other lanes.
+
+.. list-table:: ``grebe_auth`` by unit in the window, mW
+   :header-rows: 1
+
+   * - unit
+     - 888 ps
+     - 800 ps
+   * - ``u_port0`` to ``u_port3`` (each, the partition's run)
+     - 49.86
+     - 55.33
+   * - ``u_stats_bank[0..3]`` memories (each, with 2.5 or 2.78 mW added)
+     - 5.72 to 5.73
+     - 6.34 to 6.35
+   * - clock tree
+     - 1.42
+     - 1.56
+   * - port buffers
+     - 0.82
+     - 0.91
+   * - install engine
+     - 0.71
+     - 0.76
+   * - band stages
+     - 0.39
+     - 0.43
+   * - stats arbiter
+     - 0.21
+     - 0.23
+   * - stats bank logic, four banks
+     - 0.45
+     - 0.50
+   * - AHB slave
+     - 0.11
+     - 0.11
+   * - crossing handshake, reset synchronizers
+     - 0.04
+     - 0.04
+   * - total
+     - 226.49
+     - 251.24
+
+.. list-table:: By kind in the window, mW at 888 ps (800 ps)
+   :header-rows: 1
+
+   * - kind
+     - ``auth_port``
+     - ``grebe_auth`` own cells
+   * - macros, with the added rate
+     - 33.20 (36.80)
+     - 22.89 (25.38) without the partitions
+   * - other logic
+     - 13.27 (14.77)
+     - 2.76 (3.01)
+   * - clock tree buffers
+     - 3.05 (3.39)
+     - 1.35 (1.48)
+   * - hold buffers
+     - 0.33 (0.37), 3,725 cells
+     - 0.06 (0.06), 2,041 cells
+
+Memory enable duty
+------------------
+
+The duty is the fraction of ``core_clk`` edges in the window at which a
+macro's ``ce_in`` is high, read from the activity of sign-off's power check
+(``activity/activity.tcl`` of each ``base_`` run). The netlist runs there
+with no delays, so an enable changes only at clock edges, and its static
+probability over the window equals the fraction of edges at which it is
+high, to within one edge at each end. The partition's activity is that of
+``u_port0``, the bench instance that the partition's design file names.
+Every macro's clock runs on every edge in release 1.2 (clock rate 1.000 of
+``core_clk``).
+
+.. list-table:: Enable duty in the window
+   :header-rows: 1
+
+   * - memory
+     - ``ce_in`` 888 ps
+     - ``we_in`` 888 ps
+     - ``ce_in`` 800 ps
+     - ``we_in`` 800 ps
+   * - ``u_power[0..3]`` (each)
+     - 0.1233
+     - 0.0015
+     - 0.1229
+     - 0.0012
+   * - ``u_window``
+     - 0.3670
+     - 0.1233
+     - 0.3662
+     - 0.1229
+   * - ``u_seqcnt``
+     - 0.3682
+     - 0.1233
+     - 0.3672
+     - 0.1229
+   * - ``u_stats_bank[0..3]``
+     - 0.2449 to 0.2476
+     - 0.1218 to 0.1245
+     - 0.2443 to 0.2470
+     - 0.1217 to 0.1241
+
+A power macro is read once for each frame's pass (500 frames in 4104
+cycles) and the window and sequence macros three times. If the partition
+memories were clocked only at these duties, their views' clock energy
+(3.03 mW a macro at 888 ps) would fall by about 14.5 mW a partition, 58 mW
+for one copy or 25.6% of the baseline at 888 ps. That is the views' clock
+energy at the measured duty, an estimate, and it leaves out the gates and
+their enable logic.
+
+Hold buffers
+------------
+
+``make hold-classes`` counts the cells named ``holdN`` in the routed DEF,
+which the flow's hold repair inserted, by the endpoint behind each one. It
+follows the buffer's output through further hold buffers, buffers and
+inverters to the sinks, and reads the launch points from the fan-in cone of
+the chain's input. A buffer whose sinks fall in several classes counts in
+the first class of the table's order.
+
+.. list-table:: Hold buffers by endpoint class
+   :header-rows: 1
+
+   * - class
+     - ``auth_port`` run 12
+     - ``grebe_auth`` run 24
+   * - memory inputs
+     - 287 (7.7%)
+     - 45 (2.2%)
+   * - partition inputs
+     - not applicable
+     - 2 (0.1%)
+   * - scan-chain hops (``SI`` of a scan flop fed from a flop)
+     - 2,499 (67.1%)
+     - 1,410 (69.1%)
+   * - register pairs on one leaf
+     - 147 (3.9%)
+     - 56 (2.7%)
+   * - partition outputs
+     - not applicable
+     - 61 (3.0%)
+   * - ports
+     - 765 (20.5%)
+     - 77 (3.8%)
+   * - registers on other leaves
+     - 21 (0.6%)
+     - 346 (17.0%)
+   * - other (a sink behind a gate of several inputs)
+     - 6 (0.2%)
+     - 44 (2.2%)
+   * - total
+     - 3,725
+     - 2,041
+
+Two thirds of the hold buffers at each level sit on scan-chain hops, where
+a flop's output feeds the next flop's scan input. In the partition, 19 buffers reach sinks of more than one
+class, and at the top 26. In the window the partition's hold buffers draw
+0.33 mW and the top's 0.06 mW, about 1.4 mW for one copy.
+
+Leakage at SS
+-------------
+
+``make power-units`` also sums, for each of a level's own cells, the
+state-independent leakage of its cell in the kit's slow views (SS, 0.63 V,
+100 C, the views that the flow's slow corner names), by threshold class.
+Fill, decap and tap cells have no view and are left out. The memories have
+only a typical view, so their leakage is the typical figure.
+
+.. list-table:: Leakage at SS, 100 C, mW (grade-independent)
+   :header-rows: 1
+
+   * - class
+     - ``auth_port`` run 12, one partition
+     - ``grebe_auth`` run 24, own cells
+   * - SLVT
+     - 0.175 (1,769 cells)
+     - 0.314 (2,724 cells)
+   * - LVT
+     - 0.053 (4,228 cells)
+     - 0.285 (17,716 cells)
+   * - RVT
+     - 0.071 (31,433 cells)
+     - none
+   * - memories, typical view
+     - 0.773 (6 macros)
+     - 0.516 (4 macros)
+   * - total
+     - 1.072
+     - 1.114
+
+One copy thus leaks about 1.79 mW of standard cells and 3.61 mW of
+memories at SS, 100 C. Sign-off's figure at TT is 0.80 mW for a partition,
+of which 0.77 mW is the memories.
+
+Not checked
+-----------
+
+- No baseline run gives a sign-off verdict. Each ran only ``power`` and
+  ``ir`` (the partitions also ``lvs``) and says PARTIAL, and ``make
+  ir-total`` fails on that verdict at both grades.
+- The top runs took the partition's power from a typed
+  ``power.macro_mw.auth_port`` in a copy of the configuration, equal to the
+  partition run's figure, since sign-off skips a partition run that is not
+  PASS.
+- The configuration of the change stage (``grebe_auth_eco``) carries the
+  888 ps window but was not run, since no changed top was built for
+  release 1.3. The change's configuration at 800 ps has no window yet.
+- The partition's activity is that of ``u_port0`` alone.
+- The leakage is the Liberty's state-independent value per cell, not a
+  power analysis at SS with the workload's activity.
+- The unit split of unnamed logic and the hold classes are structural. No
+  hold class was checked against the timing paths that made the buffer.
