@@ -11,6 +11,12 @@ synth = "build/synth/grebe_auth_eco/synth.v"
 def = "build/grebe_auth_eco/results/6_final.def"
 gds = "build/grebe_auth_eco/results/6_final.gds"
 
+[power]
+# Traffic phase of test=workload only: the bench's "installs took" line to its
+# "traffic done" line, each cycle times the period (cycles 4299 and 8409 at 800 ps)
+from_ns = 3439.2
+to_ns = 6727.2
+
 # The change is drawn on the routed base top in metal alone, on spare cells
 [frozen]
 start = "build/grebe_auth/results/6_final.def"
