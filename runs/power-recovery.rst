@@ -256,8 +256,12 @@ Power by unit
 ``make power-units`` sums ``power/instances.tsv`` of a run by unit and adds
 the power that sign-off adds on top of the instances (each memory's rate,
 each partition's run), and it fails unless the sum equals the report's
-``power_mw`` within 0.1%. Registers and macros carry their unit in their
-names. A cell that synthesis or the layout named on its own takes the unit
+``power_mw`` within 0.1%. On the set-aside top run that left the
+partitions out it fails (``the units sum to 226.495 mW, not the report's
+27.057 mW``), and ``make power-units-bad`` shows it stopping on a garbled
+row, a lost row or enable, a cut activity file, a run of another window
+and a missing netlist, at both levels. Registers and macros carry their
+unit in their names. A cell that synthesis or the layout named on its own takes the unit
 of the nearest named cell that it drives, or failing that of the one that
 drives it, so the split between neighbouring units is approximate.
 

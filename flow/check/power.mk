@@ -34,6 +34,8 @@ power-units:
 # Broken copies of the run that must stop the sum
 # Each case links the run's files and replaces one with an edited copy.
 POWER_BAD := $(POWER_DIR)/bad
+POWER_BAD_MEMORY = $(if $(filter grebe_auth,$(POWER_LEVEL)),u_stats_bank[0].u_bank.u_sram.u_macro,u_window.u_macro)
+power_bad_escaped = $(subst ],\],$(subst [,\[,$(POWER_BAD_MEMORY)))
 
 # Link the run into one case ($(1) case folder)
 power_links = rm -rf $(1) && mkdir -p $(1)/power $(1)/activity $(1)/layout && \
@@ -57,10 +59,10 @@ power-units-bad:
 	@$(call power_edit,$(POWER_BAD)/garbled,power/instances.tsv,sed '1001s/\t[^\t]*/\tgarbled/2')
 	$(call power_expect,garbled,instances.tsv line 1001)
 	@$(call power_links,$(POWER_BAD)/row_lost)
-	@$(call power_edit,$(POWER_BAD)/row_lost,power/instances.tsv,grep -v -F 'u_window.u_macro')
+	@$(call power_edit,$(POWER_BAD)/row_lost,power/instances.tsv,grep -v -F '$(POWER_BAD_MEMORY)')
 	$(call power_expect,row_lost,have no power row)
 	@$(call power_links,$(POWER_BAD)/enable_lost)
-	@$(call power_edit,$(POWER_BAD)/enable_lost,activity/activity.tcl,grep -v -F 'u_window.u_macro.ce_in')
+	@$(call power_edit,$(POWER_BAD)/enable_lost,activity/activity.tcl,grep -v -F '$(power_bad_escaped).ce_in')
 	$(call power_expect,enable_lost,no ce_in)
 	@$(call power_links,$(POWER_BAD)/activity_cut)
 	@$(call power_edit,$(POWER_BAD)/activity_cut,activity/activity.tcl,head -n 1000)
