@@ -121,7 +121,18 @@ export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASA
 # against +11.0 ps in release 1.2): 4.6 + 5.7 = 10.3 ps, rounded up.
 export HOLD_SLACK_MARGIN      = 11
 
+# Setup repair is followed by a Vt recovery, which moves cells on paths
+# with slack one Vt step up while the placement estimate keeps 16 ps at
+# 800 ps. On run 12's final layout that estimate read no endpoint more than
+# 15.5 ps better than sign-off's SS extraction (of the 1,400 under 100 ps),
+# and every endpoint under 40 ps 3 ps or more worse.
+export POWER_RECOVERY_SETUP_MARGIN = 16
+
 # Routing
+# The Vt recovery runs again on the global route, because the repair there
+# sizes every cell for slack and takes back most of the first one. A Vt
+# swap keeps the footprint, so the routes stand.
+export POST_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/power_recovery.tcl
 export POST_DETAIL_ROUTE_TCL = $(PORT_FLOW_DIR)/route_repair.tcl
 
 # Checks

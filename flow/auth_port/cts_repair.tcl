@@ -283,9 +283,16 @@ estimate_parasitics -placement
 set arrivals [register_arrivals]
 puts [format "Memory clocks: registers now from %.1f to %.1f ps at the slow corner" {*}[arrival_range $arrivals 0]]
 
-# Repair setup, then hold
+# Repair setup
 repair_timing_helper -setup
+
+# Recover power on paths with slack
+# Hold repair follows, since slower cells need fewer hold buffers.
+source [file join [file dirname [info script]] power_recovery.tcl]
+
+# Repair hold
 repair_timing_helper -hold
+report_vt "after hold repair"
 detailed_placement
 check_placement
 estimate_parasitics -placement
