@@ -45,12 +45,16 @@ run the same bench with the same seed.
 
 The first line comes once the 32 installs of the run have ended, and the
 frames of all four ports are queued in the same instant, so the first
-verdict follows 28 cycles later (cycle 4158 at 888 ps). The second comes
+verdict follows about 20 cycles later. The second comes
 once every frame has its verdict and the AHB round in flight (an install
 and two statistics reads) has finished. The window therefore holds the
 whole traffic phase and nothing of the installs before it or the final
-checks after it. Its last 80 or so cycles keep the install engine and the
-AHB reads busy with no frames, about 2% of the window. A count printed by
+checks after it. Every port's verdicts run from cycle 4150 to 8142 at 888 ps and from 4319
+to 8311 at 800 ps, 3992 cycles as the bench's throughput line gives, so
+the last 92 and 98 cycles of the window (2.2% and 2.4%) keep the install
+engine and the AHB reads busy with no frames. These cycles come from a
+count of ``verdict_valid`` in the one-off build of the bench described
+under "Memory enable duty". A count printed by
 a note lies within half a period of the line's time, under 0.45 ns in a
 window of 3.6 us. The release 1.2 figures averaged the whole run, 9447.4 ns
 at 888 ps and 8805.4 ns at 800 ps.
@@ -380,10 +384,11 @@ with no delays, so an enable changes only at clock edges, and its static
 probability over the window equals the fraction of edges at which it is
 high, to within one edge at each end. The partition's activity is that of
 ``u_port0``, the bench instance that the partition's design file names.
-As a cross-check, a module of edge counters was bound into both memory
-wrappers of a one-off build of the bench on the RTL (not committed). It
-counted 4104 and 4110 edges in the two windows, gave the same duties to
-four digits, and put ports 1 to 3 within 0.0003 of port 0.
+As a cross-check, edge counters were bound into both memory wrappers and
+onto each partition's ``verdict_valid`` in a one-off build of the bench on
+the RTL (not committed). They counted 4104 and 4110 edges in the two
+windows, gave the same duties to four digits, and put ports 1 to 3 within
+0.0003 of port 0.
 Every macro's clock runs on every edge in release 1.2 (clock rate 1.000 of
 ``core_clk``).
 
