@@ -45,19 +45,19 @@ run the same bench with the same seed.
 
 The first line comes once the 32 installs of the run have ended, and the
 frames of all four ports are queued in the same instant, so the first
-verdict follows about 20 cycles later. The second comes
-once every frame has its verdict and the AHB round in flight (an install
-and two statistics reads) has finished. The window therefore holds the
-whole traffic phase and nothing of the installs before it or the final
-checks after it. Every port's verdicts run from cycle 4150 to 8142 at 888 ps and from 4319
-to 8311 at 800 ps, 3992 cycles as the bench's throughput line gives, so
-the last 92 and 98 cycles of the window (2.2% and 2.4%) keep the install
+verdict follows about 20 cycles later. The second comes once every frame
+has its verdict and the AHB round in flight (an install and two statistics
+reads) has finished. The window therefore holds the whole traffic phase
+and nothing of the installs before it or the final checks after it. Every
+port's verdicts run from cycle 4150 to 8142 at 888 ps and from 4319 to
+8311 at 800 ps, 3992 cycles as the bench's throughput line gives, so the
+last 92 and 98 cycles of the window (2.2% and 2.4%) keep the install
 engine and the AHB reads busy with no frames. These cycles come from a
 count of ``verdict_valid`` in the one-off build of the bench described
-under "Memory enable duty". A count printed by
-a note lies within half a period of the line's time, under 0.45 ns in a
-window of 3.6 us. The release 1.2 figures averaged the whole run, 9447.4 ns
-at 888 ps and 8805.4 ns at 800 ps.
+under "Memory enable duty". A count printed by a note lies within half a
+period of the line's time, under 0.45 ns in a window of 3.6 us. The
+release 1.2 figures averaged the whole run, 9447.4 ns at 888 ps and 8805.4
+ns at 800 ps.
 
 What was run
 ------------
@@ -257,17 +257,18 @@ is over its share of 2.1%``).
 Power by unit
 -------------
 
-``make power-units`` sums ``power/instances.tsv`` of a run by unit and adds
-the power that sign-off adds on top of the instances (each memory's rate,
-each partition's run), and it fails unless the sum equals the report's
-``power_mw`` within 0.1%. On the set-aside top run that left the
+``make power-units`` sums ``power/instances.tsv`` of a run by unit and
+adds the power that sign-off adds on top of the instances (each memory's
+rate, each partition's run), and it fails unless the sum equals the
+report's ``power_mw`` within 0.1%. On the set-aside top run that left the
 partitions out it fails (``the units sum to 226.495 mW, not the report's
 27.057 mW``), and ``make power-units-bad`` shows it stopping on a garbled
 row, a lost row or enable, a cut activity file, a run of another window
 and a missing netlist, at both levels. Registers and macros carry their
-unit in their names. A cell that synthesis or the layout named on its own takes the unit
-of the nearest named cell that it drives, or failing that of the one that
-drives it, so the split between neighbouring units is approximate.
+unit in their names. A cell that synthesis or the layout named on its own
+takes the unit of the nearest named cell that it drives, or failing that
+of the one that drives it, so the split between neighbouring units is
+approximate.
 
 .. list-table:: ``auth_port`` by unit in the window, mW
    :header-rows: 1
@@ -474,9 +475,10 @@ the first class of the table's order.
      - 2,041
 
 Two thirds of the hold buffers at each level sit on scan-chain hops, where
-a flop's output feeds the next flop's scan input. In the partition, 19 buffers reach sinks of more than one
-class, and at the top 26. In the window the partition's hold buffers draw
-0.33 mW and the top's 0.06 mW, about 1.4 mW for one copy.
+a flop's output feeds the next flop's scan input. In the partition, 19
+buffers reach sinks of more than one class, and at the top 26. In the
+window the partition's hold buffers draw 0.33 mW and the top's 0.06 mW,
+about 1.4 mW for one copy.
 
 Leakage at SS
 -------------
