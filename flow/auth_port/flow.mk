@@ -236,8 +236,10 @@ picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture)
 
+AUTH_PORT_FINAL_IMAGE ?= $(CURDIR)/doc/img/auth_port_final.png
+
 picture-auth_port-final: $(AUTH_PORT_BUILD)/results/6_final.odb
-	DEF_FILE=$(AUTH_PORT_BUILD)/results/6_final.def IMAGE_FILE=$(CURDIR)/doc/img/auth_port_final.png \
+	DEF_FILE=$(AUTH_PORT_BUILD)/results/6_final.def IMAGE_FILE=$(AUTH_PORT_FINAL_IMAGE) \
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture_final)
 
