@@ -534,3 +534,285 @@ Not checked
   power analysis at SS with the workload's activity.
 - The unit split of unnamed logic and the hold classes are structural. No
   hold class was checked against the timing paths that made the buffer.
+
+Partition
+---------
+
+Partition run 13 is the first layout of release 1.3. It was built from
+the gated RTL of 13948a5 (29,796 cells, 5,584 registers after synthesis)
+with the partition flow of 0a778b0, in a build folder of its own, stage by
+stage with six threads pinned to cores 9 to 14::
+
+   make BUILD=BUILD_DIR synth-auth_port floorplan-auth_port place-auth_port \
+     cts-auth_port groute-auth_port final-auth_port abstract-auth_port
+
+Each memory wrapper now clocks its macro through a clock gate enabled by
+the macro's own ``ce``. The flow changes around those six gates are these:
+
+- Once the taps stand, the gate whose ``GCLK`` drives a macro's ``clk`` is
+  swapped from the synthesized ICGx2 LVT to ICGx5_ASAP7_75t_SL and fixed
+  on the first free site beside the macro's clock pin, outside the halo
+  (1.65 to 1.69 um from the pin). The probe on run 12 at 800 ps gave this
+  gate the shortest lead, 42.3 ps from its clock to the macro's against
+  82.5 ps for ICGx2 LVT, so its clock taps latest and its enable keeps the
+  most setup slack.
+- The tree builder buffers each gated net like any other (``clkbuf_0_``
+  and the net's name, one buffer between gate and macro). The clock tree
+  step takes that buffer out, so the gate drives its macro directly.
+- The memory clock search moves the gate's clock pin instead of the
+  macro's, and still reads each lead at the macro's clock pin. The gate's
+  enable counts among the memory's inputs when the search chooses a lead.
+  The register arrivals leave out every cell with a clock output, the
+  memory gates among them.
+- Hold is repaired to 11 ps instead of 14 (derived in the flow settings:
+  at most 4.6 ps between the global route estimate and sign-off's FF hold
+  on the endpoints that run 12 had repaired to 14 to 16 ps, plus the 5.7
+  ps that flat timing at the top loses against the partition alone).
+- After setup repair on the clock tree, and again on the global route, a
+  Vt recovery moves each cell whose pins all keep slack one step up
+  (SLVT to LVT, LVT to RVT), keeping 16 ps of setup on the flow's estimate
+  at 800 ps, or the worst slack where that is lower. ``repair_timing
+  -recover_power`` changed no cell on this design, with or without a
+  margin.
+
+The tree builder hung every gate on a leaf with its macro 1.7 to 9.0 ps
+ahead of the earliest register, which means that it allowed for the gate's
+own delay. After the search the clock tree log gives these leads::
+
+   Memory clocks: u_power\[0\].u_sram.u_macro/clk leads by 12.2 ps (slow) and -0.2 ps (fast)
+   Memory clocks: u_power\[1\].u_sram.u_macro/clk leads by 1.5 ps (slow) and -4.0 ps (fast)
+   Memory clocks: u_power\[2\].u_sram.u_macro/clk leads by 13.9 ps (slow) and 0.1 ps (fast)
+   Memory clocks: u_power\[3\].u_sram.u_macro/clk leads by 10.1 ps (slow) and -2.4 ps (fast)
+   Memory clocks: u_seqcnt.u_macro/clk leads by -6.7 ps (slow) and -9.9 ps (fast)
+   Memory clocks: u_window.u_macro/clk leads by 9.5 ps (slow) and 3.4 ps (fast)
+
+All six stay inside the search's range of -22 to +22 ps. In run 12 the
+fast-corner leads were -8.9 to +8.8 ps.
+
+Cells and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cells are the standard cells of the final DEF without fill, decap and
+taps. Hold buffers are the cells named ``holdN``, counted by ``make
+hold-classes``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 13
+   * - cells
+     - 37,430
+     - 36,910
+   * - LVT, RVT, SLVT
+     - 4,228, 31,433, 1,769
+     - 3,664, 31,482, 1,764
+   * - SLVT share (35% allowed)
+     - 4.7%
+     - 4.8%
+   * - hold buffers
+     - 3,725
+     - 3,213
+   * - of them on memory inputs
+     - 287
+     - 513
+   * - on scan-chain hops
+     - 2,499
+     - 1,760
+   * - on register pairs on one leaf
+     - 147
+     - 111
+   * - at ports
+     - 765
+     - 821
+   * - on registers on other leaves, other
+     - 27
+     - 8
+   * - leakage at SS, 100 C (cells, memories)
+     - 0.299, 0.773 mW
+     - 0.273, 0.773 mW
+
+On the clock tree stage the Vt recovery took the design from 5,011 LVT
+and 1,816 SLVT cells (of 33,701) to 3,057 and 1,205. The repair on the
+global route sizes every cell for slack and gave most of it back (1,892
+SLVT before the second recovery, 1,764 after), so the final mix is close
+to run 12's. The leakage at TT in sign-off's power stays at 0.80 mW, of
+which the memories draw 0.77 mW.
+
+The memory inputs take more hold buffers than in run 12. Their
+fast-corner leads are a few picoseconds lower, which is the likely cause,
+but no path was traced. Fewer buffers on the scan hops come from the lower
+margin. The scan stitching orders each chain by
+placement: the flops of each chain lie in a band across the south edge
+and run out and back along it, and the median hop is 1.2 um (90% under
+6.3 um, longest 88 um). Such short hops between flops on different leaves
+are what take the scan buffers. An order that follows the clock leaves
+could save most of them, and was not tried.
+
+Timing
+~~~~~~
+
+The flow closes on the 800 ps constraints. Its figures are the worst over
+the slow and fast corners. Sign-off's are at SS (setup) and FF (hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+   * - run 13, clock tree, placement estimate
+     - +0.8
+     - +11.0
+   * - run 13, global route
+     - +12.9
+     - +11.2
+   * - run 13, final, the flow's extraction
+     - +19.3
+     - +8.3
+   * - run 13, sign-off at 888 ps
+     - +109.0
+     - +7.5
+   * - run 13, sign-off at 800 ps
+     - +21.0
+     - +7.5
+   * - run 12, sign-off at 888 ps and 800 ps
+     - +116.9, +28.9
+     - +11.0
+
+The worst hold at sign-off is a scan hop (``u_tag.u_icv_queue.g_entry[0]
+.value[90]/SI``), 3.5 ps under the margin. The memory gates' enables keep
++163.1 ps (``u_power[3]``) to +491.0 ps (``u_window``) of setup at SS and
+800 ps, and +84.0 to +117.3 ps of hold at FF. Global route ended with 2
+gcell edges over their adjusted capacity, each with free tracks, and the
+router left no marker.
+
+Power
+~~~~~
+
+These are sign-off's power figures in the traffic window, at TT. The
+release 1.2 rows are the baseline above.
+
+.. list-table:: Power in mW
+   :header-rows: 1
+
+   * - grade, run
+     - total
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - 888 ps, run 12
+     - 49.86
+     - 28.02
+     - 6.94
+     - 0.80
+     - 3.09
+     - 6.37
+     - 7.20
+     - 33.20
+   * - 888 ps, run 13
+     - 34.57
+     - 13.04
+     - 6.63
+     - 0.80
+     - 2.56
+     - 6.34
+     - 7.01
+     - 18.66
+   * - 800 ps, run 12
+     - 55.33
+     - 31.12
+     - 7.72
+     - 0.80
+     - 3.42
+     - 7.07
+     - 8.04
+     - 36.80
+   * - 800 ps, run 13
+     - 38.35
+     - 14.48
+     - 7.38
+     - 0.80
+     - 2.83
+     - 7.04
+     - 7.83
+     - 20.64
+
+A partition draws 30.7% less at each grade. Almost all of it is the
+memories' clock energy: ``make power-units`` gives each macro a clock rate
+equal to its enable duty (0.123 for the power macros, 0.367 and 0.368 for
+the window and sequence macros at 888 ps), and the macros fall from 33.20
+to 18.66 mW with the added rate of the specification unchanged. The clock
+tree falls from 404 to 272 cells and from 3.05 to 2.52 mW, and the hold
+buffers draw 0.32 mW. If the top stays as in run 24, one copy would draw
+about 165.3 mW at 888 ps and 183.3 mW at 800 ps, 27.0% below the baseline
+at each grade. That figure is a sum, since no top was built on these
+views here. The static drop is 0.230% at 888 ps and 0.254% at 800 ps,
+within the partition's share of 0.4%.
+
+.. image:: ../doc/img/auth_port_power_recovery.png
+   :width: 360
+
+The picture is of run 13's final layout (``make picture-auth_port-final``
+with ``AUTH_PORT_FINAL_IMAGE`` set to that file).
+
+Sign-off
+~~~~~~~~
+
+The sign-off runs used a clone of the project at 3cc498c with ``build``
+pointing at the run's build folder, pinned to cores 9 to 14 with six jobs.
+``--only timing,layout,power`` passed first at both grades, then the whole
+runs with ``--record``::
+
+   signoff run signoff/auth_port.toml --record -j 6
+   signoff run signoff/auth_port_1250.toml --record -j 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ps)
+     - power (mW)
+     - static drop
+   * - ``auth_port``
+     - SIGNOFF PASS, 27 passed
+     - +109.0, +7.5
+     - 34.57
+     - 0.230%
+   * - ``auth_port_1250``
+     - SIGNOFF PASS, 27 passed
+     - +21.0, +7.5
+     - 38.35
+     - 0.254%
+
+The bench gives 20 cycles of verdict latency and 72.07 Gb/s a port at
+888 ps and 80 Gb/s at 800 ps, as in release 1.2. The new rows that ``--record`` wrote into
+``runs/signoff.csv`` stayed in the clone.
+
+Not checked
+~~~~~~~~~~~
+
+- No top was built on run 13's views, so flat timing, the top's hold and
+  the block's power and drop were not run. With the partition's hold at
+  +7.5 ps and the 5.7 ps that flat timing loses, the top's flat hold
+  would stand near +1.8 ps.
+- The Vt recovery took back whole its rounds under 50 ps on the clock tree
+  and under 100 ps on the global route. It reverses only the cells on a
+  path under the floor, while a slower cell also slows the cell that
+  drives it. A version that also reverses the cells on the nets of such a
+  path ran on the clock tree database alone (LVT 3,057 to 2,490, SLVT
+  1,205 to 983, worst slack unchanged) and was not run through the flow.
+  Its gain at TT would be small, since the standard cells leak 0.03 mW
+  there.
+- The scan chains keep their order by placement. An order by clock leaf
+  was not tried.
+- The hold classes are structural, and the cause given for the memory
+  inputs' buffers is not traced path by path.
+- The memory figures rest on typical-only views, so the power and the
+  paths that touch the macros are estimates.
