@@ -792,7 +792,14 @@ runs with ``--record``::
      - 0.254%
 
 The bench gives 20 cycles of verdict latency and 72.07 Gb/s a port at
-888 ps and 80 Gb/s at 800 ps, as in release 1.2. The new rows that ``--record`` wrote into
+888 ps and 80 Gb/s at 800 ps, as in release 1.2.
+
+The project's own checks ran on the same build folder and passed: ``make
+clock-check-auth_port`` (registers within 16.0 ps at SS and 11.6 ps at FF,
+memories -3.0 to +12.9 ps ahead of the earliest register at SS and -7.4 to
++1.5 ps at FF), ``make memory-report-auth_port``, ``make check-auth_port``
+on the placed design, and ``make ci-auth_port`` with ``make
+equiv-auth_port-placed`` (equivalent, with the memory gates swapped). The new rows that ``--record`` wrote into
 ``runs/signoff.csv`` stayed in the clone.
 
 Not checked
