@@ -303,6 +303,37 @@ budgets at 1.25 GHz"). Hold and shift mode do not depend
 on the core period. The top's configurations of
 both grades read the same partition views.
 
+Synthesis keeps the 1.125 GHz grade's constraints, and one netlist of
+each level serves both grades. The layouts of release 1.3 close at 800 ps
+from the 888 ps netlists at both levels, as those of release 1.2 did. The
+partition keeps +21.0 ps of setup in the sign-off of ``auth_port_1250`` on
+run 13, against +28.9 ps on run 12. A trial synthesis of the partition's
+RTL at 800 ps gave a larger and leakier netlist, and it closed with 0 ps
+of margin on synthesis's own layout estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition netlist
+     - synthesized at 888 ps
+     - synthesized at 800 ps
+   * - cells
+     - 29,535
+     - 29,715
+   * - SLVT cells
+     - 528
+     - 897
+   * - leakage at SS, per partition
+     - reference
+     - 25 uW more
+   * - start utilization
+     - 51.76%
+     - 51.89%
+
+In a release that aims at power, the layout flow's repair should add
+speed only where the placed paths need it, so the 888 ps netlist stays.
+What the 800 ps netlist would give after layout was not measured.
+
 .. list-table::
    :header-rows: 1
 
@@ -436,7 +467,7 @@ passed at the partition and 29 at the top).
      - +7.5 ps
      - the same runs
    * - flat timing, setup at SS and hold at FF, 800 ps
-     - +25.6 ps (``u_port0``'s ``rx0_ready`` output path), +5.3 ps
+     - +25.6 ps (``u_port2``'s ``rx2_ready`` output path), +5.3 ps
      - ``make flat-timing GRADE=1250`` on runs 12 and 24
    * - flat timing, setup at SS and hold at FF, 888 ps
      - +40.6 ps, +5.3 ps
@@ -562,23 +593,340 @@ same grade. Release 1.2 gives:
      - 2.365%, 2.232%
      - ``make ir-total`` at each grade on runs 12 and 24
 
+These release 1.2 figures average the whole workload run. From release
+1.3 sign-off counts only the traffic window, and the next section gives
+release 1.3's figures against release 1.2's layouts measured again in it.
+
+Power recovery
+--------------
+
+Release 1.3 lowers the block's power at the virus workload on the same
+outline, pins, partitions, memories and four lanes, in both grades, with
+the same locked limits and testbench. Most of release 1.2's power is not
+logic. The memory views charge 1.345 pJ on every clock edge whatever the
+enable, and release 1.2 clocks all 28 macros on every cycle, so the power
+report of top run 24 gives 84.7 of the copy's 194.9 mW at 888 ps to the
+memories' clock energy. Release 1.3 therefore gates the clock of each
+partition memory, and recovers hold buffers and threshold voltage around
+it. The aim is at least 20% below the baseline below, at each grade.
+
+Power window
+~~~~~~~~~~~~
+
+Sign-off computes power from the activity of the bench's
+``test=workload`` run. Release 1.2 averaged the whole run, but the
+installs before the traffic and the drain after it leave the frame path
+idle, so the average understates the virus by 16 to 19%. Every sign-off
+configuration of both levels and both grades, the change's included,
+therefore counts activity only in the traffic phase (``power.from_ns`` and
+``power.to_ns``). The window opens at the bench's ``installs took`` line
+and closes at its ``traffic done`` line. Each line prints a count of
+``core_clk`` cycles, and the time is that count times the period. The
+bench runs with the same seed on the RTL and on both netlists, so the rule
+gives the same cycles in every configuration of a grade. The IR drop
+reads the same window, since sign-off derives it from this power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``installs took``
+     - ``traffic done``
+     - ``power.from_ns``
+     - ``power.to_ns``
+     - window
+   * - 1.125 GHz (888 ps)
+     - cycle 4130
+     - cycle 8234
+     - 3667.4
+     - 7311.8
+     - 4104 cycles
+   * - 1.25 GHz (800 ps)
+     - cycle 4299
+     - cycle 8409
+     - 3439.2
+     - 6727.2
+     - 4110 cycles
+
+In the window a power macro's ``ce`` is high at 12.3% of the edges and a
+window or sequence macro's at 36.7% (one read per pass, against a header
+read, a commit read and a commit write). The statistics banks are busy at
+24.5 to 24.8% of the edges.
+
+Baseline
+~~~~~~~~
+
+Release 1.2's layouts (partition run 12 and top run 24) were measured
+again in the window before any change (run record "Power recovery
+baseline"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 888 ps
+     - 800 ps
+   * - partition power in the window, TT
+     - 49.86 mW
+     - 55.33 mW
+   * - one copy in the window, TT
+     - 226.49 mW
+     - 251.24 mW
+   * - aim of release 1.3 for one copy, 20% lower
+     - 181.2 mW
+     - 201.0 mW
+   * - top's VDD drop in the window (share 2.1%)
+     - 1.927%
+     - 2.139%, missed
+   * - both levels at 1.2 times, VDD (limit 3%)
+     - 2.536%
+     - 2.817%
+
+The top's VDD drop at 800 ps in the window is over its 2.1% share. That
+is a miss of release 1.2 at the 1.25 GHz grade, which the whole-run
+figure (1.805%) had hidden. The sum of both levels stays within the 3%.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.3 is commit 13948a5. Each partition memory wrapper
+(``sram_256x128`` and ``sram_256x64``) clocks its macro through the
+``clock_gate`` wrapper, and the gate's enable is the wrapper's ``ce``,
+which is the macro's own access enable. The enable must never be a subset
+of the access, because an edge gated off while ``ce_in`` is high loses a
+read or a write. It is exact here, since the wrapper's ``ce`` is the very
+signal that makes the access. A gated edge leaves the read data where the
+view gives X, so every read's data must be used in the cycle after its
+edge, which the pipeline already does. No stage is added, and the verdict
+latency is unchanged (20 cycles in the workload, at most 27 over all bench
+runs, against 28).
+
+The gate's test enable is tied low, and the gate takes no ``scan_en``
+(design review, row P-1). The wrapper already holds ``ce_in`` and
+``we_in`` off while ``scan_en`` is high, so a free macro clock in shift
+does no harm. A ``scan_en`` pin on the gate would cost timing instead.
+The gate is clocked about 85 ps ahead of its macro at SS, so the
+partition's ``scan_en`` setup would rise by that much, and the top's
+``scan_en`` route, whose bound leaves clock gates out, would fall below
+zero at both grades.
+
+The top's statistics banks keep a free clock (parameter ``GATED = 0`` of
+the same wrapper). The specification's virus keeps them busy on every
+cycle (see "Power and IR drop"), far more than the bench's statistics
+traffic, so a saving there would not hold at the virus. Sign-off adds the
+requirements' macro power to every memory, gated or not, since that
+figure is an assumption of the specification and not a saving.
+
+The enables of the window and sequence macros come from registers and have
+several hundred picoseconds of room. The power macros' enable is
+combinational (a read of the collector, or an install write to one lane)
+and fans out to four gates across the macro row. It was timed before the
+RTL was written, on run 12's routed database at 800 ps, SS, with
+placement estimates: a gate was inserted at ``u_power[1]``'s clock pin,
+its clock on the macro's old tap. The lead is the delay from the gate's
+``CLK`` to its ``GCLK`` at the macro's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate cell
+     - lead (ps)
+     - enable slack at 800 ps, macro arrival held
+   * - ``ICGx2_ASAP7_75t_L`` (synthesis's choice)
+     - 82.5
+     - about +8.7 ps
+   * - ``ICGx3_ASAP7_75t_L``
+     - 63.2
+     - not recorded
+   * - ``ICGx4_ASAP7_75t_L``
+     - 54.5
+     - not recorded
+   * - ``ICGx4_ASAP7_75t_SL``
+     - 45.6
+     - +60 to +63 ps
+   * - ``ICGx5_ASAP7_75t_SL``
+     - 42.3
+     - +60 to +63 ps
+
+The macro's ``ce_in`` had 104.5 ps of setup slack there against the
+macro's 50 ps setup. To keep the macro's clock arrival, the gate's clock
+moves earlier by the lead, and the enable loses it. The exact
+combinational enable is kept, with the strongest SLVT gate: the partition
+flow swaps every memory gate to ``ICGx5_ASAP7_75t_SL`` and fixes it beside
+its macro's clock pin (partition floorplan, "Macro clock pins and hold").
+A registered look-ahead of the read was not needed, since the gate alone
+leaves about 60 ps. On the routed partition run 13 the memory gates'
+enables keep at least +163.1 ps of setup at SS and 800 ps
+(``u_power[3]``) and +251.1 ps at 888 ps, and at least +84.0 ps of hold at
+FF.
+
+Memory clock arrival
+~~~~~~~~~~~~~~~~~~~~
+
+Each memory's clock arrival still follows the setup slacks of its own
+paths within the 30 ps memory share of the skew budget, and the lead is
+still read at the macro's clock pin. The search now moves the gate's clock
+pin instead of the macro's, since the gate drives its macro directly, and
+it counts the gate's enable among the memory's inputs. The gate's delay is
+therefore part of every lead, and a memory's arrival counts from the
+gate's output. On run 13 the leads read -6.7 to +13.9 ps at SS in the
+clock tree log and -3.0 to +12.9 ps in the project's clock check.
+
+Hold margin and hold classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's hold repair stops at 11 ps (``HOLD_SLACK_MARGIN``) instead
+of 14 ps. The margin is the measured correlation plus the top's flat loss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+     - measured on
+   * - global route estimate better than sign-off's FF extraction, worst
+       of the 234 endpoints repaired to 14 to 16 ps
+     - 4.6 ps
+     - run 12's final layout
+   * - flat hold at the top below the partition alone
+     - 5.7 ps (+5.3 against +11.0 ps)
+     - runs 12 and 24
+   * - sum, rounded up
+     - 11 ps
+     -
+
+``make hold-classes`` counts the hold buffers of a routed layout by the
+endpoint behind each one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 12
+     - run 13
+   * - memory inputs
+     - 287
+     - 513
+   * - scan-chain hops
+     - 2,499
+     - 1,760
+   * - register pairs on one leaf
+     - 147
+     - 111
+   * - ports
+     - 765
+     - 821
+   * - other
+     - 27
+     - 8
+   * - total
+     - 3,725
+     - 3,213
+
+The lower margin removes most of the buffers on the scan hops. The memory
+inputs take more, likely because their fast-corner leads are a few
+picoseconds lower, which no path trace has confirmed. The chains stay in
+placement order, and an order by clock leaf was not tried.
+
+Threshold voltage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After setup repair on the clock tree, and again on the global route, the
+partition flow moves each cell whose pins all keep slack one Vt step up
+(SLVT to LVT, LVT to RVT), keeping 16 ps of setup
+(``POWER_RECOVERY_SETUP_MARGIN``) on the flow's estimate at 800 ps. The
+margin comes from run 12's final layout, where that estimate read no
+endpoint of the 1,400 under 100 ps more than 15.5 ps better than
+sign-off's SS extraction. Where a round leaves a path under the margin,
+its slower cells are taken back. A Vt swap keeps the footprint, so the
+routes stand. The flow's own ``repair_timing -recover_power`` changed no
+cell on this design. Run 13 ends with 1,764 SLVT cells (4.8%) against
+1,769 (4.7%) in run 12, because the repair on the global route gives most
+of the first recovery back. Its standard cells leak 0.273 mW at SS, 100 C
+against 0.299 mW (the memories' typical view adds 0.773 mW to both).
+
+What the saving is
+~~~~~~~~~~~~~~~~~~
+
+The saving is the memory views' clock energy at the measured duty: a
+gated macro is clocked only at the edges where its ``ce`` is high.
+Sign-off's figures for the partition's memories fall from 33.20 to
+18.66 mW at 888 ps. The views are typical only and abstract, so the
+saving is an estimate, as is every figure that involves the memories. The
+gates themselves and the logic that drives their enables are in the
+figures. The clock tree buffers fall from 404 to 272 and the tree's power
+from 3.05 to 2.52 mW at 888 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, window, TT
+     - release 1.2 (runs 12 and 24)
+     - release 1.3 (runs 13 and 25)
+     - change
+   * - partition at 888 ps
+     - 49.86 mW
+     - 34.57 mW
+     - -30.7%
+   * - partition at 800 ps
+     - 55.33 mW
+     - 38.35 mW
+     - -30.7%
+   * - one copy at 888 ps
+     - 226.49 mW
+     - 165.22 mW
+     - -27.1%
+   * - partition drop, VDD and VSS, 888 ps
+     - 0.186%, 0.191%
+     - 0.217%, 0.230%
+     -
+   * - partition drop, VDD and VSS, 800 ps
+     - 0.209%, 0.212%
+     - 0.241%, 0.254%
+     -
+   * - top drop, VDD and VSS, 888 ps
+     - 1.927%, 1.766%
+     - 1.345%, 1.358%
+     -
+
+The partition figures come from the sign-off of ``auth_port`` and
+``auth_port_1250`` on partition run 13, and the copy's from that of
+``grebe_auth`` on top run 25, which was built on run 13's views by the
+unchanged top flow. The partition's own drop rises a little although its
+power falls. Its peak sits at the clock root buffer, and the cause was
+not traced. The top's peak at 888 ps moved from ``u_port0``'s node
+to a statistics bank's clock buffer on VSS. The clock power of the top's
+own cells is 1.36 mW at 888 ps against 1.45 mW. The fraction of flops
+behind a gate in the window was not measured.
+
 Scan and clock gating
 ---------------------
 
 Every flip-flop but the reset synchronizers' first two stages is a mux-D
 scan flop. Chains hold flops of one clock domain, at most 600 each, and
 are stitched by location after the first global placement. No chain ends
-on a synchronizer's first stage. The partition has 12 chains; the top has
+on a synchronizer's first stage. The partition has 12 chains. The top has
 60 scan ports, 48 of them the partitions' chains, 10 for its core-clock
 registers and 2 for its fabric-clock registers. Clock gates are the kit's
 integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en``
-on its test enable.
+on its test enable, so every register behind a gate is clocked in shift.
+
+The six memory gates of each partition are the exception. Their test
+enable is tied low, and their enable is the macro's ``ce`` alone, so a
+memory's clock may stop in shift. No flop sits behind them, and the
+wrapper holds the macro's ``ce_in`` and ``we_in`` off while ``scan_en`` is
+high, so no memory access happens in shift either way (see "Power
+recovery").
 
 RTL freeze and outline
 ----------------------
 
-The RTL of release 1.2, for both speed grades, is that of commit
-156a9a6. The first freeze, at commit 9c36e47, was reopened once for two
+The RTL of release 1.3, for both speed grades, is that of commit 13948a5.
+It differs from release 1.2's in the memory wrappers alone: each partition
+memory's clock is gated by the macro's own enable, and the top's
+statistics banks keep a free clock (see "Power recovery"). The locked
+testbench passes on it at both grades, with the same three surviving
+mutants. The RTL of release 1.2 is that of commit 156a9a6. The first freeze, at commit 9c36e47, was reopened once for two
 fixes that a reading of the hand-off found: every SRAM is held off while
 ``scan_en`` is high, and a ``KEY`` write is held two cycles so that a
 fabric reset drops it (design review, rows H-1 and H-2). That gave commit
@@ -608,11 +956,11 @@ own logic and not as a metal fix. No RTL change was made for the
 The engineering change stage stays in place for the next change:
 
 * ``eco/eco.mk`` applies the patches listed in ``ECO_PATCHES`` (none in
-  release 1.2) in order to a copy of ``rtl/`` and ``tb/`` under
+  releases 1.2 and 1.3) in order to a copy of ``rtl/`` and ``tb/`` under
   ``build/eco/src``, and ``make eco-bench`` runs every bench run on that
   copy.
 * ``eco/change.tcl`` says what to wire: it takes spares and attaches them.
-  In release 1.2 it changes nothing. ``eco/patch.tcl`` runs it on a copy of
+  In releases 1.2 and 1.3 it changes nothing. ``eco/patch.tcl`` runs it on a copy of
   the routed top's final database and reroutes every net that it touched,
   and the stock flow's final report and GDS merge follow.
 * ``signoff/grebe_auth_eco.toml`` signs off the changed top with the
@@ -624,10 +972,18 @@ The engineering change stage stays in place for the next change:
   test change that moves one spare input to another tie must pass the
   frozen check with two nets rerouted.
 
+``signoff/grebe_auth_eco_1250.toml`` is the same configuration at the
+1.25 GHz grade: the grade's limits and functional constraints, the
+partition's 800 ps sign-off report and the grade's power window. Its
+design file is written by ``make eco-sources`` with the 800 ps core
+clock, so the bench runs at 800 ps on the patched copy. ``make
+eco-check`` reads each result with both configurations, and on the
+release 1.2 base the test change passed the frozen check in both (run
+record "grebe_auth engineering change of release 1.1", section "The stage
+check at the 1.25 GHz grade").
+
 ``TOP_LEVEL=grebe_auth_eco`` points the project's own checks and the
-hand-off at a changed top. The stage has no configuration at the 1.25 GHz
-grade yet, so a change needs one before it can be signed off in that
-grade.
+hand-off at a changed top.
 
 The outline that the partitions' 52% start utilization gave at the first
 freeze is the goal for ``die_area_um2`` of each level, and it did not
