@@ -413,10 +413,21 @@ not count as registers in this search (``flow/auth_port/clock_arrivals.tcl``).
 
 The tries are timed on a global route because the placement estimate
 misread the memory leads by up to 30 ps against the extracted layout,
-where a global route came within 5 ps. Hold is then repaired to 14 ps
-(``HOLD_SLACK_MARGIN``), because extraction read the hold into the
-memories up to 3.4 ps below the global route. Delay cells meet the hold
-that the lead does not cover.
+where a global route came within 5 ps. Delay cells meet the hold that
+the lead does not cover. Release 1.2 repaired hold to 14 ps, because
+extraction read the hold into the memories up to 3.4 ps below the global
+route. Release 1.3 repairs it to 11 ps (``HOLD_SLACK_MARGIN``), derived in
+"Power recovery".
+
+From release 1.3 each macro is clocked by its own gate
+(``ICGx5_ASAP7_75t_SL``), which the flow fixes on the first free site
+beside the macro's clock pin, outside the halo, once the taps stand. The
+tree builder puts a buffer between each gate and its macro, and the clock
+tree step takes it out, so that the gate drives the macro directly. The
+search above then moves the gate's clock pin instead of the macro's, still
+reads the lead at the macro's pin, and counts the gate's enable among the
+memory's inputs. The register arrivals leave out every cell with a clock
+output, the memory gates among them.
 
 ``make memory-report-auth_port`` lists each memory's clock arrival and
 lead at SS and FF with its setup slacks in and out and its hold at FF.
