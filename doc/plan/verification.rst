@@ -884,6 +884,19 @@ comparison with the flat result and the sign-off figures. ASAP7 has one RC
 set, so the three corners differ in their cells only. Crosstalk is not
 analysed.
 
+At an output budget the flat tool and sign-off time the same constraint
+differently. The output delay counts from a reference register's clock
+pin, and the flat tool's timer takes that register's early arrival for
+setup with common-path credit, while sign-off takes its late arrival. The
+flat tool is therefore stricter by the register's early-to-late spread
+less the credit. At ``rx2_ready`` on layout 14 of the 1.25 GHz grade the
+top alone read -2.0 ps in the flat tool and +55.3 ps in sign-off, with the
+same netlist, parasitics, view and SDC (run record "Flat timing against
+sign-off at an output port"). Sign-off's figure is the one that signs the
+block off. The flat figure is the project's stricter own check, and its
+worst setup (``rx2_ready`` at +25.6 ps on runs 12 and 24 at 800 ps) is
+an output timed by this rule.
+
 ``make flat-skew`` reads the core clock arrival at every register and
 memory of the hierarchy on the same inputs, late at SS and TT and early at
 FF, and reports each share of the skew budget beside the specification's
