@@ -8,7 +8,8 @@ of the plan added the cases R2-1 to R2-5, design work the cases D-1 to
 D-3, a reading of the signed-off hand-off the cases H-1 to H-6, the
 engineering change of release 1.1 the cases E-1 and E-2, and a review of
 the 1.25 GHz speed grade's plan against the budgets of release 1.1 the
-cases G-1 to G-4. The table gives each case, its severity, the fix or the
+cases G-1 to G-4, and a review of the power recovery plan of release 1.3
+the cases P-1 to P-3 (see Power recovery). The table gives each case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named
 by their plusargs (see the verification section of the specification).
 
@@ -387,3 +388,76 @@ by their plusargs (see the verification section of the specification).
        port budgets 355 and 444 ps at the top; ``make flat-timing
        GRADE=1250`` on partition run 12 and top run 24 with the
        partition's budgets of 435 and 494 ps
+
+Power recovery
+--------------
+
+The plan of release 1.3 (specification, "Power recovery") was reviewed
+from the requirements and the whole plan by working cases through it,
+with the facts it relies on checked in the released RTL, constraints and
+views. The plan carries each fix, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - A memory gate held off in shift needs ``scan_en`` on its enable.
+       The gate's clock runs about 85 ps ahead of its macro at SS, so the
+       partition's ``scan_en`` setup rises from 232.7 ps to about 320 ps.
+       The top bounds the ``scan_en`` route by 888 ps less a memory clock
+       latency that leaves clock gates out, so its worst path, the route
+       at +19.3 ps on run 24, falls to about -68 ps at both grades.
+     - high
+     - The memory gate takes the macro's own ``ce`` and no ``scan_en``,
+       and its test enable is tied low. The wrapper already holds
+       ``ce_in`` and ``we_in`` off in shift, so no access happens there.
+     - run: sign-off ``slack`` of ``grebe_auth`` on top run 25, built on
+       the gated partition run 13 (``scan_en`` route to ``u_port3``
+       +25.8 ps at SS, every slack item passed); unit bench ``make
+       unit-sram-gate`` (no macro enable and no word change in shift).
+       Flat timing was not run on runs 13 and 25.
+   * - P-2
+     - Sign-off averages power over the whole 9,447 ns workload run, of
+       which the traffic is about 3,550 ns. Gated memories would then
+       show about 78 mW saved against about 58 mW in the traffic, 11 mW of
+       it from statistics banks that the specification's virus keeps busy
+       on every cycle, and the IR drop would read the diluted power too.
+     - medium
+     - Every configuration sets a power window on the traffic phase, from
+       the bench's ``installs took`` line to its ``traffic done`` line.
+       Release 1.2's layouts were measured again in it as the baseline.
+       The statistics banks are not gated. The aim is 20% below that
+       baseline at each grade.
+     - run: sign-off ``power`` and ``ir`` with the window in all four
+       configurations on runs 12 and 24 (run record "Power recovery
+       baseline", each memory's enable duty in the window), whole sign-off
+       of ``auth_port`` and ``auth_port_1250`` on partition run 13
+       (34.57 and 38.35 mW, -30.7% at each grade, SIGNOFF PASS) and of
+       ``grebe_auth`` on top run 25 (165.22 mW, -27.1%, every check
+       passed but ``record``, whose recorded power is release 1.2's
+       whole-run 194.94 mW)
+   * - P-3
+     - The plan gave the window macro an earlier superset enable, but its
+       enable is a register with about 550 ps of room at 800 ps. The tight
+       enable is the power macros': combinational, fanned out to four
+       gates, against 96.2 ps of input slack at ``u_power[1]`` at 800 ps
+       on run 12, less about 87 ps of gate lead, 2 ps of setup and 4 ps
+       of unshared clock variation.
+     - medium
+     - Each macro's own exact enable. The power macros' gate path was
+       timed at 800 ps before the RTL: the strongest SLVT gate,
+       ``ICGx5_ASAP7_75t_SL`` (42.3 ps of lead against 82.5 ps), leaves
+       about 60 ps, so no registered look-ahead is needed. The flow fixes
+       that gate beside each macro's clock pin.
+     - run: gate probe on run 12's routed database at 800 ps, SS; sign-off
+       of ``auth_port`` and ``auth_port_1250`` on partition run 13, memory
+       gates' enables at SS at least +251.1 ps at 888 ps and +163.1 ps at
+       800 ps (``u_power[3]``), hold at FF at least +84.0 ps; bench
+       (locked) at both grades; ``make unit-sram-gate`` and ``make
+       unit-sram-gate-bad``
