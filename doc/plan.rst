@@ -307,7 +307,8 @@ Synthesis keeps the 1.125 GHz grade's constraints, and one netlist of
 each level serves both grades. The layouts of release 1.3 close at 800 ps
 from the 888 ps netlists at both levels, as those of release 1.2 did. The
 partition keeps +21.0 ps of setup in the sign-off of ``auth_port_1250`` on
-run 13, against +28.9 ps on run 12. A trial synthesis of the partition's
+run 13, against +28.9 ps on run 12, and the top +25.8 ps in that of
+``grebe_auth_1250`` on run 25. A trial synthesis of the partition's
 RTL at 800 ps gave a larger and leakier netlist, and it closed with 0 ps
 of margin on synthesis's own layout estimate:
 
@@ -685,6 +686,8 @@ baseline"):
 The top's VDD drop at 800 ps in the window is over its 2.1% share. That
 is a miss of release 1.2 at the 1.25 GHz grade, which the whole-run
 figure (1.805%) had hidden. The sum of both levels stays within the 3%.
+Release 1.3 brings the top's drop back within its share (see "What the
+saving is").
 
 Memory clock gating
 ~~~~~~~~~~~~~~~~~~~
@@ -876,6 +879,10 @@ from 3.05 to 2.52 mW at 888 ps.
      - 226.49 mW
      - 165.22 mW
      - -27.1%
+   * - one copy at 800 ps
+     - 251.24 mW
+     - 183.18 mW
+     - -27.1%
    * - partition drop, VDD and VSS, 888 ps
      - 0.186%, 0.191%
      - 0.217%, 0.230%
@@ -888,16 +895,35 @@ from 3.05 to 2.52 mW at 888 ps.
      - 1.927%, 1.766%
      - 1.345%, 1.358%
      -
+   * - top drop, VDD and VSS, 800 ps (share 2.1%)
+     - 2.139%, 1.960%
+     - 1.492%, 1.505%
+     -
+   * - both levels at 1.2 times, VDD and VSS, 888 ps (limit 3%)
+     - 2.536%, 2.349%
+     - 1.874%, 1.747%
+     -
+   * - both levels at 1.2 times, VDD and VSS, 800 ps (limit 3%)
+     - 2.817%, 2.607%
+     - 2.080%, 1.937%
+     -
 
 The partition figures come from the sign-off of ``auth_port`` and
-``auth_port_1250`` on partition run 13, and the copy's from that of
-``grebe_auth`` on top run 25, which was built on run 13's views by the
-unchanged top flow. The partition's own drop rises a little although its
-power falls. Its peak sits at the clock root buffer, and the cause was
-not traced. The top's peak at 888 ps moved from ``u_port0``'s node
-to a statistics bank's clock buffer on VSS. The clock power of the top's
-own cells is 1.36 mW at 888 ps against 1.45 mW. The fraction of flops
-behind a gate in the window was not measured.
+``auth_port_1250`` on partition run 13 (SIGNOFF PASS at both grades), and
+the copy's from that of ``grebe_auth`` and ``grebe_auth_1250`` on top run
+25, which was built on run 13's views by the unchanged top flow. Both top
+runs passed every check but ``record``, which still holds release 1.2's
+whole-run power. The sums of both levels come from the IR sum's script on
+those runs. Release 1.3 meets the aim at both grades, and the top's drop
+at 800 ps is back within its share.
+
+The partition's own drop rises a little although its power falls. Its
+peak sits at the clock root buffer, and the cause was not traced. The
+top's VSS peak moved from ``u_port1``'s node to a statistics bank's clock
+buffer at (25.6, 107.5) um at both grades, since the banks keep their free
+clock while the partitions draw less. The clock power of the top's own
+cells is 1.36 mW at 888 ps against 1.45 mW. The fraction of flops behind
+a gate in the window was not measured.
 
 Scan and clock gating
 ---------------------
