@@ -417,9 +417,10 @@ views. The plan carries each fix, and no requirement was eased.
      - The memory gate takes the macro's own ``ce`` and no ``scan_en``,
        and its test enable is tied low. The wrapper already holds
        ``ce_in`` and ``we_in`` off in shift, so no access happens there.
-     - run: sign-off ``slack`` of ``grebe_auth`` on top run 25, built on
-       the gated partition run 13 (``scan_en`` route to ``u_port3``
-       +25.8 ps at SS, every slack item passed); unit bench ``make
+     - run: sign-off ``slack`` of ``grebe_auth`` and ``grebe_auth_1250``
+       on top run 25, built on the gated partition run 13 (``scan_en``
+       route to ``u_port3`` +25.8 ps at SS in both, every slack item
+       passed); unit bench ``make
        unit-sram-gate`` (no macro enable and no word change in shift).
        Flat timing was not run on runs 13 and 25.
    * - P-2
@@ -439,9 +440,10 @@ views. The plan carries each fix, and no requirement was eased.
        baseline", each memory's enable duty in the window), whole sign-off
        of ``auth_port`` and ``auth_port_1250`` on partition run 13
        (34.57 and 38.35 mW, -30.7% at each grade, SIGNOFF PASS) and of
-       ``grebe_auth`` on top run 25 (165.22 mW, -27.1%, every check
-       passed but ``record``, whose recorded power is release 1.2's
-       whole-run 194.94 mW)
+       ``grebe_auth`` and ``grebe_auth_1250`` on top run 25 (165.22 and
+       183.18 mW, -27.1% at each grade, the top's drop 1.492% at 800 ps;
+       every check passed but ``record``, which holds release 1.2's
+       whole-run power)
    * - P-3
      - The plan gave the window macro an earlier superset enable, but its
        enable is a register with about 550 ps of room at 800 ps. The tight
