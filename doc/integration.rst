@@ -43,6 +43,12 @@ project's own checks below were run on the layouts of runs 10 and 23. The
 memories have an abstract view with typical timing only, so every figure
 that involves them is an estimate (see Memories).
 
+Release 1.3 lowers the block's power on the same outline, pins, memories
+and grades. Its RTL (commit 13948a5) gates the clock of every
+partition memory, and its layouts are partition run 13 and top run 25.
+Only Power, IR drop, Memories and the open items give figures of these
+runs. Partition run 13 passed the sign-off command at both grades.
+
 Hand-off views
 --------------
 
@@ -364,7 +370,7 @@ run 12 and top run 24 all four configurations gave SIGNOFF PASS, and the
      - +7.5 ps
      - the same
    * - flat timing through the hierarchy, setup at SS and hold at FF
-     - +25.6 ps (``u_port0``'s ``rx0_ready`` output path), +5.3 ps
+     - +25.6 ps (``u_port2``'s ``rx2_ready`` output path), +5.3 ps
      - ``make flat-timing GRADE=1250`` on runs 12 and 24
    * - flat core skew at SS, TT, FF (limit 100 ps)
      - 53.3, 43.1, 42.2 ps
@@ -403,7 +409,9 @@ hold in the sign-off of ``auth_port``. Top run 24 reads +19.3 ps and
 timing at 888 ps gives +40.6 ps setup at SS and +5.3 ps hold at FF. Power
 rises with the clock by about 10.5% (one copy 194.9 mW at 888 ps and
 215.4 mW at 800 ps), so use the 1.25 GHz grade's power and IR figures for
-a chip that runs that grade.
+a chip that runs that grade. These power and IR figures average the whole
+workload run. Release 1.3 measures them in the traffic window, and Power
+gives its figures for both grades.
 
 Outline and placement
 ---------------------
@@ -638,39 +646,180 @@ Power at the power-virus workload
 
 The power virus streams minimum-size frames of random payload on all four
 ports, rotating across associations, while the install engine and the
-statistics banks work every cycle. Sign-off took the activity from the
-bench's ``test=workload`` run (9,447 ns at 888 ps) and computed the power
-at TT. The memories count with the requirements' assumed 2.5 mW for each
-256x128 macro and 1.6 mW for each 256x64 macro besides their typical view.
-The figures are therefore estimates. The activity comes from a run without
-cell delays, so glitch power is left out.
+statistics banks work every cycle. Sign-off takes the activity from the
+bench's ``test=workload`` run and computes the power at TT. From release
+1.3 it counts only the run's traffic phase, from the bench's ``installs
+took`` line to its ``traffic done`` line: 3667.4 to 7311.8 ns at 888 ps
+and 3439.2 to 6727.2 ns at 800 ps, 4104 and 4110 cycles. Release 1.2's
+figures averaged the whole run, idle installs and drain included, and
+the same layouts draw 16 to 19% more in the window. Every
+configuration of the block, the change stage's included, uses the window
+of its grade, so compare only figures of the same window.
+
+The memories count with the requirements' assumed power of 2.5 mW for each
+256x128 macro and 1.6 mW for each 256x64 macro (2.78 and 1.78 mW at
+800 ps) besides their typical view. The figures are therefore estimates.
+The activity comes from a run without cell delays, so glitch power is
+left out. Release 1.3's figures come from partition run 13 and top run
+25, which was built on run 13's views:
+
+.. list-table:: Power in the window at TT, mW
+   :header-rows: 1
+
+   * - level, grade
+     - total
+     - internal
+     - switching
+     - leakage
+     - macros and partitions
+     - run
+   * - ``grebe_auth``, 888 ps
+     - 165.22
+     - 14.53
+     - 1.83
+     - 0.58
+     - 161.17, each partition at its run's power
+     - sign-off of top run 25
+   * - ``grebe_auth``, 800 ps
+     - 183.18
+     - 16.09
+     - 2.01
+     - 0.58
+     - 178.75, each partition at its run's power
+     - the same at 800 ps
+   * - ``auth_port``, 888 ps
+     - 34.57
+     - 13.04
+     - 6.63
+     - 0.80
+     - 18.66
+     - sign-off of partition run 13
+   * - ``auth_port``, 800 ps
+     - 38.35
+     - 14.48
+     - 7.38
+     - 0.80
+     - 20.64
+     - the same at 800 ps
+
+Internal, switching and leakage power leave out the added macro power,
+and the top's macro column holds its four partitions and its four
+statistics banks. ``make power-units`` on the partition's 888 ps run
+splits its 34.57 mW by kind:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - total
-     - partitions and memories
-     - own standard cells
-     - run
-   * - ``grebe_auth``
-     - 194.4 mW
-     - 191.3 mW, each partition counted at its own 42.1 mW
-     - 3.2 mW
-     - sign-off of top run 23
-   * - ``auth_port``
-     - 42.1 mW
-     - 33.1 mW, six memories
-     - 9.0 mW
-     - sign-off of partition run 10
+   * - kind
+     - cells
+     - mW at 888 ps
+   * - memories, with the added power
+     - 6
+     - 18.66
+   * - other logic
+     - 33,431
+     - 13.10
+   * - clock tree buffers
+     - 266
+     - 2.50
+   * - hold buffers
+     - 3,213
+     - 0.32
 
-Release 1.2's layouts give 194.9 mW for one copy and 42.2 mW for a
-partition at 888 ps (sign-off of top run 24 and partition run 12), and
-Speed grades gives the 800 ps figures.
+At 0.7 V, 165.22 mW is 236 mA per rail for one copy, or an average of
+14.8 mA for each VDD bump and 16.9 mA for each VSS bump. Twelve copies draw
+about 2.0 W at 888 ps and 2.2 W at 800 ps. These currents are derived
+from the estimate above.
 
-At 0.7 V, 194.4 mW is 278 mA per rail for one copy, or an average of
-17.4 mA for each VDD bump and 19.8 mA for each VSS bump. Twelve copies
-draw about 2.3 W. These currents are derived from the estimate above.
+Release 1.3 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layouts (partition run 12 and top run 24) were measured
+again in the same window (run record "Power recovery baseline"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, window, TT
+     - release 1.2
+     - release 1.3
+     - change
+   * - one copy, 888 ps
+     - 226.49 mW
+     - 165.22 mW
+     - -27.1%
+   * - one copy, 800 ps
+     - 251.24 mW
+     - 183.18 mW
+     - -27.1%
+   * - partition, 888 ps
+     - 49.86 mW
+     - 34.57 mW
+     - -30.7%
+   * - partition, 800 ps
+     - 55.33 mW
+     - 38.35 mW
+     - -30.7%
+   * - partition memories, 888 ps
+     - 33.20 mW
+     - 18.66 mW
+     -
+   * - one copy less its four partitions, 888 ps
+     - 27.05 mW
+     - 26.94 mW
+     -
+   * - top's VDD drop (share 2.1%), 888 ps
+     - 1.927%
+     - 1.345%
+     -
+   * - top's VDD drop (share 2.1%), 800 ps
+     - 2.139%, over the share
+     - 1.492%
+     -
+   * - both levels at 1.2 times, VDD, 888 ps and 800 ps (limit 3%)
+     - 2.536%, 2.817%
+     - 1.874%, 2.080%
+     -
+   * - partition's VDD and VSS drop, 888 ps
+     - 0.186%, 0.191%
+     - 0.217%, 0.230%
+     -
+
+The whole-run figures of release 1.2, 194.9 mW for one copy and 42.2 mW
+for a partition at 888 ps (215.4 and 46.6 mW at 800 ps), do not compare
+with these.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 gates the clock of every partition memory (RTL commit
+13948a5). Almost all of the saving comes from there, since the memory
+views charge a fixed energy on every clock edge whatever the enable. What
+you need to know when you integrate the block:
+
+* Each of the six macros of a partition (``u_power[0..3]``, ``u_window``
+  and ``u_seqcnt``) is clocked through its own clock gate, enabled by the
+  macro's own ``ce``, so the macro sees a clock edge only in a cycle with
+  an access. In the window a power macro is clocked at 12.3% of the edges
+  and the window and sequence macros at 36.7%.
+* The gate is ``ICGx5_ASAP7_75t_SL``, placed as a fixed cell beside its
+  macro's clock pin, outside the halo, and it drives the macro's clock pin
+  directly. Its instance is ``<memory>...u_gate.u_icg`` (for example
+  ``u_power[0].u_sram.g_gate.u_gate.u_icg``).
+* The gate's test enable is tied low, and it takes no ``scan_en``. In
+  scan shift the macro's enables are held off by the wrapper, so the
+  macro makes no access whether its clock runs or not. A test of your own
+  that expects the macro's clock to run in shift will not see it.
+* The macros' outputs behave as before at every port of the block. Read
+  data is valid in the cycle after a read, and the block uses it only
+  there. In other cycles a gated macro holds its output where the view
+  used to give X.
+* The four statistics banks at the top are not gated. The virus of the
+  specification keeps them busy on every cycle.
+* The gating saving is the views' clock energy at the measured enable
+  duty. The memory views are typical only and abstract, so the saving,
+  like every power figure that involves the memories, is an estimate.
+  With the chip's own memories the saving must be measured again.
 
 IR drop
 ~~~~~~~
@@ -679,30 +828,38 @@ The requirements allow 3% of static drop per rail at 1.2 times the
 power-virus power, which is 2.5% at the virus power itself. The drops of
 the two levels add, so the 2.5% is shared out as 2.1% for the top, from
 the bumps to the partitions' pins, and 0.4% for a partition, from its pins
-to its cells. Sign-off measured both at the virus power with ideal bumps:
+to its cells. Sign-off measured both at the virus power in the window,
+with ideal bumps:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - level, grade
      - VDD
      - VSS
      - share
      - run
-   * - ``grebe_auth``, bumps to partition pins
-     - 1.889% (13.2 mV), in ``u_port0`` near (173.9, 64.2) um
-     - 1.729% (12.1 mV), in ``u_port1`` near (337.1, 63.8) um
+   * - ``grebe_auth``, 888 ps, bumps to partition pins
+     - 1.345% (9.41 mV), at ``u_port0``'s node (173.9, 64.2) um
+     - 1.358% (9.50 mV), at a statistics bank's clock buffer (25.6,
+       107.5) um
      - 2.1%
-     - sign-off of top run 23
-   * - ``auth_port``, pins to cells
-     - 0.189% (1.32 mV), at the clock root buffer
-     - 0.221% (1.55 mV), at the clock root buffer
+     - sign-off of top run 25
+   * - ``grebe_auth``, 800 ps
+     - 1.492% (10.4 mV), at ``u_port0``'s node
+     - 1.505% (10.5 mV), at the same clock buffer
+     - 2.1%
+     - the same at 800 ps
+   * - ``auth_port``, 888 ps, pins to cells
+     - 0.217% (1.52 mV), at the clock root buffer
+     - 0.230% (1.61 mV), at the clock root buffer
      - 0.4%
-     - sign-off of partition run 10
-
-On release 1.2's layouts at 888 ps the top reads 1.634% on VDD (at
-``u_port0``'s node) and 1.495% on VSS in the sign-off of top run 24, and
-the partition 0.150% and 0.188% in that of partition run 12.
+     - sign-off of partition run 13
+   * - ``auth_port``, 800 ps, pins to cells
+     - 0.241% (1.69 mV)
+     - 0.254% (1.78 mV)
+     - 0.4%
+     - the same at 800 ps
 
 The top fed each partition as one macro drawing its own run's power at
 the middles of its supply straps, and gives one drop for the partition's
@@ -716,38 +873,52 @@ The requirement binds the two levels together. ``make ir-total`` adds, for
 each rail, the top's drop at each partition's supply node to the
 partition's own worst drop, and takes the top's own cells with the top's
 drop alone. Static drop is linear in the current, so it scales the sum by
-1.2 and holds it against the requirement's 3%. On partition sign-off
-run 10 and top sign-off run 23 it gave:
+1.2 and holds it against the requirement's 3%. Its script
+(``flow/check/ir_total.py``) ran at each grade on the sign-off folders of
+partition run 13 and top run 25, called directly with the root of the
+build that those runs read:
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
+   * - grade, rail
      - worst place
      - top
      - partition
      - sum at 1.2 times
      - left for the chip
-   * - VDD
+   * - 888 ps, VDD
      - ``u_port0``
-     - 13.225 mV
-     - 1.325 mV
-     - 17.460 mV, 2.494%
-     - 0.506 points, 3.540 mV
-   * - VSS
+     - 9.415 mV
+     - 1.519 mV
+     - 13.121 mV, 1.874%
+     - 1.126 points, 7.879 mV
+   * - 888 ps, VSS
      - ``u_port1``
-     - 12.100 mV
-     - 1.548 mV
-     - 16.378 mV, 2.340%
-     - 0.660 points, 4.622 mV
+     - 8.583 mV
+     - 1.607 mV
+     - 12.228 mV, 1.747%
+     - 1.253 points, 8.772 mV
+   * - 800 ps, VDD
+     - ``u_port0``
+     - 10.443 mV
+     - 1.689 mV
+     - 14.558 mV, 2.080%
+     - 0.920 points, 6.442 mV
+   * - 800 ps, VSS
+     - ``u_port1``
+     - 9.520 mV
+     - 1.779 mV
+     - 13.559 mV, 1.937%
+     - 1.063 points, 7.441 mV
 
-Both sums are within the 3%. On partition run 12 and top run 24 the
-same check gives 2.140% on VDD at ``u_port0`` and 2.019% on VSS at
-``u_port1`` at 888 ps, and 2.365% and 2.232% at 800 ps. On runs 10 and
-23 the check itself ended with FAIL, because it
-also requires the top's sign-off verdict to be PASS, and it read run 23's
-first report, whose verdict was FAIL on ``record`` alone (see the start of
-this guide). It was not run again after the ``--record`` run passed.
+Every sum is within the 3%, and the chip keeps 0.66 points more on VDD
+at 888 ps and 0.74 points more at 800 ps than on release 1.2's layouts in
+the same window (2.536% and 2.817%). Use the 800 ps rows for a chip that
+runs the 1.25 GHz grade. The script itself ended with FAIL at both
+grades, because it requires a PASS verdict of both sign-off runs and
+top run 25's verdicts were FAIL on ``record`` alone (see Known limits and
+open items).
 
 The block's figures assume ideal supplies at its bumps. The chip's own
 grid and package may add, at each of the block's bumps, at most the
@@ -1386,7 +1557,9 @@ Their LEF is an abstract with every pin on one edge on M4, and their
 Liberty is typical only, so every corner reads that one view with its
 delays derated by 10% each way. Their GDS cells are empty, and sign-off's
 DRC and LVS took them as black boxes with their LEF pins. Timing through the
-memories, the power and the IR drop are therefore estimates. When you
+memories, the power and the IR drop are therefore estimates. From release
+1.3 each partition macro is clocked through a gate of its own, and the
+statistics banks are not (see Memory clock gating). When you
 replace them with the chip's memories, their views, layout and power
 must be checked again at both levels.
 
@@ -1455,10 +1628,28 @@ The top must then be signed off again on the partition's new views.
 Known limits and open items
 ---------------------------
 
-These limits and open items stand in release 1.2. Items that name
-release 1.1's runs were found there and were not run again on release
-1.2's layouts unless the item says so.
+These limits and open items stand in release 1.3. Items that name
+release 1.1's or release 1.2's runs were found there and were not run
+again on release 1.3's layouts unless the item says so.
 
+* Release 1.3's figures come from partition run 13 and top run 25. The
+  whole sign-off of ``auth_port`` and ``auth_port_1250`` on run 13 gave
+  SIGNOFF PASS. That of ``grebe_auth`` on run 25 passed every check but
+  ``record``, which holds each figure to its recorded value in
+  ``runs/signoff.csv``, and the recorded power there is release 1.2's
+  whole-run figure::
+
+     fail power_mw: 165.22, recorded as 194.94 (within 3.9)
+     SIGNOFF FAIL grebe_auth (not signed off): 28 passed; failed: record; ...
+
+  ``grebe_auth_1250`` ended the same way (183.18 against 215.39 mW).
+  Whole runs with ``--record`` on these layouts are still to be made.
+* Flat timing, flat skew, the IR maps and ``make handoff`` were not run on
+  runs 13 and 25. The partition's hold at sign-off fell from +11.0 ps to
+  +7.5 ps with the lower repair margin, and flat timing at the top read
+  5.7 ps less than the partition alone on release 1.2, so the flat hold
+  of release 1.3 may stand near +1.8 ps. The top's own sign-off reads
+  +7.0 ps of hold at FF on run 25.
 * Release 1.2's figures come from partition run 12 and top run 24, whose
   whole sign-off with ``--record`` passed in all four configurations (see
   Speed grades). ``make handoff`` ran on these layouts (run record
@@ -1494,9 +1685,10 @@ release 1.1's runs were found there and were not run again on release
   DRC deck's wide-metal spacing rules on M8 (M8.S.6 to M8.S.8) are broken
   by every stock grid and are not judged. Sign-off's DRC, LVS and routing
   checks passed on the new grid in the whole sign-off of top run 24.
-* The engineering change stage's sign-off configuration
-  (``signoff/grebe_auth_eco.toml``) holds the 1.125 GHz grade's limits
-  only. A change at the 1.25 GHz grade needs a configuration of its own.
+* The engineering change stage has a sign-off configuration at each grade
+  (``signoff/grebe_auth_eco.toml`` and ``signoff/grebe_auth_eco_1250.toml``),
+  and ``make eco-check`` passed the frozen check in both on the release 1.2
+  base. It was not run on release 1.3's layouts.
 * Three mutants survive at each level in the sign-off of runs 10 and 23.
   The specification's verification section gives each with its reason.
 * The sign-off DRC deck ran on 195 of the top's 975 windows and 39 of the
