@@ -538,13 +538,16 @@ Not checked
 Partition
 ---------
 
-Partition run 13 is the first layout of release 1.3. It was built from
-the gated RTL of 13948a5 (29,796 cells, 5,584 registers after synthesis)
-with the partition flow of 0a778b0, in a build folder of its own, stage by
-stage with six threads pinned to cores 9 to 14::
+Partition runs 13 and 14 are the first layouts of release 1.3. Both were
+built from the gated RTL of 13948a5 (29,796 cells, 5,584 registers after
+synthesis), each in a build folder of its own, stage by stage with six
+threads pinned to cores 9 to 14::
 
    make BUILD=BUILD_DIR synth-auth_port floorplan-auth_port place-auth_port \
      cts-auth_port groute-auth_port final-auth_port abstract-auth_port
+
+Run 13 used the flow of c94720a and run 14 that of fa53bc8, which differ
+only in the Vt recovery (see below). Run 14 is the layout of release 1.3.
 
 Each memory wrapper now clocks its macro through a clock gate enabled by
 the macro's own ``ce``. The flow changes around those six gates are these:
@@ -575,9 +578,18 @@ the macro's own ``ce``. The flow changes around those six gates are these:
   -recover_power`` changed no cell on this design, with or without a
   margin.
 
+In run 13 the recovery took back a whole round when a path fell under the
+floor, and that happened at 36 ps on the clock tree and at 70 ps on the
+global route: it reversed only the slower cells on the failing path, while
+a slower cell also loads the cell that drives it. The repair on the global
+route then sized every cell for slack and gave most of the first recovery
+back. Run 14 also reverses the slower cells on the nets of such a path, in
+finer rounds, and its rounds hold down to 40 ps on both stages.
+
 The tree builder hung every gate on a leaf with its macro 1.7 to 9.0 ps
 ahead of the earliest register, which means that it allowed for the gate's
-own delay. After the search the clock tree log gives these leads::
+own delay. After the search the clock tree log of both runs gives these
+leads::
 
    Memory clocks: u_power\[0\].u_sram.u_macro/clk leads by 12.2 ps (slow) and -0.2 ps (fast)
    Memory clocks: u_power\[1\].u_sram.u_macro/clk leads by 1.5 ps (slow) and -4.0 ps (fast)
@@ -587,14 +599,17 @@ own delay. After the search the clock tree log gives these leads::
    Memory clocks: u_window.u_macro/clk leads by 9.5 ps (slow) and 3.4 ps (fast)
 
 All six stay inside the search's range of -22 to +22 ps. In run 12 the
-fast-corner leads were -8.9 to +8.8 ps.
+fast-corner leads were -8.9 to +8.8 ps. On run 14's routed layout ``make
+clock-check-auth_port`` passes, with the registers within 14.9 ps at SS
+and 11.3 ps at FF, and the memories -2.1 to +13.7 ps ahead of the earliest
+register at SS and -6.7 to +2.0 ps at FF.
 
 Cells and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Cells are the standard cells of the final DEF without fill, decap and
 taps. Hold buffers are the cells named ``holdN``, counted by ``make
-hold-classes``.
+hold-classes``. Leakage is ``make power-units``'s sum from the SS views.
 
 .. list-table::
    :header-rows: 1
@@ -602,53 +617,63 @@ hold-classes``.
    * - figure
      - run 12
      - run 13
+     - run 14
    * - cells
      - 37,430
      - 36,910
+     - 36,878
    * - LVT, RVT, SLVT
      - 4,228, 31,433, 1,769
      - 3,664, 31,482, 1,764
+     - 2,535, 33,329, 1,014
    * - SLVT share (35% allowed)
      - 4.7%
      - 4.8%
+     - 2.7%
    * - hold buffers
      - 3,725
      - 3,213
+     - 3,194
    * - of them on memory inputs
      - 287
+     - 513
      - 513
    * - on scan-chain hops
      - 2,499
      - 1,760
+     - 1,759
    * - on register pairs on one leaf
      - 147
      - 111
+     - 86
    * - at ports
      - 765
      - 821
+     - 825
    * - on registers on other leaves, other
      - 27
      - 8
-   * - leakage at SS, 100 C (cells, memories)
-     - 0.299, 0.773 mW
-     - 0.273, 0.773 mW
+     - 11
+   * - leakage at SS, 100 C, cells and memories (mW)
+     - 0.299, 0.773
+     - 0.273, 0.773
+     - 0.195, 0.773
 
-On the clock tree stage the Vt recovery took the design from 5,011 LVT
-and 1,816 SLVT cells (of 33,701) to 3,057 and 1,205. The repair on the
-global route sizes every cell for slack and gave most of it back (1,892
-SLVT before the second recovery, 1,764 after), so the final mix is close
-to run 12's. The leakage at TT in sign-off's power stays at 0.80 mW, of
-which the memories draw 0.77 mW.
+In run 14 the clock tree stage goes from 5,011 LVT and 1,816 SLVT cells
+(of 33,701) to 2,845 and 1,110, and the global route from 3,928 and 1,632
+to 2,517 and 1,014. The standard cells of run 14 leak 35% less at SS than
+run 12's. The leakage at TT in sign-off's power is 0.79 mW, of which the
+memories draw 0.77 mW, so the recovery shows little there.
 
 The memory inputs take more hold buffers than in run 12. Their
 fast-corner leads are a few picoseconds lower, which is the likely cause,
 but no path was traced. Fewer buffers on the scan hops come from the lower
-margin. The scan stitching orders each chain by
-placement: the flops of each chain lie in a band across the south edge
-and run out and back along it, and the median hop is 1.2 um (90% under
-6.3 um, longest 88 um). Such short hops between flops on different leaves
-are what take the scan buffers. An order that follows the clock leaves
-could save most of them, and was not tried.
+margin. The scan stitching orders each chain by placement: the flops of
+each chain lie in a band across the south edge and run out and back along
+it, and the median hop is 1.2 um (90% under 6.3 um, longest 88 um). Such
+short hops between flops on different leaves are what take the scan
+buffers. An order that follows the clock leaves could save most of them,
+and was not tried.
 
 Timing
 ~~~~~~
@@ -660,33 +685,31 @@ the slow and fast corners. Sign-off's are at SS (setup) and FF (hold).
    :header-rows: 1
 
    * - stage
-     - setup (ps)
-     - hold (ps)
-   * - run 13, clock tree, placement estimate
-     - +0.8
-     - +11.0
-   * - run 13, global route
-     - +12.9
-     - +11.2
-   * - run 13, final, the flow's extraction
-     - +19.3
-     - +8.3
-   * - run 13, sign-off at 888 ps
-     - +109.0
-     - +7.5
-   * - run 13, sign-off at 800 ps
-     - +21.0
-     - +7.5
-   * - run 12, sign-off at 888 ps and 800 ps
-     - +116.9, +28.9
-     - +11.0
+     - run 13 setup, hold (ps)
+     - run 14 setup, hold (ps)
+   * - clock tree, placement estimate
+     - +0.8, +11.0
+     - +2.8, +11.0
+   * - global route
+     - +12.9, +11.2
+     - +1.0, +11.2
+   * - final, the flow's extraction
+     - +19.3, +8.3
+     - +11.1, +9.9
+   * - sign-off at 888 ps
+     - +109.0, +7.5
+     - +92.2, +9.0
+   * - sign-off at 800 ps
+     - +21.0, +7.5
+     - +19.6, +9.0
 
-The worst hold at sign-off is a scan hop (``u_tag.u_icv_queue.g_entry[0]
-.value[90]/SI``), 3.5 ps under the margin. The memory gates' enables keep
-+163.1 ps (``u_power[3]``) to +491.0 ps (``u_window``) of setup at SS and
-800 ps, and +84.0 to +117.3 ps of hold at FF. Global route ended with 2
-gcell edges over their adjusted capacity, each with free tracks, and the
-router left no marker.
+Run 12 signed off with +116.9 and +28.9 ps of setup and +11.0 ps of hold.
+The worst hold at sign-off is a scan hop in both runs
+(``u_tag.u_icv_queue.g_entry[0].value[90]/SI``). In run 14 the memory
+gates' enables keep +119.2 ps (``u_power[3]``) to +493.5 ps
+(``u_window``) of setup at SS and 800 ps, and +82.7 to +115.7 ps of hold
+at FF. Global route ended with 3 gcell edges over their adjusted
+capacity, each with free tracks, and the router left no marker.
 
 Power
 ~~~~~
@@ -724,6 +747,15 @@ release 1.2 rows are the baseline above.
      - 6.34
      - 7.01
      - 18.66
+   * - 888 ps, run 14
+     - 34.50
+     - 13.00
+     - 6.61
+     - 0.79
+     - 2.55
+     - 6.34
+     - 6.95
+     - 18.66
    * - 800 ps, run 12
      - 55.33
      - 31.12
@@ -742,32 +774,41 @@ release 1.2 rows are the baseline above.
      - 7.04
      - 7.83
      - 20.64
+   * - 800 ps, run 14
+     - 38.27
+     - 14.44
+     - 7.35
+     - 0.79
+     - 2.83
+     - 7.03
+     - 7.76
+     - 20.64
 
-A partition draws 30.7% less at each grade. Almost all of it is the
-memories' clock energy: ``make power-units`` gives each macro a clock rate
-equal to its enable duty (0.123 for the power macros, 0.367 and 0.368 for
-the window and sequence macros at 888 ps), and the macros fall from 33.20
-to 18.66 mW with the added rate of the specification unchanged. The clock
-tree falls from 404 to 272 cells and from 3.05 to 2.52 mW, and the hold
-buffers draw 0.32 mW. If the top stays as in run 24, one copy would draw
-about 165.3 mW at 888 ps and 183.3 mW at 800 ps, 27.0% below the baseline
-at each grade. That figure is a sum, since no top was built on these
-views here. The static drop is 0.230% at 888 ps and 0.254% at 800 ps,
-within the partition's share of 0.4%.
+Run 14 draws 30.8% less than run 12 at each grade. Almost all of it is
+the memories' clock energy: ``make power-units`` gives each macro a clock
+rate equal to its enable duty (0.123 for the power macros, 0.367 and
+0.368 for the window and sequence macros at 888 ps), and the macros fall
+from 33.20 to 18.66 mW with the added rate of the specification
+unchanged. The clock tree unit falls from 404 to 272 cells and from 3.05
+to 2.52 mW, and the hold buffers draw 0.32 mW at 888 ps. If the top stays
+as in run 24, one copy would draw about 165.0 mW at 888 ps and 183.0 mW
+at 800 ps, 27.1% below the baseline at each grade. That figure is a sum,
+since no top was built on these views here. The static drop is 0.231% at
+888 ps and 0.256% at 800 ps, within the partition's share of 0.4%.
 
 .. image:: ../doc/img/auth_port_power_recovery.png
    :width: 360
 
-The picture is of run 13's final layout (``make picture-auth_port-final``
+The picture is of run 14's final layout (``make picture-auth_port-final``
 with ``AUTH_PORT_FINAL_IMAGE`` set to that file).
 
 Sign-off
 ~~~~~~~~
 
-The sign-off runs used a clone of the project at 3cc498c with ``build``
-pointing at the run's build folder, pinned to cores 9 to 14 with six jobs.
-``--only timing,layout,power`` passed first at both grades, then the whole
-runs with ``--record``::
+The sign-off runs used a clone of the project at each run's flow commit,
+with ``build`` pointing at the run's build folder, pinned to cores 9 to
+14 with six jobs. ``--only timing,layout,power`` passed first, then the
+whole runs with ``--record``::
 
    signoff run signoff/auth_port.toml --record -j 6
    signoff run signoff/auth_port_1250.toml --record -j 6
@@ -776,47 +817,32 @@ runs with ``--record``::
    :header-rows: 1
 
    * - configuration
-     - verdict
-     - setup, hold (ps)
-     - power (mW)
-     - static drop
+     - run 13
+     - run 14
    * - ``auth_port``
      - SIGNOFF PASS, 27 passed
-     - +109.0, +7.5
-     - 34.57
-     - 0.230%
+     - SIGNOFF PASS, 27 passed
    * - ``auth_port_1250``
      - SIGNOFF PASS, 27 passed
-     - +21.0, +7.5
-     - 38.35
-     - 0.254%
+     - SIGNOFF PASS, 27 passed
 
 The bench gives 20 cycles of verdict latency and 72.07 Gb/s a port at
-888 ps and 80 Gb/s at 800 ps, as in release 1.2.
+888 ps and 80 Gb/s at 800 ps, as in release 1.2. The new rows that
+``--record`` wrote into ``runs/signoff.csv`` stayed in the clones.
 
-The project's own checks ran on the same build folder and passed: ``make
-clock-check-auth_port`` (registers within 16.0 ps at SS and 11.6 ps at FF,
-memories -3.0 to +12.9 ps ahead of the earliest register at SS and -7.4 to
-+1.5 ps at FF), ``make memory-report-auth_port``, ``make check-auth_port``
-on the placed design, and ``make ci-auth_port`` with ``make
-equiv-auth_port-placed`` (equivalent, with the memory gates swapped). The new rows that ``--record`` wrote into
-``runs/signoff.csv`` stayed in the clone.
+The project's own checks passed on run 14's build folder: ``make
+clock-check-auth_port``, ``make memory-report-auth_port`` and ``make
+check-auth_port``. ``make ci-auth_port``, ``make equiv-auth_port-placed``
+and ``signoff run --early`` at both grades passed on run 13's, and the
+flow through global placement is the same for both runs.
 
 Not checked
 ~~~~~~~~~~~
 
-- No top was built on run 13's views, so flat timing, the top's hold and
-  the block's power and drop were not run. With the partition's hold at
-  +7.5 ps and the 5.7 ps that flat timing loses, the top's flat hold
-  would stand near +1.8 ps.
-- The Vt recovery took back whole its rounds under 50 ps on the clock tree
-  and under 100 ps on the global route. It reverses only the cells on a
-  path under the floor, while a slower cell also slows the cell that
-  drives it. A version that also reverses the cells on the nets of such a
-  path ran on the clock tree database alone (LVT 3,057 to 2,490, SLVT
-  1,205 to 983, worst slack unchanged) and was not run through the flow.
-  Its gain at TT would be small, since the standard cells leak 0.03 mW
-  there.
+- No top was built on these views, so flat timing, the top's hold and the
+  block's power and drop were not run. With the partition's hold at +9.0
+  ps and the 5.7 ps that flat timing loses, the top's flat hold would
+  stand near +3.3 ps.
 - The scan chains keep their order by placement. An order by clock leaf
   was not tried.
 - The hold classes are structural, and the cause given for the memory
