@@ -617,7 +617,8 @@ Power window
 Sign-off computes power from the activity of the bench's
 ``test=workload`` run. Release 1.2 averaged the whole run, but the
 installs before the traffic and the drain after it leave the frame path
-idle, so the average understates the virus by 16 to 19%. Every sign-off
+idle, so the same layouts draw 16 to 19% more in the traffic than over
+the whole run. Every sign-off
 configuration of both levels and both grades, the change's included,
 therefore counts activity only in the traffic phase (``power.from_ns`` and
 ``power.to_ns``). The window opens at the bench's ``installs took`` line
@@ -651,8 +652,9 @@ reads the same window, since sign-off derives it from this power.
 
 In the window a power macro's ``ce`` is high at 12.3% of the edges and a
 window or sequence macro's at 36.7% (one read per pass, against a header
-read, a commit read and a commit write). The statistics banks are busy at
-24.5 to 24.8% of the edges.
+read, a commit read and a commit write). The statistics banks' ``ce`` is
+high at 24.5 to 24.8% of the edges, since the bench's traffic gives them
+fewer events than the specification's virus.
 
 Baseline
 ~~~~~~~~
@@ -698,9 +700,9 @@ The RTL of release 1.3 is commit 13948a5. Each partition memory wrapper
 which is the macro's own access enable. The enable must never be a subset
 of the access, because an edge gated off while ``ce_in`` is high loses a
 read or a write. It is exact here, since the wrapper's ``ce`` is the very
-signal that makes the access. A gated edge leaves the read data where the
-view gives X, so every read's data must be used in the cycle after its
-edge, which the pipeline already does. No stage is added, and the verdict
+signal that makes the access. In a cycle without an edge the macro holds
+its read data where the view used to give X, so every read's data must be
+used in the cycle after its edge, which the pipeline already does. No stage is added, and the verdict
 latency is unchanged (20 cycles in the workload, at most 27 over all bench
 runs, against 28).
 
