@@ -87,12 +87,10 @@ report_vt "before Vt recovery"
 
 # Swap in rounds of falling slack
 # Each round swaps every candidate whose worst pin slack exceeds the
-# threshold. Cells of this round on a path that falls under the floor, or
-# on a net of such a path, go back, because a slower cell also loads its
-# driver differently. The round ends when no path is under the floor. A
-# round that cannot be mended is taken back whole, and the recovery stops
-# there.
-foreach threshold [list 150 100 80 65 50 40 [expr { $recovery_margin + 16 }] [expr { $recovery_margin + 12 }]] {
+# threshold. Cells of this round on a path that falls under the floor go
+# back, and the round ends when no path is under it. A round that cannot
+# be mended is taken back whole, and the recovery stops there.
+foreach threshold [list 150 100 70 50 [expr { $recovery_margin + 20 }] [expr { $recovery_margin + 12 }]] {
   set swapped [dict create]
   set remaining {}
   foreach candidate $candidates {
@@ -110,22 +108,11 @@ foreach threshold [list 150 100 80 65 50 40 [expr { $recovery_margin + 16 }] [ex
     foreach end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 \
       -endpoint_path_count 1] {
       foreach pin [[$end path] pins] {
-        set path_inst [$block findInst [get_full_name [$pin instance]]]
-        if { $path_inst eq "NULL" } {
-          continue
-        }
-        foreach iterm [$path_inst getITerms] {
-          if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
-            continue
-          }
-          foreach neighbour [[$iterm getNet] getITerms] {
-            set inst [$neighbour getInst]
-            if { [dict exists $swapped $inst] } {
-              $inst swapMaster [dict get $swapped $inst]
-              dict unset swapped $inst
-              incr reverted
-            }
-          }
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if { $inst ne "NULL" && [dict exists $swapped $inst] } {
+          $inst swapMaster [dict get $swapped $inst]
+          dict unset swapped $inst
+          incr reverted
         }
       }
     }
