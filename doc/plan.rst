@@ -843,12 +843,31 @@ partition flow moves each cell whose pins all keep slack one Vt step up
 margin comes from run 12's final layout, where that estimate read no
 endpoint of the 1,400 under 100 ps more than 15.5 ps better than
 sign-off's SS extraction. Where a round leaves a path under the margin,
-its slower cells are taken back. A Vt swap keeps the footprint, so the
+its slower cells are taken back, together with the slower cells on that
+path's nets, since a slower cell also loads its driver differently. A Vt swap keeps the footprint, so the
 routes stand. The flow's own ``repair_timing -recover_power`` changed no
-cell on this design. Run 13 ends with 1,764 SLVT cells (4.8%) against
-1,769 (4.7%) in run 12, because the repair on the global route gives most
-of the first recovery back. Its standard cells leak 0.273 mW at SS, 100 C
-against 0.299 mW (the memories' typical view adds 0.773 mW to both).
+cell on this design. The standard cells' leakage at SS, 100 C is summed
+from the slow views (the memories' typical view adds 0.773 mW to each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition run
+     - SLVT cells
+     - leakage of the cells at SS
+   * - run 12 (release 1.2)
+     - 1,769 (4.7%)
+     - 0.299 mW
+   * - run 13, paths taken back alone
+     - 1,764 (4.8%)
+     - 0.273 mW
+   * - run 14, with the paths' nets
+     - 1,014 (2.7%)
+     - 0.195 mW
+
+In run 13 the repair on the global route gave most of the first recovery
+back. Run 14 differs from run 13 in this step alone, and its rounds hold
+down to 40 ps on both stages.
 
 What the saving is
 ~~~~~~~~~~~~~~~~~~
@@ -918,6 +937,12 @@ runs passed every check but ``record``, which still holds release 1.2's
 whole-run power. The sums of both levels come from the IR sum's script on
 those runs. Release 1.3 meets the aim at both grades, and the top's drop
 at 800 ps is back within its share.
+
+Partition run 14 is the partition layout of release 1.3 (run record
+"Power recovery baseline", section "Partition"). It draws 34.50 and
+38.27 mW in the window (-30.8%) and passed sign-off at both grades with
+setup +92.2 and +19.6 ps and hold +9.0 ps. No top has been built on its
+views yet, so the copy's figures above rest on run 13.
 
 The partition's own drop rises a little although its power falls. Its
 peak sits at the clock root buffer, and the cause was not traced. The
