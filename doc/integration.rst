@@ -44,10 +44,14 @@ memories have an abstract view with typical timing only, so every figure
 that involves them is an estimate (see Memories).
 
 Release 1.3 lowers the block's power on the same outline, pins, memories
-and grades. Its RTL (commit 13948a5) gates the clock of every
-partition memory, and its layouts are partition run 13 and top run 25.
-Only Power, IR drop, Memories and the open items give figures of these
-runs. Partition run 13 passed the sign-off command at both grades.
+and grades. Its RTL (commit 13948a5) gates the clock of every partition
+memory. Its figures here come from partition run 13 and top run 25, the
+one top built so far on a gated partition. Only Power, IR drop, Memories
+and the open items give figures of these runs. Partition run 13 passed
+the sign-off command at both grades. Partition run 14, which differs from
+run 13 in its threshold voltage recovery alone, is the partition layout
+of release 1.3, and no top has been built on it yet (see Known limits and
+open items).
 
 Hand-off views
 --------------
@@ -1644,6 +1648,12 @@ again on release 1.3's layouts unless the item says so.
 
   ``grebe_auth_1250`` ended the same way (183.18 against 215.39 mW).
   Whole runs with ``--record`` on these layouts are still to be made.
+* Partition run 14 is the partition layout of release 1.3. It passed
+  sign-off at both grades (34.50 and 38.27 mW in the window, setup
+  +92.2 and +19.6 ps, hold +9.0 ps, run record "Power recovery
+  baseline"), but the top has not been built on its views, so the
+  block's figures in this guide rest on run 13. The hand-off of release
+  1.3 needs a top built on run 14 and signed off at both grades.
 * Flat timing, flat skew, the IR maps and ``make handoff`` were not run on
   runs 13 and 25. The partition's hold at sign-off fell from +11.0 ps to
   +7.5 ps with the lower repair margin, and flat timing at the top read
