@@ -460,6 +460,7 @@ views. The plan carries each fix, and no requirement was eased.
      - run: gate probe on run 12's routed database at 800 ps, SS; sign-off
        of ``auth_port`` and ``auth_port_1250`` on partition run 13, memory
        gates' enables at SS at least +251.1 ps at 888 ps and +163.1 ps at
-       800 ps (``u_power[3]``), hold at FF at least +84.0 ps; bench
+       800 ps (``u_power[3]``), hold at FF at least +84.0 ps, and on
+       partition run 14 at least +119.2 ps at 800 ps and +82.7 ps; bench
        (locked) at both grades; ``make unit-sram-gate`` and ``make
        unit-sram-gate-bad``
