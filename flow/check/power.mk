@@ -95,4 +95,22 @@ hold-classes-bad:
 	  if ! grep -qF 'no instance named holdN' $(POWER_DIR)/hold_bad.out; then echo "hold classes failed for another reason"; exit 1; fi
 	@echo "hold classes stopped on the layout before hold repair"
 
-.PHONY: power-units power-units-bad hold-classes hold-classes-bad
+# Flops behind a clock gate in the routed layout
+gated-flops:
+	@mkdir -p $(POWER_DIR)
+	@set -o pipefail; GATED_FLOPS_LEFS="$(POWER_KIT)/lef/asap7_tech_1x_201209.lef $(POWER_LEFS)" GATED_FLOPS_DEF=$(HOLD_DEF) \
+	  taskset -c $(POWER_CPUS) openroad -exit -no_init -no_splash $(CURDIR)/flow/check/gated_flops.tcl 2>&1 | \
+	  grep -v '^\[INFO' | tee $(POWER_DIR)/gated_$(POWER_LEVEL).txt
+
+# A layout with no flops must stop the count
+gated-flops-bad:
+	@echo "gated flops on an empty layout, which must fail with: no flop with a clock"
+	@mkdir -p $(POWER_DIR)/bad && sed '/^COMPONENTS/,/^END COMPONENTS/d; /^NETS/,/^END NETS/d; /^SPECIALNETS/,/^END SPECIALNETS/d' \
+	  $(HOLD_DEF) > $(POWER_DIR)/bad/empty.def
+	@$(MAKE) --no-print-directory gated-flops HOLD_DEF=$(POWER_DIR)/bad/empty.def POWER_DIR=$(POWER_DIR)/bad \
+	  > $(POWER_DIR)/gated_bad.out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "gated flops passed on a layout with no flops"; exit 1; fi; \
+	  if ! grep -qF 'no flop with a clock' $(POWER_DIR)/gated_bad.out; then echo "gated flops failed for another reason"; exit 1; fi
+	@echo "gated flops stopped on the layout with no flops"
+
+.PHONY: power-units power-units-bad hold-classes hold-classes-bad gated-flops gated-flops-bad
