@@ -1,61 +1,61 @@
 name,figure,value
 auth_port,bench_port_gbps,72.07
 auth_port,bench_verdict_cycles,20
-auth_port,cell_area_um2,5409.3
+auth_port,cell_area_um2,5334.09
 auth_port,core_area_um2,17296.7
 auth_port,die_area_um2,17586.7
 auth_port,excepted_endpoints,11244
 auth_port,exceptions,5
-auth_port,hold_slack_ns,0.011023
+auth_port,hold_slack_ns,0.007468
 auth_port,max_delays_ns,0.595
 auth_port,period_ns,0.888
-auth_port,power_mw,42.2091
-auth_port,setup_slack_ns,0.116878
-auth_port,synth_cells,29529
-auth_port,timed_endpoints,29924
-auth_port,wire_length_um,255042
+auth_port,power_mw,34.5695
+auth_port,setup_slack_ns,0.108984
+auth_port,synth_cells,29790
+auth_port,timed_endpoints,29936
+auth_port,wire_length_um,253464
 auth_port_1250,bench_port_gbps,80
 auth_port_1250,bench_verdict_cycles,20
-auth_port_1250,cell_area_um2,5409.3
+auth_port_1250,cell_area_um2,5334.09
 auth_port_1250,core_area_um2,17296.7
 auth_port_1250,die_area_um2,17586.7
 auth_port_1250,excepted_endpoints,11244
 auth_port_1250,exceptions,5
-auth_port_1250,hold_slack_ns,0.011023
+auth_port_1250,hold_slack_ns,0.007468
 auth_port_1250,max_delays_ns,0.595
 auth_port_1250,period_ns,0.8
-auth_port_1250,power_mw,46.6375
-auth_port_1250,setup_slack_ns,0.028878
-auth_port_1250,synth_cells,29529
-auth_port_1250,timed_endpoints,29924
-auth_port_1250,wire_length_um,255042
+auth_port_1250,power_mw,38.345
+auth_port_1250,setup_slack_ns,0.020984
+auth_port_1250,synth_cells,29790
+auth_port_1250,timed_endpoints,29936
+auth_port_1250,wire_length_um,253464
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
-grebe_auth,cell_area_um2,2735.21
+grebe_auth,cell_area_um2,2714.83
 grebe_auth,core_area_um2,91469.8
 grebe_auth,die_area_um2,92256
 grebe_auth,excepted_endpoints,14188
 grebe_auth,exceptions,18
-grebe_auth,hold_slack_ns,0.007525
-grebe_auth,max_delays_ns,1.5232
+grebe_auth,hold_slack_ns,0.007035
+grebe_auth,max_delays_ns,1.5294
 grebe_auth,period_ns,0.888
-grebe_auth,power_mw,194.935
-grebe_auth,setup_slack_ns,0.019292
+grebe_auth,power_mw,165.217
+grebe_auth,setup_slack_ns,0.025794
 grebe_auth,synth_cells,10714
 grebe_auth,timed_endpoints,20361
-grebe_auth,wire_length_um,248163
+grebe_auth,wire_length_um,244418
 grebe_auth_1250,bench_port_gbps,80
 grebe_auth_1250,bench_verdict_cycles,20
-grebe_auth_1250,cell_area_um2,2735.21
+grebe_auth_1250,cell_area_um2,2714.83
 grebe_auth_1250,core_area_um2,91469.8
 grebe_auth_1250,die_area_um2,92256
 grebe_auth_1250,excepted_endpoints,14188
 grebe_auth_1250,exceptions,18
-grebe_auth_1250,hold_slack_ns,0.007525
-grebe_auth_1250,max_delays_ns,1.5232
+grebe_auth_1250,hold_slack_ns,0.007035
+grebe_auth_1250,max_delays_ns,1.5294
 grebe_auth_1250,period_ns,0.8
-grebe_auth_1250,power_mw,215.386
-grebe_auth_1250,setup_slack_ns,0.019292
+grebe_auth_1250,power_mw,183.175
+grebe_auth_1250,setup_slack_ns,0.025794
 grebe_auth_1250,synth_cells,10714
 grebe_auth_1250,timed_endpoints,20361
-grebe_auth_1250,wire_length_um,248163
+grebe_auth_1250,wire_length_um,244418
