@@ -547,7 +547,9 @@ threads pinned to cores 9 to 14::
      cts-auth_port groute-auth_port final-auth_port abstract-auth_port
 
 Run 13 used the flow of c94720a and run 14 that of fa53bc8, which differ
-only in the Vt recovery (see below). Run 14 is the layout of release 1.3.
+only in the Vt recovery (see below). Run 13 is the layout of release 1.3.
+Run 14 passed sign-off too, but the top built on its views missed its
+``scan_en`` route (section "Top"), so its flow change was taken back.
 
 Each memory wrapper now clocks its macro through a clock gate enabled by
 the macro's own ``ce``. The flow changes around those six gates are these:
@@ -799,8 +801,9 @@ since no top was built on these views here. The static drop is 0.231% at
 .. image:: ../doc/img/auth_port_power_recovery.png
    :width: 360
 
-The picture is of run 14's final layout (``make picture-auth_port-final``
-with ``AUTH_PORT_FINAL_IMAGE`` set to that file).
+The picture is of run 13's final layout, as the clean clone of the
+release commit rebuilt it (``make picture-auth_port-final`` with
+``AUTH_PORT_FINAL_IMAGE`` set to that file).
 
 Sign-off
 ~~~~~~~~
@@ -836,16 +839,217 @@ check-auth_port``. ``make ci-auth_port``, ``make equiv-auth_port-placed``
 and ``signoff run --early`` at both grades passed on run 13's, and the
 flow through global placement is the same for both runs.
 
-Not checked
-~~~~~~~~~~~
 
-- No top was built on these views, so flat timing, the top's hold and the
-  block's power and drop were not run. With the partition's hold at +9.0
-  ps and the 5.7 ps that flat timing loses, the top's flat hold would
-  stand near +3.3 ps.
+Gate enable timing before the RTL
+---------------------------------
+
+Before the RTL was written, the power macros' gate enable was timed at
+800 ps on run 12's routed database (SS, 800 ps constraints, placement
+estimate for the new wires). A gate was inserted at ``u_power[1]``'s and
+``u_power[2]``'s clock pins in turn, its clock on the macro's old tap, its
+enable on the macro's ``ce_in`` net, and each candidate cell was timed.
+The gate's lead is its delay from clock to the macro's clock pin. Once the
+gate's clock is moved earlier by that lead so that the macro keeps its
+arrival, the enable loses the lead from the probe's slack:
+
+.. list-table:: ``u_power[1]``, the tighter of the two, at 800 ps and SS
+   :header-rows: 1
+
+   * - gate
+     - lead (ps)
+     - enable slack, gate on the old tap (ps)
+     - enable slack, macro arrival kept (ps)
+   * - ICGx2_ASAP7_75t_L (the RTL's cell)
+     - 82.5
+     - +91.2
+     - +8.7
+   * - ICGx3_ASAP7_75t_L
+     - 63.2
+     - +90.0
+     - +26.8
+   * - ICGx4_ASAP7_75t_L
+     - 54.5
+     - +88.1
+     - +33.6
+   * - ICGx4_ASAP7_75t_SL
+     - 45.6
+     - +105.6
+     - +60.0
+   * - ICGx5_ASAP7_75t_SL
+     - 42.3
+     - +105.7
+     - +63.4
+
+The macro's own ``ce_in`` had +104.5 ps on the same database. With the
+RTL's ICGx2 LVT the combinational enable would keep about 9 ps, too little
+for the flow's correlation, so the flow uses a stronger SLVT gate, and no
+registered look-ahead was needed. On the routed run 13 the gates' enables
+keep at least +163.1 ps of setup at SS at 800 ps and +251.1 ps at 888 ps.
+
+Top
+---
+
+Top run 25 was built by the unchanged top flow on run 13's views, in the
+same build folder, with four threads pinned to cores 4 to 7::
+
+   make BUILD=BUILD_DIR TOP_WORK=BUILD_DIR/grebe_auth TOP_NETLIST=BUILD_DIR/synth/grebe_auth/synth.v \
+     PORT_RESULTS=BUILD_DIR/auth_port/results final-grebe_auth
+
+The flow ended with +7.3 ps of setup at 800 ps and no negative slack.
+At the partition's ``scan_en`` pin, run 13's slow view has a setup arc of
+252.1 ps at the lowest input slew, against 215.2 ps in run 12's, and its
+slow clock file gives the memories' latency as 246.6, 251.7 and 262.5 ps
+(least, mean, most), against 252.8, 266.2 and 282.6 ps. The top's
+``scan_en`` route, bounded by 888 ps less that latency, keeps +25.8 ps at
+sign-off at both grades (+19.3 ps on run 24), so the gates' clocks, which
+take no ``scan_en``, did not cost the route its slack (design review,
+P-1).
+
+Top run 26 was built the same way on run 14's views. Its flow ended 28.2
+ps short at 800 ps (TNS -1,158 ps), on the ``scan_en`` route to
+``u_port3``::
+
+   [INFO LPN-0116] The worst path runs from scan_en to u_port3/scan_en, with slack -38.106.
+   worst slack max -34.37
+
+Run 14's wider Vt recovery had also slowed the partition's ``scan_en``
+fanout tree, which the partition's own 595 ps bound leaves loose: its
+view's setup arc rose from 252.1 to 259.9 ps at the lowest input slew and
+from 283.0 to 324.7 ps at the highest, while the top bounds the route by
+888 ps less the memory clock latency. Run 14 gained 0.07 mW at TT over
+run 13, so its flow change was taken back (commit 1308e6b) and run 13
+with top run 25 is release 1.3's layout. A recovery that leaves the
+``scan_en`` tree and the ports alone would keep run 14's lower SLVT share
+without the miss; it was not tried.
+
+.. list-table:: Sign-off of release 1.3's layouts, whole runs with ``--record``
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ps)
+     - power in the window (mW)
+     - drop, VDD and VSS
+   * - ``auth_port``, run 13
+     - SIGNOFF PASS, 27 passed
+     - +109.0, +7.5
+     - 34.57
+     - 0.217%, 0.230% (share 0.4%)
+   * - ``auth_port_1250``, run 13
+     - SIGNOFF PASS, 27 passed
+     - +21.0, +7.5
+     - 38.35
+     - 0.241%, 0.254%
+   * - ``grebe_auth``, run 25
+     - SIGNOFF PASS, 28 passed
+     - +25.8, +7.0
+     - 165.22
+     - 1.345%, 1.358% (share 2.1%)
+   * - ``grebe_auth_1250``, run 25
+     - SIGNOFF PASS, 28 passed
+     - +25.8, +7.0
+     - 183.18
+     - 1.492%, 1.505%
+
+The top's worst setup is the ``scan_en`` route to ``u_port3`` at both
+grades. Each top run took its partition's power from the partition run of
+the same grade.
+
+Own checks
+----------
+
+``make signoff-checks`` ran on runs 13 and 25 with the four ``--record``
+runs and passed at both grades (the clock check, the netlist simulations,
+the layout targets, flat timing and skew, the IR maps and the IR sum):
+
+.. code-block:: text
+
+   flat func SS   setup WNS 58.4 ps ... hold WNS 23.5 ps ... pass      (888 ps)
+   flat func FF   setup WNS 236.4 ps ... hold WNS 2.0 ps ... pass      (888 ps)
+   flat func SS   setup WNS 18.3 ps ... hold WNS 23.5 ps ... pass      (800 ps)
+   flat func FF   setup WNS 148.4 ps ... hold WNS 2.0 ps ... pass      (800 ps)
+   skew SS  core 41.0 ps (limit 100), memories ahead 5.2, partition registers 16.3, partition pins 11.8, top outside 7.7, pass
+   ir total: VDD worst u_port0: 13.121 mV = 1.874% of 0.7 V at 1.2 times the power, limit 3.0%   (888 ps)
+   ir total: VDD worst u_port0: 14.558 mV = 2.080% of 0.7 V at 1.2 times the power, limit 3.0%   (800 ps)
+
+Flat hold at FF fell from +5.3 ps in release 1.2 to +2.0 ps. The worst
+flat hold is at an endpoint of the top, which reads +7.1 ps on the top
+alone and +7.0 ps at sign-off, while the partitions' endpoints keep
++7.4 ps flat. That endpoint's path was not traced. It stays positive at
+every corner and mode. Skew is 41.0, 41.9 and 38.1 ps at SS,
+TT and FF (53.3, 43.1 and 42.2 ps in release 1.2), every share within
+its budget.
+
+Release 1.3 against the baseline
+--------------------------------
+
+.. list-table:: Release 1.2's layouts (runs 12 and 24) and release 1.3's (runs 13 and 25), in the traffic window
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - one copy at 888 ps (aim 181.2 mW)
+     - 226.49 mW
+     - 165.22 mW (-27.1%)
+   * - one copy at 800 ps (aim 201.0 mW)
+     - 251.24 mW
+     - 183.18 mW (-27.1%)
+   * - partition at 888 ps and 800 ps
+     - 49.86, 55.33 mW
+     - 34.57, 38.35 mW (-30.7%)
+   * - partition memories with the added rate, 888 ps
+     - 33.20 mW
+     - 18.66 mW
+   * - partition clock power (sign-off ``clock_power_mw``), 888 ps
+     - 3.09 mW
+     - 2.56 mW
+   * - top's own clock power, 888 ps
+     - 1.45 mW
+     - 1.36 mW
+   * - flops behind a clock gate (``make gated-flops``)
+     - not counted
+     - partition 3,712 of 5,584 (66.5%), top 2,470 of 3,013 (82.0%)
+   * - hold buffers, partition and top
+     - 3,725, 2,041
+     - 3,213, 1,944
+   * - top drop at 800 ps, VDD (share 2.1%)
+     - 2.139%, missed
+     - 1.492%
+   * - both levels at 1.2 times, VDD at 888 and 800 ps (limit 3%)
+     - 2.536%, 2.817%
+     - 1.874%, 2.080%
+   * - flat setup at SS, 888 and 800 ps; flat hold at FF
+     - +40.6, +25.6 ps; +5.3 ps
+     - +58.4, +18.3 ps; +2.0 ps
+   * - SLVT over the hierarchy (``make targets``, limit 35%)
+     - 5.38%
+     - 5.47%
+   * - spare cells, fixed in whole groups
+     - 540 (30 groups), 342 (18 groups)
+     - 522 (29 groups), 361 (19 groups)
+
+The saving is the memories' clock energy at the measured enable duty, on
+typical-only views and the specification's added rate, so it is an
+estimate. The top's hold buffers were not worked on: its flow is
+unchanged, and the 97 fewer cells come from the new views. In the
+partition the scan-chain hops still take 1,760 buffers, the ports 821 and
+the memory inputs 513 (287 in run 12); an order of the chains by clock
+leaf and a memory lead that keeps the inputs' fast-corner hold were not
+tried. The partition has one spare group fewer than in run 12 and the top one
+more, and the cause was not traced.
+
+Not checked in release 1.3
+--------------------------
+
 - The scan chains keep their order by placement. An order by clock leaf
   was not tried.
 - The hold classes are structural, and the cause given for the memory
   inputs' buffers is not traced path by path.
 - The memory figures rest on typical-only views, so the power and the
   paths that touch the macros are estimates.
+- The gate enable probe ran on placement-estimate wires of run 12, not on
+  an extracted layout; run 13's sign-off then timed the real gates.
+- Run 14's Vt recovery without the ``scan_en`` tree and the ports was not
+  tried.
+- The top's flow and its hold repair margin were not changed.
