@@ -355,3 +355,39 @@ run.
      - not run
      - not run
      - as run 24
+   * - "Power recovery baseline", partition run 13
+     - 29,790 cells, RTL of 13948a5 (gated memory clocks)
+     - GDS, whole sign-off with --record at both grades: SIGNOFF PASS, 34.57 and 38.35 mW in the window
+     - +109.0 at 888 ps, +21.0 at 800 ps (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - not read
+     - 0
+     - 5,334.1 um2 of cells, start utilization 52.14%
+   * - "Power recovery baseline", partition run 14
+     - as run 13, with the wider Vt recovery of fa53bc8
+     - GDS, whole sign-off at both grades: SIGNOFF PASS, 34.50 and 38.27 mW; its top (run 26) failed, and the change was taken back
+     - +92.2 at 888 ps, +19.6 at 800 ps (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - not read
+     - 0
+     - SLVT 2.7% of cells
+   * - "Power recovery baseline", top run 25
+     - top 10,714 cells, RTL of 13948a5, on partition run 13
+     - GDS, whole sign-off with --record at both grades: SIGNOFF PASS, 165.22 and 183.18 mW in the window
+     - +25.8 at both grades (sign-off), flat +58.4 at 888 ps and +18.3 at 800 ps
+     - 0
+     - +7.0 (sign-off), flat +2.0
+     - not read
+     - 0
+     - 2,714.8 um2 of top cells
+   * - "Power recovery baseline", top run 26
+     - as run 25, on partition run 14
+     - GDS at the flow's own extraction only: setup missed on the ``scan_en`` route to ``u_port3``
+     - -28.2 at 800 ps (flow)
+     - -1,157.8 (flow)
+     - not read
+     - not read
+     - not read
+     - not read
