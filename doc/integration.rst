@@ -739,7 +739,7 @@ Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's layouts (partition run 12 and top run 24) were measured
-again in the same window (run record "Power recovery baseline"):
+again in the same window (run record "Power recovery"):
 
 .. list-table::
    :header-rows: 1

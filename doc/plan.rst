@@ -660,8 +660,8 @@ Baseline
 ~~~~~~~~
 
 Release 1.2's layouts (partition run 12 and top run 24) were measured
-again in the window before any change (run record "Power recovery
-baseline"):
+again in the window before any change (run record "Power recovery",
+section "Power"):
 
 .. list-table::
    :header-rows: 1
@@ -939,7 +939,7 @@ those runs. Release 1.3 meets the aim at both grades, and the top's drop
 at 800 ps is back within its share.
 
 Partition run 14 is the partition layout of release 1.3 (run record
-"Power recovery baseline", section "Partition"). It draws 34.50 and
+"Power recovery", section "Partition"). It draws 34.50 and
 38.27 mW in the window (-30.8%) and passed sign-off at both grades with
 setup +92.2 and +19.6 ps and hold +9.0 ps. No top has been built on its
 views yet, so the copy's figures above rest on run 13.

@@ -319,7 +319,7 @@ run.
      - not read
      - 0, 0
      - DEFs equal to runs 12 and 24
-   * - "Power recovery baseline", ``auth_port`` in the traffic window
+   * - "Power recovery", ``auth_port`` in the traffic window
      - as partition run 12
      - sign-off power, IR and LVS at 888 ps (PARTIAL): 49.86 mW, drop 0.191%
      - not run
@@ -328,7 +328,7 @@ run.
      - not run
      - not run
      - as run 12
-   * - "Power recovery baseline", ``auth_port_1250`` in the traffic window
+   * - "Power recovery", ``auth_port_1250`` in the traffic window
      - as partition run 12
      - sign-off power, IR and LVS at 800 ps (PARTIAL): 55.33 mW, drop 0.212%
      - not run
@@ -337,7 +337,7 @@ run.
      - not run
      - not run
      - as run 12
-   * - "Power recovery baseline", ``grebe_auth`` in the traffic window
+   * - "Power recovery", ``grebe_auth`` in the traffic window
      - as top run 24, partitions at their windowed power
      - sign-off power and IR at 888 ps (PARTIAL): 226.49 mW, drop 1.927%
      - not run
@@ -346,7 +346,7 @@ run.
      - not run
      - not run
      - as run 24
-   * - "Power recovery baseline", ``grebe_auth_1250`` in the traffic window
+   * - "Power recovery", ``grebe_auth_1250`` in the traffic window
      - as top run 24, partitions at their windowed power
      - sign-off power and IR at 800 ps (FAIL): 251.24 mW, drop 2.139% over the top's 2.1% share
      - not run
@@ -355,7 +355,7 @@ run.
      - not run
      - not run
      - as run 24
-   * - "Power recovery baseline", partition run 13
+   * - "Power recovery", partition run 13
      - 29,790 cells, RTL of 13948a5 (gated memory clocks)
      - GDS, whole sign-off with --record at both grades: SIGNOFF PASS, 34.57 and 38.35 mW in the window
      - +109.0 at 888 ps, +21.0 at 800 ps (sign-off)
@@ -364,7 +364,7 @@ run.
      - not read
      - 0
      - 5,334.1 um2 of cells, start utilization 52.14%
-   * - "Power recovery baseline", partition run 14
+   * - "Power recovery", partition run 14
      - as run 13, with the wider Vt recovery of fa53bc8
      - GDS, whole sign-off at both grades: SIGNOFF PASS, 34.50 and 38.27 mW; its top (run 26) failed, and the change was taken back
      - +92.2 at 888 ps, +19.6 at 800 ps (sign-off)
@@ -373,7 +373,7 @@ run.
      - not read
      - 0
      - SLVT 2.7% of cells
-   * - "Power recovery baseline", top run 25
+   * - "Power recovery", top run 25
      - top 10,714 cells, RTL of 13948a5, on partition run 13
      - GDS, whole sign-off with --record at both grades: SIGNOFF PASS, 165.22 and 183.18 mW in the window
      - +25.8 at both grades (sign-off), flat +58.4 at 888 ps and +18.3 at 800 ps
@@ -382,7 +382,7 @@ run.
      - not read
      - 0
      - 2,714.8 um2 of top cells
-   * - "Power recovery baseline", top run 26
+   * - "Power recovery", top run 26
      - as run 25, on partition run 14
      - GDS at the flow's own extraction only: setup missed on the ``scan_en`` route to ``u_port3``
      - -28.2 at 800 ps (flow)

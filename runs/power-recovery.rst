@@ -1,5 +1,5 @@
-Power recovery baseline
-=======================
+Power recovery
+==============
 
 Release 1.3 measures power in the traffic phase of the bench's
 ``test=workload`` run, where all four ports stream minimum frames while
