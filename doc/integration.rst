@@ -45,13 +45,16 @@ that involves them is an estimate (see Memories).
 
 Release 1.3 lowers the block's power on the same outline, pins, memories
 and grades. Its RTL (commit 13948a5) gates the clock of every partition
-memory. Its figures here come from partition run 13 and top run 25, the
-one top built so far on a gated partition. Only Power, IR drop, Memories
-and the open items give figures of these runs. Partition run 13 passed
-the sign-off command at both grades. Partition run 14, which differs from
-run 13 in its threshold voltage recovery alone, is the partition layout
-of release 1.3, and no top has been built on it yet (see Known limits and
-open items).
+memory, and its layouts are partition run 13 and top run 25, which was
+built on run 13's views by the unchanged top flow. Their whole sign-off
+with ``--record`` passed in all four configurations (commit d2bfc5d), and
+a clean clone of that commit rebuilt both DEFs equal to those of runs 13
+and 25. Speed grades, Skew budget, Power, IR drop, Memories and the open
+items give figures of these runs. Partition run 14, whose threshold
+voltage recovery was wider, also passed sign-off at both grades, but the
+top built on it (run 26) missed its ``scan_en`` route to ``u_port3`` at
+800 ps, so its flow change was taken back (see Known limits and open
+items).
 
 Hand-off views
 --------------
@@ -351,8 +354,63 @@ grades.
 Each level's layout is signed off in both grades. ``make signoff`` runs
 the four configurations and then the project's own checks, flat timing,
 flat skew, the IR maps and the IR sum once for each grade. On partition
-run 12 and top run 24 all four configurations gave SIGNOFF PASS, and the
-1.25 GHz grade reads:
+run 13 and top run 25, the layouts of release 1.3, the whole runs with
+``--record`` gave SIGNOFF PASS in all four configurations (27 checks
+passed at the partition and 28 at the top), and ``make signoff-checks``
+passed at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+     - run
+   * - partition setup at SS, hold at FF
+     - +109.0 ps, +7.5 ps
+     - +21.0 ps, +7.5 ps
+     - sign-off of ``auth_port`` and ``auth_port_1250`` on partition
+       run 13
+   * - top setup at SS, worst path
+     - +25.8 ps, the ``scan_en`` route to ``u_port3``
+     - +25.8 ps, the same
+     - sign-off of ``grebe_auth`` and ``grebe_auth_1250`` on top run 25
+   * - top hold at FF
+     - +7.0 ps
+     - +7.0 ps
+     - the same
+   * - flat timing through the hierarchy, setup at SS and hold at FF
+     - +58.4 ps, +2.0 ps
+     - +18.3 ps, +2.0 ps
+     - ``make flat-timing`` at each grade on runs 13 and 25
+   * - flat core skew at SS, TT, FF (limit 100 ps)
+     - 41.0, 41.9, 38.1 ps
+     - the same
+     - ``make flat-skew`` on runs 13 and 25
+   * - power of one copy in the traffic window, TT
+     - 165.22 mW, each partition 34.57 mW
+     - 183.18 mW, each partition 38.35 mW
+     - sign-off on runs 25 and 13
+   * - top IR drop at the virus power, VDD and VSS
+     - 1.345%, 1.358%
+     - 1.492%, 1.505%
+     - sign-off on top run 25
+   * - partition IR drop at the virus power, VDD and VSS
+     - 0.217%, 0.230%
+     - 0.241%, 0.254%
+     - sign-off on partition run 13
+   * - both levels at 1.2 times, VDD and VSS (limit 3%)
+     - 1.874%, 1.747%
+     - 2.080%, 1.937%
+     - ``make ir-total`` at each grade on runs 13 and 25
+
+The flat hold at FF is at an endpoint of the top, which keeps +7.1 ps
+with the top timed alone, while the partitions' endpoints keep +7.4 ps
+flat. That path was not traced. Power, IR drop and Skew budget give the
+details.
+
+On release 1.2's layouts, partition run 12 and top run 24, all four
+configurations gave SIGNOFF PASS, and the 1.25 GHz grade reads:
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +826,18 @@ again in the same window (run record "Power recovery"):
      - 33.20 mW
      - 18.66 mW
      -
+   * - partition clock power, 888 ps
+     - 3.09 mW
+     - 2.56 mW
+     -
+   * - top's own clock power, 888 ps
+     - 1.45 mW
+     - 1.36 mW
+     -
+   * - hold buffers, partition and top
+     - 3,725, 2,041
+     - 3,213, 1,944
+     -
    * - one copy less its four partitions, 888 ps
      - 27.05 mW
      - 26.94 mW
@@ -792,6 +862,17 @@ again in the same window (run record "Power recovery"):
 The whole-run figures of release 1.2, 194.9 mW for one copy and 42.2 mW
 for a partition at 888 ps (215.4 and 46.6 mW at 800 ps), do not compare
 with these.
+
+``make gated-flops`` counts the flops of a routed layout by the source of
+their clock. In partition run 13, 3,712 of the 5,584 flops (66.5%) are
+clocked through a gate, and the rest from the free tree. The partition
+has 32 clock gates, 6 of which are the memory gates with no flop behind
+them. In top run 25, 2,470 of the top's own 3,013 flops (82.0%) are
+clocked through one of its 58 gates. These are structural counts of the
+routed layouts, not activity in the window, and the spare flops, whose
+clocks are tied, are left out.
+The top's flow is unchanged in release 1.3, and its 97 fewer hold buffers
+come from the partition's new views.
 
 Memory clock gating
 ~~~~~~~~~~~~~~~~~~~
@@ -877,10 +958,10 @@ The requirement binds the two levels together. ``make ir-total`` adds, for
 each rail, the top's drop at each partition's supply node to the
 partition's own worst drop, and takes the top's own cells with the top's
 drop alone. Static drop is linear in the current, so it scales the sum by
-1.2 and holds it against the requirement's 3%. Its script
-(``flow/check/ir_total.py``) ran at each grade on the sign-off folders of
-partition run 13 and top run 25, called directly with the root of the
-build that those runs read:
+1.2 and holds it against the requirement's 3%. It ran at each grade on
+the whole sign-off runs of partition run 13 and top run 25 and passed
+(``make ir-total GRADE=1125`` and ``GRADE=1250``, in ``make
+signoff-checks``):
 
 .. list-table::
    :header-rows: 1
@@ -919,10 +1000,7 @@ build that those runs read:
 Every sum is within the 3%, and the chip keeps 0.66 points more on VDD
 at 888 ps and 0.74 points more at 800 ps than on release 1.2's layouts in
 the same window (2.536% and 2.817%). Use the 800 ps rows for a chip that
-runs the 1.25 GHz grade. The script itself ended with FAIL at both
-grades, because it requires a PASS verdict of both sign-off runs and
-top run 25's verdicts were FAIL on ``record`` alone (see Known limits and
-open items).
+runs the 1.25 GHz grade.
 
 The block's figures assume ideal supplies at its bumps. The chip's own
 grid and package may add, at each of the block's bumps, at most the
@@ -1110,7 +1188,7 @@ memories' early clock, 25 ps inside a partition, 20 ps between the
 partitions' clock pins and 20 ps between the top's registers and the
 partitions' registers, 95 ps in all at SS and FF. The flat check reports
 each share and fails when a share or the 100 ps total is exceeded. On
-partition run 12 and top run 24, one layout for both grades, it reads:
+partition run 13 and top run 25, one layout for both grades, it reads:
 
 .. list-table::
    :header-rows: 1
@@ -1122,29 +1200,33 @@ partition run 12 and top run 24, one layout for both grades, it reads:
      - FF (ps)
    * - memories ahead of the earliest register
      - 30
-     - 9.5
-     - 12.4
-     - 10.1
+     - 5.2
+     - 3.6
+     - 2.5
    * - registers inside a partition
      - 25
-     - 13.0
-     - 12.0
-     - 11.4
+     - 16.3
+     - 13.7
+     - 11.7
    * - between the partitions' clock pins
      - 20
-     - 14.3
-     - 12.2
-     - 10.7
+     - 11.8
+     - 12.6
+     - 10.8
    * - top's registers outside the partitions' window
      - 20
-     - 15.7
-     - 6.1
-     - 10.0
+     - 7.7
+     - 11.9
+     - 13.1
    * - core skew, total
      - 100
-     - 53.3
-     - 43.1
-     - 42.2
+     - 41.0
+     - 41.9
+     - 38.1
+
+On release 1.2's layouts (partition run 12 and top run 24) the total was
+53.3, 43.1 and 42.2 ps, with the partitions' clock pins 14.3 ps apart and
+the top's registers 15.7 ps outside the window at SS.
 
 Every share is met at every corner. In release 1.1 (top run 23 and
 partition run 10) the share between the partitions' clock pins was
@@ -1455,8 +1537,9 @@ Scan
 
 The block has full mux-D scan with 60 chains, each of one clock domain and
 at most 600 flops. Every flop is on a chain except the first two stages of
-the two reset synchronizers (4 flops) and the spare flops (60 in each
-partition and 38 at the top), whose inputs and clock pins are tied off.
+the two reset synchronizers (4 flops) and the spare flops (58 in each
+partition and 38 at the top in release 1.3), whose inputs and clock pins
+are tied off.
 ASAP7's scan flop passes its scan input to its inverted output, so a chain
 of an odd length inverts. The chains of the routed netlists (``make
 netsim`` on top sign-off run 23 and partition sign-off run 10), which are
@@ -1589,7 +1672,8 @@ inputs are on its group's tie nets.
      - a group's cells
      - where
    * - ``auth_port``
-     - 30 groups of 18, 540 cells, RVT
+     - 29 groups of 18, 522 cells, RVT, in partition run 13 (30 groups,
+       540 cells, in releases 1.1 and 1.2)
      - ``TIELOx1``, 2 ``INVx2``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``,
        ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
        ``OAI22x1``, ``AO22x1``, ``XOR2x1``, 2 ``SDFHx1``
@@ -1597,8 +1681,8 @@ inputs are on its group's tie nets.
        three under ``u_seqcnt``), 15 on a 12 um grid over the header fetch,
        the tag compare and the replay window
    * - ``grebe_auth``
-     - 18 groups of 19, 342 cells, LVT, in top run 24 (19 groups, 361
-       cells, in release 1.1)
+     - 19 groups of 19, 361 cells, LVT, in top run 25 (18 groups, 342
+       cells, in top run 24, and 19 groups in release 1.1)
      - ``TIELOx1``, ``TIEHIx1``, the same gates, one ``SDFHx1`` and one
        ``DFFASRHQNx1``
      - 12 on a 120 x 40 um grid (six on the south edge and six in the bus
@@ -1609,8 +1693,11 @@ The specification's "Partition floorplan" and "Top floorplan", section
 "Spare cells", give the grids, the boxes and the reasons for the mix. The
 release 1.1 change used two of the top's spares, ``spare_13_AND2x2_0`` and
 ``spare_14_AND2x2_0``, and the other 359 at the top and all 540 in each
-partition were unused in the views of runs 10 and 23. Release 1.2 has the
-change in its logic, so every spare of its layouts is unused.
+partition were unused in the views of runs 10 and 23. Releases 1.2 and
+1.3 have the change in their logic, so every spare of their layouts is
+unused. In runs 13 and 25 every group is fixed and whole in one row
+(``make targets``). The partition has one group fewer than in run 12 and
+the top one more than in run 24, and the cause was not traced.
 
 A later change uses them through the engineering change stage, as release
 1.1 did. ``eco/patch.tcl`` runs the change script (``eco/change.tcl``) on
@@ -1636,30 +1723,26 @@ These limits and open items stand in release 1.3. Items that name
 release 1.1's or release 1.2's runs were found there and were not run
 again on release 1.3's layouts unless the item says so.
 
-* Release 1.3's figures come from partition run 13 and top run 25. The
-  whole sign-off of ``auth_port`` and ``auth_port_1250`` on run 13 gave
-  SIGNOFF PASS. That of ``grebe_auth`` on run 25 passed every check but
-  ``record``, which holds each figure to its recorded value in
-  ``runs/signoff.csv``, and the recorded power there is release 1.2's
-  whole-run figure::
-
-     fail power_mw: 165.22, recorded as 194.94 (within 3.9)
-     SIGNOFF FAIL grebe_auth (not signed off): 28 passed; failed: record; ...
-
-  ``grebe_auth_1250`` ended the same way (183.18 against 215.39 mW).
-  Whole runs with ``--record`` on these layouts are still to be made.
-* Partition run 14 is the partition layout of release 1.3. It passed
-  sign-off at both grades (34.50 and 38.27 mW in the window, setup
-  +92.2 and +19.6 ps, hold +9.0 ps, run record "Power recovery
-  baseline"), but the top has not been built on its views, so the
-  block's figures in this guide rest on run 13. The hand-off of release
-  1.3 needs a top built on run 14 and signed off at both grades.
-* Flat timing, flat skew, the IR maps and ``make handoff`` were not run on
-  runs 13 and 25. The partition's hold at sign-off fell from +11.0 ps to
-  +7.5 ps with the lower repair margin, and flat timing at the top read
-  5.7 ps less than the partition alone on release 1.2, so the flat hold
-  of release 1.3 may stand near +1.8 ps. The top's own sign-off reads
-  +7.0 ps of hold at FF on run 25.
+* Release 1.3's figures come from partition run 13 and top run 25. Their
+  release runs and ``make handoff`` had not ended when this guide was
+  written, so no figure here is read from release 1.3's hand-off views.
+  The ``make signoff`` of the clean clone of commit d2bfc5d, which rebuilt
+  both DEFs equal to runs 13 and 25, had not ended either.
+* Partition run 14 also took back the slower cells on a failing path's
+  nets in its threshold voltage recovery (1,014 SLVT cells against 1,764
+  in run 13) and passed sign-off at both grades. That also slowed the
+  partition's ``scan_en`` fanout tree, and top run 26, built on its views,
+  missed its ``scan_en`` route to ``u_port3`` by 28.2 ps at 800 ps. Its
+  flow change was taken back (commit 1308e6b), and the flow rebuilds run
+  13. A recovery that leaves the ``scan_en`` tree and the ports alone was
+  not tried.
+* The thinnest hold margin is +2.0 ps at FF, in flat timing through the
+  hierarchy on runs 13 and 25 at both grades, against +5.3 ps on runs 12
+  and 24. It lies at an endpoint of the top, which keeps +7.1 ps with the
+  top timed alone and +7.0 ps in the top's own sign-off, while the
+  partitions' endpoints keep +7.4 ps flat. That path was not traced. The
+  partition's hold repair stops at 11 ps in release 1.3 instead of 14 ps
+  (specification, "Power recovery").
 * Release 1.2's figures come from partition run 12 and top run 24, whose
   whole sign-off with ``--record`` passed in all four configurations (see
   Speed grades). ``make handoff`` ran on these layouts (run record
@@ -1669,16 +1752,16 @@ again on release 1.3's layouts unless the item says so.
 * In release 1.1 the partitions' clock pins spread 20.8 ps at SS, 0.8 ps
   over the specification's 20 ps share, with ``u_port1``'s pin 12.3 to
   20.8 ps after the other three. Release 1.2 chooses the four pins' chains
-  together, and ``make flat-skew`` on runs 12 and 24 reads 14.3 ps at SS.
-* The thinnest hold margin is +5.3 ps at FF, in flat timing through the
-  hierarchy on runs 12 and 24, against +7.5 ps in the top's own sign-off
-  of run 24.
+  together, and ``make flat-skew`` reads 14.3 ps at SS on runs 12 and 24
+  and 11.8 ps on runs 13 and 25.
 * In release 1.1 the two levels together left the chip 0.506 points on
   VDD (see Power), and ``make ir-total`` ended with FAIL on runs 10 and 23
   only because it read run 23's first sign-off report, whose verdict was
   FAIL on ``record``, and it was not run again on the passing report. On
   runs 12 and 24 it gives 2.140% on VDD and 2.019% on VSS at the
-  1.125 GHz grade and 2.365% and 2.232% at the 1.25 GHz grade, against
+  1.125 GHz grade and 2.365% and 2.232% at the 1.25 GHz grade, and on
+  runs 13 and 25 in the traffic window 1.874% and 1.747% at the
+  1.125 GHz grade and 2.080% and 1.937% at the 1.25 GHz grade, against
   3%.
 * The top's IR analysis draws each partition's current at the middles of
   its 45 supply straps and gives one drop for the partition's supply node.
