@@ -434,6 +434,8 @@ so inside the IR drop, and leakage at 100 C was not analysed. Counted
 without fill, decap and tap cells, the partition's share rose from 2.55%
 in release 1.1 (run 10) to 4.73% in run 12 (1,769 of 37,430 cells), and
 the hierarchy of runs 12 and 24 has 5.76% (``make targets``, limit 35%).
+Release 1.3's runs 13 and 25 have 4.78% in the partition and 5.83% over
+the hierarchy.
 
 Results at 800 ps
 ~~~~~~~~~~~~~~~~~
@@ -842,12 +844,13 @@ partition flow moves each cell whose pins all keep slack one Vt step up
 (``POWER_RECOVERY_SETUP_MARGIN``) on the flow's estimate at 800 ps. The
 margin comes from run 12's final layout, where that estimate read no
 endpoint of the 1,400 under 100 ps more than 15.5 ps better than
-sign-off's SS extraction. Where a round leaves a path under the margin,
-its slower cells are taken back, together with the slower cells on that
-path's nets, since a slower cell also loads its driver differently. A Vt swap keeps the footprint, so the
-routes stand. The flow's own ``repair_timing -recover_power`` changed no
-cell on this design. The standard cells' leakage at SS, 100 C is summed
-from the slow views (the memories' typical view adds 0.773 mW to each):
+sign-off's SS extraction. The swaps run in rounds of falling slack.
+Where a round leaves a path under the margin, the round's slower cells on
+that path are taken back, and a round that this cannot mend is taken back
+whole and ends the recovery. A Vt swap keeps the footprint, so the routes
+stand. The flow's own ``repair_timing -recover_power`` changed no cell on
+this design. The standard cells' leakage at SS, 100 C is summed from the
+slow views (the memories' typical view adds 0.773 mW to each):
 
 .. list-table::
    :header-rows: 1
@@ -861,13 +864,23 @@ from the slow views (the memories' typical view adds 0.773 mW to each):
    * - run 13, paths taken back alone
      - 1,764 (4.8%)
      - 0.273 mW
-   * - run 14, with the paths' nets
+   * - run 14, with the paths' nets (taken back)
      - 1,014 (2.7%)
      - 0.195 mW
 
 In run 13 the repair on the global route gave most of the first recovery
-back. Run 14 differs from run 13 in this step alone, and its rounds hold
-down to 40 ps on both stages.
+back. Run 14 differed from run 13 in this step alone: it also took back
+the slower cells on the nets of a failing path, since a slower cell also
+loads its driver differently, and its rounds held down to 40 ps on both
+stages. It passed sign-off at both grades, but the wider recovery slowed
+the partition's ``scan_en`` fanout tree, which the partition's own 595 ps
+bound leaves loose. The view's ``scan_en`` setup arc rose from 252.1 to
+259.9 ps at the lowest input slew and from 283.0 to 324.7 ps at the
+highest, and top run 26, built on run 14's views, missed its ``scan_en``
+route to ``u_port3`` by 28.2 ps at 800 ps. Run 14 had gained 0.07 mW at TT
+over run 13, so the change was taken back (commit 1308e6b), and the flow
+rebuilds run 13. A recovery that leaves the ``scan_en`` tree and the ports
+alone was not tried.
 
 What the saving is
 ~~~~~~~~~~~~~~~~~~
@@ -932,25 +945,88 @@ from 3.05 to 2.52 mW at 888 ps.
 The partition figures come from the sign-off of ``auth_port`` and
 ``auth_port_1250`` on partition run 13 (SIGNOFF PASS at both grades), and
 the copy's from that of ``grebe_auth`` and ``grebe_auth_1250`` on top run
-25, which was built on run 13's views by the unchanged top flow. Both top
-runs passed every check but ``record``, which still holds release 1.2's
-whole-run power. The sums of both levels come from the IR sum's script on
-those runs. Release 1.3 meets the aim at both grades, and the top's drop
-at 800 ps is back within its share.
-
-Partition run 14 is the partition layout of release 1.3 (run record
-"Power recovery", section "Partition"). It draws 34.50 and
-38.27 mW in the window (-30.8%) and passed sign-off at both grades with
-setup +92.2 and +19.6 ps and hold +9.0 ps. No top has been built on its
-views yet, so the copy's figures above rest on run 13.
+25, which was built on run 13's views by the unchanged top flow. All four
+were whole runs with ``--record``, and ``runs/signoff.csv`` holds their
+figures (commit d2bfc5d). The sums of both levels come from ``make
+ir-total`` on those runs, which passed at both grades. Release 1.3 meets
+the aim at both grades, and the top's drop at 800 ps is back within its
+share.
 
 The partition's own drop rises a little although its power falls. Its
 peak sits at the clock root buffer, and the cause was not traced. The
 top's VSS peak moved from ``u_port1``'s node to a statistics bank's clock
 buffer at (25.6, 107.5) um at both grades, since the banks keep their free
-clock while the partitions draw less. The clock power of the top's own
-cells is 1.36 mW at 888 ps against 1.45 mW. The fraction of flops behind
-a gate in the window was not measured.
+clock while the partitions draw less. Sign-off's clock power falls from
+3.09 to 2.56 mW at 888 ps in the partition and from 1.45 to 1.36 mW in
+the top's own cells. ``make gated-flops`` counts, in the routed layouts,
+the flops whose clock comes through a clock gate. In partition run 13
+these are 3,712 of 5,584 flops (66.5%). The partition has 32 clock gates,
+6 of them the memory gates, which have no flop behind them. In top run 25
+they are 2,470 of the top's own 3,013 flops (82.0%), behind its 58 gates.
+These are structural counts, not activity in the window.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 rests on partition run 13 and top run 25. The flow at commit
+1308e6b and later rebuilds run 13, and a clean clone of commit d2bfc5d
+rebuilt both DEFs equal to those of runs 13 and 25. The whole sign-off
+with ``--record`` gave SIGNOFF PASS in all four configurations (27 checks
+passed at the partition and 28 at the top), and ``make signoff-checks``
+passed at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - partition, sign-off setup at SS and hold at FF, 888 and 800 ps
+     - +109.0 and +21.0 ps, +7.5 ps
+     - sign-off of ``auth_port`` and ``auth_port_1250`` on partition run 13
+   * - top, sign-off worst setup at SS and hold at FF, both grades
+     - +25.8 ps (the ``scan_en`` route to ``u_port3``), +7.0 ps
+     - sign-off of ``grebe_auth`` and ``grebe_auth_1250`` on top run 25
+   * - flat timing, setup at SS, 888 and 800 ps
+     - +58.4 ps, +18.3 ps
+     - ``make flat-timing`` at each grade on runs 13 and 25
+   * - flat timing, hold at FF, both grades
+     - +2.0 ps at a top endpoint (top alone +7.1 ps, partitions +7.4 ps
+       flat)
+     - the same
+   * - flat core skew at SS, TT and FF
+     - 41.0, 41.9 and 38.1 ps
+     - ``make flat-skew`` on runs 13 and 25
+   * - skew shares at SS: memories ahead, partition registers, partition
+       pins, top registers outside
+     - 5.2, 16.3, 11.8 and 7.7 ps, every share met
+     - the same
+   * - both levels at 1.2 times, VDD and VSS, 888 ps
+     - 1.874%, 1.747% (limit 3%)
+     - ``make ir-total GRADE=1125`` on runs 13 and 25
+   * - both levels at 1.2 times, VDD and VSS, 800 ps
+     - 2.080%, 1.937% (limit 3%)
+     - ``make ir-total GRADE=1250`` on runs 13 and 25
+   * - SLVT over the hierarchy, all standard cells and without fill,
+       decap and tap cells
+     - 5.47% and 5.83% (limit 35%)
+     - ``make targets`` on runs 13 and 25
+   * - partition start utilization
+     - 52.14%
+     - ``make targets`` on partition run 13
+   * - hold buffers, partition and top
+     - 3,213 and 1,944 (3,725 and 2,041 in runs 12 and 24)
+     - ``make hold-classes`` on runs 13 and 25
+   * - spare cells, fixed and whole in one row
+     - partition 522 in 29 groups, top 361 in 19 (540 in 30 and 342 in 18
+       in runs 12 and 24)
+     - ``make targets`` on runs 13 and 25
+
+Flat hold at FF fell from +5.3 ps in release 1.2 to +2.0 ps. The worst
+endpoint is in the top, whose flow did not change, and its path was not
+traced. The top's 97 fewer hold buffers come from the new partition
+views, since its flow is unchanged. The partition has one spare group fewer than run 12 and the top one more than
+run 24, and the cause was not traced.
 
 Scan and clock gating
 ---------------------
