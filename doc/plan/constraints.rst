@@ -386,7 +386,9 @@ no multicycle path and no false path between registers of one clock.
        constant of 249 ps, while its partition had 282.7 ps, so the bound
        was 33.7 ps looser than the rule. Partition run 12's file gives
        248.2 ps, so the bound is 639.8 ps, and top run 24 keeps +19.3 ps
-       on it at SS. Flat timing checks the whole path to every endpoint
+       on it at SS. In release 1.3 partition run 13's file gives
+       246.6 ps, so the bound is 641.4 ps, and top run 25 keeps +25.8 ps.
+       Flat timing checks the whole path to every endpoint
        (run record "grebe_auth sign-off runs").
    * - ``set_false_path -hold`` from ``scan_en``
      - ``func``
@@ -456,4 +458,5 @@ were not judged. No figure here rests on a placed or routed layout.
 The 1.25 GHz grade's files were read by the layout flows of both levels
 and by CI's early checks of both grades. The whole sign-off of
 ``auth_port_1250`` on partition run 12 and of ``grebe_auth_1250`` on top
-run 24 read them and passed, ``sdc`` and ``slack`` included.
+run 24 read them and passed, ``sdc`` and ``slack`` included, and so did
+that of release 1.3 on partition run 13 and top run 25.

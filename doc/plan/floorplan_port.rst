@@ -363,7 +363,8 @@ splits it. In release 1.1 the groups were only placed, and legalization
 could shift their cells apart. In partition run 12 the 30 groups (540
 cells, 1.46% of the placed instances) are fixed and each stands whole in
 one row (``make targets``). On run 11 each lay within 0.2 um of its grid
-point.
+point. In release 1.3's partition run 13 there are 29 groups (522 cells),
+again fixed and whole, and the cause of the lost group was not traced.
 
 The gates are marked dont-touch, so that repair leaves them as placed. The
 flops are not, because the clock tree builder stops on a dont-touch flop.

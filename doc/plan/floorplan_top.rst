@@ -308,7 +308,8 @@ soft blockage north of ``u_port3`` landed 103 um from its grid point, and
 every group now lands within 0.8 um of its point. In top run 24 the
 spares are 342 cells in 18 groups, 1.64% of its 20,826 placed cells
 without fill, decap and tap cells, and every group is fixed and whole
-(``make targets``).
+(``make targets``). In top run 25 they are 361 cells in 19 groups, again
+fixed and whole, and the cause of the added group was not traced.
 
 The cells are named as in the partition (``spare_NN_CELL_I``, tie nets
 ``spare_NN_low`` and ``spare_NN_high``), and a spare counts as unused while
@@ -593,4 +594,6 @@ each partition's pin, and a ``BUFx4`` SLVT tap buffer
 the channel. With release 1.1's views the route to ``u_port3`` fell to
 389.2 ps at SS in sign-off. Partition run 12's memory clock latency of
 248.2 ps sets the bound at 639.8 ps, and the path keeps +19.3 ps at SS in
-the sign-off of top run 24, in both grades.
+the sign-off of top run 24, in both grades. In release 1.3 partition run
+13's latency of 246.6 ps sets it at 641.4 ps, and the path keeps +25.8 ps
+in the sign-off of top run 25 at both grades.
