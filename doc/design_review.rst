@@ -417,12 +417,12 @@ views. The plan carries each fix, and no requirement was eased.
      - The memory gate takes the macro's own ``ce`` and no ``scan_en``,
        and its test enable is tied low. The wrapper already holds
        ``ce_in`` and ``we_in`` off in shift, so no access happens there.
-     - run: sign-off ``slack`` of ``grebe_auth`` and ``grebe_auth_1250``
-       on top run 25, built on the gated partition run 13 (``scan_en``
-       route to ``u_port3`` +25.8 ps at SS in both, every slack item
-       passed); unit bench ``make
-       unit-sram-gate`` (no macro enable and no word change in shift).
-       Flat timing was not run on runs 13 and 25.
+     - run: whole sign-off of ``grebe_auth`` and ``grebe_auth_1250`` on
+       top run 25, built on the gated partition run 13 (SIGNOFF PASS,
+       ``scan_en`` route to ``u_port3`` +25.8 ps at SS in both); ``make
+       flat-timing`` at both grades on runs 13 and 25 (setup +58.4 and
+       +18.3 ps at SS); unit bench ``make unit-sram-gate`` (no macro
+       enable and no word change in shift)
    * - P-2
      - Sign-off averages power over the whole 9,447 ns workload run, of
        which the traffic is about 3,550 ns. Gated memories would then
@@ -436,14 +436,14 @@ views. The plan carries each fix, and no requirement was eased.
        The statistics banks are not gated. The aim is 20% below that
        baseline at each grade.
      - run: sign-off ``power`` and ``ir`` with the window in all four
-       configurations on runs 12 and 24 (run record "Power recovery
-       baseline", each memory's enable duty in the window), whole sign-off
-       of ``auth_port`` and ``auth_port_1250`` on partition run 13
-       (34.57 and 38.35 mW, -30.7% at each grade, SIGNOFF PASS) and of
+       configurations on runs 12 and 24 (run record "Power recovery",
+       each memory's enable duty in the window); whole sign-off with
+       ``--record`` of ``auth_port`` and ``auth_port_1250`` on partition
+       run 13 (34.57 and 38.35 mW, -30.7% at each grade) and of
        ``grebe_auth`` and ``grebe_auth_1250`` on top run 25 (165.22 and
-       183.18 mW, -27.1% at each grade, the top's drop 1.492% at 800 ps;
-       every check passed but ``record``, which holds release 1.2's
-       whole-run power)
+       183.18 mW, -27.1% at each grade, the top's drop 1.492% at 800 ps),
+       SIGNOFF PASS in all four; ``make ir-total`` at both grades on runs
+       13 and 25 (1.874% and 2.080% on VDD)
    * - P-3
      - The plan gave the window macro an earlier superset enable, but its
        enable is a register with about 550 ps of room at 800 ps. The tight
@@ -460,7 +460,7 @@ views. The plan carries each fix, and no requirement was eased.
      - run: gate probe on run 12's routed database at 800 ps, SS; sign-off
        of ``auth_port`` and ``auth_port_1250`` on partition run 13, memory
        gates' enables at SS at least +251.1 ps at 888 ps and +163.1 ps at
-       800 ps (``u_power[3]``), hold at FF at least +84.0 ps, and on
-       partition run 14 at least +119.2 ps at 800 ps and +82.7 ps; bench
-       (locked) at both grades; ``make unit-sram-gate`` and ``make
+       800 ps (``u_power[3]``), hold at FF at least +84.0 ps; ``make
+       flat-timing`` at both grades on runs 13 and 25 (no failing
+       endpoint through the hierarchy); bench (locked) at both grades; ``make unit-sram-gate`` and ``make
        unit-sram-gate-bad``
