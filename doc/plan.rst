@@ -968,9 +968,9 @@ These are structural counts, not activity in the window.
 Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 rests on partition run 13 and top run 25. The flow at commit
-1308e6b and later rebuilds run 13, and a clean clone of commit d2bfc5d
-rebuilt both DEFs equal to those of runs 13 and 25. The whole sign-off
+Release 1.3 rests on partition run 13 and top run 25. A clean clone of
+the release commit d2bfc5d rebuilt both DEFs equal to those of runs 13
+and 25, whose MD5 sums begin 02a23164 and dfe35ba7. The whole sign-off
 with ``--record`` gave SIGNOFF PASS in all four configurations (27 checks
 passed at the partition and 28 at the top), and ``make signoff-checks``
 passed at both grades.
