@@ -39,7 +39,8 @@ release 1.1"). Their first whole runs had passed every check but
 ``record``, because run 22's setup slack moved from run 21's recorded
 figure and run 23's configuration had no recorded row yet. Both pairs of
 runs read the same layouts and gave the same figures, run times apart. The
-project's own checks below were run on the layouts of runs 10 and 23. The
+project's own checks below were run on the layouts of runs 10 and 23
+where a passage names no other runs. The
 memories have an abstract view with typical timing only, so every figure
 that involves them is an estimate (see Memories).
 
