@@ -798,7 +798,7 @@ at 800 ps, 27.1% below the baseline at each grade. That figure is a sum,
 since no top was built on these views here. The static drop is 0.231% at
 888 ps and 0.256% at 800 ps, within the partition's share of 0.4%.
 
-.. image:: ../doc/img/auth_port_power_recovery.png
+.. image:: ../doc/img/auth_port_final.png
    :width: 360
 
 The picture is of run 13's final layout, as the clean clone of the
