@@ -391,3 +391,12 @@ run.
      - not read
      - not read
      - not read
+   * - "Release 1.3", ``make signoff`` on a clean clone of d2bfc5d
+     - as partition run 13 and top run 25
+     - GDS of both levels, SIGNOFF PASS in all four configurations, every own check at both grades
+     - +109.0 and +21.0 partition, +25.8 top (sign-off, 888 and 800 ps)
+     - 0
+     - +7.5 partition, +7.0 top (sign-off)
+     - not read
+     - 0, 0
+     - DEFs equal to runs 13 and 25
