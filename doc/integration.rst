@@ -1724,11 +1724,12 @@ These limits and open items stand in release 1.3. Items that name
 release 1.1's or release 1.2's runs were found there and were not run
 again on release 1.3's layouts unless the item says so.
 
-* Release 1.3's figures come from partition run 13 and top run 25. Their
-  release runs and ``make handoff`` had not ended when this guide was
-  written, so no figure here is read from release 1.3's hand-off views.
-  The ``make signoff`` of the clean clone of commit d2bfc5d, which rebuilt
-  both DEFs equal to runs 13 and 25, had not ended either.
+* Release 1.3's figures come from partition run 13 and top run 25. The
+  clean clone of commit d2bfc5d rebuilt both DEFs equal to those runs and
+  passed ``make signoff``, and ``make handoff`` there wrote the 28 files
+  of both grades and read each SDC back (run record "Release 1.3"). The
+  figures here were read from the sign-off runs, not from the hand-off
+  views.
 * Partition run 14 also took back the slower cells on a failing path's
   nets in its threshold voltage recovery (1,014 SLVT cells against 1,764
   in run 13) and passed sign-off at both grades. That also slowed the
