@@ -46,6 +46,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export DIE_AREA  = 0 0 744 124
 export CORE_AREA = 0.54 0.54 743.472 123.66
 
+# The banks stand at the west edge, with the logic in the rows under them.
+export LOGIC_COLUMN = 0
+
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export COMMON_DIR         = $(PROJECT_DIR)/flow/common
 export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
@@ -87,6 +90,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+export CENTRE_PINS = core_clk
 
 # The stock port buffers would stand wherever the placer puts them, so each
 # port gets its buffer on the free site nearest to its pin from the top's

@@ -85,10 +85,12 @@ puts "Bus band [format %.2f $band_height] um, west region\
 # A pair channel holds the read-modify-write logic and the hold buffers of
 # its two banks, about 360 um2 at the clock tree stage, which needs 6 um of
 # rows inside the row halos at the placement density. Rows that short still
-# get a tap at each end, because the end caps are tap cells.
+# get a tap at each end, because the end caps are tap cells. A logic column
+# of LOGIC_COLUMN um at the west edge comes off the west region first.
 set pair_rows_min 6.0
+set logic_column $::env(LOGIC_COLUMN)
 set bank_total [expr { 4 * $bank_width }]
-set pair_channel [expr { ($west_right - $core_left - $bank_total - 1.08) / 2.0 }]
+set pair_channel [expr { ($west_right - $core_left - $logic_column - $bank_total - 1.08) / 2.0 }]
 set pair_rows [expr { $pair_channel - 2 * $::env(MACRO_ROWS_HALO_X) }]
 if { $pair_rows < $pair_rows_min } {
   utl::error FLW 903 "Bank pair channel is [format %.2f $pair_channel] um with\
@@ -109,7 +111,7 @@ set bank_grid 2.16
 set bank_bottom [expr { $port_bottom + $port_height - $bank_height - 2 * $bank_grid }]
 set bank_y [expr { round(floor($bank_bottom / $bank_grid) * $bank_grid * $dbu) }]
 set site [expr { round(0.054 * $dbu) }]
-set x $core_left
+set x [expr { $core_left + $logic_column }]
 foreach index {0 1 2 3} orient {MY R0 MY R0} {
   set inst [lindex $banks $index]
   set left [expr { ((round($x * $dbu) - [$core xMin]) / $site) * $site + [$core xMin] }]

@@ -1,7 +1,12 @@
 # grebe_auth physical flow
 
 TOP_DIR      := $(CURDIR)/flow/grebe_auth
-TOP_CONFIG   := $(TOP_DIR)/config.mk
+
+# TOP_CONFIG names the settings file in flow/grebe_auth/. A variant's file
+# includes config.mk, so both are stage inputs then.
+TOP_CONFIG   ?= config.mk
+TOP_CONFIG_FILE := $(TOP_DIR)/$(TOP_CONFIG)
+TOP_CONFIG_INPUTS := $(TOP_CONFIG_FILE) $(filter-out $(TOP_CONFIG_FILE),$(TOP_DIR)/config.mk)
 TOP_WORK     ?= $(abspath $(BUILD))/grebe_auth
 TOP_RESULTS  := $(TOP_WORK)/results
 TOP_LOGS     := $(TOP_WORK)/logs
@@ -38,7 +43,7 @@ TOP_CTS_ARGS ?=
 top_cts_env = $(if $(strip $(TOP_CTS_ARGS)),CTS_ARGS='$(strip $(TOP_CTS_ARGS))')
 
 TOP_ORFS = $(top_cts_env) taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) \
+  DESIGN_CONFIG=$(TOP_CONFIG_FILE) WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) \
   LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
@@ -68,7 +73,7 @@ load-grebe_auth: $(TOP_SYNTH)
 	@test -f $(PORT_LIB_FAST) || { echo "missing partition timing view $(PORT_LIB_FAST)"; exit 1; }
 	@STAGE_SETTINGS="$(TOP_DONT_USE) $(TOP_THREADS) $(TOP_EXTRA)" STAGE_OUTPUT=$(TOP_RESULTS)/1_synth.odb \
 	  $(TOP_STAGE) 1_synth "" \
-	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(PORT_LIB_TYPICAL) $(TOP_CONFIG)" \
+	  "$(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_LIB) $(PORT_LIB_FAST) $(PORT_LIB_TYPICAL) $(TOP_CONFIG_INPUTS)" \
 	  "mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth"
 
@@ -97,13 +102,14 @@ place-grebe_auth: floorplan-grebe_auth
 IR_STAGE ?= 3_5_place_dp
 TOP_IR = $(TOP_WORK)/ir
 IMAGE_DIR ?= $(CURDIR)/doc/img
+TOP_IMAGE_NAME ?= grebe_auth
 .PHONY: ir-grebe_auth
 ir-grebe_auth:
 	@test -f $(TOP_RESULTS)/$(IR_STAGE).def || { echo "missing $(IR_STAGE).def: run make place-grebe_auth"; exit 1; }
 	@mkdir -p $(TOP_IR)
 	set -o pipefail; cd $(TOP_IR) && STAGE_DEF=$(TOP_RESULTS)/$(IR_STAGE).def PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB) \
-	  IR_DIR=$(TOP_IR) IMAGE_DIR=$(IMAGE_DIR) QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(TOP_CPUS) openroad -no_init -gui -threads $(TOP_THREADS) -exit $(TOP_DIR)/ir.tcl | tee $(TOP_IR)/ir.log
+	  IR_DIR=$(TOP_IR) IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(TOP_IMAGE_NAME) SOURCES_TARGET=$(TOP_SOURCES_TARGET) \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -no_init -gui -threads $(TOP_THREADS) -exit $(TOP_DIR)/ir.tcl | tee $(TOP_IR)/ir.log
 	@test $$(grep -c "^Percentage drop" $(TOP_IR)/ir.log) -eq 2 || { echo "IR analysis gave no drop for both rails"; exit 1; }
 
 # Layout pictures
@@ -111,7 +117,7 @@ ir-grebe_auth:
 images-grebe_auth:
 	@test -f $(TOP_RESULTS)/3_5_place_dp.def || { echo "missing placed DEF: run make place-grebe_auth"; exit 1; }
 	cd $(TOP_WORK) && STAGE_DEF=$(TOP_RESULTS)/3_5_place_dp.def PORT_LEF=$(PORT_LEF) \
-	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=grebe_auth QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(TOP_IMAGE_NAME) QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl
 
 # Pictures of the final layout
@@ -119,7 +125,7 @@ images-grebe_auth:
 images-grebe_auth-final:
 	@test -f $(TOP_RESULTS)/6_final.def || { echo "missing final DEF: run make final-grebe_auth"; exit 1; }
 	cd $(TOP_WORK) && STAGE_DEF=$(TOP_RESULTS)/6_final.def PORT_LEF=$(PORT_LEF) \
-	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=grebe_auth_final QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(TOP_IMAGE_NAME)_final QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl
 
 # Global route estimate of the placed top
@@ -173,9 +179,27 @@ abstract-grebe_auth: final-grebe_auth
 	$(call top_abstract,$(TOP_RESULTS),$(TOP_ORFS))
 
 # Sign-off's supply sources, generated from the bump map and the grid
+TOP_SOURCES ?= signoff/grebe_auth.sources.toml
+TOP_SOURCES_TARGET ?= sources-grebe_auth
 .PHONY: sources-grebe_auth
 sources-grebe_auth: floorplan-grebe_auth
 	@mkdir -p $(TOP_WORK)/sources
 	cd $(TOP_WORK)/sources && STAGE_DEF=$(TOP_RESULTS)/2_4_floorplan_pdn.def PORT_LEF=$(PORT_LEF) IR_DIR=$(TOP_WORK)/sources \
-	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/write_sources.tcl
-	cp $(TOP_WORK)/sources/power_sources.toml signoff/grebe_auth.sources.toml
+	  SOURCES_TARGET=$(TOP_SOURCES_TARGET) taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/write_sources.tcl
+	cp $(TOP_WORK)/sources/power_sources.toml $(TOP_SOURCES)
+
+# Narrow-slot derivative
+# The derivative runs the targets above on its own settings (narrow.mk),
+# build folder and partition views, with the 888 ps constraints only.
+# NARROW_PORT_RESULTS can point at other views of the narrow partition.
+NARROW_PORT_RESULTS ?= $(abspath $(BUILD))/auth_port_narrow/results
+NARROW_STEPS := load floorplan place ir images route-estimate cts route final abstract sources
+NARROW_TARGETS := $(addsuffix -grebe_auth_narrow,$(NARROW_STEPS)) images-grebe_auth_narrow-final
+narrow_settings = TOP_CONFIG=narrow.mk TOP_WORK=$(abspath $(BUILD))/grebe_auth_narrow \
+  PORT_RESULTS=$(NARROW_PORT_RESULTS) TOP_SDC=$(CURDIR)/constraints/grebe_auth.func.sdc \
+  TOP_IMAGE_NAME=grebe_auth_narrow TOP_SOURCES=signoff/grebe_auth_narrow.sources.toml \
+  TOP_SOURCES_TARGET=sources-grebe_auth_narrow
+
+.PHONY: $(NARROW_TARGETS)
+$(NARROW_TARGETS):
+	@$(MAKE) --no-print-directory $(subst grebe_auth_narrow,grebe_auth,$@) $(narrow_settings)

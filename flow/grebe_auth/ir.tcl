@@ -76,7 +76,7 @@ foreach net {VDD VSS} {
   gui::set_heatmap IRDrop Net $net
   gui::set_heatmap IRDrop Layer M7
   gui::set_heatmap IRDrop rebuild
-  set image [file join $::env(IMAGE_DIR) grebe_auth_ir_[string tolower $net].png]
+  set image [file join $::env(IMAGE_DIR) $::env(IMAGE_NAME)_ir_[string tolower $net].png]
   save_image -area $image_area -width 1200 -display_option [list "Heat Maps/IR Drop" true] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} $image

@@ -63,8 +63,11 @@ foreach inst [$block getInsts] {
 }
 
 # Put the clock at the centre of the north edge
+# CENTRE_PINS may add ports that feed every partition, so that their longest
+# route is half the length.
 set centre [expr { [$die xCenter] / double($dbu) }]
-set_io_pin_constraint -pin_names core_clk \
+set centre_pins $::env(CENTRE_PINS)
+set_io_pin_constraint -pin_names $centre_pins \
   -region top:[format %.3f [expr { $centre - 2.0 }]]-[format %.3f [expr { $centre + 2.0 }]]
 
 # Put the bus, the fabric clock, the resets and the top's test ports on the west edge
@@ -74,7 +77,7 @@ foreach port {0 1 2 3} {
 }
 set west {}
 foreach name [ports_matching $block {ahb_* fabric_clk core_rst_n fabric_rst_n scan_* test_mode}] {
-  if { [lsearch -exact $partition_scan $name] < 0 } {
+  if { [lsearch -exact $partition_scan $name] < 0 && [lsearch -exact $centre_pins $name] < 0 } {
     lappend west $name
   }
 }
@@ -82,7 +85,7 @@ puts "West edge: [llength $west] pins"
 set_io_pin_constraint -pin_names $west -region left:*
 
 # Check that every port has a side
-set placed [concat $west core_clk $partition_scan]
+set placed [concat $west $centre_pins $partition_scan]
 foreach port {0 1 2 3} {
   set placed [concat $placed [ports_matching $block [list rx${port}_* mask${port}_* tx${port}_* verdict${port}_*]]]
 }

@@ -33,19 +33,37 @@ foreach inst [$block getInsts] {
 }
 
 # Place the stops, at most SCAN_FEED_PITCH apart
-# Each pin's x is a stop, and the span before it is cut into equal steps.
+# The feed runs from the port's buffer toward each side that has partition
+# pins, east first. Each pin's x is a stop, and the span before it is cut
+# into equal steps.
 set pitch [expr { int($::env(SCAN_FEED_PITCH) * $dbu) }]
 lassign [[$block findInst port_buf_scan_en] getLocation] start_x start_y
-set stops {}
-set previous $start_x
+set east_pins {}
+set west_pins {}
 foreach pin $pins {
-  set pin_x [lindex $pin 0]
-  set steps [expr { max(1, int(ceil(($pin_x - $previous) / double($pitch)))) }]
-  for { set step 1 } { $step <= $steps } { incr step } {
-    set stop_x [expr { $previous + ($pin_x - $previous) * $step / $steps }]
-    lappend stops [list $stop_x [expr { $step == $steps ? [lindex $pin 2] : "" }]]
+  if { [lindex $pin 0] >= $start_x } {
+    lappend east_pins $pin
+  } else {
+    set west_pins [linsert $west_pins 0 $pin]
   }
-  set previous $pin_x
+}
+set feeds {}
+foreach side_pins [list $east_pins $west_pins] {
+  if { [llength $side_pins] == 0 } {
+    continue
+  }
+  set stops {}
+  set previous $start_x
+  foreach pin $side_pins {
+    set pin_x [lindex $pin 0]
+    set steps [expr { max(1, int(ceil(abs($pin_x - $previous) / double($pitch)))) }]
+    for { set step 1 } { $step <= $steps } { incr step } {
+      set stop_x [expr { $previous + ($pin_x - $previous) * $step / $steps }]
+      lappend stops [list $stop_x [expr { $step == $steps ? [lindex $pin 2] : "" }]]
+    }
+    set previous $pin_x
+  }
+  lappend feeds [list $stops [lindex $side_pins end 2]]
 }
 
 # Create the chain and its taps
@@ -64,28 +82,31 @@ proc place_feed_buffer { block master name x y } {
   lset rows $index 5 [cut_span [lindex $rows $index 5] $left [expr { $left + $width }]]
   return $buffer
 }
-set feed_net $enable_net
 set index 0
-foreach stop $stops {
-  lassign $stop stop_x pin
-  set buffer [place_feed_buffer $block $feed_master scan_en_feed_${index}_buf $stop_x $band_bottom]
-  [$buffer findITerm A] connect $feed_net
-  set feed_net [odb::dbNet_create $block scan_en_feed_$index]
-  [$buffer findITerm Y] connect $feed_net
-  if { $pin ne "" } {
-    set target $feed_net
-    if { $pin ne [lindex $pins end 2] } {
-      set tap [place_feed_buffer $block $tap_master scan_en_feed_${index}_tap [expr { $stop_x - $dbu }] $band_bottom]
-      [$tap findITerm A] connect $feed_net
-      set target [odb::dbNet_create $block scan_en_feed_${index}_pin]
-      [$tap findITerm Y] connect $target
+foreach feed $feeds {
+  lassign $feed stops last_pin
+  set feed_net $enable_net
+  foreach stop $stops {
+    lassign $stop stop_x pin
+    set buffer [place_feed_buffer $block $feed_master scan_en_feed_${index}_buf $stop_x $band_bottom]
+    [$buffer findITerm A] connect $feed_net
+    set feed_net [odb::dbNet_create $block scan_en_feed_$index]
+    [$buffer findITerm Y] connect $feed_net
+    if { $pin ne "" } {
+      set target $feed_net
+      if { $pin ne $last_pin } {
+        set tap [place_feed_buffer $block $tap_master scan_en_feed_${index}_tap [expr { $stop_x - $dbu }] $band_bottom]
+        [$tap findITerm A] connect $feed_net
+        set target [odb::dbNet_create $block scan_en_feed_${index}_pin]
+        [$tap findITerm Y] connect $target
+      }
+      set inst [$pin getInst]
+      $pin disconnect
+      $pin connect $target
+      puts "Scan enable feed: [$inst getName]/scan_en from stop $index at [format %.1f [expr { $stop_x / double($dbu) }]] um"
     }
-    set inst [$pin getInst]
-    $pin disconnect
-    $pin connect $target
-    puts "Scan enable feed: [$inst getName]/scan_en from stop $index at [format %.1f [expr { $stop_x / double($dbu) }]] um"
+    incr index
   }
-  incr index
 }
 foreach inst [$block getInsts] {
   if { [string match scan_en_feed_* [$inst getName]] } {
@@ -93,4 +114,4 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "Scan enable feed: [llength $stops] stops at most $::env(SCAN_FEED_PITCH) um apart"
+puts "Scan enable feed: $index stops at most $::env(SCAN_FEED_PITCH) um apart"
