@@ -46,6 +46,15 @@ export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export MACRO_PLACEMENT_TCL = $(PORT_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 1.5 2.0
 
+# Columns from west to east with their orientation, in three facing pairs.
+# Lanes 0 and 1 settle together in the west channel, so u_power[1] faces
+# it and u_window faces the centre channel next to lane 2. The columns
+# stand against the north core edge over rows for the ingress logic, and
+# the free width is split evenly over the three channels.
+export MACRO_COLUMNS        = power0 MY power1 R0 window MY power2 R0 seqcnt MY power3 R0
+export MACRO_EDGE           = north
+export MACRO_CHANNEL_SHARES = 1 1 1
+
 # Taps
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 2.0
@@ -67,6 +76,7 @@ export PRE_IO_PLACEMENT_TCL          = $(PORT_FLOW_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PIN_WEST_REGION = under_macros
 
 export SCAN_CHAINS          = 12
 export SCAN_CLOCK_CHAINS    = core_clk 12

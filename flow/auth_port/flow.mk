@@ -7,6 +7,12 @@ AUTH_PORT_BUILD   ?= $(abspath $(BUILD))/auth_port
 AUTH_PORT_NETLIST ?= $(BUILD)/synth/auth_port/synth.v
 AUTH_PORT_SDC     ?= $(CURDIR)/constraints/auth_port_1250.func.sdc
 
+# Settings of the layout, config.mk for the released strip
+# A variant's file includes config.mk and overrides what it changes, and
+# both files are hashed into the stage inputs.
+AUTH_PORT_CONFIG  ?= config.mk
+AUTH_PORT_CONFIG_FILES := config.mk $(filter-out config.mk,$(AUTH_PORT_CONFIG))
+
 # Six threads, pinned to six cores, so that reruns repeat exactly
 AUTH_PORT_THREADS ?= 6
 AUTH_PORT_CPUS    ?= 9-14
@@ -25,7 +31,7 @@ auth_port_cts_env = $(if $(strip $(AUTH_PORT_CTS_ARGS)),CTS_ARGS='$(strip $(AUTH
 # Run one stock flow target in a build folder ($(1) folder, $(2) targets)
 define auth_port_orfs
 	$(auth_port_cts_env) taskset -c $(AUTH_PORT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(AUTH_PORT_FLOW)/config.mk \
+	  DESIGN_CONFIG=$(AUTH_PORT_FLOW)/$(AUTH_PORT_CONFIG) \
 	  WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
 	  REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects \
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(AUTH_PORT_THREADS) \
@@ -34,9 +40,9 @@ define auth_port_orfs
 	  -o $(1)/results/1_2_yosys.v -o $(1)/results/1_2_yosys.sdc $(2)
 endef
 
-# Print the settings of some sections of config.mk ($(1) section names)
-auth_port_sections = awk '/^\# (Common|Floorplan|Macros|Taps|Power grid|Placement|Clock tree|Routing|Checks)$$/ \
-  { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(AUTH_PORT_FLOW)/config.mk
+# Print the settings of some sections of the config files ($(1) section names)
+auth_port_sections = awk 'FNR == 1 { keep = 0 } /^\# (Common|Floorplan|Macros|Taps|Power grid|Placement|Clock tree|Routing|Checks)$$/ \
+  { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(addprefix $(AUTH_PORT_FLOW)/,$(AUTH_PORT_CONFIG_FILES))
 
 # Refresh a content stamp only when its inputs changed ($(1) stamp, $(2) command)
 define auth_port_stamp
@@ -231,8 +237,10 @@ abstract-auth_port-ci: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
 	$(call auth_port_abstract,$(AUTH_PORT_BUILD)/ci,$<,2_floorplan.sdc,)
 
 # Layout picture
+AUTH_PORT_PLACED_IMAGE ?= $(CURDIR)/doc/img/auth_port_placed.png
+
 picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
-	DEF_FILE=$(AUTH_PORT_BUILD)/results/3_5_place_dp.def IMAGE_FILE=$(CURDIR)/doc/img/auth_port_placed.png \
+	DEF_FILE=$(AUTH_PORT_BUILD)/results/3_5_place_dp.def IMAGE_FILE=$(AUTH_PORT_PLACED_IMAGE) \
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture)
 
@@ -243,8 +251,27 @@ picture-auth_port-final: $(AUTH_PORT_BUILD)/results/6_final.odb
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture_final)
 
+# Narrow-slot derivative
+# Each target runs the strip's target of the same step with narrow.mk in
+# its own build folder. The derivative is built for the 1.125 GHz grade
+# only, so it reads the 888 ps constraints.
+AUTH_PORT_NARROW_BUILD := $(abspath $(BUILD))/auth_port_narrow
+auth_port_narrow_make = $(MAKE) --no-print-directory AUTH_PORT_CONFIG=narrow.mk \
+  AUTH_PORT_BUILD=$(AUTH_PORT_NARROW_BUILD) AUTH_PORT_SDC=$(CURDIR)/constraints/auth_port.func.sdc \
+  AUTH_PORT_PLACED_IMAGE=$(CURDIR)/doc/img/auth_port_narrow_placed.png \
+  AUTH_PORT_FINAL_IMAGE=$(CURDIR)/doc/img/auth_port_narrow_final.png
+
+AUTH_PORT_NARROW_STEPS := floorplan place cts groute route final route-estimate check clock-check \
+  memory-report abstract picture ci
+AUTH_PORT_NARROW_TARGETS := $(addsuffix -auth_port_narrow,$(AUTH_PORT_NARROW_STEPS)) \
+  abstract-auth_port_narrow-ci picture-auth_port_narrow-final
+
+$(AUTH_PORT_NARROW_TARGETS):
+	$(auth_port_narrow_make) $(subst auth_port_narrow,auth_port,$@)
+
 auth-port-force:
 
 .PHONY: place-auth_port floorplan-auth_port cts-auth_port groute-auth_port route-auth_port final-auth_port \
 	route-estimate-auth_port check-auth_port clock-check-auth_port memory-report-auth_port ci-auth_port check-auth_port-bad \
-	abstract-auth_port abstract-auth_port-ci picture-auth_port picture-auth_port-final auth-port-force
+	abstract-auth_port abstract-auth_port-ci picture-auth_port picture-auth_port-final auth-port-force \
+	$(AUTH_PORT_NARROW_TARGETS)

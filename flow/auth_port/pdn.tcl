@@ -31,24 +31,28 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
     lappend macro_boxes [list [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] \
-      [expr { [$box yMin] / double($dbu) }]]
+      [expr { [$box yMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
   }
 }
 set macro_boxes [lsort -real -index 0 $macro_boxes]
 set lane_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 2 }]]
+set lane_top [tcl::mathfunc::max {*}[lmap box $macro_boxes { lindex $box 3 }]]
 
 # Double the M5 straps over each channel
 # The extra straps sit half a pitch off the base ones, which halves the pitch
 # over the XOR arrays and the clock buffers of the lanes. A short macro
-# (u_seqcnt) leaves rows under it that open into its channel, and the clock
-# tree's root stands there, so the doubled straps start at that macro's
-# west edge.
+# (u_seqcnt) leaves rows under or over it that open into its channel, and
+# logic of the channel stands there, so the doubled straps reach across that
+# macro to its far edge.
 for { set index 0 } { $index + 1 < [llength $macro_boxes] } { incr index 2 } {
   set channel_left [lindex $macro_boxes $index 1]
   if { [lindex $macro_boxes $index 2] > $lane_bottom + 0.01 } {
     set channel_left [lindex $macro_boxes $index 0]
   }
   set channel_right [lindex $macro_boxes [expr { $index + 1 }] 0]
+  if { [lindex $macro_boxes [expr { $index + 1 }] 3] < $lane_top - 0.01 } {
+    set channel_right [lindex $macro_boxes [expr { $index + 1 }] 1]
+  }
   set first [expr { ceil(($channel_left - $core_left - 1.08 - $strap_pitch / 2) / $strap_pitch) }]
   set offset [expr { 1.08 + $strap_pitch / 2 + $first * $strap_pitch }]
   set count [expr { int(floor(($channel_right - $core_left - $offset) / $strap_pitch)) + 1 }]

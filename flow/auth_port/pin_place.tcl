@@ -24,17 +24,29 @@ foreach port [$block getBTerms] {
   }
 }
 
-# Keep the west ports below the macros
-# The fakeram columns obstruct M4 from their halo to the north edge, so the
-# west pins stay within the rows under the macros.
+# Keep the west ports below the macros or beside the first column
+# The fakeram columns obstruct M4 from their halo to the north edge, so on
+# M4 the west pins stay within the rows under the macros. A partition with
+# no rows there takes them on M6 beside the westernmost column.
 set macro_bottom [[$block getDieArea] yMax]
+set first_column ""
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set macro_bottom [expr { min($macro_bottom, [[$inst getBBox] yMin]) }]
+    if { $first_column eq "" || [[$inst getBBox] xMin] < [[$first_column getBBox] xMin] } {
+      set first_column $inst
+    }
   }
 }
-set west_top [expr { $macro_bottom / double($dbu) - 2.0 }]
-set west_bottom [expr { [[$block getCoreArea] yMin] / double($dbu) }]
+if { $::env(PIN_WEST_REGION) eq "under_macros" } {
+  set west_top [expr { $macro_bottom / double($dbu) - 2.0 }]
+  set west_bottom [expr { [[$block getCoreArea] yMin] / double($dbu) }]
+} elseif { $::env(PIN_WEST_REGION) eq "first_column" } {
+  set west_top [expr { [[$first_column getBBox] yMax] / double($dbu) }]
+  set west_bottom [expr { [[$first_column getBBox] yMin] / double($dbu) }]
+} else {
+  utl::error FLW 931 "PIN_WEST_REGION is $::env(PIN_WEST_REGION), not under_macros or first_column."
+}
 
 # Constrain the sides
 set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:*
