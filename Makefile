@@ -6,21 +6,38 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
-# The top layout that the own checks and the hand-off read. Release 1.2 has
-# no engineering change on its base; TOP_LEVEL=grebe_auth_eco reads a
-# changed top once the change stage has drawn one.
-TOP_LEVEL ?= grebe_auth
+# Products on the same RTL and netlists
+# The strip is the released block. The narrow-slot derivative has floorplans
+# of its own, and its build folders and sign-off configurations end in
+# _narrow. PRODUCT picks the one that the own checks and the hand-off read.
+PRODUCTS ?= strip narrow
+PRODUCT ?= strip
+$(if $(filter-out strip narrow,$(PRODUCT) $(PRODUCTS)),$(error PRODUCT and PRODUCTS take strip and narrow only))
+PRODUCT_SUFFIX = $(if $(filter narrow,$(PRODUCT)),_narrow)
+
+# The layouts that the own checks and the hand-off read. TOP_LEVEL=grebe_auth_eco
+# reads a changed top once the change stage has drawn one.
+PORT_LEVEL ?= auth_port$(PRODUCT_SUFFIX)
+TOP_LEVEL ?= grebe_auth$(PRODUCT_SUFFIX)
 
 # Speed grades on the same layouts
 # The 1.125 GHz grade's configurations and constraints carry no suffix and
 # the 1.25 GHz grade's end in _1250. GRADE picks the one that the own
-# checks read. Shift mode has one set of constraints for both.
-GRADES ?= 1125 1250
+# checks read. Shift mode has one set of constraints for both. The
+# derivative has the 1.125 GHz grade only.
+GRADES ?= $(if $(PRODUCT_SUFFIX),1125,1125 1250)
 GRADE ?= 1125
 $(if $(filter-out 1125 1250,$(GRADE) $(GRADES)),$(error GRADE and GRADES take 1125 and 1250 only))
+$(if $(PRODUCT_SUFFIX),$(if $(filter 1250,$(GRADE) $(GRADES)),$(error the derivative has the 1.125 GHz grade only)))
 grade_suffix = $(if $(filter 1250,$(1)),_1250)
 GRADE_SUFFIX = $(call grade_suffix,$(GRADE))
 grade_sdc = constraints/$(1)$(if $(filter func,$(2)),$(call grade_suffix,$(3))).$(2).sdc
+
+# Names of one design in the product: its build folder, and its sign-off
+# configuration at the grade, which also names the own checks' folders
+level_name = $(1)$(PRODUCT_SUFFIX)
+config_name = $(1)$(PRODUCT_SUFFIX)$(GRADE_SUFFIX)
+CHECK_SUFFIX = $(PRODUCT_SUFFIX)$(GRADE_SUFFIX)
 
 help:
 	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff handoff test eco-check"
@@ -90,43 +107,90 @@ test-early:
 	$(CI_PORT_CLOCK) $(SIGNOFF) run signoff/grebe_auth_1250.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth_1250-early
 
-# Sign-off of every level from the committed files: the partition to GDS
-# and its views, the top on those views, then the command on each level at
-# each grade, one run at a time, and the own checks at each grade. Every
-# run and check goes ahead after a failure, so that one pass lists all of
-# them, and the target fails at the end.
-SIGNOFF_CONFIGS := $(foreach level,auth_port grebe_auth,$(foreach grade,$(GRADES),$(level)$(call grade_suffix,$(grade))))
+# Sign-off of both products from the committed files
+# Synthesis runs first, since both products read its netlists. Each product
+# then runs in a make of its own, side by side with the other: the
+# partition to GDS and its views, then the top on those views while the
+# command signs off the partition at each grade, then the top at each
+# grade, and the own checks. The derivative's layout flows run on cores
+# that the strip's leave free, with the strip's thread counts, so that
+# they repeat exactly. Layout flows run with -j1, because the stock flow
+# takes several goals of one stage in one call. Every run and check goes
+# ahead after a failure, so that one pass lists all of them, and the
+# target fails at the end.
+SIGNOFF_SETTINGS_strip  :=
+SIGNOFF_SETTINGS_narrow := AUTH_PORT_CPUS=0-5 TOP_CPUS=10-13 TARGETS_CPUS=0 IR_TOTAL_CPUS=0 POWER_CPUS=1 FLAT_CPUS=0-1
+
+# The layout flows of both products take the netlists as plain files, so
+# that neither refreshes synthesis's stamps while the other reads them.
+SIGNOFF_FLOW_SETTINGS = AUTH_PORT_NETLIST=$(abspath $(SYNTH_DIR))/auth_port/synth.v TOP_SYNTH= \
+  $(SIGNOFF_SETTINGS_$(PRODUCT))
 
 signoff:
-	$(MAKE) final-auth_port
-	$(MAKE) abstract-auth_port
-	$(MAKE) final-grebe_auth
+	$(MAKE) -j1 synth
+	@mkdir -p $(SIGNOFF_OUT)
+	@for product in $(PRODUCTS); do \
+	  { $(MAKE) -j1 --no-print-directory signoff-product PRODUCT=$$product 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/make_$$product.status; } | sed -u "s/^/$$product: /" & \
+	done; wait
+	@status=0; for product in $(PRODUCTS); do \
+	  code=$$(cat $(SIGNOFF_OUT)/make_$$product.status 2>/dev/null || echo none); \
+	  echo "signoff: $$product ended with exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
+
+# Names of the product's layout targets and sign-off configurations
+SIGNOFF_PORT := $(call level_name,auth_port)
+SIGNOFF_TOP := $(call level_name,grebe_auth)
+SIGNOFF_PORT_CONFIGS := $(foreach grade,$(GRADES),$(SIGNOFF_PORT)$(call grade_suffix,$(grade)))
+SIGNOFF_TOP_CONFIGS := $(foreach grade,$(GRADES),$(SIGNOFF_TOP)$(call grade_suffix,$(grade)))
+
+# The top's constraints read the partition's memory clock latency beside the
+# strip's partition views unless told otherwise, so the derivative names its own.
+SIGNOFF_ENV = $(if $(PRODUCT_SUFFIX),PORT_CLOCK_SLOW=$(abspath $(BUILD))/$(SIGNOFF_PORT)/results/auth_port_slow.clock)
+
+# Run the command on configurations one at a time ($(1) configurations)
+signoff_runs = status=0; for config in $(1); do \
+  echo "signoff: $$config"; \
+  $(SIGNOFF_ENV) $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config \
+    || { echo "signoff: $$config failed"; status=1; }; \
+  done; [ $$status -eq 0 ]
+
+# One product, PRODUCT=strip or narrow
+signoff-product:
+	@echo "signoff: $(PRODUCT), layouts of $(SIGNOFF_PORT) and $(SIGNOFF_TOP)"
+	$(MAKE) -j1 final-$(SIGNOFF_PORT) $(SIGNOFF_FLOW_SETTINGS)
+	$(MAKE) -j1 abstract-$(SIGNOFF_PORT) $(SIGNOFF_FLOW_SETTINGS)
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff: $$config"; \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config \
-	    || { echo "signoff: $$config failed"; status=1; }; \
-	done; \
-	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) -j1 final-$(SIGNOFF_TOP) $(SIGNOFF_FLOW_SETTINGS) & top=$$!; \
+	$(call signoff_runs,$(SIGNOFF_PORT_CONFIGS)) || status=1; \
+	if wait $$top; then \
+	  $(call signoff_runs,$(SIGNOFF_TOP_CONFIGS)) || status=1; \
+	else echo "signoff: the layout of $(SIGNOFF_TOP) failed"; status=1; fi; \
+	$(MAKE) signoff-checks $(SIGNOFF_SETTINGS_$(PRODUCT)) || status=1; \
 	exit $$status
 
 # Own checks of what the command does not measure
-# The clock check, the netlist simulations and the targets read the layouts
-# alone, so they run once. The netlist simulations carry no cell delays,
-# where a clock period only scales time, and shift runs at 100 MHz in both
-# grades. Flat timing and skew, the IR maps and the IR sum read the sign-off
-# runs of a grade and run at each.
-SIGNOFF_CHECKS := clock-check-auth_port netsim targets $(addprefix grade-checks-,$(GRADES))
+# The clock check, the netlist simulations, the targets, the hold buffers
+# and the gated flops read the layouts alone, so they run once. The netlist
+# simulations carry no cell delays, where a clock period only scales time,
+# and shift runs at 100 MHz in both grades. Flat timing and skew, the IR
+# maps, the IR sum and the power by unit read the sign-off runs of a grade
+# and run at each.
+LAYOUT_CHECKS = "hold-classes POWER_LEVEL=auth_port" "hold-classes POWER_LEVEL=grebe_auth" \
+  "gated-flops POWER_LEVEL=auth_port" "gated-flops POWER_LEVEL=grebe_auth"
+SIGNOFF_CHECKS = clock-check-$(SIGNOFF_PORT) netsim targets $(LAYOUT_CHECKS) $(addprefix grade-checks-,$(GRADES))
 
 signoff-checks:
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff-checks: make $$check"; \
 	  $(MAKE) $$check || { echo "signoff-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-GRADE_CHECKS = flat-timing flat-skew "ir-maps IR_LEVEL=auth_port" \
-  "ir-maps IR_LEVEL=grebe_auth IR_DIR=$(abspath $(BUILD))/signoff/$(TOP_LEVEL)$(call grade_suffix,$(1))" ir-total
+GRADE_CHECKS = flat-timing flat-skew "ir-maps IR_LEVEL=$(SIGNOFF_PORT)" \
+  "ir-maps IR_LEVEL=$(SIGNOFF_TOP) IR_DIR=$(abspath $(BUILD))/signoff/$(TOP_LEVEL)$(call grade_suffix,$(1))" ir-total \
+  "power-units POWER_LEVEL=auth_port" "power-units POWER_LEVEL=grebe_auth"
 
 grade-checks-%:
 	@status=0; \
@@ -174,24 +238,32 @@ define handoff_sdc
 	@grep -E '^(worst slack|Hand-off)' $(call handoff_log,$(1),$(2),$(4),$(5))
 endef
 
-HANDOFF_PORT := $(BUILD)/auth_port/results
+HANDOFF_PORT := $(BUILD)/$(PORT_LEVEL)/results
 HANDOFF_TOP := $(BUILD)/$(TOP_LEVEL)/results
 FINAL_TOP_ORFS = $(subst $(TOP_WORK),$(abspath $(BUILD))/$(TOP_LEVEL),$(TOP_ORFS))
 HANDOFF_PORT_ORFS = $(call auth_port_orfs,$(AUTH_PORT_BUILD),)
 
-handoff-sdc: abstract-auth_port abstract-$(TOP_LEVEL)
-	$(MAKE) handoff-constraints
+# The derivative's files are written and read back with its own flow
+# settings and partition views, which its layout targets give.
+handoff_make = $(if $(PRODUCT_SUFFIX),$(auth_port_narrow_make) $(narrow_settings),$(MAKE))
+
+handoff-sdc: abstract-$(PORT_LEVEL) abstract-$(TOP_LEVEL)
+	$(handoff_make) handoff-constraints
 
 # Constraints of the built layouts, without bringing them up to date
 handoff-constraints:
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(HANDOFF_PORT_ORFS),func,1125)
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(HANDOFF_PORT_ORFS),shift,1125)
+ifeq ($(PRODUCT_SUFFIX),)
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(HANDOFF_PORT_ORFS),func,1250)
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(HANDOFF_PORT_ORFS),shift,1250)
+endif
 	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(FINAL_TOP_ORFS),func,1125)
 	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(FINAL_TOP_ORFS),shift,1125)
+ifeq ($(PRODUCT_SUFFIX),)
 	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(FINAL_TOP_ORFS),func,1250)
 	$(call handoff_sdc,grebe_auth,$(HANDOFF_TOP),$(FINAL_TOP_ORFS),shift,1250)
+endif
 
 # Show that the hand-off check fails
 # The committed constraints source the sign-off command's helper. A written
@@ -201,6 +273,9 @@ handoff-constraints:
 # held at 0, which leaves scan_en alone tied. Neither read-back warning is
 # its mode's, so both must fail.
 handoff-sdc-bad:
+	$(handoff_make) handoff-sdc-bad-run
+
+handoff-sdc-bad-run:
 	grep -n -e '^source' -e 'at_mean_arrival' constraints/auth_port.func.sdc
 	sed '$$a set_false_path -to [get_ports no_such_port]' $(HANDOFF_PORT)/auth_port.func.sdc > $(HANDOFF_PORT)/handoff_bad.sdc
 	-$(call handoff_readback,$(HANDOFF_PORT),$(HANDOFF_PORT_ORFS),$(HANDOFF_PORT)/handoff_bad.sdc,$(HANDOFF_PORT)/handoff_check_bad.log)
@@ -216,31 +291,41 @@ handoff-sdc-bad:
 	  || { echo "hand-off check: the shift file without core_rst_n tied passed"; exit 1; }
 	@echo "hand-off check: every bad input failed as it must"
 
-# Hand-off views of both levels: GDS, LEF, Liberty and clock latency at SS,
-# TT and FF, netlist, parasitics and the constraints of each mode at both
-# grades, with a checksum list
+# Hand-off views of both levels of each product: GDS, LEF, Liberty and
+# clock latency at SS, TT and FF, netlist, parasitics and the constraints
+# of each mode at each grade of the product, with one checksum list. The
+# derivative's views stand beside the strip's, in folders that end in
+# _narrow, and keep the designs' own file names.
 HANDOFF := $(BUILD)/handoff
-handoff_sdc_files = $(foreach grade,1125 1250,$(foreach mode,func shift,$(1)$(call grade_suffix,$(grade)).$(mode).sdc))
+HANDOFF_PORT_DIR = $(HANDOFF)/$(call level_name,auth_port)
+HANDOFF_TOP_DIR = $(HANDOFF)/$(call level_name,grebe_auth)
+handoff_sdc_files = $(foreach grade,$(GRADES),$(foreach mode,func shift,$(1)$(call grade_suffix,$(grade)).$(mode).sdc))
 
-handoff: handoff-sdc
+handoff:
+	@for product in $(PRODUCTS); do \
+	  echo "hand-off: $$product"; \
+	  $(MAKE) --no-print-directory handoff-product PRODUCT=$$product || exit 1; \
+	done
+
+handoff-product: handoff-sdc
 	$(MAKE) handoff-views
 
-# Gather the views of the built layouts
+# Gather the views of the product's built layouts
 handoff-views:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/auth_port $(HANDOFF)/grebe_auth
+	rm -rf $(HANDOFF_PORT_DIR) $(HANDOFF_TOP_DIR) && mkdir -p $(HANDOFF_PORT_DIR) $(HANDOFF_TOP_DIR)
 	cd $(HANDOFF_PORT) && cp 6_final.gds 6_final.v 6_final.spef auth_port.lef \
 	  auth_port_slow.lib auth_port_fast.lib auth_port_typical.lib \
 	  auth_port_slow.clock auth_port_fast.clock auth_port_typical.clock \
-	  $(call handoff_sdc_files,auth_port) $(abspath $(HANDOFF))/auth_port/
+	  $(call handoff_sdc_files,auth_port) $(abspath $(HANDOFF_PORT_DIR))/
 	cd $(HANDOFF_TOP) && cp 6_final.gds 6_final.v 6_final.spef grebe_auth.lef \
 	  grebe_auth_slow.lib grebe_auth_fast.lib grebe_auth_typical.lib \
 	  grebe_auth_slow.clock grebe_auth_fast.clock grebe_auth_typical.clock \
-	  $(call handoff_sdc_files,grebe_auth) $(abspath $(HANDOFF))/grebe_auth/
-	cd $(HANDOFF) && for level in auth_port grebe_auth; do \
-	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
-	  mv $$level/6_final.spef $$level/$$level.spef; done
+	  $(call handoff_sdc_files,grebe_auth) $(abspath $(HANDOFF_TOP_DIR))/
+	for pair in $(HANDOFF_PORT_DIR):auth_port $(HANDOFF_TOP_DIR):grebe_auth; do \
+	  folder=$${pair%:*}; design=$${pair#*:}; \
+	  for kind in gds v spef; do mv $$folder/6_final.$$kind $$folder/$$design.$$kind; done; done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS
+	@grep -F -e ' ./$(call level_name,auth_port)/' -e ' ./$(call level_name,grebe_auth)/' $(HANDOFF)/SHA256SUMS
 
-.PHONY: help test test-function test-flow test-early signoff signoff-checks handoff handoff-sdc handoff-sdc-bad \
-  handoff-constraints handoff-views
+.PHONY: help test test-function test-flow test-early signoff signoff-product signoff-checks handoff handoff-product \
+  handoff-sdc handoff-sdc-bad handoff-sdc-bad-run handoff-constraints handoff-views

@@ -1,6 +1,6 @@
 # Flat timing and skew through the hierarchy
 
-FLAT_DIR     ?= $(abspath $(BUILD))/flat$(GRADE_SUFFIX)
+FLAT_DIR     ?= $(abspath $(BUILD))/flat$(CHECK_SUFFIX)
 FLAT_SCRIPTS := $(CURDIR)/flow/check
 FLAT_CPUS    ?= 2-3
 FLAT_THREADS ?= 2
@@ -8,7 +8,7 @@ FLAT_RUN      = taskset -c $(FLAT_CPUS) $(PNR_EXE) -no_init -threads $(FLAT_THRE
 
 # Routed layouts of both levels, as DEF, which sign-off reads
 FLAT_TOP_LAYOUT   ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results/6_final.def
-FLAT_PORT_RESULTS ?= $(abspath $(BUILD))/auth_port/results
+FLAT_PORT_RESULTS ?= $(abspath $(BUILD))/$(PORT_LEVEL)/results
 FLAT_PORT_LAYOUT  ?= $(FLAT_PORT_RESULTS)/6_final.def
 FLAT_PORT_LEF     ?= $(FLAT_PORT_RESULTS)/auth_port.lef
 FLAT_PORT_VIEW_SS ?= $(FLAT_PORT_RESULTS)/auth_port_slow.lib
@@ -21,13 +21,18 @@ FLAT_SPEF_PATHS   ?= $(FLAT_INSTANCES)
 # parasitics of each corner
 FLAT_SIGNOFF_DIR  ?= $(abspath $(or $(SIGNOFF_OUT),$(BUILD)/signoff))
 FLAT_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF_DIR)/$(TOP_LEVEL)$(GRADE_SUFFIX)
-FLAT_SIGNOFF_PORT ?= $(FLAT_SIGNOFF_DIR)/auth_port$(GRADE_SUFFIX)
+FLAT_SIGNOFF_PORT ?= $(FLAT_SIGNOFF_DIR)/$(PORT_LEVEL)$(GRADE_SUFFIX)
 FLAT_TOP_REPORT   ?= $(FLAT_SIGNOFF_TOP)/report.json
 FLAT_PORT_REPORT  ?= $(FLAT_SIGNOFF_PORT)/report.json
 FLAT_CORNERS      ?= SS TT FF
 FLAT_MODES        ?= func shift
 flat_top_spef  = $(FLAT_SIGNOFF_TOP)/parasitics/$(1).spef
 flat_port_spef = $(FLAT_SIGNOFF_PORT)/parasitics/$(1).spef
+
+# The top's constraints read the partition's memory clock latency from the
+# views beside the strip's partition unless told otherwise, so the
+# derivative names its own.
+FLAT_PORT_CLOCK ?= $(if $(PRODUCT_SUFFIX),PORT_CLOCK_SLOW=$(FLAT_PORT_RESULTS)/auth_port_slow.clock)
 
 # Drivers without parasitics on a loaded net
 FLAT_UNANNOTATED_MAX ?= 0
@@ -98,7 +103,7 @@ define flat_session
 	start=$$(date +%s); \
 	FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
 	  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,$(4))" \
-	  FLAT_SDC=$(CURDIR)/$(call grade_sdc,$(if $(filter port,$(2)),auth_port,grebe_auth),$(3),$(GRADE)) \
+	  FLAT_SDC=$(CURDIR)/$(call grade_sdc,$(if $(filter port,$(2)),auth_port,grebe_auth),$(3),$(GRADE)) $(FLAT_PORT_CLOCK) \
 	  TOP_NAME=grebe_auth TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(4)) \
 	  PORT_NAME=auth_port PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(call flat_port_spef,$(4)) \
 	  PORT_LEF=$(FLAT_PORT_LEF) PORT_LIB=$(FLAT_PORT_VIEW_$(4)) PORT_INSTANCES="$(FLAT_INSTANCES)" PORT_SPEF_PATHS="$(FLAT_SPEF_PATHS)" PORT_CLOCK=core_clk \

@@ -127,6 +127,15 @@ foreach row [$block getRows] {
 puts "Check halos: $intruders cells inside macro halos (legalized $legalized)"
 
 # Check macro positions and orientations
+# The strip stands its columns against the north core edge and the
+# derivative against the south one (MACRO_EDGE). On the south edge a column
+# stands on the first 2.16 um grid step above its halo, which the rows and
+# the M4 tracks share.
+set macro_grid 2.16
+set macro_edge [expr { [info exists ::env(MACRO_EDGE)] ? $::env(MACRO_EDGE) : "north" }]
+if { $macro_edge ni {north south} } {
+  fail macro_position "MACRO_EDGE is $macro_edge, not north or south"
+}
 # Pairs are counted from the west. The west macro of each pair must show its
 # pin edge east (MY) and the east macro west (R0), with a channel between them
 # wide enough for rows that get taps.
@@ -149,8 +158,12 @@ foreach macro $macros {
     || [$box yMax] > [$core yMax] } {
     fail macro_position "$name is not inside the core"
   }
-  if { [$core yMax] - [$box yMax] > $halo_y * $dbu } {
+  if { $macro_edge eq "north" && [$core yMax] - [$box yMax] > $halo_y * $dbu } {
     fail macro_position "$name does not stand against the north core edge"
+  }
+  if { $macro_edge eq "south" && ([$box yMin] - [$core yMin] < $halo_y * $dbu
+    || [$box yMin] - [$core yMin] > ($halo_y + $macro_grid) * $dbu) } {
+    fail macro_position "$name does not stand against the south core edge"
   }
   if { ([$box xMin] - $core_left) % $site_width != 0 } {
     fail macro_position "$name is off the site grid"
@@ -185,11 +198,19 @@ for { set first 0 } { $first < [llength $macros] } { incr first } {
 puts "Check macros: [llength $macros] checked"
 
 # Check pin sides
+# West pins on M4 must stay under the macros, which obstruct M4 from their
+# halo up. A partition with no rows there (PIN_WEST_REGION first_column)
+# puts them on M6 beside the westernmost column instead.
 set die [$block getDieArea]
 set lowest_macro [$die yMax]
+set first_column ""
 foreach macro $macros {
   set lowest_macro [expr { min($lowest_macro, [[$macro getBBox] yMin]) }]
+  if { $first_column eq "" || [[$macro getBBox] xMin] < [[$first_column getBBox] xMin] } {
+    set first_column $macro
+  }
 }
+set west_region [expr { [info exists ::env(PIN_WEST_REGION)] ? $::env(PIN_WEST_REGION) : "under_macros" }]
 set pin_count 0
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -218,8 +239,25 @@ foreach port [$block getBTerms] {
   if { [$box xMax] >= [$die xMax] } { lappend sides east }
   if { $want ni $sides } {
     fail pin_sides "$name is on [expr { $sides eq {} ? {no edge} : $sides }], the plan puts it $want"
-  } elseif { $want eq "west" && [$box yMax] > $lowest_macro } {
+  } elseif { $want eq "west" && $west_region eq "under_macros" && [$box yMax] > $lowest_macro } {
     fail pin_sides "$name is beside a macro, where M4 is blocked"
+  } elseif { $want eq "west" && $west_region eq "first_column" } {
+    set column [$first_column getBBox]
+    set layers {}
+    foreach bpin [$port getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        lappend layers [[$pin_box getTechLayer] getName]
+      }
+    }
+    set layers [lsort -unique $layers]
+    if { [$box yMin] < [$column yMin] || [$box yMax] > [$column yMax] } {
+      fail pin_sides "$name is not beside the first column [$first_column getName]"
+    }
+    if { $layers ne "M6" } {
+      fail pin_sides "$name is on {$layers}, not M6 alone beside the first column"
+    }
+  } elseif { $want eq "west" && $west_region ni {under_macros first_column} } {
+    fail pin_sides "PIN_WEST_REGION is $west_region, not under_macros or first_column"
   }
   incr pin_count
 }

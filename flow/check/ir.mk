@@ -2,12 +2,12 @@
 
 # The sign-off runs of the grade give each level's drop, and the grade's
 # limits its shares.
-IR_TOTAL_DIR      ?= $(abspath $(BUILD))/irsum$(GRADE_SUFFIX)
-IR_TOTAL_PORT_DIR ?= $(abspath $(BUILD))/signoff/auth_port$(GRADE_SUFFIX)
+IR_TOTAL_DIR      ?= $(abspath $(BUILD))/irsum$(CHECK_SUFFIX)
+IR_TOTAL_PORT_DIR ?= $(abspath $(BUILD))/signoff/$(PORT_LEVEL)$(GRADE_SUFFIX)
 IR_TOTAL_TOP_DIR  ?= $(abspath $(BUILD))/signoff/$(TOP_LEVEL)$(GRADE_SUFFIX)
 IR_TOTAL_DEF      ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results/6_final.def
-IR_TOTAL_LEF      ?= $(abspath $(BUILD))/auth_port/results/auth_port.lef
-IR_TOTAL_SOURCES  ?= $(CURDIR)/signoff/grebe_auth.sources.toml
+IR_TOTAL_LEF      ?= $(abspath $(BUILD))/$(PORT_LEVEL)/results/auth_port.lef
+IR_TOTAL_SOURCES  ?= $(CURDIR)/signoff/grebe_auth$(PRODUCT_SUFFIX).sources.toml
 IR_TOTAL_CPUS     ?= 8
 IR_TOTAL_PYTHON   ?= python3
 
@@ -17,7 +17,7 @@ IR_TOTAL_PYTHON   ?= python3
 IR_TOTAL_SUPPLY    := 0.7
 IR_TOTAL_SCALE     := 1.2
 IR_TOTAL_LIMIT_PCT := 3.0
-ir_total_share = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(1)$(GRADE_SUFFIX).limits.toml)
+ir_total_share = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(call config_name,$(1)).limits.toml)
 
 # Run the sum on one pair of sign-off folders ($(1) partition, $(2) top)
 ir_total_command = taskset -c $(IR_TOTAL_CPUS) $(IR_TOTAL_PYTHON) $(CURDIR)/flow/check/ir_total.py \
@@ -68,7 +68,7 @@ ir-total-bad:
 	$(call ir_total_expect,drop_over,VSS at u_port3)
 	@$(call ir_total_links,$(IR_TOTAL_BAD)/log_disagrees)
 	@$(call ir_total_edit,$(IR_TOTAL_BAD)/log_disagrees,top/ir/VSS.voltage.csv,awk -f $(IR_TOTAL_CASES)/ir_top_drop_over.awk)
-	$(call ir_total_expect,log_disagrees,its log 12.200 mV)
+	$(call ir_total_expect,log_disagrees,VSS nodes give a worst drop of 20.000 mV)
 	@$(call ir_total_links,$(IR_TOTAL_BAD)/garbled)
 	@$(call ir_total_edit,$(IR_TOTAL_BAD)/garbled,port/ir/VDD.voltage.csv,awk -f $(IR_TOTAL_CASES)/ir_voltage_garbled.awk)
 	$(call ir_total_expect,garbled,VDD.voltage.csv line 1001)
@@ -83,7 +83,7 @@ ir-total-bad:
 	$(call ir_total_expect,missing,VDD.log is missing)
 	@$(call ir_total_links,$(IR_TOTAL_BAD)/other_layout)
 	@$(call ir_total_edit,$(IR_TOTAL_BAD)/other_layout,port/report.json,sed -f $(IR_TOTAL_CASES)/ir_report_other_layout.sed)
-	$(call ir_total_expect,other_layout,read different build/auth_port/results/6_final.gds)
+	$(call ir_total_expect,other_layout,read different build/$(PORT_LEVEL)/results/6_final.gds)
 	@echo "ir total stopped on every broken input"
 
 .PHONY: ir-total ir-total-bad

@@ -4,13 +4,13 @@
 # the power window and the netlist. POWER_RUN_DIR points at another run,
 # such as a baseline in its own --out folder.
 POWER_LEVEL    ?= auth_port
-POWER_CONFIG   ?= signoff/$(POWER_LEVEL)$(GRADE_SUFFIX).toml
-POWER_RUN_DIR  ?= $(abspath $(BUILD))/signoff/$(POWER_LEVEL)$(GRADE_SUFFIX)
-POWER_DIR      ?= $(abspath $(BUILD))/power$(GRADE_SUFFIX)
+POWER_CONFIG   ?= signoff/$(call config_name,$(POWER_LEVEL)).toml
+POWER_RUN_DIR  ?= $(abspath $(BUILD))/signoff/$(call config_name,$(POWER_LEVEL))
+POWER_DIR      ?= $(abspath $(BUILD))/power$(CHECK_SUFFIX)
 POWER_PYTHON   ?= python3
 POWER_CPUS     ?= 0-2
 POWER_KIT      := $(FLOW_HOME)/platforms/asap7
-POWER_PORT_LEF ?= $(abspath $(BUILD))/auth_port/results/auth_port.lef
+POWER_PORT_LEF ?= $(abspath $(BUILD))/$(PORT_LEVEL)/results/auth_port.lef
 $(if $(filter-out auth_port grebe_auth,$(POWER_LEVEL)),$(error POWER_LEVEL takes auth_port and grebe_auth only))
 
 # Views of the kit
@@ -76,7 +76,7 @@ power-units-bad:
 	@echo "power units stopped on every broken input"
 
 # Hold buffers of the routed layout by endpoint class
-HOLD_DEF ?= $(abspath $(BUILD))/$(POWER_LEVEL)/results/6_final.def
+HOLD_DEF ?= $(abspath $(BUILD))/$(if $(filter grebe_auth,$(POWER_LEVEL)),$(TOP_LEVEL),$(PORT_LEVEL))/results/6_final.def
 
 hold-classes:
 	@mkdir -p $(POWER_DIR)
@@ -88,7 +88,7 @@ hold-classes:
 # A layout before hold repair must stop the count
 hold-classes-bad:
 	@echo "hold classes on the floorplan, which must fail with: no instance named holdN"
-	@$(MAKE) --no-print-directory hold-classes HOLD_DEF=$(abspath $(BUILD))/$(POWER_LEVEL)/results/2_1_floorplan.def \
+	@$(MAKE) --no-print-directory hold-classes HOLD_DEF=$(dir $(HOLD_DEF))2_1_floorplan.def \
 	  POWER_DIR=$(POWER_DIR)/bad > $(POWER_DIR)/hold_bad.out 2>&1; status=$$?; \
 	  grep '^Error' $(POWER_DIR)/hold_bad.out | sed 's/^/  /'; \
 	  if [ $$status -eq 0 ]; then echo "hold classes passed on a layout with no hold buffers"; exit 1; fi; \

@@ -1,11 +1,11 @@
 # Layout targets of both levels
 
-TARGETS_DIR     := $(abspath $(BUILD))/targets
+TARGETS_DIR     := $(abspath $(BUILD))/targets$(PRODUCT_SUFFIX)
 TARGETS_SCRIPT  := $(CURDIR)/flow/check/targets.tcl
 TARGETS_EXE     ?= $(PNR_EXE)
 TARGETS_CPUS    ?= 8
 TARGETS_PYTHON  ?= python3
-TARGETS_PORT    ?= $(abspath $(BUILD))/auth_port/results
+TARGETS_PORT    ?= $(abspath $(BUILD))/$(PORT_LEVEL)/results
 TARGETS_TOP     ?= $(abspath $(BUILD))/$(TOP_LEVEL)/results
 
 # Views of the kit
@@ -26,26 +26,54 @@ TARGETS_CHANNEL_MAX_UM := 12
 TARGETS_PARTITION_COUNT := 4
 TARGETS_SUPPLY_ONLY_LAYERS := M8 M9
 
+# Outline and pins of the derivative
+# Its slot replaces the strip's aspect ratio, and its limits give the
+# greatest height and length of the die. The top's core_clk, scan_en and
+# test_mode enter at the centre of the north edge, within 20 um of it.
+# Spares must be 1% to 2% of the placed components in both products.
+targets_goal = $(shell awk '/^figure *= *"$(1)"/ { found = 1 } found && $$1 == "max" { print $$3; exit }' \
+  $(CURDIR)/signoff/grebe_auth_narrow.limits.toml)
+TARGETS_SLOT = $(call targets_goal,die_height_um) $(call targets_goal,die_width_um)
+TARGETS_PIN_CENTRE_UM := 20
+TARGETS_SPARE_PCT := 1 2
+
+# Checks that differ between the products
+# The strip's reports stay those of release 1.3, and its pin sides and
+# spares go in a report of their own (targets-rules).
+ifeq ($(PRODUCT),narrow)
+TARGETS_PORT_CHECKS := start_utilization vt_mix wire_layers pin_layers lef_layers power_layers pin_sides spares
+TARGETS_TOP_CHECKS  := vt_mix vt_mix_hierarchy die_height die_width partition_row channels wire_layers pin_layers \
+  power_layers pin_sides spares
+targets_outline = TARGETS_ASPECT= TARGETS_SLOT='$(TARGETS_SLOT)'
+targets_rules = TARGETS_PIN_PLAN=$(1) TARGETS_SPARE_PCT='$(TARGETS_SPARE_PCT)'
+else
+TARGETS_PORT_CHECKS := start_utilization vt_mix wire_layers pin_layers lef_layers power_layers
+TARGETS_TOP_CHECKS  := vt_mix vt_mix_hierarchy aspect_ratio partition_row channels wire_layers pin_layers power_layers
+targets_outline = TARGETS_ASPECT='$(TARGETS_ASPECT)' TARGETS_SLOT=
+targets_rules = TARGETS_PIN_PLAN= TARGETS_SPARE_PCT=
+endif
+
 # Settings that both levels share
 targets_common = TARGETS_TECH_LEF='$(TARGETS_TECH_LEF)' TARGETS_VT_SUFFIXES='$(TARGETS_VT_SUFFIXES)' \
   TARGETS_VT_LIMITED=$(TARGETS_VT_LIMITED) TARGETS_VT_MAX_PCT=$(TARGETS_VT_MAX_PCT) \
-  TARGETS_SUPPLY_ONLY_LAYERS='$(TARGETS_SUPPLY_ONLY_LAYERS)' TARGETS_PARTITION_MASTER=auth_port
+  TARGETS_SUPPLY_ONLY_LAYERS='$(TARGETS_SUPPLY_ONLY_LAYERS)' TARGETS_PARTITION_MASTER=auth_port \
+  TARGETS_PIN_CENTRE_UM=$(TARGETS_PIN_CENTRE_UM)
 
 # Settings of the partition ($(1) final DEF, $(2) floorplan DEF, $(3) abstract)
 targets_port = TARGETS_DESIGN=auth_port TARGETS_SIGNAL_TOP_LAYER=M6 \
   TARGETS_CELL_LEFS='$(TARGETS_CELL_LEFS) $(TARGETS_KIT)/fakeram_256x64.lef' \
   TARGETS_START_NETLIST=$(TARGETS_PORT)/1_2_yosys.v TARGETS_START_DEF=$(2) \
   TARGETS_START_UTILIZATION='$(TARGETS_START_UTILIZATION)' TARGETS_FINAL_DEF=$(1) TARGETS_PORT_LEF=$(3) \
-  TARGETS_PORT_DEF= TARGETS_ASPECT= TARGETS_PARTITION_COUNT= TARGETS_CHANNEL_MAX_UM= \
-  TARGETS_CHECKS='start_utilization vt_mix wire_layers pin_layers lef_layers power_layers'
+  TARGETS_PORT_DEF= TARGETS_ASPECT= TARGETS_SLOT= TARGETS_PARTITION_COUNT= TARGETS_CHANNEL_MAX_UM= \
+  $(call targets_rules,partition) TARGETS_CHECKS='$(TARGETS_PORT_CHECKS)'
 
 # Settings of the top ($(1) final DEF, $(2) partition DEF)
 targets_top = TARGETS_DESIGN=grebe_auth TARGETS_SIGNAL_TOP_LAYER=M7 \
   TARGETS_CELL_LEFS='$(TARGETS_CELL_LEFS) $(TARGETS_KIT)/fakeram_256x64.lef $(TARGETS_PORT)/auth_port.lef' \
   TARGETS_START_NETLIST= TARGETS_START_DEF= TARGETS_START_UTILIZATION= TARGETS_FINAL_DEF=$(1) \
-  TARGETS_PORT_LEF= TARGETS_PORT_DEF=$(2) TARGETS_ASPECT='$(TARGETS_ASPECT)' \
+  TARGETS_PORT_LEF= TARGETS_PORT_DEF=$(2) $(targets_outline) \
   TARGETS_PARTITION_COUNT=$(TARGETS_PARTITION_COUNT) TARGETS_CHANNEL_MAX_UM=$(TARGETS_CHANNEL_MAX_UM) \
-  TARGETS_CHECKS='vt_mix vt_mix_hierarchy aspect_ratio partition_row channels wire_layers pin_layers power_layers'
+  $(call targets_rules,$(PRODUCT)) TARGETS_CHECKS='$(TARGETS_TOP_CHECKS)'
 
 # Run the check on one level ($(1) level, $(2) report, $(3) expected outcome, $(4) settings)
 targets_command = set -o pipefail; mkdir -p $(dir $(2)) && cd $(dir $(2)) && \
@@ -66,7 +94,18 @@ targets-auth_port:
 targets-grebe_auth:
 	$(call targets_run,grebe_auth,$(TARGETS_DIR)/grebe_auth.txt,pass,$(call targets_top,$(TARGETS_TOP)/6_final.def,$(TARGETS_PORT)/6_final.def))
 
-targets: targets-auth_port targets-grebe_auth
+# Pin sides and spares of the strip
+# The strip's main reports keep the checks of release 1.3, so these two
+# run the pin plan and the spare rules alone, in reports of their own.
+targets_only_rules = TARGETS_PIN_PLAN=$(1) TARGETS_SPARE_PCT='$(TARGETS_SPARE_PCT)' TARGETS_CHECKS='pin_sides spares'
+
+targets-rules-auth_port:
+	$(call targets_run,auth_port,$(TARGETS_DIR)/auth_port_rules.txt,pass,$(call targets_port,$(TARGETS_FINAL),$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef) $(call targets_only_rules,partition))
+
+targets-rules-grebe_auth:
+	$(call targets_run,grebe_auth,$(TARGETS_DIR)/grebe_auth_rules.txt,pass,$(call targets_top,$(TARGETS_TOP)/6_final.def,$(TARGETS_PORT)/6_final.def) $(call targets_only_rules,strip))
+
+targets: targets-auth_port targets-grebe_auth $(if $(PRODUCT_SUFFIX),,targets-rules-auth_port targets-rules-grebe_auth)
 
 # Planted faults in copies of the layouts
 # The partition copy gets a signal wire on M7 and one on M8, a pin on M7,
@@ -106,9 +145,12 @@ $(TARGETS_BAD)/grebe_auth.def: $(TARGETS_TOP)/6_final.def
 	  nets && !planted && /\+ ROUTED M[1-7] \( [0-9]+ [0-9]+ \) \( [^;]*$$/ { line = $$0; sub(/.*\+ ROUTED M[1-7]/, "", line); \
 	    print "      NEW M8" line; planted = 1 }' $< > $@
 
-# Each run passes only when it trips exactly these checks.
+# Each run passes only when it trips exactly these checks. In the
+# derivative the taller die trips its height, and takes the north pins off
+# the north edge.
 TARGETS_BAD_PORT_TRIPS := start_utilization vt_mix wire_layers pin_layers lef_layers power_layers
-TARGETS_BAD_TOP_TRIPS  := vt_mix vt_mix_hierarchy aspect_ratio partition_row channels wire_layers power_layers
+TARGETS_BAD_TOP_TRIPS  := vt_mix vt_mix_hierarchy $(if $(PRODUCT_SUFFIX),die_height pin_sides,aspect_ratio) \
+  partition_row channels wire_layers power_layers
 targets_bad_port = $(call targets_port,$(TARGETS_BAD)/auth_port.def,$(TARGETS_BAD)/auth_port_floorplan.def,$(TARGETS_BAD)/auth_port.lef)
 targets_bad_top  = $(call targets_top,$(TARGETS_BAD)/grebe_auth.def,$(TARGETS_BAD)/auth_port.def)
 
@@ -138,25 +180,59 @@ targets-input-bad: $(TARGETS_BAD)/auth_port_cut.def
 targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
 	$(call targets_run,auth_port,$(TARGETS_BAD)/unrouted.txt,wire_layers,$(call targets_port,$<,$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef))
 
-targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad ir-total-bad
+# The derivative's top outside its slot, and the strip's check on it
+# A copy of the derivative's top is made 110 um tall, and another 970 um
+# long. Each keeps its pins on their edges and the north pins at the same
+# distance from the centre, so each must trip its own outline check alone.
+# The strip's check on the derivative's top as it stands must trip the
+# aspect ratio alone.
+TARGETS_SLOT_BAD := $(abspath $(BUILD))/targets_narrow/bad
+TARGETS_NARROW_TOP ?= $(abspath $(BUILD))/grebe_auth_narrow/results
+TARGETS_NARROW_PORT ?= $(abspath $(BUILD))/auth_port_narrow/results
+TARGETS_SLOT_CASES := tall:110: long::970
+
+$(TARGETS_SLOT_BAD)/grebe_auth_%.def: $(TARGETS_NARROW_TOP)/6_final.def $(CURDIR)/tests/cases/def_die_resized.awk
+	@mkdir -p $(@D)
+	@case=$$(echo '$(TARGETS_SLOT_CASES)' | tr ' ' '\n' | grep '^$*:'); \
+	  test -n "$$case" || { echo "no outline case $*"; exit 1; }; \
+	  awk -v height_um=$$(echo $$case | cut -d: -f2) -v width_um=$$(echo $$case | cut -d: -f3) \
+	  -f $(CURDIR)/tests/cases/def_die_resized.awk $< > $@.new
+	@diff <(grep -m1 '^DIEAREA' $<) <(grep -m1 '^DIEAREA' $@.new) | sed -n 's/^/bad input: /p'
+	@mv $@.new $@
+
+targets-slot-bad: $(TARGETS_SLOT_BAD)/grebe_auth_tall.def $(TARGETS_SLOT_BAD)/grebe_auth_long.def
+	$(MAKE) --no-print-directory targets-slot-case PRODUCT=narrow SLOT_CASE=tall SLOT_TRIPS=die_height
+	$(MAKE) --no-print-directory targets-slot-case PRODUCT=narrow SLOT_CASE=long SLOT_TRIPS=die_width
+	$(MAKE) --no-print-directory targets-slot-strip PRODUCT=strip TARGETS_PORT=$(TARGETS_NARROW_PORT) \
+	  TARGETS_TOP=$(TARGETS_NARROW_TOP)
+	@echo "targets: the outline checks of both products failed as they must"
+
+targets-slot-case:
+	$(call targets_run,grebe_auth,$(TARGETS_SLOT_BAD)/grebe_auth_$(SLOT_CASE).txt,$(SLOT_TRIPS),$(call targets_top,$(TARGETS_SLOT_BAD)/grebe_auth_$(SLOT_CASE).def,$(TARGETS_PORT)/6_final.def))
+
+targets-slot-strip:
+	$(call targets_run,grebe_auth,$(TARGETS_SLOT_BAD)/grebe_auth_strip.txt,aspect_ratio,$(call targets_top,$(TARGETS_TOP)/6_final.def,$(TARGETS_PORT)/6_final.def))
+
+targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad ir-total-bad \
+  $(if $(PRODUCT_SUFFIX),targets-slot-bad)
 
 # IR drop maps from a sign-off output folder
-# The die comes from the level's floorplan settings and the caption's limit
-# from the grade's locked limits. The 1.25 GHz grade's maps carry _1250 in
-# their names.
-IR_LEVEL   ?= auth_port
+# The die comes from the level's floorplan settings (narrow.mk for the
+# derivative) and the caption's limit from the grade's locked limits. The
+# 1.25 GHz grade's maps carry _1250 in their names.
+IR_LEVEL   ?= $(PORT_LEVEL)
 IR_DIR     ?= $(abspath $(BUILD))/signoff/$(IR_LEVEL)$(GRADE_SUFFIX)
 IR_SUPPLY  ?= 0.7
 IR_VDD_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)$(GRADE_SUFFIX)_ir_vdd.png
 IR_VSS_PNG ?= $(CURDIR)/doc/img/$(IR_LEVEL)$(GRADE_SUFFIX)_ir_vss.png
-ir_die = $(shell awk '$$1 == "export" && $$2 == "DIE_AREA" && $$4 == 0 && $$5 == 0 { print $$6, $$7 }' \
-  $(CURDIR)/flow/$(IR_LEVEL)/config.mk)
+IR_CONFIG  ?= $(CURDIR)/flow/$(patsubst %_narrow,%,$(IR_LEVEL))/$(if $(filter %_narrow,$(IR_LEVEL)),narrow,config).mk
+ir_die = $(shell awk '$$1 == "export" && $$2 == "DIE_AREA" && $$4 == 0 && $$5 == 0 { print $$6, $$7 }' $(IR_CONFIG))
 ir_map_tool = taskset -c $(TARGETS_CPUS) $(TARGETS_PYTHON) $(CURDIR)/flow/check/ir_map.py --supply $(IR_SUPPLY)
 ir_limit = $(shell awk '$$1 == "ir_drop_pct" && $$2 == "=" { print $$3 }' $(CURDIR)/signoff/$(IR_LEVEL)$(GRADE_SUFFIX).limits.toml)
 ir_map = $(ir_map_tool) --level $(IR_LEVEL) --die $(ir_die) $(if $(ir_limit),--limit-pct $(ir_limit))
 
 ir-maps:
-	@test -n "$(ir_die)" || { echo "no die from origin in flow/$(IR_LEVEL)/config.mk"; exit 1; }
+	@test -n "$(ir_die)" || { echo "no die from origin in $(IR_CONFIG)"; exit 1; }
 	@test -n "$(ir_limit)" || { echo "no ir_drop_pct in signoff/$(IR_LEVEL)$(GRADE_SUFFIX).limits.toml"; exit 1; }
 	@echo "IR maps of $(IR_LEVEL) from $(IR_DIR)/ir"
 	@mkdir -p $(dir $(IR_VDD_PNG)) $(dir $(IR_VSS_PNG))
@@ -188,4 +264,5 @@ ir-maps-bad:
 
 .PHONY: ir-maps ir-maps-bad
 .PHONY: targets targets-auth_port targets-grebe_auth targets-bad targets-auth_port-bad targets-grebe_auth-bad \
-  targets-input-bad targets-auth_port-unrouted
+  targets-input-bad targets-auth_port-unrouted targets-rules-auth_port targets-rules-grebe_auth targets-slot-bad \
+  targets-slot-case targets-slot-strip

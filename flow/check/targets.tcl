@@ -282,6 +282,18 @@ if { $::env(TARGETS_ASPECT) ne "" } {
   }
 }
 
+# Check the outline against the slot of the derivative
+# TARGETS_SLOT gives the greatest height and length of the die in um.
+if { $::env(TARGETS_SLOT) ne "" } {
+  lassign $::env(TARGETS_SLOT) height_max width_max
+  if { [um [$die dy]] > $height_max } {
+    fail die_height [format "the die is %.3f um tall, over %s um" [um [$die dy]] $height_max]
+  }
+  if { [um [$die dx]] > $width_max } {
+    fail die_width [format "the die is %.3f um long, over %s um" [um [$die dx]] $width_max]
+  }
+}
+
 # Check the partitions in a row and the channels between them
 if { $::env(TARGETS_PARTITION_COUNT) ne "" } {
   figure partitions [llength $partitions]
@@ -461,6 +473,158 @@ foreach port [$block getBTerms] {
 figure signal_pin_top_layer [expr { $pin_highest > 0 ? [dict get $tech_levels $pin_highest] : "none" }]
 if { $pin_highest == 0 } {
   fail pin_layers "the layout has no placed signal pin"
+}
+
+# Give the side that the plan puts a pin on
+# The partition's plan holds in both products. The top keeps its lanes'
+# pins over and under their partitions and chains 0 to 47 on the south
+# edge. The strip puts the top's test pins on the west edge, and the
+# derivative puts them at the centre of the north edge beside core_clk.
+proc pin_side { plan name } {
+  if { $plan eq "partition" } {
+    if { [regexp {^(rx|mask)_} $name] || [regexp {^scan_(in|out)(\[|$)} $name] } {
+      return south
+    }
+    if { [regexp {^(tx|verdict|inst|rsp|stat)_} $name] || $name in {core_clk core_rst_n} } {
+      return north
+    }
+    if { $name in {scan_en test_mode} } {
+      return west
+    }
+    return ""
+  }
+  if { [regexp {^(rx|mask)[0-3]_} $name] } {
+    return south
+  }
+  if { [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] } {
+    return [expr { $chain < 48 ? "south" : "west" }]
+  }
+  if { [regexp {^(tx|verdict)[0-3]_} $name] || $name eq "core_clk" } {
+    return north
+  }
+  if { $name in {scan_en test_mode} } {
+    return [expr { $plan eq "narrow" ? "north" : "west" }]
+  }
+  if { [regexp {^ahb_} $name] || $name in {fabric_clk core_rst_n fabric_rst_n} } {
+    return west
+  }
+  return ""
+}
+
+# Check the side of every signal pin
+# TARGETS_PIN_PLAN names the plan (partition, strip or narrow). The pins
+# that the plan puts at the centre of the north edge must stand within
+# TARGETS_PIN_CENTRE_UM of it.
+if { $::env(TARGETS_PIN_PLAN) ne "" } {
+  set plan $::env(TARGETS_PIN_PLAN)
+  set centred [expr { $plan eq "narrow" ? {core_clk scan_en test_mode} : {} }]
+  set sides [dict create]
+  foreach port [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [$block getBTerms]] {
+    set name [$port getName]
+    if { [$port getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set want [pin_side $plan $name]
+    if { $want eq "" } {
+      fail pin_sides "$name has no side in the plan"
+      continue
+    }
+    if { [llength [$port getBPins]] == 0 || [$port getFirstPinPlacementStatus] eq "NONE" } {
+      fail pin_sides "$name is not placed"
+      continue
+    }
+    set box [$port getBBox]
+    set edges {}
+    if { [$box yMax] >= [$die yMax] } { lappend edges north }
+    if { [$box yMin] <= [$die yMin] } { lappend edges south }
+    if { [$box xMin] <= [$die xMin] } { lappend edges west }
+    if { [$box xMax] >= [$die xMax] } { lappend edges east }
+    if { $want ni $edges } {
+      fail pin_sides "$name is on [expr { $edges eq {} ? {no edge} : $edges }], the plan puts it $want"
+      continue
+    }
+    dict incr sides $want
+    if { $name in $centred } {
+      set offset [um [expr { [$box xCenter] - [$die xCenter] }]]
+      figure pin_${name}_from_centre_um [format %.3f $offset]
+      if { abs($offset) > $::env(TARGETS_PIN_CENTRE_UM) } {
+        fail pin_sides [format "%s is %.3f um from the centre of the north edge, over %s um" $name $offset \
+          $::env(TARGETS_PIN_CENTRE_UM)]
+      }
+    }
+  }
+  foreach side {north south west east} {
+    figure pins_$side [expr { [dict exists $sides $side] ? [dict get $sides $side] : 0 }]
+  }
+}
+
+# Check the spare groups
+# A spare is named spare_NN_CELL_I or spare_NN_tielo/tiehi. Every group must
+# hold the same cells, each fixed, side by side in one row, and the spares
+# must be TARGETS_SPARE_PCT (least and most) of the components that are not
+# fill, decap or taps, the memories included.
+if { $::env(TARGETS_SPARE_PCT) ne "" } {
+  set groups [dict create]
+  set components 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] in $physical_types || [string match DECAP* [$master getName]] \
+      || [string match FILL* [$master getName]] } {
+      continue
+    }
+    incr components
+    if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] } {
+      dict lappend groups $group $inst
+    }
+  }
+  set spares 0
+  set mixes [dict create]
+  dict for {group cells} $groups {
+    incr spares [llength $cells]
+    set masters [lsort [lmap inst $cells { [$inst getMaster] getName }]]
+    dict lappend mixes $masters $group
+    set cells [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } $cells]
+    set row [[[lindex $cells 0] getBBox] yMin]
+    set reach [[[lindex $cells 0] getBBox] xMin]
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+        fail spares "[$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+      if { [$box yMin] != $row } {
+        fail spares "[$inst getName] stands in another row than its group"
+      } elseif { [$box xMin] != $reach } {
+        fail spares [format "group %s is split at %s, %.3f um from its neighbour" $group [$inst getName] \
+          [um [expr { [$box xMin] - $reach }]]]
+      }
+      set reach [$box xMax]
+    }
+  }
+  set share [percent $spares $components]
+  figure spare_groups [dict size $groups]
+  figure spare_cells $spares
+  figure spare_components $components
+  figure spare_pct [format %.2f $share]
+  lassign $::env(TARGETS_SPARE_PCT) least most
+  if { [dict size $groups] == 0 } {
+    fail spares "the layout has no spare group"
+  } elseif { $share < $least || $share > $most } {
+    fail spares [format "%d spare cells are %.2f%% of %d components, outside %s%% to %s%%" $spares $share \
+      $components $least $most]
+  }
+  if { [dict size $mixes] > 1 } {
+    set common ""
+    dict for {masters members} $mixes {
+      if { $common eq "" || [llength $members] > [llength [dict get $mixes $common]] } {
+        set common $masters
+      }
+    }
+    dict for {masters members} $mixes {
+      if { $masters ne $common } {
+        fail spares "group [join $members ,] holds [llength $masters] cells unlike the [llength $common] of the others"
+      }
+    }
+  }
 }
 
 # Check the pins of the partition's abstract
