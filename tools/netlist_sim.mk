@@ -1,5 +1,12 @@
 # Netlist simulations in poppy
 
+# The derivative's netlists, in a folder of their own
+# The partition's comes from its flow's final report, as the strip's does.
+ifneq ($(PRODUCT_SUFFIX),)
+override NETSIM_DIR := $(BUILD)/netsim$(PRODUCT_SUFFIX)
+auth_port_NETSIM_NETLIST ?= $(BUILD)/$(PORT_LEVEL)/results/6_final.v
+endif
+
 include tb/netlist.mk
 
 # Write a level's netlist from its final database
