@@ -358,41 +358,58 @@ parasitics.
 With sign-off's reference
 -------------------------
 
-The flat check was run again at FF with ``flow/check/flat_timing.tcl`` as
-it stands, on a scratch copy of the functional SDC in which the core
-budgets name sign-off's reference register
-(``g_west[0]...g_stage[0].data_held[40]$_DFF_P_/CLK``):
+The flat check was run again with ``flow/check/flat_timing.tcl`` as it
+stands, on scratch copies of the SDC in which the core budgets name
+sign-off's reference register of the corner
+(``g_west[2]...g_stage[2].data_held[26]`` at SS, ``data_held[20]`` at TT,
+``g_west[0]...g_stage[0].data_held[40]`` at FF):
 
 .. list-table::
    :header-rows: 1
 
-   * - func, FF
+   * - figure
      - flat, as released
      - flat, sign-off's reference
-     - top alone
-     - sign-off
-   * - hold at the top
+     - level alone
+     - level's sign-off
+   * - hold at the top, FF, functional and shift
      - +2.0 ps
      - +6.9 ps
      - +7.1 ps
      - +7.0 ps
-   * - hold in the partitions
+   * - hold at the top, SS and TT
+     - +24.7 and +13.1 ps
+     - +24.7 and +13.1 ps
+     - +24.7 and +13.1 ps
+     - +22.8 and +13.2 ps
+   * - hold in ``u_port0``, SS and TT
+     - +23.5 and +14.5 ps
+     - +28.3 and +18.1 ps
+     - +28.3 and +18.1 ps
+     - +28.3 and +18.1 ps
+   * - hold in each partition, FF
      - +7.4 ps
      - +7.4 ps
-     - +7.4 ps (partition alone)
+     - +7.4 ps
      - +7.5 ps
-   * - hold across the boundary
-     - +9.0 ps
-     - +6.9 ps
+   * - hold across the boundary, SS, TT and FF
+     - +23.5, +14.5 and +9.0 ps
+     - +28.7, +26.8 and +6.9 ps
      - not reported
      - not reported
-   * - setup at the top
+   * - setup at the top, FF
      - +236.4 ps
      - +261.3 ps
      - +255.5 ps
      - +243.6 ps
 
-The worst top hold is then the output ``tx3_data[103]``, launched by
+With one reference, flat timing and the partition alone agree at every
+partition endpoint at all three corners. The released summary's hold
+losses inside ``u_port0`` at SS and TT (-4.8 and -3.6 ps) are the same
+effect as the top's, on the input ``rx0_bytes[1]`` into
+``u_port0/u_fetch.byte_count[1]``.
+
+At FF the worst top hold is then the output ``tx3_data[103]``, launched by
 ``u_port3/u_egress.tx_data[103]$_DFF_P_``. There the partition's real
 path reaches the port buffer 4.6 ps sooner than the fast view's arc from
 ``core_clk`` to ``tx_data[103]`` (175.86 ps) does in the top alone::
@@ -435,8 +452,8 @@ are partition registers. Second, the partition's hold margin (section
 the partition alone" from runs 12 and 24. On runs 13 and 25 the matching
 figure is this scan input, timed from a partition register, and no
 partition repair reaches it. With one reference the partition's own
-endpoints read the same flat and alone (+7.4 ps). The term should be
-derived again or dropped.
+endpoints read the same flat and alone at all three corners (+7.4 ps at
+FF). The term should be derived again or dropped.
 
 For the narrow-slot derivative, whose top tree is balanced to the same
 ``.clock`` files, expect the partitions' registers about 6.6 ps (FF) and
@@ -461,10 +478,10 @@ threads, outside the repository, and no file under ``build`` was written.
 What was not checked
 --------------------
 
-* Only functional mode was traced. Shift mode and the 1.25 GHz grade read
-  +2.0 ps at the same endpoint, and their SDC takes its reference the same
-  way, but they were not timed again.
-* The sessions with sign-off's reference were run at FF only.
+* The path was traced in functional mode. Shift mode was timed again at
+  FF only, with sign-off's reference. The 1.25 GHz grade reads +2.0 ps at
+  the same endpoint and its SDC takes its reference the same way, but it
+  was not timed again.
 * Runs 12 and 24, whose +5.3 ps feeds the margin term above, were not
   traced.
 * Why the stretch from the pin to the first clock buffer takes longer
