@@ -281,11 +281,10 @@ between early and late (38.2 against 36.6 ps), so its early arrival falls
 17.0 ps and its late one 15.4 ps. Every core input's hold loses the
 first figure in the flat run. The output checks move too, by these
 figures and by another reconvergence credit. Nothing else differs on this
-path. The
-data path and the capture clock agree between flat and top alone to
-0.001 ps, so the parasitics across the boundary and the derates are
-alike, and the path passes no data pin of a partition, so the fast view's
-arcs do not enter it.
+path. The data path and the capture clock agree between flat and top
+alone to 0.001 ps, so the parasitics across the boundary and the derates
+are alike, and the path passes no data pin of a partition, so the fast
+view's arcs do not enter it.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +436,7 @@ reference, not a loss at the top.
 The flow should change in one place, which is left to the owner of
 ``flow/check``. The flat session should take each clock's reference
 register from the top (sign-off's ``reference`` line in
-``timing/func/FF/sta.tsv``, or the top-alone session) instead of choosing
+``timing/MODE/CORNER/sta.tsv``, or the top-alone session) instead of choosing
 it among all registers, and the summary should name that register and the
 endpoint of each figure. Until then, if you read a top hold line of the
 flat summary, look up its endpoint in sign-off's ``sta.tsv`` and check the
