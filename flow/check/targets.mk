@@ -107,6 +107,29 @@ targets-rules-grebe_auth:
 
 targets: targets-auth_port targets-grebe_auth $(if $(PRODUCT_SUFFIX),,targets-rules-auth_port targets-rules-grebe_auth)
 
+# Broken pin plans and spare groups
+# The partition copy has rx_valid on the north edge, the top copy test_mode
+# on the south edge, and each one spare unfixed and moved a site, and one
+# XOR2x1 spare turned XNOR2x1. Each must trip the pin sides and the spares
+# alone. The partition as it stands, held to at most 0.5% of spares, must
+# trip the spares alone.
+TARGETS_RULES_BAD = $(TARGETS_DIR)/bad/rules
+
+$(TARGETS_RULES_BAD)/auth_port.def: $(TARGETS_PORT)/6_final.def $(CURDIR)/tests/cases/def_rules_broken.awk
+	@mkdir -p $(@D)
+	awk -v pin=rx_valid -v edge=north -v loose=spare_03_INVx2_0 -v swap=spare_05_XOR2x1_0 \
+	  -f $(CURDIR)/tests/cases/def_rules_broken.awk $< > $@.new && mv $@.new $@
+
+$(TARGETS_RULES_BAD)/grebe_auth.def: $(TARGETS_TOP)/6_final.def $(CURDIR)/tests/cases/def_rules_broken.awk
+	@mkdir -p $(@D)
+	awk -v pin=test_mode -v edge=south -v loose=spare_03_INVx2_0 -v swap=spare_05_XOR2x1_0 \
+	  -f $(CURDIR)/tests/cases/def_rules_broken.awk $< > $@.new && mv $@.new $@
+
+targets-rules-bad: $(TARGETS_RULES_BAD)/auth_port.def $(TARGETS_RULES_BAD)/grebe_auth.def
+	$(call targets_run,auth_port,$(TARGETS_RULES_BAD)/auth_port.txt,pin_sides spares,$(call targets_port,$(TARGETS_RULES_BAD)/auth_port.def,$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef) $(call targets_only_rules,partition))
+	$(call targets_run,grebe_auth,$(TARGETS_RULES_BAD)/grebe_auth.txt,pin_sides spares,$(call targets_top,$(TARGETS_RULES_BAD)/grebe_auth.def,$(TARGETS_PORT)/6_final.def) $(call targets_only_rules,$(PRODUCT)))
+	$(call targets_run,auth_port,$(TARGETS_RULES_BAD)/auth_port_share.txt,spares,$(call targets_port,$(TARGETS_FINAL),$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef) $(call targets_only_rules,partition) TARGETS_SPARE_PCT='0 0.5')
+
 # Planted faults in copies of the layouts
 # The partition copy gets a signal wire on M7 and one on M8, a pin on M7,
 # every cell turned SLVT, a floorplan with every second row gone and an
@@ -184,12 +207,18 @@ targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
 # A copy of the derivative's top is made 110 um tall, and another 970 um
 # long. Each keeps its pins on their edges and the north pins at the same
 # distance from the centre, so each must trip its own outline check alone.
-# The strip's check on the derivative's top as it stands must trip the
-# aspect ratio alone.
+# A third copy has scan_en 30 um from the centre of the north edge and must
+# trip the pin sides alone. The strip's check on the derivative's top as it
+# stands must trip the aspect ratio alone.
 TARGETS_SLOT_BAD := $(abspath $(BUILD))/targets_narrow/bad
 TARGETS_NARROW_TOP ?= $(abspath $(BUILD))/grebe_auth_narrow/results
 TARGETS_NARROW_PORT ?= $(abspath $(BUILD))/auth_port_narrow/results
 TARGETS_SLOT_CASES := tall:110: long::970
+
+# A copy with scan_en on the north edge 30 um east of its centre
+$(TARGETS_SLOT_BAD)/grebe_auth_off_centre.def: $(TARGETS_NARROW_TOP)/6_final.def $(CURDIR)/tests/cases/def_rules_broken.awk
+	@mkdir -p $(@D)
+	awk -v pin=scan_en -v edge=north -v offset_um=30 -f $(CURDIR)/tests/cases/def_rules_broken.awk $< > $@.new && mv $@.new $@
 
 $(TARGETS_SLOT_BAD)/grebe_auth_%.def: $(TARGETS_NARROW_TOP)/6_final.def $(CURDIR)/tests/cases/def_die_resized.awk
 	@mkdir -p $(@D)
@@ -200,9 +229,11 @@ $(TARGETS_SLOT_BAD)/grebe_auth_%.def: $(TARGETS_NARROW_TOP)/6_final.def $(CURDIR
 	@diff <(grep -m1 '^DIEAREA' $<) <(grep -m1 '^DIEAREA' $@.new) | sed -n 's/^/bad input: /p'
 	@mv $@.new $@
 
-targets-slot-bad: $(TARGETS_SLOT_BAD)/grebe_auth_tall.def $(TARGETS_SLOT_BAD)/grebe_auth_long.def
+targets-slot-bad: $(TARGETS_SLOT_BAD)/grebe_auth_tall.def $(TARGETS_SLOT_BAD)/grebe_auth_long.def \
+  $(TARGETS_SLOT_BAD)/grebe_auth_off_centre.def
 	$(MAKE) --no-print-directory targets-slot-case PRODUCT=narrow SLOT_CASE=tall SLOT_TRIPS=die_height
 	$(MAKE) --no-print-directory targets-slot-case PRODUCT=narrow SLOT_CASE=long SLOT_TRIPS=die_width
+	$(MAKE) --no-print-directory targets-slot-case PRODUCT=narrow SLOT_CASE=off_centre SLOT_TRIPS=pin_sides
 	$(MAKE) --no-print-directory targets-slot-strip PRODUCT=strip TARGETS_PORT=$(TARGETS_NARROW_PORT) \
 	  TARGETS_TOP=$(TARGETS_NARROW_TOP)
 	@echo "targets: the outline checks of both products failed as they must"
@@ -213,7 +244,8 @@ targets-slot-case:
 targets-slot-strip:
 	$(call targets_run,grebe_auth,$(TARGETS_SLOT_BAD)/grebe_auth_strip.txt,aspect_ratio,$(call targets_top,$(TARGETS_TOP)/6_final.def,$(TARGETS_PORT)/6_final.def))
 
-targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted ir-maps-bad ir-total-bad \
+targets-bad: targets-auth_port-bad targets-grebe_auth-bad targets-input-bad targets-auth_port-unrouted targets-rules-bad \
+  ir-maps-bad ir-total-bad \
   $(if $(PRODUCT_SUFFIX),targets-slot-bad)
 
 # IR drop maps from a sign-off output folder
@@ -265,4 +297,4 @@ ir-maps-bad:
 .PHONY: ir-maps ir-maps-bad
 .PHONY: targets targets-auth_port targets-grebe_auth targets-bad targets-auth_port-bad targets-grebe_auth-bad \
   targets-input-bad targets-auth_port-unrouted targets-rules-auth_port targets-rules-grebe_auth targets-slot-bad \
-  targets-slot-case targets-slot-strip
+  targets-slot-case targets-slot-strip targets-rules-bad

@@ -621,7 +621,8 @@ if { $::env(TARGETS_SPARE_PCT) ne "" } {
     }
     dict for {masters members} $mixes {
       if { $masters ne $common } {
-        fail spares "group [join $members ,] holds [llength $masters] cells unlike the [llength $common] of the others"
+        set odd [lsort -unique [lmap master $masters { expr { $master in $common ? [continue] : $master } }]]
+        fail spares "group [join $members ,] holds [join $odd ,], which the other groups lack"
       }
     }
   }
