@@ -2,8 +2,10 @@
 
 # The derivative's netlists, in a folder of their own
 # The partition's comes from its flow's final report, as the strip's does.
+# NETSIM_PRODUCT_DIR moves them elsewhere.
 ifneq ($(PRODUCT_SUFFIX),)
-override NETSIM_DIR := $(BUILD)/netsim$(PRODUCT_SUFFIX)
+NETSIM_PRODUCT_DIR ?= $(BUILD)/netsim$(PRODUCT_SUFFIX)
+override NETSIM_DIR := $(NETSIM_PRODUCT_DIR)
 auth_port_NETSIM_NETLIST ?= $(BUILD)/$(PORT_LEVEL)/results/6_final.v
 endif
 
