@@ -95,7 +95,7 @@ place-grebe_auth: floorplan-grebe_auth
 	@$(call top_step,3_5_place_dp,3_4_place_resized,$(TOP_DIR)/place_repair.tcl,do-3_place do-3_place.sdc)
 	@STAGE_OUTPUT=$(TOP_LOGS)/3_timing.log $(TOP_STAGE) 3_timing 3_5_place_dp "$(TOP_DIR)/timing.tcl" \
 	  "$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=3_timing"
-	@grep "^Flow\|^Functional\|^worst slack\|^tns" $(TOP_LOGS)/3_timing.log
+	@grep "^Flow\|^Functional\|^worst slack\|^tns\|^Band hop" $(TOP_LOGS)/3_timing.log
 
 # Static IR drop at trial placement
 # IR_STAGE picks the database; the floorplan's serves for a grid-only check.
@@ -119,6 +119,15 @@ images-grebe_auth:
 	cd $(TOP_WORK) && STAGE_DEF=$(TOP_RESULTS)/3_5_place_dp.def PORT_LEF=$(PORT_LEF) \
 	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(TOP_IMAGE_NAME) QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_CPUS) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/images.tcl
+
+# Congestion picture of the placed layout
+.PHONY: congestion-image-grebe_auth
+congestion-image-grebe_auth:
+	@test -f $(TOP_RESULTS)/3_5_place_dp.def || { echo "missing placed DEF: run make place-grebe_auth"; exit 1; }
+	@mkdir -p $(TOP_WORK)/congestion
+	cd $(TOP_WORK)/congestion && STAGE_DEF=$(TOP_RESULTS)/3_5_place_dp.def PORT_LEF=$(PORT_LEF) \
+	  IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(TOP_IMAGE_NAME) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -no_init -gui -threads $(TOP_THREADS) -exit $(TOP_DIR)/congestion.tcl
 
 # Pictures of the final layout
 .PHONY: images-grebe_auth-final
@@ -191,11 +200,13 @@ sources-grebe_auth: floorplan-grebe_auth
 # Narrow-slot derivative
 # The derivative runs the targets above on its own settings (narrow.mk),
 # build folder and partition views, with the 888 ps constraints only.
-# NARROW_PORT_RESULTS can point at other views of the narrow partition.
+# NARROW_PORT_RESULTS can point at other views of the narrow partition, and
+# NARROW_WORK at a trial folder.
 NARROW_PORT_RESULTS ?= $(abspath $(BUILD))/auth_port_narrow/results
-NARROW_STEPS := load floorplan place ir images route-estimate cts route final abstract sources
+NARROW_WORK ?= $(abspath $(BUILD))/grebe_auth_narrow
+NARROW_STEPS := load floorplan place ir images congestion-image route-estimate cts route final abstract sources
 NARROW_TARGETS := $(addsuffix -grebe_auth_narrow,$(NARROW_STEPS)) images-grebe_auth_narrow-final
-narrow_settings = TOP_CONFIG=narrow.mk TOP_WORK=$(abspath $(BUILD))/grebe_auth_narrow \
+narrow_settings = TOP_CONFIG=narrow.mk TOP_WORK=$(NARROW_WORK) \
   PORT_RESULTS=$(NARROW_PORT_RESULTS) TOP_SDC=$(CURDIR)/constraints/grebe_auth.func.sdc \
   TOP_IMAGE_NAME=grebe_auth_narrow TOP_SOURCES=signoff/grebe_auth_narrow.sources.toml \
   TOP_SOURCES_TARGET=sources-grebe_auth_narrow

@@ -31,6 +31,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Report the scan_en route to each partition
+report_checks -from [get_ports scan_en] -to [get_pins u_port*/scan_en] -corner slow -path_delay max \
+  -group_path_count 4 -endpoint_path_count 1 -format end
+
 # Hold scan_en low as the functional mode does
 set_case_analysis 0 [get_ports scan_en]
 foreach corner $::env(CORNERS) {
@@ -65,6 +69,27 @@ puts "Failing setup endpoints at the slow corner, by start and end"
 set rows [lmap key [dict keys $worst] { list [dict get $worst $key] [dict get $count $key] $key }]
 foreach row [lsort -real -index 0 $rows] {
   puts [format "%8.1f ps %5d  %s" {*}$row]
+}
+
+# Report the band hops
+# Each band pipeline gets the worst setup slack of the paths into its
+# registers and out of them, one path to each endpoint.
+set hops [dict create]
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+  foreach end {startpoint endpoint} direction {out in} {
+    set name [string map {\\ {}} [get_full_name [get_property $path $end]]]
+    if { ![regexp {^(g_(east|west)\[\d\]\.u_[a-z]+_band)\.} $name -> band] } {
+      continue
+    }
+    set key "$band $direction"
+    set slack [get_property $path slack]
+    if { ![dict exists $hops $key] || $slack < [dict get $hops $key] } {
+      dict set hops $key $slack
+    }
+  }
+}
+foreach key [lsort [dict keys $hops]] {
+  puts [format "Band hop: %s worst %.1f ps" $key [dict get $hops $key]]
 }
 
 # Report the partition clock pins

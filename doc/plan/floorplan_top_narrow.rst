@@ -1,0 +1,272 @@
+Top floorplan of the narrow-slot derivative
+-------------------------------------------
+
+The narrow-slot derivative holds the same four partitions and the same
+top logic as the strip, in a slot of at most 105 um by 960 um. The
+partitions stand in a row along the south edge, ``u_port0`` in the west,
+with the port buffer rows under them and the bus band over them. The
+statistics banks stand east of a logic column at the west edge, which
+takes the logic that stood under the banks in the strip. You build the derivative with the strip's scripts in
+``flow/grebe_auth/`` and the settings of ``flow/grebe_auth/narrow.mk``,
+which includes ``config.mk`` and changes only what the slot needs. The
+targets end in ``-grebe_auth_narrow`` (for example
+``make place-grebe_auth_narrow``) and run the strip's targets in
+``build/grebe_auth_narrow`` on the narrow partition's views
+(``build/auth_port_narrow/results``) with the 888 ps constraints.
+
+.. image:: ../img/grebe_auth_narrow_place.png
+   :width: 100%
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - derivation
+   * - die
+     - 924 x 103
+     - height and length as below, inside the slot's 105 x 960
+   * - core
+     - (0.54, 0.54) to (923.4, 102.6)
+     - two rows of margin at the bottom, the core top on a row boundary
+       0.4 um under the top edge
+   * - partition
+     - 198.072 x 89.1
+     - read from the partition's abstract
+   * - port buffer rows
+     - 1.08 high
+     - four rows under the partitions, then a 1 um halo
+   * - bus band
+     - 10.81 high
+     - core top less the partitions' top edge at 91.788
+   * - partition channels
+     - 4.49
+     - 4.32 plus the snap of each corner to a 0.192 um grid
+   * - west region
+     - 112.07 wide
+     - logic column, banks and their channels, as below
+
+The height is the partition's 89.1 um, the port buffer rows and their
+halo (2.15 um above the bottom margin), and a band of about 10.8 um,
+which gives 102.6 um of core and a die of 103 um. The band carries the
+same wires as the strip's 10.27 um band. The length is the four
+partitions with their channels (805.4 um), the four banks with one site
+row of 1.08 um between the pairs (68.0 um), two pair channels of 11.05 um
+and the logic column of 22 um, with the margins. The floorplan stops
+with an error when the band falls under 10 um, and when a pair channel
+keeps less than 6 um of rows. A partition more than about 0.3 um wider
+than this one leaves the pair channels under 6 um of rows at this
+length, so the die must then grow.
+
+The partitions stand at x = 116.928, 319.488, 522.048 and 724.608 um,
+all R0, with their south edge at y = 2.688 um. ``u_port3`` is flush with
+the east margin and the others follow westward at the channel pitch.
+
+Bus band
+~~~~~~~~
+
+The band pipelines keep their stage count: one install stage over each
+partition, and p + 1 statistics and credit stages between partition p
+and the banks. Each hop is fixed before global placement as in the strip
+(``band.tcl``). The band runs about 840 um, so a hop of the westward
+channels grows from about 163 um to about 207 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pipeline
+     - positions (um)
+   * - install bus, ``g_east[p]``
+     - 184, 387, 590, 792
+   * - statistics and responses, ``g_west[p]``
+     - 68 (last stage of every port, over the banks), 269 to 286,
+       471 to 489, 674 to 692, 894
+   * - credits, ``g_west[p].u_credit_band``
+     - 269 to 894
+
+The partial blockage over the band above each partition holds global
+placement there to 10% of cells (``BAND_DENSITY``), against the strip's
+30%. At 30% the install engine spread along the band from x = 106 to
+518 um, and the global route estimate overflowed by 4,651 tracks over
+``u_port0`` and ``u_port1`` (run record "grebe_auth_narrow trial
+placement").
+
+West region
+~~~~~~~~~~~
+
+The banks stand too low for logic rows under them. Their tops are
+4.32 um under the partitions' tops, as in the strip, which puts their
+bottoms at y = 2.16 um and leaves under 1 um of rows below them inside
+the halo. The logic that sat in those rows in the strip moves into a
+logic column of 22 um at the west edge (``LOGIC_COLUMN``), east of which
+the banks stand in two facing pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - pin edge faces
+     - lower-left corner (um)
+   * - ``u_stats_bank[0]``
+     - MY
+     - east
+     - (22.518, 2.16)
+   * - ``u_stats_bank[1]``
+     - R0
+     - west
+     - (50.274, 2.16)
+   * - ``u_stats_bank[2]``
+     - MY
+     - east
+     - (68.040, 2.16)
+   * - ``u_stats_bank[3]``
+     - R0
+     - west
+     - (95.796, 2.16)
+
+Each pair channel is 11.05 um wide, with 6.65 um of rows inside the
+halos. The band over the banks is 16.4 um tall and takes the last
+westward stage of every port.
+
+Global placement decides which logic goes where. On the trial placement
+the units' cells stand as follows (x of the middle 80%, y of all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - x (um)
+     - y (um)
+   * - ``u_stats_arbiter``
+     - 905
+     - 3.0 to 12.9
+     - 33.8 to 98.8
+   * - ``u_stats_bank`` logic
+     - 220
+     - 11.9 to 17.7
+     - 2.2 to 90.2
+   * - ``u_cdc_handshake``
+     - 142
+     - 16.5 to 35.1
+     - 74.8 to 101.5
+   * - ``u_ahb_slave``
+     - 399
+     - 17.7 to 57.3
+     - 90.2 to 102.1
+   * - ``u_install_engine``
+     - 755
+     - 30.0 to 387.4
+     - 0.5 to 102.3
+
+The arbiter, the banks' logic and the crossing fill the logic column, and
+the AHB-Lite slave stands in the band over the banks, next to it. The
+install engine drives the four install hops directly, the farthest at
+x = 792 um, so its output logic follows them along the band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+     - layer
+   * - ``rx{p}_*``, ``mask{p}_*``, and ``scan_in``, ``scan_out`` of
+       chains 12p to 12p + 11 (298 per port)
+     - south
+     - under partition p, 1 um in from its sides
+     - M5
+   * - ``tx{p}_*``, ``verdict{p}_*`` (148 per port)
+     - north
+     - over partition p, 1 um in from its sides
+     - M5
+   * - ``core_clk``, ``scan_en``, ``test_mode``
+     - north
+     - 2 um either side of the centre (x = 462 um)
+     - M5
+   * - ``ahb_*``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
+       and ``scan_in``, ``scan_out`` of the top's chains 48 to 59 (125)
+     - west
+     - whole edge, beside the logic column
+     - M4, M6
+
+``CENTRE_PINS`` names the ports that ``pins.tcl`` puts at the centre of
+the north edge, ``core_clk`` alone in the strip. The AHB-Lite pins meet
+the logic column, where the slave and the crossing stand.
+
+Scan enable feed
+~~~~~~~~~~~~~~~~
+
+``scan_en`` enters at the centre of the north edge, so the feed runs both
+ways. ``scan_feed.tcl`` splits the partitions' ``scan_en`` pins by the
+side of the port's buffer that they lie on and builds one chain of fixed
+``BUFx12f`` buffers toward each side, east first, in the first row over
+the partitions and at most 85 um apart. Each chain has a stop over each
+of its partitions' pins, and a tap buffer at each stop but the last of
+the chain. In the strip every pin lies east of the port, so there is one
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - stops
+     - partition pins
+   * - east
+     - 0 to 3
+     - ``u_port2`` at stop 0, ``u_port3`` at stop 3
+   * - west
+     - 4 to 8
+     - ``u_port1`` at stop 5, ``u_port0`` at stop 8
+
+The longest route is now about 345 um, to ``u_port0``, against 690 um
+from the west edge to ``u_port3`` in the strip. The constraints bound
+the route to each partition pin by 888 ps less the partition's earliest
+memory clock latency, which they read from the clock latency file of the
+views in use (``PORT_CLOCK_SLOW``). The partition view's setup time on
+the pin takes the rest of the path, so the route keeps 888 ps less the
+partition's whole ``scan_en`` tree delay.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the strip's (``pdn.tcl``) on the new outline, and the bump map
+follows the die. With 924 um of length the slot has 18 bump columns:
+VDD at x = 25, 125, ... 825 um and VSS at x = 75, 175, ... 875 um, two
+bumps each. A column at x = 925 um would need a die of at least 935 um.
+M8 keeps the strip's 0.48 um straps 0.08 um apart, which cover 86% of the
+layer, and with 103 um of height the die has 91 M8 pairs, against 110 in the strip. M8 carries each
+partition's current sideways to the bump columns of its rail, 100 um
+apart. Each partition's centre stands within 9 um of a VDD column
+(x = 216, 418, 621 and 823 um), so its VDD current has a short way, and
+its VSS current has the longest, midway between two VSS columns.
+
+.. image:: ../img/grebe_auth_narrow_grid.png
+   :width: 60%
+
+``make sources-grebe_auth_narrow`` writes the sign-off sources from the
+bump map into ``signoff/grebe_auth_narrow.sources.toml``: 20 points under
+each 16 um pad, 360 a rail.
+
+The first IR analysis (``make ir-grebe_auth_narrow``) gives each partition
+30 mW and each bank 2.5 mW as current sources, and the top's own cells
+the remaining 20 mW by cell area, as for the strip. On the trial
+placement it reads 6.45 mV (0.92%) on VDD and 11.4 mV (1.63%) on VSS,
+against the top's share of 2.1%. These figures rest on the plan's power
+and are estimates.
+
+.. image:: ../img/grebe_auth_narrow_ir_vss.png
+   :width: 100%
+
+What stays out
+~~~~~~~~~~~~~~
+
+The derivative is built for the 1.125 GHz grade only. The 1.25 GHz
+grade and the change stage's configurations are not offered on it.
