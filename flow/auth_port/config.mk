@@ -69,7 +69,8 @@ export POST_TAPCELL_TCL = $(PORT_FLOW_DIR)/memory_gates.tcl
 export MEMORY_GATE_CELL = ICGx5_ASAP7_75t_SL
 
 # Power grid
-export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
+export PDN_TCL     = $(PORT_FLOW_DIR)/pdn.tcl
+export PDN_LANE_M6 = double
 
 # Placement
 export PRE_IO_PLACEMENT_TCL          = $(PORT_FLOW_DIR)/pin_place.tcl
@@ -77,6 +78,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PIN_WEST_REGION = under_macros
+export PIN_OVER_MACROS = allowed
 
 export SCAN_CHAINS          = 12
 export SCAN_CLOCK_CHAINS    = core_clk 12

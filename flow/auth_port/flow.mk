@@ -190,6 +190,11 @@ memory-report-auth_port: $(AUTH_PORT_BUILD)/results/6_final.odb
 	ODB_FILE=$< REPORT_SDC=6_final.sdc $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  RUN_SCRIPT=$(AUTH_PORT_FLOW)/memory_report.tcl RUN_LOG_NAME_STEM=memory_report)
 
+# Cell area of each unit by channel, and the nets across the macro backs
+channel-report-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
+	ODB_FILE=$< $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
+	  RUN_SCRIPT=$(AUTH_PORT_FLOW)/channel_report.tcl RUN_LOG_NAME_STEM=channel_report)
+
 # CI flow through global placement
 auth_port_flow_check = ODB_FILE=$(2) SDC_SOURCE=$(3) CHECK_EXPECT='$(4)' $(call auth_port_orfs,$(1),run \
 	  RUN_SCRIPT=$(AUTH_PORT_CHECK)/flow_check.tcl RUN_LOG_NAME_STEM=check_flow_$(notdir $(basename $(3))))
@@ -238,16 +243,17 @@ abstract-auth_port-ci: $(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb
 
 # Layout picture
 AUTH_PORT_PLACED_IMAGE ?= $(CURDIR)/doc/img/auth_port_placed.png
+AUTH_PORT_IMAGE_WIDTH  ?= 720
 
 picture-auth_port: $(AUTH_PORT_BUILD)/results/3_5_place_dp.odb
-	DEF_FILE=$(AUTH_PORT_BUILD)/results/3_5_place_dp.def IMAGE_FILE=$(AUTH_PORT_PLACED_IMAGE) \
+	DEF_FILE=$(AUTH_PORT_BUILD)/results/3_5_place_dp.def IMAGE_FILE=$(AUTH_PORT_PLACED_IMAGE) IMAGE_WIDTH=$(AUTH_PORT_IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture)
 
 AUTH_PORT_FINAL_IMAGE ?= $(CURDIR)/doc/img/auth_port_final.png
 
 picture-auth_port-final: $(AUTH_PORT_BUILD)/results/6_final.odb
-	DEF_FILE=$(AUTH_PORT_BUILD)/results/6_final.def IMAGE_FILE=$(AUTH_PORT_FINAL_IMAGE) \
+	DEF_FILE=$(AUTH_PORT_BUILD)/results/6_final.def IMAGE_FILE=$(AUTH_PORT_FINAL_IMAGE) IMAGE_WIDTH=$(AUTH_PORT_IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(call auth_port_orfs,$(AUTH_PORT_BUILD),run \
 	  OPENROAD_EXE=openroad RUN_SCRIPT=$(AUTH_PORT_COMMON)/save_image.tcl RUN_LOG_NAME_STEM=picture_final)
 
@@ -259,10 +265,10 @@ AUTH_PORT_NARROW_BUILD := $(abspath $(BUILD))/auth_port_narrow
 auth_port_narrow_make = $(MAKE) --no-print-directory AUTH_PORT_CONFIG=narrow.mk \
   AUTH_PORT_BUILD=$(AUTH_PORT_NARROW_BUILD) AUTH_PORT_SDC=$(CURDIR)/constraints/auth_port.func.sdc \
   AUTH_PORT_PLACED_IMAGE=$(CURDIR)/doc/img/auth_port_narrow_placed.png \
-  AUTH_PORT_FINAL_IMAGE=$(CURDIR)/doc/img/auth_port_narrow_final.png
+  AUTH_PORT_FINAL_IMAGE=$(CURDIR)/doc/img/auth_port_narrow_final.png AUTH_PORT_IMAGE_WIDTH=1000
 
 AUTH_PORT_NARROW_STEPS := floorplan place cts groute route final route-estimate check clock-check \
-  memory-report abstract picture ci
+  memory-report channel-report abstract picture ci
 AUTH_PORT_NARROW_TARGETS := $(addsuffix -auth_port_narrow,$(AUTH_PORT_NARROW_STEPS)) \
   abstract-auth_port_narrow-ci picture-auth_port_narrow-final
 
@@ -272,6 +278,7 @@ $(AUTH_PORT_NARROW_TARGETS):
 auth-port-force:
 
 .PHONY: place-auth_port floorplan-auth_port cts-auth_port groute-auth_port route-auth_port final-auth_port \
-	route-estimate-auth_port check-auth_port clock-check-auth_port memory-report-auth_port ci-auth_port check-auth_port-bad \
+	route-estimate-auth_port check-auth_port clock-check-auth_port memory-report-auth_port channel-report-auth_port \
+	ci-auth_port check-auth_port-bad \
 	abstract-auth_port abstract-auth_port-ci picture-auth_port picture-auth_port-final auth-port-force \
 	$(AUTH_PORT_NARROW_TARGETS)

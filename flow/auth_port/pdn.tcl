@@ -64,10 +64,18 @@ for { set index 0 } { $index + 1 < [llength $macro_boxes] } { incr index 2 } {
 }
 
 # Double the M6 straps over the lanes
-set first [expr { ceil(($lane_bottom - $core_bottom - 1.08 - $strap_pitch / 2) / $strap_pitch) }]
-set offset [expr { 1.08 + $strap_pitch / 2 + $first * $strap_pitch }]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
-  -offset [format %.3f $offset]
+# Where the lanes stand beside macros that reach down to the core bottom,
+# the east-west M6 straps also cross every macro, and the signals between
+# the channels have only M6 there, so PDN_LANE_M6 single leaves them at
+# the base pitch.
+if { $::env(PDN_LANE_M6) eq "double" } {
+  set first [expr { ceil(($lane_bottom - $core_bottom - 1.08 - $strap_pitch / 2) / $strap_pitch) }]
+  set offset [expr { 1.08 + $strap_pitch / 2 + $first * $strap_pitch }]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+    -offset [format %.3f $offset]
+} elseif { $::env(PDN_LANE_M6) ne "single" } {
+  utl::error FLW 960 "PDN_LANE_M6 is $::env(PDN_LANE_M6), not double or single."
+}
 
 # Connect the core layers
 add_pdn_connect -grid core -layers {M1 M2}

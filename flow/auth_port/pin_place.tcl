@@ -53,5 +53,32 @@ set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:*
 set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
 set_io_pin_constraint -pin_names [dict get $sides west] \
   -region left:[format %.3f $west_bottom]-[format %.3f $west_top]
+# Close the edge in front of the macros
+# Where a macro stands within 5 um of the north or south edge, the rows
+# beside it are too thin to reach a pin, and M3 is blocked by the macro, so
+# its span of that edge takes no pin. The pins then fill the channels.
+if { $::env(PIN_OVER_MACROS) eq "excluded" } {
+  set die [$block getDieArea]
+  set excludes {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set span [format {%.3f-%.3f} [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }]]
+    if { [$box yMin] - [$die yMin] <= 5 * $dbu } {
+      lappend excludes -exclude bottom:$span
+    }
+    if { [$die yMax] - [$box yMax] <= 5 * $dbu } {
+      lappend excludes -exclude top:$span
+    }
+  }
+  set pin_args [expr { [info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : "" }]
+  set ::env(PLACE_PINS_ARGS) [concat $pin_args $excludes]
+  puts "Pin spans closed: [expr { [llength $excludes] / 2 }]"
+} elseif { $::env(PIN_OVER_MACROS) ne "allowed" } {
+  utl::error FLW 932 "PIN_OVER_MACROS is $::env(PIN_OVER_MACROS), not allowed or excluded."
+}
+
 puts "Pin sides: [llength [dict get $sides north]] north,\
   [llength [dict get $sides south]] south, [llength [dict get $sides west]] west"

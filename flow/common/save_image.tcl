@@ -10,7 +10,8 @@ read_def $::env(DEF_FILE)
 # Draw the picture without the supply nets
 # The supply straps and the M6 supply pins would hide the cells. At 640
 # pixels across the partition the viewer left the standard cells out, so the
-# picture is 720 pixels wide.
-save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# picture is 720 pixels wide, or IMAGE_WIDTH for a wider layout.
+set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 720 }]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
 puts "Wrote $::env(IMAGE_FILE)"
