@@ -69,7 +69,8 @@ include flow/check/ir.mk
 
 # Continuous integration: function checks of both grades, coverage and
 # mutants at the top, the partition through global placement with its
-# floorplan and scan check, equivalence of that netlist, and the early
+# floorplan and scan check, equivalence of that netlist, the derivative's
+# partition through global placement with the same checks, and the early
 # constraint check of each level at each grade
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -89,6 +90,7 @@ test-flow:
 	$(MAKE) synth-auth_port
 	$(MAKE) ci-auth_port
 	$(MAKE) equiv-auth_port-placed
+	$(MAKE) ci-auth_port_narrow
 
 CI_PORT_PLACED := $(BUILD)/auth_port/ci/results/3_3_place_gp.def
 CI_TOP_NETLIST := $(BUILD)/synth/grebe_auth/synth.v
@@ -112,7 +114,8 @@ test-early:
 # then runs in a make of its own, side by side with the other: the
 # partition to GDS and its views, then the top on those views while the
 # command signs off the partition at each grade, then the top at each
-# grade, and the own checks. The derivative's layout flows run on cores
+# grade, and the own checks. The grades of one level are signed off side
+# by side. The derivative's layout flows run on cores
 # that the strip's leave free, with the strip's thread counts, so that
 # they repeat exactly. Layout flows run with -j1, because the stock flow
 # takes several goals of one stage in one call. Every run and check goes
@@ -148,12 +151,15 @@ SIGNOFF_TOP_CONFIGS := $(foreach grade,$(GRADES),$(SIGNOFF_TOP)$(call grade_suff
 # strip's partition views unless told otherwise, so the derivative names its own.
 SIGNOFF_ENV = $(if $(PRODUCT_SUFFIX),PORT_CLOCK_SLOW=$(abspath $(BUILD))/$(SIGNOFF_PORT)/results/auth_port_slow.clock)
 
-# Run the command on configurations one at a time ($(1) configurations)
-signoff_runs = status=0; for config in $(1); do \
-  echo "signoff: $$config"; \
-  $(SIGNOFF_ENV) $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config \
-    || { echo "signoff: $$config failed"; status=1; }; \
-  done; [ $$status -eq 0 ]
+# Run the command on the grades of one level side by side ($(1) configurations)
+# Each run has its own folder, and a run's exit status is kept beside it.
+signoff_runs = mkdir -p $(SIGNOFF_OUT); runs=; for config in $(1); do \
+  echo "signoff: $$config"; rm -f $(SIGNOFF_OUT)/$$config.status; \
+  { $(SIGNOFF_ENV) $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config 2>&1; \
+    echo $$? > $(SIGNOFF_OUT)/$$config.status; } | sed -u "s/^/$$config: /" & runs="$$runs $$!"; \
+  done; for run in $$runs; do wait $$run; done; runs=0; for config in $(1); do \
+  if [ "$$(cat $(SIGNOFF_OUT)/$$config.status 2>/dev/null)" != 0 ]; then echo "signoff: $$config failed"; runs=1; fi; \
+  done; [ $$runs -eq 0 ]
 
 # One product, PRODUCT=strip or narrow
 signoff-product:
