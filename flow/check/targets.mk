@@ -131,9 +131,9 @@ targets-rules-bad: $(TARGETS_RULES_BAD)/auth_port.def $(TARGETS_RULES_BAD)/grebe
 	$(call targets_run,auth_port,$(TARGETS_RULES_BAD)/auth_port_share.txt,spares,$(call targets_port,$(TARGETS_FINAL),$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef) $(call targets_only_rules,partition) TARGETS_SPARE_PCT='0 0.5')
 
 # Planted faults in copies of the layouts
-# The partition copy gets a signal wire on M7 and one on M8, a pin on M7,
-# every cell turned SLVT, a floorplan with every second row gone and an
-# abstract with a pin on M7. The top copy gets a 30 um taller die, u_port0
+# The partition copy gets a signal wire on M7 and one on M8, its first
+# signal pin on M7, every cell turned SLVT, a floorplan with every second
+# row gone and an abstract with its first signal pin on M7. The top copy gets a 30 um taller die, u_port0
 # 20 um further west, u_port2 1 um higher, a signal wire on M8, its LVT
 # cells turned SLVT, and the planted partition as every copy.
 TARGETS_BAD := $(TARGETS_DIR)/bad
@@ -144,7 +144,7 @@ $(TARGETS_BAD)/auth_port.def: $(TARGETS_PORT)/6_final.def
 	  /^END COMPONENTS/ { cells = 0 } \
 	  cells { sub(/_ASAP7_75t_(L|R) /, "_ASAP7_75t_SL ") } \
 	  pins && !pin_moved && /USE SIGNAL/ { signal = 1 } \
-	  pins && signal && !pin_moved && /\+ LAYER M5 / { sub(/LAYER M5/, "LAYER M7"); pin_moved = 1 } \
+	  pins && signal && !pin_moved && /\+ LAYER M[1-6] / { sub(/LAYER M[1-6]/, "LAYER M7"); pin_moved = 1 } \
 	  { print } \
 	  nets && planted < 2 && /\+ ROUTED M[1-6] \( [0-9]+ [0-9]+ \) \( [^;]*$$/ { line = $$0; sub(/.*\+ ROUTED M[1-6]/, "", line); \
 	    print "      NEW " (planted == 0 ? "M7" : "M8") line; planted++ }' $< > $@
@@ -155,7 +155,7 @@ $(TARGETS_BAD)/auth_port_floorplan.def: $(TARGETS_PORT)/2_4_floorplan_pdn.def
 
 $(TARGETS_BAD)/auth_port.lef: $(TARGETS_PORT)/auth_port.lef
 	@mkdir -p $(@D)
-	awk '/USE SIGNAL/ && !moved { signal = 1 } signal && !moved && /LAYER M5 ;/ { sub(/M5/, "M7"); moved = 1 } { print }' $< > $@
+	awk '/USE SIGNAL/ && !moved { signal = 1 } signal && !moved && /LAYER M[1-6] ;/ { sub(/M[1-6]/, "M7"); moved = 1 } { print }' $< > $@
 
 $(TARGETS_BAD)/grebe_auth.def: $(TARGETS_TOP)/6_final.def
 	@mkdir -p $(@D)
@@ -199,9 +199,10 @@ targets-input-bad: $(TARGETS_BAD)/auth_port_cut.def
 	done
 
 # A placed layout without wires must fail the layer check, which has
-# nothing to judge there.
+# nothing to judge there. The spare share is left out, because clock and
+# hold buffers are still to come.
 targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
-	$(call targets_run,auth_port,$(TARGETS_BAD)/unrouted.txt,wire_layers,$(call targets_port,$<,$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef))
+	$(call targets_run,auth_port,$(TARGETS_BAD)/unrouted.txt,wire_layers,$(call targets_port,$<,$(TARGETS_PORT)/2_4_floorplan_pdn.def,$(TARGETS_PORT)/auth_port.lef) TARGETS_SPARE_PCT=)
 
 # The derivative's top outside its slot, and the strip's check on it
 # A copy of the derivative's top is made 110 um tall, and another 970 um
@@ -210,7 +211,7 @@ targets-auth_port-unrouted: $(TARGETS_PORT)/3_5_place_dp.def
 # A third copy has scan_en 30 um from the centre of the north edge and must
 # trip the pin sides alone. The strip's check on the derivative's top as it
 # stands must trip the aspect ratio alone.
-TARGETS_SLOT_BAD := $(abspath $(BUILD))/targets_narrow/bad
+TARGETS_SLOT_BAD ?= $(abspath $(BUILD))/targets_narrow/bad
 TARGETS_NARROW_TOP ?= $(abspath $(BUILD))/grebe_auth_narrow/results
 TARGETS_NARROW_PORT ?= $(abspath $(BUILD))/auth_port_narrow/results
 TARGETS_SLOT_CASES := tall:110: long::970

@@ -1,7 +1,8 @@
 # Resize a DEF's die from its lower-left corner
-# Set height_um or width_um, or both. Pins on the north and east edges move
-# with their edge, and the north pins also move east by half the growth, so
-# that they keep their distance from the centre of the north edge.
+# Set height_um or width_um, or both. Pins within 0.1 um of the north and
+# east edges move with their edge, and the north pins also move east by half
+# the growth, so that they keep their distance from the centre of the north
+# edge. Pins of the west edge stay.
 
 /^UNITS DISTANCE MICRONS/ {
   units = $4
@@ -36,13 +37,12 @@ pins && /\+ (PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/ {
     if ($field == "PLACED" || $field == "FIXED") {
       x = $(field + 2)
       y = $(field + 3)
-      if (y >= old_y - units) {
+      if (x >= units && y >= old_y - units / 10) {
         $(field + 3) = y + grow_y
         $(field + 2) = x + int(grow_x / 2)
-      } else if (x >= old_x - units) {
+      } else if (x >= old_x - units / 10) {
         $(field + 2) = x + grow_x
       }
-      moved++
     }
   }
 }
