@@ -47,6 +47,25 @@ the south-west corner of ``u_port0`` where its ingress pins meet their
 buffers. The engine still reaches x = 394 um, because it drives the four
 install hops directly.
 
+Install engine out of the band
+------------------------------
+
+Runs 5 to 8 took the trial views with the partition's clock pin given
+the capacitance of a built tree (12 fF, against 910 fF of unbuffered
+clock pins in the trial views) and a latency file of zeros (see below).
+At 2% (run 5) the engine stayed in the west region, from x = 26 to
+110 um, but the placer pushed the cells that the band refused into the
+port buffer rows under ``u_port0``, and the estimate overflowed by 3,289
+tracks there (x = 100 to 180 um, y under 20 um). At 5% (run 6) the
+engine reached x = 316 um and the rows under ``u_port1`` overflowed by
+385 tracks. Run 7 also holds the rows under the partitions to 1% of
+cells in global placement (``PORT_ROWS_DENSITY``), with the band at
+10%, and run 8 with the band at 5%. Run 8 keeps the engine within
+x = 26 to 111 um, and the estimate overflows by 16 tracks, all on edges
+with free tracks, over the banks. The spare groups over the engine's
+registers fell from 24 to 5 with it (17 groups in all, 1.75% of the
+instances, against 32 groups and 3.15% in run 7).
+
 Scan enable bound of the trial views
 ------------------------------------
 
@@ -101,9 +120,34 @@ Results
      - -4.8
      - 23
      - +32.7
+   * - 5
+     - band at 2%
+     - +30.0
+     - -3.2
+     - 3,289
+     - -30.1
+   * - 6
+     - band at 5%
+     - +70.3
+     - -3.2
+     - 385
+     - -15.5
+   * - 7
+     - band at 10%, rows under the partitions at 1%
+     - +40.0
+     - -3.9
+     - 19
+     - -96.4
+   * - 8
+     - band at 5%, rows under the partitions at 1%
+     - +70.3
+     - +6.1
+     - 16
+     - +19.4
 
 Hold is before any hold repair, with ideal clocks, at the fast corner.
-In run 4 the ``scan_en`` routes keep their 424.5 ps bound:
+Run 8's settings (``BAND_DENSITY`` 5 and ``PORT_ROWS_DENSITY`` 1) are the
+derivative's. In run 4 the ``scan_en`` routes keep their 424.5 ps bound:
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +185,29 @@ north-west corner, 75 um from the first VSS column.
 The picture is the RUDY wire density of run 4's placement, which the
 open tools draw without a global route. The blocks read full because
 they obstruct M1 to M6.
+
+Clock tree and routing on the trial views
+-----------------------------------------
+
+Run 4 went on to the clock tree. With the trial views' 910 fF clock pin
+the tree was 36 levels deep, with 675 ps of slew at a register and the
+top's registers at 788 to 812 ps, so the tree stage was not judged on
+these views. With the 12 fF pin the top's registers came out at 438 to
+453 ps at SS with the band at 10%, and at 422 to 446 ps with run 8's
+settings, with the partition pins 8.8 ps apart. Global routing of the
+first of these stopped::
+
+   [ERROR DRT-0073] No access point for u_port1/rsp_data[0] (auth_port). 1074 pins have none
+
+The narrow partition has the pins of its long edges on M3, whose pitch
+is 0.036 um, and the strip's 0.192 um grid for the partitions' corners
+put ``u_port1`` and ``u_port2`` off those tracks. The left edges now sit
+on a 0.576 um grid (``PARTITION_GRID_X`` in ``narrow.mk``), and the
+channels grow from 4.49 to 4.68 um. The trial views then asked for hold
+repair at 2,278 partition inputs, as their arcs have no clock tree
+behind them, and the 3,843 hold buffers under the partitions overflowed
+global routing (1,918 tracks at x = 800 um). That was left to the final
+views, on which hold repair found 1,167 endpoints.
 
 What was not checked
 --------------------

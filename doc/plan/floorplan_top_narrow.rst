@@ -14,7 +14,7 @@ targets end in ``-grebe_auth_narrow`` (for example
 ``build/grebe_auth_narrow`` on the narrow partition's views
 (``build/auth_port_narrow/results``) with the 888 ps constraints.
 
-.. image:: ../img/grebe_auth_narrow_place.png
+.. image:: ../img/grebe_auth_narrow_final_place.png
    :width: 100%
 
 Outline
@@ -43,27 +43,33 @@ Outline
      - 10.81 high
      - core top less the partitions' top edge at 91.788
    * - partition channels
-     - 4.49
-     - 4.32 plus the snap of each corner to a 0.192 um grid
+     - 4.68
+     - 4.32 plus the snap of each left edge to a 0.576 um grid
    * - west region
-     - 112.07 wide
+     - 111.49 wide
      - logic column, banks and their channels, as below
 
 The height is the partition's 89.1 um, the port buffer rows and their
 halo (2.15 um above the bottom margin), and a band of about 10.8 um,
 which gives 102.6 um of core and a die of 103 um. The band carries the
 same wires as the strip's 10.27 um band. The length is the four
-partitions with their channels (805.4 um), the four banks with one site
-row of 1.08 um between the pairs (68.0 um), two pair channels of 11.05 um
-and the logic column of 22 um, with the margins. The floorplan stops
+partitions with their channels (806.3 um), the four banks with 1.08 um
+between the pairs (68.0 um), two pair channels of 10.77 um and the logic
+column of 22 um, with the margins. The floorplan stops
 with an error when the band falls under 10 um, and when a pair channel
 keeps less than 6 um of rows. A partition more than about 0.3 um wider
 than this one leaves the pair channels under 6 um of rows at this
 length, so the die must then grow.
 
-The partitions stand at x = 116.928, 319.488, 522.048 and 724.608 um,
-all R0, with their south edge at y = 2.688 um. ``u_port3`` is flush with
-the east margin and the others follow westward at the channel pitch.
+The partitions stand at x = 116.352, 319.104, 521.856 and 724.608 um,
+all R0, with their south edge at y = 2.688 um. ``u_port3`` stands
+0.72 um from the core's east edge and the others follow westward at the
+channel pitch. The narrow partition has the pins of its long edges on M3
+and M5, so each left edge sits on a 0.576 um grid
+(``PARTITION_GRID_X``), common to the M3 pitch of 0.036 um and the
+0.192 um grid of M4 to M7. On the 0.192 um grid of the strip, the pins of
+``u_port1`` and ``u_port2`` fell off the M3 tracks, and global routing
+stopped with no access point for 1,074 of them (DRT-0073).
 
 Bus band
 ~~~~~~~~
@@ -80,19 +86,23 @@ channels grows from about 163 um to about 207 um.
    * - pipeline
      - positions (um)
    * - install bus, ``g_east[p]``
-     - 184, 387, 590, 792
+     - 184, 387, 589, 792
    * - statistics and responses, ``g_west[p]``
-     - 68 (last stage of every port, over the banks), 269 to 286,
-       471 to 489, 674 to 692, 894
+     - 67 (last stage of every port, over the banks), 269 to 286,
+       471 to 489, 674 to 691, 894
    * - credits, ``g_west[p].u_credit_band``
      - 269 to 894
 
 The partial blockage over the band above each partition holds global
-placement there to 10% of cells (``BAND_DENSITY``), against the strip's
-30%. At 30% the install engine spread along the band from x = 106 to
-518 um, and the global route estimate overflowed by 4,651 tracks over
-``u_port0`` and ``u_port1`` (run record "grebe_auth_narrow trial
-placement").
+placement there to 5% of cells (``BAND_DENSITY``), against the strip's
+30%, and a second one holds the port buffer rows under each partition to
+1% (``PORT_ROWS_DENSITY``, which the strip leaves at 100, that is no
+blockage). Both are taken out after global placement. At 30% the
+install engine spread along the band from x = 106 to 518 um, and the
+global route estimate overflowed by 4,651 tracks over ``u_port0`` and
+``u_port1``. At 10% it still reached x = 394 um, and with the band at 5%
+alone it crowded into the rows under the partitions beside the ingress
+buffers (run record "grebe_auth_narrow trial placement").
 
 West region
 ~~~~~~~~~~~
@@ -118,22 +128,24 @@ the banks stand in two facing pairs.
    * - ``u_stats_bank[1]``
      - R0
      - west
-     - (50.274, 2.16)
+     - (50.004, 2.16)
    * - ``u_stats_bank[2]``
      - MY
      - east
-     - (68.040, 2.16)
+     - (67.770, 2.16)
    * - ``u_stats_bank[3]``
      - R0
      - west
-     - (95.796, 2.16)
+     - (95.256, 2.16)
 
-Each pair channel is 11.05 um wide, with 6.65 um of rows inside the
+Each pair channel is 10.77 um wide, with 6.37 um of rows inside the
 halos. The band over the banks is 16.4 um tall and takes the last
 westward stage of every port.
 
-Global placement decides which logic goes where. On the trial placement
-the units' cells stand as follows (x of the middle 80%, y of all).
+Global placement decides which logic goes where. In the detailed
+placement of the derivative's layout (``make place-grebe_auth_narrow``
+on the partition's final views) the units'
+cells stand as follows (x of the middle 80%, y of all).
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +156,29 @@ the units' cells stand as follows (x of the middle 80%, y of all).
      - y (um)
    * - ``u_stats_arbiter``
      - 905
-     - 3.0 to 12.9
-     - 33.8 to 98.8
+     - 2.9 to 13.2
+     - 25.4 to 89.6
    * - ``u_stats_bank`` logic
      - 220
-     - 11.9 to 17.7
-     - 2.2 to 90.2
-   * - ``u_cdc_handshake``
-     - 142
-     - 16.5 to 35.1
-     - 74.8 to 101.5
+     - 13.3 to 18.4
+     - 2.2 to 85.3
    * - ``u_ahb_slave``
      - 399
-     - 17.7 to 57.3
-     - 90.2 to 102.1
+     - 6.4 to 29.3
+     - 74.2 to 102.3
+   * - ``u_cdc_handshake``
+     - 142
+     - 14.2 to 33.5
+     - 4.9 to 94.8
    * - ``u_install_engine``
      - 755
-     - 30.0 to 387.4
-     - 0.5 to 102.3
+     - 22.3 to 108.5
+     - 6.8 to 102.3
 
-The arbiter, the banks' logic and the crossing fill the logic column, and
-the AHB-Lite slave stands in the band over the banks, next to it. The
-install engine drives the four install hops directly, the farthest at
-x = 792 um, so its output logic follows them along the band.
+The arbiter, the banks' logic, the AHB-Lite slave and the crossing stand
+in the logic column and next to it, and the install engine over the
+banks and in their pair channels. Only the wires from the engine to the
+four install hops, the farthest at x = 792 um, run along the band.
 
 Pins
 ~~~~
@@ -233,6 +245,43 @@ memory clock latency, which they read from the clock latency file of the
 views in use (``PORT_CLOCK_SLOW``). The partition view's setup time on
 the pin takes the rest of the path, so the route keeps 888 ps less the
 partition's whole ``scan_en`` tree delay.
+
+The narrow partition's final views give an earliest memory clock latency
+of 221.2 ps at SS (``auth_port_slow.clock``), so the bound is
+888 - 221.2 = 666.8 ps. Their setup time on ``scan_en`` is 312.5 ps at
+the pin's slew, which leaves the route 354.3 ps. The sign-off
+configuration passes the same latency file to the constraints
+(``PORT_CLOCK_SLOW`` under the functional mode's ``vars``), since the
+constraints otherwise read the strip partition's file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - route in sign-off at SS (ps)
+     - slack in sign-off (ps)
+     - slack in the flow's final timing (ps)
+   * - ``u_port3/scan_en``
+     - 274.8
+     - +79.5
+     - +83.9
+   * - ``u_port0/scan_en``
+     - 252.2
+     - +102.0
+     - +108.7
+   * - ``u_port2/scan_en``
+     - 196.0
+     - +153.0
+     - +154.5
+   * - ``u_port1/scan_en``
+     - not in the report
+     - not in the report
+     - +187.8
+
+The route to ``u_port3`` is the longest in time, although ``u_port0`` lies
+farther, because the repair put three buffers between the port's buffer
+and the first stop, which both chains share, and two more on the east
+chain's nets.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~

@@ -146,3 +146,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Band over the partitions held to $::env(BAND_DENSITY)% of cells"
+
+# Keep the rows under the partitions for the port buffers
+# Below 100, PORT_ROWS_DENSITY holds those rows to that share of cells in
+# global placement too, since logic that the band turns away can crowd
+# into them beside the fixed ingress buffers.
+if { $::env(PORT_ROWS_DENSITY) < 100 } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "auth_port" } {
+      set box [$inst getBBox]
+      set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+      $blockage setMaxDensity $::env(PORT_ROWS_DENSITY)
+    }
+  }
+  puts "Rows under the partitions held to $::env(PORT_ROWS_DENSITY)% of cells"
+}

@@ -1,15 +1,24 @@
 # grebe_auth band blockages released
 
-# Remove the partial blockages over the band
+# Remove the partial blockages over the band and under the partitions
+set densities [list $::env(BAND_DENSITY)]
+set expected 4
+if { $::env(PORT_ROWS_DENSITY) < 100 } {
+  lappend densities $::env(PORT_ROWS_DENSITY)
+  set expected 8
+}
 set released 0
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if { [$blockage getMaxDensity] == $::env(BAND_DENSITY) } {
-    odb::dbBlockage_destroy $blockage
-    incr released
+  foreach density $densities {
+    if { [$blockage getMaxDensity] == $density } {
+      odb::dbBlockage_destroy $blockage
+      incr released
+      break
+    }
   }
 }
-if { $released != 4 } {
-  utl::error FLW 943 "Expected 4 band blockages after global placement, found $released"
+if { $released != $expected } {
+  utl::error FLW 943 "Expected $expected band blockages after global placement, found $released"
 }
 puts "Band blockages released after global placement"
 

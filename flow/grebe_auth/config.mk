@@ -47,7 +47,9 @@ export DIE_AREA  = 0 0 744 124
 export CORE_AREA = 0.54 0.54 743.472 123.66
 
 # The banks stand at the west edge, with the logic in the rows under them.
-export LOGIC_COLUMN = 0
+# The partitions' left edges sit on the 0.192 um grid of their M4 and M5 pins.
+export LOGIC_COLUMN     = 0
+export PARTITION_GRID_X = 0.192
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export COMMON_DIR         = $(PROJECT_DIR)/flow/common
@@ -69,6 +71,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 export POST_TAPCELL_TCL      = $(TOP_FLOW_DIR)/band.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/band_release.tcl
 export BAND_DENSITY          = 30
+export PORT_ROWS_DENSITY     = 100
 
 # Spare cells
 # Groups of 19 cells, tied off, on a 120 x 40 um grid over the standard-cell

@@ -62,8 +62,10 @@ if { $band_height < $band_min } {
 # Partition 3 is flush with the east margin and the others follow westward,
 # all R0, so the rx and mask pins face the south edge. Each corner sits on
 # a 0.192 um grid, common to the M4 to M7 tracks, so that the partition's
-# pins land on the top's tracks.
-set snap [expr { round($track_grid * $dbu) }]
+# pins land on the top's tracks. PARTITION_GRID_X sets the grid of the left
+# edges, which must also hold the M3 pitch of 0.036 um where the partition
+# has M3 pins.
+set snap [expr { round($::env(PARTITION_GRID_X) * $dbu) }]
 set x [expr { $core_right - $east_margin - $port_width }]
 set port_boxes {}
 for { set index 3 } { $index >= 0 } { incr index -1 } {

@@ -12,11 +12,20 @@ export DIE_AREA  = 0 0 924 103
 export CORE_AREA = 0.54 0.54 923.4 102.6
 export LOGIC_COLUMN = 22
 
+# The narrow partition has its long edges' pins on M3 and M5, so its left
+# edges sit on a 0.576 um grid, common to the M3 pitch of 0.036 um and the
+# 0.192 um grid of M4 to M7.
+export PARTITION_GRID_X = 0.576
+
 # Band registers
-# The band over the partitions is held to 10% of cells in global placement.
-# At 30% the install engine spread along the band over u_port0 and u_port1,
-# and the global route estimate overflowed by 4,651 tracks there.
-export BAND_DENSITY = 10
+# The band over the partitions is held to 5% of cells in global placement,
+# and the port buffer rows under them to 1%, so that the install engine
+# stays in the west region. With the band at 30% the engine spread along
+# it from x = 106 to 518 um and the global route estimate overflowed by
+# 4,651 tracks. At 10% it still reached x = 394 um, and at 5% with the
+# rows under the partitions open it filled those rows instead.
+export BAND_DENSITY      = 5
+export PORT_ROWS_DENSITY = 1
 
 # Placement
 # scan_en and test_mode enter beside the clock, so that the feed to the
