@@ -29,6 +29,21 @@ auth_port_1250,setup_slack_ns,0.020984
 auth_port_1250,synth_cells,29790
 auth_port_1250,timed_endpoints,29936
 auth_port_1250,wire_length_um,253464
+auth_port_narrow,bench_port_gbps,72.07
+auth_port_narrow,bench_verdict_cycles,20
+auth_port_narrow,cell_area_um2,5326.77
+auth_port_narrow,core_area_um2,17339.2
+auth_port_narrow,die_area_um2,17648.2
+auth_port_narrow,excepted_endpoints,11244
+auth_port_narrow,exceptions,5
+auth_port_narrow,hold_slack_ns,0.007002
+auth_port_narrow,max_delays_ns,0.595
+auth_port_narrow,period_ns,0.888
+auth_port_narrow,power_mw,34.9792
+auth_port_narrow,setup_slack_ns,0.057283
+auth_port_narrow,synth_cells,29790
+auth_port_narrow,timed_endpoints,29936
+auth_port_narrow,wire_length_um,287290
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
 grebe_auth,cell_area_um2,2714.83

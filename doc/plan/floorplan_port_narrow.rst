@@ -248,8 +248,9 @@ macro back too, where the crossing has only M6. With doubled M6 the trial
 placement's global route estimate overflowed by 3,881 tracks (3,351 on
 M6), and with the base pitch by 695, so the derivative keeps the base pitch
 (``PDN_LANE_M6``). Sign-off feeds the partition over its M6 pins, so the
-longer straps add no drop of their own, and the partition's share is
-0.4% at the virus power.
+longer straps add no drop of their own. Against the partition's share of
+0.4% at the virus power, sign-off reads 0.301% on VDD and 0.187% on VSS
+(run record "auth_port_narrow sign-off").
 
 Flow targets
 ~~~~~~~~~~~~

@@ -45,7 +45,7 @@ if { $::env(PIN_WEST_REGION) eq "under_macros" } {
   set west_top [expr { [[$first_column getBBox] yMax] / double($dbu) }]
   set west_bottom [expr { [[$first_column getBBox] yMin] / double($dbu) }]
 } else {
-  utl::error FLW 931 "PIN_WEST_REGION is $::env(PIN_WEST_REGION), not under_macros or first_column."
+  utl::error FLW 936 "PIN_WEST_REGION is $::env(PIN_WEST_REGION), not under_macros or first_column."
 }
 
 # Constrain the sides
@@ -77,7 +77,7 @@ if { $::env(PIN_OVER_MACROS) eq "excluded" } {
   set ::env(PLACE_PINS_ARGS) [concat $pin_args $excludes]
   puts "Pin spans closed: [expr { [llength $excludes] / 2 }]"
 } elseif { $::env(PIN_OVER_MACROS) ne "allowed" } {
-  utl::error FLW 932 "PIN_OVER_MACROS is $::env(PIN_OVER_MACROS), not allowed or excluded."
+  utl::error FLW 937 "PIN_OVER_MACROS is $::env(PIN_OVER_MACROS), not allowed or excluded."
 }
 
 puts "Pin sides: [llength [dict get $sides north]] north,\
