@@ -922,6 +922,150 @@ node in the top's analysis, and on sign-off runs that read different
 partition layouts. ``make ir-total-bad`` runs eight broken copies of the
 outputs, each of which must fail.
 
+Layout targets
+~~~~~~~~~~~~~~
+
+``make targets`` holds the routed layouts to the targets that the sign-off
+command does not measure. It reads each level's final DEF, the
+partition's synthesized netlist and floorplan DEF, and the partition's
+abstract, and writes one report a level under ``build/targets``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ``start_utilization``
+     - the synthesized cells fill 52% of the partition's floorplan rows,
+       within half a point
+   * - ``vt_mix``, ``vt_mix_hierarchy``
+     - SLVT at most 35% of the cells of each level and of the whole
+       hierarchy
+   * - ``aspect_ratio`` (strip)
+     - the top's die is 6:1 within 1%
+   * - ``die_height``, ``die_width`` (derivative)
+     - the top's die is at most 105 um tall and 960 um long, the goals of
+       ``grebe_auth_narrow``
+   * - ``partition_row``, ``channels``
+     - four partitions in a row, on one y span, channels of at most 12 um
+   * - ``wire_layers``, ``pin_layers``, ``lef_layers``, ``power_layers``
+     - signals on M1 to M6 in the partition and M1 to M7 at the top, M8
+       and M9 for supplies only
+   * - ``pin_sides``
+     - every signal pin on its edge (below), and in the derivative
+       ``core_clk``, ``scan_en`` and ``test_mode`` within 20 um of the
+       centre of the top's north edge
+   * - ``spares``
+     - spare cells 1% to 2% of the components that are not fill, decap or
+       taps, every spare fixed, each group side by side in one row, every
+       group of the same cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - south
+     - north
+     - west
+   * - partition, both products
+     - ``rx_*``, ``mask_*``, ``scan_in``, ``scan_out``
+     - ``tx_*``, ``verdict_*``, ``inst_*``, ``rsp_*``, ``stat_*``,
+       ``core_clk``, ``core_rst_n``
+     - ``scan_en``, ``test_mode``
+   * - top, strip
+     - ``rxN_*``, ``maskN_*``, scan chains 0 to 47
+     - ``txN_*``, ``verdictN_*``, ``core_clk``
+     - AHB-Lite, ``fabric_clk``, both resets, chains 48 to 59,
+       ``scan_en``, ``test_mode``
+   * - top, derivative
+     - as the strip
+     - as the strip, with ``scan_en`` and ``test_mode``
+     - as the strip, without ``scan_en`` and ``test_mode``
+
+The strip's two reports keep the checks of release 1.3. Its pin sides and
+spares are judged by the same script in two reports of their own
+(``auth_port_rules.txt``, ``grebe_auth_rules.txt``). On partition run 13
+and top run 25 they pass: 522 spares in 29 groups are 1.41% of 36,916
+components, and 361 in 19 groups are 1.78% of 20,238.
+
+Each report lists its inputs with their hashes. A missing or cut input
+stops the check. ``make targets-bad`` plants faults in copies of the
+layouts and requires each run to trip exactly the checks that its faults
+touch: every cell made SLVT, signal wires and pins on M7 and M8, every
+second floorplan row dropped, a partition moved out of the row, a taller
+die, a pin on the wrong edge, a spare unfixed and moved a site, and a
+spare of another cell in one group. It also holds run 13 to at most 0.5%
+of spares, which must trip ``spares`` alone.
+
+Narrow-slot derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check of the strip also runs on the derivative. ``PRODUCT=narrow``
+points each one at the derivative's build folders
+(``build/auth_port_narrow``, ``build/grebe_auth_narrow``) and sign-off
+runs (``auth_port_narrow``, ``grebe_auth_narrow``), and writes its
+reports in folders that end in ``_narrow``:
+
+.. code-block:: sh
+
+   make clock-check-auth_port_narrow
+   make netsim targets PRODUCT=narrow
+   make flat-timing flat-skew ir-total PRODUCT=narrow
+   make ir-maps IR_LEVEL=auth_port_narrow PRODUCT=narrow
+   make ir-maps IR_LEVEL=grebe_auth_narrow PRODUCT=narrow
+   make hold-classes gated-flops power-units POWER_LEVEL=auth_port PRODUCT=narrow
+   make hold-classes gated-flops power-units POWER_LEVEL=grebe_auth PRODUCT=narrow
+
+The derivative has the 1.125 GHz grade only, so ``GRADE=1250`` stops with
+an error there. The top's constraints read the partition's memory clock
+latency beside the strip's partition views unless ``PORT_CLOCK_SLOW``
+names another file, so flat timing and ``make signoff`` name the
+derivative's own (``build/auth_port_narrow/results/auth_port_slow.clock``).
+The IR maps take the die from ``narrow.mk``, and the IR sum takes the
+shares from the derivative's locked limits and the bumps from
+``signoff/grebe_auth_narrow.sources.toml``.
+
+``make targets-slot-bad`` generates three copies of the derivative's top
+(``tests/cases/def_die_resized.awk``, ``tests/cases/def_rules_broken.awk``):
+one 110 um tall, which must trip ``die_height`` alone, one 970 um long,
+which must trip ``die_width`` alone, and one with ``scan_en`` 30 um east of
+the centre of the north edge, which must trip ``pin_sides`` alone. The
+resized copies move their north and east pins with the edge, so only the
+outline is wrong. The strip's check on the derivative's top as it stands
+must trip ``aspect_ratio`` alone. ``make targets-bad PRODUCT=narrow`` runs
+these and the strip's planted faults on the derivative's layouts.
+
+``make signoff`` builds and signs off both products. It synthesizes once,
+then runs one make for each product side by side. In each, the partition
+is built to GDS and its views, the top is built on them while the
+sign-off command judges the partition at each grade, then the command
+judges the top at each grade, and last the own checks run. The grades of
+one level are judged side by side. The derivative's layout flows run on
+cores 0 to 5 and 10 to 13, which the strip's (9 to 14 and 4 to 7) leave
+free until the strip's partition is done, with the same thread counts.
+``PRODUCTS=strip`` or ``PRODUCTS=narrow`` builds one product alone.
+
+A clean clone of commit d4f4bfd ran ``make signoff PRODUCTS=strip`` with
+every flow and check pinned to two cores and the sign-off command left
+out (``SIGNOFF=true``). It rebuilt both DEFs equal to runs 13 and 25 (MD5
+02a231640a215c9e188855d825fad136 and dfe35ba7d80992336c61b0697116791c),
+and the clock check, the netlist simulations, the targets, the hold
+buffers and the gated flops passed, in 10 min. ``make signoff-checks``
+then ran in that clone on release 1.3's sign-off runs and passed at both
+grades with release 1.3's figures: flat setup +58.4 ps (+18.3 ps at
+800 ps) at SS, flat hold +2.0 ps at FF, core skew 41.0, 41.9 and 38.1 ps,
+and the IR sum 1.874% and 1.747% (2.080% and 1.937% at 800 ps). The
+whole of ``make signoff`` with the sign-off command was not run.
+
+CI also builds the derivative's partition through global placement and
+runs the flow check and the floorplan check on it (``make
+ci-auth_port_narrow``), which took 36 s on two cores in a clean clone.
+``make test`` on a clean clone of commit d4f4bfd, with an empty ``HOME``,
+two threads and the flows pinned to two cores, passed in 22 min 10 s. The
+floorplan check knows the derivative's
+columns on the south core edge, each on the first 2.16 um step above its
+halo, and its ``scan_en`` and ``test_mode`` on M6 beside the first column.
+
 Decisions
 ~~~~~~~~~
 
