@@ -10,7 +10,8 @@ between the pairs. Lanes 0 and 1 fill channel 1 between ``u_power[0]`` and
 ``u_power[3]``, and channel 2, between ``u_window`` and ``u_seqcnt``, holds
 the header fetch, the collector, the tag compare, the replay window and the
 egress pipeline. Over the short ``u_seqcnt`` column channel 2 widens into
-rows that reach the back of ``u_power[2]``.
+rows that reach the back of ``u_power[2]``, and lane 2 sits there, while
+the pending table shares channel 3 with lane 3.
 
 The derivative runs the strip's scripts with the settings of
 ``flow/auth_port/narrow.mk``, which includes ``config.mk`` and overrides
