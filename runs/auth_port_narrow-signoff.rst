@@ -60,8 +60,17 @@ released strip (partition run 13), whose sign-off at 888 ps is the row
 The worst VDD drop is 2.1 mV at the port buffer ``input298`` (130.1,
 48.3 um), in the first row over ``u_seqcnt``, and the worst VSS drop
 1.31 mV at the clock buffer ``clkbuf_4_4__f_core_clk`` (154.2, 41.6 um) in
-channel 3. Both lie between M6 straps, which stand 4.32 um apart here,
-and both leave at least a quarter of the share.
+channel 3. Both leave at least a quarter of the share. The VDD map of
+``make ir-maps PRODUCT=narrow`` shows the drop elsewhere at about a third
+of the worst, while the first row over ``u_seqcnt``, just above its halo,
+reaches the peak along the whole macro. That row's rails are the ones to
+strengthen first if the share ever tightens.
+
+.. image:: ../doc/img/auth_port_narrow_ir_vdd.png
+   :width: 100%
+
+.. image:: ../doc/img/auth_port_narrow_ir_vss.png
+   :width: 100%
 
 The layout also passes the project's own checks that read the partition
 alone:
