@@ -60,11 +60,12 @@ released strip (partition run 13), whose sign-off at 888 ps is the row
 The worst VDD drop is 2.1 mV at the port buffer ``input298`` (130.1,
 48.3 um), in the first row over ``u_seqcnt``, and the worst VSS drop
 1.31 mV at the clock buffer ``clkbuf_4_4__f_core_clk`` (154.2, 41.6 um) in
-channel 3. Both leave at least a quarter of the share. The VDD map of
-``make ir-maps PRODUCT=narrow`` shows the drop elsewhere at about a third
-of the worst, while the first row over ``u_seqcnt``, just above its halo,
-reaches the peak along the whole macro. That row's rails are the ones to
-strengthen first if the share ever tightens.
+channel 3. Both leave at least a quarter of the share. In the VDD map of
+``make ir-maps PRODUCT=narrow`` the first row over ``u_seqcnt``, just above
+its halo, reaches the peak along the whole macro, and away from that row
+the worst VDD drop is 1.78 mV, at the clock buffers near (154.2, 41.9 um).
+That row's rails are the ones to strengthen first if the share ever
+tightens.
 
 .. image:: ../doc/img/auth_port_narrow_ir_vdd.png
    :width: 100%
