@@ -90,9 +90,11 @@ alone:
    * - ``make check-auth_port_narrow``
      - passed on the placement
 
-The DRC deck ran on 36 of the die's 180 windows and found no marker
-beyond the 26,988 markers in the 12 rules that stock blocks break too,
-which sign-off does not judge. The other windows were not run.
+The DRC deck runs on 36 of the die's 180 windows a draw. Sign-off's own
+draw and three more (``--only drc --seed 2``, ``3`` and ``4``) passed,
+each with only markers in the 11 or 12 rules that stock blocks break too,
+which sign-off does not judge (26,988, 26,763, 29,382 and 27,799). The
+draws may overlap, so some windows were never run.
 
 The final views (``auth_port.lef``, slow, fast and typical Liberty and
 ``.clock`` files) were written with ``make abstract-auth_port_narrow``
