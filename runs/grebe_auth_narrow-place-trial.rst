@@ -35,10 +35,11 @@ placement, as the strip does. The install engine spread along the band
 from x = 106 to 518 um (middle 80% of its 755 cells), and the AHB-Lite
 slave from x = 68 to 170 um. The global route estimate overflowed::
 
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
    Total          3854272        690636           17.92%             9 /  3 / 4651
-   [INFO GRT-9011] Tightest area (221.2, 92.3) (223.4, 94.6) um: 110% of what detailed routing can fill
 
-That is the case of review finding N-3: the band over ``u_port0`` and
+The tightest place was the band over ``u_port0`` at x = 221 um. That is
+the case of review finding N-3: the band over ``u_port0`` and
 ``u_port1`` took the engine's logic as well as the buses. Run 3 holds
 the band there to 10% (``BAND_DENSITY`` in ``narrow.mk``). The slave and
 the crossing moved into the logic column and the band over the banks,
@@ -195,19 +196,17 @@ top's registers at 788 to 812 ps, so the tree stage was not judged on
 these views. With the 12 fF pin the top's registers came out at 438 to
 453 ps at SS with the band at 10%, and at 422 to 446 ps with run 8's
 settings, with the partition pins 8.8 ps apart. Global routing of the
-first of these stopped::
-
-   [ERROR DRT-0073] No access point for u_port1/rsp_data[0] (auth_port). 1074 pins have none
-
-The narrow partition has the pins of its long edges on M3, whose pitch
-is 0.036 um, and the strip's 0.192 um grid for the partitions' corners
-put ``u_port1`` and ``u_port2`` off those tracks. The left edges now sit
-on a 0.576 um grid (``PARTITION_GRID_X`` in ``narrow.mk``), and the
-channels grow from 4.49 to 4.68 um. The trial views then asked for hold
-repair at 2,278 partition inputs, as their arcs have no clock tree
-behind them, and the 3,843 hold buffers under the partitions overflowed
-global routing (1,918 tracks at x = 800 um). That was left to the final
-views, on which hold repair found 1,167 endpoints.
+first of these stopped, with no access point for 1,074 partition pins,
+all of ``u_port1`` and ``u_port2``. The narrow partition has the pins of
+its long edges on M3, whose pitch is 0.036 um, and the strip's 0.192 um
+grid for the partitions' corners put ``u_port1`` and ``u_port2`` off
+those tracks. The left edges now sit on a 0.576 um grid
+(``PARTITION_GRID_X`` in ``narrow.mk``), and the channels grow from 4.49
+to 4.68 um. The trial views then asked for hold repair at 2,278
+partition inputs, as their arcs have no clock tree behind them, and the
+3,843 hold buffers under the partitions overflowed global routing (1,918
+tracks at x = 800 um). That was left to the final views, on which hold
+repair found 1,167 endpoints.
 
 What was not checked
 --------------------

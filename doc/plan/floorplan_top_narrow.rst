@@ -6,7 +6,8 @@ top logic as the strip, in a slot of at most 105 um by 960 um. The
 partitions stand in a row along the south edge, ``u_port0`` in the west,
 with the port buffer rows under them and the bus band over them. The
 statistics banks stand east of a logic column at the west edge, which
-takes the logic that stood under the banks in the strip. You build the derivative with the strip's scripts in
+takes the logic that stood under the banks in the strip. You build the
+derivative with the strip's scripts in
 ``flow/grebe_auth/`` and the settings of ``flow/grebe_auth/narrow.mk``,
 which includes ``config.mk`` and changes only what the slot needs. The
 targets end in ``-grebe_auth_narrow`` (for example
@@ -57,19 +58,18 @@ partitions with their channels (806.3 um), the four banks with 1.08 um
 between the pairs (68.0 um), two pair channels of 10.77 um and the logic
 column of 22 um, with the margins. The floorplan stops
 with an error when the band falls under 10 um, and when a pair channel
-keeps less than 6 um of rows. A partition more than about 0.3 um wider
-than this one leaves the pair channels under 6 um of rows at this
-length, so the die must then grow.
+keeps less than 6 um of rows. The pair channels keep 0.37 um of rows
+over that floor, so a wider partition needs a longer die.
 
 The partitions stand at x = 116.352, 319.104, 521.856 and 724.608 um,
 all R0, with their south edge at y = 2.688 um. ``u_port3`` stands
 0.72 um from the core's east edge and the others follow westward at the
-channel pitch. The narrow partition has the pins of its long edges on M3
-and M5, so each left edge sits on a 0.576 um grid
+channel pitch. The narrow partition has the pins of its long edges on
+M3, so each left edge sits on a 0.576 um grid
 (``PARTITION_GRID_X``), common to the M3 pitch of 0.036 um and the
 0.192 um grid of M4 to M7. On the 0.192 um grid of the strip, the pins of
 ``u_port1`` and ``u_port2`` fell off the M3 tracks, and global routing
-stopped with no access point for 1,074 of them (DRT-0073).
+found no access point for 1,074 of them.
 
 Bus band
 ~~~~~~~~
@@ -306,10 +306,41 @@ each 16 um pad, 360 a rail.
 
 The first IR analysis (``make ir-grebe_auth_narrow``) gives each partition
 30 mW and each bank 2.5 mW as current sources, and the top's own cells
-the remaining 20 mW by cell area, as for the strip. On the trial
-placement it reads 6.45 mV (0.92%) on VDD and 11.4 mV (1.63%) on VSS,
-against the top's share of 2.1%. These figures rest on the plan's power
-and are estimates.
+the remaining 20 mW by cell area, as for the strip. These figures rest
+on the plan's power and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - VDD
+     - VSS
+   * - trial placement on the partition's trial views (run 4 of the
+       trial record)
+     - 6.45 mV (0.92%)
+     - 11.4 mV (1.63%)
+   * - the derivative's placement on the final views
+     - 7.51 mV (1.07%)
+     - 13.4 mV (1.92%)
+
+The VSS drop peaks at the north-west corner, where the logic column
+and the band over the banks hold the top's densest logic 50 to 75 um
+from the first VSS column, and over the partitions' centres. Keeping the
+install engine in the west region raised the corner from 1.63% to
+1.92%.
+
+Sign-off measures the drop with the workload's power in the traffic
+window (167.66 mW for the copy, each partition at the 34.98 mW of its own
+sign-off) and feeds each rail at the 360 points of
+``signoff/grebe_auth_narrow.sources.toml``. It reads 6.76 mV (0.97%) on
+VDD and 13.6 mV (1.94%) on VSS, against the top's 2.1%. The VSS peaks
+stand at the partitions' centres (``u_port0`` at x = 215 um, then
+``u_port2``, ``u_port3`` and ``u_port1``), where sign-off draws each
+partition's current, midway between two VSS columns. The top's own logic
+draws far less in the workload than the plan's 20 mW, so the north-west
+corner is not the peak there. With the partition's own 0.301% VDD and
+0.187% VSS, the two levels come to 2.13% of the 2.5% at the virus power
+(sums of the worst figures, which lie in different places).
 
 .. image:: ../img/grebe_auth_narrow_ir_vss.png
    :width: 100%
