@@ -130,16 +130,20 @@ flat_inputs = { echo "scripts at $$(git -C $(CURDIR) rev-parse --short HEAD)$$(g
   for file in $(foreach corner,$(2),$(call flat_top_spef,$(corner)) $(call flat_port_spef,$(corner)) $(FLAT_PORT_VIEW_$(corner))); do \
   if [ -r $$file ]; then echo "input $$(sha256sum < $$file | cut -c1-16) $$file"; else echo "input missing $$file"; fi; done; } > $(1);
 
+# The flat session counts the port budgets from the top session's
+# reference register of each clock ($(1) level, $(2) mode, $(3) corner)
+flat_reference = $(if $(filter flat,$(1)),FLAT_REFERENCE=$(FLAT_DIR)/timing/top_$(2)_$(3).reference)
+
 # Time each mode and corner in its own session: the top alone on the
 # partition's views, the partition alone, then the flat design
 .PHONY: flat-timing
 flat-timing: flat-views
 	@mkdir -p $(FLAT_DIR)/timing
-	@rm -f $(FLAT_DIR)/timing/*.line $(FLAT_DIR)/timing/*.dict $(FLAT_DIR)/timing/*.compare
+	@rm -f $(FLAT_DIR)/timing/*.line $(FLAT_DIR)/timing/*.dict $(FLAT_DIR)/timing/*.compare $(FLAT_DIR)/timing/*.reference
 	@status=0; \
 	$(call flat_inputs,$(FLAT_DIR)/timing/inputs.txt,$(FLAT_CORNERS)) \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach level,top port flat, \
-	  $(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,$(level),$(mode),$(corner),$(FLAT_DIR)/timing/$(level)_$(mode)_$(corner))))) \
+	  $(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,$(level),$(mode),$(corner),$(FLAT_DIR)/timing/$(level)_$(mode)_$(corner),$(call flat_reference,$(level),$(mode),$(corner)))))) \
 	$(flat_summary); \
 	exit $$status
 
@@ -234,6 +238,11 @@ flat-bad: flat-views
 	$(call flat_expect,^\[ERROR,$(FLAT_DIR)/bad/renamed.log,timing with the partition module unlinked) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/unclocked,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
 	$(call flat_expect,^FAIL constraints,$(FLAT_DIR)/bad/unclocked.log,timing with registers left unclocked) \
+	echo 'core_clk {flat_bad_register/CLK} fabric_clk {flat_bad_register/CLK}' > $(FLAT_DIR)/bad/reference.reference; \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/reference,FLAT_REFERENCE=$(FLAT_DIR)/bad/reference.reference) \
+	$(call flat_expect,^FAIL constraints: reference register flat_bad_register,$(FLAT_DIR)/bad/reference.log,timing from a reference register that the flat design lacks) \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/reference_missing,FLAT_REFERENCE=$(FLAT_DIR)/bad/missing.reference) \
+	$(call flat_expect,^FAIL constraints: no reference registers,$(FLAT_DIR)/bad/reference_missing.log,timing without the top session's reference registers) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,SS,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
 	$(call flat_expect,^FAIL clock,$(FLAT_DIR)/bad/clock_buffer.log,skew without $(FLAT_BAD_CLOCK_BUFFER)) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,SS,$(FLAT_DIR)/bad/clock_delay,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_delayed.v) \

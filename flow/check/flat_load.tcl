@@ -235,10 +235,66 @@ if { $unannotated_loaded > $::env(FLAT_UNANNOTATED_MAX) } {
 }
 
 # Read the constraints on the built tree
-# The port budgets then count from the registers' mean clock arrival, which
-# in a flat session is the mean over every register of the hierarchy.
+# The port budgets count from the register nearest the mean clock arrival
+# of the top's own registers, as in sign-off of the top. In the flat design
+# the mean would take in every partition register too, which arrive 10 to
+# 20 ps earlier at FF, so the flat session takes the top session's register
+# of each clock (FLAT_REFERENCE) in place of the mean.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set sdc_file $::env(FLAT_SDC)
+if { [info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne "" } {
+  if { ![file readable $::env(FLAT_REFERENCE)] } {
+    lappend failures "constraints: no reference registers from the top session ($::env(FLAT_REFERENCE))"
+  } else {
+    set channel [open $::env(FLAT_SDC)]
+    set text [read $channel]
+    close $channel
+    set channel [open $::env(FLAT_REFERENCE)]
+    set references [read $channel]
+    close $channel
+    foreach clock [regexp -all -inline {\[at_mean_arrival [A-Za-z_0-9]+\]} $text] {
+      set name [lindex [string trim $clock {[]}] 1]
+      if { ![dict exists $references $name] } {
+        lappend failures "constraints: the top session named no reference register of $name"
+        continue
+      }
+      set pin [get_pins -quiet [list [dict get $references $name]]]
+      if { [llength $pin] != 1 } {
+        lappend failures "constraints: reference register [dict get $references $name] of $name is not in the flat design"
+        continue
+      }
+      set text [string map [list $clock "\[list -clock $name -reference_pin \[get_pins {[dict get $references $name]}\]\]"] $text]
+      puts "Flat load: $name counts from [dict get $references $name], as in the top session"
+    }
+    # Keep paths that the constraints find beside themselves
+    set text [string map [list {[info script]} "{[file normalize $::env(FLAT_SDC)]}"] $text]
+    set sdc_file $::env(FLAT_OUT).sdc
+    set channel [open $sdc_file w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 puts "Flat load: read $::env(FLAT_SDC)"
+
+# Keep the top session's reference registers for the flat session
+if { $::env(FLAT_LEVEL) eq "top" } {
+  set channel [open $::env(FLAT_SDC)]
+  set text [read $channel]
+  close $channel
+  set references {}
+  foreach name [lsort -unique [regexp -all -inline -- {(?:at_mean_arrival )[A-Za-z_0-9]+} $text]] {
+    set name [lindex $name 1]
+    set words [at_mean_arrival $name]
+    set at [lsearch -exact $words -reference_pin]
+    if { $at >= 0 } {
+      dict set references $name [get_full_name [lindex $words $at+1]]
+    }
+  }
+  set channel [open $::env(FLAT_OUT).reference w]
+  puts $channel $references
+  close $channel
+  puts "Flat load: reference registers $references"
+}
 
