@@ -132,11 +132,72 @@ A second ``make final-grebe_auth_narrow`` in a folder of its own gave
 the same final DEF (MD5 74609054a359c89eb76e445e823a05f2), so the flow
 repeats exactly at 4 threads.
 
+Flat timing and skew
+--------------------
+
+``make flat-timing flat-skew PRODUCT=narrow`` on the sign-off run's
+parasitics (own folder ``build/grebe_auth_narrow/flat``, cores 4 to 7)
+passes flat timing at every corner and fails one share of the skew
+budget::
+
+   flat func SS  setup WNS 47.8 ps ... hold WNS 17.2 ps ... pass
+   flat func FF  setup WNS 210.8 ps ... hold WNS 0.8 ps ... pass
+   Flat skew SS: top registers 473.1 to 519.0 ps (spread 45.9)
+   Flat skew SS: top registers 21.7 ps before and 0.0 ps after the partitions' registers
+   skew SS  core 63.1 ps (limit 100) ... top outside 21.7 ... FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - share (budget)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - memories ahead (30)
+     - 9.8
+     - 0.0
+     - 0.0
+   * - registers inside a partition (25)
+     - 23.3
+     - 19.7
+     - 17.7
+   * - partition pins apart (20)
+     - 8.2
+     - 1.3
+     - 4.9
+   * - top registers outside the partitions' window (20)
+     - 21.7
+     - 30.8
+     - 23.5
+   * - all core clock pins (100)
+     - 63.1
+     - 51.5
+     - 45.9
+
+The top's own registers spread over 45.9 ps at SS and 51.5 ps at TT,
+against 35.5 and 38.3 ps in the strip's top run 25, while a partition's
+registers span 23.3 and 19.7 ps. No placement of the partitions' window
+can then keep the top within 20 ps of it. The flow's tree estimate put
+the top's registers within 25 ps (517 to 542 ps at SS). On the routed
+layout the registers of the band stages near the clock port at the
+north centre (``g_west[3]`` stage 1 at x = 440 to 495 um) come earliest
+(467 ps in the flow's extraction) and those of ``g_west[0]`` over the
+banks latest (511 ps), 420 um further along the trunk.
+
+A trial put one BUFx4 ahead of each leaf of the tree whose top registers
+arrived more than a set time ahead of the median on the global routes,
+in trial folders under ``build/grebe_auth_narrow``. At 25 ps it delayed
+8 of 168 leaves and the spread at SS fell from 44 to 43 ps in the flow's
+extraction. At 12 ps the spread rose to 47 ps, because the latest
+registers moved later too. It was taken back, and the layout above is
+the one without it. The share stays open.
+
 What failed or was not checked
 ------------------------------
 
+The skew share of the top's registers outside the partitions' window
+fails at every corner (21.7, 30.8 and 23.5 ps against 20 ps), as above.
 The DRC deck ran on 205 of the die's 1,023 windows, as sign-off draws
-them. The flat skew and flat timing of the derivative through the
-hierarchy, and the sum of both levels' IR drop by the project's own
-check, were not run in this record. The record check had nothing to
-compare against on its first run with ``--record``, so it reads N/A.
+them. The sum of both levels' IR drop by the project's own check was not
+run in this record. The record check had nothing to compare against on
+its first run with ``--record``, so it reads N/A.
