@@ -20,6 +20,9 @@ RAILS = {"VDD": "power", "VSS": "ground"}
 # Distance in um under which two points are the same node
 SAME_NODE_UM = 0.0006
 
+# Greatest distance in um of a strap's feed node from its middle
+FEED_SNAP_UM = 1.0
+
 
 class CheckError(Exception):
     pass
@@ -187,43 +190,63 @@ def read_bumps(path, net):
     return sorted(bumps), points
 
 
-def read_injection(path, centres, width, ohms_per_square):
-    """Current into each partition strap at its injection node, and the M6 drop to its neighbours."""
+def read_current_rows(path):
+    """Segments of the solver's current file: both ends (layer, x, y) and the current."""
     path = need(path)
-    by_point = {}
-    for index, (x, y) in enumerate(centres):
-        by_point[(round(x / SAME_NODE_UM), round(y / SAME_NODE_UM))] = index
-    segments = [[] for _ in centres]
-
-    def find(x, y):
-        return by_point.get((round(x / SAME_NODE_UM), round(y / SAME_NODE_UM)))
-
+    rows = []
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
         if header is None or [field.strip() for field in header] != CURRENT_HEADER:
             raise CheckError(f"{path} has the header {header}, not {CURRENT_HEADER}")
-        count = 0
         for line, row in enumerate(reader, start=2):
             if len(row) != len(CURRENT_HEADER):
                 raise CheckError(f"{path} line {line} has {len(row)} fields: {row}")
             x0, y0, x1, y1, amps = (number(row[index], path, line) for index in (1, 2, 4, 5, 6))
-            count += 1
-            ends = ((row[0], x0, y0), (row[3], x1, y1))
-            for side in (0, 1):
-                layer, x, y = ends[side]
-                other_layer, other_x, other_y = ends[1 - side]
-                here = find(x, y) if layer == "M6" else None
-                if here is None:
-                    continue
-                if other_layer == "M6":
-                    ohms = ohms_per_square * math.dist((x, y), (other_x, other_y)) / width
-                else:
-                    ohms = 0.0
-                segments[here].append((abs(amps), ohms))
-    if count == 0:
+            rows.append((row[0], x0, y0, row[3], x1, y1, amps))
+    if not rows:
         raise CheckError(f"{path} holds no segments")
-    return segments
+    return rows
+
+
+def read_injection(rows, centres, width, ohms_per_square):
+    """Current into each partition strap at its injection node, and the M6 drop to its neighbours.
+
+    The solver feeds a strap at the M6 node nearest its middle, which lies on
+    the middle itself unless no node of the top's grid falls there. A node of
+    the strap's own line within FEED_SNAP_UM of the middle stands in for it.
+    """
+    on_line = {}
+    for layer0, x0, y0, layer1, x1, y1, _ in rows:
+        for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1)):
+            if layer == "M6":
+                on_line.setdefault(round(y / SAME_NODE_UM), set()).add(round(x / SAME_NODE_UM))
+    by_point = {}
+    feeds = []
+    for index, (x, y) in enumerate(centres):
+        line = round(y / SAME_NODE_UM)
+        near = min(on_line.get(line, ()), key=lambda node: abs(node - x / SAME_NODE_UM), default=None)
+        if near is None or abs(near * SAME_NODE_UM - x) > FEED_SNAP_UM:
+            continue
+        by_point[(near, line)] = index
+        feeds.append(abs(near * SAME_NODE_UM - x))
+    segments = [[] for _ in centres]
+
+    def find(x, y):
+        return by_point.get((round(x / SAME_NODE_UM), round(y / SAME_NODE_UM)))
+
+    for layer0, x0, y0, layer1, x1, y1, amps in rows:
+        for layer, x, y, other_layer, other_x, other_y in ((layer0, x0, y0, layer1, x1, y1),
+                                                           (layer1, x1, y1, layer0, x0, y0)):
+            here = find(x, y) if layer == "M6" else None
+            if here is None:
+                continue
+            if other_layer == "M6":
+                ohms = ohms_per_square * math.dist((x, y), (other_x, other_y)) / width
+            else:
+                ohms = 0.0
+            segments[here].append((abs(amps), ohms))
+    return segments, max(feeds, default=0.0)
 
 
 def main():
@@ -423,9 +446,10 @@ def run(options):
             left, bottom = partitions[name]
             centres.extend((left + (x0 + x1) / 2, bottom + (y0 + y1) / 2) for _, x0, y0, x1, y1 in rects)
         local_mv = {}
-        segments = read_injection(top_dir / "ir" / f"{net}.current.csv", centres, width, layer_ohms["M6"])
-        say(f"injection: {len(rects)} straps a partition, fed at their middles; "
-            f"M6 {layer_ohms['M6']} ohm/sq, {width} um wide")
+        currents = read_current_rows(top_dir / "ir" / f"{net}.current.csv")
+        segments, snapped = read_injection(currents, centres, width, layer_ohms["M6"])
+        say(f"injection: {len(rects)} straps a partition, fed at their middles, the farthest feed "
+            f"{snapped:.3f} um from its middle; M6 {layer_ohms['M6']} ohm/sq, {width} um wide")
         say(f"{'partition':<10} {'mA in':>7} {'mA P/V':>7} {'star mV':>8} {'M7 side worst mV':>17} {'mean mV':>8} "
             f"{'local M6 mV':>12}")
         for order, name in enumerate(sorted(partitions)):
