@@ -256,6 +256,10 @@ handoff_make = $(if $(PRODUCT_SUFFIX),$(auth_port_narrow_make) $(narrow_settings
 handoff-sdc: abstract-$(PORT_LEVEL) abstract-$(TOP_LEVEL)
 	$(handoff_make) handoff-constraints
 
+# Views of the built top, without bringing its layout up to date
+handoff-top-abstract:
+	$(call top_abstract,$(abspath $(HANDOFF_TOP)),$(FINAL_TOP_ORFS))
+
 # Constraints of the built layouts, without bringing them up to date
 handoff-constraints:
 	$(call handoff_sdc,auth_port,$(HANDOFF_PORT),$(HANDOFF_PORT_ORFS),func,1125)
@@ -334,4 +338,4 @@ handoff-views:
 	@grep -F -e ' ./$(call level_name,auth_port)/' -e ' ./$(call level_name,grebe_auth)/' $(HANDOFF)/SHA256SUMS
 
 .PHONY: help test test-function test-flow test-early signoff signoff-product signoff-checks handoff handoff-product \
-  handoff-sdc handoff-sdc-bad handoff-sdc-bad-run handoff-constraints handoff-views
+  handoff-sdc handoff-sdc-bad handoff-sdc-bad-run handoff-top-abstract handoff-constraints handoff-views
