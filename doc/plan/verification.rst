@@ -1054,8 +1054,70 @@ buffers and the gated flops passed, in 10 min. ``make signoff-checks``
 then ran in that clone on release 1.3's sign-off runs and passed at both
 grades with release 1.3's figures: flat setup +58.4 ps (+18.3 ps at
 800 ps) at SS, flat hold +2.0 ps at FF, core skew 41.0, 41.9 and 38.1 ps,
-and the IR sum 1.874% and 1.747% (2.080% and 1.937% at 800 ps). The
-whole of ``make signoff`` with the sign-off command was not run.
+and the IR sum 1.874% and 1.747% (2.080% and 1.937% at 800 ps). Since
+commit ae2d60b the flat sessions count the port budgets from the top's
+reference register, and the strip's flat hold at FF reads +6.9 ps, with
+setup and skew unchanged. The whole of ``make signoff`` with the sign-off
+command was not run.
+
+The own checks ran on the derivative's signed-off layouts (partition DEF
+MD5 eabba1e61e49a7ae28122574669c839c, top DEF MD5
+74609054a359c89eb76e445e823a05f2, sign-off runs ``auth_port_narrow`` and
+``grebe_auth_narrow`` with SIGNOFF PASS) with the scripts of commit
+20645f7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - clock check of the partition
+     - pass
+     - registers spread 22.4 ps at SS and 15.3 ps at FF, 42.5 and
+       21.7 ps from the earliest to the latest clock pin
+   * - scan shift, four-state reset
+     - pass
+     - 12 chains of the partition (longest 466 flops), 60 at the top,
+       the six memories held off in every shift cycle
+   * - targets of the partition
+     - pass
+     - start utilization 51.96%, SLVT 3.38% of its cells, 39 spare
+       groups, 702 cells, 1.92%
+   * - targets of the top
+     - pass
+     - die 924 x 103 um, channels 4.68 um, SLVT 5.01% of the
+       hierarchy, ``core_clk``, ``scan_en`` and ``test_mode`` 1.8 to
+       2.0 um west of the centre, 17 spare groups, 323 cells, 1.26%
+   * - flat timing
+     - pass
+     - setup +47.1 ps at SS, hold +4.9 ps at FF
+   * - flat skew
+     - FAIL
+     - core 63.1, 51.5 and 45.9 ps at SS, TT and FF against 100 ps, but
+       the top's registers outside the partitions' window 21.7, 30.8 and
+       23.5 ps against their share of 20 ps
+   * - IR sum at 1.2 times
+     - pass
+     - VDD 1.520% and VSS 2.556% at ``u_port0`` against 3%; at 1.0 times
+       the top 0.966% and 1.943% against 2.1%, the partition 0.301% and
+       0.187% against 0.4%
+   * - power by unit, hold buffers, gated flops
+     - pass
+     - 34.98 mW a partition and 167.66 mW a copy in the traffic window;
+       2,785 hold buffers in the partition and 2,306 at the top; 3,712
+       of 5,584 and 2,470 of 3,013 flops behind a clock gate
+
+Every check above was also seen to fail on the derivative: the planted
+faults, the outline cases, ``flat-bad``, ``ir-total-bad``,
+``power-units-bad``, ``hold-classes-bad`` and ``gated-flops-bad`` each
+failed as it must, and before the layouts existed every check stopped on
+its missing input. The IR sum first stopped on the top's current file,
+whose solver fed the straps of ``u_port3`` 0.312 um from their middles,
+and now takes a feed node within 1 um of the middle on the strap's own
+line. The hand-off, run on copies of the two layouts, wrote the 24 views
+of both levels and read back each SDC with only its expected warning; the
+top's ``scan_en`` bound there is 666.8 ps.
 
 CI also builds the derivative's partition through global placement and
 runs the flow check and the floorplan check on it (``make
