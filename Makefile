@@ -92,6 +92,19 @@ test-flow:
 	$(MAKE) equiv-auth_port-placed
 	$(MAKE) ci-auth_port_narrow
 
+# Show that the derivative's own floorplan rules fail: a column lowered
+# into its halo's room on the south edge, where the rows and blockages
+# below it now meet its halo, and scan_en on M4 beside the first column, in
+# a copy of its CI placement
+check-auth_port_narrow-bad: ci-auth_port_narrow
+	$(auth_port_narrow_make) check-narrow-bad-run
+
+check-narrow-bad-run:
+	ODB_FILE=$(AUTH_PORT_BUILD)/ci/results/3_3_place_gp.odb BAD_ODB_FILE=$(AUTH_PORT_BUILD)/ci/results/bad_narrow.odb \
+	  $(call auth_port_orfs,$(AUTH_PORT_BUILD)/ci,run \
+	  RUN_SCRIPT=$(CURDIR)/tests/cases/auth_port_narrow_bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_narrow_floorplan)
+	$(call auth_port_check,$(AUTH_PORT_BUILD)/ci,$(AUTH_PORT_BUILD)/ci/results/bad_narrow.odb,halos macro_position pin_sides)
+
 CI_PORT_PLACED := $(BUILD)/auth_port/ci/results/3_3_place_gp.def
 CI_TOP_NETLIST := $(BUILD)/synth/grebe_auth/synth.v
 
@@ -338,4 +351,4 @@ handoff-views:
 	@grep -F -e ' ./$(call level_name,auth_port)/' -e ' ./$(call level_name,grebe_auth)/' $(HANDOFF)/SHA256SUMS
 
 .PHONY: help test test-function test-flow test-early signoff signoff-product signoff-checks handoff handoff-product \
-  handoff-sdc handoff-sdc-bad handoff-sdc-bad-run handoff-top-abstract handoff-constraints handoff-views
+  check-auth_port_narrow-bad check-narrow-bad-run handoff-sdc handoff-sdc-bad handoff-sdc-bad-run handoff-top-abstract handoff-constraints handoff-views
