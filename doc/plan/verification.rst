@@ -1127,6 +1127,10 @@ two threads and the flows pinned to two cores, passed in 22 min 10 s. The
 floorplan check knows the derivative's
 columns on the south core edge, each on the first 2.16 um step above its
 halo, and its ``scan_en`` and ``test_mode`` on M6 beside the first column.
+``make check-auth_port_narrow-bad`` lowers the first column one step into
+its halo's room and puts ``scan_en`` on M4 in a copy of that placement,
+and the check must trip exactly ``halos``, ``macro_position`` and
+``pin_sides``, which it did in a clean clone of commit 2d11793.
 
 Decisions
 ~~~~~~~~~
