@@ -1130,7 +1130,8 @@ halo, and its ``scan_en`` and ``test_mode`` on M6 beside the first column.
 ``make check-auth_port_narrow-bad`` lowers the first column one step into
 its halo's room and puts ``scan_en`` on M4 in a copy of that placement,
 and the check must trip exactly ``halos``, ``macro_position`` and
-``pin_sides``, which it did in a clean clone of commit 2d11793.
+``pin_sides``, which it did in a clean clone with the files of commit
+2d11793.
 
 Decisions
 ~~~~~~~~~
