@@ -31,3 +31,14 @@ export PORT_ROWS_DENSITY = 1
 # scan_en and test_mode enter beside the clock, so that the feed to the
 # partitions runs both ways.
 export CENTRE_PINS = core_clk scan_en test_mode
+
+# Routing
+# The top's registers spread over 45.9 ps at SS on the extracted wires
+# (flat skew), the band stages near the clock port earliest, against
+# 25 ps in the tree's estimate, which left them 21.7 ps outside the
+# partitions' window (share 20 ps). Leaves more than 10 ps ahead of the
+# median get a delay buffer after routing. A hold margin of 10 ps there
+# took 1,352 hold buffers, and 5 ps took 739 for the same final hold.
+export CLOCK_LEAF_BALANCE     = 10
+export CLOCK_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_HOLD_MARGIN = 5
