@@ -283,6 +283,62 @@ farther, because the repair put three buffers between the port's buffer
 and the first stop, which both chains share, and two more on the east
 chain's nets.
 
+Clock entry
+~~~~~~~~~~~
+
+``core_clk`` enters at the centre of the north edge, and the tree runs
+along the band to the partitions' pins, about 460 um apart at the ends,
+and to the top's registers, most of which stand in the west region. The
+tree is built and its partition pin chains chosen as in the strip
+(``cts_detach.tcl``, ``cts_repair.tcl``). In the derivative's layout the
+chains put the partition pins 15.1 ps apart at SS and 2.5 ps at FF in
+the flow's final timing, and 8.2 and 4.9 ps apart in flat timing on
+sign-off's parasitics.
+
+Along the 840 um band the routed trunk reaches the band stages near the
+clock port well ahead of the registers in the west region, which the
+tree's estimate does not show. After detailed routing,
+``route_hold.tcl`` therefore times the top's registers on the extracted
+wires and puts one ``BUFx4`` (``CLOCK_LEAF_BUFFER``) ahead of each leaf
+net whose registers arrive more than 10 ps (``CLOCK_LEAF_BALANCE``)
+ahead of the median, then repairs hold into them to 5 ps
+(``CLOCK_LEAF_HOLD_MARGIN``) before the partition inputs are checked.
+The strip leaves the step off. In the derivative it delays 45 of 168
+leaves and adds 739 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat skew share (budget)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - memories ahead (30 ps)
+     - 20.8
+     - 2.4
+     - 4.3
+   * - registers inside a partition (25 ps)
+     - 23.3
+     - 19.7
+     - 17.7
+   * - partition pins apart (20 ps)
+     - 8.2
+     - 1.3
+     - 4.9
+   * - top registers outside the partitions' window (20 ps)
+     - 11.8
+     - 22.8
+     - 16.2
+   * - all core clock pins (100 ps)
+     - 64.2
+     - 45.9
+     - 43.0
+
+The share of the top's registers outside the partitions' window misses
+at TT. The top's registers spread over 43.4 ps there, against 19.7 ps
+inside a partition, so the share can fall no lower than 23.7 ps until
+the top's spread shrinks (run record "grebe_auth_narrow to sign-off").
+
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -330,7 +386,7 @@ install engine in the west region raised the corner from 1.63% to
 1.92%.
 
 Sign-off measures the drop with the workload's power in the traffic
-window (167.66 mW for the copy, each partition at the 34.98 mW of its own
+window (167.73 mW for the copy, each partition at the 34.98 mW of its own
 sign-off) and feeds each rail at the 360 points of
 ``signoff/grebe_auth_narrow.sources.toml``. It reads 6.76 mV (0.97%) on
 VDD and 13.6 mV (1.94%) on VSS, against the top's 2.1%. The VSS peaks
