@@ -12,8 +12,8 @@ export DIE_AREA  = 0 0 924 103
 export CORE_AREA = 0.54 0.54 923.4 102.6
 export LOGIC_COLUMN = 22
 
-# The narrow partition has its long edges' pins on M3 and M5, so its left
-# edges sit on a 0.576 um grid, common to the M3 pitch of 0.036 um and the
+# The narrow partition has its long edges' pins on M3, so its left edges
+# sit on a 0.576 um grid, common to the M3 pitch of 0.036 um and the
 # 0.192 um grid of M4 to M7.
 export PARTITION_GRID_X = 0.576
 
