@@ -1028,6 +1028,175 @@ traced. The top's 97 fewer hold buffers come from the new partition
 views, since its flow is unchanged. The partition has one spare group fewer than run 12 and the top one more than
 run 24, and the cause was not traced.
 
+Narrow-slot derivative
+----------------------
+
+A second director ASIC leaves the block a slot of at most 105 um in
+height and 960 um in length, between the same MAC and cipher row and the
+fabric ingress buffer. Release 1.4 adds a derivative for that slot at the
+1.125 GHz grade. It keeps the function, the RTL of commit 13948a5, the
+synthesized netlists of both levels (888 ps), the 28 memories with their
+clock gates, the four lanes, the clocks and modes, the port budgets, the
+uncertainties, 5% OCV, the corners, the layers, the bump grid, the IR
+limit with its shares, the skew budget, the partitions' 52% start
+utilization with channels of at most 12 um, the spare cells and the
+locked testbench. The floorplans of both levels, the top's test pins, the
+power grids, the clock trees and the closure are new.
+
+No 6:1 strip fits the slot. At 105 um a 6:1 strip is 630 um long, or
+66,150 um2, while four partitions at 52% take about 70,600 um2 before the
+top's own logic (design review, row N-1). The slot therefore replaces the
+requirements' 6:1 strip for the derivative alone, and the derivative's
+limits hold the top to at most 105 um of height and 960 um of length
+(``die_height_um`` and ``die_width_um``). The released strip keeps its
+6:1 target and its check, stays released at both grades, and builds from
+the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released strip
+     - narrow-slot derivative
+   * - sign-off configurations
+     - ``auth_port``, ``grebe_auth``, ``auth_port_1250``,
+       ``grebe_auth_1250``
+     - ``auth_port_narrow``, ``grebe_auth_narrow``
+   * - ``core_clk`` in ``func``
+     - 888 ps and 800 ps
+     - 888 ps
+   * - partition die
+     - 158.868 x 110.7 um
+     - 198.072 x 89.1 um
+   * - top die
+     - 744 x 124 um, 15 bump columns
+     - 924 x 103 um, 18 bump columns
+   * - logic beside the statistics banks
+     - rows under the banks
+     - a 22 um logic column at the west edge
+   * - top's ``scan_en`` and ``test_mode``
+     - west edge, one feed eastward
+     - centre of the north edge beside ``core_clk``, feeds both ways
+   * - flow settings
+     - ``flow/auth_port/config.mk``, ``flow/grebe_auth/config.mk``
+     - ``narrow.mk`` beside each, which includes ``config.mk``
+   * - build folders
+     - ``build/auth_port``, ``build/grebe_auth``
+     - ``build/auth_port_narrow``, ``build/grebe_auth_narrow``
+
+The derivative runs the strip's own scripts. Each level's ``narrow.mk``
+sets only what the slot changes, and the make targets that end in
+``_narrow`` run the strip's targets with it in the derivative's build
+folder, from the same netlists and with the 888 ps constraints. Every
+setting that a script reads for the derivative has a value in
+``config.mk`` that reproduces the strip, and both strip DEFs were rebuilt
+equal to those of release 1.3 after each script change.
+
+Outlines
+~~~~~~~~
+
+The partition's height is set by its 84 um memory columns. They now
+stand on the south core edge, a macro bottom at 4.32 um above its 2 um
+halo, and the core top is the first row boundary above them, so the die
+is 89.1 um tall and no logic rows remain under the macros. The macros
+with their halos take the same area of any core of this height, so the
+width follows from the netlist's standard-cell area at 52%, as the
+strip's did. It gives a die of 198.072 x 89.1 um with a start
+utilization of 51.96% (design review, row N-2). The partition floorplan
+section of the derivative below derives it.
+
+The top's height holds the partition, four rows of port buffers under
+it and a bus band of about 10.8 um over it, which gives 103 um. Its
+length holds the four partitions with channels of 4.49 um, the four
+statistics banks in two facing pairs and a logic column of 22 um at the
+west edge, which gives 924 um. The bump grid counts its columns on that
+length: VDD at x = 25 to 825 um and VSS at x = 75 to 875 um, 18 columns
+of two bumps. A 19th column at x = 925 um would need a die of at least
+935 um.
+
+Partition channels and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six columns keep facing pairs, now ``u_power[0]`` and ``u_power[1]``,
+``u_window`` and ``u_seqcnt``, ``u_power[2]`` and ``u_power[3]``. Lanes 0
+and 1 sit in channel 1 beside their power macros, and channel 2, between
+the window and sequence macros, takes the header fetch, the collector, the
+tag compare, the replay window and the egress pipeline. Lane 2 takes the
+rows over the 42 um sequence macro next to its power macro, and lane 3
+channel 3 with the pending table. Every wire between channel 2 and a lane
+crosses two macro backs on M6 alone, about 512 wires each way, so the
+channel widths (25, 42 and 29 um) come from the trial placements and the
+global route over the backs, and the M6 straps keep their base pitch
+there.
+
+Both long edges are mostly macro. The partition's pins stand on M3 over
+the channels: ingress (``rx_*``, ``mask_*``) and the scan ends on the
+south edge, egress, install, statistics, clock and reset on the north
+edge, each group over the channel of its logic. ``scan_en`` and
+``test_mode`` stay on the west edge, on M6 beside the first column.
+
+Top logic column and bus band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 103 um the statistics banks keep under 2 um of rows below them, where
+the strip's rows held the AHB-Lite slave, the crossing, the reset
+synchronizers and much of the arbiter and install engine. A logic column
+of 22 um at the west edge holds that logic, the banks stand east of it in
+facing pairs, and the AHB-Lite pins on the west edge meet the column
+(design review, row N-3).
+
+The band runs about 840 um instead of 655, and each hop of the westward
+channels grows from about 163 um to about 207 um. The top keeps its
+``band_stage`` count, since placed timing left every hop at least
++105.7 ps at SS. The install engine is held in the west region by low
+placement density over the band and under the partitions, because spread
+along the band it overflowed the global route over ``u_port0`` and
+``u_port1`` by 4,651 tracks.
+
+Clock entry and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the centre of the north edge and reaches
+partition pins up to about 460 um apart, within the same 20 ps share
+between partition pins. ``scan_en`` and ``test_mode`` enter beside it
+(design review, row N-4). From the west edge, the route to ``u_port3``
+would grow by about 125 um over the strip's, some 70 ps, and turn release
+1.3's +25.8 ps into about -40 ps. From the centre the feed runs both
+ways, one chain of fixed buffers toward each side, and the longest route
+is about 345 um, to ``u_port0``.
+
+The top bounds the route from ``scan_en`` to each partition pin by
+888 ps less the partition's earliest memory clock latency, read from the
+clock latency file of the views in use, less the pin's setup arc. The
+narrow partition's slow view gives 221.2 ps, so the bound is 666.8 ps,
+against which the route to ``u_port3`` keeps +79.5 ps at SS.
+
+Derivative power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The virus window and the macro power stay those of the strip. The top's
+drop comes from M8 carrying current sideways to bump columns of one rail
+100 um apart. The narrow die has 91 M8 pairs against 110 and each
+partition spans fewer of them, so the plan expected the top's drop to
+rise by about a quarter, to about 1.7% of its 2.1% share. The partition's
+M6 straps run east to west, so they are longer and fewer (21 a net
+against 45), and the derivative keeps them at the base pitch over the
+macro backs, where the crossing has only M6. Sign-off on the first
+signed-off layouts of both levels read 0.301% (VDD) and 0.187% (VSS) in
+the partition and 0.97% and 1.94% at the top. The top's VSS drop is the
+larger, because each partition's centre stands within 9 um of a VDD bump
+column and midway between two VSS columns.
+
+What the derivative does not offer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built for the 1.125 GHz grade only. The 1.25 GHz grade
+and the change stage's configurations are not offered on it.
+
+.. include:: plan/floorplan_port_narrow.rst
+
+.. include:: plan/floorplan_top_narrow.rst
+
 Scan and clock gating
 ---------------------
 
