@@ -1062,9 +1062,9 @@ command was not run.
 
 The own checks ran on the derivative's signed-off layouts (partition DEF
 MD5 eabba1e61e49a7ae28122574669c839c, top DEF MD5
-74609054a359c89eb76e445e823a05f2, sign-off runs ``auth_port_narrow`` and
-``grebe_auth_narrow`` with SIGNOFF PASS) with the scripts of commit
-20645f7:
+0775244ed52e3a971b8c0d723aa65ba1 with the delayed clock leaves, sign-off
+runs ``auth_port_narrow`` and ``grebe_auth_narrow`` with SIGNOFF PASS)
+with the scripts of commit fd5059d:
 
 .. list-table::
    :header-rows: 1
@@ -1088,15 +1088,17 @@ MD5 eabba1e61e49a7ae28122574669c839c, top DEF MD5
      - pass
      - die 924 x 103 um, channels 4.68 um, SLVT 5.01% of the
        hierarchy, ``core_clk``, ``scan_en`` and ``test_mode`` 1.8 to
-       2.0 um west of the centre, 17 spare groups, 323 cells, 1.26%
+       2.0 um west of the centre, 17 spare groups, 323 cells, 1.23%
    * - flat timing
      - pass
-     - setup +47.1 ps at SS, hold +4.9 ps at FF
+     - setup +18.9 ps at SS, hold +8.3 ps at FF
    * - flat skew
-     - FAIL
-     - core 63.1, 51.5 and 45.9 ps at SS, TT and FF against 100 ps, but
-       the top's registers outside the partitions' window 21.7, 30.8 and
-       23.5 ps against their share of 20 ps
+     - FAIL at TT
+     - core 64.2, 45.9 and 43.0 ps at SS, TT and FF against 100 ps, but
+       the top's registers outside the partitions' window 11.8, 22.8 and
+       16.2 ps against their share of 20 ps (21.7, 30.8 and 23.5 ps on
+       the first signed-off top, DEF MD5
+       74609054a359c89eb76e445e823a05f2)
    * - IR sum at 1.2 times
      - pass
      - VDD 1.520% and VSS 2.556% at ``u_port0`` against 3%; at 1.0 times
@@ -1104,20 +1106,23 @@ MD5 eabba1e61e49a7ae28122574669c839c, top DEF MD5
        0.187% against 0.4%
    * - power by unit, hold buffers, gated flops
      - pass
-     - 34.98 mW a partition and 167.66 mW a copy in the traffic window;
-       2,785 hold buffers in the partition and 2,306 at the top; 3,712
+     - 34.98 mW a partition and 167.73 mW a copy in the traffic window;
+       2,785 hold buffers in the partition and 3,045 at the top; 3,712
        of 5,584 and 2,470 of 3,013 flops behind a clock gate
 
 Every check above was also seen to fail on the derivative: the planted
 faults, the outline cases, ``flat-bad``, ``ir-total-bad``,
 ``power-units-bad``, ``hold-classes-bad`` and ``gated-flops-bad`` each
 failed as it must, and before the layouts existed every check stopped on
-its missing input. The IR sum first stopped on the top's current file,
+its missing input. Every other check gave the same result on the first
+signed-off top. The IR sum first stopped on the top's current file,
 whose solver fed the straps of ``u_port3`` 0.312 um from their middles,
 and now takes a feed node within 1 um of the middle on the strap's own
-line. The hand-off, run on copies of the two layouts, wrote the 24 views
-of both levels and read back each SDC with only its expected warning; the
-top's ``scan_en`` bound there is 666.8 ps.
+line. The hand-off wrote the 24 views of both levels to
+``build/handoff/auth_port_narrow`` and ``build/handoff/grebe_auth_narrow``
+and read back each SDC with only its expected warning; the top's
+``scan_en`` bound there is 666.8 ps. ``make handoff PRODUCTS=narrow`` in a
+clean clone did the same in 51 s.
 
 CI also builds the derivative's partition through global placement and
 runs the flow check and the floorplan check on it (``make
