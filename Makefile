@@ -42,6 +42,7 @@ CHECK_SUFFIX = $(PRODUCT_SUFFIX)$(GRADE_SUFFIX)
 help:
 	@echo "targets: model model-check bench synth equiv place-auth_port place-grebe_auth signoff handoff test eco-check"
 	@echo "GRADE=1125 or 1250 picks the speed grade of flat-timing, flat-skew, ir-maps and ir-total"
+	@echo "PRODUCT=narrow points the own checks and the hand-off at the narrow-slot derivative (1125 only)"
 
 # Tool invocations, synthesis and equivalence
 include tools/tools.mk
