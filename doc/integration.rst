@@ -9,7 +9,10 @@ buffer on the north edge, while the AHB-Lite register slave, the clocks'
 crossing and the statistics banks sit at the west end. The four port
 partitions, ``auth_port`` (``u_port0`` to ``u_port3``), are hardened blocks
 of their own inside it. The director ASIC holds twelve copies of
-``grebe_auth`` for its 48 ports.
+``grebe_auth`` for its 48 ports. From release 1.4 the same design also
+comes as a narrow-slot derivative of 924 x 103 um, for a chip that leaves
+the block a slot of at most 105 um in height and 960 um in length (see
+Narrow-slot derivative).
 
 This guide gives you what you need to place, power, clock, test and time
 a copy from its hand-off views, without reading the RTL. What the ports do
@@ -56,6 +59,16 @@ voltage recovery was wider, also passed sign-off at both grades, but the
 top built on it (run 26) missed its ``scan_en`` route to ``u_port3`` at
 800 ps, so its flow change was taken back (see Known limits and open
 items).
+
+Release 1.4 leaves the strip of release 1.3 as it is. It stays released
+at both grades, and after every flow change of release 1.4 its flow was
+run again and gave DEFs equal to those of runs 13 and 25. The release
+adds the narrow-slot derivative as a second product, built from the same
+RTL and the same synthesized netlists on new floorplans of both levels,
+and signed off at the 1.125 GHz grade only, in the configurations
+``auth_port_narrow`` and ``grebe_auth_narrow``. Every section before
+Narrow-slot derivative describes the strip, and that section gives what
+differs for the derivative and the runs behind its figures.
 
 Hand-off views
 --------------
@@ -381,9 +394,10 @@ passed at both grades:
      - +7.0 ps
      - the same
    * - flat timing through the hierarchy, setup at SS and hold at FF
-     - +58.4 ps, +2.0 ps
+     - +58.4 ps, +6.9 ps
      - +18.3 ps, +2.0 ps
-     - ``make flat-timing`` at each grade on runs 13 and 25
+     - ``make flat-timing`` at each grade on runs 13 and 25, at 888 ps
+       with the scripts of commit 20645f7
    * - flat core skew at SS, TT, FF (limit 100 ps)
      - 41.0, 41.9, 38.1 ps
      - the same
@@ -405,9 +419,18 @@ passed at both grades:
      - 2.080%, 1.937%
      - ``make ir-total`` at each grade on runs 13 and 25
 
-The flat hold at FF is at an endpoint of the top, which keeps +7.1 ps
-with the top timed alone, while the partitions' endpoints keep +7.4 ps
-flat. That path was not traced. Power, IR drop and Skew budget give the
+The flat hold at FF is at an endpoint of the top. Runs 13 and 25 were
+released with +2.0 ps there at both grades, on the scan input
+``scan_in[50]``, because the flat check counted the port budgets from the
+register nearest the mean arrival of every register of the hierarchy,
+and at FF the partitions' registers are clocked ahead of the top's. Since
+commit ae2d60b the flat check counts them from the top's own reference
+register of each clock, as sign-off does, and the worst top hold at FF
+reads +6.9 ps at the output ``tx3_data[103]`` (top alone +7.1 ps, the
+top's sign-off +7.0 ps), while the partitions' endpoints keep +7.4 ps
+flat. The run record "Flat hold at FF on release 1.3" traces the path.
+The 1.25 GHz grade was not timed flat again after that change, so its
+row keeps the released +2.0 ps. Power, IR drop and Skew budget give the
 details.
 
 On release 1.2's layouts, partition run 12 and top run 24, all four
@@ -1738,13 +1761,17 @@ again on release 1.3's layouts unless the item says so.
   flow change was taken back (commit 1308e6b), and the flow rebuilds run
   13. A recovery that leaves the ``scan_en`` tree and the ports alone was
   not tried.
-* The thinnest hold margin is +2.0 ps at FF, in flat timing through the
-  hierarchy on runs 13 and 25 at both grades, against +5.3 ps on runs 12
-  and 24. It lies at an endpoint of the top, which keeps +7.1 ps with the
-  top timed alone and +7.0 ps in the top's own sign-off, while the
-  partitions' endpoints keep +7.4 ps flat. That path was not traced. The
-  partition's hold repair stops at 11 ps in release 1.3 instead of 14 ps
-  (specification, "Power recovery").
+* Flat timing through the hierarchy gave +2.0 ps of hold at FF on runs
+  13 and 25 at both grades, against +5.3 ps on runs 12 and 24. The path
+  was traced afterwards (run record "Flat hold at FF on release 1.3"):
+  the flat check counted the port budgets of the scan input
+  ``scan_in[50]`` from a partition register, 17.0 ps earlier at FF than
+  the top's own reference register that sign-off uses. Since commit
+  ae2d60b the flat check takes the top's reference register, and at
+  888 ps the flat hold at FF reads +6.9 ps, at the output
+  ``tx3_data[103]``, which sign-off times at +45.4 ps. The 1.25 GHz grade
+  was not timed flat again. The partition's hold repair stops at 11 ps in
+  release 1.3 instead of 14 ps (specification, "Power recovery").
 * Release 1.2's figures come from partition run 12 and top run 24, whose
   whole sign-off with ``--record`` passed in all four configurations (see
   Speed grades). ``make handoff`` ran on these layouts (run record
@@ -1807,3 +1834,629 @@ again on release 1.3's layouts unless the item says so.
   the project has read the views (see Hand-off views).
 * Only the flat check splits the skew into its shares. Sign-off times each
   level on its own and the top on the partition's views.
+
+Narrow-slot derivative
+----------------------
+
+The narrow-slot derivative is the same block for a chip whose floorplan
+leaves it a slot of at most 105 um in height and 960 um in length
+between the MAC and cipher row and the fabric ingress buffer. It is the
+second product of release 1.4, and the strip stays released beside it at
+both grades. The derivative has the strip's function, RTL (commit
+13948a5), synthesized netlists, memories, clocks, modes, port budgets,
+scan chains, signal layers and bump grid, so the sections above hold for
+it unless this section says otherwise. It is built and signed off for
+the 1.125 GHz grade only.
+
+What you see differently is the outline, the places of the pins, with
+``scan_en`` and ``test_mode`` now at the centre of the north edge beside
+``core_clk``, the bump columns, the clock insertion delay and the
+figures below. The figures come from these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF, MD5
+     - sign-off with ``--record``
+     - run record
+   * - ``auth_port_narrow``
+     - ``eabba1e61e49a7ae28122574669c839c``
+     - SIGNOFF PASS, 28 checks
+     - "auth_port_narrow sign-off"
+   * - ``grebe_auth_narrow``
+     - ``0775244ed52e3a971b8c0d723aa65ba1``
+     - SIGNOFF PASS, 29 checks
+     - "grebe_auth_narrow to sign-off"
+
+The top was signed off twice. Its first layout (DEF MD5
+``74609054a359c89eb76e445e823a05f2``) passed sign-off, but the flat check
+found the top's registers up to 30.8 ps outside the partitions' register
+window. The final layout delays 45 of the top's 168 clock leaves after
+routing and passed sign-off again. A figure below that comes from the
+first layout says so.
+
+You build the derivative with the make targets that end in ``_narrow``
+(for example ``make final-grebe_auth_narrow``). They run the strip's
+flow scripts with the settings of ``narrow.mk`` in
+``build/auth_port_narrow`` and ``build/grebe_auth_narrow``. ``make
+signoff PRODUCTS=narrow`` builds and signs off the derivative alone, and
+``PRODUCT=narrow`` points the project's own checks and the hand-off at
+it.
+
+Outline and bumps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``grebe_auth_narrow``
+     - ``auth_port_narrow``
+   * - die (um)
+     - 924 x 103
+     - 198.072 x 89.1
+   * - core (um)
+     - (0.54, 0.54) to (923.4, 102.6)
+     - (0.54, 0.54) to (197.532, 88.56)
+   * - partitions
+     - ``u_port0`` to ``u_port3``, R0, lower-left corners at x = 116.352,
+       319.104, 521.856 and 724.608 um, y = 2.688 um
+     -
+   * - statistics banks and top logic
+     - a 22 um logic column at the west edge, the four banks east of it
+     -
+   * - signal layers
+     - M1 to M7
+     - M1 to M6
+   * - supply layers
+     - M1, M2 and M5 to M9, with M8 and M9 carrying power only
+     - M1, M2, M5 and M6
+   * - LEF obstruction
+     - M1 to M9 and the Vt layers, over the whole die
+     - M1 to M6 and the Vt layers, over the whole die
+
+Place each copy unrotated (R0), the only orientation that was analysed.
+As for the strip, no chip wire may cross it, and chip cells keep at
+least 1 um from its outline.
+
+The block's only supply is the chip's bumps on M9, at a 50 um pitch, the
+first 25 um in from the block's lower-left corner. VDD and VSS alternate
+by column, VDD first, and every column carries one rail. On 924 um the
+block takes 18 columns of two bumps, at y = 25 and 75 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump columns (x, um)
+     - bumps
+   * - VDD
+     - 25, 125, 225, 325, 425, 525, 625, 725, 825
+     - 18
+   * - VSS
+     - 75, 175, 275, 375, 475, 575, 675, 775, 875
+     - 18
+
+Your chip's bump grid must therefore put a VDD bump at the block's
+(25, 25) um. If X is a VDD column of the chip and Y one of its bump
+rows, the block's lower-left corner stands at (X - 25, Y - 25) in chip
+coordinates. You can move the origin only in steps of 100 um along the
+slot and 50 um across it, so that every column of the block meets a chip
+column of its own rail. An origin 50 um off along the slot puts VSS bumps
+on the block's VDD straps and shorts the rails. The slot leaves 36 um of
+length and 2 um of height around the die, so your floorplan must put a
+VDD column of the chip 25 to 61 um east of the slot's west end and a bump
+row 25 to 27 um above its lower edge. Two copies side by side need
+origins a multiple of 100 um apart, at least 1,000 um.
+
+The chip's next bump row, at y = 125 um, lies 22 um above the block, so
+its 16 um pads clear the die. East of the last VSS column the block
+carries three VDD straps of a 19th column (x = 916.6 to 922.2 um) that
+has no bump of its own. If your pattern continues to a VDD bump at
+x = 925 um, its pad covers those straps on their own rail. Sign-off
+counted no current from that bump or from the row above.
+
+Under each column the block has the strip's seven M9 straps of 1.6 um,
+and the M8 mesh keeps the strip's 0.48 um straps 0.08 um apart, 91 pairs
+on 103 um against 110 on the strip. The LEF gives the supply pins as
+slivers where the straps meet the die edge, as on the strip. Sign-off
+fed each rail at 20 points under each 16 um pad, 360 points a rail, as
+ideal sources.
+
+Pins
+~~~~
+
+The derivative has the strip's 1,912 signal pins with the same shapes
+(0.024 x 0.084 um on M5 at the south and north edges, 0.084 x 0.024 um on
+M4 or 0.069 x 0.032 um on M6 at the west edge). The table was read from
+the LEF of the final top layout, with positions along the edge from the
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position (um)
+     - layer
+     - pins
+   * - ``rx0_*``, ``mask0_*``, ``scan_in`` and ``scan_out`` 0 to 11
+     - south
+     - x = 133.6 to 292.8
+     - M5
+     - 298
+   * - ``rx1_*``, ``mask1_*``, ``scan_in`` and ``scan_out`` 12 to 23
+     - south
+     - x = 336.4 to 495.6
+     - M5
+     - 298
+   * - ``rx2_*``, ``mask2_*``, ``scan_in`` and ``scan_out`` 24 to 35
+     - south
+     - x = 539.1 to 698.3
+     - M5
+     - 298
+   * - ``rx3_*``, ``mask3_*``, ``scan_in`` and ``scan_out`` 36 to 47
+     - south
+     - x = 741.9 to 901.1
+     - M5
+     - 298
+   * - ``tx0_*``, ``verdict0_*``
+     - north
+     - x = 133.6 to 297.0
+     - M5
+     - 148
+   * - ``tx1_*``, ``verdict1_*``
+     - north
+     - x = 336.4 to 499.8
+     - M5
+     - 148
+   * - ``tx2_*``, ``verdict2_*``
+     - north
+     - x = 539.1 to 702.5
+     - M5
+     - 148
+   * - ``tx3_*``, ``verdict3_*``
+     - north
+     - x = 741.9 to 905.3
+     - M5
+     - 148
+   * - ``test_mode``
+     - north
+     - x = 460.044
+     - M5
+     - 1
+   * - ``scan_en``
+     - north
+     - x = 460.140
+     - M5
+     - 1
+   * - ``core_clk``
+     - north
+     - x = 460.236
+     - M5
+     - 1
+   * - ``ahb_*``
+     - west
+     - y = 0.8 to 102.2
+     - M4 (59), M6 (39)
+     - 98
+   * - ``fabric_clk``
+     - west
+     - y = 96.492
+     - M4
+     - 1
+   * - ``core_rst_n``
+     - west
+     - y = 98.892
+     - M4
+     - 1
+   * - ``fabric_rst_n``
+     - west
+     - y = 98.960
+     - M6
+     - 1
+   * - ``scan_in`` and ``scan_out`` 48 to 59
+     - west
+     - y = 9.9 to 99.1
+     - M4 (16), M6 (8)
+     - 24
+
+The centre of the north edge is x = 462 um, and the three test and clock
+pins stand 1.8 to 2.0 um west of it. The west-edge pins meet the logic
+column, where the AHB-Lite slave and the crossing are placed. The slow
+view of the final top layout gives ``core_clk`` 2.59 fF (1.52 fF on the
+strip), ``fabric_clk`` 11.72 fF, ``scan_en`` 0.62 fF and ``test_mode``
+0.66 fF.
+
+Clocks and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, periods, uncertainties and modes are those of the strip's
+1.125 GHz grade (see Clocks). ``core_clk`` enters at the north centre and
+runs along the bus band to the partitions' pins, up to about 460 um apart,
+and to the top's registers, most of which stand in the west logic column.
+Sign-off gives the mean clock arrival at the registers on port paths,
+from which the port budgets count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - strip, release 1.3, SS, TT, FF (ps)
+   * - ``core_clk``
+     - ``grebe_auth_narrow``
+     - 469.2
+     - 363.9
+     - 303.5
+     - 452.4, 343.8, 280.6 (top run 25)
+   * - ``fabric_clk``
+     - ``grebe_auth_narrow``
+     - 115.1
+     - 83.2
+     - 65.3
+     - 139.5, 102.0, 80.4 (top run 25)
+   * - ``core_clk``
+     - ``auth_port_narrow``
+     - 241.2
+     - 171.9
+     - 132.8
+     - 253.9, 182.1, 141.2 (partition run 13)
+
+The ``.clock`` files of the final views count every sink of the level,
+with a ``BUFx6f_ASAP7_75t_L`` at the clock pin, as described under
+Hand-off views. Their late latency, mean with the earliest and latest
+sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - level
+     - count
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``, registers
+     - ``grebe_auth_narrow``
+     - 2,609
+     - 493.0 (478.8 to 511.7)
+     - 381.2 (359.1 to 394.2)
+     - 317.6 (291.1 to 330.3)
+   * - ``core_clk``, statistics banks
+     - ``grebe_auth_narrow``
+     - 4
+     - 453.6 (449.7 to 458.1)
+     - 354.6 (350.4 to 359.3)
+     - 298.1 (293.8 to 302.9)
+   * - ``core_clk``, partition clock pins
+     - ``grebe_auth_narrow``
+     - 4
+     - 261.7 (256.2 to 271.4)
+     - 204.0 (201.8 to 207.3)
+     - 171.5 (169.7 to 173.2)
+   * - ``fabric_clk``, registers
+     - ``grebe_auth_narrow``
+     - 404
+     - 116.0 (114.6 to 117.5)
+     - 84.2 (82.4 to 85.6)
+     - 66.3 (63.9 to 68.0)
+   * - ``core_clk``, registers
+     - ``auth_port_narrow``
+     - 5,584
+     - 253.5 (241.2 to 263.7)
+     - 180.8 (174.0 to 191.7)
+     - 140.1 (133.8 to 152.5)
+   * - ``core_clk``, memories
+     - ``auth_port_narrow``
+     - 6
+     - 229.1 (221.2 to 242.6)
+     - 164.7 (159.1 to 173.5)
+     - 128.7 (124.3 to 134.7)
+
+The flat check (``make flat-timing flat-skew PRODUCT=narrow`` on the
+sign-off parasitics of the final layouts) splits the core skew into the
+specification's shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - memories ahead of the earliest register
+     - 30
+     - 20.8
+     - 2.4
+     - 4.3
+   * - registers inside a partition
+     - 25
+     - 23.3
+     - 19.7
+     - 17.7
+   * - between the partitions' clock pins
+     - 20
+     - 8.2
+     - 1.3
+     - 4.9
+   * - top's registers outside the partitions' window
+     - 20
+     - 11.8
+     - 22.8, over
+     - 16.2
+   * - core skew, total
+     - 100
+     - 64.2
+     - 45.9
+     - 43.0
+
+The total stays within the requirements' 100 ps at every corner, but the
+share of the top's registers misses at TT (see Open items of the
+derivative). On the final layout the top's own registers spread over
+43.4 ps at TT, while a partition's registers span 19.7 ps.
+
+Port timing and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets, drivers and loads are the strip's (see Port timing),
+counted from the mean arrival above. At SS an input must therefore reach
+its pin no later than 469.2 + 355 = 824.2 ps after the edge reaches the
+``core_clk`` pin, and at FF no earlier than 303.5 ps after it. The
+sign-off of ``grebe_auth_narrow`` on the final layout gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack
+     - path
+   * - input setup, SS
+     - +18.4 ps
+     - ``rx3_valid`` into ``u_port3``
+   * - output setup, SS
+     - +97.8 ps
+     - a ``g_west[1]`` event band register to ``scan_out[55]``
+   * - input hold, SS
+     - +21.2 ps
+     - ``mask0_data[98]`` into ``u_port0``
+   * - hold, FF
+     - +10.1 ps
+     - a register pair of the ``u_stats_arbiter`` queue, scan input
+   * - ``scan_en`` bound to the partitions, SS
+     - +79.5 ps against 666.8 ps
+     - ``scan_en`` to ``u_port3/scan_en``
+   * - registers on port paths, off the mean at SS
+     - 16.8 ps (limit 44.4)
+     -
+
+The worst setup path of the whole top is the ingress input ``rx3_valid``.
+The delayed clock leaves moved the mean arrival of the top's registers
+later, and the input budget counts from it, so the first layout's worst
+setup of +44.7 ps fell to +18.4 ps. Count on no more than the 355 ps of
+the budget. Flat timing through the hierarchy on the final layouts found
+no failing endpoint in either mode, with setup +18.9 ps at SS and hold
++8.3 ps at FF.
+
+``scan_en`` keeps the strip's rules (see Scan). Change it only while both
+clocks have been stopped for at least 888 ps. Inside the block, the feed
+runs both ways from the north centre, and the route to each partition's
+``scan_en`` pin is bounded by 888 ps less the narrow partition's earliest
+memory clock latency at SS, 221.2 ps in its slow ``.clock`` file, which
+gives 666.8 ps. The top's constraints read the strip partition's latency
+file unless ``PORT_CLOCK_SLOW`` names another, so when you time the
+derivative from the project's constraints, name
+``build/auth_port_narrow/results/auth_port_slow.clock``. The derivative's
+hand-off SDC already carries the 666.8 ps bound. The scan shift
+simulation passed on the derivative's netlists on the first top layout,
+with all 12 chains of the partition (the longest 466 flops) and all 60 of
+the top.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off measures power at TT in the same traffic window as the strip,
+3667.4 to 7311.8 ns of the workload run, with the same assumed memory
+power. The figures are estimates for the same reasons (see Power). Set
+against the strip's layouts of release 1.3 at 888 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, window, TT, 888 ps
+     - strip, runs 13 and 25
+     - derivative
+   * - one partition
+     - 34.57 mW
+     - 34.98 mW
+   * - partition memories
+     - 18.66 mW
+     - 18.65 mW
+   * - partition switching power
+     - 6.63 mW
+     - 7.03 mW
+   * - partition clock power
+     - 2.56 mW
+     - 2.68 mW
+   * - partition wire length
+     - 253,464 um
+     - 287,290 um
+   * - partition hold buffers
+     - 3,213
+     - 2,785
+   * - one copy
+     - 165.22 mW
+     - 167.73 mW
+   * - one copy less its four partitions
+     - 26.94 mW
+     - 27.81 mW
+   * - top's own switching power
+     - 1.83 mW
+     - 2.41 mW
+   * - top's wire length
+     - 244,418 um
+     - 339,092 um
+   * - top's hold buffers from repair
+     - 1,944
+     - 3,045
+
+The derivative's partition figures come from the sign-off of
+``auth_port_narrow``, and its copy figures from that of
+``grebe_auth_narrow`` on the final layout. The memories draw the same, so
+the rise is in the wires and their buffers. In the partition every wire
+between the middle channel and a lane crosses two macro backs on M6,
+which adds 13% of wire and 0.40 mW of switching power, although the
+partition has 428 fewer hold buffers. At the top the bus band is 840 um
+long instead of 655 um, and the longer wires along it, with 1,101 more
+hold buffers (739 of them for the delayed clock leaves), add 0.87 mW.
+In all, one copy draws 2.51 mW (1.5%) more than the strip. At 0.7 V,
+167.73 mW is 240 mA a rail, or 13.3 mA on average for each of the 18
+bumps of a rail.
+
+Sign-off measured the static drop of each level at the virus power in
+the window, with ideal bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+     - run
+   * - ``grebe_auth_narrow``, bumps to partition pins
+     - 0.97% (6.76 mV), at ``u_port0``'s node (215.4, 47.9) um
+     - 1.94% (13.6 mV), at ``u_port0``'s node (215.4, 47.5) um
+     - 2.1%
+     - sign-off of ``grebe_auth_narrow``
+   * - ``auth_port_narrow``, pins to cells
+     - 0.301% (2.10 mV), at the port buffer ``input298`` (130.1, 48.3)
+       um in the first row over ``u_seqcnt``
+     - 0.187% (1.31 mV), at the clock buffer ``clkbuf_4_4__f_core_clk``
+       (154.2, 41.6) um
+     - 0.4%
+     - sign-off of ``auth_port_narrow``
+
+The top's VSS drop is twice its VDD drop, because sign-off draws each
+partition's current at its centre, which stands within 9 um of a VDD
+column and midway between two VSS columns. ``make ir-total
+PRODUCT=narrow`` adds the two levels on each rail and scales the sum by
+1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst place
+     - top
+     - partition
+     - sum at 1.2 times
+     - left for the chip
+   * - VDD
+     - ``u_port0``
+     - 6.765 mV
+     - 2.104 mV
+     - 10.643 mV, 1.520%
+     - 1.480 points, 10.357 mV
+   * - VSS
+     - ``u_port0``
+     - 13.600 mV
+     - 1.309 mV
+     - 17.891 mV, 2.556%
+     - 0.444 points, 3.109 mV
+
+The sum ran on the sign-off of ``auth_port_narrow`` and the first top
+layout's sign-off. The final layout's sign-off reads the same top drops
+(6.76 and 13.6 mV), and the sum was not run on it. Both rails pass the
+requirement's 3%, but on VSS your grid and package may add at most
+3.1 mV at each of the block's VSS bumps at 1.2 times the block's virus
+current, against 8.8 mV on the strip.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views beside the strip's, in
+``build/handoff/auth_port_narrow`` and ``build/handoff/grebe_auth_narrow``,
+and one ``SHA256SUMS`` lists the files of both products. ``make handoff
+PRODUCTS=narrow`` writes the derivative alone. The files keep the
+designs' own names, so the derivative's top is ``grebe_auth.gds`` as the
+strip's is. Keep the two products apart by folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``grebe_auth_narrow``
+     - ``auth_port_narrow``
+   * - layout, GDS
+     - ``grebe_auth.gds``, with the partitions' layout merged in
+     - ``auth_port.gds``
+   * - abstract, LEF
+     - ``grebe_auth.lef``
+     - ``auth_port.lef``
+   * - timing, Liberty
+     - ``grebe_auth_slow.lib``, ``grebe_auth_typical.lib``,
+       ``grebe_auth_fast.lib``
+     - ``auth_port_slow.lib``, ``auth_port_typical.lib``,
+       ``auth_port_fast.lib``
+   * - clock latency at each corner
+     - ``grebe_auth_slow.clock``, ``grebe_auth_typical.clock``,
+       ``grebe_auth_fast.clock``
+     - ``auth_port_slow.clock``, ``auth_port_typical.clock``,
+       ``auth_port_fast.clock``
+   * - routed netlist, Verilog
+     - ``grebe_auth.v``
+     - ``auth_port.v``
+   * - parasitics, SPEF
+     - ``grebe_auth.spef``
+     - ``auth_port.spef``
+   * - constraints, SDC, 1.125 GHz grade
+     - ``grebe_auth.func.sdc``, ``grebe_auth.shift.sdc``
+     - ``auth_port.func.sdc``, ``auth_port.shift.sdc``
+
+There are no ``_1250`` constraints. The SDC files are written and read
+back as for the strip, with the same expected warnings. The hand-off was
+run on copies of the partition's layout and the first top layout, with
+the scripts of commit 20645f7. It wrote the 24 files, every SDC read back
+alone with only its expected warning, and ``make handoff-sdc-bad`` failed
+as it must. It was not run on the final top layout, whose clock tree
+and views differ from the first layout's.
+
+What the derivative does not offer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.25 GHz grade. The derivative has no 800 ps constraints or
+  sign-off configuration, and ``GRADE=1250`` with ``PRODUCT=narrow``
+  stops with an error. Run it at 888 ps only.
+* The engineering change stage. There is no change configuration for
+  the derivative, so a metal change on it needs one of its own and a new
+  sign-off. The spare cells are in place (39 groups of 18 cells in the
+  partition and 17 groups, 323 cells, at the top, in the first top
+  layout's targets check).
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The share of the top's registers outside the partitions' register
+  window is 22.8 ps at TT against the specification's 20 ps (11.8 ps at
+  SS and 16.2 ps at FF, core skew 45.9 ps at TT against 100 ps). It is
+  listed as pending for sign-off (``flat_skew_narrow``). A clock leaf
+  delay on the global routes did not narrow the spread and was taken
+  back, and the delay after routing brought the share from 30.8 to
+  22.8 ps at TT.
+* The IR sum at 1.2 times and the hand-off ran on the first top layout
+  only, as said above.
+* The clock check, the netlist simulations, the targets, the hold
+  classes, the gated flops and the power by unit ran on the first top
+  layout with the scripts of commit 20645f7 and passed. Only sign-off,
+  flat timing and flat skew ran on the final top layout.
+* The DRC deck ran on 205 of the top's 1,023 windows, one draw in each
+  sign-off run, and on 36 of the partition's 180 windows in each of four
+  draws, which may overlap.
+* The memories, LVS and antenna rules have the same limits as on the
+  strip (see Memories and Known limits and open items).
