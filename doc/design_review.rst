@@ -8,8 +8,10 @@ of the plan added the cases R2-1 to R2-5, design work the cases D-1 to
 D-3, a reading of the signed-off hand-off the cases H-1 to H-6, the
 engineering change of release 1.1 the cases E-1 and E-2, and a review of
 the 1.25 GHz speed grade's plan against the budgets of release 1.1 the
-cases G-1 to G-4, and a review of the power recovery plan of release 1.3
-the cases P-1 to P-3 (see Power recovery). The table gives each case, its severity, the fix or the
+cases G-1 to G-4, a review of the power recovery plan of release 1.3
+the cases P-1 to P-3 (see Power recovery), and a review of the plan of
+release 1.4's narrow-slot derivative the cases N-1 to N-4 (see Narrow-slot
+derivative). The table gives each case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named
 by their plusargs (see the verification section of the specification).
 
@@ -464,3 +466,115 @@ views. The plan carries each fix, and no requirement was eased.
        flat-timing`` at both grades on runs 13 and 25 (no failing
        endpoint through the hierarchy); bench (locked) at both grades; ``make unit-sram-gate`` and ``make
        unit-sram-gate-bad``
+
+Narrow-slot derivative
+----------------------
+
+The plan of release 1.4's narrow-slot derivative (specification,
+"Narrow-slot derivative") was reviewed from the requirements, the whole
+plan and the released design's floorplan, constraint and power records,
+by working cases through it against the budgets. The plan and the
+derivative's locked limits carry each fix, and no requirement of the
+released strip was eased. The runs below are those of the derivative's
+run records, and the sign-off runs are those of ``auth_port_narrow`` and
+``grebe_auth_narrow``, which both ended in SIGNOFF PASS with
+``--record``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N-1
+     - No 6:1 strip fits the slot. At 105 um a 6:1 strip is 630 um long,
+       or 66,150 um2, and four partitions at 52% alone need about
+       70,400 um2. The draft left the 6:1 target standing for the
+       derivative, which could then pass only by relaxing it.
+     - high
+     - The slot of at most 105 x 960 um replaces the 6:1 strip for the
+       derivative alone. It is the derivative's requirement, locked as the
+       goals ``die_height_um`` and ``die_width_um`` of
+       ``grebe_auth_narrow``. The strip keeps its 6:1 target and its check.
+     - sign-off ``goals`` of ``grebe_auth_narrow`` (103 um against 105,
+       924 um against 960); ``make targets PRODUCT=narrow`` (``die_height``
+       and ``die_width`` pass); ``make targets-slot-bad`` on the first top
+       layout, where a copy 110 um tall trips ``die_height`` alone, one
+       970 um long ``die_width`` alone, one with ``scan_en`` 30 um off the
+       north centre ``pin_sides`` alone, and the strip's check on the
+       derivative ``aspect_ratio`` alone
+   * - N-2
+     - The draft's partition of 205 x 90 um gives about 9,150 um2 of rows,
+       a start utilization of about 48.4%, outside the 52%. The macros
+       with their halos stand 86.24 um tall in both outlines, so the halos
+       add no area, and an 88 um core needs about 197 um of width. The
+       draft also counted 19 bump columns on a die too short for the
+       last one.
+     - medium
+     - The width is derived from the netlist's cell area at 52%, which
+       gives 198.072 x 89.1 um. The bump columns are counted on the final
+       length.
+     - ``make targets PRODUCT=narrow``, start utilization 51.96% of
+       8,536.5 um2 of rows on the derivative's partition; run record
+       "auth_port_narrow floorplan" (58.8% after placement, 62 tracks of
+       overflow in the kept try); 18 bump columns on the 924 um die, whose
+       first outline of 922.32 um stopped at the floorplan (run record
+       "grebe_auth_narrow trial placement", run 1)
+   * - N-3
+     - At about 103 um the 84 um statistics banks keep under 2 um of rows
+       below them, where the strip's rows held the AHB-Lite slave, the
+       crossing, the resets and much of the arbiter and install engine.
+       The pair channels are nearly full, and a band placement of the
+       install engine had overflowed by 1,861 tracks in an earlier run.
+     - high
+     - A logic column about 22 um wide at the west edge, with the banks
+       east of it in facing pairs. The layout also holds the band over
+       the partitions to 5% and the rows under them to 1% in global
+       placement, so that the install engine stays west of x = 111 um.
+     - trial placement and global route of ``grebe_auth_narrow`` (run
+       record "grebe_auth_narrow trial placement"): overflow 4,651 tracks
+       with the band at 30% (run 2), 23 with the band at 10% (run 4) and
+       16 with the derivative's settings (run 8); the final layout's
+       global route 149 tracks over the adjusted capacity, all on edges
+       with free tracks, and no router marker (run record
+       "grebe_auth_narrow to sign-off")
+   * - N-4
+     - The ``scan_en`` route to ``u_port3`` from the west edge grows by
+       about 125 um, some 70 ps, and turns release 1.3's +25.8 ps into
+       about -40 ps, before the wider partition's own ``scan_en`` tree
+       adds to its setup arc.
+     - high
+     - ``scan_en`` and ``test_mode`` enter at the centre of the north edge
+       beside ``core_clk``, and the feed runs both ways. The bound is
+       derived again from the narrow partition's views, 888 ps less its
+       earliest memory clock latency of 221.2 ps, or 666.8 ps.
+     - sign-off ``slack`` of ``grebe_auth_narrow`` in both modes, the
+       route to ``u_port3`` +79.5 ps against 666.8 ps (the worst) and to
+       ``u_port0`` +102.0 ps; ``make flat-timing PRODUCT=narrow`` on the
+       final layouts, no failing endpoint in either mode at SS, TT and FF
+       (setup +18.9 ps at SS, hold +8.3 ps at FF)
+
+The review also corrected the plan's reasoning on IR drop. The top's
+peak comes from M8 carrying current sideways to bump columns of one rail,
+not from the current per bump, so a narrower strip with fewer M8 pairs
+was expected to raise the top's drop by about a quarter, to about 1.7% of
+its 2.1% share and about 2.3% of 3% for both levels at 1.2 times. The
+partition's M6 straps grow longer and fewer. Sign-off read 0.97% on VDD
+and 1.94% on VSS at the top and 0.301% and 0.187% in the partition, and
+``make ir-total PRODUCT=narrow`` on the first top layout gave 1.520% on
+VDD and 2.556% on VSS at 1.2 times against 3%. VDD came out below the
+estimate and VSS above it, because each partition's centre stands within
+9 um of a VDD column and midway between two VSS columns.
+
+Cases that held: the height (a die of 89.1 um for the partition and
+about 103 um for the top), the band's tracks and its longer hops at
+888 ps, the ingress fan-out of 60 to 70 um against the partition's
++109 ps, the pin pitches on both long edges, the skew shares over the
+longer trunk, and the verdict latency, memory hold, layers and channels,
+which the outline does not change. Of these, the skew shares did not
+hold in the end. The flat check on the final layouts puts the top's
+registers 22.8 ps outside the partitions' window at TT against a 20 ps
+share, which is listed as pending for sign-off.
