@@ -8,7 +8,9 @@ over the slow and fast corners with the constraints' 5% derate, in
 picoseconds. Area is the standard-cell area over the placeable rows. Every
 figure that involves the memories is an estimate, since their views are
 typical only. The column "netlist" names the RTL or the netlist behind the
-run.
+run. The rows whose run record names ``auth_port_narrow`` or
+``grebe_auth_narrow`` belong to the narrow-slot derivative of release 1.4,
+built at 888 ps from the synthesized netlists of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +402,114 @@ run.
      - not read
      - 0, 0
      - DEFs equal to runs 13 and 25
+   * - "auth_port_narrow floorplan", tries 1 and 2, even channels
+     - 29,790 cells, RTL of 13948a5
+     - placement
+     - +36.2 with doubled M6 straps, +52.8 at the base pitch (ideal clock)
+     - not read
+     - not read
+     - 3,881 and 695 (estimate)
+     - not run
+     - 198.072 x 89.1 um die
+   * - "auth_port_narrow floorplan", try 3, channels 25:42:29, kept
+     - as tries 1 and 2
+     - placement, floorplan check passed
+     - +42.89 (ideal clock)
+     - not read
+     - -1.23 (ideal clock)
+     - 62 (estimate)
+     - not run
+     - 4,435.7 um2 synthesized, start utilization 51.96% of 8,536.5 um2;
+       58.8% placed
+   * - "auth_port_narrow floorplan", tries 4 to 7, placement regions or
+       channels 25:46:25
+     - as tries 1 and 2
+     - placement, not kept
+     - +10.6 to +42.6 (ideal clock)
+     - not read
+     - not read
+     - 83 to 111,275 (estimate)
+     - not run
+     - as try 3
+   * - "auth_port_narrow sign-off", try 3 to GDS
+     - 29,790 cells, RTL of 13948a5
+     - GDS, whole sign-off with --record: SIGNOFF PASS (28 checks), 34.98 mW
+       in the window, IR 0.301% and 0.187%
+     - +40.94 (sign-off +57.3)
+     - 0
+     - +8.44 (sign-off +7.0)
+     - 121
+     - 0
+     - 5,326.8 um2 of cells, start utilization 51.96%
+   * - "grebe_auth_narrow trial placement", run 1
+     - top 10,714 cells, RTL of 13948a5, partition trial views
+     - floorplan stopped, bank pair channel 5.89 um of rows under 6.0 um
+       on a 922.32 um die
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - "grebe_auth_narrow trial placement", runs 2 and 3, band at 30% and
+       10%
+     - as run 1, 924 x 103 um
+     - placement
+     - -107.0 (``scan_en`` route, run 13's latency), -6.5 otherwise
+     - not read
+     - -6.5 and -5.9 (ideal clock)
+     - 4,651 and 79 (estimate)
+     - not run
+     - not read
+   * - "grebe_auth_narrow trial placement", run 4, zero latency for the
+       trial views
+     - as runs 2 and 3, band at 10%
+     - placement; the clock tree and the global route (stopped, 1,074
+       partition pins off the M3 tracks)
+     - +70.3 placed, +32.7 on global routes
+     - not read
+     - -4.8 (ideal clock)
+     - 23 (estimate)
+     - not run
+     - not read
+   * - "grebe_auth_narrow trial placement", runs 5 to 7
+     - as run 4, band at 2%, 5%, 10%, the last with the rows under the
+       partitions at 1%
+     - placement
+     - +30.0, +70.3, +40.0 placed
+     - not read
+     - -3.2 to -3.9 (ideal clock)
+     - 3,289, 385, 19 (estimate)
+     - not run
+     - not read
+   * - "grebe_auth_narrow trial placement", run 8, band at 5% and rows under
+       the partitions at 1%
+     - as run 4
+     - placement, the derivative's settings
+     - +70.3 placed, +19.4 on global routes
+     - not read
+     - +6.1 (ideal clock)
+     - 16 (estimate)
+     - not run
+     - not read
+   * - "grebe_auth_narrow to sign-off", first layout
+     - top 10,714 cells, RTL of 13948a5, the derivative's partition
+     - GDS, whole sign-off with --record: SIGNOFF PASS; flat skew failed, top
+       registers 21.7, 30.8 and 23.5 ps outside the partitions' window
+     - +29.5 (sign-off +44.7, flat +47.1)
+     - 0
+     - +4.0 (sign-off +4.9, flat +4.9)
+     - 149
+     - 0
+     - not read
+   * - "grebe_auth_narrow to sign-off", final layout with 45 clock leaves
+       delayed
+     - as the first layout, 739 hold buffers more
+     - GDS, whole sign-off with --record: SIGNOFF PASS (29 checks), 167.73 mW
+       in the window, IR 0.97% and 1.94%; flat skew fails at TT (22.8 ps)
+     - not read in the flow (sign-off +18.4, flat +18.9)
+     - 0
+     - +10.2 (sign-off +10.1, flat +8.3)
+     - 149
+     - 0
+     - 3,228.0 um2 of top cells (24.3%)
