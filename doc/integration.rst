@@ -1745,7 +1745,9 @@ Known limits and open items
 
 These limits and open items stand in release 1.3. Items that name
 release 1.1's or release 1.2's runs were found there and were not run
-again on release 1.3's layouts unless the item says so.
+again on release 1.3's layouts unless the item says so. They hold for
+the strip, which release 1.4 leaves as it is. The derivative's own open
+items are listed under Narrow-slot derivative.
 
 * Release 1.3's figures come from partition run 13 and top run 25. The
   clean clone of commit d2bfc5d rebuilt both DEFs equal to those runs and
@@ -2066,8 +2068,8 @@ The centre of the north edge is x = 462 um, and the three test and clock
 pins stand 1.8 to 2.0 um west of it. The west-edge pins meet the logic
 column, where the AHB-Lite slave and the crossing are placed. The slow
 view of the final top layout gives ``core_clk`` 2.59 fF (1.52 fF on the
-strip), ``fabric_clk`` 11.72 fF, ``scan_en`` 0.62 fF and ``test_mode``
-0.66 fF.
+strip's top run 23), ``fabric_clk`` 11.72 fF, ``scan_en`` 0.62 fF and
+``test_mode`` 0.66 fF.
 
 Clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2075,7 +2077,7 @@ Clocks and insertion delay
 The clocks, periods, uncertainties and modes are those of the strip's
 1.125 GHz grade (see Clocks). ``core_clk`` enters at the north centre and
 runs along the bus band to the partitions' pins, up to about 460 um apart,
-and to the top's registers, most of which stand in the west logic column.
+and to the top's registers, most of which stand in the west region.
 Sign-off gives the mean clock arrival at the registers on port paths,
 from which the port budgets count:
 
@@ -2452,9 +2454,10 @@ Open items of the derivative
 * The IR sum at 1.2 times and the hand-off ran on the first top layout
   only, as said above.
 * The clock check, the netlist simulations, the targets, the hold
-  classes, the gated flops and the power by unit ran on the first top
-  layout with the scripts of commit 20645f7 and passed. Only sign-off,
-  flat timing and flat skew ran on the final top layout.
+  classes, the gated flops and the power by unit ran on the partition's
+  layout and the first top layout with the scripts of commit 20645f7 and
+  passed. Only sign-off, flat timing and flat skew ran on the final top
+  layout.
 * The DRC deck ran on 205 of the top's 1,023 windows, one draw in each
   sign-off run, and on 36 of the partition's 180 windows in each of four
   draws, which may overlap.

@@ -380,7 +380,8 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - GDS, whole sign-off with --record at both grades: SIGNOFF PASS, 165.22 and 183.18 mW in the window
      - +25.8 at both grades (sign-off), flat +58.4 at 888 ps and +18.3 at 800 ps
      - 0
-     - +7.0 (sign-off), flat +2.0
+     - +7.0 (sign-off), flat +2.0 (+6.9 at 888 ps from the top's reference
+       register, since commit ae2d60b)
      - not read
      - 0
      - 2,714.8 um2 of top cells
