@@ -501,10 +501,10 @@ run records, and the sign-off runs are those of ``auth_port_narrow`` and
        ``grebe_auth_narrow``. The strip keeps its 6:1 target and its check.
      - sign-off ``goals`` of ``grebe_auth_narrow`` (103 um against 105,
        924 um against 960); ``make targets PRODUCT=narrow`` (``die_height``
-       and ``die_width`` pass); ``make targets-slot-bad`` on the first top
-       layout, where a copy 110 um tall trips ``die_height`` alone, one
-       970 um long ``die_width`` alone, one with ``scan_en`` 30 um off the
-       north centre ``pin_sides`` alone, and the strip's check on the
+       and ``die_width`` pass); ``make targets-slot-bad`` on the final
+       top, where a copy 110 um tall trips ``die_height`` alone, one
+       970 um long ``die_width`` alone, one with ``scan_en`` 30 um off
+       the north centre ``pin_sides`` alone, and the strip's check on the
        derivative ``aspect_ratio`` alone
    * - N-2
      - The draft's partition of 205 x 90 um gives about 9,150 um2 of rows,
@@ -564,7 +564,7 @@ was expected to raise the top's drop by about a quarter, to about 1.7% of
 its 2.1% share and about 2.3% of 3% for both levels at 1.2 times. The
 partition's M6 straps grow longer and fewer. Sign-off read 0.97% on VDD
 and 1.94% on VSS at the top and 0.301% and 0.187% in the partition, and
-``make ir-total PRODUCT=narrow`` on the first top layout gave 1.520% on
+``make ir-total PRODUCT=narrow`` on the final layouts gave 1.520% on
 VDD and 2.556% on VSS at 1.2 times against 3%. VDD came out below the
 estimate and VSS above it, because each partition's centre stands within
 9 um of a VDD column and midway between two VSS columns.

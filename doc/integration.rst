@@ -2255,9 +2255,8 @@ file unless ``PORT_CLOCK_SLOW`` names another, so when you time the
 derivative from the project's constraints, name
 ``build/auth_port_narrow/results/auth_port_slow.clock``. The derivative's
 hand-off SDC already carries the 666.8 ps bound. The scan shift
-simulation passed on the derivative's netlists on the first top layout,
-with all 12 chains of the partition (the longest 466 flops) and all 60 of
-the top.
+simulation passed on the netlists of both final layouts, with all 12
+chains of the partition (the longest 466 flops) and all 60 of the top.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -2367,14 +2366,13 @@ PRODUCT=narrow`` adds the two levels on each rail and scales the sum by
      - 1.480 points, 10.357 mV
    * - VSS
      - ``u_port0``
-     - 13.600 mV
+     - 13.602 mV
      - 1.309 mV
-     - 17.891 mV, 2.556%
-     - 0.444 points, 3.109 mV
+     - 17.893 mV, 2.556%
+     - 0.444 points, 3.107 mV
 
-The sum ran on the sign-off of ``auth_port_narrow`` and the first top
-layout's sign-off. The final layout's sign-off reads the same top drops
-(6.76 and 13.6 mV), and the sum was not run on it. Both rails pass the
+The sum ran on the sign-off runs of both final layouts. The first top
+layout gave the same figures within 0.002 mV. Both rails pass the
 requirement's 3%, but on VSS your grid and package may add at most
 3.1 mV at each of the block's VSS bumps at 1.2 times the block's virus
 current, against 8.8 mV on the strip.
@@ -2422,12 +2420,12 @@ strip's is. Keep the two products apart by folder.
      - ``auth_port.func.sdc``, ``auth_port.shift.sdc``
 
 There are no ``_1250`` constraints. The SDC files are written and read
-back as for the strip, with the same expected warnings. The hand-off was
-run on copies of the partition's layout and the first top layout, with
-the scripts of commit 20645f7. It wrote the 24 files, every SDC read back
-alone with only its expected warning, and ``make handoff-sdc-bad`` failed
-as it must. It was not run on the final top layout, whose clock tree
-and views differ from the first layout's.
+back as for the strip, with the same expected warnings. ``make handoff``
+wrote the 24 files from both final layouts, and every SDC read back alone
+with only its expected warning (specification, verification section). On
+copies of the partition's layout and the first top layout, ``make
+handoff-sdc-bad`` failed as it must. It was not run again on the final
+top layout.
 
 What the derivative does not offer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2437,9 +2435,8 @@ What the derivative does not offer
   stops with an error. Run it at 888 ps only.
 * The engineering change stage. There is no change configuration for
   the derivative, so a metal change on it needs one of its own and a new
-  sign-off. The spare cells are in place (39 groups of 18 cells in the
-  partition and 17 groups, 323 cells, at the top, in the first top
-  layout's targets check).
+  sign-off. The spare cells are in place, 39 groups of 18 cells in the
+  partition and 17 groups, 323 cells, at the top.
 
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2451,13 +2448,9 @@ Open items of the derivative
   delay on the global routes did not narrow the spread and was taken
   back, and the delay after routing brought the share from 30.8 to
   22.8 ps at TT.
-* The IR sum at 1.2 times and the hand-off ran on the first top layout
-  only, as said above.
-* The clock check, the netlist simulations, the targets, the hold
-  classes, the gated flops and the power by unit ran on the partition's
-  layout and the first top layout with the scripts of commit 20645f7 and
-  passed. Only sign-off, flat timing and flat skew ran on the final top
-  layout.
+* Every other own check of the derivative passed on both final layouts
+  (specification, verification section). The planted faults and the
+  outline cases were seen to fail as they must.
 * The DRC deck ran on 205 of the top's 1,023 windows, one draw in each
   sign-off run, and on 36 of the partition's 180 windows in each of four
   draws, which may overlap.
