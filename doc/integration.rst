@@ -2441,6 +2441,10 @@ What the derivative does not offer
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Every own check of the derivative but flat skew passed on both final
+layouts, and the planted faults and the outline cases failed as they
+must (specification, verification section). These items stay open:
+
 * The share of the top's registers outside the partitions' register
   window is 22.8 ps at TT against the specification's 20 ps (11.8 ps at
   SS and 16.2 ps at FF, core skew 45.9 ps at TT against 100 ps). It is
@@ -2448,9 +2452,6 @@ Open items of the derivative
   delay on the global routes did not narrow the spread and was taken
   back, and the delay after routing brought the share from 30.8 to
   22.8 ps at TT.
-* Every other own check of the derivative passed on both final layouts
-  (specification, verification section). The planted faults and the
-  outline cases were seen to fail as they must.
 * The DRC deck ran on 205 of the top's 1,023 windows, one draw in each
   sign-off run, and on 36 of the partition's 180 windows in each of four
   draws, which may overlap.
