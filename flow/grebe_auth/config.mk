@@ -172,6 +172,7 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_hold.tcl
 export ROUTE_HOLD_MARGIN     = 10
 export ROUTE_HOLD_BUFFER     = BUFx2_ASAP7_75t_L
 export CLOCK_LEAF_BALANCE    = 0
+export ROUTE_OPEN_EXTRACTION = 0
 
 # Final layout
 # The partitions' cells come from their own final GDS.

@@ -159,7 +159,7 @@ cts-grebe_auth: place-grebe_auth
 route-grebe_auth: cts-grebe_auth
 	@$(call top_step,5_1_grt,4_1_cts,$(TOP_DIR)/grt_repair.tcl)
 	@$(call top_timing,5_1_grt 5_1_grt global_routing,5_timing)
-	@$(call top_step,5_2_route,5_1_grt,$(TOP_DIR)/route_hold.tcl)
+	@$(call top_step,5_2_route,5_1_grt,$(TOP_DIR)/route_hold.tcl $(TOP_DIR)/clock_extract.tcl)
 	@$(call top_step,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc)
 
 # The final report writes the DEF and the parasitics, and the GDS merge

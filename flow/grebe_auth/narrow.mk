@@ -33,12 +33,17 @@ export PORT_ROWS_DENSITY = 1
 export CENTRE_PINS = core_clk scan_en test_mode
 
 # Routing
-# The top's registers spread over 45.9 ps at SS on the extracted wires
-# (flat skew), the band stages near the clock port earliest, against
-# 25 ps in the tree's estimate, which left them 21.7 ps outside the
-# partitions' window (share 20 ps). Leaves more than 10 ps ahead of the
-# median get a delay buffer after routing. A hold margin of 10 ps there
-# took 1,352 hold buffers, and 5 ps took 739 for the same final hold.
-export CLOCK_LEAF_BALANCE     = 10
+# The top's registers spread over 45.9 ps at SS on sign-off's extraction,
+# the band stages near the clock port earliest and the logic column at the
+# west end latest, against 25 ps in the tree's estimate. The router
+# session's own extraction put the west trunk up to 15.8 ps earlier than
+# sign-off's, so the routed wires are extracted by the open tool, which
+# gives sign-off's parasitics exactly. A leaf with a register more than
+# 30 ps (SS) or 24 ps (FF) ahead of the latest top register gets a delay
+# buffer, which stays within the latest at both corners. A hold margin of
+# 10 ps there took 1,352 hold buffers, and 5 ps took 739 for the same final
+# hold.
+export ROUTE_OPEN_EXTRACTION  = 1
+export CLOCK_LEAF_BALANCE     = 30 24
 export CLOCK_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_HOLD_MARGIN = 5

@@ -35,10 +35,22 @@ set margin $::env(ROUTE_HOLD_MARGIN)
 set block [ord::get_db_block]
 
 # Extract the routed wires and read them into every corner
-# The timer takes extracted parasitics only from a SPEF.
+# The timer takes extracted parasitics only from a SPEF. With
+# ROUTE_OPEN_EXTRACTION = 1 the open tool extracts a DEF of the session
+# (clock_extract.tcl), because the session's own extraction put the long
+# clock trunk of the narrow top up to 15.8 ps early at SS against
+# sign-off's, which the open tool's matches.
+set ::route_hold_dir [file dirname [file normalize [info script]]]
 proc read_routed_parasitics {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/route_hold.spef
+  if { $::env(ROUTE_OPEN_EXTRACTION) } {
+    write_def $::env(RESULTS_DIR)/route_hold.def
+    exec env EXTRACT_DEF=$::env(RESULTS_DIR)/route_hold.def EXTRACT_SPEF=$::env(RESULTS_DIR)/route_hold.spef \
+      openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::route_hold_dir/clock_extract.tcl \
+      >& $::env(LOG_DIR)/5_2_route_extract.log
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/route_hold.spef
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/route_hold.spef
   }
@@ -46,26 +58,31 @@ proc read_routed_parasitics {} {
 
 # Delay the earliest register leaves of the core clock
 # Along a long band the routed trunk reaches the registers near the clock
-# port well ahead of the rest, which the tree's estimate did not show. Each
-# leaf net whose top registers arrive more than CLOCK_LEAF_BALANCE ps
-# (0 turns this off) ahead of the median of all top registers on the
-# extracted wires gets one CLOCK_LEAF_BUFFER between it and those
-# registers. Hold into them is then repaired to CLOCK_LEAF_HOLD_MARGIN,
-# before the partition inputs below are timed on the new clocks.
-if { $::env(CLOCK_LEAF_BALANCE) > 0 } {
+# port well ahead of those at the far ends, which the tree's estimate did
+# not show. The latest top register sets the band: a leaf net with a
+# register more than CLOCK_LEAF_BALANCE ps (slow late, fast early; 0 turns
+# this off) ahead of the latest at either corner gets one CLOCK_LEAF_BUFFER
+# between it and its registers. Hold into them is then repaired to
+# CLOCK_LEAF_HOLD_MARGIN, before the partition inputs below are timed on
+# the new clocks.
+lassign $::env(CLOCK_LEAF_BALANCE) slow_band fast_band
+if { $slow_band > 0 } {
   read_routed_parasitics
-  set arrivals {}
   set leaves [dict create]
+  set slow_latest -1e9
+  set fast_latest -1e9
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock core_clk] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     if { [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals $arrival
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $arrival $inst]
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    set slow_latest [expr { max($slow_latest, $slow) }]
+    set fast_latest [expr { max($fast_latest, $fast) }]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $slow $fast $inst]
   }
-  set median [lindex [lsort -real $arrivals] [expr { [llength $arrivals] / 2 }]]
+  puts [format "Clock leaves: latest top register at %.1f ps (slow), %.1f ps (fast)" $slow_latest $fast_latest]
   global_route -start_incremental
   set placed {}
   foreach inst [$block getInsts] {
@@ -77,14 +94,15 @@ if { $::env(CLOCK_LEAF_BALANCE) > 0 } {
   set nets {}
   foreach name [dict keys $leaves] {
     set sinks [dict get $leaves $name]
-    set mean [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]) }]
-    if { $median - $mean <= $::env(CLOCK_LEAF_BALANCE) } {
+    set slow_lead [expr { $slow_latest - [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 1 }]] }]
+    set fast_lead [expr { $fast_latest - [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 2 }]] }]
+    if { $slow_lead <= $slow_band && $fast_lead <= $fast_band } {
       continue
     }
     set x 0.0
     set y 0.0
     foreach sink $sinks {
-      lassign [[lindex $sink 2] getLocation] sink_x sink_y
+      lassign [[lindex $sink 3] getLocation] sink_x sink_y
       set x [expr { $x + $sink_x / 1000.0 / [llength $sinks] }]
       set y [expr { $y + $sink_y / 1000.0 / [llength $sinks] }]
     }
@@ -92,8 +110,8 @@ if { $::env(CLOCK_LEAF_BALANCE) > 0 } {
     insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -load_pins $pins \
       -location [list $x $y] -buffer_name clock_leaf_delay -net_name clock_leaf_delay
     lappend nets [$block findNet $name] [sta::sta_to_db_net [[lindex $pins 0] net]]
-    puts [format "Clock leaves: %s with %d registers at %.1f ps, %.1f ps ahead of the median, delayed" \
-      $name [llength $sinks] $mean [expr { $median - $mean }]]
+    puts [format "Clock leaves: %s with %d registers, %.1f ps (slow) and %.1f ps (fast) ahead of the latest, delayed" \
+      $name [llength $sinks] $slow_lead $fast_lead]
   }
   detailed_placement
   foreach inst $placed {
@@ -106,7 +124,7 @@ if { $::env(CLOCK_LEAF_BALANCE) > 0 } {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  puts "Clock leaves: [expr { [llength $nets] / 2 }] of [dict size $leaves] leaves delayed, median [format %.1f $median] ps"
+  puts "Clock leaves: [expr { [llength $nets] / 2 }] of [dict size $leaves] leaves delayed"
 
   # Repair hold into the delayed registers on the routed wires
   # Only the new buffers may move, and their nets are routed again.
