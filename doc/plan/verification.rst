@@ -1054,7 +1054,14 @@ buffers and the gated flops passed, in 10 min. ``make signoff-checks``
 then ran in that clone on release 1.3's sign-off runs and passed at both
 grades with release 1.3's figures: flat setup +58.4 ps (+18.3 ps at
 800 ps) at SS, flat hold +2.0 ps at FF, core skew 41.0, 41.9 and 38.1 ps,
-and the IR sum 1.874% and 1.747% (2.080% and 1.937% at 800 ps). Since
+and the IR sum 1.874% and 1.747% (2.080% and 1.937% at 800 ps). A clean clone of commit dba16e9 then ran ``make signoff`` for both
+products side by side, again on two cores with the sign-off command left
+out. It rebuilt the strip's DEFs equal to runs 13 and 25 and the
+derivative's equal to its signed-off layouts (MD5
+eabba1e61e49a7ae28122574669c839c and 0775244ed52e3a971b8c0d723aa65ba1),
+and the clock checks, netlist simulations and targets of both products
+passed, in 15 min 21 s. The checks of each grade failed there, as they
+must without sign-off runs. Since
 commit ae2d60b the flat sessions count the port budgets from the top's
 reference register, and the strip's flat hold at FF reads +6.9 ps, with
 setup and skew unchanged. The whole of ``make signoff`` with the sign-off
