@@ -234,6 +234,12 @@ SS, setup +145.7 ps and hold +16.2 ps at TT, setup +205.0 ps and hold
 (``g_west[3]`` stage 0 at x = 674 um, 515 ps in the flow's extraction),
 so a finer delay per leaf, by the size of its buffer, is the next step.
 
+The run record "grebe_auth_narrow clock skew" found that the step had
+timed on the router session's extraction, which put the west trunk up to
+15.8 ps early against sign-off's. It replaces this layout with one that
+meets every share (6.7, 12.6 and 14.2 ps at SS, TT and FF) and signs off
+with setup +40.7 ps and hold +10.0 ps.
+
 What failed or was not checked
 ------------------------------
 

@@ -76,16 +76,16 @@ grebe_auth_1250,timed_endpoints,20361
 grebe_auth_1250,wire_length_um,244418
 grebe_auth_narrow,bench_port_gbps,72.07
 grebe_auth_narrow,bench_verdict_cycles,20
-grebe_auth_narrow,cell_area_um2,3228.01
+grebe_auth_narrow,cell_area_um2,3208.94
 grebe_auth_narrow,core_area_um2,94187.1
 grebe_auth_narrow,die_area_um2,95172
 grebe_auth_narrow,excepted_endpoints,14188
 grebe_auth_narrow,exceptions,18
-grebe_auth_narrow,hold_slack_ns,0.010112
+grebe_auth_narrow,hold_slack_ns,0.010004
 grebe_auth_narrow,max_delays_ns,1.5548
 grebe_auth_narrow,period_ns,0.888
-grebe_auth_narrow,power_mw,167.727
-grebe_auth_narrow,setup_slack_ns,0.018396
+grebe_auth_narrow,power_mw,167.706
+grebe_auth_narrow,setup_slack_ns,0.040662
 grebe_auth_narrow,synth_cells,10714
 grebe_auth_narrow,timed_endpoints,20361
-grebe_auth_narrow,wire_length_um,339092
+grebe_auth_narrow,wire_length_um,338717

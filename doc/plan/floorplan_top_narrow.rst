@@ -296,15 +296,28 @@ the flow's final timing, and 8.2 and 4.9 ps apart in flat timing on
 sign-off's parasitics.
 
 Along the 840 um band the routed trunk reaches the band stages near the
-clock port well ahead of the registers in the west region, which the
-tree's estimate does not show. After detailed routing,
-``route_hold.tcl`` therefore times the top's registers on the extracted
-wires and puts one ``BUFx4`` (``CLOCK_LEAF_BUFFER``) ahead of each leaf
-net whose registers arrive more than 10 ps (``CLOCK_LEAF_BALANCE``)
-ahead of the median, then repairs hold into them to 5 ps
-(``CLOCK_LEAF_HOLD_MARGIN``) before the partition inputs are checked.
-The strip leaves the step off. In the derivative it delays 45 of 168
-leaves and adds 739 hold buffers.
+clock port well ahead of the registers at the far ends, which the tree's
+estimate does not show. The latest top registers are gated leaves in the
+logic column, such as the statistics arbiter's queue entries, about
+440 um from the clock entry. After detailed routing, ``route_hold.tcl``
+therefore times the top's registers on the routed wires and puts one
+``BUFx4`` (``CLOCK_LEAF_BUFFER``) ahead of each leaf net with a register
+more than 30 ps at SS or 24 ps at FF (``CLOCK_LEAF_BALANCE``) ahead of
+the latest top register. A buffer adds 25 to 47 ps at SS by the leaf's
+load, so a delayed leaf stays within the latest register. Hold into the
+delayed registers is then repaired to 5 ps (``CLOCK_LEAF_HOLD_MARGIN``)
+before the partition inputs are checked. The strip leaves the step off.
+In the derivative it delays 38 of 168 leaves and adds 423 hold buffers.
+
+You must time this step on sign-off's parasitics. The router's own
+extraction put the west trunk up to 15.8 ps earlier at SS, so that it
+delayed west leaves that were not early and left the early leaves near
+the clock entry alone. With ``ROUTE_OPEN_EXTRACTION`` = 1 the open tool
+extracts the routed wires in ``clock_extract.tcl``, which gives
+sign-off's SPEF exactly (run record "grebe_auth_narrow clock skew").
+
+The shares of the core clock's skew on the derivative's sign-off
+parasitics (``make flat-skew PRODUCT=narrow``) are:
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +327,9 @@ leaves and adds 739 hold buffers.
      - TT (ps)
      - FF (ps)
    * - memories ahead (30 ps)
-     - 20.8
-     - 2.4
-     - 4.3
+     - 25.9
+     - 11.2
+     - 5.3
    * - registers inside a partition (25 ps)
      - 23.3
      - 19.7
@@ -326,18 +339,18 @@ leaves and adds 739 hold buffers.
      - 1.3
      - 4.9
    * - top registers outside the partitions' window (20 ps)
-     - 11.8
-     - 22.8
-     - 16.2
+     - 6.7
+     - 12.6
+     - 14.2
    * - all core clock pins (100 ps)
      - 64.2
-     - 45.9
-     - 43.0
+     - 44.4
+     - 42.0
 
-The share of the top's registers outside the partitions' window misses
-at TT. The top's registers spread over 43.4 ps there, against 19.7 ps
-inside a partition, so the share can fall no lower than 23.7 ps until
-the top's spread shrinks (run record "grebe_auth_narrow to sign-off").
+Every share is met. The top's registers spread over 38.3, 33.2 and
+32.9 ps. The late end at TT and FF is the logic column's undelayed
+leaves, about 440 um along the trunk, so a faster path to that column
+would give the most further margin.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
