@@ -74,6 +74,12 @@ its load, so a leaf that far ahead stays within the latest after it. The
 strip keeps both settings off (0), and ``make final-grebe_auth`` still
 gives run 25's DEF (MD5 dfe35ba7d80992336c61b0697116791c).
 
+``clock_extract.tcl`` stops when the platform's RC file gives no via
+resistance, since an extraction without it is no longer sign-off's. On a
+copy of that file without its ``-via`` lines it exited 1 with ``No via
+resistance in .../setRC.tcl`` and wrote no SPEF, and ``route_hold.tcl``
+fails its stage whenever the open tool exits with an error.
+
 The flow's step reported::
 
    Clock leaves: latest top register at 519.0 ps (slow), 290.4 ps (fast)
@@ -111,7 +117,9 @@ corner on its parasitics::
 ``make flat-timing PRODUCT=narrow FLAT_CPUS=4-5`` passed both modes at
 every corner (func: setup +41.2 ps at SS, hold +8.9 ps at FF), and
 ``make ir-total PRODUCT=narrow`` passed with 1.520% on VDD and 2.556% on
-VSS at 1.2 times the power, against 3%, as before.
+VSS at 1.2 times the power, against 3%, as before. ``make
+abstract-grebe_auth_narrow`` wrote the top's views of the new layout
+again.
 
 .. list-table::
    :header-rows: 1
