@@ -70,7 +70,7 @@ its reference instead of the median, since that register is the end
 that no delay can move: a leaf gets one ``BUFx4`` when one of its
 registers is more than 30 ps (slow) or 24 ps (fast) ahead of the latest
 (``CLOCK_LEAF_BALANCE = 30 24``). A buffer adds 25 to 47 ps at SS by
-its load, so a leaf that far ahead stays within the latest after it. The
+its load, so a leaf that far ahead lands near the latest after it. The
 strip keeps both settings off (0), and ``make final-grebe_auth`` still
 gives run 25's DEF (MD5 dfe35ba7d80992336c61b0697116791c).
 

@@ -304,7 +304,8 @@ therefore times the top's registers on the routed wires and puts one
 ``BUFx4`` (``CLOCK_LEAF_BUFFER``) ahead of each leaf net with a register
 more than 30 ps at SS or 24 ps at FF (``CLOCK_LEAF_BALANCE``) ahead of
 the latest top register. A buffer adds 25 to 47 ps at SS by the leaf's
-load, so a delayed leaf stays within the latest register. Hold into the
+load, so a delayed leaf lands near the latest register, and one band
+stage ends 8.5 ps after it at SS. Hold into the
 delayed registers is then repaired to 5 ps (``CLOCK_LEAF_HOLD_MARGIN``)
 before the partition inputs are checked. The strip leaves the step off.
 In the derivative it delays 38 of 168 leaves and adds 423 hold buffers.
