@@ -802,6 +802,18 @@ of 14 ps. The margin is the measured correlation plus the top's flat loss:
      - 11 ps
      -
 
+The second term came from the project's flat check, which then counted
+the top's port budgets from the register nearest the mean arrival of every
+register of the hierarchy. The partitions' registers arrive 10 to 22 ps
+before the top's at FF, so that reference was earlier than sign-off's. On
+runs 13 and 25 the whole gap at the top's worst flat hold was traced to it
+(run record "Flat hold at FF on release 1.3"), and since commit ae2d60b
+the flat check takes the top's own reference register, as sign-off does.
+Runs 12 and 24 were not traced again. Release 1.4 keeps the margin at
+11 ps, because the strip's partition flow must rebuild run 13 unchanged.
+The term is to be measured again with the corrected check at the next
+change of the partition's flow.
+
 ``make hold-classes`` counts the hold buffers of a routed layout by the
 endpoint behind each one:
 
@@ -1186,6 +1198,75 @@ signed-off layouts of both levels read 0.301% (VDD) and 0.187% (VSS) in
 the partition and 0.97% and 1.94% at the top. The top's VSS drop is the
 larger, because each partition's centre stands within 9 um of a VDD bump
 column and midway between two VSS columns.
+
+Top clock leaves
+~~~~~~~~~~~~~~~~
+
+The top's tree reaches registers from the band near the clock entry to
+the logic column 440 um west of it, and on the extracted wires the top's
+own registers spread 43.4 ps at SS and TT. They then stood 22.8 ps outside
+the partitions' register window at TT, over the skew budget's 20 ps share
+for the top's registers. The top therefore delays its earliest leaves
+after routing (``route_hold.tcl``): a leaf whose registers arrive more
+than 30 ps (SS) or 24 ps (FF) ahead of the latest top register gets one
+``BUFx4`` ahead of them, and hold is repaired into the delayed leaves at
+5 ps. The step times on an extraction of the routed DEF that gives
+sign-off's parasitics, because the router's own extraction put the west
+trunk up to 15.8 ps early at SS and so picked leaves that were not early.
+It delays 38 of the 168 leaves, and the top's registers then spread 38.3,
+33.2 and 32.9 ps at SS, TT and FF (run record "grebe_auth_narrow clock
+skew"). The strip's flow leaves the step off.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative rests on partition layout ``auth_port_narrow`` (DEF MD5
+beginning eabba1e6) and top layout ``grebe_auth_narrow`` (82e2f797), each
+signed off by a whole run with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - outlines
+     - partition 198.072 x 89.1 um, top 924 x 103 um in the 960 x 105 um
+       slot
+     - sign-off ``goals`` of both configurations
+   * - partition start utilization
+     - 51.96%
+     - ``make targets PRODUCT=narrow``
+   * - partition, sign-off setup at SS and hold at FF
+     - +57.3 ps, +7.0 ps
+     - sign-off of ``auth_port_narrow``
+   * - top, sign-off setup at SS and hold at FF
+     - +40.7 ps, +10.0 ps
+     - sign-off of ``grebe_auth_narrow``
+   * - flat timing, setup at SS and hold at FF
+     - +41.2 ps, +8.9 ps
+     - ``make flat-timing PRODUCT=narrow``
+   * - top registers outside the partitions' window at SS, TT and FF
+       (share 20 ps)
+     - 6.7, 12.6 and 14.2 ps
+     - ``make flat-skew PRODUCT=narrow``
+   * - static IR drop, partition (share 0.4%)
+     - 0.301% VDD, 0.187% VSS
+     - sign-off ``ir`` of ``auth_port_narrow``
+   * - static IR drop, top (share 2.1%)
+     - 0.97% VDD, 1.94% VSS
+     - sign-off ``ir`` of ``grebe_auth_narrow``
+   * - both levels at 1.2 times (limit 3%)
+     - 1.520% VDD, 2.556% VSS
+     - ``make ir-total PRODUCT=narrow``
+   * - power in the traffic window, partition and one copy
+     - 34.98 mW and 167.71 mW (strip 34.57 and 165.22 mW)
+     - sign-off ``power`` of both configurations
+
+The derivative draws 2.5 mW (1.5%) more than the strip at 888 ps. Each
+partition's wires are 13% longer (287,290 um against 253,464 um), because
+every wire between channel 2 and a lane crosses two macro backs, and the
+top's wires run along a band 840 um long instead of 655 um.
 
 What the derivative does not offer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -474,6 +474,22 @@ partition was also timed alone with BUFx6f on ``core_clk`` to compare its
 latency with the ``.clock`` files. Every session ran on two pinned
 threads, outside the repository, and no file under ``build`` was written.
 
+The flat check
+--------------
+
+Commit ae2d60b changed the flat check as this trace suggests. The top
+session writes the reference register of each clock that the top's
+constraints take with ``at_mean_arrival``, and the flat session of the
+same mode and corner reads its constraints with those registers in place
+of the mean. On runs 13 and 25 at 888 ps and FF, ``make flat-timing`` then
+reads::
+
+   func  FF    hold  at top     flat      6.9 ps, top alone      7.1 ps (  -0.1), top sign-off      7.0 ps (  -0.1)
+   func  FF    setup at top     flat    261.2 ps, top alone    255.5 ps (  +5.7), top sign-off    243.6 ps ( +17.6)
+
+``make flat-bad`` shows the flat session failing on a reference register
+that the flat design lacks and on a missing reference file.
+
 What was not checked
 --------------------
 

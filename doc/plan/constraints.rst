@@ -84,7 +84,10 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 buffers and its short wires.
 
 Port delays count from the mean clock arrival at the level's own
-registers. Each file sources the sign-off command's SDC procedures
+registers. At the top these are the top's leaf registers outside the
+hardened partitions, the ones that sign-off of the top times, and the
+project's flat check takes the same reference register from a session of
+the top alone. Each file sources the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) after the clocks, the case analysis and the
 loads, and takes ``at_mean_arrival`` of each clock. Before the clock tree
 this gives the clock alone. After the tree you must source the file again
