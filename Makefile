@@ -78,6 +78,11 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench
 CI_FUNCTION_TOP := lock,design,bench,coverage,mutants
 
+# The derivative runs the same design files and bench at 888 ps as the
+# strip's 1.125 GHz configurations, so CI reads its configurations and
+# limits without running the bench a third time.
+CI_FUNCTION_NARROW := lock,design
+
 test: test-function test-flow test-early
 	@echo "test: all CI checks passed"
 
@@ -86,6 +91,8 @@ test-function:
 	$(SIGNOFF) run signoff/grebe_auth_1250.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-grebe_auth_1250 -j $(THREADS)
 	$(SIGNOFF) run signoff/auth_port.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-auth_port -j $(THREADS)
 	$(SIGNOFF) run signoff/auth_port_1250.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-auth_port_1250 -j $(THREADS)
+	$(SIGNOFF) run signoff/auth_port_narrow.toml --only $(CI_FUNCTION_NARROW) --out $(SIGNOFF_OUT)/ci-auth_port_narrow -j $(THREADS)
+	$(SIGNOFF) run signoff/grebe_auth_narrow.toml --only $(CI_FUNCTION_NARROW) --out $(SIGNOFF_OUT)/ci-grebe_auth_narrow -j $(THREADS)
 
 test-flow:
 	$(MAKE) synth-auth_port
@@ -112,6 +119,7 @@ CI_TOP_NETLIST := $(BUILD)/synth/grebe_auth/synth.v
 # The top's constraints bound the scan_en route with the partition's memory
 # clock latency, read from the clock latency file of the views in use.
 CI_PORT_CLOCK := PORT_CLOCK_SLOW=$(abspath $(BUILD))/auth_port/ci/results/auth_port_slow.clock
+CI_PORT_NARROW_PLACED := $(BUILD)/auth_port_narrow/ci/results/3_3_place_gp.def
 
 test-early:
 	$(MAKE) synth-grebe_auth
@@ -122,6 +130,7 @@ test-early:
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth-early
 	$(CI_PORT_CLOCK) $(SIGNOFF) run signoff/grebe_auth_1250.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth_1250-early
+	$(SIGNOFF) run signoff/auth_port_narrow.toml --early $(CI_PORT_NARROW_PLACED) --out $(SIGNOFF_OUT)/ci-auth_port_narrow-early
 
 # Sign-off of both products from the committed files
 # Synthesis runs first, since both products read its netlists. Each product
