@@ -1867,16 +1867,21 @@ figures below. The figures come from these layouts:
      - SIGNOFF PASS, 28 checks
      - "auth_port_narrow sign-off"
    * - ``grebe_auth_narrow``
-     - ``0775244ed52e3a971b8c0d723aa65ba1``
+     - ``82e2f797ac29fc815cfcd9b1f5534fc7``
      - SIGNOFF PASS, 29 checks
-     - "grebe_auth_narrow to sign-off"
+     - "grebe_auth_narrow clock skew"
 
-The top was signed off twice. Its first layout (DEF MD5
+The top was signed off three times. Its first layout (DEF MD5
 ``74609054a359c89eb76e445e823a05f2``) passed sign-off, but the flat check
 found the top's registers up to 30.8 ps outside the partitions' register
-window. The final layout delays 45 of the top's 168 clock leaves after
-routing and passed sign-off again. A figure below that comes from the
-first layout says so.
+window. The second (DEF MD5 ``0775244ed52e3a971b8c0d723aa65ba1``) delayed
+45 of the top's 168 clock leaves after routing and passed sign-off again,
+still 22.8 ps outside at TT against the 20 ps share (run record
+"grebe_auth_narrow to sign-off"). The final layout times the leaf delay
+on the open tool's extraction of the routed wires and against the latest
+top register. It delays 38 leaves, keeps every skew share and passed
+sign-off a third time (run record "grebe_auth_narrow clock skew"). A
+figure below that comes from an earlier layout says so.
 
 You build the derivative with the make targets that end in ``_narrow``
 (for example ``make final-grebe_auth_narrow``). They run the strip's
@@ -2092,9 +2097,9 @@ from which the port budgets count:
      - strip, release 1.3, SS, TT, FF (ps)
    * - ``core_clk``
      - ``grebe_auth_narrow``
-     - 469.2
-     - 363.9
-     - 303.5
+     - 468.1
+     - 363.1
+     - 302.9
      - 452.4, 343.8, 280.6 (top run 25)
    * - ``fabric_clk``
      - ``grebe_auth_narrow``
@@ -2111,8 +2116,9 @@ from which the port budgets count:
 
 The ``.clock`` files of the final views count every sink of the level,
 with a ``BUFx6f_ASAP7_75t_L`` at the clock pin, as described under
-Hand-off views. Their late latency, mean with the earliest and latest
-sink:
+Hand-off views. The top's files were written again by ``make
+abstract-grebe_auth_narrow`` after the final layout was built. Their late
+latency, mean with the earliest and latest sink:
 
 .. list-table::
    :header-rows: 1
@@ -2126,14 +2132,14 @@ sink:
    * - ``core_clk``, registers
      - ``grebe_auth_narrow``
      - 2,609
-     - 493.0 (478.8 to 511.7)
-     - 381.2 (359.1 to 394.2)
-     - 317.6 (291.1 to 330.3)
+     - 491.8 (472.0 to 511.7)
+     - 380.3 (363.1 to 394.2)
+     - 316.9 (295.2 to 330.0)
    * - ``core_clk``, statistics banks
      - ``grebe_auth_narrow``
      - 4
      - 453.6 (449.7 to 458.1)
-     - 354.6 (350.4 to 359.3)
+     - 354.6 (350.3 to 359.3)
      - 298.1 (293.8 to 302.9)
    * - ``core_clk``, partition clock pins
      - ``grebe_auth_narrow``
@@ -2160,8 +2166,8 @@ sink:
      - 164.7 (159.1 to 173.5)
      - 128.7 (124.3 to 134.7)
 
-The flat check (``make flat-timing flat-skew PRODUCT=narrow`` on the
-sign-off parasitics of the final layouts) splits the core skew into the
+The flat check (``make flat-skew PRODUCT=narrow`` on the sign-off
+parasitics of the final layouts) splits the core skew into the
 specification's shares:
 
 .. list-table::
@@ -2174,9 +2180,9 @@ specification's shares:
      - FF (ps)
    * - memories ahead of the earliest register
      - 30
-     - 20.8
-     - 2.4
-     - 4.3
+     - 25.9
+     - 11.2
+     - 5.3
    * - registers inside a partition
      - 25
      - 23.3
@@ -2189,27 +2195,32 @@ specification's shares:
      - 4.9
    * - top's registers outside the partitions' window
      - 20
-     - 11.8
-     - 22.8, over
-     - 16.2
+     - 6.7
+     - 12.6
+     - 14.2
    * - core skew, total
      - 100
      - 64.2
-     - 45.9
-     - 43.0
+     - 44.4
+     - 42.0
 
-The total stays within the requirements' 100 ps at every corner, but the
-share of the top's registers misses at TT (see Open items of the
-derivative). On the final layout the top's own registers spread over
-43.4 ps at TT, while a partition's registers span 19.7 ps.
+Every share and the total stay within their budgets at every corner. The
+top's own registers spread over 38.3, 33.2 and 32.9 ps at SS, TT and FF,
+while a partition's registers span 23.3, 19.7 and 17.7 ps. The latest top
+register at TT and FF is an undelayed stage of ``g_west[0]``'s event
+band in the logic column, 9.3 ps after the partitions' latest at TT and
+14.2 ps after at FF, so FF keeps the least room, 5.8 ps under its share.
+At SS a delayed band stage ends 1.1 ps after the partitions' window. On
+the second layout the top's share was 11.8, 22.8 and 16.2 ps, over at
+TT.
 
 Port timing and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets, drivers and loads are the strip's (see Port timing),
 counted from the mean arrival above. At SS an input must therefore reach
-its pin no later than 469.2 + 355 = 824.2 ps after the edge reaches the
-``core_clk`` pin, and at FF no earlier than 303.5 ps after it. The
+its pin no later than 468.1 + 355 = 823.1 ps after the edge reaches the
+``core_clk`` pin, and at FF no earlier than 302.9 ps after it. The
 sign-off of ``grebe_auth_narrow`` on the final layout gives:
 
 .. list-table::
@@ -2219,31 +2230,33 @@ sign-off of ``grebe_auth_narrow`` on the final layout gives:
      - worst slack
      - path
    * - input setup, SS
-     - +18.4 ps
+     - +40.7 ps
      - ``rx3_valid`` into ``u_port3``
    * - output setup, SS
-     - +97.8 ps
+     - +96.9 ps
      - a ``g_west[1]`` event band register to ``scan_out[55]``
    * - input hold, SS
-     - +21.2 ps
+     - +19.9 ps
      - ``mask0_data[98]`` into ``u_port0``
    * - hold, FF
-     - +10.1 ps
-     - a register pair of the ``u_stats_arbiter`` queue, scan input
+     - +10.0 ps
+     - a register pair of the ``g_west[1]`` event band, scan input
    * - ``scan_en`` bound to the partitions, SS
      - +79.5 ps against 666.8 ps
      - ``scan_en`` to ``u_port3/scan_en``
    * - registers on port paths, off the mean at SS
-     - 16.8 ps (limit 44.4)
+     - 18.0 ps (limit 44.4)
      -
 
-The worst setup path of the whole top is the ingress input ``rx3_valid``.
-The delayed clock leaves moved the mean arrival of the top's registers
-later, and the input budget counts from it, so the first layout's worst
-setup of +44.7 ps fell to +18.4 ps. Count on no more than the 355 ps of
-the budget. Flat timing through the hierarchy on the final layouts found
-no failing endpoint in either mode, with setup +18.9 ps at SS and hold
-+8.3 ps at FF.
+The worst setup path of the whole top is the ingress input ``rx3_valid``,
+since the input budget counts from the mean clock arrival of the top's
+registers, which the delayed leaves move later. On the second layout the
+path carried a second hold buffer from the repair after the leaf delay
+and kept +18.4 ps. On the final layout it carries one, and the slack is
++40.7 ps. Count on no more than the 355 ps of the budget. Flat timing
+through the hierarchy on the final layouts (``make flat-timing
+PRODUCT=narrow``) found no failing endpoint in either mode, with setup
++41.2 ps at SS and hold +8.9 ps at FF.
 
 ``scan_en`` keeps the strip's rules (see Scan). Change it only while both
 clocks have been stopped for at least 888 ps. Inside the block, the feed
@@ -2292,19 +2305,19 @@ against the strip's layouts of release 1.3 at 888 ps:
      - 2,785
    * - one copy
      - 165.22 mW
-     - 167.73 mW
+     - 167.71 mW
    * - one copy less its four partitions
      - 26.94 mW
-     - 27.81 mW
+     - 27.79 mW
    * - top's own switching power
      - 1.83 mW
-     - 2.41 mW
+     - 2.40 mW
    * - top's wire length
      - 244,418 um
-     - 339,092 um
+     - 338,717 um
    * - top's hold buffers from repair
      - 1,944
-     - 3,045
+     - 2,729
 
 The derivative's partition figures come from the sign-off of
 ``auth_port_narrow``, and its copy figures from that of
@@ -2313,10 +2326,14 @@ the rise is in the wires and their buffers. In the partition every wire
 between the middle channel and a lane crosses two macro backs on M6,
 which adds 13% of wire and 0.40 mW of switching power, although the
 partition has 428 fewer hold buffers. At the top the bus band is 840 um
-long instead of 655 um, and the longer wires along it, with 1,101 more
-hold buffers (739 of them for the delayed clock leaves), add 0.87 mW.
-In all, one copy draws 2.51 mW (1.5%) more than the strip. At 0.7 V,
-167.73 mW is 240 mA a rail, or 13.3 mA on average for each of the 18
+long instead of 655 um. Its longer wires raise the top's switching power
+by 0.57 mW, and with 785 more hold buffers (423 of them for the delayed
+clock leaves) the copy less its partitions draws 0.85 mW more. The power units of
+the final top (``make power-units PRODUCT=narrow POWER_LEVEL=grebe_auth``)
+put 0.16 mW in all 2,729 hold buffers and 1.21 mW in the clock tree's
+buffers. In all, one copy draws 2.49 mW (1.5%) more than the strip. The
+second layout, with 316 more hold buffers, drew 167.73 mW. At 0.7 V,
+167.71 mW is 240 mA a rail, or 13.3 mA on average for each of the 18
 bumps of a rail.
 
 Sign-off measured the static drop of each level at the virus power in
@@ -2366,16 +2383,17 @@ PRODUCT=narrow`` adds the two levels on each rail and scales the sum by
      - 1.480 points, 10.357 mV
    * - VSS
      - ``u_port0``
-     - 13.602 mV
+     - 13.601 mV
      - 1.309 mV
-     - 17.893 mV, 2.556%
-     - 0.444 points, 3.107 mV
+     - 17.892 mV, 2.556%
+     - 0.444 points, 3.108 mV
 
-The sum ran on the sign-off runs of both final layouts. The first top
-layout gave the same figures within 0.002 mV. Both rails pass the
-requirement's 3%, but on VSS your grid and package may add at most
-3.1 mV at each of the block's VSS bumps at 1.2 times the block's virus
-current, against 8.8 mV on the strip.
+The sum ran on the sign-off runs of both final layouts. The second top
+layout gave 17.893 mV on VSS and the same VDD figures, and the first
+gave the second's within 0.002 mV. Both rails pass the requirement's 3%,
+but on VSS your grid and package may add at most 3.1 mV at each of the
+block's VSS bumps at 1.2 times the block's virus current, against 8.8 mV
+on the strip.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -2421,11 +2439,17 @@ strip's is. Keep the two products apart by folder.
 
 There are no ``_1250`` constraints. The SDC files are written and read
 back as for the strip, with the same expected warnings. ``make handoff``
-wrote the 24 files from both final layouts, and every SDC read back alone
-with only its expected warning (specification, verification section). On
-copies of the partition's layout and the first top layout, ``make
-handoff-sdc-bad`` failed as it must. It was not run again on the final
-top layout.
+wrote the 24 files from the final partition layout and the second top
+layout, and every SDC read back alone with only its expected warning
+(specification, verification section). It has not been run on the final
+top layout. ``make abstract-grebe_auth_narrow`` wrote that layout's LEF,
+Liberty and ``.clock`` views in ``build/grebe_auth_narrow/results``, but
+the top's files in ``build/handoff/grebe_auth_narrow``, its SDC files
+among them, are still the second layout's. Run ``make handoff
+PRODUCTS=narrow`` before you take the derivative's views. On copies of
+the partition's layout and the first top layout, ``make
+handoff-sdc-bad`` failed as it must. It was not run again on a later top
+layout.
 
 What the derivative does not offer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2441,17 +2465,21 @@ What the derivative does not offer
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every own check of the derivative but flat skew passed on both final
-layouts, and the planted faults and the outline cases failed as they
-must (specification, verification section). These items stay open:
+Every own check of the derivative that was run on the final layouts
+passed, flat skew included. The outline cases and the planted faults of
+the top's checks failed as they must on the final top, and the other
+planted faults on earlier layouts (specification, verification
+section). Sign-off's pending list holds no row for the derivative. The
+skew share that had missed on the second top layout (22.8 ps at TT
+against 20 ps) reads 12.6 ps on the final one (run record
+"grebe_auth_narrow clock skew"). These items stay open:
 
-* The share of the top's registers outside the partitions' register
-  window is 22.8 ps at TT against the specification's 20 ps (11.8 ps at
-  SS and 16.2 ps at FF, core skew 45.9 ps at TT against 100 ps). It is
-  listed as pending for sign-off (``flat_skew_narrow``). A clock leaf
-  delay on the global routes did not narrow the spread and was taken
-  back, and the delay after routing brought the share from 30.8 to
-  22.8 ps at TT.
+* The hand-off of the final top layout has not been written (see
+  Hand-off views).
+* The skew share of the top's registers keeps 5.8 ps of room at FF
+  (14.2 ps against 20 ps). The leaf delay is one ``BUFx4`` however
+  early a leaf is, and the west column's gated leaves, which set the late
+  end at TT and FF, were not made faster.
 * The DRC deck ran on 205 of the top's 1,023 windows, one draw in each
   sign-off run, and on 36 of the partition's 180 windows in each of four
   draws, which may overlap.
