@@ -478,7 +478,9 @@ derivative's locked limits carry each fix, and no requirement of the
 released strip was eased. The runs below are those of the derivative's
 run records, and the sign-off runs are those of ``auth_port_narrow`` and
 ``grebe_auth_narrow``, which both ended in SIGNOFF PASS with
-``--record``.
+``--record``. The top's figures are those of its final layout (DEF MD5
+82e2f797ac29fc815cfcd9b1f5534fc7, run record "grebe_auth_narrow clock
+skew") unless a case names another.
 
 .. list-table::
    :header-rows: 1
@@ -537,10 +539,10 @@ run records, and the sign-off runs are those of ``auth_port_narrow`` and
      - trial placement and global route of ``grebe_auth_narrow`` (run
        record "grebe_auth_narrow trial placement"): overflow 4,651 tracks
        with the band at 30% (run 2), 23 with the band at 10% (run 4) and
-       16 with the derivative's settings (run 8); the final layout's
-       global route 149 tracks over the adjusted capacity, all on edges
-       with free tracks, and no router marker (run record
-       "grebe_auth_narrow to sign-off")
+       16 with the derivative's settings (run 8); the global route of
+       the second and the final layout 149 tracks over the adjusted
+       capacity, all on edges with free tracks, and no router marker
+       (run records "grebe_auth_narrow to sign-off" and the runs table)
    * - N-4
      - The ``scan_en`` route to ``u_port3`` from the west edge grows by
        about 125 um, some 70 ps, and turns release 1.3's +25.8 ps into
@@ -555,7 +557,7 @@ run records, and the sign-off runs are those of ``auth_port_narrow`` and
        route to ``u_port3`` +79.5 ps against 666.8 ps (the worst) and to
        ``u_port0`` +102.0 ps; ``make flat-timing PRODUCT=narrow`` on the
        final layouts, no failing endpoint in either mode at SS, TT and FF
-       (setup +18.9 ps at SS, hold +8.3 ps at FF)
+       (setup +41.2 ps at SS, hold +8.9 ps at FF)
 
 The review also corrected the plan's reasoning on IR drop. The top's
 peak comes from M8 carrying current sideways to bump columns of one rail,
@@ -574,7 +576,13 @@ about 103 um for the top), the band's tracks and its longer hops at
 888 ps, the ingress fan-out of 60 to 70 um against the partition's
 +109 ps, the pin pitches on both long edges, the skew shares over the
 longer trunk, and the verdict latency, memory hold, layers and channels,
-which the outline does not change. Of these, the skew shares did not
-hold in the end. The flat check on the final layouts puts the top's
+which the outline does not change. Of these, the skew shares held only
+after a third top layout. On the second the flat check put the top's
 registers 22.8 ps outside the partitions' window at TT against a 20 ps
-share, which is listed as pending for sign-off.
+share, because the leaf delay had timed on the router session's
+extraction, which ran up to 15.8 ps early on the west trunk. With the
+delay timed on the open tool's extraction against the latest top
+register, ``make flat-skew PRODUCT=narrow`` on the final layouts reads
+6.7, 12.6 and 14.2 ps at SS, TT and FF, core skew 64.2, 44.4 and 42.0 ps
+against 100 ps (run record "grebe_auth_narrow clock skew"). Sign-off's
+pending list holds no row for the derivative.
