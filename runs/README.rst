@@ -503,7 +503,7 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 149
      - 0
      - not read
-   * - "grebe_auth_narrow to sign-off", final layout with 45 clock leaves
+   * - "grebe_auth_narrow to sign-off", second layout with 45 clock leaves
        delayed
      - as the first layout, 739 hold buffers more
      - GDS, whole sign-off with --record: SIGNOFF PASS (29 checks), 167.73 mW
@@ -514,3 +514,17 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 149
      - 0
      - 3,228.0 um2 of top cells (24.3%)
+   * - "grebe_auth_narrow clock skew", final layout, 38 of 168 leaves
+       delayed against the latest top register on the open tool's
+       extraction
+     - as the first layout, 423 hold buffers more
+     - GDS (DEF MD5 82e2f797ac29fc815cfcd9b1f5534fc7), whole sign-off with
+       --record: SIGNOFF PASS (29 checks), 167.71 mW
+       in the window, IR 0.97% and 1.94%; flat skew passes, top registers
+       6.7, 12.6 and 14.2 ps outside the partitions' window
+     - +29.5 (sign-off +40.7, flat +41.2)
+     - 0
+     - +9.7 (sign-off +10.0, flat +8.9)
+     - 149
+     - 0
+     - 3,208.9 um2 of top cells (24.1%)
