@@ -1067,11 +1067,16 @@ reference register, and the strip's flat hold at FF reads +6.9 ps, with
 setup and skew unchanged. The whole of ``make signoff`` with the sign-off
 command was not run.
 
-The own checks ran on the derivative's signed-off layouts (partition DEF
-MD5 eabba1e61e49a7ae28122574669c839c, top DEF MD5
-0775244ed52e3a971b8c0d723aa65ba1 with the delayed clock leaves, sign-off
-runs ``auth_port_narrow`` and ``grebe_auth_narrow`` with SIGNOFF PASS)
-with the scripts of commit fd5059d:
+The own checks ran on the derivative's final signed-off layouts
+(partition DEF MD5 eabba1e61e49a7ae28122574669c839c, top DEF MD5
+82e2f797ac29fc815cfcd9b1f5534fc7 with the leaf delay of run record
+"grebe_auth_narrow clock skew", sign-off runs ``auth_port_narrow`` and
+``grebe_auth_narrow`` with SIGNOFF PASS). The top's checks, the targets
+of both levels and the flat checks ran on two cores with the check
+scripts of commit c1578d9. The partition's clock check, scan shift and
+power units were not run again, because its layout and sign-off run are
+unchanged, and their results below come from the scripts of commit
+fd5059d:
 
 .. list-table::
    :header-rows: 1
@@ -1086,26 +1091,28 @@ with the scripts of commit fd5059d:
    * - scan shift, four-state reset
      - pass
      - 12 chains of the partition (longest 466 flops), 60 at the top,
-       the six memories held off in every shift cycle
+       the six memories held off in every shift cycle; on the final top
+       ``make scan-sim-grebe_auth xsim-grebe_auth PRODUCT=narrow``
    * - targets of the partition
      - pass
      - start utilization 51.96%, SLVT 3.38% of its cells, 39 spare
        groups, 702 cells, 1.92%
    * - targets of the top
      - pass
-     - die 924 x 103 um, channels 4.68 um, SLVT 5.01% of the
+     - die 924 x 103 um, channels 4.68 um, SLVT 4.98% of the
        hierarchy, ``core_clk``, ``scan_en`` and ``test_mode`` 1.8 to
-       2.0 um west of the centre, 17 spare groups, 323 cells, 1.23%
+       2.0 um west of the centre, 17 spare groups, 323 cells, 1.24%
    * - flat timing
      - pass
-     - setup +18.9 ps at SS, hold +8.3 ps at FF
+     - setup +41.2 ps at SS, hold +8.9 ps at FF
    * - flat skew
-     - FAIL at TT
-     - core 64.2, 45.9 and 43.0 ps at SS, TT and FF against 100 ps, but
-       the top's registers outside the partitions' window 11.8, 22.8 and
-       16.2 ps against their share of 20 ps (21.7, 30.8 and 23.5 ps on
-       the first signed-off top, DEF MD5
-       74609054a359c89eb76e445e823a05f2)
+     - pass
+     - core 64.2, 44.4 and 42.0 ps at SS, TT and FF against 100 ps, the
+       top's registers outside the partitions' window 6.7, 12.6 and
+       14.2 ps against their share of 20 ps (11.8, 22.8 and 16.2 ps on
+       the second signed-off top, DEF MD5
+       0775244ed52e3a971b8c0d723aa65ba1, and 21.7, 30.8 and 23.5 ps on
+       the first, DEF MD5 74609054a359c89eb76e445e823a05f2)
    * - IR sum at 1.2 times
      - pass
      - VDD 1.520% and VSS 2.556% at ``u_port0`` against 3%; at 1.0 times
@@ -1113,23 +1120,31 @@ with the scripts of commit fd5059d:
        0.187% against 0.4%
    * - power by unit, hold buffers, gated flops
      - pass
-     - 34.98 mW a partition and 167.73 mW a copy in the traffic window;
-       2,785 hold buffers in the partition and 3,045 at the top; 3,712
-       of 5,584 and 2,470 of 3,013 flops behind a clock gate
+     - 34.98 mW a partition and 167.71 mW a copy in the traffic window;
+       2,785 hold buffers in the partition and 2,729 at the top (1,815 on
+       scan-chain hops, 544 at partition inputs); 3,712 of 5,584 and
+       2,470 of 3,013 flops behind a clock gate
 
 Every check above was also seen to fail on the derivative: the planted
 faults, the outline cases, ``flat-bad``, ``ir-total-bad``,
 ``power-units-bad``, ``hold-classes-bad`` and ``gated-flops-bad`` each
 failed as it must, and before the layouts existed every check stopped on
-its missing input. Every other check gave the same result on the first
-signed-off top. The IR sum first stopped on the top's current file,
+its missing input. On the final top, ``make targets-slot-bad``,
+``flat-bad`` and ``ir-total-bad`` and the top's ``power-units-bad``,
+``hold-classes-bad`` and ``gated-flops-bad`` with ``PRODUCT=narrow`` were
+run again and failed as they must. The other planted faults of ``make
+targets-bad PRODUCT=narrow`` were run on the earlier layouts only. Every
+check but flat skew gave the same result on the first two signed-off
+tops. The IR sum first stopped on the top's current file,
 whose solver fed the straps of ``u_port3`` 0.312 um from their middles,
 and now takes a feed node within 1 um of the middle on the strap's own
 line. The hand-off wrote the 24 views of both levels to
 ``build/handoff/auth_port_narrow`` and ``build/handoff/grebe_auth_narrow``
 and read back each SDC with only its expected warning; the top's
 ``scan_en`` bound there is 666.8 ps. ``make handoff PRODUCTS=narrow`` in a
-clean clone did the same in 51 s.
+clean clone did the same in 51 s. The views in ``build/handoff`` were
+written from the second top layout, and the hand-off was not written
+again from the final one.
 
 CI also builds the derivative's partition through global placement and
 runs the flow check and the floorplan check on it (``make
