@@ -4,41 +4,72 @@ Grebe-AUTH checks the GCM tag and the 128-frame anti-replay window of
 FC-SP-2 ESP frames for four ports of a 64GFC director ASIC. One block,
 `grebe_auth`, holds four hardened port partitions (`auth_port`) and a
 shared top with an AHB-Lite register slave, a subkey install engine and
-four statistics banks. It is built in ASAP7 with 28 SRAMs, in two speed
-grades on the same layouts: a 1.125 GHz core clock (888 ps) and a
-1.25 GHz core clock (800 ps).
+four statistics banks. It is built in ASAP7 with 28 SRAMs, as two
+products from one RTL and one pair of netlists: the strip, 744 x 124 um,
+in two speed grades on the same layouts (1.125 GHz, 888 ps, and 1.25 GHz,
+800 ps), and the narrow-slot derivative, 924 x 103 um, at 1.125 GHz.
 
 <img src="doc/img/auth_port_final.png" alt="auth_port, routed" width="360">
 
-*The partition `auth_port` after routing (158.9 x 110.7 um): the six SRAM
-columns along the north edge, the GHASH lanes in the channels between
-them, ingress and egress logic below.*
+*The strip's partition `auth_port` after routing (158.9 x 110.7 um): the
+six SRAM columns along the north edge, the GHASH lanes in the channels
+between them, ingress and egress logic below. The derivative's partition
+(198.1 x 89.1 um) is in `doc/img/auth_port_narrow_final.png`.*
 
 ## Status
 
-Release 1.3. It lowers the block's power at the virus workload by 27% at
-both grades, on the same outline, pins, partitions, memories and four
-lanes, with the same limits and testbench. Each partition memory's clock
-now runs only in cycles with an access. The RTL is that of commit 13948a5,
-and the layouts are partition run 13 and top run 25, built by the flows
-of the release commit, d2bfc5d. All four configurations gave SIGNOFF PASS
-in whole sign-off runs recorded in `runs/signoff.csv`, and every own check
-passed at both grades. `signoff/pending` is empty.
-`make signoff` on a clean clone of the release commit rebuilt both levels
-with DEFs equal byte for byte to runs 13 and 25 and gave SIGNOFF PASS in
-all four configurations and every own check at both grades, in 2 h 10 min
-on a loaded machine.
-`signoff run --release` passed in all four configurations, and the five
-DRC draws of each level passed (run record "Release 1.3"). Releases 1.2,
-1.1 and 1.0 still rebuild from their commits, 5db823d, 76fa2f2 and
-3695c02, with every DEF equal to its record. Commits after d2bfc5d change only
-documents, run records and pictures.
+Release 1.4 adds the narrow-slot derivative for a second director ASIC,
+whose slot is at most 105 um tall and 960 um long. No 6:1 strip fits it,
+so the derivative has outlines, floorplans, power grids, clock trees and
+top test pins of its own, while it keeps the function, the RTL of commit
+13948a5, the synthesized netlists, the memories, the four lanes, the
+clocks, the port budgets and every limit of the requirements but the
+outline (specification, "Narrow-slot derivative"). The strip is release
+1.3's and rebuilds unchanged. Both products are built by the flows of the
+release commit, 0bac8c2, the derivative by the strip's own scripts
+with a settings file of its own (`narrow.mk`) for each level.
+
+All six configurations (`auth_port`, `auth_port_1250`, `grebe_auth`,
+`grebe_auth_1250`, `auth_port_narrow`, `grebe_auth_narrow`) gave SIGNOFF
+PASS in whole sign-off runs recorded in `runs/signoff.csv`, and every own
+check passed on the derivative's layouts. `signoff/pending` is empty.
 
 Power is sign-off's figure at TT, counted in the traffic phase of the
 bench's workload run, where all four ports stream minimum frames while
 the install engine and the statistics banks work (specification, "Power
-recovery"). Release 1.2's layouts, measured again in that window, are the
-baseline.
+recovery").
+
+### Narrow-slot derivative, 1.125 GHz
+
+| target | specification | result | run |
+|---|---|---|---|
+| outline | at most 105 um tall and 960 um long | 924 x 103 um, 18 bump columns | sign-off `goals`, `grebe_auth_narrow` |
+| partition start utilization | 52% of placeable rows | 51.96% (198.072 x 89.1 um) | `make targets PRODUCT=narrow` |
+| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +57.3 ps, hold +7.0 ps | sign-off, `auth_port_narrow` |
+| core clock, top | as above, fabric 2.0 ns | setup +40.7 ps, hold +10.0 ps | sign-off, `grebe_auth_narrow` |
+| `scan_en` route to the partitions | 888 ps less the partition's memory latency (666.8 ps bound) | +79.5 ps to `u_port3` | sign-off, `grebe_auth_narrow` |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +41.2 ps at SS, hold +8.9 ps at FF | `make flat-timing PRODUCT=narrow` |
+| skew, core domain | at most 100 ps | 64.2 ps at SS, 44.4 at TT, 42.0 at FF | `make flat-skew PRODUCT=narrow` |
+| skew shares at SS, TT, FF | top registers outside the partitions' window 20 ps, and the other shares | 6.7, 12.6, 14.2 ps; every share met | the same |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.520% (VDD), 2.556% (VSS) | `make ir-total PRODUCT=narrow` |
+| static IR drop, partition share | 0.4% | 0.301% (VDD), 0.187% (VSS) | sign-off `ir`, `auth_port_narrow` |
+| static IR drop, top share | 2.1% | 0.97% (VDD), 1.94% (VSS) | sign-off `ir`, `grebe_auth_narrow` |
+| power in the virus window | | 167.71 mW a copy (strip 165.22 mW), partition 34.98 mW (34.57 mW) | sign-off `power` |
+| SLVT share | at most 35% over the hierarchy | 4.98% | `make targets PRODUCT=narrow` |
+| spare cells | 1% to 2%, fixed, whole groups | 1.92% (partition), 1.24% (top) | `make targets PRODUCT=narrow` |
+| hold buffers | | 2,785 (partition), 2,729 (top, 423 of them from the clock leaf balance) | `make hold-classes PRODUCT=narrow` |
+| DRC, LVS | no error beyond a stock block's | pass at both levels, 0 router violations | sign-off `drc`, `lvs` |
+
+The derivative draws 2.5 mW (1.5%) more than the strip: each partition's
+wires are 13% longer, since every wire between its centre channel and a
+lane crosses two macro backs on M6, and the top's band is 840 um long
+instead of 655 um, with more hold buffers.
+
+### Strip, both grades
+
+The strip's layouts are those of release 1.3. The table gives release
+1.3's sign-off figures, which the layouts of release 1.4 repeat byte for
+byte, and the own checks of release 1.4.
 
 | target | specification | 1.125 GHz grade (888 ps) | 1.25 GHz grade (800 ps) | run |
 |---|---|---|---|---|
@@ -46,18 +77,15 @@ baseline.
 | power of a partition in the window | | 34.57 mW, against 49.86 mW | 38.35 mW, against 55.33 mW | sign-off `power`, runs 13 and 12 |
 | core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +109.0 ps, hold +7.5 ps | setup +21.0 ps, hold +7.5 ps | sign-off, partition run 13 |
 | core clock, top | as above, fabric 2.0 ns | setup +25.8 ps, hold +7.0 ps | setup +25.8 ps, hold +7.0 ps | sign-off, top run 25 |
-| worst top path on `core_clk` | as above | +116.4 ps | +28.4 ps | sign-off, run 25 |
 | `scan_en`, resets, crossings | 888 ps bound in both grades | `scan_en` route to the partitions +25.8 ps | the same | sign-off, run 25 |
 | memory clock gates | enable setup at SS | +251.1 ps or more | +163.1 ps or more | sign-off, run 13 |
-| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +58.4 ps at SS, hold +2.0 ps at FF | setup +18.3 ps at SS, hold +2.0 ps at FF | `make flat-timing`, runs 13 and 25 |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +58.4 ps at SS, hold +6.9 ps at FF | setup +18.3 ps at SS (hold at FF +2.0 ps with the check of release 1.3) | `make flat-timing`, runs 13 and 25 |
 | skew, core domain | at most 100 ps through the hierarchy | 41.0 ps at SS, 41.9 at TT, 38.1 at FF | the same layout | `make flat-skew`, runs 13 and 25 |
-| skew shares at SS (specification's budget) | memories 30, partition 25, partition pins 20, top registers 20 ps | 5.2, 16.3, 11.8, 7.7 ps (TT and FF within their shares too) | the same layout | `make flat-skew`, runs 13 and 25 |
+| skew shares at SS | memories 30, partition 25, partition pins 20, top registers 20 ps | 5.2, 16.3, 11.8, 7.7 ps (TT and FF within their shares too) | the same layout | `make flat-skew`, runs 13 and 25 |
 | hash rate per port | at least 51.2 Gb/s | 72.07 Gb/s | 80 Gb/s | bench `test=workload` |
 | verdict latency | at most 28 cycles | 27 cycles (24.0 ns), worst of all runs | 27 cycles (21.6 ns; limit 22.4 ns) | bench, every run |
 | SLVT share | at most 35% of the instances over the hierarchy | 5.47% | the same layout | `make targets` |
-| partition instances | about 25,000 planned | 29,790 synthesized, of which 522 spares placed | the same | sign-off `size`, run 13 |
-| top instances | about 14,000 planned | 10,714 synthesized, 361 spares placed | the same | sign-off `size`, run 25 |
-| spare cells | 1% to 2% of the placed instances, fixed | 1.41% (partition, 29 groups), 1.78% (top, 19 groups), every group fixed and whole | the same | run record "Power recovery" |
+| spare cells | 1% to 2% of the placed instances, fixed | 1.41% (partition, 29 groups), 1.78% (top, 19 groups), every group fixed and whole | the same | `make targets` |
 | die area | the outlines at RTL freeze | 17,587 um2, 92,256 um2 | the same | sign-off `goals` |
 | partition start utilization | 52% of placeable rows | 52.14% | the same | `make targets` |
 | strip, channels, layers | 6:1; at most 12 um; M6 and M7, M8 and M9 power only | 744 x 124 um (6.00:1); 4.33 um; as specified | the same | `make targets`, sign-off `routing` |
@@ -69,70 +97,58 @@ baseline.
 
 Power and IR figures rest on the specification's memory power and on
 typical-only memory views, so they are estimates, as are all timing
-figures of paths through the memories. The saving is the memories' clock
-energy at their measured enable duty.
+figures of paths through the memories.
 
-What changed since release 1.2:
+What changed since release 1.3:
 
-- Sign-off counts power in the traffic window of the workload run in
-  every configuration, so power and IR drop read the virus and not the
-  idle installs and drain around it.
-- Each partition memory's clock passes through a clock gate in its
-  wrapper, enabled by the macro's own access enable and never by
-  `scan_en`. The statistics banks at the top keep a free clock, since the
-  virus accesses them on every cycle. The flow makes each memory gate an
-  ICGx5 SLVT cell, fixed beside its macro's clock pin, and sets the memory
-  clock arrival by slack at the gate's output.
-- The partition's hold is repaired to 11 ps, the measured correlation
-  between the flow and sign-off plus what flat timing loses at the top,
-  instead of a fixed 14 ps: 3,213 hold buffers against 3,725.
-- The partition flow moves cells whose paths keep slack to a higher
-  threshold voltage, keeping 16 ps of setup at 800 ps on the flow's
-  estimate.
-- `signoff/grebe_auth_eco_1250.toml` lets an engineering change be signed
-  off at the 1.25 GHz grade as well.
-- New reports: `make power-units` (power by unit and kind, each memory's
-  enable duty, leakage at SS by threshold class), `make hold-classes`
-  (hold buffers by endpoint class) and `make gated-flops` (flops behind a
-  clock gate: 66.5% in the partition, 82.0% at the top).
-
-Closed since release 1.2:
-
-- Synthesis keeps the 1.125 GHz constraints for the one netlist of both
-  grades. A trial synthesis at 800 ps gave 180 more cells, 369 more SLVT
-  cells and 25 uW more leakage at SS a partition, while the flow closes
-  800 ps from the 888 ps netlist at both levels (specification, "One
-  layout for both grades").
-- The flat tool's top-alone figure that differed from sign-off's by 57 ps
-  at `rx2_ready` on a trial layout was traced: the two timers take an
-  output budget's reference register at its early and at its late
-  arrival (run record "Flat timing against sign-off at an output port").
-- Leakage at 100 C is stated per threshold class from the SS views: 0.27
-  mW of cells and 0.77 mW of memories a partition (run record "Power
-  recovery").
-
-Release 1.2 has one miss, found by the window: at 800 ps the top's VDD
-drop in the traffic phase is 2.139%, over its 2.1% share (1.805% over the
-whole run). Release 1.3 brings it to 1.492%.
+- The derivative: `flow/auth_port/narrow.mk` and `flow/grebe_auth/narrow.mk`
+  set its outlines, macro columns, channel split, pins, grid pitches and
+  placement densities, and the strip's scripts read each such setting
+  with a value in `config.mk` that reproduces the strip. The partition's
+  memories stand on its south edge with no rows under them, in pairs
+  `u_power[0]` and `u_power[1]`, `u_window` and `u_seqcnt`, `u_power[2]`
+  and `u_power[3]`. The top has a 22 um logic column at its west edge,
+  and `core_clk`, `scan_en` and `test_mode` enter at the centre of its
+  north edge, with a `scan_en` feed both ways. After routing, the top
+  delays its earliest clock leaves, timed on an extraction that gives
+  sign-off's parasitics, so that its registers stay within their share of
+  the skew budget.
+- `PRODUCT=narrow` points every own check, `make signoff` and `make
+  handoff` at the derivative. `make signoff` builds and signs off both
+  products side by side, six configurations in all.
+- The own layout targets hold the derivative to its slot (height and
+  length), and both products to their pin plans and spare groups. The
+  strip keeps its 6:1 check.
+- The flat timing check counts the top's port budgets from the top's own
+  reference register, as sign-off does. The mean over every register of
+  the hierarchy had taken in the partitions' earlier registers, so the
+  strip's flat hold at FF read +2.0 ps where the same path keeps +19.0 ps
+  (run record "Flat hold at FF on release 1.3"). It now reads +6.9 ps.
+- CI also runs the derivative's partition through global placement with
+  its floorplan check, its early check, and the lock and design checks of
+  both derivative configurations.
 
 Open items, none of them a miss of a limit:
 
-- Flat hold at FF is +2.0 ps, at an endpoint of the top (+7.1 ps on the
-  top alone); release 1.2 read +5.3 ps. That path was not traced.
-- Four fifths of the partition's hold buffers still sit on scan-chain hops
-  and at ports, and the memory inputs take 513 (287 in release 1.2). An
-  order of the chains by clock leaf and a memory lead that keeps the
-  inputs' hold were not tried. The top's flow is unchanged.
-- A Vt recovery that also took the cells on a failing path's nets back
-  (partition run 14) lowered the SLVT share from 4.8% to 2.7%, but slowed
-  the partition's `scan_en` tree, and the top built on it missed its
-  `scan_en` route by 28 ps. It was taken back; a recovery that leaves the
-  `scan_en` tree and the ports alone was not tried.
+- The derivative's VSS drop leaves 0.444 points of the 3% to the chip at
+  1.2 times (the strip 1.253), because each partition's centre stands
+  near a VDD bump column and midway between two VSS columns. A die about
+  25 um longer with the partitions moved east would balance the rails;
+  it was not tried.
+- The derivative top's own registers still spread 33 to 38 ps, against
+  about 20 ps in the partitions; its FF share keeps 5.8 ps of room. One
+  delay buffer size serves every delayed leaf.
+- The derivative top's early check is not in CI, because its
+  configuration reads the partition's final clock latency file.
+- The hold margin's term for flat loss at the top (5.7 ps, runs 12 and
+  24) came from the flat check's old reference register; runs 12 and 24
+  were not traced again, and the margin stays at 11 ps so that the strip
+  rebuilds unchanged.
+- Four fifths of the strip partition's hold buffers sit on scan-chain
+  hops and at ports. An order of the chains by clock leaf was not tried.
 - The partition clock pins are chosen on the placement estimate after the
   tree, and sign-off's extraction moves each pin by up to about 10 ps.
-- The top's analysis draws each partition's power at one node, between two
-  bump columns of the rail; the VDD figure at `u_port0` is the worst and
-  partly this modelling.
+- The top's IR analysis draws each partition's power at one node.
 - The late reset edge is modelled in the bench as a one-edge delay of the
   synchronizer's first retiming flop; a flop that stays metastable past
   one edge, and a late edge of the core reset, are not simulated.
@@ -141,6 +157,8 @@ Open items, none of them a miss of a limit:
   the verification section gives each with its reason.
 - The sign-off DRC deck checks a fifth of each die's windows per draw, and
   its reports do not name the windows.
+- The derivative offers neither the 1.25 GHz grade nor the engineering
+  change stage's configurations.
 
 ## Departures from the requirements
 
@@ -193,13 +211,14 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | the twelve testbench runs in Verilator (`BENCH_PERIOD_NS=0.8` for the 1.25 GHz grade) |
 | `make model` | the Murphi models of the replay protocol |
 | `make synth`, `make equiv` | synthesis of both levels and their equivalence with the RTL |
-| `make final-auth_port`, `make final-grebe_auth` | each level to GDS, the top on the partition's views |
+| `make final-auth_port`, `make final-grebe_auth` | each level of the strip to GDS, the top on the partition's views |
+| `make final-auth_port_narrow`, `make final-grebe_auth_narrow` | the same for the narrow-slot derivative, in `build/auth_port_narrow` and `build/grebe_auth_narrow` (every `*-auth_port` and `*-grebe_auth` flow target has a `_narrow` twin) |
 | `make eco-grebe_auth`, `make eco-check` | an engineering change on the routed top, to GDS in `build/grebe_auth_eco`; the stage's own check on a scratch copy |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command in all four configurations, then the own checks at both grades |
-| `make signoff-checks` | the own checks alone: clock check, netlist simulations, layout targets, and at each grade flat timing and skew, IR maps and the IR drop of both levels against the requirement (`GRADE=1125` or `1250` runs one grade's) |
+| `make signoff` | both products from a clean checkout to GDS side by side, the sign-off command in all six configurations, then the own checks of each product (the strip's at both grades) |
+| `make signoff-checks` | the own checks alone: clock check, netlist simulations, layout targets, hold buffers, gated flops, and at each grade flat timing and skew, IR maps, the IR drop of both levels against the requirement and power by unit (`GRADE=1125` or `1250` runs one grade's, `PRODUCT=narrow` the derivative's) |
 | `make power-units`, `make hold-classes`, `make gated-flops` | power of a sign-off run by unit and kind with each memory's enable duty and the leakage at SS, the hold buffers by endpoint class, and the flops behind a clock gate (`POWER_LEVEL=auth_port` or `grebe_auth`, `GRADE=1125` or `1250`) |
 | `make unit-sram-gate` | the unit bench of the gated memory wrappers (`unit-sram-gate-bad` shows it failing on a subset enable) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, clock latency files, netlist, parasitics and an SDC of each mode and grade, written by the timer with every reference resolved, of both levels in `build/handoff`, with a `SHA256SUMS` list; the integration notes describe them |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, clock latency files, netlist, parasitics and an SDC of each mode and grade, written by the timer with every reference resolved, of both levels of both products in `build/handoff`, with a `SHA256SUMS` list; the integration notes describe them |
 
 ## Test
 
