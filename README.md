@@ -227,11 +227,18 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
 This is what CI runs: the lock, design, bench, coverage and mutant checks
 of the top, the lock, design and bench checks of the partition (tested
 where it stands, as `dut.u_port0`) and of both levels at the 1.25 GHz
-grade, the partition's flow through global placement with its spare cells
-and its floorplan and scan check, the equivalence of that netlist with the
-RTL, and the early constraint check of each level at both grades. On a
-clean clone of commit 9d5cd2d with an empty HOME it took 1,173 s, on a
-machine that was also running the release's sign-off.
+grade, the lock and design checks of the derivative's two configurations
+(their bench is the strip's at 888 ps), the partition's flow through
+global placement with its spare cells and its floorplan and scan check,
+the equivalence of that netlist with the RTL, the derivative's partition
+through global placement with its floorplan check, and the early
+constraint check of each level at both grades and of the derivative's
+partition. The derivative top's early check is not in CI, because its
+configuration reads the partition's final clock latency file. On a clean
+clone of commit 466803c with only PATH in the environment it passed in
+2,113 s, on a machine that was also running the release's sign-off of
+both products, its release runs and its layout rebuilds (about 50 runnable
+jobs on 15 cores at the peak).
 
 ## Engineering changes
 
