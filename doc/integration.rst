@@ -2439,15 +2439,10 @@ strip's is. Keep the two products apart by folder.
 
 There are no ``_1250`` constraints. The SDC files are written and read
 back as for the strip, with the same expected warnings. ``make handoff``
-wrote the 24 files from the final partition layout and the second top
-layout, and every SDC read back alone with only its expected warning
-(specification, verification section). It has not been run on the final
-top layout. ``make abstract-grebe_auth_narrow`` wrote that layout's LEF,
-Liberty and ``.clock`` views in ``build/grebe_auth_narrow/results``, but
-the top's files in ``build/handoff/grebe_auth_narrow``, its SDC files
-among them, are still the second layout's. Run ``make handoff
-PRODUCTS=narrow`` before you take the derivative's views. On copies of
-the partition's layout and the first top layout, ``make
+in the clean clone of the release commit wrote the 24 files of the
+derivative from its final layouts, beside the strip's 28, and every SDC
+read back alone with only its expected warning (run record "Release
+1.4"). On copies of the partition's layout and the first top layout, ``make
 handoff-sdc-bad`` failed as it must. It was not run again on a later top
 layout.
 
@@ -2474,8 +2469,6 @@ skew share that had missed on the second top layout (22.8 ps at TT
 against 20 ps) reads 12.6 ps on the final one (run record
 "grebe_auth_narrow clock skew"). These items stay open:
 
-* The hand-off of the final top layout has not been written (see
-  Hand-off views).
 * The skew share of the top's registers keeps 5.8 ps of room at FF
   (14.2 ps against 20 ps). The leaf delay is one ``BUFx4`` however
   early a leaf is, and the west column's gated leaves, which set the late

@@ -528,3 +528,16 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 149
      - 0
      - 3,208.9 um2 of top cells (24.1%)
+   * - "Release 1.4", ``make signoff`` on a clean clone of 0bac8c2
+     - as partition run 13 and top run 25, and the derivative's final
+       layouts
+     - GDS of both levels of both products, SIGNOFF PASS in all six
+       configurations, every own check of both products
+     - +109.0 and +21.0 partition, +25.8 top (strip, 888 and 800 ps);
+       +57.3 partition, +40.7 top (derivative)
+     - 0
+     - +7.5 partition, +7.0 top (strip); +7.0 partition, +10.0 top
+       (derivative)
+     - not read
+     - 0, 0
+     - DEFs equal to runs 13 and 25 and to the derivative's records

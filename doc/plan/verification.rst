@@ -1142,9 +1142,10 @@ line. The hand-off wrote the 24 views of both levels to
 ``build/handoff/auth_port_narrow`` and ``build/handoff/grebe_auth_narrow``
 and read back each SDC with only its expected warning; the top's
 ``scan_en`` bound there is 666.8 ps. ``make handoff PRODUCTS=narrow`` in a
-clean clone did the same in 51 s. The views in ``build/handoff`` were
-written from the second top layout, and the hand-off was not written
-again from the final one.
+clean clone did the same in 51 s. Those views were written from the
+second top layout. The release's ``make handoff`` in the clean clone of
+the release commit wrote them again from the final layouts of both
+products (run record "Release 1.4").
 
 CI also builds the derivative's partition through global placement and
 runs the flow check and the floorplan check on it (``make

@@ -79,7 +79,7 @@ byte, and the own checks of release 1.4.
 | core clock, top | as above, fabric 2.0 ns | setup +25.8 ps, hold +7.0 ps | setup +25.8 ps, hold +7.0 ps | sign-off, top run 25 |
 | `scan_en`, resets, crossings | 888 ps bound in both grades | `scan_en` route to the partitions +25.8 ps | the same | sign-off, run 25 |
 | memory clock gates | enable setup at SS | +251.1 ps or more | +163.1 ps or more | sign-off, run 13 |
-| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +58.4 ps at SS, hold +6.9 ps at FF | setup +18.3 ps at SS (hold at FF +2.0 ps with the check of release 1.3) | `make flat-timing`, runs 13 and 25 |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +58.4 ps at SS, hold +6.9 ps at FF | setup +23.5 ps at SS, hold +6.9 ps at FF | `make flat-timing` in the clean-clone run, runs 13 and 25 |
 | skew, core domain | at most 100 ps through the hierarchy | 41.0 ps at SS, 41.9 at TT, 38.1 at FF | the same layout | `make flat-skew`, runs 13 and 25 |
 | skew shares at SS | memories 30, partition 25, partition pins 20, top registers 20 ps | 5.2, 16.3, 11.8, 7.7 ps (TT and FF within their shares too) | the same layout | `make flat-skew`, runs 13 and 25 |
 | hash rate per port | at least 51.2 Gb/s | 72.07 Gb/s | 80 Gb/s | bench `test=workload` |
