@@ -94,10 +94,13 @@ the partitions' reports.
    SIGNOFF PASS auth_port_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS grebe_auth: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS grebe_auth_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS grebe_auth_narrow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``lock`` passed in each, since the working tree has the locked limits
-beside it. The release run of ``grebe_auth_narrow`` had not ended when
-this record was written.
+beside it. The first release run of ``grebe_auth_narrow`` was stopped by
+the kernel for want of memory while the clean clone's sign-off, the other
+release runs and four DRC draws ran beside it, and the run above is its
+second, made once the machine was quieter.
 
 DRC draws
 ---------
@@ -115,10 +118,11 @@ strip's ten draws of release 1.3 stand, since its layouts are unchanged.
    * - ``auth_port_narrow``
      - passed, 36 of 180 windows
      - seeds 2, 3 and 4 passed on the signed-off layout (run record
-       "auth_port_narrow sign-off"), seed 5 passed
+       "auth_port_narrow sign-off"), seed 5 passed, 36 windows each
    * - ``grebe_auth_narrow``
-     - not ended when this record was written
-     - seeds 2 to 5 not ended when this record was written
+     - passed, 205 of 1,023 windows
+     - seeds 2 to 5 passed, 205 of 1,023 windows each, in 18 rules that
+       stock blocks break too (385,969 to 392,206 markers, not judged)
 
 No draw found a marker beyond the rules that stock blocks break too,
 which sign-off does not judge. The draws may overlap, and their union was

@@ -33,6 +33,16 @@ All six configurations (`auth_port`, `auth_port_1250`, `grebe_auth`,
 `grebe_auth_1250`, `auth_port_narrow`, `grebe_auth_narrow`) gave SIGNOFF
 PASS in whole sign-off runs recorded in `runs/signoff.csv`, and every own
 check passed on the derivative's layouts. `signoff/pending` is empty.
+`make signoff` on a clean clone of the release commit rebuilt both
+products with all four DEFs equal byte for byte to their records and gave
+SIGNOFF PASS in all six configurations and every own check of both
+products, in 1 h 48 min on a loaded machine. `signoff run --release`
+passed in all six configurations, the five DRC draws of each derivative
+level passed, and `make handoff` wrote the views of both products (run
+record "Release 1.4"). Releases 1.3, 1.2, 1.1 and 1.0 still rebuild from
+their commits, d2bfc5d, 5db823d, 76fa2f2 and 3695c02, with every DEF
+equal to its record. Commits after 0bac8c2 change only documents, run
+records, the tools' guide and CI's list of checks.
 
 Power is sign-off's figure at TT, counted in the traffic phase of the
 bench's workload run, where all four ports stream minimum frames while
