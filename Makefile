@@ -131,6 +131,9 @@ test-early:
 	$(CI_PORT_CLOCK) $(SIGNOFF) run signoff/grebe_auth_1250.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port/ci/results \
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth_1250-early
 	$(SIGNOFF) run signoff/auth_port_narrow.toml --early $(CI_PORT_NARROW_PLACED) --out $(SIGNOFF_OUT)/ci-auth_port_narrow-early
+	$(MAKE) abstract-auth_port_narrow-ci
+	$(SIGNOFF) run signoff/grebe_auth_narrow.toml --early $(CI_TOP_NETLIST) -D port_views=$(BUILD)/auth_port_narrow/ci/results \
+	  --out $(SIGNOFF_OUT)/ci-grebe_auth_narrow-early
 
 # Sign-off of both products from the committed files
 # Synthesis runs first, since both products read its netlists. Each product

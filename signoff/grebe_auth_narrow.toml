@@ -29,11 +29,13 @@ report = "build/signoff/auth_port_narrow/report.json"
 name = "fakeram_256x64"
 
 # The constraints bound the scan_en route by the memory clock latency of
-# the narrow partition's views, not the strip's
+# the narrow partition's views, not the strip's, from the folder of the
+# views in use, so that CI's early check can read the views of its own
+# placement
 [[mode]]
 name = "func"
 sdc = ["constraints/grebe_auth.func.sdc"]
-vars = { PORT_CLOCK_SLOW = "build/auth_port_narrow/results/auth_port_slow.clock" }
+vars = { PORT_CLOCK_SLOW = "$port_views/auth_port_slow.clock" }
 
 [[mode]]
 name = "shift"
