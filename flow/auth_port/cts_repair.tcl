@@ -283,6 +283,11 @@ estimate_parasitics -placement
 set arrivals [register_arrivals]
 puts [format "Memory clocks: registers now from %.1f to %.1f ps at the slow corner" {*}[arrival_range $arrivals 0]]
 
+# Stitch the chains again in tree order
+# The chains were stitched by location before the tree, so successive flops
+# often sat on different leaves and lost the common path's credit at FF.
+source $::env(COMMON_DIR)/scan_restitch.tcl
+
 # Repair setup
 repair_timing_helper -setup
 

@@ -73,7 +73,8 @@ AUTH_PORT_INPUTS_3_4_place_resized     = $(call auth_port_sections,Common|Placem
 AUTH_PORT_INPUTS_3_5_place_dp          = $(call auth_port_sections,Common|Placement); \
   cat $(AUTH_PORT_FLOW)/place_repair.tcl
 AUTH_PORT_INPUTS_4_1_cts               = $(call auth_port_sections,Common|Clock tree); \
-  cat $(AUTH_PORT_FLOW)/cts_repair.tcl $(AUTH_PORT_FLOW)/clock_arrivals.tcl $(AUTH_PORT_FLOW)/power_recovery.tcl; echo '$(AUTH_PORT_CTS_ARGS)'
+  cat $(AUTH_PORT_FLOW)/cts_repair.tcl $(AUTH_PORT_FLOW)/clock_arrivals.tcl $(AUTH_PORT_FLOW)/power_recovery.tcl \
+    $(AUTH_PORT_COMMON)/scan_restitch.tcl; echo '$(AUTH_PORT_CTS_ARGS)'
 AUTH_PORT_INPUTS_5_1_grt               = $(call auth_port_sections,Common|Clock tree|Routing); \
   cat $(AUTH_PORT_FLOW)/power_recovery.tcl
 AUTH_PORT_INPUTS_5_2_route             = $(call auth_port_sections,Common|Routing); \

@@ -463,6 +463,9 @@ detailed_placement
 estimate_parasitics -placement
 puts "Scan outputs: $scan_holds hold buffers"
 
+# Stitch the top's own chains again in tree order
+source $::env(COMMON_DIR)/scan_restitch.tcl
+
 # Repair setup, then hold
 # The constraints time no hold from scan_en, so the hold repair works on the
 # functional paths and the chains alike.

@@ -151,7 +151,7 @@ top_timing = TIMING_STAGE="$(1)" $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/timing.tc
 
 .PHONY: cts-grebe_auth
 cts-grebe_auth: place-grebe_auth
-	@STAGE_SETTINGS='$(TOP_CTS_ARGS)' $(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl $(PORT_CLOCK_SLOW) $(PORT_CLOCK_FAST),do-4_cts)
+	@STAGE_SETTINGS='$(TOP_CTS_ARGS)' $(call top_step,4_1_cts,3_5_place_dp,$(TOP_DIR)/cts_detach.tcl $(TOP_DIR)/cts_repair.tcl $(CURDIR)/flow/common/scan_restitch.tcl $(PORT_CLOCK_SLOW) $(PORT_CLOCK_FAST),do-4_cts)
 	@grep "^Bank clocks\|^Clock skew" $(TOP_LOGS)/4_1_cts.log
 	@$(call top_timing,4_cts 4_cts placement,4_timing)
 

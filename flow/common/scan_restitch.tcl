@@ -1,0 +1,502 @@
+# Scan chains again by clock leaf
+
+set block [ord::get_db_block]
+set sync_pattern $::env(SCAN_SYNC_PATTERN)
+set chain_limit $::env(SCAN_CHAIN_MAX_FLOPS)
+set first_chain [expr { [info exists ::env(SCAN_CHAIN_FIRST)] ? $::env(SCAN_CHAIN_FIRST) : 0 }]
+set clock_chains [expr { [info exists ::env(SCAN_CLOCK_CHAINS)] ? $::env(SCAN_CLOCK_CHAINS) \
+  : [list * $::env(SCAN_CHAINS)] }]
+set port_side [expr { [info exists ::env(SCAN_PORT_SIDE)] ? $::env(SCAN_PORT_SIDE) : "west" }]
+
+# Return the driving iterm of a net, or nothing at a port
+proc restitch_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Return a port's net
+proc restitch_port_net { block name } {
+  set port [$block findBTerm $name]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    utl::error FLW 930 "Scan restitch: port $name has no net."
+  }
+  return [$port getNet]
+}
+
+# Return the centre of an instance in microns
+proc restitch_centre { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# Return the summed distance between successive flops of a list, in microns
+proc restitch_length { flops } {
+  set length 0.0
+  set previous ""
+  foreach inst $flops {
+    set centre [restitch_centre $inst]
+    if { $previous ne "" } {
+      set length [expr { $length + abs([lindex $centre 0] - [lindex $previous 0]) + abs([lindex $centre 1] - [lindex $previous 1]) }]
+    }
+    set previous $centre
+  }
+  return $length
+}
+
+# Move a pin or port to another net
+# Port buffers and their nets are dont_touch, so the marks are lifted for
+# the move and put back after it.
+proc restitch_move { term net } {
+  set old [$term getNet]
+  set inst [expr { [string match *dbITerm* $term] ? [$term getInst] : "" }]
+  set marks [list [expr { $inst ne "" && [$inst isDoNotTouch] }] [expr { $old ne "NULL" && [$old isDoNotTouch] }] \
+    [$net isDoNotTouch]]
+  if { $inst ne "" } {
+    $inst setDoNotTouch 0
+  }
+  if { $old ne "NULL" } {
+    $old setDoNotTouch 0
+  }
+  $net setDoNotTouch 0
+  $term disconnect
+  $term connect $net
+  if { $inst ne "" } {
+    $inst setDoNotTouch [lindex $marks 0]
+  }
+  if { $old ne "NULL" } {
+    $old setDoNotTouch [lindex $marks 1]
+  }
+  $net setDoNotTouch [lindex $marks 2]
+}
+
+# Tell whether an instance is a buffer of the logic, with input A and output Y
+proc restitch_is_buffer { inst } {
+  if { [$inst findITerm SI] ne "NULL" || [[$inst getMaster] isBlock] } {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      incr inputs
+    } elseif { [$iterm isOutputSignal] } {
+      incr outputs
+    }
+  }
+  return [expr { $inputs == 1 && $outputs == 1 && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" }]
+}
+
+# Find the scan flop whose SI a net feeds, through buffers
+# Returns the flop and the buffers on the way, or nothing.
+proc restitch_next { net } {
+  set queue [list [list $net {}]]
+  while { [llength $queue] > 0 } {
+    lassign [lindex $queue 0] net buffers
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "SI" && [$inst findITerm SE] ne "NULL" } {
+        return [list $inst $buffers]
+      }
+      if { [restitch_is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL" } {
+        lappend queue [list [[$inst findITerm Y] getNet] [concat $buffers [list $inst]]]
+      }
+    }
+  }
+  return ""
+}
+
+# Trace each chain that this level stitched
+# A chain starts at the net that feeds its first SI pin, behind any port
+# buffer, and ends at the pin or port that its last QN feeds on the way to
+# scan_out. Buffers that the placement's repair put on a hop are noted, so
+# that those left without a load can be removed.
+set chains {}
+set new_orders {}
+set hop_buffers {}
+set chain_index $first_chain
+foreach {clock count} $clock_chains {
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set port_index $chain_index
+    incr chain_index
+    set net [restitch_port_net $block "scan_in\[$port_index\]"]
+    set flops {}
+    set head ""
+    while { 1 } {
+      set found [restitch_next $net]
+      if { $found eq "" } {
+        break
+      }
+      lassign $found next buffers
+      if { $head eq "" } {
+        set head [[$next findITerm SI] getNet]
+      } else {
+        lappend hop_buffers {*}$buffers
+      }
+      if { [llength $flops] > $chain_limit } {
+        utl::error FLW 931 "Scan restitch: chain $port_index runs past $chain_limit flops."
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    }
+    if { [llength $flops] == 0 } {
+      utl::error FLW 932 "Scan restitch: chain $port_index has no flop."
+    }
+
+    # Walk back from scan_out through its buffers to the last QN net
+    set tail [$block findBTerm "scan_out\[$port_index\]"]
+    set out_net [restitch_port_net $block "scan_out\[$port_index\]"]
+    while { $out_net ne $net } {
+      set driver [restitch_driver $out_net]
+      if { $driver eq "" || ![restitch_is_buffer [$driver getInst]] } {
+        utl::error FLW 933 "Scan restitch: scan_out\[$port_index\] is not reached from the last flop of its chain."
+      }
+      set tail [[$driver getInst] findITerm A]
+      set out_net [$tail getNet]
+    }
+    lappend chains [list $clock $port_index $head $tail $flops]
+  }
+}
+set length_before [tcl::mathop::+ {*}[lmap chain $chains { restitch_length [lindex $chain 4] }]]
+puts "Scan restitch: [llength $chains] chains traced, [llength $hop_buffers] buffers on their hops"
+
+# Read the fast early clock arrival of every chained flop
+set arrival [dict create]
+foreach chain $chains {
+  foreach inst [lindex $chain 4] {
+    dict set arrival $inst [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+  }
+}
+
+# Late leaves, which the balance after routing will delay
+# SCAN_LATE_LEAVES (slow and fast ps, unset or 0 for none) follows the
+# routed balance's rule on this estimate: a leaf with a register that far
+# ahead of the latest register of its clock will be delayed, so no hop
+# should run into it from a leaf that is not.
+set late_leaves [dict create]
+if { [info exists ::env(SCAN_LATE_LEAVES)] && [lindex $::env(SCAN_LATE_LEAVES) 0] > 0 } {
+  lassign $::env(SCAN_LATE_LEAVES) slow_band fast_band
+  foreach {clock count} $clock_chains {
+    set slow_latest -1e9
+    set fast_latest -1e9
+    set leaf_arrivals [dict create]
+    foreach chain [lsearch -all -inline -index 0 -exact $chains $clock] {
+      foreach inst [lindex $chain 4] {
+        set slow [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        set fast [dict get $arrival $inst]
+        set slow_latest [expr { max($slow_latest, $slow) }]
+        set fast_latest [expr { max($fast_latest, $fast) }]
+        dict lappend leaf_arrivals [[[$inst findITerm CLK] getNet] getName] [list $slow $fast]
+      }
+    }
+    set found 0
+    dict for {leaf pairs} $leaf_arrivals {
+      set slow_lead [expr { $slow_latest - [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]] }]
+      set fast_lead [expr { $fast_latest - [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 1 }]] }]
+      if { $slow_lead > $slow_band || $fast_lead > $fast_band } {
+        dict set late_leaves $leaf 1
+        incr found
+      }
+    }
+    puts "Scan restitch: $found of [dict size $leaf_arrivals] leaves of $clock taken as late leaves"
+  }
+}
+
+# Find the tree node above a clock net
+# A node is the buffer, inverter or clock gate that drives the net; the
+# root is the port or the first cell that is not part of the tree.
+proc restitch_parent { net } {
+  set driver [restitch_driver $net]
+  if { $driver eq "" } {
+    return ""
+  }
+  set inst [$driver getInst]
+  foreach name {A CLK} {
+    set input [$inst findITerm $name]
+    if { $input ne "NULL" && [$input getNet] ne "NULL" } {
+      return [list $inst [$input getNet]]
+    }
+  }
+  return ""
+}
+
+# Order a leaf's flops by nearest neighbour from a position
+# The position moves on to the last flop taken.
+proc restitch_nearest { flops position_name } {
+  upvar 1 $position_name position
+  set left [lmap inst $flops { list $inst {*}[restitch_centre $inst] }]
+  if { $position eq "" } {
+    set position [lrange [lindex $left 0] 1 2]
+  }
+  set order {}
+  while { [llength $left] > 0 } {
+    set best 0
+    set best_distance 1e12
+    set index 0
+    foreach item $left {
+      set distance [expr { abs([lindex $item 1] - [lindex $position 0]) + abs([lindex $item 2] - [lindex $position 1]) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $left $best]
+    lappend order [lindex $item 0]
+    set position [lrange $item 1 2]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Return the mean centre of a list of flops
+proc restitch_mean { flops } {
+  set x 0.0
+  set y 0.0
+  foreach inst $flops {
+    lassign [restitch_centre $inst] inst_x inst_y
+    set x [expr { $x + $inst_x / [llength $flops] }]
+    set y [expr { $y + $inst_y / [llength $flops] }]
+  }
+  return [list $x $y]
+}
+
+# Keep a synchronizer's first stage off a chain's end
+proc restitch_sync_end { part pattern } {
+  if { [llength $part] > 1 && [string match $pattern [[lindex $part end] getName]] } {
+    for { set index [expr { [llength $part] - 2 }] } { $index >= 0 } { incr index -1 } {
+      if { ![string match $pattern [[lindex $part $index] getName]] } {
+        set last [lindex $part end]
+        lset part end [lindex $part $index]
+        lset part $index $last
+        break
+      }
+    }
+  }
+  return $part
+}
+
+# Axes of the scan ports' edge
+# West ports sit along y, so a chain runs out along x and back; south ports
+# sit along x, and a chain runs along y.
+set cut_index [expr { $port_side eq "west" ? 1 : 0 }]
+set run_index [expr { 1 - $cut_index }]
+
+# SCAN_RESTITCH_ORDER picks the order: tree (the default) follows the clock
+# tree, loop runs each chain out from the ports' edge and back.
+set restitch_order [expr { [info exists ::env(SCAN_RESTITCH_ORDER)] ? $::env(SCAN_RESTITCH_ORDER) : "tree" }]
+if { $restitch_order ni {tree loop} } {
+  utl::error FLW 935 "SCAN_RESTITCH_ORDER is $restitch_order, not tree or loop."
+}
+
+foreach {clock count} $clock_chains {
+  set members [lsearch -all -inline -index 0 -exact $chains $clock]
+  set flops [concat {*}[lmap chain $members { lindex $chain 4 }]]
+  set per_chain [expr { int(ceil([llength $flops] / double($count))) }]
+  set sinks [dict create]
+  foreach inst $flops {
+    dict lappend sinks [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set parts {}
+
+  if { $restitch_order eq "tree" } {
+    # Order the leaves by the tree
+    # Each leaf's flops stay together, the leaves of one parent follow each
+    # other, and so on up to the root, so a hop mostly stays on its leaf or
+    # moves to a sibling and keeps the common path's credit. Siblings run
+    # from the latest to the earliest mean arrival, so a hop between them
+    # is into an earlier clock.
+    set children [dict create]
+    set node_arrivals [dict create]
+    set roots [dict create]
+    foreach inst $flops {
+      set net [[$inst findITerm CLK] getNet]
+      set node "net:[$net getName]"
+      set path [list $node]
+      set up [restitch_parent $net]
+      set seen [dict create]
+      while { $up ne "" } {
+        lassign $up driver input_net
+        set parent "net:[$input_net getName]"
+        if { [dict exists $seen $parent] } {
+          break
+        }
+        dict set seen $parent 1
+        if { ![dict exists $children $parent] || $node ni [dict get $children $parent] } {
+          dict lappend children $parent $node
+        }
+        lappend path $parent
+        set node $parent
+        set up [restitch_parent $input_net]
+      }
+      dict set roots $node 1
+      foreach item $path {
+        dict lappend node_arrivals $item [dict get $arrival $inst]
+      }
+    }
+    set mean [dict create]
+    dict for {node values} $node_arrivals {
+      dict set mean $node [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    }
+    set leaf_order {}
+    set stack [lmap item [lsort -real -index 1 [lmap node [dict keys $roots] { list $node [dict get $mean $node] }]] {
+      lindex $item 0
+    }]
+    while { [llength $stack] > 0 } {
+      set node [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if { [dict exists $sinks [string range $node 4 end]] } {
+        lappend leaf_order [string range $node 4 end]
+      }
+      if { [dict exists $children $node] } {
+        set ordered [lsort -real -index 1 [lmap child [dict get $children $node] { list $child [dict get $mean $child] }]]
+        lappend stack {*}[lmap item $ordered { lindex $item 0 }]
+      }
+    }
+
+    # Put the late leaves first
+    set late [lmap leaf $leaf_order { expr { [dict exists $late_leaves $leaf] ? $leaf : [continue] } }]
+    set rest [lmap leaf $leaf_order { expr { [dict exists $late_leaves $leaf] ? [continue] : $leaf } }]
+    set order {}
+    set position ""
+    foreach leaf [concat $late $rest] {
+      lappend order {*}[restitch_nearest [dict get $sinks $leaf] position]
+    }
+    if { [llength $order] != [llength $flops] } {
+      utl::error FLW 934 "Scan restitch: the tree reaches [llength $order] of [llength $flops] flops of $clock."
+    }
+    for { set piece 0 } { $piece < $count } { incr piece } {
+      lappend parts [lrange $order [expr { $piece * $per_chain }] [expr { ($piece + 1) * $per_chain - 1 }]]
+    }
+  } else {
+    # Cut whole leaves into bands along the ports' edge
+    # A leaf at a band's border is split between two chains.
+    set leaf_order [lmap item [lsort -real -index 1 [lmap leaf [dict keys $sinks] {
+      list $leaf [lindex [restitch_mean [dict get $sinks $leaf]] $cut_index]
+    }]] { lindex $item 0 }]
+    set order [concat {*}[lmap leaf $leaf_order { dict get $sinks $leaf }]]
+    for { set piece 0 } { $piece < $count } { incr piece } {
+      set band [lrange $order [expr { $piece * $per_chain }] [expr { ($piece + 1) * $per_chain - 1 }]]
+
+      # Run out along the band's first half of leaves and back along the second
+      set groups [dict create]
+      foreach inst $band {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+      set across [lsort -real -index 1 [lmap leaf [dict keys $groups] {
+        list $leaf [lindex [restitch_mean [dict get $groups $leaf]] $cut_index]
+      }]]
+      set outward {}
+      set inward {}
+      set taken 0
+      foreach item $across {
+        set leaf [lindex $item 0]
+        set centre [lindex [restitch_mean [dict get $groups $leaf]] $run_index]
+        if { $taken < [llength $band] / 2 } {
+          lappend outward [list $leaf $centre]
+        } else {
+          lappend inward [list $leaf $centre]
+        }
+        incr taken [llength [dict get $groups $leaf]]
+      }
+      set sequence [concat [lmap item [lsort -real -index 1 $outward] { lindex $item 0 }] \
+        [lmap item [lsort -real -decreasing -index 1 $inward] { lindex $item 0 }]]
+
+      # Gather the late leaves where the run first meets one
+      # Only the hop into the first of them then meets a later clock.
+      set late [lmap leaf $sequence { expr { [dict exists $late_leaves $leaf] ? $leaf : [continue] } }]
+      if { [llength $late] > 1 } {
+        set first [lsearch -exact $sequence [lindex $late 0]]
+        set rest [lmap leaf $sequence { expr { [dict exists $late_leaves $leaf] ? [continue] : $leaf } }]
+        set sequence [concat [lrange $rest 0 [expr { $first - 1 }]] $late [lrange $rest $first end]]
+      }
+      set part {}
+      set position ""
+      foreach leaf $sequence {
+        lappend part {*}[restitch_nearest [dict get $groups $leaf] position]
+      }
+      lappend parts $part
+    }
+  }
+
+  # Place each piece along the ports' edge
+  set pieces {}
+  foreach part $parts {
+    set part [restitch_sync_end $part $sync_pattern]
+    lappend pieces [list [lindex [restitch_mean $part] $cut_index] $part]
+  }
+
+  # Give the pieces to the chains in the order of their ports along the edge
+  set ports {}
+  foreach chain $members {
+    set box [[lindex [[$block findBTerm "scan_in\[[lindex $chain 1]\]"] getBPins] 0] getBBox]
+    set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend ports [list [lindex [list $port_x $port_y] $cut_index] $chain]
+  }
+  set ports [lsort -real -index 0 $ports]
+  set pieces [lsort -real -index 0 $pieces]
+
+  # Stitch each chain again
+  # ASAP7 scan flops have only QN, so each stage takes its predecessor's QN.
+  foreach port $ports piece $pieces {
+    lassign [lindex $port 1] chain_clock port_index head tail old
+    set part [lindex $piece 1]
+    set previous $head
+    set leaves 0
+    set last_leaf ""
+    foreach inst $part {
+      restitch_move [$inst findITerm SI] $previous
+      set previous [[$inst findITerm QN] getNet]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if { $leaf ne $last_leaf } {
+        incr leaves
+        set last_leaf $leaf
+      }
+    }
+    restitch_move $tail $previous
+    puts "Scan restitch: chain $port_index has [llength $part] flops on $leaves runs of a leaf"
+    lappend new_orders $part
+  }
+}
+puts [format "Scan restitch: flop to flop distance %.0f um before, %.0f um after" $length_before \
+  [tcl::mathop::+ {*}[lmap part $new_orders { restitch_length $part }]]]
+
+# Remove the hop buffers that no longer drive anything
+# A string of them empties from its end, so the search repeats until no
+# buffer is left without a load.
+set names [lsort -unique [lmap inst $hop_buffers { $inst getName }]]
+set removed 0
+set changed 1
+while { $changed } {
+  set changed 0
+  set kept {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+    if { $loads == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+    } else {
+      lappend kept $name
+    }
+  }
+  set names $kept
+}
+puts "Scan restitch: $removed buffers left without a load removed"
+estimate_parasitics -placement
