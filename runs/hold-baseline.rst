@@ -556,8 +556,10 @@ the read data setup gains the same amount.
      - 163.1, 139.5
      - 461.4, 485.0
 
-At 888 ps every input setup figure is at least as large as at 800 ps, and
-the worst after the move is 121.9 ps, at ``u_seqcnt``. In the derivative
+At 888 ps every input setup figure is at least as large as at 800 ps. The
+worst after the move is 121.9 ps, at ``u_seqcnt``, whose read data setup
+rises from 209.1 to 246.0 ps, and every gate enable keeps 227.5 ps or
+more. In the derivative
 partition the room is 14.6 to 30.3 ps at SS (8.2 to 16.7 ps at FF). With
 it every one of the 308 buffers would be unneeded at 0 ps and all but 2 at
 4.5 ps, and the worst input setup at 888 ps after the move is 132.6 ps
@@ -729,8 +731,8 @@ How it was measured
        each level's own settings file and the same tool and don't-use
        settings as the level's flow, on four threads, on copies of ``5_1_grt``,
        ``6_final`` and ``4_1_cts`` and their SDC; the flow's own worst
-       hold was reproduced to the hundredth (+11.22 ps in the strip
-       partition, -17.3 ps at the strip top)
+       hold of its global route report was reproduced (+11.22 ps in the
+       strip partition, -17.3 ps at the strip top)
    * - flat loss
      - ``make flat-timing [PRODUCT=narrow] FLAT_DIR=SCRATCH FLAT_CORNERS=FF
        FLAT_CPUS=0-3 FLAT_THREADS=4 FLAT_SIGNOFF_TOP=build/signoff/release14-TOP
