@@ -125,13 +125,13 @@ export MEMORY_CLOCK_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(MIN_
 export MEMORY_CLOCK_BUFFERS   = BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-# Hold is repaired to 11 ps on estimated wires. On run 12's final layout
-# the global route estimate read the hold of the 234 endpoints that repair
-# had left at 14 to 16 ps at most 4.6 ps better than sign-off's FF
-# extraction (0.5 ps on average over the 7,103 endpoints under 40 ps), and
-# the top's flat hold reads 5.7 ps less than the partition alone (+5.3
-# against +11.0 ps in release 1.2): 4.6 + 5.7 = 10.3 ps, rounded up.
-export HOLD_SLACK_MARGIN      = 11
+# Hold is repaired to 4.5 ps on estimated wires. On release 1.4's layout
+# the global route estimate read the 664 endpoints that repair had left
+# within 5 ps of its margin at most 3.98 ps better than sign-off's FF
+# extraction, and the flat check reads the partition's endpoints at most
+# 0.09 ps worse through the hierarchy than alone: 3.98 + 0.09 ps, rounded
+# up to half a picosecond.
+export HOLD_SLACK_MARGIN      = 4.5
 
 # Setup repair is followed by a Vt recovery, which moves cells on paths
 # with slack one Vt step up while the placement estimate keeps 16 ps at

@@ -34,3 +34,10 @@ export IO_PLACER_H     = M6
 export IO_PLACER_V     = M3
 export PIN_WEST_REGION = first_column
 export PIN_OVER_MACROS = excluded
+
+# Clock tree
+# The derivative's ingress inputs read up to 6.48 ps better on the global
+# route estimate than in sign-off's FF extraction (3.54 ps at its register
+# endpoints), and its endpoints lose at most 0.13 ps through the hierarchy:
+# 6.48 + 0.13 ps, rounded up to half a picosecond.
+export HOLD_SLACK_MARGIN = 7

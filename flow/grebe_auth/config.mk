@@ -166,7 +166,11 @@ export PORT_CLOCK_OFFSET      = 12 4
 export SCAN_OUT_HOLD_BUFFER   = BUFx2_ASAP7_75t_L
 export PORT_CLOCK_SLOW       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_slow.clock
 export PORT_CLOCK_FAST       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port_fast.clock
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to 5.5 ps: on release 1.4's layout the global route
+# estimate read the endpoints within 5 ps of the margin at most 5.16 ps
+# better than sign-off's FF extraction, and the flat check reads the top's
+# registers and memories at most 0.12 ps worse than the top alone.
+export HOLD_SLACK_MARGIN      = 5.5
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 1

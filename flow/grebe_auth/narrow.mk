@@ -32,6 +32,13 @@ export PORT_ROWS_DENSITY = 1
 # partitions runs both ways.
 export CENTRE_PINS = core_clk scan_en test_mode
 
+# Clock tree
+# The global route estimate read the derivative top's endpoints near the
+# margin at most 2.81 ps better than sign-off's FF extraction, and the flat
+# check reads them at most 1.10 ps worse than the top alone: 2.81 + 1.10 ps,
+# rounded up.
+export HOLD_SLACK_MARGIN = 4
+
 # Routing
 # The top's registers spread over 45.9 ps at SS on sign-off's extraction,
 # the band stages near the clock port earliest and the logic column at the
