@@ -11,7 +11,8 @@ the 1.25 GHz speed grade's plan against the budgets of release 1.1 the
 cases G-1 to G-4, a review of the power recovery plan of release 1.3
 the cases P-1 to P-3 (see Power recovery), and a review of the plan of
 release 1.4's narrow-slot derivative the cases N-1 to N-4 (see Narrow-slot
-derivative). The table gives each case, its severity, the fix or the
+derivative), and a review of the hold-buffer recovery plan of release 1.5
+the cases R-1 to R-3 (see Hold-buffer recovery). The table gives each case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named
 by their plusargs (see the verification section of the specification).
 
@@ -586,3 +587,86 @@ register, ``make flat-skew PRODUCT=narrow`` on the final layouts reads
 6.7, 12.6 and 14.2 ps at SS, TT and FF, core skew 64.2, 44.4 and 42.0 ps
 against 100 ps (run record "grebe_auth_narrow clock skew"). Sign-off's
 pending list holds no row for the derivative.
+
+Hold-buffer recovery
+--------------------
+
+The plan of release 1.5's hold-buffer recovery (specification,
+"Hold-buffer recovery") was reviewed from the requirements, the whole
+plan, the released specification and run records, the scan and check
+scripts and the sign-off command's help, by working cases through it in
+both modes and against the budgets. The plan carries each fix, and no
+requirement was eased. The checks in the last column run on release
+1.5's final layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A lockup latch between two scan flops of ``auth_port`` fails
+       sign-off's ``structure`` check in every configuration, since none
+       lists a latch under ``[[allow]]``. The chain trace stops at the
+       latch's D pin ("chain broken"), so the scan shift simulation of
+       neither level can run. The floorplan check reports the chain as not
+       reaching its ``scan_out`` and the latch as a flop without scan, and
+       the hold count files the latch in no class, so the halved aims would
+       be measured without it. A latch clocked from the capturing leaf only
+       moves the same hold check to its own D pin.
+     - high
+     - No lockup latch is used. The chains are stitched again by clock
+       leaf after the tree, and the repair meets the hops that remain with
+       a few buffers (11 to 134 in a level's scan-chain hop class in trial
+       1, run record "Scan order by clock leaf"). No netlist holds a
+       latch, so no configuration lists one, and the chain trace, the
+       floorplan check and the hold count are unchanged. Their latch
+       handling and its planted-latch cases were not added.
+     - sign-off ``structure`` of every configuration; the scan shift
+       simulation of every chain (``make netsim`` for both products);
+       ``make hold-classes`` on the final layouts
+   * - R-2
+     - The derivative top's classes (1,815 + 544 + 423 = 2,782) exceed its
+       2,729 hold buffers, because the 423 placed by the repair after the
+       clock leaf delay sit inside the classes. Chain order moves no clock
+       arrival, so the delayed leaves (38 of 168) stay, and their delay is
+       added after routing. A hop into ``clkbuf_leaf_26`` (381.4 ps at its
+       driver, 405.7 ps behind its delay buffer at TT) that met hold at
+       stitch time becomes a hop into a leaf about 24 ps later, which only
+       buffers can then mend.
+     - medium
+     - The 423 are treated as a cause within the classes. The restitch
+       applies the balance's rule (30 ps at SS, 24 ps at FF) on the tree's
+       estimate and gathers the leaves it picks where each chain's loop
+       first meets one, so one hop per chain meets a later clock. In trial
+       1 it picked 23 leaves, the balance then delayed 30, and the repair
+       after the delay placed 127 buffers against 423.
+     - ``make hold-classes`` on the derivative top's final layout;
+       sign-off hold in mode ``shift`` at FF of ``grebe_auth_narrow``
+   * - R-3
+     - The scan shift simulation runs without delays. A hop into a leaf
+       30 ps later at FF with neither buffer nor latch needs about 43 ps
+       from the launching clock (the flop's 5 ps of hold, 8 ps of
+       uncertainty and the 30 ps), gets about 34 ps from the flop, misses hold by about 9 ps
+       and still shifts correctly in the simulation.
+     - medium
+     - The simulation checks each chain's order as traced, its length and
+       its polarity. Hold at FF and setup at SS of the hops are sign-off's
+       shift-mode timing, and the specification and the verification
+       section say so.
+     - sign-off ``slack`` in mode ``shift`` at SS and FF of all six
+       configurations
+
+Cases that held: the class sums and the four halved aims, the power
+figures in the traffic window, the 11 ps margin (4.6 + 5.7 ps), the 30 ps
+memory share and the top's 20 ps share match the records. A latch
+transparent while its clock is low and clocked from the launching leaf
+gives half a cycle in shift and at both grades in the functional mode,
+and meets its own D hold. The switch between shift and functional mode is
+safe with the clocks stopped. An earlier memory clock leaves the
+``scan_en`` bound as it is or looser, and the change stage's script
+changes nothing on a new base.

@@ -1611,6 +1611,24 @@ shift simulation passed on both netlists (``make netsim`` on runs 10 and
 of the 28 memories held off in each of the 551 cycles with ``scan_en``
 high, and no ``scan_en`` protocol fault.
 
+From release 1.5 the layout flow stitches the chains a second time, by
+clock leaf, after the clock tree of each level. Your scan insertion sees
+the same 60 chains on the same ports, with the same clocks, lengths and
+parity as in the table and the same limit of 600 flops. The flops that a
+chain holds and their order, within a chain and across the chains of one
+clock, are new. Take the chain order for ATPG from the delivered
+netlists, never from release 1.4's. ``make netsim`` traces every chain of
+the routed netlists and writes its order to ``chain_order.txt`` in
+``build/netsim/auth_port/scan`` and ``build/netsim/grebe_auth/scan``
+(``build/netsim_narrow`` for the derivative). The top's file names each
+partition chain by its instance, and the partition's file lists that
+chain's flops. No chain holds a lockup latch.
+
+A partition's chain is now a run of its clock tree rather than a vertical
+band, so it may cross the partition, while its ends stay at its ports on
+the south edge. The top's own chains still run out from the west edge and
+back, each through whole clock leaves.
+
 Shift protocol:
 
 * Hold ``test_mode`` high through every test mode. It holds both

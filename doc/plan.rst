@@ -782,8 +782,11 @@ clock tree log and -3.0 to +12.9 ps in the project's clock check.
 Hold margin and hold classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's hold repair stops at 11 ps (``HOLD_SLACK_MARGIN``) instead
-of 14 ps. The margin is the measured correlation plus the top's flat loss:
+In releases 1.3 and 1.4 the partition's hold repair stopped at 11 ps
+(``HOLD_SLACK_MARGIN``) instead of 14 ps. Release 1.5 replaces this
+margin at every level and orders the chains by clock leaf (see
+"Hold-buffer recovery"). The margin was the measured correlation plus the
+top's flat loss:
 
 .. list-table::
    :header-rows: 1
@@ -809,10 +812,9 @@ before the top's at FF, so that reference was earlier than sign-off's. On
 runs 13 and 25 the whole gap at the top's worst flat hold was traced to it
 (run record "Flat hold at FF on release 1.3"), and since commit ae2d60b
 the flat check takes the top's own reference register, as sign-off does.
-Runs 12 and 24 were not traced again. Release 1.4 keeps the margin at
-11 ps, because the strip's partition flow must rebuild run 13 unchanged.
-The term is to be measured again with the corrected check at the next
-change of the partition's flow.
+Runs 12 and 24 were not traced again. Release 1.4 kept the margin at
+11 ps, because the strip's partition flow had to rebuild run 13
+unchanged.
 
 ``make hold-classes`` counts the hold buffers of a routed layout by the
 endpoint behind each one:
@@ -842,10 +844,10 @@ endpoint behind each one:
      - 3,725
      - 3,213
 
-The lower margin removes most of the buffers on the scan hops. The memory
+The lower margin removed most of the buffers on the scan hops. The memory
 inputs take more, likely because their fast-corner leads are a few
-picoseconds lower, which no path trace has confirmed. The chains stay in
-placement order, and an order by clock leaf was not tried.
+picoseconds lower, which no path trace has confirmed. In releases 1.3 and
+1.4 the chains stayed in placement order.
 
 Threshold voltage recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1278,13 +1280,332 @@ and the change stage's configurations are not offered on it.
 
 .. include:: plan/floorplan_top_narrow.rst
 
+Hold-buffer recovery
+--------------------
+
+Release 1.5 removes hold buffers from both products. The function, the
+RTL of commit 13948a5, the synthesized netlists, the outlines, pins,
+limits, port budgets, uncertainties, corners and the locked testbench are
+those of release 1.4. What changes is the order of the scan chains after
+the clock tree and the hold repair margin of each level. ``make
+hold-classes POWER_LEVEL=auth_port|grebe_auth [PRODUCT=narrow]`` counts
+the hold buffers (cells named ``holdN``) of a routed layout by the
+endpoint behind each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5 aim
+   * - hold buffers, strip partition and top
+     - 3,213 and 1,944
+     - at most 1,606 and 972
+   * - hold buffers, derivative partition and top
+     - 2,785 and 2,729
+     - at most 1,392 and 1,364
+   * - cells, standard-cell area and leakage at SS
+     - as released
+     - lower at each level
+   * - power in the traffic window
+     - 165.22 and 183.18 mW (strip, 888 and 800 ps), 167.71 mW
+       (derivative)
+     - not above release 1.4's at any grade
+   * - sign-off of all six configurations
+     - SIGNOFF PASS
+     - SIGNOFF PASS, with flat hold at FF of at least 0 ps through the
+       hierarchy
+
+A lockup latch or delay cell added in place of hold buffers would count
+in the class of the hop or path that it serves. Release 1.5 adds none.
+
+Why the chains took buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4 the chains were stitched by location after the first
+global placement, before any clock tree existed, so successive flops of a
+chain often hang on different clock leaves. Such a hop loses hold to
+on-chip variation even when the two flops are clocked at the same time.
+The constraints derate every clock path by 5%, early on the launching
+flop and late on the capturing one, and the common-path credit returns
+the derate only on the part of the two paths that they share. Two flops
+on one leaf share everything down to the leaf buffer. Two flops on
+different leaves lose the derate on every buffer below the point where
+their paths part.
+
+A scan-hop analysis at FF in shift mode on sign-off's extraction of
+release 1.4's layouts (run record "Hold-buffer baseline", section
+"Scan-chain hops") shows the size of the loss. In the strip partition a
+hop between flops of one leaf keeps 28.9 ps of hold on average without a
+buffer, and a hop between leaves 20.4 ps, while the nominal clock
+arrivals of the two flops differ by only -2.2 to +1.2 ps (10th to 90th
+percentile). The derate takes about 8.5 ps from a hop between leaves on
+average, which leaves many of them near or under the repair margin on the
+clock tree stage's estimate, where most of the scan-hop buffers were
+placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.4
+     - strip partition
+     - strip top
+     - derivative partition
+     - derivative top
+   * - hops launched by a flop on its own leaf
+     - 1,914
+     - 1,016
+     - 1,726
+     - 1,029
+   * - hops launched from another leaf
+     - 3,341
+     - 1,981
+     - 3,518
+     - 1,948
+   * - hold buffers on scan-chain hops
+     - 1,760
+     - 1,642
+     - 1,997
+     - 1,815
+
+The hop counts come from the same analysis's dump. A hop here is a scan
+flop whose ``SI`` is reached from a launching flop through buffers and
+hold buffers alone.
+
+Chain order by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first stitch is unchanged. ``flow/common/scan_stitch.tcl`` still
+stitches the chains by location after the first global placement
+(partition floorplan section, "Scan"), so the placement and the
+``scan_en`` tree, which is built from that order in runs of 32 stages,
+are exactly those of release 1.4. Grouping the flops by clock gate before
+the tree was not done. The tree builder clusters its sinks by location,
+not by chain, and the chains are ordered again after the tree, so a
+grouping before it would only lengthen the scan nets that placement sees.
+
+In the clock tree stage of each level, after the tree is built and the
+constraints are read again on it, and before setup repair, the Vt
+recovery and hold repair, ``flow/common/scan_restitch.tcl`` traces every
+chain of the level from its ``scan_in`` port and stitches the chains again
+by clock leaf. Only the ``SI`` pins and the pin that feeds each
+``scan_out`` port move. No cell moves, and the ``scan_en`` nets are not
+touched.
+Buffers that placement's repair had put on a hop and that the new order
+leaves without a load are removed. The global route then routes the new
+scan wires with every other net.
+
+``SCAN_RESTITCH_ORDER`` picks one of two orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - used by
+     - how the flops are ordered
+   * - ``tree`` (the default)
+     - both partitions
+     - Each clock's flops follow its tree depth first, each leaf's flops
+       together and in nearest-neighbour order. Siblings follow each
+       other from the latest to the earliest mean arrival at FF, so a
+       hop between them is into an earlier clock. The order is cut into
+       the clock's chains of equal length, and the pieces go to the scan
+       ports in the order of their centres along the south edge.
+   * - ``loop``
+     - both tops
+     - Whole leaves are cut into bands along the west edge by the y of
+       their centres. Each chain runs out along x through the lower half
+       of its band's leaves and back through the upper half, each leaf's
+       flops together. A leaf at a band's border is split between two
+       chains.
+
+The top loops because its scan ports carry functional budgets. In the
+functional mode ``scan_out`` takes the 444 ps output budget of the other
+outputs, so a chain must end near its port on the west edge. A first
+trial with the tree order at the top ended chains far along the strip
+and missed setup at SS by 72.2 ps on the global route (``scan_out[57]``
+from a register of ``g_west[3].u_event_band``, through 8 repeaters),
+where release 1.4's worst functional setup at that stage was +11.1 ps.
+The loop keeps the
+chains' ends at the west edge (run record "Scan order by clock leaf").
+
+The restitch leaves about one hop between leaves for each leaf on a
+chain. The strip partition's 12 chains hold 214 runs of one leaf and the
+strip top's 12 chains 208, against 3,341 and 1,981 hops from another
+leaf before. No chain ends on a synchronizer's first stage. The chain
+count, the lengths (466 and 458 flops in the partition, 261, 258 and 201
+at the top), the scan ports, their pins and sides and the
+specification's limit of 600 flops do not change.
+
+Late leaves of the derivative top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative top delays its earliest leaves after routing (see "Top
+clock leaves"). A leaf with a register more than 30 ps (SS) or 24 ps (FF)
+ahead of the latest top register gets one ``BUFx4``
+(``CLOCK_LEAF_BALANCE = 30 24``). The chains are stitched before that, so
+a hop that met hold at the clock tree stage can become a hop into a leaf
+about 24 ps later, which only buffers can then mend (design review, row
+R-2).
+
+The restitch therefore applies the balance's rule on the tree's own
+estimate (``SCAN_LATE_LEAVES``, set to the same two numbers in
+``flow/grebe_auth/narrow.mk``) and takes the leaves that it picks as late
+leaves. In each chain's loop the late leaves are gathered where the run
+first meets one, so only the hop into the first of them meets a later
+clock, one hop per chain instead of one per late leaf. The plan offered
+a lockup latch on each hop into a late leaf, or those leaves first in
+their chains. This is the second, applied within each loop rather than
+at the chain's start, because a chain that starts far from the west edge
+would cross the strip twice from its ``scan_in`` port.
+
+The rule on the tree's estimate need not pick the leaves that the routed
+balance delays. In trial 1 the restitch took 23 of the 168 leaves as late,
+and the balance then delayed 30 (38 in release 1.4). A hop into a
+delayed leaf that was not predicted is left to the repair after the
+delay. The strip's top and both partitions have no leaf delay and set no
+late leaves.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+No lockup latch is used. In the tree order every hop stays on its leaf or
+moves to the next leaf of the depth-first walk, and between siblings it
+moves from a later to an earlier mean arrival. The top's loops move
+between neighbouring leaves of one band. The repair meets the hops that
+remain with a few buffers (11 to 134 in the scan-chain hop class of a
+level in trial 1).
+
+Because no netlist holds a latch, no configuration lists one under
+``[[allow]]``, and the chain trace of the scan shift simulation
+(``tb/netlist/scan_chains.tcl``), the floorplan check and ``make
+hold-classes`` are unchanged. The latch handling of design review row
+R-1 (a latch passed from D to Q as no stage, counted in the scan-chain
+hop class, with a planted latch among the bad-input cases) was not
+needed, and those planted-latch cases were not added. A later change
+that adds a latch needs all of it first.
+
+Hold margins by level
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair stops at ``HOLD_SLACK_MARGIN`` on the flow's estimate, on
+top of the constraints' 8 ps hold uncertainty. Each level's margin is now
+the sum of two terms measured on release 1.4's final layouts (run record
+"Hold-buffer baseline", section "Hold repair margin"), rounded up to
+0.5 ps:
+
+* The estimate term is the most that the global route estimate
+  (``5_1_grt``) reads hold better than sign-off's FF extraction, over the
+  endpoints that repair had left within 5 ps of the margin. The repair on
+  the global route is the last before routing and works on that
+  estimate, so its error decides what the final layout keeps.
+* The flat loss is the most that flat timing through the hierarchy reads
+  hold worse than the level alone, either worst against worst or at one
+  endpoint that the level's repair works on. At the tops the loss at
+  their own registers and memories is 0 ps, so the worst-against-worst
+  figure is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate term (ps)
+     - flat loss (ps)
+     - margin (ps)
+     - release 1.4 (ps)
+     - setting in
+   * - strip partition
+     - 3.98
+     - 0.09
+     - 4.5
+     - 11
+     - ``flow/auth_port/config.mk``
+   * - derivative partition
+     - 6.48 (3.54 at register endpoints)
+     - 0.13
+     - 7
+     - 11
+     - ``flow/auth_port/narrow.mk``
+   * - strip top
+     - 5.16
+     - 0.12
+     - 5.5
+     - 10
+     - ``flow/grebe_auth/config.mk``
+   * - derivative top
+     - 2.81
+     - 1.10
+     - 4
+     - 10
+     - ``flow/grebe_auth/narrow.mk``
+
+The derivative partition's term is set by ingress inputs into the tag
+mask queue, whose input delay has no common clock path with the capturing
+flop. Its register endpoints alone would give a margin of 4.0 ps, but the
+same repair covers both.
+
+The margin of releases 1.3 and 1.4 was 11 ps in the partition, the
+estimate term of run 12's final layout (4.6 ps) plus a flat loss of
+5.7 ps. That loss came from the flat check's old reference register,
+which counted the top's port budgets from a partition register up to
+22 ps earlier at FF. Since the check takes the top's own reference
+register (commit ae2d60b) the loss does not appear, and the partitions'
+endpoints lose at most 0.13 ps through the hierarchy. The tops' 10 ps had
+no recorded derivation.
+
+Two other margins stay. The derivative top's repair after its clock leaf
+delay keeps ``CLOCK_LEAF_HOLD_MARGIN = 5`` ps on the open tool's
+extraction of the routed wires, and the tops' route hold stage keeps
+``ROUTE_HOLD_MARGIN = 10`` ps at the partition inputs (it placed no
+buffer in release 1.4).
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The memory clocks keep release 1.4's search (see "Memory clock
+arrival"). The strip partition's 513 memory-input buffers were traced on
+release 1.4's layout (run record "Hold-buffer baseline", section "Memory
+inputs of the partitions"). 432 of them sit on the write data of
+``u_window`` and ``u_seqcnt``, whose pins need the fakeram's 50 ps of
+library hold plus 8 ps of uncertainty. 310 serve pins that fail without
+them, and 171 pins that keep 0 to 11 ps, which only the old margin asked
+for.
+
+The search, within ``MEMORY_CLOCK_LEAD = -22 22`` and with its aim held 4 ps
+inside the lower end and 8 ps inside the upper end because the
+extraction reads an early memory up to 8 ps earlier, already aims at
+14 ps at SS for five of the six memories. On the tree stage's estimate
+the strip partition's memories lead the earliest register by 9.5 to
+13.9 ps at SS, except ``u_power[1]`` (1.5 ps, no tap came nearer) and
+``u_seqcnt`` (-6.7 ps), and by -9.9 to +3.4 ps at FF. A lead bought at SS
+shrinks to about half or less at FF, where hold is checked.
+``u_seqcnt``'s own input setup (29.2 ps at the tree stage at 800 ps)
+holds its lead below zero. A wider range would put the aim at the edge of
+the 30 ps memory share, with no room left for the extraction's 8 ps.
+The lower margin also stops asking for buffers at pins that keep more
+than 4.5 ps without them, which covers part of the 171. The memory clocks
+therefore do not change.
+
+What the checks cover
+~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift simulation (``make netsim``) traces each chain from the
+netlist and runs without delays. It checks each chain's order as traced,
+its length and its polarity, but not its hold, since a hop that misses
+hold at FF still shifts correctly there (design review, row R-3). Hold at FF and
+setup at SS of every hop are sign-off's shift-mode timing, the ``slack``
+check in mode ``shift`` at SS and FF of all six configurations. ``make
+hold-classes`` on each final layout gives the count by class against the
+aims above.
+
 Scan and clock gating
 ---------------------
 
 Every flip-flop but the reset synchronizers' first two stages is a mux-D
 scan flop. Chains hold flops of one clock domain, at most 600 each, and
-are stitched by location after the first global placement. No chain ends
-on a synchronizer's first stage. The partition has 12 chains. The top has
+are stitched by location after the first global placement and again by
+clock leaf after the clock tree (see "Hold-buffer recovery"). No chain
+ends on a synchronizer's first stage. The partition has 12 chains. The top has
 60 scan ports, 48 of them the partitions' chains, 10 for its core-clock
 registers and 2 for its fabric-clock registers. Clock gates are the kit's
 integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en``

@@ -684,6 +684,13 @@ one clock, and when a scan flop is on no chain. Every ASAP7 scan flop
 passes its scan input to QN inverted, so a chain of an odd number of flops
 inverts.
 
+The run has no delays, so it checks each chain's order as traced, its
+length and its polarity, but not the hold of its hops, and a hop that
+misses hold at FF still shifts correctly here (design review, row R-3).
+Hold at FF and setup at SS of every hop are sign-off's shift-mode timing,
+the ``slack`` check in mode ``shift`` at SS and FF of all six
+configurations.
+
 The testbench holds ``scan_en`` and ``test_mode`` high, resets the
 synchronizers for 16 cycles, and runs both clocks at 10 ns. It then shifts
 a random pattern, drawn from ``NETSIM_SEED``, into all chains at once for
