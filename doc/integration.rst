@@ -1613,12 +1613,16 @@ high, and no ``scan_en`` protocol fault.
 
 From release 1.5 the layout flow stitches the chains a second time, by
 clock leaf, after the clock tree of each level. Your scan insertion sees
-the same 60 chains on the same ports, with the same clocks, lengths and
-parity as in the table and the same limit of 600 flops. The flops that a
-chain holds and their order, within a chain and across the chains of one
-clock, are new. Take the chain order for ATPG from the delivered
-netlists, never from release 1.4's. ``make netsim`` traces every chain of
-the routed netlists and writes its order to ``chain_order.txt`` in
+the same 60 chains on the same ports and clocks, with the same limit of
+600 flops and the lengths of the table. The flops that a chain holds and
+their order, within a chain and across the chains of one clock, are new.
+So is the partition chain that holds 458 flops. In the trial layouts
+(run record "Scan order by clock leaf") it was chain 10 of the strip's
+partition and chain 4 of the derivative's, which are ``12p + 10`` and
+``12p + 4`` at the top instead of ``12p + 11``. Take the chain order and
+lengths for ATPG from the delivered netlists, never from release 1.4's.
+``make netsim`` traces every chain of the routed netlists and writes its
+order to ``chain_order.txt`` in
 ``build/netsim/auth_port/scan`` and ``build/netsim/grebe_auth/scan``
 (``build/netsim_narrow`` for the derivative). The top's file names each
 partition chain by its instance, and the partition's file lists that

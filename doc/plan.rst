@@ -1435,7 +1435,10 @@ strip top's 12 chains 208, against 3,341 and 1,981 hops from another
 leaf before. No chain ends on a synchronizer's first stage. The chain
 count, the lengths (466 and 458 flops in the partition, 261, 258 and 201
 at the top), the scan ports, their pins and sides and the
-specification's limit of 600 flops do not change.
+specification's limit of 600 flops do not change. Which partition chain
+holds the 458 flops follows the new order. It was chain 11 in both
+partitions of release 1.4, and chain 10 of the strip's partition and
+chain 4 of the derivative's in trial 1.
 
 Late leaves of the derivative top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1590,13 +1593,19 @@ What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
 
 The scan shift simulation (``make netsim``) traces each chain from the
-netlist and runs without delays. It checks each chain's order as traced,
-its length and its polarity, but not its hold, since a hop that misses
-hold at FF still shifts correctly there (design review, row R-3). Hold at FF and
-setup at SS of every hop are sign-off's shift-mode timing, the ``slack``
-check in mode ``shift`` at SS and FF of all six configurations. ``make
-hold-classes`` on each final layout gives the count by class against the
-aims above.
+routed netlist and runs without delays. It checks each chain's order as
+traced, its length and its polarity, but not its hold, since a hop that
+misses hold at FF still shifts correctly there (design review, row R-3).
+Hold at FF and setup at SS of every hop are sign-off's shift-mode timing,
+the ``slack`` check in mode ``shift`` at SS and FF of all six
+configurations. ``make hold-classes`` on each final layout gives the
+count by class against the aims above.
+
+The floorplan check traces the chains on the placed design, before the
+restitch, so in CI it sees the first stitch only. The restitch itself
+stops the clock tree stage when a chain does not reach its ``scan_out``
+port, has no flop or runs past the limit, or when the tree does not reach
+every flop of a clock.
 
 Scan and clock gating
 ---------------------

@@ -730,7 +730,11 @@ one macro's ``ce_in`` tied high, which must fail.
      - in phase
      - ``core_clk``
 
-The partition has 5,584 scan flops, all on chains.
+The partition has 5,584 scan flops, all on chains. The table gives the
+chains up to release 1.4. From release 1.5 the chain that holds 458 flops
+follows the order by clock leaf (chain 10 of the strip's partition and
+chain 4 of the derivative's in the trial layouts), and the trace reports
+it.
 
 .. list-table:: Chains of the top
    :header-rows: 1
