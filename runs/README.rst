@@ -541,3 +541,52 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - not read
      - 0, 0
      - DEFs equal to runs 13 and 25 and to the derivative's records
+   * - "Scan order by clock leaf", trial 1, strip partition
+     - synthesized netlists of release 1.3 (RTL of 13948a5), placement
+       equal to run 13's
+     - GDS; sign-off slack alone at both grades (PARTIAL); 1,510 hold
+       buffers
+     - +13.87 at 800 ps (sign-off +26.0 at 800 ps, +49.8 at 888 ps)
+     - 0
+     - +11.12 (sign-off +10.7)
+     - 6, 3 after repair
+     - 0
+     - design area 12,991 um2 with the macros (75%)
+   * - "Scan order by clock leaf", trial 1, strip top
+     - synthesized netlists of release 1.3, on run 13's views
+     - GDS, the flow's timing only; 405 hold buffers
+     - +0.2 at 800 ps
+     - 0
+     - +7.8
+     - 7, 11 after repair
+     - 0
+     - design area 78,636 um2 with the partitions (86%)
+   * - "Scan order by clock leaf", trial 1, derivative partition
+     - synthesized netlists of release 1.3, placement equal to release
+       1.4's
+     - GDS, the flow's timing only; 653 hold buffers
+     - +29.18
+     - 0
+     - +9.47
+     - 169, 20 after repair
+     - 0
+     - design area 12,934 um2 with the macros (75%)
+   * - "Scan order by clock leaf", trial 1, derivative top
+     - synthesized netlists of release 1.3, on release 1.4's derivative
+       partition views
+     - GDS, the flow's timing only; 890 hold buffers, 30 leaves delayed
+     - +36.8
+     - 0
+     - +9.6
+     - 21, 104 after repair
+     - 0
+     - design area 79,366 um2 with the partitions (84%)
+   * - "Scan order by clock leaf", tree order at the strip top, rejected
+     - synthesized netlists of release 1.3, on run 13's views
+     - global route: setup missed on ``scan_out[57]``, the order rejected
+     - -72.2 at SS on the global route (flow)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
