@@ -1390,10 +1390,9 @@ recovery and hold repair, ``flow/common/scan_restitch.tcl`` traces every
 chain of the level from its ``scan_in`` port and stitches the chains again
 by clock leaf. Only the ``SI`` pins and the pin that feeds each
 ``scan_out`` port move. No cell moves, and the ``scan_en`` nets are not
-touched.
-Buffers that placement's repair had put on a hop and that the new order
-leaves without a load are removed. The global route then routes the new
-scan wires with every other net.
+touched. Buffers that placement's repair had put on a hop and that the
+new order leaves without a load are removed. The global route then routes
+the new scan wires with every other net.
 
 ``SCAN_RESTITCH_ORDER`` picks one of two orders:
 
@@ -1426,8 +1425,8 @@ trial with the tree order at the top ended chains far along the strip
 and missed setup at SS by 72.2 ps on the global route (``scan_out[57]``
 from a register of ``g_west[3].u_event_band``, through 8 repeaters),
 where release 1.4's worst functional setup at that stage was +11.1 ps.
-The loop keeps the
-chains' ends at the west edge (run record "Scan order by clock leaf").
+The loop keeps the chains' ends at the west edge (run record "Scan order
+by clock leaf").
 
 The restitch leaves about one hop between leaves for each leaf on a
 chain. The strip partition's 12 chains hold 214 runs of one leaf and the
@@ -1438,7 +1437,8 @@ at the top), the scan ports, their pins and sides and the
 specification's limit of 600 flops do not change. Which partition chain
 holds the 458 flops follows the new order. It was chain 11 in both
 partitions of release 1.4, and chain 10 of the strip's partition and
-chain 4 of the derivative's in trial 1.
+chain 4 of the derivative's in trial 1 of the order (run record "Scan
+order by clock leaf").
 
 Late leaves of the derivative top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1456,11 +1456,12 @@ estimate (``SCAN_LATE_LEAVES``, set to the same two numbers in
 ``flow/grebe_auth/narrow.mk``) and takes the leaves that it picks as late
 leaves. In each chain's loop the late leaves are gathered where the run
 first meets one, so only the hop into the first of them meets a later
-clock, one hop per chain instead of one per late leaf. The plan offered
-a lockup latch on each hop into a late leaf, or those leaves first in
-their chains. This is the second, applied within each loop rather than
-at the chain's start, because a chain that starts far from the west edge
-would cross the strip twice from its ``scan_in`` port.
+clock, one hop per chain instead of one per late leaf. Two remedies
+were open, a lockup latch on each hop into a late leaf or those leaves
+first in their chains. The restitch takes the second, applied within
+each loop rather than at the chain's start, because a chain that starts
+far from the west edge would cross the strip twice from its ``scan_in``
+port.
 
 The rule on the tree's estimate need not pick the leaves that the routed
 balance delays. In trial 1 the restitch took 23 of the 168 leaves as late,
@@ -1550,11 +1551,11 @@ same repair covers both.
 The margin of releases 1.3 and 1.4 was 11 ps in the partition, the
 estimate term of run 12's final layout (4.6 ps) plus a flat loss of
 5.7 ps. That loss came from the flat check's old reference register,
-which counted the top's port budgets from a partition register up to
-22 ps earlier at FF. Since the check takes the top's own reference
-register (commit ae2d60b) the loss does not appear, and the partitions'
-endpoints lose at most 0.13 ps through the hierarchy. The tops' 10 ps had
-no recorded derivation.
+the register nearest the mean arrival of the whole hierarchy, which at FF
+arrived up to 22 ps before the top's own. Since the check takes the
+top's own reference register (commit ae2d60b) the loss does not appear,
+and the partitions' endpoints lose at most 0.13 ps through the hierarchy.
+The tops' 10 ps had no recorded derivation.
 
 Two other margins stay. The derivative top's repair after its clock leaf
 delay keeps ``CLOCK_LEAF_HOLD_MARGIN = 5`` ps on the open tool's
@@ -1578,16 +1579,16 @@ The search, within ``MEMORY_CLOCK_LEAD = -22 22`` and with its aim held 4 ps
 inside the lower end and 8 ps inside the upper end because the
 extraction reads an early memory up to 8 ps earlier, already aims at
 14 ps at SS for five of the six memories. On the tree stage's estimate
-the strip partition's memories lead the earliest register by 9.5 to
-13.9 ps at SS, except ``u_power[1]`` (1.5 ps, no tap came nearer) and
-``u_seqcnt`` (-6.7 ps), and by -9.9 to +3.4 ps at FF. A lead bought at SS
-shrinks to about half or less at FF, where hold is checked.
+the strip partition's memories run 9.5 to 13.9 ps ahead of the earliest
+register at SS, except ``u_power[1]`` (1.5 ps, no tap came nearer) and
+``u_seqcnt`` (-6.7 ps), and -9.9 to +3.4 ps ahead at FF. Time gained at
+SS shrinks to about half or less at FF, where hold is checked.
 ``u_seqcnt``'s own input setup (29.2 ps at the tree stage at 800 ps)
-holds its lead below zero. A wider range would put the aim at the edge of
-the 30 ps memory share, with no room left for the extraction's 8 ps.
-The lower margin also stops asking for buffers at pins that keep more
-than 4.5 ps without them, which covers part of the 171. The memory clocks
-therefore do not change.
+keeps its clock behind the earliest register. A wider range would put the
+aim at the edge of the 30 ps memory share, with no room left for the
+extraction's 8 ps. The lower margin also stops asking for buffers at pins
+that keep more than 4.5 ps without them, which covers part of the 171.
+The memory clocks therefore do not change.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~

@@ -360,11 +360,11 @@ Memory clocks
 
 The memory clock search runs before the restitch, on the same placement,
 so its lines in each trial's clock tree log equal release 1.4's. In the
-strip partition the memories lead the earliest register by 9.5 to 13.9 ps
-at SS, except ``u_power[1]`` (1.5 ps) and ``u_seqcnt`` (-6.7 ps, held by
-its own input setup of 29.2 ps at 800 ps), and by -9.9 to +3.4 ps at FF.
-In the derivative partition they lead by 11.6 to 19.1 ps at SS, except
-``u_window`` (1.6 ps), and by -4.5 to +0.3 ps at FF. The memory-input
+strip partition the memories run 9.5 to 13.9 ps ahead of the earliest
+register at SS, except ``u_power[1]`` (1.5 ps) and ``u_seqcnt`` (-6.7 ps,
+held by its own input setup of 29.2 ps at 800 ps), and -9.9 to +3.4 ps
+ahead at FF. In the derivative partition they run 11.6 to 19.1 ps ahead
+at SS, except ``u_window`` (1.6 ps), and -4.5 to +0.3 ps ahead at FF. The memory-input
 class fell only from 513 to 505 and from 308 to 304.
 
 What was not checked
