@@ -22,17 +22,17 @@ The margins of commit 49f5026 came later and were not part of the trial.
 Runs
 ----
 
-Each level ran the flow of commit 9a98498 in a trial folder of its own
-(``build/auth_port_t1``, ``build/grebe_auth_t1``,
-``build/auth_port_narrow_t1``, ``build/grebe_auth_narrow_t1``) through
-``6_final``. The partitions ran on six threads pinned to cores 9 to 14,
+Each level ran the flow of commit 9a98498 through ``6_final`` in a trial
+folder of its own beside release 1.4's layouts, in the build folder that
+holds them (``auth_port_t1``, ``grebe_auth_t1``, ``auth_port_narrow_t1``,
+``grebe_auth_narrow_t1``). The partitions ran on six threads pinned to cores 9 to 14,
 the tops on four threads. The strip partition was rebuilt from its
 floorplan. The placement DEF (``3_5_place_dp.def``) of every level is
 equal to release 1.4's, the strip partition's with MD5 sum
 b01a27ac5b60ac256359620cf183b8ec, so the layouts differ from the clock
 tree stage on. The tops ran on release 1.4's partition views
-(``build/auth_port/results`` and ``build/auth_port_narrow/results``), not
-on the trial partitions.
+(``auth_port/results`` and ``auth_port_narrow/results`` of that folder),
+not on the trial partitions.
 
 Fix
 ---
@@ -61,10 +61,9 @@ one::
    Scan restitch: 23 of 168 leaves of core_clk taken as late leaves
    Scan restitch: 0 of 31 leaves of fabric_clk taken as late leaves
    Clock leaves: 30 of 168 leaves delayed
-   [INFO RSZ-0032] Inserted 127 hold buffers.
 
-Release 1.4's balance delayed 38 leaves, and its repair after the delay
-inserted 423 buffers.
+The hold repair after the delay then inserted 127 buffers. Release 1.4's
+balance delayed 38 leaves, and its repair inserted 423.
 
 Tree order at the top, rejected
 -------------------------------
@@ -195,8 +194,8 @@ final layouts:
      - 890
 
 With the old margins every level already meets its aim. In the strip
-partition the clock tree stage now places 1,081 buffers, 31 of them on
-scan hops, against 2,228 and 1,141 in release 1.4. What is left there is
+partition the layout after the clock tree stage holds 1,081 buffers, 31
+of them on scan hops, against 2,228 and 1,141 in release 1.4. What is left there is
 mostly memory inputs and ports, which the order does not touch.
 
 Scan wire and timing
@@ -284,9 +283,9 @@ setup is +0.2 ps, from ``u_port1`` to ``rx1_ready``, against +7.3 ps in
 release 1.4. Neither path was traced.
 
 Sign-off ran its ``slack`` check alone on the strip partition's trial
-layout at both grades (folders ``build/signoff/tmp_t1_888`` and
-``build/signoff/tmp_t1_1250``, both PARTIAL, since every other check was
-left out):
+layout at both grades (``signoff/tmp_t1_888`` and
+``signoff/tmp_t1_1250`` in the same build folder, both PARTIAL, since
+every other check was left out):
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +388,6 @@ What was not checked
 * Release 1.4's derivative partition folder holds no global route timing
   log, so that stage has no before figure.
 * The strip partition's count after the clock tree, 1,081, is the sum of
-  the ``RSZ-0032`` lines up to that stage. Its split by class (31 on scan
+  the hold repair's insertion counts in the logs up to that stage. Its split by class (31 on scan
   hops) was read in a session whose report is not kept in the trial
   folder.
