@@ -1622,9 +1622,9 @@ partition and chain 4 of the derivative's, which are ``12p + 10`` and
 ``12p + 4`` at the top instead of ``12p + 11``. Take the chain order and
 lengths for ATPG from the delivered netlists, never from release 1.4's.
 ``make netsim`` traces every chain of the routed netlists and writes its
-order to ``chain_order.txt`` in
-``build/netsim/auth_port/scan`` and ``build/netsim/grebe_auth/scan``
-(``build/netsim_narrow`` for the derivative). The top's file names each
+order to ``chain_order.txt`` in ``build/netsim/auth_port/scan`` and
+``build/netsim/grebe_auth/scan`` (``build/netsim_narrow`` for the
+derivative). The top's file names each
 partition chain by its instance, and the partition's file lists that
 chain's flops. No chain holds a lockup latch.
 
