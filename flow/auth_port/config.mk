@@ -109,6 +109,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 
 # Clock tree
+# After the tree the chains are stitched again by clock leaf, each running
+# north from its ports and back with each leaf's flops together, the leaves
+# of one parent side by side. A chain cut from the clock tree's order ended
+# up to 100 um from its scan_out pin, which put the pin's arc 60 to 100 ps
+# later and broke the top's 444 ps output budget on the scan outputs in
+# functional mode.
+
 # The constraints are read again once the tree exists, so that the port
 # budgets count from the registers' mean clock arrival. Each memory's lead
 # on the earliest register follows its own setup slacks in and out, and

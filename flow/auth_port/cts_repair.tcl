@@ -114,13 +114,15 @@ foreach inst [$block getInsts] {
   # Take the wanted lead from the slacks on the leaf
   # The routes are brought up to date first, since the memory before this
   # one has just been hung on its own buffer. The aim stays 4 ps inside the
-  # lead range below and 8 ps inside above, because the full route and
-  # extraction read an early memory up to 8 ps earlier still.
+  # lead range below and may reach its top, which already lies 8 ps inside
+  # the skew budget's 30 ps for the extraction's earlier reading. An aim
+  # 8 ps further inside left the memories about 0 ps ahead at FF, and their
+  # inputs' 50 ps of hold then took 500 buffers.
   route_and_estimate
   set leaf_lead [expr { $earliest - [get_property [get_pins $name] arrival_max_rise] }]
   set leaf_fast_lead [expr { $fast_earliest - [get_property [get_pins $name] arrival_min_rise] }]
   lassign [memory_slacks [$inst getName]] in_slack out_slack
-  set target [memory_target $leaf_lead $in_slack $out_slack $margin [expr { $lead_min + 4 }] [expr { $lead_max - 8 }]]
+  set target [memory_target $leaf_lead $in_slack $out_slack $margin [expr { $lead_min + 4 }] $lead_max]
   set leaf_score [expr { abs($leaf_lead - $target) - 0.1 * $leaf_fast_lead }]
   puts [format "Memory clocks: %s leads by %.1f ps on its leaf, setup slack %.1f ps in and %.1f ps out, aims at %.1f ps" \
     $name $leaf_lead $in_slack $out_slack $target]

@@ -172,51 +172,8 @@ foreach {clock count} $clock_chains {
 set length_before [tcl::mathop::+ {*}[lmap chain $chains { restitch_length [lindex $chain 4] }]]
 puts "Scan restitch: [llength $chains] chains traced, [llength $hop_buffers] buffers on their hops"
 
-# Read the fast early clock arrival of every chained flop
-set arrival [dict create]
-foreach chain $chains {
-  foreach inst [lindex $chain 4] {
-    dict set arrival $inst [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
-  }
-}
-
-# Late leaves, which the balance after routing will delay
-# SCAN_LATE_LEAVES (slow and fast ps, unset or 0 for none) follows the
-# routed balance's rule on this estimate: a leaf with a register that far
-# ahead of the latest register of its clock will be delayed, so no hop
-# should run into it from a leaf that is not.
-set late_leaves [dict create]
-if { [info exists ::env(SCAN_LATE_LEAVES)] && [lindex $::env(SCAN_LATE_LEAVES) 0] > 0 } {
-  lassign $::env(SCAN_LATE_LEAVES) slow_band fast_band
-  foreach {clock count} $clock_chains {
-    set slow_latest -1e9
-    set fast_latest -1e9
-    set leaf_arrivals [dict create]
-    foreach chain [lsearch -all -inline -index 0 -exact $chains $clock] {
-      foreach inst [lindex $chain 4] {
-        set slow [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-        set fast [dict get $arrival $inst]
-        set slow_latest [expr { max($slow_latest, $slow) }]
-        set fast_latest [expr { max($fast_latest, $fast) }]
-        dict lappend leaf_arrivals [[[$inst findITerm CLK] getNet] getName] [list $slow $fast]
-      }
-    }
-    set found 0
-    dict for {leaf pairs} $leaf_arrivals {
-      set slow_lead [expr { $slow_latest - [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]] }]
-      set fast_lead [expr { $fast_latest - [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 1 }]] }]
-      if { $slow_lead > $slow_band || $fast_lead > $fast_band } {
-        dict set late_leaves $leaf 1
-        incr found
-      }
-    }
-    puts "Scan restitch: $found of [dict size $leaf_arrivals] leaves of $clock taken as late leaves"
-  }
-}
-
-# Find the tree node above a clock net
-# A node is the buffer, inverter or clock gate that drives the net; the
-# root is the port or the first cell that is not part of the tree.
+# Return the buffer, inverter or clock gate that drives a clock net, with
+# the net at its clock input, or nothing at a port
 proc restitch_parent { net } {
   set driver [restitch_driver $net]
   if { $driver eq "" } {
@@ -294,13 +251,6 @@ proc restitch_sync_end { part pattern } {
 set cut_index [expr { $port_side eq "west" ? 1 : 0 }]
 set run_index [expr { 1 - $cut_index }]
 
-# SCAN_RESTITCH_ORDER picks the order: tree (the default) follows the clock
-# tree, loop runs each chain out from the ports' edge and back.
-set restitch_order [expr { [info exists ::env(SCAN_RESTITCH_ORDER)] ? $::env(SCAN_RESTITCH_ORDER) : "tree" }]
-if { $restitch_order ni {tree loop} } {
-  utl::error FLW 935 "SCAN_RESTITCH_ORDER is $restitch_order, not tree or loop."
-}
-
 foreach {clock count} $clock_chains {
   set members [lsearch -all -inline -index 0 -exact $chains $clock]
   set flops [concat {*}[lmap chain $members { lindex $chain 4 }]]
@@ -309,126 +259,68 @@ foreach {clock count} $clock_chains {
   foreach inst $flops {
     dict lappend sinks [[[$inst findITerm CLK] getNet] getName] $inst
   }
+
+  # Cut whole leaves into bands along the ports' edge
+  # A leaf at a band's border is split between two chains.
+  set leaf_order [lmap item [lsort -real -index 1 [lmap leaf [dict keys $sinks] {
+    list $leaf [lindex [restitch_mean [dict get $sinks $leaf]] $cut_index]
+  }]] { lindex $item 0 }]
+  set order [concat {*}[lmap leaf $leaf_order { dict get $sinks $leaf }]]
   set parts {}
-
-  if { $restitch_order eq "tree" } {
-    # Order the leaves by the tree
-    # Each leaf's flops stay together, the leaves of one parent follow each
-    # other, and so on up to the root, so a hop mostly stays on its leaf or
-    # moves to a sibling and keeps the common path's credit. Siblings run
-    # from the latest to the earliest mean arrival, so a hop between them
-    # is into an earlier clock.
-    set children [dict create]
-    set node_arrivals [dict create]
-    set roots [dict create]
-    foreach inst $flops {
-      set net [[$inst findITerm CLK] getNet]
-      set node "net:[$net getName]"
-      set path [list $node]
-      set up [restitch_parent $net]
-      set seen [dict create]
-      while { $up ne "" } {
-        lassign $up driver input_net
-        set parent "net:[$input_net getName]"
-        if { [dict exists $seen $parent] } {
-          break
-        }
-        dict set seen $parent 1
-        if { ![dict exists $children $parent] || $node ni [dict get $children $parent] } {
-          dict lappend children $parent $node
-        }
-        lappend path $parent
-        set node $parent
-        set up [restitch_parent $input_net]
-      }
-      dict set roots $node 1
-      foreach item $path {
-        dict lappend node_arrivals $item [dict get $arrival $inst]
-      }
-    }
-    set mean [dict create]
-    dict for {node values} $node_arrivals {
-      dict set mean $node [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-    }
-    set leaf_order {}
-    set stack [lmap item [lsort -real -index 1 [lmap node [dict keys $roots] { list $node [dict get $mean $node] }]] {
-      lindex $item 0
-    }]
-    while { [llength $stack] > 0 } {
-      set node [lindex $stack end]
-      set stack [lrange $stack 0 end-1]
-      if { [dict exists $sinks [string range $node 4 end]] } {
-        lappend leaf_order [string range $node 4 end]
-      }
-      if { [dict exists $children $node] } {
-        set ordered [lsort -real -index 1 [lmap child [dict get $children $node] { list $child [dict get $mean $child] }]]
-        lappend stack {*}[lmap item $ordered { lindex $item 0 }]
-      }
+  for { set piece 0 } { $piece < $count } { incr piece } {
+    set band [lrange $order [expr { $piece * $per_chain }] [expr { ($piece + 1) * $per_chain - 1 }]]
+    set groups [dict create]
+    foreach inst $band {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
 
-    # Put the late leaves first
-    set late [lmap leaf $leaf_order { expr { [dict exists $late_leaves $leaf] ? $leaf : [continue] } }]
-    set rest [lmap leaf $leaf_order { expr { [dict exists $late_leaves $leaf] ? [continue] : $leaf } }]
-    set order {}
-    set position ""
-    foreach leaf [concat $late $rest] {
-      lappend order {*}[restitch_nearest [dict get $sinks $leaf] position]
-    }
-    if { [llength $order] != [llength $flops] } {
-      utl::error FLW 934 "Scan restitch: the tree reaches [llength $order] of [llength $flops] flops of $clock."
-    }
-    for { set piece 0 } { $piece < $count } { incr piece } {
-      lappend parts [lrange $order [expr { $piece * $per_chain }] [expr { ($piece + 1) * $per_chain - 1 }]]
-    }
-  } else {
-    # Cut whole leaves into bands along the ports' edge
-    # A leaf at a band's border is split between two chains.
-    set leaf_order [lmap item [lsort -real -index 1 [lmap leaf [dict keys $sinks] {
-      list $leaf [lindex [restitch_mean [dict get $sinks $leaf]] $cut_index]
-    }]] { lindex $item 0 }]
-    set order [concat {*}[lmap leaf $leaf_order { dict get $sinks $leaf }]]
-    for { set piece 0 } { $piece < $count } { incr piece } {
-      set band [lrange $order [expr { $piece * $per_chain }] [expr { ($piece + 1) * $per_chain - 1 }]]
-
-      # Run out along the band's first half of leaves and back along the second
-      set groups [dict create]
-      foreach inst $band {
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    # Run out along the band's first half of leaves and back along the second
+    set across [lsort -real -index 1 [lmap leaf [dict keys $groups] {
+      list $leaf [lindex [restitch_mean [dict get $groups $leaf]] $cut_index]
+    }]]
+    set outward {}
+    set inward {}
+    set taken 0
+    foreach item $across {
+      set leaf [lindex $item 0]
+      if { $taken < [llength $band] / 2 } {
+        lappend outward $leaf
+      } else {
+        lappend inward $leaf
       }
-      set across [lsort -real -index 1 [lmap leaf [dict keys $groups] {
-        list $leaf [lindex [restitch_mean [dict get $groups $leaf]] $cut_index]
+      incr taken [llength [dict get $groups $leaf]]
+    }
+
+    # Keep the leaves of one parent together within each half
+    # The parents follow each other along the run, and so do each parent's
+    # leaves, so most hops between leaves share the tree down to their
+    # parent and keep the common path's credit for it.
+    set sequence {}
+    foreach half [list $outward $inward] direction {-increasing -decreasing} {
+      set parents [dict create]
+      foreach leaf $half {
+        set up [restitch_parent [[[lindex [dict get $groups $leaf] 0] findITerm CLK] getNet]]
+        set parent [expr { $up eq "" ? $leaf : [[lindex $up 1] getName] }]
+        dict lappend parents $parent $leaf
+      }
+      set along [lsort -real $direction -index 1 [lmap parent [dict keys $parents] {
+        list $parent [lindex [restitch_mean [concat {*}[lmap leaf [dict get $parents $parent] {
+          dict get $groups $leaf
+        }]]] $run_index]
       }]]
-      set outward {}
-      set inward {}
-      set taken 0
-      foreach item $across {
-        set leaf [lindex $item 0]
-        set centre [lindex [restitch_mean [dict get $groups $leaf]] $run_index]
-        if { $taken < [llength $band] / 2 } {
-          lappend outward [list $leaf $centre]
-        } else {
-          lappend inward [list $leaf $centre]
-        }
-        incr taken [llength [dict get $groups $leaf]]
+      foreach item $along {
+        set leaves [lmap leaf [dict get $parents [lindex $item 0]] {
+          list $leaf [lindex [restitch_mean [dict get $groups $leaf]] $run_index]
+        }]
+        lappend sequence {*}[lmap entry [lsort -real $direction -index 1 $leaves] { lindex $entry 0 }]
       }
-      set sequence [concat [lmap item [lsort -real -index 1 $outward] { lindex $item 0 }] \
-        [lmap item [lsort -real -decreasing -index 1 $inward] { lindex $item 0 }]]
-
-      # Gather the late leaves where the run first meets one
-      # Only the hop into the first of them then meets a later clock.
-      set late [lmap leaf $sequence { expr { [dict exists $late_leaves $leaf] ? $leaf : [continue] } }]
-      if { [llength $late] > 1 } {
-        set first [lsearch -exact $sequence [lindex $late 0]]
-        set rest [lmap leaf $sequence { expr { [dict exists $late_leaves $leaf] ? [continue] : $leaf } }]
-        set sequence [concat [lrange $rest 0 [expr { $first - 1 }]] $late [lrange $rest $first end]]
-      }
-      set part {}
-      set position ""
-      foreach leaf $sequence {
-        lappend part {*}[restitch_nearest [dict get $groups $leaf] position]
-      }
-      lappend parts $part
     }
+    set part {}
+    set position ""
+    foreach leaf $sequence {
+      lappend part {*}[restitch_nearest [dict get $groups $leaf] position]
+    }
+    lappend parts $part
   }
 
   # Place each piece along the ports' edge

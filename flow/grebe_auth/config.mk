@@ -126,7 +126,6 @@ export PRE_RESIZE_TCL       = $(COMMON_DIR)/scan_enable_release.tcl
 # keeps running out from the west edge and back, with each leaf's flops
 # together, since the functional budgets of scan_in and scan_out leave no
 # room for a chain that starts or ends far along the strip.
-export SCAN_RESTITCH_ORDER  = loop
 
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 

@@ -55,7 +55,3 @@ export CLOCK_LEAF_BALANCE     = 30 24
 export CLOCK_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_HOLD_MARGIN = 5
 
-# The chains are stitched again in tree order after the tree, before those
-# leaves are delayed, so the leaves that the balance's rule picks on the
-# tree's estimate go first in their clock's order, and no hop runs into one.
-export SCAN_LATE_LEAVES = $(CLOCK_LEAF_BALANCE)
