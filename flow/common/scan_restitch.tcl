@@ -124,6 +124,7 @@ proc restitch_next { net } {
 # scan_out. Buffers that the placement's repair put on a hop are noted, so
 # that those left without a load can be removed.
 set chains {}
+set moved_buffers 0
 set new_orders {}
 set hop_buffers {}
 set chain_index $first_chain
@@ -134,6 +135,7 @@ foreach {clock count} $clock_chains {
     set net [restitch_port_net $block "scan_in\[$port_index\]"]
     set flops {}
     set head ""
+    set head_buffers {}
     while { 1 } {
       set found [restitch_next $net]
       if { $found eq "" } {
@@ -142,6 +144,7 @@ foreach {clock count} $clock_chains {
       lassign $found next buffers
       if { $head eq "" } {
         set head [[$next findITerm SI] getNet]
+        set head_buffers $buffers
       } else {
         lappend hop_buffers {*}$buffers
       }
@@ -158,15 +161,17 @@ foreach {clock count} $clock_chains {
     # Walk back from scan_out through its buffers to the last QN net
     set tail [$block findBTerm "scan_out\[$port_index\]"]
     set out_net [restitch_port_net $block "scan_out\[$port_index\]"]
+    set tail_buffers {}
     while { $out_net ne $net } {
       set driver [restitch_driver $out_net]
       if { $driver eq "" || ![restitch_is_buffer [$driver getInst]] } {
         utl::error FLW 933 "Scan restitch: scan_out\[$port_index\] is not reached from the last flop of its chain."
       }
       set tail [[$driver getInst] findITerm A]
+      lappend tail_buffers [$driver getInst]
       set out_net [$tail getNet]
     }
-    lappend chains [list $clock $port_index $head $tail $flops]
+    lappend chains [list $clock $port_index $head $tail $flops $head_buffers $tail_buffers]
   }
 }
 set length_before [tcl::mathop::+ {*}[lmap chain $chains { restitch_length [lindex $chain 4] }]]
@@ -344,7 +349,7 @@ foreach {clock count} $clock_chains {
   # Stitch each chain again
   # ASAP7 scan flops have only QN, so each stage takes its predecessor's QN.
   foreach port $ports piece $pieces {
-    lassign [lindex $port 1] chain_clock port_index head tail old
+    lassign [lindex $port 1] chain_clock port_index head tail old head_buffers tail_buffers
     set part [lindex $piece 1]
     set previous $head
     set leaves 0
@@ -359,6 +364,25 @@ foreach {clock count} $clock_chains {
       }
     }
     restitch_move $tail $previous
+
+    # Bring the port buffers to their new first and last flop
+    # Placement put them beside the flops that the chain used to start and
+    # end on, which can leave a scan pin's wire running far into the block
+    # and back. A buffer fixed at its pin stays.
+    foreach buffers [list $head_buffers $tail_buffers] flop [list [lindex $part 0] [lindex $part end]] \
+        pin_name [list "scan_in\[$port_index\]" "scan_out\[$port_index\]"] {
+      set box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+      lassign [restitch_centre $flop] flop_x flop_y
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr { int(($flop_x * $dbu + ([$box xMin] + [$box xMax]) / 2) / 2) }]
+      set y [expr { int(($flop_y * $dbu + ([$box yMin] + [$box yMax]) / 2) / 2) }]
+      foreach buffer $buffers {
+        if { [$buffer getPlacementStatus] eq "PLACED" && ![$buffer isDoNotTouch] } {
+          $buffer setLocation $x $y
+          incr moved_buffers
+        }
+      }
+    }
     puts "Scan restitch: chain $port_index has [llength $part] flops on $leaves runs of a leaf"
     lappend new_orders $part
   }
@@ -391,4 +415,6 @@ while { $changed } {
   set names $kept
 }
 puts "Scan restitch: $removed buffers left without a load removed"
+puts "Scan restitch: $moved_buffers port buffers moved to their chain's ends"
+detailed_placement
 estimate_parasitics -placement
