@@ -1286,8 +1286,11 @@ Hold-buffer recovery
 Release 1.5 removes hold buffers from both products. The function, the
 RTL of commit 13948a5, the synthesized netlists, the outlines, pins,
 limits, port budgets, uncertainties, corners and the locked testbench are
-those of release 1.4. What changes is the order of the scan chains after
-the clock tree and the hold repair margin of each level. ``make
+those of release 1.4. The layout flow changes in four places. The scan
+chains of every level are stitched again by clock leaf after the clock
+tree, the restitch brings the partitions' scan port buffers to the new
+chain ends, the hold repair margin of each level is derived again, and the
+memory clock search may aim at the top of its lead range. ``make
 hold-classes POWER_LEVEL=auth_port|grebe_auth [PRODUCT=narrow]`` counts
 the hold buffers (cells named ``holdN``) of a routed layout by the
 endpoint behind each one.
@@ -1388,57 +1391,130 @@ In the clock tree stage of each level, after the tree is built and the
 constraints are read again on it, and before setup repair, the Vt
 recovery and hold repair, ``flow/common/scan_restitch.tcl`` traces every
 chain of the level from its ``scan_in`` port and stitches the chains again
-by clock leaf. Only the ``SI`` pins and the pin that feeds each
-``scan_out`` port move. No cell moves, and the ``scan_en`` nets are not
-touched. Buffers that placement's repair had put on a hop and that the
-new order leaves without a load are removed. The global route then routes
-the new scan wires with every other net.
+by clock leaf. Both partitions and both tops take the same order, out from
+the scan ports' edge and back. A leaf is the clock net at a flop's clock
+pin, and its parent is the clock net that feeds the leaf's buffer or gate.
+For each clock the restitch does the following:
 
-``SCAN_RESTITCH_ORDER`` picks one of two orders:
+#. It sorts the clock's leaves by their centre along the ports' edge (x
+   for the partitions' south ports, y for the tops' west ports) and cuts
+   the flops in that order into one band for each of the clock's chains.
+   Every band holds the same number of flops but the last, which holds
+   the rest. A leaf at a band's border is split between two chains.
+#. It splits each band's leaves by the same centre into two halves of
+   about equal flop count. The chain runs out from the ports' edge
+   through the first half and back through the second.
+#. Within each half it keeps the leaves of one parent side by side. The
+   parents follow each other in the order of their centre along the run,
+   and so do the leaves of each parent.
+#. It takes each leaf's flops in nearest-neighbour order, starting from
+   the last flop of the leaf before.
+#. It gives the bands to the clock's chains in the order of their scan
+   ports along the edge.
+
+Each leaf's flops are therefore together, and most hops between leaves
+join two siblings, which share the tree down to their parent and keep the
+common path's credit for it. The order has no setting. The clock tree
+order of trial 1 and the late-leaf setting of the first plan were taken
+out of the script (see "Why the partitions loop too" and "Late leaves of
+the derivative top").
+
+The restitch moves the ``SI`` pins, the pin that feeds each ``scan_out``
+port and the partitions' scan port buffers (see "Scan port buffers").
+Buffers that placement's repair had put on a hop and that the new order
+leaves without a load are removed, and detailed placement then legalizes
+the cells that moved. The ``scan_en`` nets are not touched. The global
+route then routes the new scan wires with every other net.
+
+The restitch leaves about one hop between leaves for each run of a leaf
+on a chain. Its log in each final build gives the runs and the summed
+flop-to-flop distance of the level's chains (run record "Scan order by
+clock leaf", section "Closure trials"):
 
 .. list-table::
    :header-rows: 1
 
-   * - order
-     - used by
-     - how the flops are ordered
-   * - ``tree`` (the default)
-     - both partitions
-     - Each clock's flops follow its tree depth first, each leaf's flops
-       together and in nearest-neighbour order. Siblings follow each
-       other from the latest to the earliest mean arrival at FF, so a
-       hop between them is into an earlier clock. The order is cut into
-       the clock's chains of equal length, and the pieces go to the scan
-       ports in the order of their centres along the south edge.
-   * - ``loop``
-     - both tops
-     - Whole leaves are cut into bands along the west edge by the y of
-       their centres. Each chain runs out along x through the lower half
-       of its band's leaves and back through the upper half, each leaf's
-       flops together. A leaf at a band's border is split between two
-       chains.
+   * - level
+     - runs of one leaf
+     - hops from another leaf, release 1.4
+     - flop-to-flop distance before and after (um)
+   * - strip partition
+     - 214
+     - 3,341
+     - 17,818 and 16,498
+   * - derivative partition
+     - 242
+     - 3,518
+     - 23,859 and 17,790
+   * - strip top
+     - 229
+     - 1,981
+     - 7,312 and 10,003
+   * - derivative top
+     - 200
+     - 1,948
+     - 11,344 and 10,520
 
-The top loops because its scan ports carry functional budgets. In the
-functional mode ``scan_out`` takes the 444 ps output budget of the other
-outputs, so a chain must end near its port on the west edge. A first
-trial with the tree order at the top ended chains far along the strip
-and missed setup at SS by 72.2 ps on the global route (``scan_out[57]``
-from a register of ``g_west[3].u_event_band``, through 8 repeaters),
-where release 1.4's worst functional setup at that stage was +11.1 ps.
-The loop keeps the chains' ends at the west edge (run record "Scan order
-by clock leaf").
+No chain ends on a synchronizer's first stage. The chain count, the
+lengths (466 and 458 flops in the partition, 261, 258 and 201 at the
+top), the scan ports, their pins and sides and the specification's limit
+of 600 flops do not change. The short band is the last along the edge and
+goes to the port farthest along it, so in the final layouts chain 11 of
+each partition holds the 458 flops and chain 57 of each top the 258, as
+in release 1.4. Trial 1's tree order had put the 458 flops on chain 10 of
+the strip's partition and chain 4 of the derivative's.
 
-The restitch leaves about one hop between leaves for each leaf on a
-chain. The strip partition's 12 chains hold 214 runs of one leaf and the
-strip top's 12 chains 208, against 3,341 and 1,981 hops from another
-leaf before. No chain ends on a synchronizer's first stage. The chain
-count, the lengths (466 and 458 flops in the partition, 261, 258 and 201
-at the top), the scan ports, their pins and sides and the
-specification's limit of 600 flops do not change. Which partition chain
-holds the 458 flops follows the new order. It was chain 11 in both
-partitions of release 1.4, and chain 10 of the strip's partition and
-chain 4 of the derivative's in trial 1 of the order (run record "Scan
-order by clock leaf").
+Why the partitions loop too
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan ports of both levels carry functional budgets. In the top's
+functional mode each ``scan_out`` port takes the 444 ps output budget of
+the other outputs, and for a partition chain the path to it starts with
+the partition's ``scan_out`` arc. A chain must therefore end near its
+port.
+
+Trial 1 and release 1.5's first build ordered the partitions' chains by
+the clock tree, depth first, with each leaf's flops together and the
+order cut into the clock's chains. In the first build, with the margins
+of "Hold margins by level", the strip partition took 1,572 hold buffers
+and only 7 of them on scan hops. A chain cut from the tree's order ended
+up to 100 um from its ``scan_out`` pin, though, and the partition's
+``scan_out`` arcs grew. The strip top built on those views missed setup
+at 800 ps by 20.0 ps on the flow's extracted timing, from
+``u_port3/scan_out[4]`` to ``scan_out[40]``, with a partition arc of
+463.7 ps against the top's 444 ps budget. The tree order at the strip top
+itself had already missed by 72.2 ps in trial 1, on ``scan_out[57]`` on
+the global route.
+
+Every level therefore takes the out-and-back order, which keeps both ends
+of a chain at the ports' edge. In the strip partition it costs
+scan-hop buffers, 107 with whole leaves alone, 84 once the leaves of one
+parent were kept side by side and 93 in the final layout, against 7 in
+the tree order (run record "Scan order by clock leaf", section "Closure
+trials").
+
+Scan port buffers
+~~~~~~~~~~~~~~~~~
+
+Each partition chain reaches its ``scan_in`` and ``scan_out`` pins
+through port buffers, which placement puts beside the flops that the
+first stitch made the chain's ends. The restitch changes those flops. In
+a build that left the buffers in place, the strip partition's
+``scan_out[5]`` buffer stood at y = 63.45 um while the chain's new last
+flop stood at y = 3.5 um beside the pin, and the pin's arc grew from
+349 ps (release 1.4) to 415 ps. The strip top built on those views missed
+setup at 800 ps by 31.2 ps, from ``u_port2/scan_out[5]`` to
+``scan_out[29]`` with an arc of 467.9 ps at 13.73 fF.
+
+The restitch therefore moves each chain's ``scan_in`` and ``scan_out``
+buffers to halfway between the pin and the chain's new first or last
+flop, where a buffer is placed and neither fixed nor dont-touch. It moved
+24 buffers in the final strip partition and 25 in the derivative's. The
+twelve ``scan_out`` arcs of the strip partition's slow view then read
+322.6 to 360.5 ps at the first entry of their tables, against 310.5 to
+364.0 ps in release 1.4. The tops' port buffers are fixed at their pins
+and stay. At each top the restitch moved 2 buffers that repair had put
+between a chain's last flop and its port buffer.
 
 Late leaves of the derivative top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1448,37 +1524,35 @@ clock leaves"). A leaf with a register more than 30 ps (SS) or 24 ps (FF)
 ahead of the latest top register gets one ``BUFx4``
 (``CLOCK_LEAF_BALANCE = 30 24``). The chains are stitched before that, so
 a hop that met hold at the clock tree stage can become a hop into a leaf
-about 24 ps later, which only buffers can then mend (design review, row
-R-2).
+about 24 ps later (design review, row R-2).
 
-The restitch therefore applies the balance's rule on the tree's own
-estimate (``SCAN_LATE_LEAVES``, set to the same two numbers in
-``flow/grebe_auth/narrow.mk``) and takes the leaves that it picks as late
-leaves. In each chain's loop the late leaves are gathered where the run
-first meets one, so only the hop into the first of them meets a later
-clock, one hop per chain instead of one per late leaf. Two remedies
-were open, a lockup latch on each hop into a late leaf or those leaves
-first in their chains. The restitch takes the second, applied within
-each loop rather than at the chain's start, because a chain that starts
-far from the west edge would cross the strip twice from its ``scan_in``
-port.
+The plan was to find those leaves at the restitch and either put them
+first in their chains or put a lockup latch on each hop into one. Neither
+was built, because the clock tree stage cannot tell which leaves the
+balance will delay. On that stage's placement estimate the derivative
+top's leaves spread over only about 21 ps at SS (the largest lead on the
+latest register is 20.8 ps), while the routed extraction spreads them
+past the balance's 30 ps. The leaves that led on the estimate were mostly
+not the ones delayed after routing. In trial 1 the balance's rule on the
+estimate picked 23 leaves and the balance then delayed 30, and in a later
+build it picked none of the 36 leaves that the balance delayed.
 
-The rule on the tree's estimate need not pick the leaves that the routed
-balance delays. In trial 1 the restitch took 23 of the 168 leaves as late,
-and the balance then delayed 30 (38 in release 1.4). A hop into a
-delayed leaf that was not predicted is left to the repair after the
-delay. The strip's top and both partitions have no leaf delay and set no
-late leaves.
+A hop into a delayed leaf is repaired together with the rest of the hold
+into that leaf by the repair after the leaf delay, which keeps
+``CLOCK_LEAF_HOLD_MARGIN = 5`` ps on the open tool's extraction of the
+routed wires. In the final derivative top the balance delayed 83 of 161
+leaves, and that repair placed 431 buffers, against 38 of 168 leaves and
+423 buffers in release 1.4. The strip's top and both partitions have no
+leaf delay.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-No lockup latch is used. In the tree order every hop stays on its leaf or
-moves to the next leaf of the depth-first walk, and between siblings it
-moves from a later to an earlier mean arrival. The top's loops move
-between neighbouring leaves of one band. The repair meets the hops that
-remain with a few buffers (11 to 134 in the scan-chain hop class of a
-level in trial 1).
+No lockup latch is used. In the out-and-back order every hop stays on its
+leaf or moves to the next leaf along the run, most often a sibling under
+the same parent. The repair meets the hops that remain with buffers: 93,
+85, 107 and 166 in the scan-chain hop class of the final strip partition,
+derivative partition, strip top and derivative top.
 
 Because no netlist holds a latch, no configuration lists one under
 ``[[allow]]``, and the chain trace of the scan shift simulation
@@ -1566,29 +1640,72 @@ buffer in release 1.4).
 Memory clocks
 ~~~~~~~~~~~~~
 
-The memory clocks keep release 1.4's search (see "Memory clock
-arrival"). The strip partition's 513 memory-input buffers were traced on
-release 1.4's layout (run record "Hold-buffer baseline", section "Memory
-inputs of the partitions"). 432 of them sit on the write data of
-``u_window`` and ``u_seqcnt``, whose pins need the fakeram's 50 ps of
-library hold plus 8 ps of uncertainty. 310 serve pins that fail without
-them, and 171 pins that keep 0 to 11 ps, which only the old margin asked
-for.
+The strip partition's 513 memory-input buffers were traced on release
+1.4's layout (run record "Hold-buffer baseline", section "Memory inputs
+of the partitions"). 432 of them sit on the write data of ``u_window``
+and ``u_seqcnt``, whose pins need the fakeram's 50 ps of library hold
+plus 8 ps of uncertainty. 310 serve pins that fail without them, and 171
+pins that keep 0 to 11 ps, which only the old margin asked for. The
+margin of 4.5 ps no longer asks for buffers at pins that keep more than
+that, which covers part of the 171.
 
-The search, within ``MEMORY_CLOCK_LEAD = -22 22`` and with its aim held 4 ps
-inside the lower end and 8 ps inside the upper end because the
-extraction reads an early memory up to 8 ps earlier, already aims at
-14 ps at SS for five of the six memories. On the tree stage's estimate
-the strip partition's memories run 9.5 to 13.9 ps ahead of the earliest
-register at SS, except ``u_power[1]`` (1.5 ps, no tap came nearer) and
-``u_seqcnt`` (-6.7 ps), and -9.9 to +3.4 ps ahead at FF. Time gained at
-SS shrinks to about half or less at FF, where hold is checked.
+Up to release 1.4 the memory clock search (see "Memory clock arrival")
+held its aim 4 ps inside the lower end of ``MEMORY_CLOCK_LEAD = -22 22``
+and 8 ps inside the upper end, at 14 ps, because the extraction reads an
+early memory up to 8 ps earlier than the global route. The range's upper
+end already keeps those 8 ps from the skew budget's 30 ps memory share,
+so the aim counted them twice. At 14 ps on the global route the memories
+ran about 0 ps ahead of the earliest register at FF, where hold is
+checked, and their inputs' 50 ps of hold took about 500 buffers. From
+release 1.5 the aim may reach the top of the range, 22 ps on the global
+route. The range and the lower end's 4 ps stay.
+
+The clock tree stage's log of each final partition gives the leads on
+the earliest register on the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - strip partition, SS and FF (ps)
+     - derivative partition, SS and FF (ps)
+   * - ``u_power[0]``
+     - 10.2, -2.1
+     - 25.3, 2.4
+   * - ``u_power[1]``
+     - 15.3, 1.1
+     - -1.0, -9.4
+   * - ``u_power[2]``
+     - 17.3, 3.5
+     - 14.5, -1.6
+   * - ``u_power[3]``
+     - 16.6, 5.1
+     - 14.5, -1.4
+   * - ``u_seqcnt``
+     - -8.1, -9.0
+     - 16.4, -0.6
+   * - ``u_window``
+     - 14.1, 4.5
+     - 18.9, 2.8
+
 ``u_seqcnt``'s own input setup (29.2 ps at the tree stage at 800 ps)
-keeps its clock behind the earliest register. A wider range would put the
-aim at the edge of the 30 ps memory share, with no room left for the
-extraction's 8 ps. The lower margin also stops asking for buffers at pins
-that keep more than 4.5 ps without them, which covers part of the 171.
-The memory clocks therefore do not change.
+keeps its clock behind the earliest register in the strip partition. In
+the derivative partition ``u_power[1]`` went back to its leaf, because
+legalization had left it outside the lead range. ``u_power[0]`` read
+20.8 ps in the search's last pass and 25.3 ps at the end of it, 3.3 ps
+past the range's top, and the search warned of it. Why it moved was not
+traced. With the extraction's 8 ps it can reach about 33 ps against the
+30 ps share, which the clock check and sign-off of the final layout
+decide.
+
+On the strip partition this step took the hold buffers from 1,633 to
+1,426, though not at the memories. The memory-input class went from 532
+to 551 and the port class from 822 to 591. The fall at the ports was not
+traced. The likely
+cause, not confirmed, is that the memories' buffers on the tree move the
+registers' mean arrival, from which the port budgets count. In the
+derivative partition the memory-input class fell from 326 to 197 in the
+final layout.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1604,9 +1721,8 @@ count by class against the aims above.
 
 The floorplan check traces the chains on the placed design, before the
 restitch, so in CI it sees the first stitch only. The restitch itself
-stops the clock tree stage when a chain does not reach its ``scan_out``
-port, has no flop or runs past the limit, or when the tree does not reach
-every flop of a clock.
+stops the clock tree stage when a scan port has no net, or when a chain
+does not reach its ``scan_out`` port, has no flop or runs past the limit.
 
 Scan and clock gating
 ---------------------
