@@ -595,9 +595,10 @@ The plan of release 1.5's hold-buffer recovery (specification,
 "Hold-buffer recovery") was reviewed from the requirements, the whole
 plan, the released specification and run records, the scan and check
 scripts and the sign-off command's help, by working cases through it in
-both modes and against the budgets. The plan carries each fix, and no
-requirement was eased. The checks in the last column run on release
-1.5's final layouts.
+both modes and against the budgets. The plan took up each fix, and no
+requirement was eased. R-2's fix was not built in the end, and its row
+gives the reason and what meets the case instead. The checks in the last
+column run on release 1.5's final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -620,11 +621,13 @@ requirement was eased. The checks in the last column run on release
        moves the same hold check to its own D pin.
      - high
      - No lockup latch is used. The chains are stitched again by clock
-       leaf after the tree, and the repair meets the hops that remain with
-       a few buffers (11 to 134 in a level's scan-chain hop class in trial
-       1, run record "Scan order by clock leaf"). No netlist holds a
-       latch, so no configuration lists one, and the chain trace, the
-       floorplan check and the hold count are unchanged. Their latch
+       leaf after the tree, out from the scan ports and back with each
+       leaf's flops together, and the repair meets the hops that remain
+       with buffers (93, 85, 107 and 166 in the scan-chain hop class of
+       the final strip partition, derivative partition, strip top and
+       derivative top, run record "Scan order by clock leaf"). No netlist
+       holds a latch, so no configuration lists one, and the chain trace,
+       the floorplan check and the hold count are unchanged. Their latch
        handling and its planted-latch cases were not added.
      - sign-off ``structure`` of every configuration; the scan shift
        simulation of every chain (``make netsim`` for both products);
@@ -639,12 +642,21 @@ requirement was eased. The checks in the last column run on release
        stitch time becomes a hop into a leaf about 24 ps later, which only
        buffers can then mend.
      - medium
-     - The 423 are treated as a cause within the classes. The restitch
-       applies the balance's rule (30 ps at SS, 24 ps at FF) on the tree's
-       estimate and gathers the leaves it picks where each chain's loop
-       first meets one, so one hop per chain meets a later clock. In trial
-       1 it picked 23 leaves, the balance then delayed 30, and the repair
-       after the delay placed 127 buffers against 423.
+     - The 423 are treated as a cause within the classes. The plan's fix,
+       the late leaves first in their chains or a lockup latch on each hop
+       into one, was not built. The clock tree stage cannot tell which
+       leaves the balance will delay. Its placement estimate spreads the
+       derivative top's leaves over about 21 ps at SS (largest lead on the
+       latest register 20.8 ps), while the routed extraction spreads them
+       past the balance's 30 ps, and the leaves that lead on the estimate
+       are mostly not the ones delayed. In trial 1 the balance's rule on
+       the estimate picked 23 leaves and the balance delayed 30, and in a
+       later build it picked none of the 36 delayed. A hop into a delayed
+       leaf is instead repaired with the rest of the hold into that leaf
+       by the repair after the leaf delay, at ``CLOCK_LEAF_HOLD_MARGIN =
+       5`` ps on the routed wires. In the final derivative top the balance
+       delayed 83 of 161 leaves and that repair placed 431 buffers
+       (release 1.4 38 of 168 and 423), within a total of 922.
      - ``make hold-classes`` on the derivative top's final layout;
        sign-off hold in mode ``shift`` at FF of ``grebe_auth_narrow``
    * - R-3
