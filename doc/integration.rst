@@ -1616,22 +1616,21 @@ clock leaf, after the clock tree of each level. Your scan insertion sees
 the same 60 chains on the same ports and clocks, with the same limit of
 600 flops and the lengths of the table. The flops that a chain holds and
 their order, within a chain and across the chains of one clock, are new.
-So is the partition chain that holds 458 flops. In the trial layouts
-(run record "Scan order by clock leaf") it was chain 10 of the strip's
-partition and chain 4 of the derivative's, which are ``12p + 10`` and
-``12p + 4`` at the top instead of ``12p + 11``. Take the chain order and
-lengths for ATPG from the delivered netlists, never from release 1.4's.
-``make netsim`` traces every chain of the routed netlists and writes its
-order to ``chain_order.txt`` in ``build/netsim/auth_port/scan`` and
-``build/netsim/grebe_auth/scan`` (``build/netsim_narrow`` for the
-derivative). The top's file names each
-partition chain by its instance, and the partition's file lists that
-chain's flops. No chain holds a lockup latch.
+At both levels every chain now runs out from the edge of its scan ports
+and back through a band of whole clock leaves, north from the south edge
+in a partition and east from the west edge at the top, so both its ends
+stay near its ports. A clock's short band is the last along the edge. In
+the final layouts it is chain 11 of each partition (``12p + 11`` at the
+top) and chain 57 of the top's own chains, as in release 1.4. No chain
+holds a lockup latch.
 
-A partition's chain is now a run of its clock tree rather than a vertical
-band, so it may cross the partition, while its ends stay at its ports on
-the south edge. The top's own chains still run out from the west edge and
-back, each through whole clock leaves.
+Take the chain order and lengths for ATPG from the delivered netlists,
+never from release 1.4's. ``make netsim`` traces every chain of the
+routed netlists and writes its order to ``chain_order.txt`` in
+``build/netsim/auth_port/scan`` and ``build/netsim/grebe_auth/scan``
+(``build/netsim_narrow`` for the derivative). The top's file names each
+partition chain by its instance, and the partition's file lists that
+chain's flops.
 
 Shift protocol:
 

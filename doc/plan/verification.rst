@@ -730,11 +730,11 @@ one macro's ``ce_in`` tied high, which must fail.
      - in phase
      - ``core_clk``
 
-The partition has 5,584 scan flops, all on chains. The table gives the
-chains up to release 1.4. From release 1.5 the chain that holds 458 flops
-follows the order by clock leaf (chain 10 of the strip's partition and
-chain 4 of the derivative's in the trial layouts), and the trace reports
-it.
+The partition has 5,584 scan flops, all on chains. From release 1.5 the
+chains are stitched again by clock leaf, and which chain holds 458 flops
+follows that order. It is chain 11 again in both final partitions (the
+clock tree stage's log of each), and the trace reports every chain's
+length.
 
 .. list-table:: Chains of the top
    :header-rows: 1
