@@ -14,10 +14,16 @@ nominal arrivals of the two flops within -2.2 to +1.2 ps of each other
 (run record "Hold-buffer baseline", section "Scan-chain hops"). That
 partition had 1,914 hops within one leaf and 3,341 between leaves.
 
-This record is trial 1 of the fix, commit 9a98498. It changes the chain
-order alone and keeps release 1.4's hold repair margins (11 ps in the
-partitions, 10 ps at the tops), so the figures show what the order does.
-The margins of commit 49f5026 came later and were not part of the trial.
+This record is trial 1 of the fix, commit 9a98498, and the trials that
+led from it to release 1.5's final layouts (section "Closure trials").
+Trial 1 changes the chain order alone and keeps release 1.4's hold repair
+margins (11 ps in the partitions, 10 ps at the tops), so its figures show
+what the order does. The margins of commit 49f5026 came later and were
+not part of it. The final method differs from trial 1's in three ways.
+Every level runs its chains out from the scan ports and back, the
+partitions' scan port buffers move with the chain ends, and the
+derivative top predicts no late leaves. The memory clock aim also reaches
+the top of its range.
 
 Runs
 ----
@@ -34,17 +40,23 @@ tree stage on. The tops ran on release 1.4's partition views
 (``auth_port/results`` and ``auth_port_narrow/results`` of that folder),
 not on the trial partitions.
 
+Three of the closure trials later ran in ``auth_port_t1``, so its layout
+and logs are now those of the last of them, and trial 1's hold count
+stays in its ``hold`` folder. The strip partition's figures below are
+those read when trial 1 ran.
+
 Fix
 ---
 
-After the clock tree is built and the constraints are read on it, and
-before setup repair, ``flow/common/scan_restitch.tcl`` traces every chain
-of the level from its ``scan_in`` port and stitches the chains again by
-clock leaf (specification, "Hold-buffer recovery"). The partitions take
-the clock tree order, which walks the tree depth first with each leaf's
-flops together. The tops take loops of whole leaves out from the west
-edge and back. No cell moves, and the ``scan_en`` tree of the first stitch
-stays. The strip partition's log::
+In trial 1, after the clock tree is built and the constraints are read
+on it, and before setup repair, ``flow/common/scan_restitch.tcl`` traces
+every chain of the level from its ``scan_in`` port and stitches the
+chains again by clock leaf. The partitions take the clock tree order,
+which walks the tree depth first with each leaf's flops together. The
+tops take loops of whole leaves out from the west edge and back. No cell
+moves, and the ``scan_en`` tree of the first stitch stays. The final
+method is described in the specification ("Hold-buffer recovery"). The
+strip partition's log::
 
    Scan restitch: 12 chains traced, 893 buffers on their hops
    Scan restitch: chain 0 has 466 flops on 16 runs of a leaf
@@ -77,7 +89,8 @@ repeaters, where release 1.4's worst functional setup at that stage was
 +11.1 ps. Its flop-to-flop distance was 10,880 um against 7,473 um before.
 That run's folder was reused by the loop run below, so its logs are not
 kept, and these figures are the ones read when it ran. The tops have
-taken the loop order since.
+taken the loop order since, and the partitions took it in the closure
+trials.
 
 Hold buffers
 ------------
@@ -384,10 +397,452 @@ What was not checked
 * The cause of the strip top's +0.2 ps final setup and of the partition's
   ``scan_en`` loss was not traced.
 * The derivative top's balance delayed 30 leaves where the restitch had
-  predicted 23. Which leaves differ was not read.
+  predicted 23. Which leaves differ was not read. The closure trials
+  dropped the prediction (section "Closure trials").
 * Release 1.4's derivative partition folder holds no global route timing
   log, so that stage has no before figure.
 * The strip partition's count after the clock tree, 1,081, is the sum of
   the hold repair's insertion counts in the logs up to that stage. Its split by class (31 on scan
   hops) was read in a session whose report is not kept in the trial
   folder.
+
+Closure trials
+--------------
+
+Trial 1 met every aim with the old margins, but the partitions' tree
+order did not hold once the tops were built on the partitions' views. The
+method then changed one step at a time on the strip partition, and each
+step's hold count decided whether it stayed. Every build started from the
+same placement as release 1.4 (placement DEF equal to run 13's, MD5 sum
+b01a27ac5b60ac256359620cf183b8ec) and took the margins of commit 49f5026,
+4.5 ps in the strip partition. The builds with the leaves of one parent
+side by side, with hold after the Vt recovery and with the memory aim ran
+in ``auth_port_t1`` of release 1.4's build folder on six threads pinned
+to cores 0 to 3, 8 and 9. The final layouts are those of release 1.5's
+build folder. The counts are ``make hold-classes`` on each build's final
+DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip partition build
+     - hold buffers
+     - memory inputs
+     - scan-chain hops
+     - register pairs on one leaf
+     - ports
+     - outcome
+   * - trial 1, tree order, margin 11 ps
+     - 1,510
+     - 505
+     - 40
+     - 144
+     - 806
+     - the order by leaf works
+   * - tree order, margin 4.5 ps
+     - 1,572
+     - 555
+     - 7
+     - 176
+     - 824
+     - rejected at the strip top
+   * - out and back, whole leaves
+     - 1,662
+     - 539
+     - 107
+     - 190
+     - 812
+     - taken
+   * - leaves of one parent side by side
+     - 1,633
+     - 532
+     - 84
+     - 181
+     - 822
+     - kept
+   * - hold repaired after the Vt recovery on the global route
+     - 1,641
+     - 531
+     - 83
+     - 203
+     - 808
+     - rejected and taken back
+   * - memory clock aim at the top of the lead range
+     - 1,426
+     - 551
+     - 83
+     - 177
+     - 591
+     - kept
+   * - port buffers moved, final
+     - 1,444
+     - 525
+     - 93
+     - 198
+     - 618
+     - final layout
+
+The release 1.4 figures are 3,213, 513, 1,760, 111 and 821, and the aim
+is at most 1,606.
+
+Tree order with the new margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's first build kept trial 1's tree order in the partitions and
+took the new margins at every level. The strip partition took 1,572 hold
+buffers, only 7 of them on scan hops, and the derivative partition 651
+at its 7 ps margin. A chain cut from the tree's order ended up to 100 um
+from its ``scan_out`` pin, and the partition's ``scan_out`` arcs grew.
+The strip top built on those views missed setup at 800 ps by 20.0 ps on
+the flow's extracted timing, from ``u_port3/scan_out[4]`` to
+``scan_out[40]``. The partition's arc was 463.7 ps, while the top gives
+every output 444 ps in the functional mode. The tree order was therefore
+rejected for the partitions too. The build folders keep no log of this
+build, and its figures are those read when it ran.
+
+Out and back
+~~~~~~~~~~~~
+
+The partitions then took the tops' loop, with whole leaves cut into bands
+along the south edge and each chain running north and back, so both ends
+stay at the edge. The scan-hop class grew from 7 to 107 and the total to
+1,662. In the derivative partition the total came to 985, 326 of them at
+the memory inputs. This build's logs were not kept either.
+
+Keeping the leaves of one parent side by side within each half of a band
+lets most hops between leaves join two siblings, which keep the common
+path's credit down to their parent. It took the scan-hop class to 84 and
+the total to 1,633, and it stayed.
+
+Hold after the Vt recovery, rejected
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's own repair on the global route
+(``SKIP_INCREMENTAL_REPAIR = 1``) was tried with setup repair first, the
+Vt recovery next and hold repair last, since slower cells need fewer hold
+buffers. Its hold repair placed 548 hold buffers on the global route,
+and the setup repair before it 5, against 545 in the build before it. The
+total came to 1,641. The setup repair had left a worst slack of 5.1 ps,
+which became the recovery's floor, so the recovery swapped few cells
+before hold and took back its swaps from 70 ps down:
+
+::
+
+   Vt recovery: 4581 cells may take a higher Vt, setup floor 5.1 ps
+   Vt recovery: above 150 ps, 47 cells took a higher Vt, 0 went back, worst slack 5.1 ps
+   Vt recovery: above 100 ps, 529 cells took a higher Vt, 0 went back, worst slack 5.1 ps
+   Vt recovery: above 70 ps, 1065 cells swapped and taken back, since the worst slack fell under the floor
+
+The change gained nothing and was taken back. The global route keeps the
+flow's repair followed by the Vt recovery.
+
+Memory clock aim
+~~~~~~~~~~~~~~~~
+
+The memory clock search had held its aim 8 ps inside the top of its lead
+range, which already lies 8 ps inside the 30 ps memory share for the
+extraction's earlier reading. The clock tree logs of the strip partition
+before and after the aim was allowed to reach the top read, for the same
+memory::
+
+   Memory clocks: u_power\[0\].u_sram.u_macro/clk leads by 5.2 ps on its leaf, setup slack 106.2 ps in and 473.2 ps out, aims at 14.0 ps
+   Memory clocks: u_power\[0\].u_sram.u_macro/clk leads by 5.2 ps on its leaf, setup slack 106.2 ps in and 473.2 ps out, aims at 22.0 ps
+
+The total fell from 1,633 to 1,426, but not at the memories. The
+memory-input class went from 532 to 551 and the port class from 822 to
+591. The fall at the ports was not traced. The likely cause, not
+confirmed, is that the memories' buffers on the tree move the registers'
+mean arrival, from which the port budgets count. In the derivative
+partition the memory-input class went from 326 to 197 by the final
+layout. Commit 8228cd0 holds this step and the out-and-back order, and
+its derivative partition took 830 hold buffers, whose classes were not
+read.
+
+Port buffers
+~~~~~~~~~~~~
+
+Placement had left each partition chain's port buffers beside the flops
+that the first stitch made its ends. In a build before the move the strip
+partition's ``scan_out[5]`` buffer stood at y = 63.45 um while the chain's
+new last flop stood at y = 3.5 um beside the pin. The pin's arc grew from
+349 ps (release 1.4) to 415 ps, and the strip top built on those views
+missed setup at 800 ps by 31.2 ps, from ``u_port2/scan_out[5]`` to
+``scan_out[29]`` with an arc of 467.9 ps at 13.73 fF. That top build's
+logs were not kept.
+
+Commit ed66c7b moves each port buffer that is placed, and neither fixed
+nor dont-touch, to halfway between its pin and the chain's new first or
+last flop. The final builds' logs read::
+
+   Scan restitch: 24 port buffers moved to their chain's ends
+   Scan restitch: 25 port buffers moved to their chain's ends
+
+in the strip and derivative partitions, and 2 at each top, where the port
+buffers themselves are fixed at their pins and only buffers that repair
+had put ahead of them moved. The twelve ``scan_out`` arcs of the strip
+partition's slow view read 322.6 to 360.5 ps at the first entry of their
+tables, against 310.5 to 364.0 ps in release 1.4. The total rose from
+1,426 to 1,444, with 10 more scan-hop and 27 more port buffers, which was
+not traced. The derivative partition came to 815.
+
+Late leaves of the derivative top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative top's restitch no longer predicts the leaves that its
+routed balance will delay. On the clock tree stage's placement estimate
+the top's leaves spread over only about 21 ps at SS, the largest lead on
+the latest register being 20.8 ps, while the routed extraction spreads
+them past the balance's 30 ps. The leaves that led on the estimate were
+mostly not the ones delayed after routing. In one build the prediction
+picked none of the 36 leaves that the balance delayed, against 23 picked
+and 30 delayed in trial 1. The repair after the leaf delay meets the hops
+into delayed leaves with the rest of their hold. In the final derivative
+top the balance delayed 83 of 161 leaves and that repair placed 431
+buffers, against 38 of 168 and 423 in release 1.4.
+
+Final layouts
+~~~~~~~~~~~~~
+
+The figures come from the final DEFs of release 1.5's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - DEF MD5 sum
+   * - strip partition
+     - bf0a97a7c8254cef35d24eb990573fba
+   * - derivative partition
+     - e8e1501bc9bbb9245ca294e8f5f8dc4a
+   * - strip top
+     - 07e1a1f2e5f51807cc79880adfda5cab
+   * - derivative top
+     - e7e076d270d1f44b79da02e593598466
+
+``make hold-classes`` against release 1.4's final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - strip partition, 1.4
+     - strip partition, 1.5
+     - strip top, 1.4
+     - strip top, 1.5
+   * - memory inputs
+     - 513
+     - 525
+     - 25
+     - 46
+   * - partition inputs
+     - 0
+     - 0
+     - 0
+     - 28
+   * - scan-chain hops
+     - 1,760
+     - 93
+     - 1,642
+     - 107
+   * - register pairs on one leaf
+     - 111
+     - 198
+     - 46
+     - 74
+   * - partition outputs
+     - 0
+     - 0
+     - 30
+     - 8
+   * - ports
+     - 821
+     - 618
+     - 53
+     - 63
+   * - registers on other leaves
+     - 5
+     - 9
+     - 122
+     - 71
+   * - other
+     - 3
+     - 1
+     - 26
+     - 49
+   * - total (aim at most)
+     - 3,213 (1,606)
+     - 1,444
+     - 1,944 (972)
+     - 446
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - derivative partition, 1.4
+     - derivative partition, 1.5
+     - derivative top, 1.4
+     - derivative top, 1.5
+   * - memory inputs
+     - 308
+     - 197
+     - 2
+     - 50
+   * - partition inputs
+     - 0
+     - 0
+     - 544
+     - 311
+   * - scan-chain hops
+     - 1,997
+     - 85
+     - 1,815
+     - 166
+   * - register pairs on one leaf
+     - 128
+     - 134
+     - 121
+     - 172
+   * - partition outputs
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ports
+     - 342
+     - 391
+     - 85
+     - 60
+   * - registers on other leaves
+     - 10
+     - 8
+     - 156
+     - 143
+   * - other
+     - 0
+     - 0
+     - 6
+     - 20
+   * - total (aim at most)
+     - 2,785 (1,392)
+     - 815
+     - 2,729 (1,364)
+     - 922
+
+Every level meets its aim. The restitch's log in each final build gives
+the chains' runs of one leaf and their summed flop-to-flop distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flop-to-flop distance before and after (um)
+     - runs of one leaf on the chains
+     - buffers on hops, removed
+   * - strip partition
+     - 17,818, 16,498
+     - 214
+     - 893, 143
+   * - derivative partition
+     - 23,859, 17,790
+     - 242
+     - 1,103, 196
+   * - strip top
+     - 7,312, 10,003
+     - 229
+     - 65, 6
+   * - derivative top
+     - 11,344, 10,520
+     - 200
+     - 220, 27
+
+Chain 11 of each partition holds 458 flops and chain 57 of each top 258,
+as in release 1.4. At the strip top the scan wire grew by 37%, which was
+not traced further.
+
+The flow's own timing of the final layouts, worst setup at SS and worst
+hold at FF in ps. The partitions' figures come from
+``reports/6_finish.rpt``, and the tops' from the extracted timing that the
+flow prints after ``6_report``, worst over the flow's constraints and the
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - period
+     - setup
+     - hold
+   * - strip partition
+     - 800 ps
+     - +21.86
+     - +6.36
+   * - derivative partition
+     - 888 ps
+     - +28.10
+     - +8.83
+   * - strip top
+     - 800 ps
+     - +7.8
+     - +8.8
+   * - derivative top
+     - 888 ps
+     - +38.0
+     - +10.8
+
+The final memory clock leads are given in the specification ("Hold-buffer
+recovery", section "Memory clocks"). In the derivative partition
+``u_power[1]`` went back to its leaf, since legalization had left it
+outside the lead range, and ``u_power[0]`` ended at 25.3 ps at SS, 3.3 ps
+past the range's top::
+
+   Memory clocks: u_power\[1\].u_sram.u_macro/clk goes back to its leaf, since legalization left it outside the lead range
+   Memory clocks: u_power\[0\].u_sram.u_macro/clk leads by 25.3 ps (slow) and 2.4 ps (fast)
+
+Derivative top on intermediate views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A derivative top built on the derivative partition's views of the
+out-and-back build, before the memory aim and the port buffer move,
+missed setup at SS on the flow's extracted timing (build folder log
+``l_grebe_auth_narrow2.log``)::
+
+   Timing of 6_final with extracted parasitics
+   Flow constraints, scan_en switching
+   worst slack max -97.4
+   worst slack min 9.5
+   tns max -3697.4
+
+The failing path is the statistics bank's read-modify-write, from
+``u_stats_bank[2].u_bank.u_sram.u_macro`` through the adder to its
+``wd_in[40]``, with four buffers that repair put on the bank's output for
+wire length. The top's timing-driven placement had moved with the
+partition's new timing views, and its placement estimate read +15.6 ps
+against release 1.4's +68.5 ps. The final build, on the final partition
+views, reads +38.0 ps. The derivative top's placement therefore follows
+the partition's views, and how much margin it keeps against a change of
+those views was not studied further. This is a risk for any later change
+of the derivative partition.
+
+What the closure did not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* This record holds no sign-off figure of the final layouts. Their
+  sign-off runs were not part of it.
+* Only the strip partition went through every step. The derivative
+  partition was built with the tree order, the out-and-back order, the
+  memory aim and the final method, and the tops with the final method
+  and on some intermediate views.
+* The logs of the tree-order build, the whole-leaf build and the strip
+  top builds that missed by 20.0 and 31.2 ps were not kept.
+* The fall of the port class with the memory aim, the rise of 18 buffers
+  with the port buffer move and the strip top's longer scan wire were not
+  traced.
+* Which leaves the derivative top's balance delayed against those that
+  the estimate led with was read in one build only.
+* ``u_power[0]`` of the derivative partition lies 3.3 ps past the lead
+  range on the global route. Whether it stays within the 30 ps memory
+  share on extraction is for the clock check and sign-off of the final
+  layout.
+* The derivative top's margin against a change of the partition's views
+  was not studied.
