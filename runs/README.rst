@@ -590,3 +590,112 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - not read
      - not read
      - not read
+   * - "Scan order by clock leaf", tree order with the new margins, strip
+       partition and top, rejected
+     - synthesized netlists of release 1.3, placement equal to run 13's;
+       the top on that partition's views
+     - GDS, the flow's timing only; 1,572 hold buffers in the partition
+       (7 on scan hops), 651 in the derivative's; the strip top missed
+       setup from ``u_port3/scan_out[4]`` to ``scan_out[40]`` (partition
+       arc 463.7 ps against 444 ps), the order rejected for the partitions
+     - -20.0 at 800 ps at the top (flow, extracted)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Scan order by clock leaf", out and back, strip partition
+     - synthesized netlists of release 1.3, placement equal to run 13's
+     - GDS, the flow's timing only; 1,662 hold buffers with whole leaves
+       (107 on scan hops), 1,633 with each parent's leaves together (84);
+       985 in the derivative partition
+     - +14.65 at 800 ps (leaves together, flow, extracted)
+     - 0
+     - +10.18
+     - not read
+     - 0
+     - design area 12,994 um2 with the macros (75%)
+   * - "Scan order by clock leaf", hold after the Vt recovery on the global
+       route, strip partition, rejected
+     - as the out-and-back build with each parent's leaves together, run
+       again from its global route
+     - GDS, the flow's timing only; 1,641 hold buffers, 548 placed on the
+       global route against 545; taken back
+     - +11.54 at 800 ps (flow, extracted)
+     - 0
+     - +9.23
+     - not read
+     - 0
+     - design area 12,994 um2 with the macros (75%)
+   * - "Scan order by clock leaf", memory clock aim at the top of the lead
+       range, strip partition
+     - synthesized netlists of release 1.3, placement equal to run 13's
+     - GDS, the flow's timing only; 1,426 hold buffers (ports 822 to 591);
+       830 in the derivative partition
+     - +15.12 at 800 ps (flow, extracted)
+     - 0
+     - +5.54
+     - not read
+     - 0
+     - design area 12,978 um2 with the macros (75%)
+   * - "Scan order by clock leaf", port buffers moved, final strip partition
+       (DEF MD5 bf0a97a7c8254cef35d24eb990573fba)
+     - synthesized netlists of release 1.3, placement equal to run 13's
+     - GDS, the flow's timing only; 1,444 hold buffers (93 on scan hops),
+       ``scan_out`` arcs 322.6 to 360.5 ps; the strip top on the views
+       before the move had missed 800 ps by 31.2 ps on ``scan_out[29]``
+     - +21.86 at 800 ps (flow's finish report)
+     - 0
+     - +6.36
+     - 9, 2 after repair
+     - 0
+     - design area 13,066 um2 with the macros (76%)
+   * - "Scan order by clock leaf", final derivative partition (DEF MD5
+       e8e1501bc9bbb9245ca294e8f5f8dc4a)
+     - synthesized netlists of release 1.3, placement equal to release
+       1.4's
+     - GDS, the flow's timing only; 815 hold buffers (85 on scan hops,
+       197 at memory inputs); ``u_power[0]`` 25.3 ps ahead at SS, past the
+       lead range
+     - +28.10 (flow's finish report)
+     - 0
+     - +8.83
+     - 108, 22 after repair
+     - 0
+     - design area 12,992 um2 with the macros (75%)
+   * - "Scan order by clock leaf", final strip top (DEF MD5
+       07e1a1f2e5f51807cc79880adfda5cab)
+     - synthesized netlists of release 1.3, on the final strip partition's
+       views
+     - GDS, the flow's timing only; 446 hold buffers (107 on scan hops)
+     - +7.8 at 800 ps (flow, extracted)
+     - 0
+     - +8.8
+     - 2, 8 after repair
+     - 0
+     - design area 78,637 um2 with the partitions (86%)
+   * - "Scan order by clock leaf", final derivative top (DEF MD5
+       e7e076d270d1f44b79da02e593598466)
+     - synthesized netlists of release 1.3, on the final derivative
+       partition's views
+     - GDS, the flow's timing only; 922 hold buffers (166 on scan hops),
+       83 of 161 leaves delayed and 431 buffers placed after the delay
+     - +38.0 (flow, extracted)
+     - 0
+     - +10.8
+     - 32, 222 after repair
+     - 0
+     - design area 79,398 um2 with the partitions (84%)
+   * - "Scan order by clock leaf", derivative top on the out-and-back
+       partition views
+     - synthesized netlists of release 1.3, on the derivative partition's
+       views before the memory aim and the port buffer move
+     - GDS, the flow's timing only; setup missed on the statistics bank's
+       read-modify-write into ``u_stats_bank[2]`` ``wd_in[40]``, placement
+       estimate +15.6 against release 1.4's +68.5; kept as a risk
+     - -97.4 at SS (flow, extracted)
+     - -3,697.4
+     - +9.5
+     - 29, 202 after repair
+     - 0
+     - design area 79,406 um2 with the partitions (84%)
