@@ -507,7 +507,7 @@ The partitions then took the tops' loop, with whole leaves cut into bands
 along the south edge and each chain running north and back, so both ends
 stay at the edge. The scan-hop class grew from 7 to 107 and the total to
 1,662. In the derivative partition the total came to 985, 326 of them at
-the memory inputs. This build's logs were not kept either.
+the memory inputs. The build folders keep no log of this build either.
 
 Keeping the leaves of one parent side by side within each half of a band
 lets most hops between leaves join two siblings, which keep the common
@@ -567,8 +567,8 @@ partition's ``scan_out[5]`` buffer stood at y = 63.45 um while the chain's
 new last flop stood at y = 3.5 um beside the pin. The pin's arc grew from
 349 ps (release 1.4) to 415 ps, and the strip top built on those views
 missed setup at 800 ps by 31.2 ps, from ``u_port2/scan_out[5]`` to
-``scan_out[29]`` with an arc of 467.9 ps at 13.73 fF. That top build's
-logs were not kept.
+``scan_out[29]`` with an arc of 467.9 ps at 13.73 fF. The build folders
+keep no log of that top build.
 
 Commit ed66c7b moves each port buffer that is placed, and neither fixed
 nor dont-touch, to halfway between its pin and the chain's new first or
@@ -590,9 +590,9 @@ Late leaves of the derivative top
 
 The derivative top's restitch no longer predicts the leaves that its
 routed balance will delay. On the clock tree stage's placement estimate
-the top's leaves spread over only about 21 ps at SS, the largest lead on
-the latest register being 20.8 ps, while the routed extraction spreads
-them past the balance's 30 ps. The leaves that led on the estimate were
+the top's leaves spread over only about 21 ps at SS (the largest lead on
+the latest register is 20.8 ps), while the routed extraction spreads them
+past the balance's 30 ps. The leaves that led on the estimate were
 mostly not the ones delayed after routing. In one build the prediction
 picked none of the 36 leaves that the balance delayed, against 23 picked
 and 30 delayed in trial 1. The repair after the leaf delay meets the hops
@@ -762,7 +762,8 @@ not traced further.
 
 The flow's own timing of the final layouts, worst setup at SS and worst
 hold at FF in ps. The partitions' figures come from
-``reports/6_finish.rpt``, and the tops' from the extracted timing that the
+``reports/6_finish.rpt``, since their final folders hold no
+``logs/6_timing.log``, and the tops' from the extracted timing that the
 flow prints after ``6_report``, worst over the flow's constraints and the
 functional mode.
 
