@@ -130,6 +130,14 @@ export MEMORY_CLOCK_LEAD      = -22 22
 export MEMORY_CLOCK_SETUP_MARGIN = 50
 export MEMORY_CLOCK_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MEMORY_CLOCK_BUFFERS   = BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+# The repairs after the tree hold every path from scan_en to 480 ps, release
+# 1.4's slowest (417 ps at SS) with its flop's setup, which gave the
+# partition's view a scan_en arc of 252 ps and the top's route +25.8 ps at
+# 800 ps. The partition's own bound of 595 ps let them slow the tree until
+# the arc reached 294 to 356 ps.
+export SCAN_ENABLE_FLOW_BOUND = 480
+export MEMORY_PIN_SLEW        = 227
+export MEMORY_PIN_BUFFER      = BUFx6f_ASAP7_75t_L
 export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # Hold is repaired to 4.5 ps on estimated wires. On release 1.4's layout

@@ -281,14 +281,28 @@ puts [format "Memory clocks: registers from %.1f to %.1f ps at the slow corner w
 set ::clock_tree_built 1
 read_sdc $::env(PORT_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+
+# Hold scan_en's tree to the speed that the top's route needs
+# The partition's own bound from scan_en leaves the repairs free to slow
+# its tree, while the top bounds its route by what the partition's view
+# leaves of the crossing bound. The repairs from here on work to the
+# tighter SCAN_ENABLE_FLOW_BOUND, and sign-off keeps the partition's own.
+set_max_delay $::env(SCAN_ENABLE_FLOW_BOUND) -ignore_clock_latency -from [get_ports scan_en]
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 puts [format "Memory clocks: registers now from %.1f to %.1f ps at the slow corner" {*}[arrival_range $arrivals 0]]
 
-# Stitch the chains again in tree order
+# Stitch the chains again by clock leaf
 # The chains were stitched by location before the tree, so successive flops
 # often sat on different leaves and lost the common path's credit at FF.
 source $::env(COMMON_DIR)/scan_restitch.tcl
+
+# Keep logic off scan_en's own net
+# scan_en must meet logic through a buffer. The setup repair's buffer
+# removal took out the logic buffer in one build and put the clock gates'
+# test enables on the port, so no repair may change the port's net. The
+# buffers behind it stay free to size.
+[$block findNet scan_en] setDoNotTouch 1
 
 # Repair setup
 repair_timing_helper -setup
@@ -300,6 +314,38 @@ source [file join [file dirname [info script]] power_recovery.tcl]
 # Repair hold
 repair_timing_helper -hold
 report_vt "after hold repair"
+
+# Drive long wires into the memories from a buffer
+# The memories' views allow MEMORY_PIN_SLEW ps of input slew, which the
+# repairs do not enforce at a macro's pins. The wrappers' enable gates
+# are small cells far from their macros, and with fewer hold buffers in
+# front of the pins one of them reached u_seqcnt's write enable with
+# 503 ps, which also slowed the scan_en arc that the top's route is
+# bounded by. Each such pin gets a buffer beside its driver.
+set memory_buffers 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk" } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if { ![string is double -strict $slew] || $slew <= $::env(MEMORY_PIN_SLEW) } {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(MEMORY_PIN_BUFFER) -load_pins [list $pin] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name memory_pin_buf -net_name memory_pin_net
+    incr memory_buffers
+  }
+}
+puts "Memory pins: $memory_buffers driven from a buffer beside their driver"
+estimate_parasitics -placement
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -73,7 +73,21 @@ foreach inst [$block getInsts] {
       set clocked 1
     }
   }
-  if { !$blocked && !$clocked } {
+  # Keep the drivers of memory pins
+  # The memories' views allow 227 ps of input slew. Their enables come
+  # from small gates over long wires, and a slower Vt there broke the limit
+  # (503 ps at u_seqcnt) once fewer hold buffers stood in front of the pins.
+  set drives_memory 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [[[$load getInst] getMaster] isBlock] } {
+          set drives_memory 1
+        }
+      }
+    }
+  }
+  if { !$blocked && !$clocked && !$drives_memory } {
     lappend candidates [list $inst $master $slower]
   }
 }

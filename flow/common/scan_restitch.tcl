@@ -159,10 +159,17 @@ foreach {clock count} $clock_chains {
     }
 
     # Walk back from scan_out through its buffers to the last QN net
+    # The walk stops at a net that drives more than the way to scan_out,
+    # such as a repair buffer that also feeds the last flop's logic, so
+    # that only the scan output's own wire moves to the new last flop.
     set tail [$block findBTerm "scan_out\[$port_index\]"]
     set out_net [restitch_port_net $block "scan_out\[$port_index\]"]
     set tail_buffers {}
     while { $out_net ne $net } {
+      set loads [llength [lsearch -all [lmap iterm [$out_net getITerms] { $iterm isInputSignal }] 1]]
+      if { $loads + [llength [$out_net getBTerms]] > 1 } {
+        break
+      }
       set driver [restitch_driver $out_net]
       if { $driver eq "" || ![restitch_is_buffer [$driver getInst]] } {
         utl::error FLW 933 "Scan restitch: scan_out\[$port_index\] is not reached from the last flop of its chain."

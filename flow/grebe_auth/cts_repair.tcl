@@ -463,7 +463,7 @@ detailed_placement
 estimate_parasitics -placement
 puts "Scan outputs: $scan_holds hold buffers"
 
-# Stitch the top's own chains again in tree order
+# Stitch the top's own chains again by clock leaf
 source $::env(COMMON_DIR)/scan_restitch.tcl
 
 # Repair setup, then hold
