@@ -415,6 +415,34 @@ foreach net [$block getNets] {
 }
 puts "Egress wires: $egress kept out of repair"
 
+# Keep the ingress wires out of hold repair
+# The flow's timer counts the ingress ports' input delay from the reference
+# register that it chose when the constraints were read on the tree, which
+# put the partitions' ingress pins 2.6 to 16 ps nearer their hold than
+# sign-off does. Sign-off read every such pin at +7.3 ps or more without a
+# buffer on release 1.4's derivative top and at +23.1 ps or more on the
+# strip's, while two such buffers on one strip pin cost it its setup at
+# 800 ps. The wires from the ports through their buffers to the
+# partitions' inputs stay as the placement leaves them.
+set ingress 0
+foreach net [$block getNets] {
+  set driver ""
+  set partition 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match port_buf_* [[$iterm getInst] getName]] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "auth_port" } {
+      set partition 1
+    }
+  }
+  if { $driver ne "" && $partition } {
+    $net setDoNotTouch 1
+    [[$driver findITerm A] getNet] setDoNotTouch 1
+    incr ingress
+  }
+}
+puts "Ingress wires: $ingress kept out of repair"
+
 # Put one buffer ahead of each scan output's port buffer
 # In functional mode a scan output's hold counts from the top's mean clock
 # arrival, taken late at FF, against the partition's early one, which left

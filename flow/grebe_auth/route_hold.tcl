@@ -193,6 +193,9 @@ for { set round 1 } { $round <= 2 } { incr round } {
     set net [$pin net]
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     set location [lmap value [[sta::sta_to_db_inst [$driver instance]] getLocation] { expr { $value / 1000.0 } }]
+    # The ingress wires were kept out of the repairs on estimated wires,
+    # and here on routed wires they may take a buffer.
+    [sta::sta_to_db_net $net] setDoNotTouch 0
     insert_buffer -buffer_cell $::env(ROUTE_HOLD_BUFFER) -load_pins [list $pin] -location $location \
       -buffer_name route_hold -net_name route_hold
     puts [format "Route hold: %s at %.1f ps, buffered" [get_full_name $pin] $hold]
