@@ -6,7 +6,7 @@ foreach lef $::env(HOLD_LEFS) {
 }
 read_def $::env(HOLD_DEF)
 set block [ord::get_db_block]
-set prefix $::env(HOLD_PREFIX)
+set prefixes $::env(HOLD_PREFIX)
 puts "hold classes: [$block getName] from $::env(HOLD_DEF)"
 
 # Sort the instances into hold buffers, registers and macros
@@ -16,9 +16,16 @@ set hold_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if { [string match "${prefix}*" $name] && [regexp "^${prefix}\[0-9\]+$" $name] } {
+  set matched ""
+  foreach prefix $prefixes {
+    if { [regexp "^${prefix}\[0-9\]+$" $name] } {
+      set matched $prefix
+    }
+  }
+  if { $matched ne "" } {
     set is_hold($name) 1
     incr hold_count
+    incr prefix_count($matched)
     continue
   }
   if { [$master getType] eq "BLOCK" } {
@@ -33,9 +40,12 @@ foreach inst [$block getInsts] {
   }
 }
 if { $hold_count == 0 } {
-  error "no instance named ${prefix}N in $::env(HOLD_DEF)"
+  error "no instance named [join [lmap prefix $prefixes { string cat $prefix N }] { or }] in $::env(HOLD_DEF)"
 }
 puts "hold classes: $hold_count hold buffers"
+foreach prefix $prefixes {
+  puts "hold classes: [expr { [info exists prefix_count($prefix)] ? $prefix_count($prefix) : 0 }] named ${prefix}N"
+}
 
 # Output and input pin of a buffer
 proc buffer_pins { inst } {

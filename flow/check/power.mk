@@ -76,11 +76,13 @@ power-units-bad:
 	@echo "power units stopped on every broken input"
 
 # Hold buffers of the routed layout by endpoint class
+# The repairs name theirs holdN, and the top's check on routed wires names
+# its own route_holdN.
 HOLD_DEF ?= $(abspath $(BUILD))/$(if $(filter grebe_auth,$(POWER_LEVEL)),$(TOP_LEVEL),$(PORT_LEVEL))/results/6_final.def
 
 hold-classes:
 	@mkdir -p $(POWER_DIR)
-	@set -o pipefail; HOLD_LEFS="$(POWER_KIT)/lef/asap7_tech_1x_201209.lef $(POWER_LEFS)" HOLD_DEF=$(HOLD_DEF) HOLD_PREFIX=hold \
+	@set -o pipefail; HOLD_LEFS="$(POWER_KIT)/lef/asap7_tech_1x_201209.lef $(POWER_LEFS)" HOLD_DEF=$(HOLD_DEF) HOLD_PREFIX="hold route_hold" \
 	  HOLD_PARTITION=$(if $(filter grebe_auth,$(POWER_LEVEL)),auth_port) \
 	  taskset -c $(POWER_CPUS) openroad -exit -no_init -no_splash $(CURDIR)/flow/check/hold_classes.tcl 2>&1 | \
 	  grep -v '^\[INFO' | tee $(POWER_DIR)/hold_$(POWER_LEVEL).txt
