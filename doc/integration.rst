@@ -1783,7 +1783,10 @@ items are listed under Narrow-slot derivative.
   missed its ``scan_en`` route to ``u_port3`` by 28.2 ps at 800 ps. Its
   flow change was taken back (commit 1308e6b), and the flow rebuilds run
   13. A recovery that leaves the ``scan_en`` tree and the ports alone was
-  not tried.
+  not tried in release 1.3. Release 1.5's recovery keeps every output
+  port's cone at its Vt and works to a ``scan_en`` bound of 480 ps in the
+  flow, and its views give ``scan_en`` setup arcs of 240.2 ps (strip) and
+  224.8 ps (derivative) at SS (specification, "Hold-buffer recovery").
 * Flat timing through the hierarchy gave +2.0 ps of hold at FF on runs
   13 and 25 at both grades, against +5.3 ps on runs 12 and 24. The path
   was traced afterwards (run record "Flat hold at FF on release 1.3"):
@@ -1794,7 +1797,9 @@ items are listed under Narrow-slot derivative.
   888 ps the flat hold at FF reads +6.9 ps, at the output
   ``tx3_data[103]``, which sign-off times at +45.4 ps. The 1.25 GHz grade
   was not timed flat again. The partition's hold repair stops at 11 ps in
-  release 1.3 instead of 14 ps (specification, "Power recovery").
+  release 1.3 instead of 14 ps (specification, "Power recovery"), and
+  from release 1.5 at 4.5 ps in the strip partition and 7 ps in the
+  derivative's (specification, "Hold-buffer recovery").
 * Release 1.2's figures come from partition run 12 and top run 24, whose
   whole sign-off with ``--record`` passed in all four configurations (see
   Speed grades). ``make handoff`` ran on these layouts (run record

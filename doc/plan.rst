@@ -894,7 +894,9 @@ highest, and top run 26, built on run 14's views, missed its ``scan_en``
 route to ``u_port3`` by 28.2 ps at 800 ps. Run 14 had gained 0.07 mW at TT
 over run 13, so the change was taken back (commit 1308e6b), and the flow
 rebuilds run 13. A recovery that leaves the ``scan_en`` tree and the ports
-alone was not tried.
+alone was not tried in release 1.3. Release 1.5's recovery keeps the
+cells of every output port's cone and works to a tighter ``scan_en``
+bound of the flow's own (see "Hold-buffer recovery").
 
 What the saving is
 ~~~~~~~~~~~~~~~~~~
@@ -1290,10 +1292,21 @@ those of release 1.4. The layout flow changes in four places. The scan
 chains of every level are stitched again by clock leaf after the clock
 tree, the restitch brings the partitions' scan port buffers to the new
 chain ends, the hold repair margin of each level is derived again, and the
-memory clock search may aim at the top of its lead range. ``make
-hold-classes POWER_LEVEL=auth_port|grebe_auth [PRODUCT=narrow]`` counts
-the hold buffers (cells named ``holdN``) of a routed layout by the
-endpoint behind each one.
+memory clock search may aim at the top of its lead range.
+
+Closing the new layouts took five more changes. The restitch moves only
+a scan output's own wire. The partitions' repairs after the tree leave
+the ``scan_en`` port's net alone and hold its tree to a bound of their
+own. The Vt recovery keeps the cells that drive memory pins or output
+ports. Long wires into the memories are driven from a buffer beside
+their driver. The tops keep their ingress wires out of the hold repairs
+on estimated wires.
+
+``make hold-classes POWER_LEVEL=auth_port|grebe_auth [PRODUCT=narrow]``
+counts the hold buffers of a routed layout by the endpoint behind each
+one. It counts the repairs' cells named ``holdN`` together with the cells
+named ``route_holdN`` that the tops' check on routed wires adds, and
+prints the count of each name.
 
 .. list-table::
    :header-rows: 1
@@ -1426,10 +1439,20 @@ leaves without a load are removed, and detailed placement then legalizes
 the cells that moved. The ``scan_en`` nets are not touched. The global
 route then routes the new scan wires with every other net.
 
+To find the pin that feeds a ``scan_out`` port, the restitch walks back
+from the port through buffers that drive nothing but the way to it. The
+walk stops at a net with any other load, such as a repair buffer that
+also feeds the old last flop's logic, and only the wire from there to the
+port moves to the new last flop. A build without that stop moved such a
+buffer together with its functional loads, which then read the new last
+flop, and sign-off's equivalence check of the derivative partition
+failed ("34 of 5590 registers' next states differ from the synthesised
+netlist: u_collect.g_lane[0].u_lane.operand[125] ...").
+
 The restitch leaves about one hop between leaves for each run of a leaf
 on a chain. Its log in each final build gives the runs and the summed
 flop-to-flop distance of the level's chains (run record "Scan order by
-clock leaf", section "Closure trials"):
+clock leaf", section "Closure after the restitch"):
 
 .. list-table::
    :header-rows: 1
@@ -1447,13 +1470,13 @@ clock leaf", section "Closure trials"):
      - 3,518
      - 23,859 and 17,790
    * - strip top
-     - 229
+     - 209
      - 1,981
-     - 7,312 and 10,003
+     - 7,338 and 10,258
    * - derivative top
-     - 200
+     - 201
      - 1,948
-     - 11,344 and 10,520
+     - 11,570 and 10,477
 
 No chain ends on a synchronizer's first stage. The chain count, the
 lengths (466 and 458 flops in the partition, 261, 258 and 201 at the
@@ -1489,7 +1512,7 @@ the global route.
 Every level therefore takes the out-and-back order, which keeps both ends
 of a chain at the ports' edge. In the strip partition it costs
 scan-hop buffers, 107 with whole leaves alone, 84 once the leaves of one
-parent were kept side by side and 93 in the final layout, against 7 in
+parent were kept side by side and 85 in the final layout, against 7 in
 the tree order (run record "Scan order by clock leaf", section "Closure
 trials").
 
@@ -1509,12 +1532,12 @@ setup at 800 ps by 31.2 ps, from ``u_port2/scan_out[5]`` to
 The restitch therefore moves each chain's ``scan_in`` and ``scan_out``
 buffers to halfway between the pin and the chain's new first or last
 flop, where a buffer is placed and neither fixed nor dont-touch. It moved
-24 buffers in the final strip partition and 25 in the derivative's. The
-twelve ``scan_out`` arcs of the strip partition's slow view then read
-322.6 to 360.5 ps at the first entry of their tables, against 310.5 to
-364.0 ps in release 1.4. The tops' port buffers are fixed at their pins
-and stay. At each top the restitch moved 2 buffers that repair had put
-between a chain's last flop and its port buffer.
+24 buffers in each final partition. The twelve ``scan_out`` arcs of the
+final strip partition's slow view read 315.9 to 370.7 ps at the first
+entry of their rising tables, against 310.5 to 364.0 ps in release 1.4.
+The tops' port buffers are fixed at their pins and stay. At the final
+strip top the restitch moved 1 buffer that repair had put between a
+chain's last flop and its port buffer, and at the derivative top none.
 
 Late leaves of the derivative top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1540,8 +1563,8 @@ build it picked none of the 36 leaves that the balance delayed.
 A hop into a delayed leaf is repaired together with the rest of the hold
 into that leaf by the repair after the leaf delay, which keeps
 ``CLOCK_LEAF_HOLD_MARGIN = 5`` ps on the open tool's extraction of the
-routed wires. In the final derivative top the balance delayed 83 of 161
-leaves, and that repair placed 431 buffers, against 38 of 168 leaves and
+routed wires. In the final derivative top the balance delayed 58 of 163
+leaves, and that repair placed 42 buffers, against 38 of 168 leaves and
 423 buffers in release 1.4. The strip's top and both partitions have no
 leaf delay.
 
@@ -1550,8 +1573,8 @@ Lockup latches
 
 No lockup latch is used. In the out-and-back order every hop stays on its
 leaf or moves to the next leaf along the run, most often a sibling under
-the same parent. The repair meets the hops that remain with buffers: 93,
-85, 107 and 166 in the scan-chain hop class of the final strip partition,
+the same parent. The repair meets the hops that remain with buffers: 85,
+88, 95 and 113 in the scan-chain hop class of the final strip partition,
 derivative partition, strip top and derivative top.
 
 Because no netlist holds a latch, no configuration lists one under
@@ -1634,8 +1657,10 @@ The tops' 10 ps had no recorded derivation.
 Two other margins stay. The derivative top's repair after its clock leaf
 delay keeps ``CLOCK_LEAF_HOLD_MARGIN = 5`` ps on the open tool's
 extraction of the routed wires, and the tops' route hold stage keeps
-``ROUTE_HOLD_MARGIN = 10`` ps at the partition inputs (it placed no
-buffer in release 1.4).
+``ROUTE_HOLD_MARGIN = 10`` ps at the partition inputs. That stage placed
+no buffer in release 1.4. In release 1.5 it also meets the ingress wires
+that the repairs on estimated wires leave alone (see "Ingress wires at
+the tops").
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -1701,11 +1726,171 @@ decide.
 On the strip partition this step took the hold buffers from 1,633 to
 1,426, though not at the memories. The memory-input class went from 532
 to 551 and the port class from 822 to 591. The fall at the ports was not
-traced. The likely
-cause, not confirmed, is that the memories' buffers on the tree move the
-registers' mean arrival, from which the port budgets count. In the
-derivative partition the memory-input class fell from 326 to 197 in the
-final layout.
+traced. The likely cause, not confirmed, is that the memories' buffers
+on the tree move the registers' mean arrival, from which the port
+budgets count. In the derivative partition the memory-input class fell
+from 326 in the out-and-back build to 197 in the first complete layout.
+The final layouts, with the changes below, hold 540 and 213 buffers at
+memory inputs.
+
+Scan enable tree of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bounds its route to each partition's ``scan_en`` pin by what the
+partition's view leaves of the 888 ps crossing bound (see "Clock entry
+and scan enable"). The partition's own bound from ``scan_en``, 595 ps, is
+loose, so the repairs after the tree may slow the partition's tree at the
+top's expense, and in release 1.5 they did. In one build the views'
+``scan_en`` setup arc reached 294 ps in the strip partition and 390 ps in
+the derivative's, against 252 and 313 ps in release 1.4, and the strip
+top's sign-off missed its route to ``u_port3/scan_en`` by 62 ps at
+800 ps.
+
+The partition flow therefore adds its own bound. Once the constraints are
+read again on the tree, the clock tree stage sets a maximum delay of
+``SCAN_ENABLE_FLOW_BOUND = 480`` ps from ``scan_en``
+(``flow/auth_port/config.mk``), and the setup repair, the Vt recovery and
+the hold repair of that stage and of the global route work to it. 480 ps
+is release 1.4's slowest ``scan_en`` path in the partition, 417 ps at SS,
+with its flop's setup time. The bound stands in the flow's constraint
+files from ``4_cts.sdc`` on and in the ``abstract.sdc`` from which the
+views are written. Sign-off and the hand-off constraints keep the
+partition's 595 ps. The final views' ``scan_en`` setup arcs read
+240.2 ps (strip) and 224.8 ps (derivative) at the first entry of their
+tables at SS.
+
+The repairs after the tree also leave the net of the ``scan_en`` port
+alone (dont-touch on the net). The port must meet logic through a buffer,
+and the first stitch puts the clock gates' test enables and the memories'
+hold-off logic behind ``scan_en_chain_logic_buf``. In one build the setup
+repair's buffer removal took that buffer out and put the test enables of
+two clock gates (``u_collect.g_lane[0].u_lane.u_product_gate.u_icg`` and
+the same gate of ``g_lane[1]``) on the port. Sign-off's electrical check
+then failed ("port_buffers: 1 ports meet logic with no buffer or pad
+between: scan_en"). The buffers behind the port stay free to size. A
+dont-touch on the logic buffer itself was tried instead, but it froze the
+buffer at ``BUFx2`` and slowed the tree, so it was dropped.
+
+Cells that keep their Vt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Vt recovery (see "Threshold voltage recovery") leaves two more groups
+of cells at their Vt from release 1.5 on:
+
+* Every cell that drives a memory input pin. The memories' views allow
+  227 ps of input slew, and the wrappers' enables come from small gates
+  over long wires, so a slower Vt there can break that limit.
+* Every cell in an output port's cone, traced back from the port through
+  logic to the registers that launch it, those registers included.
+
+The output cones are kept because the partition's own output budget at
+800 ps, 494 ps, leaves the top less than the arcs that a recovery in the
+partition may produce. In one build the egress arcs of the strip
+partition's view grew by up to 52 ps against release 1.4. The flop
+``u_egress.tx_data[51]`` had taken RVT, with 151 ps from clock to output
+against 109 ps for LVT, and its port buffer had also taken one Vt higher.
+The strip top then missed its 444 ps output budget by 33 ps on the flow's
+extracted timing. With the cones kept, the final strip partition's egress
+arcs reach 425.1 ps at the first entry of their tables at SS, against
+402.4 ps in release 1.4. The flow's extracted timing of the final strip
+top still reads a miss on the egress outputs at 800 ps, which the run
+record "Scan order by clock leaf" gives in its section "Closure after the
+restitch".
+
+Memory pin buffers
+~~~~~~~~~~~~~~~~~~
+
+The repairs do not hold a macro's input pins to the 227 ps of slew that
+the memories' views allow. Hold buffers in front of the pins used to keep
+those wires short. With fewer of them, a ``NOR2xp33`` reached the write
+enable of ``u_seqcnt`` over a long wire with 503 ps of slew. That slew
+also slowed the ``scan_en`` arc, whose endpoint is a memory enable.
+
+After hold repair at the clock tree stage, the flow reads the slew at SS
+of every memory input pin but the clock on the placement estimate. Each
+pin over ``MEMORY_PIN_SLEW = 227`` ps gets a ``MEMORY_PIN_BUFFER``
+(``BUFx6f`` LVT) beside its driver. The driver then sees a short wire,
+and the buffer drives the long one. The buffers are named ``memory_pin_buf`` followed by a number.
+The clock tree stage placed 84 of them in the final strip partition and
+222 in the derivative's.
+
+These buffers are slew repeaters, not hold buffers. ``make hold-classes``
+does not count them, and the hold-buffer figures of release 1.5 leave
+them out. They are included in the cell counts and areas below.
+
+Ingress wires at the tops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's timer counts an ingress port's input delay from a reference
+register that it chose when the constraints were read on the tree. That
+choice puts the partitions' ingress pins 2.6 to 16 ps nearer their hold
+than sign-off does (run record "Hold-buffer baseline", section
+"Partition inputs of the derivative top"), and the hold repairs on
+estimated wires met the difference with buffers. In one build the strip
+top put 652 hold buffers on its ingress wires, between the port buffers
+and the partition pins. Two of them on ``rx3_bytes[1]`` cost the top its
+setup at 800 ps by 0.2 ps, and with the buffers in front of the port
+buffer instead it missed by 4.6 ps.
+
+Each top therefore keeps its ingress wires, from each port through its
+fixed port buffer to the partition's input pin, out of the hold repairs
+on estimated wires (dont-touch on both nets, 1,137 wires at each top). The
+wires from the partitions' outputs to their port buffers were already
+kept out (top floorplan section). The route stage's check on routed wires
+(``route_hold.tcl``, ``ROUTE_HOLD_MARGIN = 10`` ps) still times every
+partition input. Where one still reads below the margin, it lifts the
+wire's dont-touch and puts a buffer in front of the pin, named
+``route_holdN``.
+In the final layouts it buffered 256 partition inputs of the strip top
+and none at the derivative top. ``make hold-classes`` counts these
+buffers with the rest.
+
+Final layouts
+~~~~~~~~~~~~~
+
+``make hold-classes`` on the final layouts of every level, with the
+cells and standard-cell area (fill, decap and taps left out) against
+release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers, release 1.4
+     - aim
+     - hold buffers, release 1.5
+     - cells, release 1.4 and 1.5
+     - area (um2), release 1.4 and 1.5
+   * - strip partition
+     - 3,213
+     - 1,606
+     - 1,390
+     - 36,910 and 34,913
+     - 5,334.1 and 5,191.7
+   * - strip top
+     - 1,944
+     - 972
+     - 680 (424 ``holdN``, 256 ``route_holdN``)
+     - 20,230 and 19,102
+     - 2,714.8 and 2,630.4
+   * - derivative partition
+     - 2,785
+     - 1,392
+     - 891
+     - 36,567 and 34,726
+     - 5,326.8 and 5,196.7
+   * - derivative top
+     - 2,729
+     - 1,364
+     - 304
+     - 26,001 and 24,219
+     - 3,208.9 and 3,093.4
+
+Every level meets its aim with fewer cells and less area. The split by
+class is in the run record "Scan order by clock leaf", section "Closure
+after the restitch". Leakage at SS, the power in the traffic window and
+the sign-off of the six configurations on these layouts are not given
+here.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1717,7 +1902,10 @@ misses hold at FF still shifts correctly there (design review, row R-3).
 Hold at FF and setup at SS of every hop are sign-off's shift-mode timing,
 the ``slack`` check in mode ``shift`` at SS and FF of all six
 configurations. ``make hold-classes`` on each final layout gives the
-count by class against the aims above.
+count by class against the aims above. Its bad-input case, ``make
+hold-classes-bad``, runs it on the level's floorplan DEF, which holds
+neither ``holdN`` nor ``route_holdN`` cells, and passes only when it
+stops there ("no instance named holdN or route_holdN").
 
 The floorplan check traces the chains on the placed design, before the
 restitch, so in CI it sees the first stitch only. The restitch itself

@@ -1036,14 +1036,17 @@ unchanged, and the 97 fewer cells come from the new views. In the
 partition the scan-chain hops still take 1,760 buffers, the ports 821 and
 the memory inputs 513 (287 in run 12); an order of the chains by clock
 leaf and a memory lead that keeps the inputs' fast-corner hold were not
-tried. The partition has one spare group fewer than in run 12 and the top one
-more, and the cause was not traced.
+tried in release 1.3. The partition has one spare group fewer than in
+run 12 and the top one more, and the cause was not traced. Release 1.5
+orders the chains by clock leaf and lets the memory lead reach the top
+of its range (run record "Scan order by clock leaf").
 
 Not checked in release 1.3
 --------------------------
 
 - The scan chains keep their order by placement. An order by clock leaf
-  was not tried.
+  was not tried in release 1.3. Release 1.5 stitches the chains again by
+  clock leaf (run record "Scan order by clock leaf").
 - The hold classes are structural, and the cause given for the memory
   inputs' buffers is not traced path by path.
 - The memory figures rest on typical-only views, so the power and the

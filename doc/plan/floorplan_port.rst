@@ -391,9 +391,13 @@ the paths into the memory keep at least ``MEMORY_CLOCK_SETUP_MARGIN``
 (50 ps) after the paths out of it have theirs, the memory gets the largest
 lead that still leaves its inputs 50 ps, since an earlier clock adds hold
 into the memory at FF. Otherwise the lead balances the two sides. The
-wanted lead is held 4 ps inside the lower end and 8 ps inside the upper
-end of ``MEMORY_CLOCK_LEAD`` (-22 to +22 ps), because the full route and
-extraction read the lead up to 8 ps larger than the global route does.
+wanted lead is held 4 ps inside the lower end of ``MEMORY_CLOCK_LEAD``
+(-22 to +22 ps) and may reach its upper end. The full route and
+extraction read the lead up to 8 ps larger than the global route does,
+and the range's upper end already keeps those 8 ps from the skew
+budget's 30 ps memory share. Up to release 1.4 the aim was also held
+8 ps inside the upper end, which counted them twice (see "Hold-buffer
+recovery", section "Memory clocks").
 
 The memory then gets a buffer of its own, fed from the parent of its leaf
 or a level further up for an earlier clock, or from the leaf itself for a
@@ -417,8 +421,10 @@ misread the memory leads by up to 30 ps against the extracted layout,
 where a global route came within 5 ps. Delay cells meet the hold that
 the lead does not cover. Release 1.2 repaired hold to 14 ps, because
 extraction read the hold into the memories up to 3.4 ps below the global
-route. Release 1.3 repairs it to 11 ps (``HOLD_SLACK_MARGIN``), derived in
-"Power recovery".
+route, and releases 1.3 and 1.4 to 11 ps. From release 1.5 the margin
+(``HOLD_SLACK_MARGIN``) is 4.5 ps in the strip partition and 7 ps in the
+derivative's, derived in "Hold-buffer recovery", section "Hold margins by
+level".
 
 From release 1.3 each macro is clocked by its own gate
 (``ICGx5_ASAP7_75t_SL``), which the flow fixes on the first free site
