@@ -638,8 +638,8 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - not read
      - 0
      - design area 12,978 um2 with the macros (75%)
-   * - "Scan order by clock leaf", port buffers moved, final strip partition
-       (DEF MD5 bf0a97a7c8254cef35d24eb990573fba)
+   * - "Scan order by clock leaf", port buffers moved, first complete strip
+       partition, replaced (DEF MD5 bf0a97a7c8254cef35d24eb990573fba)
      - synthesized netlists of release 1.3, placement equal to run 13's
      - GDS, the flow's timing only; 1,444 hold buffers (93 on scan hops),
        ``scan_out`` arcs 322.6 to 360.5 ps; the strip top on the views
@@ -650,8 +650,8 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 9, 2 after repair
      - 0
      - design area 13,066 um2 with the macros (76%)
-   * - "Scan order by clock leaf", final derivative partition (DEF MD5
-       e8e1501bc9bbb9245ca294e8f5f8dc4a)
+   * - "Scan order by clock leaf", first complete derivative partition,
+       replaced (DEF MD5 e8e1501bc9bbb9245ca294e8f5f8dc4a)
      - synthesized netlists of release 1.3, placement equal to release
        1.4's
      - GDS, the flow's timing only; 815 hold buffers (85 on scan hops,
@@ -663,10 +663,10 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 108, 22 after repair
      - 0
      - design area 12,992 um2 with the macros (75%)
-   * - "Scan order by clock leaf", final strip top (DEF MD5
-       07e1a1f2e5f51807cc79880adfda5cab)
-     - synthesized netlists of release 1.3, on the final strip partition's
-       views
+   * - "Scan order by clock leaf", first complete strip top, replaced (DEF
+       MD5 07e1a1f2e5f51807cc79880adfda5cab)
+     - synthesized netlists of release 1.3, on the first complete strip
+       partition's views
      - GDS, the flow's timing only; 446 hold buffers (107 on scan hops)
      - +7.8 at 800 ps (flow, extracted)
      - 0
@@ -674,10 +674,10 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 2, 8 after repair
      - 0
      - design area 78,637 um2 with the partitions (86%)
-   * - "Scan order by clock leaf", final derivative top (DEF MD5
-       e7e076d270d1f44b79da02e593598466)
-     - synthesized netlists of release 1.3, on the final derivative
-       partition's views
+   * - "Scan order by clock leaf", first complete derivative top, replaced
+       (DEF MD5 e7e076d270d1f44b79da02e593598466)
+     - synthesized netlists of release 1.3, on the first complete
+       derivative partition's views
      - GDS, the flow's timing only; 922 hold buffers (166 on scan hops),
        83 of 161 leaves delayed and 431 buffers placed after the delay
      - +38.0 (flow, extracted)
@@ -699,3 +699,122 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 29, 202 after repair
      - 0
      - design area 79,406 um2 with the partitions (84%)
+   * - "Scan order by clock leaf", closure after the restitch, derivative
+       partition, equivalence failed
+     - synthesized netlists of release 1.3, placement equal to release
+       1.4's
+     - GDS; sign-off equivalence failed on 34 of 5,590 registers
+       (``u_collect.g_lane[0].u_lane.operand[125]`` ...), a repair buffer
+       moved by the restitch with its logic loads
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Scan order by clock leaf", closure after the restitch, partition,
+       electrical check failed
+     - synthesized netlists of release 1.3
+     - GDS; sign-off's electrical check failed, ``scan_en`` met two clock
+       gates' test enables with no buffer after the setup repair removed
+       its logic buffer
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Scan order by clock leaf", closure after the restitch, ``scan_en``
+       tree at the partition's 595 ps bound
+     - synthesized netlists of release 1.3; the strip top on that
+       partition's views
+     - GDS; view ``scan_en`` arcs 294 ps (strip) and 390 ps (derivative)
+       against 252 and 313 ps; strip top sign-off missed the route to
+       ``u_port3/scan_en``
+     - -62 at 800 ps at the strip top (sign-off)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Scan order by clock leaf", closure after the restitch, egress arcs
+       with the output cones in the Vt recovery
+     - synthesized netlists of release 1.3; the strip top on that
+       partition's views
+     - GDS; strip partition egress arcs up to 52 ps longer than release
+       1.4's (``u_egress.tx_data[51]`` RVT); strip top missed its 444 ps
+       output budget
+     - -33 at 800 ps at the strip top (flow, extracted)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Scan order by clock leaf", closure after the restitch, ingress
+       wires in the strip top's hold repair
+     - synthesized netlists of release 1.3, on the strip partition's views
+     - GDS; 652 hold buffers on ingress wires, two on ``rx3_bytes[1]``;
+       buffers in front of the port buffer instead missed by more
+     - -0.2, then -4.6, at 800 ps at the strip top (timer not recorded)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Scan order by clock leaf", closure after the restitch, final strip
+       partition (DEF MD5 552967c42608d6d8a2df959ed1a692ad)
+     - synthesized netlists of release 1.3, placement equal to run 13's
+     - GDS, the flow's timing only; 1,390 hold buffers (85 on scan hops),
+       84 memory pin buffers, ``scan_en`` arc 240.2 ps, egress arcs up to
+       425.1 ps; sign-off running
+     - +15.13 at 800 ps (flow's finish report)
+     - 0
+     - +8.68
+     - 14, 2 after repair
+     - 0
+     - 5,191.7 um2 of cells (34,913); design area 12,987 um2 with the
+       macros (75%)
+   * - "Scan order by clock leaf", closure after the restitch, final
+       derivative partition (DEF MD5 98805c68fccb0aceb0c1ffa426cc46f6)
+     - synthesized netlists of release 1.3, placement equal to release
+       1.4's
+     - GDS, the flow's timing only; 891 hold buffers (88 on scan hops),
+       222 memory pin buffers placed, ``scan_en`` arc 224.8 ps; sign-off
+       running
+     - +36.17 (flow's finish report)
+     - 0
+     - +9.96
+     - 866, 742 after repair
+     - 0
+     - 5,196.7 um2 of cells (34,726); design area 12,990 um2 with the
+       macros (75%)
+   * - "Scan order by clock leaf", closure after the restitch, final strip
+       top (DEF MD5 613717cb9a863e548700d180fdee4c66)
+     - synthesized netlists of release 1.3, on the final strip partition's
+       views
+     - GDS; 680 hold buffers (424 ``holdN``, 256 ``route_holdN`` at
+       partition inputs); sign-off ``slack`` alone passed at 800 ps, full
+       sign-off running; the change stage's top on it has DEF MD5
+       4e9cac093e60774630e4f81307efbfb1
+     - -30.2 at 800 ps on ``tx1_data[95]`` (flow, extracted; sign-off
+       ``slack`` +18.1)
+     - -353.4 (flow)
+     - +8.2 (sign-off ``slack`` +7.7)
+     - 3, 9 after repair
+     - 0
+     - 2,630.4 um2 of top cells (19,102); design area 78,662 um2 with the
+       partitions (86%)
+   * - "Scan order by clock leaf", closure after the restitch, final
+       derivative top (DEF MD5 b9dbdb7fc34ce5e7ae1be34f818c0e01)
+     - synthesized netlists of release 1.3, on the final derivative
+       partition's views
+     - GDS; 304 hold buffers (113 on scan hops, none at partition
+       inputs), 58 of 163 leaves delayed and 42 buffers placed after the
+       delay; sign-off ``slack`` alone passed, full sign-off running
+     - +36.1 (flow, extracted; sign-off ``slack`` +40.7)
+     - 0
+     - -4.1 on ``tx2_data[43]`` (flow; sign-off ``slack`` +7.1)
+     - 353, 1,333 after repair
+     - 0
+     - 3,093.4 um2 of top cells (24,219); design area 79,388 um2 with the
+       partitions (84%)

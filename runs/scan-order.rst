@@ -14,8 +14,10 @@ nominal arrivals of the two flops within -2.2 to +1.2 ps of each other
 (run record "Hold-buffer baseline", section "Scan-chain hops"). That
 partition had 1,914 hops within one leaf and 3,341 between leaves.
 
-This record is trial 1 of the fix, commit 9a98498, and the trials that
-led from it to release 1.5's final layouts (section "Closure trials").
+This record is trial 1 of the fix, commit 9a98498, the trials that led
+from it to release 1.5's first complete layouts (section "Closure
+trials"), and the changes that closed those layouts into the final ones
+(section "Closure after the restitch").
 Trial 1 changes the chain order alone and keeps release 1.4's hold repair
 margins (11 ps in the partitions, 10 ps at the tops), so its figures show
 what the order does. The margins of commit 49f5026 came later and were
@@ -418,9 +420,10 @@ b01a27ac5b60ac256359620cf183b8ec) and took the margins of commit 49f5026,
 4.5 ps in the strip partition. The builds with the leaves of one parent
 side by side, with hold after the Vt recovery and with the memory aim ran
 in ``auth_port_t1`` of release 1.4's build folder on six threads pinned
-to cores 0 to 3, 8 and 9. The final layouts are those of release 1.5's
-build folder. The counts are ``make hold-classes`` on each build's final
-DEF.
+to cores 0 to 3, 8 and 9. The first complete layouts were built in
+release 1.5's build folder, where the final layouts of section "Closure
+after the restitch" have since replaced them. The counts are ``make
+hold-classes`` on each build's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -474,13 +477,13 @@ DEF.
      - 177
      - 591
      - kept
-   * - port buffers moved, final
+   * - port buffers moved, first complete layout
      - 1,444
      - 525
      - 93
      - 198
      - 618
-     - final layout
+     - replaced after the restitch's closure
 
 The release 1.4 figures are 3,213, 513, 1,760, 111 and 821, and the aim
 is at most 1,606.
@@ -553,8 +556,8 @@ memory-input class went from 532 to 551 and the port class from 822 to
 591. The fall at the ports was not traced. The likely cause, not
 confirmed, is that the memories' buffers on the tree move the registers'
 mean arrival, from which the port budgets count. In the derivative
-partition the memory-input class went from 326 to 197 by the final
-layout. Commit 8228cd0 holds this step and the out-and-back order, and
+partition the memory-input class went from 326 to 197 by the first
+complete layout. Commit 8228cd0 holds this step and the out-and-back order, and
 its derivative partition took 830 hold buffers, whose classes were not
 read.
 
@@ -572,7 +575,7 @@ keep no log of that top build.
 
 Commit ed66c7b moves each port buffer that is placed, and neither fixed
 nor dont-touch, to halfway between its pin and the chain's new first or
-last flop. The final builds' logs read::
+last flop. The first complete builds' logs read::
 
    Scan restitch: 24 port buffers moved to their chain's ends
    Scan restitch: 25 port buffers moved to their chain's ends
@@ -596,14 +599,18 @@ past the balance's 30 ps. The leaves that led on the estimate were
 mostly not the ones delayed after routing. In one build the prediction
 picked none of the 36 leaves that the balance delayed, against 23 picked
 and 30 delayed in trial 1. The repair after the leaf delay meets the hops
-into delayed leaves with the rest of their hold. In the final derivative
-top the balance delayed 83 of 161 leaves and that repair placed 431
-buffers, against 38 of 168 and 423 in release 1.4.
+into delayed leaves with the rest of their hold. In the first complete
+derivative top the balance delayed 83 of 161 leaves and that repair
+placed 431 buffers, against 38 of 168 and 423 in release 1.4.
 
-Final layouts
-~~~~~~~~~~~~~
+First complete layouts
+~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the final DEFs of release 1.5's build folder:
+These were the first layouts of all four levels with the final chain
+order. Sign-off and the tops then found the faults of section "Closure
+after the restitch", and the layouts that closed them replaced these.
+The figures come from their DEFs, read in release 1.5's build folder
+before that:
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +736,9 @@ The figures come from the final DEFs of release 1.5's build folder:
      - 2,729 (1,364)
      - 922
 
-Every level meets its aim. The restitch's log in each final build gives
-the chains' runs of one leaf and their summed flop-to-flop distance:
+Every level meets its aim. The restitch's log in each of these builds
+gives the chains' runs of one leaf and their summed flop-to-flop
+distance:
 
 .. list-table::
    :header-rows: 1
@@ -760,9 +768,9 @@ Chain 11 of each partition holds 458 flops and chain 57 of each top 258,
 as in release 1.4. At the strip top the scan wire grew by 37%, which was
 not traced further.
 
-The flow's own timing of the final layouts, worst setup at SS and worst
+The flow's own timing of these layouts, worst setup at SS and worst
 hold at FF in ps. The partitions' figures come from
-``reports/6_finish.rpt``, since their final folders hold no
+``reports/6_finish.rpt``, since their folders hold no
 ``logs/6_timing.log``, and the tops' from the extracted timing that the
 flow prints after ``6_report``, worst over the flow's constraints and the
 functional mode.
@@ -819,8 +827,8 @@ The failing path is the statistics bank's read-modify-write, from
 ``wd_in[40]``, with four buffers that repair put on the bank's output for
 wire length. The top's timing-driven placement had moved with the
 partition's new timing views, and its placement estimate read +15.6 ps
-against release 1.4's +68.5 ps. The final build, on the final partition
-views, reads +38.0 ps. The derivative top's placement therefore follows
+against release 1.4's +68.5 ps. The first complete build, on the
+partition views of its own step, read +38.0 ps. The derivative top's placement therefore follows
 the partition's views, and how much margin it keeps against a change of
 those views was not studied further. This is a risk for any later change
 of the derivative partition.
@@ -828,8 +836,9 @@ of the derivative partition.
 What the closure did not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* This record holds no sign-off figure of the final layouts. Their
-  sign-off runs were not part of it.
+* This section holds no sign-off figure of the first complete layouts.
+  The sign-off figures of the builds that followed are in section
+  "Closure after the restitch".
 * Only the strip partition went through every step. The derivative
   partition was built with the tree order, the out-and-back order, the
   memory aim and the final method, and the tops with the final method
@@ -847,3 +856,520 @@ What the closure did not check
   layout.
 * The derivative top's margin against a change of the partition's views
   was not studied.
+
+Closure after the restitch
+--------------------------
+
+The first complete layouts met every hold-buffer aim on the flow's own
+timing. Sign-off and the flow's timing of the partitions, and of the
+tops built on their views, then found the six faults of the table below,
+and each was fixed in the flow. Commit 31c90cf
+holds the partitions' fixes and the memory drivers' Vt, commit e9e56f3
+the tops' ingress wires and commit 6b923ac the hold count. The output
+cones' Vt is set in ``flow/auth_port/power_recovery.tcl``. The
+specification gives the method ("Hold-buffer recovery"). The build
+folders keep the logs of the final builds only, and the figures of the
+failing builds are those read when they ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failing figure
+     - cause
+     - fix
+     - final layouts
+   * - equivalence of the derivative partition
+     - 34 of 5,590 registers' next states differ
+     - the restitch moved a repair buffer that also fed logic
+     - the walk back from ``scan_out`` stops at a net with other loads
+     - not yet read (sign-off running)
+   * - a partition's ``scan_en`` port
+     - electrical check, ``scan_en`` meets logic without a buffer
+     - setup repair removed ``scan_en_chain_logic_buf``
+     - dont-touch on the port's net
+     - not yet read (sign-off running)
+   * - ``scan_en`` tree of the partitions
+     - view arcs 294 ps (strip) and 390 ps (derivative), strip top
+       -62 ps on the route to ``u_port3`` at 800 ps
+     - the repairs worked to the partition's loose 595 ps bound
+     - flow bound of 480 ps from ``scan_en`` after the tree
+     - view arcs 240.2 and 224.8 ps
+   * - egress arcs of the strip partition
+     - up to 52 ps longer than release 1.4's, strip top -33 ps at 800 ps
+       (flow, extracted)
+     - the Vt recovery slowed the output cones
+     - output cones keep their Vt
+     - longest arc 425.1 ps (release 1.4 402.4 ps)
+   * - slew at a memory pin
+     - 503 ps at ``u_seqcnt``'s write enable against 227 ps
+     - a small gate over a long wire, no hold buffer in front of it
+     - memory pin drivers keep their Vt, and a buffer beside the driver
+       of each pin over 227 ps
+     - 84 and 222 buffers placed
+   * - ingress hold at the strip top
+     - 652 hold buffers on ingress wires, setup -0.2 ps, then -4.6 ps at
+       800 ps
+     - the flow's reference register reads the ingress pins 2.6 to 16 ps
+       nearer hold than sign-off
+     - ingress wires out of the repairs on estimated wires
+     - 256 ``route_holdN`` on the routed wires, 0 at the derivative top
+
+The arcs are the first entry of each table of the slow view (SS),
+rising for the outputs.
+
+Scan outputs at the restitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restitch finds the pin that feeds each ``scan_out`` port by walking
+back from the port through buffers to the chain's last flop, and moves
+that pin to the new last flop. In one derivative partition build a
+repair buffer on that way also fed the old last flop's logic. It moved with its functional loads, which then
+read the new last flop, and sign-off's equivalence check failed::
+
+   34 of 5590 registers' next states differ from the synthesised netlist: u_collect.g_lane[0].u_lane.operand[125] ...
+
+The walk now stops at a net that drives more than the way to
+``scan_out``, so only the scan output's own wire moves. The restitch of
+each final partition still moved 24 port buffers.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+In one partition build the setup repair's buffer removal took out
+``scan_en_chain_logic_buf`` and put the test enables of two clock gates
+(``u_collect.g_lane[0].u_lane.u_product_gate.u_icg`` and the same gate of
+``g_lane[1]``) on the ``scan_en`` port. Sign-off's electrical check
+failed::
+
+   port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+A build with dont-touch on the logic buffer froze it at ``BUFx2`` and
+slowed the tree, so that was dropped. The repairs now leave the port's
+own net alone, and the buffers behind it stay free to size.
+
+With the partition's own 595 ps bound from ``scan_en`` the repairs after
+the tree let the ``scan_en`` tree slow until the views' setup arc on
+``scan_en`` reached 294 ps in the strip partition and 390 ps in the
+derivative's, against 252 and 313 ps in release 1.4. The top bounds its
+route to each partition's ``scan_en`` pin by what that arc leaves of the
+crossing bound, and the strip top's sign-off missed the route to
+``u_port3/scan_en`` by 62 ps at 800 ps. The partitions' repairs after
+the tree now work to ``SCAN_ENABLE_FLOW_BOUND = 480`` ps, release 1.4's
+slowest ``scan_en`` path in the partition (417 ps at SS) with its flop's
+setup, set in the flow after the constraints are read on the tree.
+Sign-off keeps the partition's 595 ps. The views read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` setup arc at SS
+     - release 1.4
+     - build with the 595 ps bound
+     - final
+   * - strip partition
+     - 252.1 ps
+     - 294 ps
+     - 240.2 ps
+   * - derivative partition
+     - 313.0 ps
+     - 390 ps
+     - 224.8 ps
+
+The final strip top's flow timing on extracted wires keeps 61.4 ps on
+that route at 800 ps::
+
+   u_port3/scan_en (auth_port)           441.16  379.79   61.37 (MET)
+
+Egress arcs
+~~~~~~~~~~~
+
+The partition's own output budget at 800 ps is 494 ps, more than the
+arcs that the top can take within its 444 ps budget, and the Vt recovery
+slows the output cones up to the partition's budget. In one build the
+strip partition's egress arcs grew by up to 52 ps against release 1.4.
+The flop ``u_egress.tx_data[51]`` had taken RVT, with 151 ps from clock
+to output against 109 ps at LVT, and its port buffer had moved one Vt
+higher too. The strip top missed its 444 ps budget by 33 ps on the
+flow's extracted timing. The recovery now keeps every cell of an output
+port's cone back to its registers, and the final strip partition's
+longest egress arc is 425.1 ps, against 402.4 ps in release 1.4.
+
+The flow's extracted timing of the final strip top still misses at
+800 ps on the egress outputs, from ``u_port1`` to ``tx1_data[95]`` with
+the partition's arc at 477.1 ps on 23.4 fF, while sign-off's ``slack``
+check on the same layout passes (below)::
+
+   Timing of 6_final with extracted parasitics
+   Flow constraints, scan_en switching
+   worst slack max -30.2
+   worst slack min 8.2
+   tns max -353.4
+
+The flow counts the output budget from the clock of
+``u_install_engine.multiplier_z[106]``, 399.3 ps at SS. Sign-off's worst
+setup over every path is +18.1 ps, so it reads this path at least 48 ps
+better than the flow does. Why was not traced.
+
+Memory pins
+~~~~~~~~~~~
+
+With fewer hold buffers in front of the memories, a ``NOR2xp33`` reached
+``u_seqcnt``'s write enable over a long wire with 503 ps of slew, against
+the 227 ps that the memories' views allow. The repairs do not hold a
+macro's pins to that limit. The slew also slowed the partition's
+``scan_en`` arc, which ends at a memory enable. The Vt recovery now keeps
+every cell that drives a memory pin, and after hold repair at the clock
+tree stage each memory input pin over ``MEMORY_PIN_SLEW = 227`` ps at SS
+on the estimate gets a ``BUFx6f`` LVT beside its driver::
+
+   Memory pins: 84 driven from a buffer beside their driver
+   Memory pins: 222 driven from a buffer beside their driver
+
+in the strip and the derivative partition. The final DEFs hold 84 and
+220 cells named ``memory_pin_buf...``, and the later stages changed the
+size or Vt of 1 of the strip's and 5 of the derivative's. They are slew
+repeaters, not hold buffers, and ``make hold-classes`` does not count
+them.
+
+Ingress wires
+~~~~~~~~~~~~~
+
+The flow times an ingress input from the reference register that it
+chose when the constraints were read on the tree, which puts the
+partitions' ingress pins 2.6 to 16 ps nearer hold than sign-off does
+(run record "Hold-buffer baseline", section "Partition inputs of the
+derivative top"). In one build the strip top's repairs on estimated wires
+put 652 hold buffers on its ingress wires, between the port buffers and
+the partition pins. Two of them on ``rx3_bytes[1]`` cost the top its
+setup at 800 ps, by 0.2 ps. A build that put the buffers in front of the
+port buffer instead missed by 4.6 ps.
+
+Both tops now keep every wire from a port through its port buffer to the
+partition's input out of those repairs::
+
+   Ingress wires: 1137 kept out of repair
+
+The route stage's check (``route_hold.tcl``, 10 ps on the routed wires)
+may still buffer such a wire, and lifts its dont-touch to do so. On the
+final strip top it buffered 256 partition inputs, read at -0.3 to
+10.0 ps of hold, 129 of them on ``u_port0``, 30 on ``u_port1``, 52 on
+``u_port2`` and 45 on ``u_port3``::
+
+   Route hold: u_port0/mask_data[100] at 7.4 ps, buffered
+   Route hold: 0 partition inputs below 10 ps after repair
+
+On the final derivative top it buffered none.
+
+Hold count
+~~~~~~~~~~
+
+The route stage names its buffers ``route_holdN``, and ``make
+hold-classes`` now counts them with the repairs' ``holdN``. On the final
+strip top it gave 424 before the change, the ``holdN`` cells alone, and
+now gives::
+
+   hold classes: 680 hold buffers
+   hold classes: 424 named holdN
+   hold classes: 256 named route_holdN
+
+``make hold-classes-bad`` was run again on the strip top and stopped on
+its floorplan DEF as it must::
+
+   Error: hold_classes.tcl, 44 no instance named holdN or route_holdN in .../build/grebe_auth/results/2_1_floorplan.def
+
+The derivative top's count was made before this change. Its route stage
+placed no buffer, so the count is the same.
+
+Final layouts
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - DEF MD5 sum
+   * - strip partition
+     - 552967c42608d6d8a2df959ed1a692ad
+   * - derivative partition
+     - 98805c68fccb0aceb0c1ffa426cc46f6
+   * - strip top
+     - 613717cb9a863e548700d180fdee4c66
+   * - derivative top
+     - b9dbdb7fc34ce5e7ae1be34f818c0e01
+   * - change stage's top, on the strip top
+     - 4e9cac093e60774630e4f81307efbfb1
+
+``make hold-classes`` against release 1.4's final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - strip partition, 1.4
+     - strip partition, 1.5
+     - strip top, 1.4
+     - strip top, 1.5
+   * - memory inputs
+     - 513
+     - 540
+     - 25
+     - 27
+   * - partition inputs
+     - 0
+     - 0
+     - 0
+     - 256
+   * - scan-chain hops
+     - 1,760
+     - 85
+     - 1,642
+     - 95
+   * - register pairs on one leaf
+     - 111
+     - 157
+     - 46
+     - 25
+   * - partition outputs
+     - 0
+     - 0
+     - 30
+     - 0
+   * - ports
+     - 821
+     - 588
+     - 53
+     - 47
+   * - registers on other leaves
+     - 5
+     - 18
+     - 122
+     - 164
+   * - other
+     - 3
+     - 2
+     - 26
+     - 66
+   * - total (aim at most)
+     - 3,213 (1,606)
+     - 1,390
+     - 1,944 (972)
+     - 680
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - derivative partition, 1.4
+     - derivative partition, 1.5
+     - derivative top, 1.4
+     - derivative top, 1.5
+   * - memory inputs
+     - 308
+     - 213
+     - 2
+     - 1
+   * - partition inputs
+     - 0
+     - 0
+     - 544
+     - 0
+   * - scan-chain hops
+     - 1,997
+     - 88
+     - 1,815
+     - 113
+   * - register pairs on one leaf
+     - 128
+     - 139
+     - 121
+     - 74
+   * - partition outputs
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ports
+     - 342
+     - 442
+     - 85
+     - 65
+   * - registers on other leaves
+     - 10
+     - 9
+     - 156
+     - 51
+   * - other
+     - 0
+     - 0
+     - 6
+     - 0
+   * - total (aim at most)
+     - 2,785 (1,392)
+     - 891
+     - 2,729 (1,364)
+     - 304
+
+Every level meets its aim. The first complete layouts held 1,444, 446,
+815 and 922. At the derivative top the routed balance delayed 58 of 163
+leaves, and the repair after it placed 42 buffers, against 83 of 161 and
+431 in the first complete layout. The derivative partition's port class
+rose from 391 to 442 and the strip top's "other" class from 49 to 66,
+which was not traced.
+
+Cells and standard-cell area leave out fill, decap and tap cells. They
+were summed from the kit's LEF sizes of each DEF's cells by a script
+outside the project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, 1.4
+     - cells, 1.5
+     - area, 1.4 (um2)
+     - area, 1.5 (um2)
+   * - strip partition
+     - 36,910
+     - 34,913
+     - 5,334.1
+     - 5,191.7
+   * - strip top
+     - 20,230
+     - 19,102
+     - 2,714.8
+     - 2,630.4
+   * - derivative partition
+     - 36,567
+     - 34,726
+     - 5,326.8
+     - 5,196.7
+   * - derivative top
+     - 26,001
+     - 24,219
+     - 3,208.9
+     - 3,093.4
+
+The restitch logs of the final builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flop-to-flop distance before and after (um)
+     - runs of one leaf on the chains
+     - buffers on hops, removed
+     - port buffers moved
+   * - strip partition
+     - 17,818, 16,498
+     - 214
+     - 893, 143
+     - 24
+   * - derivative partition
+     - 23,859, 17,790
+     - 242
+     - 1,103, 196
+     - 24
+   * - strip top
+     - 7,338, 10,258
+     - 209
+     - 62, 7
+     - 1
+   * - derivative top
+     - 11,570, 10,477
+     - 201
+     - 204, 23
+     - 0
+
+The memory clock leads of both partitions equal those of the first
+complete layouts. The twelve ``scan_out`` arcs of the strip partition's
+slow view read 315.9 to 370.7 ps (release 1.4 310.5 to 364.0 ps), and
+the derivative partition's 320.1 to 412.0 ps (release 1.4 319.3 to
+365.1 ps), the longest on ``scan_out[7]``.
+
+The flow's own timing of the final layouts, read as for the first
+complete layouts, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - period
+     - setup, first complete and final
+     - hold, first complete and final
+   * - strip partition
+     - 800 ps
+     - +21.86, +15.13
+     - +6.36, +8.68
+   * - derivative partition
+     - 888 ps
+     - +28.10, +36.17
+     - +8.83, +9.96
+   * - strip top
+     - 800 ps
+     - +7.8, -30.2
+     - +8.8, +8.2
+   * - derivative top
+     - 888 ps
+     - +38.0, +36.1
+     - +10.8, -4.1
+
+The derivative top's -4.1 ps is the flow's hold at FF on the egress
+output ``tx2_data[43]`` from ``u_port2``, whose wire to its port buffer
+the repairs leave alone.
+
+Sign-off ran its ``slack`` check alone on the tops (``signoff run --only
+slack`` into ``signoff/tmp_top_slack``, ``tmp_top888_slack`` and
+``tmp_topn_slack`` of the build folder, each PARTIAL since every other
+check was left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - setup at SS
+     - hold at FF
+   * - ``grebe_auth_1250``
+     - final strip top
+     - +18.1 ps
+     - +7.7 ps
+   * - ``grebe_auth``
+     - an earlier strip top build
+     - +52.3 ps
+     - +5.8 ps
+   * - ``grebe_auth_narrow``
+     - final derivative top
+     - +40.7 ps
+     - +7.1 ps
+
+The strip top at 888 ps was not timed on its final layout. The global
+route's overflow, from the stage's final congestion report and after its
+repair, was 14 and 2 tracks in the strip partition, 866 and 742 in the
+derivative partition, 3 and 9 at the strip top and 353 and 1,333 at the
+derivative top. The detailed router reported no violation on any level.
+
+Not checked after the restitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The whole sign-off of the final layouts in the six configurations was
+  running when this was written, and no figure of it is given here.
+  Equivalence, the electrical check and the port budgets of the final
+  layouts are therefore not yet read.
+* The flow's extracted timing of the final strip top misses setup at
+  800 ps by 30.2 ps on the egress outputs, and that of the derivative top
+  misses hold at FF by 4.1 ps on ``tx2_data[43]``, while sign-off's
+  ``slack`` check passes both. The gaps were not traced.
+* The route stage times the ingress inputs with the flow's reference
+  register too, so its 256 buffers on the strip top may partly answer
+  the same error. Sign-off's hold at those pins without them was not
+  read.
+* The slew at the memory pins after the global route's repairs was not
+  read on the final layouts, and the changes to 7 of the memory pin
+  buffers there were not traced.
+* The rise of the derivative levels' global route overflow, the
+  derivative partition's ``scan_out[7]`` arc and the changes of the port
+  and "other" classes were not traced.
+* The strip top at 888 ps was timed only on an earlier build.
+* The builds that failed left no log, and their figures were read when
+  they ran.
