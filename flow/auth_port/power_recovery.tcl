@@ -46,6 +46,42 @@ proc design_slack {} {
 # leads stay as built. A cell steps SLVT to LVT or LVT to RVT, and only
 # where the slower cell is in the libraries and free to use.
 set dont_use [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {} }]
+
+# Keep the cells that drive the output ports
+# The partition's own output budget leaves the top less than the arcs that
+# a recovery there allows, and one build's egress arcs grew by up to 52 ps
+# (an egress flop and its port buffer each one Vt higher), which the top's
+# 444 ps budget missed by 33 ps. Each output port's cone back to its
+# registers keeps its Vt.
+set port_cone [dict create]
+foreach port [$block getBTerms] {
+  if { [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL" } {
+    continue
+  }
+  set nets [list [$port getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { [dict exists $port_cone $driver] || [[$driver getMaster] isBlock] } {
+        continue
+      }
+      dict set port_cone $driver 1
+      if { [$driver findITerm CLK] ne "NULL" } {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+}
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -87,7 +123,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if { !$blocked && !$clocked && !$drives_memory } {
+  if { !$blocked && !$clocked && !$drives_memory && ![dict exists $port_cone $inst] } {
     lappend candidates [list $inst $master $slower]
   }
 }
