@@ -171,6 +171,10 @@ export PORT_CLOCK_FAST       ?= $(PROJECT_DIR)/build/auth_port/results/auth_port
 # registers and memories at most 0.12 ps worse than the top alone.
 export HOLD_SLACK_MARGIN      = 5.5
 
+# The ingress wires that stay within this many microns of their pins are
+# kept out of the hold repairs on estimated wires.
+export INGRESS_WIRE_SPAN      = 30
+
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl

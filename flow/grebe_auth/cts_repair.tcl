@@ -424,22 +424,51 @@ puts "Egress wires: $egress kept out of repair"
 # strip's, while two such buffers on one strip pin cost it its setup at
 # 800 ps. The wires from the ports through their buffers to the
 # partitions' inputs stay as the placement leaves them.
+# Only a wire that stays beside its pin is kept: one that runs along the
+# strip to a partition, or to more than one, such as test_mode's or a
+# passed-through scan_in's, needs the repair's buffers for its slew.
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if { [llength $xs] == 0 } {
+    return 0
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
 set ingress 0
 foreach net [$block getNets] {
   set driver ""
-  set partition 0
+  set partitions 0
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] && [string match port_buf_* [[$iterm getInst] getName]] } {
       set driver [$iterm getInst]
     } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "auth_port" } {
-      set partition 1
+      incr partitions
     }
   }
-  if { $driver ne "" && $partition } {
-    $net setDoNotTouch 1
-    [[$driver findITerm A] getNet] setDoNotTouch 1
-    incr ingress
+  if { $driver eq "" || $partitions != 1 } {
+    continue
   }
+  set port_net [[$driver findITerm A] getNet]
+  if { [net_span $net] + [net_span $port_net] > $::env(INGRESS_WIRE_SPAN) * $dbu } {
+    continue
+  }
+  $net setDoNotTouch 1
+  $port_net setDoNotTouch 1
+  incr ingress
 }
 puts "Ingress wires: $ingress kept out of repair"
 
