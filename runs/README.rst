@@ -818,3 +818,20 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 0
      - 3,093.4 um2 of top cells (24,219); design area 79,388 um2 with the
        partitions (84%)
+   * - "Hold-buffer recovery sign-off", final layouts of commit 210dffa
+     - synthesized netlists of release 1.3; strip top DEF MD5
+       eb2020948b51faadc56d82edc5ddad8e, derivative top
+       4469429e044e62f8f5fa6e678b5a2769, partitions as above
+     - GDS of both levels of both products; whole sign-off with --record:
+       SIGNOFF PASS in five configurations, ``grebe_auth_narrow`` and the
+       change stage running; ``make clock-check-auth_port`` failed
+       (``u_power[3]`` 30.1 ps against the 30 ps memory share); 1,390, 746,
+       891 and 343 hold buffers
+     - +110.1 and +23.9 partition, +50.9 and +19.7 top (strip, 888 and
+       800 ps); +40.7 partition (derivative), sign-off
+     - 0
+     - +8.6 partition, +8.75 top (strip); +9.7 partition (derivative)
+     - not read
+     - 0
+     - 5,191.7 and 2,638.5 um2 of cells (strip), 5,196.7 and 3,048.8
+       (derivative)

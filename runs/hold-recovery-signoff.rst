@@ -1,0 +1,398 @@
+Hold-buffer recovery sign-off
+=============================
+
+Release 1.5 keeps the function, the synthesized netlists, the outlines,
+pins, limits, budgets and corners of release 1.4, and rebuilds every level
+with its scan chains stitched again by clock leaf after the clock tree and
+with hold repair margins derived from measurement (specification,
+"Hold-buffer recovery"). This record gives the sign-off of the final
+layouts of commit 210dffa, the own checks that have run on them and the
+rebuilds of the earlier releases. Release 1.5 is not complete. The
+release steps that remain are listed at the end, and the strip
+partition's memory clock share is an open miss.
+
+Final layouts
+-------------
+
+The final layouts stand in the build folder (``build/`` of the working
+tree, for commits up to 210dffa):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - DEF MD5
+   * - strip partition, ``build/auth_port``
+     - 552967c42608d6d8a2df959ed1a692ad
+   * - strip top, ``build/grebe_auth``
+     - eb2020948b51faadc56d82edc5ddad8e
+   * - derivative partition, ``build/auth_port_narrow``
+     - 98805c68fccb0aceb0c1ffa426cc46f6
+   * - derivative top, ``build/grebe_auth_narrow``
+     - 4469429e044e62f8f5fa6e678b5a2769
+   * - change stage's top, ``build/grebe_auth_eco``
+     - 25b9103b06b33b563042fb53d2fa44b5
+
+Commit 210dffa changed both tops after the run record "Scan order by
+clock leaf" was written, so the tops' DEFs differ from the ones named
+there. Sign-off's electrical check had found ``test_mode``'s wire to the
+four partitions at 1.68 ns of slew on 11 pins (limit 0.32 ns), because
+the tops had kept every ingress wire out of the hold repairs. Now only
+the ingress wires that stay within 30 um of their pins and reach one
+partition are kept out.
+
+The change stage's top carries the stage's own test change, one spare
+input moved to another tie. The release carries no change, and an empty
+change gives back the base's DEF, which the frozen check refuses as its
+own starting point.
+
+Sign-off runs
+-------------
+
+``signoff run --record`` ran in each configuration in its own folder
+under ``build/signoff``. The verdict lines of the runs that have ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS auth_port_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS auth_port_narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS grebe_auth: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS grebe_auth_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in these runs, since each wrote its 15
+figures to ``runs/signoff.csv`` and compared none. The first record run of
+``grebe_auth_narrow`` was stopped by the kernel for want of memory (exit
+137) while a clean clone's sign-off ran beside it. Its second run and the
+change stage's runs (``grebe_auth_eco``, ``grebe_auth_eco_1250``) were
+still running when this record was written, and no figure of theirs is
+given.
+
+The figures lines of the five runs, against release 1.4's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - period (ps)
+     - setup at SS, 1.4 and 1.5 (ps)
+     - hold at FF, 1.4 and 1.5 (ps)
+     - power in the traffic window, 1.4 and 1.5 (mW)
+   * - ``auth_port``
+     - 888
+     - +109.0, +110.1
+     - +7.5, +8.6
+     - 34.57, 34.295
+   * - ``auth_port_1250``
+     - 800
+     - +21.0, +23.9
+     - +7.5, +8.6
+     - 38.35, 38.041
+   * - ``auth_port_narrow``
+     - 888
+     - +57.3, +40.7
+     - +7.0, +9.7
+     - 34.98, 34.881
+   * - ``grebe_auth``
+     - 888
+     - +25.8, +50.9
+     - +7.0, +8.75
+     - 165.22, 164.25
+   * - ``grebe_auth_1250``
+     - 800
+     - +25.8, +19.7
+     - +7.0, +8.75
+     - 183.18, 182.11
+   * - ``grebe_auth_narrow``
+     - 888
+     - +40.7, running
+     - +10.0, running
+     - 167.71, running
+
+Power falls in every configuration that has ended. The derivative
+partition's setup falls by 16.6 ps and the strip top's at 800 ps by
+6.1 ps, both still positive. Neither loss was traced.
+
+The ``slack`` check of each run times the shift mode as well. Its items
+for setup at SS and hold at FF in mode ``shift`` passed in all five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - shift setup at SS (ps)
+     - shift hold at FF (ps)
+     - worst hold endpoint
+   * - ``auth_port``, ``auth_port_1250``
+     - +6,147.5
+     - +8.6
+     - ``u_collect.g_lane[3].u_lane.power[11]`` ``SI``
+   * - ``auth_port_narrow``
+     - +6,080.1
+     - +9.7
+     - ``u_tag.u_result_queue.g_entry[1].value[103]`` ``SI``
+   * - ``grebe_auth``, ``grebe_auth_1250``
+     - +262.1
+     - +8.75
+     - ``u_ahb_slave.install_value[1]`` ``SI``
+
+Hold buffers
+------------
+
+``make hold-classes`` counted the tops on the final layouts of commit
+210dffa (``POWER_LEVEL=grebe_auth``, with and without ``PRODUCT=narrow``,
+``POWER_CPUS=14``). The partitions' counts were run again on their final
+layouts the same way and equal those of the run record "Scan order by
+clock leaf".
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.4
+     - aim (at most)
+     - release 1.5
+   * - strip partition
+     - 3,213
+     - 1,606
+     - 1,390
+   * - strip top
+     - 1,944
+     - 972
+     - 746 (421 ``holdN``, 325 ``route_holdN``)
+   * - derivative partition
+     - 2,785
+     - 1,392
+     - 891
+   * - derivative top
+     - 2,729
+     - 1,364
+     - 343 (all ``holdN``)
+
+Every level meets its aim. Before commit 210dffa the tops held 680 and
+304. The strip top's route stage now buffers 325 partition inputs
+(before 256), and the derivative top's repairs place 39 more ``holdN``.
+The tops by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - strip top
+     - derivative top
+   * - memory inputs
+     - 27
+     - 7
+   * - partition inputs
+     - 325
+     - 0
+   * - scan-chain hops
+     - 95
+     - 122
+   * - register pairs on one leaf
+     - 25
+     - 80
+   * - partition outputs
+     - 0
+     - 0
+   * - ports
+     - 46
+     - 70
+   * - registers on other leaves
+     - 162
+     - 64
+   * - other
+     - 66
+     - 0
+
+At the derivative top the routed clock balance delayed 77 of 163 leaves,
+and the repair after the delay placed 102 buffers (``Clock leaves``
+lines of ``logs/5_2_route.log``). Before commit 210dffa these were 58 of
+163 and 42.
+
+Cells and standard-cell area leave out fill, decap and tap cells. They
+were summed from the kit's LEF sizes of each final DEF's cells by a
+script outside the project, the same sum as in the run record "Scan order
+by clock leaf", which gives sign-off's ``cell_area_um2`` for the
+partitions and the strip top to 0.1 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, 1.4
+     - cells, 1.5
+     - area, 1.4 (um2)
+     - area, 1.5 (um2)
+   * - strip partition
+     - 36,910
+     - 34,913
+     - 5,334.1
+     - 5,191.7
+   * - strip top
+     - 20,230
+     - 19,199
+     - 2,714.8
+     - 2,638.5
+   * - derivative partition
+     - 36,567
+     - 34,726
+     - 5,326.8
+     - 5,196.7
+   * - derivative top
+     - 26,001
+     - 23,742
+     - 3,208.9
+     - 3,048.8
+
+Memory clock share of the strip partition
+-----------------------------------------
+
+``make signoff-checks`` on the strip (log ``build/l_checks_strip.log``)
+began with ``make clock-check-auth_port``, which failed on the final
+strip partition:
+
+.. code-block:: text
+
+   Clock check slow: registers from 270.4 to 286.7 ps, spread 16.3 ps
+   Clock check slow: u_power[3].u_sram.u_macro/clk at 240.3 ps, 30.1 ps ahead of the earliest register
+   FAIL memory: u_power[3].u_sram.u_macro/clk leads by 30.1 ps at slow, over 30 ps
+   Clock check fast: u_power[3].u_sram.u_macro/clk at 114.1 ps, 11.0 ps ahead of the earliest register
+   [ERROR FLW-0971] Clock check failed on 1 items.
+
+``u_power[3]``'s clock leads the earliest register by 30.1 ps at SS,
+against the specification's memory share of 30 ps in the skew budget. The
+other five memories lead by -6.9 to 16.4 ps. The memory clock search may
+now aim at the top of its lead range, 22 ps on the global route estimate,
+and the range keeps 8 ps of the share for the extraction to read an early
+memory earlier. The tree stage's estimate had put ``u_power[3]`` at
+16.6 ps, and the extraction read it 13.5 ps earlier than that, more than
+the 8 ps kept. Sign-off passed on the same layout (``auth_port`` and
+``auth_port_1250`` above).
+
+The miss is listed in ``signoff/pending``. It must be fixed before the
+release runs, and the fix changes the strip partition and therefore
+every later run of the strip. The derivative partition's clock check
+passed, with ``u_power[0]`` 24.0 ps ahead at SS and 6.8 ps at FF, but
+its log (``logs/check_clock.log`` of ``build/auth_port_narrow``, 11:43)
+is older than the final derivative partition (12:22), so the check has
+not run on the final layout.
+
+Other own checks of the strip
+-----------------------------
+
+``make signoff-checks`` goes on after a failed item and was still running
+when this record was written. The items that had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``clock-check-auth_port``
+     - failed, ``u_power[3]`` 30.1 ps against 30 ps (above)
+   * - ``netsim``, scan shift of both levels
+     - ``SCAN PASS: 12 chains`` (partition, 5,584 flops, longest 466) and
+       the top's 60 chains, each with 0 mismatches; every memory held off
+       in shift
+   * - ``flat-timing``, 888 ps, TT
+     - passed (top, port and flat views timed)
+
+Derivative's own checks
+-----------------------
+
+``make signoff-checks PRODUCT=narrow`` has not run on the final layouts.
+
+Earlier releases
+----------------
+
+Clean clones of releases 1.4 to 1.0 were built to every final DEF with
+their own make targets, one after the other on three cores, in an empty
+``build/`` and with an empty ``HOME``. All 13 DEFs equal their recorded
+digests. The partitions' times include synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, commit
+     - layout
+     - digest
+     - time (s)
+   * - 1.4, 0bac8c2
+     - strip partition
+     - MD5 02a231640a215c9e188855d825fad136
+     - 351
+   * - 1.4, 0bac8c2
+     - strip top
+     - MD5 dfe35ba7d80992336c61b0697116791c
+     - 116
+   * - 1.4, 0bac8c2
+     - derivative partition
+     - MD5 eabba1e61e49a7ae28122574669c839c
+     - 385
+   * - 1.4, 0bac8c2
+     - derivative top
+     - MD5 82e2f797ac29fc815cfcd9b1f5534fc7
+     - 189
+   * - 1.3, d2bfc5d
+     - partition
+     - MD5 02a231640a215c9e188855d825fad136
+     - 376
+   * - 1.3, d2bfc5d
+     - top
+     - MD5 dfe35ba7d80992336c61b0697116791c
+     - 143
+   * - 1.2, 5db823d
+     - partition
+     - MD5 93b0e7c96eb7bfa71f55f5e142d2d835
+     - 354
+   * - 1.2, 5db823d
+     - top
+     - MD5 33edbaaed79e0e513394ec581e1c805a
+     - 118
+   * - 1.1, 76fa2f2
+     - partition
+     - SHA-256 a961de6f2c1504c6d1b2a8eba6ae3c6b250bc7a999100a054f239df0fb8eee1b
+     - 183
+   * - 1.1, 76fa2f2
+     - top
+     - SHA-256 79f352381cad5c6694a64b834c5ff6722873807aea0476103dc04d6f7be57da6
+     - 123
+   * - 1.1, 76fa2f2
+     - changed top
+     - SHA-256 103710952e5409d2e1fadccaf14a58229a9a31dc5dfe21a862a3b22560bb6ea3
+     - 33
+   * - 1.0, 3695c02
+     - partition
+     - SHA-256 20a18df3f0640bd911c5f4409027f865b0d59824623f90a5ff4c6d103cfd78d9
+     - 250
+   * - 1.0, 3695c02
+     - top
+     - SHA-256 208522e31ad9ea1db0cd8f15f519be0c9fd3b56f137e203bf6d3168865478c9b
+     - 170
+
+Not run
+-------
+
+The release steps below have not run on release 1.5. The clock share
+miss must be fixed first, and every strip run after the fix starts again.
+
+* ``make signoff`` on a clean clone of the release commit. Three attempts
+  were stopped. The first clone lacked a flow commit, the second was
+  stopped to free memory, and in the third the partitions' ``record``
+  checks failed, because that commit's ``runs/signoff.csv`` still held
+  release 1.4's figures. The record now holds the figures of the runs
+  above for the next attempt.
+* ``signoff run --release`` in the six configurations. The partitions'
+  release runs were started and stopped for memory.
+* The five DRC draws of each level beyond the record runs' own.
+* ``make handoff``.
+* The derivative's own checks, and the derivative partition's clock check
+  on its final layout.
+* CI on a clean clone. The derivative top's early check was added to CI
+  in commit bfa647e and passed on the views of the derivative partition's
+  CI placement (4 passed).
+* The whole sign-off of ``grebe_auth_narrow``, ``grebe_auth_eco`` and
+  ``grebe_auth_eco_1250``, which were running.
+* Leakage at SS of the final layouts, which ``make power-units`` gives
+  within the own checks, was not read.
