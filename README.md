@@ -18,6 +18,46 @@ between them, ingress and egress logic below. The derivative's partition
 
 ## Status
 
+### Release 1.5, in progress
+
+Release 1.5 removes hold buffers from both products and keeps the
+function, the synthesized netlists, the outlines, pins, limits, budgets
+and corners of release 1.4 (specification, "Hold-buffer recovery"). The
+scan chains of every level are stitched again by clock leaf after the
+clock tree, out from the scan ports and back, and each level's hold
+repair margin now comes from measurement (4.5, 7, 5.5 and 4 ps instead of
+11 and 10 ps). Closing the new layouts also moved the partitions' scan
+port buffers to the new chain ends, bounded the partitions' `scan_en`
+tree in their own repairs, kept memory pin drivers and output cones out
+of the Vt recovery, buffered long memory pin wires, and kept the tops'
+short ingress wires out of the hold repairs on estimated wires.
+
+| level | hold buffers, release 1.4 | aim | release 1.5 |
+|---|---|---|---|
+| strip partition | 3,213 | at most 1,606 | 1,390 |
+| strip top | 1,944 | at most 972 | 746 (325 of them from the route stage's check) |
+| derivative partition | 2,785 | at most 1,392 | 891 |
+| derivative top | 2,729 | at most 1,364 | 343 |
+
+The counts come from `make hold-classes` on the final layouts of commit
+210dffa. Whole sign-off runs with `--record` gave SIGNOFF PASS in
+`auth_port`, `auth_port_1250`, `auth_port_narrow`, `grebe_auth` and
+`grebe_auth_1250`, with the strip's power at 164.25 and 182.11 mW
+against release 1.4's 165.22 and 183.18 mW. The runs of
+`grebe_auth_narrow` and the change stage's two configurations were
+still running (run record "Hold-buffer recovery sign-off").
+
+The strip partition's own clock check fails. `u_power[3]`'s clock leads
+the earliest register by 30.1 ps at SS, over the specification's 30 ps
+memory share, and `signoff/pending` lists it. It must be fixed first,
+and the fix changes the strip partition and every later strip run. Still
+to run are `make signoff` on a clean clone of the release commit,
+`signoff run --release` in all six configurations, the further DRC
+draws, the derivative's own checks, `make handoff` and CI on a clean
+clone. Until then release 1.4 below is the released state.
+
+### Release 1.4, released
+
 Release 1.4 adds the narrow-slot derivative for a second director ASIC,
 whose slot is at most 105 um tall and 960 um long. No 6:1 strip fits it,
 so the derivative has outlines, floorplans, power grids, clock trees and
@@ -49,7 +89,7 @@ bench's workload run, where all four ports stream minimum frames while
 the install engine and the statistics banks work (specification, "Power
 recovery").
 
-### Narrow-slot derivative, 1.125 GHz
+#### Narrow-slot derivative, 1.125 GHz
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -75,7 +115,7 @@ wires are 13% longer, since every wire between its centre channel and a
 lane crosses two macro backs on M6, and the top's band is 840 um long
 instead of 655 um, with more hold buffers.
 
-### Strip, both grades
+#### Strip, both grades
 
 The strip's layouts are those of release 1.3. The table gives release
 1.3's sign-off figures, which the layouts of release 1.4 repeat byte for
@@ -148,14 +188,13 @@ Open items, none of them a miss of a limit:
 - The derivative top's own registers still spread 33 to 38 ps, against
   about 20 ps in the partitions; its FF share keeps 5.8 ps of room. One
   delay buffer size serves every delayed leaf.
-- The derivative top's early check is not in CI, because its
-  configuration reads the partition's final clock latency file.
-- The hold margin's term for flat loss at the top (5.7 ps, runs 12 and
-  24) came from the flat check's old reference register; runs 12 and 24
-  were not traced again, and the margin stays at 11 ps so that the strip
-  rebuilds unchanged.
-- Four fifths of the strip partition's hold buffers sit on scan-chain
-  hops and at ports. An order of the chains by clock leaf was not tried.
+- The derivative top's early check was not in CI in release 1.4. It
+  now runs there on the views of the derivative partition's CI placement.
+- The hold margin of 11 ps kept a flat loss of 5.7 ps from the flat
+  check's old reference register, and four fifths of the strip
+  partition's hold buffers sat on scan-chain hops and at ports. Release
+  1.5 orders the chains by clock leaf and derives the margins again (see
+  "Release 1.5, in progress" above).
 - The partition clock pins are chosen on the placement estimate after the
   tree, and sign-off's extraction moves each pin by up to about 10 ps.
 - The top's IR analysis draws each partition's power at one node.
@@ -243,10 +282,10 @@ global placement with its spare cells and its floorplan and scan check,
 the equivalence of that netlist with the RTL, the derivative's partition
 through global placement with its floorplan check, and the early
 constraint check of each level at both grades and of the derivative's
-partition. The derivative top's early check is not in CI, because its
-configuration reads the partition's final clock latency file. On a clean
-clone of commit 466803c with only PATH in the environment it passed in
-2,113 s, on a machine that was also running the release's sign-off of
+partition. Since commit bfa647e CI also runs the derivative top's early
+check on the views of the derivative partition's CI placement, where it
+passed with 4 items. The whole of CI last ran on a clean clone of commit
+466803c with only PATH in the environment, and passed in 2,113 s, on a machine that was also running the release's sign-off of
 both products, its release runs and its layout rebuilds (about 50 runnable
 jobs on 15 cores at the peak).
 
