@@ -1563,8 +1563,8 @@ build it picked none of the 36 leaves that the balance delayed.
 A hop into a delayed leaf is repaired together with the rest of the hold
 into that leaf by the repair after the leaf delay, which keeps
 ``CLOCK_LEAF_HOLD_MARGIN = 5`` ps on the open tool's extraction of the
-routed wires. In the final derivative top the balance delayed 58 of 163
-leaves, and that repair placed 42 buffers, against 38 of 168 leaves and
+routed wires. In the final derivative top the balance delayed 77 of 163
+leaves, and that repair placed 102 buffers, against 38 of 168 leaves and
 423 buffers in release 1.4. The strip's top and both partitions have no
 leaf delay.
 
@@ -1574,7 +1574,7 @@ Lockup latches
 No lockup latch is used. In the out-and-back order every hop stays on its
 leaf or moves to the next leaf along the run, most often a sibling under
 the same parent. The repair meets the hops that remain with buffers: 85,
-88, 95 and 113 in the scan-chain hop class of the final strip partition,
+88, 95 and 122 in the scan-chain hop class of the final strip partition,
 derivative partition, strip top and derivative top.
 
 Because no netlist holds a latch, no configuration lists one under
@@ -1832,16 +1832,23 @@ and the partition pins. Two of them on ``rx3_bytes[1]`` cost the top its
 setup at 800 ps by 0.2 ps, and with the buffers in front of the port
 buffer instead it missed by 4.6 ps.
 
-Each top therefore keeps its ingress wires, from each port through its
-fixed port buffer to the partition's input pin, out of the hold repairs
-on estimated wires (dont-touch on both nets, 1,137 wires at each top). The
-wires from the partitions' outputs to their port buffers were already
-kept out (top floorplan section). The route stage's check on routed wires
+Each top therefore keeps its short ingress wires, from each port through
+its fixed port buffer to the partition's input pin, out of the hold
+repairs on estimated wires (dont-touch on both nets). A wire is kept when
+it reaches one partition and the half perimeters of its two nets add up
+to at most ``INGRESS_WIRE_SPAN = 30`` um (``flow/grebe_auth/config.mk``).
+A wire that runs along the top to a far partition or to more than one
+needs the repairs' buffers for its slew. A build that kept all 1,137
+ingress wires out left ``test_mode``'s wire to the four partitions
+unbuffered, and sign-off's electrical check read 1.68 ns of slew on 11
+of its pins against 0.32 ns. In the final layouts each top keeps 1,136
+wires out. The wires from the partitions' outputs to their port buffers
+were already kept out (top floorplan section). The route stage's check on routed wires
 (``route_hold.tcl``, ``ROUTE_HOLD_MARGIN = 10`` ps) still times every
 partition input. Where one still reads below the margin, it lifts the
 wire's dont-touch and puts a buffer in front of the pin, named
 ``route_holdN``.
-In the final layouts it buffered 256 partition inputs of the strip top
+In the final layouts it buffered 325 partition inputs of the strip top
 and none at the derivative top. ``make hold-classes`` counts these
 buffers with the rest.
 
@@ -1870,9 +1877,9 @@ release 1.4's:
    * - strip top
      - 1,944
      - 972
-     - 680 (424 ``holdN``, 256 ``route_holdN``)
-     - 20,230 and 19,102
-     - 2,714.8 and 2,630.4
+     - 746 (421 ``holdN``, 325 ``route_holdN``)
+     - 20,230 and 19,199
+     - 2,714.8 and 2,638.5
    * - derivative partition
      - 2,785
      - 1,392
@@ -1882,15 +1889,16 @@ release 1.4's:
    * - derivative top
      - 2,729
      - 1,364
-     - 304
-     - 26,001 and 24,219
-     - 3,208.9 and 3,093.4
+     - 343
+     - 26,001 and 23,742
+     - 3,208.9 and 3,048.8
 
-Every level meets its aim with fewer cells and less area. The split by
-class is in the run record "Scan order by clock leaf", section "Closure
-after the restitch". Leakage at SS, the power in the traffic window and
-the sign-off of the six configurations on these layouts are not given
-here.
+Every level meets its aim with fewer cells and less area. The tops are
+those of commit 210dffa. The split by class is in the run records "Scan
+order by clock leaf" (section "Closure after the restitch") for the
+partitions and "Hold-buffer recovery sign-off" for the tops. The sign-off
+of these layouts is in "Results so far" below. Leakage at SS was not
+read.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1911,6 +1919,65 @@ The floorplan check traces the chains on the placed design, before the
 restitch, so in CI it sees the first stitch only. The restitch itself
 stops the clock tree stage when a scan port has no net, or when a chain
 does not reach its ``scan_out`` port, has no flop or runs past the limit.
+
+Results so far
+~~~~~~~~~~~~~~
+
+Release 1.5 is not complete. Whole sign-off runs with ``--record`` on the
+final layouts of commit 210dffa gave SIGNOFF PASS in five of the six
+configurations. The run of ``grebe_auth_narrow`` and those of the change
+stage's two configurations were still running when this was written. The
+shift-mode ``slack`` items passed in every run that ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power in the traffic window (mW), release 1.4 and 1.5
+   * - ``auth_port``, 888 ps
+     - +110.1
+     - +8.6
+     - 34.57 and 34.295
+   * - ``auth_port_1250``, 800 ps
+     - +23.9
+     - +8.6
+     - 38.35 and 38.041
+   * - ``auth_port_narrow``, 888 ps
+     - +40.7
+     - +9.7
+     - 34.98 and 34.881
+   * - ``grebe_auth``, 888 ps
+     - +50.9
+     - +8.75
+     - 165.22 and 164.25
+   * - ``grebe_auth_1250``, 800 ps
+     - +19.7
+     - +8.75
+     - 183.18 and 182.11
+   * - ``grebe_auth_narrow``, 888 ps
+     - running
+     - running
+     - 167.71 and running
+
+The strip partition misses the memory share of the skew budget. The
+project's clock check (``make clock-check-auth_port``) reads
+``u_power[3]``'s clock 30.1 ps ahead of the earliest register at SS,
+against the 30 ps share (11.0 ps at FF). The memory clock aim now reaches
+the top of the lead range, 22 ps on the global route estimate, and the
+extraction read this memory 13.5 ps earlier than the tree stage's
+estimate of 16.6 ps, more than the 8 ps that the range keeps for it. The
+miss is listed in ``signoff/pending`` and must be fixed before the
+release runs. The fix changes the strip partition, so every strip run
+after it starts again. The derivative partition's ``u_power[0]`` read
+24.0 ps at SS, on a layout older than the final one.
+
+The release steps that remain are ``make signoff`` on a clean clone of the
+release commit, ``signoff run --release`` in all six configurations, the
+further DRC draws, the derivative's own checks, ``make handoff`` and CI on
+a clean clone. The run record "Hold-buffer recovery sign-off" gives the
+runs, the hold buffers by class and the rebuilds of the earlier releases.
 
 Scan and clock gating
 ---------------------
