@@ -598,7 +598,10 @@ scripts and the sign-off command's help, by working cases through it in
 both modes and against the budgets. The plan took up each fix, and no
 requirement was eased. R-2's fix was not built in the end, and its row
 gives the reason and what meets the case instead. The checks in the last
-column run on release 1.5's final layouts.
+column run on release 1.5's final layouts of commit 210dffa. Five of the
+six configurations' whole sign-off runs have ended, and the run of
+``grebe_auth_narrow`` was still running (run record "Hold-buffer
+recovery sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -623,15 +626,17 @@ column run on release 1.5's final layouts.
      - No lockup latch is used. The chains are stitched again by clock
        leaf after the tree, out from the scan ports and back with each
        leaf's flops together, and the repair meets the hops that remain
-       with buffers (93, 85, 107 and 166 in the scan-chain hop class of
+       with buffers (85, 88, 95 and 122 in the scan-chain hop class of
        the final strip partition, derivative partition, strip top and
-       derivative top, run record "Scan order by clock leaf"). No netlist
+       derivative top, run records "Scan order by clock leaf" and
+       "Hold-buffer recovery sign-off"). No netlist
        holds a latch, so no configuration lists one, and the chain trace,
        the floorplan check and the hold count are unchanged. Their latch
        handling and its planted-latch cases were not added.
-     - sign-off ``structure`` of every configuration; the scan shift
-       simulation of every chain (``make netsim`` for both products);
-       ``make hold-classes`` on the final layouts
+     - sign-off ``structure`` of every configuration (passed in the five
+       runs that ended); the scan shift simulation of every chain (``make
+       netsim`` passed on the strip's 12 and 60 chains, not yet run for
+       the derivative); ``make hold-classes`` on the final layouts
    * - R-2
      - The derivative top's classes (1,815 + 544 + 423 = 2,782) exceed its
        2,729 hold buffers, because the 423 placed by the repair after the
@@ -655,10 +660,11 @@ column run on release 1.5's final layouts.
        leaf is instead repaired with the rest of the hold into that leaf
        by the repair after the leaf delay, at ``CLOCK_LEAF_HOLD_MARGIN =
        5`` ps on the routed wires. In the final derivative top the balance
-       delayed 83 of 161 leaves and that repair placed 431 buffers
-       (release 1.4 38 of 168 and 423), within a total of 922.
-     - ``make hold-classes`` on the derivative top's final layout;
-       sign-off hold in mode ``shift`` at FF of ``grebe_auth_narrow``
+       delayed 77 of 163 leaves and that repair placed 102 buffers
+       (release 1.4 38 of 168 and 423), within a total of 343.
+     - ``make hold-classes`` on the derivative top's final layout (343,
+       122 of them on scan hops); sign-off hold in mode ``shift`` at FF
+       of ``grebe_auth_narrow``, still running
    * - R-3
      - The scan shift simulation runs without delays. A hop into a leaf
        30 ps later at FF with neither buffer nor latch needs about 43 ps
@@ -671,7 +677,10 @@ column run on release 1.5's final layouts.
        shift-mode timing, and the specification and the verification
        section say so.
      - sign-off ``slack`` in mode ``shift`` at SS and FF of all six
-       configurations
+       configurations. It passed in the five runs that ended, with shift
+       hold at FF of +8.6 ps (``auth_port`` and ``auth_port_1250``),
+       +9.7 ps (``auth_port_narrow``) and +8.75 ps (``grebe_auth`` and
+       ``grebe_auth_1250``). ``grebe_auth_narrow`` was still running
 
 Cases that held: the class sums and the four halved aims, the power
 figures in the traffic window, the 11 ps margin (4.6 + 5.7 ps), the 30 ps
