@@ -824,9 +824,11 @@ built at 888 ps from the synthesized netlists of release 1.3.
        4469429e044e62f8f5fa6e678b5a2769, partitions as above
      - GDS of both levels of both products; whole sign-off with --record:
        SIGNOFF PASS in five configurations, ``grebe_auth_narrow`` and the
-       change stage running; ``make clock-check-auth_port`` failed
-       (``u_power[3]`` 30.1 ps against the 30 ps memory share); 1,390, 746,
-       891 and 343 hold buffers
+       change stage running; the strip's own checks failed on the memory
+       share (``u_power[3]`` 30.1 ps against 30 ps), the flat skew share of
+       the top's registers (21.5 ps against 20 ps at SS) and flat setup at
+       800 ps (-13.3 ps on ``tx1_data[95]``); 1,390, 746, 891 and 343 hold
+       buffers
      - +110.1 and +23.9 partition, +50.9 and +19.7 top (strip, 888 and
        800 ps); +40.7 partition (derivative), sign-off
      - 0

@@ -8,8 +8,10 @@ with hold repair margins derived from measurement (specification,
 "Hold-buffer recovery"). This record gives the sign-off of the final
 layouts of commit 210dffa, the own checks that have run on them and the
 rebuilds of the earlier releases. Release 1.5 is not complete. The
-release steps that remain are listed at the end, and the strip
-partition's memory clock share is an open miss.
+release steps that remain are listed at the end, and the strip's own
+checks have three open misses: the partition's memory clock
+share, the flat skew share of the top's registers and the flat setup at
+800 ps.
 
 Final layouts
 -------------
@@ -43,8 +45,8 @@ partition are kept out.
 
 The change stage's top carries the stage's own test change, one spare
 input moved to another tie. The release carries no change, and an empty
-change gives back the base's DEF, which the frozen check refuses as its
-own starting point.
+change gives back the base's own DEF, which the frozen check refuses to
+judge against itself.
 
 Sign-off runs
 -------------
@@ -281,8 +283,10 @@ not run on the final layout.
 Other own checks of the strip
 -----------------------------
 
-``make signoff-checks`` goes on after a failed item and was still running
-when this record was written. The items that had ended:
+``make signoff-checks`` goes on after a failed item. On the strip it
+ended with exit 2, with three items failed: the clock check above, the
+flat skew at both grades and the flat timing at 800 ps. The result lines
+of each item:
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +295,59 @@ when this record was written. The items that had ended:
      - result
    * - ``clock-check-auth_port``
      - failed, ``u_power[3]`` 30.1 ps against 30 ps (above)
-   * - ``netsim``, scan shift of both levels
-     - ``SCAN PASS: 12 chains`` (partition, 5,584 flops, longest 466) and
-       the top's 60 chains, each with 0 mismatches; every memory held off
-       in shift
-   * - ``flat-timing``, 888 ps, TT
-     - passed (top, port and flat views timed)
+   * - ``netsim``
+     - ``SCAN PASS: 12 chains`` and ``SCAN PASS: 60 chains``, each chain
+       with 0 mismatches and every memory held off in shift; ``XSIM
+       PASS`` at both levels
+   * - ``targets``
+     - ``Targets of auth_port: pass``, ``Targets of grebe_auth: pass``
+   * - ``hold-classes``
+     - 1,390 (partition) and 746 (top), as above
+   * - ``gated-flops``
+     - partition 3,712 of 5,584 flops behind a clock gate (66.5%), top
+       2,470 of 3,013 (82.0%), as in release 1.4
+   * - ``flat-timing``, 888 ps
+     - passed, setup +74.7 ps at SS, hold +8.6 ps at FF
+   * - ``flat-timing``, 800 ps
+     - failed, setup -13.3 ps at SS on 10 endpoints (TNS -60.9 ps), hold
+       +8.6 ps at FF
+   * - ``flat-skew``, both grades
+     - failed at SS, top registers 21.5 ps outside the partitions'
+       window against the 20 ps share; passed at TT (14.5 ps) and FF
+       (5.8 ps); core skew 61.1, 42.9 and 31.5 ps against 100 ps
+   * - ``ir-total``
+     - PASS at 888 ps (VDD 1.865%, VSS 1.762%) and 800 ps (2.069%,
+       1.954%) against 3%
+   * - ``power-units``
+     - pass at both levels and both grades (partition 34.295 and
+       38.041 mW, top 164.251 and 182.108 mW)
+
+The flat timing at 800 ps misses on the strip's egress outputs. Its
+worst path runs from ``u_port1/u_egress.tx_data[95]`` to ``tx1_data[95]``:
+
+.. code-block:: text
+
+   Flat timing: setup across the boundary, worst of its path group -13.3 ps, u_port1/u_egress.tx_data[95]$_DFF_P_/QN to tx1_data[95]
+   func  SS    setup at top     flat    -13.3 ps, top alone    -27.9 ps ( +14.6), top sign-off     19.7 ps ( -33.0)
+   FAIL setup: WNS -13.3 ps on 10 endpoints
+
+Sign-off's ``slack`` check reads the same top at +19.7 ps, and the flat
+check reads it 33.0 ps worse. The flow's extracted timing had already
+missed on ``tx1_data[95]`` by 30.2 ps at 800 ps (run record "Scan order
+by clock leaf", section "Closure after the restitch"). The egress arcs of
+the final strip partition reach 425.1 ps against 402.4 ps in release 1.4,
+which is the likely cause. The gap between the flat check and sign-off
+was not traced.
+
+The flat skew at SS reads the top's registers from 442.1 ps and the
+earliest partition registers (``u_port3``) from 463.7 ps, so the top's
+earliest registers stand 21.5 ps before the partitions' window. Release
+1.4 read 7.7 ps there. The top's tree was balanced against the new
+partition's clock latency, and the cause was not traced further. Both
+misses are listed in ``signoff/pending`` beside the clock check. The IR
+maps of both grades drew the IR pictures in ``doc/img`` again from the
+new sign-off runs, and those pictures were committed with the pending
+rows.
 
 Derivative's own checks
 -----------------------
@@ -374,8 +425,9 @@ digests. The partitions' times include synthesis.
 Not run
 -------
 
-The release steps below have not run on release 1.5. The clock share
-miss must be fixed first, and every strip run after the fix starts again.
+The release steps below have not run on release 1.5. The three misses of
+the strip's own checks must be fixed first. A fix in the strip partition
+changes every later run of the strip.
 
 * ``make signoff`` on a clean clone of the release commit. Three attempts
   were stopped. The first clone lacked a flow commit, the second was
