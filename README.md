@@ -47,10 +47,18 @@ against release 1.4's 165.22 and 183.18 mW. The runs of
 `grebe_auth_narrow` and the change stage's two configurations were
 still running (run record "Hold-buffer recovery sign-off").
 
-The strip partition's own clock check fails. `u_power[3]`'s clock leads
-the earliest register by 30.1 ps at SS, over the specification's 30 ps
-memory share, and `signoff/pending` lists it. It must be fixed first,
-and the fix changes the strip partition and every later strip run. Still
+The strip's own checks (`make signoff-checks`) fail on three items, and
+`signoff/pending` lists each:
+
+| check | specification | result |
+|---|---|---|
+| `make clock-check-auth_port` | memories at most 30 ps ahead of the earliest register | `u_power[3]` 30.1 ps at SS |
+| `make flat-skew`, both grades | top registers at most 20 ps outside the partitions' window | 21.5 ps at SS (TT 14.5, FF 5.8) |
+| `make flat-timing GRADE=1250` | flat setup at SS of at least 0 ps | -13.3 ps on 10 egress outputs, worst `tx1_data[95]` (sign-off +19.7 ps) |
+
+The rest of those checks passed, flat timing at 888 ps and the IR sum of
+both grades included. These misses must be fixed first, and a fix in the
+strip partition changes every later strip run. Still
 to run are `make signoff` on a clean clone of the release commit,
 `signoff run --release` in all six configurations, the further DRC
 draws, the derivative's own checks, `make handoff` and CI on a clean
@@ -72,7 +80,7 @@ with a settings file of its own (`narrow.mk`) for each level.
 All six configurations (`auth_port`, `auth_port_1250`, `grebe_auth`,
 `grebe_auth_1250`, `auth_port_narrow`, `grebe_auth_narrow`) gave SIGNOFF
 PASS in whole sign-off runs recorded in `runs/signoff.csv`, and every own
-check passed on the derivative's layouts. `signoff/pending` is empty.
+check passed on the derivative's layouts. `signoff/pending` was empty at the release.
 `make signoff` on a clean clone of the release commit rebuilt both
 products with all four DEFs equal byte for byte to their records and gave
 SIGNOFF PASS in all six configurations and every own check of both
