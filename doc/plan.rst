@@ -1969,9 +1969,21 @@ the top of the lead range, 22 ps on the global route estimate, and the
 extraction read this memory 13.5 ps earlier than the tree stage's
 estimate of 16.6 ps, more than the 8 ps that the range keeps for it. The
 miss is listed in ``signoff/pending`` and must be fixed before the
-release runs. The fix changes the strip partition, so every strip run
-after it starts again. The derivative partition's ``u_power[0]`` read
-24.0 ps at SS, on a layout older than the final one.
+release runs. The derivative partition's ``u_power[0]`` read 24.0 ps at
+SS, on a layout older than the final one.
+
+The strip's other own checks on these layouts missed twice more. The flat
+skew at SS puts the top's earliest registers 21.5 ps outside the
+partitions' window, against the 20 ps share (14.5 ps at TT, 5.8 ps at FF,
+release 1.4 7.7 ps at SS). The flat timing at 800 ps misses setup at SS
+by 13.3 ps on 10 egress outputs, the worst from
+``u_port1/u_egress.tx_data[95]`` to ``tx1_data[95]``, where sign-off's
+``slack`` check reads the top at +19.7 ps. The partition's egress arcs,
+425.1 ps against 402.4 ps in release 1.4 (see "Cells that keep their
+Vt"), are the likely cause, which was not traced. Flat timing at 888 ps
+passed with +74.7 ps of setup at SS and +8.6 ps of hold at FF, and the IR
+sum passed at both grades. ``signoff/pending`` lists all three misses. A
+fix in the strip partition changes every strip run after it.
 
 The release steps that remain are ``make signoff`` on a clean clone of the
 release commit, ``signoff run --release`` in all six configurations, the

@@ -79,8 +79,9 @@ with a settings file of its own (`narrow.mk`) for each level.
 
 All six configurations (`auth_port`, `auth_port_1250`, `grebe_auth`,
 `grebe_auth_1250`, `auth_port_narrow`, `grebe_auth_narrow`) gave SIGNOFF
-PASS in whole sign-off runs recorded in `runs/signoff.csv`, and every own
-check passed on the derivative's layouts. `signoff/pending` was empty at the release.
+PASS in whole sign-off runs recorded in `runs/signoff.csv` of the
+release commit, and every own check passed on the derivative's layouts.
+`signoff/pending` was empty at the release.
 `make signoff` on a clean clone of the release commit rebuilt both
 products with all four DEFs equal byte for byte to their records and gave
 SIGNOFF PASS in all six configurations and every own check of both
