@@ -680,7 +680,9 @@ recovery sign-off").
        configurations. It passed in the five runs that ended, with shift
        hold at FF of +8.6 ps (``auth_port`` and ``auth_port_1250``),
        +9.7 ps (``auth_port_narrow``) and +8.75 ps (``grebe_auth`` and
-       ``grebe_auth_1250``). ``grebe_auth_narrow`` was still running
+       ``grebe_auth_1250``). ``grebe_auth_narrow`` was still running.
+       The strip's flat timing through the hierarchy also passed in
+       mode ``shift`` at both grades (hold +8.6 ps at FF)
 
 Cases that held: the class sums and the four halved aims, the power
 figures in the traffic window, the 11 ps margin (4.6 + 5.7 ps), the 30 ps
