@@ -823,16 +823,16 @@ built at 888 ps from the synthesized netlists of release 1.3.
        eb2020948b51faadc56d82edc5ddad8e, derivative top
        4469429e044e62f8f5fa6e678b5a2769, partitions as above
      - GDS of both levels of both products; whole sign-off with --record:
-       SIGNOFF PASS in five configurations, ``grebe_auth_narrow`` and the
-       change stage running; the strip's own checks failed on the memory
+       SIGNOFF PASS in all six configurations, the change stage running; the strip's own checks failed on the memory
        share (``u_power[3]`` 30.1 ps against 30 ps), the flat skew share of
        the top's registers (21.5 ps against 20 ps at SS) and flat setup at
        800 ps (-13.3 ps on ``tx1_data[95]``); 1,390, 746, 891 and 343 hold
        buffers
      - +110.1 and +23.9 partition, +50.9 and +19.7 top (strip, 888 and
-       800 ps); +40.7 partition (derivative), sign-off
+       800 ps); +40.7 partition, +37.7 top (derivative), sign-off
      - 0
-     - +8.6 partition, +8.75 top (strip); +9.7 partition (derivative)
+     - +8.6 partition, +8.75 top (strip); +9.7 partition, +6.5 top
+       (derivative)
      - not read
      - 0
      - 5,191.7 and 2,638.5 um2 of cells (strip), 5,196.7 and 3,048.8

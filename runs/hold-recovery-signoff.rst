@@ -61,16 +61,17 @@ under ``build/signoff``. The verdict lines of the runs that have ended:
    SIGNOFF PASS auth_port_narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS grebe_auth: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS grebe_auth_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS grebe_auth_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``record`` is not applicable in these runs, since each wrote its 15
 figures to ``runs/signoff.csv`` and compared none. The first record run of
 ``grebe_auth_narrow`` was stopped by the kernel for want of memory (exit
-137) while a clean clone's sign-off ran beside it. Its second run and the
-change stage's runs (``grebe_auth_eco``, ``grebe_auth_eco_1250``) were
-still running when this record was written, and no figure of theirs is
-given.
+137) while a clean clone's sign-off ran beside it, and the line above is
+its second run. The change stage's runs (``grebe_auth_eco``,
+``grebe_auth_eco_1250``) were still running when this record was written,
+and no figure of theirs is given.
 
-The figures lines of the five runs, against release 1.4's sign-off:
+The figures lines of the six runs, against release 1.4's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -107,16 +108,18 @@ The figures lines of the five runs, against release 1.4's sign-off:
      - 183.18, 182.11
    * - ``grebe_auth_narrow``
      - 888
-     - +40.7, running
-     - +10.0, running
-     - 167.71, running
+     - +40.7, +37.7
+     - +10.0, +6.5
+     - 167.71, 167.34
 
-Power falls in every configuration that has ended. The derivative
-partition's setup falls by 16.6 ps and the strip top's at 800 ps by
-6.1 ps, both still positive. Neither loss was traced.
+Power falls in every configuration. The derivative partition's setup
+falls by 16.6 ps, the strip top's at 800 ps by 6.1 ps and the derivative
+top's by 3.0 ps, all still positive. The derivative top's hold falls by
+3.5 ps, at ``ahb_wdata[14]`` into ``u_ahb_slave.key_held_data[0][14]``.
+None of these losses was traced.
 
 The ``slack`` check of each run times the shift mode as well. Its items
-for setup at SS and hold at FF in mode ``shift`` passed in all five:
+for setup at SS and hold at FF in mode ``shift`` passed in all six:
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +140,10 @@ for setup at SS and hold at FF in mode ``shift`` passed in all five:
      - +262.1
      - +8.75
      - ``u_ahb_slave.install_value[1]`` ``SI``
+   * - ``grebe_auth_narrow``
+     - +250.4
+     - +6.5
+     - ``u_ahb_slave.key_held_data[0][14]`` ``D``
 
 Hold buffers
 ------------
@@ -444,7 +451,7 @@ changes every later run of the strip.
 * CI on a clean clone. The derivative top's early check was added to CI
   in commit bfa647e and passed on the views of the derivative partition's
   CI placement (4 passed).
-* The whole sign-off of ``grebe_auth_narrow``, ``grebe_auth_eco`` and
-  ``grebe_auth_eco_1250``, which were running.
+* The whole sign-off of ``grebe_auth_eco`` and ``grebe_auth_eco_1250``,
+  which were running.
 * Leakage at SS of the final layouts, which ``make power-units`` gives
   within the own checks, was not read.
