@@ -598,9 +598,8 @@ scripts and the sign-off command's help, by working cases through it in
 both modes and against the budgets. The plan took up each fix, and no
 requirement was eased. R-2's fix was not built in the end, and its row
 gives the reason and what meets the case instead. The checks in the last
-column run on release 1.5's final layouts of commit 210dffa. Five of the
-six configurations' whole sign-off runs have ended, and the run of
-``grebe_auth_narrow`` was still running (run record "Hold-buffer
+column run on release 1.5's final layouts of commit 210dffa, on which the
+whole sign-off of all six configurations passed (run record "Hold-buffer
 recovery sign-off").
 
 .. list-table::
@@ -633,8 +632,7 @@ recovery sign-off").
        holds a latch, so no configuration lists one, and the chain trace,
        the floorplan check and the hold count are unchanged. Their latch
        handling and its planted-latch cases were not added.
-     - sign-off ``structure`` of every configuration (passed in the five
-       runs that ended); the scan shift simulation of every chain (``make
+     - sign-off ``structure`` of every configuration (passed in all six); the scan shift simulation of every chain (``make
        netsim`` passed on the strip's 12 and 60 chains, not yet run for
        the derivative); ``make hold-classes`` on the final layouts
    * - R-2
@@ -664,7 +662,7 @@ recovery sign-off").
        (release 1.4 38 of 168 and 423), within a total of 343.
      - ``make hold-classes`` on the derivative top's final layout (343,
        122 of them on scan hops); sign-off hold in mode ``shift`` at FF
-       of ``grebe_auth_narrow``, still running
+       of ``grebe_auth_narrow`` (+6.5 ps, passed)
    * - R-3
      - The scan shift simulation runs without delays. A hop into a leaf
        30 ps later at FF with neither buffer nor latch needs about 43 ps
@@ -677,10 +675,10 @@ recovery sign-off").
        shift-mode timing, and the specification and the verification
        section say so.
      - sign-off ``slack`` in mode ``shift`` at SS and FF of all six
-       configurations. It passed in the five runs that ended, with shift
-       hold at FF of +8.6 ps (``auth_port`` and ``auth_port_1250``),
-       +9.7 ps (``auth_port_narrow``) and +8.75 ps (``grebe_auth`` and
-       ``grebe_auth_1250``). ``grebe_auth_narrow`` was still running.
+       configurations. It passed in all six, with shift hold at FF of
+       +8.6 ps (``auth_port`` and ``auth_port_1250``), +9.7 ps
+       (``auth_port_narrow``), +8.75 ps (``grebe_auth`` and
+       ``grebe_auth_1250``) and +6.5 ps (``grebe_auth_narrow``).
        The strip's flat timing through the hierarchy also passed in
        mode ``shift`` at both grades (hold +8.6 ps at FF)
 

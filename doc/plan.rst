@@ -1924,10 +1924,10 @@ Results so far
 ~~~~~~~~~~~~~~
 
 Release 1.5 is not complete. Whole sign-off runs with ``--record`` on the
-final layouts of commit 210dffa gave SIGNOFF PASS in five of the six
-configurations. The run of ``grebe_auth_narrow`` and those of the change
-stage's two configurations were still running when this was written. The
-shift-mode ``slack`` items passed in every run that ended.
+final layouts of commit 210dffa gave SIGNOFF PASS in all six
+configurations, and the shift-mode ``slack`` items passed in each. The
+runs of the change stage's two configurations were still running when
+this was written.
 
 .. list-table::
    :header-rows: 1
@@ -1957,9 +1957,9 @@ shift-mode ``slack`` items passed in every run that ended.
      - +8.75
      - 183.18 and 182.11
    * - ``grebe_auth_narrow``, 888 ps
-     - running
-     - running
-     - 167.71 and running
+     - +37.7
+     - +6.5
+     - 167.71 and 167.34
 
 The strip partition misses the memory share of the skew budget. The
 project's clock check (``make clock-check-auth_port``) reads

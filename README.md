@@ -40,11 +40,10 @@ short ingress wires out of the hold repairs on estimated wires.
 | derivative top | 2,729 | at most 1,364 | 343 |
 
 The counts come from `make hold-classes` on the final layouts of commit
-210dffa. Whole sign-off runs with `--record` gave SIGNOFF PASS in
-`auth_port`, `auth_port_1250`, `auth_port_narrow`, `grebe_auth` and
-`grebe_auth_1250`, with the strip's power at 164.25 and 182.11 mW
-against release 1.4's 165.22 and 183.18 mW. The runs of
-`grebe_auth_narrow` and the change stage's two configurations were
+210dffa. Whole sign-off runs with `--record` gave SIGNOFF PASS in all
+six configurations, with the strip's power at 164.25 and 182.11 mW
+against release 1.4's 165.22 and 183.18 mW and the derivative's at
+167.34 mW against 167.71 mW. The change stage's two configurations were
 still running (run record "Hold-buffer recovery sign-off").
 
 The strip's own checks (`make signoff-checks`) fail on three items, and
