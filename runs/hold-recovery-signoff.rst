@@ -67,9 +67,20 @@ under ``build/signoff``. The verdict lines of the runs that have ended:
 figures to ``runs/signoff.csv`` and compared none. The first record run of
 ``grebe_auth_narrow`` was stopped by the kernel for want of memory (exit
 137) while a clean clone's sign-off ran beside it, and the line above is
-its second run. The change stage's runs (``grebe_auth_eco``,
-``grebe_auth_eco_1250``) were still running when this record was written,
-and no figure of theirs is given.
+its second run.
+
+The change stage's top (``eco/retie_check.tcl``) moved the ``A`` input of
+``spare_12_NAND2x1_0`` to ``spare_12_high`` and rerouted 2 nets
+(``spare_12_high``, ``spare_12_low``). Its run at 800 ps passed with the
+frozen check's five items at 0 changes (ports, pins, pin order, outline,
+base layers), setup +19.7 ps, hold +8.77 ps and 182.11 mW:
+
+.. code-block:: text
+
+   SIGNOFF PASS grebe_auth_eco_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The run of ``grebe_auth_eco`` at 888 ps was still running when this
+record was written, and no figure of it is given.
 
 The figures lines of the six runs, against release 1.4's sign-off:
 
@@ -451,7 +462,6 @@ changes every later run of the strip.
 * CI on a clean clone. The derivative top's early check was added to CI
   in commit bfa647e and passed on the views of the derivative partition's
   CI placement (4 passed).
-* The whole sign-off of ``grebe_auth_eco`` and ``grebe_auth_eco_1250``,
-  which were running.
+* The whole sign-off of ``grebe_auth_eco``, which was running.
 * Leakage at SS of the final layouts, which ``make power-units`` gives
   within the own checks, was not read.
