@@ -1,91 +1,121 @@
 name,figure,value
 auth_port,bench_port_gbps,72.07
 auth_port,bench_verdict_cycles,20
-auth_port,cell_area_um2,5334.09
+auth_port,cell_area_um2,5191.66
 auth_port,core_area_um2,17296.7
 auth_port,die_area_um2,17586.7
 auth_port,excepted_endpoints,11244
 auth_port,exceptions,5
-auth_port,hold_slack_ns,0.007468
+auth_port,hold_slack_ns,0.008616
 auth_port,max_delays_ns,0.595
 auth_port,period_ns,0.888
-auth_port,power_mw,34.5695
-auth_port,setup_slack_ns,0.108984
+auth_port,power_mw,34.2949
+auth_port,setup_slack_ns,0.110119
 auth_port,synth_cells,29790
 auth_port,timed_endpoints,29936
-auth_port,wire_length_um,253464
+auth_port,wire_length_um,263312
 auth_port_1250,bench_port_gbps,80
 auth_port_1250,bench_verdict_cycles,20
-auth_port_1250,cell_area_um2,5334.09
+auth_port_1250,cell_area_um2,5191.66
 auth_port_1250,core_area_um2,17296.7
 auth_port_1250,die_area_um2,17586.7
 auth_port_1250,excepted_endpoints,11244
 auth_port_1250,exceptions,5
-auth_port_1250,hold_slack_ns,0.007468
+auth_port_1250,hold_slack_ns,0.008616
 auth_port_1250,max_delays_ns,0.595
 auth_port_1250,period_ns,0.8
-auth_port_1250,power_mw,38.345
-auth_port_1250,setup_slack_ns,0.020984
+auth_port_1250,power_mw,38.0409
+auth_port_1250,setup_slack_ns,0.023949
 auth_port_1250,synth_cells,29790
 auth_port_1250,timed_endpoints,29936
-auth_port_1250,wire_length_um,253464
+auth_port_1250,wire_length_um,263312
 auth_port_narrow,bench_port_gbps,72.07
 auth_port_narrow,bench_verdict_cycles,20
-auth_port_narrow,cell_area_um2,5326.77
+auth_port_narrow,cell_area_um2,5196.72
 auth_port_narrow,core_area_um2,17339.2
 auth_port_narrow,die_area_um2,17648.2
 auth_port_narrow,excepted_endpoints,11244
 auth_port_narrow,exceptions,5
-auth_port_narrow,hold_slack_ns,0.007002
+auth_port_narrow,hold_slack_ns,0.009729
 auth_port_narrow,max_delays_ns,0.595
 auth_port_narrow,period_ns,0.888
-auth_port_narrow,power_mw,34.9792
-auth_port_narrow,setup_slack_ns,0.057283
+auth_port_narrow,power_mw,34.8808
+auth_port_narrow,setup_slack_ns,0.040699
 auth_port_narrow,synth_cells,29790
 auth_port_narrow,timed_endpoints,29936
-auth_port_narrow,wire_length_um,287290
+auth_port_narrow,wire_length_um,313787
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
-grebe_auth,cell_area_um2,2714.83
+grebe_auth,cell_area_um2,2638.48
 grebe_auth,core_area_um2,91469.8
 grebe_auth,die_area_um2,92256
 grebe_auth,excepted_endpoints,14188
 grebe_auth,exceptions,18
-grebe_auth,hold_slack_ns,0.007035
-grebe_auth,max_delays_ns,1.5294
+grebe_auth,hold_slack_ns,0.008754
+grebe_auth,max_delays_ns,1.5467
 grebe_auth,period_ns,0.888
-grebe_auth,power_mw,165.217
-grebe_auth,setup_slack_ns,0.025794
+grebe_auth,power_mw,164.251
+grebe_auth,setup_slack_ns,0.050891
 grebe_auth,synth_cells,10714
 grebe_auth,timed_endpoints,20361
-grebe_auth,wire_length_um,244418
+grebe_auth,wire_length_um,250018
 grebe_auth_1250,bench_port_gbps,80
 grebe_auth_1250,bench_verdict_cycles,20
-grebe_auth_1250,cell_area_um2,2714.83
+grebe_auth_1250,cell_area_um2,2638.48
 grebe_auth_1250,core_area_um2,91469.8
 grebe_auth_1250,die_area_um2,92256
 grebe_auth_1250,excepted_endpoints,14188
 grebe_auth_1250,exceptions,18
-grebe_auth_1250,hold_slack_ns,0.007035
-grebe_auth_1250,max_delays_ns,1.5294
+grebe_auth_1250,hold_slack_ns,0.008754
+grebe_auth_1250,max_delays_ns,1.5467
 grebe_auth_1250,period_ns,0.8
-grebe_auth_1250,power_mw,183.175
-grebe_auth_1250,setup_slack_ns,0.025794
+grebe_auth_1250,power_mw,182.108
+grebe_auth_1250,setup_slack_ns,0.019668
 grebe_auth_1250,synth_cells,10714
 grebe_auth_1250,timed_endpoints,20361
-grebe_auth_1250,wire_length_um,244418
+grebe_auth_1250,wire_length_um,250018
+grebe_auth_eco,bench_port_gbps,72.07
+grebe_auth_eco,bench_verdict_cycles,20
+grebe_auth_eco,cell_area_um2,2638.48
+grebe_auth_eco,core_area_um2,91469.8
+grebe_auth_eco,die_area_um2,92256
+grebe_auth_eco,excepted_endpoints,14188
+grebe_auth_eco,exceptions,18
+grebe_auth_eco,hold_slack_ns,0.008767
+grebe_auth_eco,max_delays_ns,1.5467
+grebe_auth_eco,period_ns,0.888
+grebe_auth_eco,power_mw,164.251
+grebe_auth_eco,setup_slack_ns,0.050891
+grebe_auth_eco,synth_cells,10714
+grebe_auth_eco,timed_endpoints,20361
+grebe_auth_eco,wire_length_um,250026
+grebe_auth_eco_1250,bench_port_gbps,80
+grebe_auth_eco_1250,bench_verdict_cycles,20
+grebe_auth_eco_1250,cell_area_um2,2638.48
+grebe_auth_eco_1250,core_area_um2,91469.8
+grebe_auth_eco_1250,die_area_um2,92256
+grebe_auth_eco_1250,excepted_endpoints,14188
+grebe_auth_eco_1250,exceptions,18
+grebe_auth_eco_1250,hold_slack_ns,0.008767
+grebe_auth_eco_1250,max_delays_ns,1.5467
+grebe_auth_eco_1250,period_ns,0.8
+grebe_auth_eco_1250,power_mw,182.108
+grebe_auth_eco_1250,setup_slack_ns,0.019668
+grebe_auth_eco_1250,synth_cells,10714
+grebe_auth_eco_1250,timed_endpoints,20361
+grebe_auth_eco_1250,wire_length_um,250026
 grebe_auth_narrow,bench_port_gbps,72.07
 grebe_auth_narrow,bench_verdict_cycles,20
-grebe_auth_narrow,cell_area_um2,3208.94
+grebe_auth_narrow,cell_area_um2,3048.84
 grebe_auth_narrow,core_area_um2,94187.1
 grebe_auth_narrow,die_area_um2,95172
 grebe_auth_narrow,excepted_endpoints,14188
 grebe_auth_narrow,exceptions,18
-grebe_auth_narrow,hold_slack_ns,0.010004
-grebe_auth_narrow,max_delays_ns,1.5548
+grebe_auth_narrow,hold_slack_ns,0.006538
+grebe_auth_narrow,max_delays_ns,1.5545
 grebe_auth_narrow,period_ns,0.888
-grebe_auth_narrow,power_mw,167.706
-grebe_auth_narrow,setup_slack_ns,0.040662
+grebe_auth_narrow,power_mw,167.336
+grebe_auth_narrow,setup_slack_ns,0.037668
 grebe_auth_narrow,synth_cells,10714
 grebe_auth_narrow,timed_endpoints,20361
-grebe_auth_narrow,wire_length_um,338717
+grebe_auth_narrow,wire_length_um,341392
