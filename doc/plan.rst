@@ -1897,8 +1897,10 @@ Every level meets its aim with fewer cells and less area. The tops are
 those of commit 210dffa. The split by class is in the run records "Scan
 order by clock leaf" (section "Closure after the restitch") for the
 partitions and "Hold-buffer recovery sign-off" for the tops. The sign-off
-of these layouts is in "Results so far" below. Leakage at SS was not
-read.
+of these layouts is in "Results so far" below. The strip partition's
+cells leak 0.193 mW at SS against 0.273 mW in partition run 13 (``make
+power-units`` at 888 ps). The tops' leakage has no release 1.4 figure to
+compare, and the derivative's was not read.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1926,8 +1928,8 @@ Results so far
 Release 1.5 is not complete. Whole sign-off runs with ``--record`` on the
 final layouts of commit 210dffa gave SIGNOFF PASS in all six
 configurations, and the shift-mode ``slack`` items passed in each. The
-runs of the change stage's two configurations were still running when
-this was written.
+change stage's two configurations passed too, on the stage's one-gate
+test change.
 
 .. list-table::
    :header-rows: 1

@@ -823,8 +823,8 @@ built at 888 ps from the synthesized netlists of release 1.3.
        eb2020948b51faadc56d82edc5ddad8e, derivative top
        4469429e044e62f8f5fa6e678b5a2769, partitions as above
      - GDS of both levels of both products; whole sign-off with --record:
-       SIGNOFF PASS in all six configurations and ``grebe_auth_eco_1250``,
-       ``grebe_auth_eco`` running; the strip's own checks failed on the memory
+       SIGNOFF PASS in all six configurations and both change stage
+       configurations; the strip's own checks failed on the memory
        share (``u_power[3]`` 30.1 ps against 30 ps), the flat skew share of
        the top's registers (21.5 ps against 20 ps at SS) and flat setup at
        800 ps (-13.3 ps on ``tx1_data[95]``); 1,390, 746, 891 and 343 hold

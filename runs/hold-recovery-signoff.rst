@@ -71,16 +71,15 @@ its second run.
 
 The change stage's top (``eco/retie_check.tcl``) moved the ``A`` input of
 ``spare_12_NAND2x1_0`` to ``spare_12_high`` and rerouted 2 nets
-(``spare_12_high``, ``spare_12_low``). Its run at 800 ps passed with the
-frozen check's five items at 0 changes (ports, pins, pin order, outline,
-base layers), setup +19.7 ps, hold +8.77 ps and 182.11 mW:
+(``spare_12_high``, ``spare_12_low``). Both runs passed with the frozen
+check's five items at 0 changes (ports, pins, pin order, outline, base
+layers), hold +8.77 ps and the base's power, setup +50.9 ps at 888 ps and
++19.7 ps at 800 ps:
 
 .. code-block:: text
 
+   SIGNOFF PASS grebe_auth_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS grebe_auth_eco_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
-
-The run of ``grebe_auth_eco`` at 888 ps was still running when this
-record was written, and no figure of it is given.
 
 The figures lines of the six runs, against release 1.4's sign-off:
 
@@ -462,6 +461,8 @@ changes every later run of the strip.
 * CI on a clean clone. The derivative top's early check was added to CI
   in commit bfa647e and passed on the views of the derivative partition's
   CI placement (4 passed).
-* The whole sign-off of ``grebe_auth_eco``, which was running.
-* Leakage at SS of the final layouts, which ``make power-units`` gives
-  within the own checks, was not read.
+* Leakage at SS of the derivative's layouts. On the strip, ``make
+  power-units`` at 888 ps gives the standard cells of the partition
+  0.193 mW (SLVT 0.0890, RVT 0.0693, LVT 0.0346 mW) against partition
+  run 13's 0.273 mW, and those of the top 0.596 mW, for which no release
+  1.4 figure was recorded.

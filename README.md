@@ -43,8 +43,9 @@ The counts come from `make hold-classes` on the final layouts of commit
 210dffa. Whole sign-off runs with `--record` gave SIGNOFF PASS in all
 six configurations, with the strip's power at 164.25 and 182.11 mW
 against release 1.4's 165.22 and 183.18 mW and the derivative's at
-167.34 mW against 167.71 mW. The change stage's two configurations were
-still running (run record "Hold-buffer recovery sign-off").
+167.34 mW against 167.71 mW. The change stage's two configurations
+passed too, on the stage's one-gate test change (run record "Hold-buffer
+recovery sign-off").
 
 The strip's own checks (`make signoff-checks`) fail on three items, and
 `signoff/pending` lists each:
