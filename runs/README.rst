@@ -827,8 +827,9 @@ built at 888 ps from the synthesized netlists of release 1.3.
        configurations; the strip's own checks failed on the memory
        share (``u_power[3]`` 30.1 ps against 30 ps), the flat skew share of
        the top's registers (21.5 ps against 20 ps at SS) and flat setup at
-       800 ps (-13.3 ps on ``tx1_data[95]``); 1,390, 746, 891 and 343 hold
-       buffers
+       800 ps (-13.3 ps on ``tx1_data[95]``), the derivative's on its
+       spares (2.02%), flat hold (-10.4 ps at FF) and flat skew (27.5 ps);
+       1,390, 746, 891 and 343 hold buffers
      - +110.1 and +23.9 partition, +50.9 and +19.7 top (strip, 888 and
        800 ps); +40.7 partition, +37.7 top (derivative), sign-off
      - 0

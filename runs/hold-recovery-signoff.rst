@@ -8,10 +8,10 @@ with hold repair margins derived from measurement (specification,
 "Hold-buffer recovery"). This record gives the sign-off of the final
 layouts of commit 210dffa, the own checks that have run on them and the
 rebuilds of the earlier releases. Release 1.5 is not complete. The
-release steps that remain are listed at the end, and the strip's own
-checks have three open misses: the partition's memory clock
-share, the flat skew share of the top's registers and the flat setup at
-800 ps.
+release steps that remain are listed at the end. The own checks of both
+products have open misses, among them the flat skew share of both tops,
+the strip partition's memory clock share and flat timing on the egress
+outputs of both products.
 
 Final layouts
 -------------
@@ -292,10 +292,8 @@ the 8 ps kept. Sign-off passed on the same layout (``auth_port`` and
 The miss is listed in ``signoff/pending``. It must be fixed before the
 release runs, and the fix changes the strip partition and therefore
 every later run of the strip. The derivative partition's clock check
-passed, with ``u_power[0]`` 24.0 ps ahead at SS and 6.8 ps at FF, but
-its log (``logs/check_clock.log`` of ``build/auth_port_narrow``, 11:43)
-is older than the final derivative partition (12:22), so the check has
-not run on the final layout.
+passed on its final layout, with ``u_power[0]`` 25.4 ps ahead at SS and
+5.4 ps at FF (below).
 
 Other own checks of the strip
 -----------------------------
@@ -369,7 +367,55 @@ rows.
 Derivative's own checks
 -----------------------
 
-``make signoff-checks PRODUCT=narrow`` has not run on the final layouts.
+``make signoff-checks PRODUCT=narrow`` ran on the final layouts (log
+``build/l_checks_narrow.log``) and ended with exit 2, with three items
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``clock-check-auth_port_narrow``
+     - ``Clock check passed``, ``u_power[0]`` 25.4 ps ahead at SS
+   * - ``netsim``
+     - ``SCAN PASS: 12 chains``, ``SCAN PASS: 60 chains``, ``XSIM PASS`` at
+       both levels
+   * - ``targets``
+     - failed, ``FAIL spares: 702 spare cells are 2.02% of 34732
+       components, outside 1% to 2%`` in the partition
+   * - ``hold-classes``
+     - 891 (partition) and 343 (top), as above
+   * - ``flat-timing``
+     - failed, hold -10.4 ps at FF on 151 endpoints (TNS -621.3 ps) in
+       both modes; setup +37.8 ps at SS
+   * - ``flat-skew``
+     - failed, top registers 27.5, 27.2 and 24.8 ps outside the
+       partitions' window at SS, TT and FF against 20 ps; core skew 85.9,
+       73.1 and 59.8 ps against 100 ps
+   * - ``ir-total``
+     - PASS, VDD 1.482% and VSS 2.525% against 3%
+   * - ``power-units``
+     - pass at both levels
+
+The spare grid is unchanged, and the partition lost 1,841 cells with its
+hold buffers, so the same 702 spares now stand at 2.02%. The flat hold
+miss lies on the egress outputs, the worst on ``tx2_data[43]``, where
+sign-off reads the top at +6.5 ps. The flow's own timing had already
+missed there by 4.1 ps (run record "Scan order by clock leaf"). The
+partition's output cones keep their Vt in the Vt recovery, which made
+the egress paths faster at FF, and the top keeps its egress wires out of
+hold repair. The flat skew miss was not traced. ``signoff/pending``
+lists all three.
+
+Both tops' standard cells leak more at SS than release 1.4's, against
+the specification's aim of lower at each level (``make power-units`` on
+the sign-off runs): the strip top 0.5957 mW against 0.5933 mW and the
+derivative top 0.8488 mW against 0.8136 mW. Both hold more SLVT cells
+than in release 1.4, while the cells that they lost are mostly LVT hold
+buffers. ``signoff/pending`` lists this too. The strip partition's cells
+leak 0.193 mW (SLVT 0.0890, RVT 0.0693, LVT 0.0346 mW) against partition
+run 13's 0.273 mW.
 
 Earlier releases
 ----------------
@@ -442,8 +488,8 @@ digests. The partitions' times include synthesis.
 Not run
 -------
 
-The release steps below have not run on release 1.5. The three misses of
-the strip's own checks must be fixed first. A fix in the strip partition
+The release steps below have not run on release 1.5. The misses of both
+products' own checks must be fixed first. A fix in the strip partition
 changes every later run of the strip.
 
 * ``make signoff`` on a clean clone of the release commit. Three attempts
@@ -456,13 +502,8 @@ changes every later run of the strip.
   release runs were started and stopped for memory.
 * The five DRC draws of each level beyond the record runs' own.
 * ``make handoff``.
-* The derivative's own checks, and the derivative partition's clock check
-  on its final layout.
 * CI on a clean clone. The derivative top's early check was added to CI
   in commit bfa647e and passed on the views of the derivative partition's
   CI placement (4 passed).
-* Leakage at SS of the derivative's layouts. On the strip, ``make
-  power-units`` at 888 ps gives the standard cells of the partition
-  0.193 mW (SLVT 0.0890, RVT 0.0693, LVT 0.0346 mW) against partition
-  run 13's 0.273 mW, and those of the top 0.596 mW, for which no release
-  1.4 figure was recorded.
+* The leakage of the derivative partition against release 1.4's, which
+  was not read.
