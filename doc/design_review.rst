@@ -633,8 +633,7 @@ recovery sign-off").
        the floorplan check and the hold count are unchanged. Their latch
        handling and its planted-latch cases were not added.
      - sign-off ``structure`` of every configuration (passed in all six); the scan shift simulation of every chain (``make
-       netsim`` passed on the strip's 12 and 60 chains, not yet run for
-       the derivative); ``make hold-classes`` on the final layouts
+       netsim`` passed on the 12 and 60 chains of both products); ``make hold-classes`` on the final layouts
    * - R-2
      - The derivative top's classes (1,815 + 544 + 423 = 2,782) exceed its
        2,729 hold buffers, because the 423 placed by the repair after the

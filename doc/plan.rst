@@ -1899,8 +1899,8 @@ order by clock leaf" (section "Closure after the restitch") for the
 partitions and "Hold-buffer recovery sign-off" for the tops. The sign-off
 of these layouts is in "Results so far" below. The strip partition's
 cells leak 0.193 mW at SS against 0.273 mW in partition run 13 (``make
-power-units`` at 888 ps). The tops' leakage has no release 1.4 figure to
-compare, and the derivative's was not read.
+power-units`` at 888 ps), while both tops leak a little more than in
+release 1.4.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1971,8 +1971,8 @@ the top of the lead range, 22 ps on the global route estimate, and the
 extraction read this memory 13.5 ps earlier than the tree stage's
 estimate of 16.6 ps, more than the 8 ps that the range keeps for it. The
 miss is listed in ``signoff/pending`` and must be fixed before the
-release runs. The derivative partition's ``u_power[0]`` read 24.0 ps at
-SS, on a layout older than the final one.
+release runs. The derivative partition's ``u_power[0]`` reads 25.4 ps at
+SS, and its clock check passed.
 
 The strip's other own checks on these layouts missed twice more. The flat
 skew at SS puts the top's earliest registers 21.5 ps outside the
@@ -1984,13 +1984,22 @@ by 13.3 ps on 10 egress outputs, the worst from
 425.1 ps against 402.4 ps in release 1.4 (see "Cells that keep their
 Vt"), are the likely cause, which was not traced. Flat timing at 888 ps
 passed with +74.7 ps of setup at SS and +8.6 ps of hold at FF, and the IR
-sum passed at both grades. ``signoff/pending`` lists all three misses. A
-fix in the strip partition changes every strip run after it.
+sum passed at both grades.
+
+The derivative's own checks missed three times. Its partition's 702
+spares, unchanged, are now 2.02% of its fewer components, above the 2%
+band. The flat hold at FF misses by 10.4 ps on 151 egress endpoints, the
+worst on ``tx2_data[43]``, where sign-off reads +6.5 ps. The top's
+registers stand 27.5, 27.2 and 24.8 ps outside the partitions' window at
+SS, TT and FF. Both tops' cells also leak a little more at SS than in
+release 1.4 (0.5957 against 0.5933 mW at the strip top, 0.8488 against
+0.8136 mW at the derivative's), against the aim of lower at each level.
+``signoff/pending`` lists every miss, and a fix in a partition changes
+every later run of its product.
 
 The release steps that remain are ``make signoff`` on a clean clone of the
 release commit, ``signoff run --release`` in all six configurations, the
-further DRC draws, the derivative's own checks, ``make handoff`` and CI on
-a clean clone. The run record "Hold-buffer recovery sign-off" gives the
+further DRC draws, ``make handoff`` and CI on a clean clone. The run record "Hold-buffer recovery sign-off" gives the
 runs, the hold buffers by class and the rebuilds of the earlier releases.
 
 Scan and clock gating

@@ -47,22 +47,26 @@ against release 1.4's 165.22 and 183.18 mW and the derivative's at
 passed too, on the stage's one-gate test change (run record "Hold-buffer
 recovery sign-off").
 
-The strip's own checks (`make signoff-checks`) fail on three items, and
-`signoff/pending` lists each:
+The own checks (`make signoff-checks`, with `PRODUCT=narrow` for the
+derivative) fail on the items below, and `signoff/pending` lists each:
 
 | check | specification | result |
 |---|---|---|
 | `make clock-check-auth_port` | memories at most 30 ps ahead of the earliest register | `u_power[3]` 30.1 ps at SS |
 | `make flat-skew`, both grades | top registers at most 20 ps outside the partitions' window | 21.5 ps at SS (TT 14.5, FF 5.8) |
 | `make flat-timing GRADE=1250` | flat setup at SS of at least 0 ps | -13.3 ps on 10 egress outputs, worst `tx1_data[95]` (sign-off +19.7 ps) |
+| `make targets PRODUCT=narrow` | spares 1% to 2% of the partition's components | 2.02% |
+| `make flat-timing PRODUCT=narrow` | flat hold at FF of at least 0 ps | -10.4 ps on 151 egress endpoints, worst `tx2_data[43]` (sign-off +6.5 ps) |
+| `make flat-skew PRODUCT=narrow` | top registers at most 20 ps outside the partitions' window | 27.5, 27.2 and 24.8 ps at SS, TT and FF |
+| `make power-units`, both tops | cell leakage at SS below release 1.4's | 0.5957 against 0.5933 mW (strip), 0.8488 against 0.8136 mW (derivative) |
 
-The rest of those checks passed, flat timing at 888 ps and the IR sum of
-both grades included. These misses must be fixed first, and a fix in the
-strip partition changes every later strip run. Still
-to run are `make signoff` on a clean clone of the release commit,
-`signoff run --release` in all six configurations, the further DRC
-draws, the derivative's own checks, `make handoff` and CI on a clean
-clone. Until then release 1.4 below is the released state.
+The rest of those checks passed, the clock check of the derivative, the
+scan shift simulations, flat timing of the strip at 888 ps and the IR sum
+of both products included. These misses must be fixed first, and a fix
+in a partition changes every later run of its product. Still to run are
+`make signoff` on a clean clone of the release commit, `signoff run
+--release` in all six configurations, the further DRC draws, `make
+handoff` and CI on a clean clone. Until then release 1.4 below is the released state.
 
 ### Release 1.4, released
 
