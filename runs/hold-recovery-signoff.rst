@@ -489,8 +489,8 @@ Not run
 -------
 
 The release steps below have not run on release 1.5. The misses of both
-products' own checks must be fixed first. A fix in the strip partition
-changes every later run of the strip.
+products' own checks must be fixed first. A fix in a partition changes
+every later run of its product.
 
 * ``make signoff`` on a clean clone of the release commit. Three attempts
   were stopped. The first clone lacked a flow commit, the second was
