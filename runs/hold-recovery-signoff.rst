@@ -502,8 +502,9 @@ every later run of its product.
   release runs were started and stopped for memory.
 * The five DRC draws of each level beyond the record runs' own.
 * ``make handoff``.
-* CI on a clean clone. The derivative top's early check was added to CI
-  in commit bfa647e and passed on the views of the derivative partition's
-  CI placement (4 passed).
+* Nothing more for CI. ``.ci/run`` on a clean clone of commit 7f358b0,
+  with only ``PATH`` in the environment, ended with ``test: all CI checks
+  passed`` in 1,015 s, the derivative top's early check (added in commit
+  bfa647e) included.
 * The leakage of the derivative partition against release 1.4's, which
   was not read.

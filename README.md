@@ -65,8 +65,8 @@ scan shift simulations, flat timing of the strip at 888 ps and the IR sum
 of both products included. These misses must be fixed first, and a fix
 in a partition changes every later run of its product. Still to run are
 `make signoff` on a clean clone of the release commit, `signoff run
---release` in all six configurations, the further DRC draws, `make
-handoff` and CI on a clean clone. Until then release 1.4 below is the released state.
+--release` in all six configurations, the further DRC draws and `make
+handoff`. Until then release 1.4 below is the released state.
 
 ### Release 1.4, released
 
@@ -298,9 +298,8 @@ constraint check of each level at both grades and of the derivative's
 partition. Since commit bfa647e CI also runs the derivative top's early
 check on the views of the derivative partition's CI placement, where it
 passed with 4 items. The whole of CI last ran on a clean clone of commit
-466803c with only PATH in the environment, and passed in 2,113 s, on a machine that was also running the release's sign-off of
-both products, its release runs and its layout rebuilds (about 50 runnable
-jobs on 15 cores at the peak).
+7f358b0 with only PATH in the environment, and passed in 1,015 s, on a
+machine that was also running sign-off runs of release 1.5.
 
 ## Engineering changes
 
