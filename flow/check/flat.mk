@@ -243,6 +243,9 @@ flat-bad: flat-views
 	$(call flat_expect,^FAIL constraints: reference register flat_bad_register,$(FLAT_DIR)/bad/reference.log,timing from a reference register that the flat design lacks) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/reference_missing,FLAT_REFERENCE=$(FLAT_DIR)/bad/missing.reference) \
 	$(call flat_expect,^FAIL constraints: no reference registers,$(FLAT_DIR)/bad/reference_missing.log,timing without the top session's reference registers) \
+	echo 'core_clk {spare_00_SDFHx1_0/CLK} fabric_clk {spare_00_SDFHx1_0/CLK}' > $(FLAT_DIR)/bad/reference_unclocked.reference; \
+	$(call flat_session,$(FLAT_SCRIPTS)/flat_timing.tcl,flat,func,FF,$(FLAT_DIR)/bad/reference_unclocked,FLAT_REFERENCE=$(FLAT_DIR)/bad/reference_unclocked.reference) \
+	$(call flat_expect,^FAIL constraints: no clock arrival at the reference register spare_00,$(FLAT_DIR)/bad/reference_unclocked.log,port budgets counted from a spare flop that no clock reaches) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,SS,$(FLAT_DIR)/bad/clock_buffer,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_unclocked.v) \
 	$(call flat_expect,^FAIL clock,$(FLAT_DIR)/bad/clock_buffer.log,skew without $(FLAT_BAD_CLOCK_BUFFER)) \
 	$(call flat_session,$(FLAT_SCRIPTS)/flat_skew.tcl,flat,func,SS,$(FLAT_DIR)/bad/clock_delay,PORT_NETLIST=$(FLAT_DIR)/bad/auth_port_delayed.v) \

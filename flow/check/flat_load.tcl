@@ -274,7 +274,83 @@ if { [info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne "" } {
     close $channel
   }
 }
+# Count the port budgets from the reference register's mean arrival
+# The budgets count from the mean clock arrival (midway between the early
+# and the late arrival of the register nearest the mean). A port delay
+# with -reference_pin makes the timer add that register's own derated
+# arrival instead: the late one into a hold check at an output and the
+# early one into a setup check, 5% each side of the mean. Each port delay
+# that names a reference register is therefore set from the clock's edge
+# and moved by that register's mean arrival at this corner, and the
+# reference register's arrival as the timer would take it is kept for the
+# log.
+namespace eval ::flat_ports {
+  variable means {}
+}
+proc ::flat_ports::mean_of { pin } {
+  variable means
+  set name [get_full_name $pin]
+  if { ![dict exists $means $name] } {
+    foreach clock [all_clocks] {
+      if { ![get_property $clock is_propagated] } {
+        set_propagated_clock $clock
+      }
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $early] || ![string is double -strict $late] \
+        || abs($early) > 1e6 || abs($late) > 1e6 } {
+      lappend ::failures "constraints: no clock arrival at the reference register $name"
+      dict set means $name 0.0
+    } else {
+      dict set means $name [expr { ($early + $late) / 2.0 }]
+      puts [format "Flat load: reference %s at %.2f ps mean (early %.2f, late %.2f)" $name \
+        [dict get $means $name] $early $late]
+    }
+  }
+  return [dict get $means $name]
+}
+proc ::flat_ports::shifted { command sign args } {
+  set at [lsearch -exact $args -reference_pin]
+  if { $at < 0 } {
+    return [uplevel 1 [list ::flat_ports::orig_$command {*}$args]]
+  }
+  set pin [lindex $args $at+1]
+  set args [lreplace $args $at $at+1]
+  set mean [::flat_ports::mean_of $pin]
+  # The delay is the first word that is a number and follows no option that
+  # takes a value.
+  set index -1
+  for { set i 0 } { $i < [llength $args] } { incr i } {
+    set word [lindex $args $i]
+    if { $word in {-clock} } {
+      incr i
+      continue
+    }
+    if { [string is double -strict $word] } {
+      set index $i
+      break
+    }
+  }
+  if { $index < 0 } {
+    lappend ::failures "constraints: no delay in $command $args"
+    return
+  }
+  lset args $index [expr { [lindex $args $index] + $sign * $mean }]
+  return [uplevel 1 [list ::flat_ports::orig_$command {*}$args]]
+}
+rename ::set_input_delay ::flat_ports::orig_set_input_delay
+rename ::set_output_delay ::flat_ports::orig_set_output_delay
+proc ::set_input_delay { args } { uplevel 1 [list ::flat_ports::shifted set_input_delay 1 {*}$args] }
+proc ::set_output_delay { args } { uplevel 1 [list ::flat_ports::shifted set_output_delay -1 {*}$args] }
 read_sdc $sdc_file
+rename ::set_input_delay {}
+rename ::set_output_delay {}
+rename ::flat_ports::orig_set_input_delay ::set_input_delay
+rename ::flat_ports::orig_set_output_delay ::set_output_delay
+if { [dict size $::flat_ports::means] == 0 } {
+  lappend failures "constraints: no port delay named a reference register"
+}
 set_propagated_clock [all_clocks]
 puts "Flat load: read $::env(FLAT_SDC)"
 
