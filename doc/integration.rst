@@ -672,12 +672,15 @@ apart from the ones below:
 
 The slave doesn't read ``ahb_burst[2:0]``, ``ahb_mastlock``,
 ``ahb_prot[3:0]`` and ``ahb_trans[0]``, so these nine inputs reach no
-logic and show about 0.01 fF each. They are the nine
-endpoints that the project's flat timing lists as unconstrained, both
+logic and show about 0.01 fF each. Up to release 1.4 they were the nine
+endpoints that the project's flat timing listed as unconstrained, both
 flat and with the top timed alone, in every mode and corner ("9
-unconstrained" in its summary, ``build/flat/summary.txt``). Sign-off's
-structure check lists them as the top's allowed unread inputs. No other
-endpoint is unconstrained.
+unconstrained" in its summary, ``build/flat/summary.txt``), while their
+input delays named a reference register. Since commit 3717dcd the flat
+check sets those delays from the clock's edge, moved by the reference
+register's mean arrival, and lists none. Sign-off's structure check lists
+them as the top's allowed unread inputs. No other endpoint is
+unconstrained.
 
 Power
 -----

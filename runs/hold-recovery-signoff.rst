@@ -417,6 +417,68 @@ buffers. ``signoff/pending`` lists this too. The strip partition's cells
 leak 0.193 mW (SLVT 0.0890, RVT 0.0693, LVT 0.0346 mW) against partition
 run 13's 0.273 mW.
 
+Flat check's reference arrival
+------------------------------
+
+Both flat timing misses above lay on egress outputs, where the flat
+check and sign-off disagreed by 33 ps (strip setup at 800 ps) and 17 ps
+(derivative hold at FF) on the same top. The port budgets count from the
+clock's mean arrival at the level's registers (constraints, "Clocks and
+modes"), and each SDC names the register nearest that mean as the
+budgets' ``-reference_pin``. The timer then adds that register's own
+derated arrival to the port delay, not its mean. In the derivative top at
+FF, the reference register ``u_install_engine.multiplier_v[31]`` arrives
+at 281.58 ps early and 325.19 ps late, with its mean at 303.38 ps (sign-off
+lists 303.35 ps for it). The flat check's timer took the late arrival
+into the output hold check, 21.8 ps later than the mean, and the early
+one into setup. Sign-off's timer takes the other side of each (a
+diagnostic session with sign-off's inputs for ``tx2_data[43]`` read the
+hold check's reference at 281.51 ps, and for ``tx1_data[95]`` at 800 ps
+the setup check's at the late 466.85 ps). Neither is the mean that the
+budgets name.
+
+Commit 3717dcd makes the flat check set each port delay that names a
+reference register from the clock's edge, moved by that register's mean
+arrival at the session's corner, at all three levels of the check (flat,
+top alone, partition alone). A reference register that no clock reaches
+now fails the check, and ``make flat-bad`` shows it failing on a spare
+flop's clock pin (``FAIL constraints: no clock arrival at the reference
+register spare_00_SDFHx1_0/CLK``), with every other bad input still
+failing. The nine unread AHB-Lite inputs were listed as unconstrained
+endpoints while their input delays named a reference pin, and are not
+listed now, so the summaries give 0 unconstrained endpoints.
+
+The check ran again on the same final layouts and sign-off runs of
+release 1.5, and on release 1.4's (the release runs of that commit), with
+the scripts of commit 3717dcd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - product, grade
+     - release 1.4, flat setup at SS / hold at FF (ps)
+     - release 1.5, before the change
+     - release 1.5, with the change
+   * - strip, 888 ps
+     - +58.4 / +7.1
+     - +74.7 / +8.6
+     - +76.4 / +8.6
+   * - strip, 800 ps
+     - +32.7 / +7.1
+     - -13.3 / +8.6
+     - +3.4 / +8.6
+   * - derivative, 888 ps
+     - +55.4 / +10.0
+     - +37.8 / -10.4
+     - +48.5 / +8.6
+
+The worst flat hold of both products now lies inside the levels, not on
+a port (boundary hold +29.1 ps strip, +8.6 ps derivative at FF). The
+strip's flat setup at 800 ps stays on the egress outputs, 29.3 ps below
+release 1.4's on the same check; the partition's egress arcs reach
+425.1 ps against 402.4 ps in release 1.4, which was not traced further.
+The two flat timing rows left ``signoff/pending`` with commit 2dba8aa.
+
 Earlier releases
 ----------------
 

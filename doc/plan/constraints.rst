@@ -94,6 +94,16 @@ this gives the clock alone. After the tree you must source the file again
 with ``clock_tree_built`` set to 1, so that the delays get their reference
 pin.
 
+The timer adds the reference register's derated arrival to a port delay
+that names it, not its mean: one timer takes the late arrival into an
+output's hold check and the early one into setup, sign-off's the other
+way round, about 22 ps each side of the mean at FF on the tops. The
+project's flat check therefore sets each such delay from the clock's edge,
+moved by the reference register's mean arrival at its corner (midway
+between early and late), so that it reads the budgets as they are
+written (run record "Hold-buffer recovery sign-off", section "Flat
+check's reference arrival").
+
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
