@@ -184,8 +184,18 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_hold.tcl
 export ROUTE_HOLD_MARGIN     = 10
 export ROUTE_HOLD_BUFFER     = BUFx2_ASAP7_75t_L
-export CLOCK_LEAF_BALANCE    = 0
-export ROUTE_OPEN_EXTRACTION = 0
+
+# After routing, the leaves whose registers stand more than 30 ps (SS,
+# late) or 24 ps (FF, early) ahead of the latest top register get one
+# delay buffer, timed on the open extraction that gives sign-off's
+# parasitics, as in the derivative. The routed strip top spreads its own
+# registers 39.1 ps at SS where the tree stage's estimate gave 11.8 ps, and
+# without this its earliest registers stood 21.5 ps before the partitions'
+# window (share 20 ps).
+export CLOCK_LEAF_BALANCE    = 30 24
+export ROUTE_OPEN_EXTRACTION = 1
+export CLOCK_LEAF_BUFFER     = BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_HOLD_MARGIN = 5
 
 # Final layout
 # The partitions' cells come from their own final GDS.
