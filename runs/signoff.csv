@@ -46,64 +46,64 @@ auth_port_narrow,timed_endpoints,29936
 auth_port_narrow,wire_length_um,313787
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
-grebe_auth,cell_area_um2,2638.48
+grebe_auth,cell_area_um2,2629.4
 grebe_auth,core_area_um2,91469.8
 grebe_auth,die_area_um2,92256
 grebe_auth,excepted_endpoints,14188
 grebe_auth,exceptions,18
-grebe_auth,hold_slack_ns,0.008754
+grebe_auth,hold_slack_ns,0.00889
 grebe_auth,max_delays_ns,1.5467
 grebe_auth,period_ns,0.888
-grebe_auth,power_mw,164.251
-grebe_auth,setup_slack_ns,0.050891
+grebe_auth,power_mw,164.253
+grebe_auth,setup_slack_ns,0.050892
 grebe_auth,synth_cells,10714
 grebe_auth,timed_endpoints,20361
-grebe_auth,wire_length_um,250018
+grebe_auth,wire_length_um,249986
 grebe_auth_1250,bench_port_gbps,80
 grebe_auth_1250,bench_verdict_cycles,20
-grebe_auth_1250,cell_area_um2,2638.48
+grebe_auth_1250,cell_area_um2,2629.4
 grebe_auth_1250,core_area_um2,91469.8
 grebe_auth_1250,die_area_um2,92256
 grebe_auth_1250,excepted_endpoints,14188
 grebe_auth_1250,exceptions,18
-grebe_auth_1250,hold_slack_ns,0.008754
+grebe_auth_1250,hold_slack_ns,0.00889
 grebe_auth_1250,max_delays_ns,1.5467
 grebe_auth_1250,period_ns,0.8
-grebe_auth_1250,power_mw,182.108
-grebe_auth_1250,setup_slack_ns,0.019668
+grebe_auth_1250,power_mw,182.111
+grebe_auth_1250,setup_slack_ns,0.019672
 grebe_auth_1250,synth_cells,10714
 grebe_auth_1250,timed_endpoints,20361
-grebe_auth_1250,wire_length_um,250018
+grebe_auth_1250,wire_length_um,249986
 grebe_auth_eco,bench_port_gbps,72.07
 grebe_auth_eco,bench_verdict_cycles,20
-grebe_auth_eco,cell_area_um2,2638.48
+grebe_auth_eco,cell_area_um2,2629.4
 grebe_auth_eco,core_area_um2,91469.8
 grebe_auth_eco,die_area_um2,92256
 grebe_auth_eco,excepted_endpoints,14188
 grebe_auth_eco,exceptions,18
-grebe_auth_eco,hold_slack_ns,0.008767
+grebe_auth_eco,hold_slack_ns,0.00889
 grebe_auth_eco,max_delays_ns,1.5467
 grebe_auth_eco,period_ns,0.888
-grebe_auth_eco,power_mw,164.251
-grebe_auth_eco,setup_slack_ns,0.050891
+grebe_auth_eco,power_mw,179.237
+grebe_auth_eco,setup_slack_ns,0.050892
 grebe_auth_eco,synth_cells,10714
 grebe_auth_eco,timed_endpoints,20361
-grebe_auth_eco,wire_length_um,250026
+grebe_auth_eco,wire_length_um,249994
 grebe_auth_eco_1250,bench_port_gbps,80
 grebe_auth_eco_1250,bench_verdict_cycles,20
-grebe_auth_eco_1250,cell_area_um2,2638.48
+grebe_auth_eco_1250,cell_area_um2,2629.4
 grebe_auth_eco_1250,core_area_um2,91469.8
 grebe_auth_eco_1250,die_area_um2,92256
 grebe_auth_eco_1250,excepted_endpoints,14188
 grebe_auth_eco_1250,exceptions,18
-grebe_auth_eco_1250,hold_slack_ns,0.008767
+grebe_auth_eco_1250,hold_slack_ns,0.00889
 grebe_auth_eco_1250,max_delays_ns,1.5467
 grebe_auth_eco_1250,period_ns,0.8
-grebe_auth_eco_1250,power_mw,182.108
-grebe_auth_eco_1250,setup_slack_ns,0.019668
+grebe_auth_eco_1250,power_mw,182.111
+grebe_auth_eco_1250,setup_slack_ns,0.019672
 grebe_auth_eco_1250,synth_cells,10714
 grebe_auth_eco_1250,timed_endpoints,20361
-grebe_auth_eco_1250,wire_length_um,250026
+grebe_auth_eco_1250,wire_length_um,249994
 grebe_auth_narrow,bench_port_gbps,72.07
 grebe_auth_narrow,bench_verdict_cycles,20
 grebe_auth_narrow,cell_area_um2,3048.84
