@@ -598,9 +598,10 @@ scripts and the sign-off command's help, by working cases through it in
 both modes and against the budgets. The plan took up each fix, and no
 requirement was eased. R-2's fix was not built in the end, and its row
 gives the reason and what meets the case instead. The checks in the last
-column run on release 1.5's final layouts of commit 210dffa, on which the
-whole sign-off of all six configurations passed (run record "Hold-buffer
-recovery sign-off").
+column run on release 1.5's final layouts (the partitions and the
+derivative top of commit 210dffa, the strip top of commit 00f0b83), on
+which the whole sign-off of all six configurations passed (run records
+"Hold-buffer recovery sign-off" and "Release 1.5").
 
 .. list-table::
    :header-rows: 1
@@ -625,10 +626,10 @@ recovery sign-off").
      - No lockup latch is used. The chains are stitched again by clock
        leaf after the tree, out from the scan ports and back with each
        leaf's flops together, and the repair meets the hops that remain
-       with buffers (85, 88, 95 and 122 in the scan-chain hop class of
+       with buffers (85, 88, 120 and 122 in the scan-chain hop class of
        the final strip partition, derivative partition, strip top and
-       derivative top, run records "Scan order by clock leaf" and
-       "Hold-buffer recovery sign-off"). No netlist
+       derivative top, run records "Scan order by clock leaf",
+       "Hold-buffer recovery sign-off" and "Release 1.5"). No netlist
        holds a latch, so no configuration lists one, and the chain trace,
        the floorplan check and the hold count are unchanged. Their latch
        handling and its planted-latch cases were not added.

@@ -1848,9 +1848,36 @@ were already kept out (top floorplan section). The route stage's check on routed
 partition input. Where one still reads below the margin, it lifts the
 wire's dont-touch and puts a buffer in front of the pin, named
 ``route_holdN``.
-In the final layouts it buffered 325 partition inputs of the strip top
-and none at the derivative top. ``make hold-classes`` counts these
-buffers with the rest.
+In the layouts of commit 210dffa it buffered 325 partition inputs of the
+strip top and none at the derivative top, and in the released strip top
+147 (see below). ``make hold-classes`` counts these buffers with the rest.
+
+Strip top clock balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layouts of commit 210dffa the strip top's earliest registers stood
+21.5 ps before the partitions' register window at SS, against the 20 ps
+share of the skew budget (14.5 ps at TT, 5.8 ps at FF). The tree stage's
+estimate had put the top's registers within 11.8 ps of each other at SS
+(478.2 to 490.0 ps), and the partition pins' chains were chosen on it,
+but on sign-off's parasitics they spread 39.1 ps (442.1 to 481.3 ps):
+along the 744 um band the routed trunk reaches the registers near the
+clock port well ahead of those at the far ends. The derivative top met
+the same effect with a leaf balance after routing (section "Top clock
+leaves"), and the strip top now takes it too (commit 00f0b83): a leaf
+with a register more than 30 ps (SS, late) or 24 ps (FF, early) ahead of
+the latest top register gets one ``BUFx4_ASAP7_75t_L`` between it and its
+registers, timed on the open extraction that gives sign-off's
+parasitics, and hold into the delayed registers is repaired to 5 ps. The
+route stage's check of the partition inputs then reads the same
+extraction.
+
+In the released strip top the balance delayed 16 of 176 leaves and its
+hold repair added 38 buffers. The route stage's check, no longer on the
+session's own extraction, buffered 147 partition inputs instead of 325, so
+the top's hold buffers fell from 746 to 606. The flat skew check reads
+the top's registers 12.2, 9.6 and 4.7 ps outside the partitions' window at SS, TT and
+FF.
 
 Final layouts
 ~~~~~~~~~~~~~
@@ -1877,9 +1904,9 @@ release 1.4's:
    * - strip top
      - 1,944
      - 972
-     - 746 (421 ``holdN``, 325 ``route_holdN``)
-     - 20,230 and 19,199
-     - 2,714.8 and 2,638.5
+     - 606 (459 ``holdN``, 147 ``route_holdN``)
+     - 20,230 and 19,075
+     - 2,714.8 and 2,629.4
    * - derivative partition
      - 2,785
      - 1,392
@@ -1893,14 +1920,16 @@ release 1.4's:
      - 26,001 and 23,742
      - 3,208.9 and 3,048.8
 
-Every level meets its aim with fewer cells and less area. The tops are
-those of commit 210dffa. The split by class is in the run records "Scan
-order by clock leaf" (section "Closure after the restitch") for the
-partitions and "Hold-buffer recovery sign-off" for the tops. The sign-off
-of these layouts is in "Results so far" below. The strip partition's
-cells leak 0.193 mW at SS against 0.273 mW in partition run 13 (``make
-power-units`` at 888 ps), while both tops leak a little more than in
-release 1.4.
+Every level meets its aim with fewer cells and less area. The
+partitions and the derivative top are the layouts of commit 210dffa, the
+strip top that of commit 00f0b83. The split by class is in the run
+records "Scan order by clock leaf" (section "Closure after the restitch")
+for the partitions, "Hold-buffer recovery sign-off" for the derivative top
+and "Release 1.5" for the strip top. The sign-off of these layouts is in
+"Results of release 1.5" below. The partitions' cells leak less at SS
+than in release 1.4 (strip 0.193 against 0.273 mW, derivative 0.216
+against 0.233 mW, ``make power-units`` at 888 ps), while both tops leak a
+little more.
 
 What the checks cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1922,14 +1951,18 @@ restitch, so in CI it sees the first stitch only. The restitch itself
 stops the clock tree stage when a scan port has no net, or when a chain
 does not reach its ``scan_out`` port, has no flop or runs past the limit.
 
-Results so far
-~~~~~~~~~~~~~~
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is not complete. Whole sign-off runs with ``--record`` on the
-final layouts of commit 210dffa gave SIGNOFF PASS in all six
-configurations, and the shift-mode ``slack`` items passed in each. The
-change stage's two configurations passed too, on the stage's one-gate
-test change.
+Whole sign-off runs with ``--record`` on the final layouts (the
+partitions and the derivative top of commit 210dffa, the strip top of
+commit 00f0b83) gave SIGNOFF PASS in all six configurations, and the
+shift-mode ``slack`` items passed in each. The change stage's two
+configurations passed too, on the new strip top and the stage's one-gate
+test change. ``make signoff`` on a clean clone of the release commit
+73d3aec rebuilt all four DEFs equal to these and gave SIGNOFF PASS in
+all six configurations again, and ``signoff run --release`` passed in all
+six (run record "Release 1.5").
 
 .. list-table::
    :header-rows: 1
@@ -1952,55 +1985,66 @@ test change.
      - 34.98 and 34.881
    * - ``grebe_auth``, 888 ps
      - +50.9
-     - +8.75
+     - +8.89
      - 165.22 and 164.25
    * - ``grebe_auth_1250``, 800 ps
      - +19.7
-     - +8.75
+     - +8.89
      - 183.18 and 182.11
    * - ``grebe_auth_narrow``, 888 ps
      - +37.7
      - +6.5
      - 167.71 and 167.34
 
-The strip partition misses the memory share of the skew budget. The
-project's clock check (``make clock-check-auth_port``) reads
-``u_power[3]``'s clock 30.1 ps ahead of the earliest register at SS,
-against the 30 ps share (11.0 ps at FF). The memory clock aim now reaches
-the top of the lead range, 22 ps on the global route estimate, and the
-extraction read this memory 13.5 ps earlier than the tree stage's
-estimate of 16.6 ps, more than the 8 ps that the range keeps for it. The
-miss is listed in ``signoff/pending`` and must be fixed before the
-release runs. The derivative partition's ``u_power[0]`` reads 25.4 ps at
-SS, and its clock check passed.
+Flat timing through the hierarchy, with the port budgets counted from the
+reference register's mean arrival (commit 3717dcd), passed in both
+products: the strip +76.4 ps of setup at SS and +8.6 ps of hold at FF at
+888 ps, +5.7 ps of setup at SS at 800 ps, and the derivative +48.5 ps and
++8.6 ps. On the same check release 1.4 read +7.1 ps (strip) and +10.0 ps
+(derivative) of flat hold at FF. The strip's flat setup at 800 ps fell
+from +32.7 ps to +5.7 ps on the egress outputs, where the partition's
+egress arcs reach 425.1 ps against 402.4 ps in release 1.4 (see "Cells
+that keep their Vt"). The strip's skew shares are met at SS, TT and FF,
+with its top's registers 12.2, 9.6 and 4.7 ps outside the partitions'
+window (see "Strip top clock balance"). The IR sums passed (strip 1.865%
+and 1.762% at 888 ps, 2.070% and 1.954% at 800 ps; derivative 1.482% and
+2.525%).
 
-The strip's other own checks on these layouts missed twice more. The flat
-skew at SS puts the top's earliest registers 21.5 ps outside the
-partitions' window, against the 20 ps share (14.5 ps at TT, 5.8 ps at FF,
-release 1.4 7.7 ps at SS). The flat timing at 800 ps misses setup at SS
-by 13.3 ps on 10 egress outputs, the worst from
-``u_port1/u_egress.tx_data[95]`` to ``tx1_data[95]``, where sign-off's
-``slack`` check reads the top at +19.7 ps. The partition's egress arcs,
-425.1 ps against 402.4 ps in release 1.4 (see "Cells that keep their
-Vt"), are the likely cause, which was not traced. Flat timing at 888 ps
-passed with +74.7 ps of setup at SS and +8.6 ps of hold at FF, and the IR
-sum passed at both grades.
+Four targets stay open, each in ``signoff/pending`` with its figure:
 
-The derivative's own checks missed three times. Its partition's 702
-spares, unchanged, are now 2.02% of its fewer components, above the 2%
-band. The flat hold at FF misses by 10.4 ps on 151 egress endpoints, the
-worst on ``tx2_data[43]``, where sign-off reads +6.5 ps. The top's
-registers stand 27.5, 27.2 and 24.8 ps outside the partitions' window at
-SS, TT and FF. Both tops' cells also leak a little more at SS than in
-release 1.4 (0.5957 against 0.5933 mW at the strip top, 0.8488 against
-0.8136 mW at the derivative's), against the aim of lower at each level.
-``signoff/pending`` lists every miss, and a fix in a partition changes
-every later run of its product.
+* The strip partition's ``u_power[3]`` clock stands 30.1 ps ahead of the
+  earliest register at SS, against the 30 ps memory share (11.0 ps at
+  FF). The memory clock aim reaches the top of the lead range, 22 ps on
+  the global route estimate, and the extraction read this memory 13.5 ps
+  earlier than the tree stage's estimate of 16.6 ps, more than the 8 ps
+  that the range keeps for it. The derivative partition's ``u_power[0]``
+  reads 25.4 ps, and its clock check passed.
+* The derivative top's registers stand 27.5, 27.2 and 24.8 ps after the
+  partitions' window at SS, TT and FF, against the 20 ps share. Its leaf
+  balance after routing delayed 77 of 163 leaves, after the partition
+  pins had been chosen on the tree stage's estimate.
+* Both tops' cells leak a little more at SS than in release 1.4 (0.5940
+  against 0.5933 mW at the strip top, 0.8488 against 0.8136 mW at the
+  derivative's), against the aim of lower at each level. Both hold more
+  SLVT cells, while the cells that they lost are mostly LVT hold buffers.
+  The partitions leak less (strip 0.193 against 0.273 mW, derivative
+  0.216 against 0.233 mW).
+* The derivative partition's 702 spares, unchanged, are 2.02% of its
+  fewer components, above the 2% band.
 
-The release steps that remain are ``make signoff`` on a clean clone of the
-release commit, ``signoff run --release`` in all six configurations, the
-further DRC draws, ``make handoff`` and CI on a clean clone. The run record "Hold-buffer recovery sign-off" gives the
-runs, the hold buffers by class and the rebuilds of the earlier releases.
+One trial on a copy of the release was made for each open item, and one
+for the strip top's skew share, which closed it (run record "Release
+1.5", section "Trials on the open items"). Capping the memory clock aim
+at 18 ps met the memory share (23.7 ps) but took 1,640 hold buffers in
+the strip partition, over its aim. A dense spare grid of 14 x 14 um gave
+the derivative partition 1.65% of spares with 1,138 hold buffers, within
+its aim, and is the tested fix for the next release of the derivative.
+Choosing the derivative top's partition pins later overshot, and left its
+registers 32.1 ps before the window at SS.
+
+The run records "Hold-buffer recovery sign-off" and "Release 1.5" give
+the runs, the hold buffers by class, the release runs, the DRC draws and
+the rebuilds of the earlier releases.
 
 Scan and clock gating
 ---------------------

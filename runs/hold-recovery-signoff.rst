@@ -6,12 +6,12 @@ pins, limits, budgets and corners of release 1.4, and rebuilds every level
 with its scan chains stitched again by clock leaf after the clock tree and
 with hold repair margins derived from measurement (specification,
 "Hold-buffer recovery"). This record gives the sign-off of the final
-layouts of commit 210dffa, the own checks that have run on them and the
-rebuilds of the earlier releases. Release 1.5 is not complete. The
-release steps that remain are listed at the end. The own checks of both
-products have open misses, among them the flat skew share of both tops,
-the strip partition's memory clock share and flat timing on the egress
-outputs of both products.
+layouts of commit 210dffa, the own checks that ran on them, the flat
+check's correction and the rebuilds of the earlier releases. The strip
+top of commit 210dffa was replaced afterwards by that of commit 00f0b83,
+and the release steps ran on the release commit; both are in the run
+record "Release 1.5". The partitions and the derivative top below are the
+released layouts.
 
 Final layouts
 -------------
@@ -550,23 +550,9 @@ digests. The partitions' times include synthesis.
 Not run
 -------
 
-The release steps below have not run on release 1.5. The misses of both
-products' own checks must be fixed first. A fix in a partition changes
-every later run of its product.
-
-* ``make signoff`` on a clean clone of the release commit. Three attempts
-  were stopped. The first clone lacked a flow commit, the second was
-  stopped to free memory, and in the third the partitions' ``record``
-  checks failed, because that commit's ``runs/signoff.csv`` still held
-  release 1.4's figures. The record now holds the figures of the runs
-  above for the next attempt.
-* ``signoff run --release`` in the six configurations. The partitions'
-  release runs were started and stopped for memory.
-* The five DRC draws of each level beyond the record runs' own.
-* ``make handoff``.
-* Nothing more for CI. ``.ci/run`` on a clean clone of commit 7f358b0,
-  with only ``PATH`` in the environment, ended with ``test: all CI checks
-  passed`` in 1,015 s, the derivative top's early check (added in commit
-  bfa647e) included.
-* The leakage of the derivative partition against release 1.4's, which
-  was not read.
+The release steps that this record listed as not run (the clean clone's
+``make signoff``, the release runs, the further DRC draws, ``make
+handoff`` and CI) ran afterwards, and the run record "Release 1.5" gives
+them. The derivative partition's leakage, which this record had not
+read, is 0.216 mW at SS against 0.233 mW in release 1.4 (``make
+power-units PRODUCT=narrow`` on the sign-off run).
