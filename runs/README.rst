@@ -839,3 +839,74 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - 0
      - 5,191.7 and 2,638.5 um2 of cells (strip), 5,196.7 and 3,048.8
        (derivative)
+   * - "Release 1.5", first pass, ``make signoff`` on a clean clone of
+       2dba8aa
+     - as the row above
+     - GDS of both products, DEFs equal to the row above; SIGNOFF PASS in
+       all six configurations; own checks failed on the strip
+       partition's clock check, the strip's flat skew and the
+       derivative's spares and flat skew; ``--release`` passed in all six
+     - as above; flat setup +3.4 at 800 ps, +48.5 derivative
+     - 0
+     - flat hold +8.6 at FF, both products
+     - not read
+     - 0
+     - as above
+   * - "Release 1.5", trial: strip partition, memory clock aim at 18 ps
+     - synthesized netlists of release 1.3
+     - GDS; clock check passed (``u_power[3]`` 23.7 ps at SS); 1,640 hold
+       buffers, over the aim of 1,606
+     - +4.1 at 800 ps (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Release 1.5", trial: derivative partition, dense spare grid
+       14 x 14 um
+     - synthesized netlists of release 1.3
+     - GDS; spares 1.65% (32 groups); 1,138 hold buffers (aim 1,392)
+     - +23.7 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Release 1.5", trial: derivative top, partition pin offset 24 and
+       12 ps
+     - synthesized netlists of release 1.3, on the released derivative
+       partition's views
+     - GDS, sign-off's parasitics alone; flat skew of the top's
+       registers 32.1, 24.2 and 11.3 ps outside the window (SS, TT, FF)
+     - +16.8 (flow); flat +48.5 at SS
+     - 0
+     - flat +8.3 at FF
+     - not read
+     - not read
+     - not read
+   * - "Release 1.5", section "Strip top clock balance", commit 00f0b83
+       (trial and rebuild equal)
+     - synthesized netlists of release 1.3; strip top DEF MD5
+       07fb5884c1eeb5f40a4aa881bca1d31c, on the released strip
+       partition's views
+     - GDS; whole sign-off with --record: SIGNOFF PASS in ``grebe_auth``,
+       ``grebe_auth_1250`` and both change stage configurations; flat
+       skew 12.2, 9.6 and 4.7 ps (share 20); 606 hold buffers
+     - +50.9 and +19.7 (sign-off, 888 and 800 ps); flat +76.4 and +5.7
+     - 0
+     - +8.89 (sign-off), flat +8.6
+     - not read
+     - 0
+     - 2,629.4 um2 of top cells (19,075)
+   * - "Release 1.5", ``make signoff`` on a clean clone of 73d3aec
+     - synthesized netlists of release 1.3
+     - GDS of both products in 5,986 s, all four DEFs equal to their
+       records; SIGNOFF PASS in all six configurations; own checks failed
+       on the strip partition's clock check and the derivative's spares
+       and flat skew; ``--release`` passed in all six
+     - as the two rows above
+     - 0
+     - as the two rows above
+     - not read
+     - 0
+     - DEFs equal to their records

@@ -18,57 +18,171 @@ between them, ingress and egress logic below. The derivative's partition
 
 ## Status
 
-### Release 1.5, in progress
+### Release 1.5
 
 Release 1.5 removes hold buffers from both products and keeps the
-function, the synthesized netlists, the outlines, pins, limits, budgets
-and corners of release 1.4 (specification, "Hold-buffer recovery"). The
-scan chains of every level are stitched again by clock leaf after the
-clock tree, out from the scan ports and back, and each level's hold
-repair margin now comes from measurement (4.5, 7, 5.5 and 4 ps instead of
-11 and 10 ps). Closing the new layouts also moved the partitions' scan
-port buffers to the new chain ends, bounded the partitions' `scan_en`
-tree in their own repairs, kept memory pin drivers and output cones out
-of the Vt recovery, buffered long memory pin wires, and kept the tops'
-short ingress wires out of the hold repairs on estimated wires.
+function, the RTL of commit 13948a5, the synthesized netlists, the
+memories, outlines, pins, limits, budgets and corners of release 1.4
+(specification, "Hold-buffer recovery"). The release commit is 73d3aec.
+Its partitions and derivative top are the layouts of commit 210dffa; the
+strip top is rebuilt with the clock leaf balance of commit 00f0b83, and
+commit 3717dcd corrected the flat check. Commits after 73d3aec change
+documents and run records only.
 
-| level | hold buffers, release 1.4 | aim | release 1.5 |
+Every configuration gives SIGNOFF PASS on these layouts, in whole runs
+with `--record`, in `make signoff` on a clean clone and in `signoff run
+--release`, and every level holds at most half of release 1.4's hold
+buffers. Four targets are still open, each listed below and in
+`signoff/pending`, three of them with one trial so far and the leakage
+with none: the strip partition's memory share of the skew budget (0.1 ps
+over), the derivative top's share, the tops' cell leakage at SS (a
+little above release 1.4's) and the derivative partition's spares
+(2.02%). Release 1.4 remains the last release that meets every target.
+
+| level | hold buffers, release 1.4 | aim | release 1.5 | cells, 1.4 and 1.5 | cell area (um2), 1.4 and 1.5 |
+|---|---|---|---|---|---|
+| strip partition | 3,213 | at most 1,606 | 1,390 | 36,910 and 34,913 | 5,334.1 and 5,191.7 |
+| strip top | 1,944 | at most 972 | 606 (147 of them from the route stage's check) | 20,230 and 19,075 | 2,714.8 and 2,629.4 |
+| derivative partition | 2,785 | at most 1,392 | 891 | 36,567 and 34,726 | 5,326.8 and 5,196.7 |
+| derivative top | 2,729 | at most 1,364 | 343 | 26,001 and 23,742 | 3,208.9 and 3,048.8 |
+
+The counts come from `make hold-classes` on the final layouts. The
+scan-chain hop class, which held most of them, fell from 1,760 to 85
+(strip partition), 1,642 to 120 (strip top), 1,997 to 88 (derivative
+partition) and 1,815 to 122 (derivative top). Each level's repair margin
+comes from the baseline's measurement of the flow against sign-off and of
+the flat loss (run record "Hold-buffer baseline"): 4.5 ps strip
+partition, 5.5 ps strip top, 7 ps derivative partition, 4 ps derivative
+top, in place of 11 and 10 ps.
+
+How it was reached:
+
+- The scan chains of every level are stitched a second time, by clock
+  leaf, after the clock tree and before global routing
+  (`flow/common/scan_restitch.tcl`): whole leaves in bands along the scan
+  ports' edge, each chain out and back, the leaves of one parent side by
+  side, and each chain's port buffers moved to its new ends. No chain
+  holds a lockup latch. Chain count, lengths, ports and clocks are
+  release 1.4's; the order is new (integration notes, "Scan").
+- The scan_out walk stops at shared nets, the partitions' `scan_en` net
+  is kept out of the repairs and its tree is held to 480 ps in the flow,
+  the Vt recovery keeps memory pin drivers and output cones, memory pins
+  over 227 ps of slew are driven from a buffer, the tops' short ingress
+  wires stay out of the hold repair on estimated wires, and the memory
+  clock aim may reach the top of its lead range.
+- The strip top balances its clock leaves after routing, as the
+  derivative top does (commit 00f0b83): the 16 leaves that stand more
+  than 30 ps ahead of its latest register at SS take one delay buffer,
+  timed on the open extraction that gives sign-off's parasitics. Its
+  earliest registers had stood 21.5 ps before the partitions' window at
+  SS (share 20 ps), and its route stage's check, which now reads the same
+  extraction, adds 147 hold buffers instead of 325.
+- `make hold-classes` counts `route_holdN` beside `holdN`.
+- The flat check counts the port budgets from the reference register's
+  mean clock arrival, as the budgets are written, instead of the derated
+  arrival that the timer adds for a `-reference_pin` (commit 3717dcd; run
+  record "Hold-buffer recovery sign-off", section "Flat check's
+  reference arrival").
+
+Sign-off, `make signoff` on a clean clone of 73d3aec with `build/` empty
+and an empty `HOME` (1 h 40 min on a loaded machine, exit 2 from the own
+checks' misses listed below), all four DEFs equal to the signed-off
+layouts (run record "Release 1.5"):
+
+    SIGNOFF PASS auth_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS auth_port_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS auth_port_narrow: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grebe_auth: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_auth_1250: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_auth_narrow: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+`signoff run --release` in the working tree, each configuration in its
+own `--out`:
+
+    SIGNOFF PASS auth_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS auth_port_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS auth_port_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grebe_auth: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_auth_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_auth_narrow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The change stage's two configurations gave SIGNOFF PASS with `--record`
+on the new strip top and the stage's one-gate test change (30 passed
+each). Five DRC draws of each of the four levels (the record and
+release runs' draw and seeds 2 to 5) passed, with no marker outside the
+rules that stock blocks break too. `make handoff` in the clean clone wrote the views of
+both products from these layouts, 52 files and `SHA256SUMS`.
+
+#### Strip, both grades
+
+| target | specification | 1.125 GHz grade (888 ps) | 1.25 GHz grade (800 ps) | run |
+|---|---|---|---|---|
+| power of one copy in the traffic window | not above release 1.4's | 164.25 mW (165.22) | 182.11 mW (183.18) | sign-off `power` |
+| power of a partition in the window | not above release 1.4's | 34.295 mW (34.57) | 38.041 mW (38.35) | sign-off `power` |
+| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +110.1 ps, hold +8.6 ps | setup +23.9 ps, hold +8.6 ps | sign-off `slack` |
+| core clock, top | as above, fabric 2.0 ns | setup +50.9 ps, hold +8.89 ps | setup +19.7 ps, hold +8.89 ps | sign-off `slack` |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +76.4 ps at SS, hold +8.6 ps at FF | setup +5.7 ps at SS, hold +8.6 ps at FF | `make flat-timing` |
+| skew, core domain | at most 100 ps | 61.1 ps at SS, 42.9 at TT, 32.7 at FF | the same layouts | `make flat-skew` |
+| skew shares | memories 30, partition 25, partition pins 20, top registers 20 ps | at SS 18.6, 15.2, 15.1 and 12.2 ps; TT and FF within every share (top registers 9.6 and 4.7 ps) | the same layouts | `make flat-skew` |
+| memory share in the partition | at most 30 ps ahead of the earliest register | **30.1 ps** at SS, `u_power[3]` (open); 11.0 ps at FF | the same layout | `make clock-check-auth_port` |
+| cell leakage at SS | lower than release 1.4's at each level | partition 0.193 mW (0.273); top **0.5940 mW** (0.5933, open) | the same layouts | `make power-units` |
+| SLVT share | at most 35% of the instances over the hierarchy | 3.76% | the same layouts | `make targets` |
+| spare cells | 1% to 2%, fixed, whole groups | 1.49% (partition, 29 groups), 1.89% (top, 19 groups) | the same | `make targets` |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.865% (VDD), 1.762% (VSS) | 2.070%, 1.954% | `make ir-total` |
+| DRC, LVS | no error beyond a stock block's | pass at both levels, 0 router violations | the same layouts | sign-off `drc`, `lvs` |
+
+#### Narrow-slot derivative, 1.125 GHz
+
+| target | specification | result | run |
 |---|---|---|---|
-| strip partition | 3,213 | at most 1,606 | 1,390 |
-| strip top | 1,944 | at most 972 | 746 (325 of them from the route stage's check) |
-| derivative partition | 2,785 | at most 1,392 | 891 |
-| derivative top | 2,729 | at most 1,364 | 343 |
+| power of one copy in the traffic window | not above release 1.4's | 167.34 mW (167.71), partition 34.881 mW (34.98) | sign-off `power` |
+| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +40.7 ps, hold +9.7 ps | sign-off `slack` |
+| core clock, top | as above, fabric 2.0 ns | setup +37.7 ps, hold +6.5 ps | sign-off `slack` |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +48.5 ps at SS, hold +8.6 ps at FF | `make flat-timing PRODUCT=narrow` |
+| skew, core domain | at most 100 ps | 85.9 ps at SS, 73.1 at TT, 59.8 at FF | `make flat-skew PRODUCT=narrow` |
+| skew shares | top registers 20 ps, and the other shares | top registers **27.5, 27.2 and 24.8 ps** at SS, TT and FF (open); every other share met | the same |
+| memory share in the partition | at most 30 ps | 25.4 ps at SS | `make clock-check-auth_port_narrow` |
+| cell leakage at SS | lower than release 1.4's at each level | partition 0.216 mW (0.233); top **0.8488 mW** (0.8136, open) | `make power-units PRODUCT=narrow` |
+| spare cells | 1% to 2%, fixed, whole groups | partition **2.02%** (39 groups, open), top 1.24% | `make targets PRODUCT=narrow` |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.482% (VDD), 2.525% (VSS) | `make ir-total PRODUCT=narrow` |
+| DRC, LVS | no error beyond a stock block's | pass at both levels, 0 router violations | sign-off `drc`, `lvs` |
 
-The counts come from `make hold-classes` on the final layouts of commit
-210dffa. Whole sign-off runs with `--record` gave SIGNOFF PASS in all
-six configurations, with the strip's power at 164.25 and 182.11 mW
-against release 1.4's 165.22 and 183.18 mW and the derivative's at
-167.34 mW against 167.71 mW. The change stage's two configurations
-passed too, on the stage's one-gate test change (run record "Hold-buffer
-recovery sign-off").
+Open items, each in `signoff/pending` with its figure and cause:
 
-The own checks (`make signoff-checks`, with `PRODUCT=narrow` for the
-derivative) fail on the items below, and `signoff/pending` lists each:
+- The strip partition's `u_power[3]` clock stands 30.1 ps ahead of the
+  earliest register at SS, over the 30 ps memory share by 0.1 ps. The
+  aim at the top of the lead range keeps 8 ps for the extraction, which
+  read this memory 13.5 ps earlier than the tree stage's estimate.
+- The derivative top's registers stand 27.5, 27.2 and 24.8 ps after the
+  partitions' register window at SS, TT and FF (share 20 ps). Its routed
+  leaf balance delayed 77 of 163 leaves after the partition pins had been
+  chosen on the tree stage's estimate.
+- Both tops' cells leak a little more at SS than release 1.4's (strip
+  0.5940 against 0.5933 mW, derivative 0.8488 against 0.8136 mW): they
+  hold more SLVT cells (2,877 against 2,731 and 4,247 against 3,670),
+  while the cells that they lost are mostly LVT hold buffers.
+- The derivative partition's 702 spares are 2.02% of its components: the
+  grid is unchanged, and the partition lost 1,841 cells with its hold
+  buffers.
+- One trial was made on each of these items beside the release (run
+  record "Release 1.5", section "Trials on the open items"). A memory
+  clock aim capped at 18 ps met the memory share (23.7 ps) but took the
+  strip partition to 1,640 hold buffers, over its aim. A dense spare grid
+  of 14 x 14 um gave the derivative partition 1.65% of spares with 1,138
+  hold buffers, within its aim; it moves the partition's placement and
+  with it every later run of the derivative, and is left for the next
+  release. Choosing the derivative top's partition pins later overshot
+  (32.1 ps before the window at SS). Leakage was not tried.
+- The change stage's run at 888 ps counted each partition with the
+  38.04 mW of the 800 ps partition run (sign-off's note "each auth_port
+  counts with the 38.04 mW of its own run"), so its power figure reads
+  179.24 mW where the base top's own run reads 164.25 mW. The change
+  stage is not a release configuration, and its power is no target.
 
-| check | specification | result |
-|---|---|---|
-| `make clock-check-auth_port` | memories at most 30 ps ahead of the earliest register | `u_power[3]` 30.1 ps at SS |
-| `make flat-skew`, both grades | top registers at most 20 ps outside the partitions' window | 21.5 ps at SS (TT 14.5, FF 5.8) |
-| `make flat-timing GRADE=1250` | flat setup at SS of at least 0 ps | -13.3 ps on 10 egress outputs, worst `tx1_data[95]` (sign-off +19.7 ps) |
-| `make targets PRODUCT=narrow` | spares 1% to 2% of the partition's components | 2.02% |
-| `make flat-timing PRODUCT=narrow` | flat hold at FF of at least 0 ps | -10.4 ps on 151 egress endpoints, worst `tx2_data[43]` (sign-off +6.5 ps) |
-| `make flat-skew PRODUCT=narrow` | top registers at most 20 ps outside the partitions' window | 27.5, 27.2 and 24.8 ps at SS, TT and FF |
-| `make power-units`, both tops | cell leakage at SS below release 1.4's | 0.5957 against 0.5933 mW (strip), 0.8488 against 0.8136 mW (derivative) |
+The other open items of release 1.4 below stand, but the hold margin and
+the scan-hop buffers, which release 1.5 addressed.
 
-The rest of those checks passed, the clock check of the derivative, the
-scan shift simulations, flat timing of the strip at 888 ps and the IR sum
-of both products included. These misses must be fixed first, and a fix
-in a partition changes every later run of its product. Still to run are
-`make signoff` on a clean clone of the release commit, `signoff run
---release` in all six configurations, the further DRC draws and `make
-handoff`. Until then release 1.4 below is the released state.
-
-### Release 1.4, released
+### Release 1.4
 
 Release 1.4 adds the narrow-slot derivative for a second director ASIC,
 whose slot is at most 105 um tall and 960 um long. No 6:1 strip fits it,
@@ -207,7 +321,7 @@ Open items, none of them a miss of a limit:
   check's old reference register, and four fifths of the strip
   partition's hold buffers sat on scan-chain hops and at ports. Release
   1.5 orders the chains by clock leaf and derives the margins again (see
-  "Release 1.5, in progress" above).
+  "Release 1.5" above).
 - The partition clock pins are chosen on the placement estimate after the
   tree, and sign-off's extraction moves each pin by up to about 10 ps.
 - The top's IR analysis draws each partition's power at one node.
@@ -298,8 +412,9 @@ constraint check of each level at both grades and of the derivative's
 partition. Since commit bfa647e CI also runs the derivative top's early
 check on the views of the derivative partition's CI placement, where it
 passed with 4 items. The whole of CI last ran on a clean clone of commit
-7f358b0 with only PATH in the environment, and passed in 1,015 s, on a
-machine that was also running sign-off runs of release 1.5.
+4774331 (after the release commit 73d3aec, documents only) with only
+PATH in the environment, and passed in 923 s, on a machine that was also
+running DRC draws of release 1.5.
 
 ## Engineering changes
 
