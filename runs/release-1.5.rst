@@ -164,6 +164,12 @@ The verdict lines and the own checks' result lines of the run:
    narrow: ir total: VDD worst u_port0: 10.375 mV = 1.482% ... VSS worst u_port0: 17.678 mV = 2.525%, PASS
    power units: pass (each level of each product at each of its grades)
 
+``make targets PRODUCT=narrow`` stops at the partition's miss, so the
+derivative top's targets did not run there. ``make targets-grebe_auth
+PRODUCT=narrow`` in the working tree afterwards gave ``Targets of
+grebe_auth: pass``, with spares at 1.36% of the top's components and
+SLVT at 5.21% of the hierarchy's cells.
+
 ``lock`` is not applicable there, since the clone has no locked limits
 beside it. Each ``record`` check compared the run's figures with
 ``runs/signoff.csv`` of the release commit, which holds the record runs of

@@ -143,7 +143,8 @@ both products from these layouts, 52 files and `SHA256SUMS`.
 | skew shares | top registers 20 ps, and the other shares | top registers **27.5, 27.2 and 24.8 ps** at SS, TT and FF (open); every other share met | the same |
 | memory share in the partition | at most 30 ps | 25.4 ps at SS | `make clock-check-auth_port_narrow` |
 | cell leakage at SS | lower than release 1.4's at each level | partition 0.216 mW (0.233); top **0.8488 mW** (0.8136, open) | `make power-units PRODUCT=narrow` |
-| spare cells | 1% to 2%, fixed, whole groups | partition **2.02%** (39 groups, open), top 1.24% | `make targets PRODUCT=narrow` |
+| spare cells | 1% to 2%, fixed, whole groups | partition **2.02%** (39 groups, open), top 1.36% | `make targets PRODUCT=narrow` (the top by `make targets-grebe_auth PRODUCT=narrow`, since the partition's miss stops the first) |
+| SLVT share | at most 35% of the instances over the hierarchy | 5.21% | the same |
 | static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.482% (VDD), 2.525% (VSS) | `make ir-total PRODUCT=narrow` |
 | DRC, LVS | no error beyond a stock block's | pass at both levels, 0 router violations | sign-off `drc`, `lvs` |
 
