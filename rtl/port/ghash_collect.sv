@@ -157,7 +157,9 @@ module ghash_collect #(
     end
 
     // Read the powers once the running pass no longer needs the old ones
-    assign pwr_rd_en = group_first && !power_requested && (!running || step >= 3'd6);
+    // The read also waits for the frame's second block (beat 1), so that a frame
+    // which a clear leaves fresh reads only powers written before that clear.
+    assign pwr_rd_en = group_first && count >= COUNT_BITS'(2) && !power_requested && (!running || step >= 3'd6);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -58,7 +58,7 @@ module ahb_slave (
     logic [9:0]   install_value;
     logic         install_flag;
     logic         install_error;
-    logic         install_running_last;
+    logic [1:0]   install_running_last;
     logic [31:0]  counts_snapshot;
     logic [95:0]  stats_snapshot;
 
@@ -98,8 +98,8 @@ module ahb_slave (
                       || (hit_counts && !ahb_write && ahb_addr[2] == 1'b0)
                       || (hit_stats && !ahb_write && ahb_addr[3:2] == 2'b00);
 
-    // Hold busy one more cycle to cover the skew between the busy and reset synchronizers
-    assign install_busy = install_flag || install_running || install_running_last;
+    // Hold busy two more cycles, because the busy and reset synchronizers may resolve a cycle apart
+    assign install_busy = install_flag || install_running || |install_running_last;
 
     assign access_error = !aligned
                        || !hit_any
@@ -305,9 +305,9 @@ module ahb_slave (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            install_running_last <= 1'b0;
+            install_running_last <= 2'b00;
         end else begin
-            install_running_last <= install_running;
+            install_running_last <= {install_running_last[0], install_running};
         end
     end
 
