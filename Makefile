@@ -179,9 +179,11 @@ SIGNOFF_ENV = $(if $(PRODUCT_SUFFIX),PORT_CLOCK_SLOW=$(abspath $(BUILD))/$(SIGNO
 
 # Run the command on the grades of one level side by side ($(1) configurations)
 # Each run has its own folder, and a run's exit status is kept beside it.
+# SIGNOFF_RUN_FLAGS=--record writes runs/signoff.csv from this pass.
+SIGNOFF_RUN_FLAGS ?=
 signoff_runs = mkdir -p $(SIGNOFF_OUT); runs=; for config in $(1); do \
   echo "signoff: $$config"; rm -f $(SIGNOFF_OUT)/$$config.status; \
-  { $(SIGNOFF_ENV) $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config 2>&1; \
+  { $(SIGNOFF_ENV) $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$$config 2>&1; \
     echo $$? > $(SIGNOFF_OUT)/$$config.status; } | sed -u "s/^/$$config: /" & runs="$$runs $$!"; \
   done; for run in $$runs; do wait $$run; done; runs=0; for config in $(1); do \
   if [ "$$(cat $(SIGNOFF_OUT)/$$config.status 2>/dev/null)" != 0 ]; then echo "signoff: $$config failed"; runs=1; fi; \

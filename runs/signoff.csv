@@ -1,34 +1,10 @@
 name,figure,value
 auth_port,bench_port_gbps,72.07
 auth_port,bench_verdict_cycles,20
-auth_port,cell_area_um2,5191.66
-auth_port,core_area_um2,17296.7
-auth_port,die_area_um2,17586.7
-auth_port,excepted_endpoints,11244
-auth_port,exceptions,5
-auth_port,hold_slack_ns,0.008616
-auth_port,max_delays_ns,0.595
-auth_port,period_ns,0.888
-auth_port,power_mw,34.2949
-auth_port,setup_slack_ns,0.110119
-auth_port,synth_cells,29790
-auth_port,timed_endpoints,29936
-auth_port,wire_length_um,263312
+auth_port,synth_cells,29650
 auth_port_1250,bench_port_gbps,80
 auth_port_1250,bench_verdict_cycles,20
-auth_port_1250,cell_area_um2,5191.66
-auth_port_1250,core_area_um2,17296.7
-auth_port_1250,die_area_um2,17586.7
-auth_port_1250,excepted_endpoints,11244
-auth_port_1250,exceptions,5
-auth_port_1250,hold_slack_ns,0.008616
-auth_port_1250,max_delays_ns,0.595
-auth_port_1250,period_ns,0.8
-auth_port_1250,power_mw,38.0409
-auth_port_1250,setup_slack_ns,0.023949
-auth_port_1250,synth_cells,29790
-auth_port_1250,timed_endpoints,29936
-auth_port_1250,wire_length_um,263312
+auth_port_1250,synth_cells,29650
 auth_port_narrow,bench_port_gbps,72.07
 auth_port_narrow,bench_verdict_cycles,20
 auth_port_narrow,cell_area_um2,5196.72
@@ -46,34 +22,8 @@ auth_port_narrow,timed_endpoints,29936
 auth_port_narrow,wire_length_um,313787
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
-grebe_auth,cell_area_um2,2629.4
-grebe_auth,core_area_um2,91469.8
-grebe_auth,die_area_um2,92256
-grebe_auth,excepted_endpoints,14188
-grebe_auth,exceptions,18
-grebe_auth,hold_slack_ns,0.00889
-grebe_auth,max_delays_ns,1.5467
-grebe_auth,period_ns,0.888
-grebe_auth,power_mw,164.253
-grebe_auth,setup_slack_ns,0.050892
-grebe_auth,synth_cells,10714
-grebe_auth,timed_endpoints,20361
-grebe_auth,wire_length_um,249986
 grebe_auth_1250,bench_port_gbps,80
 grebe_auth_1250,bench_verdict_cycles,20
-grebe_auth_1250,cell_area_um2,2629.4
-grebe_auth_1250,core_area_um2,91469.8
-grebe_auth_1250,die_area_um2,92256
-grebe_auth_1250,excepted_endpoints,14188
-grebe_auth_1250,exceptions,18
-grebe_auth_1250,hold_slack_ns,0.00889
-grebe_auth_1250,max_delays_ns,1.5467
-grebe_auth_1250,period_ns,0.8
-grebe_auth_1250,power_mw,182.111
-grebe_auth_1250,setup_slack_ns,0.019672
-grebe_auth_1250,synth_cells,10714
-grebe_auth_1250,timed_endpoints,20361
-grebe_auth_1250,wire_length_um,249986
 grebe_auth_eco,bench_port_gbps,72.07
 grebe_auth_eco,bench_verdict_cycles,20
 grebe_auth_eco,cell_area_um2,2629.4
