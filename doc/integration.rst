@@ -1637,8 +1637,9 @@ chain's flops.
 
 Shift protocol:
 
-* Hold ``test_mode`` high through every test mode. It holds both
-  synchronized resets inactive and enables the clock gates' test inputs.
+* Hold ``test_mode`` high through every test mode. ``test_mode`` holds
+  both synchronized resets inactive, and ``scan_en`` drives the clock
+  gates' test inputs.
 * Shift with ``scan_en`` high and both clocks at 10 ns.
 * Change ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are both
   stopped, with no ``core_clk`` edge for at least 888 ps and no

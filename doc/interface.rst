@@ -49,8 +49,9 @@ Clocks and resets
      - scan shift enable
    * - ``test_mode``
      - both
-     - held high in every test mode; holds the synchronized resets
-       inactive and enables the clock gates' test inputs
+     - held high in every test mode; ``test_mode`` holds the
+       synchronized resets inactive, and ``scan_en`` drives the clock
+       gates' test inputs
    * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
      - both
      - scan chains; N = 12 at the partition, N = 60 at the top
@@ -341,9 +342,9 @@ arithmetic:
 
 * s > T: new. When the frame passes, B becomes ``(B << (s - T)) | 1``
   (bits shifted past 127 are lost) and T becomes s.
-* T - 127 <= s <= T: replayed if bit T - s of B is set, else new. When the
-  frame passes, that bit is set.
-* s < T - 127 (only when T >= 128): too old.
+* s <= T and T - s <= 127: replayed if bit T - s of B is set, else new.
+  When the frame passes, that bit is set.
+* s <= T and T - s >= 128: too old.
 
 The state changes only on a PASS verdict. A frame that fails its tag, at
 any sequence number, changes neither T nor B, so it can't make a later
@@ -431,7 +432,9 @@ pending-update table is full, while the statistics credits are spent, and
 while the GHASH collector holds a full group that has not started: the ICV
 beat, and any beat of the next frame, then wait. ``mask_ready`` is high
 whenever the partition has room for a mask; masks are paired with frames
-in order of arrival. A mask may arrive before or after its frame.
+in order of arrival. A mask may arrive before or after its frame. The
+partition takes at most four masks ahead of their frames and at most five
+frames ahead of their masks.
 
 After a core reset the parser and the cipher block discard every frame
 begun before ``verdict_flush`` fell, with its mask, and resume with the
@@ -541,8 +544,9 @@ ERROR.
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0: core in reset (synchronized); bit 1: install busy;
-       bit 2: the last install ended in error (core reset)
+     - bit 0: core in reset (synchronized); bit 1: install busy, also
+       for an install handed over before a fabric reset; bit 2: the last
+       install ended in error (core reset)
    * - 0x0010 to 0x001C
      - ``KEY0`` to ``KEY3``
      - RW
@@ -551,7 +555,7 @@ ERROR.
      - ``INSTALL``
      - RW
      - a write of {port[9:8], index[7:0]} starts an install; reads the
-       last value written
+       last value written; bits 31:10 are ignored and read 0
    * - 0x2000 to 0x3FFF
      - ``COUNTS``
      - RO
@@ -572,7 +576,8 @@ fabric side, and the other words of either region are then read from the
 last snapshot of that region, at once, whatever the entry address bits.
 A 64-bit count therefore never tears between its two words. While
 ``STATUS`` bit 0 is set, a core-side access gets ERROR, and one already
-waiting ends with ERROR when the bit sets.
+waiting ends with ERROR when the bit sets. A word-0 read that ends with
+ERROR leaves the snapshot of its region unchanged.
 
 Key writes and the fabric reset. A ``KEY`` write is taken only if its
 data phase ended before ``fabric_rst_n`` fell. A write whose address or

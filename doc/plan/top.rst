@@ -65,9 +65,11 @@ register.
      - 0x4752_4542
      - constant
    * - ``STATUS``
-     - 0
+     - 0, but bit 1 is set while an install handed over before the reset
+       runs
      - bit 0 is the synchronized core reset, bit 1 is set from the
-       ``INSTALL`` write until the engine's busy flag is seen clear, bit
+       ``INSTALL`` write until the engine's busy flag is seen clear, also
+       for an install handed over before a fabric reset, bit
        2 is set when bit 0 rises while bit 1 is set, and cleared by the
        next install that is taken
    * - ``KEY0`` to ``KEY3``
@@ -211,8 +213,11 @@ The install is ordered against traffic as follows:
 
 * The four power words reach the macros before the clear, because each
   command waits for the previous response. A frame whose beat 1 is taken
-  after the clear lands therefore uses only new powers. A frame in flight
-  across the install may use a mix and gets the stale verdict.
+  after the clear lands therefore uses only new powers. Only frames in
+  flight at the clear are stale. A frame that commits before the clear is
+  granted is judged with the powers that it read, so a genuine frame
+  hashed with a mix fails with code 1 and counts a failure until the clear
+  zeroes the counts.
 * The partition sends the zeroing order after the clear, through the same
   event queue as its statistics events. Every event queued ahead of it
   updates the old entry first, and every later event counts into the
