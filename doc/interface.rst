@@ -395,10 +395,11 @@ its fourth beat. ``rsp_data`` is 0 in every cycle without ``rsp_valid``.
 
 * Write power (0). Writes the word of the four beats as H^(n+1) of the
   association.
-  A frame reads all four powers of its association in the cycle in which
-  its first GHASH group starts; a power write that meets such a read waits
-  for it. A frame therefore uses, for each power, the word that was written
-  last before its first group started.
+  A frame reads all four powers of its association in one cycle, at least
+  two cycles after its beat 1 is taken and before its first GHASH group
+  starts; a power write that meets such a read waits for it. A frame
+  therefore uses, for each power, the word that was written last before
+  that read.
 * Clear (1). Sets the association's window to T = 0, B = 1, zeroes its
   counts, and makes every frame of that association in flight stale. The
   clear waits until no commit of any frame is between its read and its

@@ -148,19 +148,26 @@ Power load
 
 The collector reads all four power macros at ``pwr_rd_assoc`` with
 ``pwr_rd_en`` for each frame, once. The read is issued in the first cycle
-in which the buffer holds at least the frame's first block and the lanes
-are idle or in step 6 or 7 of a pass, so the old powers are never replaced
-under a running pass. The data is captured into every lane's power
-register in the next cycle, and the frame's first group can start in that
-same cycle. ``pwr_rd_en`` is decoded from registers only. A frame uses, for
-each power, the word that the macro returns to this read, so an install
-must complete before that read to be seen by the frame. This is the cycle
-that the interface specification calls the start of the frame's first
-group (section Install commands).
+in which the buffer holds at least the frame's first two blocks (beats 0
+and 1) and the lanes are idle or in step 6 or 7 of a pass, so the old
+powers are never replaced under a running pass. The data is captured into
+every lane's power register in the next cycle, and the frame's first group
+can start in that same cycle. ``pwr_rd_en`` is decoded from registers
+only. A frame uses, for each power, the word that the macro returns to
+this read, so an install must complete before that read to be seen by the
+frame.
 
-With idle lanes, the read comes in the cycle after the frame's first block
-is taken and the powers are captured in the cycle after the read, before
-the frame's fourth block can complete the group.
+The read waits for the second block because a clear judges a frame by its
+beat 1 (interface specification, section Install commands). The block
+reaches the buffer at least one cycle after beat 1 is taken, so a frame
+whose beat 1 is taken in the clear's grant cycle or later reads only
+powers written before the clear, and a frame that could read earlier
+powers is already stale.
+
+With idle lanes, the read comes in the cycle after the frame's second
+block is taken, and the powers are captured in the cycle in which the
+fourth block can be taken and complete the group, so the group starts
+without waiting.
 
 Verdict latency
 ~~~~~~~~~~~~~~~

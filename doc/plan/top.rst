@@ -171,8 +171,9 @@ The core reset reaches the fabric side as a status bit: a core flip-flop
 that copies the inverted synchronized reset, through a ``sync_2ff``. A
 core-side access that meets the bit, waiting or not, ends with ERROR and
 drops the request. The engine's busy flag crosses the same way and is
-held one extra fabric cycle, because the two synchronizers can resolve one
-cycle apart when a core reset clears both together.
+held two extra fabric cycles, because the two synchronizers can resolve
+one cycle apart when a core reset clears both together, and bit 2 must
+still see busy in the cycle in which the reset bit rises.
 
 Install sequence
 ~~~~~~~~~~~~~~~~
@@ -212,12 +213,13 @@ that port waits for it.
 The install is ordered against traffic as follows:
 
 * The four power words reach the macros before the clear, because each
-  command waits for the previous response. A frame whose beat 1 is taken
-  after the clear lands therefore uses only new powers. Only frames in
-  flight at the clear are stale. A frame that commits before the clear is
-  granted is judged with the powers that it read, so a genuine frame
-  hashed with a mix fails with code 1 and counts a failure until the clear
-  zeroes the counts.
+  command waits for the previous response. A frame reads its powers only
+  after its beat 1 is taken (section Power load), so a frame whose beat 1
+  is taken in the clear's grant cycle or later uses only new powers. Only
+  frames in flight at the clear are stale. A frame that commits before the
+  clear is granted is judged with the powers that it read, so a genuine
+  frame hashed with a mix fails with code 1 and counts a failure until the
+  clear zeroes the counts.
 * The partition sends the zeroing order after the clear, through the same
   event queue as its statistics events. Every event queued ahead of it
   updates the old entry first, and every later event counts into the
