@@ -80,4 +80,14 @@ unit-sram-gate:
 unit-sram-gate-bad:
 	$(SRAM_GATE_RUN) bad
 
-.PHONY: model-check bench bench-build unit-sram-gate unit-sram-gate-bad
+# STATUS flags unit bench of the slave alone, then the same bench on copies of the
+# slave with the install busy hold broken, each of which must fail it
+AHB_STATUS_RUN := AHB_STATUS_BUILD=$(abspath $(BUILD))/unit/ahb_status THREADS=$(BENCH_THREADS) tb/unit/run_ahb_status.sh
+
+unit-ahb-status:
+	$(AHB_STATUS_RUN)
+
+unit-ahb-status-bad:
+	$(AHB_STATUS_RUN) bad
+
+.PHONY: model-check bench bench-build unit-sram-gate unit-sram-gate-bad unit-ahb-status unit-ahb-status-bad

@@ -68,9 +68,9 @@ register.
      - 0, but bit 1 is set while an install handed over before the reset
        runs
      - bit 0 is the synchronized core reset, bit 1 is set from the
-       ``INSTALL`` write until the engine's busy flag is seen clear, also
-       for an install handed over before a fabric reset, bit
-       2 is set when bit 0 rises while bit 1 is set, and cleared by the
+       ``INSTALL`` write until two cycles after the engine's busy flag is
+       seen clear, also for an install handed over before a fabric reset,
+       bit 2 is set when bit 0 rises while bit 1 is set, and cleared by the
        next install that is taken
    * - ``KEY0`` to ``KEY3``
      - unchanged
@@ -170,10 +170,13 @@ until it sees the acknowledge low, as step 1 requires anyway.
 The core reset reaches the fabric side as a status bit: a core flip-flop
 that copies the inverted synchronized reset, through a ``sync_2ff``. A
 core-side access that meets the bit, waiting or not, ends with ERROR and
-drops the request. The engine's busy flag crosses the same way and is
-held two extra fabric cycles, because the two synchronizers can resolve
-one cycle apart when a core reset clears both together, and bit 2 must
-still see busy in the cycle in which the reset bit rises.
+drops the request. The engine's busy flag crosses the same way. A core
+reset clears the flag and sets the status bit at one core edge, but the two
+synchronizers can resolve one fabric cycle apart, so the slave holds busy
+for two cycles after the synchronized flag falls. Bit 2 of ``STATUS`` is
+then set whichever synchronizer resolves first. A zero-delay simulation
+resolves both at the same edge, so only a unit testbench that drives the
+slave's inputs can show the skew.
 
 Install sequence
 ~~~~~~~~~~~~~~~~
@@ -510,7 +513,7 @@ The minimum lengths of the interface document hold for this design:
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-Four unit testbenches check the top's units, in
+Five unit testbenches check the top's units, in
 ``tb/unit``. They are run with Verilator and print ``BENCH PASS`` when
 every check holds. From the repository's root, for example:
 
@@ -525,9 +528,9 @@ every check holds. From the repository's root, for example:
 Every testbench also needs ``rtl/common/clock_gate.sv`` and the clock
 gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
 ``install_engine.sv``, ``top_ahb_tb`` needs ``sync_2ff.sv``,
-``reset_sync.sv``, ``cdc_handshake.sv`` and ``ahb_slave.sv``, and
+``reset_sync.sv``, ``cdc_handshake.sv`` and ``ahb_slave.sv``,
 ``top_stats_tb`` needs ``sram_256x128.sv``, ``stats_bank.sv`` and
-``stats_arbiter.sv``.
+``stats_arbiter.sv``, and ``ahb_status_tb`` needs ``ahb_slave.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +584,22 @@ gate model ``tb/icg_cell.sv``. Beyond those, ``top_install_tb`` needs
        only when its own reset follows within p cycles, answers a count
        read with four beats, and fails on a command to a port whose
        response has not ended
+   * - ``ahb_status_tb``
+     - ``ahb_slave`` alone, with the crossing's request register and its
+       synchronized acknowledge, busy flag and core reset status driven
+       at the slave's inputs
+     - ``STATUS`` read in every cycle around the end of each install: one
+       that ends normally, a core reset with no install, then a core reset
+       whose synchronized bit rises one cycle before the synchronized busy
+       falls, with it, one cycle after or two after (+skew=-1, 0, 1 or 2,
+       all four without +skew), each followed by an ``INSTALL`` write
+       refused in the reset and by an install that is taken. Bit 0 must
+       equal the synchronized input, bit 1 must be set until the busy fall
+       and clear from the second cycle after it, and bit 2 must be set
+       from the cycle after bit 0 rises at skews -1 to 1 until the next
+       install is taken, and stay clear at skew 2, where the install had
+       ended before the reset. ``make unit-ahb-status`` runs each skew
+       and all four together
 
 On the current RTL (the narrow bus with the ``INSTALL`` hold) every test of
 the four testbenches passes with seeds 1 to 3, both in two states and from
@@ -610,7 +629,16 @@ word taken at its third beat, the count beats collected in reverse, and a
 port's command ended at the first beat of a count response (caught only
 by the count reads that then never finish).
 ``top_ahb_tb`` +test=install_reset fails on the slave without the
-``INSTALL`` hold (40 of 160 steps install the stale data). ``top_grebe_tb``
+``INSTALL`` hold (40 of 160 steps install the stale data).
+``ahb_status_tb`` fails at skew 1 on the slave of commit 398b8bb, which
+held busy one cycle (``STATUS`` reads 010 at the busy fall, then 001, and
+bit 2 is never set), and passes on it at skews -1, 0 and 2. ``make
+unit-ahb-status-bad`` requires it to fail the bit 2 check on three broken
+copies of the current slave: busy held one cycle (at skew 1), not held
+(at skew 0) and held three cycles (at skew 2). On the current RTL it
+passes every run of ``make unit-ahb-status`` from a random start state,
+and each skew with seed 1 in the simulator's four-state mode.
+``top_grebe_tb``
 fails on three beats of a power word, a power number changed inside a
 word, a count read let onto the bus inside a power word (caught only
 since the traffic test reads counts beside installs), a count read issued

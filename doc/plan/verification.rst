@@ -1239,3 +1239,8 @@ Not checked
   are not checked.
 * The memories' hold-off is checked in shift cycles only, not in the
   capture cycles, and with one pattern.
+* The install busy and core reset synchronizers resolving one
+  ``fabric_clk`` edge apart. In zero-delay simulation both always resolve
+  at the same edge, and the bench reaches only the ports. The unit
+  testbench ``ahb_status_tb`` drives this skew at the slave's inputs
+  (``make unit-ahb-status``).
