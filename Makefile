@@ -68,8 +68,8 @@ include flow/check/targets.mk
 # IR drop of both levels together against the requirement
 include flow/check/ir.mk
 
-# Continuous integration: function checks of both grades, coverage and
-# mutants at the top, the partition through global placement with its
+# Continuous integration: the slave's STATUS unit bench and its broken
+# copies, function checks of both grades, coverage and mutants at the top, the partition through global placement with its
 # floorplan and scan check, equivalence of that netlist, the derivative's
 # partition through global placement with the same checks, and the early
 # constraint check of each level at each grade
@@ -87,6 +87,8 @@ test: test-function test-flow test-early
 	@echo "test: all CI checks passed"
 
 test-function:
+	$(MAKE) unit-ahb-status
+	$(MAKE) unit-ahb-status-bad
 	$(SIGNOFF) run signoff/grebe_auth.toml --only $(CI_FUNCTION_TOP) --out $(SIGNOFF_OUT)/ci-grebe_auth -j $(THREADS)
 	$(SIGNOFF) run signoff/grebe_auth_1250.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-grebe_auth_1250 -j $(THREADS)
 	$(SIGNOFF) run signoff/auth_port.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-auth_port -j $(THREADS)
@@ -136,7 +138,8 @@ test-early:
 	  --out $(SIGNOFF_OUT)/ci-grebe_auth_narrow-early
 
 # Sign-off of both products from the committed files
-# Synthesis runs first, since both products read its netlists. Each product
+# Synthesis runs first, since both products read its netlists, then the
+# slave's STATUS unit bench, which no run of the top can replace. Each product
 # then runs in a make of its own, side by side with the other: the
 # partition to GDS and its views, then the top on those views while the
 # command signs off the partition at each grade, then the top at each
@@ -158,11 +161,12 @@ SIGNOFF_FLOW_SETTINGS = AUTH_PORT_NETLIST=$(abspath $(SYNTH_DIR))/auth_port/synt
 signoff:
 	$(MAKE) -j1 synth
 	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) unit-ahb-status; echo $$? > $(SIGNOFF_OUT)/make_unit.status
 	@for product in $(PRODUCTS); do \
 	  { $(MAKE) -j1 --no-print-directory signoff-product PRODUCT=$$product 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/make_$$product.status; } | sed -u "s/^/$$product: /" & \
 	done; wait
-	@status=0; for product in $(PRODUCTS); do \
+	@status=0; for product in unit $(PRODUCTS); do \
 	  code=$$(cat $(SIGNOFF_OUT)/make_$$product.status 2>/dev/null || echo none); \
 	  echo "signoff: $$product ended with exit $$code"; [ "$$code" = 0 ] || status=1; \
 	done; exit $$status
