@@ -546,8 +546,10 @@ ERROR.
      - ``STATUS``
      - RO
      - bit 0: core in reset (synchronized); bit 1: install busy, also
-       for an install handed over before a fabric reset; bit 2: the last
-       install ended in error (core reset)
+       for an install handed over before a fabric reset, and for two
+       cycles after the install ends; bit 2: the last install ended in
+       error (core reset), set when bit 0 rises while bit 1 is set and
+       cleared when the next install is taken
    * - 0x0010 to 0x001C
      - ``KEY0`` to ``KEY3``
      - RW
