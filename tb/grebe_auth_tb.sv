@@ -624,6 +624,7 @@ module grebe_auth_tb;
         int           expect_code;
         bit           expect_pass;
         int           expect_latency;
+        bit           hold_beat1;
     } request_t;
 
     request_t     requests[$];
@@ -645,6 +646,7 @@ module grebe_auth_tb;
         tmpl.expect_code = -1;
         tmpl.expect_pass = 1'b0;
         tmpl.expect_latency = -1;
+        tmpl.hold_beat1 = 1'b0;
         tmpl_use_key = 1'b0;
     endfunction
 
@@ -706,6 +708,7 @@ module grebe_auth_tb;
         s.expect_code = r.expect_code;
         s.expect_pass = r.expect_pass;
         s.expect_latency = r.expect_latency;
+        s.hold_beat1 = r.hold_beat1;
         stim[p].push_back(s);
     endfunction
 
@@ -759,6 +762,9 @@ module grebe_auth_tb;
     int  drv_idle  [PORTS];
     bit  presoak = 1'b0;
 
+    // A frame marked hold_beat1 offers nothing after beat 0 until its port is released
+    bit  beat1_release [PORTS];
+
     initial begin
         for (int p = 0; p < PORTS; p++) begin
             drv_frame[p] = 0;
@@ -767,6 +773,7 @@ module grebe_auth_tb;
             msk_frame[p] = 0;
             msk_wait[p] = -1;
             drv_idle[p] = 0;
+            beat1_release[p] = 1'b0;
         end
     end
 
@@ -1060,6 +1067,8 @@ module grebe_auth_tb;
                 s = stim[p][drv_frame[p]];
                 if (drv_wait[p] < 0)
                     drv_wait[p] = (drv_beat[p] == 0) ? s.gap : 0;
+                if (drv_beat[p] == 1 && s.hold_beat1 && !beat1_release[p])
+                    drv_wait[p] = 1;
                 if (drv_wait[p] > 0) begin
                     drv_wait[p]--;
                     rx_valid[p] <= 1'b0;
@@ -1734,6 +1743,18 @@ module grebe_auth_tb;
             miss($sformatf("COUNTS port %0d assoc %0d: the case expects %h, the model holds %h", p, a, want, count_word(cands[p][a][0])));
     endtask
 
+    // Hand-worked statistics entry of a quiet association
+    task automatic expect_stats(int p, int a, logic [63:0] frames, logic [63:0] octets);
+        int g;
+        g = p * 256 + a;
+        if (!stat_known[g])
+            miss($sformatf("STATS port %0d assoc %0d: bench error, the case reads an entry that the model does not know", p, a));
+        check_stats(p, a, 1'b1);
+        if (stat_frames[g][stat_index[g] % HISTORY] != frames || stat_octets[g][stat_index[g] % HISTORY] != octets)
+            miss($sformatf("STATS port %0d assoc %0d: the case expects %0d frames %0d octets, the model holds %0d and %0d", p, a,
+                           frames, octets, stat_frames[g][stat_index[g] % HISTORY], stat_octets[g][stat_index[g] % HISTORY]));
+    endtask
+
     task automatic final_checks(int p, int a);
         check_counts(p, a, 1'b0);
         check_stats(p, a, 1'b1);
@@ -2147,6 +2168,64 @@ module grebe_auth_tb;
         install_ends(p, a);
     endtask
 
+    // Hold a minimum frame between beat 0 and beat 1 while an install of its association runs to its end. Beat 1 comes
+    // after the clear, so the frame is judged against the cleared window and must be hashed with the new powers only.
+    task automatic install_across_held_frame(int p, int a, bit new_icv);
+        logic [127:0] old_key;
+        logic [127:0] new_key;
+        longint       taken;
+        longint       beat0_cycle;
+
+        // Install the first key and pass sequence numbers 1 to 3
+        install_used(p, a);
+        old_key = key_cur[p][a];
+        new_key = rand128();
+        template_defaults();
+        expect_verdict(1'b1, 0);
+        for (int n = 1; n <= 3; n++)
+            push_frame(p, a, 32'(n), 1'b1);
+        drain(2000);
+
+        // Offer beat 0 of sequence number 2, with its ICV under the new or the old key, then hold beat 1 back
+        template_defaults();
+        tmpl_use_key = 1'b1;
+        tmpl_key = new_icv ? new_key : old_key;
+        tmpl.hold_beat1 = 1'b1;
+        expect_verdict(new_icv, new_icv ? 0 : 1);
+        taken = beat0_count[p];
+        push_frame(p, a, 32'd2, 1'b1);
+        while (beat0_count[p] == taken)
+            core_wait(1);
+        beat0_cycle = cycle;
+
+        // Install the new key 20 cycles after beat 0, then release beat 1 50 cycles after the install ends
+        core_wait(20);
+        install(p, a, new_key);
+        core_wait(50);
+        if (inflight[p].size() != 1 || asm_beat[p] != 1)
+            miss($sformatf("port %0d assoc %0d: bench error, the held frame is not at beat 1", p, a));
+        note($sformatf("port %0d assoc %0d: beat 0 in cycle %0d, install from cycle %0d to %0d, beat 1 released in cycle %0d",
+                       p, a, beat0_cycle, inst_ts[p][a], inst_te[p][a], cycle));
+        beat1_release[p] = 1'b1;
+        drain(2000);
+        beat1_release[p] = 1'b0;
+
+        // The frame under the new key passes, the one under the revoked key fails and leaves the window cleared
+        if (new_icv) begin
+            expect_counts(p, a, 64'h0000_0002_0000_0000);
+            expect_stats(p, a, 64'd1, 64'd16);
+        end else begin
+            expect_counts(p, a, 64'h0000_0000_0001_0000);
+            expect_stats(p, a, 64'd0, 64'd0);
+        end
+
+        // Send sequence number 2 again under the new key: a replay after a pass, new after a failure
+        template_defaults();
+        expect_verdict(!new_icv, new_icv ? 2 : 0);
+        push_frame(p, a, 32'd2, 1'b1);
+        drain(2000);
+    endtask
+
     // Installs in every cycle of frames in flight
     task automatic test_install();
         logic [127:0] old_key;
@@ -2276,6 +2355,13 @@ module grebe_auth_tb;
         expect_verdict(1'b1, 0);
         push_frame(0, 5, 32'h0100_0000, 1'b1);
         drain(2000);
+
+        // Frames held between beat 0 and beat 1 across an install of their association, with the ICV under either key
+        note("frames held after beat 0 across installs of their association");
+        for (int p = 0; p < PORTS; p++) begin
+            install_across_held_frame(p, 12 + 64 * p, 1'b1);
+            install_across_held_frame(p, 13 + 64 * p, 1'b0);
+        end
         check_all_used();
     endtask
 

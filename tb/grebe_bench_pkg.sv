@@ -31,6 +31,7 @@ package grebe_bench_pkg;
         int           expect_code;
         bit           expect_pass;
         int           expect_latency;
+        bit           hold_beat1;
     } stim_t;
 
     // Frame as the partition took it

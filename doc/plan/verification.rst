@@ -67,7 +67,8 @@ frame, so nothing rests on the contents of a memory at power-up.
 
 Each port has a frame driver and a mask driver. A frame can wait idle
 cycles before beat 0, stall between beats, hold its ICV back, and send its
-mask early (at most one frame ahead) or only after its ICV. Bytes past the
+mask early (at most one frame ahead) or only after its ICV. A frame can
+also hold beat 1 back until its test releases it. Bytes past the
 valid ones of the last ciphertext beat, ``rx_assoc`` off beat 0 and
 ``rx_bytes`` off ciphertext beats carry random values, which the design
 must ignore. When ``verdict_flush`` rises, the drivers drop the frame of
@@ -127,7 +128,10 @@ verdict or a quiet count read rules out. Two events open such a choice:
   judged against the old state with the old, new or mixed powers (a
   mismatch), or judged after the clear with the new powers (only if its
   beat 1 came after the ``INSTALL`` write). Once a frame is judged after
-  the clear, no later one can be stale.
+  the clear, no later one can be stale. A frame whose beat 1 is taken
+  after the end of the install is judged against the cleared window with
+  the new powers, even when its beat 0 was taken before the ``INSTALL``
+  write, and the model allows it no other outcome.
 * A core reset. Each frame that the reset forgets may or may not have
   committed, in frame order. After every reset the bench sends one good
   replay of each forgotten sequence number, whose verdict tells which.
@@ -183,9 +187,16 @@ Runs
        0 to 47 ``fabric_clk`` cycles after the ``INSTALL`` write, and
        groups of port 2 frames swept across a clear of port 2, in which
        late masks hold the memory slot so that the clear waits while the
-       last frame's ICV is offered at once
+       last frame's ICV is offered at once. On each port two minimum
+       frames are then held after beat 0 while an install of their
+       association runs to its end, and beat 1 follows 50 cycles later.
+       The frame with its ICV under the new key must pass, after which
+       its association reads T = 2 and one good frame of 16 bytes and a
+       copy of it is replayed. The one under the revoked key must fail its
+       tag, after which its association reads T = 0, one failure and no
+       good frame, and a later frame with its sequence number passes
      - review finding 3, install and count commands of one port, the
-       verdict limit while a clear waits
+       verdict limit while a clear waits, a frame held across an install
    * - ``+test=core_reset +seed=3`` with a random start
      - a core reset of minimum length started in each cycle 0 to 44 after
        beat 0 of a frame (through its commit and the next frame's), with
