@@ -12,7 +12,9 @@ cases G-1 to G-4, a review of the power recovery plan of release 1.3
 the cases P-1 to P-3 (see Power recovery), and a review of the plan of
 release 1.4's narrow-slot derivative the cases N-1 to N-4 (see Narrow-slot
 derivative), and a review of the hold-buffer recovery plan of release 1.5
-the cases R-1 to R-3 (see Hold-buffer recovery). The table gives each case, its severity, the fix or the
+the cases R-1 to R-3 (see Hold-buffer recovery), and a reading of release
+1.5's RTL against the interface specification the cases A-1 and A-2 (see
+RTL reading after release 1.5). The table gives each case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named
 by their plusargs (see the verification section of the specification).
 
@@ -691,3 +693,47 @@ and meets its own D hold. The switch between shift and functional mode is
 safe with the clocks stopped. An earlier memory clock leaves the
 ``scan_en`` bound as it is or looser, and the change stage's script
 changes nothing on a new base.
+
+RTL reading after release 1.5
+-----------------------------
+
+The RTL of release 1.5 was read against the interface specification's
+install and ``STATUS`` rules, with both cases worked through cycle by
+cycle. The RTL carries each fix, and both products were laid out again
+(run record "Mended RTL after release 1.5").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A-1
+     - A frame's beat 0 is taken, ``rx_valid`` stays low, and an install
+       of its association runs to its end before beat 1. The collector
+       had read the powers with beat 0 alone, so the frame is hashed with
+       the revoked subkey but, its beat 1 coming after the clear's grant,
+       is judged against the cleared window. A frame under the revoked
+       key passes and moves T, and the genuine one fails.
+     - high
+     - The collector reads the powers only once the frame's second block
+       (beat 1) is in its buffer, at least two cycles after beat 1 is
+       taken. With idle lanes the powers still arrive in the cycle in
+       which a minimum frame's group can start, so throughput and verdict
+       latency are unchanged.
+     - bench ``test=install`` (two held frames on each port, at both
+       grades)
+   * - A-2
+     - A core reset cuts an install. The busy flag falls and the reset
+       status bit rises at one core edge, but their synchronizers resolve
+       one fabric cycle apart. Busy, held for one cycle, was clear when
+       the status bit rose, so ``STATUS`` bit 2 was never set.
+     - medium
+     - The slave holds busy two fabric cycles after the synchronized flag
+       falls.
+     - unit bench ``ahb_status_tb`` at skews -1 to 2 (``make
+       unit-ahb-status``, in CI and ``make signoff``); the top-level bench
+       can't separate the synchronizers
