@@ -130,12 +130,13 @@ export MEMORY_CLOCK_LEAD      = -22 22
 export MEMORY_CLOCK_SETUP_MARGIN = 50
 export MEMORY_CLOCK_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MEMORY_CLOCK_BUFFERS   = BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-# The repairs after the tree hold every path from scan_en to 480 ps, release
-# 1.4's slowest (417 ps at SS) with its flop's setup, which gave the
-# partition's view a scan_en arc of 252 ps and the top's route +25.8 ps at
-# 800 ps. The partition's own bound of 595 ps let them slow the tree until
-# the arc reached 294 to 356 ps.
-export SCAN_ENABLE_FLOW_BOUND = 480
+# The repairs after the tree hold every path from scan_en to 430 ps. The top
+# reaches u_port3's pin in about 400 ps at SS, and what is left of the
+# period less the memories' setup bounds the partition's path to them. At
+# 480 ps the repairs slowed the tree until the view's scan_en arc reached
+# 273 ps, and the top missed that route by 26 ps. The partition's own bound
+# of 595 ps let them slow the tree until the arc reached 294 to 356 ps.
+export SCAN_ENABLE_FLOW_BOUND = 430
 export MEMORY_PIN_SLEW        = 227
 export MEMORY_PIN_BUFFER      = BUFx6f_ASAP7_75t_L
 export MEMORY_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \

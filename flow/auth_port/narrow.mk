@@ -41,3 +41,7 @@ export PIN_OVER_MACROS = excluded
 # endpoints), and its endpoints lose at most 0.13 ps through the hierarchy:
 # 6.48 + 0.13 ps, rounded up to half a picosecond.
 export HOLD_SLACK_MARGIN = 7
+
+# The derivative's top reaches its partitions' scan_en pins in at most about
+# 310 ps at SS, so its partition keeps a scan_en bound of 480 ps.
+export SCAN_ENABLE_FLOW_BOUND = 480

@@ -197,6 +197,12 @@ export ROUTE_OPEN_EXTRACTION = 1
 export CLOCK_LEAF_BUFFER     = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_HOLD_MARGIN = 5
 
+# Setup is repaired once more on the routed, extracted wires. A trial on the
+# derivative top took its core reset path into the far band stages from
+# -32.0 to +3.3 ps with a 10 ps aim, so the aim keeps about 8 ps for the
+# rerouted nets.
+export ROUTE_SETUP_MARGIN    = 15
+
 # Final layout
 # The partitions' cells come from their own final GDS.
 PORT_GDS ?= $(PROJECT_DIR)/build/auth_port/results/6_final.gds

@@ -214,7 +214,53 @@ for { set round 1 } { $round <= 2 } { incr round } {
   detailed_route {*}$::all_args
 }
 
+# Repair setup on the routed wires
+# Global route's estimate leads the long nets along the band round the
+# partitions, and its repair of setup is taken back where it costs hold
+# slack. A path across the whole band, such as the core reset into the far
+# band stages, can then miss on the routed wires. Cells are sized and
+# buffered in place, legalisation moves only what overlaps, and every net
+# of a changed or moved cell is routed again. ROUTE_SETUP_MARGIN = 0 turns
+# this off.
+if { $::env(ROUTE_SETUP_MARGIN) > 0 } {
+  read_routed_parasitics
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -skip_cell_moves -verbose
+  detailed_placement
+  set nets {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  puts "Route setup: $changed cells sized, added or moved, [llength $nets] nets routed again"
+}
+
 # Report the result on the new wires
 read_routed_parasitics
 set left [thin_inputs $margin]
 puts "Route hold: [llength $left] partition inputs below $margin ps after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
