@@ -229,7 +229,7 @@ if { $::env(ROUTE_SETUP_MARGIN) > 0 } {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(CLOCK_LEAF_HOLD_MARGIN) \
     -skip_cell_moves -verbose
   detailed_placement
   set nets {}
