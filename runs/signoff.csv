@@ -1,25 +1,49 @@
 name,figure,value
 auth_port,bench_port_gbps,72.07
 auth_port,bench_verdict_cycles,20
+auth_port,cell_area_um2,5199.53
+auth_port,core_area_um2,17296.7
+auth_port,die_area_um2,17586.7
+auth_port,excepted_endpoints,11244
+auth_port,exceptions,5
+auth_port,hold_slack_ns,0.008983
+auth_port,max_delays_ns,0.595
+auth_port,period_ns,0.888
+auth_port,power_mw,34.5512
+auth_port,setup_slack_ns,0.111908
 auth_port,synth_cells,29650
+auth_port,timed_endpoints,29936
+auth_port,wire_length_um,269945
 auth_port_1250,bench_port_gbps,80
 auth_port_1250,bench_verdict_cycles,20
+auth_port_1250,cell_area_um2,5199.53
+auth_port_1250,core_area_um2,17296.7
+auth_port_1250,die_area_um2,17586.7
+auth_port_1250,excepted_endpoints,11244
+auth_port_1250,exceptions,5
+auth_port_1250,hold_slack_ns,0.008983
+auth_port_1250,max_delays_ns,0.595
+auth_port_1250,period_ns,0.8
+auth_port_1250,power_mw,38.2639
+auth_port_1250,setup_slack_ns,0.023908
 auth_port_1250,synth_cells,29650
+auth_port_1250,timed_endpoints,29936
+auth_port_1250,wire_length_um,269945
 auth_port_narrow,bench_port_gbps,72.07
 auth_port_narrow,bench_verdict_cycles,20
-auth_port_narrow,cell_area_um2,5196.72
+auth_port_narrow,cell_area_um2,5218.85
 auth_port_narrow,core_area_um2,17339.2
 auth_port_narrow,die_area_um2,17648.2
 auth_port_narrow,excepted_endpoints,11244
 auth_port_narrow,exceptions,5
-auth_port_narrow,hold_slack_ns,0.009729
+auth_port_narrow,hold_slack_ns,0.009914
 auth_port_narrow,max_delays_ns,0.595
 auth_port_narrow,period_ns,0.888
-auth_port_narrow,power_mw,34.8808
-auth_port_narrow,setup_slack_ns,0.040699
-auth_port_narrow,synth_cells,29790
+auth_port_narrow,power_mw,35.0021
+auth_port_narrow,setup_slack_ns,0.030985
+auth_port_narrow,synth_cells,29650
 auth_port_narrow,timed_endpoints,29936
-auth_port_narrow,wire_length_um,313787
+auth_port_narrow,wire_length_um,322648
 grebe_auth,bench_port_gbps,72.07
 grebe_auth,bench_verdict_cycles,20
 grebe_auth_1250,bench_port_gbps,80

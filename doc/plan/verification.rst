@@ -525,9 +525,9 @@ These survivors remain, with the reason:
        is a bitmap read at the commit whose data no output uses
    * - partition, the collector's ``power_capture`` stuck at 1, so a
        frame's first group needs no powers to start
-     - equivalent: the power read is issued in the cycle after the first
+     - equivalent: the power read is issued in the cycle after the second
        block is taken on idle lanes, or in step 6 of a running pass, and
-       the first group is complete only three blocks later or starts no
+       the first group is complete only two blocks later or starts no
        earlier than step 7, so the powers are always captured by the
        start. The hand mutant passes all eleven runs
    * - partition, beat 0 also held from a clear's grant until its
