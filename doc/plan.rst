@@ -1219,7 +1219,18 @@ sign-off's parasitics, because the router's own extraction put the west
 trunk up to 15.8 ps early at SS and so picked leaves that were not early.
 It delays 38 of the 168 leaves, and the top's registers then spread 38.3,
 33.2 and 32.9 ps at SS, TT and FF (run record "grebe_auth_narrow clock
-skew"). The strip's flow leaves the step off.
+skew"). The strip top takes the same step (see "Strip top clock
+balance").
+
+Both tops then repair setup once more on the same extraction, to 15 ps
+(``ROUTE_SETUP_MARGIN``). Global route's estimate leads the long nets of
+the band round the partitions, and its own setup repair is taken back
+where it costs hold slack, so a path across the whole die, such as the
+core reset into the far band stages, can miss on the routed wires. The
+repair sizes and buffers cells in place, legalisation moves only what
+overlaps, and every net of a changed or moved cell is routed again. On
+the mended RTL it changed 42 cells of the derivative top, whose reset path
+had missed by 32.2 ps, and none of the strip top.
 
 Results of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1748,16 +1759,22 @@ top's sign-off missed its route to ``u_port3/scan_en`` by 62 ps at
 
 The partition flow therefore adds its own bound. Once the constraints are
 read again on the tree, the clock tree stage sets a maximum delay of
-``SCAN_ENABLE_FLOW_BOUND = 480`` ps from ``scan_en``
-(``flow/auth_port/config.mk``), and the setup repair, the Vt recovery and
-the hold repair of that stage and of the global route work to it. 480 ps
-is release 1.4's slowest ``scan_en`` path in the partition, 417 ps at SS,
-with its flop's setup time. The bound stands in the flow's constraint
-files from ``4_cts.sdc`` on and in the ``abstract.sdc`` from which the
-views are written. Sign-off and the hand-off constraints keep the
-partition's 595 ps. The final views' ``scan_en`` setup arcs read
-240.2 ps (strip) and 224.8 ps (derivative) at the first entry of their
-tables at SS.
+``SCAN_ENABLE_FLOW_BOUND`` from ``scan_en`` (``flow/auth_port/config.mk``
+and ``narrow.mk``), and the setup repair, the Vt recovery and the hold
+repair of that stage and of the global route work to it. The bound is
+430 ps in the strip and 480 ps in the derivative. 480 ps is release 1.4's
+slowest ``scan_en`` path in the partition, 417 ps at SS, with its flop's
+setup time. The strip top reaches ``u_port3``'s pin in about 400 ps at SS,
+and the period less that route and the memories' setup bounds the
+partition's path to its memories, so the strip keeps about 430 ps for it.
+With 480 ps the strip partition of the mended RTL slowed its tree until
+the arc read 273 ps, and the strip top missed that route by 25.7 ps (run
+record "Mended RTL after release 1.5"). The derivative top reaches its
+pins in about 310 ps. The bound stands in the flow's constraint files from
+``4_cts.sdc`` on and in the ``abstract.sdc`` from which the views are
+written. Sign-off and the hand-off constraints keep the partition's
+595 ps. The final views' ``scan_en`` setup arcs read 245.2 ps (strip) and
+268.3 ps (derivative) at the first entry of their tables at SS.
 
 The repairs after the tree also leave the net of the ``scan_en`` port
 alone (dont-touch on the net). The port must meet logic through a buffer,
@@ -2046,6 +2063,69 @@ The run records "Hold-buffer recovery sign-off" and "Release 1.5" give
 the runs, the hold buffers by class, the release runs, the DRC draws and
 the rebuilds of the earlier releases.
 
+Results of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of both products were drawn again from synthesis on the
+mended RTL of commit 44bf470 (see "RTL freeze and outline"), with the
+strip partition's ``scan_en`` bound at 430 ps (see "Scan enable tree of
+the partitions") and the tops' setup repair on the routed wires (see "Top clock
+leaves"). Whole sign-off runs with ``--record`` gave SIGNOFF PASS in all
+six configurations and in the change stage's two (run record "Mended RTL
+after release 1.5").
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power in the traffic window (mW), release 1.4 and now
+   * - ``auth_port``, 888 ps
+     - +99.6
+     - +5.98
+     - 34.57 and 34.520
+   * - ``auth_port_1250``, 800 ps
+     - +11.6
+     - +5.98
+     - 38.35 and 38.229
+   * - ``auth_port_narrow``, 888 ps
+     - +31.0
+     - +9.91
+     - 34.98 and 35.002
+   * - ``grebe_auth``, 888 ps
+     - +29.0
+     - +8.31
+     - 165.22 and 165.14
+   * - ``grebe_auth_1250``, 800 ps
+     - +21.9
+     - +8.31
+     - 183.18 and 182.83
+   * - ``grebe_auth_narrow``, 888 ps
+     - +12.2
+     - +10.58
+     - 167.71 and 167.74
+
+Flat timing through the hierarchy passed in both products: the strip
++106.7 ps of setup at SS and +6.0 ps of hold at FF at 888 ps and +18.7 ps
+of setup at 800 ps, the derivative +11.6 ps and +9.9 ps. Every skew share
+is met in both products at SS, TT and FF: the memories stand at most 21.6
+ps (strip) and 24.9 ps (derivative) ahead of the earliest register at SS,
+and the tops' registers 1.1 and 16.5 ps outside the partitions' window. The
+strip partition's clock check passed with ``u_power[1]`` 22.6 ps ahead.
+The IR sums passed (strip 1.888% and 1.735% at 888 ps, 2.093% and 1.922%
+at 800 ps; derivative 1.601% and 2.632%). The cells leak less at SS than
+in release 1.4 at every level (strip partition 0.192 mW, strip top 0.575
+mW, derivative partition 0.166 mW, derivative top 0.749 mW). The hold
+buffers stay within release 1.5's aims: 1,298 and 410 in the strip, 1,021
+and 540 in the derivative.
+
+Two items stay open, each in ``signoff/pending``. The derivative
+partition's 702 spares are 2.01% of its components, above the 2% band,
+and the derivative's power in the traffic window is 167.74 mW against
+release 1.4's 167.71 mW, which release 1.5's aim of no more misses by
+0.03 mW.
+
 Scan and clock gating
 ---------------------
 
@@ -2069,7 +2149,11 @@ recovery").
 RTL freeze and outline
 ----------------------
 
-The RTL of release 1.3, for both speed grades, is that of commit 13948a5.
+The RTL of the current layouts is that of commit 44bf470. It mends two
+faults of release 1.5's RTL (design review, cases A-1 and A-2): the
+collector reads a frame's powers only once its second block is in its
+buffer, and the slave holds install busy two fabric cycles. The RTL of
+releases 1.3 to 1.5, for both speed grades, is that of commit 13948a5.
 It differs from release 1.2's in the memory wrappers alone: each partition
 memory's clock is gated by the macro's own enable, and the top's
 statistics banks keep a free clock (see "Power recovery"). The locked

@@ -910,3 +910,48 @@ built at 888 ps from the synthesized netlists of release 1.3.
      - not read
      - 0
      - DEFs equal to their records
+   * - "Mended RTL after release 1.5", first pass
+     - mended RTL of 44bf470, 29,650 partition cells
+     - GDS of both products; SIGNOFF PASS in the three partition
+       configurations; all three tops failed ``slack``
+     - strip top -25.7 (``scan_en`` to ``u_port3``), derivative top -32.2
+       (sign-off)
+     - -25.7 and -84.8 (sign-off, strip and derivative top)
+     - +8.98 (strip partition), +9.91 (derivative partition)
+     - not read
+     - not read
+     - strip partition 5,199.5 um2 (35,019 cells)
+   * - "Mended RTL after release 1.5", trials A and B: derivative top's
+       global route repair with hold margins 0 and -10 ps
+     - mended RTL of 44bf470, first pass's derivative top
+     - global route; both repairs taken back as before, databases equal
+     - -158.9 (repair's estimate)
+     - -696.1
+     - -9.4 (repair's estimate)
+     - not read
+     - not run
+     - not read
+   * - "Mended RTL after release 1.5", trial: setup repair on the routed
+       derivative top, 10 ps aim
+     - mended RTL of 44bf470, first pass's derivative top
+     - detailed route again; 36 cells changed, 71 nets rerouted
+     - -32.0 -> +3.3 (open extraction)
+     - -95.6 -> 0
+     - +10.6 -> +10.6
+     - not read
+     - 0
+     - not read
+   * - "Mended RTL after release 1.5", final layouts (commit 3649533)
+     - mended RTL of 44bf470
+     - GDS of both products; whole sign-off with --record: SIGNOFF PASS in
+       all eight configurations; own checks passed but the derivative
+       partition's spares
+     - +99.6 and +11.6 (strip partition), +29.0 and +21.9 (strip top),
+       +31.0 and +12.2 (derivative partition and top)
+     - 0
+     - +5.98, +8.31, +9.91 and +10.58 (sign-off); flat +6.0 (strip) and
+       +9.9 (derivative)
+     - not read
+     - 0
+     - strip partition 5,202.9 um2 (35,133 cells), strip top 2,591.8 um2
+       (18,644), derivative top 3,036.9 um2 (23,831)
