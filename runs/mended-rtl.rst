@@ -248,11 +248,29 @@ The strip partition of the final layouts after routing
 layouts are ``doc/img/grebe_auth_final_place.png`` and
 ``doc/img/grebe_auth_narrow_final_place.png``.
 
+Clean clone
+-----------
+
+``make signoff`` on a clean clone of commit ddb4fd9 (the record of the
+runs above), with ``build/`` and ``HOME`` empty, ran 6,086 s while CI ran
+beside it. All four DEFs equal those above, the six configurations gave
+SIGNOFF PASS with their ``record`` checks passing, and the make ended with
+exit 2 from the derivative partition's spares alone::
+
+   narrow: FAIL spares: 702 spare cells are 2.01% of 34974 components, outside 1% to 2%
+   signoff: unit ended with exit 0
+   signoff: strip ended with exit 0
+   signoff: narrow ended with exit 2
+
+CI (``.ci/run``) on a clean clone of commit d9585e8 with only PATH passed
+in 1,711 s.
+
 Not run
 -------
 
 * No DRC draw beyond the one that each sign-off run makes, no
   ``signoff run --release`` and no ``make handoff`` were run on these
-  layouts.
+  layouts, and the change stage's configurations were not run in the
+  clean clone, whose ``make signoff`` does not include them.
 * The strip partition's first-pass runs were not traced further after
   the top's miss.

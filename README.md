@@ -18,6 +18,115 @@ between them, ingress and egress logic below. The derivative's partition
 
 ## Status
 
+### Mended RTL after release 1.5
+
+The current layouts carry the RTL of commit 44bf470, which mends two
+faults of release 1.5's RTL in both products (design review, cases A-1
+and A-2). The collector now reads a frame's powers only once its second
+block (beat 1) is in its buffer, so a frame held between beat 0 and beat 1
+across an install is no longer hashed with the revoked subkey and judged
+against the cleared window. The slave holds install busy two fabric
+cycles, so `STATUS` bit 2 is set also when the busy and core-reset
+synchronizers resolve a cycle apart. The install run of the top-level
+bench holds two frames on each port across an install (it failed with 64
+misses on release 1.5's RTL), and the unit bench `make unit-ahb-status`
+drives the two synchronizers up to a cycle apart (it failed at a skew of
+one cycle on release 1.5's slave). Throughput and verdict latency are
+unchanged (72.07 Gb/s a port at 888 ps, at most 27 cycles).
+
+Both products were laid out again from synthesis. Two flow changes came
+out of the first pass, in which all three tops missed setup (run record
+"Mended RTL after release 1.5"):
+
+- The strip partition holds its `scan_en` paths to 430 ps after the tree
+  (the derivative keeps 480 ps), because with 480 ps its view's `scan_en`
+  arc grew to 273 ps and the strip top missed its route to `u_port3` by
+  25.7 ps.
+- Both tops repair setup once more on the routed, extracted wires, to
+  15 ps. The derivative top's core reset path into its far band stage had
+  missed by 32.2 ps after global route's setup repair was taken back for
+  the hold slack that it cost.
+
+`signoff run --record` gave SIGNOFF PASS in all eight configurations on
+these layouts (DEF MD5 strip partition 3df30bb1..., strip top 692b792d...,
+derivative partition 2acd60e0..., derivative top b87cc7d9...):
+
+    SIGNOFF PASS auth_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS auth_port_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS auth_port_narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grebe_auth: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS grebe_auth_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS grebe_auth_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS grebe_auth_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS grebe_auth_eco_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+`make signoff` on a clean clone of ddb4fd9, with `build/` and `HOME`
+empty, rebuilt all four DEFs equal to these in 6,086 s and gave SIGNOFF
+PASS again in all six configurations, each `record` check passing. It
+ended with exit 2 from the one own-check miss in `signoff/pending`, the
+derivative partition's spares; the slave's unit bench and every other own
+check of both products passed:
+
+    SIGNOFF PASS auth_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS auth_port_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS auth_port_narrow: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grebe_auth: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_auth_1250: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_auth_narrow: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The commits after ddb4fd9 change the pending list and documents alone.
+
+The change stage's two configurations ran on the new strip top with the
+stage's one-gate test change (`eco/retie_check.tcl`). The tree holds no
+change or patch that these layouts no longer need: `eco/change.tcl`
+changes nothing and `ECO_PATCHES` lists none.
+
+#### Strip, both grades
+
+| target | specification | 1.125 GHz grade (888 ps) | 1.25 GHz grade (800 ps) | run |
+|---|---|---|---|---|
+| power of one copy in the traffic window | not above release 1.4's | 165.14 mW (165.22) | 182.83 mW (183.18) | sign-off `power` |
+| power of a partition in the window | not above release 1.4's | 34.520 mW (34.57) | 38.229 mW (38.35) | sign-off `power` |
+| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +99.6 ps, hold +5.98 ps | setup +11.6 ps, hold +5.98 ps | sign-off `slack` |
+| core clock, top | as above, fabric 2.0 ns | setup +29.0 ps, hold +8.31 ps | setup +21.9 ps, hold +8.31 ps | sign-off `slack` |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +106.7 ps at SS, hold +6.0 ps at FF | setup +18.7 ps at SS, hold +6.0 ps at FF | `make flat-timing` |
+| skew, core domain | at most 100 ps | 56.5 ps at SS, 42.7 at TT, 34.6 at FF | the same layouts | `make flat-skew` |
+| skew shares | memories 30, partition 25, partition pins 20, top registers 20 ps | at SS 21.6, 22.4, 11.4 and 1.1 ps; TT and FF within every share | the same layouts | `make flat-skew` |
+| memory share in the partition | at most 30 ps ahead of the earliest register | 22.6 ps at SS (`u_power[1]`), 7.6 ps at FF | the same layout | `make clock-check-auth_port` |
+| cell leakage at SS | lower than release 1.4's at each level | partition 0.192 mW (0.273), top 0.575 mW (0.593) | the same layouts | `make power-units` |
+| hold buffers | release 1.5's aims | partition 1,298 (at most 1,606), top 410 (at most 972) | the same layouts | `make hold-classes` |
+| SLVT share | at most 35% of the instances over the hierarchy | 3.81% | the same layouts | `make targets` |
+| spare cells | 1% to 2%, fixed, whole groups | 1.64% (partition, 32 groups), 1.94% (top, 19 groups) | the same | `make targets` |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.888% (VDD), 1.735% (VSS) | 2.093%, 1.922% | `make ir-total` |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | the same layouts | sign-off `drc`, `lvs` |
+
+#### Narrow-slot derivative, 1.125 GHz
+
+| target | specification | result | run |
+|---|---|---|---|
+| power of one copy in the traffic window | not above release 1.4's | **167.74 mW** (167.71, open), partition 35.002 mW (34.98) | sign-off `power` |
+| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +31.0 ps, hold +9.91 ps | sign-off `slack` |
+| core clock, top | as above, fabric 2.0 ns | setup +12.2 ps, hold +10.58 ps | sign-off `slack` |
+| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +11.6 ps at SS, hold +9.9 ps at FF | `make flat-timing PRODUCT=narrow` |
+| skew, core domain | at most 100 ps | 71.9 ps at SS, 52.2 at TT, 38.7 at FF | `make flat-skew PRODUCT=narrow` |
+| skew shares | as the strip's | top registers 16.5, 13.2 and 12.3 ps at SS, TT and FF; every share met | the same |
+| memory share in the partition | at most 30 ps | 25.6 ps at SS (`u_seqcnt`) | `make clock-check-auth_port_narrow` |
+| cell leakage at SS | lower than release 1.4's at each level | partition 0.166 mW (0.233), top 0.749 mW (0.814) | `make power-units PRODUCT=narrow` |
+| hold buffers | release 1.5's aims | partition 1,021 (at most 1,392), top 540 (at most 1,364) | `make hold-classes PRODUCT=narrow` |
+| spare cells | 1% to 2%, fixed, whole groups | partition **2.01%** (39 groups, open), top 1.43% (18 groups) | `make targets PRODUCT=narrow` (the top by `make targets-grebe_auth PRODUCT=narrow`, since the partition's miss stops the first) |
+| SLVT share | at most 35% of the instances over the hierarchy | 4.02% | the same |
+| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.601% (VDD), 2.632% (VSS) | `make ir-total PRODUCT=narrow` |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
+
+Two items are open, each in `signoff/pending` with its figure. The
+derivative partition's 702 spares are 2.01% of its components, on the
+grid of release 1.4 (a dense grid of 14 x 14 um, tried in release 1.5,
+gave 1.65%). The derivative's power in the traffic window is 167.74 mW,
+0.03 mW over release 1.4's, against release 1.5's aim of no more. The
+other open items of release 1.5 are closed on these layouts: the strip
+partition's memory share, the derivative top's skew share and both tops'
+leakage. Release 1.4 remains the last release that meets every target.
+
 ### Release 1.5
 
 Release 1.5 removes hold buffers from both products and keeps the
@@ -29,15 +138,13 @@ strip top is rebuilt with the clock leaf balance of commit 00f0b83, and
 commit 3717dcd corrected the flat check. Commits after 73d3aec change
 documents and run records only.
 
-Every configuration gives SIGNOFF PASS on these layouts, in whole runs
+Every configuration gave SIGNOFF PASS on its layouts, in whole runs
 with `--record`, in `make signoff` on a clean clone and in `signoff run
---release`, and every level holds at most half of release 1.4's hold
-buffers. Four targets are still open, each listed below and in
-`signoff/pending`, three of them with one trial so far and the leakage
-with none: the strip partition's memory share of the skew budget (0.1 ps
-over), the derivative top's share, the tops' cell leakage at SS (a
-little above release 1.4's) and the derivative partition's spares
-(2.02%). Release 1.4 remains the last release that meets every target.
+--release`, and every level held at most half of release 1.4's hold
+buffers. Four targets were left open: the strip partition's memory share
+of the skew budget (0.1 ps over), the derivative top's share, the tops'
+cell leakage at SS (a little above release 1.4's) and the derivative
+partition's spares (2.02%).
 
 | level | hold buffers, release 1.4 | aim | release 1.5 | cells, 1.4 and 1.5 | cell area (um2), 1.4 and 1.5 |
 |---|---|---|---|---|---|
@@ -113,75 +220,9 @@ release runs' draw and seeds 2 to 5) passed, with no marker outside the
 rules that stock blocks break too. `make handoff` in the clean clone wrote the views of
 both products from these layouts, 52 files and `SHA256SUMS`.
 
-#### Strip, both grades
-
-| target | specification | 1.125 GHz grade (888 ps) | 1.25 GHz grade (800 ps) | run |
-|---|---|---|---|---|
-| power of one copy in the traffic window | not above release 1.4's | 164.25 mW (165.22) | 182.11 mW (183.18) | sign-off `power` |
-| power of a partition in the window | not above release 1.4's | 34.295 mW (34.57) | 38.041 mW (38.35) | sign-off `power` |
-| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +110.1 ps, hold +8.6 ps | setup +23.9 ps, hold +8.6 ps | sign-off `slack` |
-| core clock, top | as above, fabric 2.0 ns | setup +50.9 ps, hold +8.89 ps | setup +19.7 ps, hold +8.89 ps | sign-off `slack` |
-| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +76.4 ps at SS, hold +8.6 ps at FF | setup +5.7 ps at SS, hold +8.6 ps at FF | `make flat-timing` |
-| skew, core domain | at most 100 ps | 61.1 ps at SS, 42.9 at TT, 32.7 at FF | the same layouts | `make flat-skew` |
-| skew shares | memories 30, partition 25, partition pins 20, top registers 20 ps | at SS 18.6, 15.2, 15.1 and 12.2 ps; TT and FF within every share (top registers 9.6 and 4.7 ps) | the same layouts | `make flat-skew` |
-| memory share in the partition | at most 30 ps ahead of the earliest register | **30.1 ps** at SS, `u_power[3]` (open); 11.0 ps at FF | the same layout | `make clock-check-auth_port` |
-| cell leakage at SS | lower than release 1.4's at each level | partition 0.193 mW (0.273); top **0.5940 mW** (0.5933, open) | the same layouts | `make power-units` |
-| SLVT share | at most 35% of the instances over the hierarchy | 3.76% | the same layouts | `make targets` |
-| spare cells | 1% to 2%, fixed, whole groups | 1.49% (partition, 29 groups), 1.89% (top, 19 groups) | the same | `make targets` |
-| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.865% (VDD), 1.762% (VSS) | 2.070%, 1.954% | `make ir-total` |
-| DRC, LVS | no error beyond a stock block's | pass at both levels, 0 router violations | the same layouts | sign-off `drc`, `lvs` |
-
-#### Narrow-slot derivative, 1.125 GHz
-
-| target | specification | result | run |
-|---|---|---|---|
-| power of one copy in the traffic window | not above release 1.4's | 167.34 mW (167.71), partition 34.881 mW (34.98) | sign-off `power` |
-| core clock, partition | SS, 5% OCV, 27 ps uncertainty; hold at FF | setup +40.7 ps, hold +9.7 ps | sign-off `slack` |
-| core clock, top | as above, fabric 2.0 ns | setup +37.7 ps, hold +6.5 ps | sign-off `slack` |
-| core clock, flat through the hierarchy | on sign-off's parasitics at SS, TT and FF | setup +48.5 ps at SS, hold +8.6 ps at FF | `make flat-timing PRODUCT=narrow` |
-| skew, core domain | at most 100 ps | 85.9 ps at SS, 73.1 at TT, 59.8 at FF | `make flat-skew PRODUCT=narrow` |
-| skew shares | top registers 20 ps, and the other shares | top registers **27.5, 27.2 and 24.8 ps** at SS, TT and FF (open); every other share met | the same |
-| memory share in the partition | at most 30 ps | 25.4 ps at SS | `make clock-check-auth_port_narrow` |
-| cell leakage at SS | lower than release 1.4's at each level | partition 0.216 mW (0.233); top **0.8488 mW** (0.8136, open) | `make power-units PRODUCT=narrow` |
-| spare cells | 1% to 2%, fixed, whole groups | partition **2.02%** (39 groups, open), top 1.36% | `make targets PRODUCT=narrow` (the top by `make targets-grebe_auth PRODUCT=narrow`, since the partition's miss stops the first) |
-| SLVT share | at most 35% of the instances over the hierarchy | 5.21% | the same |
-| static IR drop, requirement | at most 3% per rail at 1.2 times the virus power | 1.482% (VDD), 2.525% (VSS) | `make ir-total PRODUCT=narrow` |
-| DRC, LVS | no error beyond a stock block's | pass at both levels, 0 router violations | sign-off `drc`, `lvs` |
-
-Open items, each in `signoff/pending` with its figure and cause:
-
-- The strip partition's `u_power[3]` clock stands 30.1 ps ahead of the
-  earliest register at SS, over the 30 ps memory share by 0.1 ps. The
-  aim at the top of the lead range keeps 8 ps for the extraction, which
-  read this memory 13.5 ps earlier than the tree stage's estimate.
-- The derivative top's registers stand 27.5, 27.2 and 24.8 ps after the
-  partitions' register window at SS, TT and FF (share 20 ps). Its routed
-  leaf balance delayed 77 of 163 leaves after the partition pins had been
-  chosen on the tree stage's estimate.
-- Both tops' cells leak a little more at SS than release 1.4's (strip
-  0.5940 against 0.5933 mW, derivative 0.8488 against 0.8136 mW): they
-  hold more SLVT cells (2,877 against 2,731 and 4,247 against 3,670),
-  while the cells that they lost are mostly LVT hold buffers.
-- The derivative partition's 702 spares are 2.02% of its components: the
-  grid is unchanged, and the partition lost 1,841 cells with its hold
-  buffers.
-- One trial was made on each of these items beside the release (run
-  record "Release 1.5", section "Trials on the open items"). A memory
-  clock aim capped at 18 ps met the memory share (23.7 ps) but took the
-  strip partition to 1,640 hold buffers, over its aim. A dense spare grid
-  of 14 x 14 um gave the derivative partition 1.65% of spares with 1,138
-  hold buffers, within its aim; it moves the partition's placement and
-  with it every later run of the derivative, and is left for the next
-  release. Choosing the derivative top's partition pins later overshot
-  (32.1 ps before the window at SS). Leakage was not tried.
-- The change stage's run at 888 ps counted each partition with the
-  38.04 mW of the 800 ps partition run (sign-off's note "each auth_port
-  counts with the 38.04 mW of its own run"), so its power figure reads
-  179.24 mW where the base top's own run reads 164.25 mW. The change
-  stage is not a release configuration, and its power is no target.
-
-The other open items of release 1.4 below stand, but the hold margin and
-the scan-hop buffers, which release 1.5 addressed.
+Its results, the four targets that it left open and the trials on them
+are in the run record "Release 1.5" and the specification's "Results of
+release 1.5". Its layouts are superseded by those of the mended RTL above.
 
 ### Release 1.4
 
@@ -385,24 +426,26 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs, see below |
-| `make bench` | the twelve testbench runs in Verilator (`BENCH_PERIOD_NS=0.8` for the 1.25 GHz grade) |
+| `make bench` | the thirteen testbench runs in Verilator (`BENCH_PERIOD_NS=0.8` for the 1.25 GHz grade) |
 | `make model` | the Murphi models of the replay protocol |
 | `make synth`, `make equiv` | synthesis of both levels and their equivalence with the RTL |
 | `make final-auth_port`, `make final-grebe_auth` | each level of the strip to GDS, the top on the partition's views |
 | `make final-auth_port_narrow`, `make final-grebe_auth_narrow` | the same for the narrow-slot derivative, in `build/auth_port_narrow` and `build/grebe_auth_narrow` (every `*-auth_port` and `*-grebe_auth` flow target has a `_narrow` twin) |
 | `make eco-grebe_auth`, `make eco-check` | an engineering change on the routed top, to GDS in `build/grebe_auth_eco`; the stage's own check on a scratch copy |
-| `make signoff` | both products from a clean checkout to GDS side by side, the sign-off command in all six configurations, then the own checks of each product (the strip's at both grades) |
+| `make signoff` | the slave's `STATUS` unit bench, then both products from a clean checkout to GDS side by side, the sign-off command in all six configurations, then the own checks of each product (the strip's at both grades); `SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv` from the same pass |
 | `make signoff-checks` | the own checks alone: clock check, netlist simulations, layout targets, hold buffers, gated flops, and at each grade flat timing and skew, IR maps, the IR drop of both levels against the requirement and power by unit (`GRADE=1125` or `1250` runs one grade's, `PRODUCT=narrow` the derivative's) |
 | `make power-units`, `make hold-classes`, `make gated-flops` | power of a sign-off run by unit and kind with each memory's enable duty and the leakage at SS, the hold buffers by endpoint class, and the flops behind a clock gate (`POWER_LEVEL=auth_port` or `grebe_auth`, `GRADE=1125` or `1250`) |
 | `make unit-sram-gate` | the unit bench of the gated memory wrappers (`unit-sram-gate-bad` shows it failing on a subset enable) |
+| `make unit-ahb-status` | the unit bench of the slave's `STATUS` flags, with the install busy and core reset synchronizers resolving up to a cycle apart (`unit-ahb-status-bad` shows it failing on three broken copies of the slave) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, clock latency files, netlist, parasitics and an SDC of each mode and grade, written by the timer with every reference resolved, of both levels of both products in `build/handoff`, with a `SHA256SUMS` list; the integration notes describe them |
 
 ## Test
 
     make test
 
-This is what CI runs: the lock, design, bench, coverage and mutant checks
-of the top, the lock, design and bench checks of the partition (tested
+This is what CI runs: the slave's `STATUS` unit bench and its three
+broken copies, the lock, design, bench, coverage and mutant checks of the
+top, the lock, design and bench checks of the partition (tested
 where it stands, as `dut.u_port0`) and of both levels at the 1.25 GHz
 grade, the lock and design checks of the derivative's two configurations
 (their bench is the strip's at 888 ps), the partition's flow through
@@ -413,9 +456,9 @@ constraint check of each level at both grades and of the derivative's
 partition. Since commit bfa647e CI also runs the derivative top's early
 check on the views of the derivative partition's CI placement, where it
 passed with 4 items. The whole of CI last ran on a clean clone of commit
-4774331 (after the release commit 73d3aec, documents only) with only
-PATH in the environment, and passed in 923 s, on a machine that was also
-running DRC draws of release 1.5.
+d9585e8 with only PATH in the environment, and passed in 1,711 s, on a
+machine that was also running `make signoff` on another clean clone. The
+commits after it change the README alone.
 
 ## Engineering changes
 
